@@ -9,6 +9,9 @@
 # Region table
 # -----------------------------------------------------------------------------
 
+# Both transmitters share one region, because synthesis merges their
+# identical frame-address logic into cells that serve both.
+#
 # Tile coordinates, corners inclusive. The fabric spans x 1 to 125 and
 # y 1 to 94; x 0, x 126, y 0 and y 95 hold the I/O ring. Block RAM rows are
 # at y 22, 46, 70 and 82, so every region that holds a DP16KD spans one.
@@ -21,8 +24,7 @@ REGIONS = [
     ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   20,   93),
     ("receiver_5",     "g_receiver[5].u_receiver.",          106,    2,  125,   25),
     ("receiver_4",     "g_receiver[4].u_receiver.",          106,   27,  125,   50),
-    ("transmitter_0",  "g_transmitter[0].u_transmitter.",    106,   52,  125,   72),
-    ("transmitter_1",  "g_transmitter[1].u_transmitter.",    106,   74,  125,   93),
+    ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
 

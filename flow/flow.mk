@@ -26,7 +26,7 @@ PYTHON       ?= python3
 FLOW_TOP     := avarua_ht
 FLOW_DEVICE  := --85k --package CABGA554 --speed 7
 FLOW_LPF     := constraints/avarua_ht.lpf
-FLOW_REGIONS := constraints/shell_regions.py
+FLOW_REGIONS ?= constraints/shell_regions.py
 ECP5_CELLS   := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 ifeq ($(VARIANT),A)
@@ -54,7 +54,7 @@ $(FLOW_NETLIST): $(FLOW_SOURCES) $(SOURCES_LIST)
 	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -p " \
 	    read_verilog -sv -Irtl $(FLOW_SOURCES); \
 	    chparam -set VARIANT $(VARIANT_NUMBER) $(FLOW_TOP); \
-	    synth_ecp5 -top $(FLOW_TOP) -json $@.tmp; \
+	    synth_ecp5 -nowidelut -top $(FLOW_TOP) -json $@.tmp; \
 	    tee -q -o $(FLOW_DIR)/utilisation.txt stat"
 	mv $@.tmp $@
 
@@ -150,7 +150,7 @@ ooc:
 	@mkdir -p $(OOC_DIR)
 	$(YOSYS) -q -l $(OOC_DIR)/synth.log -p " \
 	    read_verilog -sv -Irtl $(FLOW_SOURCES); \
-	    synth_ecp5 -top $(OOC_TOP) -json $(OOC_DIR)/$(OOC_TOP).json; \
+	    synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(OOC_DIR)/$(OOC_TOP).json; \
 	    tee -q -o $(OOC_DIR)/utilisation.txt stat"
 	$(NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(OOC_DIR)/$(OOC_TOP).json \
