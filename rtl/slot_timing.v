@@ -139,6 +139,11 @@ module slot_timing #(
         toggle_previous <= toggle_sync[1];
     end
 
+    // Starts at its configuration value, because the unreset bin generations
+    // of the engines step on core_phase from the first clock edge, before the
+    // core reset has taken effect.
+    initial core_phase = 6'd0;
+
     always @(posedge core_clk) begin
         if (core_reset) begin
             core_phase      <= 6'd0;
