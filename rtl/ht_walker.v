@@ -40,11 +40,8 @@ module ht_walker #(
     localparam integer CW          = (VARIANT != 0) ? 3 : 4;
     localparam integer BW          = NL + CW;
     localparam [3:0]   DEPTH       = (VARIANT != 0) ? 4'd7 : 4'd15;
-    localparam integer ENTRY_WIDTH = 5 + 6 + NL + 4 + 4;
-
-    // A candidate reaches the queue head three cycles after it is emitted,
-    // so eight in flight cover a walker that takes one every cycle.
-    localparam [3:0]   QUEUE_LIMIT = 4'd8;
+    localparam integer COLUMN_BITS = (NC > 16) ? 5 : 4;
+    localparam integer ENTRY_WIDTH = COLUMN_BITS + 6 + NL + 2*CW;
 
     integer source;
 
@@ -55,6 +52,16 @@ module ht_walker #(
             widen = 4'd0;
             for (position = 0; position < CW; position = position + 1)
                 widen[position] = value[position];
+        end
+    endfunction
+
+    function [4:0] widen_column;
+        input [COLUMN_BITS-1:0] value;
+        integer                 position;
+        begin
+            widen_column = 5'd0;
+            for (position = 0; position < COLUMN_BITS; position = position + 1)
+                widen_column[position] = value[position];
         end
     endfunction
 
@@ -114,7 +121,9 @@ module ht_walker #(
             always @(posedge clk) begin
                 if (found)
                     nodes[tail] <= {core_phase[3:0], word};
-                if (found || capture_clear)
+                if (capture_clear)
+                    tail <= 4'd0;
+                else if (found)
                     tail <= core_phase[3:0];
             end
 
@@ -132,7 +141,8 @@ module ht_walker #(
     reg  [NC-1:0] next_select;
     reg           next_present;
 
-    wire [NC-1:0] pending_after = pending & ~next_select;
+    // One lowest-bit search serves the start and every later column.
+    wire [NC-1:0] pending_after = order_init ? nonempty : pending & ~next_select;
     wire [NC-1:0] after_lowest  = pending_after & (~pending_after + 1'b1);
 
     // ---- current group ----
@@ -189,28 +199,35 @@ module ht_walker #(
     wire          source_last    = use_entry ? entry_last   : successor_last;
     wire          source_present = use_entry || successor_present;
 
-    wire [3:0] source_lowest = source_word & (~source_word + 4'd1);
-    wire [1:0] source_bit    = {source_lowest[3] | source_lowest[2], source_lowest[3] | source_lowest[1]};
-    wire [3:0] source_group  = minus_one(source_next);
-    wire [3:0] source_below  = minus_two(source_next);
+    // Lowest row of the word and the rows after it
+    wire [1:0] source_bit   = {!source_word[0] && !source_word[1] && (source_word[2] || source_word[3]),
+                               !source_word[0] && (source_word[1] || (!source_word[2] && source_word[3]))};
+    wire [3:0] source_rest  = {source_word[3] && (source_word[2] || source_word[1] || source_word[0]),
+                               source_word[2] && (source_word[1] || source_word[0]),
+                               source_word[1] && source_word[0], 1'b0};
+    wire [3:0] source_group = minus_one(source_next);
+    wire [3:0] source_below = minus_two(source_next);
 
+    // A candidate reaches the queue head three cycles after it is emitted,
+    // so eight in flight cover a walker that takes one every cycle. The
+    // limit is tested on bit 3 to keep it off a carry chain.
     reg  [3:0] queued;
-    wire       emit     = order_run && source_present && (queued < QUEUE_LIMIT);
+    wire       emit     = order_run && source_present && !queued[3];
     wire       new_head = emit && !use_entry && entry_last;
 
     always @(posedge clk) begin
         if (order_init) begin
-            pending      <= nonempty;
-            next_select  <= nonempty & (~nonempty + 1'b1);
-            next_present <= |nonempty;
+            pending      <= pending_after;
+            next_select  <= after_lowest;
+            next_present <= |pending_after;
             entry_word        <= 4'd0;
             entry_last        <= 1'b1;
-            successor_select  <= nonempty & (~nonempty + 1'b1);
+            successor_select  <= after_lowest;
             successor_address <= 4'd0;
         end else if (emit) begin
             entry_select      <= source_select;
             entry_next        <= source_next;
-            entry_word        <= source_word & ~source_lowest;
+            entry_word        <= source_rest;
             entry_last        <= source_last;
             successor_select  <= !source_last ? source_select : new_head ? after_lowest : next_select;
             successor_address <= source_last ? 4'd0 : source_next;
@@ -232,12 +249,19 @@ module ht_walker #(
     reg          fetch_valid;
     reg [5:0]    fetch_row;
 
+    // Banks 0 to 2 always take the same address. keep gives each bank its
+    // own copy, because one register would drive the read ports of three
+    // banks in every column, on the path through the bin RAM.
+    (* keep *)
     always @(posedge clk) begin
         if (sweep_load)
             closed_address <= {4{sweep_row}};
         else if (emit)
             closed_address <= {(source_bit == 2'd0) ? source_below : source_group,
                                source_group, source_group, source_group};
+    end
+
+    always @(posedge clk) begin
         fetch_valid  <= emit && !reset;
         fetch_select <= sweep_load ? {NC{1'b1}} : source_select;
         fetch_row    <= {source_group, source_bit};
@@ -257,14 +281,15 @@ module ht_walker #(
     // ---- column select ----
     // Columns not fetched hold zero, so an OR selects the fetched one.
     reg [4*BW-1:0] fetched;
-    reg [4:0]      read_bin_column;
+    reg [COLUMN_BITS-1:0] read_bin_column;
 
     always @(*) begin
         fetched         = {4*BW{1'b0}};
-        read_bin_column = 5'd0;
+        read_bin_column = {COLUMN_BITS{1'b0}};
         for (source = 0; source < NC; source = source + 1) begin
             fetched         = fetched | closed_data[4*BW*source +: 4*BW];
-            read_bin_column = read_bin_column | (read_select[source] ? source[4:0] : 5'd0);
+            read_bin_column = read_bin_column | (read_select[source] ? source[COLUMN_BITS-1:0]
+                                                                      : {COLUMN_BITS{1'b0}});
         end
     end
 
@@ -272,11 +297,10 @@ module ht_walker #(
     wire [1:0]    bank_below  = read_bin_row[1:0] - 2'd1;
     wire [BW-1:0] bin_row     = fetched[BW*bank_row +: BW];
     wire [CW-1:0] bin_below   = fetched[BW*bank_below +: CW];
-    wire [3:0]    count_row   = widen(bin_row[CW-1:0]);
-    wire [3:0]    count_below = (read_bin_row == 6'd0) ? 4'd0 : widen(bin_below);
+    wire [CW-1:0] count_below = (read_bin_row == 6'd0) ? {CW{1'b0}} : bin_below;
 
-    wire [ENTRY_WIDTH-1:0] new_entry = {read_bin_column, read_bin_row, bin_row[BW-1:CW],
-                                        count_row, count_below};
+    // Entries keep the narrow column number and counts of the variant.
+    wire [ENTRY_WIDTH-1:0] new_entry = {read_bin_column, read_bin_row, bin_row, count_below};
 
     // -------------------------------------------------------------------------
     // Candidate queue
@@ -294,15 +318,26 @@ module ht_walker #(
     wire                   head_valid = (queue_write != queue_read);
     wire [ENTRY_WIDTH-1:0] head       = queue[queue_read];
 
-    wire [4:0]    head_column = head[ENTRY_WIDTH-1 -: 5];
-    wire [5:0]    head_row    = head[ENTRY_WIDTH-6 -: 6];
-    wire [NL-1:0] head_map    = head[8 +: NL];
-    wire [3:0]    head_count  = head[7:4];
-    wire [3:0]    head_below  = head[3:0];
-    wire [5:0]    head_first  = (head_count != 4'd0) ? head_row : head_row - 6'd1;
+    wire [4:0]    head_column = widen_column(head[ENTRY_WIDTH-1 -: COLUMN_BITS]);
+    wire [5:0]    head_row    = head[2*CW+NL +: 6];
+    wire [NL-1:0] head_map    = head[2*CW +: NL];
+    wire [3:0]    head_count  = widen(head[CW +: CW]);
+    wire [3:0]    head_below  = widen(head[0 +: CW]);
     wire [3:0]    head_pairs  = {1'b0, head_count[3:1]} + {3'd0, head_count[0]};
     wire [3:0]    below_pairs = {1'b0, head_below[3:1]} + {3'd0, head_below[0]};
-    wire [4:0]    head_total  = {1'b0, head_pairs} + {1'b0, below_pairs};
+    wire [2:0]    head_last   = head_pairs[2:0] - 3'd1;
+
+    // ---- pair counts as flags ----
+    // Decoded from the counts, because compares of the sums would each
+    // take a carry chain.
+    wire head_row_empty   = (head_count == 4'd0);
+    wire head_below_empty = (head_below == 4'd0);
+    wire head_row_one     = (head_count[3:2] == 2'd0) && (head_count[1] ^ head_count[0]);
+    wire head_below_one   = (head_below[3:2] == 2'd0) && (head_below[1] ^ head_below[0]);
+    wire head_row_more    = head_count[3] || head_count[2] || (head_count[1] && head_count[0]);
+
+    wire [5:0]    head_lower  = head_row - 6'd1;
+    wire [5:0]    head_first  = head_row_empty ? head_lower : head_row;
 
     reg [NC-1:0] head_select;
 
@@ -318,7 +353,8 @@ module ht_walker #(
     // ---- rank window ----
     wire [5:0] offset_clamped = (|rank_offset[11:5]) ? 6'd32 : rank_offset[5:0];
     wire [5:0] rank_room      = 6'd32 - offset_clamped;
-    wire [5:0] walk_total     = (candidate_count < {6'd0, rank_room}) ? candidate_count[5:0] : rank_room;
+    wire       count_small    = (candidate_count[11:6] == 6'd0) && (candidate_count[5:0] < rank_room);
+    wire [5:0] walk_total     = count_small ? candidate_count[5:0] : rank_room;
 
     // ---- read deadline ----
     // A read in the next cycle is allowed while the core phase is below
@@ -365,10 +401,11 @@ module ht_walker #(
     reg [NC-1:0] current_select;
     reg [4:0]    current_column;
     reg [5:0]    current_row;
+    reg [5:0]    current_lower;
     reg [NL-1:0] current_map;
     reg [3:0]    current_count;
     reg [3:0]    current_below;
-    reg [3:0]    pairs_row;
+    reg [2:0]    last_pair;
     reg [4:0]    rank;
     reg [5:0]    left;
     reg          allowed;
@@ -381,7 +418,7 @@ module ht_walker #(
     // ---- read of this cycle ----
     reg [17:0] read_word;
     reg [3:0]  row_left;
-    reg [4:0]  all_left;
+    reg [3:0]  below_left;
     reg        read_in_row;
     reg        read_second;
     reg        read_last;
@@ -397,33 +434,54 @@ module ht_walker #(
 
     wire current_full = (current_count == DEPTH) || (current_below == DEPTH);
 
+    // Two pairs left in the lists together. Neither count wraps, because a
+    // read with one pair left is always the last.
+    wire two_left = (row_left == 4'd2 && below_left == 4'd0) || (row_left == 4'd1 && below_left == 4'd1)
+                 || (row_left == 4'd0 && below_left == 4'd2);
+
     wire       bin_first   = read_in_row || read_word[8];
     wire       bin_second  = read_second && (read_in_row || read_word[17]);
     wire [3:0] count_one   = collected + {3'd0, bin_first};
     wire       take_second = bin_second && (count_one != 4'd8);
     wire       misfit      = bin_second && collected_seven && bin_first;
     wire [3:0] count_two   = count_one + {3'd0, take_second};
-    wire       count_eight = (collected_seven && (bin_first || bin_second))
-                          || (collected_six && bin_first && bin_second);
 
-    wire read_stop = count_eight || read_last || !allowed;
-    wire stop      = walker_run && current_valid && (current_fetch ? fetch_stop : read_stop);
+    // ---- stop ----
+    // Factored so that the two flags of the list word, which arrive late,
+    // enter only the last two terms. With six or seven indices collected,
+    // a read can complete eight.
+    wire reading      = walker_run && current_valid && !current_fetch;
+    wire near_eight   = collected_seven || (collected_six && read_second);
+    wire stop_early   = walker_run && current_valid
+                     && (current_fetch ? fetch_stop : (read_last || !allowed || (read_in_row && near_eight)));
+    wire stop_on_data = reading && near_eight;
+    wire data_full    = collected_seven ? (read_word[8] || (read_second && read_word[17]))
+                                        : (read_word[8] && read_word[17]);
+    wire stop         = stop_early || (stop_on_data && data_full);
 
     wire       record_trunc = current_full
-                         || (current_fetch ? (all_left != 5'd0) : (misfit || !read_last));
+                         || (current_fetch ? (row_left != 4'd0 || below_left != 4'd0)
+                                           : (misfit || !read_last));
     wire [3:0] record_count = current_fetch ? 4'd0 : count_two;
+
+    // ---- index slots ----
+    // A read fills slot collected and, with a second index, the slot after
+    // it. The two differ in parity, so every slot picks from one of two
+    // shared bytes and each index bit is a single LUT.
+    wire       slot_write  = walker_run && current_valid && !current_fetch;
+    wire [7:0] first_index = bin_first ? read_word[7:0] : read_word[16:9];
+    wire [7:0] even_index  = collected[0] ? read_word[16:9] : first_index;
+    wire [7:0] odd_index   = collected[0] ? first_index : read_word[16:9];
 
     reg [63:0] indices_next;
     integer    slot;
 
     always @(*) begin
         indices_next = indices;
-        for (slot = 0; slot < 8; slot = slot + 1) begin
-            if (!current_fetch && bin_first && collected == slot[3:0])
-                indices_next[63 - 8*slot -: 8] = read_word[7:0];
-            if (!current_fetch && take_second && count_one == slot[3:0])
-                indices_next[63 - 8*slot -: 8] = read_word[16:9];
-        end
+        for (slot = 0; slot < 8; slot = slot + 1)
+            if (slot_write && ((bin_first && collected == slot[3:0])
+                           || (take_second && count_one == slot[3:0])))
+                indices_next[63 - 8*slot -: 8] = slot[0] ? odd_index : even_index;
     end
 
     // ---- next candidate ----
@@ -434,8 +492,13 @@ module ht_walker #(
 
     wire [5:0] limit_now   = pair_limit(rank[4:1]);
     wire [5:0] limit_next  = pair_limit_after(rank);
-    wire       allow_now   = (core_phase < limit_now)  && (room > 7'sd0);
-    wire       allow_next  = (core_phase < limit_next) && (room >= 7'sd0);
+    wire       room_left   = !room[6];
+
+    // One decrement serves the pop and the read cycles. pop_next only
+    // selects its result, which keeps it off the carry chain.
+    wire signed [6:0] room_down = room - 7'sd1;
+    wire       allow_now   = (core_phase < limit_now)  && room_left && (room[5:0] != 6'd0);
+    wire       allow_next  = (core_phase < limit_next) && room_left;
     wire       pop_allowed = walker_start || allow_next;
 
     always @(posedge clk) begin
@@ -497,24 +560,25 @@ module ht_walker #(
                 current_select  <= head_select;
                 current_column  <= head_column;
                 current_row     <= head_row;
+                current_lower   <= head_lower;
                 current_map     <= head_map;
                 current_count   <= head_count;
                 current_below   <= head_below;
-                pairs_row       <= head_pairs;
+                last_pair       <= head_last;
                 rank            <= walker_start ? rank_offset[4:0] : rank + 5'd1;
                 left            <= walker_start ? walk_total - 6'd1 : left - {5'd0, next_loaded};
                 room            <= walker_start ? 7'sd36 - $signed({1'b0, walk_total})
-                                                : room - {6'd0, !next_loaded};
+                                 : next_loaded  ? room : room_down;
                 allowed         <= pop_allowed;
-                fetch_stop      <= !(pop_allowed && head_total != 5'd0);
+                fetch_stop      <= !pop_allowed || (head_row_empty && head_below_empty);
                 row_left        <= head_pairs;
-                all_left        <= head_total;
-                read_in_row     <= (head_count != 4'd0);
-                read_second     <= (head_count != 4'd0) ? (head_count > 4'd1) : (head_below > 4'd1);
-                read_last       <= (head_total == 5'd1);
-                issue_in_row    <= (head_pairs > 4'd1);
-                issue_row       <= (head_pairs > 4'd1) ? head_row : head_row - 6'd1;
-                issue_pair      <= (head_pairs == 4'd1) ? 3'd0 : 3'd1;
+                below_left      <= below_pairs;
+                read_in_row     <= !head_row_empty;
+                read_second     <= head_row_empty ? (|head_below[3:1]) : (|head_count[3:1]);
+                read_last       <= (head_row_one && head_below_empty) || (head_row_empty && head_below_one);
+                issue_in_row    <= head_row_more;
+                issue_row       <= head_row_more ? head_row : head_lower;
+                issue_pair      <= head_row_one ? 3'd0 : 3'd1;
                 collected       <= 4'd0;
                 collected_six   <= 1'b0;
                 collected_seven <= 1'b0;
@@ -523,21 +587,22 @@ module ht_walker #(
                     readout_late <= 1'b1;
             end else if (walker_run && current_valid) begin
                 current_fetch <= 1'b0;
-                room          <= room - 7'sd1;
+                room          <= room_down;
                 allowed       <= allow_now;
 
                 if (!current_fetch) begin
                     row_left    <= (row_left != 4'd0) ? row_left - 4'd1 : 4'd0;
-                    all_left    <= all_left - 5'd1;
-                    read_in_row <= (row_left > 4'd1);
-                    read_second <= (row_left > 4'd1) ? !(row_left == 4'd2 && current_count[0])
-                                                     : !(all_left == 5'd2 && current_below[0]);
-                    read_last   <= (all_left == 5'd2);
+                    if (row_left == 4'd0)
+                        below_left <= below_left - 4'd1;
+                    read_in_row <= |row_left[3:1];
+                    read_second <= (|row_left[3:1]) ? !(row_left == 4'd2 && current_count[0])
+                                                     : !(two_left && current_below[0]);
+                    read_last   <= two_left;
                 end
 
-                if (issue_in_row && ({1'b0, issue_pair} + 4'd1 == pairs_row)) begin
+                if (issue_in_row && (issue_pair == last_pair)) begin
                     issue_in_row <= 1'b0;
-                    issue_row    <= current_row - 6'd1;
+                    issue_row    <= current_lower;
                     issue_pair   <= 3'd0;
                 end else begin
                     issue_pair   <= issue_pair + 3'd1;
