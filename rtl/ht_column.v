@@ -16,7 +16,7 @@ module ht_column #(
     input  wire                                 positive,
     input  wire [7:0]                           right_row,
     output reg  [7:0]                           left_row,
-    input  wire [((VARIANT != 0) ? 8 : 6)-1:0]  layer_bit,
+    input  wire [((VARIANT != 0) ? 8 : 6)-1:0]  layer_ahead,
     input  wire [7:0]                           stub_index,
     input  wire                                 fill_parity_ahead,
     input  wire [((VARIANT != 0) ? 2 : 4)-1:0]  generation_ahead,
@@ -26,8 +26,8 @@ module ht_column #(
     input  wire                                 sweep_read,
     input  wire                                 sweep_shift,
     input  wire                                 sweep_first,
-    input  wire [3:0]                           threshold_room,
-    input  wire                                 enable,
+    input  wire [3:0]                           threshold_room_ahead,
+    input  wire                                 enable_ahead,
     input  wire                                 fetch_select,
     input  wire [9:0]                           list_address,
     input  wire                                 list_select,
@@ -122,18 +122,25 @@ module ht_column #(
     // Accumulator
     // =========================================================================
 
-    // Buffer state arrives one cycle early and is registered here, because
-    // the engine-wide nets are too long for the read-modify-write cycle.
-    // keep stops synthesis from merging the copies of all columns.
+    // Buffer state, layer bit and threshold arrive one cycle early and are
+    // registered here, because the engine-wide nets are too long and too
+    // congested for the read-modify-write cycle. keep stops synthesis from
+    // merging the copies of all columns.
     reg            fill_parity;
     reg [2*GW-1:0] generation;
     reg [2*GW-1:0] write_generation;
+    reg [NL-1:0]   layer_bit;
+    reg [3:0]      threshold_room;
+    reg            enable;
 
     (* keep *)
     always @(posedge clk) begin
         fill_parity      <= fill_parity_ahead;
         generation       <= generation_ahead;
         write_generation <= write_generation_ahead;
+        layer_bit        <= layer_ahead;
+        threshold_room   <= threshold_room_ahead;
+        enable           <= enable_ahead;
     end
 
     // Each bin holds {generation, map, count} and reads as empty unless its
@@ -151,19 +158,27 @@ module ht_column #(
             wire [3:0] fill_row   = fill_address[4*b +: 4];
             wire [3:0] closed_row = closed_address[4*b +: 4];
 
+            // Each bank has its own copy of the parity, which drives about
+            // forty loads a bank
+            reg bank_parity;
+
+            (* keep *)
+            always @(posedge clk)
+                bank_parity <= fill_parity_ahead;
+
             // ---- buffers by parity ----
             wire [GW+BW-1:0] data0;
             wire [GW+BW-1:0] data1;
             wire [BW-1:0]    write_bin0;
             wire [BW-1:0]    write_bin1;
             wire             closed_hit;
-            wire [3:0]       address0 = fill_parity ? closed_row : fill_row;
-            wire [3:0]       address1 = fill_parity ? fill_row : closed_row;
+            wire [3:0]       address0 = bank_parity ? closed_row : fill_row;
+            wire [3:0]       address1 = bank_parity ? fill_row : closed_row;
             wire             scrub    = sweep_read && !closed_hit;
 
             ht_bin_ram #(.WIDTH (GW + BW)) u_buffer0 (
                 .clk           (clk),
-                .write         (fill_parity ? scrub : touch[b]),
+                .write         (bank_parity ? scrub : touch[b]),
                 .write_address (address0),
                 .write_data    ({write_generation[GW-1:0], write_bin0}),
                 .read_address  (address0),
@@ -172,7 +187,7 @@ module ht_column #(
 
             ht_bin_ram #(.WIDTH (GW + BW)) u_buffer1 (
                 .clk           (clk),
-                .write         (fill_parity ? touch[b] : scrub),
+                .write         (bank_parity ? touch[b] : scrub),
                 .write_address (address1),
                 .write_data    ({write_generation[GW +: GW], write_bin1}),
                 .read_address  (address1),
@@ -187,12 +202,12 @@ module ht_column #(
             wire [BW-1:0] bin0  = hit0 ? data0[BW-1:0] : {BW{1'b0}};
             wire [BW-1:0] bin1  = hit1 ? data1[BW-1:0] : {BW{1'b0}};
 
-            assign closed_hit = fill_parity ? hit0 : hit1;
+            assign closed_hit = bank_parity ? hit0 : hit1;
 
             // ---- read-modify-write ----
             wire [CW-1:0] count0     = bin0[CW-1:0];
             wire [CW-1:0] count1     = bin1[CW-1:0];
-            wire [CW-1:0] count      = fill_parity ? count1 : count0;
+            wire [CW-1:0] count      = bank_parity ? count1 : count0;
 
             // A single generation bit cannot tell a stale bin from a cleared
             // one, so in B the closed buffer is written with zero data. The
@@ -201,12 +216,12 @@ module ht_column #(
                 wire increment0 = list_bank[b] && !(&count0);
                 wire increment1 = list_bank[b] && !(&count1);
 
-                assign write_bin0 = fill_parity ? {BW{1'b0}}
+                assign write_bin0 = bank_parity ? {BW{1'b0}}
                                   : {bin0[BW-1:CW] | layer_bit, count0 + {{(CW-1){1'b0}}, increment0}};
-                assign write_bin1 = fill_parity ? {bin1[BW-1:CW] | layer_bit, count1 + {{(CW-1){1'b0}}, increment1}}
+                assign write_bin1 = bank_parity ? {bin1[BW-1:CW] | layer_bit, count1 + {{(CW-1){1'b0}}, increment1}}
                                   : {BW{1'b0}};
             end else begin : g_update
-                wire [NL-1:0] fill_map  = fill_parity ? bin1[BW-1:CW] : bin0[BW-1:CW];
+                wire [NL-1:0] fill_map  = bank_parity ? bin1[BW-1:CW] : bin0[BW-1:CW];
                 wire          increment = list_bank[b] && !(&count);
 
                 assign write_bin0 = {fill_map | layer_bit, count + {{(CW-1){1'b0}}, increment}};
@@ -231,7 +246,7 @@ module ht_column #(
                 if (!fetch_select || !closed_hit)
                     closed_data[BW*b +: BW] <= {BW{1'b0}};
                 else
-                    closed_data[BW*b +: BW] <= fill_parity ? data0[BW-1:0] : data1[BW-1:0];
+                    closed_data[BW*b +: BW] <= bank_parity ? data0[BW-1:0] : data1[BW-1:0];
             end
 
             wire [BW-1:0] closed_bin = closed_data[BW*b +: BW];

@@ -218,15 +218,15 @@ module ht_engine #(
         index_1      <= {taken_link, 5'd0} + {4'd0, taken_link, 1'b0} + {2'd0, taken_position};
     end
 
-    reg       line_valid_2;
-    reg       positive_2;
-    reg [2:0] layer_2;
-    reg [7:0] index_2;
+    reg          line_valid_2;
+    reg          positive_2;
+    reg [NL-1:0] layer_ahead;
+    reg [7:0]    index_2;
 
     always @(posedge clk) begin
         line_valid_2 <= line_valid_1;
         positive_2   <= positive_1;
-        layer_2      <= layer_1;
+        layer_ahead  <= {{(NL-1){1'b0}}, 1'b1} << layer_1;
         index_2      <= index_1;
     end
 
@@ -257,23 +257,22 @@ module ht_engine #(
     reg       sweep_read;
     reg       sweep_shift;
     reg       sweep_first;
-    reg [3:0] threshold_room;
-    reg       enable_used;
 
     always @(posedge clk) begin
         if (reset) begin
             sweep_read  <= 1'b0;
             sweep_shift <= 1'b0;
             sweep_first <= 1'b0;
-            enable_used <= 1'b0;
         end else begin
             sweep_read  <= (core_phase >= 6'd61) || (core_phase <= 6'd15);
             sweep_shift <= (core_phase == 6'd62) || (core_phase <= 6'd14);
             sweep_first <= (core_phase == 6'd62);
-            enable_used <= enable;
         end
-        threshold_room <= (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
     end
+
+    // Registered in every column
+    wire [3:0] threshold_room_ahead = (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
+    wire       enable_ahead         = enable && !reset;
 
     // ---- buffer generations ----
     // Not reset, because the bins in distributed RAM keep their generation
@@ -311,14 +310,12 @@ module ht_engine #(
         fill_parity            <= fill_parity_ahead;
     end
 
-    // ---- accumulator and list inputs ----
-    reg [NL-1:0] layer_bit;
+    // ---- list inputs ----
     reg [7:0]    index_3;
     reg [7:0]    index_4;
     reg [7:0]    index_5;
 
     always @(posedge clk) begin
-        layer_bit  <= {{(NL-1){1'b0}}, 1'b1} << layer_2;
         index_3    <= index_2;
         index_4    <= index_3;
         index_5    <= index_4;
@@ -359,7 +356,7 @@ module ht_engine #(
                 .positive          (positive_2),
                 .right_row         (edge_rows[8*column + 8 +: 8]),
                 .left_row          (edge_rows[8*column +: 8]),
-                .layer_bit         (layer_bit),
+                .layer_ahead       (layer_ahead),
                 .stub_index        (index_5),
                 .fill_parity_ahead (fill_parity_ahead),
                 .generation_ahead       (generation_ahead),
@@ -368,8 +365,8 @@ module ht_engine #(
                 .sweep_read        (sweep_read),
                 .sweep_shift       (sweep_shift),
                 .sweep_first       (sweep_first),
-                .threshold_room    (threshold_room),
-                .enable            (enable_used),
+                .threshold_room_ahead (threshold_room_ahead),
+                .enable_ahead      (enable_ahead),
                 .fetch_select      (fetch_select[column]),
                 .list_address      (list_address),
                 .list_select       (list_select[column]),
