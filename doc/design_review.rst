@@ -7,10 +7,11 @@ avarua-ht Design Review
 
 The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources, pins and
-latency. A second review of the plan added the cases R11 to R14, and the
-cases R15 to R19 were found while the specification was derived. Every
-finding below shows its failing case, its severity, the fix in the
-specification (or the reason for none) and the test or run that covers it.
+latency. A second review of the plan added the cases R11 to R14. The cases
+R15 to R19 were found while the specification was derived, and R20 in the
+first full-size routing. Every finding below shows its failing case, its
+severity, the fix in the specification (or the reason for none) and the test
+or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
 or of the model tests in ``tests/``; "open" means that no test exercises the
 finding yet. Section 3 gives the result of each.
@@ -170,6 +171,20 @@ specification.
      - Such a header is type 5, the frame is discarded and counted as a CRC
        error (3.6, 5.2).
      - open
+   * - R20
+     - Thirteen clocks need the global network, and nine of them (core,
+       SRAM, transmit word, six receive word) clock block RAM. nextpnr
+       serves block RAM and multiplier clocks from global networks 0 to 7
+       only and hands networks out smallest clock first, so the four
+       flip-flop-only clocks took networks 0 to 3 and the core, SRAM and
+       link 0, 4 and 5 word clocks were left without any routing while the
+       router reported success.
+     - major
+     - Link 5 keeps its match history and a 64-entry crossing FIFO in
+       distributed RAM (3.6), so eight clocks drive block RAM. The five
+       flip-flop-only clocks get DCCA buffers in the RTL, which nextpnr
+       serves last, so they take networks 8 to 12 (pinout, global clocks).
+     - post-route load check of ``make pnr``
 
 3. Results
 ==========
@@ -205,4 +220,7 @@ R16      ``full_zordered`` passes in A and B
 R17      ``full_list`` passes in A and B
 R18      latency check and ``over_32`` pass
 R19      ``crc_error`` (stub count 40 on link 4) passes in A and B
+R20      found by the post-route load check on B (commit c8030d7, static
+         placer, seed 3, router1): 35,362 clock loads without routing; the
+         run with the fix is in ``runs/2026-12-21-full-static.md``
 =======  ==================================================================

@@ -161,6 +161,33 @@ the receive word clocks, because a fabric load on a forwarded-clock pin moves
 its edge clock or PLL input onto a global clock (section 2.2). For links 1 and
 3 that word clock comes from a PLL, which may keep running without an input.
 
+2.4 Global clock networks
+-------------------------
+
+Thirteen clocks run on the global network. nextpnr 0.11.1 routes block RAM,
+multiplier and other non-slice clock loads from global networks 0 to 7 only,
+and slice and I/O logic clocks from any of the sixteen. It hands networks out
+in reverse order of the DCCA buffers, smallest clock first for the buffers it
+inserts itself, and leaves a clock with block RAM loads unrouted, without an
+error, once networks 0 to 7 are taken. The clocks are therefore split as
+follows.
+
+==============================  ========  ==========================  ========
+Clock                           Loads     Buffer                      Network
+==============================  ========  ==========================  ========
+core, SRAM, transmit word,      block     inserted by nextpnr         0 to 7
+receive word of links 0 to 4    RAM
+receive bit of links 1 and 3,   slices,   DCCA in the RTL             8 to 12
+transmit bit, monitor, receive  I/O
+word of link 5                  logic
+==============================  ========  ==========================  ========
+
+Link 5 keeps its match history and its crossing FIFO in distributed RAM for
+this reason (specification section 3.6). A DCCA placed in the RTL is served
+after the ones that nextpnr inserts, so the five flip-flop-only clocks take
+networks 8 and up. ``flow/post_route_checks.py`` fails a run in which any
+clock load has no routing.
+
 3 Timing constraints
 ====================
 

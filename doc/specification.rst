@@ -262,7 +262,10 @@ frame, and the new frame is written from its header on, so a late frame that
 the sender cut short leaves a partial frame that the router discards.
 
 The FIFO is one 512 x 72 memory (two DP16KD) with Gray-coded pointers and
-two-flop synchronizers on both sides. Its write side is in the receive word
+two-flop synchronizers on both sides. Link 5 holds a 64-entry FIFO and its
+match history in distributed RAM instead, so that its word clock drives no
+block RAM (pinout, global clock networks); 64 entries hold more than a slot
+and a half of words. Its write side is in the receive word
 domain and its read side in the core domain. The two sides are reset together
 (section 10.2). A word is readable in the core domain at most 3 core cycles
 after its FIFO write. The receiver writes a word at most 5 receive word cycles

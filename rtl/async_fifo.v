@@ -5,8 +5,9 @@
 `default_nettype none
 
 module async_fifo #(
-    parameter integer WIDTH      = 51,
-    parameter integer ADDR_BITS  = 9
+    parameter integer WIDTH       = 51,
+    parameter integer ADDR_BITS   = 9,
+    parameter integer DISTRIBUTED = 0
 ) (
     input  wire             write_clk,
     input  wire             write_reset,
@@ -60,7 +61,6 @@ module async_fifo #(
         end
     endfunction
 
-    reg [WIDTH-1:0]   memory [0:DEPTH-1];
     reg [ADDR_BITS:0] write_gray;
     reg [ADDR_BITS:0] read_gray;
 
@@ -93,10 +93,6 @@ module async_fifo #(
 
     assign full = full_flag;
 
-    always @(posedge write_clk) begin
-        if (write_accept)
-            memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
-    end
 
     always @(posedge write_clk) begin
         if (write_reset) begin
@@ -135,11 +131,37 @@ module async_fifo #(
     // Head pointer and valid flag
     wire [ADDR_BITS:0] read_next = increment(read_pointer, head_pop && head_valid);
 
+    // -------------------------------------------------------------------------
+    // Memory
+    // -------------------------------------------------------------------------
+
     // The memory is read at the next head address in every cycle, so an entry
     // is already on the output when its pointer arrives through the
-    // synchronizer two cycles after the write.
-    always @(posedge read_clk)
-        read_data <= memory[read_next[ADDR_BITS-1:0]];
+    // synchronizer two cycles after the write. In distributed RAM the write
+    // clock reaches only slice clock inputs, which nextpnr can serve from any
+    // of the sixteen global networks.
+    generate
+        if (DISTRIBUTED != 0) begin : g_distributed
+            (* ram_style = "distributed" *)
+            reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge write_clk)
+                if (write_accept)
+                    memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+
+            always @(posedge read_clk)
+                read_data <= memory[read_next[ADDR_BITS-1:0]];
+        end else begin : g_block
+            reg [WIDTH-1:0] memory [0:DEPTH-1];
+
+            always @(posedge write_clk)
+                if (write_accept)
+                    memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+
+            always @(posedge read_clk)
+                read_data <= memory[read_next[ADDR_BITS-1:0]];
+        end
+    endgenerate
 
     always @(posedge read_clk) begin
         if (read_reset) begin

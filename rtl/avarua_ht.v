@@ -258,9 +258,14 @@ module avarua_ht #(
     genvar link;
     generate
         for (link = 0; link < 6; link = link + 1) begin : g_receiver
+            // Link 5 keeps its history and crossing FIFO in distributed RAM.
+            // nextpnr serves block RAM clocks from eight global networks only,
+            // and the core, SRAM, transmit word and other five link clocks
+            // already take all eight.
             link_receiver #(
-                .VARIANT (VARIANT),
-                .LINK    (link)
+                .VARIANT     (VARIANT),
+                .LINK        (link),
+                .DISTRIBUTED ((link == 5) ? 1 : 0)
             ) u_receiver (
                 .rx_clk_pin       (rx_clk[link]),
                 .rx_data_pins     (rx_data[4*link +: 4]),

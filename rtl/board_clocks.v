@@ -19,6 +19,9 @@ module board_clocks #(
     output wire tx_pll_locked
 );
 
+    wire tx_bit_source;
+    wire monitor_source;
+
     // -------------------------------------------------------------------------
     // Core and SRAM PLL (upper right)
     // -------------------------------------------------------------------------
@@ -96,7 +99,7 @@ module board_clocks #(
         .INTFB_WAKE      ("DISABLED")
     ) u_tx_pll (
         .CLKI            (bunch_clk),
-        .CLKFB           (tx_bit_clk),
+        .CLKFB           (tx_bit_source),
         .RST             (1'b0),
         .STDBY           (1'b0),
         .PHASESEL1       (1'b0),
@@ -109,7 +112,7 @@ module board_clocks #(
         .ENCLKOS         (1'b0),
         .ENCLKOS2        (1'b0),
         .ENCLKOS3        (1'b0),
-        .CLKOP           (tx_bit_clk),
+        .CLKOP           (tx_bit_source),
         .CLKOS           (tx_word_clk),
         .CLKOS2          (),
         .CLKOS3          (),
@@ -126,7 +129,28 @@ module board_clocks #(
     OSCG #(
         .DIV (MONITOR_DIV)
     ) u_monitor_oscillator (
-        .OSC (monitor_clk)
+        .OSC (monitor_source)
+    );
+
+    // -------------------------------------------------------------------------
+    // Clock buffers of the flip-flop-only clocks
+    // -------------------------------------------------------------------------
+
+    // nextpnr routes only eight global networks to block RAM and multiplier
+    // clocks, and hands out global networks in reverse order of their buffers.
+    // Buffers placed here come last, so these clocks, which drive no block
+    // RAM, take the upper eight networks and leave the lower eight to the
+    // clocks that do.
+    DCCA u_tx_bit_buffer (
+        .CLKI (tx_bit_source),
+        .CE   (1'b1),
+        .CLKO (tx_bit_clk)
+    );
+
+    DCCA u_monitor_buffer (
+        .CLKI (monitor_source),
+        .CE   (1'b1),
+        .CLKO (monitor_clk)
     );
 
 endmodule

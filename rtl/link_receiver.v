@@ -5,8 +5,9 @@
 `default_nettype none
 
 module link_receiver #(
-    parameter integer VARIANT = 0,
-    parameter integer LINK    = 0
+    parameter integer VARIANT     = 0,
+    parameter integer LINK        = 0,
+    parameter integer DISTRIBUTED = 0
 ) (
     input  wire        rx_clk_pin,
     input  wire [3:0]  rx_data_pins,
@@ -52,7 +53,8 @@ module link_receiver #(
     wire [15:0] lane_bits;
 
     rx_capture #(
-        .LINK            (LINK)
+        .LINK            (LINK),
+        .DISTRIBUTED     (DISTRIBUTED)
     ) u_capture (
         .rx_clk_pin      (rx_clk_pin),
         .rx_data_pins    (rx_data_pins),
@@ -229,58 +231,90 @@ module link_receiver #(
             history_read <= (history_read == LAST_POSITION) ? 7'd0 : increment(history_read);
     end
 
-    wire [35:0] history_in = {19'd0, lane_match[15:8], 1'b0, lane_match[7:0]};
-    wire [35:0] history_out;
+    generate
+        if (DISTRIBUTED != 0) begin : g_distributed_history
 
-    PDPW16KD #(
-        .DATA_WIDTH_W (36),
-        .DATA_WIDTH_R (36),
-        .REGMODE      ("OUTREG"),
-        .RESETMODE    ("SYNC"),
-        .CSDECODE_W   ("0b000"),
-        .CSDECODE_R   ("0b000"),
-        .GSR          ("DISABLED")
-    ) u_history (
-        .DI35 (history_in[35]), .DI34 (history_in[34]), .DI33 (history_in[33]), .DI32 (history_in[32]),
-        .DI31 (history_in[31]), .DI30 (history_in[30]), .DI29 (history_in[29]), .DI28 (history_in[28]),
-        .DI27 (history_in[27]), .DI26 (history_in[26]), .DI25 (history_in[25]), .DI24 (history_in[24]),
-        .DI23 (history_in[23]), .DI22 (history_in[22]), .DI21 (history_in[21]), .DI20 (history_in[20]),
-        .DI19 (history_in[19]), .DI18 (history_in[18]), .DI17 (history_in[17]), .DI16 (history_in[16]),
-        .DI15 (history_in[15]), .DI14 (history_in[14]), .DI13 (history_in[13]), .DI12 (history_in[12]),
-        .DI11 (history_in[11]), .DI10 (history_in[10]), .DI9  (history_in[9]),  .DI8  (history_in[8]),
-        .DI7  (history_in[7]),  .DI6  (history_in[6]),  .DI5  (history_in[5]),  .DI4  (history_in[4]),
-        .DI3  (history_in[3]),  .DI2  (history_in[2]),  .DI1  (history_in[1]),  .DI0  (history_in[0]),
-        .ADW8 (1'b0),        .ADW7 (1'b0),        .ADW6 (position[6]),
-        .ADW5 (position[5]), .ADW4 (position[4]), .ADW3 (position[3]),
-        .ADW2 (position[2]), .ADW1 (position[1]), .ADW0 (position[0]),
-        .BE3  (1'b0), .BE2 (1'b0), .BE1 (1'b1), .BE0 (1'b1),
-        .CEW  (1'b1),
-        .CLKW (word_clk),
-        .CSW2 (1'b0), .CSW1 (1'b0), .CSW0 (1'b0),
-        .ADR13 (1'b0),            .ADR12 (1'b0),            .ADR11 (history_read[6]),
-        .ADR10 (history_read[5]), .ADR9  (history_read[4]), .ADR8  (history_read[3]),
-        .ADR7  (history_read[2]), .ADR6  (history_read[1]), .ADR5  (history_read[0]),
-        .ADR4  (1'b0), .ADR3 (1'b0), .ADR2 (1'b0), .ADR1 (1'b0), .ADR0 (1'b0),
-        .CER  (1'b1),
-        .OCER (1'b1),
-        .CLKR (word_clk),
-        .CSR2 (1'b0), .CSR1 (1'b0), .CSR0 (1'b0),
-        .RST  (1'b0),
-        .DO35 (history_out[35]), .DO34 (history_out[34]), .DO33 (history_out[33]), .DO32 (history_out[32]),
-        .DO31 (history_out[31]), .DO30 (history_out[30]), .DO29 (history_out[29]), .DO28 (history_out[28]),
-        .DO27 (history_out[27]), .DO26 (history_out[26]), .DO25 (history_out[25]), .DO24 (history_out[24]),
-        .DO23 (history_out[23]), .DO22 (history_out[22]), .DO21 (history_out[21]), .DO20 (history_out[20]),
-        .DO19 (history_out[19]), .DO18 (history_out[18]), .DO17 (history_out[17]), .DO16 (history_out[16]),
-        .DO15 (history_out[15]), .DO14 (history_out[14]), .DO13 (history_out[13]), .DO12 (history_out[12]),
-        .DO11 (history_out[11]), .DO10 (history_out[10]), .DO9  (history_out[9]),  .DO8  (history_out[8]),
-        .DO7  (history_out[7]),  .DO6  (history_out[6]),  .DO5  (history_out[5]),  .DO4  (history_out[4]),
-        .DO3  (history_out[3]),  .DO2  (history_out[2]),  .DO1  (history_out[1]),  .DO0  (history_out[0])
-    );
+            // Same two-cycle read as the block RAM with its output register
+            (* ram_style = "distributed" *)
+            reg [15:0] history [0:127];
+            reg [15:0] history_read_data;
+            reg [15:0] history_out;
 
-    assign lane_previous = {history_out[16:9], history_out[7:0]};
+            integer entry;
 
-    // Upper half of the history word is unused
-    wire unused_history = ^{history_out[35:17], history_out[8]};
+            initial begin
+                for (entry = 0; entry < 128; entry = entry + 1)
+                    history[entry] = 16'd0;
+                history_read_data = 16'd0;
+                history_out       = 16'd0;
+            end
+
+            always @(posedge word_clk) begin
+                history[position]  <= lane_match;
+                history_read_data  <= history[history_read];
+                history_out        <= history_read_data;
+            end
+
+            assign lane_previous = history_out;
+
+        end else begin : g_block_history
+
+        wire [35:0] history_in = {19'd0, lane_match[15:8], 1'b0, lane_match[7:0]};
+        wire [35:0] history_out;
+
+        PDPW16KD #(
+            .DATA_WIDTH_W (36),
+            .DATA_WIDTH_R (36),
+            .REGMODE      ("OUTREG"),
+            .RESETMODE    ("SYNC"),
+            .CSDECODE_W   ("0b000"),
+            .CSDECODE_R   ("0b000"),
+            .GSR          ("DISABLED")
+        ) u_history (
+            .DI35 (history_in[35]), .DI34 (history_in[34]), .DI33 (history_in[33]), .DI32 (history_in[32]),
+            .DI31 (history_in[31]), .DI30 (history_in[30]), .DI29 (history_in[29]), .DI28 (history_in[28]),
+            .DI27 (history_in[27]), .DI26 (history_in[26]), .DI25 (history_in[25]), .DI24 (history_in[24]),
+            .DI23 (history_in[23]), .DI22 (history_in[22]), .DI21 (history_in[21]), .DI20 (history_in[20]),
+            .DI19 (history_in[19]), .DI18 (history_in[18]), .DI17 (history_in[17]), .DI16 (history_in[16]),
+            .DI15 (history_in[15]), .DI14 (history_in[14]), .DI13 (history_in[13]), .DI12 (history_in[12]),
+            .DI11 (history_in[11]), .DI10 (history_in[10]), .DI9  (history_in[9]),  .DI8  (history_in[8]),
+            .DI7  (history_in[7]),  .DI6  (history_in[6]),  .DI5  (history_in[5]),  .DI4  (history_in[4]),
+            .DI3  (history_in[3]),  .DI2  (history_in[2]),  .DI1  (history_in[1]),  .DI0  (history_in[0]),
+            .ADW8 (1'b0),        .ADW7 (1'b0),        .ADW6 (position[6]),
+            .ADW5 (position[5]), .ADW4 (position[4]), .ADW3 (position[3]),
+            .ADW2 (position[2]), .ADW1 (position[1]), .ADW0 (position[0]),
+            .BE3  (1'b0), .BE2 (1'b0), .BE1 (1'b1), .BE0 (1'b1),
+            .CEW  (1'b1),
+            .CLKW (word_clk),
+            .CSW2 (1'b0), .CSW1 (1'b0), .CSW0 (1'b0),
+            .ADR13 (1'b0),            .ADR12 (1'b0),            .ADR11 (history_read[6]),
+            .ADR10 (history_read[5]), .ADR9  (history_read[4]), .ADR8  (history_read[3]),
+            .ADR7  (history_read[2]), .ADR6  (history_read[1]), .ADR5  (history_read[0]),
+            .ADR4  (1'b0), .ADR3 (1'b0), .ADR2 (1'b0), .ADR1 (1'b0), .ADR0 (1'b0),
+            .CER  (1'b1),
+            .OCER (1'b1),
+            .CLKR (word_clk),
+            .CSR2 (1'b0), .CSR1 (1'b0), .CSR0 (1'b0),
+            .RST  (1'b0),
+            .DO35 (history_out[35]), .DO34 (history_out[34]), .DO33 (history_out[33]), .DO32 (history_out[32]),
+            .DO31 (history_out[31]), .DO30 (history_out[30]), .DO29 (history_out[29]), .DO28 (history_out[28]),
+            .DO27 (history_out[27]), .DO26 (history_out[26]), .DO25 (history_out[25]), .DO24 (history_out[24]),
+            .DO23 (history_out[23]), .DO22 (history_out[22]), .DO21 (history_out[21]), .DO20 (history_out[20]),
+            .DO19 (history_out[19]), .DO18 (history_out[18]), .DO17 (history_out[17]), .DO16 (history_out[16]),
+            .DO15 (history_out[15]), .DO14 (history_out[14]), .DO13 (history_out[13]), .DO12 (history_out[12]),
+            .DO11 (history_out[11]), .DO10 (history_out[10]), .DO9  (history_out[9]),  .DO8  (history_out[8]),
+            .DO7  (history_out[7]),  .DO6  (history_out[6]),  .DO5  (history_out[5]),  .DO4  (history_out[4]),
+            .DO3  (history_out[3]),  .DO2  (history_out[2]),  .DO1  (history_out[1]),  .DO0  (history_out[0])
+        );
+
+            assign lane_previous = {history_out[16:9], history_out[7:0]};
+
+            // Upper half of the history word is unused
+            wire unused_history = ^{history_out[35:17], history_out[8]};
+
+        end
+    endgenerate
+
 
     // -------------------------------------------------------------------------
     // Frame
@@ -321,7 +355,8 @@ module link_receiver #(
 
     async_fifo #(
         .WIDTH        (51),
-        .ADDR_BITS    (9)
+        .ADDR_BITS    ((DISTRIBUTED != 0) ? 6 : 9),
+        .DISTRIBUTED  (DISTRIBUTED)
     ) u_fifo (
         .write_clk    (word_clk),
         .write_reset  (write_reset),

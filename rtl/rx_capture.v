@@ -5,7 +5,8 @@
 `default_nettype none
 
 module rx_capture #(
-    parameter integer LINK = 0
+    parameter integer LINK        = 0,
+    parameter integer DISTRIBUTED = 0
 ) (
     input  wire        rx_clk_pin,
     input  wire [3:0]  rx_data_pins,
@@ -52,6 +53,7 @@ module rx_capture #(
             // -----------------------------------------------------------------
 
             wire bit_clk;
+            wire pll_bit_clk;
 
             // Every output uses CPHASE = DIV - 1, which is zero phase offset.
             /* verilator lint_off PINCONNECTEMPTY */
@@ -78,7 +80,7 @@ module rx_capture #(
                 .INTFB_WAKE      ("DISABLED")
             ) u_pll (
                 .CLKI            (rx_clk_pin),
-                .CLKFB           (bit_clk),
+                .CLKFB           (pll_bit_clk),
                 .RST             (1'b0),
                 .STDBY           (1'b0),
                 .PHASESEL1       (1'b0),
@@ -91,7 +93,7 @@ module rx_capture #(
                 .ENCLKOS         (1'b0),
                 .ENCLKOS2        (1'b0),
                 .ENCLKOS3        (1'b0),
-                .CLKOP           (bit_clk),
+                .CLKOP           (pll_bit_clk),
                 .CLKOS           (word_clk),
                 .CLKOS2          (),
                 .CLKOS3          (),
@@ -101,6 +103,14 @@ module rx_capture #(
                 .CLKINTFB        ()
             );
             /* verilator lint_on PINCONNECTEMPTY */
+
+            // The bit clock drives no block RAM, so its buffer is placed here
+            // to keep it off the lower global networks (board_clocks.v).
+            DCCA u_bit_buffer (
+                .CLKI (pll_bit_clk),
+                .CE   (1'b1),
+                .CLKO (bit_clk)
+            );
 
             // -----------------------------------------------------------------
             // Capture and gearbox
@@ -172,14 +182,29 @@ module rx_capture #(
                 .ECLKO (edge_clk)
             );
 
+            wire divided_clk;
+
             CLKDIVF #(
                 .DIV     ("2.0")
             ) u_divider (
                 .CLKI    (edge_clk),
                 .RST     (1'b0),
                 .ALIGNWD (1'b0),
-                .CDIVX   (word_clk)
+                .CDIVX   (divided_clk)
             );
+
+            // A receiver with distributed memories drives no block RAM, so its
+            // word clock is buffered here like the other flip-flop-only
+            // clocks (board_clocks.v).
+            if (DISTRIBUTED != 0) begin : g_buffer
+                DCCA u_word_buffer (
+                    .CLKI (divided_clk),
+                    .CE   (1'b1),
+                    .CLKO (word_clk)
+                );
+            end else begin : g_plain
+                assign word_clk = divided_clk;
+            end
 
             assign pll_locked = 1'b1;
 
