@@ -39,9 +39,10 @@ def apply_regions(context):
         context.createRectangularRegion(name, x0, y0, x1, y1)
 
     # Cells with a BEL attribute were fixed by the packer (I/O logic, edge
-    # clocks, PLLs) and are left where they are.
+    # clocks, PLLs) and are left where they are. Clock buffers sit at the
+    # centre and edges of the global network, outside every region.
     for cell_name, cell in context.cells:
-        if "BEL" in cell.attrs:
+        if "BEL" in cell.attrs or str(cell.type) == "DCCA":
             continue
         for name, prefix, *_ in REGIONS:
             if cell_name.startswith(prefix):

@@ -180,6 +180,7 @@ Primitive         Model behaviour
 ``ODDRX1F``       D0 and D1 taken at the rising edge; D0 drives the pin from
                   that edge and D1 from the falling edge
 ``OSCG``          310 MHz / DIV, offset by ``+oscg_error_ppm=N``
+``DCCA``          CLKO is CLKI gated by CE, without delay
 ``PDPW16KD``      36-bit write with BE, reads of 1 to 36 bits, read data one
                   CLKR edge after the address, OUTREG one more
 ``DP16KD``        widths 1 to 18 and the 36-bit pseudo dual-port mode,
@@ -276,42 +277,43 @@ The simulation must run from the repository root, because the RTL loads
 7. Results
 ==========
 
-The following table gives the runs against the RTL of the current revision.
-A Verilator build of one variant takes about 2.5 minutes (``-O1``, 14
-threads), and a case of 30 slots simulates in about 8 s. The CI set
-(``-m "not long"``, 15 workers, both builds included) took 4 min 48 s, with
-43 tests passed and the two ``core_reset`` tests failed.
+The following table gives the runs against the RTL of commit c8030d7.
+``make tb-test`` (8 workers, both Verilator builds included) passed all 44
+tests in 5 min 50 s, and ``make tb-long`` (4 workers, builds reused) passed
+all 17 in 2 min 47 s. A Verilator build of one variant takes about
+2.5 minutes (``-O1``, 14 threads), and a case of 30 slots simulates in
+about 8 s.
 
-The counts are those of variant A. Column B gives the pytest result of
-variant B.
+The counts are the checks of variant A. Column B gives the checks of
+variant B where they differ, and ``pass`` where they are the same.
 
-===================  ======  ======  =====  ============================================
-Case                 Passed  Failed  B      Note
-===================  ======  ======  =====  ============================================
-``smoke``            22      0       pass
-``single_track``     26      0       pass
-``back_to_back``     22      0       pass
-``radius_limits``    22      0       pass
-``full_uniform``     22      0       pass
-``full_zordered``    22      0       pass
-``over_32``          18      0       pass
-``full_list``        18      0       pass
-``full_record``      18      0       pass
-``crc_error``        22      0       pass
-``late_frame``       26      0       pass
-``dead_link``        142     0       pass
-``core_reset``       50      4       fail   reset released 3.2 us late (section 2.3)
-``engine_overload``  18      0       n/a
-``engine_boundary``  22      0       n/a
-``noise``            26      0       n/a
-``link_reset``       138     4       n/a    reset released 5.0 us late (section 2.3)
-``reference_loss``   44      2       n/a    slot index 39, flag 2: ready frame, no records
-``smoke``, Icarus    22      0       n/a    1 min 48 s, no unknown control output
-===================  ======  ======  =====  ============================================
+=======================  ======  ======  =====  ======================================
+Case                     Passed  Failed  B      Note
+=======================  ======  ======  =====  ======================================
+``smoke``                22      0       pass
+``single_track``         26      0       pass
+``back_to_back``         22      0       pass
+``radius_limits``        22      0       pass
+``full_uniform``         22      0       pass
+``full_zordered``        22      0       pass
+``over_32``              18      0       pass
+``full_list``            18      0       pass
+``full_record``          18      0       pass
+``crc_error``            22      0       pass
+``late_frame``           26      0       pass
+``dead_link``            142     0       pass
+``core_reset``           70      0       pass
+``engine_overload``      18      0       pass   long set
+``engine_boundary``      22      0       pass   long set
+``link_reset``           158     0       pass   long set
+``reference_loss``       46      0       pass   long set
+core phases 0 to 3       26      0       pass   long set, each phase
+``smoke``, Icarus        22      0       n/a    long set, no unknown control output
+``bad_expectation``      21      1       n/a    must fail, and does
+``bad_latency``          12      10      n/a    must fail, and does
+=======================  ======  ======  =====  ======================================
 
-The core and receiver reset events of the generator last three slots
-(2.7 us), shorter than one SPI transaction (4.75 us from chip select to the
-48th clock edge). The release of the reset therefore comes later than the
-model assumes, and the slots after it differ. In the four-state run the SRAM
-address is unknown after reset while the SRAM is deselected. The long cases
-of variant B and the four core phases were not run for this table.
+The four-state run passes since the core slot phase starts at its
+configuration value (commit 9378dbb). Before that fix an unknown phase at the
+first core clock edge made the unreset bin generations unknown for good, and
+from them the start entry of the merger and two lanes of each output link.
