@@ -277,10 +277,10 @@ The simulation must run from the repository root, because the RTL loads
 7. Results
 ==========
 
-The following table gives the runs against the RTL of commit c8030d7.
-``make tb-test`` (8 workers, both Verilator builds included) passed all 44
-tests in 5 min 50 s, and ``make tb-long`` (4 workers, builds reused) passed
-all 17 in 2 min 47 s. A Verilator build of one variant takes about
+The following table gives the runs against the RTL of commit 975a44b.
+``make tb-test`` (10 workers, both Verilator builds included) passed all 44
+tests in 6 min 17 s, and ``make tb-long`` (3 workers, builds reused) passed
+all 17 in 3 min 21 s. The RTL of commit c8030d7 gave the same counts. A Verilator build of one variant takes about
 2.5 minutes (``-O1``, 14 threads), and a case of 30 slots simulates in
 about 8 s.
 
