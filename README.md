@@ -48,9 +48,9 @@ link to a cache folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from commit 25fefbe (RTL, model and tests; later
-commits change records, flow settings and documents only) unless a run
-record names another; the full-size runs are recorded in `runs/`.
+The figures below come from commit 975a44b (RTL, model and tests; later
+commits change records, flow settings and documents only) unless a row or
+a run record names another; the full-size runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
@@ -60,41 +60,31 @@ The following table gives what is met and what is open.
 | Bit-exact model and stimulus generator, both variants | done | 18 cases each; `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); a clean-clone run of `.ci/run` passed every step but the fit check, which was then changed (commit 150320e) |
-| Top-level testbench, long set | 16 of 17 pass | `make tb-long`: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B pass; the Icarus four-state run fails (known issues) |
+| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
+| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
-| Synthesis, both variants | done | `make synth`: about 9 minutes each |
-| Packing for the device | fits on paper | A: 75,546 of 83,640 TRELLIS_COMB (90 %), 10,344 of 10,455 RAM LUT sites (98 %); B: 77,973 (93 %), 10,224 (97 %); `make pack-check` |
-| Full-size place and route | not completed: both variants place (A only without the shell regions), routing did not converge in the session | `runs/2026-12-21-full-A.md`, `runs/2026-12-21-full-B.md` |
-| Engine timing out of context | not met | A 94.1 / 92.9 MHz, B 90.1 / 84.1 MHz against 93 MHz (a third above 70.14 MHz); `runs/2026-12-21-units-out-of-context.md` |
-| Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; same record |
-
+| Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
+| Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
+| Full-size place and route | FULL_SIZE_STATE | FULL_SIZE_FIGURES |
+| Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
+| Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Known Issues
 
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Full-size timing is far from closure, and variant A does not legalise
-   with the shell regions. Both variants pack (A 90 %, B 93 % of the logic,
-   97 to 98 % of the distributed-RAM sites), because the 96 columns hold
-   their bins in 2,304 TRELLIS_DPR16X4, each costing six LUT sites. The
-   static placer stalls at this fill; HeAP places both variants without the
-   regions and B with them, but the post-placement estimate of the core
-   clock is 39 to 45 MHz against 70.14 MHz, and the transmit word clock and
-   some receive word clocks miss 120.25 MHz. Router2 still had about 44,411 (A) and 33,756 (B) overused wires after 7 and 10 iterations when the session ended, so no routed figures, hold check or bitstream exist yet. The cause and
-   the next steps are in the run records.
-2. The engine misses its out-of-context target of 93 MHz in B (84.1 to
-   90.1 MHz) and on one seed in A (92.9 MHz); the full device will take
-   margin back. The critical paths are in the walker's list-following loop
-   and from the walker's address registers through the bin RAM.
-3. The Icarus four-state run of `smoke` in A fails: two lanes of each output
-   link are unknown for a while after reset (`make tb-long`,
-   `test_icarus_four_state`). A probe showed the first such frame sent as
-   ready with an unknown record count, so the start entry's records-total
-   field was unknown when the merger wrote it; clearing the inferred block
-   RAMs at power-up did not change it, and the source is not found yet.
-   Verilator's two-state runs pass.
+1. Full-size timing is not closed. KNOWN_FULL_SIZE
+2. The engine misses its out-of-context target of 93 MHz in B on one seed
+   (90.0 MHz; the other seed reaches 92.1 MHz). At full size the core clock
+   is limited elsewhere first (item 1).
+3. The device is nearly full: 89 % (A) and 92 % (B) of the TRELLIS_COMB
+   sites. Router2 does not converge at this fill (best 4,494 overused wires
+   in B, 8,222 in A, then rising); router1 completes in about 40 minutes.
+   Each of the 96 columns takes about 500 sites, 144 of them for its 24
+   TRELLIS_DPR16X4 bins, and the requirements' estimate of 375 a column is
+   not reached. A narrower column-to-walker gather was built and tested but
+   not taken, because it costs about 2,100 sites (run record).
 4. The spy SRAM contents are not compared with the model in the top-level
    testbench, so the spy capture (review R3) and the freeze rule (R14) have
    no top-level test; the spy unit passed its own scratch simulations only.
@@ -134,4 +124,13 @@ weakness, each with its reason.
 15. The full-record case of B reaches seven indices, because one list holds
     the whole track; a record of eight in B needs flagged entries of list
     R - 1, which no case builds.
+16. Link 5 keeps a 64-entry crossing FIFO in distributed RAM, where the
+    other links have 512 entries, because nextpnr serves only eight block
+    RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
+    about a slot and a half ahead of the router's schedule would overflow
+    it; no testbench case drives a link that far ahead.
+17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
+    RTL after the ones it inserts, as a 13-clock test design and the
+    full-size runs showed. Another nextpnr version may order them
+    differently; the post-route load check would then fail the run.
 

@@ -35,3 +35,22 @@ core domain, so no exception applies.
 Not checked here: hold (nextpnr 0.11.1 prints a hold count only when it is
 not zero), and the 240/120 MHz transfers of links 1 and 3 and the outputs,
 which only the full-size flow checks against 4.16 ns.
+
+## Walker rework, commit 0616f25
+
+The walker was reworked for area (flags instead of carry-chain compares,
+a cheaper index insert, narrower queue entries). One engine packs to 143
+fewer TRELLIS_COMB in A (10,164) and 195 fewer in B (16,022). Out of
+context with the static placer at 93 MHz, in scratch runs with
+`--timing-allow-fail`, the same flow gave the following figures.
+
+| Engine | Before, seeds 1 / 2 | After, seeds 1 / 2 |
+|---|---|---|
+| A | 87.28 / 88.74 MHz | 93.47 / 94.63 MHz |
+| B | 88.03 / 88.32 MHz | 89.96 / 92.14 MHz |
+
+The "before" figures are lower than those of the table above because the
+netlist had changed since; only the pairs in this table compare. After the
+rework the critical path of A runs from the walker's `closed_address`
+register through a column's bin RAM into its list-count logic, and that of
+B through the engine's queue take logic.
