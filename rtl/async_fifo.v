@@ -140,28 +140,20 @@ module async_fifo #(
     // synchronizer two cycles after the write. In distributed RAM the write
     // clock reaches only slice clock inputs, which nextpnr can serve from any
     // of the sixteen global networks.
-    generate
-        if (DISTRIBUTED != 0) begin : g_distributed
-            (* ram_style = "distributed" *)
-            reg [WIDTH-1:0] memory [0:DEPTH-1];
+    // Read by synthesis only, through the attribute
+    /* verilator lint_off UNUSEDPARAM */
+    localparam MEMORY_STYLE = (DISTRIBUTED != 0) ? "distributed" : "block";
+    /* verilator lint_on UNUSEDPARAM */
 
-            always @(posedge write_clk)
-                if (write_accept)
-                    memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+    (* ram_style = MEMORY_STYLE *)
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
 
-            always @(posedge read_clk)
-                read_data <= memory[read_next[ADDR_BITS-1:0]];
-        end else begin : g_block
-            reg [WIDTH-1:0] memory [0:DEPTH-1];
+    always @(posedge write_clk)
+        if (write_accept)
+            memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
 
-            always @(posedge write_clk)
-                if (write_accept)
-                    memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
-
-            always @(posedge read_clk)
-                read_data <= memory[read_next[ADDR_BITS-1:0]];
-        end
-    endgenerate
+    always @(posedge read_clk)
+        read_data <= memory[read_next[ADDR_BITS-1:0]];
 
     always @(posedge read_clk) begin
         if (read_reset) begin
