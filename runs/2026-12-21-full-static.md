@@ -10,7 +10,7 @@ option. They follow the runs of `2026-12-21-full-A.md` and
 
 The following table gives the packed size of the netlists that were run.
 TRELLIS_COMB includes the four RAM-mode LUTs of every TRELLIS_DPR16X4 and the
-two LUT sites that its write port (TRELLIS_RAMW, one a slice group) blocks.
+two LUT sites that its write port (TRELLIS_RAMW, one a PFU) blocks.
 The earlier records compared the RAM-mode LUTs with the number of RAMW sites
 and gave 97 to 98 % for them; distributed RAM in fact takes 24 % of the
 RAMW sites.
@@ -38,8 +38,9 @@ LUT and the flip-flop it drives belonged to two different regions. With one
 region for both transmitters, A legalises with HeAP and with the static
 placer.
 
-The static placer finishes in both variants. It spends about 700 iterations
-at a COMB overlap of 14 to 15 % with a rising penalty, and then legalises:
+The static placer finishes in both variants on most seeds. It spends about
+700 iterations at a COMB overlap of 14 to 15 % with a rising penalty, and
+then legalises:
 
     Info: iter=682 steplen=1.918020 a=343.456055 penalty=[137.91, ...]
     Info: overlap: COMB=15.3%, FF=1.4%, RAM=0.0%, MUL=0.0%
