@@ -207,8 +207,9 @@ R6       ``core_reset`` and ``reference_loss`` pass in A and B
 R7       ``dead_link`` and ``link_reset`` pass in A and B at full occupancy
 R8       ``full_zordered`` and ``engine_overload`` pass in A and B
 R9       links 1 and 3 and both outputs carry every case; in the routed
-         run of B (commit 975a44b) the 240/120 MHz transfers take 1.43 to
-         3.94 ns against 4.16 ns, without the skew between PLL outputs
+         runs of A and B (commit 975a44b) the 240/120 MHz transfers take
+         1.43 to 3.94 ns against 4.16 ns, without the skew between PLL
+         outputs
 R10      the latency check passes in every case: 100 ticks
 R11      model test and ``engine_boundary`` pass in A and B
 R12      ``core_reset`` passes in A and B
@@ -222,6 +223,6 @@ R18      latency check and ``over_32`` pass
 R19      ``crc_error`` (stub count 40 on link 4) passes in A and B
 R20      found by the post-route load check on B (commit c8030d7, static
          placer, seed 3, router1): 35,362 clock loads without routing; with
-         the fix (commit 975a44b, seed 6) the check passes on all 411,377
-         arcs
+         the fix (commit 975a44b) the check passes on all 400,648 arcs of
+         A (seed 5) and 411,377 of B (seed 6)
 =======  ==================================================================

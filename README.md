@@ -65,7 +65,7 @@ The following table gives what is met and what is open.
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
-| Full-size place and route | B routed, core clock not met; A placed, routing not finished | B (static placer, seed 6, router1): every load routed, every clock met except core at 56.68 MHz against 70.14 MHz, bitstream packs; A (seed 5): router1 had about 9,700 arcs left after 4,100 s when the session's runs ended; `runs/2026-12-21-full-static.md` |
+| Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
@@ -74,14 +74,12 @@ The following table gives what is met and what is open.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Full-size timing is not closed. In the routed run of B the core clock
-   reaches 56.68 MHz against 70.14 MHz; every other clock is met. The worst
-   core paths run from the router's schedule and pop decisions into a
-   receive FIFO's read address (15 of 17.6 ns routing), not through the
-   engines; registering the FIFO head is the next step. Variant A has
-   no complete routing yet: router1 on the fixed netlist still had about
-   9,700 arcs to route after 4,100 s when the runs ended, and its earlier
-   complete routing (commit c8030d7) had five clocks without routing. The
+1. Full-size timing is not closed. In the routed runs the core clock
+   reaches 55.62 MHz (A) and 56.68 MHz (B) against 70.14 MHz; every other
+   clock is met. The worst core paths run from the router's schedule and
+   pop decisions into a receive FIFO's read address and valid flag (about
+   18 ns, mostly routing), not through the engines; registering the FIFO
+   head is the next step. One seed of each variant was routed; the
    four-seed sign-off has not been run.
 2. The engine misses its out-of-context target of 93 MHz in B on one seed
    (90.0 MHz; the other seed reaches 92.1 MHz). At full size the core clock

@@ -168,7 +168,8 @@ networks 0 to 7 and the five others on 8 to 12:
 
 Six runs were started (`make pnr VARIANT=A|B SEED=3|5|6 PLACER=static
 ROUTER=router1`). The static placer of A seeds 3 and 6 and B seed 5 was
-still in its final strict legalisation after 30 minutes and was stopped.
+still in its final strict legalisation after 30 minutes and was stopped, and
+B seed 3 was stopped in router1 with 64,015 arcs left after 4,473 s.
 Variant B seed 6 placed and routed completely:
 
     Info: Routing complete.
@@ -209,10 +210,36 @@ the fix, the worst path was the same loop through receiver 3's block RAM
 FIFO (16.2 ns). Registering the FIFO head, so that the router's pop decision
 no longer reaches a RAM read address in the same cycle, is the next step.
 
-Variant A seed 5 placed (static placer and annealing) and was still in
-router1 when the session's runs ended: about 9,700 arcs left after 4,100 s,
-falling by a few dozen every thousand iterations. No routed figure of A
-exists for commit 975a44b.
+## Full routing of variant A, commit 975a44b
+
+Variant A seed 5 placed and routed completely:
+
+    Info: Routing complete.
+    Info: Router1 time 4555.70s
+    post_route_checks: 400648 arcs checked, 0 errors
+    ERROR: Max frequency for clock '$glbnet$core_clk': 55.62 MHz (FAIL at 70.14 MHz)
+
+The picture is `2026-12-21-full-static-A-placement.png`. The following
+table gives the routed result.
+
+| Clock | Required (MHz) | Achieved (MHz) | Setup |
+|---|---|---|---|
+| core | 70.14 | 55.62 | fail |
+| SRAM | 100.20 | 128.75 | pass |
+| transmit word | 120.25 | 138.18 | pass |
+| transmit bit | 240.50 | 338.41 | pass |
+| receive word, links 0 to 5 | 120.25 | 146.65, 142.11, 139.78, 140.75, 135.57, 135.56 | pass |
+| receive bit, links 1 and 3 | 240.50 | 510.73, 481.46 | pass |
+| monitor | 31.00 | 109.60 | pass |
+| bunch reference | 40.08 | 663.57 | pass |
+
+Resources: 74,585 TRELLIS_COMB (89 %), 28,603 TRELLIS_FF, 2,664
+TRELLIS_RAMW, 187 DP16KD, 108 MULT18X18D, 13 DCCA. No hold violation was
+printed. The 240/120 MHz transfers take 3.28 and 3.19 ns (bit to word,
+links 1 and 3), 2.15 and 1.80 ns (word to bit) and 1.65 ns (transmit word
+to bit). `ecppack --compress` wrote a 1,860,696-byte bitstream, which is not
+committed. The worst core path is the block RAM FIFO loop of receiver 2
+(5.05 ns clock-to-out, 2.88 ns logic, 10.07 ns routing, 17.98 ns in all).
 
 ## Not checked
 
