@@ -243,8 +243,11 @@ committed. The worst core path is the block RAM FIFO loop of receiver 2
 
 ## Not checked
 
-Hold: nextpnr 0.11.1 prints a hold violation count only when it is above
-zero, and the runs above printed none; since five clocks had no routing,
-that says nothing for them. The 240/120 MHz transfer delays and the
-bitstream were not checked in these runs, because the post-route check
-stopped them first.
+Hold rests on nextpnr 0.11.1 printing no violation; it prints a count only
+when it is above zero, and it does not include the clock network. In the
+runs of commit c8030d7 five clocks had no routing, so their figures say
+nothing for those clocks, and their transfer delays and bitstreams were not
+checked. `flow/timing_summary.py` was not run on the routed runs, because it
+rejects a log with an error line and a timing failure is one; the figures
+above were read from the logs. Only one seed of each variant was routed on
+commit 975a44b, and no bitstream was loaded into a device.
