@@ -139,4 +139,8 @@ weakness, each with its reason.
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
+18. `flow/timing_summary.py` rejects a log with an error line, and nextpnr
+    writes a timing failure as one, so for the routed runs, which fail the
+    core clock, the per-clock table and the 240/120 MHz transfer delays
+    were read from the logs by hand (run record).
 
