@@ -79,6 +79,8 @@ $(FLOW_DIR)/report_seed%.json: $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_REGIONS) flow/
 	    --pre-route flow/dump_placement.py \
 	    --seed $* \
 	    --textcfg $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config \
+	    --sdf $(FLOW_DIR)/routed_seed$*.sdf \
+	    --write $(FLOW_DIR)/routed_seed$*.json \
 	    --report $@.tmp \
 	    -l $(FLOW_DIR)/pnr_seed$*.log \
 	    -q
