@@ -176,15 +176,20 @@ def run_check(check, folder, log):
             break
     text = "\n".join(output)
     log.write_text(text)
+    return classify(check, outcome, text), time.monotonic() - start, text
 
-    # A failure counts only when the check ran to a verdict on a design that builds
-    if outcome == "fail":
-        if "build failed, see" in text or re.search(r"%Error(-\w+)?: (?!Exiting due to)", text):
-            outcome = "not built"
-        elif "Traceback (most recent call last)" in text and not check.startswith(("tb:", "pack-check")) \
-                or "No rule to make target" in text:
-            outcome = "crashed"
-    return outcome, time.monotonic() - start, text
+
+def classify(check, outcome, text):
+    """A failure counts only when the check ran to a verdict on a design that builds."""
+    if outcome != "fail":
+        return outcome
+    if check.startswith("tb:") and "build failed, see" in text \
+            or check.startswith("lint") and re.search(r"%Error(-\w+)?: (?!Exiting due to)", text):
+        return "not built"
+    if check.startswith("check-") and "Traceback (most recent call last)" in text \
+            or "No rule to make target" in text:
+        return "crashed"
+    return outcome
 
 
 def evidence(text):

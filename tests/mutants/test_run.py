@@ -89,6 +89,15 @@ def test_failing_baseline_voids_the_verdicts(tmp_path):
     assert "the unchanged tree fails check-pins" in output
 
 
+def test_failing_simulation_is_not_a_build_failure():
+    stopped = "E  FAIL 42166169 ps: slot index 24\n%Error: tb/avarua_tb.v:938: Verilog $stop\n"
+    assert run.classify("tb:smoke-A", "fail", stopped) == "fail"
+    assert run.classify("tb:smoke-A", "fail", "AssertionError: build failed, see build/tb/A/build.log") == "not built"
+    assert run.classify("lint", "fail", "%Warning-WIDTH: x\n%Error: Exiting due to 1 warning(s)") == "fail"
+    assert run.classify("lint", "fail", "%Error: rtl/x.v:3:1: syntax error") == "not built"
+    assert run.classify("check-pins", "fail", "Traceback (most recent call last):") == "crashed"
+
+
 def test_unknown_check_is_rejected():
     with pytest.raises(ValueError):
         run.commands("tb:smoke")
