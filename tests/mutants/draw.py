@@ -590,6 +590,10 @@ def draw(seed, commit, counts, taken):
     return rows
 
 
+# The checks follow the CI set, so they may change after the draw
+EDITABLE = ("checks", "status", "note")
+
+
 def parse_counts(text):
     counts = []
     for item in text.split(","):
@@ -610,14 +614,15 @@ def main():
     arguments = parser.parse_args()
 
     table = json.loads(arguments.table.read_text()) if arguments.table.exists() else {
-        "generator": "tests/mutants/draw.py; edit only the status and note fields by hand",
+        "generator": "tests/mutants/draw.py; only the checks, status and note fields are edited by hand",
         "operators": OPERATORS, "draws": [], "faults": []}
 
     if arguments.verify:
         errors = []
         for record in table["draws"]:
             taken = {(row["file"], row["text"]) for row in table["faults"] if row["draw"] < record["draw"]}
-            rows = draw(record["seed"], record["commit"], parse_counts(record["counts"]), taken)
+            rows = [{key: value for key, value in row.items() if key not in EDITABLE}
+                    for row in draw(record["seed"], record["commit"], parse_counts(record["counts"]), taken)]
             recorded = [{key: row[key] for key in rows[0]} for row in table["faults"]
                         if row["draw"] == record["draw"]]
             if rows != recorded:

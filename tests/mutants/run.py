@@ -146,6 +146,8 @@ def commands(check):
     if match:
         return [[python, "-m", "pytest", "-q", "-p", "no:cacheprovider",
                  "tests/test_top.py::test_case[%s-%s]" % match.groups()]]
+    if check.startswith("pytest:"):
+        return [[python, "-m", "pytest", "-q", "-p", "no:cacheprovider", check[len("pytest:"):]]]
     match = re.fullmatch(r"pack-check-([AB])", check)
     if match:
         return [["make", "pack-check", "VARIANT=" + match.group(1)],
@@ -183,7 +185,7 @@ def classify(check, outcome, text):
     """A failure counts only when the check ran to a verdict on a design that builds."""
     if outcome != "fail":
         return outcome
-    if check.startswith("tb:") and "build failed, see" in text \
+    if check.startswith(("tb:", "pytest:")) and "build failed, see" in text \
             or check.startswith("lint") and re.search(r"%Error(-\w+)?: (?!Exiting due to)", text):
         return "not built"
     if check.startswith("check-") and "Traceback (most recent call last)" in text \
