@@ -5,6 +5,8 @@
 # nextpnr runs this file with --pre-place and provides ctx. Other tools read
 # REGIONS only, so the table must stay free of nextpnr calls.
 
+import os
+
 # -----------------------------------------------------------------------------
 # Region table
 # -----------------------------------------------------------------------------
@@ -18,24 +20,52 @@
 #
 #   name              cell prefix                           x0    y0    x1    y1
 REGIONS = [
-    ("receiver_1",     "g_receiver[1].u_receiver.",            1,    2,   20,   23),
-    ("receiver_0",     "g_receiver[0].u_receiver.",            1,   25,   20,   46),
-    ("receiver_2",     "g_receiver[2].u_receiver.",            1,   48,   20,   70),
-    ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   20,   93),
-    ("receiver_5",     "g_receiver[5].u_receiver.",          106,    2,  125,   25),
-    ("receiver_4",     "g_receiver[4].u_receiver.",          106,   27,  125,   50),
+    ("receiver_1",     "g_receiver[1].",                       1,    2,   20,   23),
+    ("receiver_0",     "g_receiver[0].",                       1,   25,   20,   46),
+    ("receiver_2",     "g_receiver[2].",                       1,   48,   20,   70),
+    ("receiver_3",     "g_receiver[3].",                       1,   72,   20,   93),
+    ("receiver_5",     "g_receiver[5].",                     106,    2,  125,   25),
+    ("receiver_4",     "g_receiver[4].",                     106,   27,  125,   50),
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
+
+# The engines get overlapping rectangles, a third to a half larger than
+# their logic, so that each stays compact while its neighbours can share
+# the overlap. The tables are chosen by the number of engines in the
+# netlist. CORE_REGIONS=0 in the environment leaves the engines free.
+#
+#   name              cell prefix                           x0    y0    x1    y1
+ENGINE_REGIONS = {
+    4: [
+        ("engine_0",   "g_engine[0].",                         1,    1,   66,   50),
+        ("engine_1",   "g_engine[1].",                        60,    1,  125,   50),
+        ("engine_2",   "g_engine[2].",                         1,   44,   66,   94),
+        ("engine_3",   "g_engine[3].",                        60,   44,  125,   94),
+    ],
+    6: [
+        ("engine_0",   "g_engine[0].",                         1,    1,   46,   50),
+        ("engine_1",   "g_engine[1].",                        40,    1,   86,   50),
+        ("engine_2",   "g_engine[2].",                        80,    1,  125,   50),
+        ("engine_3",   "g_engine[3].",                         1,   44,   46,   94),
+        ("engine_4",   "g_engine[4].",                        40,   44,   86,   94),
+        ("engine_5",   "g_engine[5].",                        80,   44,  125,   94),
+    ],
+}
+
+
+def engine_count(context):
+    prefixes = {name[:name.index("]") + 1] for name, _ in context.cells if name.startswith("g_engine[")}
+    return len(prefixes)
 
 
 # -----------------------------------------------------------------------------
 # Constraint pass
 # -----------------------------------------------------------------------------
 
-def apply_regions(context):
-    cells = {name: {} for name, *_ in REGIONS}
-    for name, _, x0, y0, x1, y1 in REGIONS:
+def apply_regions(context, regions):
+    cells = {name: {} for name, *_ in regions}
+    for name, _, x0, y0, x1, y1 in regions:
         context.createRectangularRegion(name, x0, y0, x1, y1)
 
     # Cells with a BEL attribute were fixed by the packer (I/O logic, edge
@@ -44,7 +74,7 @@ def apply_regions(context):
     for cell_name, cell in context.cells:
         if "BEL" in cell.attrs or str(cell.type) == "DCCA":
             continue
-        for name, prefix, *_ in REGIONS:
+        for name, prefix, *_ in regions:
             if cell_name.startswith(prefix):
                 context.constrainCellToRegion(cell_name, name)
                 cell_type = str(cell.type)
@@ -52,14 +82,14 @@ def apply_regions(context):
                 break
 
     # Sites of every used type inside each rectangle
-    sites = {name: {} for name, *_ in REGIONS}
+    sites = {name: {} for name, *_ in regions}
     used_types = {cell_type for counts in cells.values() for cell_type in counts}
     for bel in context.getBels():
         bel_type = str(context.getBelType(bel))
         if bel_type not in used_types:
             continue
         location = context.getBelLocation(bel)
-        for name, _, x0, y0, x1, y1 in REGIONS:
+        for name, _, x0, y0, x1, y1 in regions:
             if x0 <= location.x <= x1 and y0 <= location.y <= y1:
                 sites[name][bel_type] = sites[name].get(bel_type, 0) + 1
 
@@ -79,4 +109,10 @@ def apply_regions(context):
 
 
 if "ctx" in globals():
-    apply_regions(ctx)  # noqa: F821
+    chosen = list(REGIONS)
+    if os.environ.get("CORE_REGIONS", "1") != "0":
+        engines = engine_count(ctx)  # noqa: F821
+        if engines not in ENGINE_REGIONS:
+            raise RuntimeError("shell_regions: no engine regions for %d engines" % engines)
+        chosen += ENGINE_REGIONS[engines]
+    apply_regions(ctx, chosen)  # noqa: F821

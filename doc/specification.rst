@@ -816,6 +816,7 @@ Instance                            Module
 ``u_monitor``                       ``clock_monitor``
 ``u_timing``                        ``slot_timing``
 ``g_receiver[l].u_receiver``        ``link_receiver`` (parameter ``LINK`` = l)
+``g_receiver[l].u_reader``          ``link_reader``
 ``u_router``                        ``stub_router``
 ``g_engine[e].u_engine``            ``ht_engine`` (parameter ``ENGINE`` = e)
 ``u_merger``                        ``candidate_merger``
@@ -837,18 +838,28 @@ Signal              Width  Meaning
 ``core_slot``       8      slot number of the slot whose phase is counting
 ``core_slot_valid`` 1      phase and number valid (a marker seen since reset,
                            transmit slot number valid)
+``core_phase_next`` 6      the value ``core_phase`` takes at the next edge
+``core_slot_valid`` 1      the value ``core_slot_valid`` takes at the next
+``_next``                  edge
 ==================  =====  ===================================================
+
+The two next values are the flops' inputs, for units that schedule one cycle
+ahead (section 12.2).
 
 On the transmit side it gives ``tx_cycle`` (7 bits, 0 to 107), ``tx_slot``
 (8 bits) and ``tx_slot_valid``, and ``tx_hold`` while the outputs must stay
 idle (section 10.4).
 
-12.2 Receiver to Router
------------------------
+12.2 Receiver, Link Reader and Router
+-------------------------------------
 
 Each receiver presents its FIFO head in the core domain, first word fall
-through. ``head_pop`` may be asserted in every cycle while ``head_valid`` is
-high, and the next entry is presented in the following cycle when it exists.
+through, from flops. The FIFO holds the head and the entry behind it in flops
+and reads its memory one entry ahead, so ``head_pop`` only enables those flops
+and selects the next memory address. ``head_pop`` may be asserted in every
+cycle while ``head_valid`` is high, and the next entry is presented in the
+following cycle when it exists. An entry is presented at the same cycle as
+with a direct memory read (section 3.6).
 
 ================  =====  =====  ============================================
 Signal            Dir    Width  Meaning
@@ -859,6 +870,28 @@ Signal            Dir    Width  Meaning
 ``head_pop``      in     1      take the presented entry
 ``link_up``       out    1      aligned, and both FIFO sides out of reset
 ================  =====  =====  ============================================
+
+The header check, the scheduled read and the discard of section 5.2 are made
+for each link by its reader (``g_receiver[l].u_reader``), which is placed
+with the receiver. The router computes the read schedule one cycle ahead from
+the next slot phase of ``slot_timing`` and sends it to every reader, which
+registers it. The readers give the router stage 1 of section 5 in their own
+flops.
+
+=====================  =====  =====  =======================================
+Signal                 Dir    Width  Meaning
+=====================  =====  =====  =======================================
+``step_next``          in     1      a word position is read in the next cycle
+``check_next``         in     1      the next cycle is the header check (c = 8)
+``last_next``          in     1      the next read is position 35
+``slot_valid_next``    in     1      ``core_slot_valid`` of the next cycle
+``word_present``       out    1      stage 1 holds a word of an accepted frame
+``word_type``          out    3      its entry type
+``word``               out    48     the word
+``word_in_range``      out    1      the word passes the range checks of 5.3
+``done_incomplete``    out    1      link incomplete for the slot, after 35
+``done_crc_error``     out    1      CRC error for the slot, after 35
+=====================  =====  =====  =======================================
 
 12.3 Router to Engines
 ----------------------

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import os
 import runpy
 import struct
 import sys
@@ -24,7 +25,8 @@ FIXED_CELL = (255, 255, 255)
 PALETTE = [
     (230, 80, 80), (240, 150, 60), (230, 210, 70), (120, 200, 80),
     (70, 190, 190), (80, 130, 230), (170, 100, 230), (230, 100, 190),
-    (180, 180, 120), (120, 160, 120),
+    (150, 110, 60), (60, 120, 90), (110, 60, 150), (60, 90, 160),
+    (160, 60, 80), (90, 150, 40),
 ]
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
@@ -54,7 +56,19 @@ def main():
     parser.add_argument("output_png")
     arguments = parser.parse_args()
 
-    regions = runpy.run_path(arguments.regions_py)["REGIONS"]
+    with open(arguments.placement_csv, newline="") as csv_file:
+        reader = csv.DictReader(csv_file)
+        if reader.fieldnames != ["cell", "type", "x", "y", "z"]:
+            sys.exit("placement_png: unexpected header %s" % reader.fieldnames)
+        rows = list(reader)
+
+    # Engine cells are coloured whether or not their regions were applied
+    tables = runpy.run_path(arguments.regions_py)
+    engines = len({row["cell"][:row["cell"].index("]") + 1] for row in rows
+                   if row["cell"].startswith("g_engine[")})
+    engine_regions = tables["ENGINE_REGIONS"].get(engines, [])
+    regions = tables["REGIONS"] + engine_regions
+    outlined = tables["REGIONS"] + (engine_regions if os.environ.get("CORE_REGIONS", "1") != "0" else [])
 
     width = GRID_WIDTH * SCALE
     height = GRID_HEIGHT * SCALE
@@ -74,7 +88,7 @@ def main():
                  IO_RING if ring else FABRIC)
 
     # Region outlines
-    for index, (_, _, x0, y0, x1, y1) in enumerate(regions):
+    for index, (_, _, x0, y0, x1, y1) in enumerate(outlined):
         colour = PALETTE[index % len(PALETTE)]
         left, top = x0 * SCALE - 1, y0 * SCALE - 1
         right, bottom = (x1 + 1) * SCALE, (y1 + 1) * SCALE
@@ -85,23 +99,19 @@ def main():
 
     # Cells, one dot per occupied sub-site
     cells = 0
-    with open(arguments.placement_csv, newline="") as csv_file:
-        reader = csv.DictReader(csv_file)
-        if reader.fieldnames != ["cell", "type", "x", "y", "z"]:
-            sys.exit("placement_png: unexpected header %s" % reader.fieldnames)
-        for row in reader:
-            tile_x, tile_y, site = int(row["x"]), int(row["y"]), int(row["z"])
-            colour = FIXED_CELL
-            if row["type"] in LOGIC_TYPES:
-                colour = CORE_LOGIC
-                for index, (_, prefix, *_) in enumerate(regions):
-                    if row["cell"].startswith(prefix):
-                        colour = PALETTE[index % len(PALETTE)]
-                        break
-            dot_x = tile_x * SCALE + (site % 4)
-            dot_y = tile_y * SCALE + (site // 4) % 4
-            fill(dot_x, dot_y, dot_x + 2, dot_y + 2, colour)
-            cells += 1
+    for row in rows:
+        tile_x, tile_y, site = int(row["x"]), int(row["y"]), int(row["z"])
+        colour = FIXED_CELL
+        if row["type"] in LOGIC_TYPES:
+            colour = CORE_LOGIC
+            for index, (_, prefix, *_) in enumerate(regions):
+                if row["cell"].startswith(prefix):
+                    colour = PALETTE[index % len(PALETTE)]
+                    break
+        dot_x = tile_x * SCALE + (site % 4)
+        dot_y = tile_y * SCALE + (site // 4) % 4
+        fill(dot_x, dot_y, dot_x + 2, dot_y + 2, colour)
+        cells += 1
 
     if cells == 0:
         sys.exit("placement_png: no placed cells in %s" % arguments.placement_csv)

@@ -15,6 +15,7 @@ rtl/rx_lane.v
 rtl/rx_tap_control.v
 rtl/rx_frame.v
 rtl/async_fifo.v
+rtl/link_reader.v
 rtl/crc16.v
 rtl/stub_router.v
 rtl/router_eta.v

@@ -120,26 +120,39 @@ module async_fifo #(
     // Read side
     // -------------------------------------------------------------------------
 
-    reg [ADDR_BITS:0] read_pointer;
-    reg [WIDTH-1:0]   read_data;
+    // The head and the entry behind it are held in flops, and the memory is
+    // read one entry ahead of them, so a pop only enables those flops and
+    // selects the next memory address. The pop decision is made from the
+    // registered head in the same cycle, and the memory output, the pointer
+    // increment and the empty compare stay out of that path.
+    reg [ADDR_BITS:0]   read_pointer_ahead;
+    reg [ADDR_BITS-1:0] fetch_pointer;
+    reg [ADDR_BITS:0]   fetch_pointer_ahead;
+    reg [ADDR_BITS:0]   fetch_gray;
+    reg [1:0]           loaded;
+    reg [WIDTH-1:0]     head_register;
+    reg [WIDTH-1:0]     next_register;
+    reg [WIDTH-1:0]     fetch_data;
 
     (* async_reg = "true" *)
     reg [ADDR_BITS:0] write_gray_meta;
     (* async_reg = "true" *)
     reg [ADDR_BITS:0] write_gray_sync;
 
-    // Head pointer and valid flag
-    wire [ADDR_BITS:0] read_next = increment(read_pointer, head_pop && head_valid);
+    // Fetch address: the first entry not held in a flop
+    wire pop         = head_pop && head_valid;
+    wire fetch_fresh = (fetch_gray != write_gray_sync);
+    wire fetch_take  = fetch_fresh && (!loaded[1] || head_pop);
+
+    wire [ADDR_BITS-1:0] fetch_address = fetch_take ? fetch_pointer_ahead[ADDR_BITS-1:0] : fetch_pointer;
+    wire [1:0]           loaded_next   = loaded - {1'b0, pop} + {1'b0, fetch_take};
 
     // -------------------------------------------------------------------------
     // Memory
     // -------------------------------------------------------------------------
 
-    // The memory is read at the next head address in every cycle, so an entry
-    // is already on the output when its pointer arrives through the
-    // synchronizer two cycles after the write. In distributed RAM the write
-    // clock reaches only slice clock inputs, which nextpnr can serve from any
-    // of the sixteen global networks.
+    // In distributed RAM the write clock reaches only slice clock inputs,
+    // which nextpnr can serve from any of the sixteen global networks.
     // Read by synthesis only, through the attribute
     /* verilator lint_off UNUSEDPARAM */
     localparam MEMORY_STYLE = (DISTRIBUTED != 0) ? "distributed" : "block";
@@ -152,26 +165,55 @@ module async_fifo #(
         if (write_accept)
             memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
 
+    // An entry is fetched at the earliest in the cycle in which its pointer
+    // leaves the synchronizer, more than one core cycle after its write.
     always @(posedge read_clk)
-        read_data <= memory[read_next[ADDR_BITS-1:0]];
+        fetch_data <= memory[fetch_address];
+
+    // -------------------------------------------------------------------------
+    // Pointers and head flops
+    // -------------------------------------------------------------------------
 
     always @(posedge read_clk) begin
         if (read_reset) begin
-            read_pointer    <= {(ADDR_BITS + 1){1'b0}};
-            read_gray       <= {(ADDR_BITS + 1){1'b0}};
-            write_gray_meta <= {(ADDR_BITS + 1){1'b0}};
-            write_gray_sync <= {(ADDR_BITS + 1){1'b0}};
-            head_valid      <= 1'b0;
+            read_pointer_ahead  <= {{ADDR_BITS{1'b0}}, 1'b1};
+            read_gray           <= {(ADDR_BITS + 1){1'b0}};
+            fetch_pointer       <= {ADDR_BITS{1'b0}};
+            fetch_pointer_ahead <= {{ADDR_BITS{1'b0}}, 1'b1};
+            fetch_gray          <= {(ADDR_BITS + 1){1'b0}};
+            write_gray_meta     <= {(ADDR_BITS + 1){1'b0}};
+            write_gray_sync     <= {(ADDR_BITS + 1){1'b0}};
+            loaded              <= 2'd0;
+            head_valid          <= 1'b0;
         end else begin
             write_gray_meta <= write_gray;
             write_gray_sync <= write_gray_meta;
-            read_pointer    <= read_next;
-            read_gray       <= to_gray(read_next);
-            head_valid      <= (to_gray(read_next) != write_gray_sync);
+
+            if (pop) begin
+                read_pointer_ahead <= increment(read_pointer_ahead, 1'b1);
+                read_gray          <= to_gray(read_pointer_ahead);
+            end
+
+            if (fetch_take) begin
+                fetch_pointer       <= fetch_pointer_ahead[ADDR_BITS-1:0];
+                fetch_pointer_ahead <= increment(fetch_pointer_ahead, 1'b1);
+                fetch_gray          <= to_gray(fetch_pointer_ahead);
+            end
+
+            loaded     <= loaded_next;
+            head_valid <= (loaded_next != 2'd0);
         end
     end
 
-    assign head_data = read_data;
+    // Head and entry behind it
+    always @(posedge read_clk) begin
+        if (head_pop || loaded == 2'd0)
+            head_register <= loaded[1] ? next_register : fetch_data;
+        if (head_pop || !loaded[1])
+            next_register <= fetch_data;
+    end
+
+    assign head_data = head_register;
 
 endmodule
 

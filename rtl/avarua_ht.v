@@ -148,6 +148,8 @@ module avarua_ht #(
     wire [5:0] core_phase;
     wire [7:0] core_slot;
     wire       core_slot_valid;
+    wire [5:0] core_phase_next;
+    wire       core_slot_valid_next;
 
     slot_timing #(
         .VARIANT (VARIANT)
@@ -163,9 +165,11 @@ module avarua_ht #(
         .phase_error     (phase_error),
         .core_clk        (core_clk),
         .core_reset      (core_reset),
-        .core_phase      (core_phase),
-        .core_slot       (core_slot),
-        .core_slot_valid (core_slot_valid)
+        .core_phase           (core_phase),
+        .core_slot            (core_slot),
+        .core_slot_valid      (core_slot_valid),
+        .core_phase_next      (core_phase_next),
+        .core_slot_valid_next (core_slot_valid_next)
     );
 
     // -------------------------------------------------------------------------
@@ -255,6 +259,16 @@ module avarua_ht #(
     wire [287:0] head_word;
     wire [5:0]   head_pop;
 
+    wire         step_next;
+    wire         check_next;
+    wire         last_next;
+    wire [5:0]   word_present;
+    wire [17:0]  word_type;
+    wire [287:0] word;
+    wire [5:0]   word_in_range;
+    wire [5:0]   done_incomplete;
+    wire [5:0]   done_crc_error;
+
     genvar link;
     generate
         for (link = 0; link < 6; link = link + 1) begin : g_receiver
@@ -288,6 +302,33 @@ module avarua_ht #(
                 .frames_pulse     (),
                 .word_clk         (link_word_clk[link])
             );
+
+            // The reader sits in the receiver's placement region, so the
+            // FIFO head and its pop decision stay together.
+            link_reader #(
+                .VARIANT (VARIANT)
+            ) u_reader (
+                .clk              (core_clk),
+                .reset            (core_reset),
+                .step_next        (step_next),
+                .check_next       (check_next),
+                .last_next        (last_next),
+                .slot_valid_next  (core_slot_valid_next),
+                .core_phase       (core_phase),
+                .core_slot        (core_slot),
+                .link_enable      (link_enable[link]),
+                .head_valid       (head_valid[link]),
+                .head_type        (head_type[3*link +: 3]),
+                .head_word        (head_word[48*link +: 48]),
+                .head_pop         (head_pop[link]),
+                .link_up          (link_up[link]),
+                .word_present     (word_present[link]),
+                .word_type        (word_type[3*link +: 3]),
+                .word             (word[48*link +: 48]),
+                .word_in_range    (word_in_range[link]),
+                .done_incomplete  (done_incomplete[link]),
+                .done_crc_error   (done_crc_error[link])
+            );
         end
     endgenerate
 
@@ -313,34 +354,34 @@ module avarua_ht #(
     stub_router #(
         .VARIANT (VARIANT)
     ) u_router (
-        .clk             (core_clk),
-        .reset           (core_reset),
-        .core_phase      (core_phase),
-        .core_slot       (core_slot),
-        .core_slot_valid (core_slot_valid),
-        .link_enable     (link_enable),
-        .head_valid      (head_valid),
-        .head_type       (head_type),
-        .head_word       (head_word),
-        .head_pop        (head_pop),
-        .link_up         (link_up),
-        .stub_data       (stub_data),
-        .stub_write      (stub_write),
-        .counts_valid    (counts_valid),
-        .counts_slot     (counts_slot),
-        .drop_range      (drop_range),
-        .drop_eta        (drop_eta),
-        .drop_capacity   (drop_capacity),
-        .incomplete      (incomplete),
-        .crc_error       (crc_error),
-        .spy_valid       (spy_valid),
-        .spy_slot        (spy_slot),
-        .spy_position    (spy_position),
-        .spy_words       (spy_words),
-        .spy_present     (spy_present),
-        .frame_accepted  (),
-        .frame_stale     (),
-        .frame_crc_error ()
+        .clk                  (core_clk),
+        .reset                (core_reset),
+        .core_phase_next      (core_phase_next),
+        .core_slot            (core_slot),
+        .core_slot_valid_next (core_slot_valid_next),
+        .step_next            (step_next),
+        .check_next           (check_next),
+        .last_next            (last_next),
+        .word_present         (word_present),
+        .word_type            (word_type),
+        .word                 (word),
+        .word_in_range        (word_in_range),
+        .done_incomplete      (done_incomplete),
+        .done_crc_error       (done_crc_error),
+        .stub_data            (stub_data),
+        .stub_write           (stub_write),
+        .counts_valid         (counts_valid),
+        .counts_slot          (counts_slot),
+        .drop_range           (drop_range),
+        .drop_eta             (drop_eta),
+        .drop_capacity        (drop_capacity),
+        .incomplete           (incomplete),
+        .crc_error            (crc_error),
+        .spy_valid            (spy_valid),
+        .spy_slot             (spy_slot),
+        .spy_position         (spy_position),
+        .spy_words            (spy_words),
+        .spy_present          (spy_present)
     );
 
     // -------------------------------------------------------------------------

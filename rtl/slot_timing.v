@@ -23,7 +23,9 @@ module slot_timing #(
     input  wire       core_reset,
     output reg  [5:0] core_phase,
     output reg  [7:0] core_slot,
-    output reg        core_slot_valid
+    output reg        core_slot_valid,
+    output wire [5:0] core_phase_next,
+    output wire       core_slot_valid_next
 );
 
     /* verilator lint_off UNUSEDPARAM */
@@ -139,6 +141,15 @@ module slot_timing #(
         toggle_previous <= toggle_sync[1];
     end
 
+    // Next phase and valid bit, for units that schedule one cycle ahead
+    wire silent = (silent_cycles == TOGGLE_TIMEOUT);
+
+    assign core_phase_next      = (core_reset || toggle_change || core_phase == LAST_PHASE)
+                                ? 6'd0 : core_phase + 6'd1;
+    assign core_slot_valid_next = core_reset    ? 1'b0
+                                : toggle_change ? cross_valid
+                                : core_slot_valid && !silent;
+
     // Starts at its configuration value, because the unreset bin generations
     // of the engines step on core_phase from the first clock edge, before the
     // core reset has taken effect.
@@ -164,7 +175,7 @@ module slot_timing #(
                 core_phase <= core_phase + 6'd1;
             end
 
-            if (silent_cycles != TOGGLE_TIMEOUT)
+            if (!silent)
                 silent_cycles <= silent_cycles + 7'd1;
             else
                 core_slot_valid <= 1'b0;

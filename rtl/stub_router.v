@@ -1,5 +1,5 @@
 // =============================================================================
-// stub_router.v : lockstep link reader and stub router
+// stub_router.v : read schedule and stub router
 // =============================================================================
 
 `default_nettype none
@@ -11,16 +11,20 @@ module stub_router #(
     input  wire                                   clk,
     input  wire                                   reset,
 
-    input  wire [5:0]                             core_phase,
+    input  wire [5:0]                             core_phase_next,
     input  wire [7:0]                             core_slot,
-    input  wire                                   core_slot_valid,
-    input  wire [5:0]                             link_enable,
+    input  wire                                   core_slot_valid_next,
 
-    input  wire [5:0]                             head_valid,
-    input  wire [17:0]                            head_type,
-    input  wire [287:0]                           head_word,
-    output wire [5:0]                             head_pop,
-    input  wire [5:0]                             link_up,
+    output wire                                   step_next,
+    output wire                                   check_next,
+    output wire                                   last_next,
+
+    input  wire [5:0]                             word_present,
+    input  wire [17:0]                            word_type,
+    input  wire [287:0]                           word,
+    input  wire [5:0]                             word_in_range,
+    input  wire [5:0]                             done_incomplete,
+    input  wire [5:0]                             done_crc_error,
 
     output reg  [215:0]                           stub_data,
     output reg  [6*((VARIANT != 0) ? 4 : 6)-1:0]  stub_write,
@@ -37,26 +41,17 @@ module stub_router #(
     output wire [7:0]                             spy_slot,
     output wire [5:0]                             spy_position,
     output wire [287:0]                           spy_words,
-    output wire [5:0]                             spy_present,
-
-    output reg  [5:0]                             frame_accepted,
-    output reg  [5:0]                             frame_stale,
-    output reg  [5:0]                             frame_crc_error
+    output wire [5:0]                             spy_present
 );
 
     /* verilator lint_off UNUSEDPARAM */
     `include "avarua_params.vh"
     /* verilator lint_on UNUSEDPARAM */
 
-    localparam integer LINKS       = 6;
-    localparam [5:0]   CAPACITY    = 6'd63;
-    localparam [5:0]   LAST        = 6'd35;
-    localparam [3:0]   LAYER_LIMIT = NL[3:0];
-
-    localparam [2:0] TYPE_STUB      = 3'd2;
-    localparam [2:0] TYPE_HEADER    = 3'd1;
-    localparam [2:0] TYPE_CRC_WRONG = 3'd4;
-    localparam [2:0] TYPE_CORRUPT   = 3'd5;
+    localparam integer LINKS     = 6;
+    localparam [5:0]   CAPACITY  = 6'd63;
+    localparam [5:0]   LAST      = 6'd35;
+    localparam [2:0]   TYPE_STUB = 3'd2;
 
     function [2:0] popcount;
         input [LINKS-1:0] bits;
@@ -83,168 +78,74 @@ module stub_router #(
     // =========================================================================
 
     // Position p is read at c = 8 + floor(7p/4), so the gap after a read is
-    // one cycle when p is a multiple of four and two cycles otherwise.
+    // one cycle when p is a multiple of four and two cycles otherwise. The
+    // schedule is computed one cycle ahead from the next slot phase, and the
+    // link readers and this unit each register it.
     reg       schedule_active;
     reg       schedule_gap;
     reg [5:0] schedule_position;
-    reg [7:0] reference_slot;
-    reg [7:0] read_slot;
 
-    wire       schedule_start = !reset && core_slot_valid && core_phase == 6'd8;
-    wire       read_step      = schedule_start || (schedule_active && !schedule_gap);
-    wire       read_check     = schedule_start;
-    wire [5:0] read_position  = schedule_start ? 6'd0 : schedule_position;
-    wire       read_last      = read_step && read_position == LAST;
+    wire [5:0] position_next = check_next ? 6'd0 : schedule_position;
+
+    assign check_next = !reset && core_slot_valid_next && core_phase_next == 6'd8;
+    assign step_next  = check_next || (schedule_active && !schedule_gap);
+    assign last_next  = step_next && position_next == LAST;
 
     always @(posedge clk) begin
         if (reset) begin
             schedule_active   <= 1'b0;
             schedule_gap      <= 1'b0;
             schedule_position <= 6'd0;
-        end else if (read_step) begin
-            schedule_active   <= read_position != LAST;
-            schedule_gap      <= read_position[1:0] != 2'd0;
-            schedule_position <= read_position + 6'd1;
+        end else if (step_next) begin
+            schedule_active   <= position_next != LAST;
+            schedule_gap      <= position_next[1:0] != 2'd0;
+            schedule_position <= position_next + 6'd1;
         end else begin
             schedule_gap      <= 1'b0;
         end
+    end
 
-        if (schedule_start)
+    // Own copy
+    reg       read_step;
+    reg       read_check;
+    reg       read_last;
+    reg [5:0] read_position;
+    reg [7:0] read_slot;
+    reg [7:0] done_slot;
+
+    always @(posedge clk) begin
+        read_step     <= step_next;
+        read_check    <= check_next;
+        read_last     <= last_next;
+        read_position <= position_next;
+
+        if (read_check && !reset)
             read_slot <= core_slot;
-    end
-
-    // Headers are compared with the next slot to be checked: slot N up to
-    // its check at phase 8, slot N + 1 after it. The register holds the
-    // value for the following cycle.
-    always @(posedge clk)
-        reference_slot <= (core_phase < 6'd8) ? core_slot : core_slot + 8'd1;
-
-    // =========================================================================
-    // Link heads
-    // =========================================================================
-
-    reg  [LINKS-1:0] reading;
-    reg  [LINKS-1:0] slot_incomplete;
-    reg  [LINKS-1:0] slot_crc_error;
-    reg  [LINKS-1:0] done_incomplete;
-    reg  [LINKS-1:0] done_crc_error;
-    reg  [7:0]       done_slot;
-
-    wire [LINKS-1:0] present;
-    wire [LINKS-1:0] incomplete_next;
-    wire [LINKS-1:0] crc_error_next;
-    wire [LINKS-1:0] stale_header;
-    wire [LINKS-1:0] crc_event;
-
-    genvar link;
-    generate
-        for (link = 0; link < LINKS; link = link + 1) begin : g_head
-            wire [2:0]  entry_type  = head_type[3*link +: 3];
-            wire [7:0]  header_slot = {head_word[48*link+36 +: 4], head_word[48*link+24 +: 4]};
-            wire [7:0]  slot_offset = header_slot - reference_slot;
-
-            wire valid     = head_valid[link] && !reset;
-            wire is_header = entry_type == TYPE_HEADER || entry_type == TYPE_CORRUPT;
-            wire current   = slot_offset == 8'd0;
-            wire older     = slot_offset[7];
-            wire usable    = link_enable[link] && link_up[link];
-
-            // Slot check
-            wire accept  = read_check && usable && valid && entry_type == TYPE_HEADER  && current;
-            wire corrupt = read_check && usable && valid && entry_type == TYPE_CORRUPT && current;
-
-            // Scheduled read of an accepted frame
-            wire in_frame   = read_step && !read_check && reading[link];
-            wire frame_word = in_frame && valid && link_up[link] && !is_header;
-            wire frame_lost = in_frame && !frame_word;
-
-            // Stale words
-            // Every header is dropped while the slot number is not valid,
-            // because no slot can accept it.
-            wire idle    = read_check ? !(accept || corrupt) : !reading[link];
-            wire stale   = !core_slot_valid || !is_header || older;
-            wire discard = idle && valid && stale;
-
-            assign head_pop[link] = accept || corrupt || frame_word || discard;
-
-            assign present[link]      = accept || frame_word;
-            assign stale_header[link] = discard && is_header && core_slot_valid && link_enable[link];
-            assign crc_event[link]    = corrupt || (frame_word && entry_type == TYPE_CRC_WRONG);
-
-            assign incomplete_next[link] = read_check ? !accept : slot_incomplete[link] || frame_lost;
-            assign crc_error_next[link]  = read_check ? corrupt : slot_crc_error[link] || crc_event[link];
-
-            always @(posedge clk) begin
-                if (reset)
-                    reading[link] <= 1'b0;
-                else if (read_check)
-                    reading[link] <= accept;
-                else if (in_frame)
-                    reading[link] <= frame_word && read_position != LAST;
-            end
-        end
-    endgenerate
-
-    always @(posedge clk) begin
-        if (read_step) begin
-            slot_incomplete <= incomplete_next;
-            slot_crc_error  <= crc_error_next;
-        end
-
-        if (read_last) begin
-            done_incomplete <= incomplete_next;
-            done_crc_error  <= crc_error_next;
-            done_slot       <= read_slot;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
-            frame_accepted  <= {LINKS{1'b0}};
-            frame_stale     <= {LINKS{1'b0}};
-            frame_crc_error <= {LINKS{1'b0}};
-        end else begin
-            frame_accepted  <= read_check ? present : {LINKS{1'b0}};
-            frame_stale     <= stale_header;
-            frame_crc_error <= crc_event;
-        end
+        if (read_last)
+            done_slot <= read_slot;
     end
 
     // =========================================================================
     // Stage 1: words read
     // =========================================================================
 
-    reg                s1_valid;
-    reg  [5:0]         s1_position;
-    reg  [LINKS-1:0]   s1_present;
-    reg  [3*LINKS-1:0] s1_type;
-    reg  [287:0]       s1_word;
+    // The link readers hold the words of stage 1 in their own flops.
+    reg        s1_valid;
+    reg  [5:0] s1_position;
+
+    wire [LINKS-1:0]   s1_present = word_present;
+    wire [3*LINKS-1:0] s1_type    = word_type;
+    wire [287:0]       s1_word    = word;
 
     always @(posedge clk) begin
-        if (reset) begin
-            s1_valid   <= 1'b0;
-            s1_present <= {LINKS{1'b0}};
-        end else begin
-            s1_valid   <= read_step;
-            s1_present <= present;
-        end
+        if (reset)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= read_step;
 
         if (read_step)
             s1_position <= read_position;
     end
-
-    // Words are taken only from links that are read, so an empty FIFO head
-    // never reaches the arithmetic.
-    generate
-        for (link = 0; link < LINKS; link = link + 1) begin : g_word
-            always @(posedge clk) begin
-                if (present[link]) begin
-                    s1_type[3*link +: 3]   <= head_type[3*link +: 3];
-                    s1_word[48*link +: 48] <= head_word[48*link +: 48];
-                end
-            end
-        end
-    endgenerate
 
     assign spy_valid    = s1_valid;
     assign spy_slot     = read_slot;
@@ -253,7 +154,7 @@ module stub_router #(
     assign spy_present  = s1_present;
 
     // =========================================================================
-    // Stages 2 to 5: range check and eta assignment
+    // Stages 2 to 5: eta assignment
     // =========================================================================
 
     reg [5:0] s2_position, s3_position, s4_position, s5_position;
@@ -289,20 +190,16 @@ module stub_router #(
     wire [LINKS*NE-1:0] s5_engines;
     wire [LINKS*29-1:0] s5_fields;
 
+    genvar link;
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : g_link
-            wire [11:0] r     = s1_word[48*link+36 +: 12];
-            wire [15:0] phi   = s1_word[48*link+20 +: 16];
+            wire [10:0] r     = s1_word[48*link+36 +: 11];
+            wire [14:0] phi   = s1_word[48*link+20 +: 15];
             wire [11:0] z     = s1_word[48*link+8  +: 12];
             wire [2:0]  layer = s1_word[48*link+5  +: 3];
 
             wire is_stub = s1_present[link] && s1_type[3*link +: 3] == TYPE_STUB
                         && s1_position != LAST;
-
-            // Range check
-            wire r_in_range     = $signed(r) >= -12'sd560 && $signed(r) <= 12'sd800;
-            wire phi_in_range   = phi[15] == phi[14];
-            wire layer_in_range = {1'b0, layer} < LAYER_LIMIT;
 
             reg        s2_stub,   s3_stub,   s4_stub,   s5_stub_r;
             reg        s2_range,  s3_range,  s4_range,  s5_range;
@@ -321,12 +218,12 @@ module stub_router #(
                     s5_stub_r <= s4_stub;
                 end
 
-                s2_range <= r_in_range && phi_in_range && layer_in_range;
+                s2_range <= word_in_range[link];
                 s3_range <= s2_range;
                 s4_range <= s3_range;
                 s5_range <= s4_range;
 
-                s2_fields   <= {r[10:0], phi[14:0], layer};
+                s2_fields   <= {r, phi, layer};
                 s3_fields   <= s2_fields;
                 s4_fields   <= s3_fields;
                 s5_fields_r <= s4_fields;
