@@ -227,13 +227,10 @@ def run_fault(row, root, work, keep):
     return result
 
 
-def run_baseline(checks, root, work):
+def run_baseline(check, root, work):
     """Every check the faults use must pass on the unchanged tree."""
-    results = []
-    for check in checks:
-        outcome, seconds, _ = run_check(check, root, work / ("baseline.%s.log" % check.replace(":", "_")))
-        results.append((check, outcome, seconds))
-    return results
+    outcome, seconds, _ = run_check(check, root, work / ("baseline.%s.log" % check.replace(":", "_")))
+    return check, outcome, seconds
 
 
 def main():
@@ -274,11 +271,14 @@ def main():
 
     baseline_checks = sorted({check for row in active for check in row["checks"]})
     start = time.monotonic()
-    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs) + 1) as pool:
-        baseline = pool.submit(run_baseline, baseline_checks, root, arguments.work)
+    # The testbench cases of the unchanged tree share one cached build, so they
+    # can run side by side.
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool, \
+            ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as baseline_pool:
+        baseline = [baseline_pool.submit(run_baseline, check, root, arguments.work) for check in baseline_checks]
         futures = [pool.submit(run_fault, row, root, arguments.work, arguments.keep) for row in active]
         results = [future.result() for future in futures]
-        baseline = baseline.result()
+        baseline = [future.result() for future in baseline]
 
     # Report
     lines = []
