@@ -317,3 +317,161 @@ The four-state run passes since the core slot phase starts at its
 configuration value (commit 9378dbb). Before that fix an unknown phase at the
 first core clock edge made the unreset bin generations unknown for good, and
 from them the start entry of the merger and two lanes of each output link.
+
+8. Planted Bugs
+===============
+
+CI plants faults in copies of the repository and fails unless its own checks
+see each one. The faults are drawn by ``tests/mutants/draw.py`` and kept in
+``tests/mutants/faults.json``, and ``tests/mutants/run.py`` plants and checks
+them. ``make mutants`` runs the self-tests of the runner and then the runner,
+and ``.ci/run`` calls it after ``make test``.
+
+8.1 Draw
+--------
+
+A draw takes a seed and the sources of one commit. It picks lines uniformly
+from a pool, then an operator among those that apply to the line, then one
+place on the line. The design pool holds every code line of ``rtl/*.v`` and
+``rtl/*.vh`` that an operator applies to, except the EHXPLLL parameter lists.
+Declared ranges (``wire [7:0]``) and loop steps are left out, because a fault
+there only resizes a net or never ends a loop. The settings pool holds the
+LOCATE, IOBUF and FREQUENCY statements of the LPF, the rows of the region
+table and the EHXPLLL dividers of ``board_clocks.v`` and ``rx_capture.v``.
+The settings of ``flow/flow.mk`` and the EHXPLLL phase parameters are in
+neither pool. The operators are listed in the following table.
+
+=======================  ===================================================
+Operator                 Change
+=======================  ===================================================
+``invert_condition``     ``if (c)`` becomes ``if (!(c))``
+``swap_operands``        ``a - b`` becomes ``b - a``, ``{a, b}`` becomes
+                         ``{b, a}`` (also for < <= > >= << >> / %)
+``constant_by_one``      a literal up or down by one unit of its last digit
+``replace_operator``     && and \|\|, & and \|, + and -, == and !=, < and <=,
+                         > and >=, << and >>
+``drop_term``            ``a & b`` becomes ``a`` or ``b`` (also for && \|\|
+                         \| ^ + -), operands taken by precedence
+``change_pin_location``  LOCATE to a free bonded ball of the same bank
+``change_io_standard``   IO_TYPE to another of LVCMOS33, LVCMOS25 and LVDS
+``change_pll_divider``   an EHXPLLL divider up or down by one
+``move_region_corner``   one corner of a region by up to two tiles
+=======================  ===================================================
+
+A later draw only adds rows. A row leaves the table only when its fault does
+not build or the logic of its line has been deleted. A fault that leaves
+every pin unchanged stays in the table, marked equivalent with the argument,
+and another fault is drawn. Only the checks, status and note of a row are
+edited by hand. ``python3 tests/mutants/draw.py --verify`` repeats every
+recorded draw from its seed and commit and fails on any difference, so it
+needs the history back to the first draw.
+
+8.2 Placement
+-------------
+
+A row keeps the file, the line number at the draw, the text of the line, the
+nearest code lines above and below, and the changed fragment before and
+after. The runner looks for the text first. Among equal lines it takes the
+one with the most matching neighbours, then the one in the original file,
+then the one nearest the old line number, and it also searches the other
+files of the same folder in case the line has moved. When the text is gone
+because the line was rewritten, the candidate line must hold the fragment
+exactly once, compared without white space, and score at least 0.5 on
+similarity with the old line and neighbours, 0.1 ahead of the next
+candidate. Otherwise the run stops before any check and names the row.
+
+8.3 Checks
+----------
+
+Each row lists the CI checks that should see its fault, cheapest first. The
+draw fills them in by file as given in the following table, and they may be
+edited later as the CI set changes.
+
+=====================================  ==========================================
+Fault in                               Checks
+=====================================  ==========================================
+LPF                                    ``make check-pins``
+dividers of ``board_clocks.v``         ``make check-plls``
+region table                           none, because no CI check reads it
+other lines of ``board_clocks.v``      ``make lint-clocking``, then as other RTL
+``clock_monitor.v``, ``reset_sync.v``  ``make lint-clocking``, then as other RTL
+other RTL                              ``make lint``, then the testbench cases
+                                       ``smoke`` and up to three cases of the
+                                       unit in variant A, and in B as well when
+                                       the line names ``VARIANT``
+=====================================  ==========================================
+
+For each fault the runner copies the tree without ``build/`` and ``.git``
+into ``build/mutants/fault-N``, changes the one line, checks that nothing
+else changed, and runs the checks in the copy until one fails. Every check
+that a fault uses must also pass on the unchanged tree, or no verdict
+stands. A failure counts as a catch only when the check reached a verdict.
+A testbench build that fails or a Verilator error in lint means that the
+fault does not build, and a trace-back from a check script means that the
+check crashed. Both fail the run, as do a time-out (30 minutes a check) and
+a fault that is not caught. The faults run side by side (``MUTANT_JOBS``,
+default 4), and so do the checks of the unchanged tree.
+
+The self-tests (``tests/mutants/test_run.py``) show that a fault in a
+comment line of the LPF is missed and fails the run, that a lost line stops
+it, that a check failing on the unchanged tree voids the verdicts, that a
+stopped simulation is a catch and not a build failure, and that an edited
+row fails the draw check.
+
+8.4 Faults
+----------
+
+Draw 1 used seed 2718 on commit 0cc6d82 for three design faults and one
+settings fault. Draw 2 used seed 2719 on commit 3a26da5 for one design
+fault, after fault 1 was found equivalent. The rows are given in the
+following table.
+
+==  ===============================  ====================  ===================================  ==========
+ID  Line                             Operator              Change                               State
+==  ===============================  ====================  ===================================  ==========
+1   ``ht_engine.v`` 157              constant_by_one       ``remaining_next != 6'd0`` to        equivalent
+                                                           ``6'd1``
+2   ``ht_walker.v`` 127              constant_by_one       ``core_phase[3:0]`` to ``[4:0]``     active
+3   ``async_fifo.v`` 59              replace_operator      ``carry & value[index]`` to ``|``    active
+4   ``avarua_ht.lpf`` 174            change_io_standard    ``sram_addr[0]`` LVCMOS33 to LVDS    active
+5   ``spy_sram.v`` 284               drop_term             ``stub_write ||`` dropped from the   active
+                                                           spy write enable
+==  ===============================  ====================  ===================================  ==========
+
+Fault 1 is equivalent. The engine flag ``queue_overrun`` feeds only
+``schedule_fault`` in ``avarua_ht.v``, which drives no pin, register or
+memory, so the pins behave the same and synthesis removes the logic. It also
+shows that no check observes the three schedule flags (``queue_overrun``,
+``record_late``, ``readout_late``), although the comment at
+``schedule_fault`` says that the testbench reads it.
+
+8.5 Results
+-----------
+
+The results of ``make mutants`` on commit 7f993f4 are given in the following
+table. The run was limited to four cores (``taskset -c 0-3``) on a shared
+machine, and the testbench build of the unchanged tree was reused from an
+earlier run, as it is after ``make test`` in CI.
+
+=====  ==================================================  ===================
+Fault  Checks run, with seconds                            Verdict
+=====  ==================================================  ===================
+2      ``lint`` fails (86), WIDTHTRUNC at line 127         caught by lint
+3      ``lint`` passes (84), ``smoke`` A passes (261,      caught by
+       build included), ``crc_error`` A fails (9), 6       ``crc_error`` A
+       frames wrong
+4      ``check-pins`` fails (2), IO_TYPE of                caught by
+       ``sram_addr[0]`` LVDS, LVCMOS33 expected            ``check-pins``
+5      ``lint`` passes (85), ``smoke`` A passes (261)      missed
+=====  ==================================================  ===================
+
+The nine checks passed on the unchanged tree. The runner took 355 s and the
+whole target 6 min 4 s, with 14 min 13 s of processor time. Without the four
+core limit and the load of the shared machine it should be shorter, but no
+such run was made.
+
+The run fails, because fault 5 is not caught. It removes the stub writes of
+the spy memory, so the spy words read over SPI differ, but no CI check
+compares the spy contents (section 5). The fault stays in the table as a
+listed miss, and ``make mutants`` fails until such a check exists and is
+added to the row.
