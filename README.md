@@ -37,14 +37,16 @@ maps).
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
 | `make results` | every result above from a clean checkout |
+| `make mutants` | planted-bug check: the runner's self-tests, then every fault of `tests/mutants/faults.json` in a copy of the tree |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
 lint, the pin, PLL and clock-module checks, the model tests, the short
 top-level testbench in both variants, synthesis and packing of both
-variants, and the fit check. The tools are Yosys, nextpnr-ecp5, ecppack,
-Verilator and Icarus Verilog as installed on the build machine, and Python 3
-with pytest and pytest-xdist, which `.ci/run` installs. `build/` may be a
-link to a cache folder; every stage is rebuilt from committed files.
+variants, and the fit check. `.ci/run` then runs `make mutants`. The tools
+are Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog as installed
+on the build machine, and Python 3 with pytest and pytest-xdist, which
+`.ci/run` installs. `build/` may be a link to a cache folder; every stage is
+rebuilt from committed files.
 
 ## Status
 
@@ -67,6 +69,7 @@ The following table gives what is met and what is open.
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
 | Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
+| Planted-bug check | fails | 3 of 4 faults caught, fault 5 (spy memory) missed, fault 1 equivalent; `make mutants` at commit 7f993f4 (Top-Level Verification, section 8) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Known Issues
@@ -96,8 +99,7 @@ weakness, each with its reason.
    no top-level test; the spy unit passed its own scratch simulations only.
 5. Release items not done: the four-seed timing sign-off, hold figures from
    a routed design, 90 % line coverage, the smoke test on the synthesized
-   netlist, the routed-delay check of every clock crossing, the planted-bug
-   check of CI (three faults drawn from a fixed operator list), and the bend
+   netlist, the routed-delay check of every clock crossing, and the bend
    filter.
 6. The receive-side primitive models (IDDRX2F and ODDRX1F latency, DELAYF
    MOVE edge and direction, PLL lock time) follow assumptions written in
@@ -114,8 +116,8 @@ weakness, each with its reason.
    eight indices (11 walker cycles before their frame word), so records of
    busy events often carry `trunc`. In B the lists hold seven entries.
 10. The merger's record wait is bounded by search, not by proof: in searched
-    schedules high ranks wait up to 18 cycles; the per-entry deadline check
-    (`record_late`) is asserted in every testbench case.
+    schedules high ranks wait up to 18 cycles. The per-entry deadline flag
+    (`record_late`) is not read by the testbench (item 19).
 11. After a core outage of 256 slots or more, a frame-buffer page whose
     8-bit slot tag happens to match can be sent as a ready frame.
 12. The receiver's eye-scan result depends on simulator event order in the
@@ -143,4 +145,11 @@ weakness, each with its reason.
     writes a timing failure as one, so for the routed runs, which fail the
     core clock, the per-clock table and the 240/120 MHz transfer delays
     were read from the logs by hand (run record).
-
+19. The planted-bug check fails. Fault 5 stops the stub writes of the spy
+    memory and is missed, because no CI check compares the spy contents
+    (item 4). Fault 1 is equivalent, because the schedule flags
+    (`queue_overrun`, `record_late`, `readout_late`) meet only in
+    `schedule_fault`, which drives nothing and which the testbench does not
+    read. A fault in the region table would be missed, because no CI check
+    reads it. On four cores of a shared machine the check took about 6
+    minutes, above its 5-minute target.
