@@ -20,6 +20,8 @@ TABLE = ROOT / "tests" / "mutants" / "faults.json"
 WORK = ROOT / "build" / "mutants"
 CHECK_TIMEOUT = 1800
 
+STATUSES = ("active", "equivalent", "removed")
+
 FUZZY_ACCEPT = 0.5
 FUZZY_MARGIN = 0.1
 
@@ -247,8 +249,11 @@ def main():
     table = json.loads(arguments.table.read_text())
     rows = [row for row in table["faults"] if not arguments.fault or row["id"] in arguments.fault]
     active = [row for row in rows if row["status"] == "active"]
-    if len(active) < 1:
-        print("run.py: ERROR no active fault to plant")
+    unknown = [row["id"] for row in rows if row["status"] not in STATUSES
+               or row["status"] != "active" and not row["note"].strip()]
+    if unknown or not active:
+        print("run.py: ERROR %s" % ("rows %s need a status of %s, and a note unless active"
+                                    % (unknown, ", ".join(STATUSES)) if unknown else "no active fault to plant"))
         return 1
     arguments.work.mkdir(parents=True, exist_ok=True)
 

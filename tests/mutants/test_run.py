@@ -98,6 +98,13 @@ def test_failing_simulation_is_not_a_build_failure():
     assert run.classify("check-pins", "fail", "Traceback (most recent call last):") == "crashed"
 
 
+def test_row_without_a_known_status_stops_the_run(tmp_path):
+    row = standard_row(1)
+    row["status"] = "skipped"
+    code, output = run_table(tmp_path, [row])
+    assert code != 0 and "need a status" in output
+
+
 def test_unknown_check_is_rejected():
     with pytest.raises(ValueError):
         run.commands("tb:smoke")
@@ -167,6 +174,12 @@ def test_placement_refuses_a_line_without_its_fragment(tmp_path):
 # -----------------------------------------------------------------------------
 # Draw
 # -----------------------------------------------------------------------------
+
+def test_table_has_three_faults_and_one_setting():
+    rows = [row for row in json.loads((HERE / "faults.json").read_text())["faults"] if row["status"] == "active"]
+    assert len(rows) >= 3
+    assert any(row["file"].startswith(("constraints/", "flow/")) or row["group"] == "settings" for row in rows)
+
 
 def test_table_is_reproduced_by_its_draws():
     result = subprocess.run([sys.executable, str(HERE / "draw.py"), "--verify"], capture_output=True, text=True,
