@@ -55,7 +55,10 @@ ENGINE_REGIONS = {
 
 
 def engine_count(context):
-    prefixes = {name[:name.index("]") + 1] for name, _ in context.cells if name.startswith("g_engine[")}
+    prefixes = set()
+    for cell_name, cell in context.cells:
+        if cell_name.startswith("g_engine["):
+            prefixes.add(cell_name[:cell_name.index("]") + 1])
     return len(prefixes)
 
 
