@@ -115,7 +115,7 @@ types are R (read only), RW (read and write) and RC (counter: read, and any
 write clears it to zero whatever the data).
 
 The registers are listed in the following table. Link l (0 to 5) has a block
-of five registers at 0x20 + 8l.
+of six registers at 0x20 + 8l.
 
 ============  ====================  ======  ============  ================================
 Address       Name                  Access  Reset         Content
@@ -149,6 +149,7 @@ Address       Name                  Access  Reset         Content
 0x0022 + 8l   ``LINK_FRAMES``       RC      0x00000000    complete frames of link l
 0x0023 + 8l   ``LINK_CRC_ERRORS``   RC      0x00000000    CRC errors of link l
 0x0024 + 8l   ``LINK_INCOMPLETE``   RC      0x00000000    incomplete slots of link l
+0x0025 + 8l   ``LINK_OVERFLOWS``    RC      0x00000000    frames lost to a full FIFO, link l
 ============  ====================  ======  ============  ================================
 
 3.2 Configuration and Status Registers
@@ -258,14 +259,14 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 30 counters in order, one counter a core cycle, so it
-ends 32 core cycles after its start. Counts wait for a pass as follows:
+and writes back all 36 counters in order, one counter a core cycle, so it
+ends 38 core cycles after its start. Counts wait for a pass as follows:
 
 * the counts of an end entry are taken by the next pass. A second end entry
   written before that pass starts replaces the first, which the merger never
   does while the slot phase runs (end entries are 63 core cycles apart).
-* each transmit and spy event is held in a count of up to 15 a source, which
-  the next pass takes and clears.
+* each transmit, spy and FIFO overflow event is held in a count of up to 15
+  a source, which the next pass takes and clears.
 
 A write to a counter, or ``CLEAR_COUNTERS``, requests a clear, and the counter
 reads as zero from the core cycle after the write. The next pass that reads
@@ -296,11 +297,17 @@ Counter                    Increment
 ``LINK_FRAMES``            1 for every end entry with link l not incomplete
 ``LINK_CRC_ERRORS``        1 for every end entry with link l in the CRC error mask
 ``LINK_INCOMPLETE``        1 for every end entry with link l incomplete
+``LINK_OVERFLOWS``         1 for every frame of link l that lost a word at a
+                           full crossing FIFO (specification section 3.7)
 =========================  ======================================================
 
 ``NOT_READY_0``, ``NOT_READY_1`` and ``PHASE_ERRORS`` count events of the
 transmit domain. Each event crosses as a toggle, so two events closer than
-three core cycles count once.
+three core cycles count once. ``LINK_OVERFLOWS`` counts events of the
+receive word domain of its link, which cross the same way and are at least
+one bunch tick apart. It adds one at the first word dropped after a written
+word and one at every further header dropped. The slots of those frames are
+counted in ``LINK_INCOMPLETE`` as well, once their end entries are written.
 
 4. Spy Capture
 ==============

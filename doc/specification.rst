@@ -264,12 +264,49 @@ the sender cut short leaves a partial frame that the router discards.
 The FIFO is one 512 x 72 memory (two DP16KD) with Gray-coded pointers and
 two-flop synchronizers on both sides. Link 5 holds a 64-entry FIFO and its
 match history in distributed RAM instead, so that its word clock drives no
-block RAM (pinout, global clock networks); 64 entries hold more than a slot
-and a half of words. Its write side is in the receive word
+block RAM (pinout, global clock networks). Its write side is in the receive word
 domain and its read side in the core domain. The two sides are reset together
 (section 10.2). A word is readable in the core domain at most 3 core cycles
 after its FIFO write. The receiver writes a word at most 5 receive word cycles
 (41.6 ns) after its last bit reaches the pins.
+
+3.7 FIFO Overflow
+-----------------
+
+The write side never waits for the router. A word that arrives while the
+FIFO is full is dropped, and so is every following word up to the next
+header (type 1 or 5). That header is written if the FIFO has room for it,
+and the words after it are written as usual. Otherwise the header is dropped
+as well and the drop goes on to the header after it. A frame is therefore
+written whole, cut short after its header and its first words, or not
+written at all, and a dropped word is never replaced by a word of another
+frame. The write side needs no reset or register access to resume.
+
+The router reads a frame that was cut short until it meets the next header
+or an empty FIFO at a scheduled read, and a frame that was not written leaves
+no header of slot N at ``c`` = 8. In both cases the link is marked
+incomplete for that slot (section 5.4), as are its bits in the incomplete
+mask of both output frames and its ``LINK_INCOMPLETE`` counter. Stubs read
+before the cut stay in the slot. Frames written whole are read as usual, so
+a link that lost words in one slot is complete again in the next slot whose
+frame is written whole. No other link is affected, because the router reads
+every link on its own schedule and takes no back pressure from a FIFO.
+
+The counter ``LINK_OVERFLOWS`` of the link (interface document) adds one at
+the first word dropped after a written word and one at every further header
+dropped, which is one for every frame that lost at least one word.
+
+A sender ahead of its slots fills the FIFO as follows. With the first bit
+of every header L bunch ticks before the marker edge of its slot, the FIFO
+holds at most L + 7 entries when the router reads the header at ``c`` = 8 in
+the latest core phase, and the write side sees the read pointer up to two
+words late. From ``c`` = 8 on the router reads one word a tick, as fast as
+words arrive. The 64 entries of link 5 therefore never fill for L up to 52
+ticks (1.44 slots), and they fill before the router reads the first header
+of a stream with L of 60 ticks or more. The 512 entries of the other links never fill for L up to 500
+ticks (13.9 slots). A frame with L above 16 ticks lies outside the acceptance
+window of section 5.4, yet it is read like an on-time frame as long as it is
+written whole.
 
 4. Output Links
 ===============
@@ -636,7 +673,10 @@ pages, page = slot number modulo 4. A page holds 16 record entries (entry i =
 rank 2i + j on link j), a start entry and an end entry.
 
 At ``c`` = 147 the merger writes the start entry of slot N to both links:
-{slot number, valid, records in total, overflow count}. Records from the
+{slot number, valid, records in total, overflow count}. In the same cycle it
+inverts the write toggle of that page, one of four bits ``page_toggle``
+(section 12.5). The toggles have no reset, so neither a reset nor a
+configuration can make a page look written. Records from the
 engines are written into their link's buffer at entry rank / 2, lowest rank
 first among the records waiting, one a cycle a link, after a one-cycle read
 of the engine's record store. Entry i (ranks 2i and 2i + 1) must be written
@@ -694,12 +734,30 @@ is read 3.5 core cycles after pair i - 1, which is the step in DL(k).
 
 The transmitter of link j reads the start entry of slot N's page before the
 header, each record entry before its first word, and the end entry before word
-33. It sends a not-ready frame when the transmit slot number is not valid,
-when the start entry's slot number differs from slot N or is not valid, or
-while the outputs are held after a reference loss (section 10.4). It sets only
-the trailer's not-ready bit when the end entry's slot number differs. Because
-every page is checked against the slot it is read for, a frame written before
-a core reset is never sent for a later slot.
+33. It also passes each bit of ``page_toggle`` through its own two-flop
+synchronizer and keeps, for every page, the toggle value seen at the last
+start check of that page. At the start check (``tx_cycle`` = 79 of slot
+N + 2) the page of slot N is fresh when its synchronized toggle differs from
+the kept value, and the kept value of that page then takes the synchronized
+toggle, whether the frame is sent ready or not. The check runs in every slot,
+during a reset of the transmit domain too. While ``tx_slot_valid`` is low the
+kept values follow the synchronized toggles, so a page written before the
+slot number became valid is never fresh.
+
+The transmitter sends a not-ready frame when the transmit slot number is not
+valid, when the page is not fresh, when the start entry's slot number
+differs from slot N or is not valid, or while the outputs are held after a
+reference loss (section 10.4). It sets only the trailer's not-ready bit when
+the end entry's slot number differs.
+
+Each start entry write therefore makes its page ready for at most one start
+check, and only for the slot named in the entry. After a core outage of any
+length, a page left from before the outage is sent as a not-ready frame,
+even when its 8-bit slot number matches the slot it is read for, and ready
+frames resume with the first start entry written after the outage. The
+start entry of slot N is written at least 30 transmit word cycles before the
+start check reads it, in every core phase, which leaves ample time for the
+toggle synchronizer.
 
 8.4 Serializer
 --------------
@@ -746,7 +804,8 @@ A reset of one domain alone has the following effects on the others.
   is written for a slot whose processing overlapped the reset, so the
   transmitter sends not-ready frames for those slots, at most four. The core
   takes phase and slot number at the next marker and processes every slot
-  whose ``c`` = 0 falls after it. Registers keep their values.
+  whose ``c`` = 0 falls after it. Registers and the page toggles keep their
+  values, so a page written before the reset is sent ready at most once.
 * Transmit: the serializers output idle words; the slot timing unit keeps
   running, so frames resume at the next slot boundary after release.
 * SRAM: the spy event being written is lost; its header is written last, so it
@@ -757,7 +816,9 @@ A reset of one domain alone has the following effects on the others.
 ----------------
 
 A dead link (no clock, or no header) is incomplete in every slot until it has
-retrained. A link whose clock stops is detected by the monitor within 2 us and
+retrained. A link whose sender runs too far ahead of its slots loses whole
+or partial frames at its FIFO and is incomplete in those slots (section
+3.7). A link whose clock stops is detected by the monitor within 2 us and
 its receiver is reset. A late frame is discarded as stale (section 5.2); a
 CRC error is flagged (section 5.4). None of these stalls another link.
 
@@ -791,6 +852,8 @@ Crossing                  Structure                      Routed bound checked at
 receive word -> core      FIFO, Gray pointers, 2 flops    pointer skew < 1 receive cycle
 transmit -> core          toggle and stable data          data path < 1 core cycle
 core -> transmit          frame buffer, fixed read time   write-to-read >= 2 core cycles
+core -> transmit          page toggles, 2 flops each      none (start entry >= 30 transmit
+                                                          cycles before the check)
 core -> SRAM              spy buffer, fixed schedule      written one slot before read
 SRAM -> core              read data register, toggle      data path < 1 core cycle
 receive 240 -> 120        related PLL outputs             routed delay < 4.16 ns
@@ -897,7 +960,9 @@ The frame buffers are inside the merger. Transmitter j reads its buffer with
 ``frame_address`` (9 bits: page [8:7], entry [6:0]) and gets ``frame_data``
 (108 bits) three transmit word cycles later (block-RAM output register and
 one fabric register). Entries 0 to 15 are records (bits
-[95:0]), entry 16 the start entry and entry 17 the end entry.
+[95:0]), entry 16 the start entry and entry 17 the end entry. The merger
+also gives ``page_toggle`` (4 bits, core domain, no reset), whose bit p is
+inverted in the cycle the start entry of page p is written (section 8.3).
 
 ==========  ==========================================================
 Entry       Bits
