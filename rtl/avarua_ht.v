@@ -390,6 +390,7 @@ module avarua_ht #(
 
     wire [17:0]  frame_address;
     wire [215:0] frame_data;
+    wire [3:0]   page_toggle;
     wire         record_late;
 
     candidate_merger #(
@@ -417,6 +418,7 @@ module avarua_ht #(
         .frame_write         (frame_write),
         .frame_write_address (frame_write_address),
         .frame_write_data    (frame_write_data),
+        .page_toggle         (page_toggle),
         .tx_word_clk         (tx_word_clk),
         .frame_address       (frame_address),
         .frame_data          (frame_data)
@@ -443,6 +445,7 @@ module avarua_ht #(
                 .not_ready       (not_ready_pulse[output_link]),
                 .frame_address   (frame_address[9*output_link +: 9]),
                 .frame_data      (frame_data[108*output_link +: 108]),
+                .page_toggle     (page_toggle),
                 .tx_clk_pin      (tx_clk[output_link]),
                 .tx_data_pins    (tx_data[4*output_link +: 4])
             );

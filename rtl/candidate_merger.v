@@ -34,6 +34,7 @@ module candidate_merger #(
     output wire [1:0]                              frame_write,
     output wire [17:0]                             frame_write_address,
     output wire [215:0]                            frame_write_data,
+    output reg  [3:0]                              page_toggle,
 
     input  wire                                    tx_word_clk,
     input  wire [17:0]                             frame_address,
@@ -417,6 +418,16 @@ module candidate_merger #(
     assign frame_write         = buffer_write & {LINKS{core_slot_valid}};
     assign frame_write_address = buffer_address;
     assign frame_write_data    = buffer_data;
+
+    // Page write toggles. They have no reset, so that no reset can make an
+    // old page look freshly written to the transmitters.
+    wire start_written = frame_write[0] && (buffer_address[6:0] == START_ENTRY);
+
+    initial page_toggle = 4'd0;
+
+    always @(posedge core_clk)
+        if (start_written)
+            page_toggle[buffer_address[8:7]] <= ~page_toggle[buffer_address[8:7]];
 
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : g_buffer

@@ -20,6 +20,7 @@ module link_transmitter #(
 
     output reg  [8:0]   frame_address,
     input  wire [107:0] frame_data,
+    input  wire [3:0]   page_toggle,
 
     output wire         tx_clk_pin,
     output wire [3:0]   tx_data_pins
@@ -183,13 +184,48 @@ module link_transmitter #(
             frame_address <= {frame_slot[1:0], END_ENTRY};
     end
 
+    // -------------------------------------------------------------------------
+    // Page freshness
+    // -------------------------------------------------------------------------
+
+    // An old page can carry a matching 8-bit slot number after a long core
+    // outage, so a page is ready only when its toggle has moved since its last
+    // start check. The kept values have no reset and follow the toggles while
+    // the slot number is invalid.
+    (* async_reg = "true" *)
+    reg [3:0] page_meta;
+    (* async_reg = "true" *)
+    reg [3:0] page_sync;
+    reg [3:0] page_seen;
+
+    initial begin
+        page_meta = 4'd0;
+        page_sync = 4'd0;
+        page_seen = 4'd0;
+    end
+
+    wire [1:0] check_page = frame_slot[1:0];
+    wire       page_fresh = page_sync[check_page] ^ page_seen[check_page];
+
+    always @(posedge tx_word_clk) begin
+        page_meta <= page_toggle;
+        page_sync <= page_meta;
+
+        if (!tx_slot_valid)
+            page_seen <= page_sync;
+        else if (tx_cycle == START_CHECK)
+            page_seen[check_page] <= page_sync[check_page];
+    end
+
+    wire start_good = slot_usable & ~tx_hold & entry_match & page_fresh;
+
     always @(posedge tx_word_clk) begin
         if (tx_reset) begin
             frame_ready  <= 1'b0;
             link_records <= 5'd0;
         end else if (tx_cycle == START_CHECK) begin
-            frame_ready  <= slot_usable & ~tx_hold & entry_match;
-            link_records <= (slot_usable & ~tx_hold & entry_match)
+            frame_ready  <= start_good;
+            link_records <= start_good
                           ? ((LINK == 0) ? (start_total[5:1] + {4'd0, start_total[0]}) : start_total[5:1])
                           : 5'd0;
         end
