@@ -184,6 +184,7 @@ module avarua_ht #(
     wire [5:0]    link_trained;
     wire [5:0]    link_aligned;
     wire [167:0]  lane_taps;
+    wire [5:0]    link_overflow;
 
     wire [1:0]    frame_write;
     wire [17:0]   frame_write_address;
@@ -224,6 +225,7 @@ module avarua_ht #(
         .link_aligned        (link_aligned),
         .lane_taps           (lane_taps),
         .link_clock_lost     (link_clock_lost),
+        .link_overflow_pulse (link_overflow),
         .core_pll_locked     (core_pll_locked),
         .tx_pll_locked       (tx_pll_locked),
         .reference_lost      (reference_lost),
@@ -286,6 +288,7 @@ module avarua_ht #(
                 .aligned          (link_aligned[link]),
                 .crc_errors_pulse (),
                 .frames_pulse     (),
+                .overflow_pulse   (link_overflow[link]),
                 .word_clk         (link_word_clk[link])
             );
         end

@@ -31,6 +31,7 @@ module link_receiver #(
     output wire        aligned,
     output wire        crc_errors_pulse,
     output wire        frames_pulse,
+    output wire        overflow_pulse,
 
     output wire        word_clk
 );
@@ -353,6 +354,30 @@ module link_receiver #(
     wire        fifo_valid;
     wire [50:0] head_data;
 
+    // Overflow drop. A word that meets a full FIFO is dropped with the rest
+    // of its frame, up to a header that fits, so the router never reads a
+    // word of the next frame in the place of a lost one.
+    wire write_header = (write_data[50:48] == 3'd1) || (write_data[50:48] == 3'd5);
+    reg  dropping;
+    reg  overflow_toggle;
+
+    wire drop_word  = write_enable && (fifo_full || (dropping && !write_header));
+    wire fifo_write = write_enable && !drop_word;
+
+    always @(posedge word_clk) begin
+        if (write_reset)
+            dropping <= 1'b0;
+        else if (write_enable)
+            dropping <= drop_word;
+    end
+
+    // One event for each frame that loses a word
+    initial overflow_toggle = 1'b0;
+
+    always @(posedge word_clk)
+        if (drop_word && (!dropping || write_header))
+            overflow_toggle <= ~overflow_toggle;
+
     async_fifo #(
         .WIDTH        (51),
         .ADDR_BITS    ((DISTRIBUTED != 0) ? 6 : 9),
@@ -360,7 +385,7 @@ module link_receiver #(
     ) u_fifo (
         .write_clk    (word_clk),
         .write_reset  (write_reset),
-        .write_enable (write_enable),
+        .write_enable (fifo_write),
         .write_data   (write_data),
         .full         (fifo_full),
         .read_clk     (core_clk),
@@ -380,11 +405,14 @@ module link_receiver #(
     // Status into the core domain
     // -------------------------------------------------------------------------
 
+    // One synchronizer for each source flop. The lane flags are combined
+    // only after their synchronizers, because an AND taken before them can
+    // glitch while the lanes change in different cycles.
     (* async_reg = "true" *)
-    reg [3:0]  status_meta;
+    reg [7:0]  status_meta;
     (* async_reg = "true" *)
-    reg [3:0]  status_sync;
-    reg [3:2]  status_last;
+    reg [7:0]  status_sync;
+    reg [7:5]  status_last;
     (* async_reg = "true" *)
     reg [27:0] tap_meta;
     (* async_reg = "true" *)
@@ -393,15 +421,15 @@ module link_receiver #(
 
     // Toggles for the counter pulses are never reset
     initial begin
-        status_meta = 4'd0;
-        status_sync = 4'd0;
-        status_last = 2'd0;
+        status_meta = 8'd0;
+        status_sync = 8'd0;
+        status_last = 3'd0;
     end
 
     always @(posedge core_clk) begin
-        status_meta <= {crc_error_toggle, frame_toggle, rx_aligned, &lane_trained};
+        status_meta <= {overflow_toggle, crc_error_toggle, frame_toggle, rx_aligned, lane_trained};
         status_sync <= status_meta;
-        status_last <= status_sync[3:2];
+        status_last <= status_sync[7:5];
         tap_meta    <= lane_tap;
         tap_sync    <= tap_meta;
         tap_last    <= tap_sync;
@@ -412,14 +440,12 @@ module link_receiver #(
     end
 
     // Status outputs
-    assign trained          = status_sync[0] && !read_reset;
-    assign aligned          = status_sync[1] && !read_reset;
-    assign frames_pulse     = status_sync[2] ^ status_last[2];
-    assign crc_errors_pulse = status_sync[3] ^ status_last[3];
+    assign trained          = &status_sync[3:0] && !read_reset;
+    assign aligned          = status_sync[4] && !read_reset;
+    assign frames_pulse     = status_sync[5] ^ status_last[5];
+    assign crc_errors_pulse = status_sync[6] ^ status_last[6];
+    assign overflow_pulse   = status_sync[7] ^ status_last[7];
     assign link_up          = aligned;
-
-    // Full only when the router stops reading, and words are then dropped
-    wire unused_full = fifo_full;
 
 endmodule
 

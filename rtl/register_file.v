@@ -32,6 +32,7 @@ module register_file #(
     input  wire [5:0]                            link_aligned,
     input  wire [167:0]                          lane_taps,
     input  wire [5:0]                            link_clock_lost,
+    input  wire [5:0]                            link_overflow_pulse,
     input  wire                                  core_pll_locked,
     input  wire                                  tx_pll_locked,
     input  wire                                  reference_lost,
@@ -83,7 +84,9 @@ module register_file #(
     localparam [31:0] ID_VALUE = {16'h4854, 8'h01, 8'd0 + VARIANT[7:0]};
 
     localparam integer TOTALS     = 12;
-    localparam integer COUNTERS   = TOTALS + 18;
+    localparam integer LINK_STEPS = 18;
+    localparam integer COUNTERS   = TOTALS + LINK_STEPS + 6;
+    localparam integer PULSES     = 10;
 
     localparam [3:0] THRESHOLD_RESET = 4'd5;
 
@@ -302,23 +305,23 @@ module register_file #(
     end
 
     // Event pulses wait in small saturating counts until the next pass
-    wire [3:0] pulse = {spy_event_written, tx_event};
-    reg  [3:0] pulse_pending [0:3];
-    reg  [3:0] pulse_taken   [0:3];
-    reg        pulse_any;
+    wire [PULSES-1:0] pulse = {link_overflow_pulse, spy_event_written, tx_event};
+    reg  [3:0]        pulse_pending [0:PULSES-1];
+    reg  [3:0]        pulse_taken   [0:PULSES-1];
+    reg               pulse_any;
 
     integer kind;
     integer entry;
 
     always @(*) begin
         pulse_any = 1'b0;
-        for (kind = 0; kind < 4; kind = kind + 1)
+        for (kind = 0; kind < PULSES; kind = kind + 1)
             pulse_any = pulse_any | (pulse_pending[kind] != 4'd0);
     end
 
     genvar source;
     generate
-        for (source = 0; source < 4; source = source + 1) begin : g_pulse
+        for (source = 0; source < PULSES; source = source + 1) begin : g_pulse
             always @(posedge clk) begin
                 if (reset) begin
                     pulse_pending[source] <= 4'd0;
@@ -339,6 +342,7 @@ module register_file #(
 
     // Register address of each counter, in pass order
     localparam [7*COUNTERS-1:0] COUNTER_ADDRESSES = {
+        7'h4D, 7'h45, 7'h3D, 7'h35, 7'h2D, 7'h25,
         7'h4C, 7'h4B, 7'h4A, 7'h44, 7'h43, 7'h42, 7'h3C, 7'h3B, 7'h3A,
         7'h34, 7'h33, 7'h32, 7'h2C, 7'h2B, 7'h2A, 7'h24, 7'h23, 7'h22,
         7'h1B, 7'h1A, 7'h19, 7'h18, 7'h17, 7'h16, 7'h15, 7'h14, 7'h13,
@@ -346,14 +350,14 @@ module register_file #(
     };
 
     reg                 pass_active;
-    reg  [4:0]          pass_index;
+    reg  [5:0]          pass_index;
     reg  [6:0]          pass_address;
     reg                 read_valid;
-    reg  [4:0]          read_index;
+    reg  [5:0]          read_index;
     reg  [6:0]          read_address;
     reg                 read_cleared;
     reg                 update_valid;
-    reg  [4:0]          update_index;
+    reg  [5:0]          update_index;
     reg  [6:0]          update_address;
     reg  [31:0]         update_value;
     reg                 update_cleared;
@@ -363,18 +367,18 @@ module register_file #(
 
     assign pass_start = !reset && !pass_active && (slot_pending || pulse_any || clear_request != {COUNTERS{1'b0}});
 
-    wire [4:0] pass_next = pass_start ? 5'd0 : pass_index + 5'd1;
+    wire [5:0] pass_next = pass_start ? 6'd0 : pass_index + 6'd1;
 
     always @(posedge clk) begin
         if (reset) begin
             pass_active <= 1'b0;
-            pass_index  <= 5'd0;
+            pass_index  <= 6'd0;
         end else if (pass_start) begin
             pass_active <= 1'b1;
-            pass_index  <= 5'd0;
+            pass_index  <= 6'd0;
         end else if (pass_active) begin
-            pass_index  <= pass_index + 5'd1;
-            if (pass_index == COUNTERS[4:0] - 5'd1)
+            pass_index  <= pass_index + 6'd1;
+            if (pass_index == COUNTERS[5:0] - 6'd1)
                 pass_active <= 1'b0;
         end
 
@@ -423,30 +427,37 @@ module register_file #(
             link_steps[3*entry +: 3] = {slot_missing[entry], slot_crc[entry], !slot_missing[entry]};
     end
 
-    wire [4:0] link_step_index = read_index - TOTALS[4:0];
+    wire [4:0] link_step_index = read_index[4:0] - TOTALS[4:0];
 
     reg [10:0] step;
 
     always @(*) begin
         case (read_index)
-            5'd0:    step = 11'd1;
-            5'd1:    step = {5'd0, slot_records} + {1'b0, slot_overflow};
-            5'd2:    step = {5'd0, slot_records};
-            5'd3:    step = {1'b0, slot_overflow};
-            5'd4:    step = {3'd0, current_counts[37:30]};
-            5'd5:    step = {3'd0, current_counts[29:22]};
-            5'd6:    step = {3'd0, current_counts[21:14]};
-            5'd7:    step = {3'd0, current_counts[13:6]};
-            default: step = {10'd0, link_steps[link_step_index]};
+            6'd0:    step = 11'd1;
+            6'd1:    step = {5'd0, slot_records} + {1'b0, slot_overflow};
+            6'd2:    step = {5'd0, slot_records};
+            6'd3:    step = {1'b0, slot_overflow};
+            6'd4:    step = {3'd0, current_counts[37:30]};
+            6'd5:    step = {3'd0, current_counts[29:22]};
+            6'd6:    step = {3'd0, current_counts[21:14]};
+            6'd7:    step = {3'd0, current_counts[13:6]};
+            default: step = (link_step_index < LINK_STEPS[4:0]) ? {10'd0, link_steps[link_step_index]} : 11'd0;
         endcase
         if (!current_slot)
             step = 11'd0;
 
+        // Event counts, taken whether or not the pass carries a slot
         case (read_index)
-            5'd8:    step = {7'd0, pulse_taken[0]};
-            5'd9:    step = {7'd0, pulse_taken[1]};
-            5'd10:   step = {7'd0, pulse_taken[2]};
-            5'd11:   step = {7'd0, pulse_taken[3]};
+            6'd8:    step = {7'd0, pulse_taken[0]};
+            6'd9:    step = {7'd0, pulse_taken[1]};
+            6'd10:   step = {7'd0, pulse_taken[2]};
+            6'd11:   step = {7'd0, pulse_taken[3]};
+            6'd30:   step = {7'd0, pulse_taken[4]};
+            6'd31:   step = {7'd0, pulse_taken[5]};
+            6'd32:   step = {7'd0, pulse_taken[6]};
+            6'd33:   step = {7'd0, pulse_taken[7]};
+            6'd34:   step = {7'd0, pulse_taken[8]};
+            6'd35:   step = {7'd0, pulse_taken[9]};
             default: ;
         endcase
     end
