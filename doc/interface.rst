@@ -193,8 +193,9 @@ Register           Bits        Function
 =================  ==========  ======================================================
 
 ``LINK_STATUS`` gives four flags for each input link, link l in the lowest
-bit of each field plus l. The flags are taken from the receivers in the core
-domain and from the clock monitor through a two-flop synchronizer.
+bit of each field plus l. Every source flop in a receive or monitor domain
+has its own two-flop synchronizer in the core domain. ``trained`` is the AND
+of the four lane flags, taken after their synchronizers.
 
 =======  ===============  =====================================================
 Bits     Field            Meaning

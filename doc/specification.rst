@@ -858,6 +858,8 @@ core -> SRAM              spy buffer, fixed schedule      written one slot befor
 SRAM -> core              read data register, toggle      data path < 1 core cycle
 receive 240 -> 120        related PLL outputs             routed delay < 4.16 ns
 transmit 120 -> 240       related PLL outputs             routed delay < 4.16 ns
+link status -> core       2 flops per source flop,        none (levels and toggles)
+                          combined after them
 monitor -> all            2-flop level synchronizers      none (levels)
 SPI pins -> core          2-flop synchronizers            none (oversampled)
 resets                    asynchronous assert, 2 flops    none
