@@ -214,7 +214,7 @@ Bits     Field                 Meaning
 =======  ====================  =================================================
 [0]      ``core_pll_locked``   PLL UR locked
 [1]      ``tx_pll_locked``     PLL LR locked
-[2]      ``reference_lost``    no edge of ``bunch_clk`` for 1 us
+[2]      ``reference_lost``    no edge of ``bunch_clk`` or ``bunch_clk_tx`` for 1 us
 [3]      ``tx_slot_valid``     transmit slot number valid
 [4]      ``core_slot_valid``   core phase and slot number valid
 [15:8]   ``core_slot``         slot number whose phase is counting

@@ -5,7 +5,8 @@ avarua-ht pinout and clocking
 The image runs on one LFE5U-85F, speed grade 7, in the CABGA554 package. Six
 input links and two output links use LVDS on the left and right banks, the
 pipelined SRAM uses the two top banks at 3.3 V, and the SPI port, slot marker,
-reset and status lines use bottom bank 4. Every ball in this document was taken
+reset and status lines use bottom bank 4. The bunch clock enters twice, once
+on the dedicated input of each board PLL. Every ball in this document was taken
 from the Trellis database (``iodb.json``) and is checked against it by
 ``make check-pins``.
 
@@ -22,7 +23,7 @@ Bank  Side    VCCIO  Contents                           Use
 7     left    2.5 V  input links 0 and 1                10 of 16 pairs
 6     left    2.5 V  input links 2 and 3                10 of 24 pairs
 2     right   2.5 V  input links 4 and 5                10 of 16 pairs
-3     right   2.5 V  output links 0 and 1               10 of 12 A/B pairs
+3     right   2.5 V  output links 0 and 1, reference    10 of 12 A/B pairs, W25
 0     top     3.3 V  SRAM address, control and clock    29 of 32 pins
 1     top     3.3 V  SRAM data, reference clock         37 of 40 pins
 4     bottom  3.3 V  SPI, slot marker, reset, status    10 of 14 pins
@@ -80,6 +81,7 @@ internal oscillator, as listed below.
 Clock           Frequency     Source
 ==============  ============  ==================================================
 bunch_clk       40.08 MHz     ball A24, URC_GPLL1T_IN, LVCMOS33
+bunch_clk_tx    40.08 MHz     ball W25, LRC_GPLL0T_IN, LVCMOS25
 core_clk        70.14 MHz     PLL UR CLKOP
 sram_clk_int    100.20 MHz    PLL UR CLKOS
 tx_bit_clk      240.48 MHz    PLL LR CLKOP
@@ -118,21 +120,27 @@ to the PLL nearest that pad).
 2.2 Reference distribution
 --------------------------
 
-``bunch_clk`` reaches the reference multiplexer of PLL UR on its dedicated
-path. PLL LR has no dedicated path from that ball: its multiplexer takes only
-PCLKT3_0, PCLKT3_1 and LRC_GPLL0T_IN, all in the 2.5 V bank 3, or its fabric
-clock input. In silicon that fabric input can also be fed from a primary clock,
-but nextpnr 0.11.1 does not route a DCCA output to a PLL CLKI. With the DCCA on
-the global router the arc was left unrouted and no error was raised, and with
-the net kept off the global router the router failed on it. The reference
-therefore reaches PLL LR over general routing from the A24 pad, about 95 tiles
-down the right edge. The added delay does not matter for a frequency
-multiplier, but the path adds fabric jitter to the transmit PLL input. If that
-jitter proves too high, a second copy of the reference on LRC_GPLL0T_IN (W25,
-bank 3) is the only dedicated alternative, and it needs a new port.
+The board fans the bunch clock out to two balls. ``bunch_clk`` on A24
+reaches the reference multiplexer of PLL UR on its dedicated path, and
+``bunch_clk_tx`` on W25 (PR92C, LRC_GPLL0T_IN) reaches that of PLL LR. The
+multiplexer of PLL LR takes only PCLKT3_0, PCLKT3_1 and LRC_GPLL0T_IN, all in
+the 2.5 V bank 3, or its fabric clock input, so the second copy is an
+LVCMOS25 input. The complement ball W24 (LRC_GPLL0C_IN) is left open.
 
-``bunch_clk`` carries ``(* noglobal *)`` in ``board_clocks`` and
-``clock_monitor``. Without it nextpnr promotes a pin with fabric clock loads to
+A single reference pin would have to reach PLL LR through the fabric input.
+nextpnr 0.11.1 does not route a DCCA output to a PLL CLKI, so that path was
+about 95 tiles of general routing down the right edge, which adds fabric
+jitter to the transmit PLL input. The dedicated pin removes it.
+``flow/post_route_checks.py`` fails a routed design in which CLKI of PLL LR
+is not driven by the W25 pad or its routing leaves the dedicated path.
+
+The two copies must reach their balls with matched board delays, because
+the slot marker is launched on a bunch clock edge and sampled by the
+transmit word clock, which follows ``bunch_clk_tx``. Their skew enters the
+slot marker budget of the interface document.
+
+``bunch_clk`` and ``bunch_clk_tx`` carry ``(* noglobal *)`` in
+``board_clocks`` and ``clock_monitor``. Without it nextpnr promotes a pin with fabric clock loads to
 a global clock and moves every load except CLKFB onto it. In a run of the
 forwarded clocks without the attribute this put the ECLKSYNCB and PLL CLKI
 inputs behind a DCCA, off their dedicated paths.
@@ -140,8 +148,8 @@ inputs behind a DCCA, off their dedicated paths.
 2.3 Clock monitor
 -----------------
 
-``clock_monitor`` divides the reference by 8 and each receive word clock by 32
-in their own domains. In the monitor domain each divided signal passes a
+``clock_monitor`` divides each reference copy by 8 and each receive word clock
+by 32 in their own domains. In the monitor domain each divided signal passes a
 three-stage synchroniser, and a source is flagged lost when its signal has not
 changed for a window of monitor cycles. The figures are derived below.
 
@@ -149,11 +157,13 @@ changed for a window of monitor cycles. The figures are derived below.
 Source       Frequency   Change each  Change each  Window  Flag after last
                          (ns)         (cycles)     cycles  edge, simulated
 ===========  ==========  ===========  ===========  ======  ==================
-bunch_clk    40.08 MHz   99.8         3.1          29      1.00 us
+references   40.08 MHz   99.8         3.1          29      1.00 us
 word clock   120.24 MHz  133.1        4.1          48      1.55 us
 ===========  ==========  ===========  ===========  ======  ==================
 
 The windows meet the 1 us reference and 2 us link limits of the specification.
+The reference is flagged lost when either copy is lost, so a break in one
+branch of the board fan-out stops the slot timing as a full loss does.
 In simulation with the monitor clock 15 % slow the flags rose 1.18 us and
 1.79 us after the last edge, and 15 % fast gave no false flag. The flags are
 asserted from reset until the first change of each source. The monitor watches
@@ -191,8 +201,8 @@ clock load has no routing.
 3 Timing constraints
 ====================
 
-The LPF constrains ``bunch_clk`` to 40.08 MHz and each ``rx_clk[i]`` to
-240.48 MHz. nextpnr derives the PLL, CLKDIVF, ECLKSYNCB and OSCG outputs from
+The LPF constrains ``bunch_clk`` and ``bunch_clk_tx`` to 40.08 MHz and each
+``rx_clk[i]`` to 240.48 MHz. nextpnr derives the PLL, CLKDIVF, ECLKSYNCB and OSCG outputs from
 these. It relates two clocks only through combinational cells, so the two
 outputs of one PLL are separate domains, and transfers between domains are
 reported with their delay and not checked. ``flow/timing_summary.py`` checks
@@ -215,6 +225,7 @@ dedicated function of a clock ball or the clock that times a data port.
 Port           Ball  N ball  Bank  Pair site  Standard  Direction  Clock
 =============  ====  ======  ====  =========  ========  =========  =============
 bunch_clk      A24   -       1     PT121A     LVCMOS33  in         URC_GPLL1T_IN
+bunch_clk_tx   W25   -       3     PR92C      LVCMOS25  in         LRC_GPLL0T_IN
 rx_clk[0]      N6    N5      7     PL44C/D    LVDS      in         PCLKT7_0
 rx_data[0]     M6    M4      7     PL41C/D    LVDS      in         rx_clk[0]
 rx_data[1]     K5    J4      7     PL41A/B    LVDS      in         rx_clk[0]

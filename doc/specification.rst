@@ -64,6 +64,7 @@ Clock                  MHz         Cycles  Source
                                    /slot
 =====================  ==========  ======  ==========================================
 Bunch reference        40.08       36      pin ``bunch_clk``, PLL UR dedicated input
+Bunch reference copy   40.08       36      pin ``bunch_clk_tx``, PLL LR dedicated input
 Core                   70.14       63      PLL UR CLKOP
 SRAM                   100.20      90      PLL UR CLKOS
 Transmit word          120.24      108     PLL LR CLKOS
@@ -826,7 +827,7 @@ CRC error is flagged (section 5.4). None of these stalls another link.
 -------------------
 
 The monitor flags the reference lost after 1 us without an edge of
-``bunch_clk``. The slot timing unit is held in reset, so ``tx_slot_valid``
+``bunch_clk`` or of ``bunch_clk_tx``. The slot timing unit is held in reset, so ``tx_slot_valid``
 falls, the transmitters output idle words while their clock runs (a static
 level when it stops), and the core loses its phase at the next missing toggle.
 When the PLLs have relocked and a marker has been seen, frames resume at the
