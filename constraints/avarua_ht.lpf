@@ -11,6 +11,11 @@ FREQUENCY PORT "bunch_clk"  40.08 MHZ;
 LOCATE COMP "bunch_clk" SITE "A24";
 IOBUF PORT "bunch_clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 
+# Reference copy (bank 3, PLL LR dedicated input)
+FREQUENCY PORT "bunch_clk_tx"  40.08 MHZ;
+LOCATE COMP "bunch_clk_tx" SITE "W25";
+IOBUF PORT "bunch_clk_tx" IO_TYPE=LVCMOS25 PULLMODE=NONE;
+
 # Forwarded link clocks
 FREQUENCY PORT "rx_clk[0]" 240.48 MHZ;
 FREQUENCY PORT "rx_clk[1]" 240.48 MHZ;

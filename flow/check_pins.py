@@ -24,12 +24,14 @@ TRANSMIT_BANK    = 3
 SRAM_BANKS       = {0, 1}
 CONTROL_BANK     = 4
 REFERENCE_PIN    = "URC_GPLL1T_IN"
+REFERENCE_TX_PIN = "LRC_GPLL0T_IN"
 
 BANK_VCCIO       = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 4: 3.3, 6: 2.5, 7: 2.5}
 STANDARD_VCCIO   = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 DIFFERENTIAL     = {"LVDS"}
 
-CLOCK_FREQUENCY_MHZ = {"bunch_clk": 40.08, **{"rx_clk[%d]" % link: 240.48 for link in range(6)}}
+CLOCK_FREQUENCY_MHZ = {"bunch_clk": 40.08, "bunch_clk_tx": 40.08,
+                       **{"rx_clk[%d]" % link: 240.48 for link in range(6)}}
 
 
 def port_rules():
@@ -41,6 +43,7 @@ def port_rules():
                        "clock_pin": clock_pin, "timing": timing}
 
     add("bunch_clk", "in", "LVCMOS33", SRAM_BANKS, clock_pin=REFERENCE_PIN)
+    add("bunch_clk_tx", "in", "LVCMOS25", [TRANSMIT_BANK], clock_pin=REFERENCE_TX_PIN)
     for link in range(6):
         add("rx_clk[%d]" % link, "in", "LVDS", [LINK_BANK[link]], clock_pin=LINK_CLOCK_PIN[link])
         for lane in range(4):

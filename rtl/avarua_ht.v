@@ -8,6 +8,7 @@ module avarua_ht #(
     parameter integer VARIANT = 0
 ) (
     input  wire        bunch_clk,
+    input  wire        bunch_clk_tx,
     input  wire        slot_marker,
     input  wire        reset_n,
     output wire [3:0]  status,
@@ -55,6 +56,7 @@ module avarua_ht #(
 
     board_clocks u_clocks (
         .bunch_clk       (bunch_clk),
+        .bunch_clk_tx    (bunch_clk_tx),
         .core_clk        (core_clk),
         .sram_clk_int    (sram_clk_int),
         .tx_bit_clk      (tx_bit_clk),
@@ -79,8 +81,9 @@ module avarua_ht #(
     clock_monitor u_monitor (
         .monitor_clk     (monitor_clk),
         .monitor_reset_n (monitor_reset_n),
-        .reference_clk   (bunch_clk),
-        .link_clk        (link_word_clk),
+        .reference_clk    (bunch_clk),
+        .reference_tx_clk (bunch_clk_tx),
+        .link_clk         (link_word_clk),
         .reference_lost  (reference_lost),
         .link_clock_lost (link_clock_lost)
     );

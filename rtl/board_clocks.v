@@ -7,9 +7,11 @@
 module board_clocks #(
     parameter integer MONITOR_DIV = 10
 ) (
-    // Kept off the global network so that CLKI of PLL UR stays on its pad path
+    // Kept off the global network so that each PLL CLKI stays on its pad path
     (* noglobal *)
     input  wire bunch_clk,
+    (* noglobal *)
+    input  wire bunch_clk_tx,
     output wire core_clk,
     output wire sram_clk_int,
     output wire tx_bit_clk,
@@ -76,8 +78,8 @@ module board_clocks #(
     // Transmit PLL (lower right)
     // -------------------------------------------------------------------------
 
-    // PLL LR has no dedicated path from the bunch_clk ball, so CLKI is reached
-    // over general routing. A DCCA in this path is left unrouted by nextpnr.
+    // PLL LR has no dedicated path from the bunch_clk ball, so the board
+    // brings a second copy of the bunch clock to its dedicated input.
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     EHXPLLL #(
         .CLKI_DIV        (1),
@@ -98,7 +100,7 @@ module board_clocks #(
         .DPHASE_SOURCE   ("DISABLED"),
         .INTFB_WAKE      ("DISABLED")
     ) u_tx_pll (
-        .CLKI            (bunch_clk),
+        .CLKI            (bunch_clk_tx),
         .CLKFB           (tx_bit_source),
         .RST             (1'b0),
         .STDBY           (1'b0),

@@ -12,26 +12,29 @@ module clock_monitor #(
 ) (
     input  wire       monitor_clk,
     input  wire       monitor_reset_n,
-    // The reference pin must not be promoted to a global clock, because
+    // The reference pins must not be promoted to a global clock, because
     // nextpnr would then move the PLL CLKI loads behind a DCCA.
     (* noglobal *)
     input  wire       reference_clk,
+    (* noglobal *)
+    input  wire       reference_tx_clk,
     input  wire [5:0] link_clk,
     output wire       reference_lost,
     output wire [5:0] link_clock_lost
 );
 
-    localparam integer SOURCES      = 7;
+    localparam integer REFERENCES   = 2;
+    localparam integer SOURCES      = REFERENCES + 6;
     localparam integer WINDOW_WIDTH = $clog2((REFERENCE_WINDOW > LINK_WINDOW ? REFERENCE_WINDOW : LINK_WINDOW) + 1);
 
-    wire [SOURCES-1:0] source_clk = {link_clk, reference_clk};
+    wire [SOURCES-1:0] source_clk = {link_clk, reference_tx_clk, reference_clk};
     wire [SOURCES-1:0] lost;
 
     genvar source;
     generate
         for (source = 0; source < SOURCES; source = source + 1) begin : g_source
-            localparam integer DIVIDE_BITS = (source == 0) ? REFERENCE_DIVIDE_BITS : LINK_DIVIDE_BITS;
-            localparam integer WINDOW      = (source == 0) ? REFERENCE_WINDOW : LINK_WINDOW;
+            localparam integer DIVIDE_BITS = (source < REFERENCES) ? REFERENCE_DIVIDE_BITS : LINK_DIVIDE_BITS;
+            localparam integer WINDOW      = (source < REFERENCES) ? REFERENCE_WINDOW : LINK_WINDOW;
 
             // -----------------------------------------------------------------
             // Source domain divider
@@ -78,8 +81,9 @@ module clock_monitor #(
         end
     endgenerate
 
-    assign reference_lost  = lost[0];
-    assign link_clock_lost = lost[SOURCES-1:1];
+    // A loss of either reference copy stops the slot timing
+    assign reference_lost  = lost[0] | lost[1];
+    assign link_clock_lost = lost[SOURCES-1:REFERENCES];
 
 endmodule
 

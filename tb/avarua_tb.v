@@ -503,6 +503,7 @@ module avarua_tb;
         .VARIANT (VARIANT)
     ) dut (
         .bunch_clk     (bunch_clk),
+        .bunch_clk_tx  (bunch_clk),
         .slot_marker   (slot_marker),
         .reset_n       (reset_n),
         .status        (status),
