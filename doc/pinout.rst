@@ -132,7 +132,12 @@ nextpnr 0.11.1 does not route a DCCA output to a PLL CLKI, so that path was
 about 95 tiles of general routing down the right edge, which adds fabric
 jitter to the transmit PLL input. The dedicated pin removes it.
 ``flow/post_route_checks.py`` fails a routed design in which CLKI of PLL LR
-is not driven by the W25 pad or its routing leaves the dedicated path.
+is not driven by the W25 pad or its routing leaves the dedicated path, and
+``make check-plls`` fails when a PLL takes CLKI from the other reference
+port. ``tests/test_pll_reference.py`` routes the clock module alone and shows
+the dedicated path (pad, JREFCLK0, REFCLK0, reference select, CLKI, six
+wires), and shows the post-route check failing when CLKI of PLL LR is fed
+from ``bunch_clk``.
 
 The two copies must reach their balls with matched board delays, because
 the slot marker is launched on a bunch clock edge and sampled by the

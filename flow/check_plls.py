@@ -17,13 +17,14 @@ VCO_MHZ    = (400.0, 800.0)
 OUTPUT_MHZ = (10.0, 400.0)
 
 REQUIRED = {
-    "u_core_pll": {"site": "X125/Y4/EHXPLL_UR",  "CLKOP": 70.14,  "CLKOS": 100.20},
-    "u_tx_pll":   {"site": "X124/Y94/EHXPLL_LR", "CLKOP": 240.48, "CLKOS": 120.24},
+    "u_core_pll": {"site": "X125/Y4/EHXPLL_UR",  "CLKOP": 70.14,  "CLKOS": 100.20, "CLKI": "bunch_clk"},
+    "u_tx_pll":   {"site": "X124/Y94/EHXPLL_LR", "CLKOP": 240.48, "CLKOS": 120.24, "CLKI": "bunch_clk_tx"},
 }
 
 INSTANCE = re.compile(r'\(\*\s*BEL\s*=\s*"(?P<bel>[^"]+)"\s*\*\)(?P<attributes>(?:\s*\(\*.*?\*\))*)\s*'
                       r'EHXPLLL\s*#\((?P<parameters>.*?)\)\s*(?P<name>\w+)\s*\(', re.S)
 PARAMETER = re.compile(r'\.(\w+)\s*\(\s*"?([\w.]+)"?\s*\)')
+CLOCK_INPUT = re.compile(r'\.CLKI\s*\(\s*(\w+)\s*\)')
 
 
 def within(value, limits):
@@ -60,6 +61,13 @@ def main():
             errors.append("%s: feedback must be CLKOP, found %s" % (name, parameters.get("FEEDBK_PATH")))
         if match.group("bel") != required["site"]:
             errors.append("%s: BEL %s, expected %s" % (name, match.group("bel"), required["site"]))
+
+        # Each PLL takes its own reference ball, which sits on its dedicated input
+        clock_input = CLOCK_INPUT.search(text, match.end())
+        if clock_input is None:
+            errors.append("%s: no CLKI connection found" % name)
+        elif clock_input.group(1) != required["CLKI"]:
+            errors.append("%s: CLKI from %s, expected %s" % (name, clock_input.group(1), required["CLKI"]))
 
         pfd = REFERENCE_MHZ / input_divider
         clkop = pfd * feedback_divider

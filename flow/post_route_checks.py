@@ -8,6 +8,7 @@
 
 import json
 import os
+import re
 
 BOARD_PLL_SITES = {
     "u_clocks.u_core_pll": "X125/Y4/EHXPLL_UR",
@@ -53,6 +54,51 @@ for cell_name, site in BOARD_PLL_SITES.items():
         errors.append("PLL %s is missing from the design" % cell_name)
     elif str(placed[cell_name].bel) != site:
         errors.append("PLL %s is on %s, expected %s" % (cell_name, placed[cell_name].bel, site))
+
+# -----------------------------------------------------------------------------
+# Reference of PLL LR on its dedicated pad path
+# -----------------------------------------------------------------------------
+
+# The dedicated path runs pad, JREFCLK, REFCLK, reference select, CLKI. Any
+# other wire on the way means the reference crossed general routing.
+
+TX_PLL = "u_clocks.u_tx_pll"
+TX_REFERENCE_PAD = "X126/Y92/PIOC"
+DEDICATED_WIRE = re.compile(r"^(JPADDI[A-D]_PIO|JREFCLK\d_\d|REFCLK\d|CLK\d_PLLREFCS|PLLCSOUT_PLLREFCS|CLKI_PLL)$")
+
+tx_pll = placed.get(TX_PLL)
+clki_net = None
+if tx_pll is not None:
+    for port_name, port in tx_pll.ports:
+        if str(port_name) == "CLKI":
+            clki_net = port.net
+if tx_pll is None or tx_pll.bel is None:
+    errors.append("PLL %s is not placed, its reference cannot be checked" % TX_PLL)
+elif clki_net is None or clki_net.driver.cell is None:
+    errors.append("PLL %s: CLKI is not driven" % TX_PLL)
+elif str(clki_net.driver.cell.bel) != TX_REFERENCE_PAD:
+    errors.append("PLL %s: CLKI is driven by %s on %s, expected the pad %s"
+                  % (TX_PLL, clki_net.driver.cell.name, clki_net.driver.cell.bel, TX_REFERENCE_PAD))
+else:
+    uphill = {}
+    for wire, pip_map in clki_net.wires:
+        uphill[str(wire)] = pip_map.pip
+    current = str(ctx.getBelPinWire(tx_pll.bel, "CLKI"))  # noqa: F821
+    path = []
+    while current in uphill and len(path) < 64:
+        path.append(current)
+        if uphill[current] is None:
+            break
+        current = str(ctx.getPipSrcWire(uphill[current]))  # noqa: F821
+    if not path or uphill.get(path[-1], 0) is not None:
+        errors.append("PLL %s: no routed path from CLKI back to its driver" % TX_PLL)
+    else:
+        foreign = [wire for wire in path if not DEDICATED_WIRE.match(wire.split("/")[-1])]
+        if foreign:
+            errors.append("PLL %s: CLKI leaves the dedicated path through %d wires, first %s"
+                          % (TX_PLL, len(foreign), foreign[0]))
+        else:
+            print("post_route_checks: %s CLKI from %s over %d dedicated wires" % (TX_PLL, path[-1], len(path)))
 
 # -----------------------------------------------------------------------------
 # Placement dump
