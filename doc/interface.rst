@@ -535,9 +535,23 @@ read data hold at edge i + 3                    (2.5T + 3.0 + 1.5 + 2 x 0.5)    
                                                 - 3T
 ==============================================  =================================  ======
 
-The address setup margin is the smallest. It depends on the fabric output
-flops being placed near the bank, and it grows by up to 3 ns if the output
-registers are packed into the I/O cells.
+The address setup margin is the smallest, and only the period in it comes
+from the design. It is 0.5T plus the minimum ``sram_clk`` clock-to-pad, less
+the maximum address clock-to-pad and the SRAM setup, so it rests on three
+assumed figures:
+
+* the ``sram_clk`` clock-to-pad minimum of 3.0 ns through the ODDRX1F,
+* the address clock-to-pad maximum of 6.0 ns, which includes the route from
+  the fabric flop to its bank 0 pad and therefore depends on placement,
+* the SRAM input setup of 1.5 ns, which belongs to a part not yet chosen.
+
+The trace delays cancel only if the ``sram_clk`` trace matches the address
+and control traces. Every nanosecond by which the address path is slower,
+or the clock path faster, than assumed comes straight off the margin.
+nextpnr reports the route from each address flop to its pad as a path to
+``<async>`` but checks none of them, and no routed figure has been taken
+into this budget. Packing the output registers into the I/O cells would
+remove the fabric route and add up to 3 ns.
 
 6. Concurrent Access and Resets
 ===============================
@@ -572,3 +586,182 @@ first cycle after any reset                       every port is idle and accepts
 ``spi_cs_n`` low when the port leaves reset       the transaction is ignored; the next fall of
                                                   ``spi_cs_n`` starts one
 ================================================  ==================================================
+
+7. I/O Timing Budgets
+=====================
+
+Every external interface has a budget below, except the SRAM, whose budget
+is in section 5.2. Figures marked assumed are taken neither from a data
+sheet nor from a timing report, because nextpnr does not analyse pin timing
+and no board exists yet. Each must be checked against the device data
+sheet, the parts and the board before release. All times are in ns.
+
+7.1 Input Links
+---------------
+
+A lane carries one bit every 2.079 ns (480.96 Mb/s), edge aligned with its
+forwarded clock. The eye centring of specification section 3.5 removes every
+static skew between a lane and its clock, sender and board included, because
+its scan of 120 taps (3.0 ns) spans more than one bit. What remains is what
+varies after training and the error of the centring itself. The budget
+uses the figures of the following table.
+
+=====================================================  =====  ==========
+Figure                                                 Value  Source
+=====================================================  =====  ==========
+bit period (UI)                                        2.079  link rate
+data jitter at the ball, peak to peak                  0.35   assumed
+clock jitter against data, links 0, 2, 4, 5 (ECLK)     0.10   assumed
+clock jitter against data, links 1, 3 (PLL UL, LL)     0.20   assumed
+IDDR capture window, setup plus hold                   0.40   assumed
+centring error, one scan step of 8 taps                0.20   scan step
+tap drift with voltage and temperature after training  0.10   assumed
+=====================================================  =====  ==========
+
+The margin on each side of the sampling point is half of what the jitter
+and the capture window leave of the bit, less the centring error and the
+drift. The following table derives it.
+
+==================  ======================================  ======
+Links               Derivation                              Margin
+==================  ======================================  ======
+0, 2, 4, 5          (2.079 - 0.35 - 0.10 - 0.40) / 2        0.31
+                    - 0.20 - 0.10
+1, 3                (2.079 - 0.35 - 0.20 - 0.40) / 2        0.26
+                    - 0.20 - 0.10
+==================  ======================================  ======
+
+The worst margin is 0.26 ns on links 1 and 3, whose capture clock passes a
+PLL. The lane-to-lane limit of one bit in specification section 3.4 is a
+separate rule for word alignment and is not part of this budget.
+
+7.2 Output Links
+----------------
+
+Each output lane and its forwarded clock come from ODDRX1F cells on
+``tx_bit_clk`` in bank 3, so data and clock change on the same edges, as on
+the input links. The downstream receiver is assumed to centre its sampling
+point as specification section 3.5 does. The budget uses the figures of the
+following table.
+
+=====================================================  =====  ==========
+Figure                                                 Value  Source
+=====================================================  =====  ==========
+bit period (UI)                                        2.079  link rate
+PLL LR output jitter, peak to peak                     0.10   assumed
+duty cycle distortion of ``tx_bit_clk`` and ODDRX1F    0.10   assumed
+lane to clock skew at the balls, each way              0.15   assumed
+lane to clock board skew, each way                     0.10   assumed
+eye needed by the downstream receiver                  1.00   assumed
+=====================================================  =====  ==========
+
+The eye at the far end is 2.079 - 0.10 - 0.10 - 2 x 0.15 - 2 x 0.10 =
+1.38 ns against the 1.00 ns needed, a margin of 0.19 ns on each side of the
+sampling point. The eye needed is that of section 7.1: a capture window of
+0.40 ns, one scan step either way and the drift either way.
+
+7.3 SPI Port
+------------
+
+The pin timing of the port is given in section 2.2. Because the pins are
+oversampled in the core domain, the budget compares each pin figure with
+the core period (14.26 ns) and the skew between two SPI inputs. It uses the
+figures of the following table.
+
+=====================================================  ==========  ==========
+Figure                                                 Value       Source
+=====================================================  ==========  ==========
+core period                                            14.26       PLL UR
+SPI input ball to first synchronizer flop              1.0 to 3.0  assumed
+synchronizer flop setup, hold                          0.2 each    assumed
+MISO output register to ball                           14.0        assumed
+board delay, each way                                  1.0         assumed
+controller MISO setup                                  5.0         assumed
+controller MISO hold                                   2.0         assumed
+=====================================================  ==========  ==========
+
+The checks are derived in the following table.
+
+=============================================  ==============================  ======
+Check                                          Derivation                      Margin
+=============================================  ==============================  ======
+``spi_mosi`` setup, taken with the clock       5.0 - (3.0 - 1.0) - 0.2          2.80
+``spi_mosi`` hold, clock seen one cycle late   20.0 - 14.26 - (3.0 - 1.0)       3.54
+                                               - 0.2
+``spi_sclk`` high or low level sampled         30.0 - 14.26 - 0.2 - 0.2        15.34
+``spi_cs_n`` low seen before the first rise    30.0 - 14.26 - (3.0 - 1.0)      13.34
+                                               - 0.4
+``spi_miso`` setup at the controller, 10 MHz   100 - 3 x 14.26 - 14.0 - 2 x    36.22
+                                               1.0 - 5.0
+``spi_miso`` hold at the controller            2 x 14.26 - 2.0                 26.52
+=============================================  ==============================  ======
+
+The worst margin is 2.80 ns, the ``spi_mosi`` setup. It rests on the
+assumed 2 ns spread of the input paths, because ``spi_mosi`` is taken by its
+first synchronizer flop in the same core cycle as ``spi_sclk``.
+
+7.4 Slot Marker
+---------------
+
+``slot_marker`` is sampled by a fabric flop on the transmit word clock.
+Three word clock edges fall in each bunch tick, one of them at the bunch
+clock edge that launches the marker. The frame timing of specification
+section 8.1 assumes that the marker is missed by that edge and taken by the
+next one, as in the testbench. A capture one edge earlier moves every output
+frame 8.3 ns earlier, and a capture that changes between slots counts phase
+errors and restarts the count. The budget uses the figures of the following table, with times from
+the bunch clock edge at the ``bunch_clk_tx`` ball (W25).
+
+=====================================================  ==========  ==========
+Figure                                                 Value       Source
+=====================================================  ==========  ==========
+transmit word period                                   8.317       PLL LR
+word clock edge at the capture flop                    1.5 to 4.0  assumed
+marker at its ball (AB25), same bunch clock edge       0.5 to 3.0  assumed
+marker ball to capture flop                            0.5 to 2.5  assumed
+flop setup, hold, clock jitter                         0.2 each    assumed
+=====================================================  ==========  ==========
+
+The word clock edge at the flop is late by the pad path to PLL LR, the
+PLL phase error and the global network, which the internal CLKOP feedback
+does not compensate. The checks are derived in the following table.
+
+=========================================  ==================================  ======
+Check                                      Derivation                          Margin
+=========================================  ==================================  ======
+marker missed by the edge at the launch    (0.5 + 0.5) - (4.0 + 0.2 + 0.2)     -3.40
+marker taken by the next edge              (1.5 + 8.317) - (3.0 + 2.5 + 0.2    3.92
+                                           + 0.2)
+short marker low at ``tx_cycle`` = 4       4 x 8.317 - 24.95 - 1.0 (width       7.32
+                                           distortion, assumed)
+long marker high at ``tx_cycle`` = 4       2 x 24.95 - 5 x 8.317 - 1.0          7.32
+=========================================  ==================================  ======
+
+The first check fails with these figures. The edge at the launch can catch
+the marker, so the capturing edge is not fixed by design. Both checks are
+met if the marker reaches its ball between 3.9 and 6.9 ns after the bunch
+clock edge reaches W25, a window of 3.0 ns that the board must provide and
+that must be confirmed by measurement of the word clock insertion delay.
+The testbench drives the marker 0.5 ns after the bunch clock edge with no
+pad or network delay, so it does not show this case.
+
+7.5 Reset
+---------
+
+``reset_n`` is asserted asynchronously in every domain and released through
+a two-flop synchronizer in each, so its release needs no setup or hold time
+at the ball, and the domains leave reset in an order that specification
+section 10 allows for. The pulse must reach every synchronizer. The budget
+uses the figures of the following table.
+
+=====================================================  ==========  ==========
+Figure                                                 Value       Source
+=====================================================  ==========  ==========
+``reset_n`` low time at the ball                       100         required
+ball to the farthest reset synchronizer                1.0 to 8.0  assumed
+asynchronous clear pulse width of a flop               0.5         assumed
+=====================================================  ==========  ==========
+
+The margin is 100 - (8.0 - 1.0) - 0.5 = 92.5 ns. ``reset_n`` has no glitch
+filter, so a low pulse shorter than about 7.5 ns can reset some domains and
+not others.
