@@ -14,7 +14,7 @@ maps).
 | Document | Content |
 |---|---|
 | `doc/specification.rst` | formats, clocks, schedule, geometry, readout, limits, crossings, internal interfaces |
-| `doc/interface.rst` | SPI protocol, register map, spy layout, request outcomes, SRAM timing budget |
+| `doc/interface.rst` | SPI protocol, register map, spy layout, request outcomes, I/O timing budgets |
 | `doc/pinout.rst` | pin and bank plan, PLL settings |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | testbench structure, primitive models and cases |
@@ -103,10 +103,11 @@ weakness, each with its reason.
    MOVE edge and direction, PLL lock time) follow assumptions written in
    `doc/verification.rst` section 4, not vendor text; the transmitter's
    header timing at the pins rests on the ODDRX1F assumption.
-7. PLL LR takes its reference from the `bunch_clk` pin over general routing
-   (about 95 tiles), because no dedicated path exists from that ball; the
-   added jitter is not quantified. A dedicated input would need a second
-   reference pin in bank 3 (`doc/pinout.rst`).
+7. PLL LR takes its reference from a second bunch clock ball,
+   `bunch_clk_tx` on W25, over its dedicated path. The two board copies of
+   the bunch clock must be matched, and no routed run of the whole design
+   has checked the path yet; a routed probe of the clock module alone has
+   (`tests/test_pll_reference.py`).
 8. nextpnr reports but does not check the 240/120 MHz transfers of links 1
    and 3 and of the outputs; the flow checks their routed delay against
    4.16 ns, not the skew between the two PLL outputs.
@@ -116,14 +117,16 @@ weakness, each with its reason.
 10. The merger's record wait is bounded by search, not by proof: in searched
     schedules high ranks wait up to 18 cycles; the per-entry deadline check
     (`record_late`) is asserted in every testbench case.
-11. After a core outage of 256 slots or more, a frame-buffer page whose
-    8-bit slot tag happens to match can be sent as a ready frame.
+11. Stale frame pages are stopped by per-page write toggles
+    (specification section 8.3); no top-level testbench case runs a core
+    outage of 256 slots or more.
 12. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
-    implemented (ALIGNWD unused); a status bit samples an AND of four
-    registers across domains.
-13. The SRAM interface budget in `doc/interface.rst` uses assumed board and
-    device figures; the worst address setup margin is 0.49 ns.
+    implemented (ALIGNWD unused).
+13. Every I/O budget in `doc/interface.rst` rests on assumed board and
+    device figures. The worst SRAM margin is the address setup, 0.49 ns.
+    The slot marker budget fails on the assumed figures (-3.4 ns), so the
+    board must deliver the marker 3.9 to 6.9 ns after the bunch clock edge.
 14. `flow/flow.mk` rebuilds a stage when its inputs' dates change, not their
     content (the testbench builds are keyed by content); a checkout that
     touches every file resynthesizes.
@@ -133,8 +136,9 @@ weakness, each with its reason.
 16. Link 5 keeps a 64-entry crossing FIFO in distributed RAM, where the
     other links have 512 entries, because nextpnr serves only eight block
     RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
-    about a slot and a half ahead of the router's schedule would overflow
-    it; no testbench case drives a link that far ahead.
+    52 ticks ahead of its slots can fill it; the link then loses frames,
+    is marked incomplete and counts `LINK_OVERFLOWS` (specification section
+    3.7). No top-level testbench case drives a link that far ahead.
 17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
