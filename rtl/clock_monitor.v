@@ -19,7 +19,7 @@ module clock_monitor #(
     (* noglobal *)
     input  wire       reference_tx_clk,
     input  wire [5:0] link_clk,
-    output wire       reference_lost,
+    output reg        reference_lost,
     output wire [5:0] link_clock_lost
 );
 
@@ -28,7 +28,7 @@ module clock_monitor #(
     localparam integer WINDOW_WIDTH = $clog2((REFERENCE_WINDOW > LINK_WINDOW ? REFERENCE_WINDOW : LINK_WINDOW) + 1);
 
     wire [SOURCES-1:0] source_clk = {link_clk, reference_tx_clk, reference_clk};
-    wire [SOURCES-1:0] lost;
+    wire [SOURCES-1:0] lost_next;
 
     genvar source;
     generate
@@ -58,6 +58,11 @@ module clock_monitor #(
             reg                    source_lost;
 
             wire toggle_change = toggle_sync[2] ^ toggle_sync[1];
+            wire quiet_full    = (quiet_count == WINDOW[WINDOW_WIDTH-1:0]);
+
+            assign lost_next[source] = toggle_change ? 1'b0
+                                     : quiet_full    ? source_lost
+                                     : (quiet_count == WINDOW[WINDOW_WIDTH-1:0] - 1'b1);
 
             always @(posedge monitor_clk or negedge monitor_reset_n) begin
                 if (!monitor_reset_n) begin
@@ -66,24 +71,29 @@ module clock_monitor #(
                     source_lost <= 1'b1;
                 end else begin
                     toggle_sync <= {toggle_sync[1:0], divider[DIVIDE_BITS-1]};
+                    source_lost <= lost_next[source];
 
-                    if (toggle_change) begin
+                    if (toggle_change)
                         quiet_count <= {WINDOW_WIDTH{1'b0}};
-                        source_lost <= 1'b0;
-                    end else if (quiet_count != WINDOW[WINDOW_WIDTH-1:0]) begin
+                    else if (!quiet_full)
                         quiet_count <= quiet_count + 1'b1;
-                        source_lost <= (quiet_count == WINDOW[WINDOW_WIDTH-1:0] - 1'b1);
-                    end
                 end
             end
 
-            assign lost[source] = source_lost;
+            if (source >= REFERENCES) begin : g_link_flag
+                assign link_clock_lost[source - REFERENCES] = source_lost;
+            end
         end
     endgenerate
 
-    // A loss of either reference copy stops the slot timing
-    assign reference_lost  = lost[0] | lost[1];
-    assign link_clock_lost = lost[SOURCES-1:REFERENCES];
+    // Either reference copy lost. The OR is taken before the flop, because
+    // other domains sample this flag and must see a single register.
+    always @(posedge monitor_clk or negedge monitor_reset_n) begin
+        if (!monitor_reset_n)
+            reference_lost <= 1'b1;
+        else
+            reference_lost <= lost_next[0] | lost_next[1];
+    end
 
 endmodule
 
