@@ -161,7 +161,7 @@ Address       Name                  Access  Reset         Content
 Bits     Field       Value
 =======  ==========  ===============================================
 [31:16]  design      0x4854
-[15:8]   revision    0x01, the revision of this register map
+[15:8]   revision    0x02, the revision of this register map
 [7:0]    variant     0x00 for variant A, 0x01 for variant B
 =======  ==========  ===============================================
 

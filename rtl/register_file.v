@@ -81,7 +81,7 @@ module register_file #(
     localparam integer ADDRESS_SRAM_DATA_HIGH = 'h0C;
     localparam integer ADDRESS_LINKS          = 'h20;
 
-    localparam [31:0] ID_VALUE = {16'h4854, 8'h01, 8'd0 + VARIANT[7:0]};
+    localparam [31:0] ID_VALUE = {16'h4854, 8'h02, 8'd0 + VARIANT[7:0]};
 
     localparam integer TOTALS     = 12;
     localparam integer LINK_STEPS = 18;
