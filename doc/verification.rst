@@ -41,7 +41,8 @@ Unknown-value monitor     X or Z on any control output after reset
 2.1 Clocks and Slot Marker
 --------------------------
 
-The bunch clock has a period of 24.950 ns. Slot index -2 starts at bunch tick
+The bunch clock has a period of 24.950 ns and drives both reference pins,
+``bunch_clk`` and ``bunch_clk_tx``. Slot index -2 starts at bunch tick
 400, so the marker runs two slots before the first case slot. The marker is
 driven 0.5 ns after the bunch edge, as from a board register, and is high for
 one tick, or for two when the slot number (``first_slot`` + index, modulo
