@@ -286,12 +286,13 @@ frame. The write side needs no reset or register access to resume.
 The router reads a frame that was cut short until it meets the next header
 or an empty FIFO at a scheduled read, and a frame that was not written leaves
 no header of slot N at ``c`` = 8. In both cases the link is marked
-incomplete for that slot (section 5.4), as are its bits in the incomplete
-mask of both output frames and its ``LINK_INCOMPLETE`` counter. Stubs read
-before the cut stay in the slot. Frames written whole are read as usual, so
-a link that lost words in one slot is complete again in the next slot whose
-frame is written whole. No other link is affected, because the router reads
-every link on its own schedule and takes no back pressure from a FIFO.
+incomplete for that slot (section 5.4). Its bit is set in the incomplete
+mask of both output frames of the slot, and its ``LINK_INCOMPLETE`` counter
+counts the slot. Stubs read before the cut stay in the slot. Frames written
+whole are read as usual, so a link that lost words in one slot is complete
+again in the next slot whose frame is written whole. No other link is
+affected, because the router reads every link on the fixed schedule of
+section 5.1 and no FIFO holds the router back.
 
 The counter ``LINK_OVERFLOWS`` of the link (interface document) adds one at
 the first word dropped after a written word and one at every further header
@@ -304,10 +305,10 @@ the latest core phase, and the write side sees the read pointer up to two
 words late. From ``c`` = 8 on the router reads one word a tick, as fast as
 words arrive. The 64 entries of link 5 therefore never fill for L up to 52
 ticks (1.44 slots), and they fill before the router reads the first header
-of a stream with L of 60 ticks or more. The 512 entries of the other links never fill for L up to 500
-ticks (13.9 slots). A frame with L above 16 ticks lies outside the acceptance
-window of section 5.4, yet it is read like an on-time frame as long as it is
-written whole.
+of a stream with L of 60 ticks or more. The 512 entries of the other links
+never fill for L up to 500 ticks (13.9 slots). A frame with L above 16
+ticks lies outside the acceptance window of section 5.4, yet it is read like
+an on-time frame as long as it is written whole.
 
 4. Output Links
 ===============
