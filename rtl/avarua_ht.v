@@ -8,6 +8,7 @@ module avarua_ht #(
     parameter integer VARIANT = 0
 ) (
     input  wire        bunch_clk,
+    input  wire        bunch_clk_tx,
     input  wire        slot_marker,
     input  wire        reset_n,
     output wire [3:0]  status,
@@ -55,6 +56,7 @@ module avarua_ht #(
 
     board_clocks u_clocks (
         .bunch_clk       (bunch_clk),
+        .bunch_clk_tx    (bunch_clk_tx),
         .core_clk        (core_clk),
         .sram_clk_int    (sram_clk_int),
         .tx_bit_clk      (tx_bit_clk),
@@ -79,8 +81,9 @@ module avarua_ht #(
     clock_monitor u_monitor (
         .monitor_clk     (monitor_clk),
         .monitor_reset_n (monitor_reset_n),
-        .reference_clk   (bunch_clk),
-        .link_clk        (link_word_clk),
+        .reference_clk    (bunch_clk),
+        .reference_tx_clk (bunch_clk_tx),
+        .link_clk         (link_word_clk),
         .reference_lost  (reference_lost),
         .link_clock_lost (link_clock_lost)
     );
@@ -188,6 +191,7 @@ module avarua_ht #(
     wire [5:0]    link_trained;
     wire [5:0]    link_aligned;
     wire [167:0]  lane_taps;
+    wire [5:0]    link_overflow;
 
     wire [1:0]    frame_write;
     wire [17:0]   frame_write_address;
@@ -228,6 +232,7 @@ module avarua_ht #(
         .link_aligned        (link_aligned),
         .lane_taps           (lane_taps),
         .link_clock_lost     (link_clock_lost),
+        .link_overflow_pulse (link_overflow),
         .core_pll_locked     (core_pll_locked),
         .tx_pll_locked       (tx_pll_locked),
         .reference_lost      (reference_lost),
@@ -300,6 +305,7 @@ module avarua_ht #(
                 .aligned          (link_aligned[link]),
                 .crc_errors_pulse (),
                 .frames_pulse     (),
+                .overflow_pulse   (link_overflow[link]),
                 .word_clk         (link_word_clk[link])
             );
 
@@ -431,6 +437,7 @@ module avarua_ht #(
 
     wire [17:0]  frame_address;
     wire [215:0] frame_data;
+    wire [3:0]   page_toggle;
     wire         record_late;
 
     candidate_merger #(
@@ -458,6 +465,7 @@ module avarua_ht #(
         .frame_write         (frame_write),
         .frame_write_address (frame_write_address),
         .frame_write_data    (frame_write_data),
+        .page_toggle         (page_toggle),
         .tx_word_clk         (tx_word_clk),
         .frame_address       (frame_address),
         .frame_data          (frame_data)
@@ -484,6 +492,7 @@ module avarua_ht #(
                 .not_ready       (not_ready_pulse[output_link]),
                 .frame_address   (frame_address[9*output_link +: 9]),
                 .frame_data      (frame_data[108*output_link +: 108]),
+                .page_toggle     (page_toggle),
                 .tx_clk_pin      (tx_clk[output_link]),
                 .tx_data_pins    (tx_data[4*output_link +: 4])
             );
