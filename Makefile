@@ -2,17 +2,18 @@
 # Makefile : build, test and full-size flow entry points
 # =============================================================================
 
-PYTHON  ?= python3
-VARIANT ?= A
-JOBS    ?= $(shell nproc)
+PYTHON       ?= python3
+VARIANT      ?= A
+JOBS         ?= $(shell nproc)
+PYTEST_FLAGS ?=
 
-.PHONY: test lint model-test tb-test tb-long synth-all pack-check-all full results clean
+.PHONY: test lint model-test flow-test tb-test tb-long pack-check-all full results release clean
 
 # -----------------------------------------------------------------------------
 # CI entry point
 # -----------------------------------------------------------------------------
 
-test: lint check-pins check-plls lint-clocking model-test tb-test pack-check-all
+test: lint check-pins check-plls lint-clocking model-test flow-test tb-test pack-check-all
 
 lint:
 	$(PYTHON) -m pytest -q tests/test_lint.py
@@ -20,11 +21,14 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
+flow-test:
+	$(PYTHON) -m pytest -q tests/test_timing_summary.py tests/test_flow_keys.py tests/test_signoff.py
+
 tb-test:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py
 
 tb-long:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m long tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py
 
 # The two syntheses take about nine minutes each and run side by side.
 pack-check-all:
@@ -45,6 +49,11 @@ full:
 	$(MAKE) pnr-seeds VARIANT=B
 
 results: test tb-long full
+
+# Every part runs even when an earlier one fails; the summary lists them all
+release:
+	$(PYTHON) flow/release.py --build build --make "$(MAKE)" \
+	    --pack A=$(COMMITTED_SEED_A) --pack B=$(COMMITTED_SEED_B)
 
 clean:
 	rm -rf build/A build/B build/tb

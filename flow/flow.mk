@@ -5,15 +5,21 @@
 # Included from the top-level Makefile; every path is relative to the
 # repository root.
 
+include flow/seeds.mk
+
 # =============================================================================
 # Settings
 # =============================================================================
 
 VARIANT      ?= A
-SEED         ?= 1
+SEED         ?= $(COMMITTED_SEED_$(VARIANT))
 SEEDS        ?= 1 2 3 4
 PLACER       ?= static
 ROUTER       ?= router1
+PNR_THREADS  ?= 1
+PNR_TIMEOUT  ?= 10800
+STA_TIMEOUT  ?= 3600
+SIGNOFF_JOBS ?= 8
 BUILD_ROOT   ?= build
 SOURCES_LIST ?= flow/sources.f
 
@@ -23,9 +29,13 @@ ECPPACK      ?= ecppack
 VERILATOR    ?= verilator
 PYTHON       ?= python3
 
+ROUTED_STA_SCRIPT    ?= flow/routed_sta.py
+ROUTED_STA           ?= $(PYTHON) $(ROUTED_STA_SCRIPT)
+ROUTED_STA_CROSSINGS ?= $(ROUTED_STA) --crossings
+
 FLOW_TOP     := avarua_ht
 FLOW_DEVICE  := --85k --package CABGA554 --speed 7
-FLOW_LPF     := constraints/avarua_ht.lpf
+FLOW_LPF     ?= constraints/avarua_ht.lpf
 FLOW_REGIONS ?= constraints/shell_regions.py
 ECP5_CELLS   := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
@@ -37,74 +47,125 @@ else
 $(error VARIANT must be A or B, not '$(VARIANT)')
 endif
 
-FLOW_DIR     := $(BUILD_ROOT)/$(VARIANT)
-FLOW_SOURCES := $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(SOURCES_LIST))
-FLOW_NETLIST := $(FLOW_DIR)/$(FLOW_TOP).json
+FLOW_DIR      := $(BUILD_ROOT)/$(VARIANT)
+FLOW_SOURCES  := $(shell sed -e 's/\#.*//' -e '/^[[:space:]]*$$/d' $(SOURCES_LIST))
+FLOW_INCLUDES := $(wildcard rtl/*.vh rtl/*.hex)
+FLOW_NETLIST  := $(FLOW_DIR)/$(FLOW_TOP).json
+
+# Every stage output depends on a key file that flow/stage_key.py rewrites
+# only when the content of the stage inputs, its command or a tool version
+# changes, so dates alone never start a rebuild.
+STAGE_KEY    := $(PYTHON) flow/stage_key.py
 
 .PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls lint-clocking
+.PHONY: signoff signoff-runs FORCE
+.PRECIOUS: $(FLOW_DIR)/pnr_seed%.key $(FLOW_DIR)/pack_seed%.key $(FLOW_DIR)/report_seed%.json
+FORCE:
 
 # =============================================================================
 # Synthesis
 # =============================================================================
 
+SYNTH_SCRIPT = read_verilog -sv -Irtl $(FLOW_SOURCES); \
+    chparam -set VARIANT $(VARIANT_NUMBER) $(FLOW_TOP); \
+    synth_ecp5 -nowidelut -top $(FLOW_TOP) -json $(FLOW_NETLIST).tmp; \
+    tee -q -o $(FLOW_DIR)/utilisation.txt stat
+
 synth: $(FLOW_NETLIST)
 
-$(FLOW_NETLIST): $(FLOW_SOURCES) $(SOURCES_LIST)
-	@mkdir -p $(FLOW_DIR)
-	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -p " \
-	    read_verilog -sv -Irtl $(FLOW_SOURCES); \
-	    chparam -set VARIANT $(VARIANT_NUMBER) $(FLOW_TOP); \
-	    synth_ecp5 -nowidelut -top $(FLOW_TOP) -json $@.tmp; \
-	    tee -q -o $(FLOW_DIR)/utilisation.txt stat"
+$(FLOW_DIR)/synth.key: FORCE
+	@$(STAGE_KEY) $@ --file $(SOURCES_LIST) $(FLOW_SOURCES) $(FLOW_INCLUDES) \
+	    --setting "script=$(SYNTH_SCRIPT)" --tool "$(YOSYS) -V"
+
+$(FLOW_NETLIST): $(FLOW_DIR)/synth.key
+	$(YOSYS) -q -l $(FLOW_DIR)/synth.log -p "$(SYNTH_SCRIPT)"
 	mv $@.tmp $@
 
 # =============================================================================
 # Place and route
 # =============================================================================
 
-pnr: $(FLOW_DIR)/report_seed$(SEED).json
+PNR_COMMAND = $(NEXTPNR) $(FLOW_DEVICE) \
+    --threads $(PNR_THREADS) \
+    --json $(FLOW_NETLIST) \
+    --lpf $(FLOW_LPF) \
+    --pre-place $(FLOW_REGIONS) \
+    --post-route flow/post_route_checks.py \
+    --placer $(PLACER) \
+    --router $(ROUTER) \
+    --pre-route flow/dump_placement.py \
+    --seed $* \
+    --textcfg $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config \
+    --sdf $(FLOW_DIR)/routed_seed$*.sdf \
+    --write $(FLOW_DIR)/routed_seed$*.json \
+    --report $(FLOW_DIR)/report_seed$*.json.tmp \
+    -l $(FLOW_DIR)/pnr_seed$*.log \
+    -q
 
-# The report is renamed last, so it only exists for a run that passed the
-# post-route checks and produced its picture.
-$(FLOW_DIR)/report_seed%.json: $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_REGIONS) flow/post_route_checks.py
+PNR_OUTPUTS = $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config $(FLOW_DIR)/routed_seed$*.sdf $(FLOW_DIR)/routed_seed$*.json \
+    $(FLOW_DIR)/placement_seed$*.csv $(FLOW_DIR)/clock_sources_seed$*.json
+
+TIMING_SUMMARY = $(PYTHON) flow/timing_summary.py \
+    --report $(FLOW_DIR)/report_seed$(1).json \
+    --log $(FLOW_DIR)/pnr_seed$(1).log \
+    --clock-sources $(FLOW_DIR)/clock_sources_seed$(1).json
+
+pnr: $(FLOW_DIR)/report_seed$(SEED).json timing-summary
+
+$(FLOW_DIR)/pnr_seed%.key: $(FLOW_NETLIST) FORCE
+	@$(STAGE_KEY) $@ --file $(FLOW_NETLIST) $(FLOW_LPF) $(FLOW_REGIONS) \
+	    flow/post_route_checks.py flow/dump_placement.py flow/placement_png.py \
+	    --setting "command=$(PNR_COMMAND)" --tool "$(NEXTPNR) --version" --tool "$(PYTHON) --version"
+
+# nextpnr exits 1 after a timing failure but still writes every output, so
+# such a run counts as complete when the timing summary finds nothing in the
+# log besides the timing failure. The report is renamed last and exists only
+# for a complete run.
+$(FLOW_DIR)/report_seed%.json: $(FLOW_DIR)/pnr_seed%.key
+	@rm -f $@ $@.tmp $(PNR_OUTPUTS) $(FLOW_DIR)/pnr_seed$*.outcome $(FLOW_DIR)/placement_seed$*.png \
+	    $(FLOW_DIR)/timing_seed$*.* $(FLOW_DIR)/sta_seed$*.* $(FLOW_DIR)/crossings_seed$*.*
 	PLACEMENT_CSV=$(FLOW_DIR)/placement_seed$*.csv \
 	CLOCK_SOURCES=$(FLOW_DIR)/clock_sources_seed$*.json \
-	$(NEXTPNR) $(FLOW_DEVICE) \
-	    --json $(FLOW_NETLIST) \
-	    --lpf $(FLOW_LPF) \
-	    --pre-place $(FLOW_REGIONS) \
-	    --post-route flow/post_route_checks.py \
-	    --placer $(PLACER) \
-	    --router $(ROUTER) \
-	    --pre-route flow/dump_placement.py \
-	    --seed $* \
-	    --textcfg $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config \
-	    --sdf $(FLOW_DIR)/routed_seed$*.sdf \
-	    --write $(FLOW_DIR)/routed_seed$*.json \
-	    --report $@.tmp \
-	    -l $(FLOW_DIR)/pnr_seed$*.log \
-	    -q
+	timeout -k 60 $(PNR_TIMEOUT) $(PNR_COMMAND); \
+	echo $$? > $(FLOW_DIR)/pnr_seed$*.exit
+	@exit_code=$$(cat $(FLOW_DIR)/pnr_seed$*.exit); \
+	if [ $$exit_code -eq 124 ] || [ $$exit_code -eq 137 ]; then \
+	    echo "timed out after $(PNR_TIMEOUT) s" | tee $(FLOW_DIR)/pnr_seed$*.outcome; exit 1; \
+	fi; \
+	$(call TIMING_SUMMARY,$*) --report $@.tmp > $(FLOW_DIR)/timing_seed$*.txt; summary=$$?; \
+	if [ $$summary -eq 2 ] || { [ $$exit_code -ne 0 ] && [ $$summary -ne 1 ]; }; then \
+	    echo "nextpnr exit $$exit_code, $$(tail -n 1 $(FLOW_DIR)/timing_seed$*.txt)" \
+	        | tee $(FLOW_DIR)/pnr_seed$*.outcome; exit 1; \
+	fi; \
+	for output in $(PNR_OUTPUTS); do \
+	    test -s $$output || { echo "nextpnr exit $$exit_code, $$output missing" | tee $(FLOW_DIR)/pnr_seed$*.outcome; exit 1; }; \
+	done; \
+	echo "complete, nextpnr exit $$exit_code" > $(FLOW_DIR)/pnr_seed$*.outcome
 	$(PYTHON) flow/placement_png.py $(FLOW_DIR)/placement_seed$*.csv $(FLOW_REGIONS) $(FLOW_DIR)/placement_seed$*.png
 	mv $@.tmp $@
 
-timing-summary:
-	$(PYTHON) flow/timing_summary.py --report $(FLOW_DIR)/report_seed$(SEED).json \
-	    --log $(FLOW_DIR)/pnr_seed$(SEED).log --clock-sources $(FLOW_DIR)/clock_sources_seed$(SEED).json \
-	    > $(FLOW_DIR)/timing_seed$(SEED).txt; \
-	status=$$?; cat $(FLOW_DIR)/timing_seed$(SEED).txt; exit $$status
+# The summary exits 1 on a failure and 3 when setup is met but hold has no
+# figure; the file is kept either way and read by the sign-off.
+$(FLOW_DIR)/timing_seed%.json: $(FLOW_DIR)/report_seed%.json FORCE
+	@$(call TIMING_SUMMARY,$*) --json $@ > $(FLOW_DIR)/timing_seed$*.txt; true
 
-# Each nextpnr run uses one core, so the seeds run side by side
+timing-summary: $(FLOW_DIR)/timing_seed$(SEED).json
+	@cat $(FLOW_DIR)/timing_seed$(SEED).txt
+	@$(call TIMING_SUMMARY,$(SEED)) > /dev/null
+
+# Each nextpnr run uses one core, so the seeds run side by side. A seed
+# counts when it routed and its summary found no failure; hold is judged by
+# the sign-off only.
 pnr-seeds: $(FLOW_NETLIST)
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j4 $(foreach seed,$(SEEDS),$(FLOW_DIR)/report_seed$(seed).json); \
-	status=$$?; \
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j4 \
+	    $(foreach seed,$(SEEDS),$(FLOW_DIR)/timing_seed$(seed).json); \
+	status=0; \
 	for seed in $(SEEDS); do \
-	    if [ -f $(FLOW_DIR)/report_seed$$seed.json ]; then \
-	        $(PYTHON) flow/timing_summary.py --report $(FLOW_DIR)/report_seed$$seed.json \
-	            --log $(FLOW_DIR)/pnr_seed$$seed.log --clock-sources $(FLOW_DIR)/clock_sources_seed$$seed.json \
-	            > $(FLOW_DIR)/timing_seed$$seed.txt || status=1; \
+	    if [ -f $(FLOW_DIR)/timing_seed$$seed.txt ]; then \
 	        echo "seed $$seed: $$(tail -n 1 $(FLOW_DIR)/timing_seed$$seed.txt)"; \
+	        grep -q '"result": "hold not established"' $(FLOW_DIR)/timing_seed$$seed.json || status=1; \
 	    else \
-	        echo "seed $$seed: place and route failed, see $(FLOW_DIR)/pnr_seed$$seed.log"; \
+	        echo "seed $$seed: no routed result, $$(cat $(FLOW_DIR)/pnr_seed$$seed.outcome 2>/dev/null || echo 'see the log')"; \
 	        status=1; \
 	    fi; \
 	done; \
@@ -114,18 +175,35 @@ pnr-seeds: $(FLOW_NETLIST)
 # Bitstream
 # =============================================================================
 
+PACK_COMMAND = $(ECPPACK) --compress --input $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config \
+    --bit $(FLOW_DIR)/$(FLOW_TOP)_seed$*.bit.tmp
+
 pack: $(FLOW_DIR)/$(FLOW_TOP)_seed$(SEED).bit
 
-$(FLOW_DIR)/$(FLOW_TOP)_seed%.bit: $(FLOW_DIR)/report_seed%.json
-	$(ECPPACK) --compress --input $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config --bit $@
+$(FLOW_DIR)/pack_seed%.key: $(FLOW_DIR)/report_seed%.json FORCE
+	@$(STAGE_KEY) $@ --file $(FLOW_DIR)/$(FLOW_TOP)_seed$*.config \
+	    --setting "command=$(PACK_COMMAND)" --tool "$(ECPPACK) --version"
+
+$(FLOW_DIR)/$(FLOW_TOP)_seed%.bit: $(FLOW_DIR)/pack_seed%.key
+	$(PACK_COMMAND)
+	mv $@.tmp $@
 
 # =============================================================================
 # Checks for CI
 # =============================================================================
 
-pack-check: $(FLOW_NETLIST)
-	$(NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) --pack-only \
-	    -l $(FLOW_DIR)/pack_check.log -q
+PACK_CHECK_COMMAND = $(NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) --pack-only \
+    -l $(FLOW_DIR)/pack_check.log.tmp -q
+
+pack-check: $(FLOW_DIR)/pack_check.log
+
+$(FLOW_DIR)/pack_check.key: $(FLOW_NETLIST) FORCE
+	@$(STAGE_KEY) $@ --file $(FLOW_NETLIST) $(FLOW_LPF) \
+	    --setting "command=$(PACK_CHECK_COMMAND)" --tool "$(NEXTPNR) --version"
+
+$(FLOW_DIR)/pack_check.log: $(FLOW_DIR)/pack_check.key
+	$(PACK_CHECK_COMMAND)
+	mv $@.tmp $@
 
 check-pins:
 	$(PYTHON) flow/check_pins.py --lpf $(FLOW_LPF) --pinout doc/pinout.rst
@@ -143,25 +221,103 @@ lint-clocking:
 # Out-of-context timing of one module
 # =============================================================================
 
-OOC_TOP  ?=
-OOC_FREQ ?=
-OOC_DIR  := $(FLOW_DIR)/ooc_$(OOC_TOP)
+OOC_TOP     ?=
+OOC_FREQ    ?=
+OOC_DIR     := $(FLOW_DIR)/ooc_$(OOC_TOP)
+OOC_NETLIST := $(OOC_DIR)/$(OOC_TOP).json
 
+OOC_SYNTH_SCRIPT = read_verilog -sv -Irtl $(FLOW_SOURCES); \
+    synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(OOC_NETLIST).tmp; \
+    tee -q -o $(OOC_DIR)/utilisation.txt stat
+
+OOC_PNR_COMMAND = $(NEXTPNR) $(FLOW_DEVICE) \
+    --threads $(PNR_THREADS) \
+    --json $(OOC_NETLIST) \
+    --out-of-context \
+    --freq $(OOC_FREQ) \
+    --placer static \
+    --seed $(SEED) \
+    --report $(OOC_DIR)/report.json.tmp \
+    -l $(OOC_DIR)/pnr.log \
+    -q
+
+OOC_SUMMARY = $(PYTHON) flow/timing_summary.py --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log \
+    --target-mhz $(OOC_FREQ) --critical-paths
+
+ifneq ($(and $(OOC_TOP),$(OOC_FREQ)),)
+ooc: $(OOC_DIR)/report.json
+	$(OOC_SUMMARY)
+else
 ooc:
-	@test -n "$(OOC_TOP)" -a -n "$(OOC_FREQ)" || { echo "usage: make ooc OOC_TOP=<module> OOC_FREQ=<MHz>"; exit 1; }
-	@mkdir -p $(OOC_DIR)
-	$(YOSYS) -q -l $(OOC_DIR)/synth.log -p " \
-	    read_verilog -sv -Irtl $(FLOW_SOURCES); \
-	    synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(OOC_DIR)/$(OOC_TOP).json; \
-	    tee -q -o $(OOC_DIR)/utilisation.txt stat"
-	$(NEXTPNR) $(FLOW_DEVICE) \
-	    --json $(OOC_DIR)/$(OOC_TOP).json \
-	    --out-of-context \
-	    --freq $(OOC_FREQ) \
-	    --placer static \
-	    --seed $(SEED) \
-	    --report $(OOC_DIR)/report.json \
-	    -l $(OOC_DIR)/pnr.log \
-	    -q
-	$(PYTHON) flow/timing_summary.py --report $(OOC_DIR)/report.json --log $(OOC_DIR)/pnr.log \
-	    --allow-default-constraint --critical-paths
+	@echo "usage: make ooc OOC_TOP=<module> OOC_FREQ=<MHz>"; exit 1
+endif
+
+$(OOC_DIR)/synth.key: FORCE
+	@$(STAGE_KEY) $@ --file $(SOURCES_LIST) $(FLOW_SOURCES) $(FLOW_INCLUDES) \
+	    --setting "script=$(OOC_SYNTH_SCRIPT)" --tool "$(YOSYS) -V"
+
+$(OOC_NETLIST): $(OOC_DIR)/synth.key
+	$(YOSYS) -q -l $(OOC_DIR)/synth.log -p "$(OOC_SYNTH_SCRIPT)"
+	mv $@.tmp $@
+
+$(OOC_DIR)/pnr.key: $(OOC_NETLIST) FORCE
+	@$(STAGE_KEY) $@ --file $(OOC_NETLIST) --setting "command=$(OOC_PNR_COMMAND)" --tool "$(NEXTPNR) --version"
+
+# As for the full design, a timing failure still gives a complete run
+$(OOC_DIR)/report.json: $(OOC_DIR)/pnr.key
+	@rm -f $@ $@.tmp
+	timeout -k 60 $(PNR_TIMEOUT) $(OOC_PNR_COMMAND); echo $$? > $(OOC_DIR)/pnr.exit
+	@exit_code=$$(cat $(OOC_DIR)/pnr.exit); \
+	$(OOC_SUMMARY) --report $@.tmp > $(OOC_DIR)/timing.txt; summary=$$?; \
+	if [ $$summary -eq 2 ] || { [ $$exit_code -ne 0 ] && [ $$summary -ne 1 ]; }; then \
+	    echo "nextpnr exit $$exit_code, $$(tail -n 1 $(OOC_DIR)/timing.txt)"; exit 1; \
+	fi
+	mv $@.tmp $@
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+SIGNOFF_SEEDS = $(SIGNOFF_SEEDS_$(VARIANT))
+
+SIGNOFF_TABLE = $(PYTHON) flow/signoff.py --variant $(1) --folder $(BUILD_ROOT)/$(1) \
+    --committed $(COMMITTED_SEED_$(1)) --seeds $(SIGNOFF_SEEDS_$(1)) \
+    --timeout $(PNR_TIMEOUT) --out $(BUILD_ROOT)/signoff_$(1).txt
+
+STA_INPUTS = --netlist $(FLOW_DIR)/routed_seed$*.json \
+    --sdf $(FLOW_DIR)/routed_seed$*.sdf \
+    --lpf $(FLOW_LPF) \
+    --clock-sources $(FLOW_DIR)/clock_sources_seed$*.json
+
+# The status files hold the exit code of the static timing runs, which fail
+# on a timing miss; the sign-off table judges them.
+$(FLOW_DIR)/sta_seed%.status: $(FLOW_DIR)/report_seed%.json
+	timeout $(STA_TIMEOUT) $(ROUTED_STA) $(STA_INPUTS) --out $(FLOW_DIR)/sta_seed$*.txt \
+	    > $(FLOW_DIR)/sta_seed$*.out 2>&1; echo $$? > $@
+
+$(FLOW_DIR)/crossings_seed%.status: $(FLOW_DIR)/report_seed%.json
+	timeout $(STA_TIMEOUT) $(ROUTED_STA_CROSSINGS) $(STA_INPUTS) --out $(FLOW_DIR)/crossings_seed$*.txt \
+	    > $(FLOW_DIR)/crossings_seed$*.out 2>&1; echo $$? > $@
+
+signoff-runs:
+	@rm -f $(foreach seed,$(SIGNOFF_SEEDS),$(FLOW_DIR)/timing_seed$(seed).json \
+	    $(FLOW_DIR)/sta_seed$(seed).* $(FLOW_DIR)/crossings_seed$(seed).*)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k \
+	    $(foreach seed,$(SIGNOFF_SEEDS),$(FLOW_DIR)/timing_seed$(seed).json \
+	    $(FLOW_DIR)/sta_seed$(seed).status $(FLOW_DIR)/crossings_seed$(seed).status)
+
+signoff-runs-%:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory VARIANT=$* signoff-runs
+
+# All eight runs share one job server. A failed or timed-out run leaves no
+# status file, which the table reports as a failed row.
+signoff:
+	@test -f $(ROUTED_STA_SCRIPT) || { echo "signoff: $(ROUTED_STA_SCRIPT) not found"; exit 1; }
+	@mkdir -p $(BUILD_ROOT)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j$(SIGNOFF_JOBS) \
+	    signoff-runs-A signoff-runs-B; \
+	echo "signoff: runs finished with make status $$?"
+	@status=0; \
+	$(call SIGNOFF_TABLE,A) || status=1; \
+	$(call SIGNOFF_TABLE,B) || status=1; \
+	exit $$status

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# =============================================================================
+# release.py : run every release check and collect the results
+# =============================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ElementTree
+
+FOUR_STATE_TEST = "test_icarus_four_state"
+
+
+def last_line(text):
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    return lines[-1] if lines else "(no output)"
+
+
+def shorten(text, width=90):
+    return text if len(text) <= width else text[:width - 3] + "..."
+
+
+def target_defined(make, target):
+    result = subprocess.run(make + ["-n", target], capture_output=True, text=True)
+    return "No rule to make target '%s'" % target not in result.stdout + result.stderr
+
+
+def run_part(make, name, arguments, outputs, folder):
+    """Run one make target and return (result, seconds, detail)."""
+    target = arguments[0]
+    if not target_defined(make, target):
+        return "missing", 0, "no make target '%s'" % target
+    log_path = os.path.join(folder, name + ".out")
+    start = time.time()
+    with open(log_path, "w") as log:
+        status = subprocess.run(make + arguments, stdout=log, stderr=subprocess.STDOUT).returncode
+    seconds = time.time() - start
+    with open(log_path) as log:
+        detail = last_line(log.read())
+    absent = [path for path in outputs if not os.path.isfile(path)]
+    if status != 0:
+        return "FAIL", seconds, "exit %d, %s" % (status, detail)
+    if absent:
+        return "FAIL", seconds, "%s not written" % ", ".join(absent)
+    return "pass", seconds, detail
+
+
+def four_state_result(junit_path):
+    try:
+        tree = ElementTree.parse(junit_path)
+    except (OSError, ElementTree.ParseError) as error:
+        return "FAIL", "cannot read %s: %s" % (junit_path, error)
+    cases = [case for case in tree.iter("testcase") if case.get("name") == FOUR_STATE_TEST]
+    if not cases:
+        return "missing", "%s is not in %s" % (FOUR_STATE_TEST, junit_path)
+    for case in cases:
+        for kind in ("failure", "error", "skipped"):
+            if case.find(kind) is not None:
+                return "FAIL", "%s %s" % (FOUR_STATE_TEST, kind)
+    return "pass", "%s passed in %.0f s" % (FOUR_STATE_TEST, float(cases[0].get("time", 0)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--make", default="make", help="make command")
+    parser.add_argument("--pack", action="append", required=True, help="VARIANT=SEED of a committed image")
+    arguments = parser.parse_args()
+
+    make = arguments.make.split() + ["--no-print-directory"]
+    folder = os.path.join(arguments.build, "release")
+    os.makedirs(folder, exist_ok=True)
+    junit = os.path.join(folder, "tb-long.xml")
+    rows = []
+
+    # Checkout
+    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    if status.returncode != 0 or not commit:
+        rows.append(("checkout", "FAIL", 0, "git status failed"))
+    elif status.stdout.strip():
+        rows.append(("checkout", "FAIL", 0, "commit %s with %d changed or untracked files"
+                     % (commit, len(status.stdout.splitlines()))))
+    else:
+        rows.append(("checkout", "pass", 0, "commit %s, clean" % commit))
+
+    # Simulation and test sets
+    parts = [
+        ("test", ["test"], []),
+        ("tb-long", ["tb-long", "PYTEST_FLAGS=--junitxml=" + junit], [junit]),
+        ("rate-runs", ["rate-runs"], [os.path.join(arguments.build, "rate_runs.txt")]),
+        ("coverage", ["coverage"], [os.path.join(arguments.build, "coverage.txt")]),
+        ("netlist-smoke", ["netlist-smoke"], []),
+        ("signoff", ["signoff"], [os.path.join(arguments.build, "signoff_%s.txt" % variant) for variant in "AB"]),
+    ]
+    for name, target, outputs in parts:
+        if name == "tb-long" and os.path.exists(junit):
+            os.remove(junit)
+        result, seconds, detail = run_part(make, name, target, outputs, folder)
+        rows.append((name, result, seconds, detail))
+        if name == "tb-long":
+            result, detail = four_state_result(junit)
+            rows.append(("four-state", result, 0, detail))
+
+    # Committed images
+    for pack in arguments.pack:
+        variant, _, seed = pack.partition("=")
+        bitstream = os.path.join(arguments.build, variant, "avarua_ht_seed%s.bit" % seed)
+        report = os.path.join(arguments.build, variant, "report_seed%s.json" % seed)
+        if not os.path.isfile(report):
+            rows.append(("pack " + variant, "FAIL", 0, "seed %s has no complete run, so nothing to pack" % seed))
+            continue
+        result, seconds, detail = run_part(make, "pack-" + variant, ["pack", "VARIANT=" + variant, "SEED=" + seed],
+                                           [bitstream], folder)
+        if result == "pass":
+            detail = "%s, %d bytes" % (bitstream, os.path.getsize(bitstream))
+        rows.append(("pack " + variant, result, seconds, detail))
+
+    failed = [row for row in rows if row[1] != "pass"]
+    lines = ["Release checks of commit %s" % (commit or "unknown"), "",
+             "%-14s %-8s %8s  %s" % ("Part", "Result", "Time (s)", "Detail")]
+    for name, result, seconds, detail in rows:
+        lines.append("%-14s %-8s %8.0f  %s" % (name, result, seconds, shorten(detail)))
+    lines += ["", "Each part's output is in %s/<part>.out." % folder,
+              "release: %s" % ("pass" if not failed else "FAIL, %d of %d parts failed or missing"
+                                % (len(failed), len(rows)))]
+
+    with open(os.path.join(arguments.build, "release_summary.txt"), "w") as summary:
+        summary.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
