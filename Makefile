@@ -22,7 +22,8 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 flow-test:
-	$(PYTHON) -m pytest -q tests/test_timing_summary.py tests/test_flow_keys.py tests/test_signoff.py
+	$(PYTHON) -m pytest -q tests/test_timing_summary.py tests/test_flow_keys.py tests/test_signoff.py \
+	    tests/test_release.py
 
 tb-test:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py
@@ -56,6 +57,6 @@ release:
 	    --pack A=$(COMMITTED_SEED_A) --pack B=$(COMMITTED_SEED_B)
 
 clean:
-	rm -rf build/A build/B build/tb
+	rm -rf build/A build/B build/tb build/release build/signoff_A.txt build/signoff_B.txt build/release_summary.txt
 
 include flow/flow.mk

@@ -14,7 +14,8 @@ FOUR_STATE_TEST = "test_icarus_four_state"
 
 
 def last_line(text):
-    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    lines = [line.strip() for line in text.splitlines()
+             if line.strip() and not line.startswith(("make: ***", "make["))]
     return lines[-1] if lines else "(no output)"
 
 
@@ -110,13 +111,13 @@ def main():
         bitstream = os.path.join(arguments.build, variant, "avarua_ht_seed%s.bit" % seed)
         report = os.path.join(arguments.build, variant, "report_seed%s.json" % seed)
         if not os.path.isfile(report):
-            rows.append(("pack " + variant, "FAIL", 0, "seed %s has no complete run, so nothing to pack" % seed))
+            rows.append(("pack-" + variant, "FAIL", 0, "seed %s has no complete run, so nothing to pack" % seed))
             continue
         result, seconds, detail = run_part(make, "pack-" + variant, ["pack", "VARIANT=" + variant, "SEED=" + seed],
                                            [bitstream], folder)
         if result == "pass":
             detail = "%s, %d bytes" % (bitstream, os.path.getsize(bitstream))
-        rows.append(("pack " + variant, result, seconds, detail))
+        rows.append(("pack-" + variant, result, seconds, detail))
 
     failed = [row for row in rows if row[1] != "pass"]
     lines = ["Release checks of commit %s" % (commit or "unknown"), "",

@@ -97,9 +97,9 @@ def judge_seed(folder, seed):
 
     # Per-clock table
     lines.append("")
-    lines.append("%-50s %8s %9s %11s %11s  %s" % ("Clock", "Target", "Achieved", "Setup slack", "Hold slack",
+    lines.append("%-50s %8s %9s %12s %12s  %s" % ("Clock", "Target", "Achieved", "Setup slack", "Hold slack",
                                                  "Result"))
-    lines.append("%-50s %8s %9s %11s %11s" % ("", "MHz", "MHz", "ns", "ns"))
+    lines.append("%-50s %8s %9s %12s %12s" % ("", "MHz", "MHz", "ns", "ns"))
     setup_failed, hold_failed = [], []
     for clock in timing["clocks"]:
         name = clock["clock"]
@@ -114,15 +114,15 @@ def judge_seed(folder, seed):
             failures.append("hold (nextpnr)")
             hold_failed.append(name)
         if name in slacks:
-            hold = "%+11.2f" % slacks[name]
+            hold = "%+12.2f" % slacks[name]
             if slacks[name] < 0:
                 failures.append("hold")
                 hold_failed.append(name)
         else:
-            hold = "%11s" % "no figure"
+            hold = "%12s" % "no figure"
             failures.append("no hold figure")
             hold_failed.append(name)
-        lines.append("%-50s %8.2f %9.2f %+11.2f %s  %s"
+        lines.append("%-50s %8.2f %9.2f %+12.2f %s  %s"
                      % (name, clock["required_mhz"], clock["achieved_mhz"], clock["setup_slack_ns"], hold,
                         "FAIL (%s)" % ", ".join(failures) if failures else "pass"))
     row["setup"] = "FAIL" if setup_failed else "met"

@@ -1,0 +1,64 @@
+# =============================================================================
+# test_signoff.py : sign-off target and tables with stand-in tools
+# =============================================================================
+
+import json
+import subprocess
+import sys
+
+import pytest
+
+from flow_fixtures import ROOT, Flow
+
+
+@pytest.fixture
+def flow(tmp_path):
+    return Flow(tmp_path)
+
+
+def signoff(flow, plan, **settings):
+    flow.environment["STUB_PLAN"] = json.dumps(plan)
+    return flow.make("signoff", timeout=300, PNR_TIMEOUT=3, **settings)
+
+
+def test_signoff_needs_the_static_timing_script(flow):
+    result = flow.make("signoff", ROUTED_STA_SCRIPT=flow.folder / "missing.py")
+    assert result.returncode != 0
+    assert "missing.py not found" in result.stdout
+    assert flow.calls_of("nextpnr") == [] and flow.calls_of("yosys") == []
+
+
+def test_committed_seed_and_one_other_sign_off(flow):
+    result = signoff(flow, {"1": "setup", "2": "hang"}, SIGNOFF_SEEDS_B="6 1 2")
+    assert result.returncode != 0
+    table_a = (flow.build / "signoff_A.txt").read_text()
+    table_b = (flow.build / "signoff_B.txt").read_text()
+    assert table_a.splitlines()[-1] == "signoff A: pass (committed seed pass, other seeds passing: 4)"
+    assert table_b.splitlines()[-1] == "signoff B: FAIL (committed seed pass, other seeds passing: none)"
+
+    # Every run went side by side and the stalled ones ended as rows
+    assert len(flow.calls_of("nextpnr seed")) == 7
+    assert "Place and route: timed out after 3 s" in table_a
+    assert "2      timed out  -      -      -          FAIL" in table_b
+    assert "Seed 1: FAIL, setup missed on core_clk" in table_a
+    core = next(line for line in table_a.splitlines() if line.startswith("core_clk "))
+    assert core.split()[1:6] == ["70.14", "72.31", "+0.43", "+0.08", "pass"]
+    assert "routed crossing checks: exit 0" in table_a
+    assert "budget" not in table_a and "4.16 ns, pass" in table_a
+
+
+def test_no_hold_figure_is_no_sign_off(flow):
+    flow.environment["STUB_STA"] = "nohold"
+    result = signoff(flow, {}, SIGNOFF_SEEDS_A="5 1", SIGNOFF_SEEDS_B="6 1")
+    assert result.returncode != 0
+    table = (flow.build / "signoff_A.txt").read_text()
+    assert "no figure  FAIL (no hold figure)" in table
+    assert table.splitlines()[-1].startswith("signoff A: FAIL")
+
+
+def test_table_needs_the_committed_seed(tmp_path):
+    command = [sys.executable, str(ROOT / "flow" / "signoff.py"), "--variant", "A", "--folder", str(tmp_path),
+               "--committed", "5", "--seeds", "1", "2", "--timeout", "10800", "--out", str(tmp_path / "t.txt")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "committed seed 5 is not among" in result.stderr

@@ -33,13 +33,17 @@ maps).
 | `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
-| `make pnr VARIANT=A SEED=1` | full-size place and route of one variant and seed |
+| `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
+| `make signoff` | both variants on the committed seed and three others (`flow/seeds.mk`), eight runs side by side, with routed static timing and crossing checks; tables in `build/signoff_A.txt` and `build/signoff_B.txt` |
+| `make release` | the CI set, the long set, the rate runs, coverage, the netlist smoke test, the sign-off and the bitstreams of the committed seeds; summary in `build/release_summary.txt` |
 | `make results` | every result above from a clean checkout |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
-lint, the pin, PLL and clock-module checks, the model tests, the short
+lint, the pin, PLL and clock-module checks, the model tests, the flow tests
+(timing summary, content-keyed rebuilds, sign-off and release with stand-in
+tools), the short
 top-level testbench in both variants, synthesis and packing of both
 variants, and the fit check. The tools are Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog as installed on the build machine, and Python 3
@@ -124,9 +128,10 @@ weakness, each with its reason.
     registers across domains.
 13. The SRAM interface budget in `doc/interface.rst` uses assumed board and
     device figures; the worst address setup margin is 0.49 ns.
-14. `flow/flow.mk` rebuilds a stage when its inputs' dates change, not their
-    content (the testbench builds are keyed by content); a checkout that
-    touches every file resynthesizes.
+14. The flow stages are rebuilt by content, but a key covers only the
+    files named in `flow/README.rst` section 3. A file read by a stage and
+    not named there (a new include or memory file outside `rtl/*.vh` and
+    `rtl/*.hex`, for example) does not start a rebuild when it changes.
 15. The full-record case of B reaches seven indices, because one list holds
     the whole track; a record of eight in B needs flagged entries of list
     R - 1, which no case builds.
@@ -139,8 +144,10 @@ weakness, each with its reason.
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
-18. `flow/timing_summary.py` rejects a log with an error line, and nextpnr
-    writes a timing failure as one, so for the routed runs, which fail the
-    core clock, the per-clock table and the 240/120 MHz transfer delays
-    were read from the logs by hand (run record).
+18. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
+    timing summary shows such a clock as `no figure` and exits 3 at best.
+    Hold is judged by the routed static timing of `make signoff`, which has
+    run only with stand-in tools; the hold line it reads from the static
+    timing report is an assumed format until `flow/routed_sta.py` is
+    integrated.
 
