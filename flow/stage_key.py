@@ -60,8 +60,7 @@ def main():
     if old == text:
         return
 
-    # Name what changed, then replace the key in one step so that an
-    # interrupted write never leaves a key without its inputs.
+    # Report the change and replace the key
     if old is not None:
         changed = sorted(set(text.splitlines()) - set(old.splitlines()))
         for line in changed:
