@@ -157,11 +157,12 @@ timing-summary: $(FLOW_DIR)/timing_seed$(SEED).json
 # counts when it routed and its summary found no failure; hold is judged by
 # the sign-off only.
 pnr-seeds: $(FLOW_NETLIST)
+	@rm -f $(foreach seed,$(SEEDS),$(FLOW_DIR)/timing_seed$(seed).txt $(FLOW_DIR)/timing_seed$(seed).json)
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j4 \
 	    $(foreach seed,$(SEEDS),$(FLOW_DIR)/timing_seed$(seed).json); \
 	status=0; \
 	for seed in $(SEEDS); do \
-	    if [ -f $(FLOW_DIR)/timing_seed$$seed.txt ]; then \
+	    if [ -f $(FLOW_DIR)/timing_seed$$seed.json ]; then \
 	        echo "seed $$seed: $$(tail -n 1 $(FLOW_DIR)/timing_seed$$seed.txt)"; \
 	        grep -q '"result": "hold not established"' $(FLOW_DIR)/timing_seed$$seed.json || status=1; \
 	    else \

@@ -152,3 +152,14 @@ def test_stalled_run_times_out(flow):
     assert result.returncode != 0
     assert time.time() - start < 60
     assert (flow.build / "A" / "pnr_seed3.outcome").read_text().strip() == "timed out after 2 s"
+
+
+def test_seed_summary_names_every_outcome(flow):
+    flow.environment["STUB_PLAN"] = json.dumps({"2": "setup", "3": "crash", "4": "hang"})
+    result = flow.make("pnr-seeds", PNR_TIMEOUT=2)
+    assert result.returncode != 0
+    lines = [line for line in result.stdout.splitlines() if line.startswith("seed ")]
+    assert lines[0].endswith("setup met, hold not established (no figure on 5 clocks)")
+    assert lines[1].endswith("FAIL: setup missed on core_clk")
+    assert lines[2].startswith("seed 3: no routed result, nextpnr exit 1, timing_summary: UNREADABLE")
+    assert lines[3] == "seed 4: no routed result, timed out after 2 s"
