@@ -69,7 +69,7 @@ The following table gives what is met and what is open.
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
-| Flow checks | pass | `make flow-test` at commit 0ddc9af: 33 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
+| Flow checks | pass | `make flow-test` at commit 75c493f: 34 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
 | Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
