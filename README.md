@@ -33,13 +33,17 @@ maps).
 | `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
-| `make pnr VARIANT=A SEED=1` | full-size place and route of one variant and seed |
+| `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
+| `make signoff` | both variants on the committed seed and three others (`flow/seeds.mk`), eight runs side by side, with routed static timing and crossing checks; tables in `build/signoff_A.txt` and `build/signoff_B.txt` |
+| `make release` | the CI set, the long set, the rate runs, coverage, the netlist smoke test, the sign-off and the bitstreams of the committed seeds; summary in `build/release_summary.txt` |
 | `make results` | every result above from a clean checkout |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
-lint, the pin, PLL and clock-module checks, the model tests, the short
+lint, the pin, PLL and clock-module checks, the model tests, the flow tests
+(timing summary, content-keyed rebuilds, sign-off and release with stand-in
+tools), the short
 top-level testbench in both variants, synthesis and packing of both
 variants, and the fit check. The tools are Yosys, nextpnr-ecp5, ecppack,
 Verilator and Icarus Verilog as installed on the build machine, and Python 3
@@ -65,6 +69,7 @@ The following table gives what is met and what is open.
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
+| Flow checks | pass | `make flow-test` at commit 75c493f: 34 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
 | Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
@@ -127,9 +132,10 @@ weakness, each with its reason.
     device figures. The worst SRAM margin is the address setup, 0.49 ns.
     The slot marker budget fails on the assumed figures (-3.4 ns), so the
     board must deliver the marker 3.9 to 6.9 ns after the bunch clock edge.
-14. `flow/flow.mk` rebuilds a stage when its inputs' dates change, not their
-    content (the testbench builds are keyed by content); a checkout that
-    touches every file resynthesizes.
+14. The flow stages are rebuilt by content, but a key covers only the
+    files named in `flow/README.rst` section 3. A file read by a stage and
+    not named there (a new include or memory file outside `rtl/*.vh` and
+    `rtl/*.hex`, for example) does not start a rebuild when it changes.
 15. The full-record case of B reaches seven indices, because one list holds
     the whole track; a record of eight in B needs flagged entries of list
     R - 1, which no case builds.
@@ -143,8 +149,10 @@ weakness, each with its reason.
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
-18. `flow/timing_summary.py` rejects a log with an error line, and nextpnr
-    writes a timing failure as one, so for the routed runs, which fail the
-    core clock, the per-clock table and the 240/120 MHz transfer delays
-    were read from the logs by hand (run record).
+18. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
+    timing summary shows such a clock as `no figure` and exits 3 at best.
+    Hold is judged by the routed static timing of `make signoff`, which has
+    run only with stand-in tools; the hold line it reads from the static
+    timing report is an assumed format until `flow/routed_sta.py` is
+    integrated.
 
