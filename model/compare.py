@@ -134,6 +134,8 @@ def check_slot(flag, mask, expected, captured):
             found = word_diff(want, got, ignore)
             if not formats.frame_crc_ok(got):
                 found.append("captured CRC wrong")
+        elif flag == 5:
+            found = [] if not any(got) else ["a frame was captured during the transmit reset"]
         else:
             found = ["unknown flag %d" % flag]
         lines += ["link %d %s" % (link, line) for line in found]

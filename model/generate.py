@@ -613,6 +613,221 @@ CASES = {
 }
 
 
+# ============================================================================
+# Resets and limits
+# ============================================================================
+
+ACCESS_FILE        = "stim_access.txt"
+EVENT_CORE         = 0
+EVENT_TRANSMIT     = 3
+EVENT_SRAM         = 4
+EVENT_EXACT_EDGES  = 5
+EVENT_BOARD_RESET  = 6
+
+REGISTER_CONTROL        = 0x01
+REGISTER_THRESHOLD      = 0x02
+REGISTER_SRAM_ADDRESS   = 0x0A
+REGISTER_SRAM_DATA_HIGH = 0x0C
+REGISTER_LINK_OVERFLOWS = 0x25
+SRAM_VALID              = 0x80000000
+MODE_AHEAD              = 4
+
+SOFT_RESET_SLOTS   = 7
+OUTAGE_SLOTS       = 260
+
+
+def access(b, index, offset_ns, operation, address=0, value=0, mask=0xFFFFFFFF):
+    """One scripted pin action at offset_ns after the marker of slot index."""
+    if not hasattr(b, "accesses"):
+        b.accesses = []
+    b.accesses.append((index, int(round(offset_ns * 1000)), operation, address, value, mask))
+
+
+def write_accesses(folder, accesses):
+    lines = ["# slot index, offset from its marker (ps), operation, address, value, mask",
+             "# W: SPI write starting at that time, R: SPI read compared under the mask,",
+             "# B: reset_n held low for value ns, K: LINK_OVERFLOWS read against the",
+             "# frames that went out and arrived incomplete"]
+    lines += ["%d %d %s %04x %08x %08x" % entry for entry in accesses]
+    with open("%s/%s" % (folder, ACCESS_FILE), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def event_word(bits, end):
+    word = end << 16
+    for bit in bits:
+        word |= 1 << bit
+    return word
+
+
+def case_transmit_reset(b, slots):
+    b.comments.append("# transmit soft reset over seven slots in mid-traffic")
+    before, after = 6, 5
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(SOFT_RESET_SLOTS + after):
+        b.traffic(b.slot())
+    end = start + SOFT_RESET_SLOTS
+    b.plans[start].event = event_word([EVENT_TRANSMIT], end)
+
+    def check(expectation):
+        idle = [index for index, flag in enumerate(expectation.flags) if flag == 5]
+        require(len(idle) >= SOFT_RESET_SLOTS - 1, "only %d slots without a frame" % len(idle))
+        require(expectation.flags[end - 2] == 0 and expectation.flags[start - 4] == 0,
+                "frames around the transmit reset are not all compared")
+    return check
+
+
+def case_sram_reset(b, slots):
+    b.comments.append("# SRAM soft reset over 18 slots with a read window request pending")
+    before, reset, after = 6, 18, 8
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(reset + after):
+        b.traffic(b.slot())
+    end = start + reset
+    b.plans[start].event = event_word([EVENT_SRAM], end)
+    access(b, start, 600, "W", REGISTER_SRAM_ADDRESS, 0x100)
+    access(b, start, 5700, "R", REGISTER_SRAM_DATA_HIGH, 0, SRAM_VALID)
+    access(b, end, 4500, "R", REGISTER_SRAM_DATA_HIGH, SRAM_VALID, SRAM_VALID)
+
+    def check(expectation):
+        require(all(flag == 0 for flag in expectation.flags[b.warmup:]),
+                "an SRAM reset must leave every frame exact")
+    return check
+
+
+def case_core_reset_first(b, slots):
+    b.comments.append("# core soft reset over seven slots; the slot after the release is")
+    b.comments.append("# processed in full, and the registers keep their values")
+    b.threshold = 4
+    before, after = 6, 6
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(SOFT_RESET_SLOTS + after):
+        b.traffic(b.slot())
+    end = start + SOFT_RESET_SLOTS
+    b.plans[start].event = event_word([EVENT_CORE, EVENT_EXACT_EDGES], end)
+    access(b, end + 1, 1000, "R", REGISTER_THRESHOLD, 4)
+    access(b, end + 1, 6200, "R", REGISTER_CONTROL, 0)
+
+    def check(expectation):
+        require(expectation.flags[end] == 1 and expectation.flags[end + 1] == 0,
+                "flags %s around the release" % expectation.flags[end - 1:end + 3])
+    return check
+
+
+def case_core_outage(b, slots):
+    b.comments.append("# core soft reset over %d slots, longer than the 8-bit slot tag" % OUTAGE_SLOTS)
+    before, after = 6, 6
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(OUTAGE_SLOTS + after):
+        b.traffic(b.slot())
+    end = start + OUTAGE_SLOTS
+    b.plans[start].event = event_word([EVENT_CORE, EVENT_EXACT_EDGES], end)
+
+    def check(expectation):
+        require(all(flag == 1 for flag in expectation.flags[start:end + 1]),
+                "slots of the outage are not all not ready")
+        require(expectation.flags[end + 1:end + 4] == [0, 0, 0], "frames do not resume")
+    return check
+
+
+def case_crc_every_link(b, slots):
+    b.comments.append("# a wrong trailer CRC on every link in one slot")
+    wanted = []
+    for number in range(slots or 3):
+        plan = b.slot()
+        b.traffic(plan)
+        if number == 1:
+            plan.corrupt_crc = [True] * LINKS
+        wanted.append(0x3F if number == 1 else 0)
+
+    def check(expectation):
+        for index, mask in zip(data_indices(b), wanted):
+            summary = expectation.summaries[index]
+            require((summary.crc_error, summary.incomplete) == (mask, 0),
+                    "slot index %d: CRC mask %02x, incomplete %02x"
+                    % (index, summary.crc_error, summary.incomplete))
+    return check
+
+
+def case_spi_first_cycle(b, slots):
+    b.comments.append("# reset_n pulses, each followed by a THRESHOLD write whose chip")
+    b.comments.append("# select falls at a given time from the rising edge of reset_n")
+    b.plans, b.warmup = [], 0
+    first, spacing, low_ns = 20, 14, 500.0
+    trials = [(-20.0, False), (0.0, False), (28.6, True), (35.7, True), (42.8, True)]
+    for _ in range(first + spacing * len(trials) + 1):
+        b.slot()
+    for number, (offset_ns, decoded) in enumerate(trials):
+        index = first + spacing * number
+        value = 8 + number
+        access(b, index, 0, "B", value=int(low_ns))
+        access(b, index, low_ns + offset_ns, "W", REGISTER_THRESHOLD, value)
+        access(b, index, low_ns + 6000, "R", REGISTER_THRESHOLD, value if decoded else 5)
+    b.plans[0].event = event_word([EVENT_BOARD_RESET], first + spacing * len(trials))
+
+    def check(expectation):
+        require(all(flag == 3 for flag in expectation.flags), "a frame is compared")
+    return check
+
+
+def ahead_case(b, slots, link, ticks, overflow):
+    b.comments.append("# link %d sends its frames %d ticks ahead of their slots from mid-traffic" % (link, ticks))
+    b.comments.append("# on, with one idle slot; its frames carry no stub")
+    before, gap, after = 3, 8, 10
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(gap + 1 + after):
+        b.traffic(b.slot(), skip_links=(link,))
+    for plan in b.plans[start:]:
+        plan.control[link] = MODE_AHEAD | (ticks << 8)
+    idle = start + gap
+    b.plans[idle].control[link] = MODE_IDLE
+    b.plans[idle].idle[link] = True
+
+    # The count is sampled 0.45 us after the marker of the slot after the
+    # idle one, when the events of the frames sent before it have landed and
+    # the frames sent after it cannot have met a full FIFO yet.
+    flags = (1 << 8) if overflow else (1 << 9)
+    access(b, idle - 1, 660, "K", REGISTER_LINK_OVERFLOWS + 8 * link,
+           ((idle + 2) << 16) | start, link | flags)
+    other = 4 if link != 4 else 0
+    access(b, idle + 6, 0, "R", REGISTER_LINK_OVERFLOWS + 8 * other, 0)
+
+    def check(expectation):
+        require(all(flag == 4 for flag in expectation.flags[start:]), "link %d not masked" % link)
+    return check
+
+
+RESET_LIMIT_CASES = {
+    "transmit_reset":  case_transmit_reset,
+    "sram_reset":      case_sram_reset,
+    "core_reset_first": case_core_reset_first,
+    "core_outage":     case_core_outage,
+    "crc_every_link":  case_crc_every_link,
+    "spi_first_cycle": case_spi_first_cycle,
+    "dead_link_5":     lambda b, slots: outage_case(b, slots, 5, dead=True),
+}
+RESET_LIMIT_CASES.update({
+    "link5_ahead_72": lambda b, slots: ahead_case(b, slots, 5, 72, overflow=True),
+    "link5_ahead_36": lambda b, slots: ahead_case(b, slots, 5, 36, overflow=False),
+    "link0_ahead_72": lambda b, slots: ahead_case(b, slots, 0, 72, overflow=False),
+})
+RESET_LIMIT_CASES.update({"link_reset_%d" % link:
+                          (lambda b, slots, link=link: outage_case(b, slots, link, dead=False))
+                          for link in range(LINKS)})
+
+CASES.update(RESET_LIMIT_CASES)
+
+
 # ----------------------------------------------------------------------------
 # Checks and main
 # ----------------------------------------------------------------------------
@@ -636,8 +851,9 @@ def generate(name, variant, seed, slots, warmup):
     case = b.build()
     case.comments = (["# case %s, variant %s, seed %d" % (name, variant, seed)]
                      + case.comments)
-    if case.slots > 256 and any(case.events):
-        raise CaseError("event slot indices need fewer than 257 slots")
+    if case.slots > 0x10000 and any(case.events):
+        raise CaseError("event slot indices need fewer than 65537 slots")
+    case.accesses = getattr(b, "accesses", [])
     expectation = expect_case(case)
     check(expectation)
     return case, expectation
@@ -672,6 +888,7 @@ def main():
         print("generate.py: %s/%s: %s" % (args.case, args.variant, error), file=sys.stderr)
         return 1
     write_stimulus(args.out, case)
+    write_accesses(args.out, case.accesses)
     print("%s: %s variant %s, %d slots (warm-up %d)"
           % (args.out, args.case, case.variant, case.slots, case.warmup))
     return 0

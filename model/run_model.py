@@ -38,7 +38,7 @@ def summary_text(case, expectation, seconds):
         prefix = "%5d  %4d  %4d  %4s" % (index, case.slot_number(index), flag,
                                          "%02x" % mask if mask else "")
         if summary is None:
-            lines.append(prefix + "  " + ("not ready" if flag == 1 else "ignored"))
+            lines.append(prefix + "  " + {1: "not ready", 5: "no frame"}.get(flag, "ignored"))
             continue
         candidates += summary.candidates
         for name in STAT_NAMES:

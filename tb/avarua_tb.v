@@ -8,7 +8,7 @@ module avarua_tb;
 
     parameter integer VARIANT = 0;
 
-    localparam integer MAX_SLOTS = 96;
+    localparam integer MAX_SLOTS = 320;
     localparam integer LINKS     = 6;
     localparam integer WORDS     = 36;
 
@@ -136,8 +136,8 @@ module avarua_tb;
             $readmemh({case_dir, "/expect_mask.hex"},  expect_mask,  0, slots - 1);
 
             for (n = 0; n < slots; n = n + 1)
-                if (expect_flags[n] > 4)
-                    $fatal(1, "expect_flags.hex: line %0d missing or outside 0 to 4", n + 1);
+                if (expect_flags[n] > 5)
+                    $fatal(1, "expect_flags.hex: line %0d missing or outside 0 to 5", n + 1);
         end
     endtask
 
@@ -174,7 +174,7 @@ module avarua_tb;
             for (s = 0; s < slots; s = s + 1)
                 if (stim_events[s][2] &&
                     at >= marker_time(s) + 200000.0 &&
-                    at <  marker_time(stim_events[s][23:16]) + 200000.0)
+                    at <  marker_time(stim_events[s][31:16]) + 200000.0)
                     reference_stopped = 1'b1;
         end
     endfunction
@@ -286,7 +286,9 @@ module avarua_tb;
             link_word = IDLE_WORD;
             late      = link_late(index, link);
             position  = word - late;
-            if (position >= 0) begin
+            if (link_mode(index, link) == 4'd4) begin
+                link_word = ahead_word(link, index, word);
+            end else if (position >= 0) begin
                 if (index >= 0 && index < slots && link_mode(index, link) != 4'd1)
                     link_word = stim_words[(index * LINKS + link) * WORDS + position];
             end else begin
@@ -441,10 +443,12 @@ module avarua_tb;
                 bits = 32'h0;
                 if (stim_events[s][0]) bits[0] = 1'b1;
                 if (stim_events[s][1]) bits[8 + stim_events[s][10:8]] = 1'b1;
+                if (stim_events[s][3]) bits[1] = 1'b1;
+                if (stim_events[s][4]) bits[2] = 1'b1;
                 if (bits != 32'h0) begin
                     write_at[write_count]       = marker_time(s) + 200000.0;
                     write_bits[write_count]     = bits;
-                    write_at[write_count + 1]   = marker_time(stim_events[s][23:16]) + 200000.0;
+                    write_at[write_count + 1]   = marker_time(stim_events[s][31:16]) + 200000.0;
                     write_bits[write_count + 1] = 32'h0;
                     write_count = write_count + 2;
                 end
@@ -747,7 +751,9 @@ module avarua_tb;
                               index, slot_number(index), output_link, flag);
             mismatches = 0;
 
-            if (!frame_seen[index * 2 + output_link]) begin
+            if (flag == 5) begin
+                check_idle_frame(index, output_link, where);
+            end else if (!frame_seen[index * 2 + output_link]) begin
                 fail({where, ": no frame"});
             end else if (flag == 1) begin
                 if (is_not_ready_frame(base, output_link))
@@ -839,6 +845,318 @@ module avarua_tb;
         end
 
     // =========================================================================
+    // Resets and limits
+    // =========================================================================
+
+    // -------------------------------------------------------------------------
+    // Scripted pin actions
+    // -------------------------------------------------------------------------
+
+    localparam integer MAX_ACCESSES = 64;
+
+    integer    access_count = 0;
+    integer    access_index   [0:MAX_ACCESSES-1];
+    integer    access_offset  [0:MAX_ACCESSES-1];
+    reg [7:0]  access_kind    [0:MAX_ACCESSES-1];
+    reg [14:0] access_address [0:MAX_ACCESSES-1];
+    reg [31:0] access_value   [0:MAX_ACCESSES-1];
+    reg [31:0] access_mask    [0:MAX_ACCESSES-1];
+
+    task automatic read_accesses;
+        integer    file;
+        integer    code;
+        string     line;
+        string     kind;
+        integer    index;
+        integer    offset;
+        reg [31:0] address;
+        reg [31:0] value;
+        reg [31:0] mask;
+        begin
+            file = $fopen({case_dir, "/stim_access.txt"}, "r");
+            if (file == 0)
+                $fatal(1, "cannot open %s/stim_access.txt", case_dir);
+            while (!$feof(file)) begin
+                code = $fgets(line, file);
+                if (code > 0 && line.len() > 1 && line.getc(0) != "#") begin
+                    code = $sscanf(line, "%d %d %s %h %h %h", index, offset, kind, address, value, mask);
+                    if (code != 6 || access_count == MAX_ACCESSES || index < 0 || index >= slots ||
+                        (kind != "W" && kind != "R" && kind != "B" && kind != "K"))
+                        $fatal(1, "stim_access.txt: cannot read line %s", line);
+                    access_index[access_count]   = index;
+                    access_offset[access_count]  = offset;
+                    access_kind[access_count]    = kind.getc(0);
+                    access_address[access_count] = address[14:0];
+                    access_value[access_count]   = value;
+                    access_mask[access_count]    = mask;
+                    access_count = access_count + 1;
+                end
+            end
+            $fclose(file);
+        end
+    endtask
+
+    // The pulse ends on its own, so the next action can fall inside it
+    task automatic release_reset(input real low_time);
+        fork
+            begin
+                #(low_time);
+                reset_n = 1'b1;
+            end
+        join_none
+    endtask
+
+    // An action that starts late would test another cycle than intended, so
+    // lateness beyond 1 ns fails.
+    task automatic run_accesses;
+        integer    n;
+        real       at;
+        reg [31:0] value;
+        string     where;
+        begin
+            read_accesses;
+            for (n = 0; n < access_count; n = n + 1) begin
+                at    = marker_time(access_index[n]) + access_offset[n];
+                where = $sformatf("access %0d (%s %h) at slot index %0d + %0.1f ns", n + 1,
+                                  access_kind[n], access_address[n], access_index[n],
+                                  access_offset[n] / 1000.0);
+                if (at > $realtime)
+                    #(at - $realtime);
+                if (access_kind[n] != "B")
+                    wait (!spi_busy);
+                if ($realtime - at > 1000.0)
+                    fail($sformatf("%s: started %0.1f ns late", where, ($realtime - at) / 1000.0));
+
+                if (access_kind[n] == "B") begin
+                    reset_n = 1'b0;
+                    release_reset(access_value[n] * 1000.0);
+                end else if (access_kind[n] == "W") begin
+                    spi_write(access_address[n], access_value[n]);
+                end else if (access_kind[n] == "K") begin
+                    spi_read(access_address[n], value);
+                    if (overflow_reads == 8)
+                        $fatal(1, "stim_access.txt: more than eight K lines");
+                    overflow_where[overflow_reads]   = where;
+                    overflow_counter[overflow_reads] = value;
+                    overflow_range[overflow_reads]   = access_value[n];
+                    overflow_mask[overflow_reads]    = access_mask[n];
+                    overflow_reads = overflow_reads + 1;
+                end else begin
+                    spi_read(access_address[n], value);
+                    if ((value & access_mask[n]) == (access_value[n] & access_mask[n]))
+                        passed = passed + 1;
+                    else
+                        fail($sformatf("%s: read %h, expected %h under mask %h", where, value,
+                                       access_value[n], access_mask[n]));
+                end
+            end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Link ahead of its slots
+    // -------------------------------------------------------------------------
+
+    // In mode 4 the link sends its stream AHEAD ticks (control bits [15:8])
+    // early, one word a tick, so the words of later slots move forward.
+    function automatic [47:0] ahead_word(input integer link_number, input integer index,
+                                         input integer word);
+        integer stream;
+        begin
+            stream     = WORDS * index + word + stim_control[index * LINKS + link_number][15:8];
+            ahead_word = (stream / WORDS < slots) ?
+                         stim_words[((stream / WORDS) * LINKS + link_number) * WORDS + stream % WORDS] :
+                         IDLE_WORD;
+        end
+    endfunction
+
+    // The header of slot index went out, on time or ahead
+    function automatic reg frame_sent(input integer link_number, input integer index);
+        integer s;
+        integer position;
+        begin
+            frame_sent = link_mode(index, link_number) == 4'd0;
+            for (s = index - 8; s <= index; s = s + 1)
+                if (s >= 0 && link_mode(s, link_number) == 4'd4) begin
+                    position = WORDS * (index - s) - stim_control[s * LINKS + link_number][15:8];
+                    if (position >= 0 && position < WORDS)
+                        frame_sent = 1'b1;
+                end
+        end
+    endfunction
+
+    // Counter reads are compared at the end, once their frames are captured
+    string     overflow_where   [0:7];
+    reg [31:0] overflow_counter [0:7];
+    reg [31:0] overflow_range   [0:7];
+    reg [31:0] overflow_mask    [0:7];
+    integer    overflow_reads = 0;
+
+    // Every frame that went out and arrived incomplete must have lost words
+    // at the FIFO, so their count must equal LINK_OVERFLOWS. The range is
+    // {end, first} in value, the link in mask [2:0]; mask bit 8 requires an
+    // overflow and bit 9 forbids one.
+    task automatic check_overflows(input string where, input [31:0] counter, input [31:0] range,
+                                   input [31:0] mask);
+        integer index;
+        integer lost;
+        reg     seen;
+        begin
+            lost = 0;
+            seen = 1'b1;
+            for (index = range[15:0]; index < range[31:16]; index = index + 1) begin
+                if (!frame_seen[index * 2])
+                    seen = 1'b0;
+                else if (frame_sent(mask[2:0], index) && captured[index * 2 * WORDS + 34][34 + mask[2:0]])
+                    lost = lost + 1;
+            end
+            if (!seen)
+                fail($sformatf("%s: output frames missing in slot indices %0d to %0d", where,
+                               range[15:0], range[31:16] - 1));
+            else if (counter != lost || (mask[8] && lost == 0) || (mask[9] && lost != 0))
+                fail($sformatf("%s: LINK_OVERFLOWS %0d, incomplete frames that went out %0d%s", where,
+                               counter, lost, mask[8] ? ", an overflow required" :
+                               mask[9] ? ", no overflow allowed" : ""));
+            else
+                passed = passed + 1;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Output clock during a transmit reset
+    // -------------------------------------------------------------------------
+
+    integer tx_edges [0:MAX_SLOTS*2-1];
+
+    initial begin : clear_edges
+        integer slot_link;
+        for (slot_link = 0; slot_link < MAX_SLOTS * 2; slot_link = slot_link + 1)
+            tx_edges[slot_link] = 0;
+    end
+
+    // Index of the output frame in flight at a time
+    function automatic integer frame_in_flight(input real at);
+        frame_in_flight = $rtoi((at - marker_time(0) - (latency_ticks + 1) * TICK_PS + 100.0 * SLOT_PS)
+                                / SLOT_PS) - 100;
+    endfunction
+
+    generate
+        for (link = 0; link < 2; link = link + 1) begin : g_edges
+            integer index;
+            always @(posedge tx_clk[link])
+                if (case_ready) begin
+                    index = frame_in_flight($realtime);
+                    if (index >= 0 && index < slots)
+                        tx_edges[index * 2 + link] = tx_edges[index * 2 + link] + 1;
+                end
+        end
+    endgenerate
+
+    // A frame time inside a transmit reset carries idle words while the
+    // forwarded clock runs, 216 rising edges a slot.
+    task automatic check_idle_frame(input integer index, input integer output_link, input string where);
+        if (frame_seen[index * 2 + output_link])
+            fail({where, ": frame sent while the transmitter is in reset"});
+        else if (tx_edges[index * 2 + output_link] < 200)
+            fail($sformatf("%s: %0d forwarded clock edges, the clock must keep running", where,
+                           tx_edges[index * 2 + output_link]));
+        else
+            passed = passed + 1;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Link loss and rejoin at status[1]
+    // -------------------------------------------------------------------------
+
+    localparam integer MAX_CHANGES = 256;
+    localparam integer REJOIN_SLOTS = 25;
+
+    real    up_time  [0:MAX_CHANGES-1];
+    reg     up_level [0:MAX_CHANGES-1];
+    integer up_changes = 0;
+
+    always @(status[1])
+        if (case_ready && up_changes < MAX_CHANGES) begin
+            up_time[up_changes]  = $realtime;
+            up_level[up_changes] = status[1];
+            up_changes = up_changes + 1;
+        end
+
+    // status[1] (every link up) must fall within the limit after the loss,
+    // rise again by the end of the retraining allowance and stay up, and the
+    // first frame whose header follows the rise must hold the link.
+    task automatic check_rejoin(input integer link_number, input real lost_at, input real fall_limit,
+                                input integer release_index);
+        integer n;
+        integer first;
+        integer output_link;
+        real    fell;
+        real    rose;
+        real    settled;
+        reg     unstable;
+        string  where;
+        begin
+            where    = $sformatf("link %0d lost at %0.1f ns, released at slot index %0d", link_number,
+                                 lost_at / 1000.0, release_index);
+            fell     = -1.0;
+            rose     = -1.0;
+            unstable = 1'b0;
+            settled  = marker_time(release_index + REJOIN_SLOTS + 1);
+            for (n = 0; n < up_changes; n = n + 1) begin
+                if (!up_level[n] && fell < 0.0 && up_time[n] >= lost_at - 1000.0)
+                    fell = up_time[n];
+                if (up_level[n] && rose < 0.0 && up_time[n] > marker_time(release_index))
+                    rose = up_time[n];
+                else if (!up_level[n] && rose >= 0.0 && up_time[n] < settled)
+                    unstable = 1'b1;
+            end
+
+            if (fell < 0.0 || fell - lost_at > fall_limit)
+                fail($sformatf("%s: status[1] fell at %0.1f ns, limit %0.1f ns", where,
+                               fell / 1000.0, (lost_at + fall_limit) / 1000.0));
+            else
+                passed = passed + 1;
+
+            first = event_index(rose) + 1;
+            if (rose < 0.0)
+                fail({where, ": status[1] did not rise again"});
+            else if (first > release_index + REJOIN_SLOTS || unstable)
+                fail($sformatf("%s: status[1] rose before slot index %0d, limit %0d%s", where, first,
+                               release_index + REJOIN_SLOTS, unstable ? ", and fell again" : ""));
+            else if (first >= slots)
+                fail({where, ": no frame after the rejoin"});
+            else
+                for (output_link = 0; output_link < 2; output_link = output_link + 1)
+                    if (!frame_seen[first * 2 + output_link] ||
+                        captured[(first * 2 + output_link) * WORDS + 34][34 + link_number])
+                        fail($sformatf("%s: link incomplete in slot index %0d on output link %0d, the first frame after the rejoin",
+                                       where, first, output_link));
+                    else
+                        passed = passed + 1;
+        end
+    endtask
+
+    task automatic check_reset_limits;
+        integer s;
+        integer l;
+        integer n;
+        begin
+            for (n = 0; n < overflow_reads; n = n + 1)
+                check_overflows(overflow_where[n], overflow_counter[n], overflow_range[n], overflow_mask[n]);
+            for (s = 0; s < slots; s = s + 1)
+                if (stim_events[s][1])
+                    check_rejoin(stim_events[s][10:8], marker_time(s) + 200000.0, 1000000.0,
+                                 stim_events[s][31:16]);
+            for (l = 0; l < LINKS; l = l + 1)
+                for (s = 1; s < slots; s = s + 1)
+                    if (link_mode(s, l) == 4'd2 && link_mode(s - 1, l) != 4'd2) begin
+                        for (n = s; n < slots && link_mode(n, l) == 4'd2; n = n + 1) ;
+                        check_rejoin(l, marker_time(s), 2100000.0, n);
+                    end
+        end
+    endtask
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -884,6 +1202,8 @@ module avarua_tb;
         fork
             if (!loopback)
                 run_resets;
+            if (!loopback)
+                run_accesses;
             begin
                 // Links must be up at the end of the warm-up
                 if (!loopback && warmup > 0) begin
@@ -924,6 +1244,9 @@ module avarua_tb;
             for (index = warmup; index < slots; index = index + 1)
                 if (frame_seen[index * 2])
                     check_latency(index, 0);
+
+        if (!loopback)
+            check_reset_limits;
 
         if (u_sram.errors != sram_errors_at_reset)
             fail($sformatf("SRAM model reported %0d protocol errors after reset",

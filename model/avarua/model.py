@@ -110,10 +110,11 @@ FLAG_NOT_READY = 1
 FLAG_EITHER    = 2
 FLAG_IGNORE    = 3
 FLAG_MASKED    = 4
+FLAG_NO_FRAME  = 5
 
 # Stronger flags win where rules overlap.
 FLAG_PRIORITY = {FLAG_EXACT: 0, FLAG_MASKED: 1, FLAG_NOT_READY: 2, FLAG_EITHER: 3,
-                 FLAG_IGNORE: 4}
+                 FLAG_NO_FRAME: 4, FLAG_IGNORE: 5}
 
 
 @dataclass
@@ -153,7 +154,7 @@ def event_ranges(case, bit):
     ranges = []
     for index, word in enumerate(case.events):
         if (word >> bit) & 1:
-            end = (word >> 16) & 0xFF
+            end = (word >> 16) & 0xFFFF
             if end < index:
                 raise ModelError("event of slot index %d ends at %d" % (index, end))
             ranges.append((index, end, (word >> 8) & 0x7))
@@ -237,6 +238,7 @@ def expect_flags(case):
             _raise_flag(flags, index, core_reset_flag(index, start, end))
         notes.append("core reset %d to %d" % (start, end))
 
+
     outages = [(start, end, link, "receiver reset") for start, end, link in event_ranges(case, 1)]
     outages += [(start, release, link, "dead link") for start, release, link in dead_ranges(case)]
     for start, release, link, what in outages:
@@ -250,7 +252,97 @@ def expect_flags(case):
                                  % (link, index, what))
         notes.append("%s of link %d, %d to %d" % (what, link, start, release))
 
+    reset_limit_flags(case, flags, masks, down, notes)
     return flags, masks, down, notes
+
+
+# ----------------------------------------------------------------------------
+# Transmit, SRAM and board resets
+# ----------------------------------------------------------------------------
+
+EVENT_TRANSMIT     = 3
+EVENT_SRAM         = 4
+EVENT_EXACT_EDGES  = 5
+EVENT_BOARD_RESET  = 6
+
+TICK_NS            = 1e9 / 40.08e6
+HEADER_NS          = 101 * TICK_NS
+EDGE_MARGIN_NS     = 150.0
+
+# A link in mode 4 sends its stream AHEAD ticks early (control bits [15:8]).
+# The generator follows every such run with three idle slots.
+MODE_AHEAD         = 4
+AHEAD_TAIL_SLOTS   = 3
+
+
+def transmit_reset_flag(index, start, end):
+    """Flag of the output frame of slot index under a transmit reset."""
+    reset_start = start * SLOT_NS + EVENT_DELAY_NS
+    reset_end = end * SLOT_NS + EVENT_DELAY_NS
+    header = index * SLOT_NS + HEADER_NS
+    if header + SLOT_NS < reset_start - EDGE_MARGIN_NS or header > reset_end + EDGE_MARGIN_NS:
+        return FLAG_EXACT
+    if reset_start + EDGE_MARGIN_NS < header < reset_end - EDGE_MARGIN_NS:
+        return FLAG_NO_FRAME
+    return FLAG_IGNORE
+
+
+def ahead_ranges(case):
+    """(first, end, link) of every run of slots in which a link runs ahead."""
+    ranges = []
+    for link in range(LINKS):
+        index = 0
+        while index < case.slots:
+            if control_mode(case.control[index][link]) == MODE_AHEAD:
+                start = index
+                while index < case.slots and control_mode(case.control[index][link]) == MODE_AHEAD:
+                    index += 1
+                ranges.append((start, index, link))
+            else:
+                index += 1
+    return ranges
+
+
+def reset_limit_flags(case, flags, masks, down, notes):
+    # The testbench times each soft reset write to take effect 200 ns after
+    # its marker, so the release of an exact-edge core reset falls after c = 0
+    # of slot `end` and well before c = 0 of the slot after it.
+    for start, end, _ in event_ranges(case, 0):
+        if (case.events[start] >> EVENT_EXACT_EDGES) & 1:
+            for index, flag in ((end, FLAG_NOT_READY), (end + 1, FLAG_EXACT)):
+                if 0 <= index < case.slots and flags[index] == FLAG_EITHER:
+                    flags[index] = flag
+            notes.append("core reset %d to %d with exact edges" % (start, end))
+
+    for start, end, _ in event_ranges(case, EVENT_TRANSMIT):
+        for index in range(case.slots):
+            _raise_flag(flags, index, transmit_reset_flag(index, start, end))
+        notes.append("transmit reset %d to %d" % (start, end))
+
+    for start, end, _ in event_ranges(case, EVENT_SRAM):
+        notes.append("SRAM reset %d to %d" % (start, end))
+
+    # Which frames of a link ahead of its slots overflow depends on the FIFO
+    # fill, so the link is left out of the comparison over the run and its
+    # idle tail, and its frames must be empty.
+    for start, end, link in ahead_ranges(case):
+        for index in range(start, min(end + AHEAD_TAIL_SLOTS, case.slots)):
+            masks[index] |= 1 << link
+            down[index] |= 1 << link
+            _raise_flag(flags, index, FLAG_MASKED)
+        for index in range(start, min(end + AHEAD_TAIL_SLOTS + 2, case.slots)):
+            words = case.words[index][link]
+            if formats.is_header(words[0]) and (formats.header_info(words[0]) >> 2) & 0x3F:
+                raise ModelError("link %d carries stubs in slot index %d while ahead"
+                                 % (link, index))
+        notes.append("link %d ahead from %d to %d" % (link, start, end))
+
+    # A board reset returns the registers to their defaults and retrains
+    # every link, so no later frame is compared.
+    for start, end, _ in event_ranges(case, EVENT_BOARD_RESET):
+        for index in range(start, case.slots):
+            _raise_flag(flags, index, FLAG_IGNORE)
+        notes.append("board resets from %d to %d" % (start, end))
 
 
 # ----------------------------------------------------------------------------
@@ -262,7 +354,7 @@ def expect_case(case):
     frames, summaries = [], []
     for index in range(case.slots):
         slot_number = case.slot_number(index)
-        if flags[index] in (FLAG_NOT_READY, FLAG_IGNORE):
+        if flags[index] in (FLAG_NOT_READY, FLAG_IGNORE, FLAG_NO_FRAME):
             frames.append(merger.not_ready_frames(slot_number))
             summaries.append(None)
             continue

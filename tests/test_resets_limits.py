@@ -1,0 +1,111 @@
+# =============================================================================
+# test_resets_limits.py : domain resets, first cycle after reset, limits
+# =============================================================================
+
+import pytest
+
+from test_top import (BUILD, VARIANTS, assert_case_passed, make_case, rewrite_line, run_case,
+                      simulate, summary, verilator_build)
+
+CI_CASES = [
+    "transmit_reset", "sram_reset", "core_reset_first", "crc_every_link", "spi_first_cycle",
+    "link5_ahead_72", "link5_ahead_36",
+]
+LONG_CASES = ["core_outage", "dead_link_5", "link0_ahead_72"] + \
+    ["link_reset_%d" % link for link in range(6)]
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("case", CI_CASES)
+def test_reset_limit_case(case, variant):
+    assert_case_passed(*run_case(case, variant))
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("case", LONG_CASES)
+def test_long_reset_limit_case(case, variant):
+    assert_case_passed(*run_case(case, variant))
+
+
+# -----------------------------------------------------------------------------
+# Checks seen to fail
+# -----------------------------------------------------------------------------
+
+def broken_case(case, label, change):
+    """Run a case of variant A after change(folder) has spoiled one input."""
+    binary = verilator_build("A")
+    folder = BUILD / "cases" / f"{label}.A"
+    make_case(case, "A", folder)
+    change(folder)
+    code, output = simulate([str(binary), f"+case={folder}"], folder)
+    passed, failed = summary(output)
+    assert code != 0 and failed >= 1, output[-3000:]
+    return output
+
+
+def flag_lines(folder):
+    return (folder / "expect_flags.hex").read_text().split()
+
+
+def test_frame_during_transmit_reset_fails():
+    def change(folder):
+        flags = flag_lines(folder)
+        last_exact = max(n for n, flag in enumerate(flags) if flag == "0")
+        rewrite_line(folder / "expect_flags.hex", last_exact, "5")
+    output = broken_case("transmit_reset", "bad_idle_frame", change)
+    assert "frame sent while the transmitter is in reset" in output
+
+
+def test_register_read_check_fails():
+    def change(folder):
+        path = folder / "stim_access.txt"
+        path.write_text(path.read_text().replace(" R 0002 00000004 ", " R 0002 00000005 "))
+    output = broken_case("core_reset_first", "bad_register_read", change)
+    assert "read 00000004, expected 00000005" in output
+
+
+# The release write goes out one slot after the time the model assumes, so
+# the slot that must be processed in full after the release is not.
+def test_first_slot_after_core_reset_fails():
+    def change(folder):
+        path = folder / "stim_events.hex"
+        events = path.read_text().split()
+        index = next(n for n, word in enumerate(events) if int(word, 16) & 1)
+        word = int(events[index], 16)
+        rewrite_line(path, index, "%08x" % (word + (1 << 16)))
+    output = broken_case("core_reset_first", "bad_core_release", change)
+    assert "FAIL" in output
+
+
+def test_not_ready_check_fails():
+    def change(folder):
+        flags = flag_lines(folder)
+        rewrite_line(folder / "expect_flags.hex", flags.index("0"), "1")
+    output = broken_case("core_reset_first", "bad_not_ready", change)
+    assert "not a well-formed not-ready frame" in output
+
+
+# Link 4 stays idle after its clock returns, so it can never train again
+def test_rejoin_check_fails():
+    def change(folder):
+        path = folder / "stim_control.hex"
+        words = path.read_text().split()
+        dead = [n // 6 for n, word in enumerate(words) if n % 6 == 4 and int(word, 16) & 0xF == 2]
+        for index in range(dead[-1] + 1, len(words) // 6):
+            words[index * 6 + 4] = "00000001"
+        path.write_text("\n".join(words) + "\n")
+    output = broken_case("dead_link", "bad_rejoin", change)
+    assert "status[1] did not rise again" in output
+
+
+def test_overflow_check_fails():
+    def change(folder):
+        path = folder / "stim_access.txt"
+        path.write_text(path.read_text().replace(" 00000205\n", " 00000105\n"))
+    output = broken_case("link5_ahead_36", "bad_overflow", change)
+    assert "an overflow required" in output
