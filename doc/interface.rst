@@ -218,6 +218,19 @@ Bits     Field                 Meaning
 [15:8]   ``core_slot``         slot number whose phase is counting
 =======  ====================  =================================================
 
+The four ``status`` pins show part of this state without a register access.
+They carry no output register and are asynchronous to every board clock. They
+are listed in the following table.
+
+=============  ==============================================================
+Pin            Level high while
+=============  ==============================================================
+``status[0]``  both PLL UR and PLL LR are locked
+``status[1]``  every input link is up (the AND of ``link_up``)
+``status[2]``  ``tx_slot_valid``
+``status[3]``  ``core_slot_valid``
+=============  ==============================================================
+
 ``LINK_TAP_CONTROL`` of link l stops the eye scan of that link and sets the
 DELAYF tap of all four lanes by hand. ``LINK_LANE_TAPS`` reads back the tap
 each lane uses, in scan or manual mode.

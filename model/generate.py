@@ -791,7 +791,6 @@ def ahead_case(b, slots, link, ticks, overflow):
         plan.control[link] = MODE_AHEAD | (ticks << 8)
     idle = start + gap
     b.plans[idle].control[link] = MODE_IDLE
-    b.plans[idle].idle[link] = True
 
     # The count is sampled 0.45 us after the marker of the slot after the
     # idle one, when the events of the frames sent before it have landed and

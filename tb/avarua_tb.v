@@ -427,6 +427,7 @@ module avarua_tb;
     localparam integer MAX_WRITES = 64;
 
     real       write_at   [0:MAX_WRITES-1];
+    real       write_done [0:MAX_WRITES-1];
     reg [31:0] write_bits [0:MAX_WRITES-1];
     integer    write_count = 0;
 
@@ -478,6 +479,7 @@ module avarua_tb;
                 else
                     control_value = 32'h0;
                 spi_write(15'h0001, control_value);
+                write_done[n] = spi_effect_time;
                 late = spi_effect_time - write_at[n];
                 if (late > 50000.0)
                     $display("NOTE soft reset write %0d took effect %0.1f ns after its event time",
@@ -1143,10 +1145,15 @@ module avarua_tb;
         begin
             for (n = 0; n < overflow_reads; n = n + 1)
                 check_overflows(overflow_where[n], overflow_counter[n], overflow_range[n], overflow_mask[n]);
+            // A reset write queued behind another transaction takes effect
+            // late, so the loss is timed from the write itself.
             for (s = 0; s < slots; s = s + 1)
                 if (stim_events[s][1])
-                    check_rejoin(stim_events[s][10:8], marker_time(s) + 200000.0, 1000000.0,
-                                 stim_events[s][31:16]);
+                    for (n = 0; n < write_count; n = n + 1)
+                        if (write_bits[n][8 + stim_events[s][10:8]] &&
+                            write_at[n] == marker_time(s) + 200000.0)
+                            check_rejoin(stim_events[s][10:8], write_done[n], 1000000.0,
+                                         stim_events[s][31:16]);
             for (l = 0; l < LINKS; l = l + 1)
                 for (s = 1; s < slots; s = s + 1)
                     if (link_mode(s, l) == 4'd2 && link_mode(s - 1, l) != 4'd2) begin

@@ -8,7 +8,7 @@ from test_top import (BUILD, VARIANTS, assert_case_passed, make_case, rewrite_li
                       simulate, summary, verilator_build)
 
 CI_CASES = [
-    "transmit_reset", "sram_reset", "core_reset_first", "crc_every_link", "spi_first_cycle",
+    "transmit_reset", "sram_reset", "core_reset_first", "crc_every_link",
     "link5_ahead_72", "link5_ahead_36",
 ]
 LONG_CASES = ["core_outage", "dead_link_5", "link0_ahead_72"] + \
@@ -23,6 +23,16 @@ LONG_CASES = ["core_outage", "dead_link_5", "link0_ahead_72"] + \
 @pytest.mark.parametrize("case", CI_CASES)
 def test_reset_limit_case(case, variant):
     assert_case_passed(*run_case(case, variant))
+
+
+# Every frame of this case is ignored, so the model comparison has nothing
+# to check and the register reads are the result.
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_spi_first_cycle(variant):
+    folder, code, output = run_case("spi_first_cycle", variant)
+    reads = sum(1 for line in (folder / "stim_access.txt").read_text().splitlines()
+                if line.split()[2:3] == ["R"])
+    assert summary(output) == (reads + 1, 0) and code == 0, output[-3000:]
 
 
 @pytest.mark.long
