@@ -33,6 +33,8 @@ Output capture (x2)       deserializer on the forwarded clock, frame search by S
 Frame checker             expect flags 0 to 4, field-level mismatch report
 Latency checker           first stub word in to output header out
 Unknown-value monitor     X or Z on any control output after reset
+Pin action script         timed SPI writes and reads, ``reset_n`` pulses
+Link watch                ``status[1]`` around every link outage
 ========================  ===========================================================
 
 2. Stimulus
@@ -70,6 +72,8 @@ Mode  Link behaviour in the slot
 2     no forwarded clock, lanes low
 3     frame shifted by LATE ticks, the words pushed out of the slot
       replacing the first words of the next slot
+4     stream sent AHEAD ticks early (bits [15:8]), one word a tick, so
+      the frames of later slots move into this one
 ====  ================================================================
 
 2.3 Register Setup and Soft Resets
@@ -81,14 +85,33 @@ reads ``ID`` and checks the design code and variant, then writes
 eye scan of every link runs by itself, because the warm-up of 24 slots covers
 the 18 slots of training and alignment.
 
-A core or receiver reset event sets its bit of ``CONTROL`` and clears it
-again. Each write is started 4.75 us before the event time, so that its 48th
+A core, transmit, SRAM or receiver reset event sets its bit of ``CONTROL``
+and clears it again. Each write is started 4.75 us before the event time, so that its 48th
 clock edge falls on the event. Transactions cannot overlap, so when the two
 edges of an event are less than one transaction apart the second write takes
 effect late. The testbench then prints a ``NOTE`` line with the delay.
 
 Near the end of the warm-up the testbench reads ``LINK_STATUS`` and fails if
 an enabled link that is not dead at that time is not up.
+
+2.4 Pin Action Script
+---------------------
+
+``stim_access.txt`` lists further actions at the pins, one a line, each at a
+time given as a slot index and an offset in ps from its marker. The file must
+exist, and a line that cannot be read stops the run. An action that starts
+more than 1 ns after its time fails, because it would test another cycle.
+The operations are listed in the following table.
+
+=========  ===================================================================
+Operation  Action
+=========  ===================================================================
+W          SPI write whose chip select falls at the given time
+R          SPI read, compared with the expected value under a mask
+B          ``reset_n`` low for the given number of ns, ending on its own
+K          read of a ``LINK_OVERFLOWS`` register, compared at the end of the
+           run with the frames that went out and arrived incomplete (3.5)
+=========  ===================================================================
 
 3. Checks
 =========
@@ -121,6 +144,8 @@ Flag  Frame accepted when
 3     not checked
 4     as flag 0 except the trailer CRC and the incomplete bits of the
       links in ``expect_mask.hex``, and the captured CRC recomputes
+5     no frame, and at least 200 rising edges of the forwarded clock in
+      the frame time (216 in a slot), because the transmitter is in reset
 ====  ====================================================================
 
 A missing frame fails unless the flag is 3. The first four mismatching words
@@ -147,6 +172,25 @@ while the SRAM is deselected, and the SRAM model checks the address of every
 command it accepts. Protocol errors that the SRAM model counts after this
 time fail the run. Only the Icarus run can show unknown values, because
 Verilator has two states.
+
+3.5 Link Outages and Overflow Counts
+------------------------------------
+
+For every receiver reset and every dead-link run, ``status[1]`` (every link
+up) must fall within 1 us of the reset write or 2.1 us of the last clock
+edge, because the monitor detects a stopped clock within 2 us. It must rise
+again before the marker of the release slot plus 25, the retraining allowance
+of the model, and stay high until then. The first frame whose marker follows
+the rise must show the link complete on both output links, which tests that
+the write side of the FIFO takes the first aligned header.
+
+A K line of the pin action script reads ``LINK_OVERFLOWS`` of one link at a
+time when no overflow event is in flight. For the slots of its range the
+testbench counts the frames that the sender put out (on time or ahead) and
+that arrived with the link incomplete. That count must equal the register,
+so every frame that lost words was counted once, and every frame that lost
+none was read complete. The case also states whether an overflow must or must
+not have occurred.
 
 4. Primitive Models
 ===================
@@ -242,7 +286,59 @@ Case                 Set    Checks                                              
 ``engine_boundary``  long   track across an engine boundary                      R11
 core phases          long   ``single_track`` with ``+pll_phase`` 0 to 3          R5
 Icarus               long   ``smoke`` in four states, no unknown output          none
+``transmit_reset``   CI     transmit soft reset over seven slots, idle output    none
+``sram_reset``       CI     SRAM soft reset with a read pending, exact frames    none
+``core_reset_first`` CI     core soft reset, slot after the release exact,       R4, R6, R12
+                            registers kept
+``crc_every_link``   CI     wrong CRC on all six links in one slot               R19
+``spi_first_cycle``  CI     ``reset_n`` pulses, SPI write in the first cycles    none
+``link5_ahead_72``   CI     link 5 stream 72 ticks ahead, FIFO overflow          none
+``link5_ahead_36``   CI     link 5 stream 36 ticks ahead, no overflow            none
+``core_outage``      long   core soft reset over 260 slots, no stale page sent   R6
+``dead_link_5``      long   link 5 without clock for three slots                 R7
+``link0_ahead_72``   long   link 0 stream 72 ticks ahead, no overflow            none
+``link_reset_0`` to  long   receiver soft reset of each link alone, rejoin       R4, R7
+``link_reset_5``
 ===================  =====  ===================================================  ==============
+
+5.1 Resets and Limits
+---------------------
+
+Every domain of specification section 10.1 that can be reset alone from the
+pins or the registers has its own case. A soft reset write takes effect
+200 ns after the marker of its slot, before ``c`` = 0 of the next slot and
+after ``c`` = 0 of its own, so the cases with exact edges can require the
+first slot after a core reset to be processed in full. The frames of a
+transmit reset are flagged from their header times: a frame that starts
+inside the reset by more than 150 ns must be missing (flag 5), and one that
+starts more than 150 ns after the release must be exact. The first cycle
+after each reset is tested as the following table gives it.
+
+=================  ===========================================================
+Domain             Access after the release
+=================  ===========================================================
+core               the router starts at the next ``c`` = 0, so that slot is
+                   exact (``core_reset_first``, ``core_outage``)
+transmit           the frame that starts after the release is exact
+receive link l     the first frame after ``status[1]`` rises holds the link
+SRAM               a read window request made during the reset completes
+registers, SPI     a write whose chip select falls 28.6, 35.7 or 42.8 ns after
+                   ``reset_n`` rises is decoded; one that falls 20 ns before
+                   or at the rising edge is ignored
+=================  ===========================================================
+
+The register file and the SPI port share their reset sources with other
+domains (``reset_n`` and the core PLL lock), and the slot timing unit is
+reset only by ``reset_n``, a transmit PLL loss or a reference loss. Neither
+can be reset alone at the pins, so the first is tested with ``reset_n``
+pulses and the second by ``reference_loss``, which also loses both PLLs.
+
+The stream of a link ahead of its slots starts in mid-traffic, skipping
+whole frames, and a single idle slot later gives a quiet time for the
+``LINK_OVERFLOWS`` read. The frames of the link carry no stub, so the output
+does not depend on which frames are cut, and the other five links must stay
+exact. The limits of specification section 3.7 are tested at 36 and 72
+ticks, on link 5 (64 entries) and at 72 ticks on link 0 (512 entries).
 
 Findings R3 (spy capture) and R14 (spy freeze) are not covered, because the
 testbench does not yet read the SRAM through the register window. The

@@ -69,6 +69,20 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `reference_loss`  | 18         | reference lost over three slots, first long marker six slots after the return, so the slot number is valid only then |
 | `engine_boundary` | 3          | z0 = +5 cm, dz/dr = -0.08 across z = 0, then its mirror image               |
 | `smoke`           | 3          | tracks, noise and one wrong CRC                                             |
+| `transmit_reset`  | 18         | transmit soft reset over seven slots                                        |
+| `sram_reset`      | 32         | SRAM soft reset over 18 slots, read window requests before and after the release |
+| `core_reset_first` | 19        | core soft reset over seven slots with exact edges, threshold 4 read back     |
+| `core_outage`     | 272        | core soft reset over 260 slots with exact edges                              |
+| `crc_every_link`  | 3          | wrong trailer CRC on all six links in the middle slot                       |
+| `spi_first_cycle` | 91         | five `reset_n` pulses, each followed by a `THRESHOLD` write and read         |
+| `link5_ahead_72`, `link5_ahead_36`, `link0_ahead_72` | 22 | the link sends its frames 72 or 36 ticks ahead from the fourth slot on, one idle slot after eight |
+| `dead_link_5`     | 33         | link 5 without clock for three slots                                        |
+| `link_reset_0` to `link_reset_5` | 37 | receiver soft reset of one link over seven slots                       |
+
+The reset and limit cases also write `stim_access.txt`, the timed register
+accesses and `reset_n` pulses that the testbench carries out
+(`doc/verification.rst`). Every other case writes the file with its comment
+lines only.
 
 Stubs are computed by `tracks.py` from the track parameters. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
 
@@ -83,6 +97,7 @@ Every slot index gets one flag in `expect_flags.hex`, and `compare.py` applies i
 | 2    | the frame equals `expect_words.hex`, or is any not-ready frame, or has its trailer not-ready bit set, each with a correct CRC |
 | 3    | the frame is ignored                                                                       |
 | 4    | as flag 0, except the CRC and the incomplete bits of the links in `expect_mask.hex`, and the captured CRC must be correct |
+| 5    | no frame is captured (transmitter in reset)                                                |
 
 The flags follow from the events and the control words. Times are taken from the marker edge of slot index s at s x 898.2 ns, and an event runs from 200 ns after the marker of its first slot index to 200 ns after the marker of its last. Where two rules meet, flag 3 wins over 2, 2 over 1 and 1 over 4.
 
@@ -92,5 +107,11 @@ The flags follow from the events and the control words. Times are taken from the
 * A receiver reset of link l from s0 to s1 masks link l (flag 4) from s0 - 1 to s1 + 24. A dead link (control mode 2) from d0 up to d1 is masked from d0 - 1 to d1 + 24. The link must carry empty frames in these slots, and the model checks that.
 * A reference loss from s0 to s1 gives flag 3 from s0 - 3 to s1 + 2, because frames in flight are cut when the outputs are held. Slot s1 + 3 gets flag 2, and later slots are not ready until the first long marker after the return, as at start.
 * A link late by 8 ticks or more (control mode 3) is incomplete in that slot and rejoins in the next one. A late link must leave room for its trailer, so it carries at most 34 - LATE stubs.
+* A transmit reset (event bit 3) gives flag 5 to every slot whose output header (101 ticks after its marker) falls more than 150 ns inside the reset, flag 0 to the slots whose frame ends 150 ns before it or starts 150 ns after it, and flag 3 to the rest. An SRAM reset (bit 4) changes no flag.
+* With event bit 5 a core reset has exact edges: slot s1 is not ready (flag 1) and slot s1 + 1 is exact, because the release falls between their `c` = 0.
+* A board reset run (bit 6, the pulses themselves come from `stim_access.txt`) gives flag 3 from its first slot to the end of the case.
+* A link ahead of its slots (control mode 4) is masked (flag 4) from the first slot of the run to three slots after its end, and must carry empty frames.
+
+The event word holds the end index in bits [31:16], so events can reach beyond slot index 255.
 
 `expect_latency.txt` holds `latency_ticks 100`. `expect_summary.txt` lists every slot with its candidates, records, overflow, drops by cause, incomplete and CRC error masks and the stubs taken by each engine, followed by the records and totals of the case.
