@@ -264,42 +264,42 @@ both variants, and the cases marked long run with ``make tb-long``. The
 design review findings (``doc/design_review.rst``) that each case covers are
 given in the following table.
 
-===================  =====  ===================================================  ==============
-Case                 Set    Checks                                               Findings
-===================  =====  ===================================================  ==============
-``smoke``            CI     tracks, noise and one wrong CRC                      R10
-``single_track``     CI     one track a slot through every link                  R9, R10
-``back_to_back``     CI     tracks in the first positions, repeated bins         R10
-``radius_limits``    CI     stubs at 23 and 108 cm, pT = 3 GeV, range drops      R1
-``full_uniform``     CI     34 stubs on every link                               R7, R8
-``full_zordered``    CI     one layer a link in z order, no capacity drop        R8, R16
-``over_32``          CI     more than 32 candidates, overflow count              R15, R18
-``full_list``        CI     full bin lists, list drops and ``trunc``             R17
-``full_record``      CI     record at the highest engine, column and row         R2
-``crc_error``        CI     wrong CRC on link 2, stub count 40 on link 4         R19
-``late_frame``       CI     late, stale and idle links                           R4
-``dead_link``        CI     link 4 without clock for three slots, retraining     R7
-``core_reset``       CI     core soft reset in mid-traffic                       R4, R6, R12
-``link_reset``       long   receiver soft reset and eye scan at full occupancy   R4, R7
-``reference_loss``   long   bunch clock and marker stopped for three slots       R6
-``engine_overload``  long   capacity drops in one engine                         R8, R13
-``engine_boundary``  long   track across an engine boundary                      R11
-core phases          long   ``single_track`` with ``+pll_phase`` 0 to 3          R5
-Icarus               long   ``smoke`` in four states, no unknown output          none
-``transmit_reset``   CI     transmit soft reset over seven slots, idle output    none
-``sram_reset``       CI     SRAM soft reset with a read pending, exact frames    none
-``core_reset_first`` CI     core soft reset, slot after the release exact,       R4, R6, R12
-                            registers kept
-``crc_every_link``   CI     wrong CRC on all six links in one slot               R19
-``spi_first_cycle``  CI     ``reset_n`` pulses, SPI write in the first cycles    none
-``link5_ahead_72``   CI     link 5 stream 72 ticks ahead, FIFO overflow          none
-``link5_ahead_36``   CI     link 5 stream 36 ticks ahead, no overflow            none
-``core_outage``      long   core soft reset over 260 slots, no stale page sent   R6
-``dead_link_5``      long   link 5 without clock for three slots                 R7
-``link0_ahead_72``   long   link 0 stream 72 ticks ahead, no overflow            none
-``link_reset_0`` to  long   receiver soft reset of each link alone, rejoin       R4, R7
+====================  =====  ===================================================  ==============
+Case                  Set    Checks                                               Findings
+====================  =====  ===================================================  ==============
+``smoke``             CI     tracks, noise and one wrong CRC                      R10
+``single_track``      CI     one track a slot through every link                  R9, R10
+``back_to_back``      CI     tracks in the first positions, repeated bins         R10
+``radius_limits``     CI     stubs at 23 and 108 cm, pT = 3 GeV, range drops      R1
+``full_uniform``      CI     34 stubs on every link                               R7, R8
+``full_zordered``     CI     one layer a link in z order, no capacity drop        R8, R16
+``over_32``           CI     more than 32 candidates, overflow count              R15, R18
+``full_list``         CI     full bin lists, list drops and ``trunc``             R17
+``full_record``       CI     record at the highest engine, column and row         R2
+``crc_error``         CI     wrong CRC on link 2, stub count 40 on link 4         R19
+``late_frame``        CI     late, stale and idle links                           R4
+``dead_link``         CI     link 4 without clock for three slots, retraining     R7
+``core_reset``        CI     core soft reset in mid-traffic                       R4, R6, R12
+``link_reset``        long   receiver soft reset and eye scan at full occupancy   R4, R7
+``reference_loss``    long   bunch clock and marker stopped for three slots       R6
+``engine_overload``   long   capacity drops in one engine                         R8, R13
+``engine_boundary``   long   track across an engine boundary                      R11
+core phases           long   ``single_track`` with ``+pll_phase`` 0 to 3          R5
+Icarus                long   ``smoke`` in four states, no unknown output          none
+``transmit_reset``    CI     transmit soft reset over seven slots, idle output    none
+``sram_reset``        CI     SRAM soft reset with a read pending, exact frames    none
+``core_reset_first``  CI     core soft reset, slot after the release exact,       R4, R6, R12
+                             registers kept
+``crc_every_link``    CI     wrong CRC on all six links in one slot               R19
+``spi_first_cycle``   CI     ``reset_n`` pulses, SPI write in the first cycles    none
+``link5_ahead_72``    CI     link 5 stream 72 ticks ahead, FIFO overflow          none
+``link5_ahead_36``    CI     link 5 stream 36 ticks ahead, no overflow            none
+``core_outage``       long   core soft reset over 260 slots, no stale page sent   R6
+``dead_link_5``       long   link 5 without clock for three slots                 R7
+``link0_ahead_72``    long   link 0 stream 72 ticks ahead, no overflow            none
+``link_reset_0`` to   long   receiver soft reset of each link alone, rejoin       R4, R7
 ``link_reset_5``
-===================  =====  ===================================================  ==============
+====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
 ---------------------
@@ -347,7 +347,21 @@ latency check of section 3.3 covers R10 and R18 in every case.
 Every check was seen to fail on a bad input. ``tests/test_top.py`` keeps
 three such runs in the CI set: a changed word 33 in ``expect_words.hex``, a
 latency of 99 ticks in ``expect_latency.txt`` and a case folder without
-``case.txt``.
+``case.txt``. ``tests/test_resets_limits.py`` keeps six more, each on a
+spoiled copy of one case folder, as the following table gives them.
+
+==========================================  ==============================================
+Test                                        Bad input
+==========================================  ==============================================
+``test_frame_during_transmit_reset_fails``  an exact slot after a transmit reset flagged 5
+``test_register_read_check_fails``          ``THRESHOLD`` expected as 5 after a core reset
+``test_first_slot_after_core_reset_fails``  the core reset released one slot later than
+                                            the model assumes
+``test_not_ready_check_fails``              an exact slot flagged not ready
+``test_rejoin_check_fails``                 link 4 of ``dead_link`` left idle after its
+                                            clock returns, so it never retrains
+``test_overflow_check_fails``               an overflow required of ``link5_ahead_36``
+==========================================  ==============================================
 
 6. Running
 ==========
@@ -360,7 +374,8 @@ command is unchanged. The commands are listed in the following table.
 =====================================================  ==========================================
 Command                                                Runs
 =====================================================  ==========================================
-``make tb-test``                                       CI cases, negative checks, self-tests
+``make tb-test``                                       CI cases, negative checks, self-tests,
+                                                       reset and limit cases
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
@@ -408,6 +423,44 @@ core phases 0 to 3       26      0       pass   long set, each phase
 ``bad_expectation``      21      1       n/a    must fail, and does
 ``bad_latency``          12      10      n/a    must fail, and does
 =======================  ======  ======  =====  ======================================
+
+The reset and limit cases were run against the RTL of commit 89f881d with
+``python3 -m pytest -q -n 3 tests/test_resets_limits.py`` (``-m "not long"``
+and ``-m long``), on four cores. The CI part took 3 min 14 s with both
+Verilator builds, and the long part 2 min 34 s. The counts are given in the
+following table, with the same columns as above.
+
+=======================  ======  ======  =====  ======================================
+Case                     Passed  Failed  B      Note
+=======================  ======  ======  =====  ======================================
+``transmit_reset``       64      0       pass
+``sram_reset``           140     0       pass
+``core_reset_first``     88      0       pass
+``crc_every_link``       22      0       pass
+``spi_first_cycle``      6       0       pass   five register reads and ``ID``
+``link5_ahead_36``       100     0       pass
+``link5_ahead_72``       99      1       same   listed miss: no ``LINK_OVERFLOWS``
+``link0_ahead_72``       100     0       pass   long set
+``core_outage``          1090    8       same   listed miss: stale pages sent ready
+``dead_link_5``          145     0       pass   long set
+``link_reset_0`` to _5   161     0       pass   long set, each link
+checks seen to fail      n/a     n/a     n/a    six tests, each fails as it must
+=======================  ======  ======  =====  ======================================
+
+The two misses are the stale frame page after a core outage of 256 slots or
+more and the missing overflow handling of the crossing FIFO. In
+``core_outage`` the frames of slot indices 280 to 283 (slot numbers 24 to
+27) are sent ready from the pages of slots 24 to 27 before the outage. In
+``link5_ahead_72`` two frames that went out arrive incomplete while
+``LINK_OVERFLOWS`` of link 5 reads zero, because the register does not
+exist in this RTL. Both cases were also run, in variant A only, against this
+RTL merged with the page write toggles and the FIFO overflow rule of the
+specification (specification sections 8.3 and 3.7, commit ca481bc), where
+they pass: ``core_outage`` with 1098 checks and ``link5_ahead_72`` with 100,
+in which link 5 loses two frames in every three and the register equals the
+count. The other reset and limit cases of variant A pass there as well, run
+with the testbench of commit c83e737. Variant B and the long set were not
+run on the merged RTL.
 
 The four-state run passes since the core slot phase starts at its
 configuration value (commit 9378dbb). Before that fix an unknown phase at the

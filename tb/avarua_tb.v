@@ -880,14 +880,15 @@ module avarua_tb;
                 $fatal(1, "cannot open %s/stim_access.txt", case_dir);
             while (!$feof(file)) begin
                 code = $fgets(line, file);
-                if (code > 0 && line.len() > 1 && line.getc(0) != "#") begin
+                if (code > 0 && line.len() > 1 && line.substr(0, 0) != "#") begin
                     code = $sscanf(line, "%d %d %s %h %h %h", index, offset, kind, address, value, mask);
                     if (code != 6 || access_count == MAX_ACCESSES || index < 0 || index >= slots ||
                         (kind != "W" && kind != "R" && kind != "B" && kind != "K"))
                         $fatal(1, "stim_access.txt: cannot read line %s", line);
                     access_index[access_count]   = index;
                     access_offset[access_count]  = offset;
-                    access_kind[access_count]    = kind.getc(0);
+                    access_kind[access_count]    = (kind == "W") ? "W" : (kind == "R") ? "R" :
+                                                   (kind == "B") ? "B" : "K";
                     access_address[access_count] = address[14:0];
                     access_value[access_count]   = value;
                     access_mask[access_count]    = mask;
@@ -897,6 +898,13 @@ module avarua_tb;
             $fclose(file);
         end
     endtask
+
+    // Counter reads are compared at the end, once their frames are captured
+    string     overflow_where   [0:7];
+    reg [31:0] overflow_counter [0:7];
+    reg [31:0] overflow_range   [0:7];
+    reg [31:0] overflow_mask    [0:7];
+    integer    overflow_reads = 0;
 
     // The pulse ends on its own, so the next action can fall inside it
     task automatic release_reset(input real low_time);
@@ -986,13 +994,6 @@ module avarua_tb;
                 end
         end
     endfunction
-
-    // Counter reads are compared at the end, once their frames are captured
-    string     overflow_where   [0:7];
-    reg [31:0] overflow_counter [0:7];
-    reg [31:0] overflow_range   [0:7];
-    reg [31:0] overflow_mask    [0:7];
-    integer    overflow_reads = 0;
 
     // Every frame that went out and arrived incomplete must have lost words
     // at the FIFO, so their count must equal LINK_OVERFLOWS. The range is

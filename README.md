@@ -62,6 +62,7 @@ The following table gives what is met and what is open.
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
 | Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
 | Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
+| Reset and limit cases, both variants | two misses | `tests/test_resets_limits.py` at commit 89f881d: 18 of 20 CI tests and 16 of 18 long tests pass; `link5_ahead_72` and `core_outage` fail in A and B (known issues 11 and 16) and pass on this RTL merged with the page write toggles and the FIFO overflow rule (variant A); `doc/verification.rst` section 7 |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
@@ -117,7 +118,9 @@ weakness, each with its reason.
     schedules high ranks wait up to 18 cycles; the per-entry deadline check
     (`record_late`) is asserted in every testbench case.
 11. After a core outage of 256 slots or more, a frame-buffer page whose
-    8-bit slot tag happens to match can be sent as a ready frame.
+    8-bit slot tag happens to match can be sent as a ready frame. The long
+    case `core_outage` fails on it: slots 280 to 283 are sent ready from
+    the pages of slots 24 to 27.
 12. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
     implemented (ALIGNWD unused); a status bit samples an AND of four
@@ -134,7 +137,8 @@ weakness, each with its reason.
     other links have 512 entries, because nextpnr serves only eight block
     RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
     about a slot and a half ahead of the router's schedule would overflow
-    it; no testbench case drives a link that far ahead.
+    it. The case `link5_ahead_72` drives link 5 72 ticks ahead and fails,
+    because no overflow is counted in `LINK_OVERFLOWS`.
 17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
@@ -143,4 +147,16 @@ weakness, each with its reason.
     writes a timing failure as one, so for the routed runs, which fail the
     core clock, the per-clock table and the 240/120 MHz transfer delays
     were read from the logs by hand (run record).
-
+19. The register file and SPI port, and the slot timing unit, cannot be
+    reset alone from the pins, because they share their reset sources with
+    other domains. They are tested with `reset_n` pulses and with the
+    reference loss, which reset the other domains as well.
+20. A transmit reset released between `tx_cycle` 79 and 81 would send a
+    not-ready frame for a slot whose page is valid, because the frame state
+    leaves reset after its start check. No case releases the reset there.
+21. The receiver reset writes of `link_reset` and `link_reset_0` to
+    `link_reset_5` queue behind the warm-up status read and take effect
+    up to 2.8 us late. The model's masks cover the delay, and the link watch
+    times the loss from the write itself.
+22. The reset and limit cases were not run in the Icarus four-state
+    simulation, and the merged RTL was run in variant A only.
