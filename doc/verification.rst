@@ -378,6 +378,7 @@ Command                                                Runs
                                                        reset and limit cases
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
+``python3 -m pytest tests/test_resets_limits.py``      reset and limit cases, checks seen to fail
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 =====================================================  ==========================================
 
@@ -446,6 +447,13 @@ Case                     Passed  Failed  B      Note
 ``link_reset_0`` to _5   161     0       pass   long set, each link
 checks seen to fail      n/a     n/a     n/a    six tests, each fails as it must
 =======================  ======  ======  =====  ======================================
+
+With the testbench of commit 89f881d, the CI part of ``tests/test_top.py``
+passed all 44 tests again (3 min 4 s, 3 workers, builds reused). The link
+watch adds three checks to every case with a link outage (``dead_link``:
+145 passed).
+The long part of ``tests/test_top.py`` was not rerun. Commit 3e612ad changes
+only the string method and the declaration order that Icarus needs.
 
 The two misses are the stale frame page after a core outage of 256 slots or
 more and the missing overflow handling of the crossing FIFO. In
