@@ -158,5 +158,7 @@ weakness, each with its reason.
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
     times the loss from the write itself.
-22. The reset and limit cases were not run in the Icarus four-state
-    simulation, and the merged RTL was run in variant A only.
+22. Of the reset and limit cases only `core_reset_first` (variant A) was run
+    in Icarus, with 88 checks passed and no unknown control output. The RTL
+    merged with the page write toggles and the FIFO overflow rule was run in
+    variant A only.
