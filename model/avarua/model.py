@@ -238,7 +238,6 @@ def expect_flags(case):
             _raise_flag(flags, index, core_reset_flag(index, start, end))
         notes.append("core reset %d to %d" % (start, end))
 
-
     outages = [(start, end, link, "receiver reset") for start, end, link in event_ranges(case, 1)]
     outages += [(start, release, link, "dead link") for start, release, link in dead_ranges(case)]
     for start, release, link, what in outages:
@@ -270,7 +269,7 @@ HEADER_NS          = 101 * TICK_NS
 EDGE_MARGIN_NS     = 150.0
 
 # A link in mode 4 sends its stream AHEAD ticks early (control bits [15:8]).
-# The generator follows every such run with three idle slots.
+# Its frames still in flight when a run ends are masked as well.
 MODE_AHEAD         = 4
 AHEAD_TAIL_SLOTS   = 3
 
