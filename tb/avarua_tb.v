@@ -997,8 +997,8 @@ module avarua_tb;
 
     // Every frame that went out and arrived incomplete must have lost words
     // at the FIFO, so their count must equal LINK_OVERFLOWS. The range is
-    // {end, first} in value, the link in mask [2:0]; mask bit 8 requires an
-    // overflow and bit 9 forbids one.
+    // {end, first} in value and the link is in mask [2:0]. Mask bit 8
+    // requires an overflow, and bit 9 forbids one.
     task automatic check_overflows(input string where, input [31:0] counter, input [31:0] range,
                                    input [31:0] mask);
         integer index;
