@@ -26,10 +26,10 @@ flow-test:
 	    tests/test_release.py
 
 tb-test:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py
 
 tb-long:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py
 
 # The two syntheses take about nine minutes each and run side by side.
 pack-check-all:

@@ -66,6 +66,7 @@ The following table gives what is met and what is open.
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
 | Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
 | Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
+| Reset and limit cases, both variants | two misses | `tests/test_resets_limits.py` at commit 89f881d: 18 of 20 CI tests and 16 of 18 long tests pass; `link5_ahead_72` and `core_outage` fail in A and B (known issues 11 and 16) and pass on this RTL merged with the page write toggles and the FIFO overflow rule (variant A); `doc/verification.rst` section 7 |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
@@ -123,8 +124,9 @@ weakness, each with its reason.
     schedules high ranks wait up to 18 cycles; the per-entry deadline check
     (`record_late`) is asserted in every testbench case.
 11. Stale frame pages are stopped by per-page write toggles
-    (specification section 8.3); no top-level testbench case runs a core
-    outage of 256 slots or more.
+    (specification section 8.3). The long case `core_outage` (a 260-slot
+    core reset) covers it; its result with the toggles is in the status
+    table.
 12. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
     implemented (ALIGNWD unused).
@@ -144,15 +146,22 @@ weakness, each with its reason.
     RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
     52 ticks ahead of its slots can fill it; the link then loses frames,
     is marked incomplete and counts `LINK_OVERFLOWS` (specification section
-    3.7). No top-level testbench case drives a link that far ahead.
+    3.7). The case `link5_ahead_72` drives link 5 72 ticks ahead.
 17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
 18. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
     timing summary shows such a clock as `no figure` and exits 3 at best.
-    Hold is judged by the routed static timing of `make signoff`, which has
-    run only with stand-in tools; the hold line it reads from the static
-    timing report is an assumed format until `flow/routed_sta.py` is
-    integrated.
-
+    Hold is judged by the routed static timing of `make signoff`.
+19. The register file and SPI port, and the slot timing unit, cannot be
+    reset alone from the pins, because they share their reset sources with
+    other domains. They are tested with `reset_n` pulses and with the
+    reference loss, which reset the other domains as well.
+20. A transmit reset released between `tx_cycle` 79 and 81 would send a
+    not-ready frame for a slot whose page is valid, because the frame state
+    leaves reset after its start check. No case releases the reset there.
+21. The receiver reset writes of `link_reset` and `link_reset_0` to
+    `link_reset_5` queue behind the warm-up status read and take effect
+    up to 2.8 us late. The model's masks cover the delay, and the link watch
+    times the loss from the write itself.
