@@ -14,7 +14,7 @@ maps).
 | Document | Content |
 |---|---|
 | `doc/specification.rst` | formats, clocks, schedule, geometry, readout, limits, crossings, internal interfaces |
-| `doc/interface.rst` | SPI protocol, register map, spy layout, request outcomes, SRAM timing budget |
+| `doc/interface.rst` | SPI protocol, register map, spy layout, request outcomes, I/O timing budgets |
 | `doc/pinout.rst` | pin and bank plan, PLL settings |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | testbench structure, primitive models and cases |
@@ -33,20 +33,23 @@ maps).
 | `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
-| `make pnr VARIANT=A SEED=1` | full-size place and route of one variant and seed |
+| `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
+| `make signoff` | both variants on the committed seed and three others (`flow/seeds.mk`), eight runs side by side, with routed static timing and crossing checks; tables in `build/signoff_A.txt` and `build/signoff_B.txt` |
+| `make release` | the CI set, the long set, the rate runs, coverage, the netlist smoke test, the sign-off and the bitstreams of the committed seeds; summary in `build/release_summary.txt` |
 | `make results` | every result above from a clean checkout |
 | `make mutants` | planted-bug check: the runner's self-tests, then every fault of `tests/mutants/faults.json` in a copy of the tree |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
-lint, the pin, PLL and clock-module checks, the model tests, the short
-top-level testbench in both variants, synthesis and packing of both
-variants, and the fit check. `.ci/run` then runs `make mutants`. The tools
-are Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus Verilog as installed
-on the build machine, and Python 3 with pytest and pytest-xdist, which
-`.ci/run` installs. `build/` may be a link to a cache folder; every stage is
-rebuilt from committed files.
+lint, the pin, PLL and clock-module checks, the model tests, the flow tests
+(timing summary, content-keyed rebuilds, sign-off and release with stand-in
+tools), the short top-level testbench in both variants, synthesis and
+packing of both variants, and the fit check. `.ci/run` then runs `make
+mutants`. The tools are Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
+Verilog as installed on the build machine, and Python 3 with pytest and
+pytest-xdist, which `.ci/run` installs. `build/` may be a link to a cache
+folder; every stage is rebuilt from committed files.
 
 ## Status
 
@@ -64,9 +67,11 @@ The following table gives what is met and what is open.
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
 | Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
 | Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
+| Reset and limit cases, both variants | two misses | `tests/test_resets_limits.py` at commit 89f881d: 18 of 20 CI tests and 16 of 18 long tests pass; `link5_ahead_72` and `core_outage` fail in A and B (known issues 11 and 16) and pass on this RTL merged with the page write toggles and the FIFO overflow rule (variant A); `doc/verification.rst` section 7 |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
+| Flow checks | pass | `make flow-test` at commit 75c493f: 34 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
 | Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
 | Planted-bug check | fails | 3 of 4 faults caught, fault 5 (spy memory) missed, fault 1 equivalent; `make mutants` at commit 7f993f4 (Top-Level Verification, section 8) |
@@ -105,10 +110,11 @@ weakness, each with its reason.
    MOVE edge and direction, PLL lock time) follow assumptions written in
    `doc/verification.rst` section 4, not vendor text; the transmitter's
    header timing at the pins rests on the ODDRX1F assumption.
-7. PLL LR takes its reference from the `bunch_clk` pin over general routing
-   (about 95 tiles), because no dedicated path exists from that ball; the
-   added jitter is not quantified. A dedicated input would need a second
-   reference pin in bank 3 (`doc/pinout.rst`).
+7. PLL LR takes its reference from a second bunch clock ball,
+   `bunch_clk_tx` on W25, over its dedicated path. The two board copies of
+   the bunch clock must be matched, and no routed run of the whole design
+   has checked the path yet; a routed probe of the clock module alone has
+   (`tests/test_pll_reference.py`).
 8. nextpnr reports but does not check the 240/120 MHz transfers of links 1
    and 3 and of the outputs; the flow checks their routed delay against
    4.16 ns, not the skew between the two PLL outputs.
@@ -117,35 +123,50 @@ weakness, each with its reason.
    busy events often carry `trunc`. In B the lists hold seven entries.
 10. The merger's record wait is bounded by search, not by proof: in searched
     schedules high ranks wait up to 18 cycles. The per-entry deadline flag
-    (`record_late`) is not read by the testbench (item 19).
-11. After a core outage of 256 slots or more, a frame-buffer page whose
-    8-bit slot tag happens to match can be sent as a ready frame.
+    (`record_late`) is not read by the testbench (item 22).
+11. Stale frame pages are stopped by per-page write toggles
+    (specification section 8.3). The long case `core_outage` (a 260-slot
+    core reset) covers it; its result with the toggles is in the status
+    table.
 12. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
-    implemented (ALIGNWD unused); a status bit samples an AND of four
-    registers across domains.
-13. The SRAM interface budget in `doc/interface.rst` uses assumed board and
-    device figures; the worst address setup margin is 0.49 ns.
-14. `flow/flow.mk` rebuilds a stage when its inputs' dates change, not their
-    content (the testbench builds are keyed by content); a checkout that
-    touches every file resynthesizes.
+    implemented (ALIGNWD unused).
+13. Every I/O budget in `doc/interface.rst` rests on assumed board and
+    device figures. The worst SRAM margin is the address setup, 0.49 ns.
+    The slot marker budget fails on the assumed figures (-3.4 ns), so the
+    board must deliver the marker 3.9 to 6.9 ns after the bunch clock edge.
+14. The flow stages are rebuilt by content, but a key covers only the
+    files named in `flow/README.rst` section 3. A file read by a stage and
+    not named there (a new include or memory file outside `rtl/*.vh` and
+    `rtl/*.hex`, for example) does not start a rebuild when it changes.
 15. The full-record case of B reaches seven indices, because one list holds
     the whole track; a record of eight in B needs flagged entries of list
     R - 1, which no case builds.
 16. Link 5 keeps a 64-entry crossing FIFO in distributed RAM, where the
     other links have 512 entries, because nextpnr serves only eight block
     RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
-    about a slot and a half ahead of the router's schedule would overflow
-    it; no testbench case drives a link that far ahead.
+    52 ticks ahead of its slots can fill it; the link then loses frames,
+    is marked incomplete and counts `LINK_OVERFLOWS` (specification section
+    3.7). The case `link5_ahead_72` drives link 5 72 ticks ahead.
 17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
     RTL after the ones it inserts, as a 13-clock test design and the
     full-size runs showed. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
-18. `flow/timing_summary.py` rejects a log with an error line, and nextpnr
-    writes a timing failure as one, so for the routed runs, which fail the
-    core clock, the per-clock table and the 240/120 MHz transfer delays
-    were read from the logs by hand (run record).
-19. The planted-bug check fails. Fault 5 stops the stub writes of the spy
+18. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
+    timing summary shows such a clock as `no figure` and exits 3 at best.
+    Hold is judged by the routed static timing of `make signoff`.
+19. The register file and SPI port, and the slot timing unit, cannot be
+    reset alone from the pins, because they share their reset sources with
+    other domains. They are tested with `reset_n` pulses and with the
+    reference loss, which reset the other domains as well.
+20. A transmit reset released between `tx_cycle` 79 and 81 would send a
+    not-ready frame for a slot whose page is valid, because the frame state
+    leaves reset after its start check. No case releases the reset there.
+21. The receiver reset writes of `link_reset` and `link_reset_0` to
+    `link_reset_5` queue behind the warm-up status read and take effect
+    up to 2.8 us late. The model's masks cover the delay, and the link watch
+    times the loss from the write itself.
+22. The planted-bug check fails. Fault 5 stops the stub writes of the spy
     memory and is missed, because no CI check compares the spy contents
     (item 4). Fault 1 is equivalent, because the schedule flags
     (`queue_overrun`, `record_late`, `readout_late`) meet only in
