@@ -163,6 +163,10 @@ def commands(check):
 def run_check(check, folder, log):
     """Outcome of one check: pass, fail, not built, crashed or timed out."""
     environment = dict(os.environ, TMPDIR="/tmp")
+
+    # make lint runs its three Verilator runs in turn, and xdist puts them side by side
+    if check == "lint":
+        environment["PYTEST_ADDOPTS"] = "-n 3"
     output = []
     start = time.monotonic()
     outcome = "pass"
