@@ -606,28 +606,30 @@ shows that no check observes the three schedule flags (``queue_overrun``,
 8.5 Results
 -----------
 
-The results of ``make mutants`` on commit 12a0623 are given in the following
+The results of ``make mutants`` on commit 269ec94 are given in the following
 table. The run was limited to four cores (``taskset -c 0-3``) on a shared
-machine, and it built the testbench of the unchanged tree as well, which
-``make test`` would have left in place in CI. The line of fault 4 had moved
-to line 179 of the LPF and was found by its text.
+machine, and it reused the testbench build of the unchanged tree, as it does
+after ``make test`` in CI. The line of fault 4 had moved to line 179 of the
+LPF and was found by its text.
 
 =====  ==================================================  ===================
 Fault  Checks run, with seconds                            Verdict
 =====  ==================================================  ===================
-2      ``lint`` fails (55), WIDTHTRUNC at line 127         caught by lint
-3      ``lint`` passes (47), ``smoke`` A passes (321,      caught by
-       build included), ``crc_error`` A fails (9), 6       ``crc_error`` A
+2      ``lint`` fails (60), WIDTHTRUNC at line 127         caught by lint
+3      ``lint`` passes (60), ``smoke`` A passes (259,      caught by
+       build included), ``crc_error`` A fails (8), 6       ``crc_error`` A
        frames wrong
-4      ``check-pins`` fails (1), IO_TYPE of                caught by
+4      ``check-pins`` fails (2), IO_TYPE of                caught by
        ``sram_addr[0]`` LVDS, LVCMOS33 expected            ``check-pins``
-5      ``lint`` passes (48), ``smoke`` A passes (324)      missed
+5      ``lint`` passes (59), ``smoke`` A passes (262)      missed
 =====  ==================================================  ===================
 
-The nine checks passed on the unchanged tree. The runner took 377 s and the
-whole target 6 min 24 s, with 18 min 47 s of processor time. Commit 7f993f4
-gave the same verdicts. No run was made without the four-core limit, so the
-time on the full CI machine is not known.
+The nine checks passed on the unchanged tree. The runner took 330 s and the
+whole target 5 min 37 s, with 14 min 41 s of processor time. Commits 7f993f4
+and 12a0623 gave the same verdicts, the latter in 6 min 24 s with the
+testbench of the unchanged tree built in the same run. No run was made
+without the four-core limit, so the time on the full CI machine is not
+known.
 
 The run fails, because fault 5 is not caught. It removes the stub writes of
 the spy memory, so the spy words read over SPI differ, but no CI check

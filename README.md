@@ -74,7 +74,7 @@ The following table gives what is met and what is open.
 | Flow checks | pass | `make flow-test` at commit 75c493f: 34 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
 | Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
 | Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
-| Planted-bug check | fails | 3 of 4 faults caught, fault 5 (spy memory) missed, fault 1 equivalent; `make mutants` at commit 12a0623 (Top-Level Verification, section 8) |
+| Planted-bug check | fails | 3 of 4 faults caught, fault 5 (spy memory) missed, fault 1 equivalent; `make mutants` at commit 269ec94, 5 min 37 s on four cores (Top-Level Verification, section 8) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Known Issues
@@ -172,5 +172,5 @@ weakness, each with its reason.
     (`queue_overrun`, `record_late`, `readout_late`) meet only in
     `schedule_fault`, which drives nothing and which the testbench does not
     read. A fault in the region table would be missed, because no CI check
-    reads it. On four cores of a shared machine the check took about 6
-    minutes, above its 5-minute target.
+    reads it. On four cores of a shared machine the check took 5 min 37 s,
+    above its 5-minute target.
