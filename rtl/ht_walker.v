@@ -65,6 +65,25 @@ module ht_walker #(
         end
     endfunction
 
+    // Group steps written out, so they stay off the carry chains
+    function [3:0] minus_one;
+        input [3:0] value;
+        begin
+            minus_one = {value[3] ^ !(value[2] | value[1] | value[0]),
+                         value[2] ^ !(value[1] | value[0]),
+                         value[1] ^ !value[0], !value[0]};
+        end
+    endfunction
+
+    function [3:0] plus_one;
+        input [3:0] value;
+        begin
+            plus_one = {value[3] ^ (value[2] & value[1] & value[0]),
+                        value[2] ^ (value[1] & value[0]),
+                        value[1] ^ value[0], !value[0]};
+        end
+    endfunction
+
     // -------------------------------------------------------------------------
     // Schedule
     // -------------------------------------------------------------------------
@@ -100,10 +119,14 @@ module ht_walker #(
     // =========================================================================
 
     // The sweep shifts row group i of every mask into bits 63:60 during
-    // phase i + 1. Each nonempty group is kept as a list node {i + 1, word}
-    // at the address named by the group before it (address 0 for the first
-    // group), so a node read at g + 1 returns the next nonempty group after
-    // g. tail ends one above the last nonempty group of the column.
+    // phase i + 1. Each nonempty group is kept as a list node {i, word} at
+    // address one above the group before it (address 0 for the first group),
+    // so a node read at g + 1 returns the next nonempty group after g. tail
+    // ends one above the last nonempty group of the column.
+    //
+    // The node holds i rather than i + 1, which keeps the decrement off the
+    // path from the node read to closed_address.
+    wire [3:0]      capture_group = minus_one(core_phase[3:0]);
     wire [8*NC-1:0] node_data;
     wire [4*NC-1:0] node_tails;
     wire [3:0]      node_read;
@@ -118,9 +141,19 @@ module ht_walker #(
             reg [7:0] nodes [0:15];
             reg [3:0] tail;
 
+            // Nodes start as group 15 with an empty word, as a zeroed node
+            // read when it held i + 1. A slot cut short by a phase restart
+            // can read a node it did not write.
+            integer address;
+
+            initial begin
+                for (address = 0; address < 16; address = address + 1)
+                    nodes[address] = 8'hF0;
+            end
+
             always @(posedge clk) begin
                 if (found)
-                    nodes[tail] <= {core_phase[3:0], word};
+                    nodes[tail] <= {capture_group, word};
                 if (capture_clear)
                     tail <= 4'd0;
                 else if (found)
@@ -148,10 +181,11 @@ module ht_walker #(
     // ---- current group ----
     // entry_word holds the rows not yet emitted. Once it is empty the entry
     // still names the node that follows it, so the next group is read
-    // without a gap. The column and address of that node are registered at
-    // every emit to keep the list read off the select logic.
+    // without a gap. The column and address of that node are registered
+    // when the node is emitted to keep the list read off the select logic.
+    // An emit from the entry leaves them as they are.
     reg  [NC-1:0] entry_select;
-    reg  [3:0]    entry_next;
+    reg  [3:0]    entry_group;
     reg  [3:0]    entry_word;
     reg           entry_last;
     reg  [NC-1:0] successor_select;
@@ -172,29 +206,12 @@ module ht_walker #(
     end
 
     wire successor_present = !entry_last || next_present;
-    wire successor_last    = (node[7:4] == node_tail);
+    wire successor_last    = (node[7:4] == minus_one(node_tail));
 
     // ---- emit ----
-    // Group decrements written out, so they stay off the carry chains
-    function [3:0] minus_one;
-        input [3:0] value;
-        begin
-            minus_one = {value[3] ^ !(value[2] | value[1] | value[0]),
-                         value[2] ^ !(value[1] | value[0]),
-                         value[1] ^ !value[0], !value[0]};
-        end
-    endfunction
-
-    function [3:0] minus_two;
-        input [3:0] value;
-        begin
-            minus_two = {value[3] ^ !(value[2] | value[1]), value[2] ^ !value[1], !value[1], value[0]};
-        end
-    endfunction
-
     wire          use_entry      = (entry_word != 4'd0);
     wire [NC-1:0] source_select  = use_entry ? entry_select : successor_select;
-    wire [3:0]    source_next    = use_entry ? entry_next   : node[7:4];
+    wire [3:0]    source_group   = use_entry ? entry_group  : node[7:4];
     wire [3:0]    source_word    = use_entry ? entry_word   : node[3:0];
     wire          source_last    = use_entry ? entry_last   : successor_last;
     wire          source_present = use_entry || successor_present;
@@ -205,8 +222,7 @@ module ht_walker #(
     wire [3:0] source_rest  = {source_word[3] && (source_word[2] || source_word[1] || source_word[0]),
                                source_word[2] && (source_word[1] || source_word[0]),
                                source_word[1] && source_word[0], 1'b0};
-    wire [3:0] source_group = minus_one(source_next);
-    wire [3:0] source_below = minus_two(source_next);
+    wire [3:0] source_below = minus_one(source_group);
 
     // A candidate reaches the queue head three cycles after it is emitted,
     // so eight in flight cover a walker that takes one every cycle. The
@@ -223,20 +239,26 @@ module ht_walker #(
             entry_word        <= 4'd0;
             entry_last        <= 1'b1;
             successor_select  <= after_lowest;
-            successor_address <= 4'd0;
         end else if (emit) begin
             entry_select      <= source_select;
-            entry_next        <= source_next;
+            entry_group       <= source_group;
             entry_word        <= source_rest;
             entry_last        <= source_last;
-            successor_select  <= !source_last ? source_select : new_head ? after_lowest : next_select;
-            successor_address <= source_last ? 4'd0 : source_next;
+            if (!use_entry)
+                successor_select <= !successor_last ? successor_select : new_head ? after_lowest : next_select;
             if (new_head) begin
                 pending      <= pending_after;
                 next_select  <= after_lowest;
                 next_present <= |pending_after;
             end
         end
+    end
+
+    always @(posedge clk) begin
+        if (order_init)
+            successor_address <= 4'd0;
+        else if (emit && !use_entry)
+            successor_address <= successor_last ? 4'd0 : plus_one(node[7:4]);
     end
 
     // -------------------------------------------------------------------------
