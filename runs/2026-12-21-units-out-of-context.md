@@ -54,3 +54,114 @@ netlist had changed since; only the pairs in this table compare. After the
 rework the critical path of A runs from the walker's `closed_address`
 register through a column's bin RAM into its list-count logic, and that of
 B through the engine's queue take logic.
+
+## Engine at 93 MHz, commit a127cf8
+
+The engine was run alone in both variants, two seeds each, to find and fix
+the paths that keep it below 93 MHz. The target is not met. Commit a127cf8
+changes the walker only and reaches A 93.28 / 92.36 MHz and B 91.12 /
+92.46 MHz, against 93.07 / 90.71 and 82.21 / 89.65 MHz before, with fewer
+LUTs and the same flip-flops. The column path from the walker's
+`closed_address` now limits every run.
+
+The `ooc` target of `flow/flow.mk` sets no parameters, so its commands were
+run by hand with `chparam` added, in scratch folders under `build/`:
+
+    yosys -p "read_verilog -sv -Irtl rtl/ht_engine.v rtl/ht_column.v rtl/ht_bin_ram.v \
+        rtl/ht_walker.v rtl/engine_queue.v; chparam -set VARIANT <0|1> -set ENGINE 0 ht_engine; \
+        synth_ecp5 -nowidelut -top ht_engine -json ht_engine.json; stat"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json ht_engine.json --out-of-context \
+        --freq 93 --placer static --seed <1|2> --timing-allow-fail --report report.json -l pnr.log
+
+The reference runs used the engine RTL of commit e8237dd, which is that of
+975a44b. They gave A 93.07 / 90.71 MHz and B 82.21 / 89.65 MHz, lower than
+the 93.47 / 94.63 and 89.96 / 92.14 MHz recorded above for the same RTL.
+The cause of the difference was not found, so only the figures of this
+section compare with each other.
+
+### Limiting paths
+
+Two paths set the frequency. In A, and in B seed 2, the path starts at the
+walker's `closed_address` register, crosses the engine to a column (1.87 to
+2.86 ns of routing), passes the bin RAM address mux and the RAM, and ends in
+the fill buffer's read-modify-write: the `list_drop` and `list_valid_4`
+flip-flops or the bin write data. The reference run of A seed 2 reports:
+
+    Info:   clk-to-q  0.46  0.46 Source u_walker.closed_address_TRELLIS_FF_Q_9.Q
+    Info:    routing  2.22  2.68 Net closed_address[9] (71,77) -> (86,90)
+    Info:    routing  1.41 10.69 Net g_column[13].u_column.list_drop_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (86,85) -> (64,85)
+    Info:      setup  0.00 11.02 Source g_column[13].u_column.list_valid_4_TRELLIS_FF_Q.DI
+    Info: 2.33 ns logic, 8.69 ns routing
+
+The data of the closed buffer never reaches the fill logic, because the
+parity that steers the address also steers the count mux. The path is
+therefore false in operation, but it exists in the netlist, and the project
+sets no timing exceptions. In B seed 1 the path runs from the walker's
+`successor_address` through the node read, the OR of 24 columns' nodes and
+the group decrement into `closed_address` (12.16 ns, 9.62 ns of it routing).
+
+### Changes tried
+
+Each change below was checked against the reference RTL with a scratch
+testbench (not committed). It drives the old and the new engine side by
+side with the same stubs, phase restarts at phases 58 to 62, invalid slots
+and core resets, and compares every output port in every cycle. Over
+126,000 cycles a seed it found no difference for any change that was placed
+and routed, and it reported 272 mismatches for a planted one-line change to
+the walker's emit limit.
+
+1. Walker nodes hold the group i instead of i + 1, so the decrement leaves
+   the path from the node read to `closed_address`. The successor address
+   then needs an increment. Nodes start as group 15 with an empty word, so
+   that a node read before it is written looks the same as before.
+2. The column forms a full flag and a room flag for each bank and ORs them,
+   instead of comparing the merged count with the list depth.
+3. `closed_address` and the node address got one register copy per half of
+   the columns.
+4. The successor column and address change only on an emit from a node,
+   never on one from the entry, which removes the entry mux from the
+   successor loop.
+
+The following table gives the figures of each run, from the synthesis
+statistics (LUT4, TRELLIS_FF) and the nextpnr utilisation (TRELLIS_COMB).
+
+| Run | Changes | A seed 1 / 2 (MHz) | B seed 1 / 2 (MHz) | A LUT4 / FF / COMB | B LUT4 / FF / COMB |
+|---|---|---|---|---|---|
+| Reference | none | 93.07 / 90.71 | 82.21 / 89.65 | 6,300 / 3,169 / 10,158 | 10,346 / 4,481 / 16,000 |
+| 1 | 1, 2 | 86.26 / 93.73 | 90.32 / 88.64 | 6,358 / 3,153 / 10,222 | 10,536 / 4,457 / 16,178 |
+| 2 | 1, 3, 4 | 86.01 / 87.40 | 85.50 / 80.72 | 6,260 / 3,193 / 10,124 | 10,288 / 4,505 / 15,930 |
+| 3, commit a127cf8 | 1, 4 | 93.28 / 92.36 | 91.12 / 92.46 | 6,251 / 3,169 / 10,115 | 10,295 / 4,481 / 15,937 |
+
+Runs 1 and 2 were made from uncommitted RTL on top of e8237dd. Change 1
+moved the limit of B seed 1 off the walker, to the column path above
+(11.07 ns, 2.84 ns of it the `closed_address` route). In B seed 2 the
+successor loop became the limit instead (11.28 ns through the increment).
+Change 2 did not help. In the flattened engine the bin write data of A got
+two LUT levels deeper (nine counted from `bank_parity`), and B grew by 190
+LUT4, more than the 1 % allowed. Change 3 moved the limit of every run to
+the walker's `closed_address` inputs. The eight copies of each bit lengthen
+the routes on the walker side (1.38 to 1.65 ns for the last net), and the
+node OR tree mapped deeper. Run 3 keeps changes 1 and 4 only. The walker
+no longer appears in the critical path of any run, and every run ends in a
+column's `list_drop` or `list_valid_4` from a `closed_address` copy (10.72 to
+10.97 ns, of which 8.39 to 8.85 ns is routing).
+
+Two more changes were synthesized only and dropped before place and route.
+Keeping the column hierarchy, so that each column is mapped on its own,
+cost 369 LUT4 and 960 flip-flops in A. Selecting the fill word by parity
+before the generation compare gave no fewer LUT levels and cost 79 LUT4 a
+column in B.
+
+### What was not done or checked
+
+The column path needs either a shorter route from the walker or fewer LUT
+levels after the bin RAM. Synthesis maps the column one or two LUT levels
+deeper in the flattened engine than alone, and no source form tried here
+changed that.
+A column-local copy of `closed_address` would remove the route but adds a
+cycle between the emit and the queue head, which the walker start at
+phase 20 cannot absorb.
+
+Hold was not checked, and only seeds 1 and 2 were run. `make tb-test
+JOBS=3` (44 passed) and `make lint` (3 passed) were run on commit a127cf8
+only. The long testbench set was not run.
