@@ -66,6 +66,20 @@ def engine_count(context):
 # Constraint pass
 # -----------------------------------------------------------------------------
 
+def region_of(cell_name, regions):
+    for name, prefix, *_ in regions:
+        if cell_name.startswith(prefix):
+            return name
+    return None
+
+
+def port_net(cell, port):
+    try:
+        return cell.ports[port].net
+    except (IndexError, KeyError):
+        return None
+
+
 def apply_regions(context, regions):
     cells = {name: {} for name, *_ in regions}
     for name, _, x0, y0, x1, y1 in regions:
@@ -74,15 +88,59 @@ def apply_regions(context, regions):
     # Cells with a BEL attribute were fixed by the packer (I/O logic, edge
     # clocks, PLLs) and are left where they are. Clock buffers sit at the
     # centre and edges of the global network, outside every region.
+    by_name = {}
+    chosen = {}
     for cell_name, cell in context.cells:
+        by_name[cell_name] = cell
         if "BEL" in cell.attrs or str(cell.type) == "DCCA":
             continue
-        for name, prefix, *_ in regions:
-            if cell_name.startswith(prefix):
-                context.constrainCellToRegion(cell_name, name)
-                cell_type = str(cell.type)
-                cells[name][cell_type] = cells[name].get(cell_type, 0) + 1
-                break
+        chosen[cell_name] = region_of(cell_name, regions)
+
+    # A carry chain is placed as one column, so its cells must share one
+    # region. Synthesis names chain cells after any net they touch, which
+    # can put one chain into two regions or leave its root outside, and the
+    # legaliser then never finishes. A chain whose named cells agree on one
+    # region gets it for every cell, and any other chain is left free.
+    following = {}
+    for cell_name, cell in by_name.items():
+        carry_out = port_net(cell, "FCO")
+        if carry_out is None:
+            continue
+        for user in carry_out.users:
+            following[cell_name] = user.cell.name
+    leading = set(following.values())
+    for root in following:
+        if root in leading:
+            continue
+        chain = [root]
+        while chain[-1] in following:
+            chain.append(following[chain[-1]])
+        named = {chosen.get(member) for member in chain if not member.startswith("$")}
+        named.discard(None)
+        region = named.pop() if len(named) == 1 else None
+        for member in chain:
+            if member in chosen:
+                chosen[member] = region
+
+    # A flip-flop is packed beside the LUT that drives it, so the two may not
+    # sit in different regions.
+    for cell_name, cell in by_name.items():
+        if str(cell.type) != "TRELLIS_FF" or cell_name not in chosen:
+            continue
+        data = port_net(cell, "DI")
+        if data is None or data.driver.cell is None:
+            continue
+        driver = data.driver.cell.name
+        if driver in chosen and chosen[driver] is not None and chosen[driver] != chosen[cell_name]:
+            chosen[driver] = None
+            chosen[cell_name] = None
+
+    for cell_name, name in chosen.items():
+        if name is None:
+            continue
+        context.constrainCellToRegion(cell_name, name)
+        cell_type = str(by_name[cell_name].type)
+        cells[name][cell_type] = cells[name].get(cell_type, 0) + 1
 
     # Sites of every used type inside each rectangle
     sites = {name: {} for name, *_ in regions}
