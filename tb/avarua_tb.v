@@ -8,7 +8,7 @@ module avarua_tb;
 
     parameter integer VARIANT = 0;
 
-    localparam integer MAX_SLOTS = 96;
+    parameter  integer MAX_SLOTS = 96;
     localparam integer LINKS     = 6;
     localparam integer WORDS     = 36;
 
@@ -42,6 +42,7 @@ module avarua_tb;
     reg [47:0] captured     [0:MAX_SLOTS*2*WORDS-1];
     reg        frame_seen   [0:MAX_SLOTS*2-1];
     real       header_time  [0:MAX_SLOTS*2-1];
+    integer    frame_count  [0:MAX_SLOTS*2-1];
 
     integer passed = 0;
     integer failed = 0;
@@ -126,6 +127,7 @@ module avarua_tb;
             for (n = 0; n < MAX_SLOTS * 2; n = n + 1) begin
                 frame_seen[n]  = 1'b0;
                 header_time[n] = 0.0;
+                frame_count[n] = 0;
             end
 
             $readmemh({case_dir, "/stim_words.hex"},   stim_words,   0, slots * LINKS * WORDS - 1);
@@ -644,6 +646,7 @@ module avarua_tb;
                         captured[frame_base] = word;
                         frame_seen[frame_index * 2 + link]  = 1'b1;
                         header_time[frame_index * 2 + link] = bit_edge[0];
+                        frame_count[frame_index * 2 + link] = frame_count[frame_index * 2 + link] + 1;
                     end else begin
                         frame_base = -1;
                     end
@@ -749,6 +752,8 @@ module avarua_tb;
 
             if (!frame_seen[index * 2 + output_link]) begin
                 fail({where, ": no frame"});
+            end else if (frame_count[index * 2 + output_link] > 1) begin
+                fail($sformatf("%s: %0d frames", where, frame_count[index * 2 + output_link]));
             end else if (flag == 1) begin
                 if (is_not_ready_frame(base, output_link))
                     passed = passed + 1;
