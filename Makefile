@@ -50,3 +50,4 @@ clean:
 	rm -rf build/A build/B build/tb
 
 include flow/flow.mk
+include tests/verification.mk

@@ -1,0 +1,7 @@
+// =============================================================================
+// coverage.vlt : line coverage of the RTL only
+// =============================================================================
+
+`verilator_config
+
+coverage_off -file "tb/*"

@@ -1,0 +1,123 @@
+# =============================================================================
+# test_release_checks.py : release checkers on good and bad inputs
+# =============================================================================
+
+import pytest
+
+import coverage_report
+import netlist_smoke
+import rate_runs
+
+INFO = """TN:verilator_coverage
+SF:rtl/unit.v
+DA:10,4
+DA:11,0
+DA:12,0
+DA:13,7
+DA:20,0
+BRDA:13,0,0,7
+end_of_record
+SF:tb/avarua_tb.v
+DA:5,0
+end_of_record
+"""
+
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+def evaluate(info, waivers, bar=coverage_report.BAR_PERCENT):
+    return coverage_report.evaluate(coverage_report.parse_info(info),
+                                    coverage_report.parse_waivers(waivers), ["rtl/unit.v"], bar)
+
+
+def test_coverage_counts_rtl_lines_only():
+    rows, totals, groups, _ = evaluate(INFO, "", bar=0)
+    assert rows == [("rtl/unit.v", 5, 2)]
+    assert totals[:2] == (5, 2)
+    assert [(first, last) for _, first, last, _, _, _ in groups] == [(11, 12), (20, 20)]
+
+
+def test_coverage_below_bar_fails():
+    waivers = "rtl/unit.v 11-12 reset-only branch\nrtl/unit.v 20 unused default\n"
+    _, _, _, problems = evaluate(INFO, waivers)
+    assert problems == ["line coverage 40.00 % is below 90 %"]
+
+
+def test_coverage_unwaived_group_fails():
+    _, _, _, problems = evaluate(INFO, "rtl/unit.v 11-12 reset-only branch\n", bar=0)
+    assert problems == ["rtl/unit.v 20-20: 1 missed lines without a waiver"]
+
+
+def test_coverage_stale_waiver_fails():
+    waivers = "rtl/unit.v 11-12 a\nrtl/unit.v 20 b\nrtl/unit.v 13 covered now\n"
+    _, _, _, problems = evaluate(INFO, waivers, bar=0)
+    assert problems == ["waiver rtl/unit.v 13-13 matches no missed line"]
+
+
+def test_coverage_all_waived_passes():
+    _, _, _, problems = evaluate(INFO, "rtl/unit.v 11-12 a\nrtl/unit.v 20 b\n", bar=40)
+    assert problems == []
+
+
+def test_coverage_rtl_file_without_points_fails():
+    _, _, _, problems = coverage_report.evaluate({}, [], ["rtl/unit.v"], 0)
+    assert "no RTL line carries a coverage point" in problems
+
+
+@pytest.mark.parametrize("text", ["SF:rtl/unit.v\nDA:x,1\n", "DA:3,1\n", "junk line\n"])
+def test_coverage_unreadable_info_fails(text):
+    with pytest.raises(coverage_report.CoverageError):
+        coverage_report.parse_info(text)
+
+
+@pytest.mark.parametrize("text", ["rtl/unit.v 12-11 backwards\n", "rtl/unit.v 12\n",
+                                  "unit.v 12 not under rtl\n"])
+def test_coverage_unreadable_waiver_fails(text):
+    with pytest.raises(coverage_report.CoverageError):
+        coverage_report.parse_waivers(text)
+
+
+# -----------------------------------------------------------------------------
+# Rate runs
+# -----------------------------------------------------------------------------
+
+def test_rate_run_passes_with_every_check():
+    problems, passed = rate_runs.check_simulation("402 passed, 0 failed\n", 0, 100)
+    assert problems == [] and passed == 402
+
+
+@pytest.mark.parametrize("output, code", [
+    ("402 passed, 1 failed\n", 1),
+    ("402 passed, 0 failed\n", 1),
+    ("398 passed, 0 failed\n", 0),
+    ("%Error: simulation stopped\n", 0),
+])
+def test_rate_run_failures(output, code):
+    problems, _ = rate_runs.check_simulation(output, code, 100)
+    assert problems
+
+
+def test_rate_run_speed_needs_report_line():
+    assert rate_runs.simulation_speed("walltime 12.5 s; speed 740.7 ns/s") == (12.5, 0.7407)
+    with pytest.raises(ValueError):
+        rate_runs.simulation_speed("402 passed, 0 failed\n")
+
+
+# -----------------------------------------------------------------------------
+# Netlist models
+# -----------------------------------------------------------------------------
+
+def test_netlist_models_from_one_source():
+    sources = netlist_smoke.assign_models({"LUT4": 3, "DCCA": 1, "$_TBUF_": 2, "$scopeinfo": 5},
+                                          {"LUT4"}, {"$_TBUF_"}, {"DCCA": None}, "netlist")
+    assert sources == {"LUT4": "yosys", "DCCA": "testbench", "$_TBUF_": "simcells",
+                       "$scopeinfo": "not written"}
+
+
+@pytest.mark.parametrize("cells, bench", [({"MULT18X18D": 1}, {}),
+                                          ({"LUT4": 1}, {"LUT4": None})])
+def test_netlist_model_missing_or_doubled_fails(cells, bench):
+    with pytest.raises(RuntimeError):
+        netlist_smoke.assign_models(cells, {"LUT4"}, set(), bench, "netlist")
