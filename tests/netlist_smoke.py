@@ -165,7 +165,7 @@ def smoke_run(variant, label):
 
 
 def run_checked(binary, folder):
-    """(passed, failed, compare exit) of one run; a run without its closing line fails."""
+    """Counts, compare.py status, exit status and output; no closing line gives None."""
     code, output = test_top.simulate([str(binary), f"+case={folder}"], folder)
     found = test_top.SUMMARY.findall(output)
     if not found:
@@ -195,8 +195,10 @@ def main():
     model_names = {"yosys": "Yosys ECP5 cells", "simcells": "Yosys simcells.v",
                    "not written": "not in the Verilog netlist"}
 
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
+                            capture_output=True, text=True).stdout.strip()
     lines = ["avarua-ht netlist smoke test", "",
-             f"commit   {subprocess.run(['git', 'rev-parse', '--short', 'HEAD'], cwd=ROOT, capture_output=True, text=True).stdout.strip()}",
+             f"commit   {commit}",
              f"command  tests/netlist_smoke.py --variants {' '.join(args.variants)}",
              f"models   Yosys {datdir}/{{{','.join(YOSYS_HEADERS)}}} and tb/primitives", ""]
     failures = []

@@ -32,6 +32,7 @@ PROBE_SLOTS = 20
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 SPEED = re.compile(r"walltime ([\d.]+) s; speed ([\d.]+) (ms|us|ns)/s")
+CPU = re.compile(r"cpu ([\d.]+) s on")
 
 
 # -----------------------------------------------------------------------------
@@ -60,12 +61,12 @@ def run_step(command, timeout):
 
 
 def simulation_speed(output):
-    """Simulated microseconds per wall second from Verilator's closing report."""
-    found = SPEED.search(output)
-    if not found:
-        raise ValueError("no Verilator speed line in the simulation output")
+    """CPU seconds and simulated microseconds per CPU second, from Verilator's report."""
+    found, cpu = SPEED.search(output), CPU.search(output)
+    if not found or not cpu:
+        raise ValueError("no Verilator speed and cpu lines in the simulation output")
     scale = {"ms": 1000.0, "us": 1.0, "ns": 0.001}[found.group(3)]
-    return float(found.group(1)), float(found.group(2)) * scale
+    return float(cpu.group(1)), float(found.group(2)) * scale
 
 
 def simulated_us(slots):
@@ -150,6 +151,7 @@ class RunResult:
     figures: Figures = None
     passed: int = 0
     wall_seconds: float = 0.0
+    cpu_seconds: float = 0.0
     speed: float = 0.0
 
 
@@ -204,7 +206,7 @@ def rate_run(binary, variant, case, slots, seed, timeout):
     problems, result.passed = check_simulation(output, code, checked)
     result.errors += problems
     try:
-        result.speed = simulation_speed(output)[1]
+        result.cpu_seconds, result.speed = simulation_speed(output)
     except ValueError as error:
         result.errors.append(str(error))
 
@@ -243,7 +245,8 @@ def summary_table(variant, results):
             ("short fraction", lambda r, f: percent(f.single_track_short, f.single_track)),
             ("checks passed", lambda r, f: r.passed),
             ("simulation wall time", lambda r, f: f"{r.wall_seconds:.0f} s"),
-            ("speed (sim us per s)", lambda r, f: f"{r.speed:.2f}"),
+            ("simulation CPU time", lambda r, f: f"{r.cpu_seconds:.0f} s"),
+            ("speed (sim us per CPU s)", lambda r, f: f"{r.speed:.2f}"),
             ("result", lambda r, f: "pass" if not r.errors else "FAIL")]
     cases = [result for result in results if result.variant == variant]
     width = max(len(label) for label, _ in rows) + 2
@@ -307,8 +310,9 @@ def main():
             return 1
         _, speed = simulation_speed(output)
         estimates[variant] = (speed, simulated_us(args.slots) / speed)
-        print(f"probe {variant}: {speed:.2f} simulated us per s, "
-              f"{args.slots} slots estimated at {estimates[variant][1] / 60:.1f} min")
+        print(f"probe {variant}: {speed:.2f} simulated us per CPU s, "
+              f"{args.slots} slots estimated at {estimates[variant][1] / 60:.1f} CPU min",
+              flush=True)
 
     # long runs side by side
     jobs = [(variant, case) for variant in args.variants for case in args.cases]
@@ -333,8 +337,8 @@ def main():
              "34 stubs on every link in every slot", ""]
     for variant in args.variants:
         speed, seconds = estimates[variant]
-        lines.append(f"probe {variant}: {speed:.2f} simulated us per s, "
-                     f"estimate {seconds / 60:.1f} min a run")
+        lines.append(f"probe {variant}: {speed:.2f} simulated us per CPU s, "
+                     f"estimate {seconds / 60:.1f} CPU min a run")
     lines.append("")
     for variant in args.variants:
         lines += summary_table(variant, results) + [""]

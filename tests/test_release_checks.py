@@ -99,8 +99,12 @@ def test_rate_run_failures(output, code):
     assert problems
 
 
-def test_rate_run_speed_needs_report_line():
-    assert rate_runs.simulation_speed("walltime 12.5 s; speed 740.7 ns/s") == (12.5, 0.7407)
+def test_rate_run_speed_needs_report_lines():
+    report = ("- Verilator: $finish at 42us; walltime 12.5 s; speed 740.7 ns/s\n"
+              "- Verilator: cpu 10.5 s on 1 threads; allocated 18 MB\n")
+    assert rate_runs.simulation_speed(report) == (10.5, 0.7407)
+    with pytest.raises(ValueError):
+        rate_runs.simulation_speed(report.splitlines()[0])
     with pytest.raises(ValueError):
         rate_runs.simulation_speed("402 passed, 0 failed\n")
 
