@@ -101,7 +101,8 @@ forwarded clock. A frame starts where all four lanes show SYNC in the same
 12-bit window, and 36 words are collected from there. The next header is
 expected 432 bits later, and the search starts again when it is not found.
 A frame is assigned to the slot index whose marker came ``latency_ticks`` + 1
-ticks before its header, rounded to the nearest slot.
+ticks before its header, rounded to the nearest slot. A second frame assigned
+to the same slot index and output link fails that slot.
 
 3.2 Frame Flags
 ---------------
@@ -317,3 +318,196 @@ The four-state run passes since the core slot phase starts at its
 configuration value (commit 9378dbb). Before that fix an unknown phase at the
 first core clock edge made the unreset bin generations unknown for good, and
 from them the start entry of the merger and two lanes of each output link.
+
+8. Release Checks
+=================
+
+The release checks are make targets in ``tests/verification.mk`` and run
+outside CI. Each one writes a summary under ``build/`` and fails when its bar
+is not met or a part of it cannot run. Every target first runs
+``tests/test_release_checks.py``, in which each checker is shown to fail on
+bad input (a failed run, a missing report line, a missed line without a
+waiver, a stale waiver, a cell without a model). The targets are listed in
+the following table.
+
+========================  ===============================  ====================================================
+Command                   Summary                          Bar
+========================  ===============================  ====================================================
+``make rate-runs``        ``build/rate_runs.txt``          every frame of the full-occupancy runs equals the
+                                                           model's, one a slot at 100 bunch ticks
+``make coverage``         ``build/coverage.txt``           90 % of the RTL lines, a waiver for every missed
+                                                           line group
+``make netlist-smoke``    ``build/netlist_smoke.txt``      ``smoke`` passes on the synthesized netlist of
+                                                           both variants
+========================  ===============================  ====================================================
+
+8.1 Rate Runs
+-------------
+
+``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered`` and
+``engine_overload`` in both variants over 2,000 consecutive data slots
+(``RATE_SLOTS``) after the warm-up, with 34 stubs on every link in every
+slot. The link clocks drift as described in section 2.2. The testbench is
+built once per variant in ``build/rate/tb`` with its parameter ``MAX_SLOTS``
+(96 in the regression) raised to fit the run, and the six runs go side by
+side (``RATE_JOBS``, default 6).
+
+A 20-slot ``full_uniform`` run of each variant measures the simulation speed
+first, and each run gets a time-out of four times the estimate from it plus
+10 minutes. Note that the generator and the model take
+about 35 ms a slot each, which is more than the simulation.
+
+A run passes when the generator and the model accept the case, every slot
+after the warm-up has flag 0, the testbench ends with no failure and at
+least four passed checks a slot, and ``model/compare.py`` finds no
+difference. The testbench fails a slot index that has no frame, a second
+frame or a latency other than 100 bunch ticks, so a pass shows exactly one
+frame a slot on each output link, equal to the model's.
+
+The drop and truncation figures are counted from the model's slot summaries,
+which the frames matched word for word. The drop fields of word 33 saturate
+at 255, so the totals below are the model's unsaturated counts. A record is
+taken as single-track when the stubs touching its bin are one a layer of its
+layer map. These stubs are the entries of the engine's router list whose rows
+in the record's column (``geometry.column_rows``) include the record's row.
+A single-track record is short when it carries fewer indices than these
+stubs.
+
+The following table gives the results of ``make rate-runs RATE_JOBS=4`` at
+commit b8a6e8d (seed 1). Every run passed with 8,010 checks, which are the
+ID read, the link check and four checks in each of the 2,002 slots after the
+warm-up. The target took 20 minutes, and a run took 250 to 275 CPU seconds
+of simulation against an estimate of 312 from the probes (5.9 us per CPU
+second). Every run took in 408,000 stubs. No run had a range or eta drop,
+because these cases draw every stub inside the field ranges, and no slot had
+more than 32 candidates, so the overflow count stayed at zero.
+
+===================  =======  ==========  ========  ==========  =================  ===================
+Case                 Variant  Candidates  Capacity  List drops  ``trunc`` records  Short single-track
+                                          drops                                    records
+===================  =======  ==========  ========  ==========  =================  ===================
+``full_uniform``     A        3,852       3         0           287 (7.5 %)        132 of 2,580 (5.1 %)
+``full_zordered``    A        5,889       0         0           201 (3.4 %)        95 of 3,900 (2.4 %)
+``engine_overload``  A        5,293       243,342   0           2,150 (40.6 %)     939 of 2,798 (33.6 %)
+``full_uniform``     B        18,511      3,624     43          4,630 (25.0 %)     2,615 of 12,825 (20.4 %)
+``full_zordered``    B        12,810      0         49          1,860 (14.5 %)     802 of 7,720 (10.4 %)
+``engine_overload``  B        9,496       246,909   43          5,246 (55.2 %)     3,145 of 6,363 (49.4 %)
+===================  =======  ==========  ========  ==========  =================  ===================
+
+Every candidate was sent as a record. In A a single-track bin holds at most
+six entries, fewer than the list depth and the eight indices of a record, so
+every short single-track record of A was cut by the walker's read deadline.
+In B the lists hold seven entries, so the list depth can cut a record as
+well. The runs use one seed and the three stub assignments of the generator,
+so the figures describe these distributions and not physics events.
+
+8.2 Line Coverage
+-----------------
+
+``make coverage`` runs ``tests/test_top.py`` with the pytest plugin
+``tests/coverage_build.py``. The plugin adds ``--coverage-line`` and the
+control file ``tests/coverage.vlt`` to the test module's own Verilator
+command, moves the builds and case folders to ``build/coverage`` and gives
+every run its own ``coverage.dat``. All testbench tests of ``make tb-test``
+and ``make tb-long`` run, except the Icarus run and the primitive self-tests,
+which do not use the Verilator build of the design. The control file turns
+coverage off in ``tb/``, because counting the testbench made the runs seven
+times slower. The three runs that must fail end in ``$fatal`` and write no
+coverage file.
+
+``tests/coverage_report.py`` merges the files with ``verilator_coverage``,
+reads the merged lcov file and counts a line of ``rtl/`` as covered when any
+of its coverage points was hit. A missed line group is a run of missed lines
+with no hit line between them. Every group must lie inside an entry of
+``tests/coverage_waivers.txt`` (file, line range, reason), and an entry that
+matches no missed line fails as well. The entries follow RTL line numbers,
+so every edit of a listed file needs the list checked.
+
+The following table gives the files with missed lines in ``make coverage``
+at commit b8a6e8d, where 46 tests passed in 3 min 12 s with the coverage
+builds reused and 42 coverage files were merged. The other files are covered
+completely, except ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``,
+which hold only instances and continuous assignments and carry no line
+points.
+
+========================  =====  =======  =======  ==============================================
+File                      Lines  Covered  Percent  Missed lines
+========================  =====  =======  =======  ==============================================
+``candidate_merger.v``    142    140      98.6     odd engine count, ``record_late``
+``crc16.v``               17     0        0.0      constant functions of the parity masks
+``ht_engine.v``           127    125      98.4     ``queue_overrun``
+``ht_walker.v``           221    219      99.1     ``readout_late``
+``register_file.v``       190    180      94.7     SPY_CONTROL, manual tap, SRAM read window
+``rx_tap_control.v``      94     87       92.6     manual tap, eye scan without a passing step
+``spy_sram.v``            322    296      91.9     SRAM read window, spy request around resets
+Total                     1855   1789     96.4
+========================  =====  =======  =======  ==============================================
+
+The bar is met, and every missed group has its entry. The lines that real
+cases would reach but no case does are the SRAM read through the register
+window (28 lines), the SPY_CONTROL write, a manual tap setting and the return
+to automatic taps, an eye scan that finds no passing step, and a spy request
+that meets an SRAM-side reset or is dropped in the middle of an event. The
+other missed lines are elaboration-only functions, a branch for an odd engine
+count and the setting of three fault flags (``record_late``,
+``queue_overrun``, ``readout_late``) that a correct design never raises.
+
+Line coverage does not measure conditions, toggles or state transitions, and
+the two variants are merged, so a line counts as covered when either variant
+reaches it.
+
+8.3 Netlist Smoke Test
+----------------------
+
+``make netlist-smoke`` synthesizes both variants with the flow's
+``make synth`` (``synth_ecp5 -nowidelut``). ``tests/netlist_smoke.py`` then
+writes each JSON netlist as Verilog with Yosys (``read_json``, ``rename
+avarua_ht avarua_ht_netlist``, ``write_verilog -noattr``) and builds it with
+the testbench in Verilator. Synthesis drops the ``VARIANT`` parameter, so the
+shell ``tests/netlist_top.v`` restores the ports and parameter of
+``avarua_ht`` around the netlist, and the ID register read checks the
+variant. The ``smoke`` case must pass with the same checks as on the RTL, and
+a copy of it with a wrong expected word 33 must fail.
+
+Every cell type of the netlist must have exactly one model, or the check
+fails. The models are taken as given in the following table.
+
+================================================  ==================================================
+Cells                                             Model
+================================================  ==================================================
+``LUT4``, ``CCU2C``, ``TRELLIS_FF``,              Yosys ``ecp5/common_sim.vh`` and
+``TRELLIS_DPR16X4``                               ``ecp5/ccu2c_sim.vh``, included by
+                                                  ``tests/netlist_cells.v``
+``$_TBUF_`` (SRAM data bus)                       Yosys ``simcells.v``
+``DP16KD``, ``PDPW16KD``, ``MULT18X18D``          ``tb/primitives``
+``EHXPLLL``, ``OSCG``, ``DCCA``, ``DELAYF``,      ``tb/primitives``
+``IDDRX1F``, ``IDDRX2F``, ``ODDRX1F``,
+``ECLKSYNCB``, ``ECLKBRIDGECS``, ``CLKDIVF``
+``$scopeinfo``                                    none, not written to the Verilog netlist
+================================================  ==================================================
+
+The Yosys library has only blackboxes for the block RAMs and the multiplier.
+``ecp5/cells_sim.v`` itself is not read, because it declares an empty
+``DP16KD`` that would clash with the testbench model. The Yosys models carry
+specify blocks, which Verilator ignores, so the run has zero delay and checks
+the mapped logic, not its timing. The block RAMs, the multipliers and the I/O
+and clock primitives run on the same models as in the RTL runs, so the
+assumptions of section 4 apply here as well.
+
+The following table gives the result of ``make netlist-smoke`` at commit
+b8a6e8d. The target took 1.5 minutes with the syntheses and the netlist
+builds reused. Each Verilator build of a netlist (about 66 MB of Verilog)
+took 25 to 34 minutes with two threads on a loaded machine and 4.2 GB of
+memory, and each run took about 16 s.
+
+=======  ======  ======  ======  ===========  =====================  =========================
+Variant  LUT4    FF      CCU2C   ``smoke``    Wrong word 33          Run
+=======  ======  ======  ======  ===========  =====================  =========================
+A        48,715  28,603  3,265   22 passed    21 passed, 1 failed    same counts as on the RTL
+B        52,144  27,435  3,094   22 passed    21 passed, 1 failed    same counts as on the RTL
+=======  ======  ======  ======  ===========  =====================  =========================
+
+Only the ``smoke`` case runs on the netlist. Icarus was not tried, because
+the Verilator build worked. The netlist is the synthesis output, before
+placement and routing, so the routed netlist and its SDF delays are not
+simulated.
