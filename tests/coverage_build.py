@@ -14,6 +14,11 @@ COVERAGE_ROOT = test_top.ROOT / "build" / "coverage"
 CONTROL = "tests/coverage.vlt"
 BUILD_JOBS = os.environ.get("COVERAGE_BUILD_JOBS", "2")
 
+# A renamed hook would leave the runs without coverage, so fail at load
+for name in ("BUILD", "cached_build", "simulate", "run_case", "verilator_build"):
+    if not hasattr(test_top, name):
+        raise ImportError(f"coverage_build: tests/test_top.py has no {name}")
+
 original_cached_build = test_top.cached_build
 original_simulate = test_top.simulate
 
