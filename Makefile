@@ -61,3 +61,4 @@ clean:
 
 include flow/flow.mk
 include tests/mutants/mutants.mk
+include tests/verification.mk
