@@ -8,8 +8,9 @@ avarua-ht Design Review
 The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources, pins and
 latency. A second review of the plan added the cases R11 to R14. The cases
-R15 to R19 were found while the specification was derived, and R20 in the
-first full-size routing. Every finding below shows its failing case, its
+R15 to R19 were found while the specification was derived, R20 in the
+first full-size routing, and R21 to R30 in a review of the first routed
+design and its tests. Every finding below shows its failing case, its
 severity, the fix in the specification (or the reason for none) and the test
 or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -170,7 +171,7 @@ specification.
      - minor
      - Such a header is type 5, the frame is discarded and counted as a CRC
        error (3.6, 5.2).
-     - open
+     - tb case ``crc_error`` (stub count 40 on link 4)
    * - R20
      - Thirteen clocks need the global network, and nine of them (core,
        SRAM, transmit word, six receive word) clock block RAM. nextpnr
@@ -185,6 +186,87 @@ specification.
        flip-flop-only clocks get DCCA buffers in the RTL, which nextpnr
        serves last, so they take networks 8 to 12 (pinout, global clocks).
      - post-route load check of ``make pnr``
+   * - R21
+     - In the first routed runs the core clock reached 55.6 and 56.7 MHz.
+       One cycle ran from the receive FIFO's block RAM output (5 ns clock
+       to output) through the router's header check and pop, across the
+       die, to the FIFO's read address and valid flag.
+     - major
+     - The FIFO holds its head and the entry behind it in flops and fetches
+       one entry ahead, and a link reader in the receiver's region makes the
+       header check and pop from a schedule sent one cycle ahead (12.2).
+       The cycle behaviour at the pins is unchanged.
+     - ``make signoff``; every CI case
+   * - R22
+     - After a core outage of 256 slots or more a frame page whose 8-bit
+       slot tag matches was sent as a ready frame.
+     - major
+     - The merger flips a per-page write toggle with every start entry, and
+       a page is sent ready only when its toggle changed since the last
+       read (8.3, 11).
+     - tb case ``core_outage`` (``long``)
+   * - R23
+     - A status bit sampled an AND of four lane flags of the receive domain
+       in the core domain, so a change of two flags could be seen in two
+       steps.
+     - minor
+     - One synchronizer for each source flag, combined after it (11).
+     - routed crossing check of ``make signoff``
+   * - R24
+     - PLL LR took its reference from the ``bunch_clk`` ball over about 95
+       tiles of general routing.
+     - minor
+     - A second ball on PLL LR's dedicated input (``bunch_clk_tx``, W25);
+       the monitor watches both copies (pinout).
+     - ``tests/test_pll_reference.py``; post-route and PLL checks
+   * - R25
+     - Link 5's 64-entry FIFO overflowed for a stream far ahead of the
+       schedule with no specified outcome.
+     - major
+     - The rest of a frame that meets a full FIFO is dropped and counted in
+       ``LINK_OVERFLOWS``; the link is incomplete in that slot and rejoins
+       at the next header that fits (3.7).
+     - tb cases ``link5_ahead_72``, ``link5_ahead_36``
+   * - R26
+     - The crossing table asked two core cycles from frame-buffer write to
+       read, and the latency budget leaves 1.7.
+     - minor
+     - The external figure (L = 100 ticks) is kept and the arithmetic of the
+       bound is given with the crossing table (11).
+     - routed crossing check of ``make signoff``
+   * - R27
+     - The timing summary rejected a log with a timing failure, so routed
+       figures were read by hand.
+     - minor
+     - A missed clock becomes a FAIL row with its figure; other error lines
+       still make the log unreadable.
+     - ``tests/test_timing_summary.py``
+   * - R28
+     - Only the core and link resets were tested alone, and no access was
+       made in the first cycle after a reset.
+     - major
+     - Cases for each domain reset alone in mid-traffic and for accesses in
+       the first cycles after a release (10).
+     - tb cases ``transmit_reset``, ``sram_reset``, ``core_reset_first``,
+       ``spi_first_cycle``, ``link_reset_0`` to ``link_reset_5``
+   * - R29
+     - Synthesis named the cells of one carry chain after nets of two
+       units, so the regions script put part of the chain into a receiver
+       region and its root into none, and the static placer's legalisation
+       never finished.
+     - major
+     - A carry chain takes the region on which its named cells agree, or
+       none, and a flip-flop and its driving LUT lose their regions when
+       they disagree (regions script).
+     - full-size place and route
+   * - R30
+     - On assumed board and device figures the transmit word clock edge at
+       the launching bunch clock edge can capture the slot marker, so the
+       capture edge is not fixed by design.
+     - major
+     - The board must deliver the marker 3.9 to 6.9 ns after the bunch
+       clock edge (interface, slot marker budget).
+     - open (board measurement)
 
 3. Results
 ==========
