@@ -20,12 +20,12 @@ import os
 #
 #   name              cell prefix                           x0    y0    x1    y1
 REGIONS = [
-    ("receiver_1",     "g_receiver[1].",                       1,    2,   20,   23),
-    ("receiver_0",     "g_receiver[0].",                       1,   25,   20,   46),
-    ("receiver_2",     "g_receiver[2].",                       1,   48,   20,   70),
-    ("receiver_3",     "g_receiver[3].",                       1,   72,   20,   93),
-    ("receiver_5",     "g_receiver[5].",                     106,    2,  125,   25),
-    ("receiver_4",     "g_receiver[4].",                     106,   27,  125,   50),
+    ("receiver_1",     "g_receiver[1].u_receiver.",            1,    2,   20,   23),
+    ("receiver_0",     "g_receiver[0].u_receiver.",            1,   25,   20,   46),
+    ("receiver_2",     "g_receiver[2].u_receiver.",            1,   48,   20,   70),
+    ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   20,   93),
+    ("receiver_5",     "g_receiver[5].u_receiver.",          106,    2,  125,   25),
+    ("receiver_4",     "g_receiver[4].u_receiver.",          106,   27,  125,   50),
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
