@@ -940,7 +940,7 @@ Signal            Dir    Width  Meaning
 
 The header check, the scheduled read and the discard of section 5.2 are made
 for each link by its reader (``g_receiver[l].u_reader``), which is placed
-with the receiver. The router computes the read schedule one cycle ahead from
+beside the receiver's FIFO. The router computes the read schedule one cycle ahead from
 the next slot phase of ``slot_timing`` and sends it to every reader, which
 registers it. The readers give the router stage 1 of section 5 in their own
 flops.

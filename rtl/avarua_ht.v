@@ -309,8 +309,7 @@ module avarua_ht #(
                 .word_clk         (link_word_clk[link])
             );
 
-            // The reader sits in the receiver's placement region, so the
-            // FIFO head and its pop decision stay together.
+            // Header check and pop beside the FIFO head
             link_reader #(
                 .VARIANT (VARIANT)
             ) u_reader (

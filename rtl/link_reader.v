@@ -47,8 +47,7 @@ module link_reader #(
     // -------------------------------------------------------------------------
 
     // The router runs the read schedule one cycle ahead, and every link keeps
-    // its own copy, so that the pop decision and the FIFO head stay inside the
-    // receiver's region.
+    // its own copy, so that the pop decision stays next to its FIFO head.
     reg       read_step;
     reg       read_check;
     reg       read_last;
