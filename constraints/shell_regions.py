@@ -33,7 +33,7 @@ REGIONS = [
 # The engines get overlapping rectangles, a third to a half larger than
 # their logic, so that each stays compact while its neighbours can share
 # the overlap. The tables are chosen by the number of engines in the
-# netlist. CORE_REGIONS=0 in the environment leaves the engines free.
+# netlist and applied with CORE_REGIONS=1 in the environment.
 #
 #   name              cell prefix                           x0    y0    x1    y1
 ENGINE_REGIONS = {
@@ -171,7 +171,7 @@ def apply_regions(context, regions):
 
 if "ctx" in globals():
     chosen = list(REGIONS)
-    if os.environ.get("CORE_REGIONS", "1") != "0":
+    if os.environ.get("CORE_REGIONS", "0") == "1":
         engines = engine_count(ctx)  # noqa: F821
         if engines not in ENGINE_REGIONS:
             raise RuntimeError("shell_regions: no engine regions for %d engines" % engines)

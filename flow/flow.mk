@@ -37,6 +37,7 @@ FLOW_TOP     := avarua_ht
 FLOW_DEVICE  := --85k --package CABGA554 --speed 7
 FLOW_LPF     ?= constraints/avarua_ht.lpf
 FLOW_REGIONS ?= constraints/shell_regions.py
+CORE_REGIONS ?= 0
 ECP5_CELLS   := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 ifeq ($(VARIANT),A)
@@ -85,7 +86,7 @@ $(FLOW_NETLIST): $(FLOW_DIR)/synth.key
 # Place and route
 # =============================================================================
 
-PNR_COMMAND = $(NEXTPNR) $(FLOW_DEVICE) \
+PNR_COMMAND = env CORE_REGIONS=$(CORE_REGIONS) $(NEXTPNR) $(FLOW_DEVICE) \
     --threads $(PNR_THREADS) \
     --json $(FLOW_NETLIST) \
     --lpf $(FLOW_LPF) \
@@ -141,7 +142,7 @@ $(FLOW_DIR)/report_seed%.json: $(FLOW_DIR)/pnr_seed%.key
 	    test -s $$output || { echo "nextpnr exit $$exit_code, $$output missing" | tee $(FLOW_DIR)/pnr_seed$*.outcome; exit 1; }; \
 	done; \
 	echo "complete, nextpnr exit $$exit_code" > $(FLOW_DIR)/pnr_seed$*.outcome
-	$(PYTHON) flow/placement_png.py $(FLOW_DIR)/placement_seed$*.csv $(FLOW_REGIONS) $(FLOW_DIR)/placement_seed$*.png
+	CORE_REGIONS=$(CORE_REGIONS) $(PYTHON) flow/placement_png.py $(FLOW_DIR)/placement_seed$*.csv $(FLOW_REGIONS) $(FLOW_DIR)/placement_seed$*.png
 	mv $@.tmp $@
 
 # The summary exits 1 on a failure and 3 when setup is met but hold has no

@@ -68,7 +68,7 @@ def main():
                    if row["cell"].startswith("g_engine[")})
     engine_regions = tables["ENGINE_REGIONS"].get(engines, [])
     regions = tables["REGIONS"] + engine_regions
-    outlined = tables["REGIONS"] + (engine_regions if os.environ.get("CORE_REGIONS", "1") != "0" else [])
+    outlined = tables["REGIONS"] + (engine_regions if os.environ.get("CORE_REGIONS", "0") == "1" else [])
 
     width = GRID_WIDTH * SCALE
     height = GRID_HEIGHT * SCALE
