@@ -591,6 +591,90 @@ def case_smoke(b, slots):
     return check
 
 
+# ----------------------------------------------------------------------------
+# Spy and counter cases
+# ----------------------------------------------------------------------------
+
+# The spy captures slot numbers that are multiples of eight. With the default
+# first slot and warm-up, data slot index 24 is the first of them.
+SPY_EVERY = 8
+
+
+def fill_with_tracks(b, plan):
+    """Tracks until every link holds 34 stubs, topped up with noise."""
+    for _ in range(formats.MAX_STUBS):
+        b.place_track(plan, b.random_track())
+    b.noise(plan, formats.MAX_STUBS)
+
+
+def spy_case(b, slots, full_numbers):
+    for number in range(slots):
+        plan = b.slot()
+        if number in full_numbers:
+            fill_with_tracks(b, plan)
+        else:
+            b.place_track(plan, b.random_track())
+
+    def check(expectation):
+        captured = [index for index in data_indices(b) if index % SPY_EVERY == 0]
+        require(len(captured) >= 3, "%d captured slots" % len(captured))
+        for number in full_numbers:
+            index = b.warmup + number
+            stubs = sum(len(stubs) for stubs in b.plans[index].stubs)
+            require(stubs == LINKS * formats.MAX_STUBS, "slot index %d holds %d stubs"
+                    % (index, stubs))
+            require(expectation.summaries[index].records == geometry.RECORD_LIMIT,
+                    "slot index %d: %d records" % (index, expectation.summaries[index].records))
+    return check
+
+
+def case_spy_light(b, slots):
+    b.comments.append("# one track a slot, six spy events")
+    return spy_case(b, slots or 41, ())
+
+
+def case_spy_full(b, slots):
+    b.comments.append("# full occupancy and 32 records in the first and last captured slots")
+    slots = slots or 33
+    return spy_case(b, slots, (0, slots - 1))
+
+
+def case_counters(b, slots):
+    b.comments.append("# every drop cause, overflow, CRC errors and a type 5 header")
+    for number in range(slots or 12):
+        plan = b.slot()
+        kind = number % 6
+        if kind == 0:
+            b.noise(plan, 12, wide=True)
+        elif kind == 1:
+            for _ in range(24):
+                b.place_track(plan, b.random_track())
+        elif kind == 2:
+            engine = b.rng.randrange(b.v.engines)
+            for _ in range(80):
+                b.place_track(plan, b.random_track(z_t=b.engine_centre(engine), z0=0.0),
+                              layers=range(LINKS))
+        elif kind == 3:
+            phi = b.rng.uniform(-20, 20) * ROW_WIDTH
+            for _ in range(20):
+                b.place_track(plan, b.random_track(phi_t=phi, rho=0.0, z0=0.0))
+        elif kind == 4:
+            b.traffic(plan)
+            plan.corrupt_crc[1] = True
+            plan.corrupt_crc[3] = True
+        else:
+            b.traffic(plan, skip_links=(5,))
+            plan.count_field[5] = 40
+
+    def check(expectation):
+        summaries = [expectation.summaries[index] for index in data_indices(b)]
+        for name in ("drop_range", "drop_eta", "drop_capacity", "drop_list", "overflow",
+                     "crc_error", "incomplete"):
+            require(sum(getattr(summary, name) for summary in summaries) > 0,
+                    "no slot has a nonzero %s" % name)
+    return check
+
+
 CASES = {
     "single_track":    case_single_track,
     "back_to_back":    case_back_to_back,
@@ -610,6 +694,9 @@ CASES = {
     "reference_loss":  case_reference_loss,
     "engine_boundary": case_engine_boundary,
     "smoke":           case_smoke,
+    "spy_light":       case_spy_light,
+    "spy_full":        case_spy_full,
+    "counters":        case_counters,
 }
 
 

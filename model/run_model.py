@@ -9,7 +9,8 @@ import time
 
 from avarua.exchange import read_case, write_hex
 from avarua.geometry import ModelError
-from avarua.model import expect_case
+from avarua.model import expect_case, expect_flags
+from avarua.spy import write_expectations
 
 LATENCY_TICKS = 100
 
@@ -88,6 +89,9 @@ def main():
         handle.write("latency_ticks %d\n" % LATENCY_TICKS)
     with open(os.path.join(folder, "expect_summary.txt"), "w") as handle:
         handle.write(summary_text(case, expectation, seconds))
+
+    # Spy events and counter increments
+    write_expectations(folder, case, expectation, expect_flags(case)[2])
 
     processed = [s for s in expectation.summaries if s is not None]
     print("%s: %d slots, %d candidates, %d records, %.2f s" % (
