@@ -21,10 +21,10 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 tb-test:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" tests/test_top.py tests/test_spy_registers.py
 
 tb-long:
-	$(PYTHON) -m pytest -q -n $(JOBS) -m long tests/test_top.py
+	$(PYTHON) -m pytest -q -n $(JOBS) -m long tests/test_top.py tests/test_spy_registers.py
 
 # The two syntheses take about nine minutes each and run side by side.
 pack-check-all:

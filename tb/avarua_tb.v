@@ -839,6 +839,768 @@ module avarua_tb;
         end
 
     // =========================================================================
+    // Spy, register and counter checks
+    // =========================================================================
+
+    localparam [14:0] ADDRESS_CONTROL        = 15'h0001;
+    localparam [14:0] ADDRESS_THRESHOLD      = 15'h0002;
+    localparam [14:0] ADDRESS_SPY_CONTROL    = 15'h0008;
+    localparam [14:0] ADDRESS_SPY_STATUS     = 15'h0009;
+    localparam [14:0] ADDRESS_SRAM_ADDRESS   = 15'h000a;
+    localparam [14:0] ADDRESS_SRAM_DATA_LOW  = 15'h000b;
+    localparam [14:0] ADDRESS_SRAM_DATA_HIGH = 15'h000c;
+
+    localparam real    CORE_PS       = 1.0e6 / 70.14;
+    localparam real    ADDRESS_BIT_PS = 32.0 * 2.0 * SPI_HALF_PS;
+    localparam real    READ_BOUND_PS = 5330000.0;
+    localparam real    FREEZE_BOUND_PS = 7200000.0;
+    localparam integer COUNTERS      = 30;
+    localparam integer MAX_EVENTS    = 8;
+    localparam integer EVENT_WORDS   = 512;
+    localparam integer SPY_EVERY     = 8;
+    localparam [7:0]   HEADER_MARKER = 8'ha5;
+
+    reg  spy_check        = 1'b0;
+    reg  sram_reset_check = 1'b0;
+    reg  register_check   = 1'b0;
+    reg  counter_check    = 1'b0;
+    reg  extra_done       = 1'b1;
+    reg  frames_checked   = 1'b0;
+    integer threshold_reset;
+    real timeout_at       = 0.0;
+
+    // Time of the 48th edge of the last transaction and of its last address bit
+    function automatic real effect_time;
+        effect_time = spi_effect_time;
+    endfunction
+
+    function automatic real sample_time;
+        sample_time = spi_effect_time - ADDRESS_BIT_PS;
+    endfunction
+
+    // Keep the bunch clock and the time-out ahead of a check that runs long
+    task automatic extend_run(input real end_at);
+        begin
+            if (MARKER_TICK + 36 * (event_index(end_at) + 4) > last_tick)
+                last_tick = MARKER_TICK + 36 * (event_index(end_at) + 4);
+            if (end_at + 10_000_000.0 > timeout_at)
+                timeout_at = end_at + 10_000_000.0;
+        end
+    endtask
+
+    task automatic wait_until(input real at);
+        begin
+            extend_run(at + 200_000_000.0);
+            if (at > $realtime)
+                #(at - $realtime);
+        end
+    endtask
+
+    task automatic expect_register(input [14:0] address, input [31:0] mask, input [31:0] want,
+                                   input string what);
+        reg [31:0] value;
+        begin
+            spi_read(address, value);
+            if ((value & mask) == (want & mask))
+                passed = passed + 1;
+            else
+                fail($sformatf("register %h (%s): %h, expected %h under mask %h", address, what,
+                               value, want, mask));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Expected spy events
+    // -------------------------------------------------------------------------
+
+    integer    spy_events = 0;
+    integer    spy_event_index [0:MAX_EVENTS-1];
+    integer    spy_event_slot  [0:MAX_EVENTS-1];
+    integer    spy_event_block [0:MAX_EVENTS-1];
+    reg [35:0] spy_expected    [0:MAX_EVENTS*EVENT_WORDS-1];
+    reg        spy_written     [0:MAX_EVENTS*EVENT_WORDS-1];
+
+    task automatic read_spy_expectation;
+        integer file;
+        integer code;
+        integer index;
+        integer slot;
+        integer count;
+        integer offset;
+        integer n;
+        reg [35:0] word;
+        string  line;
+        string  key;
+        begin
+            for (n = 0; n < MAX_EVENTS * EVENT_WORDS; n = n + 1) begin
+                spy_written[n]  = 1'b0;
+                spy_expected[n] = 36'h0;
+            end
+            file = $fopen({case_dir, "/expect_spy.txt"}, "r");
+            if (file == 0)
+                $fatal(1, "cannot open %s/expect_spy.txt", case_dir);
+            while (!$feof(file)) begin
+                code = $fgets(line, file);
+                if (code > 0 && line.len() > 1) begin
+                    code = $sscanf(line, "%s", key);
+                    if (key == "event") begin
+                        code = $sscanf(line, "%s %d %d %d", key, index, slot, count);
+                        if (code != 4 || spy_events == MAX_EVENTS)
+                            $fatal(1, "expect_spy.txt: cannot read %s", line);
+                        spy_event_index[spy_events] = index;
+                        spy_event_slot[spy_events]  = slot;
+                        spy_event_block[spy_events] = -1;
+                        spy_events = spy_events + 1;
+                    end else begin
+                        code = $sscanf(line, "%h %h", offset, word);
+                        if (code != 2 || spy_events == 0 || offset < 0 || offset >= EVENT_WORDS)
+                            $fatal(1, "expect_spy.txt: cannot read %s", line);
+                        spy_expected[(spy_events - 1) * EVENT_WORDS + offset] = word;
+                        spy_written[(spy_events - 1) * EVENT_WORDS + offset]  = 1'b1;
+                    end
+                end
+            end
+            $fclose(file);
+            if (spy_events < 3)
+                $fatal(1, "expect_spy.txt: %0d events, at least 3 needed", spy_events);
+        end
+    endtask
+
+    // One SRAM word through the read window
+    task automatic sram_read_word(input [18:0] address, output [35:0] data);
+        reg [31:0] high;
+        reg [31:0] low;
+        begin
+            spi_write(ADDRESS_SRAM_ADDRESS, {13'h0, address});
+            spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+            if (!high[31]) begin
+                fail($sformatf("SRAM word %h not valid at the next access while frozen", address));
+                spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+            end
+            spi_read(ADDRESS_SRAM_DATA_LOW, low);
+            data = {high[3:0], low};
+        end
+    endtask
+
+    // Words first to last of an event with auto-increment, high half first
+    task automatic compare_event_range(input integer event_number, input integer first,
+                                       input integer last, inout integer mismatches);
+        integer    offset;
+        integer    entry;
+        reg [31:0] high;
+        reg [31:0] low;
+        reg [35:0] got;
+        begin
+            spi_write(ADDRESS_SRAM_ADDRESS, {1'b1, 12'h0, spy_event_block[event_number][9:0], first[8:0]});
+            for (offset = first; offset <= last; offset = offset + 1) begin
+                spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+                if (!high[31]) begin
+                    fail($sformatf("spy event slot %0d offset %h: valid not set while frozen",
+                                   spy_event_slot[event_number], offset));
+                    spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+                end
+                spi_read(ADDRESS_SRAM_DATA_LOW, low);
+                got   = {high[3:0], low};
+                entry = event_number * EVENT_WORDS + offset;
+                if (got !== spy_expected[entry]) begin
+                    if (mismatches < 4)
+                        $display("FAIL spy event slot %0d block %0d offset %h: %h expected %h",
+                                 spy_event_slot[event_number], spy_event_block[event_number],
+                                 offset, got, spy_expected[entry]);
+                    mismatches = mismatches + 1;
+                end
+            end
+        end
+    endtask
+
+    // Offsets 0 to 7, the records and the stubs that the model predicts
+    task automatic compare_event(input integer event_number);
+        integer mismatches;
+        integer last_record;
+        integer last_stub;
+        integer offset;
+        begin
+            mismatches  = 0;
+            last_record = 7;
+            last_stub   = 103;
+            for (offset = 8; offset < EVENT_WORDS; offset = offset + 1)
+                if (spy_written[event_number * EVENT_WORDS + offset]) begin
+                    if (offset < 104) last_record = offset;
+                    else              last_stub   = offset;
+                end
+            compare_event_range(event_number, 0, last_record, mismatches);
+            if (last_stub >= 104)
+                compare_event_range(event_number, 104, last_stub, mismatches);
+            if (mismatches == 0)
+                passed = passed + 1;
+            else
+                fail($sformatf("spy event slot %0d: %0d of %0d words differ", spy_event_slot[event_number],
+                               mismatches, last_record + last_stub - 102));
+        end
+    endtask
+
+    // Blocks of the expected events, searched back from the write pointer
+    task automatic find_event_blocks(input [9:0] write_pointer);
+        integer    back;
+        integer    e;
+        reg [9:0]  block;
+        reg [35:0] header;
+        begin
+            for (back = 1; back <= spy_events + 2; back = back + 1) begin
+                block = write_pointer - back[9:0];
+                sram_read_word({block, 9'h0}, header);
+                for (e = 0; e < spy_events; e = e + 1)
+                    if (header[35:28] == HEADER_MARKER && header[27:20] == spy_event_slot[e][7:0]
+                        && spy_event_block[e] < 0)
+                        spy_event_block[e] = block;
+            end
+            for (e = 0; e < spy_events; e = e + 1)
+                if (marker_time(spy_event_index[e]) >= lost_from &&
+                    marker_time(spy_event_index[e]) <= lost_until) begin
+                    if (spy_event_block[e] >= 0)
+                        fail($sformatf("spy event of slot %0d valid in block %0d, but the SRAM reset should have lost it",
+                                       spy_event_slot[e], spy_event_block[e]));
+                    else
+                        passed = passed + 1;
+                end else if (spy_event_block[e] < 0) begin
+                    fail($sformatf("spy event of slot %0d not found before write pointer %0d",
+                                   spy_event_slot[e], write_pointer));
+                end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Spy sequence during the case
+    // -------------------------------------------------------------------------
+
+    reg [35:0] window_value;
+    real       window_request;
+    reg [9:0]  frozen_pointer;
+
+    // Two addresses in a row while the writer is busy; only the second may set valid
+    task automatic read_during_capture(input integer event_number);
+        reg [31:0] high;
+        reg [31:0] low;
+        integer    polls;
+        real       at;
+        begin
+            at = marker_time(spy_event_index[event_number]) + 1_900_000.0 - SPI_EFFECT_PS;
+            wait_until(at);
+            spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0000);
+            spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0001);
+            window_request = effect_time();
+            polls = 0;
+            high  = 32'h0;
+            while (!high[31] && polls < 4) begin
+                spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+                polls = polls + 1;
+                if (!high[31] && sample_time() > window_request + READ_BOUND_PS + 4.0 * CORE_PS)
+                    fail($sformatf("SRAM read during capture not valid %0.2f us after the request",
+                                   (sample_time() - window_request) / 1.0e6));
+            end
+            spi_read(ADDRESS_SRAM_DATA_LOW, low);
+            window_value = {high[3:0], low};
+            $display("NOTE SRAM read during the capture of slot %0d: valid at poll %0d",
+                     spy_event_slot[event_number], polls);
+        end
+    endtask
+
+    // SRAM soft reset over the end of an event, with a read pending through it.
+    // Every event whose capture overlaps the reset is lost.
+    real lost_from  = 1.0e30;
+    real lost_until = 0.0;
+
+    task automatic sram_reset_during_event(input integer event_number);
+        reg [31:0] high;
+        real       at;
+        begin
+            at = marker_time(spy_event_index[event_number]) + 3_000_000.0 - SPI_EFFECT_PS;
+            wait_until(at);
+            spi_write(ADDRESS_CONTROL, 32'h0000_0004);
+            lost_from = effect_time() - FREEZE_BOUND_PS;
+            spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0000);
+            spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+            if (high[31])
+                fail("SRAM read window valid while the SRAM domain is in reset");
+            else
+                passed = passed + 1;
+            spi_write(ADDRESS_CONTROL, 32'h0000_0000);
+            lost_until = effect_time();
+            spi_read(ADDRESS_SRAM_DATA_HIGH, high);
+            if (!high[31])
+                fail("pending SRAM read not served after the SRAM reset was released");
+            else
+                passed = passed + 1;
+            window_value = {high[3:0], 32'h0};
+        end
+    endtask
+
+    // Freeze requested while the last event is captured
+    task automatic freeze_during_event(input integer event_number);
+        reg [31:0] status_value;
+        real       request;
+        real       at;
+        begin
+            at = marker_time(spy_event_index[event_number]) + 1_000_000.0 - SPI_EFFECT_PS;
+            if ($realtime > at)
+                fail($sformatf("freeze of slot %0d could not be timed, SPI busy until %0.2f us",
+                               spy_event_slot[event_number], $realtime / 1.0e6));
+            wait_until(at);
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0003);
+            request = effect_time();
+
+            // The event in progress completes first
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (status_value[1:0] == 2'b10)
+                passed = passed + 1;
+            else
+                fail($sformatf("SPY_STATUS %h just after the freeze request, event in progress expected",
+                               status_value));
+
+            while (!status_value[0] && sample_time() < request + FREEZE_BOUND_PS + 4.0 * CORE_PS)
+                spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (status_value[0])
+                passed = passed + 1;
+            else
+                fail($sformatf("not frozen %0.2f us after the freeze request",
+                               (sample_time() - request) / 1.0e6));
+            frozen_pointer = status_value[25:16];
+
+            // Two capture slots later nothing has moved
+            wait_until(marker_time(spy_event_index[event_number] + 2 * SPY_EVERY) + 1_000_000.0);
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (status_value[0] && !status_value[1] && status_value[25:16] == frozen_pointer)
+                passed = passed + 1;
+            else
+                fail($sformatf("SPY_STATUS %h while frozen, write pointer %0d expected",
+                               status_value, frozen_pointer));
+        end
+    endtask
+
+    task automatic spy_sequence;
+        begin
+            if (sram_reset_check)
+                sram_reset_during_event(1);
+            else
+                read_during_capture(0);
+            freeze_during_event(spy_events - 1);
+        end
+    endtask
+
+    // After the case: the frozen events against the model, then release
+    task automatic spy_readout;
+        integer    e;
+        reg [35:0] first_word;
+        reg [35:0] second_word;
+        reg [31:0] status_value;
+        reg [35:0] header;
+        begin
+            find_event_blocks(frozen_pointer);
+            for (e = 0; e < spy_events; e = e + 1)
+                if (spy_event_block[e] >= 0)
+                    compare_event(e);
+
+            // Nothing started in the next block
+            sram_read_word({frozen_pointer, 9'h0}, header);
+            if (header[35:28] != HEADER_MARKER || header[27:20] != spy_event_slot[spy_events - 1] + SPY_EVERY)
+                passed = passed + 1;
+            else
+                fail($sformatf("block %0d holds an event of slot %0d after the freeze", frozen_pointer,
+                               header[27:20]));
+
+            // The read issued during the capture returned the second address
+            sram_read_word(19'h00000, first_word);
+            sram_read_word(19'h00001, second_word);
+            if (sram_reset_check ? window_value[35:32] == first_word[35:32]
+                                 : window_value == second_word && first_word != second_word)
+                passed = passed + 1;
+            else
+                fail($sformatf("read window during capture returned %h; SRAM holds %h at 0 and %h at 1",
+                               window_value, first_word, second_word));
+
+            // Clearing freeze clears frozen at once
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0001);
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (!status_value[0])
+                passed = passed + 1;
+            else
+                fail($sformatf("SPY_STATUS %h after freeze was cleared", status_value));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Counters against the model
+    // -------------------------------------------------------------------------
+
+    reg [11:0] slot_increment [0:MAX_SLOTS*COUNTERS-1];
+    real       spy_disabled_at = 1.0e30;
+
+    function automatic [14:0] counter_address(input integer counter);
+        if (counter < 12)
+            counter_address = 15'h0010 + counter[14:0];
+        else
+            counter_address = 15'h0022 + 15'd8 * ((counter - 12) / 3) + (counter - 12) % 3;
+    endfunction
+
+    // Increment of a counter by slot index; -1 where the model cannot say.
+    // Slots after the case carry no header on any link.
+    function automatic integer slot_step(input integer index, input integer counter);
+        begin
+            if (counter == 11)
+                slot_step = (slot_number(index) % SPY_EVERY == 0 &&
+                             marker_time(index) < spy_disabled_at) ? 1 : 0;
+            else if (index >= slots)
+                slot_step = (counter == 0 || (counter >= 12 && (counter - 12) % 3 == 2)) ? 1 : 0;
+            else if (index < 0 || slot_increment[index * COUNTERS] == 12'hfff)
+                slot_step = -1;
+            else
+                slot_step = slot_increment[index * COUNTERS + counter];
+        end
+    endfunction
+
+    // Earliest and latest time at which the pass of slot index s reads the
+    // counter. A pass of event counts can run first and delay it by 32 cycles.
+    function automatic real pass_early(input integer index, input integer counter);
+        if (counter == 11)
+            pass_early = marker_time(index) + 3_000_000.0;
+        else
+            pass_early = marker_time(index) + (194.0 + counter) * CORE_PS;
+    endfunction
+
+    function automatic real pass_late(input integer index, input integer counter);
+        if (counter == 11)
+            pass_late = marker_time(index) + 8_000_000.0;
+        else
+            pass_late = marker_time(index) + (236.0 + counter) * CORE_PS;
+    endfunction
+
+    // Value read at sample time ts after a clear at tc: every slot whose pass
+    // falls between them counts, and a slot whose pass window holds either
+    // time may count or not.
+    localparam integer MAX_OPEN = 10;
+
+    task automatic check_counter(input integer counter, input reg [31:0] value, input real tc,
+                                 input real ts, output integer open_count,
+                                 output integer matched_mask, output integer open_index);
+        integer index;
+        integer definite;
+        integer open_step [0:MAX_OPEN-1];
+        integer mask;
+        integer sum;
+        integer n;
+        reg     unknown;
+        real    clear_late;
+        begin
+            definite   = 0;
+            open_count = 0;
+            unknown    = 1'b0;
+            matched_mask = -1;
+            open_index = -1;
+            clear_late = tc + 4.0 * CORE_PS;
+            for (index = event_index(tc) - 8; index <= event_index(ts) + 1; index = index + 1) begin
+                if (pass_late(index, counter) < tc + 2.0 * CORE_PS ||
+                    pass_early(index, counter) > ts + 4.0 * CORE_PS) begin
+                    // outside
+                end else if (slot_step(index, counter) < 0) begin
+                    unknown = 1'b1;
+                end else if (pass_early(index, counter) > clear_late &&
+                             pass_late(index, counter) < ts - 8.0 * CORE_PS) begin
+                    definite = definite + slot_step(index, counter);
+                end else if (slot_step(index, counter) != 0) begin
+                    if (open_count == 0)
+                        open_index = index;
+                    if (open_count < MAX_OPEN)
+                        open_step[open_count] = slot_step(index, counter);
+                    open_count = open_count + 1;
+                end
+            end
+            if (unknown || open_count > MAX_OPEN) begin
+                fail($sformatf("counter %h: window %0.2f to %0.2f us holds a slot the model does not know",
+                               counter_address(counter), tc / 1.0e6, ts / 1.0e6));
+            end else begin
+                for (mask = 0; mask < (1 << open_count) && matched_mask < 0; mask = mask + 1) begin
+                    sum = definite;
+                    for (n = 0; n < open_count; n = n + 1)
+                        if (mask[n])
+                            sum = sum + open_step[n];
+                    if (sum == value)
+                        matched_mask = mask;
+                end
+                if (matched_mask >= 0)
+                    passed = passed + 1;
+                else
+                    fail($sformatf("counter %h: %0d, expected %0d plus up to %0d open slots",
+                                   counter_address(counter), value, definite, open_count));
+            end
+        end
+    endtask
+
+    real clear_time;
+
+    // Clear after the warm-up, when every slot before it has been counted
+    task automatic counter_clear_after_warmup;
+        begin
+            wait_until(marker_time(warmup) + 2_850_000.0 - SPI_EFFECT_PS);
+            spi_write(ADDRESS_CONTROL, 32'h8000_0000);
+            clear_time = effect_time() + 2.0 * CORE_PS;
+        end
+    endtask
+
+    task automatic counter_readout;
+        integer    counter;
+        integer    open_count;
+        integer    matched;
+        integer    open_index;
+        reg [31:0] value;
+        begin
+            for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
+                spi_read(counter_address(counter), value);
+                check_counter(counter, value, clear_time, sample_time(), open_count, matched,
+                              open_index);
+            end
+        end
+    endtask
+
+    // A clear swept across the pass of one slot. The pass reads SLOTS_PROCESSED
+    // first and LINK_INCOMPLETE of link 5 last, so a clear in mid-pass loses
+    // the slot's count in the first and keeps it in the second.
+    task automatic clear_sweep;
+        integer    step;
+        integer    index;
+        integer    first_open;
+        integer    first_mask;
+        integer    first_index;
+        integer    last_open;
+        integer    last_mask;
+        integer    last_index;
+        integer    first_state;
+        integer    last_state;
+        integer    kept;
+        integer    lost;
+        integer    split;
+        reg [31:0] value;
+        real       at;
+        real       tc;
+        begin
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0000);
+            spy_disabled_at = effect_time();
+            kept  = 0;
+            lost  = 0;
+            split = 0;
+            for (step = 0; step < 8; step = step + 1) begin
+                index = event_index($realtime) + 7;
+                at    = marker_time(index) + (188.0 + 6.0 * step) * CORE_PS;
+                wait_until(at - SPI_EFFECT_PS);
+                spi_write(ADDRESS_CONTROL, 32'h8000_0000);
+                tc = effect_time() + 2.0 * CORE_PS;
+
+                // Each read is placed between two passes of its counter
+                wait_until(marker_time(index + 6) + 57.0 * CORE_PS + ADDRESS_BIT_PS - SPI_EFFECT_PS);
+                spi_read(counter_address(0), value);
+                check_counter(0, value, tc, sample_time(), first_open, first_mask, first_index);
+                wait_until(marker_time(index + 12) + (57.0 + COUNTERS - 1) * CORE_PS + ADDRESS_BIT_PS
+                           - SPI_EFFECT_PS);
+                spi_read(counter_address(COUNTERS - 1), value);
+                check_counter(COUNTERS - 1, value, tc, sample_time(), last_open, last_mask, last_index);
+
+                // Outcome for the slot whose pass the clear aimed at: 1 kept, 0 lost
+                first_state = (first_open == 1 && first_index == index) ? first_mask : -1;
+                last_state  = (last_open == 1 && last_index == index) ? last_mask : -1;
+                if (pass_early(index, 0) > tc + 4.0 * CORE_PS) first_state = 1;
+                if (pass_late(index, 0) < tc + 2.0 * CORE_PS)  first_state = 0;
+                if (pass_early(index, COUNTERS - 1) > tc + 4.0 * CORE_PS) last_state = 1;
+                if (pass_late(index, COUNTERS - 1) < tc + 2.0 * CORE_PS)  last_state = 0;
+                if (first_state == 1) kept = kept + 1;
+                if (first_state == 0) lost = lost + 1;
+                if (first_state == 0 && last_state == 1) split = split + 1;
+                $display("NOTE clear %0.1f core cycles after the marker of slot index %0d: SLOTS_PROCESSED %s, LINK_INCOMPLETE 5 %s",
+                         (tc - marker_time(index)) / CORE_PS, index,
+                         first_state == 1 ? "kept" : first_state == 0 ? "lost" : "open",
+                         last_state == 1 ? "kept" : last_state == 0 ? "lost" : "open");
+            end
+            if (kept > 0 && lost > 0 && split > 0)
+                passed = passed + 1;
+            else
+                fail($sformatf("clear sweep: slot count kept %0d times, lost %0d, split in one pass %0d; each must occur",
+                               kept, lost, split));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Registers after a chip reset
+    // -------------------------------------------------------------------------
+
+    // Every register of the map at its reset value, then written and read back
+    task automatic register_checks;
+        integer    link_number;
+        integer    counter;
+        integer    n;
+        reg [31:0] value;
+        reg [31:0] engine_mask;
+        real       released;
+        reg [14:0] hole [0:13];
+        reg [31:0] previous_high;
+        integer    long_marker;
+        begin
+            reset_n = 1'b0;
+            #(1_000_000);
+            reset_n  = 1'b1;
+            released = $realtime;
+            #(2_000_000);
+            engine_mask = (VARIANT != 0) ? 32'h0f : 32'h3f;
+
+            // No slot is processed before the first long marker after reset,
+            // while every transmitted frame is a not-ready frame. The counters
+            // are read first, so that they are done before that marker.
+            long_marker = event_index(released) + 1;
+            while (slot_number(long_marker) != 0)
+                long_marker = long_marker + 1;
+            for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
+                spi_read(counter_address(counter), value);
+                if (sample_time() > marker_time(long_marker)) begin
+                    fail($sformatf("counter %h read after the long marker of slot index %0d",
+                                   counter_address(counter), long_marker));
+                end else if (counter == 8 || counter == 9) begin
+                    if (value <= $rtoi((sample_time() - released) / SLOT_PS) + 1)
+                        passed = passed + 1;
+                    else
+                        fail($sformatf("counter %h: %0d not-ready frames %0.2f us after reset",
+                                       counter_address(counter), value,
+                                       (sample_time() - released) / 1.0e6));
+                end else if (value == 0) begin
+                    passed = passed + 1;
+                end else begin
+                    fail($sformatf("counter %h: %0d after reset, expected 0", counter_address(counter),
+                                   value));
+                end
+            end
+
+            // Reset values
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h01, VARIANT[7:0]}, "ID");
+            expect_register(15'h0001, 32'hffffffff, 32'h0, "CONTROL");
+            expect_register(15'h0002, 32'hffffffff, threshold_reset, "THRESHOLD");
+            expect_register(15'h0003, 32'hffffffff, engine_mask, "ENGINE_ENABLE");
+            expect_register(15'h0004, 32'hffffffff, 32'h3f, "LINK_ENABLE");
+            expect_register(15'h0005, 32'hc0c0c0c0, 32'h0, "LINK_STATUS unused bits");
+            expect_register(15'h0006, 32'hffff00e0, 32'h0, "CLOCK_STATUS unused bits");
+            expect_register(15'h0008, 32'hffffffff, 32'h1, "SPY_CONTROL");
+            expect_register(15'h0009, 32'hfc00fffc, 32'h0, "SPY_STATUS unused bits");
+            expect_register(15'h000a, 32'hffffffff, 32'h0, "SRAM_ADDRESS");
+            expect_register(15'h000b, 32'hffffffff, 32'h0, "SRAM_DATA_LOW");
+            expect_register(15'h000c, 32'hffffffff, 32'h0, "SRAM_DATA_HIGH");
+            for (link_number = 0; link_number < LINKS; link_number = link_number + 1) begin
+                expect_register(15'h0020 + 8 * link_number, 32'hffffffff, 32'h0, "LINK_TAP_CONTROL");
+                expect_register(15'h0021 + 8 * link_number, 32'h80808080, 32'h0, "LINK_LANE_TAPS unused bits");
+            end
+
+            // Unlisted addresses read zero, including aliases of higher bits
+            hole[0]  = 15'h0007; hole[1]  = 15'h000d; hole[2]  = 15'h000f; hole[3]  = 15'h001c;
+            hole[4]  = 15'h001f; hole[5]  = 15'h0025; hole[6]  = 15'h0027; hole[7]  = 15'h004d;
+            hole[8]  = 15'h0050; hole[9]  = 15'h007f; hole[10] = 15'h0080; hole[11] = 15'h0082;
+            hole[12] = 15'h4000; hole[13] = 15'h7fff;
+            for (n = 0; n < 14; n = n + 1)
+                expect_register(hole[n], 32'hffffffff, 32'h0, "unlisted");
+            spi_write(15'h0082, 32'hffffffff);
+            spi_write(15'h4002, 32'hffffffff);
+            expect_register(ADDRESS_THRESHOLD, 32'hffffffff, threshold_reset,
+                            "THRESHOLD after writes to aliases");
+
+            // Written and read back
+            spi_write(15'h0001, 32'hffffffff);
+            expect_register(15'h0001, 32'hffffffff, 32'h00003f07, "CONTROL all ones");
+            spi_write(15'h0001, 32'h0);
+            expect_register(15'h0001, 32'hffffffff, 32'h0, "CONTROL zero");
+            spi_write(15'h0002, 32'hffffffff);
+            expect_register(15'h0002, 32'hffffffff, 32'hf, "THRESHOLD all ones");
+            spi_write(15'h0002, 32'h0);
+            expect_register(15'h0002, 32'hffffffff, 32'h0, "THRESHOLD zero");
+            spi_write(15'h0003, 32'hffffffff);
+            expect_register(15'h0003, 32'hffffffff, engine_mask, "ENGINE_ENABLE all ones");
+            spi_write(15'h0003, 32'h0);
+            expect_register(15'h0003, 32'hffffffff, 32'h0, "ENGINE_ENABLE zero");
+            spi_write(15'h0004, 32'hffffffff);
+            expect_register(15'h0004, 32'hffffffff, 32'h3f, "LINK_ENABLE all ones");
+            spi_write(15'h0004, 32'h0);
+            expect_register(15'h0004, 32'hffffffff, 32'h0, "LINK_ENABLE zero");
+            spi_write(15'h0008, 32'hffffffff);
+            expect_register(15'h0008, 32'hffffffff, 32'h3, "SPY_CONTROL all ones");
+            spi_write(15'h0008, 32'h0);
+            expect_register(15'h0008, 32'hffffffff, 32'h0, "SPY_CONTROL zero");
+            spi_write(15'h000a, 32'hffffffff);
+            expect_register(15'h000a, 32'hffffffff, 32'h8007ffff, "SRAM_ADDRESS all ones");
+            spi_write(15'h000a, 32'h0);
+            expect_register(15'h000a, 32'hffffffff, 32'h0, "SRAM_ADDRESS zero");
+            for (link_number = 0; link_number < LINKS; link_number = link_number + 1) begin
+                spi_write(15'h0020 + 8 * link_number, 32'hffffffff);
+                expect_register(15'h0020 + 8 * link_number, 32'hffffffff, 32'h0001007f,
+                                "LINK_TAP_CONTROL all ones");
+                spi_write(15'h0020 + 8 * link_number, 32'h0);
+                expect_register(15'h0020 + 8 * link_number, 32'hffffffff, 32'h0, "LINK_TAP_CONTROL zero");
+            end
+
+            // Read-only registers ignore writes
+            spi_write(15'h0000, 32'h0);
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h01, VARIANT[7:0]}, "ID after a write");
+            spi_read(15'h000c, previous_high);
+            spi_write(15'h000b, 32'hffffffff);
+            spi_write(15'h000c, 32'hffffffff);
+            expect_register(15'h000c, 32'hffffffff, previous_high, "SRAM_DATA_HIGH after a write");
+
+            // A write to a counter or CLEAR_COUNTERS clears it
+            spi_write(15'h0018, 32'h1234_5678);
+            expect_register(15'h0018, 32'hfffffffc, 32'h0, "NOT_READY_0 after a write");
+            spi_write(15'h0001, 32'h8000_0000);
+            expect_register(15'h0019, 32'hfffffffc, 32'h0, "NOT_READY_1 after CLEAR_COUNTERS");
+            expect_register(15'h0001, 32'hffffffff, 32'h0, "CONTROL after CLEAR_COUNTERS");
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Order of the checks
+    // -------------------------------------------------------------------------
+
+    initial begin : extra_checks
+        spy_check        = $test$plusargs("spy_check");
+        sram_reset_check = $test$plusargs("sram_reset_check");
+        register_check   = $test$plusargs("register_check");
+        counter_check    = $test$plusargs("counter_check");
+        // A wrong expectation on purpose, to see the register check fail
+        if (!$value$plusargs("threshold_reset=%d", threshold_reset))
+            threshold_reset = 5;
+        wait (case_ready);
+        if (spy_check || counter_check || register_check)
+            extra_done = 1'b0;
+        if (spy_check)
+            read_spy_expectation;
+        if (counter_check)
+            $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTERS - 1);
+
+        // After the register setup of the main sequence
+        #(8_000_000.0 + 4.0 * SPI_EFFECT_PS);
+        if (spy_check)
+            spy_sequence;
+        if (counter_check) begin
+            counter_clear_after_warmup;
+            wait_until(marker_time(slots + 1) + 4_000_000.0);
+            extend_run($realtime + 2_000_000_000.0);
+            counter_readout;
+            clear_sweep;
+        end
+
+        // The rest needs the frames checked, and the register checks reset the chip
+        wait (frames_checked);
+        if (spy_check) begin
+            extend_run($realtime + 40_000_000_000.0);
+            spy_readout;
+        end
+        if (register_check) begin
+            extend_run($realtime + 3_000_000_000.0);
+            register_checks;
+        end
+        extra_done = 1'b1;
+    end
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -925,6 +1687,9 @@ module avarua_tb;
                 if (frame_seen[index * 2])
                     check_latency(index, 0);
 
+        frames_checked = 1'b1;
+        wait (extra_done);
+
         if (u_sram.errors != sram_errors_at_reset)
             fail($sformatf("SRAM model reported %0d protocol errors after reset",
                            u_sram.errors - sram_errors_at_reset));
@@ -942,7 +1707,10 @@ module avarua_tb;
     // Time-out
     initial begin
         wait (case_ready);
-        #(marker_time(slots + 6) + 10_000_000.0 - $realtime);
+        if (timeout_at < marker_time(slots + 6) + 10_000_000.0)
+            timeout_at = marker_time(slots + 6) + 10_000_000.0;
+        while ($realtime < timeout_at)
+            #(timeout_at - $realtime);
         $display("FAIL time-out at %0t ps", $time);
         $fdisplay(result_file, "time-out");
         $fdisplay(result_file, "fail 1");

@@ -73,7 +73,7 @@ def cached_build(folder, inputs, command):
 
 def verilator_build(variant):
     folder = BUILD / variant
-    jobs = max(2, (os.cpu_count() or 4) // 2)
+    jobs = int(os.environ.get("VERILATOR_JOBS", max(2, (os.cpu_count() or 4) // 2)))
     rtl = sorted((ROOT / "rtl").glob("*"))
     command = [
         "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
