@@ -525,8 +525,17 @@ module avarua_tb;
         .sram_bw_n     (sram_bw_n)
     );
 
+    // The part sees sram_clk after the clock-to-pad and trace delay of the
+    // board, which the read capture at edge i + 3 relies on.
+    localparam real SRAM_CLOCK_DELAY = 4000.0;
+
+    reg sram_clk_at_part = 1'b0;
+
+    always @(sram_clk)
+        sram_clk_at_part <= #(SRAM_CLOCK_DELAY) sram_clk;
+
     sram_model u_sram (
-        .clk      (sram_clk),
+        .clk      (sram_clk_at_part),
         .address  (sram_addr),
         .dq       (sram_dq),
         .ce_n     (sram_ce_n),
@@ -1426,6 +1435,80 @@ module avarua_tb;
         end
     endtask
 
+    // A core reset during a capture abandons the event: its header never
+    // becomes valid and the write pointer is kept. Capture then resumes.
+    task automatic core_reset_during_capture;
+        integer    index;
+        integer    back;
+        integer    found;
+        reg [31:0] status_value;
+        reg [9:0]  pointer_before;
+        reg [35:0] header;
+        begin
+            index = event_index($realtime) + 8;
+            while (slot_number(index) % SPY_EVERY != 0)
+                index = index + 1;
+            // The event of slot index - 8 is complete 3 us before the marker
+            wait_until(marker_time(index) - 3_000_000.0 + ADDRESS_BIT_PS - SPI_EFFECT_PS);
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            pointer_before = status_value[25:16];
+
+            // The capture of slot index runs from c = 9 to 252
+            wait_until(marker_time(index) + 2_500_000.0 - SPI_EFFECT_PS);
+            spi_write(ADDRESS_CONTROL, 32'h0000_0001);
+            spi_write(ADDRESS_CONTROL, 32'h0000_0000);
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (status_value[25:16] == pointer_before)
+                passed = passed + 1;
+            else
+                fail($sformatf("write pointer %0d after a core reset during a capture, %0d before",
+                               status_value[25:16], pointer_before));
+
+            // Two more captures, then freeze and look for the abandoned slot
+            wait_until(marker_time(index + 3 * SPY_EVERY) + 1_000_000.0);
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0003);
+            spi_read(ADDRESS_SPY_STATUS, status_value);
+            while (!status_value[0])
+                spi_read(ADDRESS_SPY_STATUS, status_value);
+            if (status_value[25:16] - pointer_before >= 2 && status_value[25:16] - pointer_before <= 3)
+                passed = passed + 1;
+            else
+                fail($sformatf("write pointer moved from %0d to %0d over three capture slots after a core reset",
+                               pointer_before, status_value[25:16]));
+            found = 0;
+            for (back = -1; back <= 3; back = back + 1) begin
+                sram_read_word({pointer_before + back[9:0], 9'h0}, header);
+                if (header[35:28] == HEADER_MARKER && header[27:20] == slot_number(index))
+                    found = found + 1;
+            end
+            if (found == 0)
+                passed = passed + 1;
+            else
+                fail($sformatf("event of slot %0d valid after a core reset abandoned it",
+                               slot_number(index)));
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0001);
+        end
+    endtask
+
+    // One marker in mid-slot: it and the next regular marker are both out
+    // of phase, so PHASE_ERRORS counts two.
+    task automatic phase_error_check;
+        integer    index;
+        reg [31:0] value;
+        begin
+            spi_write(15'h001a, 32'h0);
+            index = event_index($realtime) + 2;
+            wait_until(tick_time(MARKER_TICK + 36 * (index + 2) + 18) + MARKER_DELAY + 1000.0);
+            slot_marker = 1'b1;
+            wait_until(marker_time(index + 4) + ADDRESS_BIT_PS - SPI_EFFECT_PS);
+            spi_read(15'h001a, value);
+            if (value == 2)
+                passed = passed + 1;
+            else
+                fail($sformatf("PHASE_ERRORS %0d after one marker in mid-slot, expected 2", value));
+        end
+    endtask
+
     // -------------------------------------------------------------------------
     // Registers after a chip reset
     // -------------------------------------------------------------------------
@@ -1592,7 +1675,10 @@ module avarua_tb;
         if (spy_check) begin
             extend_run($realtime + 40_000_000_000.0);
             spy_readout;
+            core_reset_during_capture;
         end
+        if (counter_check)
+            phase_error_check;
         if (register_check) begin
             extend_run($realtime + 3_000_000_000.0);
             register_checks;

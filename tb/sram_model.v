@@ -25,8 +25,9 @@ module sram_model #(
     // Command pipeline
     // -------------------------------------------------------------------------
 
-    // A command sampled at edge n moves its data at edge n + 2, a read onto the
-    // bus after that edge and a write from the bus at that edge. ADV/LD high
+    // A command sampled at edge n takes its write data at edge n + 2 and drives
+    // its read data after edge n + 1 until just after edge n + 2, so reads and
+    // writes use the same bus cycle (late write, no turnaround). ADV/LD high
     // continues the previous command at the next address (linear, 2-bit wrap).
     // Byte write enables are taken with the command.
     localparam [1:0] IDLE = 2'd0, READ = 2'd1, WRITE = 2'd2;
@@ -87,7 +88,7 @@ module sram_model #(
             $display("%t %m: CKE# unknown", $realtime);
         end else if (!cke_n) begin
 
-            // Data phase of the command two edges back
+            // Write data of the command two edges back
             if (stage_operation[1] == WRITE) begin
                 merged = memory[stage_address[1]];
                 for (lane = 0; lane < 4; lane = lane + 1)
@@ -100,12 +101,12 @@ module sram_model #(
                 memory[stage_address[1]] = merged;
                 writes = writes + 1;
             end
-            // Between the output hold and the clock-to-output time the bus
-            // carries X, so a capture outside the valid window shows in a
-            // four-state run.
-            output_valid = (stage_operation[1] == READ);
+            // Read data of the command one edge back. Between the output hold
+            // and the clock-to-output time the bus carries X, so a capture
+            // outside the valid window shows in a four-state run.
+            output_valid = (stage_operation[0] == READ);
             if (output_valid) begin
-                output_data = memory[stage_address[1]];
+                output_data = memory[stage_address[0]];
                 reads       = reads + 1;
                 bus_value  <= #(OUTPUT_HOLD_PS) 36'hx;
                 bus_value  <= #(CLOCK_TO_OUTPUT_PS) output_data;

@@ -95,18 +95,17 @@ module selftest_sram;
         check(u_sram.peek(19'h00011) == {9'h1ff, 9'h000, 9'h1ff, 9'h000}, "byte write of lanes 0 and 2");
 
         // Read latency: a command sampled at edge k drives the bus from 3 ns
-        // after edge k + 2 to 1.3 ns after edge k + 3
+        // after edge k + 1 to 1.3 ns after edge k + 2
         command(1'b0, 19'h00010, 4'h0);
         deselect;
         @(posedge clk);
-        @(posedge clk);
         #2500;
-        check(dq !== 36'h1_2345_6789, "read data not yet valid 2.5 ns after edge k + 2");
+        check(dq !== 36'h1_2345_6789, "read data not yet valid 2.5 ns after edge k + 1");
         #1000;
-        check(dq === 36'h1_2345_6789, "read data valid 3.5 ns after edge k + 2");
+        check(dq === 36'h1_2345_6789, "read data valid 3.5 ns after edge k + 1");
         @(posedge clk);
         #1000;
-        check(dq === 36'h1_2345_6789, "read data held 1 ns after edge k + 3");
+        check(dq === 36'h1_2345_6789, "read data held 1 ns after edge k + 2");
         #1000;
         check(dq === 36'hz, "bus released after the hold time");
 
@@ -119,9 +118,8 @@ module selftest_sram;
         #1000 adv_ld_n = 1'b1;
         @(posedge clk);
         @(posedge clk);
-        #1000 adv_ld_n = 1'b0; ce_n = 1'b1;
-        @(posedge clk);
         #500 check(dq === 36'ha, "burst word 0");
+        #500 adv_ld_n = 1'b0; ce_n = 1'b1;
         @(posedge clk);
         #500 check(dq === 36'hb, "burst word 1");
         @(posedge clk);
@@ -134,10 +132,9 @@ module selftest_sram;
         repeat (3) @(posedge clk);
         #1000 cke_n = 1'b0;
         @(posedge clk);
+        #500 check(dq !== 36'hb, "no data one edge after the command while frozen");
         @(posedge clk);
-        #500 check(dq !== 36'hb, "no data two edges after the command while frozen");
-        @(posedge clk);
-        #500 check(dq === 36'hb, "data three enabled edges after the command");
+        #500 check(dq === 36'hb, "data two enabled edges after the command");
 
         // OE high releases the bus
         command(1'b0, 19'h00022, 4'h0);
