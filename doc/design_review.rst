@@ -53,7 +53,7 @@ specification.
      - minor
      - The capture buffer is wide enough for six 48-bit words a position
        (interface document, spy).
-     - open (spy capture compare)
+     - tb case ``spy_full`` (``long``)
    * - R4
      - A late frame stayed in its FIFO and a one-sided FIFO reset left stale
        RAM readable.
@@ -132,7 +132,7 @@ specification.
      - major
      - Freeze request, frozen status and a readable write pointer; the
        controller reads only while frozen (interface document, spy).
-     - open (spy freeze test)
+     - tb cases ``spy_light``, ``spy_full``
    * - R15
      - The plan gave sweep and readout 32 cycles together, while one read
        port a column cannot read the stub lists of 32 records in that time.
@@ -200,7 +200,9 @@ R1       model assertion holds in every case; ``radius_limits`` passes in A
          and B
 R2       ``full_record`` passes in A and B (B's lists hold seven entries, so
          its record carries seven indices)
-R3       open
+R3       ``spy_full`` passes in A and B: every word of the two full captured
+         slots (204 stubs, 32 records) and of three lighter ones equals the
+         model's
 R4       ``late_frame``, ``core_reset`` and ``link_reset`` pass in A and B
 R5       the four core phases pass in A and B
 R6       ``core_reset`` and ``reference_loss`` pass in A and B
@@ -214,8 +216,9 @@ R10      the latency check passes in every case: 100 ticks
 R11      model test and ``engine_boundary`` pass in A and B
 R12      ``core_reset`` passes in A and B
 R13      model capacity rule; ``engine_overload`` passes in A and B
-R14      open (freeze, frozen status and write pointer are built; no
-         top-level test)
+R14      ``spy_light`` and ``spy_full`` pass in A and B: a freeze during a
+         capture completes the event first, ``frozen`` follows within 7.2 us
+         and the write pointer holds
 R15      model walker tests; ``over_32`` passes in A and B
 R16      ``full_zordered`` passes in A and B
 R17      ``full_list`` passes in A and B

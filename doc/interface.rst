@@ -258,8 +258,9 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 30 counters in order, one counter a core cycle, so it
-ends 32 core cycles after its start. Counts wait for a pass as follows:
+and writes back all 30 counters in address order, from ``SLOTS_PROCESSED`` to
+``LINK_INCOMPLETE`` of link 5, one counter a core cycle, so it ends 32 core
+cycles after its start. Counts wait for a pass as follows:
 
 * the counts of an end entry are taken by the next pass. A second end entry
   written before that pass starts replaces the first, which the merger never
@@ -555,7 +556,9 @@ write of ``SRAM_ADDRESS`` with a read pending     the pending read completes but
 soft reset of a domain                            the domain's ports accept no transfer until the
                                                   bit is written 0 and its reset is released
 SRAM domain in reset                              reads stay pending (``valid`` = 0) until release;
-                                                  the event being written is lost
+                                                  the event being written is lost, and so is
+                                                  every event whose capture starts before the
+                                                  release
 core domain in reset                              no capture; an event being written is abandoned
                                                   without its header, the write pointer is kept
 first cycle after any reset                       every port is idle and accepts a transfer; the

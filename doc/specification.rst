@@ -749,8 +749,9 @@ A reset of one domain alone has the following effects on the others.
   whose ``c`` = 0 falls after it. Registers keep their values.
 * Transmit: the serializers output idle words; the slot timing unit keeps
   running, so frames resume at the next slot boundary after release.
-* SRAM: the spy event being written is lost; its header is written last, so it
-  never appears valid. SPI reads of the SRAM return the busy status until the
+* SRAM: the spy event being written is lost, and so is every event whose
+  capture starts before the release. Its header is written last, so it never
+  appears valid. SPI reads of the SRAM stay pending (``valid`` = 0) until the
   release.
 
 10.3 Link Faults

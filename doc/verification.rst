@@ -33,6 +33,7 @@ Output capture (x2)       deserializer on the forwarded clock, frame search by S
 Frame checker             expect flags 0 to 4, field-level mismatch report
 Latency checker           first stub word in to output header out
 Unknown-value monitor     X or Z on any control output after reset
+Spy and register checker  spy readout, register map, counters (section 3.5)
 ========================  ===========================================================
 
 2. Stimulus
@@ -148,6 +149,83 @@ command it accepts. Protocol errors that the SRAM model counts after this
 time fail the run. Only the Icarus run can show unknown values, because
 Verilator has two states.
 
+3.5 Spy, Registers and Counters
+-------------------------------
+
+These checks run only when their plusarg is given, and ``model/run_model.py``
+writes their expectations into every case folder. ``expect_spy.txt`` holds
+each written word of every captured slot of flag 0 (section 4.2 of the
+interface datasheet), and ``expect_counts.hex`` holds the increment of each
+of the 30 counters by slot, or ``fff`` where the model cannot say (warm-up
+and flags 1 to 3). Slots after the case carry no header on any link, so the
+testbench takes every link as incomplete there. The checks are listed in the
+following table.
+
+======================  ==========================================================
+Plusarg                 Check
+======================  ==========================================================
+``+spy_check``          SRAM read during a capture, freeze during the last
+                        captured slot, readout of every expected event
+``+sram_reset_check``   with ``+spy_check``, an SRAM soft reset with a read
+                        pending instead of the read during a capture
+``+counter_check``      counters against the model, clear swept across a pass
+``+register_check``     chip reset, reset values, unlisted addresses, write
+                        and read back of every writable field
+======================  ==========================================================
+
+For the spy check the testbench writes ``SRAM_ADDRESS`` twice while the first
+expected event is written (1.9 us and 6.85 us after its marker) and polls
+``SRAM_DATA_HIGH``. The read must be valid by the first access sampled more
+than 5.33 us after the second request, and it must return the word at the
+second address, which differs from the first. It then sets
+``SPY_CONTROL.freeze`` 1 us after the marker of the last expected event. The
+next ``SPY_STATUS`` read must show ``busy`` without ``frozen``, and
+``frozen`` must be set by the first read sampled 7.2 us after the request.
+Two capture slots later the write pointer must not have moved. After the
+frames are checked, the event blocks are found by their headers below the
+write pointer and every predicted word is read with ``auto_increment``, the
+high half first. The block at the write pointer must not hold the next
+captured slot, and clearing ``freeze`` must clear ``frozen`` at once.
+Capture then resumes, and a core reset is held for one transaction from
+2.5 us after the marker of a later captured slot. Three capture slots later
+the spy is frozen again. No block may hold a valid event of the reset slot,
+and the next event must be in the block after the event of eight slots
+before it, which shows that the write pointer was kept.
+
+With ``+sram_reset_check`` the SRAM domain is held in reset from 3 us after
+the marker of the second expected event for about 15 us. A read requested
+during the reset must stay invalid and must complete after the release, and
+every event whose capture overlaps the reset must be missing from the SRAM.
+
+A counter is compared with the sum of the increments of the slots whose
+pass falls between its clear and the read. The pass of slot index s is taken
+to read counter k from 194 + k to 236 + k core cycles after the marker of s,
+which allows for the core phase and for a pass of event counts running
+first. ``SPY_EVENTS`` counts a captured slot from 3 to 8 us after its marker.
+A slot whose window holds the clear or the read may count or not, and a
+window that holds a slot of unknown counts fails. ``CLEAR_COUNTERS`` is
+written 2.85 us after the marker of the first data slot, and all 30 counters
+are read after the last one. The spy is then disabled to keep passes of
+event counts out of the way, and ``CLEAR_COUNTERS`` is written at eight
+points from 188 to 230 core cycles after the marker of one slot, around the
+pass of its end entry. ``SLOTS_PROCESSED`` is read between two passes of the
+counter, and so is ``LINK_INCOMPLETE`` of link 5. The sweep must show the
+slot kept at one point and lost at another, and at one point lost in
+``SLOTS_PROCESSED`` but kept in ``LINK_INCOMPLETE`` of link 5, which the pass
+reads 29 cycles later. Last, ``PHASE_ERRORS`` is cleared and one marker
+is sent in the middle of a slot. It and the next regular marker are both out
+of phase, so the counter must read 2.
+
+The register check pulses ``reset_n`` after the frames are checked. The
+counters are read first and must be zero, except ``NOT_READY_0`` and
+``NOT_READY_1``, which count one not-ready frame a slot from the release.
+Every other register must hold its reset value, or zero in its unused bits
+where the datasheet gives none. Fourteen unlisted addresses must read zero,
+among them 0x0080, 0x4000 and 0x7FFF, and writes to 0x0082 and 0x4002 must
+leave ``THRESHOLD`` alone. Each writable register is written with all ones
+and with zero and read back, read-only registers must ignore writes, and a
+write to a counter and ``CLEAR_COUNTERS`` must clear it.
+
 4. Primitive Models
 ===================
 
@@ -199,13 +277,17 @@ plusarg ``+pll_phase=p`` (default 0). For PLL UR this selects one of the four
 phases of the core clock to the bunch clock. A testbench can also set the
 variable ``lock_phase`` of one PLL instance before its input starts.
 
-The SRAM model is a 512K x 36 pipelined synchronous SRAM. A command sampled
-at a rising edge moves its data two edges later (write data taken at that
-edge, read data driven from 3.0 ns after it until 1.3 ns after the next
-edge, X in between). ADV/LD high continues a burst at the next address with a
-2-bit wrap, CKE high freezes the pipeline and byte write enables are taken
-with the command. The model counts unknown control inputs and bus contention,
-and the testbench fails when the count is not zero.
+The SRAM model is a 512K x 36 pipelined synchronous SRAM with late write. A
+command sampled at a rising edge takes its write data two edges later, and
+drives its read data from 3.0 ns after the next edge until 1.3 ns after the
+one after it (X in between), so a read and a write use the same bus cycle, as
+the timing budget of the interface datasheet assumes. ADV/LD high continues a
+burst at the next address with a 2-bit wrap, CKE high freezes the pipeline and
+byte write enables are taken with the command. The model counts unknown
+control inputs and bus contention, and the testbench fails when the count is
+not zero. The model is clocked by ``sram_clk`` delayed by 4 ns, which stands
+for the clock-to-pad and trace delay. The read capture at edge i + 3 then
+falls 0.31 ns before the end of the read data.
 
 The following details could not be checked against the vendor text and are
 assumptions of the models: the IDDRX2F output latency of one SCLK cycle, the
@@ -242,16 +324,26 @@ Case                 Set    Checks                                              
 ``engine_boundary``  long   track across an engine boundary                      R11
 core phases          long   ``single_track`` with ``+pll_phase`` 0 to 3          R5
 Icarus               long   ``smoke`` in four states, no unknown output          none
+``spy_light``        CI     ``+spy_check``, six events of one track each         R14
+SRAM reset           CI     ``spy_light`` in A with ``+sram_reset_check``        R14
+``counters``         CI     ``+counter_check``, every drop cause, CRC errors,    R19
+                            type 5 header, clear swept across a pass
+registers            CI     ``single_track`` with ``+register_check``            none
+``spy_full``         long   ``+spy_check``, full occupancy and 32 records in     R3, R14
+                            slots 24 and 56
 ===================  =====  ===================================================  ==============
 
-Findings R3 (spy capture) and R14 (spy freeze) are not covered, because the
-testbench does not yet read the SRAM through the register window. The
-latency check of section 3.3 covers R10 and R18 in every case.
+The spy, counter and register runs are in ``tests/test_spy_registers.py``.
+The latency check of section 3.3 covers R10 and R18 in every case.
 
 Every check was seen to fail on a bad input. ``tests/test_top.py`` keeps
 three such runs in the CI set: a changed word 33 in ``expect_words.hex``, a
 latency of 99 ticks in ``expect_latency.txt`` and a case folder without
 ``case.txt``.
+``tests/test_spy_registers.py`` adds four: one bit flipped in the first
+stub word of ``expect_spy.txt``, one range drop added in
+``expect_counts.hex``, a ``THRESHOLD`` reset value of 6 given by
+``+threshold_reset=6``, and a folder without ``expect_spy.txt``.
 
 6. Running
 ==========
@@ -267,6 +359,7 @@ Command                                                Runs
 ``make tb-test``                                       CI cases, negative checks, self-tests
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
+``python3 -m pytest tests/test_spy_registers.py``      spy, counter and register runs, CI set
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 =====================================================  ==========================================
 

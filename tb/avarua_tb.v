@@ -923,6 +923,8 @@ module avarua_tb;
     // -------------------------------------------------------------------------
 
     integer    spy_events = 0;
+    real       lost_from  = 1.0e30;
+    real       lost_until = 0.0;
     integer    spy_event_index [0:MAX_EVENTS-1];
     integer    spy_event_slot  [0:MAX_EVENTS-1];
     integer    spy_event_block [0:MAX_EVENTS-1];
@@ -1116,9 +1118,6 @@ module avarua_tb;
 
     // SRAM soft reset over the end of an event, with a read pending through it.
     // Every event whose capture overlaps the reset is lost.
-    real lost_from  = 1.0e30;
-    real lost_until = 0.0;
-
     task automatic sram_reset_during_event(input integer event_number);
         reg [31:0] high;
         real       at;
@@ -1436,56 +1435,60 @@ module avarua_tb;
     endtask
 
     // A core reset during a capture abandons the event: its header never
-    // becomes valid and the write pointer is kept. Capture then resumes.
+    // becomes valid, and the write pointer is kept, so the next event goes
+    // into the block the abandoned one had. Capture then resumes.
     task automatic core_reset_during_capture;
         integer    index;
         integer    back;
-        integer    found;
+        integer    block_before;
+        integer    block_after;
+        integer    slot_after;
+        integer    abandoned;
+        integer    distance;
         reg [31:0] status_value;
-        reg [9:0]  pointer_before;
+        reg [9:0]  block;
         reg [35:0] header;
         begin
             index = event_index($realtime) + 8;
             while (slot_number(index) % SPY_EVERY != 0)
                 index = index + 1;
-            // The event of slot index - 8 is complete 3 us before the marker
-            wait_until(marker_time(index) - 3_000_000.0 + ADDRESS_BIT_PS - SPI_EFFECT_PS);
-            spi_read(ADDRESS_SPY_STATUS, status_value);
-            pointer_before = status_value[25:16];
 
             // The capture of slot index runs from c = 9 to 252
             wait_until(marker_time(index) + 2_500_000.0 - SPI_EFFECT_PS);
             spi_write(ADDRESS_CONTROL, 32'h0000_0001);
             spi_write(ADDRESS_CONTROL, 32'h0000_0000);
-            spi_read(ADDRESS_SPY_STATUS, status_value);
-            if (status_value[25:16] == pointer_before)
-                passed = passed + 1;
-            else
-                fail($sformatf("write pointer %0d after a core reset during a capture, %0d before",
-                               status_value[25:16], pointer_before));
 
-            // Two more captures, then freeze and look for the abandoned slot
+            // Three capture slots later, freeze and read the headers back
             wait_until(marker_time(index + 3 * SPY_EVERY) + 1_000_000.0);
             spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0003);
             spi_read(ADDRESS_SPY_STATUS, status_value);
             while (!status_value[0])
                 spi_read(ADDRESS_SPY_STATUS, status_value);
-            if (status_value[25:16] - pointer_before >= 2 && status_value[25:16] - pointer_before <= 3)
-                passed = passed + 1;
-            else
-                fail($sformatf("write pointer moved from %0d to %0d over three capture slots after a core reset",
-                               pointer_before, status_value[25:16]));
-            found = 0;
-            for (back = -1; back <= 3; back = back + 1) begin
-                sram_read_word({pointer_before + back[9:0], 9'h0}, header);
-                if (header[35:28] == HEADER_MARKER && header[27:20] == slot_number(index))
-                    found = found + 1;
+            block_before = -1;
+            block_after  = -1;
+            slot_after   = 256;
+            abandoned    = 0;
+            for (back = 1; back <= 4; back = back + 1) begin
+                block = status_value[25:16] - back[9:0];
+                sram_read_word({block, 9'h0}, header);
+                distance = (header[27:20] - slot_number(index) + 256) % 256;
+                if (header[35:28] == HEADER_MARKER) begin
+                    if (distance == 0)
+                        abandoned = abandoned + 1;
+                    else if (distance == 256 - SPY_EVERY)
+                        block_before = block;
+                    else if (distance < 128 && distance < slot_after) begin
+                        slot_after  = distance;
+                        block_after = block;
+                    end
+                end
             end
-            if (found == 0)
+            if (abandoned == 0 && block_before >= 0 && block_after == (block_before + 1) % 1024)
                 passed = passed + 1;
             else
-                fail($sformatf("event of slot %0d valid after a core reset abandoned it",
-                               slot_number(index)));
+                fail($sformatf("core reset during the capture of slot %0d: %0d valid events of it, slot %0d in block %0d, next event in block %0d",
+                               slot_number(index), abandoned, slot_number(index - SPY_EVERY),
+                               block_before, block_after));
             spi_write(ADDRESS_SPY_CONTROL, 32'h0000_0001);
         end
     endtask
