@@ -178,6 +178,9 @@ Bits     Field               Access  Function
 [31]     ``CLEAR_COUNTERS``  W       1 clears every RC register; reads 0
 =======  ==================  ======  ===========================================
 
+A write with ``CLEAR_COUNTERS`` set also writes the reset bits, so it must
+repeat the bit of every reset that is to stay asserted.
+
 The configuration registers are listed in the following table. A change
 takes effect in the core cycle after the write. ``THRESHOLD`` and
 ``ENGINE_ENABLE`` are read by the engines once a slot at the sweep, so a

@@ -16,6 +16,7 @@ The package `avarua` is split by unit as the following table shows.
 | `model.py`    | `process_slot`, event timing and expect flags of a case               | 8.3, 10       |
 | `tracks.py`   | stubs of a track from pT, charge, phi0, z0 and eta                    | 6.1           |
 | `exchange.py` | case folder files shared with the testbench                           |               |
+| `spy.py`      | spy SRAM words of a captured slot, counter increments of a slot      | interface 3.3, 4.2 |
 
 The model raises an error instead of guessing. It checks the two-row bound for every stub and column and `ehi - elo <= 1` for every stub, and it refuses stimulus whose outcome depends on the core phase (a header 2 to 7 ticks late, a header of a later slot, stubs on a link under reset).
 
@@ -69,6 +70,9 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `reference_loss`  | 18         | reference lost over three slots, first long marker six slots after the return, so the slot number is valid only then |
 | `engine_boundary` | 3          | z0 = +5 cm, dz/dr = -0.08 across z = 0, then its mirror image               |
 | `smoke`           | 3          | tracks, noise and one wrong CRC                                             |
+| `spy_light`       | 41         | one track a slot, captured slot numbers 24 to 64                            |
+| `spy_full`        | 33         | 34 stubs on every link and 32 records in slots 24 and 56, one track a slot between |
+| `counters`        | 12         | range and eta drops, overflow, capacity drops, list drops, CRC errors on links 1 and 3, a type 5 header on link 5 |
 
 Stubs are computed by `tracks.py` from the track parameters. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
 
@@ -92,5 +96,7 @@ The flags follow from the events and the control words. Times are taken from the
 * A receiver reset of link l from s0 to s1 masks link l (flag 4) from s0 - 1 to s1 + 24. A dead link (control mode 2) from d0 up to d1 is masked from d0 - 1 to d1 + 24. The link must carry empty frames in these slots, and the model checks that.
 * A reference loss from s0 to s1 gives flag 3 from s0 - 3 to s1 + 2, because frames in flight are cut when the outputs are held. Slot s1 + 3 gets flag 2, and later slots are not ready until the first long marker after the return, as at start.
 * A link late by 8 ticks or more (control mode 3) is incomplete in that slot and rejoins in the next one. A late link must leave room for its trailer, so it carries at most 34 - LATE stubs.
+
+`expect_spy.txt` gives, for every captured slot of flag 0 after the warm-up, a line `event <index> <slot> <words>` followed by one line `<offset> <word>` (three and nine hex digits) for each SRAM word that the spy writes for the slot. `expect_counts.hex` holds the increment of each of the 30 counters by slot, in register address order, three hex digits each, with `fff` throughout a slot whose counts the model does not know (warm-up and flags 1 to 3). `SPY_EVENTS` is written as 0, because the testbench derives it from the capture rule, and the not-ready and phase error counts are 0 in every slot of flag 0 or 4.
 
 `expect_latency.txt` holds `latency_ticks 100`. `expect_summary.txt` lists every slot with its candidates, records, overflow, drops by cause, incomplete and CRC error masks and the stubs taken by each engine, followed by the records and totals of the case.
