@@ -193,9 +193,11 @@ and the next event must be in the block after the event of eight slots
 before it, which shows that the write pointer was kept.
 
 With ``+sram_reset_check`` the SRAM domain is held in reset from 3 us after
-the marker of the second expected event for about 15 us. A read requested
-during the reset must stay invalid and must complete after the release, and
-every event whose capture overlaps the reset must be missing from the SRAM.
+the marker of the second expected event for about 15 us. Two addresses are
+written during the reset, so the first read is still pending when the second
+is requested. The read must stay invalid during the reset and complete after
+the release with the word of the second address, and every event whose
+capture overlaps the reset must be missing from the SRAM.
 
 A counter is compared with the sum of the increments of the slots whose
 pass falls between its clear and the read. The pass of slot index s is taken
@@ -324,7 +326,7 @@ Case                 Set    Checks                                              
 ``engine_boundary``  long   track across an engine boundary                      R11
 core phases          long   ``single_track`` with ``+pll_phase`` 0 to 3          R5
 Icarus               long   ``smoke`` in four states, no unknown output          none
-``spy_light``        CI     ``+spy_check``, six events of one track each         R14
+``spy_light``        CI     ``+spy_check``, seven events of one track each       R14
 SRAM reset           CI     ``spy_light`` in A with ``+sram_reset_check``        R14
 ``counters``         CI     ``+counter_check``, every drop cause, CRC errors,    R19
                             type 5 header, clear swept across a pass
@@ -363,9 +365,11 @@ Command                                                Runs
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 =====================================================  ==========================================
 
-The simulation must run from the repository root, because the RTL loads
-``rtl/eta_reciprocal.hex`` by a relative path. ``python3 model/compare.py
-<folder>`` prints a word-level diff of the captured frames.
+The environment variable ``VERILATOR_JOBS`` sets the jobs of a Verilator
+build (default half the cores). The simulation must run from the repository
+root, because the RTL loads ``rtl/eta_reciprocal.hex`` by a relative path.
+``python3 model/compare.py <folder>`` prints a word-level diff of the
+captured frames.
 
 7. Results
 ==========
@@ -405,6 +409,39 @@ core phases 0 to 3       26      0       pass   long set, each phase
 ``bad_expectation``      21      1       n/a    must fail, and does
 ``bad_latency``          12      10      n/a    must fail, and does
 =======================  ======  ======  =====  ======================================
+
+The spy, counter and register runs of ``tests/test_spy_registers.py`` are
+given in the following table, from commit 688b85d with the RTL of commit
+e8237dd. ``VERILATOR_JOBS=3 make tb-test JOBS=3`` passed all 55 tests of the
+CI set in 11 min 28 s (3 workers, both Verilator builds included), and
+``make tb-long JOBS=3`` passed all 19 in 7 min 10 s (builds reused). The short
+spy run simulates 2 ms in about 90 s, and the full one 11 ms in about 8 to 10
+minutes, most of it the SPI readout of 1,024 words in two transactions each.
+
+=======================  ======  ======  =====  ======================================
+Run                      Passed  Failed  B      Note
+=======================  ======  ======  =====  ======================================
+``spy_light``            220     0       pass   seven events compared
+SRAM reset               222     0       n/a    three events lost, as stated
+``counters``             106     0       pass   clear split in one pass at 196 to 220
+registers                124     0       pass
+``spy_full``             154     0       pass   long set
+``bad_spy_word``         219     1       n/a    must fail, and does
+``bad_counter``          105     1       n/a    must fail, and does
+``bad_reset_value``      122     2       n/a    must fail, and does
+``missing_spy``          n/a     n/a     n/a    stops on the missing file, as it must
+=======================  ======  ======  =====  ======================================
+
+The following outcomes of the interface datasheet are not checked at the
+pins. The order of an SPI read against a register update is covered only
+through the windows of the counter check. That the spy writer goes ahead of
+a read shows only through the 5.33 us bound, because the read during the
+full capture was valid at the first poll. Disabling the spy during a capture,
+the restart of capture after ``freeze`` is cleared (other than through the
+core-reset check) and ``PHASE_ERRORS`` beyond one marker in mid-slot are not
+checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
+``CLOCK_STATUS`` flags have no stated reset value, so only their unused bits
+are checked after reset.
 
 The four-state run passes since the core slot phase starts at its
 configuration value (commit 9378dbb). Before that fix an unknown phase at the

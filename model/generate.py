@@ -629,8 +629,8 @@ def spy_case(b, slots, full_numbers):
 
 
 def case_spy_light(b, slots):
-    b.comments.append("# one track a slot, six spy events")
-    return spy_case(b, slots or 41, ())
+    b.comments.append("# one track a slot, seven spy events")
+    return spy_case(b, slots or 49, ())
 
 
 def case_spy_full(b, slots):

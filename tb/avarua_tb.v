@@ -1126,7 +1126,10 @@ module avarua_tb;
             wait_until(at);
             spi_write(ADDRESS_CONTROL, 32'h0000_0004);
             lost_from = effect_time() - FREEZE_BOUND_PS;
+
+            // The first read is still pending when the second address comes
             spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0000);
+            spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0001);
             spi_read(ADDRESS_SRAM_DATA_HIGH, high);
             if (high[31])
                 fail("SRAM read window valid while the SRAM domain is in reset");
@@ -1219,7 +1222,8 @@ module avarua_tb;
             // The read issued during the capture returned the second address
             sram_read_word(19'h00000, first_word);
             sram_read_word(19'h00001, second_word);
-            if (sram_reset_check ? window_value[35:32] == first_word[35:32]
+            if (sram_reset_check ? window_value[35:32] == second_word[35:32] &&
+                                   first_word[35:32] != second_word[35:32]
                                  : window_value == second_word && first_word != second_word)
                 passed = passed + 1;
             else

@@ -30,7 +30,7 @@ maps).
 | `make lint` | Verilator lint of the whole design in both variants (`tests/test_lint.py`) |
 | `make model-test` | hand-worked model cases (`tests/model`) |
 | `make tb-test` | top-level testbench on the short cases in both variants |
-| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run |
+| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
 | `make pnr VARIANT=A SEED=1` | full-size place and route of one variant and seed |
@@ -60,8 +60,8 @@ The following table gives what is met and what is open.
 | Bit-exact model and stimulus generator, both variants | done | 18 cases each; `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
-| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
+| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7. With the spy, counter and register runs (commit 688b85d): 55 passed |
+| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run); with the spy readout at full occupancy in A and B (commit 688b85d): 19 passed |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
 | Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
@@ -91,9 +91,11 @@ weakness, each with its reason.
    TRELLIS_DPR16X4 bins, and the requirements' estimate of 375 a column is
    not reached. A narrower column-to-walker gather was built and tested but
    not taken, because it costs about 2,100 sites (run record).
-4. The spy SRAM contents are not compared with the model in the top-level
-   testbench, so the spy capture (review R3) and the freeze rule (R14) have
-   no top-level test; the spy unit passed its own scratch simulations only.
+4. Some outcomes of the interface datasheet are checked only indirectly or
+   not at all: the order of an SPI read against a register update, the spy
+   writer going ahead of a read (seen only through the 5.33 us bound),
+   disabling the spy during a capture, and phase errors other than one
+   marker in mid-slot (`doc/verification.rst` section 7).
 5. Release items not done: the four-seed timing sign-off, hold figures from
    a routed design, 90 % line coverage, the smoke test on the synthesized
    netlist, the routed-delay check of every clock crossing, the planted-bug

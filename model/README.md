@@ -70,7 +70,7 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `reference_loss`  | 18         | reference lost over three slots, first long marker six slots after the return, so the slot number is valid only then |
 | `engine_boundary` | 3          | z0 = +5 cm, dz/dr = -0.08 across z = 0, then its mirror image               |
 | `smoke`           | 3          | tracks, noise and one wrong CRC                                             |
-| `spy_light`       | 41         | one track a slot, captured slot numbers 24 to 64                            |
+| `spy_light`       | 49         | one track a slot, captured slot numbers 24 to 72                            |
 | `spy_full`        | 33         | 34 stubs on every link and 32 records in slots 24 and 56, one track a slot between |
 | `counters`        | 12         | range and eta drops, overflow, capacity drops, list drops, CRC errors on links 1 and 3, a type 5 header on link 5 |
 
