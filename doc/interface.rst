@@ -318,7 +318,8 @@ previous event has been written. It takes the stub words of the accepted
 frames from the router's spy stream (specification section 12.3) and the
 records, start entry and end entry of the slot from the merger's frame
 buffer writes. An event is therefore one slot as the track finder saw it and
-as it was sent.
+as it was sent. No slot is captured while ``core_slot_valid`` is low, so
+after a reset capture starts with the first long marker.
 
 The capture buffer is two block RAMs of 144 bits (eight DP16KD in all), so a
 whole position of six 48-bit words is written in one core cycle. Row p holds

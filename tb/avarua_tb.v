@@ -859,24 +859,24 @@ module avarua_tb;
     localparam [14:0] ADDRESS_SRAM_DATA_LOW  = 15'h000b;
     localparam [14:0] ADDRESS_SRAM_DATA_HIGH = 15'h000c;
 
-    localparam real    CORE_PS       = 1.0e6 / 70.14;
-    localparam real    ADDRESS_BIT_PS = 32.0 * 2.0 * SPI_HALF_PS;
-    localparam real    READ_BOUND_PS = 5330000.0;
-    localparam real    FREEZE_BOUND_PS = 7200000.0;
-    localparam integer COUNTERS      = 30;
-    localparam integer MAX_EVENTS    = 8;
-    localparam integer EVENT_WORDS   = 512;
-    localparam integer SPY_EVERY     = 8;
-    localparam [7:0]   HEADER_MARKER = 8'ha5;
+    localparam real    CORE_PS         = 1.0e6 / 70.14;
+    localparam real    ADDRESS_BIT_PS  = 32.0 * 2.0 * SPI_HALF_PS;
+    localparam real    READ_BOUND_PS   = 5_330_000.0;
+    localparam real    FREEZE_BOUND_PS = 7_200_000.0;
+    localparam integer COUNTERS        = 30;
+    localparam integer MAX_EVENTS      = 8;
+    localparam integer EVENT_WORDS     = 512;
+    localparam integer SPY_EVERY       = 8;
+    localparam [7:0]   HEADER_MARKER   = 8'ha5;
 
-    reg  spy_check        = 1'b0;
-    reg  sram_reset_check = 1'b0;
-    reg  register_check   = 1'b0;
-    reg  counter_check    = 1'b0;
-    reg  extra_done       = 1'b1;
-    reg  frames_checked   = 1'b0;
+    reg     spy_check        = 1'b0;
+    reg     sram_reset_check = 1'b0;
+    reg     register_check   = 1'b0;
+    reg     counter_check    = 1'b0;
+    reg     extra_done       = 1'b1;
+    reg     frames_checked   = 1'b0;
     integer threshold_reset;
-    real timeout_at       = 0.0;
+    real    timeout_at       = 0.0;
 
     // Time of the 48th edge of the last transaction and of its last address bit
     function automatic real effect_time;
@@ -1088,7 +1088,8 @@ module avarua_tb;
     real       window_request;
     reg [9:0]  frozen_pointer;
 
-    // Two addresses in a row while the writer is busy; only the second may set valid
+    // Two addresses in a row while the writer is busy. Only the second may set
+    // valid.
     task automatic read_during_capture(input integer event_number);
         reg [31:0] high;
         reg [31:0] low;
@@ -1254,7 +1255,7 @@ module avarua_tb;
             counter_address = 15'h0022 + 15'd8 * ((counter - 12) / 3) + (counter - 12) % 3;
     endfunction
 
-    // Increment of a counter by slot index; -1 where the model cannot say.
+    // Increment of a counter by slot index, or -1 where the model cannot say.
     // Slots after the case carry no header on any link.
     function automatic integer slot_step(input integer index, input integer counter);
         begin
