@@ -173,11 +173,12 @@ Plusarg                 Check
                         and read back of every writable field
 ======================  ==========================================================
 
-For the spy check the testbench writes ``SRAM_ADDRESS`` twice while the first
-expected event is written (1.9 us and 6.85 us after its marker) and polls
-``SRAM_DATA_HIGH``. The read must be valid by the first access sampled more
-than 5.33 us after the second request, and it must return the word at the
-second address, which differs from the first. It then sets
+For the spy check the testbench writes ``SRAM_ADDRESS`` 2.5 us after the
+marker of the first expected event, while the writer stores its stubs, and
+polls ``SRAM_DATA_HIGH``. When that event is full, the first poll must find
+the read not yet valid, because the spy writer goes first. The read must be
+valid by the first access sampled more than 5.33 us after the request, and
+it must return the word that the frozen SRAM holds there. It then sets
 ``SPY_CONTROL.freeze`` 1 us after the marker of the last expected event. The
 next ``SPY_STATUS`` read must show ``busy`` without ``frozen``, and
 ``frozen`` must be set by the first read sampled 7.2 us after the request.
@@ -425,7 +426,7 @@ Run                      Passed  Failed  B      Note
 SRAM reset               222     0       n/a    three events lost, as stated
 ``counters``             106     0       pass   clear split in one pass at 196 to 220
 registers                124     0       pass
-``spy_full``             154     0       pass   long set
+``spy_full``             155     0       pass   long set, read valid at the second poll
 ``bad_spy_word``         219     1       n/a    must fail, and does
 ``bad_counter``          105     1       n/a    must fail, and does
 ``bad_reset_value``      122     2       n/a    must fail, and does
@@ -434,9 +435,7 @@ registers                124     0       pass
 
 The following outcomes of the interface datasheet are not checked at the
 pins. The order of an SPI read against a register update is covered only
-through the windows of the counter check. That the spy writer goes ahead of
-a read shows only through the 5.33 us bound, because the read during the
-full capture was valid at the first poll. Disabling the spy during a capture,
+through the windows of the counter check. Disabling the spy during a capture,
 the restart of capture after ``freeze`` is cleared (other than through the
 core-reset check) and ``PHASE_ERRORS`` beyond one marker in mid-slot are not
 checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and

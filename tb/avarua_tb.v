@@ -1088,24 +1088,39 @@ module avarua_tb;
     real       window_request;
     reg [9:0]  frozen_pointer;
 
-    // Two addresses in a row while the writer is busy. Only the second may set
-    // valid.
+    // A read requested while the writer stores the stubs of the first event.
+    // In a full event the writer goes first, so the read is not yet valid at
+    // the next access, and it must be valid within the bound.
     task automatic read_during_capture(input integer event_number);
         reg [31:0] high;
         reg [31:0] low;
         integer    polls;
+        integer    offset;
+        integer    stub_words;
         real       at;
         begin
-            at = marker_time(spy_event_index[event_number]) + 1_900_000.0 - SPI_EFFECT_PS;
+            stub_words = 0;
+            for (offset = 104; offset < EVENT_WORDS; offset = offset + 1)
+                if (spy_written[event_number * EVENT_WORDS + offset])
+                    stub_words = stub_words + 1;
+
+            at = marker_time(spy_event_index[event_number]) + 2_500_000.0 - SPI_EFFECT_PS;
             wait_until(at);
             spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0000);
-            spi_write(ADDRESS_SRAM_ADDRESS, 32'h0000_0001);
             window_request = effect_time();
             polls = 0;
             high  = 32'h0;
             while (!high[31] && polls < 4) begin
                 spi_read(ADDRESS_SRAM_DATA_HIGH, high);
                 polls = polls + 1;
+                if (polls == 1 && stub_words > 200) begin
+                    if (!high[31])
+                        passed = passed + 1;
+                    else
+                        fail($sformatf("SRAM read valid %0.2f us after its request while the stubs of slot %0d were written",
+                                       (sample_time() - window_request) / 1.0e6,
+                                       spy_event_slot[event_number]));
+                end
                 if (!high[31] && sample_time() > window_request + READ_BOUND_PS + 4.0 * CORE_PS)
                     fail($sformatf("SRAM read during capture not valid %0.2f us after the request",
                                    (sample_time() - window_request) / 1.0e6));
@@ -1220,15 +1235,15 @@ module avarua_tb;
                 fail($sformatf("block %0d holds an event of slot %0d after the freeze", frozen_pointer,
                                header[27:20]));
 
-            // The read issued during the capture returned the second address
+            // The read window returned the word at its address
             sram_read_word(19'h00000, first_word);
             sram_read_word(19'h00001, second_word);
             if (sram_reset_check ? window_value[35:32] == second_word[35:32] &&
                                    first_word[35:32] != second_word[35:32]
-                                 : window_value == second_word && first_word != second_word)
+                                 : window_value == first_word)
                 passed = passed + 1;
             else
-                fail($sformatf("read window during capture returned %h; SRAM holds %h at 0 and %h at 1",
+                fail($sformatf("read window returned %h, SRAM holds %h at 0 and %h at 1",
                                window_value, first_word, second_word));
 
             // Clearing freeze clears frozen at once

@@ -92,8 +92,7 @@ weakness, each with its reason.
    not reached. A narrower column-to-walker gather was built and tested but
    not taken, because it costs about 2,100 sites (run record).
 4. Some outcomes of the interface datasheet are checked only indirectly or
-   not at all: the order of an SPI read against a register update, the spy
-   writer going ahead of a read (seen only through the 5.33 us bound),
+   not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
    marker in mid-slot (`doc/verification.rst` section 7).
 5. Release items not done: the four-seed timing sign-off, hold figures from
