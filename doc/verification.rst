@@ -412,11 +412,11 @@ core phases 0 to 3       26      0       pass   long set, each phase
 =======================  ======  ======  =====  ======================================
 
 The spy, counter and register runs of ``tests/test_spy_registers.py`` are
-given in the following table, from commit c4a4335 with the RTL of commit
+given in the following table, from commit 32ee2bf with the RTL of commit
 e8237dd. ``VERILATOR_JOBS=3 make tb-test JOBS=3`` passed all 55 tests of the
-CI set in 5 min 29 s (3 workers, builds reused, 11 min 28 s with both builds
-at commit 688b85d), and ``make tb-long JOBS=3`` passed all 19 in 7 min 48 s. The short
-spy run simulates 2 ms in about 90 s, and the full one 11 ms in about 8 to 10
+CI set in 9 min 49 s (3 workers, both Verilator builds included), and
+``make tb-long JOBS=3`` passed all 19 in 8 min 53 s (builds reused). The short
+spy run simulates 2 ms in about 95 s, and the full one 11 ms in about 6
 minutes, most of it the SPI readout of 1,024 words in two transactions each.
 
 =======================  ======  ======  =====  ======================================
