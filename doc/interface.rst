@@ -179,6 +179,9 @@ Bits     Field               Access  Function
 [31]     ``CLEAR_COUNTERS``  W       1 clears every RC register; reads 0
 =======  ==================  ======  ===========================================
 
+A write with ``CLEAR_COUNTERS`` set also writes the reset bits, so it must
+repeat the bit of every reset that is to stay asserted.
+
 The configuration registers are listed in the following table. A change
 takes effect in the core cycle after the write. ``THRESHOLD`` and
 ``ENGINE_ENABLE`` are read by the engines once a slot at the sweep, so a
@@ -273,8 +276,10 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 36 counters in order, one counter a core cycle, so it
-ends 38 core cycles after its start. Counts wait for a pass as follows:
+and writes back all 36 counters, one counter a core cycle, so it ends 38
+core cycles after its start. The first 30 go in address order, from
+``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, and the six
+``LINK_OVERFLOWS`` follow for links 0 to 5. Counts wait for a pass as follows:
 
 * the counts of an end entry are taken by the next pass. A second end entry
   written before that pass starts replaces the first, which the merger never
@@ -335,7 +340,8 @@ previous event has been written. It takes the stub words of the accepted
 frames from the router's spy stream (specification section 12.3) and the
 records, start entry and end entry of the slot from the merger's frame
 buffer writes. An event is therefore one slot as the track finder saw it and
-as it was sent.
+as it was sent. No slot is captured while ``core_slot_valid`` is low, so
+after a reset capture starts with the first long marker.
 
 The capture buffer is two block RAMs of 144 bits (eight DP16KD in all), so a
 whole position of six 48-bit words is written in one core cycle. Row p holds
@@ -590,7 +596,9 @@ write of ``SRAM_ADDRESS`` with a read pending     the pending read completes but
 soft reset of a domain                            the domain's ports accept no transfer until the
                                                   bit is written 0 and its reset is released
 SRAM domain in reset                              reads stay pending (``valid`` = 0) until release;
-                                                  the event being written is lost
+                                                  the event being written is lost, and so is
+                                                  every event whose capture starts before the
+                                                  release
 core domain in reset                              no capture; an event being written is abandoned
                                                   without its header, the write pointer is kept
 first cycle after any reset                       every port is idle and accepts a transfer; the

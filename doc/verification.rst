@@ -35,6 +35,7 @@ Latency checker           first stub word in to output header out
 Unknown-value monitor     X or Z on any control output after reset
 Pin action script         timed SPI writes and reads, ``reset_n`` pulses
 Link watch                ``status[1]`` around every link outage
+Spy and register checker  spy readout, register map, counters (section 3.6)
 ========================  ===========================================================
 
 2. Stimulus
@@ -194,6 +195,86 @@ so every frame that lost words was counted once, and every frame that lost
 none was read complete. The case also states whether an overflow must or must
 not have occurred.
 
+3.6 Spy, Registers and Counters
+-------------------------------
+
+These checks run only when their plusarg is given, and ``model/run_model.py``
+writes their expectations into every case folder. ``expect_spy.txt`` holds
+each written word of every captured slot of flag 0 (section 4.2 of the
+interface datasheet), and ``expect_counts.hex`` holds the increment of each
+of the 30 counters by slot, or ``fff`` where the model cannot say (warm-up
+and flags 1 to 3). Slots after the case carry no header on any link, so the
+testbench takes every link as incomplete there. The checks are listed in the
+following table.
+
+======================  ==========================================================
+Plusarg                 Check
+======================  ==========================================================
+``+spy_check``          SRAM read during a capture, freeze during the last
+                        captured slot, readout of every expected event
+``+sram_reset_check``   with ``+spy_check``, an SRAM soft reset with a read
+                        pending instead of the read during a capture
+``+counter_check``      counters against the model, clear swept across a pass
+``+register_check``     chip reset, reset values, unlisted addresses, write
+                        and read back of every writable field
+======================  ==========================================================
+
+For the spy check the testbench writes ``SRAM_ADDRESS`` 2.5 us after the
+marker of the first expected event, while the writer stores its stubs, and
+polls ``SRAM_DATA_HIGH``. When that event is full, the first poll must find
+the read not yet valid, because the spy writer goes first. The read must be
+valid by the first access sampled more than 5.33 us after the request, and
+it must return the word that the frozen SRAM holds there. It then sets
+``SPY_CONTROL.freeze`` 1 us after the marker of the last expected event. The
+next ``SPY_STATUS`` read must show ``busy`` without ``frozen``, and
+``frozen`` must be set by the first read sampled 7.2 us after the request.
+Two capture slots later the write pointer must not have moved. After the
+frames are checked, the event blocks are found by their headers below the
+write pointer and every predicted word is read with ``auto_increment``, the
+high half first. The block at the write pointer must not hold the next
+captured slot, and clearing ``freeze`` must clear ``frozen`` at once.
+Capture then resumes, and a core reset is held for one transaction from
+2.5 us after the marker of a later captured slot. Three capture slots later
+the spy is frozen again. No block may hold a valid event of the reset slot,
+and the next event must be in the block after the event of eight slots
+before it, which shows that the write pointer was kept.
+
+With ``+sram_reset_check`` the SRAM domain is held in reset from 3 us after
+the marker of the second expected event for about 15 us. Two addresses are
+written during the reset, so the first read is still pending when the second
+is requested. The read must stay invalid during the reset and complete after
+the release with the word of the second address, and every event whose
+capture overlaps the reset must be missing from the SRAM.
+
+A counter is compared with the sum of the increments of the slots whose
+pass falls between its clear and the read. The pass of slot index s is taken
+to read counter k from 194 + k to 236 + k core cycles after the marker of s,
+which allows for the core phase and for a pass of event counts running
+first. ``SPY_EVENTS`` counts a captured slot from 3 to 8 us after its marker.
+A slot whose window holds the clear or the read may count or not, and a
+window that holds a slot of unknown counts fails. ``CLEAR_COUNTERS`` is
+written 2.85 us after the marker of the first data slot, and all 30 counters
+are read after the last one. The spy is then disabled to keep passes of
+event counts out of the way, and ``CLEAR_COUNTERS`` is written at eight
+points from 188 to 230 core cycles after the marker of one slot, around the
+pass of its end entry. ``SLOTS_PROCESSED`` is read between two passes of the
+counter, and so is ``LINK_INCOMPLETE`` of link 5. The sweep must show the
+slot kept at one point and lost at another, and at one point lost in
+``SLOTS_PROCESSED`` but kept in ``LINK_INCOMPLETE`` of link 5, which the pass
+reads 29 cycles later. Last, ``PHASE_ERRORS`` is cleared and one marker
+is sent in the middle of a slot. It and the next regular marker are both out
+of phase, so the counter must read 2.
+
+The register check pulses ``reset_n`` after the frames are checked. The
+counters are read first and must be zero, except ``NOT_READY_0`` and
+``NOT_READY_1``, which count one not-ready frame a slot from the release.
+Every other register must hold its reset value, or zero in its unused bits
+where the datasheet gives none. Fourteen unlisted addresses must read zero,
+among them 0x0080, 0x4000 and 0x7FFF, and writes to 0x0082 and 0x4002 must
+leave ``THRESHOLD`` alone. Each writable register is written with all ones
+and with zero and read back, read-only registers must ignore writes, and a
+write to a counter and ``CLEAR_COUNTERS`` must clear it.
+
 4. Primitive Models
 ===================
 
@@ -245,13 +326,17 @@ plusarg ``+pll_phase=p`` (default 0). For PLL UR this selects one of the four
 phases of the core clock to the bunch clock. A testbench can also set the
 variable ``lock_phase`` of one PLL instance before its input starts.
 
-The SRAM model is a 512K x 36 pipelined synchronous SRAM. A command sampled
-at a rising edge moves its data two edges later (write data taken at that
-edge, read data driven from 3.0 ns after it until 1.3 ns after the next
-edge, X in between). ADV/LD high continues a burst at the next address with a
-2-bit wrap, CKE high freezes the pipeline and byte write enables are taken
-with the command. The model counts unknown control inputs and bus contention,
-and the testbench fails when the count is not zero.
+The SRAM model is a 512K x 36 pipelined synchronous SRAM with late write. A
+command sampled at a rising edge takes its write data two edges later, and
+drives its read data from 3.0 ns after the next edge until 1.3 ns after the
+one after it (X in between), so a read and a write use the same bus cycle, as
+the timing budget of the interface datasheet assumes. ADV/LD high continues a
+burst at the next address with a 2-bit wrap, CKE high freezes the pipeline and
+byte write enables are taken with the command. The model counts unknown
+control inputs and bus contention, and the testbench fails when the count is
+not zero. The model is clocked by ``sram_clk`` delayed by 4 ns, which stands
+for the clock-to-pad and trace delay. The read capture at edge i + 3 then
+falls 0.31 ns before the end of the read data.
 
 The following details could not be checked against the vendor text and are
 assumptions of the models: the IDDRX2F output latency of one SCLK cycle, the
@@ -301,6 +386,13 @@ Icarus                long   ``smoke`` in four states, no unknown output        
 ``link0_ahead_72``    long   link 0 stream 72 ticks ahead, no overflow            none
 ``link_reset_0`` to   long   receiver soft reset of each link alone, rejoin       R4, R7
 ``link_reset_5``
+``spy_light``         CI     ``+spy_check``, seven events of one track each       R14
+SRAM reset            CI     ``spy_light`` in A with ``+sram_reset_check``        R14
+``counters``          CI     ``+counter_check``, every drop cause, CRC errors,    R19
+                             type 5 header, clear swept across a pass
+registers             CI     ``single_track`` with ``+register_check``            none
+``spy_full``          long   ``+spy_check``, full occupancy and 32 records in     R3, R14
+                             slots 24 and 56
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
@@ -342,9 +434,8 @@ does not depend on which frames are cut, and the other five links must stay
 exact. The limits of specification section 3.7 are tested at 36 and 72
 ticks, on link 5 (64 entries) and at 72 ticks on link 0 (512 entries).
 
-Findings R3 (spy capture) and R14 (spy freeze) are not covered, because the
-testbench does not yet read the SRAM through the register window. The
-latency check of section 3.3 covers R10 and R18 in every case.
+The spy, counter and register runs are in ``tests/test_spy_registers.py``.
+The latency check of section 3.3 covers R10 and R18 in every case.
 
 Every check was seen to fail on a bad input. ``tests/test_top.py`` keeps
 three such runs in the CI set: a changed word 33 in ``expect_words.hex``, a
@@ -365,6 +456,12 @@ Test                                        Bad input
 ``test_overflow_check_fails``               an overflow required of ``link5_ahead_36``
 ==========================================  ==============================================
 
+``case.txt``.
+``tests/test_spy_registers.py`` adds four: one bit flipped in the first
+stub word of ``expect_spy.txt``, one range drop added in
+``expect_counts.hex``, a ``THRESHOLD`` reset value of 6 given by
+``+threshold_reset=6``, and a folder without ``expect_spy.txt``.
+
 6. Running
 ==========
 
@@ -381,12 +478,15 @@ Command                                                Runs
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
 ``python3 -m pytest tests/test_resets_limits.py``      reset and limit cases, checks seen to fail
+``python3 -m pytest tests/test_spy_registers.py``      spy, counter and register runs, CI set
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 =====================================================  ==========================================
 
-The simulation must run from the repository root, because the RTL loads
-``rtl/eta_reciprocal.hex`` by a relative path. ``python3 model/compare.py
-<folder>`` prints a word-level diff of the captured frames.
+The environment variable ``VERILATOR_JOBS`` sets the jobs of a Verilator
+build (default half the cores). The simulation must run from the repository
+root, because the RTL loads ``rtl/eta_reciprocal.hex`` by a relative path.
+``python3 model/compare.py <folder>`` prints a word-level diff of the
+captured frames.
 
 7. Results
 ==========
@@ -471,6 +571,37 @@ in which link 5 loses two frames in every three and the register equals the
 count. The other reset and limit cases of variant A pass there as well, run
 with the testbench of commit c83e737. Variant B and the long set were not
 run on the merged RTL.
+
+The spy, counter and register runs of ``tests/test_spy_registers.py`` are
+given in the following table, from commit 32ee2bf with the RTL of commit
+e8237dd. ``VERILATOR_JOBS=3 make tb-test JOBS=3`` passed all 55 tests of the
+CI set in 9 min 49 s (3 workers, both Verilator builds included), and
+``make tb-long JOBS=3`` passed all 19 in 8 min 53 s (builds reused). The short
+spy run simulates 2 ms in about 95 s, and the full one 11 ms in about 6
+minutes, most of it the SPI readout of 1,024 words in two transactions each.
+
+=======================  ======  ======  =====  ======================================
+Run                      Passed  Failed  B      Note
+=======================  ======  ======  =====  ======================================
+``spy_light``            220     0       pass   seven events compared
+SRAM reset               222     0       n/a    three events lost, as stated
+``counters``             106     0       pass   clear split in one pass at 196 to 220
+registers                124     0       pass
+``spy_full``             155     0       pass   long set, read valid at the second poll
+``bad_spy_word``         219     1       n/a    must fail, and does
+``bad_counter``          105     1       n/a    must fail, and does
+``bad_reset_value``      122     2       n/a    must fail, and does
+``missing_spy``          n/a     n/a     n/a    stops on the missing file, as it must
+=======================  ======  ======  =====  ======================================
+
+The following outcomes of the interface datasheet are not checked at the
+pins. The order of an SPI read against a register update is covered only
+through the windows of the counter check. Disabling the spy during a capture,
+the restart of capture after ``freeze`` is cleared (other than through the
+core-reset check) and ``PHASE_ERRORS`` beyond one marker in mid-slot are not
+checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
+``CLOCK_STATUS`` flags have no stated reset value, so only their unused bits
+are checked after reset.
 
 The four-state run passes since the core slot phase starts at its
 configuration value (commit 9378dbb). Before that fix an unknown phase at the

@@ -30,7 +30,7 @@ maps).
 | `make lint` | Verilator lint of the whole design in both variants (`tests/test_lint.py`) |
 | `make model-test` | hand-worked model cases (`tests/model`) |
 | `make tb-test` | top-level testbench on the short cases in both variants |
-| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run |
+| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
 | `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
@@ -65,8 +65,8 @@ The following table gives what is met and what is open.
 | Bit-exact model and stimulus generator, both variants | done | 18 cases each; `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7 |
-| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run) |
+| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7. With the spy, counter and register runs (commit 32ee2bf): 55 passed |
+| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run); with the spy readout at full occupancy in A and B (commit 32ee2bf): 19 passed |
 | Reset and limit cases, both variants | two misses | `tests/test_resets_limits.py` at commit 89f881d: 18 of 20 CI tests and 16 of 18 long tests pass; `link5_ahead_72` and `core_outage` fail in A and B (known issues 11 and 16) and pass on this RTL merged with the page write toggles and the FIFO overflow rule (variant A); `doc/verification.rst` section 7 |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
@@ -99,9 +99,10 @@ weakness, each with its reason.
    TRELLIS_DPR16X4 bins, and the requirements' estimate of 375 a column is
    not reached. A narrower column-to-walker gather was built and tested but
    not taken, because it costs about 2,100 sites (run record).
-4. The spy SRAM contents are not compared with the model in the top-level
-   testbench, so the spy capture (review R3) and the freeze rule (R14) have
-   no top-level test; the spy unit passed its own scratch simulations only.
+4. Some outcomes of the interface datasheet are checked only indirectly or
+   not at all: the order of an SPI read against a register update,
+   disabling the spy during a capture, and phase errors other than one
+   marker in mid-slot (`doc/verification.rst` section 7).
 5. Release items not done: the four-seed timing sign-off, hold figures from
    a routed design, 90 % line coverage, the smoke test on the synthesized
    netlist, the routed-delay check of every clock crossing, and the bend

@@ -16,6 +16,7 @@ The package `avarua` is split by unit as the following table shows.
 | `model.py`    | `process_slot`, event timing and expect flags of a case               | 8.3, 10       |
 | `tracks.py`   | stubs of a track from pT, charge, phi0, z0 and eta                    | 6.1           |
 | `exchange.py` | case folder files shared with the testbench                           |               |
+| `spy.py`      | spy SRAM words of a captured slot, counter increments of a slot      | interface 3.3, 4.2 |
 
 The model raises an error instead of guessing. It checks the two-row bound for every stub and column and `ehi - elo <= 1` for every stub, and it refuses stimulus whose outcome depends on the core phase (a header 2 to 7 ticks late, a header of a later slot, stubs on a link under reset).
 
@@ -78,6 +79,9 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `link5_ahead_72`, `link5_ahead_36`, `link0_ahead_72` | 22 | the link sends its frames 72 or 36 ticks ahead from the fourth slot on, one idle slot after eight |
 | `dead_link_5`     | 33         | link 5 without clock for three slots                                        |
 | `link_reset_0` to `link_reset_5` | 37 | receiver soft reset of one link over seven slots                       |
+| `spy_light`       | 49         | one track a slot, captured slot numbers 24 to 72                            |
+| `spy_full`        | 33         | 34 stubs on every link and 32 records in slots 24 and 56, one track a slot between |
+| `counters`        | 12         | range and eta drops, overflow, capacity drops, list drops, CRC errors on links 1 and 3, a type 5 header on link 5 |
 
 The reset and limit cases also write `stim_access.txt`, the timed register
 accesses and `reset_n` pulses that the testbench carries out
@@ -113,5 +117,7 @@ The flags follow from the events and the control words. Times are taken from the
 * A link ahead of its slots (control mode 4) is masked (flag 4) from the first slot of the run to three slots after its end, and must carry empty frames.
 
 The event word holds the end index in bits [31:16], so events can reach beyond slot index 255.
+
+`expect_spy.txt` gives, for every captured slot of flag 0 after the warm-up, a line `event <index> <slot> <words>` followed by one line `<offset> <word>` (three and nine hex digits) for each SRAM word that the spy writes for the slot. `expect_counts.hex` holds the increment of each of the 30 counters by slot, in register address order, three hex digits each, with `fff` throughout a slot whose counts the model does not know (warm-up and flags 1 to 3). `SPY_EVENTS` is written as 0, because the testbench derives it from the capture rule, and the not-ready and phase error counts are 0 in every slot of flag 0 or 4.
 
 `expect_latency.txt` holds `latency_ticks 100`. `expect_summary.txt` lists every slot with its candidates, records, overflow, drops by cause, incomplete and CRC error masks and the stubs taken by each engine, followed by the records and totals of the case.
