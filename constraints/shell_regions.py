@@ -12,7 +12,11 @@ import os
 # -----------------------------------------------------------------------------
 
 # Both transmitters share one region, because synthesis merges their
-# identical frame-address logic into cells that serve both.
+# identical frame-address logic into cells that serve both. The receiver
+# rectangles are 26 columns wide, because every flip-flop of one tile must
+# share its clock and set/reset net, and a receiver holds flip-flops of
+# three clocks and many set/reset nets; at 20 columns the legaliser could
+# not place all of them. Rectangles may overlap.
 #
 # Tile coordinates, corners inclusive. The fabric spans x 1 to 125 and
 # y 1 to 94; x 0, x 126, y 0 and y 95 hold the I/O ring. Block RAM rows are
@@ -20,12 +24,12 @@ import os
 #
 #   name              cell prefix                           x0    y0    x1    y1
 REGIONS = [
-    ("receiver_1",     "g_receiver[1].u_receiver.",            1,    2,   20,   23),
-    ("receiver_0",     "g_receiver[0].u_receiver.",            1,   25,   20,   46),
-    ("receiver_2",     "g_receiver[2].u_receiver.",            1,   48,   20,   70),
-    ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   20,   93),
-    ("receiver_5",     "g_receiver[5].u_receiver.",          106,    2,  125,   25),
-    ("receiver_4",     "g_receiver[4].u_receiver.",          106,   27,  125,   50),
+    ("receiver_1",     "g_receiver[1].u_receiver.",            1,    2,   26,   23),
+    ("receiver_0",     "g_receiver[0].u_receiver.",            1,   25,   26,   46),
+    ("receiver_2",     "g_receiver[2].u_receiver.",            1,   48,   26,   70),
+    ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   26,   93),
+    ("receiver_5",     "g_receiver[5].u_receiver.",          100,    2,  125,   25),
+    ("receiver_4",     "g_receiver[4].u_receiver.",          100,   27,  125,   50),
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
