@@ -14,7 +14,7 @@ include flow/seeds.mk
 VARIANT      ?= A
 SEED         ?= $(COMMITTED_SEED_$(VARIANT))
 SEEDS        ?= 1 2 3 4
-PLACER       ?= static
+PLACER       ?= heap
 ROUTER       ?= router1
 PNR_THREADS  ?= 1
 PNR_TIMEOUT  ?= 10800

@@ -1914,7 +1914,7 @@ module avarua_tb;
             end
 
             // Reset values
-            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h01, VARIANT[7:0]}, "ID");
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h02, VARIANT[7:0]}, "ID");
             expect_register(15'h0001, 32'hffffffff, 32'h0, "CONTROL");
             expect_register(15'h0002, 32'hffffffff, threshold_reset, "THRESHOLD");
             expect_register(15'h0003, 32'hffffffff, engine_mask, "ENGINE_ENABLE");
@@ -1978,7 +1978,7 @@ module avarua_tb;
 
             // Read-only registers ignore writes
             spi_write(15'h0000, 32'h0);
-            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h01, VARIANT[7:0]}, "ID after a write");
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h02, VARIANT[7:0]}, "ID after a write");
             spi_read(15'h000c, previous_high);
             spi_write(15'h000b, 32'hffffffff);
             spi_write(15'h000c, 32'hffffffff);

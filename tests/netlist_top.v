@@ -8,6 +8,7 @@ module avarua_ht #(
     parameter integer VARIANT = 0
 ) (
     input  wire        bunch_clk,
+    input  wire        bunch_clk_tx,
     input  wire        slot_marker,
     input  wire        reset_n,
     output wire [3:0]  status,
@@ -36,6 +37,7 @@ module avarua_ht #(
 
     avarua_ht_netlist u_netlist (
         .bunch_clk     (bunch_clk),
+        .bunch_clk_tx  (bunch_clk_tx),
         .slot_marker   (slot_marker),
         .reset_n       (reset_n),
         .status        (status),
