@@ -738,36 +738,29 @@ shows that no check observes the three schedule flags (``queue_overrun``,
 8.5 Results
 -----------
 
-The results of ``make mutants`` on commit 269ec94 are given in the following
-table. The run was limited to four cores (``taskset -c 0-3``) on a shared
-machine, and it reused the testbench build of the unchanged tree, as it does
-after ``make test`` in CI. The line of fault 4 had moved to line 179 of the
-LPF and was found by its text.
+The results of ``make mutants`` on commit 133a75f, with the log names of the
+runner made safe for a check that names a test file, are given in the
+following table. The run shared the machine with eight place-and-route runs
+and reused the testbench build of the unchanged tree, as it does after
+``make test`` in CI.
 
 =====  ==================================================  ===================
 Fault  Checks run, with seconds                            Verdict
 =====  ==================================================  ===================
-2      ``lint`` fails (60), WIDTHTRUNC at line 127         caught by lint
-3      ``lint`` passes (60), ``smoke`` A passes (259,      caught by
-       build included), ``crc_error`` A fails (8), 6       ``crc_error`` A
+2      ``lint`` fails (33), WIDTHTRUNC at line 160         caught by lint
+3      ``lint`` passes (31), ``smoke`` A passes (232,      caught by
+       build included), ``crc_error`` A fails (9), 6       ``crc_error`` A
        frames wrong
-4      ``check-pins`` fails (2), IO_TYPE of                caught by
+4      ``check-pins`` fails (1), IO_TYPE of                caught by
        ``sram_addr[0]`` LVDS, LVCMOS33 expected            ``check-pins``
-5      ``lint`` passes (59), ``smoke`` A passes (262)      missed
+5      ``lint`` passes (34), ``smoke`` A passes (232),     caught by
+       ``spy_light`` A fails (97), 7 spy words wrong       ``spy_light`` A
 =====  ==================================================  ===================
 
-The nine checks passed on the unchanged tree. The runner took 330 s and the
-whole target 5 min 37 s, with 14 min 41 s of processor time. Commits 7f993f4
-and 12a0623 gave the same verdicts, the latter in 6 min 24 s with the
-testbench of the unchanged tree built in the same run. No run was made
-without the four-core limit, so the time on the full CI machine is not
-known.
-
-The run fails, because fault 5 is not caught. It removes the stub writes of
-the spy memory, so the spy words read over SPI differ, but no CI check
-compares the spy contents (section 5). The fault stays in the table as a
-listed miss, and ``make mutants`` fails until such a check exists and is
-added to the row.
+The ten checks passed on the unchanged tree, and the runner took 366 s. The
+lines of faults 2 and 4 had moved and were found by their text. On commit
+269ec94, before the spy readout case existed, fault 5 was missed and the run
+failed.
 
 9. Release Checks
 =================

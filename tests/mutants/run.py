@@ -160,6 +160,10 @@ def commands(check):
     raise ValueError("unknown check '%s'" % check)
 
 
+def log_name(check):
+    return re.sub(r"[^A-Za-z0-9.=-]+", "_", check)
+
+
 def run_check(check, folder, log):
     """Outcome of one check: pass, fail, not built, crashed or timed out."""
     environment = dict(os.environ, TMPDIR="/tmp")
@@ -221,7 +225,7 @@ def run_fault(row, root, work, keep):
         result.update(verdict="unplaced", message=str(error))
         return result
     for check in row["checks"]:
-        outcome, seconds, text = run_check(check, folder, work / ("fault-%d.%s.log" % (row["id"], check.replace(":", "_"))))
+        outcome, seconds, text = run_check(check, folder, work / ("fault-%d.%s.log" % (row["id"], log_name(check))))
         result["checks"].append((check, outcome, seconds))
         if outcome != "pass":
             result["verdict"] = {"fail": "caught"}.get(outcome, outcome)
@@ -235,7 +239,7 @@ def run_fault(row, root, work, keep):
 
 def run_baseline(check, root, work):
     """Every check the faults use must pass on the unchanged tree."""
-    outcome, seconds, _ = run_check(check, root, work / ("baseline.%s.log" % check.replace(":", "_")))
+    outcome, seconds, _ = run_check(check, root, work / ("baseline.%s.log" % log_name(check)))
     return check, outcome, seconds
 
 

@@ -167,11 +167,9 @@ weakness, each with its reason.
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
     times the loss from the write itself.
-22. The planted-bug check fails. Fault 5 stops the stub writes of the spy
-    memory and is missed, because no CI check compares the spy contents
-    (item 4). Fault 1 is equivalent, because the schedule flags
-    (`queue_overrun`, `record_late`, `readout_late`) meet only in
-    `schedule_fault`, which drives nothing and which the testbench does not
-    read. A fault in the region table would be missed, because no CI check
-    reads it. On four cores of a shared machine the check took 5 min 37 s,
-    above its 5-minute target.
+22. The planted-bug check catches its four live faults (commit 133a75f), but
+    fault 1 is equivalent, because the schedule flags (`queue_overrun`,
+    `record_late`, `readout_late`) meet only in `schedule_fault`, which
+    drives nothing and which the testbench does not read. A fault in the
+    region table would be missed, because no CI check reads it. The runner
+    took 366 s on a shared machine, above its 5-minute target.
