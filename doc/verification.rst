@@ -847,7 +847,8 @@ so the figures describe these distributions and not physics events.
 9.2 Line Coverage
 -----------------
 
-``make coverage`` runs ``tests/test_top.py`` with the pytest plugin
+``make coverage`` runs ``tests/test_top.py``, ``tests/test_resets_limits.py``
+and ``tests/test_spy_registers.py`` with the pytest plugin
 ``tests/coverage_build.py``. The plugin adds ``--coverage-line`` and the
 control file ``tests/coverage.vlt`` to the test module's own Verilator
 command, moves the builds and case folders to ``build/coverage`` and gives
@@ -867,33 +868,31 @@ matches no missed line fails as well. The entries follow RTL line numbers,
 so every edit of a listed file needs the list checked.
 
 The following table gives the files with missed lines in ``make coverage``
-at commit b8a6e8d, where 46 tests passed in 3 min 12 s with the coverage
-builds reused and 42 coverage files were merged. The other files are covered
-completely, except ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``,
-which hold only instances and continuous assignments and carry no line
-points.
+at commit 4ee04f5 with the waiver list of the commit that carries this
+document, where 97 tests passed in 18 min 46 s on a shared machine and 83
+coverage files were merged. The other files are covered completely, except
+``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
+instances and continuous assignments and carry no line points.
 
 ========================  =====  =======  =======  ==============================================
 File                      Lines  Covered  Percent  Missed lines
 ========================  =====  =======  =======  ==============================================
-``candidate_merger.v``    142    140      98.6     odd engine count, ``record_late``
+``candidate_merger.v``    146    145      99.3     odd engine count
 ``crc16.v``               17     0        0.0      constant functions of the parity masks
 ``ht_engine.v``           127    125      98.4     ``queue_overrun``
-``ht_walker.v``           221    219      99.1     ``readout_late``
-``register_file.v``       190    180      94.7     SPY_CONTROL, manual tap, SRAM read window
+``ht_walker.v``           230    228      99.1     ``readout_late``
 ``rx_tap_control.v``      94     87       92.6     manual tap, eye scan without a passing step
-``spy_sram.v``            322    296      91.9     SRAM read window, spy request around resets
-Total                     1855   1789     96.4
+Total                     1922   1893     98.5
 ========================  =====  =======  =======  ==============================================
 
 The bar is met, and every missed group has its entry. The lines that real
-cases would reach but no case does are the SRAM read through the register
-window (28 lines), the SPY_CONTROL write, a manual tap setting and the return
-to automatic taps, an eye scan that finds no passing step, and a spy request
-that meets an SRAM-side reset or is dropped in the middle of an event. The
-other missed lines are elaboration-only functions, a branch for an odd engine
-count and the setting of three fault flags (``record_late``,
-``queue_overrun``, ``readout_late``) that a correct design never raises.
+cases would reach but no case does are a manual tap setting at a link and
+the return to automatic taps, and an eye scan that finds no passing step.
+The other missed lines are elaboration-only functions, a branch for an odd
+engine count and the setting of two fault flags (``queue_overrun``,
+``readout_late``) that a correct design never raises. ``record_late`` is
+set in some reset cases, where a core reset leaves records queued at the
+next slot's set-up, and the testbench does not read it.
 
 Line coverage does not measure conditions, toggles or state transitions, and
 the two variants are merged, so a line counts as covered when either variant
