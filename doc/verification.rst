@@ -890,9 +890,9 @@ cases would reach but no case does are a manual tap setting at a link and
 the return to automatic taps, and an eye scan that finds no passing step.
 The other missed lines are elaboration-only functions, a branch for an odd
 engine count and the setting of two fault flags (``queue_overrun``,
-``readout_late``) that a correct design never raises. ``record_late`` is
-set in some reset cases, where a core reset leaves records queued at the
-next slot's set-up, and the testbench does not read it.
+``readout_late``) that a correct design never raises. The line that sets
+``record_late`` is hit in at least one run. Which case sets it was not
+traced, and the testbench does not read the flag.
 
 Line coverage does not measure conditions, toggles or state transitions, and
 the two variants are merged, so a line counts as covered when either variant
