@@ -817,7 +817,11 @@ A single-track record is short when it carries fewer indices than these
 stubs.
 
 The following table gives the results of ``make rate-runs RATE_JOBS=4`` at
-commit b8a6e8d (seed 1). Every run passed with 8,010 checks, which are the
+commit b8a6e8d (seed 1), with the RTL of commit e8237dd. ``make rate-runs
+RATE_JOBS=3`` at commit 9983e74, whose receive FIFO holds its head in flops
+and whose link readers make the header check, gave the same figures in every
+cell of the table, so the FIFO and reader change costs no record index.
+Every run passed with 8,010 checks, which are the
 ID read, the link check and four checks in each of the 2,002 slots after the
 warm-up. The target took 20 minutes, and a run took 250 to 275 CPU seconds
 of simulation against an estimate of 312 from the probes (5.9 us per CPU
@@ -937,8 +941,9 @@ and clock primitives run on the same models as in the RTL runs, so the
 assumptions of section 4 apply here as well.
 
 The following table gives the result of ``make netlist-smoke`` at commit
-b8a6e8d. The target took 1.5 minutes with the syntheses and the netlist
-builds reused. Each Verilator build of a netlist (about 66 MB of Verilog)
+b8a6e8d (RTL of commit e8237dd) and at commit 764f1be (the RTL of the
+sign-off runs). At b8a6e8d the target took 1.5 minutes with the syntheses and
+the netlist builds reused. Each Verilator build of a netlist (about 66 MB of Verilog)
 took 25 to 34 minutes with two threads on a loaded machine and 4.2 GB of
 memory, and each run took about 16 s.
 
@@ -947,6 +952,8 @@ Variant  LUT4    FF      CCU2C   ``smoke``    Wrong word 33          Run
 =======  ======  ======  ======  ===========  =====================  =========================
 A        48,715  28,603  3,265   22 passed    21 passed, 1 failed    same counts as on the RTL
 B        52,144  27,435  3,094   22 passed    21 passed, 1 failed    same counts as on the RTL
+A        49,108  29,564  3,400   22 passed    21 passed, 1 failed    commit 764f1be
+B        52,496  28,396  3,119   22 passed    21 passed, 1 failed    commit 764f1be
 =======  ======  ======  ======  ===========  =====================  =========================
 
 Only the ``smoke`` case runs on the netlist. Icarus was not tried, because
