@@ -101,8 +101,8 @@ divide it by two with a CLKDIVF, and capture with IDDRX2F. The device has only
 four CLKDIVF, so links 1 and 3 feed their forwarded clock to PLL UL and PLL LL
 and capture with IDDRX1F on CLKOP, gearing to CLKOS in the fabric. The two
 outputs of one PLL are related; nextpnr reports the delay of that transfer
-without checking it, so the flow checks the routed delay against half a bit
-clock period (4.16 ns).
+without checking it, so the flow checks the routed delay, with an assumed skew
+between the two outputs, against one bit clock period (4.16 ns, section 11).
 
 2.2 Slot Marker and Slot Number
 -------------------------------
@@ -339,17 +339,17 @@ from ``c`` = 8 to 69 and never on arrival. The schedule guarantees that a word
 whose header arrived within the acceptance window is readable when it is due,
 by the following arithmetic (core cycles, t = 0 at the marker edge of slot N):
 
-=========================================================  ==============
-Term                                                       core cycles
-=========================================================  ==============
-last bit of word p at the pins                             1.75 (p + 1)
-receive pipeline (5 receive word cycles)                   2.92
-late acceptance window (one bunch tick)                    1.75
-FIFO crossing                                              3.00
-margin for the core phase                                  2.00
-readable at latest                                         1.75 p + 11.42
-read at earliest (core cycle 0 at 4.2, then 8 + 1.75p - 0.75)  1.75 p + 11.45
-=========================================================  ==============
+==============================================================  ==============
+Term                                                            core cycles
+==============================================================  ==============
+last bit of word p at the pins                                  1.75 (p + 1)
+receive pipeline (5 receive word cycles)                        2.92
+late acceptance window (one bunch tick)                         1.75
+FIFO crossing                                                   3.00
+margin for the core phase                                       2.00
+readable at latest                                              1.75 p + 11.42
+read at earliest (core cycle 0 at 4.2, then 8 + 1.75p - 0.75)   1.75 p + 11.45
+==============================================================  ==============
 
 5.2 Header Check and Stale Frames
 ---------------------------------
@@ -664,28 +664,28 @@ after the marker edge of slot N, which is ``tx_cycle`` = 87 of slot N + 2.
 The following table derives L. Times are core cycles from the marker edge of
 slot N at the pins.
 
-============================================================  =========
-Stage                                                          t (core)
-============================================================  =========
-first stub word at the pins (one tick after the header)       1.75
-last stub word read by the router (c = 67, core cycle 0 at
-6.7 latest)                                                    73.7
-last stub at the engines (c = 75)                              81.7
-engine window closes (c = 121), last fill write (c = 124)      130.7
-sweep done, ranks known (c = 146)                              152.7
-walker starts (c = 147)                                        153.7
-records of rank 0 and 1 leave the walker (w = 11)             164.7
-frame buffer written, by walker cycle 19 (c = 166)            172.7
-word 1 read by the transmitter (4 word cycles before the pins) 174.4
-output header at the pins (101 ticks)                          176.75
-record words 1 and 2 at the pins                               178.5
-============================================================  =========
+======================================================================  =========
+Stage                                                                   t (core)
+======================================================================  =========
+first stub word at the pins (one tick after the header)                 1.75
+last stub word read by the router (c = 67, core cycle 0 at 6.7 latest)  73.7
+last stub at the engines (c = 75)                                       81.7
+engine window closes (c = 121), last fill write (c = 124)               130.7
+sweep done, ranks known (c = 146)                                       152.7
+walker starts (c = 147)                                                 153.7
+records of rank 0 and 1 leave the walker (w = 11)                       164.7
+frame buffer written, by walker cycle 19 (c = 166)                      172.7
+word 1 read by the transmitter (4 word cycles before the pins)          174.4
+output header at the pins (101 ticks)                                   176.75
+record words 1 and 2 at the pins                                        178.5
+======================================================================  =========
 
 The transmitter reads word 1 of the page four transmit word cycles before it
-reaches the pins, 1.7 core cycles after the latest write in the latest core
-phase; a write and a read of one block-RAM word in different clocks need less
-than one cycle of either clock between them. In the earliest core phase every core time above is 2.5
-cycles earlier. L = 100 ticks is 2,495 ns, the largest the requirements allow,
+reaches the pins, 1.7 core cycles (24.2 ns) after the latest write in the
+latest core phase. A write and a read of one block-RAM word in different clocks
+need less than one cycle of either clock between them, and section 11 gives
+the routed check of this separation. In the earliest core phase every core
+time above is 2.5 cycles earlier. L = 100 ticks is 2,495 ns, the largest the requirements allow,
 and the readout budget of section 6.6 is what remains of it. Record pair i
 is read 3.5 core cycles after pair i - 1, which is the step in DL(k).
 
@@ -783,22 +783,84 @@ and the router begins at the next ``c`` = 0.
 11. Clock Crossings
 ===================
 
-Every crossing uses one of four structures. The following table lists them.
+Every crossing uses one of four structures. The following table lists them
+with the routed bound that a release checks with ``flow/routed_sta.py
+--crossings``.
 
-========================  =============================  =================================
+========================  =============================  ===================================
 Crossing                  Structure                      Routed bound checked at release
-========================  =============================  =================================
-receive word -> core      FIFO, Gray pointers, 2 flops    pointer skew < 1 receive cycle
-transmit -> core          toggle and stable data          data path < 1 core cycle
-core -> transmit          frame buffer, fixed read time   write-to-read >= 2 core cycles
-core -> SRAM              spy buffer, fixed schedule      written one slot before read
-SRAM -> core              read data register, toggle      data path < 1 core cycle
-receive 240 -> 120        related PLL outputs             routed delay < 4.16 ns
-transmit 120 -> 240       related PLL outputs             routed delay < 4.16 ns
-monitor -> all            2-flop level synchronizers      none (levels)
-SPI pins -> core          2-flop synchronizers            none (oversampled)
-resets                    asynchronous assert, 2 flops    none
-========================  =============================  =================================
+========================  =============================  ===================================
+receive word -> core      FIFO, Gray pointers, 2 flops   pointer skew < 1 receive word cycle
+transmit -> core          toggle and stable data         data path < 1 core cycle
+core -> transmit          frame buffer, fixed read time  write-to-read >= 1 core cycle
+core -> SRAM              spy buffer, fixed schedule     none (written one slot before read)
+SRAM -> core              read data register, toggle     data path < 1 core cycle
+receive 240 <-> 120       related PLL outputs            path + skew < 4.16 ns
+transmit 120 -> 240       related PLL outputs            path + skew < 4.16 ns
+monitor -> all            2-flop level synchronizers     none (levels)
+SPI pins -> core          2-flop synchronizers           none (oversampled)
+resets                    asynchronous assert, 2 flops   none
+========================  =============================  ===================================
+
+Every figure is taken from the delays of the routed design, the longest
+delays in the slow corner and the shortest in the fast corner. It includes
+clock-to-output, setup and the routed clock latency at each flop. nextpnr gives
+the global clock networks no delay, so the latency covers only the routing
+into and out of them.
+
+11.1 Routed Figures
+-------------------
+
+The flops of each crossing and the figure measured on them are listed below.
+A check whose flops cannot be found in the routed netlist fails.
+
+================  =======================================  ==================================
+Figure            Flops                                    Measured
+================  =======================================  ==================================
+pointer skew      ``write_gray`` to ``write_gray_meta``    spread of the arrival times of the
+                  and ``read_gray`` to ``read_gray_meta``  bits at their first synchronizer
+                  in every ``u_fifo``                      flop
+slot data path    ``cross_slot`` and ``cross_valid`` to    longest path, setup included
+                  ``core_slot`` and ``core_slot_valid``
+SRAM data path    ``read_captured`` to ``sram_read_data``  longest path, setup included
+write-to-read     ports A and B of the frame buffer        as given in section 11.2
+                  block RAMs of each output link
+240/120 transfer  every path between the two outputs of    longest path with setup and the
+                  PLL UL, of PLL LL, and of PLL LR into    assumed skew; shortest path less
+                  each transmitter                         the skew against the hold time
+================  =======================================  ==================================
+
+The data of a toggle crossing are captured at least two core cycles after the
+toggle reaches its first synchronizer flop, so the bound of one core cycle
+leaves one cycle for that flop to settle.
+
+Two figures are assumed, because no vendor figure for them is at hand. The skew
+between two outputs of one PLL is taken as 0.25 ns (assumed), and the skew
+between the outputs of PLL UR and PLL LR, beyond the routed arrival of
+``bunch_clk`` at their inputs, as 1.0 ns (assumed).
+
+11.2 Frame Buffer Write-to-Read Time
+------------------------------------
+
+The frame buffer has no synchronizer, and its write and read times are fixed
+by the schedule. In the latest core phase record pair 0 is written at 172.7
+core cycles after the marker edge, and the transmitter reads word 1, the first
+word of that pair, at 174.4 (section 8.2), so the two are 174.4 - 172.7 = 1.7
+core cycles (24.2 ns) apart. In the earliest core phase the write is 2.5 cycles earlier.
+Record pair i is written by walker cycle 19 + floor(7i/2) and read 3.5i core
+cycles after word 1, so no later pair has less time.
+
+Two core cycles between write and read would need a later read and therefore a
+longer output latency, and L = 100 ticks is already the largest the
+requirements allow. L is kept, and the bound is one core cycle (14.26 ns),
+which covers the separation a block RAM needs between a write and a read of
+one word in different clocks. The checked figure is
+
+    write-to-read = 1.7 x 14.26 ns + (arrival of ``bunch_clk`` at PLL LR - at
+    PLL UR) + (clock latency at port B - at port A) - 1.0 ns (assumed)
+
+and it must be at least 14.26 ns. Before the routed terms and the assumed skew,
+the margin is 0.7 core cycle (10.0 ns).
 
 12. Internal Interfaces
 =======================
@@ -830,14 +892,14 @@ Instance                            Module
 ``slot_timing`` gives every core unit the same signals. A unit that works on
 slot N at ``c`` >= 63 derives its slot number as ``core_slot - floor(c/63)``.
 
-==================  =====  ===================================================
-Signal              Width  Meaning
-==================  =====  ===================================================
-``core_phase``      6      core slot cycle 0 to 62
-``core_slot``       8      slot number of the slot whose phase is counting
-``core_slot_valid`` 1      phase and number valid (a marker seen since reset,
-                           transmit slot number valid)
-==================  =====  ===================================================
+===================  =====  ===================================================
+Signal               Width  Meaning
+===================  =====  ===================================================
+``core_phase``       6      core slot cycle 0 to 62
+``core_slot``        8      slot number of the slot whose phase is counting
+``core_slot_valid``  1      phase and number valid (a marker seen since reset,
+                            transmit slot number valid)
+===================  =====  ===================================================
 
 On the transmit side it gives ``tx_cycle`` (7 bits, 0 to 107), ``tx_slot``
 (8 bits) and ``tx_slot_valid``, and ``tx_hold`` while the outputs must stay
