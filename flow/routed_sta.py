@@ -60,10 +60,6 @@ class Netlist:
         self.port_bits = {}      # top-level port -> list of bits
         self.by_name = {}        # net name -> bit
 
-    def net_of(self, cell, port):
-        entry = self.cells[cell][3].get(port)
-        return None if entry is None else entry[1]
-
 
 def parameter_value(text):
     if isinstance(text, int):
@@ -1046,102 +1042,6 @@ def check_clock_sources(report, path, clocks):
     report.append("Clock source map %s: %d nets agree with the netlist" % (path, agreed))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Static timing of a routed nextpnr-ecp5 design")
-    parser.add_argument("--netlist", required=True, help="routed JSON netlist (nextpnr --write)")
-    parser.add_argument("--sdf", required=True, help="SDF of the same run (nextpnr --sdf)")
-    parser.add_argument("--lpf", help="LPF with the FREQUENCY constraints")
-    parser.add_argument("--clock-sources", help="clock net to PLL map from post_route_checks.py")
-    parser.add_argument("--default-frequency", type=float,
-                        help="MHz for clocks without a constraint (out-of-context runs, as nextpnr --freq)")
-    parser.add_argument("--paths", type=int, default=10, help="worst paths listed per clock")
-    parser.add_argument("--pll-output-skew", type=float, default=0.25,
-                        help="assumed skew between two outputs of one PLL, ns")
-    parser.add_argument("--pll-pair-skew", type=float, default=1.0,
-                        help="assumed skew between two PLLs on one reference, ns")
-    parser.add_argument("--pnr-log", help="nextpnr log to compare the worst path of every clock with")
-    parser.add_argument("--log-tolerance", type=float, default=0.02, help="ns allowed against the nextpnr log")
-    parser.add_argument("--crossings", action="store_true", help="check the routed bounds of the clock crossings")
-    parser.add_argument("--crossing", action="append", default=[],
-                        help="check only the crossing rows that match this pattern (repeatable)")
-    parser.add_argument("--out", required=True, help="report file")
-    arguments = parser.parse_args()
-
-    report = ["routed_sta: netlist %s, SDF %s, LPF %s%s" % (
-        arguments.netlist, arguments.sdf, arguments.lpf or "none",
-        ", default clock %.2f MHz" % arguments.default_frequency if arguments.default_frequency else "")]
-    status = 0
-    try:
-        status = run(arguments, report)
-    except CheckError as error:
-        report.append("")
-        report.append("routed_sta: ERROR " + str(error))
-        status = 1
-    try:
-        with open(arguments.out, "w") as out_file:
-            out_file.write("\n".join(report) + "\n")
-    except OSError as error:
-        print("routed_sta: ERROR cannot write %s: %s" % (arguments.out, error))
-        return 1
-    print("\n".join(line for line in report if line.startswith("routed_sta:")))
-    return status
-
-
-def run(arguments, report):
-    if arguments.paths < 1:
-        fail("--paths must be at least 1")
-    if not arguments.lpf and not arguments.default_frequency:
-        fail("no clock constraints: give --lpf, or --default-frequency for an out-of-context run")
-    constraints = read_lpf(arguments.lpf) if arguments.lpf else []
-    netlist = read_netlist(arguments.netlist)
-    sdf = read_sdf(arguments.sdf)
-    clocks, latency, notes = derive_clocks(netlist, sdf, constraints, arguments.default_frequency)
-
-    report.append("")
-    report.append("Clocks (latency: slow-corner routed delay from the clock source to the register pins; "
-                  "nextpnr gives the global networks no delay)")
-    clock_table(report, netlist, clocks, latency)
-    for note in notes:
-        report.append("note: " + note)
-    if arguments.clock_sources:
-        check_clock_sources(report, arguments.clock_sources, clocks)
-    else:
-        report.append("No clock source map given; PLL outputs are taken from the netlist alone.")
-
-    graph = build_graph(netlist, sdf, clocks)
-    arrival, start_pin = propagate_arrivals(graph, netlist, latency)
-    results, crossings, loose, relations, pair_delay = analyse(graph, netlist, clocks, latency, arrival,
-                                                               arguments.pll_output_skew)
-    if not any(result.timed for result in results.values()):
-        fail("no timed register path found")
-    problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, crossings, loose,
-                             relations, arguments.paths)
-
-    comparison = 0
-    if arguments.pnr_log:
-        comparison = compare_log(report, arguments.pnr_log, arguments.log_tolerance, graph, netlist, clocks,
-                                 arrival, results, pair_delay)
-    crossing_failures = 0
-    if arguments.crossings or arguments.crossing:
-        crossing_failures = check_crossings(report, arguments, graph, netlist, clocks, latency, results)
-
-    timed = [result for result in results.values() if result.timed]
-    setup_worst = min(timed, key=lambda result: result.setup_worst)
-    hold_worst = min(timed, key=lambda result: result.hold_worst)
-    setup_failing = sum(len(result.setup_failing) for result in timed)
-    hold_failing = sum(len(result.hold_failing) for result in timed)
-    verdict = "PASS" if not (problems or comparison or crossing_failures) else "FAIL"
-    report.append("")
-    report.append("routed_sta: %d clocks, worst setup %+.3f ns (%s), worst hold %+.3f ns (%s), "
-                  "%d setup and %d hold endpoints failing%s%s: %s" % (
-                      len(timed), setup_worst.setup_worst, setup_worst.net, hold_worst.hold_worst, hold_worst.net,
-                      setup_failing, hold_failing,
-                      ", log comparison %s" % ("failed" if comparison else "agrees") if arguments.pnr_log else "",
-                      ", %d crossings failing" % crossing_failures if (arguments.crossings or arguments.crossing)
-                      else "", verdict))
-    return 0 if verdict == "PASS" else 1
-
-
 # =============================================================================
 # Cones of single startpoints
 # =============================================================================
@@ -1187,6 +1087,7 @@ LOG_FMAX = re.compile(r"^(Info|ERROR|Warning): Max frequency for clock\s+'(?P<cl
                       r"\((?P<status>PASS|FAIL) at (?P<required>[0-9.]+) MHz\)$")
 LOG_DELAY = re.compile(r"^Info: Max delay (?P<launch>.+?)\s+-> (?P<capture>.+?)\s*: (?P<ns>[0-9.]+) ns$")
 LOG_USER = re.compile(r"^Info: constraining clock net '(?P<net>.+)' to (?P<mhz>[0-9.]+) MHz$")
+LOG_ROUTED = re.compile(r"^Info: (Router1 time|Router2 time|Routing complete)")
 LOG_DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of (?P<mhz>[0-9.]+) MHz for net (?P<net>\S+)$")
 
 
@@ -1199,7 +1100,16 @@ def read_log(path):
     if not any(line.startswith("Info: Program finished normally.") for line in lines):
         fail("nextpnr log %s does not end normally" % path)
     paths, fmax, delays, constraints = {}, {}, {}, {}
-    index = 0
+    for line in lines:
+        match = LOG_USER.match(line) or LOG_DERIVED.match(line)
+        if match:
+            constraints[match.group("net")] = float(match.group("mhz"))
+
+    # Reports after routing only
+    routed = [index for index, line in enumerate(lines) if LOG_ROUTED.match(line)]
+    if not routed:
+        fail("nextpnr log %s has no routing result" % path)
+    index = routed[-1]
     while index < len(lines):
         line = lines[index]
         index += 1
@@ -1236,10 +1146,6 @@ def read_log(path):
         match = LOG_DELAY.match(line)
         if match:
             delays[(match.group("launch").strip(), match.group("capture").strip())] = float(match.group("ns"))
-            continue
-        match = LOG_USER.match(line) or LOG_DERIVED.match(line)
-        if match:
-            constraints[match.group("net")] = float(match.group("mhz"))
     if not paths:
         fail("nextpnr log %s has no critical path report" % path)
     return paths, fmax, delays, constraints
@@ -1612,6 +1518,121 @@ def check_crossings(report, arguments, graph, netlist, clocks, latency, results)
             report.append("%-16s %s" % (row_id, text))
     report.extend(details)
     return failures
+
+
+# =============================================================================
+# Command line
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Static timing of a routed nextpnr-ecp5 design")
+    parser.add_argument("--netlist", required=True, help="routed JSON netlist (nextpnr --write)")
+    parser.add_argument("--sdf", required=True, help="SDF of the same run (nextpnr --sdf)")
+    parser.add_argument("--lpf", help="LPF with the FREQUENCY constraints")
+    parser.add_argument("--clock-sources", help="clock net to PLL map from post_route_checks.py")
+    parser.add_argument("--default-frequency", type=float,
+                        help="MHz for clocks without a constraint (out-of-context runs, as nextpnr --freq)")
+    parser.add_argument("--paths", type=int, default=10, help="worst paths listed per clock")
+    parser.add_argument("--pll-output-skew", type=float, default=0.25,
+                        help="assumed skew between two outputs of one PLL, ns")
+    parser.add_argument("--pll-pair-skew", type=float, default=1.0,
+                        help="assumed skew between two PLLs on one reference, ns")
+    parser.add_argument("--pnr-log", help="nextpnr log to compare the worst path of every clock with")
+    parser.add_argument("--log-tolerance", type=float, default=0.02, help="ns allowed against the nextpnr log")
+    parser.add_argument("--crossings", action="store_true", help="check the routed bounds of the clock crossings")
+    parser.add_argument("--crossing", action="append", default=[],
+                        help="check only the crossing rows that match this pattern (repeatable)")
+    parser.add_argument("--out", required=True, help="report file")
+    arguments = parser.parse_args()
+
+    report = ["routed_sta: netlist %s, SDF %s, LPF %s%s" % (
+        arguments.netlist, arguments.sdf, arguments.lpf or "none",
+        ", default clock %.2f MHz" % arguments.default_frequency if arguments.default_frequency else "")]
+    status = 0
+    try:
+        status = run(arguments, report)
+    except CheckError as error:
+        report.append("")
+        report.append("routed_sta: ERROR " + str(error))
+        status = 1
+    try:
+        with open(arguments.out, "w") as out_file:
+            out_file.write("\n".join(report) + "\n")
+    except OSError as error:
+        print("routed_sta: ERROR cannot write %s: %s" % (arguments.out, error))
+        return 1
+    print("\n".join(line for line in report if line.startswith("routed_sta:")))
+    return status
+
+
+def run(arguments, report):
+    if arguments.paths < 1:
+        fail("--paths must be at least 1")
+    if not arguments.lpf and not arguments.default_frequency:
+        fail("no clock constraints: give --lpf, or --default-frequency for an out-of-context run")
+    constraints = read_lpf(arguments.lpf) if arguments.lpf else []
+    netlist = read_netlist(arguments.netlist)
+    sdf = read_sdf(arguments.sdf)
+    clocks, latency, notes = derive_clocks(netlist, sdf, constraints, arguments.default_frequency)
+
+    report.append("")
+    report.append("Clocks (latency: slow-corner routed delay from the clock source to the register pins; "
+                  "nextpnr gives the global networks no delay)")
+    clock_table(report, netlist, clocks, latency)
+    for note in notes:
+        report.append("note: " + note)
+    if arguments.clock_sources:
+        check_clock_sources(report, arguments.clock_sources, clocks)
+    else:
+        report.append("No clock source map given; PLL outputs are taken from the netlist alone.")
+
+    graph = build_graph(netlist, sdf, clocks)
+    arrival, start_pin = propagate_arrivals(graph, netlist, latency)
+    results, crossings, loose, relations, pair_delay = analyse(graph, netlist, clocks, latency, arrival,
+                                                               arguments.pll_output_skew)
+    if not any(result.timed for result in results.values()):
+        fail("no timed register path found")
+    problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, crossings, loose,
+                             relations, arguments.paths)
+
+    comparison = 0
+    if arguments.pnr_log:
+        comparison = compare_log(report, arguments.pnr_log, arguments.log_tolerance, graph, netlist, clocks,
+                                 arrival, results, pair_delay)
+    crossing_failures = 0
+    if arguments.crossings or arguments.crossing:
+        crossing_failures = check_crossings(report, arguments, graph, netlist, clocks, latency, results)
+
+    # Checks that did not run
+    report.append("")
+    report.append("Not checked in this run")
+    report.append("  skew on the global clock networks (nextpnr models them without delay)")
+    report.append("  %d transfers listed above without timing, %d unclocked path ends"
+                  % (len(crossings), sum(count for count, _ in loose.values())))
+    if graph.clock_as_data:
+        report.append("  %d clock pins used as data" % len(graph.clock_as_data))
+    if not arguments.clock_sources:
+        report.append("  PLL of each clock net against the clock source map (no --clock-sources)")
+    if not arguments.pnr_log:
+        report.append("  agreement with the nextpnr log (no --pnr-log)")
+    if not (arguments.crossings or arguments.crossing):
+        report.append("  clock crossing bounds (no --crossings)")
+
+    timed = [result for result in results.values() if result.timed]
+    setup_worst = min(timed, key=lambda result: result.setup_worst)
+    hold_worst = min(timed, key=lambda result: result.hold_worst)
+    setup_failing = sum(len(result.setup_failing) for result in timed)
+    hold_failing = sum(len(result.hold_failing) for result in timed)
+    verdict = "PASS" if not (problems or comparison or crossing_failures) else "FAIL"
+    report.append("")
+    report.append("routed_sta: %d clocks, worst setup %+.3f ns (%s), worst hold %+.3f ns (%s), "
+                  "%d setup and %d hold endpoints failing%s%s: %s" % (
+                      len(timed), setup_worst.setup_worst, setup_worst.net, hold_worst.hold_worst, hold_worst.net,
+                      setup_failing, hold_failing,
+                      ", log comparison %s" % ("failed" if comparison else "agrees") if arguments.pnr_log else "",
+                      ", %d crossings failing" % crossing_failures if (arguments.crossings or arguments.crossing)
+                      else "", verdict))
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
