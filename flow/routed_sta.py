@@ -93,8 +93,14 @@ def read_netlist(path):
         netlist.by_name[name] = bit
 
     for name, entry in module["ports"].items():
-        bits = [bit for bit in entry.get("bits", []) if isinstance(bit, int)]
+        all_bits = entry.get("bits", [])
+        bits = [bit for bit in all_bits if isinstance(bit, int)]
         netlist.port_bits[name] = bits
+        offset = entry.get("offset", 0)
+        for index, bit in enumerate(all_bits):
+            number = offset + (len(all_bits) - 1 - index if entry.get("upto") else index)
+            if isinstance(bit, int) and len(all_bits) > 1:
+                netlist.port_bits["%s[%d]" % (name, number)] = [bit]
         for bit in bits:
             if entry.get("direction") == "input":
                 netlist.driver[bit] = (None, name)
@@ -395,8 +401,8 @@ def derive_clocks(netlist, sdf, constraints, default_mhz):
     for kind, name, mhz in constraints:
         if kind == "PORT":
             bits = netlist.port_bits.get(name)
-            if not bits:
-                fail("LPF constrains port %s, which the netlist does not have" % name)
+            if not bits or len(bits) != 1:
+                fail("LPF constrains port %s, which is not a one-bit port of the netlist" % name)
             bit = bits[0]
         else:
             bit = netlist.by_name.get(name)
@@ -1387,7 +1393,7 @@ def gray_row(context, link, pointer):
     skew = max(max(slow) - min(slow), max(fast) - min(fast))
     detail = "%d bits, arrival %.3f..%.3f ns (slow corner), receive word clock %s" % (
         len(sources), min(slow), max(slow), receive.net)
-    return "%s skew to %s_meta" % (pointer, pointer), skew, "<", receive.period, detail
+    return "%s skew to %s_meta" % (pointer, pointer), skew, "<", receive.period, detail, []
 
 
 def data_row(context, data, targets, toggle):
@@ -1402,7 +1408,7 @@ def data_row(context, data, targets, toggle):
     detail = "worst %s -> %s.%s; toggle %s -> %s %.3f ns at the earliest" % (
         worst["source"], worst["target"], worst["pin"], toggle[0], toggle[1], toggle_fast)
     names = "/".join(name.rpartition(".")[2] for name in data)
-    return "%s data path incl. setup" % names, worst["late"], "<", worst["capture"].period, detail
+    return "%s data path incl. setup" % names, worst["late"], "<", worst["capture"].period, detail, []
 
 
 def frame_buffer_row(context, link):
@@ -1430,7 +1436,7 @@ def frame_buffer_row(context, link):
     value, ram, write, read, reference = separation
     detail = "%d block RAMs, worst %s; %.1f core cycles by schedule, PLL input arrival %+.3f ns, %.2f ns assumed " \
              "PLL skew" % (len(rams), ram, FRAME_BUFFER_SCHEDULE, reference, context.arguments.pll_pair_skew)
-    return "write-to-read time", value, ">=", FRAME_BUFFER_NEEDED * write.period, detail
+    return "write-to-read time", value, ">=", FRAME_BUFFER_NEEDED * write.period, detail, []
 
 
 def transfer_row(context, pll, prefix):
@@ -1458,11 +1464,8 @@ def transfer_row(context, pll, prefix):
     slack, number, relation = worst_setup
     detail = "%d endpoints, worst at %s; includes %.2f ns assumed PLL output skew; hold slack %+.3f ns" % (
         count, endpoint_name(context.graph, number), relation.uncertainty, worst_hold[0])
-    value = relation.setup - slack
-    if worst_hold[0] < 0:
-        value = max(value, relation.setup + 1e-3)
-        detail += " (hold FAILS)"
-    return "data path + setup + skew", value, "<", relation.setup, detail
+    problems = ["hold slack %+.3f ns" % worst_hold[0]] if worst_hold[0] < 0 else []
+    return "data path + setup + skew", relation.setup - slack, "<", relation.setup, detail, problems
 
 
 def crossing_rows():
@@ -1502,16 +1505,16 @@ def check_crossings(report, arguments, graph, netlist, clocks, latency, results)
     details = []
     for row_id, check in selected:
         try:
-            figure, value, relation, bound, detail = check(context)
+            figure, value, relation, bound, detail, problems = check(context)
         except RowFailure as error:
             failures += 1
             report.append("%-16s %-40s %9s %2s %8s %8s  FAIL: %s" % (row_id, "-", "-", "", "-", "-", error))
             continue
         margin = bound - value if relation == "<" else value - bound
-        good = margin > 0 if relation == "<" else margin >= 0
+        good = (margin > 0 if relation == "<" else margin >= 0) and not problems
         failures += not good
-        report.append("%-16s %-40s %9.3f %2s %8.3f %+8.3f  %s" % (row_id, figure, value, relation, bound, margin,
-                                                                 "pass" if good else "FAIL"))
+        report.append("%-16s %-40s %9.3f %2s %8.3f %+8.3f  %s" % (
+            row_id, figure, value, relation, bound, margin, "pass" if good else ("FAIL " + ", ".join(problems)).rstrip()))
         details.append("  %s: %s" % (row_id, detail))
     if patterns == ["*"]:
         for row_id, text in UNCHECKED_CROSSINGS:
