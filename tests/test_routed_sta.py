@@ -117,6 +117,102 @@ endmodule
 
 CROSSING_FREQUENCY = "100"
 
+# Two PLLs on one reference, the project's frame buffer between them and a
+# word-to-bit transfer, under the instance names of the full design.
+TRANSFER_DESIGN = """
+module fixture_clocks (
+    input  wire ref_clk,
+    output wire core_clk,
+    output wire tx_bit_clk,
+    output wire tx_word_clk
+);
+    EHXPLLL #(
+        .CLKI_DIV(4), .CLKFB_DIV(7), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(10), .CLKOP_CPHASE(9), .CLKOP_FPHASE(0)
+    ) u_core_pll (
+        .CLKI(ref_clk), .CLKFB(core_clk), .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+        .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .CLKOP(core_clk), .LOCK());
+    EHXPLLL #(
+        .CLKI_DIV(1), .CLKFB_DIV(6), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(3), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0)
+    ) u_tx_pll (
+        .CLKI(ref_clk), .CLKFB(tx_bit_clk), .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0),
+        .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(tx_bit_clk), .CLKOS(tx_word_clk), .LOCK());
+endmodule
+
+module fixture_merger (
+    input  wire         core_clk,
+    input  wire         tx_word_clk,
+    output wire [107:0] frame_data
+);
+    reg [8:0] write_address = 9'd0;
+    reg [8:0] read_address = 9'd0;
+    always @(posedge core_clk)
+        write_address <= write_address + 9'd1;
+    always @(posedge tx_word_clk)
+        read_address <= read_address + 9'd3;
+
+    genvar link;
+    generate
+        for (link = 0; link < 1; link = link + 1) begin : g_buffer
+            merge_frame_buffer u_buffer (
+                .write_clk(core_clk), .write_enable(1'b1), .write_address(write_address),
+                .write_data({12{write_address}}), .read_clk(tx_word_clk), .read_address(read_address),
+                .read_data(frame_data));
+        end
+    endgenerate
+endmodule
+
+module fixture_transmitter (
+    input  wire       tx_word_clk,
+    input  wire       tx_bit_clk,
+    input  wire [7:0] frame_data,
+    output reg  [1:0] lane_pair
+);
+    reg [7:0] lane_word;
+    reg       word_phase = 1'b0;
+    always @(posedge tx_word_clk) begin
+        lane_word  <= frame_data;
+        word_phase <= ~word_phase;
+    end
+
+    reg [7:0] gear_hold;
+    reg       phase_sample;
+    always @(posedge tx_bit_clk) begin
+        phase_sample <= word_phase;
+        gear_hold    <= phase_sample ? lane_word : {gear_hold[5:0], 2'b00};
+        lane_pair    <= gear_hold[7:6];
+    end
+endmodule
+
+module transfer_fixture (
+    input  wire       ref_clk,
+    output wire [1:0] lane_pair,
+    output wire       frame_parity
+);
+    wire core_clk, tx_bit_clk, tx_word_clk;
+    wire [107:0] frame_data;
+
+    fixture_clocks u_clocks (.ref_clk(ref_clk), .core_clk(core_clk), .tx_bit_clk(tx_bit_clk),
+                             .tx_word_clk(tx_word_clk));
+    fixture_merger u_merger (.core_clk(core_clk), .tx_word_clk(tx_word_clk), .frame_data(frame_data));
+
+    genvar link;
+    generate
+        for (link = 0; link < 1; link = link + 1) begin : g_transmitter
+            fixture_transmitter u_transmitter (.tx_word_clk(tx_word_clk), .tx_bit_clk(tx_bit_clk),
+                                               .frame_data(frame_data[7:0]), .lane_pair(lane_pair));
+        end
+    endgenerate
+
+    assign frame_parity = ^frame_data[107:8];
+endmodule
+"""
+
 
 # -----------------------------------------------------------------------------
 # Routed designs
@@ -152,6 +248,15 @@ def crossing_run(tmp_path_factory):
     (folder / "design.v").write_text(CROSSING_DESIGN)
     sources = [ROOT / "rtl" / "async_fifo.v", ROOT / "rtl" / "slot_timing.v", folder / "design.v"]
     return route(folder, sources, "crossing_fixture", ["--out-of-context", "--freq", CROSSING_FREQUENCY])
+
+
+@pytest.fixture(scope="module")
+def transfer_run(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("transfer_design")
+    (folder / "design.v").write_text(TRANSFER_DESIGN)
+    (folder / "design.lpf").write_text(PLL_LPF)
+    sources = [ROOT / "rtl" / "merge_frame_buffer.v", folder / "design.v"]
+    return route(folder, sources, "transfer_fixture", ["--lpf", "design.lpf", "--lpf-allow-unconstrained"])
 
 
 def sta(folder, *options, netlist="routed.json", sdf="routed.sdf"):
@@ -194,6 +299,16 @@ def test_crossing_rows_of_the_fixture(crossing_run):
     assert "  0 mismatches" in report
     for row in ("gray-write-0", "gray-read-0", "toggle-slot"):
         assert re.search(r"^%s +.* pass$" % row, report, re.M), report
+
+
+def test_frame_buffer_and_transmitter_rows(transfer_run):
+    code, report, _ = sta(transfer_run, "--lpf", str(transfer_run / "design.lpf"),
+                          "--pnr-log", str(transfer_run / "pnr.log"),
+                          "--crossing", "frame-buffer-0", "--crossing", "transfer-tx-0")
+    assert code == 0, report
+    assert "  0 mismatches" in report
+    assert re.search(r"^frame-buffer-0 +write-to-read time .* >= +14\.257 .* pass$", report, re.M), report
+    assert re.search(r"^transfer-tx-0 +data path \+ setup \+ skew .* < +4\.158 .* pass$", report, re.M), report
 
 
 # -----------------------------------------------------------------------------
@@ -279,3 +394,12 @@ def test_unknown_crossing_row_fails(crossing_run):
     code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY, "--crossing", "gray-sideways-*")
     assert code == 1
     assert "matches no row" in report
+
+
+def test_crossing_rows_fail_with_large_skews(transfer_run):
+    code, report, _ = sta(transfer_run, "--lpf", str(transfer_run / "design.lpf"),
+                          "--pll-pair-skew", "12", "--pll-output-skew", "4",
+                          "--crossing", "frame-buffer-0", "--crossing", "transfer-tx-0")
+    assert code == 1
+    assert re.search(r"^frame-buffer-0 .* FAIL$", report, re.M), report
+    assert re.search(r"^transfer-tx-0 .* FAIL", report, re.M), report
