@@ -765,7 +765,7 @@ class ClockResult:
         self.nextpnr_worst = {}    # (launch edge, capture edge) -> (delay, endpoint, launch domain)
 
 
-class Crossing:
+class Transfer:
     def __init__(self, verdict):
         self.verdict = verdict
         self.endpoints = 0
@@ -774,7 +774,7 @@ class Crossing:
 
 def analyse(graph, netlist, clocks, latency, arrival, pll_output_skew):
     results = {}
-    crossings = {}
+    transfers = {}
     relations = {}
     pair_delay = {}
     loose = defaultdict(lambda: [0, None])
@@ -799,13 +799,13 @@ def analyse(graph, netlist, clocks, latency, arrival, pll_output_skew):
                 if delay > pair_delay.get((launch, capture), (-1e9,))[0]:
                     pair_delay[(launch, capture)] = (delay, number)
                 if not relation.timed:
-                    crossing = crossings.get((launch, capture))
-                    if crossing is None:
-                        crossing = crossings[(launch, capture)] = Crossing(relation.verdict)
-                    crossing.endpoints += 1
+                    transfer = transfers.get((launch, capture))
+                    if transfer is None:
+                        transfer = transfers[(launch, capture)] = Transfer(relation.verdict)
+                    transfer.endpoints += 1
                     delay = entry[4] + setup[1]
-                    if crossing.worst is None or delay > crossing.worst[0]:
-                        crossing.worst = (delay, number, launch)
+                    if transfer.worst is None or delay > transfer.worst[0]:
+                        transfer.worst = (delay, number, launch)
                     continue
                 setup_slack = relation.setup + late - entry[0] - setup[1] - relation.uncertainty
                 hold_slack = entry[2] - relation.hold - early - hold[1] - relation.uncertainty
@@ -836,7 +836,7 @@ def analyse(graph, netlist, clocks, latency, arrival, pll_output_skew):
             record[0] += 1
             if record[1] is None or entry[4] > record[1][0]:
                 record[1] = (entry[4], number)
-    return results, crossings, loose, relations, pair_delay
+    return results, transfers, loose, relations, pair_delay
 
 
 # =============================================================================
@@ -928,7 +928,7 @@ def clock_table(report, netlist, clocks, latency):
                                                              clock.source))
 
 
-def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, crossings, loose, relations,
+def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, transfers, loose, relations,
                   path_count):
     problems = 0
 
@@ -1011,12 +1011,12 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, c
     # Untimed transfers
     report.append("")
     report.append("Transfers that are listed and not timed (delay = data path + setup, no clock latency)")
-    if not crossings:
+    if not transfers:
         report.append("  none")
-    for (launch, capture), crossing in sorted(crossings.items()):
-        delay, number, _ = crossing.worst
+    for (launch, capture), transfer in sorted(transfers.items()):
+        delay, number, _ = transfer.worst
         report.append("  %-52s -> %-52s %6d endpoints %8.3f ns  %s; worst at %s" % (
-            domain_name(launch), domain_name(capture), crossing.endpoints, delay, crossing.verdict,
+            domain_name(launch), domain_name(capture), transfer.endpoints, delay, transfer.verdict,
             endpoint_name(graph, number)))
 
     report.append("")
@@ -1591,11 +1591,11 @@ def run(arguments, report):
 
     graph = build_graph(netlist, sdf, clocks)
     arrival, start_pin = propagate_arrivals(graph, netlist, latency)
-    results, crossings, loose, relations, pair_delay = analyse(graph, netlist, clocks, latency, arrival,
+    results, transfers, loose, relations, pair_delay = analyse(graph, netlist, clocks, latency, arrival,
                                                                arguments.pll_output_skew)
     if not any(result.timed for result in results.values()):
         fail("no timed register path found")
-    problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, crossings, loose,
+    problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, transfers, loose,
                              relations, arguments.paths)
 
     comparison = 0
@@ -1611,7 +1611,7 @@ def run(arguments, report):
     report.append("Not checked in this run")
     report.append("  skew on the global clock networks (nextpnr models them without delay)")
     report.append("  %d transfers listed above without timing, %d unclocked path ends"
-                  % (len(crossings), sum(count for count, _ in loose.values())))
+                  % (len(transfers), sum(count for count, _ in loose.values())))
     if graph.clock_as_data:
         report.append("  %d clock pins used as data" % len(graph.clock_as_data))
     if not arguments.clock_sources:
