@@ -15,13 +15,14 @@ ASYNC = ("<async>", "posedge")
 
 # Cells that pass a clock on, and the input-to-output pairs they pass
 CLOCK_TREE_ARCS = {
-    "TRELLIS_IO":   (("B", "O"),),
-    "DCCA":         (("CLKI", "CLKO"),),
-    "DCSC":         (("CLK0", "DCSOUT"), ("CLK1", "DCSOUT")),
-    "ECLKSYNCB":    (("ECLKI", "ECLKO"),),
-    "ECLKBRIDGECS": (("CLK0", "ECSOUT"), ("CLK1", "ECSOUT")),
-    "CLKDIVF":      (("CLKI", "CDIVX"),),
-    "EHXPLLL":      (("CLKI", "CLKOP"), ("CLKI", "CLKOS"), ("CLKI", "CLKOS2"), ("CLKI", "CLKOS3")),
+    "TRELLIS_IO":      (("B", "O"),),
+    "DCCA":            (("CLKI", "CLKO"),),
+    "DCSC":            (("CLK0", "DCSOUT"), ("CLK1", "DCSOUT")),
+    "ECLKSYNCB":       (("ECLKI", "ECLKO"),),
+    "TRELLIS_ECLKBUF": (("ECLKI", "ECLKO"),),
+    "ECLKBRIDGECS":    (("CLK0", "ECSOUT"), ("CLK1", "ECSOUT")),
+    "CLKDIVF":         (("CLKI", "CDIVX"),),
+    "EHXPLLL":         (("CLKI", "CLKOP"), ("CLKI", "CLKOS"), ("CLKI", "CLKOS2"), ("CLKI", "CLKOS3")),
 }
 
 # Register clock pins that may have no timing check of their own
@@ -914,18 +915,16 @@ def clock_table(report, netlist, clocks, latency):
         register_pins[netlist.net_name[netlist.cells[cell][3][pin][1]]].append(times)
     report.append("%-52s %8s %8s %6s %15s %6s  %s" % ("clock net", "MHz", "period", "pins", "latency ns", "skew",
                                                      "source"))
-    for name in sorted(clocks):
+    for name in sorted(register_pins):
         clock = clocks[name]
-        pins = register_pins.get(name, [])
-        if pins:
-            first = min(times[1] for times in pins)
-            last = max(times[1] for times in pins)
-            span = "%6.3f..%6.3f" % (first, last)
-            skew = "%6.3f" % (last - first)
-        else:
-            span, skew = "-", "-"
-        report.append("%-52s %8.3f %8.3f %6d %15s %6s  %s" % (name, clock.mhz, clock.period, len(pins), span, skew,
-                                                             clock.source))
+        pins = register_pins[name]
+        first = min(times[1] for times in pins)
+        last = max(times[1] for times in pins)
+        report.append("%-52s %8.3f %8.3f %6d %6.3f..%6.3f %6.3f  %s" % (name, clock.mhz, clock.period, len(pins),
+                                                                       first, last, last - first, clock.source))
+    others = sorted(name for name in clocks if name not in register_pins)
+    if others:
+        report.append("%d further clock nets reach only clock buffers and PLLs: %s" % (len(others), ", ".join(others)))
 
 
 def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, transfers, loose, relations,
@@ -1407,8 +1406,8 @@ def data_row(context, data, targets, toggle):
     toggle_fast = min(path["early"] for path in toggle_paths)
     detail = "worst %s -> %s.%s; toggle %s -> %s %.3f ns at the earliest" % (
         worst["source"], worst["target"], worst["pin"], toggle[0], toggle[1], toggle_fast)
-    names = "/".join(name.rpartition(".")[2] for name in data)
-    return "%s data path incl. setup" % names, worst["late"], "<", worst["capture"].period, detail, []
+    names = data[0].rpartition(".")[2]
+    return "%s path with setup" % names, worst["late"], "<", worst["capture"].period, detail, []
 
 
 def frame_buffer_row(context, link):
