@@ -278,9 +278,11 @@ def test_worst_paths_agree_with_nextpnr(pll_run):
     code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), "--pnr-log", str(pll_run / "pnr.log"))
     assert code == 0, report
     assert "  0 mismatches" in report
-    clocks = re.findall(r"^Info: Critical path report for clock '", (pll_run / "pnr.log").read_text(), re.M)
-    agreed = re.findall(r"^  \S+ \((posedge|negedge) -> (posedge|negedge)\): nextpnr .*: agrees", report, re.M)
-    assert clocks and len(agreed) >= 3, report
+    clocks = set(re.findall(r"Max frequency for clock\s+'([^']+)'", (pll_run / "pnr.log").read_text()))
+    assert len(clocks) == 3
+    for clock in clocks:
+        assert re.search(r"^  %s \((posedge|negedge) -> (posedge|negedge)\): nextpnr .*: agrees" % re.escape(clock),
+                         report, re.M), clock
 
 
 def test_related_outputs_are_timed_with_assumed_skew(pll_run):
