@@ -146,9 +146,11 @@ def read_netlist(path):
 NAME = r"((?:\\.|[^\s()\\])+)"
 VALUE = r"(\([^()]*\))"
 PORT_SPEC = r"(?:\((posedge|negedge)\s+" + NAME + r"\)|" + NAME + r")"
-SDF_INTERCONNECT = re.compile(r"^\(INTERCONNECT\s+" + NAME + r"\s+" + NAME + r"\s+" + VALUE + r"\s*" + VALUE + r"?\s*\)$")
+SDF_INTERCONNECT = re.compile(r"^\(INTERCONNECT\s+" + NAME + r"\s+" + NAME + r"\s+" + VALUE + r"\s*" + VALUE
+                              + r"?\s*\)$")
 SDF_IOPATH = re.compile(r"^\(IOPATH\s+" + PORT_SPEC + r"\s+" + NAME + r"\s+" + VALUE + r"\s*" + VALUE + r"?\s*\)$")
-SDF_SETUPHOLD = re.compile(r"^\(SETUPHOLD\s+" + PORT_SPEC + r"\s+" + PORT_SPEC + r"\s+" + VALUE + r"\s+" + VALUE + r"\s*\)$")
+SDF_SETUPHOLD = re.compile(r"^\(SETUPHOLD\s+" + PORT_SPEC + r"\s+" + PORT_SPEC + r"\s+" + VALUE + r"\s+" + VALUE
+                           + r"\s*\)$")
 SDF_SINGLE_CHECK = re.compile(r"^\((SETUP|HOLD)\s+" + PORT_SPEC + r"\s+" + PORT_SPEC + r"\s+" + VALUE + r"\s*\)$")
 SDF_HEADER = re.compile(r'^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DATE|VERSION)\s+"[^"]*"\)$')
 SDF_TIMESCALE = re.compile(r"^\(TIMESCALE\s+(1|10|100)\s*(ps|ns|us)\)$")
@@ -467,7 +469,8 @@ def derive_clocks(netlist, sdf, constraints, default_mhz):
                     continue
                 name = netlist.net_name.get(bit, str(bit))
                 if name not in clocks:
-                    notes.append("clock %s has no constraint and is timed at the default %.2f MHz" % (name, default_mhz))
+                    notes.append("clock %s has no constraint and is timed at the default %.2f MHz"
+                                 % (name, default_mhz))
                     add(bit, Clock(None, default_mhz, name, 0.0, "default %.2f MHz" % default_mhz), (0.0, 0.0))
         propagate()
 
@@ -844,7 +847,7 @@ def analyse(graph, netlist, clocks, latency, arrival, pll_output_skew):
 # Report
 # =============================================================================
 
-def trace(graph, arrival, number, domain, field):
+def trace(arrival, number, domain, field):
     points = []
     while number != -1:
         entry = arrival[number][domain]
@@ -855,7 +858,7 @@ def trace(graph, arrival, number, domain, field):
 
 
 def describe_path(graph, netlist, arrival, start_pin, number, domain, field, setup):
-    points = trace(graph, arrival, number, domain, field)
+    points = trace(arrival, number, domain, field)
     lines = []
     logic = routing = 0.0
     first, first_time = points[0]
@@ -880,7 +883,8 @@ def describe_path(graph, netlist, arrival, start_pin, number, domain, field, set
         delay = time - previous_time
         if cell == previous_cell and cell != PORT_CELL and netlist.cells[cell][3][port][0] == "output":
             logic += delay
-            lines.append("    %-12s %7.3f %8.3f  %s.%s (%s)" % ("cell", delay, time, cell, port, netlist.cells[cell][0]))
+            lines.append("    %-12s %7.3f %8.3f  %s.%s (%s)" % ("cell", delay, time, cell, port,
+                                                            netlist.cells[cell][0]))
         else:
             routing += delay
             if cell == PORT_CELL:
@@ -988,7 +992,6 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, t
             setup = graph.checks[number][check][0][1]
             lines, points, logic, routing = describe_path(graph, netlist, arrival, start_pin, number, launch, 0,
                                                           setup)
-            cell, port = graph.keys[number]
             early = arrival[number][launch][0] - arrival[number][launch][4]
             report.append("  path %d: slack %+.3f ns, %s -> %s, %s" % (shown, slack, domain_name(launch),
                                                                      domain_name(capture), relation.verdict))
@@ -1005,7 +1008,8 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, t
         report.extend(lines)
         failing = [item for item in result.hold_paths if item[0] < 0]
         for slack, number, _, launch, _, _ in failing[:path_count]:
-            report.append("    hold %+.3f ns at %s from %s" % (slack, endpoint_name(graph, number), domain_name(launch)))
+            report.append("    hold %+.3f ns at %s from %s" % (slack, endpoint_name(graph, number),
+                                                           domain_name(launch)))
 
     # Untimed transfers
     report.append("")
@@ -1084,7 +1088,8 @@ LOG_PATH_HEADER = re.compile(r"^Info: Critical path report for clock '(?P<clock>
 LOG_CROSS_HEADER = re.compile(r"^Info: Critical path report for cross-domain path '.+' -> '.+':$")
 LOG_PATH_TITLE = re.compile(r"^Info:\s+type\s+curr\s+total\s+name$")
 LOG_PATH_STEP = re.compile(r"^Info:\s+(?P<kind>clk-to-q|source|routing|logic|setup)\s+(?P<delay>-?[0-9.]+)\s+"
-                           r"(?P<total>-?[0-9.]+)\s+(?P<what>Source|Net)\s+(?P<name>\S+)( \(\d+,\d+\) -> \(\d+,\d+\))?$")
+                           r"(?P<total>-?[0-9.]+)\s+(?P<what>Source|Net)\s+(?P<name>\S+)"
+                           r"( \(\d+,\d+\) -> \(\d+,\d+\))?$")
 LOG_PATH_SINK = re.compile(r"^Info:\s+Sink\s+(?P<name>\S+)$")
 LOG_PATH_SOURCE_FILE = re.compile(r"^Info:\s+(Defined in:|\S+:\d+\.\d+-\d+\.\d+)$")
 LOG_PATH_END = re.compile(r"^Info: (?P<logic>[0-9.]+) ns logic, (?P<routing>[0-9.]+) ns routing$")
@@ -1200,7 +1205,7 @@ def compare_log(report, path, tolerance, graph, netlist, clocks, arrival, result
         setup = setup_at(end_node, clock, capture_edge)
         entry = arrival[end_node].get((clock, launch_edge))
         at_their_end = entry[4] + setup if entry else None
-        my_start = trace(graph, arrival, number, launch, 4)[0][0]
+        my_start = trace(arrival, number, launch, 4)[0][0]
         from_their_start = None
         clock_to_out = [high for _, _, _, high in graph.starts.get(start_node, [])]
         if clock_to_out:
@@ -1363,7 +1368,7 @@ class CrossingContext:
                 cell = self.graph.keys[reached][0]
                 if cell not in targets or reached not in self.graph.checks:
                     continue
-                for (capture_pin, _), (setup, hold) in self.graph.checks[reached].items():
+                for (capture_pin, _), (setup, _) in self.graph.checks[reached].items():
                     capture_early, capture_late = self.latency.get((cell, capture_pin), (0.0, 0.0))
                     found.append({
                         "source": source, "target": cell, "pin": self.graph.keys[reached][1],
@@ -1513,7 +1518,8 @@ def check_crossings(report, arguments, graph, netlist, clocks, latency, results)
         good = (margin > 0 if relation == "<" else margin >= 0) and not problems
         failures += not good
         report.append("%-16s %-40s %9.3f %2s %8.3f %+8.3f  %s" % (
-            row_id, figure, value, relation, bound, margin, "pass" if good else ("FAIL " + ", ".join(problems)).rstrip()))
+            row_id, figure, value, relation, bound, margin,
+            "pass" if good else ("FAIL " + ", ".join(problems)).rstrip()))
         details.append("  %s: %s" % (row_id, detail))
     if patterns == ["*"]:
         for row_id, text in UNCHECKED_CROSSINGS:
