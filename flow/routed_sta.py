@@ -727,6 +727,8 @@ def relate(launch, capture, clocks, pll_output_skew):
     launch_clock, capture_clock = clocks[launch[0]], clocks[capture[0]]
     if launch_clock.family != capture_clock.family:
         return Relation("listed", verdict="unrelated clocks, not timed")
+    # Two outputs of one PLL whose periods are not whole multiples (core and
+    # SRAM) are left to their synchronizers, as are unrelated clocks.
     fast, slow = sorted((launch_clock.period, capture_clock.period))
     ratio = slow / fast
     if abs(ratio - round(ratio)) > 1e-6:
@@ -811,6 +813,8 @@ def analyse(graph, netlist, clocks, latency, arrival, pll_output_skew):
                     if transfer.worst is None or delay > transfer.worst[0]:
                         transfer.worst = (delay, number, launch)
                     continue
+                # Launch and capture clocks take the same corner. Mixing them would count the corner spread
+                # of a shared clock route as skew.
                 setup_slack = relation.setup + late - entry[0] - setup[1] - relation.uncertainty
                 hold_slack = entry[2] - relation.hold - early - hold[1] - relation.uncertainty
                 result.timed.add(number)
@@ -1353,8 +1357,8 @@ class CrossingContext:
     def clock_of(self, cell, pin):
         return self.clocks[self.netlist.net_name[self.netlist.cells[cell][3][pin][1]]]
 
+    # Every path from the Q of a source flop to a checked pin of a target flop
     def paths(self, sources, targets):
-        """Every path from the Q of a source flop to a checked pin of a target flop."""
         found = []
         for source in sorted(sources):
             number = self.graph.index.get((source, "Q"))
