@@ -59,7 +59,7 @@ FLOW_NETLIST  := $(FLOW_DIR)/$(FLOW_TOP).json
 STAGE_KEY    := $(PYTHON) flow/stage_key.py
 
 .PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls lint-clocking
-.PHONY: signoff signoff-runs FORCE
+.PHONY: signoff signoff-runs routed-sta FORCE
 .PRECIOUS: $(FLOW_DIR)/pnr_seed%.key $(FLOW_DIR)/pack_seed%.key $(FLOW_DIR)/report_seed%.json
 FORCE:
 
@@ -300,6 +300,11 @@ $(FLOW_DIR)/sta_seed%.status: $(FLOW_DIR)/report_seed%.json
 $(FLOW_DIR)/crossings_seed%.status: $(FLOW_DIR)/report_seed%.json
 	timeout $(STA_TIMEOUT) $(ROUTED_STA_CROSSINGS) $(STA_INPUTS) --out $(FLOW_DIR)/crossings_seed$*.txt \
 	    > $(FLOW_DIR)/crossings_seed$*.out 2>&1; echo $$? > $@
+
+# One seed's static timing and crossing reports, failing on a miss
+routed-sta: $(FLOW_DIR)/sta_seed$(SEED).status $(FLOW_DIR)/crossings_seed$(SEED).status
+	@cat $(FLOW_DIR)/sta_seed$(SEED).out $(FLOW_DIR)/crossings_seed$(SEED).out
+	@test "$$(cat $(FLOW_DIR)/sta_seed$(SEED).status)" = 0 -a "$$(cat $(FLOW_DIR)/crossings_seed$(SEED).status)" = 0
 
 signoff-runs:
 	@rm -f $(foreach seed,$(SIGNOFF_SEEDS),$(FLOW_DIR)/timing_seed$(seed).json \

@@ -41,12 +41,31 @@ def read_status(path):
 
 def hold_slacks(report_text):
     slacks = {}
+    in_table = False
     for line in (report_text or "").splitlines():
         match = HOLD_LINE.match(line)
         if match:
             clock = base_net(match.group("clock"))
             slack = float(match.group("slack"))
             slacks[clock] = min(slack, slacks.get(clock, slack))
+            continue
+
+        # Per-clock table of flow/routed_sta.py: the hold slack is the
+        # second-last column
+        if line.startswith("Setup and hold by capture clock"):
+            in_table = True
+            continue
+        if in_table:
+            fields = line.split()
+            if not fields:
+                in_table = False
+            elif fields[0] != "clock":
+                try:
+                    slack = float(fields[-2])
+                except (ValueError, IndexError):
+                    continue
+                clock = base_net(fields[0])
+                slacks[clock] = min(slack, slacks.get(clock, slack))
     return slacks
 
 
