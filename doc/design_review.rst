@@ -310,4 +310,27 @@ R20      found by the post-route load check on B (commit c8030d7, static
          placer, seed 3, router1): 35,362 clock loads without routing; with
          the fix (commit 975a44b) the check passes on all 400,648 arcs of
          A (seed 5) and 411,377 of B (seed 6)
+R21      every testbench case passes with the FIFO head in flops and the
+         link readers, and the rate runs give the same figures as before
+         (commit 9983e74); the routed core clock of the new netlist is not
+         yet known (README known issue 1)
+R22      ``core_outage`` passes in A and B (commit 86d7980)
+R23      not yet checked in a routed design
+R24      ``tests/test_pll_reference.py`` passes: the routed clock module
+         takes PLL LR's reference from W25 over its dedicated path, and the
+         check fails when it is fed from ``bunch_clk``
+R25      ``link5_ahead_72`` and ``link5_ahead_36`` pass in A and B: link 5
+         loses two frames in every three at 72 ticks ahead and the counter
+         equals the frames lost
+R26      the bound is stated with its arithmetic (specification section
+         11); not yet checked in a routed design of this netlist
+R27      ``tests/test_timing_summary.py`` passes, reading the failing logs
+         of commit 975a44b into FAIL rows
+R28      ``transmit_reset``, ``sram_reset``, ``core_reset_first`` and
+         ``spi_first_cycle`` pass in CI, and ``link_reset_0`` to
+         ``link_reset_5`` in the long set
+R29      with the chain rule and 26-column receiver rectangles HeAP
+         legalises both variants; the static placer still does not finish
+         (``runs/2026-12-22-reader-heap.md``)
+R30      open
 =======  ==================================================================

@@ -53,28 +53,29 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from commit 975a44b (RTL, model and tests; later
-commits change records, flow settings and documents only) unless a row or
-a run record names another; the full-size runs are recorded in `runs/`.
+The figures below come from commit 9be0942 and the commits it names (the
+RTL has not changed since commit 9983e74 except for comments) unless a row
+or a run record names another; the full-size runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
 | Item | State | Figures and run |
 |---|---|---|
-| Specification, interface, pinout, review table | written | `doc/` |
-| Bit-exact model and stimulus generator, both variants | done | 18 cases each; `model/README.md` |
+| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R30 with their tests in `doc/design_review.rst` |
+| Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| Top-level testbench, short set, both variants | pass | `make tb-test`: 44 passed (26 cases plus checks seen to fail and primitive self-tests); per-case counts in `doc/verification.rst` section 7. With the spy, counter and register runs (commit 32ee2bf): 55 passed |
-| Top-level testbench, long set | pass | `make tb-long`: 17 passed (receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases in A and B, the Icarus four-state run); with the spy readout at full occupancy in A and B (commit 32ee2bf): 19 passed |
-| Reset and limit cases, both variants | two misses | `tests/test_resets_limits.py` at commit 89f881d: 18 of 20 CI tests and 16 of 18 long tests pass; `link5_ahead_72` and `core_outage` fail in A and B (known issues 11 and 16) and pass on this RTL merged with the page write toggles and the FIFO overflow rule (variant A); `doc/verification.rst` section 7 |
+| Top-level testbench, short set, both variants | pass | `make tb-test` at commit 9be0942: 75 passed (cases, reset and limit cases, spy, counter and register runs, checks seen to fail, primitive self-tests) |
+| Top-level testbench, long set | pass | `make tb-long` at commit 5f6ba3f: 35 passed (including `core_outage`, the link resets, the four core phases and the Icarus four-state run); the spy readout at full occupancy (`spy_full`) passed at commit 32ee2bf |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
-| Synthesis, both variants | done | `make synth` (`synth_ecp5 -nowidelut`): about 9 minutes each |
-| Packing for the device | fits | A: 74,585 of 83,640 TRELLIS_COMB (89 %), B: 77,253 (92 %), both counting the two sites that each distributed-RAM write port blocks; 2,664 and 2,640 of 10,455 RAMW sites (25 %); `make pack-check` |
-| Flow checks | pass | `make flow-test` at commit 75c493f: 34 passed (timing summary on written logs, including unreadable ones that must fail; content-keyed rebuilds, sign-off and release with stand-in tools); `make test JOBS=3` at commit 1f0568d passed in 19 minutes |
-| Full-size place and route | both variants routed; core clock not met | static placer, router1: A (seed 5) and B (seed 6) with every load routed and every clock met except core at 55.62 (A) and 56.68 MHz (B) against 70.14 MHz; both bitstreams pack; `runs/2026-12-21-full-static.md` |
-| Engine timing out of context | not met in B | after the walker rework (commit 0616f25): A 93.5 / 94.6 MHz, B 90.0 / 92.1 MHz against 93 MHz, two seeds each |
-| Planted-bug check | fails | 3 of 4 faults caught, fault 5 (spy memory) missed, fault 1 equivalent; `make mutants` at commit 269ec94, 5 min 37 s on four cores (Top-Level Verification, section 8) |
+| Rate runs | pass | `make rate-runs` at commit 9983e74: 2,000 slots at full occupancy in six runs, every frame equal to the model's, one frame a slot; `trunc` in 7.5 % (A) and 25.0 % (B) of the records with uniform assignment (`doc/verification.rst` section 9.1) |
+| Line coverage | met | `make coverage` at commit 4ee04f5: 1,893 of 1,922 RTL lines (98.5 %), every missed group with its reason |
+| Netlist smoke test | pass | `make netlist-smoke` at commit 764f1be: the smoke case passes on the synthesized netlist of both variants |
+| Planted-bug check | pass | `make mutants` at commit 133a75f: 4 faults planted, 4 caught, one more shown equivalent |
+| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe |
+| Packing for the device | fits | synthesis at commit 405063d: A 75,334 of 83,640 TRELLIS_COMB (90 %), 29,564 FF; B 77,708 (92 %), 28,396 FF |
+| Full-size place and route | not finished | eight HeAP runs of the sign-off seeds (A 5, 1, 2, 4 and B 6, 1, 2, 4, commit 764f1be netlist) were routing when this commit was made; post-placement estimates of the core clock 48.2 to 57.9 MHz and of the transmit word clock 97.6 to 127.6 MHz against 70.14 and 120.24 MHz (`runs/2026-12-22-reader-heap.md`) |
+| Engine timing out of context | not met | commit a127cf8: A 93.28 / 92.36 MHz, B 91.12 / 92.46 MHz against 93 MHz, seeds 1 and 2 |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Known Issues
@@ -82,94 +83,105 @@ The following table gives what is met and what is open.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Full-size timing is not closed. In the routed runs the core clock
-   reaches 55.62 MHz (A) and 56.68 MHz (B) against 70.14 MHz; every other
-   clock is met. The worst core paths run from the router's schedule and
-   pop decisions into a receive FIFO's read address and valid flag (about
-   18 ns, mostly routing), not through the engines; registering the FIFO
-   head is the next step. One seed of each variant was routed; the
-   four-seed sign-off has not been run.
-2. The engine misses its out-of-context target of 93 MHz in B on one seed
-   (90.0 MHz; the other seed reaches 92.1 MHz). At full size the core clock
-   is limited elsewhere first (item 1).
-3. The device is nearly full: 89 % (A) and 92 % (B) of the TRELLIS_COMB
-   sites. Router2 does not converge at this fill (best 4,494 overused wires
-   in B, 8,222 in A, then rising); router1 completes in about 40 minutes.
-   Each of the 96 columns takes about 500 sites, 144 of them for its 24
-   TRELLIS_DPR16X4 bins, and the requirements' estimate of 375 a column is
-   not reached. A narrower column-to-walker gather was built and tested but
-   not taken, because it costs about 2,100 sites (run record).
-4. Some outcomes of the interface datasheet are checked only indirectly or
+1. Full-size timing is not closed. The worst core paths of commit 975a44b
+   (55.62 MHz in A, 56.68 MHz in B) ran through the receive FIFO's block RAM
+   output, the router's pop and the FIFO's read address. The FIFO head is now
+   held in flops and the header check is made by a link reader beside each
+   FIFO (commit aec586e), the first of the three attempts that the
+   requirements allow. The routed figures of the new netlist are not yet
+   known: the placements of this session estimate the core clock at 48 to
+   58 MHz and the transmit word clock at 98 to 128 MHz, and the estimates
+   before routing run low.
+2. The static placer's final legalisation did not end on any of 18 runs of
+   the new netlists, so the flow uses HeAP, whose placements need about a
+   fifth more wire (`runs/2026-12-22-reader-heap.md`).
+3. The engine misses its out-of-context target of 93 MHz on one seed in A
+   (92.36 MHz) and on both in B (91.12 and 92.46 MHz). The limit is the
+   walker's closed-buffer address reaching the fill buffer's list-count
+   logic through the shared bin RAM address mux, a path that the closed
+   buffer's data never use but that the flow cannot exclude.
+4. The floorplan is not done. The regions script holds engine rectangles
+   for both variants (`CORE_REGIONS=1`), but every run with them was among
+   the stopped static placements, so they were never compared at full size,
+   and the router and merger have no regions.
+5. The device is nearly full: 90 % (A) and 92 % (B) of the TRELLIS_COMB
+   sites. Router2 does not converge at this fill; router1 is used. Each of
+   the 96 columns takes about 500 sites, and the requirements' estimate of
+   375 a column is not reached.
+6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
-   marker in mid-slot (`doc/verification.rst` section 7).
-5. Release items not done: the four-seed timing sign-off, hold figures from
-   a routed design, 90 % line coverage, the smoke test on the synthesized
-   netlist, the routed-delay check of every clock crossing, and the bend
-   filter.
-6. The receive-side primitive models (IDDRX2F and ODDRX1F latency, DELAYF
+   marker in mid-slot (`doc/verification.rst` section 7). Of the spy and
+   register checks only the spy word compare, the counter comparison and the
+   reset values have a kept test that must fail.
+7. Release items not done: the four-seed sign-off at full size, release
+   1.0 and the bend filter.
+8. The receive-side primitive models (IDDRX2F and ODDRX1F latency, DELAYF
    MOVE edge and direction, PLL lock time) follow assumptions written in
    `doc/verification.rst` section 4, not vendor text; the transmitter's
-   header timing at the pins rests on the ODDRX1F assumption.
-7. PLL LR takes its reference from a second bunch clock ball,
+   header timing at the pins rests on the ODDRX1F assumption. The SRAM model
+   is clocked with 0.3 to 1 ns of margin on its read, address and write
+   sides.
+9. PLL LR takes its reference from a second bunch clock ball,
    `bunch_clk_tx` on W25, over its dedicated path. The two board copies of
-   the bunch clock must be matched, and no routed run of the whole design
-   has checked the path yet; a routed probe of the clock module alone has
-   (`tests/test_pll_reference.py`).
-8. nextpnr reports but does not check the 240/120 MHz transfers of links 1
-   and 3 and of the outputs; the flow checks their routed delay against
-   4.16 ns, not the skew between the two PLL outputs.
-9. The readout budget is tight: in one engine only ranks 0 and 1 can get all
-   eight indices (11 walker cycles before their frame word), so records of
-   busy events often carry `trunc`. In B the lists hold seven entries.
-10. The merger's record wait is bounded by search, not by proof: in searched
-    schedules high ranks wait up to 18 cycles. The per-entry deadline flag
-    (`record_late`) is not read by the testbench (item 22).
-11. Stale frame pages are stopped by per-page write toggles
-    (specification section 8.3). The long case `core_outage` (a 260-slot
-    core reset) covers it; its result with the toggles is in the status
-    table.
-12. The receiver's eye-scan result depends on simulator event order in the
+   the bunch clock must be matched, which the device cannot check.
+10. The transfers between two outputs of one PLL are timed by
+    `flow/routed_sta.py` with an assumed skew of 0.25 ns between the
+    outputs, and the crossings between PLL UR and PLL LR with an assumed
+    1.0 ns; neither figure comes from vendor data.
+11. The readout budget is tight: in one engine only ranks 0 and 1 can get all
+    eight indices, so records of busy events often carry `trunc` (7.5 % of
+    the records in A and 25.0 % in B with uniform full occupancy). In B the
+    lists hold seven entries.
+12. The merger's record wait is bounded by search, not by proof. The
+    per-entry deadline flag (`record_late`) is not read by the testbench,
+    and its setting line is hit in at least one coverage run whose case was
+    not traced.
+13. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
-    implemented (ALIGNWD unused).
-13. Every I/O budget in `doc/interface.rst` rests on assumed board and
+    implemented (ALIGNWD unused); no case sets a manual tap.
+14. Every I/O budget in `doc/interface.rst` rests on assumed board and
     device figures. The worst SRAM margin is the address setup, 0.49 ns.
     The slot marker budget fails on the assumed figures (-3.4 ns), so the
     board must deliver the marker 3.9 to 6.9 ns after the bunch clock edge.
-14. The flow stages are rebuilt by content, but a key covers only the
+15. The flow stages are rebuilt by content, but a key covers only the
     files named in `flow/README.rst` section 3. A file read by a stage and
-    not named there (a new include or memory file outside `rtl/*.vh` and
-    `rtl/*.hex`, for example) does not start a rebuild when it changes.
-15. The full-record case of B reaches seven indices, because one list holds
+    not named there does not start a rebuild when it changes.
+16. The full-record case of B reaches seven indices, because one list holds
     the whole track; a record of eight in B needs flagged entries of list
     R - 1, which no case builds.
-16. Link 5 keeps a 64-entry crossing FIFO in distributed RAM, where the
+17. Link 5 keeps a 64-entry crossing FIFO in distributed RAM, where the
     other links have 512 entries, because nextpnr serves only eight block
     RAM clocks (`doc/pinout.rst` section 2.4). A link 5 stream more than
-    52 ticks ahead of its slots can fill it; the link then loses frames,
-    is marked incomplete and counts `LINK_OVERFLOWS` (specification section
-    3.7). The case `link5_ahead_72` drives link 5 72 ticks ahead.
-17. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
-    RTL after the ones it inserts, as a 13-clock test design and the
-    full-size runs showed. Another nextpnr version may order them
+    52 ticks ahead of its slots loses frames, is marked incomplete and
+    counts `LINK_OVERFLOWS` (specification section 3.7).
+18. The global clock plan relies on nextpnr 0.11.1 serving the DCCAs of the
+    RTL after the ones it inserts. Another nextpnr version may order them
     differently; the post-route load check would then fail the run.
-18. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
-    timing summary shows such a clock as `no figure` and exits 3 at best.
-    Hold is judged by the routed static timing of `make signoff`.
-19. The register file and SPI port, and the slot timing unit, cannot be
+19. nextpnr 0.11.1 gives no hold figure for a clock that meets hold, so the
+    timing summary shows such a clock as `no figure`. Hold is judged by the
+    routed static timing of `make signoff`.
+20. The register file and SPI port, and the slot timing unit, cannot be
     reset alone from the pins, because they share their reset sources with
     other domains. They are tested with `reset_n` pulses and with the
     reference loss, which reset the other domains as well.
-20. A transmit reset released between `tx_cycle` 79 and 81 would send a
+21. A transmit reset released between `tx_cycle` 79 and 81 would send a
     not-ready frame for a slot whose page is valid, because the frame state
     leaves reset after its start check. No case releases the reset there.
-21. The receiver reset writes of `link_reset` and `link_reset_0` to
+22. The receiver reset writes of `link_reset` and `link_reset_0` to
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
     times the loss from the write itself.
-22. The planted-bug check catches its four live faults (commit 133a75f), but
+23. The planted-bug check catches its four live faults (commit 133a75f), but
     fault 1 is equivalent, because the schedule flags (`queue_overrun`,
     `record_late`, `readout_late`) meet only in `schedule_fault`, which
     drives nothing and which the testbench does not read. A fault in the
     region table would be missed, because no CI check reads it. The runner
     took 366 s on a shared machine, above its 5-minute target.
+24. The CI set has grown with the reset, limit, spy and register cases, the
+    routed static timing tests and the planted-bug check, and its time on
+    the CI machine after these additions is not yet known; the aim is
+    twenty minutes.
+25. The coverage list follows RTL line numbers and the coverage plugin
+    patches names inside `tests/test_top.py`, so an edit of either needs the
+    list checked; line coverage does not measure conditions or toggles.
