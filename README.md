@@ -66,7 +66,7 @@ The following table gives what is met and what is open.
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
 | Top-level testbench, short set, both variants | pass | `make tb-test` at commit 9be0942: 75 passed (cases, reset and limit cases, spy, counter and register runs, checks seen to fail, primitive self-tests) |
-| Top-level testbench, long set | pass | `make tb-long` at commit 5f6ba3f: 35 passed (including `core_outage`, the link resets, the four core phases and the Icarus four-state run); the spy readout at full occupancy (`spy_full`) passed at commit 32ee2bf |
+| Top-level testbench, long set | pass | `make tb-long` at commit 9be0942: 37 passed (including `core_outage`, the link resets, the spy readout at full occupancy, the four core phases and the Icarus four-state run with no unknown control output) |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Rate runs | pass | `make rate-runs` at commit 9983e74: 2,000 slots at full occupancy in six runs, every frame equal to the model's, one frame a slot; `trunc` in 7.5 % (A) and 25.0 % (B) of the records with uniform assignment (`doc/verification.rst` section 9.1) |
 | Line coverage | met | `make coverage` at commit 4ee04f5: 1,893 of 1,922 RTL lines (98.5 %), every missed group with its reason |
