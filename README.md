@@ -74,7 +74,7 @@ The following table gives what is met and what is open.
 | Planted-bug check | pass | `make mutants` at commit 133a75f: 4 faults planted, 4 caught, one more shown equivalent |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe |
 | Packing for the device | fits | synthesis at commit 405063d: A 75,334 of 83,640 TRELLIS_COMB (90 %), 29,564 FF; B 77,708 (92 %), 28,396 FF |
-| Full-size place and route | not finished | eight HeAP runs of the sign-off seeds (A 5, 1, 2, 4 and B 6, 1, 2, 4, commit 764f1be netlist) were routing when this commit was made; post-placement estimates of the core clock 48.2 to 57.9 MHz and of the transmit word clock 97.6 to 127.6 MHz against 70.14 and 120.24 MHz (`runs/2026-12-22-reader-heap.md`) |
+| Full-size place and route | not finished | eight HeAP runs of the sign-off seeds (A 5, 1, 2, 4 and B 6, 1, 2, 4, netlists of commit 405063d) placed and legalised but did not finish routing in the session (half or more of the arcs still queued after 2,450 to 3,300 s of router1); post-placement estimates of the core clock 48.2 to 57.9 MHz and of the transmit word clock 97.6 to 127.6 MHz against 70.14 and 120.24 MHz (`runs/2026-12-22-reader-heap.md`) |
 | Engine timing out of context | not met | commit a127cf8: A 93.28 / 92.36 MHz, B 91.12 / 92.46 MHz against 93 MHz, seeds 1 and 2 |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
@@ -89,9 +89,11 @@ weakness, each with its reason.
    held in flops and the header check is made by a link reader beside each
    FIFO (commit aec586e), the first of the three attempts that the
    requirements allow. The routed figures of the new netlist are not yet
-   known: the placements of this session estimate the core clock at 48 to
-   58 MHz and the transmit word clock at 98 to 128 MHz, and the estimates
-   before routing run low.
+   known, because no HeAP placement finished routing in the session: the
+   placements estimate the core clock at 48 to 58 MHz and the transmit word
+   clock at 98 to 128 MHz (met at 129 to 138 MHz before), and the estimates
+   before routing run low. Router1 meets more congestion on the HeAP
+   placements than on the static ones and needs well over an hour a run.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a
    fifth more wire (`runs/2026-12-22-reader-heap.md`).

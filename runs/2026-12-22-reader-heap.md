@@ -59,3 +59,39 @@ has no exit for a cell it cannot place, so the flow now uses HeAP by default
 
 The engine regions (`CORE_REGIONS=1`) were never compared at full size,
 because every run with them was among the stopped ones.
+
+## Sign-off runs with HeAP
+
+`make pnr` ran the eight sign-off seeds of `flow/seeds.mk` side by side on
+the netlists of commit 405063d (RTL of 9983e74 less comments), with
+`PLACER=heap`, `ROUTER=router1` and the regions of 764f1be. Every run
+legalised and passed its annealing refinement; none finished routing within
+the session. The following table gives the estimates that nextpnr printed
+after placement, the wire length after refinement, and the state of router1
+at 02:20 on 2026-12-22, when the runs were left to the end of the session.
+
+| Variant | Seed | Core estimate | Transmit word estimate | Wire after refinement | Arcs still queued | Router time (s) |
+|---|---|---|---|---|---|---|
+| A | 5 | 48.42 MHz | 113.26 MHz | 703,074 | 150,297 of 332,515 | 2,958 |
+| A | 1 | 48.15 MHz | 99.00 MHz | 759,200 | 198,757 | 3,195 |
+| A | 2 | 52.40 MHz | 109.73 MHz | 741,700 | 236,010 | 2,465 |
+| A | 4 | 56.37 MHz | 97.63 MHz | 747,791 | 183,332 | 3,302 |
+| B | 6 | 57.93 MHz | 108.89 MHz | 678,281 | 157,016 | 2,622 |
+| B | 1 | 50.56 MHz | 127.63 MHz | 724,057 | 216,304 | 2,606 |
+| B | 2 | 56.43 MHz | 106.41 MHz | 740,053 | 235,982 | 2,807 |
+| B | 4 | 53.61 MHz | 99.63 MHz | 753,290 | 249,456 | 2,450 |
+
+The estimates are for the placement before routing, which ran low in the
+earlier records (a seventh on average), so they decide nothing by
+themselves. The static placements of commit 975a44b needed about 600,000
+units of wire after refinement and routed in 3,784 and 4,556 s; the HeAP
+placements need a fifth more, and router1 had left half or more of its arcs
+queued after 2,500 to 3,300 s, so it meets more congestion. The transmit
+word clock, met at 129 to 138 MHz in the routed runs of 975a44b, is
+estimated below 120.24 MHz on six seeds; its new logic (the page toggles of
+the stale-page fix) and the longer HeAP wires are the candidates, and no
+routed path has shown which.
+
+Not checked in this session: any routed timing of the new netlist, the
+routed crossing checks, the PLL LR reference at full size, the engine
+regions, and the bitstreams.
