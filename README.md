@@ -91,8 +91,8 @@ weakness, each with its reason.
    requirements allow. The routed figures of the new netlist are not yet
    known, because no HeAP placement finished routing in the session: the
    placements estimate the core clock at 48 to 58 MHz and the transmit word
-   clock at 98 to 128 MHz (met at 129 to 138 MHz before), and the estimates
-   before routing run low. Router1 meets more congestion on the HeAP
+   clock at 98 to 128 MHz (met at 129 to 138 MHz before), which are not
+   routed figures. Router1 meets more congestion on the HeAP
    placements than on the static ones and needs well over an hour a run.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a

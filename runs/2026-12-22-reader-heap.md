@@ -81,9 +81,8 @@ at 02:20 on 2026-12-22, when the runs were left to the end of the session.
 | B | 2 | 56.43 MHz | 106.41 MHz | 740,053 | 235,982 | 2,807 |
 | B | 4 | 53.61 MHz | 99.63 MHz | 753,290 | 249,456 | 2,450 |
 
-The estimates are for the placement before routing, which ran low in the
-earlier records (a seventh on average), so they decide nothing by
-themselves. The static placements of commit 975a44b needed about 600,000
+The estimates are for the placement before routing and are not routed
+figures, so they decide nothing by themselves. The static placements of commit 975a44b needed about 600,000
 units of wire after refinement and routed in 3,784 and 4,556 s; the HeAP
 placements need a fifth more, and router1 had left half or more of its arcs
 queued after 2,500 to 3,300 s, so it meets more congestion. The transmit
