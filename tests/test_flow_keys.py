@@ -82,20 +82,20 @@ def test_place_and_route_keyed_by_content_and_settings(flow):
     assert flow.make(str(report), SEED=3).returncode == 0
     assert len(flow.calls_of("nextpnr seed")) == 1
 
-    assert flow.make(str(report), SEED=3, PLACER="heap").returncode == 0
-    assert flow.calls_of("nextpnr seed")[-1].endswith("placer heap")
+    assert flow.make(str(report), SEED=3, PLACER="static").returncode == 0
+    assert flow.calls_of("nextpnr seed")[-1].endswith("placer static")
     append_byte(flow.lpf)
-    assert flow.make(str(report), SEED=3, PLACER="heap").returncode == 0
+    assert flow.make(str(report), SEED=3, PLACER="static").returncode == 0
     assert len(flow.calls_of("nextpnr seed")) == 3
 
     # The stand-in netlist does not follow the sources, so a new netlist of
     # the same content starts no run, and a changed one does
     append_byte(flow.source)
-    assert flow.make(str(report), SEED=3, PLACER="heap").returncode == 0
+    assert flow.make(str(report), SEED=3, PLACER="static").returncode == 0
     assert len(flow.calls_of("yosys")) == 2
     assert len(flow.calls_of("nextpnr seed")) == 3
     append_byte(flow.build / "A" / "avarua_ht.json")
-    assert flow.make(str(report), SEED=3, PLACER="heap").returncode == 0
+    assert flow.make(str(report), SEED=3, PLACER="static").returncode == 0
     assert len(flow.calls_of("nextpnr seed")) == 4
 
 
