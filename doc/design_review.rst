@@ -292,8 +292,9 @@ R7       ``dead_link`` and ``link_reset`` pass in A and B at full occupancy
 R8       ``full_zordered`` and ``engine_overload`` pass in A and B
 R9       links 1 and 3 and both outputs carry every case; in the routed
          runs of A and B (commit 975a44b) the 240/120 MHz transfers take
-         1.43 to 3.94 ns against 4.16 ns, without the skew between PLL
-         outputs
+         1.43 to 3.94 ns against 4.16 ns; with the assumed 0.25 ns skew
+         between PLL outputs, ``flow/routed_sta.py --crossings`` on A seed 5
+         of commit e8237dd leaves +0.390 ns (link 1) and +0.212 ns (link 3)
 R10      the latency check passes in every case: 100 ticks
 R11      model test and ``engine_boundary`` pass in A and B
 R12      ``core_reset`` passes in A and B
@@ -315,7 +316,9 @@ R21      every testbench case passes with the FIFO head in flops and the
          (commit 9983e74); the routed core clock of the new netlist is not
          yet known (README known issue 1)
 R22      ``core_outage`` passes in A and B (commit 86d7980)
-R23      not yet checked in a routed design
+R23      not yet checked in a routed design of this netlist; on A seed 5
+         of commit e8237dd all 20 crossing rows pass, Gray skew 0.24 to
+         0.99 ns against 8.317 ns
 R24      ``tests/test_pll_reference.py`` passes: the routed clock module
          takes PLL LR's reference from W25 over its dedicated path, and the
          check fails when it is fed from ``bunch_clk``
@@ -323,7 +326,9 @@ R25      ``link5_ahead_72`` and ``link5_ahead_36`` pass in A and B: link 5
          loses two frames in every three at 72 ticks ahead and the counter
          equals the frames lost
 R26      the bound is stated with its arithmetic (specification section
-         11); not yet checked in a routed design of this netlist
+         11); not yet checked in a routed design of this netlist; on A
+         seed 5 of commit e8237dd the write-to-read time is 27.86 ns
+         against 14.26 ns
 R27      ``tests/test_timing_summary.py`` passes, reading the failing logs
          of commit 975a44b into FAIL rows
 R28      ``transmit_reset``, ``sram_reset``, ``core_reset_first`` and

@@ -213,7 +213,8 @@ outputs of one PLL are separate domains, and transfers between domains are
 reported with their delay and not checked. ``flow/timing_summary.py`` checks
 the transfers between two outputs of one PLL whose frequencies are whole
 multiples (240.48 and 120.24 MHz) against one period of the faster clock,
-4.16 ns, without the skew between the two outputs. nextpnr checks hold on
+4.16 ns. ``flow/routed_sta.py`` times these transfers with an assumed skew of
+0.25 ns between the two outputs (specification section 11). nextpnr checks hold on
 same-clock register paths and prints a violation count only when it is above
 zero.
 
