@@ -7,6 +7,7 @@ rtl/board_clocks.v
 rtl/reset_sync.v
 rtl/clock_monitor.v
 rtl/slot_timing.v
+rtl/slot_copy.v
 rtl/register_file.v
 rtl/spi_port.v
 rtl/link_receiver.v

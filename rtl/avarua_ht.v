@@ -148,17 +148,31 @@ module avarua_ht #(
     wire       tx_slot_valid;
     wire       tx_hold;
     wire       phase_error;
-    wire [5:0] core_phase;
     wire [7:0] core_slot;
     wire       core_slot_valid;
     wire [5:0] core_phase_next;
+    wire [7:0] core_slot_next;
     wire       core_slot_valid_next;
+
+    // Every unit takes its reset one clock after the synchronizer, from a
+    // local copy next to its loads (slot_copy in the core domain), and the
+    // slot timing does the same.
+    reg timing_core_reset;
+    reg timing_tx_reset;
+
+    (* keep *)
+    always @(posedge core_clk)
+        timing_core_reset <= core_reset;
+
+    (* keep *)
+    always @(posedge tx_word_clk)
+        timing_tx_reset <= timing_reset;
 
     slot_timing #(
         .VARIANT (VARIANT)
     ) u_timing (
         .tx_word_clk     (tx_word_clk),
-        .tx_reset        (timing_reset),
+        .tx_reset        (timing_tx_reset),
         .slot_marker     (slot_marker),
         .hold_request    (reference_lost),
         .tx_cycle        (tx_cycle),
@@ -167,11 +181,12 @@ module avarua_ht #(
         .tx_hold         (tx_hold),
         .phase_error     (phase_error),
         .core_clk        (core_clk),
-        .core_reset      (core_reset),
-        .core_phase           (core_phase),
+        .core_reset      (timing_core_reset),
+        .core_phase           (),
         .core_slot            (core_slot),
         .core_slot_valid      (core_slot_valid),
         .core_phase_next      (core_phase_next),
+        .core_slot_next       (core_slot_next),
         .core_slot_valid_next (core_slot_valid_next)
     );
 
@@ -277,6 +292,22 @@ module avarua_ht #(
     genvar link;
     generate
         for (link = 0; link < 6; link = link + 1) begin : g_receiver
+            wire       link_core_reset;
+            wire [5:0] link_phase;
+            wire [7:0] link_slot;
+
+            slot_copy u_control (
+                .clk             (core_clk),
+                .reset_in        (core_reset),
+                .phase_next      (core_phase_next),
+                .slot_next       (core_slot_next),
+                .slot_valid_next (core_slot_valid_next),
+                .reset           (link_core_reset),
+                .phase           (link_phase),
+                .slot            (link_slot),
+                .slot_valid      ()
+            );
+
             // Link 5 keeps its history and crossing FIFO in distributed RAM.
             // nextpnr serves block RAM clocks from eight global networks only,
             // and the core, SRAM, transmit word and other five link clocks
@@ -289,7 +320,7 @@ module avarua_ht #(
                 .rx_clk_pin       (rx_clk[link]),
                 .rx_data_pins     (rx_data[4*link +: 4]),
                 .core_clk         (core_clk),
-                .core_reset       (core_reset),
+                .core_reset       (link_core_reset),
                 .link_reset       (soft_reset_link[link]),
                 .clock_lost       (link_clock_lost[link]),
                 .board_reset      (~reset_n),
@@ -314,13 +345,13 @@ module avarua_ht #(
                 .VARIANT (VARIANT)
             ) u_reader (
                 .clk              (core_clk),
-                .reset            (core_reset),
+                .reset            (link_core_reset),
                 .step_next        (step_next),
                 .check_next       (check_next),
                 .last_next        (last_next),
                 .slot_valid_next  (core_slot_valid_next),
-                .core_phase       (core_phase),
-                .core_slot        (core_slot),
+                .core_phase       (link_phase),
+                .core_slot        (link_slot),
                 .link_enable      (link_enable[link]),
                 .head_valid       (head_valid[link]),
                 .head_type        (head_type[3*link +: 3]),
@@ -356,13 +387,28 @@ module avarua_ht #(
     wire [287:0]    spy_words;
     wire [5:0]      spy_present;
 
+    wire       router_reset;
+    wire [7:0] router_slot;
+
+    slot_copy u_router_control (
+        .clk             (core_clk),
+        .reset_in        (core_reset),
+        .phase_next      (core_phase_next),
+        .slot_next       (core_slot_next),
+        .slot_valid_next (core_slot_valid_next),
+        .reset           (router_reset),
+        .phase           (),
+        .slot            (router_slot),
+        .slot_valid      ()
+    );
+
     stub_router #(
         .VARIANT (VARIANT)
     ) u_router (
         .clk                  (core_clk),
-        .reset                (core_reset),
+        .reset                (router_reset),
         .core_phase_next      (core_phase_next),
-        .core_slot            (core_slot),
+        .core_slot            (router_slot),
         .core_slot_valid_next (core_slot_valid_next),
         .step_next            (step_next),
         .check_next           (check_next),
@@ -405,15 +451,32 @@ module avarua_ht #(
     genvar engine;
     generate
         for (engine = 0; engine < NE; engine = engine + 1) begin : g_engine
+            wire       engine_reset;
+            wire [5:0] engine_phase;
+            wire [7:0] engine_slot;
+            wire       engine_slot_valid;
+
+            slot_copy u_control (
+                .clk             (core_clk),
+                .reset_in        (core_reset),
+                .phase_next      (core_phase_next),
+                .slot_next       (core_slot_next),
+                .slot_valid_next (core_slot_valid_next),
+                .reset           (engine_reset),
+                .phase           (engine_phase),
+                .slot            (engine_slot),
+                .slot_valid      (engine_slot_valid)
+            );
+
             ht_engine #(
                 .VARIANT (VARIANT),
                 .ENGINE  (engine)
             ) u_engine (
                 .clk             (core_clk),
-                .reset           (core_reset),
-                .core_phase      (core_phase),
-                .core_slot       (core_slot),
-                .core_slot_valid (core_slot_valid),
+                .reset           (engine_reset),
+                .core_phase      (engine_phase),
+                .core_slot       (engine_slot),
+                .core_slot_valid (engine_slot_valid),
                 .threshold       (threshold),
                 .enable          (engine_enable[engine]),
                 .stub_write      (stub_write[6*engine +: 6]),
@@ -439,14 +502,31 @@ module avarua_ht #(
     wire [3:0]   page_toggle;
     wire         record_late;
 
+    wire       merger_reset;
+    wire [5:0] merger_phase;
+    wire [7:0] merger_slot;
+    wire       merger_slot_valid;
+
+    slot_copy u_merger_control (
+        .clk             (core_clk),
+        .reset_in        (core_reset),
+        .phase_next      (core_phase_next),
+        .slot_next       (core_slot_next),
+        .slot_valid_next (core_slot_valid_next),
+        .reset           (merger_reset),
+        .phase           (merger_phase),
+        .slot            (merger_slot),
+        .slot_valid      (merger_slot_valid)
+    );
+
     candidate_merger #(
         .VARIANT (VARIANT)
     ) u_merger (
         .core_clk            (core_clk),
-        .core_reset          (core_reset),
-        .core_phase          (core_phase),
-        .core_slot           (core_slot),
-        .core_slot_valid     (core_slot_valid),
+        .core_reset          (merger_reset),
+        .core_phase          (merger_phase),
+        .core_slot           (merger_slot),
+        .core_slot_valid     (merger_slot_valid),
         .candidate_count     (candidate_count),
         .rank_offset         (rank_offset),
         .record_valid        (record_valid),
@@ -477,13 +557,20 @@ module avarua_ht #(
     genvar output_link;
     generate
         for (output_link = 0; output_link < 2; output_link = output_link + 1) begin : g_transmitter
+            // Local reset copy, one transmit word cycle after the synchronizer
+            reg transmit_reset;
+
+            (* keep *)
+            always @(posedge tx_word_clk)
+                transmit_reset <= tx_reset;
+
             link_transmitter #(
                 .VARIANT (VARIANT),
                 .LINK    (output_link)
             ) u_transmitter (
                 .tx_word_clk     (tx_word_clk),
                 .tx_bit_clk      (tx_bit_clk),
-                .tx_reset        (tx_reset),
+                .tx_reset        (transmit_reset),
                 .tx_cycle        (tx_cycle),
                 .tx_slot         (tx_slot),
                 .tx_slot_valid   (tx_slot_valid),
@@ -502,11 +589,25 @@ module avarua_ht #(
     // Spy capture and SRAM
     // -------------------------------------------------------------------------
 
+    wire spy_reset;
+
+    slot_copy u_spy_control (
+        .clk             (core_clk),
+        .reset_in        (core_reset),
+        .phase_next      (core_phase_next),
+        .slot_next       (core_slot_next),
+        .slot_valid_next (core_slot_valid_next),
+        .reset           (spy_reset),
+        .phase           (),
+        .slot            (),
+        .slot_valid      ()
+    );
+
     spy_sram #(
         .VARIANT (VARIANT)
     ) u_spy (
         .core_clk            (core_clk),
-        .core_reset          (core_reset),
+        .core_reset          (spy_reset),
         .register_reset      (register_reset),
         .spy_enable          (spy_enable),
         .spy_freeze          (spy_freeze),

@@ -48,6 +48,8 @@ module link_reader #(
 
     // The router runs the read schedule one cycle ahead, and every link keeps
     // its own copy, so that the pop decision stays next to its FIFO head.
+    // Without the keep on the process, synthesis merges the six copies into
+    // one flop that drives every FIFO.
     reg       read_step;
     reg       read_check;
     reg       read_last;
@@ -55,6 +57,7 @@ module link_reader #(
     reg       enabled;
     reg [7:0] reference_slot;
 
+    (* keep *)
     always @(posedge clk) begin
         read_step  <= step_next;
         read_check <= check_next;

@@ -25,6 +25,7 @@ module slot_timing #(
     output reg  [7:0] core_slot,
     output reg        core_slot_valid,
     output wire [5:0] core_phase_next,
+    output wire [7:0] core_slot_next,
     output wire       core_slot_valid_next
 );
 
@@ -141,11 +142,16 @@ module slot_timing #(
         toggle_previous <= toggle_sync[1];
     end
 
-    // Next phase and valid bit, for units that schedule one cycle ahead
+    // Next phase, slot and valid bit, for units that schedule one cycle
+    // ahead and for the local copies of every unit
     wire silent = (silent_cycles == TOGGLE_TIMEOUT);
 
     assign core_phase_next      = (core_reset || toggle_change || core_phase == LAST_PHASE)
                                 ? 6'd0 : core_phase + 6'd1;
+    assign core_slot_next       = core_reset                ? 8'd0
+                                : toggle_change             ? cross_slot
+                                : core_phase == LAST_PHASE  ? core_slot + 8'd1
+                                : core_slot;
     assign core_slot_valid_next = core_reset    ? 1'b0
                                 : toggle_change ? cross_valid
                                 : core_slot_valid && !silent;
