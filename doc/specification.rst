@@ -142,8 +142,10 @@ slot N at ``c`` >= 63 runs while the phase counter already counts slot N+1.
 ----------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously with two flops in its own clock. The sources and the effect of
-each reset alone are given in section 10.
+synchronously with two flops in its own clock. Each unit takes it through one
+more flop of its own, placed next to its loads, so every unit of a domain
+leaves reset in the same clock. The sources and the effect of each reset
+alone are given in section 10.
 
 3. Input Links
 ==============
@@ -953,6 +955,11 @@ Instance                            Module
 ``g_transmitter[j].u_transmitter``  ``link_transmitter`` (parameter ``LINK`` = j)
 ``u_spy``                           ``spy_sram``
 ``u_registers``                     ``register_file`` (with ``spi_port``)
+``g_receiver[l].u_control``         ``slot_copy``
+``g_engine[e].u_control``           ``slot_copy``
+``u_router_control``                ``slot_copy``
+``u_merger_control``                ``slot_copy``
+``u_spy_control``                   ``slot_copy``
 ==================================  ============================================
 
 12.1 Slot Timing to Core Units
@@ -960,6 +967,11 @@ Instance                            Module
 
 ``slot_timing`` gives every core unit the same signals. A unit that works on
 slot N at ``c`` >= 63 derives its slot number as ``core_slot - floor(c/63)``.
+Every receiver, engine, the router, the merger and the spy take ``core_phase``,
+``core_slot``, ``core_slot_valid`` and the core reset from their own copy
+(``slot_copy``), loaded from the next values, so that no flop drives the slot
+count across the die. The copies carry the synthesis attribute ``keep``,
+because synthesis merges equal flops of different units otherwise.
 
 ========================  =====  ===================================================
 Signal                    Width  Meaning
@@ -969,6 +981,7 @@ Signal                    Width  Meaning
 ``core_slot_valid``       1      phase and number valid (a marker seen since reset,
                                  transmit slot number valid)
 ``core_phase_next``       6      the value ``core_phase`` takes at the next edge
+``core_slot_next``        8      the value ``core_slot`` takes at the next edge
 ``core_slot_valid_next``  1      the value ``core_slot_valid`` takes at the next
                                  edge
 ========================  =====  ===================================================
