@@ -180,10 +180,10 @@ weakness, each with its reason.
     drives nothing and which the testbench does not read. A fault in the
     region table would be missed, because no CI check reads it. The runner
     took 366 s on a shared machine, above its 5-minute target.
-24. The CI set has grown with the reset, limit, spy and register cases, the
-    routed static timing tests and the planted-bug check, and its time on
-    the CI machine after these additions is not yet known; the aim is
-    twenty minutes.
+24. The CI set takes close to its aim of twenty minutes: the CI machine ran
+    it in 1,168 s on the landing of commit 8fc9399, with the reset, limit,
+    spy and register cases, the routed static timing tests and the
+    planted-bug check, so there is little room for more cases.
 25. The coverage list follows RTL line numbers and the coverage plugin
     patches names inside `tests/test_top.py`, so an edit of either needs the
     list checked; line coverage does not measure conditions or toggles.
