@@ -127,17 +127,29 @@ def apply_regions(context, regions):
                 chosen[member] = region
 
     # A flip-flop is packed beside the LUT that drives it, so the two may not
-    # sit in different regions.
-    for cell_name, cell in by_name.items():
-        if str(cell.type) != "TRELLIS_FF" or cell_name not in chosen:
-            continue
-        data = port_net(cell, "DI")
-        if data is None or data.driver.cell is None:
-            continue
-        driver = data.driver.cell.name
-        if driver in chosen and chosen[driver] is not None and chosen[driver] != chosen[cell_name]:
-            chosen[driver] = None
-            chosen[cell_name] = None
+    # sit in different regions, nor the flip-flop alone in one.
+    # Freeing a LUT can leave another of its flip-flops alone in a region,
+    # so the pass repeats until nothing changes.
+    freed = {}
+    changed = True
+    while changed:
+        changed = False
+        for cell_name, cell in by_name.items():
+            if str(cell.type) != "TRELLIS_FF" or chosen.get(cell_name) is None:
+                continue
+            data = port_net(cell, "DI")
+            if data is None or data.driver.cell is None:
+                continue
+            driver = data.driver.cell.name
+            if driver not in chosen or chosen[driver] == chosen[cell_name]:
+                continue
+            if chosen[driver] is not None or str(data.driver.cell.type) == "TRELLIS_COMB":
+                freed[chosen[cell_name]] = freed.get(chosen[cell_name], 0) + 1
+                chosen[driver] = None
+                chosen[cell_name] = None
+                changed = True
+    for name, count in sorted(freed.items()):
+        print("shell_regions: %-14s %6d flip-flops left free with their driver" % (name, count))
 
     for cell_name, name in chosen.items():
         if name is None:
