@@ -105,7 +105,8 @@ module stub_router #(
         end
     end
 
-    // Own copy
+    // Own copy. It carries keep like the readers' copies, because synthesis
+    // would otherwise merge it into the copy of one reader.
     reg       read_step;
     reg       read_check;
     reg       read_last;
@@ -113,6 +114,7 @@ module stub_router #(
     reg [7:0] read_slot;
     reg [7:0] done_slot;
 
+    (* keep *)
     always @(posedge clk) begin
         read_step     <= step_next;
         read_check    <= check_next;
