@@ -54,7 +54,8 @@ module spy_sram #(
     // Event schedule and layout
     // =========================================================================
 
-    // Event cycle 0 is the spy word of position 0, c = 9 of the slot.
+    // Event cycle 0 is the spy word of position 0, c = 9 of the slot at the
+    // router, which the input stage delays by one cycle.
     localparam [7:0] STUB_START   = 8'd117;
     localparam [7:0] RECORD_CLOSE = 8'd187;
     localparam [7:0] RECORD_START = 8'd243;
@@ -89,6 +90,41 @@ module spy_sram #(
                     lowest_rank = i[4:0];
         end
     endfunction
+
+    // =========================================================================
+    // Input stage
+    // =========================================================================
+
+    // Every input from the router and the merger is registered here, so the
+    // capture logic starts at local flops. The keep on the process stops
+    // synthesis from merging these flops, and the decode behind them, with
+    // equal logic in the merger, which would place that logic in this corner.
+    reg         stream_valid;
+    reg [7:0]   stream_slot;
+    reg [5:0]   stream_position;
+    reg [287:0] stream_words;
+    reg [5:0]   stream_present;
+
+    reg [1:0]   merger_write;
+    reg [17:0]  merger_address;
+    reg [191:0] merger_data;
+    reg         merger_end;
+    reg [7:0]   merger_slot;
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        stream_valid    <= spy_valid;
+        stream_slot     <= spy_slot;
+        stream_position <= spy_position;
+        stream_words    <= spy_words;
+        stream_present  <= spy_present;
+
+        merger_write    <= frame_write;
+        merger_address  <= frame_write_address;
+        merger_data     <= {frame_write_data[203:108], frame_write_data[95:0]};
+        merger_end      <= frame_write_data[107];
+        merger_slot     <= frame_write_data[105:98];
+    end
 
     // =========================================================================
     // Writer handshake, core side
@@ -132,8 +168,8 @@ module spy_sram #(
     reg        record_request;
     reg [9:0]  write_pointer;
 
-    wire event_begin = capture_state == CAPTURE_IDLE && spy_valid && spy_position == 6'd0
-                    && spy_slot[2:0] == 3'd0 && spy_enable && !spy_freeze
+    wire event_begin = capture_state == CAPTURE_IDLE && stream_valid && stream_position == 6'd0
+                    && stream_slot[2:0] == 3'd0 && spy_enable && !spy_freeze
                     && !writer_busy_core && !writer_done_core;
 
     wire capturing     = capture_state == CAPTURE_ACTIVE;
@@ -201,21 +237,21 @@ module spy_sram #(
     // =========================================================================
 
     // The stream of the next slot starts while this event is still open.
-    wire stub_write        = capturing && spy_valid && spy_slot == event_slot;
-    wire spy_stub_position = spy_position != 6'd0 && spy_position <= 6'd34;
+    wire stub_write        = capturing && stream_valid && stream_slot == event_slot;
+    wire spy_stub_position = stream_position != 6'd0 && stream_position <= 6'd34;
 
     genvar link;
     generate
         for (link = 0; link < 6; link = link + 1) begin : g_link
-            wire [5:0] header_stubs = {spy_words[48*link + 12 +: 4], spy_words[48*link + 2 +: 2]};
+            wire [5:0] header_stubs = {stream_words[48*link + 12 +: 4], stream_words[48*link + 2 +: 2]};
 
             always @(posedge core_clk) begin
                 if (event_begin) begin
-                    event_count[6*link +: 6]  <= spy_present[link] ? header_stubs : 6'd0;
+                    event_count[6*link +: 6]  <= stream_present[link] ? header_stubs : 6'd0;
                     event_stored[6*link +: 6] <= 6'd0;
-                end else if (stub_write && spy_stub_position && spy_present[link]
-                             && spy_position <= event_count[6*link +: 6]) begin
-                    event_stored[6*link +: 6] <= spy_position;
+                end else if (stub_write && spy_stub_position && stream_present[link]
+                             && stream_position <= event_count[6*link +: 6]) begin
+                    event_stored[6*link +: 6] <= stream_position;
                 end
             end
         end
@@ -227,23 +263,23 @@ module spy_sram #(
     genvar output_link;
     generate
         for (output_link = 0; output_link < 2; output_link = output_link + 1) begin : g_output_link
-            wire [8:0] address = frame_write_address[9*output_link +: 9];
+            wire [8:0] address = merger_address[9*output_link +: 9];
 
             assign record_entry[5*output_link +: 5] = address[4:0];
-            assign record_write[output_link]        = records_open && frame_write[output_link]
+            assign record_write[output_link]        = records_open && merger_write[output_link]
                                                     && address[8:7] == event_slot[1:0]
                                                     && address[6:0] <= 7'd17;
         end
     endgenerate
 
-    wire end_matches   = frame_write_data[107] && frame_write_data[105:98] == event_slot;
+    wire end_matches   = merger_end && merger_slot == event_slot;
     wire start_entry   = record_write[0] && record_entry[4:0] == 5'd16 && end_matches;
     wire end_entry     = record_write[0] && record_entry[4:0] == 5'd17 && end_matches;
 
     always @(posedge core_clk) begin
         if (event_begin) begin
-            event_slot       <= spy_slot;
-            event_accepted   <= spy_present;
+            event_slot       <= stream_slot;
+            event_accepted   <= stream_present;
             event_ranks      <= 32'd0;
             event_start_seen <= 1'b0;
             event_end_seen   <= 1'b0;
@@ -272,7 +308,7 @@ module spy_sram #(
 
     // Record bits 107 to 96 are not stored
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] record_unstored = {frame_write_data[215:204], frame_write_data[107:96]};
+    wire [14:0] record_unstored = {frame_write_data[215:204], frame_write_data[106], frame_write_data[97:96]};
     /* verilator lint_on UNUSEDSIGNAL */
 
     genvar bank;
@@ -282,13 +318,13 @@ module spy_sram #(
             reg [143:0] read_data;
 
             wire       write_enable  = stub_write || record_write[bank];
-            wire [6:0] write_address = stub_write ? {1'b0, spy_position}
+            wire [6:0] write_address = stub_write ? {1'b0, stream_position}
                                                       : RECORD_ROW + {2'b00, record_entry[5*bank +: 5]};
             // The upper bits of a record row are never read, so they take the
             // spy word in every write to avoid a wider data select.
-            wire [143:0] write_data  = {spy_words[144*bank + 96 +: 48],
-                                        stub_write ? spy_words[144*bank +: 96]
-                                                   : frame_write_data[108*bank +: 96]};
+            wire [143:0] write_data  = {stream_words[144*bank + 96 +: 48],
+                                        stub_write ? stream_words[144*bank +: 96]
+                                                   : merger_data[96*bank +: 96]};
 
             always @(posedge core_clk)
                 if (write_enable)
