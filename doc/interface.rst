@@ -50,8 +50,11 @@ Bit times    Field      Content
 ===========  =========  ==================================================
 
 A write takes effect at the 48th rising edge. A read returns the register
-value as it was when the last address bit was sampled, except that a counter
-(section 3.3) is returned as it was up to five core cycles earlier. The port drives
+value as it was when the last address bit was sampled, except that status
+from other units (``LINK_STATUS``, the slot fields of ``CLOCK_STATUS``,
+``SPY_STATUS``, the SRAM data registers and the tap readback of each link) is
+read from a copy taken one core cycle earlier, and a counter (section 3.3)
+is returned as it was up to five core cycles earlier. The port drives
 ``spi_miso`` low outside the data bits of a read and while ``spi_cs_n`` is
 high. The port is the only slave on its bus, so ``spi_miso`` needs no
 tristate.
@@ -69,6 +72,14 @@ synchronizer in the core domain. A rising edge of ``spi_sclk`` is acted on
 between two and three core cycles after it reaches the pin, and the value of
 ``spi_mosi`` taken for that bit is the one seen by the first synchronizer
 flop in the same core cycle as the clock.
+
+The register file fetches both words of a pair as soon as address bits
+[14:1] are complete. It updates the data of a register pair two core cycles
+after the rising edge of the 15th address bit is acted on, and the data of
+a counter pair four core cycles after it. The port takes the data at the
+next rising edge, which at 10 MHz is acted on at least seven core cycles
+later. This leaves two spare core cycles for counters and four for the
+other registers.
 
 Because of the synchronizer, ``spi_miso`` does not change on the falling
 edge of ``spi_sclk``. The next bit is driven shortly after the rising edge
@@ -461,7 +472,7 @@ intended sequence is to read ``SRAM_DATA_HIGH`` first, check ``valid``, and
 then read ``SRAM_DATA_LOW``.
 
 While the SRAM is otherwise idle, a read completes within 16 SRAM cycles and
-3 core cycles (0.21 us) of the request, well within one SPI transaction, so
+4 core cycles (0.22 us) of the request, well within one SPI transaction, so
 ``valid`` is always set by the next access when the spy is frozen.
 
 5. SRAM Interface

@@ -249,6 +249,40 @@ module register_file #(
     wire [5:0] clock_lost_flags = status_sync_1[9:4];
 
     // =========================================================================
+    // Status snapshot
+    // =========================================================================
+
+    // The read table takes the status of the links, the slot timing and the
+    // spy from a copy made every core cycle, so its multiplexer is placed
+    // here and not pulled towards the sources across the die.
+    reg [5:0]   link_up_status;
+    reg [5:0]   link_trained_status;
+    reg [5:0]   link_aligned_status;
+    reg [167:0] lane_taps_status;
+    reg         slot_valid_status;
+    reg [7:0]   slot_status;
+    reg         spy_frozen_status;
+    reg         spy_busy_status;
+    reg [9:0]   spy_pointer_status;
+    reg         sram_valid_status;
+    reg [35:0]  sram_data_status;
+
+    (* keep *)
+    always @(posedge clk) begin
+        link_up_status      <= link_up;
+        link_trained_status <= link_trained;
+        link_aligned_status <= link_aligned;
+        lane_taps_status    <= lane_taps;
+        slot_valid_status   <= core_slot_valid;
+        slot_status         <= core_slot;
+        spy_frozen_status   <= spy_frozen;
+        spy_busy_status     <= spy_busy;
+        spy_pointer_status  <= spy_write_pointer;
+        sram_valid_status   <= sram_read_valid;
+        sram_data_status    <= sram_read_data;
+    end
+
+    // =========================================================================
     // Transmit events
     // =========================================================================
 
@@ -280,13 +314,35 @@ module register_file #(
     wire [2:0] tx_event = tx_toggle_sync_1 ^ tx_toggle_last;
 
     // =========================================================================
+    // Event inputs
+    // =========================================================================
+
+    // The pulses and the end entry writes are registered once, so the pending
+    // counts and the pass start stay local. The keep stops synthesis from
+    // sharing these flops and their decode with the merger and the spy.
+    reg [9:0]  event_pulse;
+    reg        entry_write;
+    reg [6:0]  entry_address;
+    reg        entry_end;
+    reg [59:0] entry_counts;
+
+    (* keep *)
+    always @(posedge clk) begin
+        event_pulse   <= {link_overflow_pulse, spy_event_written, tx_event};
+        entry_write   <= frame_write;
+        entry_address <= frame_write_address[6:0];
+        entry_end     <= frame_write_data[107];
+        entry_counts  <= frame_write_data[59:0];
+    end
+
+    // =========================================================================
     // Slot counts
     // =========================================================================
 
     wire unused_inputs = &{1'b0, frame_write_address[8:7], frame_write_data[106:60],
                            bus_write_data[30:19]};
 
-    wire end_entry = frame_write && frame_write_address[6:0] == 7'd17 && frame_write_data[107];
+    wire end_entry = entry_write && entry_address == 7'd17 && entry_end;
 
     wire       pass_start;
     reg        slot_pending;
@@ -294,7 +350,7 @@ module register_file #(
 
     always @(posedge clk) begin
         if (end_entry)
-            slot_counts <= frame_write_data[59:0];
+            slot_counts <= entry_counts;
 
         if (reset)
             slot_pending <= 1'b0;
@@ -305,7 +361,7 @@ module register_file #(
     end
 
     // Event pulses wait in small saturating counts until the next pass
-    wire [PULSES-1:0] pulse = {link_overflow_pulse, spy_event_written, tx_event};
+    wire [PULSES-1:0] pulse = event_pulse;
     reg  [3:0]        pulse_pending [0:PULSES-1];
     reg  [3:0]        pulse_taken   [0:PULSES-1];
     reg               pulse_any;
@@ -524,24 +580,24 @@ module register_file #(
         read_table[32*ADDRESS_THRESHOLD      +: 32] = {28'd0, threshold_value};
         read_table[32*ADDRESS_ENGINE_ENABLE  +: 32] = {{(32-NE){1'b0}}, engine_enable_value};
         read_table[32*ADDRESS_LINK_ENABLE    +: 32] = {26'd0, link_enable_value};
-        read_table[32*ADDRESS_LINK_STATUS    +: 32] = {2'd0, clock_lost_flags, 2'd0, link_aligned,
-                                                       2'd0, link_trained, 2'd0, link_up};
-        read_table[32*ADDRESS_CLOCK_STATUS   +: 32] = {16'd0, core_slot, 3'd0, core_slot_valid,
+        read_table[32*ADDRESS_LINK_STATUS    +: 32] = {2'd0, clock_lost_flags, 2'd0, link_aligned_status,
+                                                       2'd0, link_trained_status, 2'd0, link_up_status};
+        read_table[32*ADDRESS_CLOCK_STATUS   +: 32] = {16'd0, slot_status, 3'd0, slot_valid_status,
                                                        clock_flags};
         read_table[32*ADDRESS_SPY_CONTROL    +: 32] = {30'd0, spy_freeze_value, spy_enable_value};
-        read_table[32*ADDRESS_SPY_STATUS     +: 32] = {6'd0, spy_write_pointer, 14'd0, spy_busy,
-                                                       spy_frozen};
+        read_table[32*ADDRESS_SPY_STATUS     +: 32] = {6'd0, spy_pointer_status, 14'd0, spy_busy_status,
+                                                       spy_frozen_status};
         read_table[32*ADDRESS_SRAM_ADDRESS   +: 32] = {auto_increment, 12'd0, sram_read_address};
-        read_table[32*ADDRESS_SRAM_DATA_LOW  +: 32] = sram_read_data[31:0];
-        read_table[32*ADDRESS_SRAM_DATA_HIGH +: 32] = {sram_read_valid, 27'd0, sram_read_data[35:32]};
+        read_table[32*ADDRESS_SRAM_DATA_LOW  +: 32] = sram_data_status[31:0];
+        read_table[32*ADDRESS_SRAM_DATA_HIGH +: 32] = {sram_valid_status, 27'd0, sram_data_status[35:32]};
 
         for (entry = 0; entry < 6; entry = entry + 1) begin
             read_table[32*(ADDRESS_LINKS + 8*entry)     +: 32] = {15'd0, tap_manual_setting[entry], 9'd0,
                                                                   tap_setting[7*entry +: 7]};
-            read_table[32*(ADDRESS_LINKS + 8*entry + 1) +: 32] = {1'b0, lane_taps[28*entry + 21 +: 7],
-                                                                  1'b0, lane_taps[28*entry + 14 +: 7],
-                                                                  1'b0, lane_taps[28*entry + 7  +: 7],
-                                                                  1'b0, lane_taps[28*entry      +: 7]};
+            read_table[32*(ADDRESS_LINKS + 8*entry + 1) +: 32] = {1'b0, lane_taps_status[28*entry + 21 +: 7],
+                                                                  1'b0, lane_taps_status[28*entry + 14 +: 7],
+                                                                  1'b0, lane_taps_status[28*entry + 7  +: 7],
+                                                                  1'b0, lane_taps_status[28*entry      +: 7]};
         end
 
         // A counter waiting for its clear reads as zero
@@ -551,8 +607,17 @@ module register_file #(
         end
     end
 
-    wire       pair_in_range = read_pair_address[13:6] == 8'd0;
-    wire [5:0] pair_index    = read_pair_address[5:0];
+    // The pair address is registered before the table select. The table
+    // value then lags the address by two core cycles, and the counter window
+    // still by four, against at least seven between two SCLK rises.
+    reg        pair_in_range;
+    reg  [5:0] pair_index;
+
+    always @(posedge clk) begin
+        pair_in_range <= read_pair_address[13:6] == 8'd0;
+        pair_index    <= read_pair_address[5:0];
+    end
+
     wire [1:0]  pair_counter = counter_word[2*pair_index +: 2];
     wire [1:0]  pair_cleared = cleared_word[2*pair_index +: 2];
     wire [63:0] pair_table   = read_table[64*pair_index +: 64];
