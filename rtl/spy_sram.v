@@ -96,9 +96,9 @@ module spy_sram #(
     // =========================================================================
 
     // Every input from the router and the merger is registered here, so the
-    // capture logic starts at local flops. The keep on the process stops
-    // synthesis from merging these flops, and the decode behind them, with
-    // equal logic in the merger, which would place that logic in this corner.
+    // capture logic starts at local flops and shares no decode with the
+    // merger. The keep on the process stops synthesis from replacing these
+    // flops with equal ones elsewhere.
     reg         stream_valid;
     reg [7:0]   stream_slot;
     reg [5:0]   stream_position;
@@ -111,13 +111,19 @@ module spy_sram #(
     reg         merger_end;
     reg [7:0]   merger_slot;
 
+    // The stream fields load on valid words only. Plain flops here would
+    // equal the router's own stage 2 flops, and synthesis would merge those
+    // into these kept ones, so the router would read them from this corner.
     (* keep *)
     always @(posedge core_clk) begin
-        stream_valid    <= spy_valid;
-        stream_slot     <= spy_slot;
-        stream_position <= spy_position;
-        stream_words    <= spy_words;
-        stream_present  <= spy_present;
+        stream_valid <= spy_valid;
+
+        if (spy_valid) begin
+            stream_slot     <= spy_slot;
+            stream_position <= spy_position;
+            stream_words    <= spy_words;
+            stream_present  <= spy_present;
+        end
 
         merger_write    <= frame_write;
         merger_address  <= frame_write_address;
