@@ -986,12 +986,15 @@ Signal                    Width  Meaning
                                  edge
 ========================  =====  ===================================================
 
-The two next values are the flops' inputs, for units that schedule one cycle
-ahead (section 12.2).
+The next values are the flops' inputs, for units that schedule one cycle
+ahead (section 12.2) and for the local copies.
 
 On the transmit side it gives ``tx_cycle`` (7 bits, 0 to 107), ``tx_slot``
 (8 bits) and ``tx_slot_valid``, and ``tx_hold`` while the outputs must stay
-idle (section 10.4).
+idle (section 10.4). Each transmitter takes them from its own copy, loaded
+from the next values (``tx_cycle_next``, ``tx_slot_next``,
+``tx_slot_valid_next``, ``tx_hold_next``), and takes its reset through a
+local flop as in section 2.3.
 
 12.2 Receiver, Link Reader and Router
 -------------------------------------

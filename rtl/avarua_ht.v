@@ -143,11 +143,12 @@ module avarua_ht #(
     // Slot timing
     // -------------------------------------------------------------------------
 
-    wire [6:0] tx_cycle;
-    wire [7:0] tx_slot;
     wire       tx_slot_valid;
-    wire       tx_hold;
     wire       phase_error;
+    wire [6:0] tx_cycle_next;
+    wire [7:0] tx_slot_next;
+    wire       tx_slot_valid_next;
+    wire       tx_hold_next;
     wire [7:0] core_slot;
     wire       core_slot_valid;
     wire [5:0] core_phase_next;
@@ -175,11 +176,15 @@ module avarua_ht #(
         .tx_reset        (timing_tx_reset),
         .slot_marker     (slot_marker),
         .hold_request    (reference_lost),
-        .tx_cycle        (tx_cycle),
-        .tx_slot         (tx_slot),
+        .tx_cycle        (),
+        .tx_slot         (),
         .tx_slot_valid   (tx_slot_valid),
-        .tx_hold         (tx_hold),
+        .tx_hold         (),
         .phase_error     (phase_error),
+        .tx_cycle_next      (tx_cycle_next),
+        .tx_slot_next       (tx_slot_next),
+        .tx_slot_valid_next (tx_slot_valid_next),
+        .tx_hold_next       (tx_hold_next),
         .core_clk        (core_clk),
         .core_reset      (timing_core_reset),
         .core_phase           (),
@@ -557,12 +562,22 @@ module avarua_ht #(
     genvar output_link;
     generate
         for (output_link = 0; output_link < 2; output_link = output_link + 1) begin : g_transmitter
-            // Local reset copy, one transmit word cycle after the synchronizer
-            reg transmit_reset;
+            // Local copies of the reset, one word cycle after the
+            // synchronizer, and of the slot count, loaded from its next value
+            reg       transmit_reset;
+            reg [6:0] transmit_cycle;
+            reg [7:0] transmit_slot;
+            reg       transmit_slot_valid;
+            reg       transmit_hold;
 
             (* keep *)
-            always @(posedge tx_word_clk)
-                transmit_reset <= tx_reset;
+            always @(posedge tx_word_clk) begin
+                transmit_reset      <= tx_reset;
+                transmit_cycle      <= tx_cycle_next;
+                transmit_slot       <= tx_slot_next;
+                transmit_slot_valid <= tx_slot_valid_next;
+                transmit_hold       <= tx_hold_next;
+            end
 
             link_transmitter #(
                 .VARIANT (VARIANT),
@@ -571,10 +586,10 @@ module avarua_ht #(
                 .tx_word_clk     (tx_word_clk),
                 .tx_bit_clk      (tx_bit_clk),
                 .tx_reset        (transmit_reset),
-                .tx_cycle        (tx_cycle),
-                .tx_slot         (tx_slot),
-                .tx_slot_valid   (tx_slot_valid),
-                .tx_hold         (tx_hold),
+                .tx_cycle        (transmit_cycle),
+                .tx_slot         (transmit_slot),
+                .tx_slot_valid   (transmit_slot_valid),
+                .tx_hold         (transmit_hold),
                 .not_ready       (not_ready_pulse[output_link]),
                 .frame_address   (frame_address[9*output_link +: 9]),
                 .frame_data      (frame_data[108*output_link +: 108]),

@@ -17,6 +17,10 @@ module slot_timing #(
     output reg        tx_slot_valid,
     output reg        tx_hold,
     output reg        phase_error,
+    output reg  [6:0] tx_cycle_next,
+    output reg  [7:0] tx_slot_next,
+    output reg        tx_slot_valid_next,
+    output wire       tx_hold_next,
 
     // Core domain
     input  wire       core_clk,
@@ -67,43 +71,59 @@ module slot_timing #(
     wire cycle_wrap = (tx_cycle == LAST_CYCLE);
     wire slot_start = marker_rise | (marker_seen & cycle_wrap);
 
-    always @(posedge tx_word_clk) begin
+    // Next values, also for the transmitters' local copies
+    always @(*) begin
+        tx_cycle_next      = tx_cycle + 7'd1;
+        tx_slot_next       = tx_slot;
+        tx_slot_valid_next = tx_slot_valid;
+
+        if (slot_start) begin
+            tx_cycle_next = 7'd0;
+            tx_slot_next  = tx_slot + 8'd1;
+        end
+
+        // Long marker
+        if (marker_seen && tx_cycle == LONG_CHECK && marker_retimed) begin
+            tx_slot_next       = 8'd0;
+            tx_slot_valid_next = 1'b1;
+        end
+
         if (tx_reset) begin
-            tx_cycle      <= 7'd0;
-            tx_slot       <= 8'd0;
-            tx_slot_valid <= 1'b0;
-            marker_seen   <= 1'b0;
-            phase_error   <= 1'b0;
+            tx_cycle_next      = 7'd0;
+            tx_slot_next       = 8'd0;
+            tx_slot_valid_next = 1'b0;
+        end
+    end
+
+    // The keep stops synthesis from merging these flops into the equal
+    // copies of a transmitter.
+    (* keep *)
+    always @(posedge tx_word_clk) begin
+        tx_cycle      <= tx_cycle_next;
+        tx_slot       <= tx_slot_next;
+        tx_slot_valid <= tx_slot_valid_next;
+
+        if (tx_reset) begin
+            marker_seen <= 1'b0;
+            phase_error <= 1'b0;
         end else begin
             phase_error <= marker_rise & marker_seen & ~cycle_wrap;
-
-            if (slot_start) begin
-                tx_cycle <= 7'd0;
-                tx_slot  <= tx_slot + 8'd1;
-            end else begin
-                tx_cycle <= tx_cycle + 7'd1;
-            end
-
             if (marker_rise)
                 marker_seen <= 1'b1;
-
-            // Long marker
-            if (marker_seen && tx_cycle == LONG_CHECK && marker_retimed) begin
-                tx_slot       <= 8'd0;
-                tx_slot_valid <= 1'b1;
-            end
         end
     end
 
     // Hold request from the monitor domain
+    assign tx_hold_next = tx_reset | hold_sync[1] | ~marker_seen;
+
+    (* keep *)
     always @(posedge tx_word_clk) begin
-        if (tx_reset) begin
+        tx_hold <= tx_hold_next;
+
+        if (tx_reset)
             hold_sync <= 2'b11;
-            tx_hold   <= 1'b1;
-        end else begin
+        else
             hold_sync <= {hold_sync[0], hold_request};
-            tx_hold   <= hold_sync[1] | ~marker_seen;
-        end
     end
 
     // -------------------------------------------------------------------------
