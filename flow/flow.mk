@@ -59,7 +59,7 @@ FLOW_NETLIST  := $(FLOW_DIR)/$(FLOW_TOP).json
 STAGE_KEY    := $(PYTHON) flow/stage_key.py
 
 .PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls lint-clocking
-.PHONY: signoff signoff-runs routed-sta FORCE
+.PHONY: signoff signoff-runs routed-sta placed-sta FORCE
 .PRECIOUS: $(FLOW_DIR)/pnr_seed%.key $(FLOW_DIR)/pack_seed%.key $(FLOW_DIR)/report_seed%.json
 FORCE:
 
@@ -305,6 +305,24 @@ $(FLOW_DIR)/crossings_seed%.status: $(FLOW_DIR)/report_seed%.json
 routed-sta: $(FLOW_DIR)/sta_seed$(SEED).status $(FLOW_DIR)/crossings_seed$(SEED).status
 	@cat $(FLOW_DIR)/sta_seed$(SEED).out $(FLOW_DIR)/crossings_seed$(SEED).out
 	@test "$$(cat $(FLOW_DIR)/sta_seed$(SEED).status)" = 0 -a "$$(cat $(FLOW_DIR)/crossings_seed$(SEED).status)" = 0
+
+# Placement alone, timed with the wire estimates that nextpnr writes into the
+# SDF for unrouted nets. It lists the failing paths about half an hour after
+# the start, where a routed run needs two to three hours. The placement is
+# that of `make pnr` with the same seed and settings. A timing failure is
+# listed, not an error; a missing analysis is an error.
+PLACED_DIR = $(FLOW_DIR)/placed_seed$(SEED)
+
+placed-sta: $(FLOW_NETLIST)
+	@rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)
+	env CORE_REGIONS=$(CORE_REGIONS) $(NEXTPNR) $(FLOW_DEVICE) --threads $(PNR_THREADS) \
+	    --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) --pre-place $(FLOW_REGIONS) --placer $(PLACER) \
+	    --seed $(SEED) --no-route --sdf $(PLACED_DIR)/placed.sdf --write $(PLACED_DIR)/placed.json \
+	    -l $(PLACED_DIR)/pnr.log -q
+	-timeout $(STA_TIMEOUT) $(ROUTED_STA) --netlist $(PLACED_DIR)/placed.json --sdf $(PLACED_DIR)/placed.sdf \
+	    --lpf $(FLOW_LPF) --paths 1500 --out $(PLACED_DIR)/sta.txt
+	@grep -q '^routed_sta: [0-9]* clocks, worst setup' $(PLACED_DIR)/sta.txt || \
+	    { echo "placed-sta: no timing analysis in $(PLACED_DIR)/sta.txt"; exit 1; }
 
 signoff-runs:
 	@rm -f $(foreach seed,$(SIGNOFF_SEEDS),$(FLOW_DIR)/timing_seed$(seed).json \
