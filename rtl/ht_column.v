@@ -22,7 +22,9 @@ module ht_column #(
     input  wire [((VARIANT != 0) ? 2 : 4)-1:0]  generation_ahead,
     input  wire [((VARIANT != 0) ? 2 : 4)-1:0]  write_generation_ahead,
 
-    input  wire [15:0]                          closed_address,
+    input  wire [7:0]                           closed_node_ahead,
+    input  wire [3:0]                           closed_group_ahead,
+    input  wire                                 closed_from_node_ahead,
     input  wire                                 sweep_read,
     input  wire                                 sweep_shift,
     input  wire                                 sweep_first,
@@ -46,7 +48,6 @@ module ht_column #(
     localparam integer CW         = (VARIANT != 0) ? 3 : 4;
     localparam integer GW         = (VARIANT != 0) ? 1 : 2;
     localparam integer BW         = NL + CW;
-    localparam [3:0]   DEPTH      = (VARIANT != 0) ? 4'd7 : 4'd15;
     localparam integer C1_REDUCED = (VARIANT != 0) ? 53 : 159;
     localparam integer BASE_SHIFT = (VARIANT != 0) ? 8 : 9;
     localparam integer EDGE       = COLUMN - NC / 2;
@@ -84,18 +85,19 @@ module ht_column #(
     // -------------------------------------------------------------------------
 
     // The two edge rows differ by at most one, so each bank holds at most one
-    // of them and the bins need no ordering. Only the list row, the lower
-    // one, depends on the sign of r_T.
+    // of them and the bins need no ordering. Banks 1 to 3 always take the
+    // group of the lower row and bank 0 that of the upper one, because the
+    // upper row is in a new group only when it falls in bank 0.
     wire left_in_range  = (left_row[7:6] == 2'b00);
     wire right_in_range = (right_row[7:6] == 2'b00);
     wire second         = left_row[0] ^ right_row[0];
     wire [7:0] row_low  = positive ? right_row : left_row;
+    wire [3:0] high_group = positive ? left_row[5:2] : right_row[5:2];
     wire low_in_range   = (row_low[7:6] == 2'b00);
     wire below_zero     = ((left_row == 8'hFF) && (right_row == 8'h00))
                        || ((left_row == 8'h00) && (right_row == 8'hFF));
 
     reg  [3:0]  touch;
-    reg  [15:0] fill_address;
     reg  [3:0]  list_bank;
     reg  [5:0]  list_row;
     reg         list_second;
@@ -108,7 +110,6 @@ module ht_column #(
             touch[bank] <= line_valid
                         && ((left_in_range && left_row[1:0] == bank[1:0])
                         || (right_in_range && right_row[1:0] == bank[1:0]));
-            fill_address[4*bank +: 4] <= (left_row[1:0] == bank[1:0]) ? left_row[5:2] : right_row[5:2];
             list_bank[bank] <= line_valid
                             && ((low_in_range && row_low[1:0] == bank[1:0])
                             || (below_zero && bank == 0));
@@ -143,6 +144,17 @@ module ht_column #(
         enable           <= enable_ahead;
     end
 
+    // ---- closed row ----
+    // Bank 3 reads one group lower when the row is the first of its group,
+    // or when the node word is empty. The borrow is formed ahead, so bank 3
+    // needs only an XOR in front of its address mux.
+    wire [3:0] node_group   = closed_node_ahead[7:4];
+    wire       node_below   = closed_from_node_ahead
+                           && (closed_node_ahead[0] || closed_node_ahead[3:0] == 4'd0);
+    wire [3:0] closed_group = closed_from_node_ahead ? node_group : closed_group_ahead;
+    wire [3:0] group_borrow = {node_below && node_group[2:0] == 3'd0, node_below && node_group[1:0] == 2'd0,
+                               node_below && !node_group[0], node_below};
+
     // Each bin holds {generation, map, count} and reads as empty unless its
     // generation is that of its buffer. The sweep writes every empty bin of
     // the closed buffer back one generation. With two bits (A) the bin then
@@ -150,21 +162,37 @@ module ht_column #(
     // bit (B) it is the generation of the next fill, so the data is zero.
     wire [3:0]  candidate;
     wire [15:0] list_counts;
+    wire [3:0]  list_full;
 
     genvar b;
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            wire [3:0] fill_row   = fill_address[4*b +: 4];
-            wire [3:0] closed_row = closed_address[4*b +: 4];
-
-            // Each bank has its own copy of the parity, which drives about
-            // forty loads a bank
-            reg bank_parity;
+            // Each bank has its own copy of the parity and of both rows, each
+            // of which drives about forty loads a bank
+            reg       bank_parity;
+            reg [3:0] fill_row;
+            reg [3:0] closed_row;
 
             (* keep *)
-            always @(posedge clk)
+            always @(posedge clk) begin
                 bank_parity <= fill_parity_ahead;
+                fill_row    <= (b == 0) ? high_group : row_low[5:2];
+                closed_row  <= closed_group;
+            end
+
+            wire [3:0] closed_address;
+
+            if (b == 3) begin : g_borrow
+                reg [3:0] closed_borrow;
+
+                always @(posedge clk)
+                    closed_borrow <= group_borrow;
+
+                assign closed_address = closed_row ^ closed_borrow;
+            end else begin : g_borrow
+                assign closed_address = closed_row;
+            end
 
             // ---- buffers by parity ----
             wire [GW+BW-1:0] data0;
@@ -172,8 +200,8 @@ module ht_column #(
             wire [BW-1:0]    write_bin0;
             wire [BW-1:0]    write_bin1;
             wire             closed_hit;
-            wire [3:0]       address0 = bank_parity ? closed_row : fill_row;
-            wire [3:0]       address1 = bank_parity ? fill_row : closed_row;
+            wire [3:0]       address0 = bank_parity ? closed_address : fill_row;
+            wire [3:0]       address1 = bank_parity ? fill_row : closed_address;
             wire             scrub    = sweep_read && !closed_hit;
 
             ht_bin_ram #(.WIDTH (GW + BW)) u_buffer0 (
@@ -236,7 +264,10 @@ module ht_column #(
                 assign count_wide = {1'b0, count};
             end
 
+            // The list depth is the largest count, and only the list bank is
+            // flagged, so the full test is made per bank ahead of the OR.
             assign list_counts[4*b +: 4] = list_bank[b] ? count_wide : 4'd0;
+            assign list_full[b]          = list_bank[b] && (&count);
 
             // ---- closed buffer ----
             // An empty bin, or any bin while the walker reads another column,
@@ -293,9 +324,11 @@ module ht_column #(
     reg       list_parity_4;
     reg       list_flag_4;
 
+    // A list bank is flagged only together with list_valid. The write
+    // drops the full case one stage later, off the bin RAM path.
     always @(posedge clk) begin
-        list_valid_4  <= list_valid && (list_count != DEPTH);
-        list_drop     <= list_valid && (list_count == DEPTH);
+        list_valid_4  <= list_valid;
+        list_drop     <= |list_full;
         list_count_4  <= list_count;
         list_row_4    <= list_row;
         list_parity_4 <= fill_parity;
@@ -309,7 +342,7 @@ module ht_column #(
     reg       list_flag;
 
     always @(posedge clk) begin
-        list_write         <= list_valid_4;
+        list_write         <= list_valid_4 && !list_drop;
         list_write_address <= {list_parity_4, list_row_4, list_count_4[3:2]};
         list_byte          <= 4'b0001 << list_count_4[1:0];
         list_flag          <= list_flag_4;

@@ -325,7 +325,9 @@ module ht_engine #(
     // Columns
     // =========================================================================
 
-    wire [15:0]         closed_address;
+    wire [8*NC-1:0]     node_data;
+    wire [3:0]          closed_group_ahead;
+    wire                closed_from_node_ahead;
     wire [NC-1:0]       fetch_select;
     wire [9:0]          list_address;
     wire [NC-1:0]       list_select;
@@ -361,7 +363,9 @@ module ht_engine #(
                 .fill_parity_ahead (fill_parity_ahead),
                 .generation_ahead       (generation_ahead),
                 .write_generation_ahead (write_generation_ahead),
-                .closed_address    (closed_address),
+                .closed_node_ahead (node_data[8*column +: 8]),
+                .closed_group_ahead     (closed_group_ahead),
+                .closed_from_node_ahead (closed_from_node_ahead),
                 .sweep_read        (sweep_read),
                 .sweep_shift       (sweep_shift),
                 .sweep_first       (sweep_first),
@@ -469,7 +473,9 @@ module ht_engine #(
         .closed_parity   (!fill_parity),
         .candidate_count (candidates),
         .rank_offset     (rank_offset),
-        .closed_address  (closed_address),
+        .node_data       (node_data),
+        .closed_group_ahead     (closed_group_ahead),
+        .closed_from_node_ahead (closed_from_node_ahead),
         .fetch_select    (fetch_select),
         .list_address    (list_address),
         .list_select     (list_select),

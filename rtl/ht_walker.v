@@ -23,7 +23,9 @@ module ht_walker #(
     input  wire [11:0]                                       candidate_count,
     input  wire [11:0]                                       rank_offset,
 
-    output reg  [15:0]                                       closed_address,
+    output wire [8*((VARIANT != 0) ? 24 : 16)-1:0]           node_data,
+    output wire [3:0]                                        closed_group_ahead,
+    output wire                                              closed_from_node_ahead,
     output reg  [((VARIANT != 0) ? 24 : 16)-1:0]             fetch_select,
     output reg  [9:0]                                        list_address,
     output wire [((VARIANT != 0) ? 24 : 16)-1:0]             list_select,
@@ -125,9 +127,8 @@ module ht_walker #(
     // ends one above the last nonempty group of the column.
     //
     // The node holds i rather than i + 1, which keeps the decrement off the
-    // path from the node read to closed_address.
+    // path from the node read to the closed rows of the columns.
     wire [3:0]      capture_group = minus_one(core_phase[3:0]);
-    wire [8*NC-1:0] node_data;
     wire [4*NC-1:0] node_tails;
     wire [3:0]      node_read;
 
@@ -222,7 +223,6 @@ module ht_walker #(
     wire [3:0] source_rest  = {source_word[3] && (source_word[2] || source_word[1] || source_word[0]),
                                source_word[2] && (source_word[1] || source_word[0]),
                                source_word[1] && source_word[0], 1'b0};
-    wire [3:0] source_below = minus_one(source_group);
 
     // A candidate reaches the queue head three cycles after it is emitted,
     // so eight in flight cover a walker that takes one every cycle. The
@@ -271,17 +271,13 @@ module ht_walker #(
     reg          fetch_valid;
     reg [5:0]    fetch_row;
 
-    // Banks 0 to 2 always take the same address. keep gives each bank its
-    // own copy, because one register would drive the read ports of three
-    // banks in every column, on the path through the bin RAM.
-    (* keep *)
-    always @(posedge clk) begin
-        if (sweep_load)
-            closed_address <= {4{sweep_row}};
-        else if (emit)
-            closed_address <= {(source_bit == 2'd0) ? source_below : source_group,
-                               source_group, source_group, source_group};
-    end
+    // Every column registers its closed row itself, from its own node on an
+    // emit from a node, which keeps the node OR and the route across the
+    // engine off the bin RAM address. Only the fetched column uses its row,
+    // so the others may load theirs. An emit from the entry repeats the
+    // group of its node.
+    assign closed_group_ahead     = sweep_load ? sweep_row : entry_group;
+    assign closed_from_node_ahead = !sweep_load && !use_entry;
 
     always @(posedge clk) begin
         fetch_valid  <= emit && !reset;
