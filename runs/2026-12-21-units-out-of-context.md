@@ -165,3 +165,119 @@ phase 20 cannot absorb.
 Hold was not checked, and only seeds 1 and 2 were run. `make tb-test
 JOBS=3` (44 passed) and `make lint` (3 passed) were run on commit a127cf8
 only. The long testbench set was not run.
+
+## Engine at 93 MHz, commit 7ea2e2a
+
+The engine now meets 93 MHz out of context in both variants on seeds 1
+and 2. Commit 7ea2e2a changes the columns, the walker and the engine
+interface between them. The runs used the commands of the section above
+(static placer, `--timing-allow-fail`, `chparam` for the variant) in scratch
+folders under `build/`. The reference runs of the RTL of a127cf8, which is
+unchanged at 8fc9399, gave exactly the figures recorded above.
+
+The following table gives the figures of each run before and after.
+
+| Variant, seed | Before, a127cf8 (MHz) | After, 7ea2e2a (MHz) | Limiting path after |
+|---|---|---|---|
+| A, 1 | 93.28 | 100.19 | walker `read_word` to a column's list read address, 9.98 ns |
+| A, 2 | 92.36 | 101.44 | bank 3 `fill_row` through the bin RAM to its write data, 9.86 ns |
+| B, 1 | 91.12 | 96.15 | a column's `list_drop` through the drop sum to `drop_list`, 10.40 ns |
+| B, 2 | 92.46 | 94.76 | queue row mask through the take logic to `queue_overrun`, 10.55 ns |
+
+The size of one engine is given in the next table, from the nextpnr
+utilisation (TRELLIS_COMB, TRELLIS_FF) and the synthesis statistics (LUT4).
+
+| Engine | TRELLIS_COMB | TRELLIS_FF | LUT4 |
+|---|---|---|---|
+| A, before / after | 10,115 / 10,105 | 3,169 / 3,473 | 6,251 / 6,241 |
+| B, before / after | 15,937 / 16,006 | 4,481 / 4,945 | 10,295 / 10,364 |
+
+The logic grows by 0.4 % in B and shrinks by 0.1 % in A. The flip-flops grow
+by 304 (A) and 464 (B) an engine, 1,824 and 1,856 for the device.
+
+### Cause and Fix
+
+Before the change every run ended in a column's `list_drop` or
+`list_valid_4`, starting at the walker's `closed_address`. B seed 1 of the
+reference gives:
+
+    Info:   clk-to-q  0.46  0.46 Source u_walker.closed_address_TRELLIS_FF_Q_11.Q
+    Info:    routing  3.34  3.80 Net closed_address[11] (78,21) -> (37,37)
+    Info:      logic  0.21  4.01 Source g_column[10].u_column.g_bank[2].u_buffer1.read_address_LUT4_Z.F
+    Info:      setup  0.00 10.97 Source g_column[10].u_column.list_valid_4_TRELLIS_FF_Q.DI
+
+The closed address is only used in the cycles where its buffer is not read
+by the fill, but the path exists through the shared address mux of each
+bank. Four changes remove it or shorten what follows it.
+
+1. Each bank of each column registers its closed row itself. The walker
+   sends the sweep row during the sweep, the entry group for an emit from
+   the entry, and a flag that selects the column's own node otherwise.
+   Only the fetched column's row is used outside the sweep, so every column
+   may load the group of its own node. Bank 3 registers a borrow next to the
+   group, because its row is one group lower when the candidate row is the
+   first of its group or the node word is empty.
+2. Banks 1 to 3 take the group of the lower edge row and bank 0 that of the
+   upper one. Two rows of a line are adjacent (section 6.2), so the upper
+   row starts a new group only in bank 0. This replaces the per-bank row
+   select and pays for change 1.
+3. The full test of the list is made per bank on the selected count, before
+   the OR of the banks. `list_drop` takes it without `list_valid`, because a
+   list bank is flagged only with `list_valid`, and the list write drops the
+   full case one stage later, so `list_valid_4` becomes a plain register.
+4. Both rows are registered in every bank, so that no register drives the
+   address muxes of three banks.
+
+The following table gives the scratch runs on the way. Runs 1 to 5 were made
+from uncommitted RTL on top of 8fc9399.
+
+| Run | Changes | A seed 1 / 2 (MHz) | B seed 1 / 2 (MHz) | A LUT4 / FF | B LUT4 / FF |
+|---|---|---|---|---|---|
+| Reference | none | 93.28 / 92.36 | 91.12 / 92.46 | 6,251 / 3,169 | 10,295 / 4,481 |
+| 1 | copies of the walker's next closed address, one a column | 80.89 / 87.08 | 80.28 / 76.36 | 6,258 / 3,281 | 10,313 / 4,657 |
+| 2 | 1, one register a column | 96.09 / 96.31 | 91.12 / 94.14 | 6,408 / 3,281 | 10,531 / 4,657 |
+| 3 | 1, 2, one register a column | 89.88 / 91.57 | 93.84 / 87.73 | 6,200 / 3,153 | 10,262 / 4,465 |
+| 4 | 1, 2, 4, full test per bank and `list_valid` in both flags | 97.68 / 95.58 | 91.00 / 95.49 | 6,298 / 3,473 | 10,353 / 4,945 |
+| 5 | 1, 2, 4, full flags of each buffer | 98.90 / 99.53 | 93.86 / 92.06 | 6,402 / 3,473 | 10,510 / 4,945 |
+| 6, commit 7ea2e2a | 1 to 4 | 100.19 / 101.44 | 96.15 / 94.76 | 6,241 / 3,473 | 10,364 / 4,945 |
+
+Run 1 loaded a register in every column from the walker's next value. The
+node read, the OR of the columns' nodes and the route back out then form a
+path of 12.36 ns (A seed 1) to 13.10 ns (B seed 2). In run 3 the single fill
+register of banks 1 to 3 was placed up to 2.17 ns from its muxes. In run 4
+the list drop of B still mapped to eight LUT levels after the bin RAM
+(10.99 ns in B seed 1). Run 5 met timing in A but cost 151 (A) and 215 (B)
+LUT4, and B seed 2 was limited by the walker's OR of the list words
+(10.86 ns), a path that the change does not touch.
+
+### Behaviour
+
+`make tb-test JOBS=3` (75 passed) and `make lint` (3 passed) were run on
+commit 7ea2e2a. A scratch testbench (not committed) ran the engines of
+8fc9399 and 7ea2e2a side by side on the same inputs and compared every
+output port in every cycle. Its stubs stay inside the router's checks
+(r from -560 to 800, at most 57 stubs a slot, one row at most every second
+cycle), and it varies the threshold, the enable, the rank offset and the slot
+valid bit. With phase restarts at phases 61 to 63 only and no core reset
+after the start, six seeds of 100,000 cycles a variant, each with 15,000 to
+20,500 records, showed no difference. A planted fault (bit 0 of the bank 3
+borrow held at zero) gave 1,222 differing cycles.
+
+The engine does not behave exactly as before in one case. After a phase
+restart at another phase, or a core reset released in mid-slot, the sweep
+runs in phases 1 to 16 while the walker's sweep load is off. The old walker
+then gave every column the address of its last emit, and the new columns
+read their own rows, so the candidate count and the records of that slot
+differ (118 to 251 differing cycles in 40,000, all within 65 cycles of the
+restart). The following slots agreed in every run. Stubs that break the
+two-row bound, which the router's range check keeps out, also change the
+bins written in the new engine. The test met them only when an overfilled
+row queue handed on don't-care entries.
+
+### What Was Not Done or Checked
+
+The full-size flow was not run, hold was not checked, and only seeds 1
+and 2 were placed. The long testbench set and the coverage run were not
+run. The walker's sweep row now comes from `core_phase` through the walker
+into every column, which out of context is not timed, because the phase is
+an input port.
