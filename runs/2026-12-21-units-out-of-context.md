@@ -280,4 +280,10 @@ The full-size flow was not run, hold was not checked, and only seeds 1
 and 2 were placed. The long testbench set and the coverage run were not
 run. The walker's sweep row now comes from `core_phase` through the walker
 into every column, which out of context is not timed, because the phase is
-an input port.
+an input port. A scratch run of seed 1 with a register in front of
+`core_phase` did not show that path as critical. It gave 96.80 MHz in A,
+limited by the queue take logic, and 84.77 MHz in B, limited by the walker's
+OR of the 24 list words after the list RAM (11.80 ns, of which 5.05 ns is
+the RAM's clock-to-output). The same path limited run 5 in B seed 2, so the
+B figures above depend on where this OR is placed, and the path is not
+fixed here.
