@@ -252,8 +252,8 @@ LUT4, and B seed 2 was limited by the walker's OR of the list words
 
 ### Behaviour
 
-`make tb-test JOBS=3` (75 passed) and `make lint` (3 passed) were run on
-commit 7ea2e2a. A scratch testbench (not committed) ran the engines of
+`make tb-test JOBS=3` (75 passed), `make tb-long JOBS=2` (37 passed) and
+`make lint` (3 passed) were run on commit 7ea2e2a. A scratch testbench (not committed) ran the engines of
 8fc9399 and 7ea2e2a side by side on the same inputs and compared every
 output port in every cycle. Its stubs stay inside the router's checks
 (r from -560 to 800, at most 57 stubs a slot, one row at most every second
@@ -277,8 +277,8 @@ row queue handed on don't-care entries.
 ### What Was Not Done or Checked
 
 The full-size flow was not run, hold was not checked, and only seeds 1
-and 2 were placed. The long testbench set and the coverage run were not
-run. The walker's sweep row now comes from `core_phase` through the walker
+and 2 were placed. The coverage run was not made, and its waivers were
+moved to the new walker lines by reading. The walker's sweep row now comes from `core_phase` through the walker
 into every column, which out of context is not timed, because the phase is
 an input port. A scratch run of seed 1 with a register in front of
 `core_phase` did not show that path as critical. It gave 96.80 MHz in A,
