@@ -9,8 +9,9 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources, pins and
 latency. A second review of the plan added the cases R11 to R14. The cases
 R15 to R19 were found while the specification was derived, R20 in the
-first full-size routing, and R21 to R30 in a review of the first routed
-design and its tests. Every finding below shows its failing case, its
+first full-size routing, R21 to R30 in a review of the first routed
+design and its tests, and R31 and R32 in the timing work on the placed
+design. Every finding below shows its failing case, its
 severity, the fix in the specification (or the reason for none) and the test
 or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -267,6 +268,30 @@ specification.
      - The board must deliver the marker 3.9 to 6.9 ns after the bunch
        clock edge (interface, slot marker budget).
      - open (board measurement)
+   * - R31
+     - Synthesis flattens the design and merges equal flops and decode logic
+       of different units, so one cell served units across the die: one
+       reader's schedule flops drove all six FIFOs, one engine's phase
+       decode every engine, the spy's entry decode the merger's page
+       toggles, and one flop reset the whole core. The placed design of A
+       missed the core clock by 6.4 ns on such paths.
+     - major
+     - Every unit takes the reset and slot count from its own copy, loaded
+       from the next values, and the reader, router, spy and transmitter
+       copies carry keep on their process (specification 2.3, 12.1). The
+       spy registers its inputs, and the register file its status inputs
+       and event pulses.
+     - ``make placed-sta`` and full-size place and route
+   * - R32
+     - The engine rework that takes the closed-buffer rows from each column
+       changes the engine ports in the slot after a phase restart outside
+       phases 61 to 63, or after a core reset released in mid-slot: that
+       slot's candidate count and records can differ from the old engine's.
+     - minor
+     - None. No start entry is written for a slot whose processing
+       overlapped a core reset (specification 10.2); a restart at another
+       phase follows a phase error.
+     - open (no testbench case compares that slot)
 
 3. Results
 ==========
@@ -338,4 +363,8 @@ R29      with the chain rule and 26-column receiver rectangles HeAP
          legalises both variants; the static placer still does not finish
          (``runs/2026-12-22-reader-heap.md``)
 R30      open
+R31      the listing of the placed design names no path through a shared
+         cell of two units (``runs/2026-12-22-control-copies.md``); no
+         check finds a merged flop automatically
+R32      open
 =======  ==================================================================

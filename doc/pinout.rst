@@ -360,3 +360,39 @@ lane outside the bank of its clock, a bank with mixed or wrong VCCIO, a missing
 or wrong clock frequency, an LPF statement it cannot parse, and any difference
 between the LPF and the table above. Two edge-clock links that need the same
 CLKDIV are caught by ``make pack-check``.
+
+6 Floorplan
+===========
+
+The shell is placed in fixed rectangles, the same in both variants, so that
+every receiver sits beside its bank and the transmitters beside theirs. The
+rectangles are given by ``constraints/shell_regions.py`` and listed in the
+following table in tile coordinates, corners included. The fabric spans
+x 1 to 125 and y 1 to 94.
+
+==================  ==============================  ==========  =========
+Region              Cells                           x           y
+==================  ==============================  ==========  =========
+receiver_1          ``g_receiver[1].u_receiver.``   1 - 26      2 - 23
+receiver_0          ``g_receiver[0].u_receiver.``   1 - 26      25 - 46
+receiver_2          ``g_receiver[2].u_receiver.``   1 - 26      48 - 70
+receiver_3          ``g_receiver[3].u_receiver.``   1 - 26      72 - 93
+receiver_5          ``g_receiver[5].u_receiver.``   100 - 125   2 - 25
+receiver_4          ``g_receiver[4].u_receiver.``   100 - 125   27 - 50
+transmitters        ``g_transmitter[``              106 - 125   52 - 93
+transmit_reset      ``u_tx_reset.``                 106 - 125   52 - 93
+spy                 ``u_spy.``                      24 - 102    1 - 24
+==================  ==============================  ==========  =========
+
+A receiver rectangle is 26 columns wide, because every flip-flop of a tile
+shares its clock and set/reset net, and a receiver holds flip-flops of three
+clocks and many reset nets. A carry chain takes the region on which its
+named cells agree, or none, and a flip-flop loses its region when its
+driving LUT has another region or none, because the two are packed together.
+
+The link readers, the router, the engines, the merger, the slot timing and
+the register file have no region and are placed by HeAP. Rectangles for the
+engines, a third to a half larger than their logic and overlapping one
+another, are in the same script (``CORE_REGIONS=1``). They also overlap the
+receiver and spy rectangles, and HeAP could not legalise six of eight runs
+with them, so they are not used.

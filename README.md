@@ -15,7 +15,7 @@ maps).
 |---|---|
 | `doc/specification.rst` | formats, clocks, schedule, geometry, readout, limits, crossings, internal interfaces |
 | `doc/interface.rst` | SPI protocol, register map, spy layout, request outcomes, I/O timing budgets |
-| `doc/pinout.rst` | pin and bank plan, PLL settings |
+| `doc/pinout.rst` | pin and bank plan, clocks, PLL settings, floorplan |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | testbench structure, primitive models and cases |
 | `model/README.md` | bit-exact model and stimulus generator |
@@ -34,6 +34,7 @@ maps).
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
 | `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
+| `make placed-sta VARIANT=A SEED=5` | placement alone, timed with nextpnr's wire estimates by `flow/routed_sta.py`; a path listing in about half an hour |
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
 | `make signoff` | both variants on the committed seed and three others (`flow/seeds.mk`), eight runs side by side, with routed static timing and crossing checks; tables in `build/signoff_A.txt` and `build/signoff_B.txt` |
