@@ -12,7 +12,8 @@ import os
 # -----------------------------------------------------------------------------
 
 # Both transmitters share one region, because synthesis merges their
-# identical frame-address logic into cells that serve both. The receiver
+# identical frame-address logic into cells that serve both. Their reset
+# synchronizer sits in the same rectangle. The receiver
 # rectangles are 26 columns wide, because every flip-flop of one tile must
 # share its clock and set/reset net, and a receiver holds flip-flops of
 # three clocks and many set/reset nets; at 20 columns the legaliser could
@@ -31,6 +32,7 @@ REGIONS = [
     ("receiver_5",     "g_receiver[5].u_receiver.",          100,    2,  125,   25),
     ("receiver_4",     "g_receiver[4].u_receiver.",          100,   27,  125,   50),
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
+    ("transmit_reset", "u_tx_reset.",                         106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
 

@@ -891,7 +891,7 @@ pointer skew      ``write_gray`` to ``write_gray_meta``    spread of the arrival
                   and ``read_gray`` to ``read_gray_meta``  bits at their first synchronizer
                   in every ``u_fifo``                      flop
 slot data path    ``cross_slot`` and ``cross_valid`` to    longest path, setup included
-                  ``core_slot`` and ``core_slot_valid``
+                  ``held_slot`` and ``held_valid``
 SRAM data path    ``read_captured`` to ``sram_read_data``  longest path, setup included
 write-to-read     ports A and B of the frame buffer        as given in section 11.2
                   block RAMs of each output link
@@ -900,9 +900,10 @@ write-to-read     ports A and B of the frame buffer        as given in section 1
                   each transmitter                         the skew against the hold time
 ================  =======================================  ==================================
 
-The data of a toggle crossing are captured at least two core cycles after the
-toggle reaches its first synchronizer flop, so the bound of one core cycle
-leaves one cycle for that flop to settle.
+The slot data are captured one core cycle after the slot toggle reaches its
+first synchronizer flop, and acted on one cycle later together with the
+toggle. The SRAM read data are captured at least two core cycles after their
+toggle. The bound of one core cycle therefore holds both.
 
 Two figures are assumed, because no vendor figure for them is at hand. The skew
 between two outputs of one PLL is taken as 0.25 ns (assumed), and the skew

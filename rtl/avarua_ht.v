@@ -664,7 +664,15 @@ module avarua_ht #(
     // Status pins
     // -------------------------------------------------------------------------
 
-    assign status = {core_slot_valid, tx_slot_valid, &link_up, core_pll_locked & tx_pll_locked};
+    // The pin takes the transmit valid bit from a flop of its own, so that
+    // the slot timing's flop is not drawn towards the pin.
+    reg status_transmit_valid;
+
+    (* keep *)
+    always @(posedge tx_word_clk)
+        status_transmit_valid <= tx_slot_valid_next;
+
+    assign status = {core_slot_valid, status_transmit_valid, &link_up, core_pll_locked & tx_pll_locked};
 
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -162,6 +162,18 @@ module slot_timing #(
         toggle_previous <= toggle_sync[1];
     end
 
+    // The slot data are taken into core flops one cycle before the toggle
+    // change is acted on, so that the transmit-side flops have no loads
+    // across the die. They have been stable for a core cycle by then
+    // (specification section 11.1).
+    reg [7:0] held_slot;
+    reg       held_valid;
+
+    always @(posedge core_clk) begin
+        held_slot  <= cross_slot;
+        held_valid <= cross_valid;
+    end
+
     // Next phase, slot and valid bit, for units that schedule one cycle
     // ahead and for the local copies of every unit
     wire silent = (silent_cycles == TOGGLE_TIMEOUT);
@@ -169,11 +181,11 @@ module slot_timing #(
     assign core_phase_next      = (core_reset || toggle_change || core_phase == LAST_PHASE)
                                 ? 6'd0 : core_phase + 6'd1;
     assign core_slot_next       = core_reset                ? 8'd0
-                                : toggle_change             ? cross_slot
+                                : toggle_change             ? held_slot
                                 : core_phase == LAST_PHASE  ? core_slot + 8'd1
                                 : core_slot;
     assign core_slot_valid_next = core_reset    ? 1'b0
-                                : toggle_change ? cross_valid
+                                : toggle_change ? held_valid
                                 : core_slot_valid && !silent;
 
     // Starts at its configuration value, because the unreset bin generations
@@ -189,8 +201,8 @@ module slot_timing #(
             silent_cycles   <= TOGGLE_TIMEOUT;
         end else if (toggle_change) begin
             core_phase      <= 6'd0;
-            core_slot       <= cross_slot;
-            core_slot_valid <= cross_valid;
+            core_slot       <= held_slot;
+            core_slot_valid <= held_valid;
             silent_cycles   <= 7'd0;
         end else begin
             // Free run without a toggle
