@@ -10,10 +10,10 @@ through it: rates, buffer depths, clock crossings, resources, pins and
 latency. A second review of the plan added the cases R11 to R14. The cases
 R15 to R19 were found while the specification was derived, R20 in the
 first full-size routing, R21 to R30 in a review of the first routed
-design and its tests, and R31 and R32 in the timing work on the placed
-design. Every finding below shows its failing case, its
-severity, the fix in the specification (or the reason for none) and the test
-or run that covers it.
+design and its tests, R31 and R32 in the timing work on the placed
+design, and R33 in the synthesized netlist of release 1.0. Every
+finding below shows its failing case, its severity, the fix in the
+specification (or the reason for none) and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
 or of the model tests in ``tests/``; "open" means that no test exercises the
 finding yet. Section 3 gives the result of each.
@@ -292,6 +292,18 @@ specification.
        overlapped a core reset (specification 10.2); a restart at another
        phase follows a phase error.
      - open (no testbench case compares that slot)
+   * - R33
+     - A kept copy still absorbs an equal flop that is not kept. In the
+       synthesized netlists of both variants (commit ec64f4a) the slot
+       timing unit's ``core_slot`` register is merged into receiver 2's
+       kept slot copy, so the slot timing unit computes the next slot
+       count, which loads every unit's copy, from flops in receiver 2's
+       region on the left edge, and the register file reads the slot
+       count there too.
+     - major
+     - Keep on the slot timing unit's core-domain process (not made in
+       release 1.0, whose routed runs were under way when it was found).
+     - ``make check-copies``
 
 3. Results
 ==========
@@ -364,7 +376,11 @@ R29      with the chain rule and 26-column receiver rectangles HeAP
          (``runs/2026-12-22-reader-heap.md``)
 R30      open
 R31      the listing of the placed design names no path through a shared
-         cell of two units (``runs/2026-12-22-control-copies.md``); no
-         check finds a merged flop automatically
+         cell of two units (``runs/2026-12-22-control-copies.md``);
+         ``make check-copies`` finds the merge of R33
 R32      open
+R33      open: ``make check-copies`` fails in both variants on this one
+         merge (netlists of the RTL of commit ec64f4a); every other kept
+         copy of the table in ``flow/check_copies.py`` carries only its
+         own unit's names
 =======  ==================================================================

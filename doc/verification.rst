@@ -782,6 +782,8 @@ Command                   Summary                          Bar
                                                            line group
 ``make netlist-smoke``    ``build/netlist_smoke.txt``      ``smoke`` passes on the synthesized netlist of
                                                            both variants
+``make check-copies``     printed                          no kept copy of a unit carries the name of another
+                                                           unit's register (``flow/check_copies.py``)
 ========================  ===============================  ====================================================
 
 9.1 Rate Runs

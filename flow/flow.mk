@@ -58,7 +58,7 @@ FLOW_NETLIST  := $(FLOW_DIR)/$(FLOW_TOP).json
 # changes, so dates alone never start a rebuild.
 STAGE_KEY    := $(PYTHON) flow/stage_key.py
 
-.PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls lint-clocking
+.PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls check-copies lint-clocking
 .PHONY: signoff signoff-runs routed-sta placed-sta FORCE
 .PRECIOUS: $(FLOW_DIR)/pnr_seed%.key $(FLOW_DIR)/pack_seed%.key $(FLOW_DIR)/report_seed%.json
 FORCE:
@@ -209,6 +209,15 @@ $(FLOW_DIR)/pack_check.log: $(FLOW_DIR)/pack_check.key
 
 check-pins:
 	$(PYTHON) flow/check_pins.py --lpf $(FLOW_LPF) --pinout doc/pinout.rst
+
+# Kept copies that absorbed a flop of another unit (flow/check_copies.py),
+# on the synthesized netlists of both variants
+check-copies:
+	$(MAKE) synth VARIANT=A
+	$(MAKE) synth VARIANT=B
+	status=0; for variant in A B; do \
+	    $(PYTHON) flow/check_copies.py $(BUILD_ROOT)/$$variant/$(FLOW_TOP).json || status=1; \
+	done; exit $$status
 
 check-plls:
 	$(PYTHON) flow/check_plls.py rtl/board_clocks.v

@@ -94,6 +94,7 @@ def main():
         ("rate-runs", ["rate-runs"], [os.path.join(arguments.build, "rate_runs.txt")]),
         ("coverage", ["coverage"], [os.path.join(arguments.build, "coverage.txt")]),
         ("netlist-smoke", ["netlist-smoke"], []),
+        ("check-copies", ["check-copies"], []),
         ("signoff", ["signoff"], [os.path.join(arguments.build, "signoff_%s.txt" % variant) for variant in "AB"]),
     ]
     for name, target, outputs in parts:

@@ -37,7 +37,7 @@ def test_release_lists_every_failed_and_missing_part(tmp_path):
     assert rows["checkout"] == "FAIL"
     assert rows["test"] == "pass" and rows["tb-long"] == "pass" and rows["four-state"] == "pass"
     assert rows["rate-runs"] == "FAIL" and rows["signoff"] == "FAIL"
-    assert rows["coverage"] == "missing"
+    assert rows["coverage"] == "missing" and rows["check-copies"] == "missing"
     assert rows["pack-A"] == "pass" and rows["pack-B"] == "FAIL"
     assert "exit 2, rate runs: B one-engine overload lost frames" in summary
-    assert summary.splitlines()[-1] == "release: FAIL, 5 of 10 parts failed or missing"
+    assert summary.splitlines()[-1] == "release: FAIL, 6 of 11 parts failed or missing"
