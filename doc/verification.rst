@@ -823,6 +823,9 @@ commit b8a6e8d (seed 1), with the RTL of commit e8237dd. ``make rate-runs
 RATE_JOBS=3`` at commit 9983e74, whose receive FIFO holds its head in flops
 and whose link readers make the header check, gave the same figures in every
 cell of the table, so the FIFO and reader change costs no record index.
+The release run at commit 74ba02b (``make rate-runs RATE_JOBS=4``, RTL of
+commit ec64f4a with the per-unit control copies, the engine rework and the
+slot data held in core flops) gave the same figures again.
 Every run passed with 8,010 checks, which are the
 ID read, the link check and four checks in each of the 2,002 slots after the
 warm-up. The target took 20 minutes, and a run took 250 to 275 CPU seconds
@@ -874,31 +877,31 @@ matches no missed line fails as well. The entries follow RTL line numbers,
 so every edit of a listed file needs the list checked.
 
 The following table gives the files with missed lines in ``make coverage``
-at commit 4ee04f5 with the waiver list of the commit that carries this
-document, where 97 tests passed in 18 min 46 s on a shared machine and 83
-coverage files were merged. The other files are covered completely, except
+of the release run at commit 74ba02b, where 97 tests passed in 13 min 9 s
+on a shared machine and 83 coverage files were merged. The other files are covered completely, except
 ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
 instances and continuous assignments and carry no line points.
 
 ========================  =====  =======  =======  ==============================================
 File                      Lines  Covered  Percent  Missed lines
 ========================  =====  =======  =======  ==============================================
-``candidate_merger.v``    146    145      99.3     odd engine count
+``candidate_merger.v``    146    144      98.6     odd engine count, ``record_late``
 ``crc16.v``               17     0        0.0      constant functions of the parity masks
 ``ht_engine.v``           127    125      98.4     ``queue_overrun``
-``ht_walker.v``           230    228      99.1     ``readout_late``
+``ht_walker.v``           225    223      99.1     ``readout_late``
 ``rx_tap_control.v``      94     87       92.6     manual tap, eye scan without a passing step
-Total                     1922   1893     98.5
+Total                     1984   1954     98.5
 ========================  =====  =======  =======  ==============================================
 
 The bar is met, and every missed group has its entry. The lines that real
 cases would reach but no case does are a manual tap setting at a link and
 the return to automatic taps, and an eye scan that finds no passing step.
 The other missed lines are elaboration-only functions, a branch for an odd
-engine count and the setting of two fault flags (``queue_overrun``,
-``readout_late``) that a correct design never raises. The line that sets
-``record_late`` is hit in at least one run. Which case sets it was not
-traced, and the testbench does not read the flag.
+engine count and the setting of three fault flags (``queue_overrun``,
+``readout_late``, ``record_late``). The first two are never raised by a
+correct design. The line that sets ``record_late`` was hit in a run of
+commit 4ee04f5 whose case was not traced, and is hit by no case at commit
+3db4f4e and later; the testbench does not read the flag.
 
 Line coverage does not measure conditions, toggles or state transitions, and
 the two variants are merged, so a line counts as covered when either variant
