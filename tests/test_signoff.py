@@ -29,7 +29,7 @@ def test_signoff_needs_the_static_timing_script(flow):
 
 
 def test_committed_seed_and_one_other_sign_off(flow):
-    result = signoff(flow, {"1": "setup", "2": "hang"}, SIGNOFF_SEEDS_B="6 1 2")
+    result = signoff(flow, {"1": "setup", "2": "hang"}, COMMITTED_SEED_B="6", SIGNOFF_SEEDS_B="6 1 2")
     assert result.returncode != 0
     table_a = (flow.build / "signoff_A.txt").read_text()
     table_b = (flow.build / "signoff_B.txt").read_text()
@@ -49,7 +49,7 @@ def test_committed_seed_and_one_other_sign_off(flow):
 
 def test_no_hold_figure_is_no_sign_off(flow):
     flow.environment["STUB_STA"] = "nohold"
-    result = signoff(flow, {}, SIGNOFF_SEEDS_A="5 1", SIGNOFF_SEEDS_B="6 1")
+    result = signoff(flow, {}, COMMITTED_SEED_B="6", SIGNOFF_SEEDS_A="5 1", SIGNOFF_SEEDS_B="6 1")
     assert result.returncode != 0
     table = (flow.build / "signoff_A.txt").read_text()
     assert "no figure  FAIL (no hold figure)" in table
