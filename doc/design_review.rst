@@ -330,8 +330,10 @@ R8       ``full_zordered`` and ``engine_overload`` pass in A and B
 R9       links 1 and 3 and both outputs carry every case; in the routed
          runs of A and B (commit 975a44b) the 240/120 MHz transfers take
          1.43 to 3.94 ns against 4.16 ns; with the assumed 0.25 ns skew
-         between PLL outputs, ``flow/routed_sta.py --crossings`` on A seed 5
-         of commit e8237dd leaves +0.390 ns (link 1) and +0.212 ns (link 3)
+         between PLL outputs, ``flow/routed_sta.py --crossings`` leaves on
+         the committed seeds of commit ec64f4a +0.265 / +0.159 ns (A seed 5,
+         links 1 / 3) and +0.192 / +0.331 ns (B seed 4), and fails link 3
+         on A seeds 1, 3 and 4 by 0.081 to 0.168 ns (README known issue 1)
 R10      the latency check passes in every case: 100 ticks
 R11      model test and ``engine_boundary`` pass in A and B
 R12      ``core_reset`` passes in A and B
@@ -350,12 +352,13 @@ R20      found by the post-route load check on B (commit c8030d7, static
          A (seed 5) and 411,377 of B (seed 6)
 R21      every testbench case passes with the FIFO head in flops and the
          link readers, and the rate runs give the same figures as before
-         (commit 9983e74); the routed core clock of the new netlist is not
-         yet known (README known issue 1)
+         (commit 9983e74); no FIFO path is among the worst core paths of
+         the routed runs of commit ec64f4a, where the core clock meets on
+         every seed that finished routing (A 70.48 to 76.66 MHz)
 R22      ``core_outage`` passes in A and B (commit 86d7980)
-R23      not yet checked in a routed design of this netlist; on A seed 5
-         of commit e8237dd all 20 crossing rows pass, Gray skew 0.24 to
-         0.99 ns against 8.317 ns
+R23      every Gray pointer row passes in every routed run of commit
+         ec64f4a, skew 0.22 to 1.25 ns against 8.317 ns
+         (``runs/2026-12-22-signoff-ec64f4a.md``)
 R24      ``tests/test_pll_reference.py`` passes: the routed clock module
          takes PLL LR's reference from W25 over its dedicated path, and the
          check fails when it is fed from ``bunch_clk``
@@ -363,9 +366,8 @@ R25      ``link5_ahead_72`` and ``link5_ahead_36`` pass in A and B: link 5
          loses two frames in every three at 72 ticks ahead and the counter
          equals the frames lost
 R26      the bound is stated with its arithmetic (specification section
-         11); not yet checked in a routed design of this netlist; on A
-         seed 5 of commit e8237dd the write-to-read time is 27.86 ns
-         against 14.26 ns
+         11); in every routed run of commit ec64f4a the write-to-read time
+         is 23.24 ns against 14.26 ns
 R27      ``tests/test_timing_summary.py`` passes, reading the failing logs
          of commit 975a44b into FAIL rows
 R28      ``transmit_reset``, ``sram_reset``, ``core_reset_first`` and

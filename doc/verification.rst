@@ -823,7 +823,7 @@ commit b8a6e8d (seed 1), with the RTL of commit e8237dd. ``make rate-runs
 RATE_JOBS=3`` at commit 9983e74, whose receive FIFO holds its head in flops
 and whose link readers make the header check, gave the same figures in every
 cell of the table, so the FIFO and reader change costs no record index.
-The release run at commit 74ba02b (``make rate-runs RATE_JOBS=4``, RTL of
+The release run at commit 9576558 (``make rate-runs RATE_JOBS=6``, RTL of
 commit ec64f4a with the per-unit control copies, the engine rework and the
 slot data held in core flops) gave the same figures again.
 Every run passed with 8,010 checks, which are the
@@ -877,8 +877,9 @@ matches no missed line fails as well. The entries follow RTL line numbers,
 so every edit of a listed file needs the list checked.
 
 The following table gives the files with missed lines in ``make coverage``
-of the release run at commit 74ba02b, where 97 tests passed in 13 min 9 s
-on a shared machine and 83 coverage files were merged. The other files are covered completely, except
+of the release run at commit 9576558, where 97 tests passed in 11 min 51 s
+and 83 coverage files were merged (the same lines as in the release run at
+commit 74ba02b). The other files are covered completely, except
 ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
 instances and continuous assignments and carry no line points.
 

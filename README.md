@@ -55,71 +55,127 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from commit 9be0942 and the commits it names (the
-RTL has not changed since commit 9983e74 except for comments) unless a row
-or a run record names another; the full-size runs are recorded in `runs/`.
+The figures below come from the release run at commit 9576558 (RTL of
+commit ec64f4a) unless a row or a run record names another; the full-size
+runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
 | Item | State | Figures and run |
 |---|---|---|
-| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R30 with their tests in `doc/design_review.rst` |
+| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R33 with their tests in `doc/design_review.rst` |
 | Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| Top-level testbench, short set, both variants | pass | `make tb-test` at commit 9be0942: 75 passed (cases, reset and limit cases, spy, counter and register runs, checks seen to fail, primitive self-tests) |
-| Top-level testbench, long set | pass | `make tb-long` at commit 9be0942: 37 passed (including `core_outage`, the link resets, the spy readout at full occupancy, the four core phases and the Icarus four-state run with no unknown control output) |
+| CI set | pass | `make test` in the release run: lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 667 s on the landing of commit ec64f4a |
+| Top-level testbench, long set | pass | `make tb-long` in the release run: 37 passed, including the Icarus four-state run with no unknown control output |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
-| Rate runs | pass | `make rate-runs` at commit 9983e74: 2,000 slots at full occupancy in six runs, every frame equal to the model's, one frame a slot; `trunc` in 7.5 % (A) and 25.0 % (B) of the records with uniform assignment (`doc/verification.rst` section 9.1) |
-| Line coverage | met | `make coverage` at commit 4ee04f5: 1,893 of 1,922 RTL lines (98.5 %), every missed group with its reason |
-| Netlist smoke test | pass | `make netlist-smoke` at commit 764f1be: the smoke case passes on the synthesized netlist of both variants |
-| Planted-bug check | pass | `make mutants` at commit 133a75f: 4 faults planted, 4 caught, one more shown equivalent |
-| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe |
-| Packing for the device | fits | synthesis at commit 405063d: A 75,334 of 83,640 TRELLIS_COMB (90 %), 29,564 FF; B 77,708 (92 %), 28,396 FF |
-| Full-size place and route | not finished | eight HeAP runs of the sign-off seeds (A 5, 1, 2, 4 and B 6, 1, 2, 4, netlists of commit 405063d) placed and legalised but did not finish routing in the session (half or more of the arcs still queued after 2,450 to 3,300 s of router1); post-placement estimates of the core clock 48.2 to 57.9 MHz and of the transmit word clock 97.6 to 127.6 MHz against 70.14 and 120.24 MHz (`runs/2026-12-22-reader-heap.md`) |
-| Engine timing out of context | not met | commit a127cf8: A 93.28 / 92.36 MHz, B 91.12 / 92.46 MHz against 93 MHz, seeds 1 and 2 |
+| Rate runs | pass | `make rate-runs` in the release run: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
+| Line coverage | met | `make coverage` in the release run: 1,954 of 1,984 RTL lines (98.5 %), every missed group with its reason |
+| Netlist smoke test | pass | `make netlist-smoke` in the release run, both variants |
+| Kept-copy check | **fail** | `make check-copies`: one merge in both variants (review finding R33, known issue 26) |
+| Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
+| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
+| Packing for the device | fits | A 75,528 of 83,640 TRELLIS_COMB (90 %), 32,538 FF; B 78,402 (93 %), 31,374 FF (nextpnr, commit ec64f4a) |
+| Full-size timing, committed seeds | met | A seed 5: core 70.48 MHz, every clock, hold and crossing met; B seed 4: core 73.37 MHz, every clock, hold and crossing met (`runs/2026-12-22-signoff-ec64f4a.md`) |
+| Full-size timing, four-seed sign-off | **not met** | A: none of seeds 1, 2, 4 meets every clock (link 3 transfer, link 4); B: seeds 6, 1 and 2 timed out in router1 after 14,400 s |
+| Engine timing out of context | met | commit 7ea2e2a: A 100.19 / 101.44 MHz, B 96.15 / 94.76 MHz against 93 MHz, seeds 1 and 2 |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
+
+## Release 1.0
+
+Release 1.0 is commit 9576558 (RTL of commit ec64f4a), made with `make
+release PNR_TIMEOUT=14400` in a clean clone of that commit. Its `build/A` and
+`build/B` were the folders of the sign-off runs started before (same
+netlists, constraints and flow scripts, so the same content keys), so the
+release's sign-off step took the routed results from there and ran the
+routed static timing and crossing checks again. A wrapper around make kept
+the three B runs that had timed out there from being started again (`make
+-o` on their reports), so their rows read "timed out after 14400 s" from
+those runs. The summary (`build/release_summary.txt`):
+
+| Part | Result | Figures |
+|---|---|---|
+| checkout | pass | commit 9576558, clean |
+| test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4 |
+| tb-long | pass | 37 passed |
+| four-state | pass | Icarus four-state run passed (53 s) |
+| rate-runs | pass | every frame equal to the model's; `trunc` A 7.45 / 3.41 / 40.62 %, B 25.01 / 14.52 / 55.24 % |
+| coverage | pass | 1,954 of 1,984 RTL lines (98.5 %), every missed group waived |
+| netlist-smoke | pass | `smoke` 22 passed on both netlists, the spoiled expectation fails |
+| check-copies | **FAIL** | one merge in both variants (R33, known issue 26) |
+| signoff | **FAIL** | committed seeds pass (A 5, B 4); no other seed passes (known issue 1) |
+| pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 4 (not committed) |
+
+Met: every simulation and release check, the committed images of both
+variants at full size with every clock, hold and crossing met, the engine's
+93 MHz out of context, the routed crossing checks, the I/O budgets, the PLL
+LR reference on its dedicated ball, content-keyed rebuilds, and the hand-off
+documents (`doc/pinout.rst` with the pin and bank plan, clock and reset plan
+and floorplan, `doc/interface.rst`, `doc/design_review.rst`). Open: the
+four-seed sign-off (no second seed meets in either variant), the kept-copy
+merge R33, engine and router regions, and the slot marker budget on assumed
+figures (known issues 1, 4, 14, 26). The full record of the runs is
+`runs/2026-12-22-signoff-ec64f4a.md`.
 
 ## Known Issues
 
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Full-size timing is not closed. The worst core paths of commit 975a44b
-   (55.62 MHz in A, 56.68 MHz in B) ran through the receive FIFO's block RAM
-   output, the router's pop and the FIFO's read address. The FIFO head is now
-   held in flops and the header check is made by a link reader beside each
-   FIFO (commit aec586e), the first of the three attempts that the
-   requirements allow. The routed figures of the new netlist are not yet
-   known, because no HeAP placement finished routing in the session: the
-   placements estimate the core clock at 48 to 58 MHz and the transmit word
-   clock at 98 to 128 MHz (met at 129 to 138 MHz before), which are not
-   routed figures. Router1 meets more congestion on the HeAP
-   placements than on the static ones and needs well over an hour a run.
+1. The timing sign-off is not met. The committed seeds meet every clock, hold
+   and crossing (A seed 5: core 70.48 MHz, +0.069 ns; B seed 4: core 73.37
+   MHz, +0.627 ns), but the sign-off asks the same of at least one of the
+   three other seeds, and no other seed of A meets: seeds 1, 3 and 4 miss the
+   240 to 120 MHz transfer of link 3 by 0.081 to 0.168 ns with the assumed
+   0.25 ns PLL output skew (a capture flop through three LUTs of the lane's
+   nibble logic, 3.99 to 4.08 ns of data path in the 4.158 ns half period),
+   and seed 2 misses link 4's word clock by 0.140 ns (receiver 4's tap
+   control). In B, seeds 6, 1 and 2 did not finish router1 within the 14,400 s
+   time-out (14,582 to 85,890 arcs still queued). Three attempts were made on
+   the core clock since commit 975a44b (55.62 / 56.68 MHz): the FIFO head in
+   flops (aec586e), the per-unit control copies (c1a437f to 57669e5) and the
+   slot data held in core flops (5389dec); the core clock now meets on every
+   seed that finished routing. The next step for link 3 is a word-clock
+   register between the capture group and the lane logic, which adds one word
+   clock cycle to the receive path that the latency table must absorb
+   (`runs/2026-12-22-signoff-ec64f4a.md`). Router1 needs 4,000 to 8,600 s on
+   the runs that finished, and a longer time-out or fewer congested areas
+   (known issue 4) are the next step for B.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a
    fifth more wire (`runs/2026-12-22-reader-heap.md`).
-3. The engine misses its out-of-context target of 93 MHz on one seed in A
-   (92.36 MHz) and on both in B (91.12 and 92.46 MHz). The limit is the
-   walker's closed-buffer address reaching the fill buffer's list-count
-   logic through the shared bin RAM address mux, a path that the closed
-   buffer's data never use but that the flow cannot exclude.
-4. The floorplan is not done. The regions script holds engine rectangles
-   for both variants (`CORE_REGIONS=1`), but every run with them was among
-   the stopped static placements, so they were never compared at full size,
-   and the router and merger have no regions.
-5. The device is nearly full: 90 % (A) and 92 % (B) of the TRELLIS_COMB
-   sites. Router2 does not converge at this fill; router1 is used. Each of
+3. The engine meets its out-of-context target of 93 MHz in both variants
+   since commit 7ea2e2a (A 100.19 / 101.44 MHz, B 96.15 / 94.76 MHz on
+   seeds 1 and 2, `runs/2026-12-21-units-out-of-context.md`), but B keeps
+   only 1.8 to 3.2 MHz of it, and at full size the engine's walker limits
+   the core clock of A seed 5 (known issue 1). The rework changes the
+   engine's output in the slot after a phase restart outside phases 61 to
+   63 or a core reset released in mid-slot, which no case compares
+   (review finding R32).
+4. The floorplan holds only the shell's rectangles (receivers,
+   transmitters, spy; `doc/pinout.rst` section 6). The engine rectangles of
+   the regions script (`CORE_REGIONS=1`) overlap the shell's, and HeAP
+   could not legalise six of eight runs with them on commit ed9d288
+   (`runs/2026-12-22-control-copies.md`), so they are not used; the router
+   and merger have no regions. The engines spread over the die, and
+   engine 0's walker is stretched towards the merger in A seed 5.
+5. The device is nearly full: 90 % (A, 75,528) and 93 % (B, 78,402) of the
+   TRELLIS_COMB sites at commit ec64f4a. Router2 does not converge at this fill; router1 is used. Each of
    the 96 columns takes about 500 sites, and the requirements' estimate of
    375 a column is not reached.
 6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
-   marker in mid-slot (`doc/verification.rst` section 7). Of the spy and
+   marker in mid-slot (`doc/verification.rst` section 7). The spy's input
+   stage delays the router and merger streams by one core cycle but not
+   the enable and freeze bits, so a write of either in that cycle decides
+   an event start one cycle later than before commit 3e8ae8e, and the
+   status registers are read from a copy taken every core cycle (commit
+   d980851); no case writes or reads in that cycle. Of the spy and
    register checks only the spy word compare, the counter comparison and the
    reset values have a kept test that must fail.
-7. Release items not done: the four-seed sign-off at full size, release
-   1.0 and the bend filter.
+7. The bend filter is not built.
 8. The receive-side primitive models (IDDRX2F and ODDRX1F latency, DELAYF
    MOVE edge and direction, PLL lock time) follow assumptions written in
    `doc/verification.rst` section 4, not vendor text; the transmitter's
@@ -138,9 +194,9 @@ weakness, each with its reason.
     the records in A and 25.0 % in B with uniform full occupancy). In B the
     lists hold seven entries.
 12. The merger's record wait is bounded by search, not by proof. The
-    per-entry deadline flag (`record_late`) is not read by the testbench,
-    and its setting line is hit in at least one coverage run whose case was
-    not traced.
+    per-entry deadline flag (`record_late`) is not read by the testbench;
+    its setting line was hit in a coverage run of commit 4ee04f5 whose case
+    was not traced, and by no case since commit 3db4f4e.
 13. The receiver's eye-scan result depends on simulator event order in the
     scratch harness; the edge-clock start-up sequence of the dividers is not
     implemented (ALIGNWD unused); no case sets a manual tap.
@@ -183,9 +239,17 @@ weakness, each with its reason.
     region table would be missed, because no CI check reads it. The runner
     took 366 s on a shared machine, above its 5-minute target.
 24. The CI set takes close to its aim of twenty minutes: the CI machine ran
-    it in 1,168 s on the landing of commit 8fc9399, with the reset, limit,
-    spy and register cases, the routed static timing tests and the
-    planted-bug check, so there is little room for more cases.
+    it in 1,168 s on the landing of commit 8fc9399 and in 667 s on the
+    landing of commit ec64f4a, with the reset, limit, spy and register
+    cases, the routed static timing tests and the planted-bug check, so
+    there is little room for more cases.
 25. The coverage list follows RTL line numbers and the coverage plugin
     patches names inside `tests/test_top.py`, so an edit of either needs the
     list checked; line coverage does not measure conditions or toggles.
+26. A kept copy still absorbs an equal flop that is not kept. In both
+    variants the slot timing unit's `core_slot` register is merged into
+    receiver 2's kept slot copy (review finding R33), so the next slot
+    count that loads every unit's copy is computed from flops in receiver
+    2's region on the left edge. `make check-copies` finds it and fails in
+    both variants; the fix, a keep on the slot timing unit's core process,
+    changes the netlist and is not in release 1.0.
