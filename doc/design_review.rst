@@ -11,7 +11,8 @@ latency. A second review of the plan added the cases R11 to R14. The cases
 R15 to R19 were found while the specification was derived, R20 in the
 first full-size routing, R21 to R30 in a review of the first routed
 design and its tests, R31 and R32 in the timing work on the placed
-design, and R33 in the synthesized netlist of release 1.0. Every
+design, R33 in the synthesized netlist of release 1.0, and R34 in the
+routed timing of release 1.0. Every
 finding below shows its failing case, its severity, the fix in the
 specification (or the reason for none) and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -301,9 +302,26 @@ specification.
        region on the left edge, and the register file reads the slot
        count there too.
      - major
-     - Keep on the slot timing unit's core-domain process (not made in
+     - Keep on the slot timing unit's core-domain process (made after
        release 1.0, whose routed runs were under way when it was found).
      - ``make check-copies``
+   * - R34
+     - Each frame buffer block was a true dual-port DP16KD set to width 36,
+       written as DIB:DIA and read as DOB:DOA, with the output register set
+       on port B only. nextpnr lowers the pseudo dual-port PDPW16KD to the
+       same block with DO[17:0] on DOB and DO[35:18] on DOA and gives both
+       ports its one register mode. On the device the two 18-bit halves
+       therefore come out swapped, and the DOA half leaves the array a read
+       cycle early without its register. The testbench model reads the
+       whole word through port B's register, so no case could see it. The
+       routed timing shows the unregistered half: B seed 3 (commit ec64f4a)
+       missed the transmit word clock from DOA with 4.854 ns of RAM
+       clock-to-output.
+     - major
+     - The frame buffer uses PDPW16KD with its output register
+       (specification section 7).
+     - every case that sends a record; routed timing of the transmit word
+       clock
 
 3. Results
 ==========

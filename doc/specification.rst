@@ -100,10 +100,13 @@ the four phases and the synchronizer.
 Links 0, 2, 4 and 5 drive an ECLKSYNCB edge clock from their forwarded clock and
 divide it by two with a CLKDIVF, and capture with IDDRX2F. The device has only
 four CLKDIVF, so links 1 and 3 feed their forwarded clock to PLL UL and PLL LL
-and capture with IDDRX1F on CLKOP, gearing to CLKOS in the fabric. The two
-outputs of one PLL are related; nextpnr reports the delay of that transfer
-without checking it, so the flow checks the routed delay, with an assumed skew
-between the two outputs, against one bit clock period (4.16 ns, section 11).
+and capture with IDDRX1F on CLKOP, gearing to CLKOS in the fabric. A CLKOS
+flop takes each lane's newest bit pair and the pair before it straight from
+the CLKOP flops, and the lane logic runs on CLKOS behind it. The two outputs
+of one PLL are related, and nextpnr reports the delay of that transfer
+without checking it. The flow therefore checks the routed delay, with an
+assumed skew between the two outputs, against one bit clock period (4.16 ns,
+section 11).
 
 2.2 Slot Marker and Slot Number
 -------------------------------
@@ -671,9 +674,9 @@ cycle after its last read (or its fetch, with no read), with its rank.
 7. Candidate Merger
 ===================
 
-The merger keeps a frame buffer for each output link: three DP16KD (512 x 108,
-write port in the core domain, read port in the transmit domain) with four
-pages, page = slot number modulo 4. A page holds 16 record entries (entry i =
+The merger keeps a frame buffer for each output link: three PDPW16KD block
+RAMs (512 x 108, write port in the core domain, read port in the transmit
+domain) with four pages, page = slot number modulo 4. A page holds 16 record entries (entry i =
 rank 2i + j on link j), a start entry and an end entry.
 
 At ``c`` = 147 the merger writes the start entry of slot N to both links:

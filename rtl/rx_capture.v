@@ -129,25 +129,23 @@ module rx_capture #(
                 );
             end
 
-            // The gear phase is arbitrary. Each group is held for two bit
-            // cycles and the transfer is timed as a related-clock path, and the
-            // lane aligner absorbs the resulting bit offset.
-            reg        gear_phase;
+            // The group is taken on the word clock from the newest pair and
+            // the pair before it, so the bit-to-word transfer passes no logic.
+            // Both clocks come from one PLL, and a word edge is also a bit edge.
             reg [7:0]  previous_pair;
             reg [15:0] group;
 
-            initial gear_phase = 1'b0;
+            integer pair_index;
+            integer group_index;
 
-            integer index;
+            always @(posedge bit_clk)
+                for (pair_index = 0; pair_index < 4; pair_index = pair_index + 1)
+                    previous_pair[2*pair_index +: 2] <= {early[pair_index], late[pair_index]};
 
-            always @(posedge bit_clk) begin
-                gear_phase <= ~gear_phase;
-                for (index = 0; index < 4; index = index + 1) begin
-                    previous_pair[2*index +: 2] <= {early[index], late[index]};
-                    if (gear_phase)
-                        group[4*index +: 4] <= {previous_pair[2*index +: 2], early[index], late[index]};
-                end
-            end
+            always @(posedge word_clk)
+                for (group_index = 0; group_index < 4; group_index = group_index + 1)
+                    group[4*group_index +: 4] <= {previous_pair[2*group_index +: 2],
+                                                  early[group_index], late[group_index]};
 
             assign lane_bits = group;
 

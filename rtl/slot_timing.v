@@ -193,6 +193,10 @@ module slot_timing #(
     // core reset has taken effect.
     initial core_phase = 6'd0;
 
+    // The units' slot copies load the same values one cycle later, and
+    // synthesis would otherwise merge this count into one of them, far from
+    // the logic that computes the next count. The keep stops that merge.
+    (* keep *)
     always @(posedge core_clk) begin
         if (core_reset) begin
             core_phase      <= 6'd0;
