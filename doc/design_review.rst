@@ -308,18 +308,18 @@ specification.
    * - R34
      - Each frame buffer block was a true dual-port DP16KD set to width 36,
        written as DIB:DIA and read as DOB:DOA, with the output register set
-       on port B only. nextpnr lowers the pseudo dual-port PDPW16KD to the
-       same block with DO[17:0] on DOB and DO[35:18] on DOA and gives both
-       ports its one register mode. On the device the two 18-bit halves
-       therefore come out swapped, and the DOA half leaves the array a read
-       cycle early without its register. The testbench model reads the
-       whole word through port B's register, so no case could see it. The
-       routed timing shows the unregistered half: B seed 3 (commit ec64f4a)
-       missed the transmit word clock from DOA with 4.854 ns of RAM
-       clock-to-output.
+       on port B only. nextpnr times and configures the DOA half with port
+       A's register mode, so that half left the array without its register
+       (B seed 3 of commit ec64f4a missed the transmit word clock from DOA
+       with 4.854 ns of RAM clock-to-output). The half order of this mode is
+       not documented, and the tools differ: Yosys maps the low half of a
+       36-bit read to DOA, nextpnr lowers the pseudo dual-port PDPW16KD with
+       DO[17:0] on DOB. The testbench model reads the whole word through
+       port B's register, so no case could see either point.
      - major
-     - The frame buffer uses PDPW16KD with its output register
-       (specification section 7).
+     - The frame buffer uses PDPW16KD with its output register, as the
+       receiver's match history does, so the half order and both register
+       modes are set by the tools (specification section 7).
      - every case that sends a record; routed timing of the transmit word
        clock
 
@@ -345,13 +345,13 @@ R5       the four core phases pass in A and B
 R6       ``core_reset`` and ``reference_loss`` pass in A and B
 R7       ``dead_link`` and ``link_reset`` pass in A and B at full occupancy
 R8       ``full_zordered`` and ``engine_overload`` pass in A and B
-R9       links 1 and 3 and both outputs carry every case; in the routed
-         runs of A and B (commit 975a44b) the 240/120 MHz transfers take
-         1.43 to 3.94 ns against 4.16 ns; with the assumed 0.25 ns skew
-         between PLL outputs, ``flow/routed_sta.py --crossings`` leaves on
-         the committed seeds of commit ec64f4a +0.265 / +0.159 ns (A seed 5,
-         links 1 / 3) and +0.192 / +0.331 ns (B seed 4), and fails link 3
-         on A seeds 1, 3 and 4 by 0.081 to 0.168 ns (README known issue 1)
+R9       links 1 and 3 and both outputs carry every case; with the
+         assumed 0.25 ns skew between PLL outputs the 240/120 MHz
+         transfers of links 1 and 3 failed on A seeds 1, 3 and 4 of
+         commit ec64f4a (3.99 to 4.24 ns against 4.158 ns); with the word
+         clock capture of commit 86af447 they take 1.91 to 2.40 ns on
+         every routed seed of both variants
+         (``runs/2026-12-22-signoff-86af447.md``)
 R10      the latency check passes in every case: 100 ticks
 R11      model test and ``engine_boundary`` pass in A and B
 R12      ``core_reset`` passes in A and B
@@ -399,8 +399,10 @@ R31      the listing of the placed design names no path through a shared
          cell of two units (``runs/2026-12-22-control-copies.md``);
          ``make check-copies`` finds the merge of R33
 R32      open
-R33      open: ``make check-copies`` fails in both variants on this one
-         merge (netlists of the RTL of commit ec64f4a); every other kept
-         copy of the table in ``flow/check_copies.py`` carries only its
-         own unit's names
+R33      ``make check-copies`` passes on the netlists of commit 86af447:
+         101 kept copies in A and 93 in B carry only their own unit's names
+R34      every testbench case passes with PDPW16KD frame buffers (commit
+         86af447); the transmit word clock of B reaches 144.30 to 150.42
+         MHz on the routed seeds, against 119.59 to 129.18 MHz before; the
+         half order of a 36-bit read is not checked (README known issue 26)
 =======  ==================================================================

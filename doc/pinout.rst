@@ -397,13 +397,14 @@ another, are in the same script (``CORE_REGIONS=1``). They also overlap the
 receiver and spy rectangles, and HeAP could not legalise six of eight runs
 with them, so they are not used.
 
-The placements of the committed seeds of release 1.0 are pictured in
-``runs/2026-12-22-signoff-ec64f4a-A-placement.png`` (A, seed 5) and
-``runs/2026-12-22-signoff-ec64f4a-B-placement.png`` (B, seed 4), with the
+The placements of the committed seeds of commit 86af447 are pictured in
+``runs/2026-12-22-signoff-86af447-A-placement.png`` (A, seed 5) and
+``runs/2026-12-22-signoff-86af447-B-placement.png`` (B, seed 6), with the
 shell rectangles outlined, the cells of each rectangle and of each engine in
 their colour, and the link readers, router, merger, slot timing and register
-file in grey. HeAP puts each engine in one contiguous area of about a sixth
-(A) or a quarter (B) of the die, the engines of the upper row under the spy
-rectangle; the worst core path of both runs lies inside engine 0's walker,
-with 11.2 to 11.5 ns of its 13.6 to 14.2 ns in routing
-(``runs/2026-12-22-signoff-ec64f4a.md``).
+file in grey. Those of release 1.0 are in the same folder. HeAP gives each
+engine of B one contiguous area of about a quarter of the die. In A seed 5
+the engines take areas of about a sixth of the die, but one of them is
+drawn out along the middle of the die, and the worst core paths of A lie
+inside the engines' walkers and the register file, with 11 to 14.5 ns of
+routing (``runs/2026-12-22-signoff-86af447.md``).

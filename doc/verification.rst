@@ -310,8 +310,9 @@ Primitive         Model behaviour
 ``DCCA``          CLKO is CLKI gated by CE, without delay
 ``PDPW16KD``      36-bit write with BE, reads of 1 to 36 bits, read data one
                   CLKR edge after the address, OUTREG one more
-``DP16KD``        widths 1 to 18 and the 36-bit pseudo dual-port mode,
-                  byte enables on ADA[1:0] at width 18, write modes
+``DP16KD``        widths 1 to 18, byte enables on ADA[1:0] at width 18,
+                  write modes, and the 36-bit pseudo dual-port mode of
+                  Yosys-mapped memories (below)
 ``MULT18X18D``    signed or unsigned product with the input, pipeline and
                   output registers selected by their parameters
 ================  =============================================================
@@ -337,6 +338,13 @@ control inputs and bus contention, and the testbench fails when the count is
 not zero. The model is clocked by ``sram_clk`` delayed by 4 ns, which stands
 for the clock-to-pad and trace delay. The read capture at edge i + 3 then
 falls 0.31 ns before the end of the read data.
+
+At width 36 the DP16KD model follows the Yosys memory mapping (DIA and DOA
+carry the low half) and reads the whole word through port B's register.
+nextpnr gives the DOA half port A's register mode, and lowers PDPW16KD with
+DO[17:0] on DOB, so the model can hide an unregistered half (design review
+R34). The RTL therefore instantiates PDPW16KD for a 36-bit read and leaves
+DP16KD at width 36 to Yosys, which sets both register modes alike.
 
 The following details could not be checked against the vendor text and are
 assumptions of the models: the IDDRX2F output latency of one SCLK cycle, the
@@ -825,7 +833,9 @@ and whose link readers make the header check, gave the same figures in every
 cell of the table, so the FIFO and reader change costs no record index.
 The release run at commit 9576558 (``make rate-runs RATE_JOBS=6``, RTL of
 commit ec64f4a with the per-unit control copies, the engine rework and the
-slot data held in core flops) gave the same figures again.
+slot data held in core flops) gave the same figures again, and so did the
+release checks of commit 86af447, whose links 1 and 3 take their bit groups
+on the word clock.
 Every run passed with 8,010 checks, which are the
 ID read, the link check and four checks in each of the 2,002 slots after the
 warm-up. The target took 20 minutes, and a run took 250 to 275 CPU seconds
@@ -879,7 +889,7 @@ so every edit of a listed file needs the list checked.
 The following table gives the files with missed lines in ``make coverage``
 of the release run at commit 9576558, where 97 tests passed in 11 min 51 s
 and 83 coverage files were merged (the same lines as in the release run at
-commit 74ba02b). The other files are covered completely, except
+commit 74ba02b and in the release checks of commit 86af447). The other files are covered completely, except
 ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
 instances and continuous assignments and carry no line points.
 

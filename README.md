@@ -55,93 +55,122 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from the release run at commit 9576558 (RTL of
-commit ec64f4a) unless a row or a run record names another; the full-size
-runs are recorded in `runs/`.
+The figures below come from the release checks of commit 86af447 and the
+sign-off runs of its netlists (`runs/2026-12-22-signoff-86af447.md`) unless a
+row or a run record names another; the full-size runs are recorded in
+`runs/`.
 
 The following table gives what is met and what is open.
 
 | Item | State | Figures and run |
 |---|---|---|
-| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R33 with their tests in `doc/design_review.rst` |
+| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R34 with their tests in `doc/design_review.rst` |
 | Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| CI set | pass | `make test` in the release run: lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 667 s on the landing of commit ec64f4a |
-| Top-level testbench, long set | pass | `make tb-long` in the release run: 37 passed, including the Icarus four-state run with no unknown control output |
+| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 725 s on the landing of commit 5f89cc6 |
+| Top-level testbench, long set | pass | `make tb-long` in the release checks: 37 passed, including the Icarus four-state run with no unknown control output |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
-| Rate runs | pass | `make rate-runs` in the release run: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
-| Line coverage | met | `make coverage` in the release run: 1,954 of 1,984 RTL lines (98.5 %), every missed group with its reason |
-| Netlist smoke test | pass | `make netlist-smoke` in the release run, both variants |
-| Kept-copy check | **fail** | `make check-copies`: one merge in both variants (review finding R33, known issue 26) |
+| Rate runs | pass | `make rate-runs` in the release checks: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
+| Line coverage | met | `make coverage` in the release checks: 1,954 of 1,984 RTL lines (98.5 %), every missed group with its reason |
+| Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
+| Kept-copy check | pass | `make check-copies`: 101 kept copies in A and 93 in B carry no name of another unit (R33 fixed in commit 86af447) |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
-| Packing for the device | fits | A 75,528 of 83,640 TRELLIS_COMB (90 %), 32,538 FF; B 78,402 (93 %), 31,374 FF (nextpnr, commit ec64f4a) |
-| Full-size timing, committed seeds | met | A seed 5: core 70.48 MHz, every clock, hold and crossing met; B seed 4: core 73.37 MHz, every clock, hold and crossing met (`runs/2026-12-22-signoff-ec64f4a.md`) |
-| Full-size timing, four-seed sign-off | **not met** | A: none of seeds 1, 2, 4 meets every clock (link 3 transfer, link 4); B: seeds 6, 1 and 2 timed out in router1 after 14,400 s |
+| Packing for the device | fits | A 75,749 of 83,640 TRELLIS_COMB (90 %), 32,544 FF; B 78,302 (93 %), 31,380 FF (nextpnr, commit 86af447) |
+| Full-size timing, B | met | committed seed 6 and seeds 1 and 2 meet every clock, hold and crossing (core 79.17, 74.42, 77.30 MHz); seed 4 timed out in router1 after 15,600 s |
+| Full-size timing, A | **not met** | no seed meets the core clock: 62.36 (committed seed 5), 67.01, 65.27, 66.29 MHz against 70.14 MHz; every other clock, hold and crossing met (known issue 1) |
 | Engine timing out of context | met | commit 7ea2e2a: A 100.19 / 101.44 MHz, B 96.15 / 94.76 MHz against 93 MHz, seeds 1 and 2 |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9576558 (RTL of commit ec64f4a), made with `make
-release PNR_TIMEOUT=14400` in a clean clone of that commit. Its `build/A` and
-`build/B` were the folders of the sign-off runs started before (same
-netlists, constraints and flow scripts, so the same content keys), so the
-release's sign-off step took the routed results from there and ran the
-routed static timing and crossing checks again. A wrapper around make kept
-the three B runs that had timed out there from being started again (`make
--o` on their reports), so their rows read "timed out after 14400 s" from
-those runs. The summary (`build/release_summary.txt`):
+Release 1.1 carries the RTL of commit 86af447, which moves the bit-to-word
+transfer of links 1 and 3 to the word clock, makes the frame buffer a
+PDPW16KD with its output register (review finding R34) and keeps the slot
+timing unit's core process (R33). `flow/release.py --make "<make wrapper>"
+--pack A=5 --pack B=4` ran the release checks in a clean clone of 86af447
+while the sign-off runs of the same netlists went on in the main tree. The
+clone's `build/A` and `build/B` were those of the sign-off runs (same
+netlists, constraints and flow scripts, so the same content keys), and the
+wrapper delayed the release's sign-off step until those runs had ended
+and ran the test sets with four pytest workers. The
+summary (`build/release_summary.txt`):
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit 9576558, clean |
+| checkout | pass | commit 86af447, clean |
 | test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4 |
 | tb-long | pass | 37 passed |
-| four-state | pass | Icarus four-state run passed (53 s) |
+| four-state | pass | Icarus four-state run passed (75 s) |
 | rate-runs | pass | every frame equal to the model's; `trunc` A 7.45 / 3.41 / 40.62 %, B 25.01 / 14.52 / 55.24 % |
 | coverage | pass | 1,954 of 1,984 RTL lines (98.5 %), every missed group waived |
-| netlist-smoke | pass | `smoke` 22 passed on both netlists, the spoiled expectation fails |
-| check-copies | **FAIL** | one merge in both variants (R33, known issue 26) |
-| signoff | **FAIL** | committed seeds pass (A 5, B 4); no other seed passes (known issue 1) |
-| pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 4 (not committed) |
+| netlist-smoke | pass | both netlists, the spoiled expectation fails |
+| check-copies | pass | 101 kept copies in A, 93 in B |
+| signoff | **FAIL** | A: no seed meets the core clock; B: committed seed 4 timed out, seeds 1, 2, 6 pass |
+| pack-A | pass | bitstream of A seed 5 (not committed), an image that misses the core clock |
+| pack-B | **FAIL** | seed 4 has no complete run |
 
-Met: every simulation and release check, the committed images of both
-variants at full size with every clock, hold and crossing met, the engine's
-93 MHz out of context, the routed crossing checks, the I/O budgets, the PLL
-LR reference on its dedicated ball, content-keyed rebuilds, and the hand-off
+B's committed seed was then moved from 4 to 6 (`flow/seeds.mk`, commit
+3f99295), after seed 4 had timed out and seeds 1, 2 and 6 had met
+every clock. At that commit the sign-off table script on the same build
+folder (`flow/signoff.py --committed 6 --seeds 6 1 2 4`, the table step of
+`make signoff`, without a new run) and `make pack VARIANT=B SEED=6` gave:
+
+    signoff B: pass (committed seed pass, other seeds passing: 1 2)
+    signoff A: FAIL (committed seed FAIL, other seeds passing: none)
+
+and the bitstream of B seed 6 (not committed). The wrapper's `make -o` did
+not reach the sign-off target's sub-make, so the release's sign-off step
+started B seed 4 again; that run was stopped after about a minute, and seed
+4 reads "nextpnr exit 143" in the second table.
+
+Met: every simulation and release check, the kept-copy check, B at full
+size on three of its four sign-off seeds with every clock, hold and
+crossing met, the engine's 93 MHz out of context, the routed crossing
+checks of every seed of both variants, the I/O budgets, the PLL LR
+reference on its dedicated ball, content-keyed rebuilds, and the hand-off
 documents (`doc/pinout.rst` with the pin and bank plan, clock and reset plan
 and floorplan, `doc/interface.rst`, `doc/design_review.rst`). Open: the
-four-seed sign-off (no second seed meets in either variant), the kept-copy
-merge R33, engine and router regions, and the slot marker budget on assumed
-figures (known issues 1, 4, 14, 26). The full record of the runs is
-`runs/2026-12-22-signoff-ec64f4a.md`.
+core clock of A, which no seed of 86af447 meets (best 68.76 MHz), engine and
+router regions, and the slot marker budget on assumed figures (known issues
+1, 4, 14). The record of the runs is `runs/2026-12-22-signoff-86af447.md`.
+
+Release 1.0 (commit 9576558, RTL of ec64f4a) met every clock on the
+committed seeds of both variants only; its record is
+`runs/2026-12-22-signoff-ec64f4a.md`. Its release run used the same
+wrapper, whose `make -o` on the timed-out B reports cannot have reached the
+sign-off target's sub-make; that step ended after 81 s, and its output was
+not kept, so what it did with those runs is not known.
 
 ## Known Issues
 
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The timing sign-off is not met. The committed seeds meet every clock, hold
-   and crossing (A seed 5: core 70.48 MHz, +0.069 ns; B seed 4: core 73.37
-   MHz, +0.627 ns), but the sign-off asks the same of at least one of the
-   three other seeds, and no other seed of A meets: seeds 1, 3 and 4 miss the
-   240 to 120 MHz transfer of link 3 by 0.081 to 0.168 ns with the assumed
-   0.25 ns PLL output skew (a capture flop through three LUTs of the lane's
-   nibble logic, 3.99 to 4.08 ns of data path in the 4.158 ns half period),
-   and seed 2 misses link 4's word clock by 0.140 ns (receiver 4's tap
-   control). In B, seeds 6, 1 and 2 did not finish router1 within the 14,400 s
-   time-out (14,582 to 85,890 arcs still queued). Three attempts were made on
-   the core clock since commit 975a44b (55.62 / 56.68 MHz): the FIFO head in
-   flops (aec586e), the per-unit control copies (c1a437f to 57669e5) and the
-   slot data held in core flops (5389dec); the core clock now meets on every
-   seed that finished routing. The next step for link 3 is a word-clock
-   register between the capture group and the lane logic, which adds one word
-   clock cycle to the receive path that the latency table must absorb
-   (`runs/2026-12-22-signoff-ec64f4a.md`). Router1 needs 4,000 to 8,600 s on
-   the runs that finished, and a longer time-out or fewer congested areas
-   (known issue 4) are the next step for B.
+1. The timing sign-off of A is not met. On the netlist of commit 86af447 no
+   seed of A meets the core clock: 62.36 MHz (committed seed 5), 67.01,
+   65.27 and 66.29 MHz (seeds 1, 2, 4) and 68.76 MHz (seed 3, an extra run)
+   against 70.14 MHz; every other clock, hold and crossing meets on every
+   seed. The limiting paths are engine 3's walker, from its collected-index
+   flags through the stop decision to `issue_in_row` (seeds 1, 2, 4, 14.9
+   to 15.3 ns of which 12.4 to 12.6 ns routing), and the register file's
+   pair read (seed 5, 14.5 ns routing). The stop decides `pop_next`, which
+   enables every walker state flop. On the netlist of commit ec64f4a the
+   same seeds reached 70.48 to 76.66 MHz with the walker as the limit of
+   seed 5; the cause of the fall is not known, because none of the changes
+   of 86af447 touches the walker or the register file. The last image of A
+   that met every clock is release 1.0 (seed 5 of ec64f4a), whose frame
+   buffer has the fault of review finding R34. The attempts on the core
+   clock so far: the FIFO head in flops (aec586e), the per-unit control
+   copies (c1a437f to 57669e5), the slot data held in core flops (5389dec)
+   and the link capture and frame buffer fixes of 86af447, which closed the
+   link 3 transfer (1.91 to 2.40 ns against 4.158 ns, from 3.99 to 4.24 ns)
+   and the transmit word clock of B. The next step is a registered stop
+   decision in the walker and a duplicated `pop_next` for its state flops
+   (`runs/2026-12-22-signoff-86af447.md`). B meets on three of its four
+   seeds, but its committed seed was moved from 4 to 6 after seed 4 timed
+   out in router1, with 14,338 arcs still queued after 13,200 s of routing.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a
    fifth more wire (`runs/2026-12-22-reader-heap.md`).
@@ -158,12 +187,13 @@ weakness, each with its reason.
    the regions script (`CORE_REGIONS=1`) overlap the shell's, and HeAP
    could not legalise six of eight runs with them on commit ed9d288
    (`runs/2026-12-22-control-copies.md`), so they are not used; the router
-   and merger have no regions. The engines spread over the die, and
-   engine 0's walker is stretched towards the merger in A seed 5.
-5. The device is nearly full: 90 % (A, 75,528) and 93 % (B, 78,402) of the
-   TRELLIS_COMB sites at commit ec64f4a. Router2 does not converge at this fill; router1 is used. Each of
-   the 96 columns takes about 500 sites, and the requirements' estimate of
-   375 a column is not reached.
+   and merger have no regions. The engines spread over the die, and their
+   walkers limit the core clock of A (known issue 1).
+5. The device is nearly full: 90 % (A, 75,749) and 93 % (B, 78,302) of the
+   TRELLIS_COMB sites at commit 86af447. Router2 does not converge at this
+   fill, so router1 is used, and it needed 5,100 to 11,800 s on the runs of
+   86af447 that finished. Each of the 96 columns takes about 500 sites, and
+   the requirements' estimate of 375 a column is not reached.
 6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
@@ -246,10 +276,9 @@ weakness, each with its reason.
 25. The coverage list follows RTL line numbers and the coverage plugin
     patches names inside `tests/test_top.py`, so an edit of either needs the
     list checked; line coverage does not measure conditions or toggles.
-26. A kept copy still absorbs an equal flop that is not kept. In both
-    variants the slot timing unit's `core_slot` register is merged into
-    receiver 2's kept slot copy (review finding R33), so the next slot
-    count that loads every unit's copy is computed from flops in receiver
-    2's region on the left edge. `make check-copies` finds it and fails in
-    both variants; the fix, a keep on the slot timing unit's core process,
-    changes the netlist and is not in release 1.0.
+26. The half order of a 36-bit block RAM read is not documented, and the
+    tools differ: Yosys maps the low half of its inferred 36-bit memories
+    (crossing FIFOs, engine queues) to DOA, while nextpnr lowers PDPW16KD,
+    which the match history, the bin RAMs and the frame buffer instantiate,
+    with DO[17:0] on DOB. The design depends on both being right, which
+    only a board can show (review finding R34).
