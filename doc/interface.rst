@@ -74,12 +74,12 @@ between two and three core cycles after it reaches the pin, and the value of
 flop in the same core cycle as the clock.
 
 The register file fetches both words of a pair as soon as address bits
-[14:1] are complete. It updates the data of a register pair two core cycles
-after the rising edge of the 15th address bit is acted on, and the data of
-a counter pair four core cycles after it. The port takes the data at the
-next rising edge, which at 10 MHz is acted on at least seven core cycles
-later. This leaves two spare core cycles for counters and four for the
-other registers.
+[14:1] are complete. It updates the data of a register pair three core
+cycles after the rising edge of the 15th address bit is acted on (the
+register select has two registered levels), and the data of a counter pair
+four core cycles after it. The port takes the data at the next rising edge,
+which at 10 MHz is acted on at least seven core cycles later. This leaves
+two spare core cycles for counters and three for the other registers.
 
 Because of the synchronizer, ``spi_miso`` does not change on the falling
 edge of ``spi_sclk``. The next bit is driven shortly after the rising edge

@@ -22,7 +22,9 @@ import sys
 # Kept copies: a pattern of the copy's net name, and the units besides its
 # own (the first name component) whose names may sit on its bits, because
 # the copy is wired to them. A top-level copy feeds one unit through a
-# top-level wire of that unit's name.
+# top-level wire of that unit's name. None in place of the units means that
+# no other name at all may sit on the copy's bits: the walker's copies of
+# its stop flags are in the same unit as the flags they copy.
 KEPT_COPIES = [
     (r"^g_(receiver|engine)\[\d+\]\.u_control\.(reset|phase|slot|slot_valid)$", ()),
     (r"^g_receiver\[\d+\]\.u_reader\.(read_step|read_check|read_last|slot_valid|enabled)$", ()),
@@ -34,6 +36,7 @@ KEPT_COPIES = [
     (r"^g_transmitter\[\d+\]\.transmit_(reset|cycle|slot|slot_valid|hold)$", ()),
     (r"^timing_(core|tx)_reset$", ("u_timing",)),
     (r"^status_transmit_valid$", ("status",)),
+    (r"^g_engine\[\d+\]\.u_engine\.u_walker\.flags_copy$", None),
 ]
 
 
@@ -42,6 +45,8 @@ def unit_of(name):
 
 
 def allowed(copy_name, other_name, extra):
+    if extra is None:
+        return other_name == copy_name
     unit = unit_of(other_name)
     if unit == unit_of(copy_name):
         return True

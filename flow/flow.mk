@@ -121,9 +121,18 @@ $(FLOW_DIR)/pnr_seed%.key: $(FLOW_NETLIST) FORCE
 # nextpnr exits 1 after a timing failure but still writes every output, so
 # such a run counts as complete when the timing summary finds nothing in the
 # log besides the timing failure. The report is renamed last and exists only
-# for a complete run.
+# for a complete run. A run that timed out is not started again on the same
+# key with the same or a shorter time-out, so that a later sign-off or
+# release step reports it instead of repeating it; PNR_RETRY=1 starts it.
 $(FLOW_DIR)/report_seed%.json: $(FLOW_DIR)/pnr_seed%.key
+	@if [ -z "$(PNR_RETRY)" ] && [ -f $(FLOW_DIR)/pnr_seed$*.timeout ] \
+	    && [ "$$(sed -n 2p $(FLOW_DIR)/pnr_seed$*.timeout)" = "$$(sha256sum < $<)" ] \
+	    && [ "$$(sed -n 1p $(FLOW_DIR)/pnr_seed$*.timeout)" -ge $(PNR_TIMEOUT) ]; then \
+	    echo "seed $*: timed out after $$(sed -n 1p $(FLOW_DIR)/pnr_seed$*.timeout) s on the same inputs, not started again (PNR_RETRY=1 starts it)"; \
+	    exit 1; \
+	fi
 	@rm -f $@ $@.tmp $(PNR_OUTPUTS) $(FLOW_DIR)/pnr_seed$*.outcome $(FLOW_DIR)/placement_seed$*.png \
+	    $(FLOW_DIR)/pnr_seed$*.timeout \
 	    $(FLOW_DIR)/timing_seed$*.* $(FLOW_DIR)/sta_seed$*.* $(FLOW_DIR)/crossings_seed$*.*
 	PLACEMENT_CSV=$(FLOW_DIR)/placement_seed$*.csv \
 	CLOCK_SOURCES=$(FLOW_DIR)/clock_sources_seed$*.json \
@@ -131,7 +140,8 @@ $(FLOW_DIR)/report_seed%.json: $(FLOW_DIR)/pnr_seed%.key
 	echo $$? > $(FLOW_DIR)/pnr_seed$*.exit
 	@exit_code=$$(cat $(FLOW_DIR)/pnr_seed$*.exit); \
 	if [ $$exit_code -eq 124 ] || [ $$exit_code -eq 137 ]; then \
-	    echo "timed out after $(PNR_TIMEOUT) s" | tee $(FLOW_DIR)/pnr_seed$*.outcome; exit 1; \
+	    echo "timed out after $(PNR_TIMEOUT) s" | tee $(FLOW_DIR)/pnr_seed$*.outcome; \
+	    { echo $(PNR_TIMEOUT); sha256sum < $<; } > $(FLOW_DIR)/pnr_seed$*.timeout; exit 1; \
 	fi; \
 	$(call TIMING_SUMMARY,$*) --report $@.tmp > $(FLOW_DIR)/timing_seed$*.txt; summary=$$?; \
 	if [ $$summary -eq 2 ] || { [ $$exit_code -ne 0 ] && [ $$summary -ne 1 ]; }; then \

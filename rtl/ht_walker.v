@@ -109,11 +109,15 @@ module ht_walker #(
     reg order_run;
     reg walker_run;
 
+    wire walker_run_next = walker_start || (walker_run && core_phase != 6'd57);
+
+    // Kept, like every flag that has copies of the stop decision below
+    (* keep *)
     always @(posedge clk) begin
         sweep_load <= (core_phase == 6'd60) || (sweep_load && core_phase != 6'd15);
         capture    <= capture_clear || (capture && core_phase != 6'd16);
         order_run  <= order_init || (order_run && core_phase != 6'd57);
-        walker_run <= walker_start || (walker_run && core_phase != 6'd57);
+        walker_run <= walker_run_next;
     end
 
     // =========================================================================
@@ -467,15 +471,45 @@ module ht_walker #(
     // ---- stop ----
     // Factored so that the two flags of the list word, which arrive late,
     // enter only the last two terms. With six or seven indices collected,
-    // a read can complete eight.
-    wire reading      = walker_run && current_valid && !current_fetch;
-    wire near_eight   = collected_seven || (collected_six && read_second);
-    wire stop_early   = walker_run && current_valid
-                     && (current_fetch ? fetch_stop : (read_last || !allowed || (read_in_row && near_eight)));
-    wire stop_on_data = reading && near_eight;
-    wire data_full    = collected_seven ? (read_word[8] || (read_second && read_word[17]))
-                                        : (read_word[8] && read_word[17]);
-    wire stop         = stop_early || (stop_on_data && data_full);
+    // a read can complete eight. The flags are given in the order
+    // {walker_run, current_valid, current_fetch, fetch_stop, read_last,
+    // allowed, read_in_row, read_second, collected_six, collected_seven,
+    // read_word[17], read_word[8]}.
+    function stop_of;
+        input [11:0] flags;
+        reg running, valid, fetching, fetch_end, last, allow, in_row, second;
+        reg six, seven, second_full, first_full, near_eight, early, on_data, full;
+        begin
+            {running, valid, fetching, fetch_end, last, allow, in_row, second,
+             six, seven, second_full, first_full} = flags;
+            near_eight = seven || (six && second);
+            early      = running && valid
+                      && (fetching ? fetch_end : (last || !allow || (in_row && near_eight)));
+            on_data    = running && valid && !fetching && near_eight;
+            full       = seven ? (first_full || (second && second_full)) : (first_full && second_full);
+            stop_of    = early || (on_data && full);
+        end
+    endfunction
+
+    // The stop decides the list read, the index slots and the record, and
+    // the rest of the walker state, three groups that synthesis and the
+    // placer would otherwise gather on one wide net across the engine. Each
+    // group takes its decision from its own copy of the flags (below), so
+    // that the route across the engine lies between flops. The copies take
+    // the same next values as the flags, so the three decisions are equal
+    // in every cycle and the walker keeps its timing. The two flags of the
+    // list word are not copied: their flops end the list read's OR across
+    // the columns, which has no time for more loads.
+    localparam integer COPY_LIST  = 0;
+    localparam integer COPY_SLOTS = 1;
+    localparam integer COPY_STATE = 2;
+
+    wire [9:0]      flags_next;
+    reg  [3*10-1:0] flags_copy;
+
+    wire stop_list  = stop_of({flags_copy[10*COPY_LIST  +: 10], read_word[17], read_word[8]});
+    wire stop_slots = stop_of({flags_copy[10*COPY_SLOTS +: 10], read_word[17], read_word[8]});
+    wire stop       = stop_of({flags_copy[10*COPY_STATE +: 10], read_word[17], read_word[8]});
 
     wire       record_trunc = current_full
                          || (current_fetch ? (row_left != 4'd0 || below_left != 4'd0)
@@ -534,8 +568,10 @@ module ht_walker #(
     end
 
     // ---- list read, two cycles ahead of its use ----
+    wire pop_list = walker_start || stop_list;
+
     always @(*) begin
-        if (pop_next)
+        if (pop_list)
             list_address = {closed_parity, head_first, 3'd0};
         else
             list_address = {closed_parity, issue_row, issue_pair};
@@ -544,7 +580,7 @@ module ht_walker #(
     // The list output of every other column is reset in the same edge.
     reg [17:0] list_word;
 
-    assign list_select = pop_next ? head_select : current_select;
+    assign list_select = pop_list ? head_select : current_select;
 
     always @(*) begin
         list_word = 18'd0;
@@ -552,14 +588,129 @@ module ht_walker #(
             list_word = list_word | list_data[18*source +: 18];
     end
 
+    (* keep *)
     always @(posedge clk) begin
         read_word <= list_word;
+    end
+
+    // ---- stop flags, next values ----
+    // Computed once, and taken by the walker's flags and their copies.
+    reg current_valid_next;
+    reg current_fetch_next;
+    reg fetch_stop_next;
+    reg read_last_next;
+    reg allowed_next;
+    reg read_in_row_next;
+    reg read_second_next;
+    reg collected_six_next;
+    reg collected_seven_next;
+
+    always @(*) begin
+        current_valid_next   = current_valid;
+        current_fetch_next   = current_fetch;
+        fetch_stop_next      = fetch_stop;
+        read_last_next       = read_last;
+        allowed_next         = allowed;
+        read_in_row_next     = read_in_row;
+        read_second_next     = read_second;
+        collected_six_next   = collected_six;
+        collected_seven_next = collected_seven;
+
+        if (reset) begin
+            current_valid_next = 1'b0;
+        end else if (pop_next) begin
+            current_valid_next   = next_loaded && (!walker_start || walk_total != 6'd0);
+            current_fetch_next   = 1'b1;
+            allowed_next         = pop_allowed;
+            fetch_stop_next      = !pop_allowed || (head_row_empty && head_below_empty);
+            read_in_row_next     = !head_row_empty;
+            read_second_next     = head_row_empty ? (|head_below[3:1]) : (|head_count[3:1]);
+            read_last_next       = (head_row_one && head_below_empty) || (head_row_empty && head_below_one);
+            collected_six_next   = 1'b0;
+            collected_seven_next = 1'b0;
+        end else if (walker_run && current_valid) begin
+            current_fetch_next   = 1'b0;
+            allowed_next         = allow_now;
+            if (!current_fetch) begin
+                read_in_row_next = |row_left[3:1];
+                read_second_next = (|row_left[3:1]) ? !(row_left == 4'd2 && current_count[0])
+                                                    : !(two_left && current_below[0]);
+                read_last_next   = two_left;
+            end
+            collected_six_next   = !current_fetch && (count_two == 4'd6);
+            collected_seven_next = !current_fetch && (count_two == 4'd7);
+        end else if (!walker_run) begin
+            current_valid_next = 1'b0;
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        current_valid   <= current_valid_next;
+        current_fetch   <= current_fetch_next;
+        fetch_stop      <= fetch_stop_next;
+        read_last       <= read_last_next;
+        allowed         <= allowed_next;
+        read_in_row     <= read_in_row_next;
+        read_second     <= read_second_next;
+        collected_six   <= collected_six_next;
+        collected_seven <= collected_seven_next;
+    end
+
+    assign flags_next = {walker_run_next, current_valid_next, current_fetch_next, fetch_stop_next,
+                         read_last_next, allowed_next, read_in_row_next, read_second_next,
+                         collected_six_next, collected_seven_next};
+
+    // The keep on each process, and on the processes of the flags, stops
+    // synthesis from merging the copies into each other or into the flags
+    // (slot_copy.v).
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : g_flags
+            (* keep *)
+            always @(posedge clk)
+                flags_copy[10*copy +: 10] <= flags_next;
+        end
+    endgenerate
+
+    // ---- list read state ----
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (pop_list) begin
+                current_select  <= head_select;
+                current_lower   <= head_lower;
+                last_pair       <= head_last;
+                issue_in_row    <= head_row_more;
+                issue_row       <= head_row_more ? head_row : head_lower;
+                issue_pair      <= head_row_one ? 3'd0 : 3'd1;
+            end else if (flags_copy[10*COPY_LIST + 9] && flags_copy[10*COPY_LIST + 8]) begin
+                if (issue_in_row && (issue_pair == last_pair)) begin
+                    issue_in_row <= 1'b0;
+                    issue_row    <= current_lower;
+                    issue_pair   <= 3'd0;
+                end else begin
+                    issue_pair   <= issue_pair + 3'd1;
+                end
+            end
+        end
+    end
+
+    // ---- index slots ----
+    wire pop_slots = walker_start || stop_slots;
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (pop_slots)
+                indices <= {64{1'b1}};
+            else if (flags_copy[10*COPY_SLOTS + 9] && flags_copy[10*COPY_SLOTS + 8])
+                indices <= indices_next;
+        end
     end
 
     // ---- walker state ----
     always @(posedge clk) begin
         if (reset) begin
-            current_valid <= 1'b0;
             first_fetch   <= 1'b0;
             readout_late  <= 1'b0;
         end else begin
@@ -573,65 +724,30 @@ module ht_walker #(
                 readout_late <= 1'b1;
 
             if (pop_next) begin
-                current_valid   <= next_loaded && (!walker_start || walk_total != 6'd0);
-                current_fetch   <= 1'b1;
-                current_select  <= head_select;
                 current_column  <= head_column;
                 current_row     <= head_row;
-                current_lower   <= head_lower;
                 current_map     <= head_map;
                 current_count   <= head_count;
                 current_below   <= head_below;
-                last_pair       <= head_last;
                 rank            <= walker_start ? rank_offset[4:0] : rank + 5'd1;
                 left            <= walker_start ? walk_total - 6'd1 : left - {5'd0, next_loaded};
                 room            <= walker_start ? 7'sd36 - $signed({1'b0, walk_total})
                                  : next_loaded  ? room : room_down;
-                allowed         <= pop_allowed;
-                fetch_stop      <= !pop_allowed || (head_row_empty && head_below_empty);
                 row_left        <= head_pairs;
                 below_left      <= below_pairs;
-                read_in_row     <= !head_row_empty;
-                read_second     <= head_row_empty ? (|head_below[3:1]) : (|head_count[3:1]);
-                read_last       <= (head_row_one && head_below_empty) || (head_row_empty && head_below_one);
-                issue_in_row    <= head_row_more;
-                issue_row       <= head_row_more ? head_row : head_lower;
-                issue_pair      <= head_row_one ? 3'd0 : 3'd1;
                 collected       <= 4'd0;
-                collected_six   <= 1'b0;
-                collected_seven <= 1'b0;
-                indices         <= {64{1'b1}};
                 if (stop && next_wanted && !head_valid)
                     readout_late <= 1'b1;
             end else if (walker_run && current_valid) begin
-                current_fetch <= 1'b0;
                 room          <= room_down;
-                allowed       <= allow_now;
 
                 if (!current_fetch) begin
                     row_left    <= (row_left != 4'd0) ? row_left - 4'd1 : 4'd0;
                     if (row_left == 4'd0)
                         below_left <= below_left - 4'd1;
-                    read_in_row <= |row_left[3:1];
-                    read_second <= (|row_left[3:1]) ? !(row_left == 4'd2 && current_count[0])
-                                                     : !(two_left && current_below[0]);
-                    read_last   <= two_left;
-                end
-
-                if (issue_in_row && (issue_pair == last_pair)) begin
-                    issue_in_row <= 1'b0;
-                    issue_row    <= current_lower;
-                    issue_pair   <= 3'd0;
-                end else begin
-                    issue_pair   <= issue_pair + 3'd1;
                 end
 
                 collected       <= current_fetch ? 4'd0 : count_two;
-                collected_six   <= !current_fetch && (count_two == 4'd6);
-                collected_seven <= !current_fetch && (count_two == 4'd7);
-                indices         <= indices_next;
-            end else if (!walker_run) begin
-                current_valid <= 1'b0;
             end
         end
     end
@@ -643,13 +759,13 @@ module ht_walker #(
     wire [7:0]       record_map = {{(8-NL){1'b0}}, current_map};
     localparam [2:0] ENGINE_ID  = ENGINE[2:0];
 
+    // The record loads in every cycle and is read only with record_valid,
+    // which keeps the stop off the enables of its 101 flops.
     always @(posedge clk) begin
-        record_valid <= stop && !reset;
-        if (stop) begin
-            record_rank <= rank;
-            record      <= {ENGINE_ID, current_column, current_row, record_map,
-                            record_count, record_trunc, 5'd0, indices_next};
-        end
+        record_valid <= stop_slots && !reset;
+        record_rank  <= rank;
+        record       <= {ENGINE_ID, current_column, current_row, record_map,
+                         record_count, record_trunc, 5'd0, indices_next};
     end
 
 endmodule

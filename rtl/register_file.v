@@ -607,26 +607,41 @@ module register_file #(
         end
     end
 
-    // The pair address is registered before the table select. The table
-    // value then lags the address by two core cycles, and the counter window
-    // still by four, against at least seven between two SCLK rises.
+    // The pair address is registered before the table select, and the
+    // select is split in two registered levels, eight pairs each, so that
+    // the route from the status sources across the die and the wide select
+    // fall in different cycles. The table value then lags the address by
+    // three core cycles, and the counter window still by four, against at
+    // least seven between two SCLK rises.
     reg        pair_in_range;
     reg  [5:0] pair_index;
+    reg        pair_in_range_late;
+    reg  [5:0] pair_index_late;
 
     always @(posedge clk) begin
-        pair_in_range <= read_pair_address[13:6] == 8'd0;
-        pair_index    <= read_pair_address[5:0];
+        pair_in_range      <= read_pair_address[13:6] == 8'd0;
+        pair_index         <= read_pair_address[5:0];
+        pair_in_range_late <= pair_in_range;
+        pair_index_late    <= pair_index;
     end
 
-    wire [1:0]  pair_counter = counter_word[2*pair_index +: 2];
-    wire [1:0]  pair_cleared = cleared_word[2*pair_index +: 2];
-    wire [63:0] pair_table   = read_table[64*pair_index +: 64];
+    reg [64*8-1:0] group_table;
+    integer        group;
+
+    always @(posedge clk) begin
+        for (group = 0; group < 8; group = group + 1)
+            group_table[64*group +: 64] <= read_table[64*(8*group + {29'd0, pair_index[2:0]}) +: 64];
+    end
+
+    wire [1:0]  pair_counter = counter_word[2*pair_index_late +: 2];
+    wire [1:0]  pair_cleared = cleared_word[2*pair_index_late +: 2];
+    wire [63:0] pair_table   = group_table[64*pair_index_late[5:3] +: 64];
 
     genvar half;
     generate
         for (half = 0; half < 2; half = half + 1) begin : g_pair
             always @(posedge clk) begin
-                if (!pair_in_range || (pair_counter[half] && pair_cleared[half]))
+                if (!pair_in_range_late || (pair_counter[half] && pair_cleared[half]))
                     read_pair_data[32*half +: 32] <= 32'd0;
                 else if (pair_counter[half])
                     read_pair_data[32*half +: 32] <= window_pair[32*half +: 32];

@@ -154,6 +154,7 @@ module slot_timing #(
     reg [1:0] toggle_sync;
     reg       toggle_previous;
     reg [6:0] silent_cycles;
+    reg       silent;
 
     wire toggle_change = toggle_sync[1] ^ toggle_previous;
 
@@ -175,8 +176,10 @@ module slot_timing #(
     end
 
     // Next phase, slot and valid bit, for units that schedule one cycle
-    // ahead and for the local copies of every unit
-    wire silent = (silent_cycles == TOGGLE_TIMEOUT);
+    // ahead and for the local copies of every unit. silent is a flop equal
+    // to (silent_cycles == TOGGLE_TIMEOUT) in every cycle, set one count
+    // ahead, so that the compare is off the path to the copies across the
+    // die. Both start at zero at configuration.
 
     assign core_phase_next      = (core_reset || toggle_change || core_phase == LAST_PHASE)
                                 ? 6'd0 : core_phase + 6'd1;
@@ -203,11 +206,13 @@ module slot_timing #(
             core_slot       <= 8'd0;
             core_slot_valid <= 1'b0;
             silent_cycles   <= TOGGLE_TIMEOUT;
+            silent          <= 1'b1;
         end else if (toggle_change) begin
             core_phase      <= 6'd0;
             core_slot       <= held_slot;
             core_slot_valid <= held_valid;
             silent_cycles   <= 7'd0;
+            silent          <= 1'b0;
         end else begin
             // Free run without a toggle
             if (core_phase == LAST_PHASE) begin
@@ -217,9 +222,10 @@ module slot_timing #(
                 core_phase <= core_phase + 6'd1;
             end
 
-            if (!silent)
+            if (!silent) begin
                 silent_cycles <= silent_cycles + 7'd1;
-            else
+                silent        <= (silent_cycles == TOGGLE_TIMEOUT - 7'd1);
+            end else
                 core_slot_valid <= 1'b0;
         end
     end

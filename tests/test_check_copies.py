@@ -56,6 +56,21 @@ def test_absorbed_register_of_another_unit_fails(two_patterns):
                         "u_router_control.reset carries g_receiver[0].u_reader.reset"]
 
 
+def test_merged_copy_of_a_flag_in_the_same_unit_fails(monkeypatch):
+    monkeypatch.setattr(check_copies, "KEPT_COPIES", [
+        (r"^g_engine\[\d+\]\.u_engine\.u_walker\.flags_copy$", None),
+    ])
+    checked, problems = check_copies.check(netlist({
+        "g_engine[0].u_engine.u_walker.flags_copy":    net([2, 3, 4]),
+        "g_engine[0].u_engine.u_walker.current_valid": net([7]),
+        "g_engine[1].u_engine.u_walker.flags_copy":    net([5, 6, 8]),
+        "g_engine[1].u_engine.u_walker.current_valid": net([8]),
+    }), "avarua_ht")
+    assert checked == 2
+    assert problems == ["g_engine[1].u_engine.u_walker.flags_copy carries "
+                        "g_engine[1].u_engine.u_walker.current_valid"]
+
+
 def test_missing_copy_fails(two_patterns):
     _, problems = check_copies.check(netlist({"g_engine[0].u_control.slot": net([2])}), "avarua_ht")
     assert problems == [r"no net matches the kept copy pattern ^u_router_control\.reset$"]

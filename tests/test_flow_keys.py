@@ -154,6 +154,26 @@ def test_stalled_run_times_out(flow):
     assert (flow.build / "A" / "pnr_seed3.outcome").read_text().strip() == "timed out after 2 s"
 
 
+def test_timed_out_run_is_not_started_again(flow):
+    flow.environment["STUB_PLAN"] = json.dumps({"3": "hang"})
+    folder = flow.build / "A"
+    assert flow.make("pnr", SEED=3, PNR_TIMEOUT=2).returncode != 0
+    start = time.time()
+    again = flow.make("pnr", SEED=3, PNR_TIMEOUT=2)
+    assert again.returncode != 0
+    assert time.time() - start < 1.5
+    assert "seed 3: timed out after 2 s on the same inputs, not started again" in again.stdout
+    assert (folder / "pnr_seed3.outcome").read_text().strip() == "timed out after 2 s"
+    # A longer time-out, or PNR_RETRY, starts it again
+    start = time.time()
+    assert flow.make("pnr", SEED=3, PNR_TIMEOUT=3).returncode != 0
+    assert time.time() - start >= 3
+    assert (folder / "pnr_seed3.outcome").read_text().strip() == "timed out after 3 s"
+    start = time.time()
+    assert flow.make("pnr", SEED=3, PNR_TIMEOUT=2, PNR_RETRY=1).returncode != 0
+    assert time.time() - start >= 2
+
+
 def test_seed_summary_names_every_outcome(flow):
     flow.environment["STUB_PLAN"] = json.dumps({"2": "setup", "3": "crash", "4": "hang"})
     result = flow.make("pnr-seeds", PNR_TIMEOUT=2)
