@@ -400,7 +400,9 @@ R31      the listing of the placed design names no path through a shared
          ``make check-copies`` finds the merge of R33
 R32      open
 R33      ``make check-copies`` passes on the netlists of commit 86af447:
-         101 kept copies in A and 93 in B carry only their own unit's names
+         101 kept copies in A and 93 in B carry only their own unit's names;
+         on those of commit 672bc31, with the walker's copies of its stop
+         flags, which may carry no other name at all, 107 in A and 97 in B
 R34      every testbench case passes with PDPW16KD frame buffers (commit
          86af447); the transmit word clock of B reaches 144.30 to 150.42
          MHz on the routed seeds, against 119.59 to 129.18 MHz before; the

@@ -397,14 +397,19 @@ another, are in the same script (``CORE_REGIONS=1``). They also overlap the
 receiver and spy rectangles, and HeAP could not legalise six of eight runs
 with them, so they are not used.
 
-The placements of the committed seeds of commit 86af447 are pictured in
-``runs/2026-12-22-signoff-86af447-A-placement.png`` (A, seed 5) and
-``runs/2026-12-22-signoff-86af447-B-placement.png`` (B, seed 6), with the
+The placements of the committed seeds of commit 672bc31 are pictured in
+``runs/2026-12-23-signoff-672bc31-A-placement.png`` (A, seed 5) and
+``runs/2026-12-23-signoff-672bc31-B-placement.png`` (B, seed 4), with the
 shell rectangles outlined, the cells of each rectangle and of each engine in
 their colour, and the link readers, router, merger, slot timing and register
-file in grey. Those of release 1.0 are in the same folder. HeAP gives each
-engine of B one contiguous area of about a quarter of the die. In A seed 5
-the engines take areas of about a sixth of the die, but one of them is
-drawn out along the middle of the die, and the worst core paths of A lie
-inside the engines' walkers and the register file, with 11 to 14.5 ns of
-routing (``runs/2026-12-22-signoff-86af447.md``).
+file in grey. Those of earlier releases are in the same folder. HeAP gives
+each engine of B one contiguous area of about a quarter of the die, and
+each engine of A an area of about a sixth. The placement of A seed 5 puts
+the merger's cells around column 104, row 65, and each walker's control
+(its flag copies and list read state) on the side of its engine that faces
+the merger, for engines 0 and 3 about 50 tiles from the centre of their
+columns. After the walker's stop decision was copied for its three groups
+of flops (commit 672bc31) no walker path limits the core clock; the worst
+core paths are a receiver FIFO's read address, an engine's multiplier
+input and the router's eta product, with 8 to 10 ns of routing
+(``runs/2026-12-23-signoff-672bc31.md``).

@@ -835,7 +835,8 @@ The release run at commit 9576558 (``make rate-runs RATE_JOBS=6``, RTL of
 commit ec64f4a with the per-unit control copies, the engine rework and the
 slot data held in core flops) gave the same figures again, and so did the
 release checks of commit 86af447, whose links 1 and 3 take their bit groups
-on the word clock.
+on the word clock, and of commit 672bc31, whose walker takes its stop
+decision from three copies of its flags.
 Every run passed with 8,010 checks, which are the
 ID read, the link check and four checks in each of the 2,002 slots after the
 warm-up. The target took 20 minutes, and a run took 250 to 275 CPU seconds
@@ -889,7 +890,12 @@ so every edit of a listed file needs the list checked.
 The following table gives the files with missed lines in ``make coverage``
 of the release run at commit 9576558, where 97 tests passed in 11 min 51 s
 and 83 coverage files were merged (the same lines as in the release run at
-commit 74ba02b and in the release checks of commit 86af447). The other files are covered completely, except
+commit 74ba02b and in the release checks of commit 86af447). ``make
+coverage`` at commit e7b3dd7, after the walker's stop copies and the
+two-level register read, missed the same groups (30 lines), with ``ht_walker.v`` at
+266 of 268 and ``register_file.v`` at 222 of 222, in total 2,005 of 2,035
+lines (98.5 %); at commit 672bc31 it failed only because two walker
+waivers still named the old line numbers. The other files are covered completely, except
 ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
 instances and continuous assignments and carry no line points.
 

@@ -55,10 +55,12 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from the release checks of commit 86af447 and the
-sign-off runs of its netlists (`runs/2026-12-22-signoff-86af447.md`) unless a
-row or a run record names another; the full-size runs are recorded in
-`runs/`.
+The figures below come from the release checks of commit 672bc31 and the
+sign-off runs of its netlists (`runs/2026-12-23-signoff-672bc31.md`) unless a
+row or a run record names another. Commits after 672bc31 change no
+synthesis, place-and-route or RTL input (only the coverage waivers, seed
+choice and documents), so their netlists and routed results are those of
+672bc31. The full-size runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
@@ -68,131 +70,138 @@ The following table gives what is met and what is open.
 | Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 725 s on the landing of commit 5f89cc6 |
+| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 690 s on the landing of commit 8244650 |
 | Top-level testbench, long set | pass | `make tb-long` in the release checks: 37 passed, including the Icarus four-state run with no unknown control output |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Rate runs | pass | `make rate-runs` in the release checks: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
-| Line coverage | met | `make coverage` in the release checks: 1,954 of 1,984 RTL lines (98.5 %), every missed group with its reason |
+| Line coverage | met | `make coverage` at commit e7b3dd7: 2,005 of 2,035 RTL lines (98.5 %), every missed group with its reason; at 672bc31 the run failed on two waivers whose walker line numbers had moved |
 | Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
-| Kept-copy check | pass | `make check-copies`: 101 kept copies in A and 93 in B carry no name of another unit (R33 fixed in commit 86af447) |
+| Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
-| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds, sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
-| Packing for the device | fits | A 75,749 of 83,640 TRELLIS_COMB (90 %), 32,544 FF; B 78,302 (93 %), 31,380 FF (nextpnr, commit 86af447) |
-| Full-size timing, B | met | committed seed 6 and seeds 1 and 2 meet every clock, hold and crossing (core 79.17, 74.42, 77.30 MHz); seed 4 timed out in router1 after 15,600 s |
-| Full-size timing, A | **not met** | no seed meets the core clock: 62.36 (committed seed 5), 67.01, 65.27, 66.29 MHz against 70.14 MHz; every other clock, hold and crossing met (known issue 1) |
-| Engine timing out of context | met | commit 7ea2e2a: A 100.19 / 101.44 MHz, B 96.15 / 94.76 MHz against 93 MHz, seeds 1 and 2 |
+| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
+| Packing for the device | fits | A 75,866 of 83,640 TRELLIS_COMB (90 %), 32,893 FF; B 78,367 (93 %), 31,669 FF (nextpnr, commit 672bc31) |
+| Full-size timing, A | met | committed seed 5 and seeds 1 and 4 meet every clock, hold and crossing (core 78.53, 76.06, 77.67 MHz); seed 2 misses link word clock 1 by 0.259 ns (known issue 1) |
+| Full-size timing, B | met | committed seed 4 and seed 2 meet every clock, hold and crossing (core 78.46, 74.10 MHz); seed 6 timed out in router1 after 15,600 s and seed 1 did not legalise in HeAP; the committed seed moved from 6 to 4 after the runs (known issue 1) |
+| Engine timing out of context | met | commit 672bc31, seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 carries the RTL of commit 86af447, which moves the bit-to-word
-transfer of links 1 and 3 to the word clock, makes the frame buffer a
-PDPW16KD with its output register (review finding R34) and keeps the slot
-timing unit's core process (R33). `flow/release.py --make "<make wrapper>"
---pack A=5 --pack B=4` ran the release checks in a clean clone of 86af447
-while the sign-off runs of the same netlists went on in the main tree. The
-clone's `build/A` and `build/B` were those of the sign-off runs (same
-netlists, constraints and flow scripts, so the same content keys), and the
-wrapper delayed the release's sign-off step until those runs had ended
-and ran the test sets with four pytest workers. The
-summary (`build/release_summary.txt`):
+Release 1.2 carries the RTL of commit 672bc31, which gives the walker's
+list read, index slots and state their own copies of the stop decision,
+reads the register pairs in two registered levels and makes the slot
+timing's `silent` a flop, all cycle-exact for the trigger path. The release
+checks ran as `flow/release.py --make "<make wrapper> JOBS=4" --pack A=5
+--pack B=6` in a clean clone of 672bc31 beside the sign-off runs of the same
+netlists (`make signoff PNR_TIMEOUT=15600 SIGNOFF_JOBS=10` in the same
+clone). The wrapper held the release's sign-off step until those runs had
+ended. The script was stopped by hand before that step, because it would
+have started the sign-off seed whose placement had failed again (about half
+an hour) after the runs' end; the sign-off table and the bitstreams come
+from the table step of `make signoff` (`flow/signoff.py`) and `make pack`
+on the same build folder. The parts:
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit 86af447, clean |
-| test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 55, testbench 75, packing of both variants, fit 4 |
+| checkout | pass | commit 672bc31, clean |
+| test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 75, packing of both variants, fit 4 |
 | tb-long | pass | 37 passed |
-| four-state | pass | Icarus four-state run passed (75 s) |
+| four-state | pass | Icarus four-state run passed (64 s) |
 | rate-runs | pass | every frame equal to the model's; `trunc` A 7.45 / 3.41 / 40.62 %, B 25.01 / 14.52 / 55.24 % |
-| coverage | pass | 1,954 of 1,984 RTL lines (98.5 %), every missed group waived |
+| coverage | **FAIL** at 672bc31, pass at e7b3dd7 | 2,005 of 2,035 RTL lines (98.5 %); at 672bc31 two waivers named the walker's old line numbers (fixed in e7b3dd7, which changes only the waiver list) |
 | netlist-smoke | pass | both netlists, the spoiled expectation fails |
-| check-copies | pass | 101 kept copies in A, 93 in B |
-| signoff | **FAIL** | A: no seed meets the core clock; B: committed seed 4 timed out, seeds 1, 2, 6 pass |
-| pack-A | pass | bitstream of A seed 5 (not committed), an image that misses the core clock |
-| pack-B | **FAIL** | seed 4 has no complete run |
+| check-copies | pass | 107 kept copies in A, 97 in B |
+| signoff A | pass | committed seed 5 and seeds 1, 4 meet every clock, hold and crossing; seed 2 misses link word clock 1 by 0.259 ns |
+| signoff B | pass after the seed change | `make signoff` gave FAIL with committed seed 6, which timed out in router1; seeds 4 and 2 meet every clock, hold and crossing; with the committed seed 4 (`flow/seeds.mk`, after the runs) the table step gives pass |
+| pack-A | pass | bitstream of A seed 5, 1,897,307 bytes (not committed) |
+| pack-B | pass (seed 4) | bitstream of B seed 4, 1,867,159 bytes (not committed); seed 6 has no complete run |
 
-B's committed seed was then moved from 4 to 6 (`flow/seeds.mk`, commit
-3f99295), after seed 4 had timed out and seeds 1, 2 and 6 had met
-every clock. At that commit the sign-off table script on the same build
-folder (`flow/signoff.py --committed 6 --seeds 6 1 2 4`, the table step of
-`make signoff`, without a new run) and `make pack VARIANT=B SEED=6` gave:
+B's committed seed was moved from 6 to 4 after the runs, because seed 6
+timed out in router1 (64,791 arcs still queued after 14,707 s of routing)
+while seeds 4 and 2 met every clock; the sign-off seeds of B stay the same
+four (4, 6, 1, 2). The table step of `make signoff` on the same build
+folder (`flow/signoff.py --variant B --committed 4 --seeds 4 6 1 2
+--timeout 15600`) then gave
 
-    signoff B: pass (committed seed pass, other seeds passing: 1 2)
-    signoff A: FAIL (committed seed FAIL, other seeds passing: none)
+    signoff B: pass (committed seed pass, other seeds passing: 2)
 
-and the bitstream of B seed 6 (not committed). The wrapper's `make -o` did
-not reach the sign-off target's sub-make, so the release's sign-off step
-started B seed 4 again; that run was stopped after about a minute, and seed
-4 reads "nextpnr exit 143" in the second table.
+beside `make signoff`'s own
 
-Met: every simulation and release check, the kept-copy check, B at full
-size on three of its four sign-off seeds with every clock, hold and
-crossing met, the engine's 93 MHz out of context, the routed crossing
-checks of every seed of both variants, the I/O budgets, the PLL LR
-reference on its dedicated ball, content-keyed rebuilds, and the hand-off
-documents (`doc/pinout.rst` with the pin and bank plan, clock and reset plan
-and floorplan, `doc/interface.rst`, `doc/design_review.rst`). Open: the
-core clock of A, which no seed of 86af447 meets (best 68.76 MHz), engine and
-router regions, and the slot marker budget on assumed figures (known issues
-1, 4, 14). The record of the runs is `runs/2026-12-22-signoff-86af447.md`.
+    signoff A: pass (committed seed pass, other seeds passing: 1 4)
 
-Release 1.0 (commit 9576558, RTL of ec64f4a) met every clock on the
-committed seeds of both variants only; its record is
-`runs/2026-12-22-signoff-ec64f4a.md`. Its release run used the same
-wrapper, whose `make -o` on the timed-out B reports cannot have reached the
-sign-off target's sub-make; that step ended after 81 s, and its output was
-not kept, so what it did with those runs is not known.
+Met: every simulation and release check, the kept-copy check, the
+sign-off of A on its committed seed and two others, the sign-off of B on its committed seed 4 (chosen after the runs) and seed 2, the engine's
+93 MHz out of context on three of four seeds in each variant, the routed
+crossing checks of every routed seed, the I/O budgets, the PLL LR reference
+on its dedicated ball, content-keyed rebuilds, and the hand-off documents
+(`doc/pinout.rst` with the pin and bank plan, clock and reset plan and
+floorplan, `doc/interface.rst`, `doc/design_review.rst`). Open: the DELAYF
+tap mover's path in the link word clocks, engine, router and merger
+regions, and the slot marker budget on assumed figures (known issues 1, 4,
+14). The record of the runs is `runs/2026-12-23-signoff-672bc31.md`.
+
+Release 1.1 (commit 8244650, RTL of 86af447) closed the link 1 and 3
+transfers and the transmit word clock of B, and B met on seeds 1, 2 and 6,
+but no seed of A met the core clock (62.36 to 68.76 MHz); its record is
+`runs/2026-12-22-signoff-86af447.md`. Release 1.0 (commit 9576558, RTL of
+ec64f4a) met every clock on the committed seeds of both variants only; its
+record is `runs/2026-12-22-signoff-ec64f4a.md`.
 
 ## Known Issues
 
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The timing sign-off of A is not met. On the netlist of commit 86af447 no
-   seed of A meets the core clock: 62.36 MHz (committed seed 5), 67.01,
-   65.27 and 66.29 MHz (seeds 1, 2, 4) and 68.76 MHz (seed 3, an extra run)
-   against 70.14 MHz; every other clock, hold and crossing meets on every
-   seed. The limiting paths are engine 3's walker, from its collected-index
-   flags through the stop decision to `issue_in_row` (seeds 1, 2, 4, 14.9
-   to 15.3 ns of which 12.4 to 12.6 ns routing), and the register file's
-   pair read (seed 5, 14.5 ns routing). The stop decides `pop_next`, which
-   enables every walker state flop. On the netlist of commit ec64f4a the
-   same seeds reached 70.48 to 76.66 MHz with the walker as the limit of
-   seed 5; the cause of the fall is not known, because none of the changes
-   of 86af447 touches the walker or the register file. The last image of A
-   that met every clock is release 1.0 (seed 5 of ec64f4a), whose frame
-   buffer has the fault of review finding R34. The attempts on the core
-   clock so far: the FIFO head in flops (aec586e), the per-unit control
-   copies (c1a437f to 57669e5), the slot data held in core flops (5389dec)
-   and the link capture and frame buffer fixes of 86af447, which closed the
-   link 3 transfer (1.91 to 2.40 ns against 4.158 ns, from 3.99 to 4.24 ns)
-   and the transmit word clock of B. The next step is a registered stop
-   decision in the walker and a duplicated `pop_next` for its state flops
-   (`runs/2026-12-22-signoff-86af447.md`). B meets on three of its four
-   seeds, but its committed seed was moved from 4 to 6 after seed 4 timed
-   out in router1, with 14,338 arcs still queued after 13,200 s of routing.
+1. The DELAYF tap mover of each lane limits the link word clocks: from
+   `target` or `tap` through a compare chain of ten LUTs to the enable of
+   the `tap` flops. On the netlists of commit 672bc31 it misses link word
+   clock 1 of A seed 2 by 0.259 ns (116.60 MHz against 120.24) and leaves
+   0.160 ns on A seed 4 and 0.072 ns on B seed 2; it nearly missed on link
+   4 of ec64f4a. The sign-offs are met in spite of it, but the path decides
+   whether a seed passes. The next step is a registered compare in
+   `rx_tap_control.v`; whether the cycle it adds to the mover fits the
+   receiver's specification, and whether the eye-scan cases still pass
+   with it, is not checked. The core clock of
+   A, missed on every seed of 86af447 (62.36 to 68.76 MHz), met on 672bc31
+   after the walker's stop decision was copied for its three groups of
+   flops: 72.11 to 80.05 MHz on six routed seeds
+   (`runs/2026-12-23-signoff-672bc31.md`). B meets on two of its four sign-off seeds (4 and
+   2), with its committed seed moved from 6 to 4 after seed 6 timed out in
+   router1 and seed 1 failed to legalise (known issue 2); a passing
+   sign-off of B rests on the choice of the committed seed after the runs,
+   as it did at 86af447.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a
-   fifth more wire (`runs/2026-12-22-reader-heap.md`).
-3. The engine meets its out-of-context target of 93 MHz in both variants
-   since commit 7ea2e2a (A 100.19 / 101.44 MHz, B 96.15 / 94.76 MHz on
-   seeds 1 and 2, `runs/2026-12-21-units-out-of-context.md`), but B keeps
-   only 1.8 to 3.2 MHz of it, and at full size the engine's walker limits
-   the core clock of A seed 5 (known issue 1). The rework changes the
-   engine's output in the slot after a phase restart outside phases 61 to
-   63 or a core reset released in mid-slot, which no case compares
+   fifth more wire (`runs/2026-12-22-reader-heap.md`). HeAP itself failed to
+   legalise B seed 1 on the netlist of 672bc31 (a receiver 1 flop, "Unable
+   to find legal placement" after 10,001 attempts, with that region at 30 %
+   of its flops), so that sign-off seed has no result.
+3. The engine meets its out-of-context target of 93 MHz on three of four
+   seeds in each variant at commit 672bc31 (A 104.87 / 90.66 / 96.41 /
+   98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz, seeds 1 to 4). A seed 2
+   is limited by the engine queue's `queue_overrun` enable, B seed 1 by the
+   list read, a column's list block RAM (5.05 ns clock-to-out without an
+   output register) through the OR across the 24 columns. A first version
+   of the stop copies that also copied the two list-word flags cost B two
+   seeds, so those flags are shared. The walker rework of 7ea2e2a changes
+   the engine's output in the slot after a phase restart outside phases 61
+   to 63 or a core reset released in mid-slot, which no case compares
    (review finding R32).
 4. The floorplan holds only the shell's rectangles (receivers,
    transmitters, spy; `doc/pinout.rst` section 6). The engine rectangles of
    the regions script (`CORE_REGIONS=1`) overlap the shell's, and HeAP
    could not legalise six of eight runs with them on commit ed9d288
    (`runs/2026-12-22-control-copies.md`), so they are not used; the router
-   and merger have no regions. The engines spread over the die, and their
-   walkers limit the core clock of A (known issue 1).
-5. The device is nearly full: 90 % (A, 75,749) and 93 % (B, 78,302) of the
-   TRELLIS_COMB sites at commit 86af447. Router2 does not converge at this
-   fill, so router1 is used, and it needed 5,100 to 11,800 s on the runs of
-   86af447 that finished. Each of the 96 columns takes about 500 sites, and
+   and merger have no regions. In the placements of 672bc31 each walker's
+   control (its flag copies and list read state) sits at the side of its
+   engine that faces the merger, 50 to 60 tiles from the centre of its
+   columns for engines 0 and 3 of A, drawn there by the 101-bit record; a
+   register stage on the record or a merger region next to the engines is
+   the next step.
+5. The device is nearly full: 90 % (A, 75,866) and 93 % (B, 78,367) of the
+   TRELLIS_COMB sites at commit 672bc31. Router1 needed 3,482 to 12,468 s on
+   the runs of A of 672bc31 and 5,549 and 13,663 s (one run of B timed out at 15,600 s) on those of B; router2 does not
+   converge at this fill. Each of the 96 columns takes about 500 sites, and
    the requirements' estimate of 375 a column is not reached.
 6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,

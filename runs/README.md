@@ -16,3 +16,4 @@ them.
 | `2026-12-22-control-copies.md` | die-crossing shared cells found on placed timing; per-unit control copies; first routed HeAP runs (ed9d288) | core met on seed 1 of both variants for the first time at full size (A 76.31, B 74.27 MHz), transmit word missed; its cause and fix (5389dec); engine rectangles fail to legalise |
 | `2026-12-22-signoff-ec64f4a.md` | four-seed sign-off of both variants and seed 3 of each (netlists of ec64f4a, release 1.0) | committed seeds A 5 and B 4 meet every clock, hold and crossing; no other seed of A meets (link 3 transfer with the assumed PLL skew, link 4); B's committed seed changed from 6 to 4 |
 | `2026-12-22-signoff-86af447.md` | four-seed sign-off of both variants and seed 3 of each (netlists of 86af447: word-clock capture of links 1 and 3, PDPW16KD frame buffer, keep on slot timing) | link transfers and B's transmit word clock closed; B meets on seeds 1, 2 and 6 and its committed seed moves to 6; no seed of A meets the core clock (62.36 to 68.76 MHz) |
+| `2026-12-23-signoff-672bc31.md` | walker stop copies, two-level register read, `silent` flop; engine out of context; four-seed sign-off of both variants with seeds 3 and 6 of A and 3 of B beside (netlists of 672bc31) | A meets on seeds 5, 1 and 4 (core 72.11 to 80.05 MHz on six seeds, from 62.36 to 68.76); B meets on seeds 4 and 2, seed 6 timed out and seed 1 did not place, committed seed of B moves to 4; the tap mover limits the link word clocks |
