@@ -95,11 +95,11 @@ checks ran as `flow/release.py --make "<make wrapper> JOBS=4" --pack A=5
 --pack B=6` in a clean clone of 672bc31 beside the sign-off runs of the same
 netlists (`make signoff PNR_TIMEOUT=15600 SIGNOFF_JOBS=10` in the same
 clone). The wrapper held the release's sign-off step until those runs had
-ended. The script was stopped by hand before that step, because it would
-have started the sign-off seed whose placement had failed again (about half
-an hour) after the runs' end; the sign-off table and the bitstreams come
-from the table step of `make signoff` (`flow/signoff.py`) and `make pack`
-on the same build folder. The parts:
+ended. The script was stopped by hand while it waited, because that step
+would have placed B seed 1, whose placement had failed, again (about half
+an hour); the sign-off tables come from `make signoff` and its table step
+(`flow/signoff.py`), and the bitstreams from `make pack`, on the same build
+folder. The parts:
 
 | Part | Result | Figures |
 |---|---|---|
