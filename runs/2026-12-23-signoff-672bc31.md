@@ -130,8 +130,9 @@ Committed seed 6 when the runs started, 4 after them (`flow/seeds.mk`).
   for cell 'g_receiver[1].u_receiver.lane_taps_TRELLIS_FF_Q_3'" after
   10,001 attempts, with receiver 1's region at 1,194 of 4,000 LUTs and 948
   of 4,000 flops; nextpnr exit 125, no result.
-- Seed 3, an extra `make pnr` run, was still routing when this record was
-  written.
+- Seed 3, an extra `make pnr` run, routed in 12,815 s and meets every
+  clock in nextpnr's summary (core 72.35 MHz, transmit word 149.41 MHz); it
+  has no routed static timing or crossing check.
 - Core, seed 4: a column's `list_drop` through the engine's drop-count
   carry chain to `drop_list`, 12.75 ns; seed 2: an engine's `taken_entry`
   through a column's multiplier to `product_borrow`, 13.50 ns.
