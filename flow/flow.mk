@@ -17,11 +17,22 @@ SEEDS        ?= 1 2 3 4
 PLACER       ?= heap
 ROUTER       ?= router1
 PNR_THREADS  ?= 1
-PNR_TIMEOUT  ?= 10800
+PNR_TIMEOUT  ?= 15600
 STA_TIMEOUT  ?= 3600
 SIGNOFF_JOBS ?= 8
 BUILD_ROOT   ?= build
 SOURCES_LIST ?= flow/sources.f
+
+# HeAP's strict legaliser stops the run when one cell finds no site after
+# a number of tries, max(10000, cells^2 / N) for the option's N. At this
+# design's cell count the product overflows nextpnr's int and the log shows
+# 10,000 tries. One B run of commit 672bc31 stopped so on a receiver
+# flip-flop while the region held 30 % of its flip-flop sites. N = 0 removes
+# the per-cell limit; the legaliser's own limit on all tries
+# (max(5000, 8 * cells)) and PNR_TIMEOUT still end a run that cannot place.
+# The limit is read only where it stops a run, so a run that finished under
+# it places the same without it.
+PLACER_OPTIONS ?= $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
 
 YOSYS        ?= yosys
 NEXTPNR      ?= nextpnr-ecp5
@@ -92,7 +103,7 @@ PNR_COMMAND = env CORE_REGIONS=$(CORE_REGIONS) $(NEXTPNR) $(FLOW_DEVICE) \
     --lpf $(FLOW_LPF) \
     --pre-place $(FLOW_REGIONS) \
     --post-route flow/post_route_checks.py \
-    --placer $(PLACER) \
+    --placer $(PLACER) $(PLACER_OPTIONS) \
     --router $(ROUTER) \
     --pre-route flow/dump_placement.py \
     --seed $* \
@@ -335,7 +346,7 @@ PLACED_DIR = $(FLOW_DIR)/placed_seed$(SEED)
 placed-sta: $(FLOW_NETLIST)
 	@rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)
 	env CORE_REGIONS=$(CORE_REGIONS) $(NEXTPNR) $(FLOW_DEVICE) --threads $(PNR_THREADS) \
-	    --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) --pre-place $(FLOW_REGIONS) --placer $(PLACER) \
+	    --json $(FLOW_NETLIST) --lpf $(FLOW_LPF) --pre-place $(FLOW_REGIONS) --placer $(PLACER) $(PLACER_OPTIONS) \
 	    --seed $(SEED) --no-route --sdf $(PLACED_DIR)/placed.sdf --write $(PLACED_DIR)/placed.json \
 	    -l $(PLACED_DIR)/pnr.log -q
 	-timeout $(STA_TIMEOUT) $(ROUTED_STA) --netlist $(PLACED_DIR)/placed.json --sdf $(PLACED_DIR)/placed.sdf \

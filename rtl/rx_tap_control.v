@@ -57,31 +57,55 @@ module rx_tap_control (
     // DELAYF returns to tap 0 while LOADN is low and moves one tap on the
     // falling edge of MOVE, up for DIRECTION = 0. A target below half the
     // current tap is reached faster through a load and a climb from 0.
+    //
+    // The three compares of tap and target are registered, so that no
+    // compare chain reaches the enables of tap, move or direction. A
+    // registered compare is one cycle old: it holds for the present tap and
+    // target only if neither changed at the last edge. The mover marks its
+    // own tap changes (tap_changed) and the scan marks its target changes
+    // (target_changed); in the cycle after either, the mover waits. A move
+    // therefore takes three cycles instead of two, 24 of the 108 cycles of a
+    // slot for a scan step of 8 taps.
     reg  [6:0] target;
+    reg        target_changed;
+    reg        tap_changed;
+    reg        tap_equal;
+    reg        tap_reload;
+    reg        tap_down;
 
-    wire at_target = (tap == target) && !move && load_n;
-    wire reload    = below({target, 1'b0}, {1'b0, tap});
+    wire stale     = tap_changed || target_changed;
+    wire at_target = tap_equal && !stale && !move && load_n;
     wire [7:0] tap_moved = sum({1'b0, tap}, {1'b0, {6{direction}}, 1'b1});
 
     always @(posedge clk) begin
+        tap_equal  <= (tap == target);
+        tap_reload <= below({target, 1'b0}, {1'b0, tap});
+        tap_down   <= below({1'b0, target}, {1'b0, tap});
+    end
+
+    always @(posedge clk) begin
         if (reset) begin
-            load_n    <= 1'b0;
-            move      <= 1'b0;
-            direction <= 1'b0;
-            tap       <= 7'd0;
+            load_n      <= 1'b0;
+            move        <= 1'b0;
+            direction   <= 1'b0;
+            tap         <= 7'd0;
+            tap_changed <= 1'b1;
         end else begin
-            load_n <= 1'b1;
+            load_n      <= 1'b1;
+            tap_changed <= 1'b0;
             if (move) begin
+                move        <= 1'b0;
+                tap         <= tap_moved[6:0];
+                tap_changed <= 1'b1;
+            end else if (!load_n || stale || tap_equal) begin
                 move <= 1'b0;
-                tap  <= tap_moved[6:0];
-            end else if (!load_n || tap == target) begin
-                move <= 1'b0;
-            end else if (reload) begin
-                load_n <= 1'b0;
-                tap    <= 7'd0;
+            end else if (tap_reload) begin
+                load_n      <= 1'b0;
+                tap         <= 7'd0;
+                tap_changed <= 1'b1;
             end else begin
                 move      <= 1'b1;
-                direction <= below({1'b0, target}, {1'b0, tap});
+                direction <= tap_down;
             end
         end
     end
@@ -135,6 +159,7 @@ module rx_tap_control (
         if (reset) begin
             state       <= manual ? STATE_MANUAL : STATE_START;
             target      <= 7'd0;
+            target_changed <= 1'b1;
             trained     <= 1'b0;
             seen        <= 1'b0;
             run_start   <= 4'd0;
@@ -142,16 +167,19 @@ module rx_tap_control (
             best_start  <= 4'd0;
             best_length <= 5'd0;
         end else if (manual) begin
-            state   <= STATE_MANUAL;
-            target  <= manual_tap;
-            trained <= at_target && (tap == manual_tap);
+            state          <= STATE_MANUAL;
+            target         <= manual_tap;
+            target_changed <= (target != manual_tap);
+            trained        <= at_target && (target == manual_tap);
         end else begin
+            target_changed <= 1'b0;
             case (state)
                 STATE_START: begin
-                    trained     <= 1'b0;
-                    target      <= 7'd0;
-                    run_length  <= 5'd0;
-                    best_length <= 5'd0;
+                    trained        <= 1'b0;
+                    target         <= 7'd0;
+                    target_changed <= |target;
+                    run_length     <= 5'd0;
+                    best_length    <= 5'd0;
                     if (slot_tick)
                         state <= STATE_WARMUP;
                 end
@@ -179,7 +207,8 @@ module rx_tap_control (
                         if (step == 4'd15) begin
                             state <= STATE_PICK;
                         end else begin
-                            target <= {next_step[3:0], 3'b000};
+                            target         <= {next_step[3:0], 3'b000};
+                            target_changed <= 1'b1;
                         end
                     end
                 end
@@ -188,8 +217,9 @@ module rx_tap_control (
                     if (best_length == 5'd0) begin
                         state <= STATE_START;
                     end else begin
-                        target <= centre;
-                        state  <= STATE_CENTRE;
+                        target         <= centre;
+                        target_changed <= 1'b1;
+                        state          <= STATE_CENTRE;
                     end
                 end
 
