@@ -28,7 +28,7 @@ flow-test:
 
 tb-test:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \
-	    tests/test_spy_registers.py
+	    tests/test_spy_registers.py tests/test_tap_control.py
 
 tb-long:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \

@@ -11,8 +11,9 @@ latency. A second review of the plan added the cases R11 to R14. The cases
 R15 to R19 were found while the specification was derived, R20 in the
 first full-size routing, R21 to R30 in a review of the first routed
 design and its tests, R31 and R32 in the timing work on the placed
-design, R33 in the synthesized netlist of release 1.0, and R34 in the
-routed timing of release 1.0. Every
+design, R33 in the synthesized netlist of release 1.0, R34 in the
+routed timing of release 1.0, and R35 in the routed timing of release 1.2.
+Every
 finding below shows its failing case, its severity, the fix in the
 specification (or the reason for none) and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -322,6 +323,19 @@ specification.
        modes are set by the tools (specification section 7).
      - every case that sends a record; routed timing of the transmit word
        clock
+   * - R35
+     - The DELAYF tap mover decided its next move from unregistered
+       compares of ``tap`` and ``target``, so a ten-LUT compare chain
+       reached the enables of the ``tap``, ``move`` and ``direction``
+       flops. It limits the link word clocks: A seed 2 of commit 672bc31
+       missed link word clock 1 by 0.259 ns, and seeds with 0.07 to 0.16 ns
+       left were common.
+     - major
+     - The three compares are registered. The mover waits one cycle after
+       every tap or target change, so a move takes three cycles and a
+       scan step 24 of the 108 cycles of its slot (specification 3.5).
+     - routed timing of the link word clocks; ``link_reset`` and the eye
+       scan of every case
 
 3. Results
 ==========

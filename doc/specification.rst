@@ -240,8 +240,18 @@ link clock loss, each lane scans its tap from 0 to 120 in steps of 8, one slot
 a step, and records whether its sync pattern was found at a constant offset
 during that slot. The lane then sets the tap to the centre of the longest run
 of passing steps and starts word alignment. A lane with no passing step
-repeats the scan. Training therefore takes 16 slots and word alignment two
-more. A register (section 9) can stop the scan and set each tap by hand.
+repeats the scan. A register (section 9) can stop the scan and set each tap
+by hand.
+
+The tap moves one step in three word clock cycles, because the mover decides
+from registered compares of tap and target. A scan step of 8 taps therefore
+takes the first 24 of the 108 cycles of its slot, and a sync pattern in
+those cycles is seen at a tap between two steps. The move to the centre is
+at most 60 taps, because a centre below half the current tap is reached
+through a load to tap 0. Training therefore ends at most 20 slots after the
+reset is released: up to one slot to the first slot boundary, one warm-up
+slot, 16 scan slots and up to 184 cycles to the centre. Word alignment takes
+two more slots.
 
 3.6 Receive Pipeline and Crossing FIFO
 --------------------------------------

@@ -85,7 +85,7 @@ Reset is released 2 us after the start. After another 6 us the testbench
 reads ``ID`` and checks the design code and variant, then writes
 ``THRESHOLD``, ``ENGINE_ENABLE`` and ``LINK_ENABLE`` from ``case.txt``. The
 eye scan of every link runs by itself, because the warm-up of 24 slots covers
-the 18 slots of training and alignment.
+the at most 22 slots of training and alignment (specification section 3.5).
 
 A core, transmit, SRAM or receiver reset event sets its bit of ``CONTROL``
 and clears it again. Each write is started 4.75 us before the event time, so that its 48th
@@ -464,11 +464,52 @@ Test                                        Bad input
 ``test_overflow_check_fails``               an overflow required of ``link5_ahead_36``
 ==========================================  ==============================================
 
-``case.txt``.
 ``tests/test_spy_registers.py`` adds four: one bit flipped in the first
 stub word of ``expect_spy.txt``, one range drop added in
 ``expect_counts.hex``, a ``THRESHOLD`` reset value of 6 given by
 ``+threshold_reset=6``, and a folder without ``expect_spy.txt``.
+
+5.2 Tap Mover and Eye Scan
+--------------------------
+
+The unit testbench ``tb/unit/tap_control_tb.v`` drives ``rx_tap_control.v``
+alone with Icarus Verilog, from ``tests/test_tap_control.py`` in the CI set.
+It models the DELAYF from ``load_n``, ``move`` and ``direction`` (tap 0
+while LOADN is low, one tap on each MOVE fall) and checks in every idle
+cycle that the unit's ``tap`` equals the model's, that the tap stays within
+0 to 127, that DIRECTION does not change at a MOVE fall, and that
+``trained`` is high only at a settled tap. The lane's ``hit`` is modelled
+as in ``rx_lane.v``: at one position of each 108-cycle slot it pulses when
+the eye passes at the present tap and at the tap of the same position in
+the previous slot. A scan case checks the chosen tap against the centre of
+the longest run of passing steps and training within 20 slots of the
+release (specification section 3.5). The cases are listed in the following
+table.
+
+==========================  ===================================================
+Case                        Checks
+==========================  ===================================================
+eye in the middle           taps 40 to 72, reset released at three slot phases
+eye at tap 0, at tap 120    runs that start at step 0 or end at step 15
+two eyes                    the longer run wins, either order; of two equal
+                            runs the lower one
+no passing step             three scans without ``trained``; a closed eye and
+                            eyes narrower than one step
+early sync                  sync at slot position 2 trains inside the eye
+reset during scan           DELAYF back at tap 0, scan and centre again
+manual tap                  taps 0, 77, 127 from reset; changes up and down,
+                            one reached through a load to tap 0; back to scan
+bad expectation             a wrong centre and an unknown case must fail
+==========================  ===================================================
+
+On the RTL of commit e8c9707 all 23 tests pass in about 3 s. A move takes three cycles,
+and training ends 17.98 to 19.47 slots after the release. Because a step
+passes only when the previous slot passed too, the first step of every eye
+that starts above tap 0 is lost, so the chosen tap lies 4 taps above the
+centre of the eye (60 for taps 40 to 72). With the sync early in the slot,
+where the tap is still moving, a sweep of the sync position (run by hand, not kept as a test) gave
+tap 68 at positions 1 and 2, 64 at positions 4 to 24 and 60 elsewhere
+(README known issues).
 
 6. Running
 ==========
@@ -482,7 +523,9 @@ command is unchanged. The commands are listed in the following table.
 Command                                                Runs
 =====================================================  ==========================================
 ``make tb-test``                                       CI cases, negative checks, self-tests,
-                                                       reset and limit cases
+                                                       reset and limit cases, tap mover unit
+                                                       testbench
+``python3 -m pytest tests/test_tap_control.py``        tap mover and eye scan alone (Icarus)
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
 ``python3 -m pytest tests/test_resets_limits.py``      reset and limit cases, checks seen to fail

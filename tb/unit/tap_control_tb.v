@@ -1,0 +1,595 @@
+// =============================================================================
+// tap_control_tb.v : unit testbench of the tap mover and eye scan
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module tap_control_tb;
+
+    // -------------------------------------------------------------------------
+    // Constants
+    // -------------------------------------------------------------------------
+
+    localparam integer CLOCK_PERIOD  = 8;
+    localparam integer SLOT_CYCLES   = 108;
+    localparam integer SCAN_STEPS    = 16;
+    localparam integer STEP_TAPS     = 8;
+    localparam integer MAX_TAP       = 127;
+    localparam integer TRAIN_SLOTS   = 20;
+    localparam integer MOVE_CYCLES   = 3;
+    localparam integer SETTLE_SLOTS  = 4;
+    localparam integer CONTROL_LAG   = 2;
+
+    // Decision time allowed on top of MOVE_CYCLES a tap for a manual move
+    localparam integer MOVE_OVERHEAD = 6;
+
+    // -------------------------------------------------------------------------
+    // Unit under test
+    // -------------------------------------------------------------------------
+
+    reg        clk        = 1'b0;
+    reg        reset      = 1'b1;
+    reg        slot_tick  = 1'b0;
+    reg        hit        = 1'b0;
+    reg        manual     = 1'b0;
+    reg  [6:0] manual_tap = 7'd0;
+    wire       load_n;
+    wire       move;
+    wire       direction;
+    wire [6:0] tap;
+    wire       trained;
+
+    rx_tap_control u_dut (
+        .clk        (clk),
+        .reset      (reset),
+        .slot_tick  (slot_tick),
+        .hit        (hit),
+        .manual     (manual),
+        .manual_tap (manual_tap),
+        .load_n     (load_n),
+        .move       (move),
+        .direction  (direction),
+        .tap        (tap),
+        .trained    (trained)
+    );
+
+    always #(CLOCK_PERIOD / 2) clk = ~clk;
+
+    // -------------------------------------------------------------------------
+    // Options
+    // -------------------------------------------------------------------------
+
+    string      case_name;
+    reg [127:0] eye;
+    integer     position;
+    integer     centre;
+    integer     centre_alt;
+    integer     exact;
+    integer     release_at;
+    integer     first_tap;
+    integer     next_tap;
+    integer     reset_slot;
+
+    initial begin
+        if (!$value$plusargs("case=%s",       case_name))  case_name  = "scan";
+        if (!$value$plusargs("eye=%h",        eye))        eye        = 128'd0;
+        if (!$value$plusargs("position=%d",   position))   position   = 80;
+        if (!$value$plusargs("centre=%d",     centre))     centre     = -1;
+        if (!$value$plusargs("centre_alt=%d", centre_alt)) centre_alt = -1;
+        if (!$value$plusargs("exact=%d",      exact))      exact      = 1;
+        if (!$value$plusargs("release=%d",    release_at)) release_at = 30;
+        if (!$value$plusargs("manual_tap=%d", first_tap))  first_tap  = 0;
+        if (!$value$plusargs("next_tap=%d",   next_tap))   next_tap   = -1;
+        if (!$value$plusargs("reset_slot=%d", reset_slot)) reset_slot = 10;
+    end
+
+    // -------------------------------------------------------------------------
+    // Checks
+    // -------------------------------------------------------------------------
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic check(input reg condition, input string what);
+        begin
+            if (condition === 1'b1) begin
+                passed = passed + 1;
+                $display("PASS %0s", what);
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s", what);
+            end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // DELAYF model, slot timing, sync pattern and monitors
+    // -------------------------------------------------------------------------
+
+    // Everything below runs on the falling clock edge with blocking
+    // assignments. The unit's registered outputs are then steady, and the
+    // slot tick and hit set here are steady at the next rising edge.
+
+    integer cycle            = 0;
+    integer slot_count       = SLOT_CYCLES - 1;
+    integer slots            = 0;
+    integer delay_tap        = 0;
+    reg     move_before      = 1'b0;
+    reg     direction_before = 1'b0;
+    integer last_fall        = -1000;
+    integer fall_gap_min     = 1 << 30;
+    integer fall_gap_max     = 0;
+    integer step_done_max    = 0;
+    integer step_done        = 0;
+
+    integer compared           = 0;
+    integer mismatches         = 0;
+    integer overruns           = 0;
+    integer direction_slips    = 0;
+    integer unknowns           = 0;
+    integer loads              = 0;
+    integer trained_cycles     = 0;
+    integer trained_moving     = 0;
+    integer trained_in_reset   = 0;
+    integer trained_early      = 0;
+    integer trained_off_target = 0;
+    integer moves_away         = 0;
+
+    reg        reset_before      = 1'b1;
+    reg        manual_before     = 1'b0;
+    reg  [6:0] manual_tap_before = 7'd0;
+    integer    control_age       = 0;
+
+    integer previous_tap   = 0;
+    reg     previous_valid = 1'b0;
+
+    // Scan record, rebuilt from the tap seen at the sync position
+    reg         step_hit [0:SCAN_STEPS-1];
+    integer     scan_length       = 0;
+    integer     scans_since_start = 0;
+    integer     scans_total       = 0;
+    reg [127:0] centre_mask       = 128'd0;
+    integer     centre_low        = -1;
+    integer     centre_high       = -1;
+    integer     best_length       = 0;
+    integer     first_step_slot   = 0;
+    integer     last_step_slot    = 0;
+    integer     start_slot        = 0;
+
+    function automatic reg good(input integer value);
+        good = (value >= 0 && value <= MAX_TAP) ? eye[value] : 1'b0;
+    endfunction
+
+    task automatic close_scan;
+        integer step, run, start;
+        string  pattern;
+        begin
+            best_length = 0;
+            run         = 0;
+            for (step = 0; step < SCAN_STEPS; step = step + 1) begin
+                run = step_hit[step] ? run + 1 : 0;
+                if (run > best_length)
+                    best_length = run;
+            end
+
+            centre_mask = 128'd0;
+            centre_low  = -1;
+            centre_high = -1;
+            run         = 0;
+            for (step = 0; step < SCAN_STEPS; step = step + 1) begin
+                run = step_hit[step] ? run + 1 : 0;
+                if (best_length > 0 && run == best_length) begin
+                    start = step - best_length + 1;
+                    centre_mask[STEP_TAPS * start + 4 * (best_length - 1)] = 1'b1;
+                    if (centre_low < 0)
+                        centre_low = STEP_TAPS * start + 4 * (best_length - 1);
+                    centre_high = STEP_TAPS * start + 4 * (best_length - 1);
+                end
+            end
+
+            pattern = "";
+            for (step = 0; step < SCAN_STEPS; step = step + 1)
+                pattern = {pattern, step_hit[step] ? "1" : "0"};
+            scans_since_start = scans_since_start + 1;
+            scans_total       = scans_total + 1;
+            $display("INFO scan %0d at cycle %0d: steps 0..15 %0s, longest run %0d, centre %0d",
+                     scans_total, cycle, pattern, best_length, centre_low);
+        end
+    endtask
+
+    always @(negedge clk) begin
+        cycle = cycle + 1;
+
+        // Control changes
+        if (reset !== reset_before || manual !== manual_before || manual_tap !== manual_tap_before)
+            control_age = 0;
+        else
+            control_age = control_age + 1;
+        if (reset || (manual_before && !manual)) begin
+            scans_since_start = 0;
+            scan_length       = 0;
+            centre_mask       = 128'd0;
+        end
+        reset_before      = reset;
+        manual_before     = manual;
+        manual_tap_before = manual_tap;
+
+        // DELAYF
+        if (^{load_n, move, direction} === 1'bx && !reset)
+            unknowns = unknowns + 1;
+        if (load_n === 1'b0) begin
+            if (delay_tap != 0)
+                loads = loads + 1;
+            delay_tap = 0;
+        end else if (move_before === 1'b1 && move === 1'b0) begin
+            if (direction !== direction_before)
+                direction_slips = direction_slips + 1;
+            if (manual && !reset && control_age > 0 &&
+                (direction_before ? delay_tap <= manual_tap : delay_tap >= manual_tap))
+                moves_away = moves_away + 1;
+            if (!direction_before) begin
+                if (delay_tap == MAX_TAP)
+                    overruns = overruns + 1;
+                else
+                    delay_tap = delay_tap + 1;
+            end else begin
+                if (delay_tap == 0)
+                    overruns = overruns + 1;
+                else
+                    delay_tap = delay_tap - 1;
+            end
+            if (cycle - last_fall < 3 * MOVE_CYCLES) begin
+                if (cycle - last_fall < fall_gap_min) fall_gap_min = cycle - last_fall;
+                if (cycle - last_fall > fall_gap_max) fall_gap_max = cycle - last_fall;
+            end
+            last_fall = cycle;
+            step_done = slot_count;
+        end
+        move_before      = move;
+        direction_before = direction;
+
+        // Tap record against the DELAYF
+        if (load_n === 1'b1 && move === 1'b0 && !reset) begin
+            compared = compared + 1;
+            if (tap !== delay_tap[6:0]) begin
+                mismatches = mismatches + 1;
+                if (mismatches <= 5)
+                    $display("INFO cycle %0d: tap %0d, DELAYF at %0d", cycle, tap, delay_tap);
+            end
+        end
+
+        // Trained
+        if (trained === 1'b1) begin
+            trained_cycles = trained_cycles + 1;
+            if (move === 1'b1 || load_n === 1'b0)
+                trained_moving = trained_moving + 1;
+            if (reset)
+                trained_in_reset = trained_in_reset + 1;
+            // The unit registers manual and manual_tap, so trained is judged
+            // from the second cycle after a change. The scan record is only
+            // exact with the sync late in the slot.
+            if (!reset && control_age > 0) begin
+                if (manual && delay_tap != manual_tap)
+                    trained_off_target = trained_off_target + 1;
+                if (!manual && exact && scans_since_start == 0)
+                    trained_early = trained_early + 1;
+                if (!manual && exact && scans_since_start > 0 && !centre_mask[delay_tap])
+                    trained_off_target = trained_off_target + 1;
+            end
+        end
+
+        // Slot timing, position counted from the slot tick
+        slot_count = (slot_count + 1) % SLOT_CYCLES;
+        slot_tick  = (slot_count == 0);
+        if (slot_tick) begin
+            slots = slots + 1;
+            if (step_done > step_done_max && scan_length > 0)
+                step_done_max = step_done;
+            step_done = 0;
+        end
+
+        // Sync pattern at its position
+        hit = 1'b0;
+        if (reset) begin
+            previous_valid = 1'b0;
+        end else if (slot_count == position) begin
+            hit            = previous_valid && good(delay_tap) && good(previous_tap);
+            previous_tap   = delay_tap;
+            previous_valid = 1'b1;
+
+            if (!manual) begin
+                if (scan_length < SCAN_STEPS && delay_tap == STEP_TAPS * scan_length) begin
+                    step_hit[scan_length] = hit;
+                    scan_length = scan_length + 1;
+                end else if (delay_tap == 0) begin
+                    step_hit[0] = hit;
+                    scan_length = 1;
+                end else begin
+                    scan_length = 0;
+                end
+                if (scan_length == 1)
+                    first_step_slot = slots;
+                if (scan_length == SCAN_STEPS) begin
+                    last_step_slot = slots;
+                    close_scan;
+                    scan_length = 0;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Stimulus helpers
+    // -------------------------------------------------------------------------
+
+    // Inputs change just after the rising edge, as from a register
+
+    task automatic wait_cycles(input integer count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic release_reset(input integer at);
+        begin
+            while (slot_count != (at + SLOT_CYCLES - 1) % SLOT_CYCLES)
+                @(posedge clk);
+            reset <= 1'b0;
+            @(negedge clk);
+            start_slot = slots;
+        end
+    endtask
+
+    // Cycles are counted here rather than read from the monitor, which runs
+    // on the same edge in no fixed order.
+    task automatic wait_trained(input integer limit, output integer taken);
+        begin
+            taken = 0;
+            while (trained !== 1'b1 && taken < limit) begin
+                @(negedge clk);
+                taken = taken + 1;
+            end
+        end
+    endtask
+
+    task automatic wait_untrained(input integer limit, output integer taken);
+        begin
+            taken = 0;
+            while (trained !== 1'b0 && taken < limit) begin
+                @(negedge clk);
+                taken = taken + 1;
+            end
+        end
+    endtask
+
+    task automatic check_settled(input string label);
+        integer start_tap, start_cycle;
+        reg     steady;
+        begin
+            start_tap   = delay_tap;
+            steady      = 1'b1;
+            start_cycle = cycle;
+            while (cycle - start_cycle < SETTLE_SLOTS * SLOT_CYCLES) begin
+                @(negedge clk);
+                if (trained !== 1'b1 || move !== 1'b0 || load_n !== 1'b1 || delay_tap != start_tap)
+                    steady = 1'b0;
+            end
+            check(steady, $sformatf("%0s: trained, tap %0d and no MOVE or LOADN for %0d slots",
+                                    label, start_tap, SETTLE_SLOTS));
+        end
+    endtask
+
+    task automatic check_training(input string label, input integer taken);
+        begin
+            $display("INFO %0s: trained %0d cycles (%0.2f slots) after the start, tap %0d",
+                     label, taken, taken / (1.0 * SLOT_CYCLES), tap);
+            $display("INFO %0s: scan in slots %0d to %0d after the start, tap settled %0d cycles into slot %0d",
+                     label, first_step_slot - start_slot, last_step_slot - start_slot,
+                     (slot_count + 1) % SLOT_CYCLES, slots - start_slot);
+            check(trained === 1'b1 && taken <= TRAIN_SLOTS * SLOT_CYCLES,
+                  $sformatf("%0s: trained within %0d slots (%0d cycles)", label, TRAIN_SLOTS, taken));
+        end
+    endtask
+
+    task automatic check_centre(input string label);
+        begin
+            if (centre_low != centre_high)
+                $display("INFO %0s: tie between centres %0d and %0d, unit picks %0d (%0s run)",
+                         label, centre_low, centre_high, tap,
+                         tap == centre_low ? "lower" : tap == centre_high ? "upper" : "neither");
+            check(scans_since_start > 0 && centre_mask[delay_tap],
+                  $sformatf("%0s: tap %0d is the centre of the longest run of this scan", label, delay_tap));
+            check(delay_tap == centre || (centre_alt >= 0 && delay_tap == centre_alt),
+                  $sformatf("%0s: tap %0d, expected %0d%0s", label, delay_tap, centre,
+                            centre_alt >= 0 ? $sformatf(" or %0d", centre_alt) : ""));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Cases
+    // -------------------------------------------------------------------------
+
+    integer taken;
+    integer lag;
+    integer loads_before;
+
+    task automatic case_scan;
+        begin
+            release_reset(release_at);
+            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            check_training("scan", taken);
+            if (exact) begin
+                check_centre("scan");
+            end else begin
+                $display("INFO scan: sync at position %0d, unit chose tap %0d", position, tap);
+                check(trained === 1'b1 && good(delay_tap),
+                      $sformatf("scan: tap %0d lies inside the eye", delay_tap));
+            end
+            check_settled("scan");
+        end
+    endtask
+
+    task automatic case_no_pass;
+        integer limit;
+        begin
+            release_reset(release_at);
+            limit = cycle + (3 * SCAN_STEPS + 8) * SLOT_CYCLES;
+            while (scans_since_start < 3 && cycle < limit)
+                @(negedge clk);
+            wait_cycles(SLOT_CYCLES);
+            check(scans_since_start >= 3,
+                  $sformatf("no pass: %0d full scans from 0 to 120", scans_since_start));
+            check(trained_cycles == 0, "no pass: trained stays low");
+            check(best_length == 0, "no pass: no step passed");
+        end
+    endtask
+
+    task automatic manual_move(input integer target, input string label);
+        integer distance, limit;
+        begin
+            distance     = target > delay_tap ? target - delay_tap : delay_tap - target;
+            limit        = MOVE_CYCLES * distance + MOVE_OVERHEAD;
+            loads_before = loads;
+            @(posedge clk);
+            manual_tap  <= target;
+            @(negedge clk);
+            wait_untrained(CONTROL_LAG, lag);
+            check(trained === 1'b0 || distance == 0,
+                  $sformatf("%0s: trained low within %0d cycles of the change (%0d)",
+                            label, CONTROL_LAG, lag));
+            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            taken = taken + lag + 1;
+            $display("INFO %0s: %0d taps in %0d cycles%0s", label, distance, taken,
+                     loads != loads_before ? ", through a load to tap 0" : "");
+            check(trained === 1'b1 && delay_tap == target && tap == target,
+                  $sformatf("%0s: trained at tap %0d", label, target));
+            check(taken <= limit,
+                  $sformatf("%0s: settled in %0d cycles, limit %0d", label, taken, limit));
+        end
+    endtask
+
+    task automatic case_manual;
+        integer limit;
+        begin
+            manual     <= 1'b1;
+            manual_tap <= first_tap;
+            release_reset(release_at);
+            limit = MOVE_CYCLES * first_tap + MOVE_OVERHEAD;
+            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            $display("INFO manual: tap %0d reached %0d cycles after reset", tap, taken);
+            check(trained === 1'b1 && delay_tap == first_tap && tap == first_tap,
+                  $sformatf("manual: trained at tap %0d", first_tap));
+            check(taken <= limit,
+                  $sformatf("manual: settled in %0d cycles, limit %0d", taken, limit));
+            if (next_tap >= 0) begin
+                check_settled("manual");
+                manual_move(next_tap, "manual change");
+            end
+            check_settled("manual");
+        end
+    endtask
+
+    task automatic case_manual_off;
+        begin
+            manual     <= 1'b1;
+            manual_tap <= first_tap;
+            release_reset(release_at);
+            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            check(trained === 1'b1 && delay_tap == first_tap,
+                  $sformatf("manual off: trained at manual tap %0d", first_tap));
+            wait_cycles(SLOT_CYCLES + 17);
+
+            manual <= 1'b0;
+            @(negedge clk);
+            start_slot = slots;
+            wait_untrained(CONTROL_LAG, lag);
+            check(trained === 1'b0,
+                  $sformatf("manual off: trained low within %0d cycles of the switch (%0d)",
+                            CONTROL_LAG, lag));
+            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            taken = taken + lag + 1;
+            check_training("manual off", taken);
+            check_centre("manual off");
+            check_settled("manual off");
+        end
+    endtask
+
+    task automatic case_scan_reset;
+        integer start;
+        begin
+            release_reset(release_at);
+            start = slots;
+            while (slots - start < reset_slot)
+                @(negedge clk);
+            wait_cycles(50);
+            $display("INFO scan reset: reset at tap %0d, %0d slots after the release", tap, reset_slot);
+            check(delay_tap > 0 && trained === 1'b0, "scan reset: scan under way");
+            reset <= 1'b1;
+            wait_cycles(20);
+            release_reset(release_at);
+            check(delay_tap == 0 && tap == 0, "scan reset: DELAYF back at tap 0");
+            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            check_training("scan reset", taken);
+            check_centre("scan reset");
+            check_settled("scan reset");
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Main
+    // -------------------------------------------------------------------------
+
+    initial begin
+        #1;
+        $display("INFO case %0s, sync position %0d, eye %032h", case_name, position, eye);
+        wait_cycles(2 * SLOT_CYCLES + 5);
+
+        if (case_name == "scan")
+            case_scan;
+        else if (case_name == "no_pass")
+            case_no_pass;
+        else if (case_name == "manual")
+            case_manual;
+        else if (case_name == "manual_off")
+            case_manual_off;
+        else if (case_name == "scan_reset")
+            case_scan_reset;
+        else
+            check(1'b0, $sformatf("case %0s exists", case_name));
+
+        // Whole-run monitors
+        if (fall_gap_max > 0)
+            $display("INFO MOVE falls %0d to %0d cycles apart", fall_gap_min, fall_gap_max);
+        if (scans_total > 0)
+            $display("INFO scan steps settled by position %0d", step_done_max);
+        check(unknowns == 0, $sformatf("outputs known out of reset (%0d unknown)", unknowns));
+        check(compared > 0 && mismatches == 0,
+              $sformatf("tap equals the DELAYF model (%0d cycles compared, %0d differ)",
+                        compared, mismatches));
+        check(overruns == 0, $sformatf("no MOVE past tap 0 or 127 (%0d)", overruns));
+        check(direction_slips == 0,
+              $sformatf("DIRECTION steady across every MOVE fall (%0d changes)", direction_slips));
+        check(fall_gap_max == 0 || fall_gap_min >= MOVE_CYCLES,
+              $sformatf("MOVE falls at least %0d cycles apart (%0d)", MOVE_CYCLES, fall_gap_min));
+        check(trained_moving == 0,
+              $sformatf("trained low while MOVE or LOADN is active (%0d cycles)", trained_moving));
+        check(trained_in_reset == 0, "trained low in reset");
+        check(trained_early == 0,
+              $sformatf("trained low until a scan has finished (%0d cycles)", trained_early));
+        check(trained_off_target == 0,
+              $sformatf("trained only at the settled tap (%0d cycles off)", trained_off_target));
+        check(moves_away == 0,
+              $sformatf("manual moves head for manual_tap (%0d away)", moves_away));
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0 || passed == 0)
+            $fatal(1, "tap control testbench failed");
+        $finish;
+    end
+
+    initial begin
+        #(200 * SLOT_CYCLES * CLOCK_PERIOD);
+        $display("FAIL watchdog at cycle %0d", cycle);
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $fatal(1, "tap control testbench timed out");
+    end
+
+endmodule

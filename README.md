@@ -29,7 +29,7 @@ maps).
 | `make test` | the CI set (below) |
 | `make lint` | Verilator lint of the whole design in both variants (`tests/test_lint.py`) |
 | `make model-test` | hand-worked model cases (`tests/model`) |
-| `make tb-test` | top-level testbench on the short cases in both variants |
+| `make tb-test` | top-level testbench on the short cases in both variants, and the unit testbench of the tap mover and eye scan (`tests/test_tap_control.py`) |
 | `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
