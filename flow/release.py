@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -23,9 +24,15 @@ def shorten(text, width=90):
     return text if len(text) <= width else text[:width - 3] + "..."
 
 
+# The rule database is printed while make fails on a target that does not
+# exist, so no recipe runs. A dry run of the target itself would still run
+# every recipe line that calls $(MAKE).
+PROBE = "release-probe-no-such-target"
+
+
 def target_defined(make, target):
-    result = subprocess.run(make + ["-n", target], capture_output=True, text=True)
-    return "No rule to make target '%s'" % target not in result.stdout + result.stderr
+    result = subprocess.run(make + ["-p", "-q", PROBE], capture_output=True, text=True)
+    return re.search(r"^%s:" % re.escape(target), result.stdout, re.M) is not None
 
 
 def run_part(make, name, arguments, outputs, folder):

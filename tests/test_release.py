@@ -7,8 +7,11 @@ import sys
 
 from flow_fixtures import ROOT
 
+# A recipe line that calls $(MAKE) runs even in a dry run, so the stand-in
+# test target leaves a file when it is run with -n.
 STAND_IN_MAKEFILE = """
 test netlist-smoke:
+\t@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then : $(MAKE); touch build/dry_run_$@; fi
 \t@echo "3 passed"
 tb-long:
 \t@mkdir -p build/release
@@ -41,3 +44,4 @@ def test_release_lists_every_failed_and_missing_part(tmp_path):
     assert rows["pack-A"] == "pass" and rows["pack-B"] == "FAIL"
     assert "exit 2, rate runs: B one-engine overload lost frames" in summary
     assert summary.splitlines()[-1] == "release: FAIL, 6 of 11 parts failed or missing"
+    assert not list((tmp_path / "build").glob("dry_run_*")), "a target check ran a recipe"
