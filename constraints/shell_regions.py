@@ -39,9 +39,9 @@ REGIONS = [
 # The engines get overlapping rectangles, a third to a half larger than
 # their logic, so that each stays compact while its neighbours can share
 # the overlap. The tables are chosen by the number of engines in the
-# netlist and applied with CORE_REGIONS=1 in the environment. They are not
-# used: the rectangles also overlap the receiver and spy regions, and HeAP
-# could not legalise six of eight runs with them at this fill.
+# netlist and applied with CORE_REGIONS=1 in the environment, which the
+# flow sets for A. HeAP does not legalise B with its table at 94 % of the
+# LUT sites, so B places its engines freely.
 #
 #   name              cell prefix                           x0    y0    x1    y1
 ENGINE_REGIONS = {
