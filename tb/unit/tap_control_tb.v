@@ -340,20 +340,10 @@ module tap_control_tb;
 
     // Cycles are counted here rather than read from the monitor, which runs
     // on the same edge in no fixed order.
-    task automatic wait_trained(input integer limit, output integer taken);
+    task automatic wait_trained(input reg level, input integer limit, output integer taken);
         begin
             taken = 0;
-            while (trained !== 1'b1 && taken < limit) begin
-                @(negedge clk);
-                taken = taken + 1;
-            end
-        end
-    endtask
-
-    task automatic wait_untrained(input integer limit, output integer taken);
-        begin
-            taken = 0;
-            while (trained !== 1'b0 && taken < limit) begin
+            while (trained !== level && taken < limit) begin
                 @(negedge clk);
                 taken = taken + 1;
             end
@@ -414,7 +404,7 @@ module tap_control_tb;
     task automatic case_scan;
         begin
             release_reset(release_at);
-            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            wait_trained(1'b1, (TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
             check_training("scan", taken);
             if (exact) begin
                 check_centre("scan");
@@ -451,11 +441,11 @@ module tap_control_tb;
             @(posedge clk);
             manual_tap  <= target;
             @(negedge clk);
-            wait_untrained(CONTROL_LAG, lag);
+            wait_trained(1'b0, CONTROL_LAG, lag);
             check(trained === 1'b0 || distance == 0,
                   $sformatf("%0s: trained low within %0d cycles of the change (%0d)",
                             label, CONTROL_LAG, lag));
-            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            wait_trained(1'b1, MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
             taken = taken + lag + 1;
             $display("INFO %0s: %0d taps in %0d cycles%0s", label, distance, taken,
                      loads != loads_before ? ", through a load to tap 0" : "");
@@ -473,7 +463,7 @@ module tap_control_tb;
             manual_tap <= first_tap;
             release_reset(release_at);
             limit = MOVE_CYCLES * first_tap + MOVE_OVERHEAD;
-            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            wait_trained(1'b1, MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
             $display("INFO manual: tap %0d reached %0d cycles after reset", tap, taken);
             check(trained === 1'b1 && delay_tap == first_tap && tap == first_tap,
                   $sformatf("manual: trained at tap %0d", first_tap));
@@ -492,7 +482,7 @@ module tap_control_tb;
             manual     <= 1'b1;
             manual_tap <= first_tap;
             release_reset(release_at);
-            wait_trained(MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
+            wait_trained(1'b1, MOVE_CYCLES * (MAX_TAP + 1) + 4 * MOVE_OVERHEAD, taken);
             check(trained === 1'b1 && delay_tap == first_tap,
                   $sformatf("manual off: trained at manual tap %0d", first_tap));
             wait_cycles(SLOT_CYCLES + 17);
@@ -500,11 +490,11 @@ module tap_control_tb;
             manual <= 1'b0;
             @(negedge clk);
             start_slot = slots;
-            wait_untrained(CONTROL_LAG, lag);
+            wait_trained(1'b0, CONTROL_LAG, lag);
             check(trained === 1'b0,
                   $sformatf("manual off: trained low within %0d cycles of the switch (%0d)",
                             CONTROL_LAG, lag));
-            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            wait_trained(1'b1, (TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
             taken = taken + lag + 1;
             check_training("manual off", taken);
             check_centre("manual off");
@@ -526,7 +516,7 @@ module tap_control_tb;
             wait_cycles(20);
             release_reset(release_at);
             check(delay_tap == 0 && tap == 0, "scan reset: DELAYF back at tap 0");
-            wait_trained((TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            wait_trained(1'b1, (TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
             check_training("scan reset", taken);
             check_centre("scan reset");
             check_settled("scan reset");
