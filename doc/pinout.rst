@@ -390,26 +390,46 @@ clocks and many reset nets. A carry chain takes the region on which its
 named cells agree, or none, and a flip-flop loses its region when its
 driving LUT has another region or none, because the two are packed together.
 
-The link readers, the router, the engines, the merger, the slot timing and
-the register file have no region and are placed by HeAP. Rectangles for the
-engines, a third to a half larger than their logic and overlapping one
-another, are in the same script (``CORE_REGIONS=1``). They also overlap the
-receiver and spy rectangles, and HeAP could not legalise six of eight runs
-with them, so they are not used.
+In variant A each engine is placed in a rectangle of its own, a third to
+a half larger than its logic, as in the following table. The rectangles
+overlap one another and the shell's, so that neighbours can share the
+overlap. Each spans one multiplier row (y 10, 34 or 58) and two block RAM
+rows (y 22, 46, 70 or 82); the three lower engines share the 52
+multipliers of row 58 for their 48.
 
-The placements of the committed seeds of commit 672bc31 are pictured in
-``runs/2026-12-23-signoff-672bc31-A-placement.png`` (A, seed 5) and
-``runs/2026-12-23-signoff-672bc31-B-placement.png`` (B, seed 4), with the
-shell rectangles outlined, the cells of each rectangle and of each engine in
-their colour, and the link readers, router, merger, slot timing and register
-file in grey. Those of earlier releases are in the same folder. HeAP gives
-each engine of B one contiguous area of about a quarter of the die, and
-each engine of A an area of about a sixth. The placement of A seed 5 puts
-the merger's cells around column 104, row 65, and each walker's control
+==========  ==================  ==========  =========
+Region      Cells               x           y
+==========  ==================  ==========  =========
+engine_0    ``g_engine[0].``    1 - 46      1 - 50
+engine_1    ``g_engine[1].``    40 - 86     1 - 50
+engine_2    ``g_engine[2].``    80 - 125    1 - 50
+engine_3    ``g_engine[3].``    1 - 46      44 - 94
+engine_4    ``g_engine[4].``    40 - 86     44 - 94
+engine_5    ``g_engine[5].``    80 - 125    44 - 94
+==========  ==================  ==========  =========
+
+The rectangles were chosen from the placements without them, in which
+HeAP gave each engine of A one contiguous area of about a sixth of the die.
+With them router1 needs about 1,600 s instead of 3,000 to 6,800 s, and the
+worst core path of every seed becomes the loop from a receiver's FIFO head
+through its link reader to the FIFO's read address, because the link
+readers have no region (``runs/2026-12-23-signoff-ea33700.md``). The
+regions script holds the same kind of table for the four engines of B,
+but B does not use it, because HeAP cannot legalise B with it at 94 % of
+the LUT sites. The link readers, the router, the merger, the slot timing
+and the register file have no region in either variant, and the engines of
+B none.
+
+The placements of the committed seeds of commit ea33700 (B's chosen after
+the runs) are pictured in
+``runs/2026-12-23-signoff-ea33700-A-placement.png`` (A, seed 5) and
+``runs/2026-12-23-signoff-ea33700-B-placement.png`` (B, seed 6),
+with the rectangles outlined, the cells of each rectangle and of each
+engine in their colour, and the link readers, router, merger, slot timing
+and register file in grey. Those of earlier releases are in the same
+folder. In the placements of 672bc31, without engine rectangles, the
+merger's cells sat around column 104, row 65, and each walker's control
 (its flag copies and list read state) on the side of its engine that faces
-the merger, for engines 0 and 3 about 50 tiles from the centre of their
-columns. After the walker's stop decision was copied for its three groups
-of flops (commit 672bc31) no walker path limits the core clock; the worst
-core paths are a receiver FIFO's read address, an engine's multiplier
-input and the router's eta product, with 8 to 10 ns of routing
+the merger; the worst core paths were a receiver FIFO's read address, an
+engine's multiplier input and the router's eta product
 (``runs/2026-12-23-signoff-672bc31.md``).

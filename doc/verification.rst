@@ -938,7 +938,10 @@ coverage`` at commit e7b3dd7, after the walker's stop copies and the
 two-level register read, missed the same groups (30 lines), with ``ht_walker.v`` at
 266 of 268 and ``register_file.v`` at 222 of 222, in total 2,005 of 2,035
 lines (98.5 %); at commit 672bc31 it failed only because two walker
-waivers still named the old line numbers. The other files are covered completely, except
+waivers still named the old line numbers. In the release checks of commit
+ea33700, after the tap mover's registered compares, 97 tests passed in
+11 min 50 s and ``rx_tap_control.v`` had 100 of 108 lines, with the same
+missed groups (8 lines), in total 2,018 of 2,049 lines (98.5 %). The other files are covered completely, except
 ``avarua_ht.v``, ``board_clocks.v`` and ``ht_bin_ram.v``, which hold only
 instances and continuous assignments and carry no line points.
 

@@ -55,90 +55,97 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from the release checks of commit 672bc31 and the
-sign-off runs of its netlists (`runs/2026-12-23-signoff-672bc31.md`) unless a
-row or a run record names another. Commits after 672bc31 change no
-synthesis, place-and-route or RTL input (only the coverage waivers, seed
-choice and documents), so their netlists and routed results are those of
-672bc31. The full-size runs are recorded in `runs/`.
+The figures below come from the release checks of commit ea33700
+(`make release` in a clean clone) and the sign-off runs of its netlists
+(`runs/2026-12-23-signoff-ea33700.md`) unless a row or a run record names
+another. Commits e8c9707 and ea33700 have the same netlists and the same
+place-and-route inputs for B; ea33700 places the engines of A in their
+rectangles. Commits after ea33700 change documents, tests, the committed
+seed of B and one comment in the regions script. That comment is part of
+the content key of every place-and-route run, so a new `make signoff`
+routes both variants again. The full-size runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
 | Item | State | Figures and run |
 |---|---|---|
-| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R34 with their tests in `doc/design_review.rst` |
+| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R35 with their tests in `doc/design_review.rst` |
 | Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
 | Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
 | Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 75, packing of both variants, fit 4; CI ran `.ci/run` in 690 s on the landing of commit 8244650 |
+| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 98 (75 top-level, 23 tap mover unit), packing of both variants, fit 4 |
 | Top-level testbench, long set | pass | `make tb-long` in the release checks: 37 passed, including the Icarus four-state run with no unknown control output |
 | Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
 | Rate runs | pass | `make rate-runs` in the release checks: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
-| Line coverage | met | `make coverage` at commit e7b3dd7: 2,005 of 2,035 RTL lines (98.5 %), every missed group with its reason; at 672bc31 the run failed on two waivers whose walker line numbers had moved |
+| Line coverage | met | `make coverage` in the release checks: 2,018 of 2,049 RTL lines (98.5 %), every missed group with its reason |
 | Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
 | Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
-| Packing for the device | fits | A 75,866 of 83,640 TRELLIS_COMB (90 %), 32,893 FF; B 78,367 (93 %), 31,669 FF (nextpnr, commit 672bc31) |
-| Full-size timing, A | met | committed seed 5 and seeds 1 and 4 meet every clock, hold and crossing (core 78.53, 76.06, 77.67 MHz); seed 2 misses link word clock 1 by 0.259 ns (known issue 1) |
-| Full-size timing, B | met | committed seed 4 and seed 2 meet every clock, hold and crossing (core 78.46, 74.10 MHz); seed 6 timed out in router1 after 15,600 s and seed 1 did not legalise in HeAP; the committed seed moved from 6 to 4 after the runs (known issue 1) |
-| Engine timing out of context | met | commit 672bc31, seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
+| Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
+| Full-size timing, A | met | committed seed 5 and seeds 2 and 4 meet every clock, hold and crossing with the engine rectangles (core 73.93, 70.89, 72.24 MHz); seed 1 misses the core clock by 0.046 ns (known issue 1) |
+| Full-size timing, B | met after a seed change | seeds 6 and 2 meet every clock, hold and crossing (core 77.48, 77.63 MHz); seed 4, committed at the start, was stopped by hand in router1 and seed 1 timed out; the committed seed moved from 4 to 6 after the runs (known issue 1) |
+| Engine timing out of context | met | commit 672bc31 (the engine is unchanged since), seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 carries the RTL of commit 672bc31, which gives the walker's
-list read, index slots and state their own copies of the stop decision,
-reads the register pairs in two registered levels and makes the slot
-timing's `silent` a flop, all cycle-exact for the trigger path. The release
-checks ran as `flow/release.py --make "<make wrapper> JOBS=4" --pack A=5
---pack B=6` in a clean clone of 672bc31 beside the sign-off runs of the same
-netlists (`make signoff PNR_TIMEOUT=15600 SIGNOFF_JOBS=10` in the same
-clone). The wrapper held the release's sign-off step until those runs had
-ended. The script was stopped by hand while it waited, because that step
-would have placed B seed 1, whose placement had failed, again (about half
-an hour); the sign-off tables come from `make signoff` and its table step
-(`flow/signoff.py`), and the bitstreams from `make pack`, on the same build
-folder. The parts:
+Release 1.3 carries the RTL of commit e8c9707, whose DELAYF tap mover
+decides from registered compares, and the flow of commit ea33700, which
+places the engines of A in their rectangles and turns off HeAP's per-cell
+legalisation limit. The release checks ran as `make release
+MAKE=<wrapper> JOBS=4` in a clean clone of ea33700. The wrapper held the
+sign-off step until the sign-off runs had ended: the four A runs of this
+clone, and the four B runs of a clean clone of e8c9707 (`make signoff`),
+whose B folder this clone links, because the content keys of B are the
+same at both commits. B seed 4 was stopped by hand at 7,771 s of routing
+with 99,153 arcs still queued: at its pace over the last 1,650 s it
+needed about 11,800 s more, where 6,200 s were left of the 15,600 s limit.
+B seed 1 was stopped by the time-out with 2,569 arcs queued. The wrapper
+kept the release from starting either again (`make -o`). The parts:
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit 672bc31, clean |
-| test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 75, packing of both variants, fit 4 |
+| checkout | pass | commit ea33700, clean |
+| test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 98, packing of both variants, fit 4 |
 | tb-long | pass | 37 passed |
-| four-state | pass | Icarus four-state run passed (64 s) |
+| four-state | pass | Icarus four-state run passed (54 s) |
 | rate-runs | pass | every frame equal to the model's; `trunc` A 7.45 / 3.41 / 40.62 %, B 25.01 / 14.52 / 55.24 % |
-| coverage | **FAIL** at 672bc31, pass at e7b3dd7 | 2,005 of 2,035 RTL lines (98.5 %); at 672bc31 two waivers named the walker's old line numbers (fixed in e7b3dd7, which changes only the waiver list) |
+| coverage | pass | 2,018 of 2,049 RTL lines (98.5 %) |
 | netlist-smoke | pass | both netlists, the spoiled expectation fails |
 | check-copies | pass | 107 kept copies in A, 97 in B |
-| signoff A | pass | committed seed 5 and seeds 1, 4 meet every clock, hold and crossing; seed 2 misses link word clock 1 by 0.259 ns |
-| signoff B | pass after the seed change | `make signoff` gave FAIL with committed seed 6, which timed out in router1; seeds 4 and 2 meet every clock, hold and crossing; with the committed seed 4 (`flow/seeds.mk`, after the runs) the table step gives pass |
-| pack-A | pass | bitstream of A seed 5, 1,897,307 bytes (not committed) |
-| pack-B | pass (seed 4) | bitstream of B seed 4, 1,867,159 bytes (not committed); seed 6 has no complete run |
+| signoff A | pass | committed seed 5 and seeds 2, 4 meet every clock, hold and crossing; seed 1 misses the core clock by 0.046 ns |
+| signoff B | **FAIL**, pass after the seed change | committed seed 4 has no result (stopped by hand), seed 1 timed out; seeds 6 and 2 meet every clock, hold and crossing; with the committed seed 6 (`flow/seeds.mk`, after the runs) the table step gives pass |
+| pack-A | pass | bitstream of A seed 5, 1,871,364 bytes (not committed) |
+| pack-B | **FAIL** for seed 4, pass for seed 6 | seed 4 has no complete run; `make pack VARIANT=B SEED=6` gave 1,875,320 bytes (not committed) |
 
-B's committed seed was moved from 6 to 4 after the runs, because seed 6
-timed out in router1 (64,791 arcs still queued after 14,707 s of routing)
-while seeds 4 and 2 met every clock; the sign-off seeds of B stay the same
-four (4, 6, 1, 2). The table step of `make signoff` on the same build
-folder (`flow/signoff.py --variant B --committed 4 --seeds 4 6 1 2
---timeout 15600`) then gave
+The release summary ends with "release: FAIL, 2 of 11 parts failed or
+missing" (sign-off of B and its pack). The table step of `make signoff`
+on the same build folder (`flow/signoff.py --variant B --committed 6
+--seeds 6 4 1 2 --timeout 15600`) then gave
 
     signoff B: pass (committed seed pass, other seeds passing: 2)
 
-beside `make signoff`'s own
+beside the release's own
 
-    signoff A: pass (committed seed pass, other seeds passing: 1 4)
+    signoff A: pass (committed seed pass, other seeds passing: 2 4)
 
-Met: every simulation and release check, the kept-copy check, the
-sign-off of A on its committed seed and two others, the sign-off of B on its committed seed 4 (chosen after the runs) and seed 2, the engine's
-93 MHz out of context on three of four seeds in each variant, the routed
-crossing checks of every routed seed, the I/O budgets, the PLL LR reference
-on its dedicated ball, content-keyed rebuilds, and the hand-off documents
-(`doc/pinout.rst` with the pin and bank plan, clock and reset plan and
-floorplan, `doc/interface.rst`, `doc/design_review.rst`). Open: the DELAYF
-tap mover's path in the link word clocks, engine, router and merger
-regions, and the slot marker budget on assumed figures (known issues 1, 4,
-14). The record of the runs is `runs/2026-12-23-signoff-672bc31.md`.
+Met: every simulation and release check, the tap mover unit testbench,
+the sign-off of A on its committed seed and two others with the engines
+in their rectangles, the sign-off of B on seeds 6 and 2 with its committed
+seed chosen after the runs, the routed crossing checks of every routed
+seed, the I/O budgets, and the hand-off documents (`doc/pinout.rst` with
+the pin and bank plan, clock and reset plan and floorplan,
+`doc/interface.rst`, `doc/design_review.rst`). Open: B's routing (two of
+four seeds did not finish), engine regions for B, router and merger
+regions, the link readers' loop in A, and the slot marker budget on
+assumed figures (known issues 1, 4, 5, 14). The record of the runs is
+`runs/2026-12-23-signoff-ea33700.md`.
+
+Release 1.2 (commit d3f1416, RTL of 672bc31) met A on seeds 5, 1 and 4
+and B on seeds 4 and 2, with B's committed seed moved from 6 to 4 after
+the runs; the tap mover missed link word clock 1 of A seed 2 by 0.259 ns.
+Its record is `runs/2026-12-23-signoff-672bc31.md`.
 
 Release 1.1 (commit 8244650, RTL of 86af447) closed the link 1 and 3
 transfers and the transmit word clock of B, and B met on seeds 1, 2 and 6,
@@ -152,30 +159,31 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The DELAYF tap mover of each lane limits the link word clocks: from
-   `target` or `tap` through a compare chain of ten LUTs to the enable of
-   the `tap` flops. On the netlists of commit 672bc31 it misses link word
-   clock 1 of A seed 2 by 0.259 ns (116.60 MHz against 120.24) and leaves
-   0.160 ns on A seed 4 and 0.072 ns on B seed 2; it nearly missed on link
-   4 of ec64f4a. The sign-offs are met in spite of it, but the path decides
-   whether a seed passes. The next step is a registered compare in
-   `rx_tap_control.v`; whether the cycle it adds to the mover fits the
-   receiver's specification, and whether the eye-scan cases still pass
-   with it, is not checked. The core clock of
-   A, missed on every seed of 86af447 (62.36 to 68.76 MHz), met on 672bc31
-   after the walker's stop decision was copied for its three groups of
-   flops: 72.11 to 80.05 MHz on six routed seeds
-   (`runs/2026-12-23-signoff-672bc31.md`). B meets on two of its four sign-off seeds (4 and
-   2), with its committed seed moved from 6 to 4 after seed 6 timed out in
-   router1 and seed 1 failed to legalise (known issue 2); a passing
-   sign-off of B rests on the choice of the committed seed after the runs,
-   as it did at 86af447.
+1. The core clock of A with its engine rectangles keeps 0.73, 0.15 and
+   0.41 ns on seeds 5, 2 and 4 and misses on seed 1 by 0.046 ns (69.92
+   MHz) at commit ea33700. Every seed is limited by the loop from a
+   receiver's FIFO head register through its link reader's slot compare, a
+   carry chain, to the FIFO's block RAM read address, with 10.4 to 11.2 ns
+   of routing, because the link readers have no region and the engines now
+   hold the middle of the die. The same netlist without the rectangles
+   (e8c9707) gave 77.41 to 79.82 MHz on three seeds, with router1 twice as
+   long. With each link reader in its receiver's rectangle, a trial run of seed
+   1 met every clock with the core at 74.95 MHz, while a trial of seed 5 stalled
+   in annealing and was stopped, so that change is not made yet. B meets on seeds 6 and 2 only; its committed seed 4 was
+   stopped by hand in router1 and seed 1 timed out (Release 1.3), so a
+   passing sign-off of B rests again on the committed seed chosen after
+   the runs. The DELAYF tap
+   mover, which limited the link word clocks on 672bc31, now decides from
+   registered compares (review finding R35): its paths keep 2.12 ns or
+   more, and the worst link word clock of the routed seeds of e8c9707 and
+   ea33700 is 143.10 MHz, against 116.60 MHz on 672bc31.
 2. The static placer's final legalisation did not end on any of 18 runs of
    the new netlists, so the flow uses HeAP, whose placements need about a
-   fifth more wire (`runs/2026-12-22-reader-heap.md`). HeAP itself failed to
-   legalise B seed 1 on the netlist of 672bc31 (a receiver 1 flop, "Unable
-   to find legal placement" after 10,001 attempts, with that region at 30 %
-   of its flops), so that sign-off seed has no result.
+   fifth more wire (`runs/2026-12-22-reader-heap.md`). HeAP's per-cell
+   limit of 10,000 tries stopped B seed 1 of 672bc31 on a receiver flop;
+   the flow turns that limit off (`flow/flow.mk`), and the same seed placed
+   at e8c9707. A run that cannot place now ends on the legaliser's limit
+   on all tries or on `PNR_TIMEOUT`, which can take longer.
 3. The engine meets its out-of-context target of 93 MHz on three of four
    seeds in each variant at commit 672bc31 (A 104.87 / 90.66 / 96.41 /
    98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz, seeds 1 to 4). A seed 2
@@ -187,22 +195,21 @@ weakness, each with its reason.
    the engine's output in the slot after a phase restart outside phases 61
    to 63 or a core reset released in mid-slot, which no case compares
    (review finding R32).
-4. The floorplan holds only the shell's rectangles (receivers,
-   transmitters, spy; `doc/pinout.rst` section 6). The engine rectangles of
-   the regions script (`CORE_REGIONS=1`) overlap the shell's, and HeAP
-   could not legalise six of eight runs with them on commit ed9d288
-   (`runs/2026-12-22-control-copies.md`), so they are not used; the router
-   and merger have no regions. In the placements of 672bc31 each walker's
-   control (its flag copies and list read state) sits at the side of its
-   engine that faces the merger, 50 to 60 tiles from the centre of its
-   columns for engines 0 and 3 of A, drawn there by the 101-bit record; a
-   register stage on the record or a merger region next to the engines is
-   the next step.
-5. The device is nearly full: 90 % (A, 75,866) and 93 % (B, 78,367) of the
-   TRELLIS_COMB sites at commit 672bc31. Router1 needed 3,482 to 12,468 s on
-   the runs of A of 672bc31 and 5,549 and 13,663 s (one run of B timed out at 15,600 s) on those of B; router2 does not
-   converge at this fill. Each of the 96 columns takes about 500 sites, and
-   the requirements' estimate of 375 a column is not reached.
+4. The floorplan has the shell's rectangles in both variants and the
+   engine rectangles in A (`doc/pinout.rst` section 6). B has no engine
+   regions: with the rectangles of the regions script, HeAP's first strict
+   legalisation did not end within 16 to 25 minutes on two runs, cycling
+   over receiver 0's `lane_taps` flops, and with those flops freed it
+   ended with "design is probably at utilisation limit"
+   (`runs/2026-12-23-signoff-ea33700.md`). The router and the merger have
+   no region in either variant, nor the link readers (known issue 1).
+5. The device is nearly full: 90 % (A, 75,763) and 94 % (B, 78,624) of the
+   TRELLIS_COMB sites at commit e8c9707. Router1 needs 1,534 to 1,709 s on
+   A with its engine rectangles, but 2,946 to 3,785 s on A without them and
+   5,480 to 5,721 s on B, where two of four runs did not finish (B seed 4
+   stopped with 99,153 arcs queued after 7,771 s, seed 1 timed out with 2,569 arcs queued); router2
+   does not converge at this fill. Each of the 96 columns takes about 500
+   sites, and the requirements' estimate of 375 a column is not reached.
 6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
@@ -236,9 +243,19 @@ weakness, each with its reason.
     per-entry deadline flag (`record_late`) is not read by the testbench;
     its setting line was hit in a coverage run of commit 4ee04f5 whose case
     was not traced, and by no case since commit 3db4f4e.
-13. The receiver's eye-scan result depends on simulator event order in the
-    scratch harness; the edge-clock start-up sequence of the dividers is not
-    implemented (ALIGNWD unused); no case sets a manual tap.
+13. The eye scan counts a step as passing only when the previous slot
+    passed at the same position, so the first step of every eye above tap
+    0 is lost and the chosen tap lies about 4 taps (100 ps) above the eye's
+    centre. A sync pattern in the first 24 cycles of a slot is seen while
+    the tap still moves, which in a sweep of the sync position gave up to
+    12 taps (300 ps) of error, against the 0.20 ns centring error of the
+    input link budget (`doc/interface.rst` section 7.1, whose margins would
+    fall to 0.21 and 0.16 ns). Both come from the tap mover unit testbench
+    (`doc/verification.rst` section 5.2). The edge-clock start-up sequence
+    of the dividers is not implemented (ALIGNWD unused). A manual tap is
+    set only in the unit testbench, not in a top-level case. The receiver's
+    eye-scan result depends on simulator event order in the scratch
+    harness.
 14. Every I/O budget in `doc/interface.rst` rests on assumed board and
     device figures. The worst SRAM margin is the address setup, 0.49 ns.
     The slot marker budget fails on the assumed figures (-3.4 ns), so the
