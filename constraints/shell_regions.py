@@ -17,7 +17,10 @@ import os
 # rectangles are 26 columns wide, because every flip-flop of one tile must
 # share its clock and set/reset net, and a receiver holds flip-flops of
 # three clocks and many set/reset nets; at 20 columns the legaliser could
-# not place all of them. Rectangles may overlap.
+# not place all of them. Each link reader shares its receiver's rectangle,
+# because its slot compare closes a loop from the FIFO head register to
+# the FIFO's read address within one core cycle. Rectangles may overlap,
+# and a prefix may be a tuple of prefixes.
 #
 # Tile coordinates, corners inclusive. The fabric spans x 1 to 125 and
 # y 1 to 94; x 0, x 126, y 0 and y 95 hold the I/O ring. Block RAM rows are
@@ -25,16 +28,43 @@ import os
 #
 #   name              cell prefix                           x0    y0    x1    y1
 REGIONS = [
-    ("receiver_1",     "g_receiver[1].u_receiver.",            1,    2,   26,   23),
-    ("receiver_0",     "g_receiver[0].u_receiver.",            1,   25,   26,   46),
-    ("receiver_2",     "g_receiver[2].u_receiver.",            1,   48,   26,   70),
-    ("receiver_3",     "g_receiver[3].u_receiver.",            1,   72,   26,   93),
-    ("receiver_5",     "g_receiver[5].u_receiver.",          100,    2,  125,   25),
-    ("receiver_4",     "g_receiver[4].u_receiver.",          100,   27,  125,   50),
+    ("receiver_1",     ("g_receiver[1].u_receiver.",
+                        "g_receiver[1].u_reader."),            1,    2,   26,   23),
+    ("receiver_0",     ("g_receiver[0].u_receiver.",
+                        "g_receiver[0].u_reader."),            1,   25,   26,   46),
+    ("receiver_2",     ("g_receiver[2].u_receiver.",
+                        "g_receiver[2].u_reader."),            1,   48,   26,   70),
+    ("receiver_3",     ("g_receiver[3].u_receiver.",
+                        "g_receiver[3].u_reader."),            1,   72,   26,   93),
+    ("receiver_5",     ("g_receiver[5].u_receiver.",
+                        "g_receiver[5].u_reader."),          100,    2,  125,   25),
+    ("receiver_4",     ("g_receiver[4].u_receiver.",
+                        "g_receiver[4].u_reader."),          100,   27,  125,   50),
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("transmit_reset", "u_tx_reset.",                         106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
 ]
+
+# The router's link ports take the receivers' rectangles and the merger a
+# rectangle beside the transmitters, which is where both settle when B is
+# placed without core regions. The router's engine stages follow the
+# engines and stay free. Both variants use this table.
+#
+#   name              cell prefix                           x0    y0    x1    y1
+ROUTER_MERGER_REGIONS = [
+    ("router_link_1",  "u_router.g_link[1].",                  1,    2,   26,   23),
+    ("router_link_0",  "u_router.g_link[0].",                  1,   25,   26,   46),
+    ("router_link_2",  "u_router.g_link[2].",                  1,   48,   26,   70),
+    ("router_link_3",  "u_router.g_link[3].",                  1,   72,   26,   93),
+    ("router_link_5",  "u_router.g_link[5].",                100,    2,  125,   25),
+    ("router_link_4",  "u_router.g_link[4].",                100,   27,  125,   50),
+    ("merger",         "u_merger.",                           70,   46,  125,   94),
+]
+
+# Each link port holds two multipliers, which are left free. Receiver 3's
+# rectangle holds no multiplier row, and in A the lower engines take 48 of
+# the 52 multipliers of the row at y 58.
+FREE_TYPES = {"router_link_%d" % link: {"MULT18X18D"} for link in range(6)}
 
 # The engines get overlapping rectangles, a third to a half larger than
 # their logic, so that each stays compact while its neighbours can share
@@ -102,7 +132,10 @@ def apply_regions(context, regions):
         by_name[cell_name] = cell
         if "BEL" in cell.attrs or str(cell.type) == "DCCA":
             continue
-        chosen[cell_name] = region_of(cell_name, regions)
+        region = region_of(cell_name, regions)
+        if str(cell.type) in FREE_TYPES.get(region, ()):
+            region = None
+        chosen[cell_name] = region
 
     # A carry chain is placed as one column, so its cells must share one
     # region. Synthesis names chain cells after any net they touch, which
@@ -190,7 +223,7 @@ def apply_regions(context, regions):
 
 
 if "ctx" in globals():
-    chosen = list(REGIONS)
+    chosen = REGIONS + ROUTER_MERGER_REGIONS
     if os.environ.get("CORE_REGIONS", "0") == "1":
         engines = engine_count(ctx)  # noqa: F821
         if engines not in ENGINE_REGIONS:

@@ -67,8 +67,9 @@ def main():
     engines = len({row["cell"][:row["cell"].index("]") + 1] for row in rows
                    if row["cell"].startswith("g_engine[")})
     engine_regions = tables["ENGINE_REGIONS"].get(engines, [])
-    regions = tables["REGIONS"] + engine_regions
-    outlined = tables["REGIONS"] + (engine_regions if os.environ.get("CORE_REGIONS", "0") == "1" else [])
+    shared = tables["REGIONS"] + tables["ROUTER_MERGER_REGIONS"]
+    regions = shared + engine_regions
+    outlined = shared + (engine_regions if os.environ.get("CORE_REGIONS", "0") == "1" else [])
 
     width = GRID_WIDTH * SCALE
     height = GRID_HEIGHT * SCALE
