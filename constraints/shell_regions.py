@@ -67,19 +67,20 @@ ROUTER_MERGER_REGIONS = [
 FREE_TYPES = {"router_link_%d" % link: {"MULT18X18D"} for link in range(6)}
 
 # The engines get overlapping rectangles, a third to a half larger than
-# their logic, so that each stays compact while its neighbours can share
-# the overlap. The tables are chosen by the number of engines in the
-# netlist and applied with CORE_REGIONS=1 in the environment, which the
-# flow sets for A. HeAP does not legalise B with its table at 94 % of the
-# LUT sites, so B places its engines freely.
+# their logic in A and about twice their logic in B, so that each stays
+# compact while its neighbours can share the overlap. B's rectangles overlap
+# by 35 columns and 11 rows, because with 7 columns and 7 rows at 94 % of
+# the LUT sites HeAP's strict legalisation did not end or found no legal
+# placement. The tables are chosen by the number of engines in the netlist
+# and applied with CORE_REGIONS=1 in the environment, which the flow sets.
 #
 #   name              cell prefix                           x0    y0    x1    y1
 ENGINE_REGIONS = {
     4: [
-        ("engine_0",   "g_engine[0].",                         1,    1,   66,   50),
-        ("engine_1",   "g_engine[1].",                        60,    1,  125,   50),
-        ("engine_2",   "g_engine[2].",                         1,   44,   66,   94),
-        ("engine_3",   "g_engine[3].",                        60,   44,  125,   94),
+        ("engine_0",   "g_engine[0].",                         1,    1,   80,   52),
+        ("engine_1",   "g_engine[1].",                        46,    1,  125,   52),
+        ("engine_2",   "g_engine[2].",                         1,   42,   80,   94),
+        ("engine_3",   "g_engine[3].",                        46,   42,  125,   94),
     ],
     6: [
         ("engine_0",   "g_engine[0].",                         1,    1,   46,   50),

@@ -49,12 +49,13 @@ FLOW_DEVICE  := --85k --package CABGA554 --speed 7
 FLOW_LPF     ?= constraints/avarua_ht.lpf
 FLOW_REGIONS ?= constraints/shell_regions.py
 
-# A places its engines in the engine rectangles of the regions script,
-# which HeAP legalises once its per-cell limit is off. With them router1
-# took 1,395 s on A seed 5 of commit e8c9707, against 6,499 s without them
-# on the same seed of 672bc31. B does not use them, because its first
-# strict legalisation with them did not end within 16 minutes.
-CORE_REGIONS ?= $(if $(filter A,$(VARIANT)),1,0)
+# Both variants place their engines in the engine rectangles of the
+# regions script, which HeAP legalises once its per-cell limit is off. With
+# them router1 took 1,395 s on A seed 5 of commit e8c9707, against 6,499 s
+# without them on the same seed of 672bc31. On the netlist of commit
+# 255761f they took 1,757 s on B seed 6, where the same seed without them
+# still had 179,000 arcs queued after 2,056 s.
+CORE_REGIONS ?= 1
 ECP5_CELLS   := $(shell $(YOSYS)-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 
 ifeq ($(VARIANT),A)
