@@ -373,12 +373,18 @@ x 1 to 125 and y 1 to 94.
 ==================  ==============================  ==========  =========
 Region              Cells                           x           y
 ==================  ==============================  ==========  =========
-receiver_1          ``g_receiver[1].u_receiver.``   1 - 26      2 - 23
-receiver_0          ``g_receiver[0].u_receiver.``   1 - 26      25 - 46
-receiver_2          ``g_receiver[2].u_receiver.``   1 - 26      48 - 70
-receiver_3          ``g_receiver[3].u_receiver.``   1 - 26      72 - 93
-receiver_5          ``g_receiver[5].u_receiver.``   100 - 125   2 - 25
-receiver_4          ``g_receiver[4].u_receiver.``   100 - 125   27 - 50
+receiver_1          ``g_receiver[1].u_receiver.``,  1 - 26      2 - 23
+                    ``g_receiver[1].u_reader.``
+receiver_0          ``g_receiver[0].u_receiver.``,  1 - 26      25 - 46
+                    ``g_receiver[0].u_reader.``
+receiver_2          ``g_receiver[2].u_receiver.``,  1 - 26      48 - 70
+                    ``g_receiver[2].u_reader.``
+receiver_3          ``g_receiver[3].u_receiver.``,  1 - 26      72 - 93
+                    ``g_receiver[3].u_reader.``
+receiver_5          ``g_receiver[5].u_receiver.``,  100 - 125   2 - 25
+                    ``g_receiver[5].u_reader.``
+receiver_4          ``g_receiver[4].u_receiver.``,  100 - 125   27 - 50
+                    ``g_receiver[4].u_reader.``
 transmitters        ``g_transmitter[``              106 - 125   52 - 93
 transmit_reset      ``u_tx_reset.``                 106 - 125   52 - 93
 spy                 ``u_spy.``                      24 - 102    1 - 24
@@ -386,19 +392,38 @@ spy                 ``u_spy.``                      24 - 102    1 - 24
 
 A receiver rectangle is 26 columns wide, because every flip-flop of a tile
 shares its clock and set/reset net, and a receiver holds flip-flops of three
-clocks and many reset nets. A carry chain takes the region on which its
-named cells agree, or none, and a flip-flop loses its region when its
-driving LUT has another region or none, because the two are packed together.
+clocks and many reset nets. Each link reader shares its receiver's
+rectangle, because its slot compare closes a loop from the FIFO head
+register to the FIFO's block RAM read address within one core cycle. A
+carry chain takes the region on which its named cells agree, or none, and a
+flip-flop loses its region when its driving LUT has another region or none,
+because the two are packed together.
 
-In variant A each engine is placed in a rectangle of its own, a third to
-a half larger than its logic, as in the following table. The rectangles
-overlap one another and the shell's, so that neighbours can share the
-overlap. Each spans one multiplier row (y 10, 34 or 58) and two block RAM
-rows (y 22, 46, 70 or 82); the three lower engines share the 52
+The router's link ports and the merger have rectangles of their own in both
+variants, as in the following table. The ports take their receivers'
+rectangles and the merger a rectangle beside the transmitters, which is
+where HeAP put them when B was placed without core regions. The two
+multipliers of each port are left free, because receiver 3's rectangle
+holds no multiplier row and the lower engines of A take 48 of the 52
+multipliers of row 58. The router's engine stages, the slot timing and the
+register file have no region.
+
+==============  ========================  ==========  =========
+Region          Cells                     x           y
+==============  ========================  ==========  =========
+router_link_n   ``u_router.g_link[n].``   receiver n  receiver n
+merger          ``u_merger.``             70 - 125    46 - 94
+==============  ========================  ==========  =========
+
+Each engine is placed in a rectangle of its own, as in the following
+tables. The rectangles overlap one another and the shell's, so that
+neighbours can share the overlap. In A each rectangle is a third to a half
+larger than its engine and spans one multiplier row (y 10, 34 or 58) and two
+block RAM rows (y 22, 46, 70 or 82); the three lower engines share the 52
 multipliers of row 58 for their 48.
 
 ==========  ==================  ==========  =========
-Region      Cells               x           y
+A region    Cells               x           y
 ==========  ==================  ==========  =========
 engine_0    ``g_engine[0].``    1 - 46      1 - 50
 engine_1    ``g_engine[1].``    40 - 86     1 - 50
@@ -408,28 +433,35 @@ engine_4    ``g_engine[4].``    40 - 86     44 - 94
 engine_5    ``g_engine[5].``    80 - 125    44 - 94
 ==========  ==================  ==========  =========
 
-The rectangles were chosen from the placements without them, in which
-HeAP gave each engine of A one contiguous area of about a sixth of the die.
-With them router1 needs about 1,600 s instead of 3,000 to 6,800 s, and the
-worst core path of every seed becomes the loop from a receiver's FIFO head
-through its link reader to the FIFO's read address, because the link
-readers have no region (``runs/2026-12-23-signoff-ea33700.md``). The
-regions script holds the same kind of table for the four engines of B,
-but B does not use it, because HeAP cannot legalise B with it at 94 % of
-the LUT sites. The link readers, the router, the merger, the slot timing
-and the register file have no region in either variant, and the engines of
-B none.
+In B each rectangle holds about twice its engine's logic, because B fills
+94 % of the LUT sites. With rectangles of 66 by 50 tiles, overlapping by 7
+columns and 7 rows, HeAP's strict legalisation did not end on two runs and
+found no legal placement on a third (``runs/2026-12-23-signoff-ea33700.md``).
 
-The placements of the committed seeds of commit ea33700 (B's chosen after
-the runs) are pictured in
-``runs/2026-12-23-signoff-ea33700-A-placement.png`` (A, seed 5) and
-``runs/2026-12-23-signoff-ea33700-B-placement.png`` (B, seed 6),
-with the rectangles outlined, the cells of each rectangle and of each
-engine in their colour, and the link readers, router, merger, slot timing
-and register file in grey. Those of earlier releases are in the same
-folder. In the placements of 672bc31, without engine rectangles, the
-merger's cells sat around column 104, row 65, and each walker's control
-(its flag copies and list read state) on the side of its engine that faces
-the merger; the worst core paths were a receiver FIFO's read address, an
-engine's multiplier input and the router's eta product
-(``runs/2026-12-23-signoff-672bc31.md``).
+==========  ==================  ==========  =========
+B region    Cells               x           y
+==========  ==================  ==========  =========
+engine_0    ``g_engine[0].``    1 - 80      1 - 52
+engine_1    ``g_engine[1].``    46 - 125    1 - 52
+engine_2    ``g_engine[2].``    1 - 80      42 - 94
+engine_3    ``g_engine[3].``    46 - 125    42 - 94
+==========  ==================  ==========  =========
+
+The rectangles were chosen from the placements without them. HeAP gave
+each engine of A one contiguous area of about a sixth of the die, and
+without core regions it put the router's link ports beside their
+receivers and the merger beside the transmitters. With every rectangle in
+place router1 needs 1,668 to 2,084 s on the routed seeds of both variants,
+against 3,844 s or more for B without engine rectangles, and the core clock
+of A rises from 70.89 to 73.93 MHz to 80.61 to 82.25 MHz, because the
+reader loop now stays inside its receiver's rectangle
+(``runs/2026-12-23-signoff-d725fe2.md``). The worst core paths of B cross
+the die from the slot timing, which has no region, to the link readers of
+links 4 and 5.
+
+The placements of the committed seeds of commit d725fe2 are pictured in
+``runs/2026-12-23-signoff-d725fe2-A-placement.png`` (A, seed 5) and
+``runs/2026-12-23-signoff-d725fe2-B-placement.png`` (B, seed 6), with the
+rectangles outlined and the cells of each rectangle and of each engine in
+their colour; the slot timing, the register file and the router's engine
+stages are grey. Those of earlier releases are in the same folder.

@@ -952,7 +952,7 @@ the margin is 0.7 core cycle (10.0 ns).
 Every module takes the parameter ``VARIANT`` and includes
 ``avarua_params.vh``, which derives ``NE``, ``NC`` and ``NL``. Resets are
 active high and synchronous to the module's clock after ``reset_sync``. The
-top level names its instances as follows, and the shell placement regions
+top level names its instances as follows, and the placement regions
 rely on these names.
 
 ==================================  ============================================

@@ -55,15 +55,13 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-The figures below come from the release checks of commit ea33700
+The figures below come from the release checks of commit d725fe2
 (`make release` in a clean clone) and the sign-off runs of its netlists
-(`runs/2026-12-23-signoff-ea33700.md`) unless a row or a run record names
-another. Commits e8c9707 and ea33700 have the same netlists and the same
-place-and-route inputs for B; ea33700 places the engines of A in their
-rectangles. Commits after ea33700 change documents, tests, the committed
-seed of B and one comment in the regions script. That comment is part of
-the content key of every place-and-route run, so a new `make signoff`
-routes both variants again. The full-size runs are recorded in `runs/`.
+(`runs/2026-12-23-signoff-d725fe2.md`) unless a row or a run record names
+another. The RTL is that of commit e8c9707; d725fe2 and its parent 255761f
+change the placement regions only. Commits after d725fe2 change documents
+and a comment in `flow/seeds.mk`, which no content key reads. The
+full-size runs are recorded in `runs/`.
 
 The following table gives what is met and what is open.
 
@@ -83,63 +81,57 @@ The following table gives what is met and what is open.
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
 | Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
-| Full-size timing, A | met | committed seed 5 and seeds 2 and 4 meet every clock, hold and crossing with the engine rectangles (core 73.93, 70.89, 72.24 MHz); seed 1 misses the core clock by 0.046 ns (known issue 1) |
-| Full-size timing, B | met after a seed change | seeds 6 and 2 meet every clock, hold and crossing (core 77.48, 77.63 MHz); seed 4, committed at the start, was stopped by hand in router1 and seed 1 timed out; the committed seed moved from 4 to 6 after the runs (known issue 1) |
+| Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
+| Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
+| Floorplan | done | shell, link readers, router link ports, merger and engine rectangles in both variants (`doc/pinout.rst` section 6); router1 1,668 to 2,084 s on every routed seed |
 | Engine timing out of context | met | commit 672bc31 (the engine is unchanged since), seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 carries the RTL of commit e8c9707, whose DELAYF tap mover
-decides from registered compares, and the flow of commit ea33700, which
-places the engines of A in their rectangles and turns off HeAP's per-cell
-legalisation limit. The release checks ran as `make release
-MAKE=<wrapper> JOBS=4` in a clean clone of ea33700. The wrapper held the
-sign-off step until the sign-off runs had ended: the four A runs of this
-clone, and the four B runs of a clean clone of e8c9707 (`make signoff`),
-whose B folder this clone links, because the content keys of B are the
-same at both commits. B seed 4 was stopped by hand at 7,771 s of routing
-with 99,153 arcs still queued: at its pace over the last 1,650 s it
-needed about 11,800 s more, where 6,200 s were left of the 15,600 s limit.
-B seed 1 was stopped by the time-out with 2,569 arcs queued. The wrapper
-kept the release from starting either again (`make -o`). The parts:
+Release 1.4 carries the RTL of commit e8c9707 and the placement regions of
+commit d725fe2: each link reader shares its receiver's rectangle, the
+router's link ports and the merger have rectangles, and both variants place
+their engines in engine rectangles. The committed seeds (A 5, B 6) and the
+sign-off seeds were fixed before the runs. `make signoff PNR_TIMEOUT=7200`
+and then `make release PNR_TIMEOUT=7200 MAKE=<wrapper>` ran in one clean
+clone of d725fe2; the wrapper held the release's sign-off step until the
+first had ended and kept any seed that ended without a report from being
+started again. The parts:
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit ea33700, clean |
+| checkout | pass | commit d725fe2, clean |
 | test (CI set) | pass | lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 98, packing of both variants, fit 4 |
 | tb-long | pass | 37 passed |
-| four-state | pass | Icarus four-state run passed (54 s) |
+| four-state | pass | Icarus four-state run passed |
 | rate-runs | pass | every frame equal to the model's; `trunc` A 7.45 / 3.41 / 40.62 %, B 25.01 / 14.52 / 55.24 % |
 | coverage | pass | 2,018 of 2,049 RTL lines (98.5 %) |
 | netlist-smoke | pass | both netlists, the spoiled expectation fails |
 | check-copies | pass | 107 kept copies in A, 97 in B |
-| signoff A | pass | committed seed 5 and seeds 2, 4 meet every clock, hold and crossing; seed 1 misses the core clock by 0.046 ns |
-| signoff B | **FAIL**, pass after the seed change | committed seed 4 has no result (stopped by hand), seed 1 timed out; seeds 6 and 2 meet every clock, hold and crossing; with the committed seed 6 (`flow/seeds.mk`, after the runs) the table step gives pass |
-| pack-A | pass | bitstream of A seed 5, 1,871,364 bytes (not committed) |
-| pack-B | **FAIL** for seed 4, pass for seed 6 | seed 4 has no complete run; `make pack VARIANT=B SEED=6` gave 1,875,320 bytes (not committed) |
+| signoff A | pass | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 timed out in HeAP's strict legalisation |
+| signoff B | pass | committed seed 6 and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 timed out in HeAP's strict legalisation |
+| pack-A | pass | bitstream of A seed 5, 1,871,193 bytes (not committed) |
+| pack-B | pass | bitstream of B seed 6, 1,861,786 bytes (not committed) |
 
-The release summary ends with "release: FAIL, 2 of 11 parts failed or
-missing" (sign-off of B and its pack). The table step of `make signoff`
-on the same build folder (`flow/signoff.py --variant B --committed 6
---seeds 6 4 1 2 --timeout 15600`) then gave
+The release summary ends with "release: pass", after
 
-    signoff B: pass (committed seed pass, other seeds passing: 2)
+    signoff A: pass (committed seed pass, other seeds passing: 2)
+    signoff B: pass (committed seed pass, other seeds passing: 1 2)
 
-beside the release's own
+The sign-off tables list A seeds 1 and 4 and B seed 4 as timed out.
 
-    signoff A: pass (committed seed pass, other seeds passing: 2 4)
+Met: every simulation and release check, and the sign-off of both variants
+on their committed seeds and at least one other, with router1 at 1,668 to
+2,084 s on every routed seed, against 1,534 to 5,721 s at release 1.3.
+Open: three of the eight sign-off runs stop in the placer, the slot
+timing's toggle crosses the die to the link readers of links 4 and 5 in
+B, and the slot marker budget rests on assumed figures (known issues 1, 2,
+4, 14). The record of the runs is `runs/2026-12-23-signoff-d725fe2.md`.
 
-Met: every simulation and release check, the tap mover unit testbench,
-the sign-off of A on its committed seed and two others with the engines
-in their rectangles, the sign-off of B on seeds 6 and 2 with its committed
-seed chosen after the runs, the routed crossing checks of every routed
-seed, the I/O budgets, and the hand-off documents (`doc/pinout.rst` with
-the pin and bank plan, clock and reset plan and floorplan,
-`doc/interface.rst`, `doc/design_review.rst`). Open: B's routing (two of
-four seeds did not finish), engine regions for B, router and merger
-regions, the link readers' loop in A, and the slot marker budget on
-assumed figures (known issues 1, 4, 5, 14). The record of the runs is
+Release 1.3 (commit ea33700, RTL of e8c9707) met A on seeds 5, 2 and 4 with
+the engine rectangles of A only, and B on seeds 6 and 2, with B's committed
+seed moved from 4 to 6 after the runs; its record is
 `runs/2026-12-23-signoff-ea33700.md`.
 
 Release 1.2 (commit d3f1416, RTL of 672bc31) met A on seeds 5, 1 and 4
@@ -159,31 +151,29 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The core clock of A with its engine rectangles keeps 0.73, 0.15 and
-   0.41 ns on seeds 5, 2 and 4 and misses on seed 1 by 0.046 ns (69.92
-   MHz) at commit ea33700. Every seed is limited by the loop from a
-   receiver's FIFO head register through its link reader's slot compare, a
-   carry chain, to the FIFO's block RAM read address, with 10.4 to 11.2 ns
-   of routing, because the link readers have no region and the engines now
-   hold the middle of the die. The same netlist without the rectangles
-   (e8c9707) gave 77.41 to 79.82 MHz on three seeds, with router1 twice as
-   long. With each link reader in its receiver's rectangle, a trial run of seed
-   1 met every clock with the core at 74.95 MHz, while a trial of seed 5 stalled
-   in annealing and was stopped, so that change is not made yet. B meets on seeds 6 and 2 only; its committed seed 4 was
-   stopped by hand in router1 and seed 1 timed out (Release 1.3), so a
-   passing sign-off of B rests again on the committed seed chosen after
-   the runs. The DELAYF tap
-   mover, which limited the link word clocks on 672bc31, now decides from
-   registered compares (review finding R35): its paths keep 2.12 ns or
-   more, and the worst link word clock of the routed seeds of e8c9707 and
-   ea33700 is 143.10 MHz, against 116.60 MHz on 672bc31.
-2. The static placer's final legalisation did not end on any of 18 runs of
-   the new netlists, so the flow uses HeAP, whose placements need about a
-   fifth more wire (`runs/2026-12-22-reader-heap.md`). HeAP's per-cell
-   limit of 10,000 tries stopped B seed 1 of 672bc31 on a receiver flop;
-   the flow turns that limit off (`flow/flow.mk`), and the same seed placed
-   at e8c9707. A run that cannot place now ends on the legaliser's limit
-   on all tries or on `PNR_TIMEOUT`, which can take longer.
+1. The core clock keeps 0.19 to 2.10 ns on the routed sign-off seeds of
+   commit d725fe2 (A 82.25 / 80.61 MHz, B 73.96 / 81.56 / 71.09 MHz). A
+   seed 5 is still limited by the reader loop, from a link reader's
+   `reference_slot` to its FIFO's block RAM read address, now with 9.0 ns
+   of routing inside the receiver's rectangle. B seeds 2 and 6 are limited
+   by the slot timing's toggle into the `read_last` flop of link reader 4
+   or 5 (11.2 to 11.7 ns of routing), because the slot timing has no
+   region and reaches the readers on both edges of the die in one cycle.
+   The DELAYF tap mover decides from registered compares (review finding
+   R35); its paths kept 2.12 ns or more on the routed seeds of e8c9707 and
+   ea33700, and the worst link word clock of the routed seeds of d725fe2 is
+   150.51 MHz (B seed 6).
+2. Three of the eight sign-off runs of d725fe2 did not leave HeAP's strict
+   legalisation (A seeds 1 and 4, B seed 4) and timed out after 7,200 s.
+   The same A seeds stopped in the same way at 255761f, and with the reader rectangles alone
+   A seed 5 stopped in its 15th annealing iteration on two runs with the
+   same figures, so the stops depend on the inputs. Neither ends with an
+   error message, and the binary carries no symbols to show where it
+   loops. With HeAP's per-cell limit of 10,000 tries, which the flow turns
+   off (`flow/flow.mk`), a stalled legalisation ends with an error instead,
+   as B seed 1 of 672bc31 did on a receiver flop. The static placer's final
+   legalisation did not end on any of 18 runs of these netlists
+   (`runs/2026-12-22-reader-heap.md`).
 3. The engine meets its out-of-context target of 93 MHz on three of four
    seeds in each variant at commit 672bc31 (A 104.87 / 90.66 / 96.41 /
    98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz, seeds 1 to 4). A seed 2
@@ -195,21 +185,19 @@ weakness, each with its reason.
    the engine's output in the slot after a phase restart outside phases 61
    to 63 or a core reset released in mid-slot, which no case compares
    (review finding R32).
-4. The floorplan has the shell's rectangles in both variants and the
-   engine rectangles in A (`doc/pinout.rst` section 6). B has no engine
-   regions: with the rectangles of the regions script, HeAP's first strict
-   legalisation did not end within 16 to 25 minutes on two runs, cycling
-   over receiver 0's `lane_taps` flops, and with those flops freed it
-   ended with "design is probably at utilisation limit"
-   (`runs/2026-12-23-signoff-ea33700.md`). The router and the merger have
-   no region in either variant, nor the link readers (known issue 1).
+4. The floorplan has rectangles for the shell, the link readers, the
+   router's link ports, the merger and the engines of both variants
+   (`doc/pinout.rst` section 6). The slot timing, the register file and
+   the router's engine stages have none. B's engine rectangles hold about
+   twice their logic; the tighter rectangles tried before did not legalise
+   (`runs/2026-12-23-signoff-ea33700.md`).
 5. The device is nearly full: 90 % (A, 75,763) and 94 % (B, 78,624) of the
-   TRELLIS_COMB sites at commit e8c9707. Router1 needs 1,534 to 1,709 s on
-   A with its engine rectangles, but 2,946 to 3,785 s on A without them and
-   5,480 to 5,721 s on B, where two of four runs did not finish (B seed 4
-   stopped with 99,153 arcs queued after 7,771 s, seed 1 timed out with 2,569 arcs queued); router2
-   does not converge at this fill. Each of the 96 columns takes about 500
-   sites, and the requirements' estimate of 375 a column is not reached.
+   TRELLIS_COMB sites at commit e8c9707. With the regions of d725fe2
+   router1 needs 1,668 to 2,084 s on every routed seed of both variants;
+   B without engine rectangles needed 3,844 s or more, and two of its four
+   seeds at 255761f and at ea33700 did not finish. Router2 does not
+   converge at this fill. Each of the 96 columns takes about 500 sites,
+   and the requirements' estimate of 375 a column is not reached.
 6. Some outcomes of the interface datasheet are checked only indirectly or
    not at all: the order of an SPI read against a register update,
    disabling the spy during a capture, and phase errors other than one
