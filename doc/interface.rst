@@ -123,8 +123,9 @@ Registers are 32 bits wide and addressed by word. Every address not listed
 reads as zero and ignores writes, and the address is decoded in full, so no
 register appears at a second address. Unused bits read as zero. The access
 types are R (read only), RW (read and write), RC (counter: read, and any
-write clears it to zero whatever the data) and RS (sticky status: read, and
-any write clears every bit whatever the data).
+write clears it to zero whatever the data), RS (sticky status: read, and
+any write clears every sticky bit whatever the data) and W (write only,
+reads as zero).
 
 The registers are listed in the following table. Link l (0 to 5) has a block
 of six registers at 0x20 + 8l.
@@ -145,6 +146,9 @@ Address       Name                  Access  Reset         Content
 0x000A        ``SRAM_ADDRESS``      RW      0x00000000    SRAM read address
 0x000B        ``SRAM_DATA_LOW``     R       0x00000000    SRAM word [31:0]
 0x000C        ``SRAM_DATA_HIGH``    R       0x00000000    SRAM word [35:32], valid
+0x000D        ``BEND_CONTROL``      RW      0x00000001    bend filter enable, bank select
+0x000E        ``BEND_STATUS``       RS      0x00000000    refused table writes, bank in use
+0x000F        ``BEND_TABLE``        W       n/a           window table entry write
 0x0010        ``SLOTS_PROCESSED``   RC      0x00000000    slots with an end entry
 0x0011        ``CANDIDATES``        RC      0x00000000    candidates found
 0x0012        ``RECORDS``           RC      0x00000000    records sent
@@ -158,12 +162,15 @@ Address       Name                  Access  Reset         Content
 0x001A        ``PHASE_ERRORS``      RC      0x00000000    slot marker phase errors
 0x001B        ``SPY_EVENTS``        RC      0x00000000    spy events written
 0x001C        ``SCHEDULE_FAULTS``   RC      0x00000000    core cycles with a schedule fault
+0x001D        ``DROP_BEND``         RC      0x00000000    stubs dropped, cause bend
 0x0020 + 8l   ``LINK_TAP_CONTROL``  RW      0x00000000    manual tap of link l
 0x0021 + 8l   ``LINK_LANE_TAPS``    R       n/a           current tap of each lane
 0x0022 + 8l   ``LINK_FRAMES``       RC      0x00000000    complete frames of link l
 0x0023 + 8l   ``LINK_CRC_ERRORS``   RC      0x00000000    CRC errors of link l
 0x0024 + 8l   ``LINK_INCOMPLETE``   RC      0x00000000    incomplete slots of link l
 0x0025 + 8l   ``LINK_OVERFLOWS``    RC      0x00000000    frames lost to a full FIFO, link l
+0x0060 + 8b   ``BEND_BOUNDARY``     RW      see 3.4       ring boundary of layer l, bank b
++ l
 ============  ====================  ======  ============  ================================
 
 3.2 Configuration and Status Registers
@@ -175,7 +182,7 @@ Address       Name                  Access  Reset         Content
 Bits     Field       Value
 =======  ==========  ===============================================
 [31:16]  design      0x4854
-[15:8]   revision    0x03, the revision of this register map
+[15:8]   revision    0x04, the revision of this register map
 [7:0]    variant     0x00 for variant A, 0x01 for variant B
 =======  ==========  ===============================================
 
@@ -345,6 +352,7 @@ Counter                    Increment
 ``DROP_ETA``               drop eta of the slot
 ``DROP_CAPACITY``          drop capacity of the slot
 ``DROP_LIST``              drop list of the slot
+``DROP_BEND``              drop bend of the slot (trailer bits [26:19])
 ``NOT_READY_0``, ``_1``    1 for every not-ready frame started on the output link
 ``PHASE_ERRORS``           1 for every marker seen out of phase (spec 2.2)
 ``SPY_EVENTS``             1 for every spy event whose header is written
@@ -368,6 +376,39 @@ counted in ``LINK_INCOMPLETE`` as well, once their end entries are written.
 between two passes, which start 38 core cycles apart while counts keep
 arriving, so it is a lower bound when faults are flagged in many
 consecutive cycles.
+
+3.4 Bend Filter Registers
+-------------------------
+
+The bend filter of specification section 14 is configured by the registers
+below. ``BEND_CONTROL`` is reset by the register domain's reset like the other
+configuration registers. The engines sample it, and the boundaries of the
+selected bank, once a slot at the end of ``c`` = 58 (specification section
+14.3).
+
+===================  =======  ==============  ===================================================
+Register             Bits     Field           Function
+===================  =======  ==============  ===================================================
+``BEND_CONTROL``     [0]      ``enable``      1 = filter on (reset 1)
+``BEND_CONTROL``     [1]      ``bank``        bank used from the next sample (reset 0)
+``BEND_STATUS``      [0]      ``refused``     sticky: a table or boundary write was refused
+``BEND_STATUS``      [8]      ``in_use``      bank of the latest sample, read only, not cleared
+``BEND_TABLE``       [10:0]   ``entry``       {empty, hi [4:0], lo [4:0]} (spec 14.1)
+``BEND_TABLE``       [23:16]  ``address``     {layer [2:0], class, bend [3:0]}
+``BEND_TABLE``       [24]     ``bank``        bank written
+``BEND_BOUNDARY``    [10:0]   ``boundary``    ``r_T`` of the ring boundary, signed, 1/16 cm
+===================  =======  ==============  ===================================================
+
+A write to ``BEND_TABLE`` or to a ``BEND_BOUNDARY`` register of bank b is
+accepted only when b differs from both ``BEND_CONTROL.bank`` and the bank in
+use. An accepted table write reaches every engine's copy three core cycles
+after it takes effect. A refused write changes nothing and sets ``refused``,
+and the ``BEND_STATUS`` write that clears it clears no other state.
+``BEND_BOUNDARY`` registers and the table have no reset. They start from the
+configured values of specification section 14.6 and keep their contents
+through every reset, so a controller that rewrote them after a ``reset_n``
+finds its own contents, while ``BEND_CONTROL`` has returned to bank 0 with
+the filter on.
 
 4. Spy Capture
 ==============
@@ -659,6 +700,11 @@ first cycle after any reset                       every port is idle and accepts
                                                   ``spi_cs_n`` falls in that cycle
 ``spi_cs_n`` low when the port leaves reset       the transaction is ignored; the next fall of
                                                   ``spi_cs_n`` starts one
+bend table or boundary write and a sample of the  the write is judged against the selected bank and
+bend settings in the same cycle                   the bank in use before the sample; it is refused
+                                                  when either is its bank
+bend table write during a core reset              accepted when the bank rule allows it, and
+                                                  written (specification section 14.7)
 ================================================  ==================================================
 
 7. I/O Timing Budgets

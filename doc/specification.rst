@@ -409,7 +409,7 @@ Word     Content
 33       counts: {overflow [9:0], drop range [7:0], drop eta [7:0],
          drop capacity [7:0], drop list [7:0], records in total [5:0]}
 34       trailer: {8'hE1, incomplete mask [5:0], CRC error mask [5:0],
-         not ready, 11'h000, crc [15:0]}
+         not ready, drop bend [7:0], 3'b000, crc [15:0]}
 35       idle word
 =======  ==================================================================
 
@@ -575,6 +575,7 @@ range      a stub fails a range check (section 5.3)
 eta        a stub's projected z interval misses every engine
 capacity   an engine refuses a stub beyond its 63rd in the slot
 list       a column's bin list is full when the stub is written (6.5)
+bend       an engine takes a stub whose bend window is empty (14.5)
 =========  ================================================================
 
 Stubs of incomplete links are not counted as drops; the incomplete mask
@@ -1304,7 +1305,9 @@ Signal                 Dir    Width  Meaning
 
 The router writes queue entries (section 5.7) for all engines on one bus a
 link. ``stub_data[36*l +: 36]`` is the entry of link l and
-``stub_write[6*e + l]`` writes it into queue l of engine e. The router also
+``stub_write[6*e + l]`` writes it into queue l of engine e, and
+``stub_bend[4*l +: 4]`` is the bend field of the same stub for the queue's
+side store (section 14.4). The router also
 gives, per slot, strobed with ``counts_valid`` at ``c`` = 75:
 ``drop_range``, ``drop_eta``, ``drop_capacity`` (8 bits each, saturating),
 ``incomplete`` and ``crc_error`` (6 bits), and the slot number. For the spy
@@ -1325,6 +1328,7 @@ Signal                      Dir    Width  Meaning
 ``record_rank``             out    5      its rank (below 32)
 ``record``                  out    96     the record (section 4.1)
 ``drop_list``               out    8      cause list drops of the slot, ``c`` = 126
+``drop_bend``               out    8      cause bend drops of the slot, ``c`` = 126
 ==========================  =====  =====  =======================================
 
 The merger accepts a record in every cycle; it has no back pressure.
@@ -1346,7 +1350,8 @@ Entry       Bits
 start (16)  [107] valid, [105:98] slot, [97:92] records in total,
             [91:82] overflow count
 end (17)    [107] valid, [105:98] slot, [47:0] word 33 of section 4,
-            [59:54] incomplete mask, [53:48] CRC error mask
+            [59:54] incomplete mask, [53:48] CRC error mask,
+            [67:60] drop bend (section 14.5)
 ==========  ==========================================================
 
 13. Block RAM
@@ -1410,3 +1415,150 @@ of any of them settles the order. If the device returned the DIA half on DOB,
 the Yosys map of the inferred memories and the two instantiated memories
 would change together. The match history does not depend on the order,
 because it writes its 18-bit word to both halves.
+
+14. Bend Filter
+===============
+
+The bend filter enters each stub only in the q/pT columns that its measured
+bend allows. A stub at radius r in a module of sensor separation s and strip
+pitch p has, to first order, the bend b = s r rho / p strips, with rho of
+section 6.1. With a bend tolerance of t strips the stub is compatible with
+rho from (b - t) p / (s r) to (b + t) p / (s r). Column c covers rho from
+(c - NC/2) delta to (c - NC/2 + 1) delta, and the stub's window is the range
+of columns whose interval meets the compatible one. The filter is on after
+configuration, and switched off it gives the frames of the first release bit
+for bit.
+
+14.1 Window Table
+-----------------
+
+The window is looked up in a table, not computed. Every engine has its own
+copy in one DP16KD, which holds two banks of 256 entries. The entry address is
+{bank, layer [2:0], class, bend [3:0]}, where bend is the raw field of the stub
+word (section 3.2, two's complement) and class is 1 when the stub's ``r_T``
+is at or above the ring boundary of its layer (section 14.2). An entry is 11
+bits wide in both variants, as the following table gives.
+
+=======  ========  ==============================================
+Bits     Field     Meaning
+=======  ========  ==============================================
+[4:0]    lo        first column of the window
+[9:5]    hi        last column of the window
+[10]     empty     the window is empty
+=======  ========  ==============================================
+
+The entry is applied by the following rule, in the RTL and in the model
+alike. The window is empty when ``empty`` is set, when lo > hi or when
+lo >= NC. Otherwise it is the columns lo to min(hi, NC - 1). No table
+content can therefore drop a stub without a count.
+
+The configured contents (the initial values of the block RAM, the same in
+both banks) are derived in section 14.6. The block RAM has no reset, and a
+copy keeps its contents through every reset until the board controller
+writes it.
+
+14.2 Ring Boundaries
+--------------------
+
+Each bank has eight ring boundary registers, one a layer, 11 bits signed in
+the units of ``r_T`` (1/16 cm from T). A stub of layer l is in class 1 when
+``r_T`` >= boundary(l), and in class 0 otherwise, so the PS and 2S rings of
+one disc get their own entries. The boundaries have no reset and hold their
+configured values (section 14.6) until they are written.
+
+14.3 Settings per Slot
+----------------------
+
+The enable, the bank select and the ring boundaries of the selected bank are
+sampled once a slot, by every engine at the same point, and the sampled
+values apply to every stub of the slot. The sample is taken at the end of
+``c`` = 58, so the lookup of the first stub that the slot can take (taken at
+``c`` = 58, looked up at ``c`` = 59) is the first to use it, and the lookup
+of the last stub of the slot before (taken at ``c`` = 120 of that slot,
+which is ``c`` = 57 of this one, looked up at ``c`` = 58) the last to use
+the sample before. The enable travels with the stub from the lookup to the
+window stage. The sample is taken in every slot, valid or not, and is held
+while the core is in reset. It has no reset and starts from the values after
+configuration (enable on, bank 0, configured boundaries).
+
+The bank in use is the bank of the latest sample. A table or boundary write
+names its bank, and it is accepted only when that bank is neither the bank
+selected in ``BEND_CONTROL`` nor the bank in use, so neither bank of a slot
+that is running or starting can change under it. Any other write is refused,
+changes nothing and sets the sticky bit ``refused`` in ``BEND_STATUS``. A
+bank select or enable written in mid-slot takes effect at the next sample.
+
+14.4 Data Path
+--------------
+
+Each engine queue (section 5.7) has a side store of 64 x 4 bits for the
+stub's bend, written with the entry at the same row and read with the same
+row pointer, so the bend leaves the queue in the cycle its entry does. The
+router gives the bend of link l in ``stub_bend[4*l +: 4]`` beside the queue
+entry. The engine looks up its table copy and sends the window with the
+stub's layer and index through its fan-out registers, and each column gates
+its layer-bit writes, its list write and its list-full count with
+lo <= column <= hi. The fill keeps its schedule: the last take of a slot is at
+``c`` = 120 and its last accumulator write at ``c`` = 124. The following
+table gives the cycles of one stub taken at cycle x.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+x      take: queue row and side store read, the head selected
+x + 1  lookup: class from ``r_T`` and the sampled boundary of the
+       layer; table address {bank, layer, class, bend} to the block RAM;
+       sampled enable taken with the stub
+x + 2  window: table word out; empty rule and clip (section 14.1); with
+       the filter off lo = 0, hi = NC - 1, not empty; window registered
+x + 3  columns: bin rows of the line ready; each column compares the
+       window with its own number and gates its touch and list registers;
+       the engine counts a bend drop when the window is empty
+x + 4  accumulator read-modify-write and list count (section 6.3)
+=====  ==============================================================
+
+A stub whose window is empty enters no column. It still takes its engine
+cycle, so capacity drops (section 5.6) do not depend on the table.
+
+14.5 Drop Cause Bend
+--------------------
+
+A stub with an empty window is counted under cause bend, once in each engine
+that takes it, as capacity is. Each engine gives ``drop_bend`` (8 bits,
+saturating) for the slot at ``c`` = 126 with ``drop_list``. The merger adds
+the engines' counts, saturating at 255, and writes the sum into bits [67:60]
+of the end entry (section 12.5). It is sent in bits [26:19] of the trailer
+word (section 4), which the CRC covers, and added to the counter
+``DROP_BEND``. With the filter off the count is zero and the trailer is that
+of the first release.
+
+14.6 Configured Contents
+------------------------
+
+The derivation of the configured table and boundaries, with every assumed
+detector figure marked, is given in this section.
+
+14.7 Resets and Writes
+----------------------
+
+The table's write path (address, data and write enable, from the register
+file to every copy) belongs to the register domain's reset and not to the
+core's, so a write during a core reset lands and a write in the first cycle
+after either reset is accepted. Writes land in the block RAM three core
+cycles after the SPI write takes effect. A write that the bank rule accepts
+cannot meet a lookup of the same bank, because the bank in use can only
+become the selected one at a sample.
+
+=====================================================  ==============================================
+Case                                                   Outcome
+=====================================================  ==============================================
+table or boundary write into the selected bank         refused, ``refused`` set, nothing written
+table or boundary write into the bank in use           refused, ``refused`` set, nothing written
+write into the free bank while the core is in reset    accepted and written
+write in the first cycle after a core or register      accepted and written when the bank rule allows
+domain reset                                           it
+bank select or enable changed in mid-slot              applied from the next sample (end of ``c`` = 58)
+bank select written just after a write into the        the write has landed: two SPI writes are at
+bank it now selects                                    least 48 SPI clocks (336 core cycles at 10 MHz)
+                                                       apart, and a write lands in three core cycles
+=====================================================  ==============================================
