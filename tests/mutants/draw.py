@@ -511,7 +511,18 @@ def neighbour(lines, codes, number, step):
     return ""
 
 
-def candidates(commit, group, rng):
+def changed_lines(since, commit, path):
+    """Line indices of path at commit that are new or changed since the older commit."""
+    changed = set()
+    for line in git("diff", "--unified=0", since, commit, "--", path).split("\n"):
+        hunk = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+        if hunk:
+            first, count = int(hunk.group(1)), int(hunk.group(2) or "1")
+            changed.update(range(first - 1, first - 1 + count))
+    return changed
+
+
+def candidates(commit, group, rng, since=None):
     """(path, line index, lines, codes, sites) for every line of the group with a site."""
     found = []
     paths = files_at(commit, DESIGN_FILES) if group == "design" else SETTINGS_FILES
@@ -527,7 +538,10 @@ def candidates(commit, group, rng):
             codes = [re.sub(r"#.*", "", line) for line in lines]
         else:
             codes = code_lines(text)
+        pool = changed_lines(since, commit, path) if since else None
         for number, line in enumerate(lines):
+            if pool is not None and number not in pool:
+                continue
             if group == "design":
                 if number in pll:
                     continue
@@ -560,11 +574,11 @@ def fragment(line, start, end, new):
     return line[left:right].strip(), (line[left:start] + new + line[end:right]).strip()
 
 
-def draw(seed, commit, counts, taken):
+def draw(seed, commit, counts, taken, since=None):
     rng = random.Random(seed)
     rows = []
     for group, count in counts:
-        pool = [item for item in candidates(commit, group, random.Random(seed))
+        pool = [item for item in candidates(commit, group, random.Random(seed), since)
                 if (item[0], item[2][item[1]].strip()) not in taken]
         for _ in range(count):
             path, number, lines, codes, sites = pool.pop(rng.randrange(len(pool)))
@@ -610,6 +624,7 @@ def main():
     parser.add_argument("--seed", type=int, help="seed of a new draw")
     parser.add_argument("--counts", default="design=3,settings=1", help="rows of the new draw per group")
     parser.add_argument("--commit", default="HEAD", help="sources of the new draw")
+    parser.add_argument("--since", help="draw only from lines changed after this commit")
     parser.add_argument("--verify", action="store_true", help="redraw every recorded draw and compare")
     arguments = parser.parse_args()
 
@@ -622,7 +637,8 @@ def main():
         for record in table["draws"]:
             taken = {(row["file"], row["text"]) for row in table["faults"] if row["draw"] < record["draw"]}
             rows = [{key: value for key, value in row.items() if key not in EDITABLE}
-                    for row in draw(record["seed"], record["commit"], parse_counts(record["counts"]), taken)]
+                    for row in draw(record["seed"], record["commit"], parse_counts(record["counts"]), taken,
+                                    record.get("since"))]
             recorded = [{key: row[key] for key in rows[0]} for row in table["faults"]
                         if row["draw"] == record["draw"]]
             if rows != recorded:
@@ -640,8 +656,12 @@ def main():
     commit = git("rev-parse", "--short=7", arguments.commit).strip()
     number = len(table["draws"]) + 1
     taken = {(row["file"], row["text"]) for row in table["faults"]}
-    rows = draw(arguments.seed, commit, parse_counts(arguments.counts), taken)
-    table["draws"].append({"draw": number, "seed": arguments.seed, "commit": commit, "counts": arguments.counts})
+    since = git("rev-parse", "--short=7", arguments.since).strip() if arguments.since else None
+    rows = draw(arguments.seed, commit, parse_counts(arguments.counts), taken, since)
+    record = {"draw": number, "seed": arguments.seed, "commit": commit, "counts": arguments.counts}
+    if since:
+        record["since"] = since
+    table["draws"].append(record)
     for row in rows:
         identifier = len(table["faults"]) + 1
         table["faults"].append({"id": identifier, "draw": number, "commit": commit, **row,
