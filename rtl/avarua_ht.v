@@ -245,6 +245,13 @@ module avarua_ht #(
     wire          sram_read_valid;
     wire [35:0]   sram_read_data;
 
+    wire          bend_enable;
+    wire          bend_bank;
+    wire [87:0]   bend_boundaries;
+    wire          bend_table_write;
+    wire [8:0]    bend_table_address;
+    wire [10:0]   bend_table_data;
+
     register_file #(
         .VARIANT (VARIANT)
     ) u_registers (
@@ -265,6 +272,13 @@ module avarua_ht #(
         .soft_reset_link     (soft_reset_link),
         .spy_enable          (spy_enable),
         .spy_freeze          (spy_freeze),
+        .core_phase_next     (core_phase_next[5:0]),
+        .bend_enable         (bend_enable),
+        .bend_bank           (bend_bank),
+        .bend_boundaries     (bend_boundaries),
+        .bend_table_write    (bend_table_write),
+        .bend_table_address  (bend_table_address),
+        .bend_table_data     (bend_table_data),
         .link_up             (link_up),
         .link_trained        (link_trained),
         .link_aligned        (link_aligned),
@@ -494,6 +508,7 @@ module avarua_ht #(
     wire [5*NE-1:0]  record_rank;
     wire [96*NE-1:0] record;
     wire [8*NE-1:0]  drop_list;
+    wire [8*NE-1:0]  drop_bend = {8*NE{1'b0}};
     wire [NE-1:0]    queue_overrun;
     wire [NE-1:0]    readout_late;
 
@@ -582,6 +597,7 @@ module avarua_ht #(
         .record_rank         (record_rank),
         .record              (record),
         .drop_list           (drop_list),
+        .drop_bend           (drop_bend),
         .counts_valid        (counts_valid),
         .counts_slot         (counts_slot),
         .drop_range          (drop_range),

@@ -20,6 +20,7 @@ module candidate_merger #(
     input  wire [5*((VARIANT != 0) ? 4 : 6)-1:0]   record_rank,
     input  wire [96*((VARIANT != 0) ? 4 : 6)-1:0]  record,
     input  wire [8*((VARIANT != 0) ? 4 : 6)-1:0]   drop_list,
+    input  wire [8*((VARIANT != 0) ? 4 : 6)-1:0]   drop_bend,
 
     input  wire                                    counts_valid,
     input  wire [7:0]                              counts_slot,
@@ -147,19 +148,27 @@ module candidate_merger #(
     // -------------------------------------------------------------------------
 
     reg [10:0] list_sum;
+    reg [10:0] bend_sum;
     reg [7:0]  list_drops;
+    reg [7:0]  bend_drops;
 
     always @(*) begin
         list_sum = 11'd0;
-        for (engine = 0; engine < NE; engine = engine + 1)
+        bend_sum = 11'd0;
+        for (engine = 0; engine < NE; engine = engine + 1) begin
             list_sum = list_sum + {3'b000, drop_list[8*engine +: 8]};
+            bend_sum = bend_sum + {3'b000, drop_bend[8*engine +: 8]};
+        end
     end
 
     always @(posedge core_clk) begin
-        if (core_reset)
+        if (core_reset) begin
             list_drops <= 8'd0;
-        else if (core_phase == LIST_PHASE)
+            bend_drops <= 8'd0;
+        end else if (core_phase == LIST_PHASE) begin
             list_drops <= (list_sum > 11'd255) ? 8'hFF : list_sum[7:0];
+            bend_drops <= (bend_sum > 11'd255) ? 8'hFF : bend_sum[7:0];
+        end
     end
 
     // Router counts, one bank per slot parity, because slot N + 1 reports
@@ -195,7 +204,8 @@ module candidate_merger #(
     wire [47:0] counts_word = {overflow_count, router_counts[35:12], list_drops, records_total};
 
     wire [107:0] start_entry = {1'b1, 1'b0, frame_slot, records_total, overflow_count, 82'd0};
-    wire [107:0] end_entry   = {counts_found, 1'b0, frame_slot, 38'd0, router_counts[11:0], counts_word};
+    wire [107:0] end_entry   = {counts_found, 1'b0, frame_slot, 30'd0, bend_drops, router_counts[11:0],
+                                counts_word};
 
     reg         end_pending;
     reg [107:0] end_hold;

@@ -69,6 +69,7 @@ module link_transmitter #(
     reg [47:0] lane_word;
     reg        end_usable;
     reg [11:0] end_masks;
+    reg [7:0]  end_bend;
     reg [15:0] crc;
     reg [15:0] trailer_crc;
 
@@ -90,7 +91,7 @@ module link_transmitter #(
                                SYNC, header_info[7:4],   SYNC, header_info[3:0]};
 
     wire [31:0] trailer_upper = frame_ready
-                              ? {TRAILER_TAG, end_masks, ~end_usable, 11'h000}
+                              ? {TRAILER_TAG, end_masks, ~end_usable, end_bend, 3'b000}
                               : {TRAILER_TAG, 6'h3F, 6'h00, 1'b1, 11'h000};
 
     // -------------------------------------------------------------------------
@@ -255,6 +256,7 @@ module link_transmitter #(
             lane_word    <= IDLE_WORD;
             end_usable   <= 1'b0;
             end_masks    <= 12'd0;
+            end_bend     <= 8'd0;
         end else if (frame_start) begin
             frame_live   <= ~tx_hold;
             word_index   <= 6'd0;
@@ -270,6 +272,7 @@ module link_transmitter #(
             if (next_counts) begin
                 end_usable <= entry_match;
                 end_masks  <= frame_data[59:48];
+                end_bend   <= frame_data[67:60];
             end
 
             if (!frame_live || tx_hold)

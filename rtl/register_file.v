@@ -27,6 +27,14 @@ module register_file #(
     output wire                                  spy_enable,
     output wire                                  spy_freeze,
 
+    input  wire [5:0]                            core_phase_next,
+    output wire                                  bend_enable,
+    output wire                                  bend_bank,
+    output wire [87:0]                           bend_boundaries,
+    output reg                                   bend_table_write,
+    output reg  [8:0]                            bend_table_address,
+    output reg  [10:0]                           bend_table_data,
+
     input  wire [5:0]                            link_up,
     input  wire [5:0]                            link_trained,
     input  wire [5:0]                            link_aligned,
@@ -82,9 +90,13 @@ module register_file #(
     localparam integer ADDRESS_SRAM_ADDRESS   = 'h0A;
     localparam integer ADDRESS_SRAM_DATA_LOW  = 'h0B;
     localparam integer ADDRESS_SRAM_DATA_HIGH = 'h0C;
+    localparam integer ADDRESS_BEND_CONTROL   = 'h0D;
+    localparam integer ADDRESS_BEND_STATUS    = 'h0E;
+    localparam integer ADDRESS_BEND_TABLE     = 'h0F;
+    localparam integer ADDRESS_BEND_BOUNDARY  = 'h60;
     localparam integer ADDRESS_LINKS          = 'h20;
 
-    localparam [31:0] ID_VALUE = {16'h4854, 8'h03, 8'd0 + VARIANT[7:0]};
+    localparam [31:0] ID_VALUE = {16'h4854, 8'h04, 8'd0 + VARIANT[7:0]};
 
     localparam integer TOTALS     = 12;
     localparam integer LINK_STEPS = 18;
@@ -214,6 +226,81 @@ module register_file #(
     assign tap_value           = tap_setting;
     assign spy_enable          = spy_enable_value;
     assign spy_freeze          = spy_freeze_value;
+
+    // =========================================================================
+    // Bend filter
+    // =========================================================================
+
+    localparam BOUNDARY_FILE = (VARIANT != 0) ? "rtl/bend_boundary_b.hex" : "rtl/bend_boundary_a.hex";
+    localparam [5:0] SAMPLE_PHASE = 6'd58;
+
+    reg        bend_enable_value;
+    reg        bend_bank_value;
+    reg        bend_refused;
+    reg        bank_in_use;
+    reg        sample_cycle;
+    (* ram_style = "registers" *)
+    reg [10:0] boundary [0:15];
+
+    // Boundaries keep their configured values through every reset
+    initial begin
+        $readmemh(BOUNDARY_FILE, boundary, 0, 7);
+        $readmemh(BOUNDARY_FILE, boundary, 8, 15);
+        bank_in_use  = 1'b0;
+        sample_cycle = 1'b0;
+    end
+
+    // A write is accepted only into the bank that is neither selected nor in
+    // use, so no table changes under a slot that reads it.
+    wire bend_table_request    = register_write && selects(bus_register, ADDRESS_BEND_TABLE);
+    wire bend_boundary_request = register_write && bus_register[6:4] == ADDRESS_BEND_BOUNDARY[6:4];
+    wire request_bank          = bend_table_request ? bus_write_data[24] : bus_register[3];
+    wire bank_free             = request_bank != bend_bank_value && request_bank != bank_in_use;
+    wire bend_request          = bend_table_request || bend_boundary_request;
+
+    // The engines sample at the end of the same cycle
+    always @(posedge clk) begin
+        sample_cycle <= core_phase_next == SAMPLE_PHASE;
+        if (sample_cycle)
+            bank_in_use <= bend_bank_value;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bend_enable_value <= 1'b1;
+            bend_bank_value   <= 1'b0;
+            bend_refused      <= 1'b0;
+            bend_table_write  <= 1'b0;
+        end else begin
+            bend_table_write <= bend_table_request && bank_free;
+
+            if (register_write && selects(bus_register, ADDRESS_BEND_CONTROL)) begin
+                bend_enable_value <= bus_write_data[0];
+                bend_bank_value   <= bus_write_data[1];
+            end
+
+            if (clear_all || (register_write && selects(bus_register, ADDRESS_BEND_STATUS)))
+                bend_refused <= 1'b0;
+            else if (bend_request && !bank_free)
+                bend_refused <= 1'b1;
+        end
+
+        bend_table_address <= {bus_write_data[24], bus_write_data[23:16]};
+        bend_table_data    <= bus_write_data[10:0];
+
+        if (bend_boundary_request && bank_free)
+            boundary[{bus_register[3], bus_register[2:0]}] <= bus_write_data[10:0];
+    end
+
+    genvar layer;
+    generate
+        for (layer = 0; layer < 8; layer = layer + 1) begin : g_boundary
+            assign bend_boundaries[11*layer +: 11] = boundary[{bend_bank_value, layer[2:0]}];
+        end
+    endgenerate
+
+    assign bend_enable = bend_enable_value;
+    assign bend_bank   = bend_bank_value;
 
     // =========================================================================
     // SRAM read window
@@ -616,6 +703,11 @@ module register_file #(
         read_table[32*ADDRESS_SRAM_ADDRESS   +: 32] = {auto_increment, 12'd0, sram_read_address};
         read_table[32*ADDRESS_SRAM_DATA_LOW  +: 32] = sram_data_status[31:0];
         read_table[32*ADDRESS_SRAM_DATA_HIGH +: 32] = {sram_valid_status, 27'd0, sram_data_status[35:32]};
+        read_table[32*ADDRESS_BEND_CONTROL   +: 32] = {30'd0, bend_bank_value, bend_enable_value};
+        read_table[32*ADDRESS_BEND_STATUS    +: 32] = {23'd0, bank_in_use, 7'd0, bend_refused};
+
+        for (entry = 0; entry < 16; entry = entry + 1)
+            read_table[32*(ADDRESS_BEND_BOUNDARY + entry) +: 32] = {21'd0, boundary[entry]};
 
         for (entry = 0; entry < 6; entry = entry + 1) begin
             read_table[32*(ADDRESS_LINKS + 8*entry)     +: 32] = {15'd0, tap_manual_setting[entry], 9'd0,
