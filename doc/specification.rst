@@ -1535,8 +1535,88 @@ of the first release.
 14.6 Configured Contents
 ------------------------
 
-The derivation of the configured table and boundaries, with every assumed
-detector figure marked, is given in this section.
+The configured table and boundaries are derived from the detector figures
+below. Every figure in the table is assumed, not measured, and is to be
+replaced by the figures of the detector before the filter is used on real
+data. The barrel layers have one module class each. The discs of B (layers
+6 and 7) span 23 to 108 cm with PS rings inside the ring boundary and 2S
+rings from it outwards, and their separation is the one seen by a track from
+the beam line, taken as one value for the whole class.
+
+=======  =====  =======  =================  ========  ========  ==========
+Layer    Class  Modules  Radius (cm)        s (mm)    p (um)    t (strips)
+=======  =====  =======  =================  ========  ========  ==========
+0        0      PS       22 to 24           1.6       100       1.0
+1        0      PS       35 to 37           1.6       100       1.0
+2        0      PS       50 to 52           1.6       100       1.0
+3        0      2S       68 to 70           1.8       90        1.0
+4        0      2S       88 to 90           1.8       90        1.0
+5        0      2S       107 to 109         1.8       90        1.0
+6 (B)    0      PS       23 to 62           1.6       100       1.0
+6 (B)    1      2S       62 to 108          2.0       90        1.0
+7 (B)    0      PS       23 to 68           1.6       100       1.0
+7 (B)    1      2S       68 to 108          2.0       90        1.0
+=======  =====  =======  =================  ========  ========  ==========
+
+For every layer, class and bend b from -8 to 7 the compatible rho range is
+the union over the class's radius range of the interval of section 14, which
+runs from the smaller to the larger of (b - t) p / (s r) and (b + t) p / (s r)
+taken at both ends of the range. The window is the range of columns whose rho
+interval meets it (closed intervals, delta of section 6.1), and the entry is
+written with ``empty`` set and lo = hi = 0 when no column meets it. The
+derivation uses exact fractions, so no entry depends on rounding.
+
+Track stubs of the stimulus have the bend round(s r rho / p + e), with e
+uniform from -0.4 to +0.4 strips, clipped to -8 to 7. The bend then differs
+from s r rho / p by at most 0.9 strips, which is less than t, so the rho of
+the track lies in the compatible range and its own column in the window for
+every rho from -rho_max to rho_max. The largest value of s r rho_max / p is 4.6 (disc
+2S at 108 cm), so no track stub reaches the clipped bends. A stub placed
+outside the radius range of its class gets the bend of the nearest radius of
+the range. The table generator checks the own column on a grid of radius, rho
+and e for both variants and writes no file when a check fails.
+
+The ring boundaries are given in the following table. A layer without a second
+class gets 0x3FF (1023), above every ``r_T`` that passes the range check
+(800 at most), and its class 1 entries repeat its class 0 entries, so a
+boundary written lower still gives the same windows. Layers 6 and 7 of A carry
+no stubs (the range check drops them), and their entries are the full window.
+
+=========  ===============  ==============  ==============
+Layer      Boundary (cm)    ``r_T``         Register
+=========  ===============  ==============  ==============
+0 to 5     none             1023            0x3FF
+6 (B)      62               64              0x040
+7 (B)      68               160             0x0A0
+=========  ===============  ==============  ==============
+
+The resulting windows are summarised in the following table. Bends outside the
+listed range have an empty window, and the last column gives the share of
+all {bend, column} pairs that are in a window, which is the share of column
+entries that a stub of uniform bend keeps.
+
+=========  =====  ==========  ============  ============  =======  =======
+Layer      Class  Bends       Bend 0, A     Bend 0, B     Kept, A  Kept, B
+=========  =====  ==========  ============  ============  =======  =======
+0          0      -1 to 1     0 to 15       0 to 23       13 %     13 %
+1          0      -2 to 2     0 to 15       0 to 23       14 %     14 %
+2          0      -2 to 2     2 to 13       4 to 19       14 %     14 %
+3          0      -3 to 3     4 to 11       7 to 16       16 %     15 %
+4          0      -4 to 4     5 to 10       8 to 15       16 %     15 %
+5          0      -5 to 5     6 to 9        9 to 14       16 %     15 %
+6 (B)      0      -2 to 2                   0 to 23                16 %
+6 (B)      1      -5 to 5                   7 to 16                21 %
+7 (B)      0      -3 to 3                   0 to 23                17 %
+7 (B)      1      -5 to 5                   7 to 16                20 %
+=========  =====  ==========  ============  ============  =======  =======
+
+A stub of uniform bend therefore has an empty window in 5 of the 16 bend
+values in the outer barrel layer and in 13 of 16 in the inner one. The files
+``bend_table_a.hex`` and ``bend_table_b.hex`` (one comment line, then 256
+entries of three hex digits by address {layer, class, bend}) and
+``bend_boundary_a.hex`` and ``bend_boundary_b.hex`` (one comment line, then
+eight 11-bit boundaries, layer 0 first) are written by the table generator of
+the reference model and give the initial contents of both banks.
 
 14.7 Resets and Writes
 ----------------------
