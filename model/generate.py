@@ -4,11 +4,12 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import math
 import random
 import sys
 
-from avarua import formats, geometry, tracks
+from avarua import bend, formats, geometry, tracks
 from avarua.exchange import write_stimulus
 from avarua.geometry import ModelError, ROW_WIDTH, T_CM, Z_UNIT
 from avarua.model import Case, expect_case
@@ -49,6 +50,11 @@ class Builder:
     def __init__(self, variant, seed, warmup, first_slot=0):
         self.v = geometry.variant(variant)
         self.rng = random.Random(seed)
+        # Bends come from their own generator, so every other field of the
+        # stimulus is the one that the release 1.4 generator wrote.
+        self.bend_rng = random.Random("bend %d" % seed)
+        self.configured = bend.Sample(1, 0, tuple(bend.configured_boundaries(self.v)),
+                                      tuple(bend.configured_table(self.v)))
         self.first_slot = first_slot
         self.warmup = warmup
         self.threshold = 5
@@ -56,6 +62,8 @@ class Builder:
         self.link_enable = (1 << LINKS) - 1
         self.plans = [SlotPlan() for _ in range(warmup)]
         self.comments = []
+        self.bend_enable = 1
+        self.register_writes = []
 
     def slot(self):
         plan = SlotPlan()
@@ -87,7 +95,8 @@ class Builder:
                     threshold=self.threshold, engine_enable=self.engine_enable,
                     link_enable=self.link_enable, warmup=self.warmup, words=words,
                     control=control, events=[plan.event for plan in self.plans],
-                    comments=self.comments)
+                    comments=self.comments, bend_enable=self.bend_enable,
+                    register_writes=list(self.register_writes))
 
     # ------------------------------------------------------------------------
     # Stimulus pieces
@@ -117,10 +126,37 @@ class Builder:
     def layers(self):
         return range(self.v.layers)
 
+    # ------------------------------------------------------------------------
+    # Bends
+    # ------------------------------------------------------------------------
+
+    def spread(self):
+        return self.bend_rng.uniform(-bend.BEND_SPREAD, bend.BEND_SPREAD)
+
+    def noise_bend(self, stub):
+        return dataclasses.replace(stub, bend=self.bend_rng.randint(bend.BEND_MIN, bend.BEND_MAX))
+
+    def check_bend(self, stub, rho):
+        """A track stub must keep its own column with the configured table."""
+        column = bend.own_column(self.v, rho)
+        window = bend.stub_window(self.v, self.configured, stub.r, stub.layer, stub.bend)
+        if window is None or not window[0] <= column <= window[1]:
+            raise ModelError("track stub r=%d layer %d bend %d misses its column %d (window %s)"
+                             % (stub.r, stub.layer, stub.bend, column, window))
+        return stub
+
+    def stub_at(self, track, r_cm, layer):
+        return self.check_bend(tracks.stub_at(track, r_cm, layer, self.spread()), track.rho)
+
+    # ------------------------------------------------------------------------
+    # Tracks and noise
+    # ------------------------------------------------------------------------
+
     def place_track(self, plan, track, link_of_layer=None, layers=None):
         """One stub per crossed layer, on link = layer mod 6 by default."""
         indices = []
-        for layer, stub in tracks.track_stubs(track, layers or self.layers()):
+        for layer, stub in tracks.track_stubs(track, layers or self.layers(), self.spread):
+            self.check_bend(stub, track.rho)
             link = layer % LINKS if link_of_layer is None else link_of_layer(layer)
             index = plan.add(link, stub)
             if index is not None:
@@ -137,7 +173,7 @@ class Builder:
         r_cm = rng.uniform(tracks.R_LOW_CM, tracks.R_HIGH_CM)
         z_cm = rng.uniform(*self.z_t_range()) * r_cm / T_CM
         phi = rng.uniform(-30, 30) * ROW_WIDTH
-        return tracks.quantize(r_cm, phi, z_cm, rng.randrange(self.v.layers))
+        return self.noise_bend(tracks.quantize(r_cm, phi, z_cm, rng.randrange(self.v.layers)))
 
     def noise(self, plan, per_link, wide=False, links=range(LINKS)):
         for link in links:
@@ -209,8 +245,8 @@ def case_radius_limits(b, slots):
             for charge in (1, -1):
                 track = b.random_track(rho=charge * geometry.RHO_MAX, z_t=b.rng.uniform(-40, 40))
                 b.place_track(plan, track)
-                plan.add(0, tracks.stub_at(track, 23.0, 0))
-                plan.add(5, tracks.stub_at(track, 108.0, 5))
+                plan.add(0, b.stub_at(track, 23.0, 0))
+                plan.add(5, b.stub_at(track, 108.0, 5))
         elif kind == 1:
             edges = [(-560, -16384), (800, 16383), (-560, 16383), (800, -16384)]
             for link, (r_t, phi) in enumerate(edges):
@@ -279,7 +315,8 @@ def case_full_zordered(b, slots):
             for position in range(formats.MAX_STUBS):
                 z_t = low + (high - low) * (position + b.rng.uniform(0.2, 0.8)) / formats.MAX_STUBS
                 phi = b.rng.uniform(-30, 30) * ROW_WIDTH
-                plan.add(layer, tracks.quantize(r_cm, phi, z_t * r_cm / T_CM, layer))
+                plan.add(layer, b.noise_bend(tracks.quantize(r_cm, phi, z_t * r_cm / T_CM,
+                                                             layer)))
     full = full_check(b)
 
     def check(expectation):
@@ -314,8 +351,9 @@ def case_engine_overload(b, slots):
                 else:
                     r_cm = b.rng.uniform(60.0, tracks.R_HIGH_CM)
                     z_t = centre + b.rng.uniform(-4.0, 4.0)
-                    stub = tracks.quantize(r_cm, b.rng.uniform(-30, 30) * ROW_WIDTH,
-                                           z_t * r_cm / T_CM, b.rng.randrange(b.v.layers))
+                    stub = b.noise_bend(tracks.quantize(r_cm, b.rng.uniform(-30, 30) * ROW_WIDTH,
+                                                        z_t * r_cm / T_CM,
+                                                        b.rng.randrange(b.v.layers)))
                 plan.add(link, stub)
         targets.append((b.next_index - 1, engine))
 
@@ -367,12 +405,13 @@ def case_full_list(b, slots):
         if number % 2 == 0:
             phi = b.rng.uniform(-20, 20) * ROW_WIDTH
             for count in range(20):
-                plan.add(count % LINKS, tracks.quantize(T_CM, phi, z_cm, count % b.v.layers))
+                stub = tracks.quantize(T_CM, phi, z_cm, count % b.v.layers, 0.0, b.spread())
+                plan.add(count % LINKS, b.check_bend(stub, 0.0))
         else:
             track = b.random_track(z_t=z_cm, z0=0.0, rho=0.3 * geometry.RHO_MAX)
             for count in range(17):
                 layer = count % b.v.layers
-                plan.add(count % LINKS, tracks.stub_at(track, 69.0, layer))
+                plan.add(count % LINKS, b.stub_at(track, 69.0, layer))
 
     def check(expectation):
         for index in data_indices(b):
@@ -402,10 +441,10 @@ def case_full_record(b, slots):
         b.place_track(plan, track)
         for layer in range(LINKS, v.layers):
             r_cm = 60.0 + 15.0 * (layer - LINKS)
-            plan.add(layer - LINKS, tracks.stub_at(track, r_cm, layer))
+            plan.add(layer - LINKS, b.stub_at(track, r_cm, layer))
         for link in range(LINKS):
             while plan.room(link):
-                plan.add(link, tracks.stub_at(track, tracks.LAYER_RADII_CM[link] + 0.5, link))
+                plan.add(link, b.stub_at(track, tracks.LAYER_RADII_CM[link] + 0.5, link))
 
     def check(expectation):
         for index in data_indices(b):
@@ -1034,17 +1073,22 @@ def main():
     parser.add_argument("--threshold", type=int, default=None)
     parser.add_argument("--engine-enable", type=lambda text: int(text, 16), default=None)
     parser.add_argument("--link-enable", type=lambda text: int(text, 16), default=None)
+    parser.add_argument("--bend-enable", type=int, choices=(0, 1), default=None,
+                        help="BEND_CONTROL.enable written before the warm-up (default 1)")
     args = parser.parse_args()
 
     try:
         case, _ = generate(args.case, args.variant, args.seed, args.slots, args.warmup)
-        if (args.threshold, args.engine_enable, args.link_enable) != (None, None, None):
+        overrides = (args.threshold, args.engine_enable, args.link_enable, args.bend_enable)
+        if overrides != (None, None, None, None):
             if args.threshold is not None:
                 case.threshold = args.threshold
             if args.engine_enable is not None:
                 case.engine_enable = args.engine_enable
             if args.link_enable is not None:
                 case.link_enable = args.link_enable
+            if args.bend_enable is not None:
+                case.bend_enable = args.bend_enable
             case.comments.append("# register settings overridden on the command line")
             expect_case(case)
     except (CaseError, ModelError) as error:

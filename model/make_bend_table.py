@@ -28,7 +28,7 @@ def coverage_misses(v, table, boundaries):
                 for rho_step in range(-200, 201):
                     rho = geometry.RHO_MAX * rho_step / 200
                     for spread in (-bend.BEND_SPREAD, 0.0, bend.BEND_SPREAD):
-                        value = bend.track_bend(v, layer, r_t, r_cm, rho, spread)
+                        value = bend.track_bend(layer, r_t, r_cm, rho, spread)
                         entry = table[bend.table_address(layer, klass, value)]
                         window = bend.decode_entry(v, entry)
                         column = bend.own_column(v, rho)

@@ -25,20 +25,20 @@ def release_outcome(cycle):
     return FLAG_EXACT if cycle <= HEADER_LOAD_CYCLE else FLAG_NO_FRAME
 
 STAT_NAMES = ("two_engine_stubs", "second_writes", "row_zero_wraps", "full_lists",
-              "trunc_records", "full_records", "refused_reads", "dropped_entries")
+              "trunc_records", "full_records", "refused_reads", "dropped_entries", "bend_drops")
 
 
 def summary_text(case, expectation, seconds):
     lines = ["avarua-ht model expectation", ""]
     lines += case.comments
     lines.append("variant %s, %d slots from slot number %d, warm-up %d, threshold %d, "
-                 "engines %x, links %x" % (case.variant, case.slots, case.first_slot,
-                                            case.warmup, case.threshold, case.engine_enable,
-                                            case.link_enable))
+                 "engines %x, links %x, bend filter %s"
+                 % (case.variant, case.slots, case.first_slot, case.warmup, case.threshold,
+                    case.engine_enable, case.link_enable, "on" if case.bend_enable else "off"))
     lines += ["event: " + note for note in expectation.notes]
     lines.append("")
 
-    heading = ("index  slot  flag  mask  cand  rec  ovf  range  eta  cap  list  "
+    heading = ("index  slot  flag  mask  cand  rec  ovf  range  eta  cap  list  bend  "
                "incomplete  crc  engine stubs")
     lines += [heading, "-" * len(heading)]
     totals = {name: 0 for name in STAT_NAMES}
@@ -54,9 +54,9 @@ def summary_text(case, expectation, seconds):
         candidates += summary.candidates
         for name in STAT_NAMES:
             totals[name] += summary.stats[name]
-        lines.append(prefix + "  %4d  %3d  %3d  %5d  %3d  %3d  %4d  %10s  %3s  %s" % (
+        lines.append(prefix + "  %4d  %3d  %3d  %5d  %3d  %3d  %4d  %4d  %10s  %3s  %s" % (
             summary.candidates, summary.records, summary.overflow, summary.drop_range,
-            summary.drop_eta, summary.drop_capacity, summary.drop_list,
+            summary.drop_eta, summary.drop_capacity, summary.drop_list, summary.drop_bend,
             "%02x" % summary.incomplete, "%02x" % summary.crc_error,
             " ".join("%2d" % count for count in summary.engine_stubs)))
 
@@ -71,9 +71,27 @@ def summary_text(case, expectation, seconds):
                 rank, record.engine, record.column, record.row, record.layer_map,
                 record.count, record.trunc, " ".join("%3d" % i for i in record.indices)))
 
+    lines += ["", "bend filter samples (index: enable bank boundaries)"]
+    previous = None
+    for index, sample in enumerate(expectation.bend_result.samples):
+        settings = (sample.enable, sample.bank, sample.boundaries)
+        if settings != previous:
+            lines.append("  %5d: %d %d %s" % (index, sample.enable, sample.bank,
+                                              " ".join("%03x" % value for value in sample.boundaries)))
+        previous = settings
+
     lines += ["", "totals over processed slots", "candidates         %d" % candidates]
     lines += ["%-18s %d" % (name.replace("_", " "), totals[name]) for name in STAT_NAMES]
     lines.append("model run time     %.2f s" % seconds)
+    return "\n".join(lines) + "\n"
+
+
+def bend_text(outcome):
+    lines = ["# register writes: slot index, cycle, address, data, outcome",
+             "# bend_status: BEND_STATUS read after the case ({in_use, 7'b0, refused})"]
+    lines += ["write %d %d %04x %08x %s" % (write.index, write.cycle, write.address, write.data,
+                                           result) for write, result in outcome.results]
+    lines.append("bend_status %08x" % outcome.status)
     return "\n".join(lines) + "\n"
 
 
@@ -102,6 +120,9 @@ def main():
         handle.writelines("%d %d\n" % (cycle, release_outcome(cycle)) for cycle in range(TX_CYCLES))
     with open(os.path.join(folder, "expect_summary.txt"), "w") as handle:
         handle.write(summary_text(case, expectation, seconds))
+
+    with open(os.path.join(folder, "expect_bend.txt"), "w") as handle:
+        handle.write(bend_text(expectation.bend_result))
 
     # Spy events and counter increments
     write_expectations(folder, case, expectation, expect_flags(case)[2])

@@ -158,16 +158,165 @@ def own_column(v, rho):
 # Stimulus bends
 # ----------------------------------------------------------------------------
 
-def class_of_stub(v, layer, r_t):
-    return stub_class(r_t, configured_boundaries(v)[layer])
+def module_of_stub(layer, r_t):
+    """Figures of the class that a stub of a detector layer falls in."""
+    if layer < len(BARREL):
+        return BARREL[layer]
+    edge = DISC_BOUNDARY_CM[layer - len(BARREL)]
+    if r_t >= boundary_r_t(edge):
+        return _class(edge, "108.0", *DISC_2S)
+    return _class("23.0", edge, *DISC_PS)
 
 
-def track_bend(v, layer, r_t, r_cm, rho, spread):
+def track_bend(layer, r_t, r_cm, rho, spread=0.0):
     """Bend of a track stub, the radius held inside its class range."""
-    classes = layer_classes(v, layer)
-    module = classes[class_of_stub(v, layer, r_t)] or classes[0]
-    if module is None:
-        raise ModelError("layer %d has no modules in variant %s" % (layer, v.name))
+    module = module_of_stub(layer, r_t)
     radius = min(max(r_cm, float(module.r_low)), float(module.r_high))
     value = float(module.separation) * radius * rho / float(module.pitch) + spread
     return max(BEND_MIN, min(BEND_MAX, round(value)))
+
+
+# ----------------------------------------------------------------------------
+# Registers and the sample of each slot
+# ----------------------------------------------------------------------------
+
+ADDRESS_CONTROL   = 0x0D
+ADDRESS_STATUS    = 0x0E
+ADDRESS_TABLE     = 0x0F
+ADDRESS_BOUNDARY  = 0x60
+SLOT_CYCLES       = 63
+SAMPLE_CYCLE      = 58
+TABLE_WRITE_DELAY = 3
+WRITE_SPACING     = 400
+
+
+@dataclass(frozen=True)
+class Sample:
+    enable: int
+    bank: int
+    boundaries: tuple      # eight 11-bit register values
+    table: tuple           # 256 entries of the sampled bank
+
+
+@dataclass(frozen=True)
+class RegisterWrite:
+    index: int             # case slot index
+    cycle: int             # core cycle of that slot, 0 to 62
+    address: int
+    data: int
+
+    @property
+    def time(self):
+        return self.index * SLOT_CYCLES + self.cycle
+
+
+@dataclass
+class BendOutcome:
+    samples: list          # Sample of every slot index
+    results: list          # (RegisterWrite, "accepted" or "refused")
+    refused: int = 0
+    in_use: int = 0
+
+    @property
+    def status(self):
+        return (self.in_use << 8) | self.refused
+
+
+def stub_window(v, sample, r_t, layer, bend):
+    """Columns (lo, hi) that the stub enters, None when its window is empty."""
+    if sample is None or not sample.enable:
+        return 0, v.columns - 1
+    klass = stub_class(r_t, sample.boundaries[layer])
+    return decode_entry(v, sample.table[table_address(layer, klass, bend)])
+
+
+def check_writes(writes, slots):
+    last = None
+    for write in writes:
+        if not 0 <= write.index < slots or not 0 <= write.cycle < SLOT_CYCLES:
+            raise ModelError("register write at slot index %d cycle %d is outside the case"
+                             % (write.index, write.cycle))
+        if last is not None and write.time - last.time < WRITE_SPACING:
+            raise ModelError("register writes at slot index %d cycle %d and %d cycle %d are "
+                             "%d core cycles apart, %d at least"
+                             % (last.index, last.cycle, write.index, write.cycle,
+                                write.time - last.time, WRITE_SPACING))
+        last = write
+
+
+class BendRegisters:
+    """Register state of the filter, written in core-cycle order."""
+
+    def __init__(self, v, bend_enable):
+        self.tables = [list(configured_table(v)), list(configured_table(v))]
+        self.boundaries = [configured_boundaries(v), configured_boundaries(v)]
+        self.enable = bend_enable & 1
+        self.selected = 0
+        self.refused = 0
+        self.landing = []
+        self.sample = self.take_sample()
+
+    def take_sample(self):
+        return Sample(self.enable, self.selected, tuple(self.boundaries[self.selected]),
+                      tuple(self.tables[self.selected]))
+
+    def write(self, write):
+        """Apply one write, judged against the bank of the latest sample."""
+        address, data = write.address, write.data
+        if address == ADDRESS_CONTROL:
+            self.enable, self.selected = data & 1, (data >> 1) & 1
+            return "accepted"
+        if address == ADDRESS_STATUS:
+            self.refused = 0
+            return "accepted"
+        if address == ADDRESS_TABLE:
+            bank = (data >> 24) & 1
+        elif ADDRESS_BOUNDARY <= address < ADDRESS_BOUNDARY + 16:
+            bank = (address >> 3) & 1
+        else:
+            raise ModelError("register write to %04x at slot index %d: only the bend filter "
+                             "registers are modelled" % (address, write.index))
+        if bank in (self.selected, self.sample.bank):
+            self.refused = 1
+            return "refused"
+        if address == ADDRESS_TABLE:
+            self.landing.append((write.time + TABLE_WRITE_DELAY, bank, (data >> 16) & 0xFF,
+                                 data & 0x7FF))
+        else:
+            self.boundaries[bank][address & 7] = data & 0x7FF
+        return "accepted"
+
+    def land(self, time):
+        for _, bank, address, entry in [item for item in self.landing if item[0] <= time]:
+            self.tables[bank][address] = entry
+        self.landing = [item for item in self.landing if item[0] > time]
+
+
+def slot_samples(v, slots, bend_enable, writes, held=()):
+    """Sample of every slot index and the outcome of every register write.
+
+    held: slot indices whose sample is held (core in reset at c = 58).
+    """
+    check_writes(writes, slots)
+    registers = BendRegisters(v, bend_enable)
+    outcome = BendOutcome(samples=[], results=[])
+    pending = list(writes)
+
+    for index in range(slots):
+        sample_time = index * SLOT_CYCLES + SAMPLE_CYCLE
+        while pending and pending[0].time <= sample_time:
+            write = pending.pop(0)
+            outcome.results.append((write, registers.write(write)))
+        registers.land(sample_time)
+        if any(bank == registers.selected for _, bank, _, _ in registers.landing):
+            raise ModelError("a table write lands in bank %d after the sample of slot index %d"
+                             % (registers.selected, index))
+        if index not in held:
+            registers.sample = registers.take_sample()
+        outcome.samples.append(registers.sample)
+
+    for write in pending:
+        outcome.results.append((write, registers.write(write)))
+    outcome.refused = registers.refused
+    outcome.in_use = registers.selected
+    return outcome

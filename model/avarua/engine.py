@@ -4,7 +4,8 @@
 
 from dataclasses import dataclass
 
-from .formats import Record
+from .bend import stub_window
+from .formats import Record, saturate
 from .geometry import (ROWS, LIST_DEPTH, RECORD_LIMIT, RECORD_INDICES, WALKER_END,
                        ModelError, column_rows, touched_rows, list_write)
 
@@ -17,6 +18,11 @@ class Accumulator:
     second_writes: int = 0
     row_zero_wraps: int = 0
     full_lists: int = 0
+    bend_drops: int = 0
+
+    @property
+    def drop_bend(self):
+        return saturate(self.bend_drops, 8)
 
 
 @dataclass
@@ -30,14 +36,22 @@ class WalkStats:
 # Fill
 # ----------------------------------------------------------------------------
 
-def fill(v, stubs):
-    """Accumulate the stubs of one engine, in router order."""
+def fill(v, stubs, bend_sample=None):
+    """Accumulate the stubs of one engine, in router order.
+
+    bend_sample: the slot's bend filter sample, None for the filter off.
+    """
     acc = Accumulator(maps=[[0] * ROWS for _ in range(v.columns)],
                       lists=[[[] for _ in range(ROWS)] for _ in range(v.columns)])
     for stub in stubs:
         layer_bit = 1 << stub.layer
+        window = stub_window(v, bend_sample, stub.r_t, stub.layer, stub.bend)
+        if window is None:
+            acc.bend_drops += 1
         for column in range(v.columns):
             lo, hi = column_rows(v, stub.r_t, stub.phi_s, column)
+            if window is None or not window[0] <= column <= window[1]:
+                continue
             for row in touched_rows(lo, hi):
                 acc.maps[column][row] |= layer_bit
 

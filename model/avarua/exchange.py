@@ -4,6 +4,7 @@
 
 import os
 
+from .bend import RegisterWrite
 from .formats import FRAME_WORDS
 from .geometry import ModelError
 from .model import Case
@@ -45,7 +46,7 @@ def write_hex(path, values, digits):
 # ----------------------------------------------------------------------------
 
 CASE_KEYS = ("variant", "slots", "first_slot", "threshold", "engine_enable", "link_enable",
-             "warmup")
+             "warmup", "bend_enable")
 
 
 def read_case_text(path):
@@ -69,6 +70,8 @@ def read_case_text(path):
         raise ModelError("%s lacks %s" % (path, ", ".join(missing)))
     if settings["variant"] not in ("A", "B"):
         raise ModelError("%s: variant %s" % (path, settings["variant"]))
+    if settings["bend_enable"] not in ("0", "1"):
+        raise ModelError("%s: bend_enable %s" % (path, settings["bend_enable"]))
     return settings, comments
 
 
@@ -77,7 +80,41 @@ def write_case_text(path, case):
     lines += ["variant %s" % case.variant, "slots %d" % case.slots,
               "first_slot %d" % case.first_slot, "threshold %d" % case.threshold,
               "engine_enable %x" % case.engine_enable, "link_enable %x" % case.link_enable,
-              "warmup %d" % case.warmup]
+              "warmup %d" % case.warmup, "bend_enable %d" % case.bend_enable]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# register_writes.txt
+# ----------------------------------------------------------------------------
+
+REGISTER_WRITES = "register_writes.txt"
+
+
+def read_register_writes(path):
+    if not os.path.isfile(path):
+        raise ModelError("missing file %s" % path)
+    writes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            try:
+                index, cycle, address, data = text.split()
+                write = RegisterWrite(int(index), int(cycle), int(address, 16), int(data, 16))
+            except ValueError:
+                raise ModelError("%s line %d: cannot read %r" % (path, number, text)) from None
+            writes.append(write)
+    return writes
+
+
+def write_register_writes(path, writes):
+    lines = ["# slot index, core cycle (0 to 62) from which the register holds the",
+             "# value, register address, data"]
+    lines += ["%d %d %04x %08x" % (write.index, write.cycle, write.address, write.data)
+              for write in writes]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -99,7 +136,8 @@ def read_case(folder):
         words=[[words[(index * LINKS + link) * FRAME_WORDS:(index * LINKS + link + 1) * FRAME_WORDS]
                 for link in range(LINKS)] for index in range(slots)],
         control=[control[index * LINKS:(index + 1) * LINKS] for index in range(slots)],
-        events=events, comments=comments)
+        events=events, comments=comments, bend_enable=int(settings["bend_enable"]),
+        register_writes=read_register_writes(os.path.join(folder, REGISTER_WRITES)))
 
 
 def write_stimulus(folder, case):
@@ -110,6 +148,7 @@ def write_stimulus(folder, case):
     write_hex(os.path.join(folder, "stim_control.hex"),
               [word for slot in case.control for word in slot], 8)
     write_hex(os.path.join(folder, "stim_events.hex"), case.events, 8)
+    write_register_writes(os.path.join(folder, REGISTER_WRITES), case.register_writes)
 
 
 def read_output_words(path, slots):

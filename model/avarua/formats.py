@@ -209,7 +209,8 @@ OUTPUT_TRAILER_FIELDS = (
     ("incomplete",     39,  34),
     ("crc_error",      33,  28),
     ("not_ready",      27,  27),
-    ("zero",           26,  16),
+    ("drop_bend",      26,  19),
+    ("zero",           18,  16),
     ("crc",            15,   0),
 )
 
@@ -241,10 +242,10 @@ def pack_counts(overflow, drop_range, drop_eta, drop_capacity, drop_list, record
     return word
 
 
-def pack_output_trailer(incomplete, crc_error, not_ready, crc):
+def pack_output_trailer(incomplete, crc_error, not_ready, crc, drop_bend=0):
     return ((TRAILER_TAG << 40) | (unsigned(incomplete, 6) << 34)
             | (unsigned(crc_error, 6) << 28) | (int(bool(not_ready)) << 27)
-            | unsigned(crc, 16))
+            | (saturate(drop_bend, 8) << 19) | unsigned(crc, 16))
 
 
 def header_fields(word):
@@ -265,7 +266,7 @@ def word_fields(word, table):
 # ----------------------------------------------------------------------------
 
 def output_frame(slot_number, link, records, counts_word, incomplete, crc_error,
-                 not_ready=False, trailer_not_ready=None):
+                 not_ready=False, trailer_not_ready=None, drop_bend=0):
     """records: the (high, low) word pairs of this link, at most 16."""
     if len(records) > 16:
         raise ValueError("link %d holds %d records" % (link, len(records)))
@@ -276,9 +277,9 @@ def output_frame(slot_number, link, records, counts_word, incomplete, crc_error,
         words += [high, low]
     words += [IDLE] * (33 - len(words))
     words.append(counts_word)
-    trailer = pack_output_trailer(incomplete, crc_error, trailer_not_ready, 0)
+    trailer = pack_output_trailer(incomplete, crc_error, trailer_not_ready, 0, drop_bend)
     crc = crc16_words(words, trailer)
-    words.append(pack_output_trailer(incomplete, crc_error, trailer_not_ready, crc))
+    words.append(pack_output_trailer(incomplete, crc_error, trailer_not_ready, crc, drop_bend))
     words.append(IDLE)
     return words
 

@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass, field
 
-from . import formats, merger
+from . import bend, formats, merger
 from .engine import WalkStats, engine_candidates_ranked, fill, sweep, walk
 from .geometry import ModelError, variant as variant_by_name
 from .router import LINKS, MODE_DEAD, control_mode, receive_link, route
@@ -20,6 +20,7 @@ class SlotSummary:
     drop_eta: int = 0
     drop_capacity: int = 0
     drop_list: int = 0
+    drop_bend: int = 0
     incomplete: int = 0
     crc_error: int = 0
     link_reasons: list = field(default_factory=list)
@@ -34,11 +35,12 @@ class SlotSummary:
 # ----------------------------------------------------------------------------
 
 def process_slot(variant, frames_by_link, control, threshold, engine_enable, link_enable,
-                 slot_number, links_down=0):
+                 slot_number, links_down=0, bend_sample=None):
     """Output frames of one processed slot and its summary.
 
     frames_by_link: six lists of 36 words as sent; control: six stimulus
-    control words; links_down: links held out of the slot (receiver reset).
+    control words; links_down: links held out of the slot (receiver reset);
+    bend_sample: the bend filter sample of the slot, None for the filter off.
     """
     v = variant_by_name(variant) if isinstance(variant, str) else variant
     slot_number &= 0xFF
@@ -49,7 +51,8 @@ def process_slot(variant, frames_by_link, control, threshold, engine_enable, lin
              for link in range(LINKS)]
     routed = route(v, links)
 
-    accumulators = [fill(v, routed.engine_stubs[engine]) for engine in range(v.engines)]
+    accumulators = [fill(v, routed.engine_stubs[engine], bend_sample)
+                    for engine in range(v.engines)]
     candidates = [sweep(v, accumulators[engine], threshold, (engine_enable >> engine) & 1)
                   for engine in range(v.engines)]
 
@@ -68,16 +71,17 @@ def process_slot(variant, frames_by_link, control, threshold, engine_enable, lin
 
     total = rank_offset
     drop_list = sum(acc.list_drops for acc in accumulators)
+    drop_bend = formats.saturate(sum(acc.drop_bend for acc in accumulators), 8)
     frames = merger.build_frames(slot_number, records_by_rank, total,
                                  (routed.drop_range, routed.drop_eta, routed.drop_capacity,
                                   drop_list),
-                                 routed.incomplete, routed.crc_error)
+                                 routed.incomplete, routed.crc_error, drop_bend)
 
     summary = SlotSummary(
         slot_number=slot_number, candidates=total, records=len(records_by_rank),
         overflow=max(total - len(records_by_rank), 0), drop_range=routed.drop_range,
         drop_eta=routed.drop_eta, drop_capacity=routed.drop_capacity, drop_list=drop_list,
-        incomplete=routed.incomplete, crc_error=routed.crc_error,
+        drop_bend=drop_bend, incomplete=routed.incomplete, crc_error=routed.crc_error,
         link_reasons=[frame.reason for frame in links],
         engine_stubs=[len(stubs) for stubs in routed.engine_stubs],
         engine_candidates=[len(found) for found in candidates],
@@ -86,6 +90,7 @@ def process_slot(variant, frames_by_link, control, threshold, engine_enable, lin
                "second_writes": sum(acc.second_writes for acc in accumulators),
                "row_zero_wraps": sum(acc.row_zero_wraps for acc in accumulators),
                "full_lists": sum(acc.full_lists for acc in accumulators),
+               "bend_drops": sum(acc.bend_drops for acc in accumulators),
                "trunc_records": sum(record.trunc for record in records_by_rank),
                "full_records": sum(record.count == 8 for record in records_by_rank),
                "refused_reads": stats.refused_reads,
@@ -131,6 +136,8 @@ class Case:
     control: list          # [slot][link]
     events: list           # [slot]
     comments: list = field(default_factory=list)
+    bend_enable: int = 1
+    register_writes: list = field(default_factory=list)   # bend.RegisterWrite
 
     def slot_number(self, index):
         return (self.first_slot + index) & 0xFF
@@ -143,6 +150,7 @@ class Expectation:
     masks: list
     summaries: list
     notes: list
+    bend_result: object = None
 
 
 def _raise_flag(flags, index, flag):
@@ -371,8 +379,34 @@ def reset_limit_flags(case, flags, masks, down, notes):
 # Whole case
 # ----------------------------------------------------------------------------
 
+def bend_outcome(case):
+    """Bend filter sample of every slot and the outcome of the register writes.
+
+    The sample is held while the core is in reset. A bend control write near
+    a core reset, or any write near a reference loss or with a board reset,
+    would leave the sample of a slot to the core phase, so it is refused.
+    """
+    v = variant_by_name(case.variant)
+    held = set()
+    for start, end, _ in event_ranges(case, 0):
+        held.update(range(start, end + 1))
+        for write in case.register_writes:
+            if write.address == bend.ADDRESS_CONTROL and start - 1 <= write.index <= end + 1:
+                raise ModelError("BEND_CONTROL write at slot index %d meets the core reset "
+                                 "%d to %d" % (write.index, start, end))
+    for start, end, _ in event_ranges(case, 2):
+        for write in case.register_writes:
+            if start - 3 <= write.index <= end + 3:
+                raise ModelError("bend register write at slot index %d meets the reference "
+                                 "loss %d to %d" % (write.index, start, end))
+    if case.register_writes and event_ranges(case, EVENT_BOARD_RESET):
+        raise ModelError("bend register writes in a case with board resets")
+    return bend.slot_samples(v, case.slots, case.bend_enable, case.register_writes, held)
+
+
 def expect_case(case):
     flags, masks, down, notes = expect_flags(case)
+    outcome = bend_outcome(case)
     frames, summaries = [], []
     for index in range(case.slots):
         slot_number = case.slot_number(index)
@@ -382,9 +416,10 @@ def expect_case(case):
             continue
         slot_frames, summary = process_slot(case.variant, case.words[index], case.control[index],
                                             case.threshold, case.engine_enable,
-                                            case.link_enable, slot_number, down[index])
+                                            case.link_enable, slot_number, down[index],
+                                            outcome.samples[index])
         frames.append(slot_frames)
         summaries.append(summary)
     return Expectation(frames=frames, flags=flags, masks=[mask if flag == FLAG_MASKED else 0
                                                           for mask, flag in zip(masks, flags)],
-                       summaries=summaries, notes=notes)
+                       summaries=summaries, notes=notes, bend_result=outcome)

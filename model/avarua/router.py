@@ -45,6 +45,7 @@ class RoutedStub:
     r_t: int
     phi_s: int
     layer: int
+    bend: int = 0
 
 
 @dataclass
@@ -157,7 +158,7 @@ def route(v, links):
                 result.two_engine_stubs += 1
 
             entry = RoutedStub(index=frame.link * formats.MAX_STUBS + position,
-                               r_t=stub.r, phi_s=stub.phi, layer=stub.layer)
+                               r_t=stub.r, phi_s=stub.phi, layer=stub.layer, bend=stub.bend)
             for engine in engines:
                 if len(result.engine_stubs[engine]) < ENGINE_STUBS:
                     result.engine_stubs[engine].append(entry)

@@ -15,7 +15,9 @@ STUB_BASE     = 104
 SPY_EVERY     = 8
 UNKNOWN       = 0xFFF
 
-# Counter order of the register map, with the register address of each
+# Counter order of the register map, with the register address of each.
+# DROP_BEND comes last, so the older counters keep their positions in
+# expect_counts.hex.
 COUNTER_NAMES = (
     ("SLOTS_PROCESSED", 0x10), ("CANDIDATES", 0x11), ("RECORDS", 0x12),
     ("OVERFLOW", 0x13), ("DROP_RANGE", 0x14), ("DROP_ETA", 0x15),
@@ -24,7 +26,8 @@ COUNTER_NAMES = (
 ) + tuple((name % link, address + 8 * link)
           for link in range(LINKS)
           for name, address in (("LINK_FRAMES_%d", 0x22), ("LINK_CRC_ERRORS_%d", 0x23),
-                                ("LINK_INCOMPLETE_%d", 0x24)))
+                                ("LINK_INCOMPLETE_%d", 0x24))) + (
+    ("DROP_BEND", 0x1D),)
 
 
 def is_captured(slot_number):
@@ -99,6 +102,7 @@ def slot_increments(summary):
     for link in range(LINKS):
         missing = (summary.incomplete >> link) & 1
         steps += [1 - missing, (summary.crc_error >> link) & 1, missing]
+    steps.append(summary.drop_bend)
     return steps
 
 

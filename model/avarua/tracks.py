@@ -5,6 +5,7 @@
 import math
 from dataclasses import dataclass
 
+from .bend import track_bend
 from .formats import Stub
 from .geometry import B_TESLA, PHI_UNIT, R_UNIT, T_CM, Z_UNIT
 
@@ -20,10 +21,6 @@ DISK_Z_CM      = (130.0, 160.0)
 R_LOW_CM       = 23.0
 R_HIGH_CM      = 108.0
 Z_FIELD_CM     = 255.0
-
-# Bend is an illustrative strip count proportional to r * rho. The model
-# ignores it, so only its field width matters.
-BEND_SCALE     = 35.0
 
 
 @dataclass(frozen=True)
@@ -71,10 +68,13 @@ def track_from_bin(rho, phi_t, z_t, z0=0.0):
 # Quantization
 # ----------------------------------------------------------------------------
 
-def quantize(r_cm, phi, z_cm, layer, rho=0.0):
-    bend = max(-8, min(7, round(r_cm * rho * BEND_SCALE)))
-    return Stub(r=round((r_cm - T_CM) / R_UNIT), phi=round(phi / PHI_UNIT),
-                z=round(z_cm / Z_UNIT), layer=layer, bend=bend, ps=int(r_cm < 60.0))
+def quantize(r_cm, phi, z_cm, layer, rho=None, spread=0.0, bend=0):
+    """Stub word fields; a track stub (rho given) gets the bend of its module."""
+    r_t = round((r_cm - T_CM) / R_UNIT)
+    if rho is not None:
+        bend = track_bend(layer, r_t, r_cm, rho, spread)
+    return Stub(r=r_t, phi=round(phi / PHI_UNIT), z=round(z_cm / Z_UNIT), layer=layer,
+                bend=bend, ps=int(r_cm < 60.0))
 
 
 def layer_crossing(track, layer):
@@ -94,18 +94,22 @@ def layer_crossing(track, layer):
     return r_cm, z_cm
 
 
-def track_stubs(track, layers):
-    """(layer, Stub) for every layer the track crosses inside the range."""
+def track_stubs(track, layers, spread=lambda: 0.0):
+    """(layer, Stub) for every layer the track crosses inside the range.
+
+    spread: source of the bend error e of each stub, in strips.
+    """
     stubs = []
     for layer in layers:
         crossing = layer_crossing(track, layer)
         if crossing is None:
             continue
         r_cm, z_cm = crossing
-        stubs.append((layer, quantize(r_cm, track.phi_at(r_cm), z_cm, layer, track.rho)))
+        stubs.append((layer, quantize(r_cm, track.phi_at(r_cm), z_cm, layer, track.rho,
+                                      spread())))
     return stubs
 
 
-def stub_at(track, r_cm, layer):
+def stub_at(track, r_cm, layer, spread=0.0):
     """Stub of the track at an explicit radius."""
-    return quantize(r_cm, track.phi_at(r_cm), track.z_at(r_cm), layer, track.rho)
+    return quantize(r_cm, track.phi_at(r_cm), track.z_at(r_cm), layer, track.rho, spread)

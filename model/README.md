@@ -11,14 +11,15 @@ The package `avarua` is split by unit as the following table shows.
 | `formats.py`  | header, stub, trailer, record, counts and output frame words, CRC-16 | 3.2, 4, 4.1   |
 | `geometry.py` | variant constants, reciprocal ROM, eta engines, rows of a column      | 5.5, 6.1, 6.2 |
 | `router.py`   | header check, stub checks, router order, engine capacity              | 5.2 to 5.6    |
-| `engine.py`   | accumulator, bin lists, sweep, walker                                 | 6.3 to 6.6    |
+| `engine.py`   | accumulator, bin lists, sweep, walker, column gate of the bend window | 6.3 to 6.6, 14.4 |
+| `bend.py`     | assumed detector figures, window table, ring boundaries, slot samples, bank rule | 14        |
 | `merger.py`   | ranked records into the two output frames                             | 4, 7          |
 | `model.py`    | `process_slot`, event timing and expect flags of a case               | 8.3, 10       |
 | `tracks.py`   | stubs of a track from pT, charge, phi0, z0 and eta                    | 6.1           |
 | `exchange.py` | case folder files shared with the testbench                           |               |
 | `spy.py`      | spy SRAM words of a captured slot, counter increments of a slot      | interface 3.3, 4.2 |
 
-The model raises an error instead of guessing. It checks the two-row bound for every stub and column and `ehi - elo <= 1` for every stub, and it refuses stimulus whose outcome depends on the core phase (a header 2 to 7 ticks late, a header of a later slot, stubs on a link under reset).
+The model raises an error instead of guessing. It checks the two-row bound for every stub and column and `ehi - elo <= 1` for every stub, and it refuses stimulus whose outcome depends on the core phase (a header 2 to 7 ticks late, a header of a later slot, stubs on a link under reset, bend register writes near a core reset or reference loss).
 
 The functions below can be called directly from tests.
 
@@ -28,7 +29,10 @@ The functions below can be called directly from tests.
 | `geometry.eta_engines(v, r_t, z)`             | engines of a stub, empty for cause eta               |
 | `formats.crc16_words(words, trailer)`         | CRC of whole words followed by trailer bits [47:16] |
 | `engine.walk(engine, ranked, maps, lists)`    | records of one engine from its maps and lists        |
-| `model.process_slot(variant, frames_by_link, control, threshold, engine_enable, link_enable, slot_number)` | two output frames and a slot summary |
+| `model.process_slot(variant, frames_by_link, control, threshold, engine_enable, link_enable, slot_number, links_down, bend_sample)` | two output frames and a slot summary, the filter off when `bend_sample` is None |
+| `bend.configured_table(v)`, `bend.configured_boundaries(v)` | the 256 entries of one bank and the eight boundaries after configuration |
+| `bend.stub_window(v, sample, r_t, layer, bend)` | columns (lo, hi) a stub enters, None for an empty window |
+| `bend.slot_samples(v, slots, bend_enable, writes, held)` | the sample of every slot and the outcome of every register write |
 
 ## 2. Running a Case
 
@@ -40,9 +44,11 @@ python3 model/run_model.py build/tb/smoke.A
 python3 model/compare.py build/tb/smoke.A
 ```
 
-The generator takes `--seed` (default 1), `--slots` (data slots after the warm-up, default per case) and `--warmup` (default 24 slots). `--threshold`, `--engine-enable` and `--link-enable` override the register values written to `case.txt`. Two empty slots follow the data slots, so the frame of the last data slot leaves while the stimulus still runs. Note that the frame of slot index s leaves in slot s + 2, so the testbench must keep the clocks and marker running for two slots after the last one.
+The generator takes `--seed` (default 1), `--slots` (data slots after the warm-up, default per case) and `--warmup` (default 24 slots). `--threshold`, `--engine-enable`, `--link-enable` and `--bend-enable` (0 or 1) override the register values written to `case.txt`. The testbench writes `bend_enable` into `BEND_CONTROL` before the warm-up, and the generator writes 1 unless told otherwise, so every case runs with the filter on by default. Two empty slots follow the data slots, so the frame of the last data slot leaves while the stimulus still runs. Note that the frame of slot index s leaves in slot s + 2, so the testbench must keep the clocks and marker running for two slots after the last one.
 
-`make_rom.py` writes `rtl/eta_reciprocal.hex` (681 entries of five hex digits after one `//` comment line). The entries run from 41,204 at r = 23 cm to 8,794 at r = 108 cm.
+A case folder always holds `register_writes.txt`, which may be empty, and the model stops when it is missing. Each line `<slot index> <cycle> <address> <data>` (decimal, decimal, hex, hex) says that the register holds the data from core cycle `cycle` (0 to 62) of that slot on. Only the bend filter registers (`BEND_CONTROL`, `BEND_STATUS`, `BEND_TABLE`, `BEND_BOUNDARY`) may be written, and writes must be at least 400 core cycles apart. A write in effect at cycle 58 or earlier is in the sample of its own slot, a later one in the sample of the next slot. Table and boundary writes are judged by the bank rule in the cycle they take effect, against `BEND_CONTROL.bank` and the bank of the latest sample, and an accepted table write lands three cycles later. The model refuses a `BEND_CONTROL` write from one slot before a core reset to one slot after it, any bend register write within three slots of a reference loss, and bend register writes in a case with board resets, because the sample of those slots depends on the core phase.
+
+`make_rom.py` writes `rtl/eta_reciprocal.hex` (681 entries of five hex digits after one `//` comment line). The entries run from 41,204 at r = 23 cm to 8,794 at r = 108 cm. `make_bend_table.py` writes `rtl/bend_table_a.hex`, `rtl/bend_table_b.hex` (256 entries of three hex digits) and `rtl/bend_boundary_a.hex`, `rtl/bend_boundary_b.hex` (eight 11-bit boundaries) from the assumed figures in `bend.py`, and writes nothing when a track stub of its check grid loses its own column.
 
 Every script exits with status 1 on a missing or malformed file, on a model error and, for `compare.py`, on any mismatch.
 
@@ -90,7 +96,7 @@ accesses and `reset_n` pulses that the testbench carries out
 (`doc/verification.rst`). Every other case writes the file with its comment
 lines only.
 
-Stubs are computed by `tracks.py` from the track parameters. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
+Stubs are computed by `tracks.py` from the track parameters. A track stub gets the bend round(s r rho / p + e) of the module class it falls in, with e uniform from -0.4 to +0.4 strips, clipped to -8 to 7, so its bend resolution is 0.9 strips against a tolerance of 1.0 strip in the table. A track stub placed outside the radius range of its class (the list and record cases put every layer at one radius) gets the bend of the nearest radius of the range. The generator checks every track stub against the configured table and stops when the column of the track's rho is outside the stub's window. Noise stubs get a uniform bend from -8 to 7. Bends are drawn from a generator of their own, so every other field of the stimulus is the same as in release 1.4. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
 
 ## 4. Expect Flags
 
@@ -122,6 +128,8 @@ The flags follow from the events and the control words. Times are taken from the
 
 The event word holds the end index in bits [31:16], so events can reach beyond slot index 255.
 
-`expect_spy.txt` gives, for every captured slot of flag 0 after the warm-up, a line `event <index> <slot> <words>` followed by one line `<offset> <word>` (three and nine hex digits) for each SRAM word that the spy writes for the slot. `expect_counts.hex` holds the increment of each of the 30 counters by slot, in register address order, three hex digits each, with `fff` throughout a slot whose counts the model does not know (warm-up and flags 1 to 3). `SPY_EVENTS` is written as 0, because the testbench derives it from the capture rule, and the not-ready and phase error counts are 0 in every slot of flag 0 or 4.
+`expect_spy.txt` gives, for every captured slot of flag 0 after the warm-up, a line `event <index> <slot> <words>` followed by one line `<offset> <word>` (three and nine hex digits) for each SRAM word that the spy writes for the slot. `expect_counts.hex` holds the increment of each of 31 counters by slot, the first 30 in register address order and `DROP_BEND` (0x001D) last, three hex digits each, with `fff` throughout a slot whose counts the model does not know (warm-up and flags 1 to 3). `SPY_EVENTS` is written as 0, because the testbench derives it from the capture rule, and the not-ready and phase error counts are 0 in every slot of flag 0 or 4.
 
-`expect_latency.txt` holds `latency_ticks 100`. `expect_summary.txt` lists every slot with its candidates, records, overflow, drops by cause, incomplete and CRC error masks and the stubs taken by each engine, followed by the records and totals of the case.
+The `DROP_BEND` increment is the drop bend of the trailer. `expect_bend.txt` lists every register write of `register_writes.txt` with its outcome (accepted or refused) and ends with `bend_status <value>`, the `BEND_STATUS` that a read after the case returns (`in_use` in bit 8, `refused` in bit 0).
+
+`expect_latency.txt` holds `latency_ticks 100`. `expect_summary.txt` lists every slot with its candidates, records, overflow, drops by cause, incomplete and CRC error masks and the stubs taken by each engine, followed by the records, the bend filter samples and the totals of the case.
