@@ -50,6 +50,16 @@ A case folder always holds `register_writes.txt`, which may be empty, and the mo
 
 `make_rom.py` writes `rtl/eta_reciprocal.hex` (681 entries of five hex digits after one `//` comment line). The entries run from 41,204 at r = 23 cm to 8,794 at r = 108 cm. `make_bend_table.py` writes `rtl/bend_table_a.hex`, `rtl/bend_table_b.hex` (256 entries of three hex digits) and `rtl/bend_boundary_a.hex`, `rtl/bend_boundary_b.hex` (eight 11-bit boundaries) from the assumed figures in `bend.py`, and writes nothing when a track stub of its check grid loses its own column.
 
+`release_frames.py` generates every case of both variants with the filter off and lists the sha256 of its expected frames (the text of `expect_words.hex`). With `--model <folder>` it runs the `run_model.py` of another release on the same stimulus instead, with `--check <file>` it compares this model with a digest file, and with `--stimulus-of <folder>` it compares the stimulus with that of another release's generator. It runs three processes (`--jobs`).
+
+```
+git archive e8c9707 model | tar -x -C build/release14
+python3 model/release_frames.py --model build/release14/model --write model/release_1_4_frames.txt
+python3 model/release_frames.py --check model/release_1_4_frames.txt
+```
+
+`release_1_4_frames.txt` and `release_1_5_frames.txt` were written this way from the models of release 1.4 (e8c9707) and release 1.5 (b637147), and `tests/model/test_release_frames.py` checks every case against both. The release 1.4 model has no manual tap event, so it expects link 2 of `manual_tap` unmasked and complete, and those two digests are kept as strict expected failures. Against the release 1.4 generator, 70 case folders differ only in the bend field of stub words and in the input trailer CRC that covers it, `noise` and `spi_first_cycle` are identical, and `manual_tap` and `transmit_release` did not exist yet.
+
 Every script exits with status 1 on a missing or malformed file, on a model error and, for `compare.py`, on any mismatch.
 
 ## 3. Cases
