@@ -382,18 +382,22 @@ def reset_limit_flags(case, flags, masks, down, notes):
 def bend_outcome(case):
     """Bend filter sample of every slot and the outcome of the register writes.
 
-    The sample is held while the core is in reset. A bend control write near
-    a core reset, or any write near a reference loss or with a board reset,
-    would leave the sample of a slot to the core phase, so it is refused.
+    The sample is held while the core is in reset, from the first to the last
+    slot index of the reset. Whether the sample of the release slot is held
+    depends on the core phase, so a BEND_CONTROL write that could reach it is
+    refused, as is any bend register write near a reference loss or in a case
+    with board resets.
     """
     v = variant_by_name(case.variant)
     held = set()
     for start, end, _ in event_ranges(case, 0):
         held.update(range(start, end + 1))
+        exact = (case.events[start] >> EVENT_EXACT_EDGES) & 1
+        unsure = {start - 1, start, end, end + 1} if exact else set(range(start - 1, end + 2))
         for write in case.register_writes:
-            if write.address == bend.ADDRESS_CONTROL and start - 1 <= write.index <= end + 1:
-                raise ModelError("BEND_CONTROL write at slot index %d meets the core reset "
-                                 "%d to %d" % (write.index, start, end))
+            if write.address == bend.ADDRESS_CONTROL and write.index in unsure:
+                raise ModelError("BEND_CONTROL write at slot index %d meets the edges of the "
+                                 "core reset %d to %d" % (write.index, start, end))
     for start, end, _ in event_ranges(case, 2):
         for write in case.register_writes:
             if start - 3 <= write.index <= end + 3:

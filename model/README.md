@@ -46,7 +46,7 @@ python3 model/compare.py build/tb/smoke.A
 
 The generator takes `--seed` (default 1), `--slots` (data slots after the warm-up, default per case) and `--warmup` (default 24 slots). `--threshold`, `--engine-enable`, `--link-enable` and `--bend-enable` (0 or 1) override the register values written to `case.txt`. The testbench writes `bend_enable` into `BEND_CONTROL` before the warm-up, and the generator writes 1 unless told otherwise, so every case runs with the filter on by default. Two empty slots follow the data slots, so the frame of the last data slot leaves while the stimulus still runs. Note that the frame of slot index s leaves in slot s + 2, so the testbench must keep the clocks and marker running for two slots after the last one.
 
-A case folder always holds `register_writes.txt`, which may be empty, and the model stops when it is missing. Each line `<slot index> <cycle> <address> <data>` (decimal, decimal, hex, hex) says that the register holds the data from core cycle `cycle` (0 to 62) of that slot on. Only the bend filter registers (`BEND_CONTROL`, `BEND_STATUS`, `BEND_TABLE`, `BEND_BOUNDARY`) may be written, and writes must be at least 400 core cycles apart. A write in effect at cycle 58 or earlier is in the sample of its own slot, a later one in the sample of the next slot. Table and boundary writes are judged by the bank rule in the cycle they take effect, against `BEND_CONTROL.bank` and the bank of the latest sample, and an accepted table write lands three cycles later. The model refuses a `BEND_CONTROL` write from one slot before a core reset to one slot after it, any bend register write within three slots of a reference loss, and bend register writes in a case with board resets, because the sample of those slots depends on the core phase.
+A case folder always holds `register_writes.txt`, which may be empty, and the model stops when it is missing. Each line `<slot index> <cycle> <address> <data>` (decimal, decimal, hex, hex) says that the register holds the data from core cycle `cycle` (0 to 62) of that slot on. Only the bend filter registers (`BEND_CONTROL`, `BEND_STATUS`, `BEND_TABLE`, `BEND_BOUNDARY`) may be written, and writes must be at least 400 core cycles apart. A write in effect at cycle 58 or earlier is in the sample of its own slot, a later one in the sample of the next slot. Table and boundary writes are judged by the bank rule in the cycle they take effect, against `BEND_CONTROL.bank` and the bank of the latest sample, and an accepted table write lands three cycles later. The sample is held while the core is in reset, from the first to the last slot index of the reset, so a table or boundary write during a reset is judged against the bank sampled before it. Whether the slot of the release takes a new sample depends on the core phase. The model therefore refuses a `BEND_CONTROL` write from one slot before a core reset to one slot after it (with exact edges, only in the first two and the last two of these slots), any bend register write within three slots of a reference loss, and bend register writes in a case with board resets.
 
 `make_rom.py` writes `rtl/eta_reciprocal.hex` (681 entries of five hex digits after one `//` comment line). The entries run from 41,204 at r = 23 cm to 8,794 at r = 108 cm. `make_bend_table.py` writes `rtl/bend_table_a.hex`, `rtl/bend_table_b.hex` (256 entries of three hex digits) and `rtl/bend_boundary_a.hex`, `rtl/bend_boundary_b.hex` (eight 11-bit boundaries) from the assumed figures in `bend.py`, and writes nothing when a track stub of its check grid loses its own column.
 
