@@ -1570,16 +1570,17 @@ Track stubs of the stimulus have the bend round(s r rho / p + e), with e
 uniform from -0.4 to +0.4 strips, clipped to -8 to 7. The bend then differs
 from s r rho / p by at most 0.9 strips, which is less than t, so the rho of
 the track lies in the compatible range and its own column in the window for
-every rho from -rho_max to rho_max. The largest value of s r rho_max / p is 4.6 (disc
-2S at 108 cm), so no track stub reaches the clipped bends. A stub placed
+every rho from -rho_max to rho_max. The largest value of s r rho_max / p is
+4.6 (disc 2S at 108 cm), so no track stub reaches the clipped bends. A stub placed
 outside the radius range of its class gets the bend of the nearest radius of
 the range. The table generator checks the own column on a grid of radius, rho
 and e for both variants and writes no file when a check fails.
 
-The ring boundaries are given in the following table. A layer without a second
-class gets 0x3FF (1023), above every ``r_T`` that passes the range check
-(800 at most), and its class 1 entries repeat its class 0 entries, so a
-boundary written lower still gives the same windows. Layers 6 and 7 of A carry
+The ring boundaries are given in the following table, and the disc boundary
+radii are assumed like the figures above. A layer without a second class gets
+0x3FF (1023), above every ``r_T`` that passes the range check (800 at most),
+and its class 1 entries repeat its class 0 entries, so a boundary written
+lower still gives the same windows. Layers 6 and 7 of A carry
 no stubs (the range check drops them), and their entries are the full window.
 
 =========  ===============  ==============  ==============
@@ -1591,7 +1592,7 @@ Layer      Boundary (cm)    ``r_T``         Register
 =========  ===============  ==============  ==============
 
 The resulting windows are summarised in the following table. Bends outside the
-listed range have an empty window, and the last column gives the share of
+listed range have an empty window, and the last two columns give the share of
 all {bend, column} pairs that are in a window, which is the share of column
 entries that a stub of uniform bend keeps.
 
