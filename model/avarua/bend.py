@@ -26,8 +26,6 @@ def _class(r_low, r_high, separation, pitch, tolerance="1.0"):
                        Fraction(pitch), Fraction(tolerance))
 
 
-# The disc figures take the separation as seen by a track from the beam line,
-# so one value stands for the whole ring range of a class.
 BARREL = (
     _class("22.0", "24.0",  "0.16", "0.010"),
     _class("35.0", "37.0",  "0.16", "0.010"),
@@ -36,18 +34,21 @@ BARREL = (
     _class("88.0", "90.0",  "0.18", "0.009"),
     _class("107.0", "109.0", "0.18", "0.009"),
 )
+
+# The disc figures take the separation as seen by a track from the beam line,
+# so one value stands for the whole ring range of a class.
 DISC_BOUNDARY_CM = (Fraction("62.0"), Fraction("68.0"))
-DISC_PS = ("0.16", "0.010")
-DISC_2S = ("0.20", "0.009")
+DISC_PS          = ("0.16", "0.010")
+DISC_2S          = ("0.20", "0.009")
 
 # Track stubs get the bend round(s r rho / p + e), e uniform in this range.
-BEND_SPREAD = 0.4          # strips
+BEND_SPREAD     = 0.4      # strips
 
-BEND_MIN = -8
-BEND_MAX = 7
+BEND_MIN        = -8
+BEND_MAX        = 7
 NO_SECOND_CLASS = 0x3FF    # above every r_T that passes the range check
-BOUNDARY_BITS = 11
-TABLE_ENTRIES = 256
+BOUNDARY_BITS   = 11
+TABLE_ENTRIES   = 256
 
 RHO_MAX_EXACT = Fraction("1.9056e-3")
 assert float(RHO_MAX_EXACT) == RHO_MAX
@@ -57,14 +58,17 @@ def boundary_r_t(r_cm):
     return round((Fraction(r_cm) - Fraction(T_CM)) / Fraction(R_UNIT))
 
 
-def layer_classes(v, layer):
-    """Class 0 and class 1 figures of a layer, class 1 None when absent."""
+def detector_classes(layer):
+    """Class 0 and class 1 figures of a detector layer, class 1 None when absent."""
     if layer < len(BARREL):
         return BARREL[layer], None
-    if layer < v.layers:
-        edge = DISC_BOUNDARY_CM[layer - len(BARREL)]
-        return (_class("23.0", edge, *DISC_PS), _class(edge, "108.0", *DISC_2S))
-    return None, None
+    edge = DISC_BOUNDARY_CM[layer - len(BARREL)]
+    return _class("23.0", edge, *DISC_PS), _class(edge, "108.0", *DISC_2S)
+
+
+def layer_classes(v, layer):
+    """Classes of a layer in a variant, both None for a layer it does not have."""
+    return detector_classes(layer) if layer < v.layers else (None, None)
 
 
 def configured_boundaries(v):
@@ -158,19 +162,10 @@ def own_column(v, rho):
 # Stimulus bends
 # ----------------------------------------------------------------------------
 
-def module_of_stub(layer, r_t):
-    """Figures of the class that a stub of a detector layer falls in."""
-    if layer < len(BARREL):
-        return BARREL[layer]
-    edge = DISC_BOUNDARY_CM[layer - len(BARREL)]
-    if r_t >= boundary_r_t(edge):
-        return _class(edge, "108.0", *DISC_2S)
-    return _class("23.0", edge, *DISC_PS)
-
-
 def track_bend(layer, r_t, r_cm, rho, spread=0.0):
     """Bend of a track stub, the radius held inside its class range."""
-    module = module_of_stub(layer, r_t)
+    inner, outer = detector_classes(layer)
+    module = outer if outer and r_t >= boundary_r_t(outer.r_low) else inner
     radius = min(max(r_cm, float(module.r_low)), float(module.r_high))
     value = float(module.separation) * radius * rho / float(module.pitch) + spread
     return max(BEND_MIN, min(BEND_MAX, round(value)))
