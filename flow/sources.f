@@ -22,6 +22,7 @@ rtl/read_schedule.v
 rtl/stub_router.v
 rtl/router_eta.v
 rtl/ht_engine.v
+rtl/bend_window.v
 rtl/ht_column.v
 rtl/ht_bin_ram.v
 rtl/ht_walker.v

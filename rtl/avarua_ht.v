@@ -422,6 +422,7 @@ module avarua_ht #(
     // -------------------------------------------------------------------------
 
     wire [215:0]    stub_data;
+    wire [23:0]     stub_bend;
     wire [6*NE-1:0] stub_write;
     wire            counts_valid;
     wire [7:0]      counts_slot;
@@ -469,6 +470,7 @@ module avarua_ht #(
         .done_incomplete      (done_incomplete),
         .done_crc_error       (done_crc_error),
         .stub_data            (stub_data),
+        .stub_bend            (stub_bend),
         .stub_write           (stub_write),
         .counts_valid         (counts_valid),
         .counts_slot          (counts_slot),
@@ -521,23 +523,31 @@ module avarua_ht #(
                 .VARIANT (VARIANT),
                 .ENGINE  (engine)
             ) u_engine (
-                .clk             (core_clk),
-                .reset           (engine_reset),
-                .core_phase      (engine_phase),
-                .core_slot       (engine_slot),
-                .core_slot_valid (engine_slot_valid),
-                .threshold       (threshold),
-                .enable          (engine_enable[engine]),
-                .stub_write      (stub_write[6*engine +: 6]),
-                .stub_data       (stub_data),
-                .candidate_count (candidate_count[12*engine +: 12]),
-                .rank_offset     (rank_offset[12*engine +: 12]),
-                .record_valid    (record_valid[engine]),
-                .record_rank     (record_rank[5*engine +: 5]),
-                .record          (record[96*engine +: 96]),
-                .drop_list       (drop_list[8*engine +: 8]),
-                .queue_overrun   (queue_overrun[engine]),
-                .readout_late    (readout_late[engine])
+                .clk                (core_clk),
+                .reset              (engine_reset),
+                .core_phase         (engine_phase),
+                .core_slot          (engine_slot),
+                .core_slot_valid    (engine_slot_valid),
+                .threshold          (threshold),
+                .enable             (engine_enable[engine]),
+                .stub_write         (stub_write[6*engine +: 6]),
+                .stub_data          (stub_data),
+                .stub_bend          (stub_bend),
+                .bend_enable        (1'b0),
+                .bend_bank          (1'b0),
+                .bend_boundaries    (88'd0),
+                .bend_table_write   (1'b0),
+                .bend_table_address (9'd0),
+                .bend_table_data    (11'd0),
+                .candidate_count    (candidate_count[12*engine +: 12]),
+                .rank_offset        (rank_offset[12*engine +: 12]),
+                .record_valid       (record_valid[engine]),
+                .record_rank        (record_rank[5*engine +: 5]),
+                .record             (record[96*engine +: 96]),
+                .drop_list          (drop_list[8*engine +: 8]),
+                .drop_bend          (),
+                .queue_overrun      (queue_overrun[engine]),
+                .readout_late       (readout_late[engine])
             );
         end
     endgenerate

@@ -13,6 +13,8 @@ module ht_column #(
     input  wire signed [10:0]                   stub_radius,
     input  wire [15:0]                          base,
     input  wire                                 line_valid,
+    input  wire [4:0]                           window_low,
+    input  wire [4:0]                           window_high,
     input  wire                                 positive,
     input  wire [7:0]                           right_row,
     output reg  [7:0]                           left_row,
@@ -97,6 +99,15 @@ module ht_column #(
     wire below_zero     = ((left_row == 8'hFF) && (right_row == 8'h00))
                        || ((left_row == 8'h00) && (right_row == 8'hFF));
 
+    // ---- bend window ----
+    localparam integer COLUMN_FIELD  = COLUMN;
+    localparam [4:0]   COLUMN_NUMBER = COLUMN_FIELD[4:0];
+
+    // Column 0 always meets the upper bound
+    /* verilator lint_off UNSIGNED */
+    wire line_entered = line_valid && (window_low <= COLUMN_NUMBER) && (COLUMN_NUMBER <= window_high);
+    /* verilator lint_on UNSIGNED */
+
     reg  [3:0]  touch;
     reg  [3:0]  list_bank;
     reg  [5:0]  list_row;
@@ -107,16 +118,16 @@ module ht_column #(
 
     always @(posedge clk) begin
         for (bank = 0; bank < 4; bank = bank + 1) begin
-            touch[bank] <= line_valid
+            touch[bank] <= line_entered
                         && ((left_in_range && left_row[1:0] == bank[1:0])
                         || (right_in_range && right_row[1:0] == bank[1:0]));
-            list_bank[bank] <= line_valid
+            list_bank[bank] <= line_entered
                             && ((low_in_range && row_low[1:0] == bank[1:0])
                             || (below_zero && bank == 0));
         end
         list_row    <= low_in_range ? row_low[5:0] : 6'd0;
         list_second <= low_in_range && second;
-        list_valid  <= line_valid && (low_in_range || below_zero);
+        list_valid  <= line_entered && (low_in_range || below_zero);
     end
 
     // =========================================================================

@@ -20,6 +20,14 @@ module ht_engine #(
 
     input  wire [5:0]   stub_write,
     input  wire [215:0] stub_data,
+    input  wire [23:0]  stub_bend,
+
+    input  wire         bend_enable,
+    input  wire         bend_bank,
+    input  wire [87:0]  bend_boundaries,
+    input  wire         bend_table_write,
+    input  wire [8:0]   bend_table_address,
+    input  wire [10:0]  bend_table_data,
 
     output wire [11:0]  candidate_count,
     input  wire [11:0]  rank_offset,
@@ -27,6 +35,7 @@ module ht_engine #(
     output wire [4:0]   record_rank,
     output wire [95:0]  record,
     output reg  [7:0]   drop_list,
+    output reg  [7:0]   drop_bend,
 
     output reg          queue_overrun,
     output wire         readout_late
@@ -66,6 +75,7 @@ module ht_engine #(
     wire [8:0] head_address = use_head ? row_read : head_row;
 
     wire [215:0] head_data;
+    wire [23:0]  head_bend;
     reg  [5:0]   take;
 
     genvar link;
@@ -76,12 +86,15 @@ module ht_engine #(
                 .WIDTH      (36),
                 .DEPTH_BITS (9)
             ) u_queue (
-                .clk           (clk),
-                .write         (row_in),
-                .write_address (row_write),
-                .write_data    (stub_data[36*link +: 36]),
-                .read_address  (head_address),
-                .read_data     (head_data[36*link +: 36])
+                .clk               (clk),
+                .write             (row_in),
+                .write_address     (row_write),
+                .write_data        (stub_data[36*link +: 36]),
+                .side_write_data   (stub_bend[4*link +: 4]),
+                .read_address      (head_address),
+                .read_data         (head_data[36*link +: 36]),
+                .side_read_address (head_row[5:0]),
+                .side_read_data    (head_bend[4*link +: 4])
             );
         end
     endgenerate
@@ -175,17 +188,21 @@ module ht_engine #(
     // ---- taken entry ----
     reg        taken_valid;
     reg [34:0] taken_entry;
+    reg [3:0]  taken_bend;
     reg [2:0]  taken_link;
 
     reg [34:0] take_data;
+    reg [3:0]  take_bend;
     reg [2:0]  take_link;
     integer    index;
 
     always @(*) begin
         take_data = 35'd0;
+        take_bend = 4'd0;
         take_link = 3'd0;
         for (index = 0; index < 6; index = index + 1) begin
             take_data = take_data | (head_data[36*index +: 35] & {35{take[index]}});
+            take_bend = take_bend | (head_bend[4*index +: 4] & {4{take[index]}});
             take_link = take_link | (take[index] ? index[2:0] : 3'd0);
         end
     end
@@ -193,6 +210,7 @@ module ht_engine #(
     always @(posedge clk) begin
         taken_valid <= |take;
         taken_entry <= take_data;
+        taken_bend  <= take_bend;
         taken_link  <= take_link;
     end
 
@@ -249,6 +267,31 @@ module ht_engine #(
         end_borrow  <= |end_full[BASE_SHIFT-1:0];
         end_row     <= end_value[16:9];
     end
+
+    // ---- bend window ----
+    wire [5*GROUPS-1:0] window_low;
+    wire [5*GROUPS-1:0] window_high;
+    wire                window_empty;
+
+    bend_window #(
+        .VARIANT (VARIANT),
+        .COPIES  (GROUPS)
+    ) u_bend (
+        .clk                (clk),
+        .core_phase         (core_phase),
+        .bend_enable        (bend_enable),
+        .bend_bank          (bend_bank),
+        .bend_boundaries    (bend_boundaries),
+        .bend_table_write   (bend_table_write),
+        .bend_table_address (bend_table_address),
+        .bend_table_data    (bend_table_data),
+        .stub_radius        (taken_radius),
+        .stub_layer         (taken_layer),
+        .stub_bend          (taken_bend),
+        .window_low         (window_low),
+        .window_high        (window_high),
+        .window_empty       (window_empty)
+    );
 
     // =========================================================================
     // Slot schedule
@@ -356,6 +399,8 @@ module ht_engine #(
                 .stub_radius       (taken_radius),
                 .base              (base),
                 .line_valid        (line_valid_2),
+                .window_low        (window_low[5*(column/4) +: 5]),
+                .window_high       (window_high[5*(column/4) +: 5]),
                 .positive          (positive_2),
                 .right_row         (edge_rows[8*column + 8 +: 8]),
                 .left_row          (edge_rows[8*column +: 8]),
@@ -412,6 +457,35 @@ module ht_engine #(
             drop_list <= drops_saturated;
         end else begin
             drops     <= drops_saturated;
+        end
+    end
+
+    // ---- bend drops ----
+    // The empty window is known three cycles after the take. It is counted
+    // two cycles later, with the list drops of the same stub, because the
+    // stubs taken at c = 58 and 59 would otherwise close into the count of
+    // the slot before.
+    reg       bend_drop_4;
+    reg       bend_drop_5;
+    reg [7:0] bend_drops;
+
+    always @(posedge clk) begin
+        bend_drop_4 <= line_valid_2 && window_empty;
+        bend_drop_5 <= bend_drop_4;
+    end
+
+    wire [8:0] bend_sum       = {1'b0, bend_drops} + {8'd0, bend_drop_5};
+    wire [7:0] bend_saturated = bend_sum[8] ? 8'hFF : bend_sum[7:0];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bend_drops <= 8'd0;
+            drop_bend  <= 8'd0;
+        end else if (core_phase == DROP_PHASE) begin
+            bend_drops <= 8'd0;
+            drop_bend  <= bend_saturated;
+        end else begin
+            bend_drops <= bend_saturated;
         end
     end
 

@@ -27,6 +27,7 @@ module stub_router #(
     input  wire [5:0]                             done_crc_error,
 
     output reg  [215:0]                           stub_data,
+    output reg  [23:0]                            stub_bend,
     output reg  [6*((VARIANT != 0) ? 4 : 6)-1:0]  stub_write,
 
     output reg                                    counts_valid,
@@ -179,6 +180,7 @@ module stub_router #(
     wire [LINKS-1:0]    s5_routed;
     wire [LINKS*NE-1:0] s5_engines;
     wire [LINKS*29-1:0] s5_fields;
+    wire [LINKS*4-1:0]  s5_bends;
 
     genvar link;
     generate
@@ -187,6 +189,7 @@ module stub_router #(
             wire [14:0] phi   = s1_word[48*link+20 +: 15];
             wire [11:0] z     = s1_word[48*link+8  +: 12];
             wire [2:0]  layer = s1_word[48*link+5  +: 3];
+            wire [3:0]  bend  = s1_word[48*link+1  +: 4];
 
             wire is_stub = s1_present[link] && s1_type[3*link +: 3] == TYPE_STUB
                         && s1_position != LAST;
@@ -194,6 +197,7 @@ module stub_router #(
             reg        s2_stub,   s3_stub,   s4_stub,   s5_stub_r;
             reg        s2_range,  s3_range,  s4_range,  s5_range;
             reg [28:0] s2_fields, s3_fields, s4_fields, s5_fields_r;
+            reg [3:0]  s2_bend,   s3_bend,   s4_bend,   s5_bend;
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -217,6 +221,11 @@ module stub_router #(
                 s3_fields   <= s2_fields;
                 s4_fields   <= s3_fields;
                 s5_fields_r <= s4_fields;
+
+                s2_bend <= bend;
+                s3_bend <= s2_bend;
+                s4_bend <= s3_bend;
+                s5_bend <= s4_bend;
             end
 
             // Eta assignment, four cycles
@@ -233,6 +242,7 @@ module stub_router #(
             assign s5_stub[link]            = s5_stub_r;
             assign s5_routed[link]          = s5_stub_r && s5_range;
             assign s5_fields[29*link +: 29] = s5_fields_r;
+            assign s5_bends[4*link +: 4]    = s5_bend;
         end
     endgenerate
 
@@ -281,8 +291,10 @@ module stub_router #(
 
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : g_entry
-            always @(posedge clk)
+            always @(posedge clk) begin
                 stub_data[36*link +: 36] <= {s5_parity, s5_position - 6'd1, s5_fields[29*link +: 29]};
+                stub_bend[4*link +: 4]   <= s5_bends[4*link +: 4];
+            end
         end
     endgenerate
 
