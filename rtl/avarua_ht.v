@@ -510,7 +510,7 @@ module avarua_ht #(
     wire [5*NE-1:0]  record_rank;
     wire [96*NE-1:0] record;
     wire [8*NE-1:0]  drop_list;
-    wire [8*NE-1:0]  drop_bend = {8*NE{1'b0}};
+    wire [8*NE-1:0]  drop_bend;
     wire [NE-1:0]    queue_overrun;
     wire [NE-1:0]    readout_late;
 
@@ -548,19 +548,19 @@ module avarua_ht #(
                 .stub_write         (stub_write[6*engine +: 6]),
                 .stub_data          (stub_data),
                 .stub_bend          (stub_bend),
-                .bend_enable        (1'b0),
-                .bend_bank          (1'b0),
-                .bend_boundaries    (88'd0),
-                .bend_table_write   (1'b0),
-                .bend_table_address (9'd0),
-                .bend_table_data    (11'd0),
+                .bend_enable        (bend_enable),
+                .bend_bank          (bend_bank),
+                .bend_boundaries    (bend_boundaries),
+                .bend_table_write   (bend_table_write),
+                .bend_table_address (bend_table_address),
+                .bend_table_data    (bend_table_data),
                 .candidate_count    (candidate_count[12*engine +: 12]),
                 .rank_offset        (rank_offset[12*engine +: 12]),
                 .record_valid       (record_valid[engine]),
                 .record_rank        (record_rank[5*engine +: 5]),
                 .record             (record[96*engine +: 96]),
                 .drop_list          (drop_list[8*engine +: 8]),
-                .drop_bend          (),
+                .drop_bend          (drop_bend[8*engine +: 8]),
                 .queue_overrun      (queue_overrun[engine]),
                 .readout_late       (readout_late[engine])
             );
