@@ -24,7 +24,7 @@ model-test:
 flow-test:
 	$(PYTHON) -m pytest -q tests/test_timing_summary.py tests/test_flow_keys.py tests/test_signoff.py \
 	    tests/test_release.py tests/test_routed_sta.py tests/test_pll_reference.py \
-	    tests/test_check_copies.py
+	    tests/test_check_copies.py tests/test_control_sets.py
 
 tb-test:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \

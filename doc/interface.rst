@@ -159,7 +159,7 @@ Address       Name                  Access  Reset         Content
 0x001B        ``SPY_EVENTS``        RC      0x00000000    spy events written
 0x001C        ``SCHEDULE_FAULTS``   RC      0x00000000    core cycles with a schedule fault
 0x0020 + 8l   ``LINK_TAP_CONTROL``  RW      0x00000000    manual tap of link l
-0x0021 + 8l   ``LINK_LANE_TAPS``    R       n/a           current tap of each lane
+0x0021 + 8l   ``LINK_LANE_TAPS``    R       see 3.2       current tap of each lane
 0x0022 + 8l   ``LINK_FRAMES``       RC      0x00000000    complete frames of link l
 0x0023 + 8l   ``LINK_CRC_ERRORS``   RC      0x00000000    CRC errors of link l
 0x0024 + 8l   ``LINK_INCOMPLETE``   RC      0x00000000    incomplete slots of link l
@@ -273,6 +273,14 @@ Bits     Field               Set when
 ``LINK_TAP_CONTROL`` of link l stops the eye scan of that link and sets the
 DELAYF tap of all four lanes by hand. ``LINK_LANE_TAPS`` reads back the tap
 each lane uses, in scan or manual mode.
+
+``LINK_LANE_TAPS`` has no reset value. It is a copy of the lane taps, taken
+in the core domain when two samples after the synchronizer agree, and
+neither a core reset nor a reset of the register file clears it. It shows a
+tap within five core cycles of the lane taking it, once the tap has held
+for two core cycles. A receiver reset sets every lane of its link to tap 0
+while the word clock of the link runs, and the register follows until the
+eye scan or the manual tap moves the lanes again.
 
 =====================  =======  ==============  ======================================
 Register               Bits     Field           Function

@@ -445,11 +445,18 @@ module link_receiver #(
         tap_meta    <= lane_tap;
         tap_sync    <= tap_meta;
         tap_last    <= tap_sync;
-        if (core_reset)
-            lane_taps <= 28'd0;
-        else if (tap_sync == tap_last)
-            lane_taps <= tap_sync;
     end
+
+    // The tap copy is a status value and has no reset: it takes the lane taps
+    // after two equal samples and holds them otherwise, through a core reset
+    // as well. The hold is written as AND-OR logic rather than as an enable,
+    // so that synthesis keeps it in a LUT before each flop and the flops
+    // share the plain core clock set. With an enable and the core reset of
+    // their own, the 28 flops found no free slice in the full-size placement.
+    wire tap_still = (tap_sync == tap_last);
+
+    always @(posedge core_clk)
+        lane_taps <= (tap_sync & {28{tap_still}}) | (lane_taps & {28{!tap_still}});
 
     // Status outputs
     assign trained          = &status_sync[3:0] && !read_reset;

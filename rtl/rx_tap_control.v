@@ -87,7 +87,6 @@ module rx_tap_control (
         if (reset) begin
             load_n      <= 1'b0;
             move        <= 1'b0;
-            direction   <= 1'b0;
             tap         <= 7'd0;
             tap_changed <= 1'b1;
         end else begin
@@ -104,11 +103,18 @@ module rx_tap_control (
                 tap         <= 7'd0;
                 tap_changed <= 1'b1;
             end else begin
-                move      <= 1'b1;
-                direction <= tap_down;
+                move <= 1'b1;
             end
         end
     end
+
+    // The direction is taken in the cycle that starts a move. The choice and
+    // the reset are written as logic, so that the flop has a LUT of its own
+    // and no clock enable or set/reset net of its own.
+    wire move_start = !reset && !move && load_n && !stale && !tap_equal && !tap_reload;
+
+    always @(posedge clk)
+        direction <= (tap_down && move_start) || (direction && !move_start && !reset);
 
     // -------------------------------------------------------------------------
     // Eye scan

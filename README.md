@@ -87,7 +87,7 @@ The following table gives what is met and what is open.
 | Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
 | Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
-| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
+| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists, receiver status flops without an enable or set/reset of their own (`tests/test_control_sets.py`) |
 | Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
 | Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
 | Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
@@ -169,8 +169,15 @@ weakness, each with its reason.
    (nextpnr's debug log of the legaliser, `runs/2026-12-23-signoff-release-1.5.md`).
    The readers and link ports now stay free. On the release 1.5 netlists every B seed places, B seed 4 for the first time, but A seeds 1, 2 and 4 stay in HeAP's legalisation and timed out after 7,200 s. The stalled
    flip-flops are FF-only cells with a clock enable and set/reset of their
-   own, such as `lane_taps` of a receiver, so the next step is to give
-   them no reset and a shared enable, or to pair them with LUTs. Receiver
+   own, such as `lane_taps` of a receiver. Since the fix after release 1.5,
+   `lane_taps` and the tap movers' `direction` flops have no clock enable
+   or set/reset and take their D input from a LUT of their own (checked on
+   the receiver synthesized alone); that netlist has not been placed at full
+   size. `window` and `chunk_offset` share the receive domain's common
+   reset and were left as they are. Other receiver flip-flops still carry
+   FF-only cells with a control set of their own: each lane's
+   `lock_position`, the eye scan's `hit_tap` and `best_high`, the manual
+   tap controls and the frame's `stub_count`. Receiver
    blocks left out of the engine rectangles were tried: with flip-flop
    sites alone left out the annealer did not end, and with whole slices
    left out B ran into the legaliser's limit on all tries at 95 % of the
