@@ -318,9 +318,10 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 37 counters, one counter a core cycle, so it ends 39
-core cycles after its start. The first 30 go in address order, from
-``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, the six
+and writes back all 37 counters, one counter a core cycle. Each counter
+goes through four stages of one core cycle each (read, hold, add, write),
+so a pass ends 40 core cycles after its start. The first 30 go in address
+order, from ``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, the six
 ``LINK_OVERFLOWS`` follow for links 0 to 5, and ``SCHEDULE_FAULTS`` is the
 last. Counts wait for a pass as follows:
 

@@ -436,6 +436,12 @@ module register_file #(
     reg  [5:0]          read_index;
     reg  [6:0]          read_address;
     reg                 read_cleared;
+    reg                 held_valid;
+    reg  [5:0]          held_index;
+    reg  [6:0]          held_address;
+    reg                 held_cleared;
+    reg  [31:0]         held_value;
+    reg  [10:0]         held_step;
     reg                 update_valid;
     reg  [5:0]          update_index;
     reg  [6:0]          update_address;
@@ -543,19 +549,28 @@ module register_file #(
         endcase
     end
 
-    // Read, add, write back. A counter with a clear request restarts from
-    // zero, and the counts still waiting for it are added to the zero.
+    // Read, hold, add, write back. A counter with a clear request restarts
+    // from zero, and the counts still waiting for it are added to the zero.
+    // The hold stage registers the memory read and the step, so that the
+    // read, the 32-bit add and the write each have a core cycle of their own.
     always @(posedge clk) begin
         read_valid     <= pass_active && !reset;
         read_index     <= pass_index;
         read_address   <= pass_address;
         read_cleared   <= clear_request[pass_index];
 
-        update_valid   <= read_valid && !reset;
-        update_index   <= read_index;
-        update_address <= read_address;
-        update_cleared <= read_cleared;
-        update_value   <= (read_cleared ? 32'd0 : counter_read) + {21'd0, step};
+        held_valid     <= read_valid && !reset;
+        held_index     <= read_index;
+        held_address   <= read_address;
+        held_cleared   <= read_cleared;
+        held_value     <= read_cleared ? 32'd0 : counter_read;
+        held_step      <= step;
+
+        update_valid   <= held_valid && !reset;
+        update_index   <= held_index;
+        update_address <= held_address;
+        update_cleared <= held_cleared;
+        update_value   <= held_value + {21'd0, held_step};
     end
 
     // A clear that arrives after its counter was read in a pass stays

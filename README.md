@@ -159,7 +159,7 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The sign-off of release 1.5 (RTL and regions of commit 35317cc, release checks of 3d2bfa0) fails for A. Committed seed 5 misses the core clock (routed 65.41 MHz after the clock uncertainty, -1.031 ns; nextpnr 67.62 MHz), limited by the register file's counter pass (`read_index` through the counter memory's adder), which has no region and is spread from x 12 to x 49. B passes: committed seed 6 and seeds 4, 1 and 2 meet every clock, hold and crossing with the uncertainty (nextpnr core 74.89 / 78.47 / - / 78.97 MHz on seeds 6, 4, 1, 2). The run record is `runs/2026-12-23-signoff-release-1.5.md`.
+1. The sign-off of release 1.5 (RTL and regions of commit 35317cc, release checks of 3d2bfa0) fails for A. Committed seed 5 misses the core clock (routed 65.41 MHz after the clock uncertainty, -1.031 ns; nextpnr 67.62 MHz), limited by the register file's counter pass (`read_index` through the counter memory's adder), which has no region and is spread from x 12 to x 49. The pass now has a hold stage between the memory read and the add, so the read, the 32-bit add and the write each have a core cycle of their own and a pass ends 40 core cycles after its start instead of 39 (interface section 3.3). Out of context at 93 MHz (`make ooc VARIANT=A OOC_TOP=register_file OOC_FREQ=93`, seed 5) the register file reaches 130.17 MHz, where it reached 118.23 MHz before on the memory read and add, and its worst path is now the SPI address decode into the clear requests; the new netlist has not been placed at full size. B passes: committed seed 6 and seeds 4, 1 and 2 meet every clock, hold and crossing with the uncertainty (nextpnr core 74.89 / 78.47 / - / 78.97 MHz on seeds 6, 4, 1, 2). The run record is `runs/2026-12-23-signoff-release-1.5.md`.
 2. HeAP's strict legalisation does not end on some seeds. On the netlists
    of commit d725fe2 it retried the same receiver and spy flip-flops
    without end (A seeds 1 and 4, B seed 4), because the link readers and
