@@ -265,7 +265,8 @@ Bits     Field               Set when
                              queue was written while full
 [1]      ``record_late``     the merger wrote a record after the deadline of its entry,
                              or a record was still waiting when the next slot set up
-                             the record stores
+                             the record stores (checked from the third set-up after a
+                             core reset, specification section 7)
 [2]      ``readout_late``    a walker found no candidate in its queue while it wanted
                              one
 =======  ==================  ==========================================================

@@ -766,7 +766,12 @@ of the engine's record store. Entry i (ranks 2i and 2i + 1) must be written
 by walker cycle 19 + floor(7i/2), which is the write time of section 8.2
 plus 3.5 cycles a pair. The merger raises ``record_late`` (section 10.6) for
 a later write, and at ``c`` = 209, when the next slot sets up its stores, if
-a record is still waiting. At ``c`` = 190 the merger writes the end entry:
+a record is still waiting. The second check starts at the third ``c`` = 209
+after a core reset. The first finds the stores as the reset left them, and
+the second finds those set up from the candidate counts of the first slot
+after the reset, which rest on bin contents from before the reset and are
+unknown after power-up.
+At ``c`` = 190 the merger writes the end entry:
 {slot number, counts of word 33, incomplete mask, CRC error mask}. The drop
 counts of cause list are complete at ``c`` = 126 and the others at
 ``c`` = 75.
@@ -1059,7 +1064,8 @@ Flag               Unit    Raised in a cycle in which                       Boun
                            is valid, or a row is written into a full queue
 ``record_late``    merger  a record is written after the deadline of its    section 7.1
                            entry, or a record is still waiting at
-                           ``c`` = 209
+                           ``c`` = 209, from the third ``c`` = 209 after
+                           a core reset on
 ``readout_late``   walker  no candidate is loaded at ``c`` = 146 although   below
                            the engine has one to read, the first candidate
                            stops at its fetch, or a candidate is wanted at

@@ -967,13 +967,19 @@ tx_cycle   Phases   Commit 5357628       Commit 7a3c155       Expected
 83         1, 2     no frame             no frame             no frame
 =========  =======  ===================  ===================  ==========
 
-In the four-state run the merger's ``record_late`` is unknown for one core
-cycle at ``c`` = 20 of the first slot after reset, because ``stores_left``
-reads ``queue_ready`` of engines 1 to 5, whose queue pointers are still
-unknown then. ``SCHEDULE_STATUS`` keeps the unknown bit, so the read at the
-end of the case returns 0x0000000X and drives ``spi_miso`` unknown. Before
-the flag became a one-cycle pulse (commit 7a3c155) the unknown condition left
-the sticky flop at 0 in Icarus, and nothing read it.
+In the four-state run the merger's ``record_late`` was unknown for one core
+cycle at the second set-up of the record stores after reset (merger phase
+20), because ``stores_left`` read ``queue_ready`` of engines 1 to 5. The
+engines' candidate counts of the first slot are unknown in Icarus, and the
+merger's rank offsets carried them into the head and tail of those stores
+at the first set-up. ``SCHEDULE_STATUS`` kept the unknown bit, so the read
+at the end of the case returned 0x0000000X and drove ``spi_miso`` unknown.
+Before the flag became a one-cycle pulse (commit 7a3c155) the unknown
+condition left the sticky flop at 0 in Icarus, and nothing read it. Since
+the fix after release 1.5 the check of waiting records starts at the third
+set-up after a core reset (specification section 7), and the four-state
+run passes: ``smoke`` in Icarus, 23 passed and 0 failed,
+``SCHEDULE_STATUS`` 0x00000000 and no unknown control output.
 
 In ``manual_tap`` the tap write inside the eye clears each lane's
 ``trained`` while the tap moves, which stops the word alignment of link 2,

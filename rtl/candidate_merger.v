@@ -401,8 +401,21 @@ module candidate_merger #(
             written <= read_valid;
     end
 
-    // A record still queued when the next slot sets up its stores is lost
-    wire stores_left = (core_phase == OFFSET_PHASE) && (|queue_ready);
+    // A record still queued when the next slot sets up its stores is lost.
+    // The check starts at the third set-up after a reset. The first meets the
+    // reset pointers, and the second those that the first set up from the
+    // candidate counts of the first slot after the reset, which rest on bin
+    // contents from before the reset (unknown after power-up).
+    reg [1:0] setups_done;
+
+    always @(posedge core_clk) begin
+        if (core_reset)
+            setups_done <= 2'b00;
+        else if (core_phase == OFFSET_PHASE)
+            setups_done <= {setups_done[0], 1'b1};
+    end
+
+    wire stores_left = (core_phase == OFFSET_PHASE) && setups_done[1] && (|queue_ready);
 
     always @(posedge core_clk) begin
         if (core_reset)

@@ -290,9 +290,7 @@ def test_summary_requires_closing_line():
 # -----------------------------------------------------------------------------
 
 # Icarus keeps X and Z, so an unknown control output after reset fails the run.
-# Listed miss: SCHEDULE_STATUS reads unknown after reset (README known issue 28).
 @pytest.mark.long
-@pytest.mark.xfail(strict=True, reason="README known issue 28")
 def test_icarus_four_state():
     program = icarus_build("A")
     folder = BUILD / "cases" / "icarus_smoke.A"

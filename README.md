@@ -307,8 +307,13 @@ weakness, each with its reason.
     step where specification section 2.2 has it one behind; two markers in
     one slot raise `queue_overrun`, for which the documents give no
     outcome.
-28. The Icarus four-state run fails: `SCHEDULE_STATUS` reads unknown after
-    reset, because the merger's `record_late` reads the engine queues'
-    unreset pointers in the first slot (`stores_left`), and the sticky bit
-    keeps the unknown. The fix (gate the check with a valid slot, or reset
-    the pointers) changes the netlist and was left for the next sign-off.
+28. The merger does not check for a record still waiting at the first two
+    set-ups of the record stores after a core reset (specification section
+    7). The second set-up meets store pointers loaded from the candidate
+    counts of the first slot after the reset. In the Icarus four-state run
+    of release 1.5 those counts were unknown, `record_late` followed, and
+    `SCHEDULE_STATUS` read unknown. Since the fix after release 1.5 the run
+    passes and is a normal test of `make tb-long` (`python3 -m pytest -q -m
+    long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
+    23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
+    output). The fix changes the netlist, which has not been signed off.
