@@ -164,7 +164,7 @@ Address       Name                  Access  Reset         Content
 0x001C        ``SCHEDULE_FAULTS``   RC      0x00000000    core cycles with a schedule fault
 0x001D        ``DROP_BEND``         RC      0x00000000    stubs dropped, cause bend
 0x0020 + 8l   ``LINK_TAP_CONTROL``  RW      0x00000000    manual tap of link l
-0x0021 + 8l   ``LINK_LANE_TAPS``    R       n/a           current tap of each lane
+0x0021 + 8l   ``LINK_LANE_TAPS``    R       see 3.2       current tap of each lane
 0x0022 + 8l   ``LINK_FRAMES``       RC      0x00000000    complete frames of link l
 0x0023 + 8l   ``LINK_CRC_ERRORS``   RC      0x00000000    CRC errors of link l
 0x0024 + 8l   ``LINK_INCOMPLETE``   RC      0x00000000    incomplete slots of link l
@@ -272,7 +272,8 @@ Bits     Field               Set when
                              queue was written while full
 [1]      ``record_late``     the merger wrote a record after the deadline of its entry,
                              or a record was still waiting when the next slot set up
-                             the record stores
+                             the record stores (checked from the third set-up after a
+                             core reset, specification section 7)
 [2]      ``readout_late``    a walker found no candidate in its queue while it wanted
                              one
 =======  ==================  ==========================================================
@@ -280,6 +281,14 @@ Bits     Field               Set when
 ``LINK_TAP_CONTROL`` of link l stops the eye scan of that link and sets the
 DELAYF tap of all four lanes by hand. ``LINK_LANE_TAPS`` reads back the tap
 each lane uses, in scan or manual mode.
+
+``LINK_LANE_TAPS`` has no reset value. It is a copy of the lane taps, taken
+in the core domain when two samples after the synchronizer agree, and
+neither a core reset nor a reset of the register file clears it. It shows a
+tap within five core cycles of the lane taking it, once the tap has held
+for two core cycles. A receiver reset sets every lane of its link to tap 0
+while the word clock of the link runs, and the register follows until the
+eye scan or the manual tap moves the lanes again.
 
 =====================  =======  ==============  ======================================
 Register               Bits     Field           Function
@@ -317,9 +326,10 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 37 counters, one counter a core cycle, so it ends 39
-core cycles after its start. The first 30 go in address order, from
-``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, the six
+and writes back all 37 counters, one counter a core cycle. Each counter
+goes through four stages of one core cycle each (read, hold, add, write),
+so a pass ends 40 core cycles after its start. The first 30 go in address
+order, from ``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, the six
 ``LINK_OVERFLOWS`` follow for links 0 to 5, and ``SCHEDULE_FAULTS`` is the
 last. Counts wait for a pass as follows:
 

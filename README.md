@@ -87,7 +87,7 @@ The following table gives what is met and what is open.
 | Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
 | Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
-| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
+| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists, receiver status flops without an enable or set/reset of their own (`tests/test_control_sets.py`) |
 | Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
 | Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
 | Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
@@ -159,7 +159,7 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The sign-off of release 1.5 (RTL and regions of commit 35317cc, release checks of 3d2bfa0) fails for A. Committed seed 5 misses the core clock (routed 65.41 MHz after the clock uncertainty, -1.031 ns; nextpnr 67.62 MHz), limited by the register file's counter pass (`read_index` through the counter memory's adder), which has no region and is spread from x 12 to x 49. B passes: committed seed 6 and seeds 4, 1 and 2 meet every clock, hold and crossing with the uncertainty (nextpnr core 74.89 / 78.47 / - / 78.97 MHz on seeds 6, 4, 1, 2). The run record is `runs/2026-12-23-signoff-release-1.5.md`.
+1. The sign-off of release 1.5 (RTL and regions of commit 35317cc, release checks of 3d2bfa0) fails for A. Committed seed 5 misses the core clock (routed 65.41 MHz after the clock uncertainty, -1.031 ns; nextpnr 67.62 MHz), limited by the register file's counter pass (`read_index` through the counter memory's adder), which has no region and is spread from x 12 to x 49. The pass now has a hold stage between the memory read and the add, so the read, the 32-bit add and the write each have a core cycle of their own and a pass ends 40 core cycles after its start instead of 39 (interface section 3.3). Out of context at 93 MHz (`make ooc VARIANT=A OOC_TOP=register_file OOC_FREQ=93`, seed 5) the register file reaches 130.17 MHz, where it reached 118.23 MHz before on the memory read and add, and its worst path is now the SPI address decode into the clear requests; the new netlist has not been placed at full size. B passes: committed seed 6 and seeds 4, 1 and 2 meet every clock, hold and crossing with the uncertainty (nextpnr core 74.89 / 78.47 / - / 78.97 MHz on seeds 6, 4, 1, 2). The run record is `runs/2026-12-23-signoff-release-1.5.md`.
 2. HeAP's strict legalisation does not end on some seeds. On the netlists
    of commit d725fe2 it retried the same receiver and spy flip-flops
    without end (A seeds 1 and 4, B seed 4), because the link readers and
@@ -169,8 +169,15 @@ weakness, each with its reason.
    (nextpnr's debug log of the legaliser, `runs/2026-12-23-signoff-release-1.5.md`).
    The readers and link ports now stay free. On the release 1.5 netlists every B seed places, B seed 4 for the first time, but A seeds 1, 2 and 4 stay in HeAP's legalisation and timed out after 7,200 s. The stalled
    flip-flops are FF-only cells with a clock enable and set/reset of their
-   own, such as `lane_taps` of a receiver, so the next step is to give
-   them no reset and a shared enable, or to pair them with LUTs. Receiver
+   own, such as `lane_taps` of a receiver. Since the fix after release 1.5,
+   `lane_taps` and the tap movers' `direction` flops have no clock enable
+   or set/reset and take their D input from a LUT of their own (checked on
+   the receiver synthesized alone); that netlist has not been placed at full
+   size. `window` and `chunk_offset` share the receive domain's common
+   reset and were left as they are. Other receiver flip-flops still carry
+   FF-only cells with a control set of their own: each lane's
+   `lock_position`, the eye scan's `hit_tap` and `best_high`, the manual
+   tap controls and the frame's `stub_count`. Receiver
    blocks left out of the engine rectangles were tried: with flip-flop
    sites alone left out the annealer did not end, and with whole slices
    left out B ran into the legaliser's limit on all tries at 95 % of the
@@ -300,8 +307,13 @@ weakness, each with its reason.
     step where specification section 2.2 has it one behind; two markers in
     one slot raise `queue_overrun`, for which the documents give no
     outcome.
-28. The Icarus four-state run fails: `SCHEDULE_STATUS` reads unknown after
-    reset, because the merger's `record_late` reads the engine queues'
-    unreset pointers in the first slot (`stores_left`), and the sticky bit
-    keeps the unknown. The fix (gate the check with a valid slot, or reset
-    the pointers) changes the netlist and was left for the next sign-off.
+28. The merger does not check for a record still waiting at the first two
+    set-ups of the record stores after a core reset (specification section
+    7). The second set-up meets store pointers loaded from the candidate
+    counts of the first slot after the reset. In the Icarus four-state run
+    of release 1.5 those counts were unknown, `record_late` followed, and
+    `SCHEDULE_STATUS` read unknown. Since the fix after release 1.5 the run
+    passes and is a normal test of `make tb-long` (`python3 -m pytest -q -m
+    long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
+    23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
+    output). The fix changes the netlist, which has not been signed off.
