@@ -326,12 +326,12 @@ Every RC register is a 32-bit counter that wraps from 0xFFFFFFFF to zero, so
 the controller takes rates as differences modulo 2^32. The counters are held
 in block RAM at their register addresses and are updated by passes. A pass
 starts when counts are waiting and no pass is running, and it reads, adds to
-and writes back all 37 counters, one counter a core cycle. Each counter
+and writes back all 38 counters, one counter a core cycle. Each counter
 goes through four stages of one core cycle each (read, hold, add, write),
-so a pass ends 40 core cycles after its start. The first 30 go in address
+so a pass ends 41 core cycles after its start. The first 30 go in address
 order, from ``SLOTS_PROCESSED`` to ``LINK_INCOMPLETE`` of link 5, the six
-``LINK_OVERFLOWS`` follow for links 0 to 5, and ``SCHEDULE_FAULTS`` is the
-last. Counts wait for a pass as follows:
+``LINK_OVERFLOWS`` follow for links 0 to 5, and ``SCHEDULE_FAULTS`` and
+``DROP_BEND`` are the last. Counts wait for a pass as follows:
 
 * the counts of an end entry are taken by the next pass. A second end entry
   written before that pass starts replaces the first, which the merger never
@@ -383,7 +383,7 @@ one bunch tick apart. It adds one at the first word dropped after a written
 word and one at every further header dropped. The slots of those frames are
 counted in ``LINK_INCOMPLETE`` as well, once their end entries are written.
 ``SCHEDULE_FAULTS`` counts core cycles, and its source count saturates at 15
-between two passes, which start 38 core cycles apart while counts keep
+between two passes, which start 39 core cycles apart while counts keep
 arriving, so it is a lower bound when faults are flagged in many
 consecutive cycles.
 

@@ -101,7 +101,7 @@ module register_file #(
     localparam integer TOTALS     = 12;
     localparam integer LINK_STEPS = 18;
     localparam integer OVERFLOWS  = 6;
-    localparam integer COUNTERS   = TOTALS + LINK_STEPS + OVERFLOWS + 1;
+    localparam integer COUNTERS   = TOTALS + LINK_STEPS + OVERFLOWS + 2;
     localparam integer PULSES     = 11;
 
     localparam [3:0] THRESHOLD_RESET = 4'd5;
@@ -415,7 +415,7 @@ module register_file #(
     reg        entry_write;
     reg [6:0]  entry_address;
     reg        entry_end;
-    reg [59:0] entry_counts;
+    reg [67:0] entry_counts;
     reg [2:0]  schedule_event;
 
     (* keep *)
@@ -424,7 +424,7 @@ module register_file #(
         entry_write    <= frame_write;
         entry_address  <= frame_write_address[6:0];
         entry_end      <= frame_write_data[107];
-        entry_counts   <= frame_write_data[59:0];
+        entry_counts   <= frame_write_data[67:0];
         schedule_event <= schedule_flags;
     end
 
@@ -449,14 +449,14 @@ module register_file #(
     // Slot counts
     // =========================================================================
 
-    wire unused_inputs = &{1'b0, frame_write_address[8:7], frame_write_data[106:60],
+    wire unused_inputs = &{1'b0, frame_write_address[8:7], frame_write_data[106:68],
                            bus_write_data[30:19]};
 
     wire end_entry = entry_write && entry_address == 7'd17 && entry_end;
 
     wire       pass_start;
     reg        slot_pending;
-    reg [59:0] slot_counts;
+    reg [67:0] slot_counts;
 
     always @(posedge clk) begin
         if (end_entry)
@@ -508,7 +508,7 @@ module register_file #(
 
     // Register address of each counter, in pass order
     localparam [7*COUNTERS-1:0] COUNTER_ADDRESSES = {
-        7'h1C,
+        7'h1D, 7'h1C,
         7'h4D, 7'h45, 7'h3D, 7'h35, 7'h2D, 7'h25,
         7'h4C, 7'h4B, 7'h4A, 7'h44, 7'h43, 7'h42, 7'h3C, 7'h3B, 7'h3A,
         7'h34, 7'h33, 7'h32, 7'h2C, 7'h2B, 7'h2A, 7'h24, 7'h23, 7'h22,
@@ -535,7 +535,7 @@ module register_file #(
     reg  [31:0]         update_value;
     reg                 update_cleared;
     reg                 current_slot;
-    reg  [59:0]         current_counts;
+    reg  [67:0]         current_counts;
     reg  [COUNTERS-1:0] clear_request;
 
     assign pass_start = !reset && !pass_active && (slot_pending || pulse_any || clear_request != {COUNTERS{1'b0}});
@@ -614,6 +614,7 @@ module register_file #(
             6'd5:    step = {3'd0, current_counts[29:22]};
             6'd6:    step = {3'd0, current_counts[21:14]};
             6'd7:    step = {3'd0, current_counts[13:6]};
+            6'd37:   step = {3'd0, current_counts[67:60]};
             default: step = (link_step_index < LINK_STEPS[4:0]) ? {10'd0, link_steps[link_step_index]} : 11'd0;
         endcase
         if (!current_slot)
