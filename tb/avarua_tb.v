@@ -25,6 +25,9 @@ module avarua_tb;
 
     localparam [14:0] ADDRESS_SCHEDULE_STATUS = 15'h0007;
     localparam [14:0] ADDRESS_SCHEDULE_FAULTS = 15'h001c;
+    localparam [14:0] ADDRESS_BEND_CONTROL    = 15'h000d;
+    localparam [14:0] ADDRESS_BEND_STATUS     = 15'h000e;
+    localparam [14:0] ADDRESS_DROP_BEND       = 15'h001d;
 
     // =========================================================================
     // Case files
@@ -36,6 +39,7 @@ module avarua_tb;
     integer threshold;
     integer engine_enable;
     integer link_enable;
+    integer bend_enable;
     integer warmup;
     integer latency_ticks;
     reg     loopback;
@@ -80,6 +84,7 @@ module avarua_tb;
             threshold     = 5;
             engine_enable = (VARIANT != 0) ? 'hf : 'h3f;
             link_enable   = 'h3f;
+            bend_enable   = 1;
             warmup        = 0;
             latency_ticks = -1;
 
@@ -94,7 +99,7 @@ module avarua_tb;
                         if (key == "engine_enable" || key == "link_enable")
                             code = $sscanf(line, "%s %h", key, value);
                         else if (key == "slots" || key == "first_slot" || key == "threshold" ||
-                                 key == "warmup")
+                                 key == "warmup" || key == "bend_enable")
                             code = $sscanf(line, "%s %d", key, value);
                         if (key == "slots")              slots         = value;
                         else if (key == "first_slot")    first_slot    = value;
@@ -102,6 +107,7 @@ module avarua_tb;
                         else if (key == "engine_enable") engine_enable = value;
                         else if (key == "link_enable")   link_enable   = value;
                         else if (key == "warmup")        warmup        = value;
+                        else if (key == "bend_enable")   bend_enable   = value;
                     end
                 end
             end
@@ -109,6 +115,8 @@ module avarua_tb;
 
             if (slots <= 0 || slots + 4 > MAX_SLOTS)
                 $fatal(1, "case.txt: slots %0d outside 1 to %0d", slots, MAX_SLOTS - 4);
+            if (bend_enable != 0 && bend_enable != 1)
+                $fatal(1, "case.txt: bend_enable %0d is neither 0 nor 1", bend_enable);
 
             file = $fopen({case_dir, "/expect_latency.txt"}, "r");
             if (file == 0)
@@ -2681,8 +2689,10 @@ module avarua_tb;
         if (schedule_fault_check)
             schedule_fault_sequence;
         wait (extra_done);
-        if (!loopback)
+        if (!loopback) begin
+            bend_check;
             schedule_check;
+        end
         write_release_outcomes;
         case_end_done = 1'b1;
     end
@@ -3002,6 +3012,247 @@ module avarua_tb;
     endtask
 
     // =========================================================================
+    // Bend filter registers
+    // =========================================================================
+
+    // -------------------------------------------------------------------------
+    // Case files
+    // -------------------------------------------------------------------------
+
+    localparam integer MAX_REGISTER_WRITES = 64;
+    localparam integer WRITE_SPACING       = 400;
+
+    integer    register_write_count = 0;
+    integer    register_write_index   [0:MAX_REGISTER_WRITES-1];
+    integer    register_write_cycle   [0:MAX_REGISTER_WRITES-1];
+    reg [14:0] register_write_address [0:MAX_REGISTER_WRITES-1];
+    reg [31:0] register_write_data    [0:MAX_REGISTER_WRITES-1];
+
+    reg [31:0] bend_status_expected;
+    integer    drop_bend_expected;
+
+    // One write a line: slot index, core cycle c from which the register
+    // holds the new value, address and data
+    task automatic read_register_writes;
+        integer    file;
+        integer    code;
+        string     line;
+        integer    index;
+        integer    cycle;
+        reg [31:0] address;
+        reg [31:0] data;
+        integer    last;
+        begin
+            file = $fopen({case_dir, "/register_writes.txt"}, "r");
+            if (file == 0)
+                $fatal(1, "cannot open %s/register_writes.txt", case_dir);
+            last = -WRITE_SPACING;
+            while (!$feof(file)) begin
+                code = $fgets(line, file);
+                if (code > 0 && line.len() > 1 && line.substr(0, 0) != "#") begin
+                    code = $sscanf(line, "%d %d %h %h", index, cycle, address, data);
+                    if (code != 4 || register_write_count == MAX_REGISTER_WRITES || index < 0 ||
+                        index >= slots || cycle < 0 || cycle > 62 || address > 32'h7fff)
+                        $fatal(1, "register_writes.txt: cannot read line %s", line);
+                    if (63 * index + cycle - last < WRITE_SPACING)
+                        $fatal(1, "register_writes.txt: line %s is fewer than %0d core cycles after the write before",
+                               line, WRITE_SPACING);
+                    last = 63 * index + cycle;
+                    register_write_index[register_write_count]   = index;
+                    register_write_cycle[register_write_count]   = cycle;
+                    register_write_address[register_write_count] = address[14:0];
+                    register_write_data[register_write_count]    = data;
+                    register_write_count = register_write_count + 1;
+                end
+            end
+            $fclose(file);
+        end
+    endtask
+
+    task automatic read_bend_expectation;
+        integer file;
+        integer code;
+        begin
+            file = $fopen({case_dir, "/expect_bend.txt"}, "r");
+            if (file == 0)
+                $fatal(1, "cannot open %s/expect_bend.txt", case_dir);
+            code = $fscanf(file, " bend_status %h", bend_status_expected);
+            if (code == 1)
+                code = $fscanf(file, " drop_bend %d", drop_bend_expected);
+            $fclose(file);
+            if (code != 1 || drop_bend_expected < 0)
+                $fatal(1, "expect_bend.txt: no bend_status and drop_bend lines");
+        end
+    endtask
+
+    task automatic read_bend_files;
+        begin
+            read_register_writes;
+            read_bend_expectation;
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Core cycle grid and write probe
+    // -------------------------------------------------------------------------
+
+`ifdef AVARUA_PROBES
+    // Latest rising core clock edge that starts c = 0 with a valid slot number
+    real    grid_time = 0.0;
+    integer grid_slot = -1;
+
+    // Latest register file write: the edge from which the register holds
+    // the new value, and the slot phase of the cycle that edge starts
+    integer    probe_writes        = 0;
+    real       probe_write_time    = 0.0;
+    reg [14:0] probe_write_address = 15'h0;
+    reg [31:0] probe_write_data    = 32'h0;
+    reg [5:0]  probe_write_phase   = 6'h0;
+    reg [7:0]  probe_write_slot    = 8'h0;
+    reg        probe_write_valid   = 1'b0;
+
+    reg        bus_write_seen   = 1'b0;
+    reg [14:0] bus_address_seen = 15'h0;
+    reg [31:0] bus_data_seen    = 32'h0;
+
+    // The bus write comes from a flop of the SPI port, so it is taken at the
+    // falling edge and acted on at the next rising edge. The slot timing is
+    // read 1 ps after that edge, when its flops hold the new cycle.
+    always @(negedge dut.core_clk) begin
+        bus_write_seen   = dut.u_registers.bus_write;
+        bus_address_seen = dut.u_registers.bus_address;
+        bus_data_seen    = dut.u_registers.bus_write_data;
+    end
+
+    always @(posedge dut.core_clk) begin
+        #1;
+        if (dut.u_timing.core_slot_valid && dut.u_timing.core_phase == 6'd0) begin
+            grid_time = $realtime - 1.0;
+            grid_slot = dut.u_timing.core_slot;
+        end
+        if (bus_write_seen) begin
+            probe_writes        = probe_writes + 1;
+            probe_write_time    = $realtime - 1.0;
+            probe_write_address = bus_address_seen;
+            probe_write_data    = bus_data_seen;
+            probe_write_phase   = dut.u_timing.core_phase;
+            probe_write_slot    = dut.u_timing.core_slot;
+            probe_write_valid   = dut.u_timing.core_slot_valid;
+        end
+    end
+`endif
+
+    // -------------------------------------------------------------------------
+    // Aimed writes
+    // -------------------------------------------------------------------------
+
+    // The 48th clock edge is acted on at the third core edge after it reaches
+    // the pin (two synchronizer flops, then the port), and the register takes
+    // the data at the fourth. The edge is therefore sent 3.5 core cycles
+    // before the aimed cycle, half a cycle from either neighbour.
+    localparam real AIM_LEAD_CYCLES = 3.5;
+
+    reg  register_writes_done = 1'b0;
+    real register_write_skew  = 0.0;
+
+    task automatic run_register_writes;
+        integer n;
+        integer reference;
+        integer landed;
+        integer writes_before;
+        real    reference_time;
+        real    target;
+        real    start;
+        string  where;
+        begin
+            for (n = 0; n < register_write_count; n = n + 1) begin
+                where = $sformatf("register write %0d (%h to %h) at slot index %0d, c = %0d", n + 1,
+                                  register_write_data[n], register_write_address[n],
+                                  register_write_index[n], register_write_cycle[n]);
+`ifndef AVARUA_PROBES
+                $fatal(1, "%s needs the testbench built with AVARUA_PROBES", where);
+`else
+                // The grid is taken up about a slot before the transaction starts
+                start = marker_time(register_write_index[n]) - SPI_EFFECT_PS - 2.0 * SLOT_PS;
+                if (start > $realtime)
+                    #(start - $realtime);
+                if (grid_slot < 0)
+                    $fatal(1, "%s: no core slot has started yet", where);
+                reference_time = grid_time;
+                reference = event_index(reference_time);
+                while (reference > event_index(reference_time) - 3 && slot_number(reference) != grid_slot)
+                    reference = reference - 1;
+                if (slot_number(reference) != grid_slot)
+                    $fatal(1, "%s: core slot number %0d does not follow the case", where, grid_slot);
+
+                target = reference_time + ((register_write_index[n] - reference) * 63.0
+                                           + register_write_cycle[n]) * CORE_PS;
+                start  = target - AIM_LEAD_CYCLES * CORE_PS - SPI_EFFECT_PS + register_write_skew;
+                if (start > $realtime)
+                    #(start - $realtime);
+                wait (!spi_busy);
+                if ($realtime - start > 1000.0)
+                    fail($sformatf("%s: started %0.1f ns late", where, ($realtime - start) / 1000.0));
+                writes_before = probe_writes;
+                spi_write(register_write_address[n], register_write_data[n]);
+                #(8.0 * CORE_PS);
+
+                landed = $rtoi((probe_write_time - reference_time) / CORE_PS + 63.5) - 63;
+                if (probe_writes == writes_before || probe_write_address != register_write_address[n] ||
+                    probe_write_data != register_write_data[n])
+                    fail($sformatf("%s: the probe saw no such write", where));
+                else if (landed != 63 * (register_write_index[n] - reference) + register_write_cycle[n])
+                    fail($sformatf("%s: took effect %0d core cycles off the aimed one", where,
+                                   landed - 63 * (register_write_index[n] - reference)
+                                   - register_write_cycle[n]));
+                else if (probe_write_valid && (probe_write_slot != slot_number(register_write_index[n]) ||
+                                               probe_write_phase != register_write_cycle[n]))
+                    fail($sformatf("%s: took effect at slot %0d, c = %0d", where, probe_write_slot,
+                                   probe_write_phase));
+                else
+                    passed = passed + 1;
+`endif
+            end
+        end
+    endtask
+
+    initial begin : register_writes
+        if ($value$plusargs("register_write_skew_ps=%f", register_write_skew))
+            $display("NOTE register writes moved by %0.1f ns", register_write_skew / 1000.0);
+        wait (actions_started);
+        if (!loopback)
+            run_register_writes;
+        register_writes_done = 1'b1;
+    end
+
+    // -------------------------------------------------------------------------
+    // End of case
+    // -------------------------------------------------------------------------
+
+    // The counter and register checks clear DROP_BEND on the way, so there
+    // the total of the case is not compared and a NOTE says so.
+    task automatic bend_check;
+        reg [31:0] status_value;
+        reg [31:0] drop_value;
+        begin
+            extend_run($realtime + 20_000_000.0);
+            spi_read(ADDRESS_BEND_STATUS, status_value);
+            spi_read(ADDRESS_DROP_BEND, drop_value);
+            $display("bend registers: BEND_STATUS %h, DROP_BEND %0d", status_value, drop_value);
+            if (status_value == bend_status_expected)
+                passed = passed + 1;
+            else
+                fail($sformatf("BEND_STATUS %h, expected %h", status_value, bend_status_expected));
+            if (counter_check || register_check)
+                $display("NOTE DROP_BEND not compared, the counters were cleared during the case");
+            else if (drop_value == drop_bend_expected)
+                passed = passed + 1;
+            else
+                fail($sformatf("DROP_BEND %0d, expected %0d", drop_value, drop_bend_expected));
+        end
+    endtask
+
+    // =========================================================================
     // Sequence
     // =========================================================================
 
@@ -3065,6 +3316,7 @@ module avarua_tb;
         if (result_file == 0)
             $fatal(1, "cannot write %s/result.txt", case_dir);
         read_case;
+        read_bend_files;
         first_bit  = 24 - $rtoi((tick_time(MARKER_TICK) + MARKER_DELAY) / BIT_PS);
         case_ready = 1'b1;
         $display("case %s: %0d slots, first slot %0d, warm-up %0d, latency %0d ticks, variant %0d",
@@ -3086,11 +3338,17 @@ module avarua_tb;
             spi_write(15'h0002, threshold);
             spi_write(15'h0003, engine_enable);
             spi_write(15'h0004, link_enable);
+
+            // BEND_CONTROL resets to bank 0 with the filter on. Only a case
+            // with the filter off writes it, because a fifth transaction
+            // would end after the first pin action of spi_first_cycle.
+            if (bend_enable == 0)
+                spi_write(ADDRESS_BEND_CONTROL, 32'h0);
         end
 
         plan_resets;
         actions_started = 1'b1;
-        wait (resets_done && accesses_done && warmup_checked);
+        wait (resets_done && accesses_done && warmup_checked && register_writes_done);
 
         end_time = marker_time(slots + 2) + (latency_ticks + 2) * TICK_PS;
         if (end_time > $realtime)

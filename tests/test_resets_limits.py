@@ -36,7 +36,7 @@ def test_spi_first_cycle(variant):
     folder, code, output = run_case("spi_first_cycle", variant)
     reads = sum(1 for line in (folder / "stim_access.txt").read_text().splitlines()
                 if line.split()[2:3] == ["R"])
-    assert summary(output) == (reads + 2, 0) and code == 0, output[-3000:]
+    assert summary(output) == (reads + 4, 0) and code == 0, output[-3000:]
 
 
 @pytest.mark.long
