@@ -989,6 +989,7 @@ RESET_LIMIT_CASES.update({"link_reset_%d" % link:
                           for link in range(LINKS)})
 
 CASES.update(RESET_LIMIT_CASES)
+CASES.update(__import__("bend_cases").BEND_CASES)
 
 
 # ----------------------------------------------------------------------------
