@@ -109,11 +109,12 @@ def icarus_build(variant):
 # Cases
 # -----------------------------------------------------------------------------
 
-def make_case(case, variant, folder):
+def make_case(case, variant, folder, arguments=()):
     if folder.exists():
         shutil.rmtree(folder)
     folder.parent.mkdir(parents=True, exist_ok=True)
-    for step in (["model/generate.py", "--case", case, "--variant", variant, "--out", str(folder)],
+    for step in (["model/generate.py", "--case", case, "--variant", variant, "--out", str(folder)]
+                 + list(arguments),
                  ["model/run_model.py", str(folder)]):
         result = subprocess.run(["python3"] + step, cwd=ROOT, capture_output=True, text=True,
                                 timeout=600)
