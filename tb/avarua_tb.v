@@ -1949,7 +1949,7 @@ module avarua_tb;
             end
 
             // Reset values
-            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h03, VARIANT[7:0]}, "ID");
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h04, VARIANT[7:0]}, "ID");
             expect_register(15'h0001, 32'hffffffff, 32'h0, "CONTROL");
             expect_register(15'h0002, 32'hffffffff, threshold_reset, "THRESHOLD");
             expect_register(15'h0003, 32'hffffffff, engine_mask, "ENGINE_ENABLE");
@@ -1963,13 +1963,17 @@ module avarua_tb;
             expect_register(15'h000a, 32'hffffffff, 32'h0, "SRAM_ADDRESS");
             expect_register(15'h000b, 32'hffffffff, 32'h0, "SRAM_DATA_LOW");
             expect_register(15'h000c, 32'hffffffff, 32'h0, "SRAM_DATA_HIGH");
+            expect_register(ADDRESS_BEND_CONTROL, 32'hffffffff, 32'h1, "BEND_CONTROL");
+            expect_register(ADDRESS_BEND_STATUS, 32'hfffffeff, 32'h0, "BEND_STATUS but in_use");
+            expect_register(15'h000f, 32'hffffffff, 32'h0, "BEND_TABLE");
+            expect_register(ADDRESS_DROP_BEND, 32'hffffffff, 32'h0, "DROP_BEND");
             for (link_number = 0; link_number < LINKS; link_number = link_number + 1) begin
                 expect_register(15'h0020 + 8 * link_number, 32'hffffffff, 32'h0, "LINK_TAP_CONTROL");
                 expect_register(15'h0021 + 8 * link_number, 32'h80808080, 32'h0, "LINK_LANE_TAPS unused bits");
             end
 
             // Unlisted addresses read zero, including aliases of higher bits
-            hole[0]  = 15'h000e; hole[1]  = 15'h000d; hole[2]  = 15'h000f; hole[3]  = 15'h001d;
+            hole[0]  = 15'h001e; hole[1]  = 15'h004e; hole[2]  = 15'h005f; hole[3]  = 15'h0070;
             hole[4]  = 15'h001f; hole[5]  = 15'h0025; hole[6]  = 15'h0027; hole[7]  = 15'h004d;
             hole[8]  = 15'h0050; hole[9]  = 15'h007f; hole[10] = 15'h0080; hole[11] = 15'h0082;
             hole[12] = 15'h4000; hole[13] = 15'h7fff;
@@ -2001,6 +2005,10 @@ module avarua_tb;
             expect_register(15'h0008, 32'hffffffff, 32'h3, "SPY_CONTROL all ones");
             spi_write(15'h0008, 32'h0);
             expect_register(15'h0008, 32'hffffffff, 32'h0, "SPY_CONTROL zero");
+            spi_write(ADDRESS_BEND_CONTROL, 32'hffffffff);
+            expect_register(ADDRESS_BEND_CONTROL, 32'hffffffff, 32'h3, "BEND_CONTROL all ones");
+            spi_write(ADDRESS_BEND_CONTROL, 32'h0);
+            expect_register(ADDRESS_BEND_CONTROL, 32'hffffffff, 32'h0, "BEND_CONTROL zero");
             spi_write(15'h000a, 32'hffffffff);
             expect_register(15'h000a, 32'hffffffff, 32'h8007ffff, "SRAM_ADDRESS all ones");
             spi_write(15'h000a, 32'h0);
@@ -2015,7 +2023,7 @@ module avarua_tb;
 
             // Read-only registers ignore writes
             spi_write(15'h0000, 32'h0);
-            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h03, VARIANT[7:0]}, "ID after a write");
+            expect_register(15'h0000, 32'hffffffff, {16'h4854, 8'h04, VARIANT[7:0]}, "ID after a write");
             spi_read(15'h000c, previous_high);
             spi_write(15'h000b, 32'hffffffff);
             spi_write(15'h000c, 32'hffffffff);
