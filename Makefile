@@ -28,11 +28,13 @@ flow-test:
 
 tb-test:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \
-	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py
+	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py \
+	    tests/test_bend_filter.py
 
 tb-long:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \
-	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py
+	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py \
+	    tests/test_bend_filter.py
 
 # The two syntheses take about nine minutes each and run side by side.
 pack-check-all:

@@ -40,10 +40,14 @@ Schedule flag check       ``SCHEDULE_STATUS`` and ``SCHEDULE_FAULTS`` at the end
                           every case (section 3.7)
 Release probe             tx_cycle at which the transmitter leaves reset (3.8)
 Tap actions               ``LINK_TAP_CONTROL`` writes and tap readback (3.9)
+Aimed register writes     writes of ``register_writes.txt`` at a core cycle (2.5)
+Write probe               core cycle at which the register file takes each write (2.5)
+Bend register check       ``BEND_STATUS`` and ``DROP_BEND`` at the end of every case
+                          (3.10)
 ========================  ===========================================================
 
-The regression build defines ``AVARUA_PROBES``, which adds the release probe
-and the forced schedule flags. Both reach into the RTL hierarchy, so the rate
+The regression build defines ``AVARUA_PROBES``, which adds the release probe,
+the write probe and the forced schedule flags. Both reach into the RTL hierarchy, so the rate
 runs, the netlist smoke test and the Icarus run build without them, and a
 case that needs them stops there with an error.
 
@@ -100,7 +104,11 @@ Mode  Link behaviour in the slot
 
 Reset is released 2 us after the start. After another 6 us the testbench
 reads ``ID`` and checks the design code and variant, then writes
-``THRESHOLD``, ``ENGINE_ENABLE`` and ``LINK_ENABLE`` from ``case.txt``. The
+``THRESHOLD``, ``ENGINE_ENABLE`` and ``LINK_ENABLE`` from ``case.txt``. A
+case with ``bend_enable 0`` then writes ``BEND_CONTROL`` as 0 (bank 0, filter
+off). With the filter on the reset value of the register already holds bank 0
+and the filter on, and it is not written, because a fifth transaction would
+end after the first pin action of ``spi_first_cycle``. The
 eye scan of every link runs by itself, because the warm-up of 24 slots covers
 the at most 22 slots of training and alignment (specification section 3.5).
 
@@ -139,6 +147,37 @@ T          ``LINK_TAP_CONTROL`` write of the link in the address field: 0
            returns to the scan, 1 sets a tap inside the eye and 2 one outside
            it, each followed by a ``LINK_LANE_TAPS`` read (3.9)
 =========  ===================================================================
+
+2.5 Aimed Register Writes
+-------------------------
+
+``register_writes.txt`` must exist in every case folder, and it may hold no
+write. Each line gives a slot index, a core cycle ``c`` (0 to 62), an address
+and the data, all but the first two in hex, and the register must hold the
+new value from that cycle of that slot on. The writes must come in time
+order, at least 400 core cycles apart. A line that cannot be read, or a write
+closer than that to the one before, stops the run.
+
+A write takes effect at the 48th rising edge of ``spi_sclk``, which the port
+acts on at the third core clock edge after it reaches the pin (two
+synchronizer flops, then the port's own register), and the register takes
+the data at the fourth. The testbench therefore places the 48th edge 3.5 core
+cycles before the aimed cycle, half a cycle from either neighbour. The core
+cycles are counted from the latest rising edge of the core clock that started
+``c`` = 0 with a valid slot number, taken up two slots before the
+transaction, so the aim holds in every core phase and through a core reset.
+A case with a write needs the probes, and stops without them.
+
+The write probe takes the register file's bus write at each falling edge of
+the core clock and the slot phase just after the next rising edge. A write
+fails its case when it started more than 1 ns late, when the probe saw no
+write with its address and data, when it landed in another cycle of the
+count, or when the slot timing was valid and gave another slot number or
+``c``. The plusarg ``+register_write_skew_ps=N`` moves every write by N ps,
+for the check that must fail. A write is placed from slot index warm-up +
+12 on, so that it stays clear of the configuration writes and the link
+status read at the end of the warm-up. The first write of the bend cases is
+there.
 
 3. Checks
 =========
@@ -364,11 +403,25 @@ The register check pulses ``reset_n`` after the frames are checked. The
 counters are read first and must be zero, except ``NOT_READY_0`` and
 ``NOT_READY_1``, which count one not-ready frame a slot from the release.
 Every other register must hold its reset value, or zero in its unused bits
-where the datasheet gives none. Fourteen unlisted addresses must read zero,
-among them 0x0080, 0x4000 and 0x7FFF, and writes to 0x0082 and 0x4002 must
+where the datasheet gives none. ``BEND_STATUS`` is checked without
+``in_use``, which follows the latest sample and has no reset value. Fourteen
+unlisted addresses must read zero, among them 0x001E, 0x0070, 0x0080, 0x4000
+and 0x7FFF, and writes to 0x0082 and 0x4002 must
 leave ``THRESHOLD`` alone. Each writable register is written with all ones
 and with zero and read back, read-only registers must ignore writes, and a
 write to a counter and ``CLEAR_COUNTERS`` must clear it.
+
+3.10 Bend Filter Registers
+--------------------------
+
+Every case ends by reading ``BEND_STATUS`` and ``DROP_BEND``, just before the
+schedule flags, and compares them with ``expect_bend.txt`` from the model (a
+line ``bend_status`` with the value in hex and a line ``drop_bend`` in
+decimal). A missing or unreadable file stops the run. The drop bend field of
+each trailer is compared as a part of the frame. The counter and register
+checks (``+counter_check``, ``+register_check``) clear ``DROP_BEND`` during
+the case, so there only ``BEND_STATUS`` is compared, and a ``NOTE`` line says
+so.
 
 4. Primitive Models
 ===================
@@ -510,6 +563,22 @@ SRAM reset            CI     ``spy_light`` in A with ``+sram_reset_check``      
 registers             CI     ``single_track`` with ``+register_check``            none
 ``spy_full``          long   ``+spy_check``, full occupancy and 32 records in     R3, R14
                              slots 24 and 56
+``bend_windows``      CI     windows of both edges, one column, empty, lo > hi,   none
+                             hi clipped, a stub one column outside its window
+``bend_ring``         CI     ring boundaries of layers 0 and NL - 1, stubs one    none
+                             below, at and above each
+``bend_sample``       CI     filter on at ``c`` = 58, off at ``c`` = 59, engine   none
+                             0 full around each
+``bend_refused``      CI     write refused into the bank in use in mid-traffic,   none
+                             accepted into the free bank
+``bend_core_reset``   CI     table write into the free bank during a core reset   none
+``bend_first_cycle``  CI     ``BEND_TABLE`` write in the first cycle after        none
+                             ``reset_n``
+``bend_full``         CI     34 stubs on every link with the filter on            none
+filter off            CI     ``smoke`` with ``bend_enable 0``                     none
+``bend_*_long``       long   the five cases above in full (section 5.4)           none
+filter off, all       long   the CI cases of sections 5 and 5.1 with              none
+                             ``bend_enable 0``
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
@@ -768,6 +837,92 @@ discards rows of a slot that the jump of the slot number made older). The
 documents give no flag values for a disturbed marker, so the case does not
 yet expect any.
 
+5.4 Bend Filter
+---------------
+
+The bend cases come from ``model/bend_cases.py`` and run from
+``tests/test_bend_filter.py``. Each writes its own window table entries and
+ring boundaries into the free bank and then selects it, because the
+configured contents are not used by the checks. Every planted stub sits in
+one engine at the engine's z centre, and the threshold is 1, so every bin a
+stub's line touches in its window is a candidate. For each slot of planted
+stubs alone the case requires, from the window rule and the clip of the
+specification, the bend drops, the candidate count and a bin of the windows
+for every record, and it checks these against the model before the folder
+is written. The cases are given in the following table.
+
+========================  ====================================================================
+Case                      Writes and stubs
+========================  ====================================================================
+``bend_windows``          boundary of layer 1 in bank 1 below every ``r_T``, entries
+                          0 to NC - 1, one middle column, empty flag, lo 9 and hi 4, hi 31
+                          clipped to NC - 1, then bank 1 selected; stubs at ``r_T`` = 0, one
+                          an engine, and three stubs of one track whose third has the next
+                          column as its window, which no record of the track's column may hold
+``bend_windows_long``     adds single columns 0 and NC - 1, lo = NC, lo = hi = 31, and hi
+                          NC + 2 clipped to the last column
+``bend_ring``             boundary, class 0 entry (column 2) and class 1 entry (NC - 3) of
+                          layers 0 and NL - 1; stubs at the boundary minus 1, at it and plus
+                          1, each in its own engine
+``bend_ring_long``        every layer of the variant
+``bend_sample``           filter off from configuration; bank 1 with an empty window
+                          selected and enabled at ``c`` = 58, disabled at ``c`` = 59; engine
+                          0 takes 63 stubs in the slots before, of and after each write
+``bend_sample_long``      adds bank 0 with the full window selected at ``c`` = 58 and bank 1
+                          at ``c`` = 59
+``bend_refused``          window of bank 1 selected, then a write into bank 1 refused
+                          (``BEND_STATUS`` read as 0x101), then bank 0 written and selected,
+                          traffic in every slot without planted stubs
+``bend_refused_long``     adds a write into bank 0 refused before the swap, read as 0x001,
+                          and the status cleared
+``bend_core_reset``       core reset with exact edges over 14 slots; a table write into bank
+                          1 during it, bank 1 selected by the first write after the release
+``bend_core_reset_long``  reset over 27 slots; a table write into bank 1, bank 1 selected and
+                          a write into bank 0 refused, because the sample is held and bank 0
+                          stays in use; ``BEND_STATUS`` read as 0x101 after the release
+``bend_first_cycle``      three ``reset_n`` pulses, each followed by a write into bank 0
+                          whose chip select falls 20 ns before, 28.6 ns or 42.8 ns after the
+                          rising edge; the write is refused when decoded, so ``refused`` must
+                          read 0, 1 and 1, and each read is followed by a clear
+``bend_full``             bank 1 with an empty window for layer 0, bend -8; the first two
+                          stubs of every link have it, so the slot drops at least one stub
+                          for each engine that takes them
+========================  ====================================================================
+
+Two outcomes of the specification cannot be reached through the one SPI
+port. Two writes land at least 48 SPI clocks (336 core cycles) apart, so no
+write can land in the first cycle after the ``CONTROL`` write that releases
+a core reset. ``bend_core_reset`` makes the first write the port allows
+after the release, and ``bend_first_cycle`` tests the first cycle after a
+register domain reset, where the datasheet defines it by the chip select.
+For the same reason the selected bank and the bank in use differ only for
+the 58 cycles up to the next sample, or during a core reset. A refusal for
+the bank in use alone is therefore tested during a core reset
+(``bend_core_reset_long``), and a refusal in mid-traffic names the bank that
+is both.
+
+The filter-off runs take a case folder, set ``bend_enable 0`` in
+``case.txt`` and run ``model/run_model.py`` again. Every frame must equal the
+model's, and ``BEND_STATUS`` and ``DROP_BEND`` must read zero. ``smoke``
+runs in the CI set. The other CI cases of the top level and of section 5.1
+run in the long set, except ``spi_first_cycle``, which carries no stub,
+and ``manual_tap``, a listed miss.
+
+The checks of this section were seen to fail on a bad input, and
+``tests/test_bend_filter.py`` keeps them in the CI set, in variant A, on
+``smoke`` with 30 data slots. ``test_aimed_writes`` writes ``THRESHOLD``
+and ``BEND_CONTROL`` with their configured values at ``c`` = 0, 58, 59 and
+62 and must pass. The others are given in the following table.
+
+======================================  =============================================
+Test                                    Bad input
+======================================  =============================================
+``test_write_one_cycle_late_fails``     every aimed write one core cycle late
+                                        (``+register_write_skew_ps=14257``)
+``test_missing_register_writes_fails``  a case folder without ``register_writes.txt``
+``test_bad_drop_bend_fails``            ``drop_bend`` of ``expect_bend.txt`` one higher
+======================================  =============================================
+
 6. Running
 ==========
 
@@ -787,6 +942,8 @@ Command                                                Runs
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
 ``python3 -m pytest tests/test_resets_limits.py``      reset and limit cases, checks seen to fail
 ``python3 -m pytest tests/test_spy_registers.py``      spy, counter and register runs, CI set
+``python3 -m pytest tests/test_bend_filter.py``        bend cases, filter-off runs and aimed
+                                                       writes, CI set
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 ``build/tb/A/sim +case=<folder> +marker_offset_ps=N``  the same with the marker moved (2.1)
 =====================================================  ==========================================
