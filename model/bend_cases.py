@@ -129,8 +129,8 @@ class FilterPlan:
     # Registers
     # ------------------------------------------------------------------------
 
-    def judged(self, bank, refused, what):
-        index, cycle = self.place()
+    def judged(self, bank, refused, what, cycle=None):
+        index, cycle = self.place(cycle)
         accepted = bank != self.selected and bank != self.in_use(index, cycle)
         self.g.require(accepted != refused, "%s at slot index %d, c = %d would be %s"
                        % (what, index, cycle, "accepted" if accepted else "refused"))
@@ -138,12 +138,12 @@ class FilterPlan:
         return accepted
 
     def boundary(self, bank, layer, r_t, refused=False, cycle=None):
-        if self.judged(bank, refused, "boundary of bank %d, layer %d" % (bank, layer)):
+        if self.judged(bank, refused, "boundary of bank %d, layer %d" % (bank, layer), cycle):
             self.boundaries[(bank, layer)] = r_t
         return self.write(ADDRESS_BEND_BOUNDARY + 8 * bank + layer, r_t & 0x7FF, cycle)
 
     def table(self, bank, layer, ring, bend, entry, refused=False, cycle=None):
-        if self.judged(bank, refused, "table write of bank %d" % bank):
+        if self.judged(bank, refused, "table write of bank %d" % bank, cycle):
             self.tables[(bank, layer, ring, bend & 0xF)] = entry
         return self.write(ADDRESS_BEND_TABLE, table_data(bank, layer, ring, bend, entry), cycle)
 
@@ -339,7 +339,7 @@ def one_column_outside(plan, index, column):
     indices = []
     for r_cm, bend in ((36.0, -3), (69.0, -3), (108.0, -4)):
         r_t = round((r_cm - T_CM) / geometry.R_UNIT)
-        phi = round((0.5 * ROW_WIDTH + r_cm * rho) / geometry.PHI_UNIT)
+        phi = round((0.5 * ROW_WIDTH + (r_cm - T_CM) * rho) / geometry.PHI_UNIT)
         stub = plan.stub(0, bend, r_t=r_t, phi=phi)
         indices.append(plan.plant(index, 0, stub, link=len(indices)))
     return indices
