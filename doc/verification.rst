@@ -1143,6 +1143,46 @@ b5e50f0 on the RTL of commit 5357628) passed in all six runs with 4,011
 checks each, which include the read of the schedule flags at the end of
 every run (7 min 29 s).
 
+The bend filter tests were first run at commit dfbd200, against the RTL
+and model of commit f8f0ed4, which have no filter. ``model/run_model.py``
+of that commit writes neither ``register_writes.txt`` nor
+``expect_bend.txt``, so for these runs a local copy, not committed, added an
+empty write list and zero bend registers to every folder. ``VERILATOR_JOBS=3
+python3 -m pytest -q -n 3 -m "not long"`` on the five files of ``make
+tb-test`` and ``tests/test_bend_filter.py`` gave 117 passed, 18 failed and 2
+expected failures in 8 min 9 s, both Verilator builds included. Every test
+of the earlier files passed except ``registers``, and the four checks of the
+aimed writes passed. By hand, the writes of ``test_aimed_writes`` also
+landed in their cycles in the core phases 1 to 3 (``+pll_phase``) and when
+moved by 6 ns either way, and every one missed by one cycle when moved by a
+whole core cycle either way. The failures wait for the filter, as the
+following table gives them.
+
+=====================================  =====  ==========================================
+Test                                   Waits  Stops on
+=====================================  =====  ==========================================
+the six CI bend cases, A and B         model  the model gives no bend drops
+filter off, ``smoke``, A and B         model  ``run_model.py`` cannot read
+                                              ``bend_enable 0``
+``bend_first_cycle``, A and B          RTL    ``refused`` reads 0 after the two decoded
+                                              writes
+``registers``, A and B                 RTL    ``ID`` revision 0x03, ``BEND_CONTROL``
+                                              reads 0
+=====================================  =====  ==========================================
+
+The CI and long bend cases were also simulated on that RTL in both
+variants, with the planted-stub checks taken for the filter off. These runs
+check the timing of the writes and reads against the traffic, the soft
+resets and the warm-up, not the filter. Every write landed in its aimed
+cycle, and every check passed except the ``BEND_STATUS`` reads, whose
+register that RTL lacks, and the end of ``bend_core_reset`` and
+``bend_core_reset_long``. There ``SCHEDULE_STATUS`` reads 0x4
+(``readout_late``) with ``SCHEDULE_FAULTS`` 1 in A and 2 in B. The same
+stimulus without the core reset, or with threshold 5, raises no flag, so a
+walker reports a late readout after a core reset in mid-traffic when the
+threshold is 1. A case simulates in 7 to 10 s in the CI set and up to 19 s in
+the long set.
+
 8. Planted Bugs
 ===============
 
