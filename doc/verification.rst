@@ -1152,10 +1152,10 @@ python3 -m pytest -q -n 3 -m "not long"`` on the five files of ``make
 tb-test`` and ``tests/test_bend_filter.py`` gave 117 passed, 18 failed and 2
 expected failures in 8 min 9 s, both Verilator builds included. Every test
 of the earlier files passed except ``registers``, and the four checks of the
-aimed writes passed. By hand, the writes of ``test_aimed_writes`` also
-landed in their cycles in the core phases 1 to 3 (``+pll_phase``) and when
-moved by 6 ns either way, and every one missed by one cycle when moved by a
-whole core cycle either way. The failures wait for the filter, as the
+aimed writes passed. By hand, three writes at ``c`` = 0, 58 and 59 of
+``smoke`` with 20 data slots also landed in their cycles in the core phases
+1 to 3 (``+pll_phase``) and when moved by 6 ns either way, and every one
+missed by one cycle when moved by a whole core cycle either way. The failures wait for the filter, as the
 following table gives them.
 
 =====================================  =====  ==========================================
