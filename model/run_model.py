@@ -9,7 +9,7 @@ import time
 
 from avarua.exchange import read_case, write_hex
 from avarua.geometry import ModelError
-from avarua.model import FLAG_EXACT, FLAG_NO_FRAME, expect_case, expect_flags
+from avarua.model import FLAG_EXACT, FLAG_MASKED, FLAG_NO_FRAME, expect_case, expect_flags
 from avarua.spy import write_expectations
 
 LATENCY_TICKS = 100
@@ -86,12 +86,27 @@ def summary_text(case, expectation, seconds):
     return "\n".join(lines) + "\n"
 
 
-def bend_text(outcome):
-    lines = ["# register writes: slot index, cycle, address, data, outcome",
-             "# bend_status: BEND_STATUS read after the case ({in_use, 7'b0, refused})"]
+def drop_bend_total(case, expectation):
+    """DROP_BEND at the end of the case, or -1 where a slot's count is unknown."""
+    total = 0
+    for index in range(case.slots):
+        summary = expectation.summaries[index]
+        if index < case.warmup and (summary is None or summary.drop_bend == 0):
+            continue
+        if summary is None or expectation.flags[index] not in (FLAG_EXACT, FLAG_MASKED):
+            return -1
+        total += summary.drop_bend
+    return total
+
+
+def bend_text(case, expectation):
+    outcome = expectation.bend_result
+    lines = ["bend_status %08x" % outcome.status,
+             "drop_bend %d" % drop_bend_total(case, expectation),
+             "# BEND_STATUS read after the case ({in_use, 7'b0, refused}); DROP_BEND total, -1 unknown",
+             "# register writes: slot index, cycle, address, data, outcome"]
     lines += ["write %d %d %04x %08x %s" % (write.index, write.cycle, write.address, write.data,
                                            result) for write, result in outcome.results]
-    lines.append("bend_status %08x" % outcome.status)
     return "\n".join(lines) + "\n"
 
 
@@ -122,7 +137,7 @@ def main():
         handle.write(summary_text(case, expectation, seconds))
 
     with open(os.path.join(folder, "expect_bend.txt"), "w") as handle:
-        handle.write(bend_text(expectation.bend_result))
+        handle.write(bend_text(case, expectation))
 
     # Spy events and counter increments
     write_expectations(folder, case, expectation, expect_flags(case)[2])

@@ -1230,6 +1230,8 @@ module avarua_tb;
     localparam real    READ_BOUND_PS   = 5_330_000.0;
     localparam real    FREEZE_BOUND_PS = 7_200_000.0;
     localparam integer COUNTERS        = 30;
+    // expect_counts.hex also carries DROP_BEND, which bend_check compares
+    localparam integer COUNTER_STRIDE  = 31;
     localparam integer MAX_EVENTS      = 8;
     localparam integer EVENT_WORDS     = 512;
     localparam integer SPY_EVERY       = 8;
@@ -1626,7 +1628,7 @@ module avarua_tb;
     // Counters against the model
     // -------------------------------------------------------------------------
 
-    reg [11:0] slot_increment [0:MAX_SLOTS*COUNTERS-1];
+    reg [11:0] slot_increment [0:MAX_SLOTS*COUNTER_STRIDE-1];
     real       spy_disabled_at = 1.0e30;
 
     function automatic [14:0] counter_address(input integer counter);
@@ -1645,10 +1647,10 @@ module avarua_tb;
                              marker_time(index) < spy_disabled_at) ? 1 : 0;
             else if (index >= slots)
                 slot_step = (counter == 0 || (counter >= 12 && (counter - 12) % 3 == 2)) ? 1 : 0;
-            else if (index < 0 || slot_increment[index * COUNTERS] == 12'hfff)
+            else if (index < 0 || slot_increment[index * COUNTER_STRIDE] == 12'hfff)
                 slot_step = -1;
             else
-                slot_step = slot_increment[index * COUNTERS + counter];
+                slot_step = slot_increment[index * COUNTER_STRIDE + counter];
         end
     endfunction
 
@@ -2060,7 +2062,7 @@ module avarua_tb;
         if (spy_check)
             read_spy_expectation;
         if (counter_check)
-            $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTERS - 1);
+            $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTER_STRIDE - 1);
 
         // After the register setup of the main sequence
         #(8_000_000.0 + 4.0 * SPI_EFFECT_PS);
@@ -3088,7 +3090,7 @@ module avarua_tb;
             if (code == 1)
                 code = $fscanf(file, " drop_bend %d", drop_bend_expected);
             $fclose(file);
-            if (code != 1 || drop_bend_expected < 0)
+            if (code != 1 || drop_bend_expected < -1)
                 $fatal(1, "expect_bend.txt: no bend_status and drop_bend lines");
         end
     endtask
@@ -3253,6 +3255,8 @@ module avarua_tb;
                 fail($sformatf("BEND_STATUS %h, expected %h", status_value, bend_status_expected));
             if (counter_check || register_check)
                 $display("NOTE DROP_BEND not compared, the counters were cleared during the case");
+            else if (drop_bend_expected < 0)
+                $display("NOTE DROP_BEND not compared, the model cannot give the count of every slot");
             else if (drop_value == drop_bend_expected)
                 passed = passed + 1;
             else

@@ -80,7 +80,7 @@ def corrupt_drop_count(folder):
     """Add one range drop to the fourth data slot, well inside the window."""
     path = folder / "expect_counts.hex"
     lines = path.read_text().splitlines()
-    known = [n for n in range(0, len(lines), 30) if lines[n] != "fff"]
+    known = [n for n in range(0, len(lines), 31) if lines[n] != "fff"]
     number = known[3] + 4
     rewrite_line(path, number, "%03x" % (int(lines[number], 16) + 1))
 
