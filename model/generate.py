@@ -96,7 +96,8 @@ class Builder:
                     link_enable=self.link_enable, warmup=self.warmup, words=words,
                     control=control, events=[plan.event for plan in self.plans],
                     comments=self.comments, bend_enable=self.bend_enable,
-                    register_writes=list(self.register_writes))
+                    register_writes=[write if isinstance(write, bend.RegisterWrite) else bend.RegisterWrite(*write)
+                                     for write in self.register_writes])
 
     # ------------------------------------------------------------------------
     # Stimulus pieces

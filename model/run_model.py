@@ -8,6 +8,7 @@ import sys
 import time
 
 from avarua.exchange import read_case, write_hex
+from avarua.formats import header_info, is_header
 from avarua.geometry import ModelError
 from avarua.model import FLAG_EXACT, FLAG_MASKED, FLAG_NO_FRAME, expect_case, expect_flags
 from avarua.spy import write_expectations
@@ -91,11 +92,11 @@ def drop_bend_total(case, expectation):
     total = 0
     for index in range(case.slots):
         summary = expectation.summaries[index]
-        if index < case.warmup and (summary is None or summary.drop_bend == 0):
-            continue
-        if summary is None or expectation.flags[index] not in (FLAG_EXACT, FLAG_MASKED):
+        known = summary is not None and expectation.flags[index] in (FLAG_EXACT, FLAG_MASKED)
+        if known:
+            total += summary.drop_bend
+        elif any(header_info(frame[0]) >> 2 & 0x3F for frame in case.words[index] if is_header(frame[0])):
             return -1
-        total += summary.drop_bend
     return total
 
 

@@ -3253,7 +3253,7 @@ module avarua_tb;
                 passed = passed + 1;
             else
                 fail($sformatf("BEND_STATUS %h, expected %h", status_value, bend_status_expected));
-            if (counter_check || register_check)
+            if (counter_check || register_check || schedule_fault_check)
                 $display("NOTE DROP_BEND not compared, the counters were cleared during the case");
             else if (drop_bend_expected < 0)
                 $display("NOTE DROP_BEND not compared, the model cannot give the count of every slot");
