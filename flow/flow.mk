@@ -78,7 +78,7 @@ FLOW_NETLIST  := $(FLOW_DIR)/$(FLOW_TOP).json
 # changes, so dates alone never start a rebuild.
 STAGE_KEY    := $(PYTHON) flow/stage_key.py
 
-.PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc check-pins check-plls check-copies lint-clocking
+.PHONY: synth pnr pnr-seeds pack pack-check timing-summary ooc unit-utilisation check-pins check-plls check-copies lint-clocking
 .PHONY: signoff signoff-runs routed-sta placed-sta FORCE
 .PRECIOUS: $(FLOW_DIR)/pnr_seed%.key $(FLOW_DIR)/pack_seed%.key $(FLOW_DIR)/report_seed%.json
 FORCE:
@@ -267,7 +267,11 @@ OOC_FREQ    ?=
 OOC_DIR     := $(FLOW_DIR)/ooc_$(OOC_TOP)
 OOC_NETLIST := $(OOC_DIR)/$(OOC_TOP).json
 
-OOC_SYNTH_SCRIPT = read_verilog -sv -Irtl $(FLOW_SOURCES); \
+# A module with a VARIANT parameter is built for the variant asked for
+OOC_CHPARAM = $(if $(shell grep -ls 'parameter integer VARIANT' rtl/$(OOC_TOP).v 2>/dev/null),\
+    chparam -set VARIANT $(VARIANT_NUMBER) $(OOC_TOP);)
+
+OOC_SYNTH_SCRIPT = read_verilog -sv -Irtl $(FLOW_SOURCES); $(OOC_CHPARAM) \
     synth_ecp5 -nowidelut -top $(OOC_TOP) -json $(OOC_NETLIST).tmp; \
     tee -q -o $(OOC_DIR)/utilisation.txt stat
 
@@ -314,6 +318,18 @@ $(OOC_DIR)/report.json: $(OOC_DIR)/pnr.key
 	    echo "nextpnr exit $$exit_code, $$(tail -n 1 $(OOC_DIR)/timing.txt)"; exit 1; \
 	fi
 	mv $@.tmp $@
+
+# =============================================================================
+# Unit utilisation
+# =============================================================================
+
+# Every unit alone in both variants, synthesized and packed, three at a time;
+# the table goes to build/unit_utilisation.txt
+UNIT_JOBS ?= 3
+
+unit-utilisation:
+	$(PYTHON) flow/unit_utilisation.py --build $(BUILD_ROOT) --jobs $(UNIT_JOBS) \
+	    --yosys $(YOSYS) --nextpnr $(NEXTPNR)
 
 # =============================================================================
 # Sign-off
