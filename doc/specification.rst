@@ -633,9 +633,9 @@ an edge in units of b_phi / 4096:
 
 with ``C1 = round(b_r * delta / b_phi * 4096)`` = 1272 in A and 848 in B. The
 row at edge k is ``(F(k) >>> 20) + 32``. Each column's MULT18X18D computes
-``r_T * (k * C1)`` for its left edge. The right edge of column c is the left
-edge of column c + 1, and the last column computes one more edge, so every
-edge is computed once. The arithmetic may drop the power of two in ``C1``
+``r_T * (-k * C1)`` for its left edge, which is added to the stub's phi
+term. The right edge of column c is the left edge of column c + 1, and the
+last column computes one more edge, so every edge is computed once. The arithmetic may drop the power of two in ``C1``
 (8 in A, 16 in B) from both terms, because the shift that forms the row
 absorbs it exactly.
 

@@ -58,26 +58,29 @@ module ht_column #(
 
     // Left edge of this column in units of b_phi / 4096 divided by the power
     // of two in C1. The right edge is the left edge of the next column.
-    localparam integer       EDGE_PRODUCT = EDGE * C1_REDUCED;
+    localparam integer       EDGE_PRODUCT = -(EDGE * C1_REDUCED);
     localparam signed [17:0] EDGE_FACTOR  = EDGE_PRODUCT[17:0];
 
+    // The multiplier takes the negated factor, so that the edge is a sum. A
+    // difference maps to an inverter LUT in front of the carry chain for
+    // every product bit.
     wire signed [17:0] radius = {{7{stub_radius[10]}}, stub_radius};
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] full_product = radius * EDGE_FACTOR;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The base is zero below BASE_SHIFT, so the low product bits only lend
-    // a borrow to the 16-bit difference.
+    // The base is zero below BASE_SHIFT, so the low product bits only add
+    // half a unit to the sum when any of them is set.
     reg  [15:0] product;
-    reg         product_borrow;
+    reg         product_round;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [16:0] edge_value = {base, 1'b1} + {~product, ~product_borrow};
+    wire [16:0] edge_value = {base, 1'b0} + {product, product_round};
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        product        <= full_product[BASE_SHIFT +: 16];
-        product_borrow <= |full_product[BASE_SHIFT-1:0];
-        left_row       <= edge_value[16:9];
+        product       <= full_product[BASE_SHIFT +: 16];
+        product_round <= |full_product[BASE_SHIFT-1:0];
+        left_row      <= edge_value[16:9];
     end
 
     // -------------------------------------------------------------------------

@@ -232,21 +232,22 @@ module ht_engine #(
     end
 
     // ---- right edge of the last column ----
-    localparam integer       END_PRODUCT = (NC / 2) * C1_REDUCED;
+    // Negated factor and a plain sum, as in the columns
+    localparam integer       END_PRODUCT = -((NC / 2) * C1_REDUCED);
     localparam signed [17:0] END_FACTOR  = END_PRODUCT[17:0];
 
     wire signed [17:0] radius_wide = {{7{taken_radius[10]}}, taken_radius};
     reg  [15:0]        end_product;
-    reg                end_borrow;
+    reg                end_round;
     reg  [7:0]         end_row;
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] end_full  = radius_wide * END_FACTOR;
-    wire [16:0]        end_value = {base, 1'b1} + {~end_product, ~end_borrow};
+    wire [16:0]        end_value = {base, 1'b0} + {end_product, end_round};
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         end_product <= end_full[BASE_SHIFT +: 16];
-        end_borrow  <= |end_full[BASE_SHIFT-1:0];
+        end_round   <= |end_full[BASE_SHIFT-1:0];
         end_row     <= end_value[16:9];
     end
 
