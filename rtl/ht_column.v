@@ -149,8 +149,7 @@ module ht_column #(
 
     // ---- closed row ----
     // Bank 3 reads one group lower when the row is the first of its group,
-    // or when the node word is empty. The borrow is formed ahead, so bank 3
-    // needs only an XOR in front of its address mux.
+    // or when the node word is empty.
     wire [3:0] node_group   = closed_node_ahead[7:4];
     wire       node_below   = closed_from_node_ahead
                            && (closed_node_ahead[0] || closed_node_ahead[3:0] == 4'd0);
@@ -171,30 +170,23 @@ module ht_column #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            // Each bank has its own copy of the parity and of both rows, each
-            // of which drives about forty loads a bank
+            wire [3:0] fill_next   = (b == 0) ? high_group : row_low[5:2];
+            wire [3:0] closed_next = (b == 3) ? closed_group ^ group_borrow : closed_group;
+
+            // Each bank has its own copy of the parity and of both buffer
+            // addresses, each of which drives about forty loads a bank. The
+            // addresses are selected by parity ahead of the registers, which
+            // keeps the mux off the read-modify-write path and lets banks 1
+            // and 2 share it.
             reg       bank_parity;
-            reg [3:0] fill_row;
-            reg [3:0] closed_row;
+            reg [3:0] address0;
+            reg [3:0] address1;
 
             (* keep *)
             always @(posedge clk) begin
                 bank_parity <= fill_parity_ahead;
-                fill_row    <= (b == 0) ? high_group : row_low[5:2];
-                closed_row  <= closed_group;
-            end
-
-            wire [3:0] closed_address;
-
-            if (b == 3) begin : g_borrow
-                reg [3:0] closed_borrow;
-
-                always @(posedge clk)
-                    closed_borrow <= group_borrow;
-
-                assign closed_address = closed_row ^ closed_borrow;
-            end else begin : g_borrow
-                assign closed_address = closed_row;
+                address0    <= fill_parity_ahead ? closed_next : fill_next;
+                address1    <= fill_parity_ahead ? fill_next : closed_next;
             end
 
             // ---- buffers by parity ----
@@ -203,9 +195,7 @@ module ht_column #(
             wire [BW-1:0]    write_bin0;
             wire [BW-1:0]    write_bin1;
             wire             closed_hit;
-            wire [3:0]       address0 = bank_parity ? closed_address : fill_row;
-            wire [3:0]       address1 = bank_parity ? fill_row : closed_address;
-            wire             scrub    = sweep_read && !closed_hit;
+            wire             scrub = sweep_read && !closed_hit;
 
             ht_bin_ram #(.WIDTH (GW + BW)) u_buffer0 (
                 .clk           (clk),
