@@ -277,9 +277,7 @@ module ht_column #(
 
             // ---- threshold ----
             // threshold_room is 16 minus the threshold, so the carry out of
-            // the sum is the comparison. The carry is written out in LUTs,
-            // because a carry chain this short takes ten sites once nextpnr
-            // has added its start and end cells.
+            // the sum is the comparison.
             reg [3:0] layers;
             integer   layer;
             always @(*) begin
@@ -288,14 +286,11 @@ module ht_column #(
                     layers = layers + {3'd0, closed_bin[CW + layer]};
             end
 
-            wire [3:0] carry_generate  = layers & threshold_room;
-            wire [3:0] carry_propagate = layers | threshold_room;
-            wire       margin          = carry_generate[3]
-                                      || (carry_propagate[3] && carry_generate[2])
-                                      || (&carry_propagate[3:2] && carry_generate[1])
-                                      || (&carry_propagate[3:1] && carry_generate[0]);
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [4:0] margin = {1'b0, layers} + {1'b0, threshold_room};
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            assign candidate[b] = enable && margin;
+            assign candidate[b] = enable && margin[4];
         end
     endgenerate
 
