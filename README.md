@@ -42,6 +42,7 @@ maps).
 | `make results` | every result above from a clean checkout |
 | `make check-copies` | lists every register of another unit that synthesis merged into a unit's kept copy (`flow/check_copies.py`), on the netlists of both variants |
 | `make mutants` | planted-bug check: the runner's self-tests, then every fault of `tests/mutants/faults.json` in a copy of the tree |
+| `make unit-utilisation` | every unit synthesized alone in both variants and packed out of context by nextpnr; table in `build/unit_utilisation.txt` |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
 lint, the pin, PLL and clock-module checks, the model tests, the flow tests
@@ -92,7 +93,7 @@ The following table gives what is met and what is open.
 | Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
 | Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
 | Floorplan | done | shell, link readers, router link ports, merger and engine rectangles in both variants (`doc/pinout.rst` section 6); router1 1,668 to 2,084 s on every routed seed |
-| Engine timing out of context | met | commit 672bc31 (the engine is unchanged since), seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
+| Engine timing out of context | met on seed 1 | commit 3c1b4d3 against 93 MHz, seed 1: A 104.47 MHz, B 98.81 MHz; at b637147 B seed 1 reached 91.09 MHz (`runs/2026-12-24-column-area.md`) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Release 1.4
@@ -176,14 +177,15 @@ weakness, each with its reason.
    left out B ran into the legaliser's limit on all tries at 95 % of the
    LUT sites. The binary carries no symbols, so the annealer stops were
    not traced further.
-3. The engine meets its out-of-context target of 93 MHz on three of four
-   seeds in each variant at commit 672bc31 (A 104.87 / 90.66 / 96.41 /
-   98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz, seeds 1 to 4). Since
-   commit d74dbc1 `queue_overrun` is a one-cycle pulse, and the engine was
-   not timed out of context again. The walker rework of 7ea2e2a changes
-   the engine's output in the slot after a phase restart outside phases 61
-   to 63 or a core reset released in mid-slot, which no case compares
-   (review finding R32).
+3. The engine meets its out-of-context target of 93 MHz on seed 1 in both
+   variants at commit 3c1b4d3 (A 104.47, B 98.81 MHz); other seeds were
+   not run. B's margin rests on the placement of the walker's OR of the
+   list words after the list RAM, which limited B seed 1 at b637147
+   (91.09 MHz) and with the threshold change of 3141cef (91.95 MHz), so
+   that change was reverted (`runs/2026-12-24-column-area.md`). The walker
+   rework of 7ea2e2a changes the engine's output in the slot after a phase
+   restart outside phases 61 to 63 or a core reset released in mid-slot,
+   which no case compares (review finding R32).
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
