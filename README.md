@@ -89,7 +89,7 @@ The following table gives what is met and what is open.
 | Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists |
-| Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
+| Packing for the device | fits | A 74,721 of 83,640 TRELLIS_COMB (89 %), 33,480 FF; B 77,176 (92 %), 32,248 FF (`make pack-check`, RTL of commit 3c1b4d3) |
 | Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
 | Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
 | Floorplan | done | shell, link readers, router link ports, merger and engine rectangles in both variants (`doc/pinout.rst` section 6); router1 1,668 to 2,084 s on every routed seed |
@@ -192,12 +192,14 @@ weakness, each with its reason.
    link ports, the register file and the slot timing have none. The slot
    timing's core side has a copy for each half of the die, placed by its
    loads.
-5. The device is nearly full: 92 % (A, 77,155) and 95 % (B, 79,659) of the
-   TRELLIS_COMB sites at commit 7a3c155 (pack check). The schedule flags,
-   which synthesis removed before, take about 370 LUTs, and the eye scan
-   about 840 more flip-flops and 850 LUTs in A. Each of the 96 columns
-   takes about 500 sites, and the requirements' estimate of 375 a column
-   is not reached.
+5. The device is nearly full: 89 % (A, 74,721) and 92 % (B, 77,176) of the
+   TRELLIS_COMB sites with the RTL of commit 3c1b4d3 (pack check), from
+   77,155 and 79,659 at b637147. The schedule flags, which synthesis
+   removed before, take about 370 LUTs, and the eye scan about 840 more
+   flip-flops and 850 LUTs in A. Each of the 96 columns takes about 500
+   sites out of context (A 502, B 541), of which 144 are its bin RAM, and
+   the requirements' estimate of 375 a column is not reached
+   (`runs/2026-12-24-column-area.md`).
 6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
    `CLOCK_STATUS` read against the slot number update, the spy disabled in
    mid-capture, and enable and freeze writes swept across the start of a

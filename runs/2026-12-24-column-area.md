@@ -3,10 +3,12 @@
 Variant B packed to 79,659 of the 83,640 TRELLIS_COMB sites (95 %) at the
 last pack check, and the bend filter needs about 1,600 more. Most of the
 device is the 96 columns, which took 527 (A) and 567 (B) sites each out of
-context. Two changes in the column recover 25 (A) and 26 (B) sites a column
-without changing any output bit. With the engine's last edge they recover
-425 sites an engine in A and 657 in B, 2,550 and 2,628 over the device, and
-the engine meets 93 MHz out of context on seed 1 in both variants.
+context (column 0). Two changes in the column recover 25 (A) and 26 (B)
+sites a column without changing any output bit. With the engine's last
+edge they recover 425 sites an engine in A and 657 in B out of context.
+The whole image now packs to 74,721 (A, 89 %) and 77,176 (B, 92 %) sites,
+2,434 and 2,483 fewer, and the engine meets 93 MHz out of context on seed 1
+in both variants.
 
 ## Where a Column Goes
 
@@ -101,7 +103,16 @@ change outside the engine and the column.
 | clock_monitor | 244 | 244 | 244 | 244 | 117 / 117 | 117 / 117 |
 | reset_sync | 3 | 3 | 3 | 3 | 2 / 2 | 2 / 2 |
 
-The stub router of A moved by 8 sites with unchanged RTL. Every unit reads
+The whole image was packed with `make pack-check` at b637147 and with the
+RTL of 3c1b4d3. The following table gives the device figures.
+
+| Variant | TRELLIS_COMB before / after | TRELLIS_FF before / after |
+|---|---|---|
+| A | 77,155 (92 %) / 74,721 (89 %) | 33,960 / 33,480 |
+| B | 79,659 (95 %) / 77,176 (92 %) | 32,728 / 32,248 |
+
+The full image recovers 2,434 (A) and 2,483 (B) sites, somewhat fewer than
+the engines alone suggest; the difference was not traced. The stub router of A moved by 8 sites with unchanged RTL. Every unit reads
 the whole source list, and the cause of the difference was not traced.
 
 The engine was placed and routed alone with `make ooc OOC_TOP=ht_engine
@@ -168,6 +179,9 @@ enable masked them. It was not committed.
 
 ## Not Done or Checked
 
-PACK_NOTE Only seed 1 of the engine was placed out of context for the
-committed changes, and hold was not checked. The long set, the rate runs,
-the coverage run and the full-size flow were not run.
+Only seed 1 of the engine was placed out of context for the committed
+changes, and hold was not checked. `make tb-test` ran on the RTL of
+3c1b4d3, not on the reverted threshold change. The long set, the rate
+runs, the coverage run, the kept-copy check and the full-size flow were not
+run. `make lint` (3 passed) and `make flow-test` (67 passed) ran on
+17c75bb.
