@@ -18,7 +18,7 @@ DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 # Unit, top module, extra parameters
 UNITS = [
     ("link_receiver",    "link_receiver",    {}),
-    ("link_receiver (5)", "link_receiver",   {"LINK": 5, "DISTRIBUTED": 1}),
+    ("link_receiver_5",  "link_receiver",    {"LINK": 5, "DISTRIBUTED": 1}),
     ("link_reader",      "link_reader",      {}),
     ("stub_router",      "stub_router",      {}),
     ("ht_engine",        "ht_engine",        {}),
