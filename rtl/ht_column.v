@@ -60,26 +60,29 @@ module ht_column #(
 
     // Left edge of this column in units of b_phi / 4096 divided by the power
     // of two in C1. The right edge is the left edge of the next column.
-    localparam integer       EDGE_PRODUCT = EDGE * C1_REDUCED;
+    localparam integer       EDGE_PRODUCT = -(EDGE * C1_REDUCED);
     localparam signed [17:0] EDGE_FACTOR  = EDGE_PRODUCT[17:0];
 
+    // The multiplier takes the negated factor, so that the edge is a sum. A
+    // difference maps to an inverter LUT in front of the carry chain for
+    // every product bit.
     wire signed [17:0] radius = {{7{stub_radius[10]}}, stub_radius};
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [35:0] full_product = radius * EDGE_FACTOR;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The base is zero below BASE_SHIFT, so the low product bits only lend
-    // a borrow to the 16-bit difference.
+    // The base is zero below BASE_SHIFT, so the low product bits only add
+    // half a unit to the sum when any of them is set.
     reg  [15:0] product;
-    reg         product_borrow;
+    reg         product_round;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [16:0] edge_value = {base, 1'b1} + {~product, ~product_borrow};
+    wire [16:0] edge_value = {base, 1'b0} + {product, product_round};
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        product        <= full_product[BASE_SHIFT +: 16];
-        product_borrow <= |full_product[BASE_SHIFT-1:0];
-        left_row       <= edge_value[16:9];
+        product       <= full_product[BASE_SHIFT +: 16];
+        product_round <= |full_product[BASE_SHIFT-1:0];
+        left_row      <= edge_value[16:9];
     end
 
     // -------------------------------------------------------------------------
@@ -157,8 +160,7 @@ module ht_column #(
 
     // ---- closed row ----
     // Bank 3 reads one group lower when the row is the first of its group,
-    // or when the node word is empty. The borrow is formed ahead, so bank 3
-    // needs only an XOR in front of its address mux.
+    // or when the node word is empty.
     wire [3:0] node_group   = closed_node_ahead[7:4];
     wire       node_below   = closed_from_node_ahead
                            && (closed_node_ahead[0] || closed_node_ahead[3:0] == 4'd0);
@@ -179,30 +181,23 @@ module ht_column #(
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            // Each bank has its own copy of the parity and of both rows, each
-            // of which drives about forty loads a bank
+            wire [3:0] fill_next   = (b == 0) ? high_group : row_low[5:2];
+            wire [3:0] closed_next = (b == 3) ? closed_group ^ group_borrow : closed_group;
+
+            // Each bank has its own copy of the parity and of both buffer
+            // addresses, each of which drives about forty loads a bank. The
+            // addresses are selected by parity ahead of the registers, which
+            // keeps the mux off the read-modify-write path and lets banks 1
+            // and 2 share it.
             reg       bank_parity;
-            reg [3:0] fill_row;
-            reg [3:0] closed_row;
+            reg [3:0] address0;
+            reg [3:0] address1;
 
             (* keep *)
             always @(posedge clk) begin
                 bank_parity <= fill_parity_ahead;
-                fill_row    <= (b == 0) ? high_group : row_low[5:2];
-                closed_row  <= closed_group;
-            end
-
-            wire [3:0] closed_address;
-
-            if (b == 3) begin : g_borrow
-                reg [3:0] closed_borrow;
-
-                always @(posedge clk)
-                    closed_borrow <= group_borrow;
-
-                assign closed_address = closed_row ^ closed_borrow;
-            end else begin : g_borrow
-                assign closed_address = closed_row;
+                address0    <= fill_parity_ahead ? closed_next : fill_next;
+                address1    <= fill_parity_ahead ? fill_next : closed_next;
             end
 
             // ---- buffers by parity ----
@@ -211,9 +206,7 @@ module ht_column #(
             wire [BW-1:0]    write_bin0;
             wire [BW-1:0]    write_bin1;
             wire             closed_hit;
-            wire [3:0]       address0 = bank_parity ? closed_address : fill_row;
-            wire [3:0]       address1 = bank_parity ? fill_row : closed_address;
-            wire             scrub    = sweep_read && !closed_hit;
+            wire             scrub = sweep_read && !closed_hit;
 
             ht_bin_ram #(.WIDTH (GW + BW)) u_buffer0 (
                 .clk           (clk),

@@ -42,6 +42,7 @@ maps).
 | `make results` | every result above from a clean checkout |
 | `make check-copies` | lists every register of another unit that synthesis merged into a unit's kept copy (`flow/check_copies.py`), on the netlists of both variants |
 | `make mutants` | planted-bug check: the runner's self-tests, then every fault of `tests/mutants/faults.json` in a copy of the tree |
+| `make unit-utilisation` | every unit synthesized alone in both variants and packed out of context by nextpnr; table in `build/unit_utilisation.txt` |
 
 The test command that CI runs is `make test`, through `.ci/run`. It runs the
 lint, the pin, PLL and clock-module checks, the model tests, the flow tests
@@ -88,11 +89,11 @@ The following table gives what is met and what is open.
 | Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
 | Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
 | Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists, receiver status flops without an enable or set/reset of their own (`tests/test_control_sets.py`) |
-| Packing for the device | fits | A 75,763 of 83,640 TRELLIS_COMB (90 %), 33,013 FF; B 78,624 (94 %), 31,789 FF (nextpnr, commit e8c9707) |
+| Packing for the device | fits | A 74,721 of 83,640 TRELLIS_COMB (89 %), 33,480 FF; B 77,176 (92 %), 32,248 FF (`make pack-check`, RTL of commit 3c1b4d3) |
 | Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
 | Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
 | Floorplan | done | shell, link readers, router link ports, merger and engine rectangles in both variants (`doc/pinout.rst` section 6); router1 1,668 to 2,084 s on every routed seed |
-| Engine timing out of context | met | commit 672bc31 (the engine is unchanged since), seeds 1 to 4 against 93 MHz: A 104.87 / 90.66 / 96.41 / 98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz (three of four seeds each) |
+| Engine timing out of context | met on seed 1 | commit 3c1b4d3 against 93 MHz, seed 1: A 104.47 MHz, B 98.81 MHz; at b637147 B seed 1 reached 91.09 MHz (`runs/2026-12-24-column-area.md`) |
 | Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
 
 ## Release 1.4
@@ -183,26 +184,29 @@ weakness, each with its reason.
    left out B ran into the legaliser's limit on all tries at 95 % of the
    LUT sites. The binary carries no symbols, so the annealer stops were
    not traced further.
-3. The engine meets its out-of-context target of 93 MHz on three of four
-   seeds in each variant at commit 672bc31 (A 104.87 / 90.66 / 96.41 /
-   98.06 MHz, B 92.73 / 96.37 / 95.39 / 100.24 MHz, seeds 1 to 4). Since
-   commit d74dbc1 `queue_overrun` is a one-cycle pulse, and the engine was
-   not timed out of context again. The walker rework of 7ea2e2a changes
-   the engine's output in the slot after a phase restart outside phases 61
-   to 63 or a core reset released in mid-slot, which no case compares
-   (review finding R32).
+3. The engine meets its out-of-context target of 93 MHz on seed 1 in both
+   variants at commit 3c1b4d3 (A 104.47, B 98.81 MHz); other seeds were
+   not run. B's margin rests on the placement of the walker's OR of the
+   list words after the list RAM, which limited B seed 1 at b637147
+   (91.09 MHz) and with the threshold change of 3141cef (91.95 MHz), so
+   that change was reverted (`runs/2026-12-24-column-area.md`). The walker
+   rework of 7ea2e2a changes the engine's output in the slot after a phase
+   restart outside phases 61 to 63 or a core reset released in mid-slot,
+   which no case compares (review finding R32).
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
    link ports, the register file and the slot timing have none. The slot
    timing's core side has a copy for each half of the die, placed by its
    loads.
-5. The device is nearly full: 92 % (A, 77,155) and 95 % (B, 79,659) of the
-   TRELLIS_COMB sites at commit 7a3c155 (pack check). The schedule flags,
-   which synthesis removed before, take about 370 LUTs, and the eye scan
-   about 840 more flip-flops and 850 LUTs in A. Each of the 96 columns
-   takes about 500 sites, and the requirements' estimate of 375 a column
-   is not reached.
+5. The device is nearly full: 89 % (A, 74,721) and 92 % (B, 77,176) of the
+   TRELLIS_COMB sites with the RTL of commit 3c1b4d3 (pack check), from
+   77,155 and 79,659 at b637147. The schedule flags, which synthesis
+   removed before, take about 370 LUTs, and the eye scan about 840 more
+   flip-flops and 850 LUTs in A. Each of the 96 columns takes about 500
+   sites out of context (A 502, B 541), of which 144 are its bin RAM, and
+   the requirements' estimate of 375 a column is not reached
+   (`runs/2026-12-24-column-area.md`).
 6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
    `CLOCK_STATUS` read against the slot number update, the spy disabled in
    mid-capture, and enable and freeze writes swept across the start of a
