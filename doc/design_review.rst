@@ -13,8 +13,10 @@ first full-size routing, R21 to R30 in a review of the first routed
 design and its tests, R31 and R32 in the timing work on the placed
 design, R33 in the synthesized netlist of release 1.0, R34 in the
 routed timing of release 1.0, R35 in the routed timing of release 1.2, and
-R36 to R41 in a review of the known issues of release 1.4. Every finding below shows its failing case, its severity, the fix in the
-specification (or the reason for none) and the test or run that covers it.
+R36 to R41 in a review of the known issues of release 1.4, and R42 to R47
+in the review of the bend filter plan. Every finding below shows its failing
+case, its severity, the fix in the specification (or the reason for none)
+and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
 or of the model tests in ``tests/``; "open" means that no test exercises the
 finding yet. Section 3 gives the result of each.
@@ -408,6 +410,71 @@ specification.
        5 keep their own copy of the read schedule fed from the right-hand
        copy (specification 2.2).
      - ``make check-copies``; routed timing of the core clock
+   * - R42
+     - A table entry with lo = 9, hi = 4 and the empty flag clear (A), or
+       lo = 25 (B, whose columns end at 23), failed every column's compare,
+       so the stub entered no column and no count recorded it.
+     - medium
+     - A window is empty when its flag is set, lo > hi or lo >= NC, and hi
+       is clipped to NC - 1, in the RTL and the model alike (14.1). An
+       empty window counts under cause bend (14.5).
+     - tb cases ``bend_windows`` and ``bend_windows_long``; model tests of
+       the window rule
+   * - R43
+     - The controller set the core soft reset, wrote a bank and selected it,
+       then released the reset. With the table's write path in the core
+       reset the writes were lost, or accepted while the logic behind the
+       port was in reset, and the first slot after the release used the old
+       contents while the model used the new.
+     - medium
+     - The write path belongs to the register domain's reset, and the block
+       RAM contents have no reset (14.7).
+     - tb cases ``bend_core_reset`` and ``bend_first_cycle``, both variants
+   * - R44
+     - Neither fallback for the table fitted B. The router's eta ROM had 343
+       free rows against two banks of 256 entries, a router lookup made the
+       side store 11 bits wide (97.6 % of B's sites), and a distributed-RAM
+       table took about 690 sites an engine. A router lookup at ``c`` = 58
+       also split a slot.
+     - medium
+     - The engine's block-RAM lookup has its cycle diagram in the
+       specification (14.4): the lookup one cycle after the take, the
+       window one cycle later, the column gate in the cycle before the
+       read-modify-write, so the last take stays at ``c`` = 120 and the last
+       write at ``c`` = 124 without a fallback.
+     - cycle diagram of 14.4; engine out of context at 93 MHz in both
+       variants
+   * - R45
+     - The last stubs of slot N are taken at ``c`` = 118 to 120 and written
+       at ``c`` = 122 to 124, after ``c`` = 58 of slot N + 1. An enable
+       sampled at ``c`` = 58 and read at the column gate filtered the last
+       three stubs of slot N, which the model treated as unfiltered.
+     - low
+     - Enable, bank and ring boundaries are sampled once a slot at the end
+       of ``c`` = 58 and applied at the lookup stage, and the enable travels
+       with the stub to the window stage (14.3).
+     - tb cases ``bend_sample`` and ``bend_sample_long`` (writes at
+       ``c`` = 58 and 59 with stubs in flight)
+   * - R46
+     - In B two disc layers change from PS to 2S modules at different radii.
+       One fixed boundary fitted only one of them, so a 2S stub at 55 cm with
+       bend 3 took the PS entry, whose window starts above rho_max, and lost
+       its own column whatever the table held.
+     - low
+     - Each layer has its own ring boundary register, banked with the table
+       (14.2), so the side store stays four bits wide.
+     - tb cases ``bend_ring`` and ``bend_ring_long`` (stubs on both sides of
+       each boundary and exactly at it)
+   * - R47
+     - Writes went to the bank not selected by the register. The controller
+       selected bank 1 in mid-slot, the engines kept bank 0 until the next
+       slot, and writes then landed in bank 0 while the slot still read it.
+     - medium
+     - A write names its bank and is accepted only into the bank that is
+       neither selected nor in use; any other write is refused and sets
+       ``refused`` in ``BEND_STATUS`` (14.3).
+     - tb cases ``bend_refused`` and ``bend_refused_long``; model tests of
+       the bank rule
 
 3. Results
 ==========
