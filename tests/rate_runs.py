@@ -17,13 +17,14 @@ sys.path.insert(0, str(ROOT / "tests"))
 sys.path.insert(0, str(ROOT / "model"))
 
 import test_top  # noqa: E402
-from avarua import geometry  # noqa: E402
+from avarua import bend, geometry  # noqa: E402
 from avarua.exchange import read_case  # noqa: E402
 from avarua.model import FLAG_EXACT, expect_case  # noqa: E402
 from avarua.router import receive_link, route  # noqa: E402
 
 CASES = ["full_uniform", "full_zordered", "engine_overload"]
 VARIANTS = ["A", "B"]
+FILTER = {"on": 1, "off": 0}
 WARMUP_SLOTS = 24
 TAIL_SLOTS = 2
 LATENCY_TICKS = 100
@@ -85,16 +86,19 @@ class Figures:
     candidates: int = 0
     records: int = 0
     overflow: int = 0
-    drops: dict = field(default_factory=lambda: {"range": 0, "eta": 0, "capacity": 0, "list": 0})
+    drops: dict = field(default_factory=lambda: {"range": 0, "eta": 0, "capacity": 0, "list": 0, "bend": 0})
     trunc_records: int = 0
     single_track: int = 0
     single_track_short: int = 0
 
 
-def bin_stubs(v, engine_stubs, column, row):
-    """Stubs of one engine whose line touches the bin, as the map counts them."""
+def bin_stubs(v, engine_stubs, column, row, sample):
+    """Stubs of one engine whose line enters the bin, as the map counts them."""
     found = []
     for stub in engine_stubs:
+        window = bend.stub_window(v, sample, stub.r_t, stub.layer, stub.bend)
+        if window is None or not window[0] <= column <= window[1]:
+            continue
         low, high = geometry.column_rows(v, stub.r_t, stub.phi_s, column)
         if low <= row <= high:
             found.append(stub)
@@ -125,12 +129,14 @@ def case_figures(folder):
         figures.drops["eta"] += summary.drop_eta
         figures.drops["capacity"] += summary.drop_capacity
         figures.drops["list"] += summary.drop_list
+        figures.drops["bend"] += summary.drop_bend
         figures.trunc_records += sum(record.trunc for record in summary.record_list)
 
         # single-track records
         routed = route(v, links)
         for record in summary.record_list:
-            stubs = bin_stubs(v, routed.engine_stubs[record.engine], record.column, record.row)
+            stubs = bin_stubs(v, routed.engine_stubs[record.engine], record.column, record.row,
+                              expectation.bend_result.samples[index])
             if len(stubs) != bin(record.layer_map).count("1"):
                 continue
             figures.single_track += 1
@@ -147,6 +153,7 @@ def case_figures(folder):
 class RunResult:
     variant: str
     case: str
+    filter: str
     errors: list = field(default_factory=list)
     figures: Figures = None
     passed: int = 0
@@ -170,16 +177,17 @@ def check_simulation(output, code, checked_slots):
     return problems, passed
 
 
-def rate_run(binary, variant, case, slots, seed, timeout):
-    result = RunResult(variant=variant, case=case)
-    folder = ROOT / "build" / "rate" / "cases" / f"{case}.{variant}"
+def rate_run(binary, variant, case, filter_state, slots, seed, timeout):
+    result = RunResult(variant=variant, case=case, filter=filter_state)
+    folder = ROOT / "build" / "rate" / "cases" / f"{case}.{filter_state}.{variant}"
     folder.parent.mkdir(parents=True, exist_ok=True)
     if folder.exists():
         subprocess.run(["rm", "-rf", str(folder)], check=True)
 
     # stimulus and model
     for step in (["python3", "model/generate.py", "--case", case, "--variant", variant,
-                  "--slots", str(slots), "--seed", str(seed), "--out", str(folder)],
+                  "--slots", str(slots), "--seed", str(seed), "--bend-enable",
+                  str(FILTER[filter_state]), "--out", str(folder)],
                  ["python3", "model/run_model.py", str(folder)]):
         code, output = run_step(step, 3600)
         if code != 0:
@@ -238,6 +246,7 @@ def summary_table(variant, results):
             ("drops, eta", lambda r, f: f.drops["eta"]),
             ("drops, capacity", lambda r, f: f.drops["capacity"]),
             ("drops, list", lambda r, f: f.drops["list"]),
+            ("drops, bend", lambda r, f: f.drops["bend"]),
             ("records with trunc", lambda r, f: f.trunc_records),
             ("trunc fraction", lambda r, f: percent(f.trunc_records, f.records)),
             ("single-track records", lambda r, f: f.single_track),
@@ -253,6 +262,7 @@ def summary_table(variant, results):
     column = max(18, max(len(result.case) for result in cases) + 2)
     lines = [f"Variant {variant}", "",
              "".ljust(width) + "".join(result.case.rjust(column) for result in cases),
+             "".ljust(width) + "".join(f"filter {result.filter}".rjust(column) for result in cases),
              "-" * (width + column * len(cases))]
     for label, value in rows:
         cells = []
@@ -277,6 +287,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--variants", nargs="+", default=VARIANTS, choices=VARIANTS)
     parser.add_argument("--cases", nargs="+", default=CASES, choices=CASES)
+    parser.add_argument("--filter", nargs="+", default=list(FILTER), choices=list(FILTER),
+                        help="bend filter states to run")
     parser.add_argument("--out", default=str(ROOT / "build" / "rate_runs.txt"))
     args = parser.parse_args()
     if args.slots < 1000:
@@ -315,24 +327,25 @@ def main():
               flush=True)
 
     # long runs side by side
-    jobs = [(variant, case) for variant in args.variants for case in args.cases]
+    jobs = [(variant, case, state) for variant in args.variants for case in args.cases
+            for state in args.filter]
     with ThreadPoolExecutor(args.jobs) as pool:
-        futures = [pool.submit(rate_run, binaries[variant], variant, case, args.slots, args.seed,
-                               int(4 * estimates[variant][1]) + 600)
-                   for variant, case in jobs]
+        futures = [pool.submit(rate_run, binaries[variant], variant, case, state, args.slots,
+                               args.seed, int(4 * estimates[variant][1]) + 600)
+                   for variant, case, state in jobs]
         results = []
         for future in futures:
             try:
                 results.append(future.result())
             except Exception as error:  # a crashed run is a failed run
-                variant, case = jobs[len(results)]
-                results.append(RunResult(variant=variant, case=case,
+                variant, case, state = jobs[len(results)]
+                results.append(RunResult(variant=variant, case=case, filter=state,
                                          errors=[f"{type(error).__name__}: {error}"]))
 
     lines = ["avarua-ht rate runs", "",
              f"commit   {git_commit()}",
              f"command  tests/rate_runs.py --slots {args.slots} --seed {args.seed} "
-             f"--jobs {args.jobs}",
+             f"--jobs {args.jobs} --filter {' '.join(args.filter)}",
              f"slots    {args.slots} data slots after a warm-up of {WARMUP_SLOTS}, "
              "34 stubs on every link in every slot", ""]
     for variant in args.variants:
@@ -342,7 +355,7 @@ def main():
     lines.append("")
     for variant in args.variants:
         lines += summary_table(variant, results) + [""]
-    failures = [f"{result.variant} {result.case}: {error}"
+    failures = [f"{result.variant} {result.case} filter {result.filter}: {error}"
                 for result in results for error in result.errors]
     lines += ["failures"] + (failures or ["none"])
     out.write_text("\n".join(lines) + "\n")
