@@ -120,14 +120,16 @@ module link_receiver #(
         control_meta <= {tap_manual, tap_value};
         control_sync <= control_meta;
         control_last <= control_sync;
-        if (rx_reset) begin
-            manual     <= control_sync[7];
-            manual_tap <= control_sync[6:0];
-        end else if (control_sync == control_last) begin
-            manual     <= control_sync[7];
-            manual_tap <= control_sync[6:0];
-        end
     end
+
+    // The hold is written as AND-OR logic rather than as an enable, so that
+    // the flops take the plain receive clock set. A reset loads the synced
+    // value like a match does.
+    wire control_take = rx_reset || (control_sync == control_last);
+
+    always @(posedge word_clk)
+        {manual, manual_tap} <= (control_sync & {8{control_take}}) |
+                                ({manual, manual_tap} & {8{!control_take}});
 
     // -------------------------------------------------------------------------
     // Slot position

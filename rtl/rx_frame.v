@@ -332,15 +332,21 @@ module rx_frame #(
     always @(posedge clk) begin
         if (reset || write_reset || !framing) begin
             frame_good <= 1'b0;
-            stub_count <= 6'd0;
             crc        <= 16'hFFFF;
         end else if (word_strobe) begin
             frame_good <= is_header ? header_good : (frame_good && !is_trailer);
-            if (is_header)
-                stub_count <= {word[15:12], word[3:2]};
-            crc <= (header_good || is_stub) ? word_crc : 16'hFFFF;
+            crc        <= (header_good || is_stub) ? word_crc : 16'hFFFF;
         end
     end
+
+    // The stub count is loaded and cleared through logic in front of its
+    // flops, to keep them off a clock enable and set/reset of their own.
+    wire count_clear = reset || write_reset || !framing;
+    wire count_take  = !count_clear && word_strobe && is_header;
+    wire count_hold  = !count_clear && !count_take;
+
+    always @(posedge clk)
+        stub_count <= ({word[15:12], word[3:2]} & {6{count_take}}) | (stub_count & {6{count_hold}});
 
     // Counter toggles run without reset to avoid a false event at the release
     initial begin

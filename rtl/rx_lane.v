@@ -88,13 +88,11 @@ module rx_lane #(
         if (reset || relock || !search_enable) begin
             locked        <= 1'b0;
             missed        <= 1'b0;
-            lock_position <= 7'd0;
             lock_offset   <= 2'd0;
         end else if (!locked) begin
             if (|repeated) begin
                 locked        <= 1'b1;
                 missed        <= 1'b0;
-                lock_position <= position;
                 lock_offset   <= repeated[0] ? 2'd0 :
                                  repeated[1] ? 2'd1 :
                                  repeated[2] ? 2'd2 : 2'd3;
@@ -108,6 +106,17 @@ module rx_lane #(
                 missed <= 1'b1;
         end
     end
+
+    // The lock position is loaded and cleared through logic in front of the
+    // flops, so that they have no clock enable or set/reset net of their own.
+    // Written with an enable and reset, its flops took a control set that no
+    // slice in reach could hold in the full-size placement.
+    wire lock_clear = reset || relock || !search_enable;
+    wire lock_take  = !lock_clear && !locked && (|repeated);
+    wire lock_hold  = !lock_clear && !lock_take;
+
+    always @(posedge clk)
+        lock_position <= (position & {7{lock_take}}) | (lock_position & {7{lock_hold}});
 
 endmodule
 

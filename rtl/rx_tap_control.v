@@ -197,11 +197,9 @@ module rx_tap_control (
             target_changed <= 1'b1;
             trained     <= 1'b0;
             seen        <= 1'b0;
-            hit_tap     <= 7'd0;
             run_low     <= 7'd0;
             run_length  <= 5'd0;
             best_low    <= 7'd0;
-            best_high   <= 7'd0;
             best_length <= 5'd0;
             tail_count  <= 6'd0;
         end else if (manual) begin
@@ -219,7 +217,6 @@ module rx_tap_control (
                     run_length     <= 5'd0;
                     best_length    <= 5'd0;
                     seen           <= hit;
-                    hit_tap        <= tap;
 
                     // Step 1 pairs its early hits with tap 0 of step 0, so
                     // step 0 must hold tap 0 from its first cycle.
@@ -228,8 +225,6 @@ module rx_tap_control (
                 end
 
                 STATE_STEP, STATE_TAIL: begin
-                    if (!seen || step_end)
-                        hit_tap <= tap;
                     seen <= step_end ? hit : (seen || hit);
 
                     if (step_end) begin
@@ -238,7 +233,6 @@ module rx_tap_control (
                             run_length <= next_length;
                             if (longer) begin
                                 best_low    <= next_low;
-                                best_high   <= hit_tap;
                                 best_length <= next_length;
                             end
                         end else begin
@@ -292,6 +286,22 @@ module rx_tap_control (
                 end
             endcase
         end
+    end
+
+    // Hit tap and best high tap
+    //
+    // Both take their load and reset through logic in front of the flops, so
+    // that they have no clock enable or set/reset net of their own. Their
+    // loads are those of the scan states above.
+    wire scanning  = !reset && !manual && (state == STATE_STEP || state == STATE_TAIL);
+    wire hit_take  = !reset && !manual && (state == STATE_START || (scanning && (!seen || step_end)));
+    wire hit_hold  = !reset && !hit_take;
+    wire best_take = scanning && step_end && passed && longer;
+    wire best_hold = !reset && !best_take;
+
+    always @(posedge clk) begin
+        hit_tap   <= (tap & {7{hit_take}}) | (hit_tap & {7{hit_hold}});
+        best_high <= (hit_tap & {7{best_take}}) | (best_high & {7{best_hold}});
     end
 
 endmodule

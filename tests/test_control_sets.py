@@ -4,8 +4,10 @@
 
 # HeAP's legaliser found no slice for FF-only cells with a clock enable and a
 # set/reset of their own (README known issue 2). The receiver's tap copy and
-# the tap movers' direction flops are therefore written without either, with
-# the hold in a LUT before each flop. Synthesis may turn such logic back into
+# the other receiver registers of that kind (lock position, hit tap, best
+# high tap, manual tap controls, stub count) and the tap movers' direction
+# flops are therefore written without either, with the hold in a LUT before
+# each flop. Synthesis may turn such logic back into
 # an enable, so the receiver is synthesized alone and its flops are checked.
 
 import json
@@ -25,7 +27,14 @@ PLAIN_REGISTERS = {
     "g_lane[1].u_taps.direction": 1,
     "g_lane[2].u_taps.direction": 1,
     "g_lane[3].u_taps.direction": 1,
+    "manual": 1,
+    "manual_tap": 7,
+    "u_frame.stub_count": 6,
 }
+for lane in range(4):
+    PLAIN_REGISTERS[f"g_lane[{lane}].u_lane.lock_position"] = 7
+    PLAIN_REGISTERS[f"g_lane[{lane}].u_taps.hit_tap"] = 7
+    PLAIN_REGISTERS[f"g_lane[{lane}].u_taps.best_high"] = 7
 
 
 def synthesize(tmp_path, sources, top):

@@ -169,15 +169,22 @@ weakness, each with its reason.
    (nextpnr's debug log of the legaliser, `runs/2026-12-23-signoff-release-1.5.md`).
    The readers and link ports now stay free. On the release 1.5 netlists every B seed places, B seed 4 for the first time, but A seeds 1, 2 and 4 stay in HeAP's legalisation and timed out after 7,200 s. The stalled
    flip-flops are FF-only cells with a clock enable and set/reset of their
-   own, such as `lane_taps` of a receiver. Since the fix after release 1.5,
-   `lane_taps` and the tap movers' `direction` flops have no clock enable
-   or set/reset and take their D input from a LUT of their own (checked on
-   the receiver synthesized alone); that netlist has not been placed at full
-   size. `window` and `chunk_offset` share the receive domain's common
-   reset and were left as they are. Other receiver flip-flops still carry
-   FF-only cells with a control set of their own: each lane's
+   own, such as `lane_taps` of a receiver. Since the fixes after release
+   1.5, `lane_taps`, the tap movers' `direction`, each lane's
    `lock_position`, the eye scan's `hit_tap` and `best_high`, the manual
-   tap controls and the frame's `stub_count`. Receiver
+   tap controls (`manual`, `manual_tap`) and the frame's `stub_count` have
+   no clock enable or set/reset and take their D input from a LUT of their
+   own, with the reset folded into that logic where one is needed. This is
+   checked on the receiver synthesized alone (`tests/test_control_sets.py`).
+   The netlist has not been placed at full size. `window` and
+   `chunk_offset` share the receive domain's common reset and were left as
+   they are. In the netlist of `make synth VARIANT=A`, each receiver
+   keeps 57 FF-only cells with an enable or set/reset whose control set
+   holds no LUT-fed flip-flop, against 99 before this fix. They are the 51
+   flip-flops of the FIFO's `next_register`, loaded from the block RAM on
+   one enable, and the two stages of each of the three reset synchronizers
+   with their asynchronous reset. These flip-flops pair within their own
+   sets, and whether they place at full size has not been checked. Receiver
    blocks left out of the engine rectangles were tried: with flip-flop
    sites alone left out the annealer did not end, and with whole slices
    left out B ran into the legaliser's limit on all tries at 95 % of the
