@@ -981,9 +981,12 @@ set-up after a core reset (specification section 7), and the four-state
 run passes: ``smoke`` in Icarus, 23 passed and 0 failed,
 ``SCHEDULE_STATUS`` 0x00000000 and no unknown control output.
 
-In ``manual_tap`` the tap write inside the eye clears each lane's
-``trained`` while the tap moves, which stops the word alignment of link 2,
-so ``status[1]`` falls and slot indices 30 to 32 lose the link. The
+In ``manual_tap`` the scan trains the lanes of link 2 at taps 104 to 108,
+in the second eye, and the tap write moves them to tap 41 in the first eye.
+The move passes a bit edge, so the data of every lane arrives one bit
+earlier and each lane loses its sync pattern at its lock position. Word
+alignment of link 2 stops, ``status[1]`` falls and slot indices 30 to 32
+lose the link. Each lane also clears ``trained`` while the tap moves. The
 specification says only that the lane holds the tap set by hand, and gives
 no such loss.
 

@@ -282,10 +282,18 @@ weakness, each with its reason.
     other domains. They are tested with `reset_n` pulses and with the
     reference loss, which reset the other domains as well.
 21. A manual tap written inside the eye in mid-traffic loses the link for
-    three slots, because the lanes clear `trained` while the tap moves and
-    word alignment stops (`manual_tap`, a listed miss marked as an expected
-    failure). The specification does not state the outcome. The tap
-    outside the eye and the return to the scan pass.
+    three slots (`manual_tap`, a listed miss marked as an expected
+    failure). The scan trains the lanes of link 2 at taps 104 to 108, in
+    the second eye, and the case writes tap 41, the middle of the first
+    eye. The two are about one bit period apart (83 taps of 25 ps), so the
+    move passes a bit edge and every lane's data arrives one bit earlier.
+    The lanes clear `trained`, and with it their lock, while the tap moves.
+    A lane that kept its lock through a manual move was simulated and still
+    lost the link, because each lane then missed its sync pattern twice at
+    its lock position about 0.4 us after the move. A fix needs the lanes
+    and the frame to follow a one-bit shift of their data, which was not
+    made. The specification does not state the outcome. The tap outside
+    the eye and the return to the scan pass.
 22. The receiver reset writes of `link_reset` and `link_reset_0` to
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
