@@ -601,7 +601,40 @@ def case_bend_full(b, slots):
     return check
 
 
+# Netlist runs have no probe to aim a write, so every write of this case lies
+# in a warm-up lengthened for them, seven slots apart and clear of the
+# testbench's own setup traffic, and the bank is selected three slots before
+# the data. No outcome depends on the exact cycle of a write there.
+NETLIST_WRITE_GAP   = 7
+NETLIST_EXTRA_SLOTS = 48
+
+
+def case_bend_netlist(b, slots):
+    b.comments.append("# bank 1 with a one-column, an empty and two malformed entries,")
+    b.comments.append("# written and selected in the warm-up; smoke traffic after it")
+    v, g = b.v, generator(b)
+    g.require(b.next_index == b.warmup, "the netlist case starts right after the warm-up")
+    for _ in range(NETLIST_EXTRA_SLOTS):
+        b.slot()
+    b.warmup += NETLIST_EXTRA_SLOTS
+    b.bend_enable = 1
+    b.register_writes = []
+    middle = v.columns // 2
+    entries = [(0, table_entry(middle, middle)), (1, table_entry(0, 0, empty=True)),
+               (2, table_entry(9, 4)), (3, table_entry(v.columns, v.columns + 2))]
+    writes = [(ADDRESS_BEND_TABLE, table_data(1, PLANTED_LAYER, 0, bend, entry))
+              for bend, entry in entries]
+    writes.append((ADDRESS_BEND_CONTROL, 0x3))
+    first = b.warmup - 3 - NETLIST_WRITE_GAP * (len(writes) - 1)
+    g.require(first >= b.warmup - NETLIST_EXTRA_SLOTS + FIRST_WRITE_SLOT,
+              "the warm-up is too short for the writes")
+    for number, (address, data) in enumerate(writes):
+        b.register_writes.append((first + NETLIST_WRITE_GAP * number, 0, address, data))
+    return g.case_smoke(b, slots)
+
+
 BEND_CASES = {
+    "bend_netlist":         case_bend_netlist,
     "bend_windows":         case_bend_windows,
     "bend_windows_long":    lambda b, slots: case_bend_windows(b, slots, long=True),
     "bend_ring":            case_bend_ring,

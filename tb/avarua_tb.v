@@ -3180,7 +3180,18 @@ module avarua_tb;
                                   register_write_data[n], register_write_address[n],
                                   register_write_index[n], register_write_cycle[n]);
 `ifndef AVARUA_PROBES
-                $fatal(1, "%s needs the testbench built with AVARUA_PROBES", where);
+                // Without the probe a write cannot be aimed or checked, so it is
+                // allowed only in the warm-up, three slots or more before the data,
+                // where the case makes no outcome depend on its exact cycle.
+                if (register_write_index[n] + 3 > warmup)
+                    $fatal(1, "%s needs the testbench built with AVARUA_PROBES", where);
+                start = marker_time(register_write_index[n]) + register_write_cycle[n] * CORE_PS
+                      - SPI_EFFECT_PS;
+                if (start > $realtime)
+                    #(start - $realtime);
+                wait (!spi_busy);
+                spi_write(register_write_address[n], register_write_data[n]);
+                $display("NOTE %s made without the probe, in the warm-up", where);
 `else
                 // The grid is taken up about a slot before the transaction starts
                 start = marker_time(register_write_index[n]) - SPI_EFFECT_PS - 2.0 * SLOT_PS;

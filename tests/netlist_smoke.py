@@ -497,10 +497,27 @@ def netlist_build(variant, netlist, model_files, datdir, jobs):
 # Runs
 # -----------------------------------------------------------------------------
 
+# The smoke case exercises the filter with its configured table, and the
+# bend case writes table entries and boundaries in the free bank and uses them.
+NETLIST_CASES = ["smoke", "bend_netlist"]
+
+
 def smoke_run(variant, label):
     folder = ROOT / "build" / "netlist" / "cases" / f"{label}.{variant}"
-    test_top.make_case("smoke", variant, folder)
+    test_top.make_case(label, variant, folder)
     return folder
+
+
+def merged_uses(runs):
+    """Use counts of several runs of one netlist, added cell by cell."""
+    uses, nameless = {}, []
+    for output in runs:
+        found, unnamed = cell_uses(output)
+        for name, (kind, writes, reads, readbacks) in found.items():
+            before = uses.get(name, (kind, 0, 0, 0))
+            uses[name] = (kind, before[1] + writes, before[2] + reads, before[3] + readbacks)
+        nameless += unnamed
+    return uses, nameless
 
 
 def run_checked(binary, folder):
@@ -589,19 +606,22 @@ def main():
             lines.append("")
             binary = netlist_build(variant, netlist, model_files, datdir, args.jobs)
 
-            folder = smoke_run(variant, "smoke")
-            passed, failed, compare, code, output = run_checked(binary, folder)
-            if passed is None:
-                failures.append(f"{variant} smoke: no closing line, exit {code}")
-            elif failed or code or compare:
-                failures.append(f"{variant} smoke: {passed} passed, {failed} failed, "
-                                f"exit {code}, compare.py exit {compare}")
-            lines.append(f"{variant} smoke: {passed} passed, {failed} failed, exit {code}, "
-                         f"compare.py exit {compare}")
+            outputs = []
+            for label in NETLIST_CASES:
+                folder = smoke_run(variant, label)
+                passed, failed, compare, code, output = run_checked(binary, folder)
+                outputs.append(output)
+                if passed is None:
+                    failures.append(f"{variant} {label}: no closing line, exit {code}")
+                elif failed or code or compare:
+                    failures.append(f"{variant} {label}: {passed} passed, {failed} failed, "
+                                    f"exit {code}, compare.py exit {compare}")
+                lines.append(f"{variant} {label}: {passed} passed, {failed} failed, exit {code}, "
+                             f"compare.py exit {compare}")
             lines.append("")
 
-            # every block form must be written and read back by the smoke case
-            uses, nameless = cell_uses(output)
+            # every block form must be written and read back by the cases
+            uses, nameless = merged_uses(outputs)
             table, unused = form_use(forms, uses, nameless)
             failures += [f"{variant} form {line}" for line in unused]
             lines += [f"Variant {variant} block forms", "",

@@ -11,7 +11,7 @@ from test_top import (BUILD, ROOT, VARIANTS, assert_case_passed, make_case, run_
                       summary, verilator_build)
 
 CI_CASES = ["bend_windows", "bend_ring", "bend_sample", "bend_refused", "bend_core_reset",
-            "bend_full"]
+            "bend_full", "bend_netlist"]
 LONG_CASES = ["bend_windows_long", "bend_ring_long", "bend_sample_long", "bend_refused_long",
               "bend_core_reset_long"]
 
