@@ -3224,15 +3224,6 @@ module avarua_tb;
         end
     endtask
 
-    initial begin : register_writes
-        if ($value$plusargs("register_write_skew_ps=%f", register_write_skew))
-            $display("NOTE register writes moved by %0.1f ns", register_write_skew / 1000.0);
-        wait (actions_started);
-        if (!loopback)
-            run_register_writes;
-        register_writes_done = 1'b1;
-    end
-
     // -------------------------------------------------------------------------
     // End of case
     // -------------------------------------------------------------------------
@@ -3285,6 +3276,15 @@ module avarua_tb;
         if (!loopback)
             run_accesses;
         accesses_done = 1'b1;
+    end
+
+    initial begin : register_writes
+        if ($value$plusargs("register_write_skew_ps=%f", register_write_skew))
+            $display("NOTE register writes moved by %0.1f ns", register_write_skew / 1000.0);
+        wait (actions_started);
+        if (!loopback)
+            run_register_writes;
+        register_writes_done = 1'b1;
     end
 
     // Links must be up at the end of the warm-up
