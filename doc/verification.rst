@@ -1170,6 +1170,16 @@ filter off, ``smoke``, A and B         model  ``run_model.py`` cannot read
                                               reads 0
 =====================================  =====  ==========================================
 
+With the same stand-in, ``python3 -m pytest -q -n 3 -m long`` on the five
+files gave 73 passed and 9 expected failures in 13 min 10 s. One of these
+hid a fault of the testbench, because the Icarus build of that commit did not
+elaborate (the register write process used ``actions_started`` before its
+declaration), and the expected failure of known issue 28 took the build error
+for the known one. The process moved after the declaration at commit
+6cd4aca, the Icarus run again fails only as known issue 28 (24 passed, 2
+failed: ``SCHEDULE_STATUS`` unknown, ``spi_miso`` unknown), and
+``test_icarus_build`` now builds it outside the expected failure.
+
 The CI and long bend cases were also simulated on that RTL in both
 variants, with the planted-stub checks taken for the filter off. These runs
 check the timing of the writes and reads against the traffic, the soft

@@ -290,6 +290,13 @@ def test_summary_requires_closing_line():
 # Four-state run
 # -----------------------------------------------------------------------------
 
+# The build stays outside the expected failure below, which would otherwise
+# take a testbench that Icarus cannot elaborate for the known issue.
+@pytest.mark.long
+def test_icarus_build():
+    assert icarus_build("A").exists()
+
+
 # Icarus keeps X and Z, so an unknown control output after reset fails the run.
 # Listed miss: SCHEDULE_STATUS reads unknown after reset (README known issue 28).
 @pytest.mark.long
