@@ -90,8 +90,8 @@ class FilterPlan:
         while self.b.next_index <= index:
             self.b.slot()
 
-    def place(self, cycle=None, gap=WRITE_GAP):
-        earliest = self.last + gap
+    def place(self, cycle=None):
+        earliest = self.last + WRITE_GAP
         if cycle is None:
             return divmod(earliest, SLOT_CYCLES)
         index = max(0, -(-(earliest - cycle) // SLOT_CYCLES))
@@ -151,7 +151,7 @@ class FilterPlan:
         index, cycle = self.write(ADDRESS_BEND_CONTROL, (bank << 1) | enable, cycle)
         self.selected = bank
         self.samples.append((self.first_slot_of(index, cycle), enable, bank))
-        self.samples.sort()
+        self.samples.sort(key=lambda sample: sample[0])
         return self.first_slot_of(index, cycle)
 
     def clear_status(self):
