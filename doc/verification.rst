@@ -1150,7 +1150,8 @@ of that commit writes neither ``register_writes.txt`` nor
 empty write list and zero bend registers to every folder. ``VERILATOR_JOBS=3
 python3 -m pytest -q -n 3 -m "not long"`` on the five files of ``make
 tb-test`` and ``tests/test_bend_filter.py`` gave 117 passed, 18 failed and 2
-expected failures in 8 min 9 s, both Verilator builds included. Every test
+expected failures in 8 min 9 s, both Verilator builds included, and at
+commit a583ae5 the same counts in 6 min 40 s. Every test
 of the earlier files passed except ``registers``, and the four checks of the
 aimed writes passed. By hand, three writes at ``c`` = 0, 58 and 59 of
 ``smoke`` with 20 data slots also landed in their cycles in the core phases
