@@ -1159,7 +1159,8 @@ of that commit writes neither ``register_writes.txt`` nor
 empty write list and zero bend registers to every folder. ``VERILATOR_JOBS=3
 python3 -m pytest -q -n 3 -m "not long"`` on the five files of ``make
 tb-test`` and ``tests/test_bend_filter.py`` gave 117 passed, 18 failed and 2
-expected failures in 8 min 9 s, both Verilator builds included. Every test
+expected failures in 8 min 9 s, both Verilator builds included, and at
+commit a583ae5 the same counts in 6 min 40 s. Every test
 of the earlier files passed except ``registers``, and the four checks of the
 aimed writes passed. By hand, three writes at ``c`` = 0, 58 and 59 of
 ``smoke`` with 20 data slots also landed in their cycles in the core phases
@@ -1178,6 +1179,16 @@ filter off, ``smoke``, A and B         model  ``run_model.py`` cannot read
 ``registers``, A and B                 RTL    ``ID`` revision 0x03, ``BEND_CONTROL``
                                               reads 0
 =====================================  =====  ==========================================
+
+With the same stand-in, ``python3 -m pytest -q -n 3 -m long`` on the five
+files gave 73 passed and 9 expected failures in 13 min 10 s. One of these
+hid a fault of the testbench, because the Icarus build of that commit did not
+elaborate (the register write process used ``actions_started`` before its
+declaration), and the expected failure of known issue 28 took the build error
+for the known one. The process moved after the declaration at commit
+6cd4aca, the Icarus run again fails only as known issue 28 (24 passed, 2
+failed: ``SCHEDULE_STATUS`` unknown, ``spi_miso`` unknown), and
+``test_icarus_build`` now builds it outside the expected failure.
 
 The CI and long bend cases were also simulated on that RTL in both
 variants, with the planted-stub checks taken for the filter off. These runs
