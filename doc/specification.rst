@@ -1358,7 +1358,11 @@ end (17)    [107] valid, [105:98] slot, [47:0] word 33 of section 4,
 =============
 
 The block RAMs of the design take the forms in the following table. The
-counts are those of the netlists of ``make synth`` at commit 7fd41e6.
+counts are those of the netlists of ``make synth`` at commit 7fd41e6, with
+one bend window table an engine added at commit 8c2e073. The form of the
+tables is that of the engine's out-of-context netlist, because the top
+level still ties off their write port, and a table without writes is
+mapped as a ROM.
 
 ========================================  ===================================  =====  =====
 Form                                      Memories                             A      B
@@ -1368,8 +1372,9 @@ DP16KD 36/36, NOREG, inferred             crossing FIFOs, engine queues,       7
                                           counter memory
 DP16KD 36/36, OUTREG on both ports        frame buffers, match histories       11     11
 DP16KD 18/18, NOREG, read only, inferred  eta reciprocal ROM                   6      6
+DP16KD 18/18, NOREG, inferred             bend window tables                   6      4
 PDPW16KD write 36, read 18, NOREG         bin lists                            96     96
-Total                                                                          187    169
+Total                                                                          193    173
 ========================================  ===================================  =====  =====
 
 13.1 Half Order at Width 36
