@@ -100,13 +100,13 @@ module ht_column #(
                        || ((left_row == 8'h00) && (right_row == 8'hFF));
 
     // ---- bend window ----
-    localparam integer COLUMN_FIELD  = COLUMN;
-    localparam [4:0]   COLUMN_NUMBER = COLUMN_FIELD[4:0];
+    // Bit v of a mask is set when the bound v admits this column. Indexing a
+    // constant maps to LUTs, where a compare would take a carry chain in
+    // every column.
+    localparam [31:0] LOW_ADMITS  = (32'd2 << COLUMN) - 32'd1;
+    localparam [31:0] HIGH_ADMITS = ~((32'd1 << COLUMN) - 32'd1);
 
-    // Column 0 always meets the upper bound
-    /* verilator lint_off UNSIGNED */
-    wire line_entered = line_valid && (window_low <= COLUMN_NUMBER) && (COLUMN_NUMBER <= window_high);
-    /* verilator lint_on UNSIGNED */
+    wire line_entered = line_valid && LOW_ADMITS[window_low] && HIGH_ADMITS[window_high];
 
     reg  [3:0]  touch;
     reg  [3:0]  list_bank;
