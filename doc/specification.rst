@@ -1365,10 +1365,8 @@ end (17)    [107] valid, [105:98] slot, [47:0] word 33 of section 4,
 
 The block RAMs of the design take the forms in the following table. The
 counts are those of the netlists of ``make synth`` at commit 7fd41e6, with
-one bend window table an engine added at commit 8c2e073. The form of the
-tables is that of the engine's out-of-context netlist, because the top
-level still ties off their write port, and a table without writes is
-mapped as a ROM.
+one bend window table an engine added by the bend filter. The tables are
+written from the register file and read at the lookup stage (section 14.4).
 
 ========================================  ===================================  =====  =====
 Form                                      Memories                             A      B
