@@ -76,6 +76,10 @@ CASES = {
 }
 CLOCKING = {"board_clocks.v", "clock_monitor.v", "reset_sync.v"}
 
+# Lines of the bend filter are checked by its own cases as well
+BEND_LINE = re.compile(r"bend|window")
+BEND_CHECKS = ["bend_windows", "bend_sample", "bend_refused", "bend_core_reset"]
+
 
 def checks_for(path, text):
     """Cheapest CI checks that should see a fault on this line, cheapest first."""
@@ -90,7 +94,10 @@ def checks_for(path, text):
     checks.append("lint")
     variants = ["A", "B"] if "VARIANT" in text else ["A"]
     for variant in variants:
-        checks += ["tb:%s-%s" % (case, variant) for case in ["smoke"] + CASES.get(name, [])]
+        cases = ["smoke"] + CASES.get(name, [])
+        if BEND_LINE.search(text):
+            cases += [case for case in BEND_CHECKS if case not in cases]
+        checks += ["tb:%s-%s" % (case, variant) for case in cases]
     return checks
 
 
@@ -522,7 +529,7 @@ def changed_lines(since, commit, path):
     return changed
 
 
-def candidates(commit, group, rng, since=None):
+def candidates(commit, group, rng, since=None, match=None):
     """(path, line index, lines, codes, sites) for every line of the group with a site."""
     found = []
     paths = files_at(commit, DESIGN_FILES) if group == "design" else SETTINGS_FILES
@@ -541,6 +548,8 @@ def candidates(commit, group, rng, since=None):
         pool = changed_lines(since, commit, path) if since else None
         for number, line in enumerate(lines):
             if pool is not None and number not in pool:
+                continue
+            if match and not re.search(match, line):
                 continue
             if group == "design":
                 if number in pll:
@@ -574,11 +583,11 @@ def fragment(line, start, end, new):
     return line[left:right].strip(), (line[left:start] + new + line[end:right]).strip()
 
 
-def draw(seed, commit, counts, taken, since=None):
+def draw(seed, commit, counts, taken, since=None, match=None):
     rng = random.Random(seed)
     rows = []
     for group, count in counts:
-        pool = [item for item in candidates(commit, group, random.Random(seed), since)
+        pool = [item for item in candidates(commit, group, random.Random(seed), since, match)
                 if (item[0], item[2][item[1]].strip()) not in taken]
         for _ in range(count):
             path, number, lines, codes, sites = pool.pop(rng.randrange(len(pool)))
@@ -625,6 +634,7 @@ def main():
     parser.add_argument("--counts", default="design=3,settings=1", help="rows of the new draw per group")
     parser.add_argument("--commit", default="HEAD", help="sources of the new draw")
     parser.add_argument("--since", help="draw only from lines changed after this commit")
+    parser.add_argument("--match", help="draw only from lines that match this regular expression")
     parser.add_argument("--verify", action="store_true", help="redraw every recorded draw and compare")
     arguments = parser.parse_args()
 
@@ -638,7 +648,7 @@ def main():
             taken = {(row["file"], row["text"]) for row in table["faults"] if row["draw"] < record["draw"]}
             rows = [{key: value for key, value in row.items() if key not in EDITABLE}
                     for row in draw(record["seed"], record["commit"], parse_counts(record["counts"]), taken,
-                                    record.get("since"))]
+                                    record.get("since"), record.get("match"))]
             recorded = [{key: row[key] for key in rows[0]} for row in table["faults"]
                         if row["draw"] == record["draw"]]
             if rows != recorded:
@@ -657,10 +667,12 @@ def main():
     number = len(table["draws"]) + 1
     taken = {(row["file"], row["text"]) for row in table["faults"]}
     since = git("rev-parse", "--short=7", arguments.since).strip() if arguments.since else None
-    rows = draw(arguments.seed, commit, parse_counts(arguments.counts), taken, since)
+    rows = draw(arguments.seed, commit, parse_counts(arguments.counts), taken, since, arguments.match)
     record = {"draw": number, "seed": arguments.seed, "commit": commit, "counts": arguments.counts}
     if since:
         record["since"] = since
+    if arguments.match:
+        record["match"] = arguments.match
     table["draws"].append(record)
     for row in rows:
         identifier = len(table["faults"]) + 1
