@@ -94,10 +94,10 @@ def checks_for(path, text):
     checks.append("lint")
     variants = ["A", "B"] if "VARIANT" in text else ["A"]
     for variant in variants:
-        cases = ["smoke"] + CASES.get(name, [])
+        checks += ["tb:%s-%s" % (case, variant) for case in ["smoke"] + CASES.get(name, [])]
         if BEND_LINE.search(text):
-            cases += [case for case in BEND_CHECKS if case not in cases]
-        checks += ["tb:%s-%s" % (case, variant) for case in cases]
+            checks += ["pytest:tests/test_bend_filter.py::test_bend_case[%s-%s]" % (case, variant)
+                       for case in BEND_CHECKS]
     return checks
 
 
