@@ -203,6 +203,11 @@ Bits     Field               Access  Function
 A write with ``CLEAR_COUNTERS`` set also writes the reset bits, so it must
 repeat the bit of every reset that is to stay asserted.
 
+After ``CORE`` is written 0 the engines find no candidates until the first
+slot that starts at or after the next marker is swept (specification
+sections 6.4 and 10.2). The slots before it are sent as not-ready frames, so
+no frame depends on this.
+
 The configuration registers are listed in the following table. A change
 takes effect in the core cycle after the write. ``THRESHOLD`` and
 ``ENGINE_ENABLE`` are read by the engines once a slot at the sweep, so a

@@ -697,6 +697,14 @@ column) and the engine's candidate count are complete at ``c`` = 145, and the
 rank offsets of all engines (the count of candidates of the engines before
 it) at ``c`` = 146.
 
+A sweep finds candidates only when the slot phase has counted from
+``c`` = 62 to ``c`` = 124 of the slot being swept without a core reset or a
+restart. Otherwise the buffer was filled out of step with the schedule, and
+its walk could run past the windows of the walker and the merger, which a
+restart moves. The shift and first-group flags of the sweep leave reset
+high, as after phase 62, so the masks take zeros through a reset and the
+first sweep after it clears them completely.
+
 Candidates are ordered by (engine, column, row). The first 32 of the slot,
 ranks 0 to 31, become records; the rest are counted as overflow.
 
@@ -1007,7 +1015,9 @@ A reset of one domain alone has the following effects on the others.
   is written for a slot whose processing overlapped the reset, so the
   transmitter sends not-ready frames for those slots, at most four. The core
   takes phase and slot number at the next marker and processes every slot
-  whose ``c`` = 0 falls after it. Registers and the page toggles keep their
+  whose ``c`` = 0 falls after it. The sweeps of earlier slots find no
+  candidates (section 6.4), so the walkers stay idle until the first of
+  these slots is read out. Registers and the page toggles keep their
   values, so a page written before the reset is sent ready at most once.
 * Transmit: the serializers output idle words. The slot timing unit and the
   start checks keep running, so frames resume with the first header load

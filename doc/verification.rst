@@ -1186,7 +1186,13 @@ register that RTL lacks, and the end of ``bend_core_reset`` and
 (``readout_late``) with ``SCHEDULE_FAULTS`` 1 in A and 2 in B. The same
 stimulus without the core reset, or with threshold 5, raises no flag, so a
 walker reports a late readout after a core reset in mid-traffic when the
-threshold is 1. A case simulates in 7 to 10 s in the CI set and up to 19 s in
+threshold is 1. The cause was the readout of buffers filled before the
+reset. The first sweep after the release lost its first shift and kept the
+old nonempty bits, and the walkers of that slot ran on across the restart
+at the first marker into the next slot. Since the sweeps after a core reset
+or a restart find no candidates (specification section 6.4), both cases,
+and ``core_reset`` at threshold 1, end with ``SCHEDULE_STATUS`` 0 in both
+variants and the frames of the model. A case simulates in 7 to 10 s in the CI set and up to 19 s in
 the long set.
 
 8. Planted Bugs

@@ -303,11 +303,15 @@ module ht_engine #(
     reg       sweep_shift;
     reg       sweep_first;
 
+    // Shift and first-group flags leave reset high, as after phase 62, so the
+    // masks take zeros through the reset and the first sweep shifts 16 times.
+    // Reset low, that sweep missed its first shift and kept the nonempty
+    // bits and one mask group from before the reset.
     always @(posedge clk) begin
         if (reset) begin
             sweep_read  <= 1'b0;
-            sweep_shift <= 1'b0;
-            sweep_first <= 1'b0;
+            sweep_shift <= 1'b1;
+            sweep_first <= 1'b1;
         end else begin
             sweep_read  <= (core_phase >= 6'd61) || (core_phase <= 6'd15);
             sweep_shift <= (core_phase == 6'd62) || (core_phase <= 6'd14);
@@ -315,9 +319,31 @@ module ht_engine #(
         end
     end
 
+    // ---- sweep in step ----
+    // A sweep finds no candidate unless the slot before it began at a wrap
+    // from phase 62 and ran to phase 61 without a reset. After a core reset
+    // or a phase restart the buffer it reads was filled out of step, and its
+    // walk would overrun the restarted schedule.
+    reg last_phase;
+    reg slot_in_step;
+    reg sweep_in_step;
+
+    always @(posedge clk) begin
+        last_phase <= (core_phase == 6'd62);
+
+        if (reset) begin
+            slot_in_step  <= 1'b0;
+            sweep_in_step <= 1'b0;
+        end else if (core_phase == 6'd0) begin
+            slot_in_step  <= last_phase;
+        end else if (core_phase == 6'd61) begin
+            sweep_in_step <= slot_in_step;
+        end
+    end
+
     // Registered in every column
     wire [3:0] threshold_room_ahead = (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
-    wire       enable_ahead         = enable && !reset;
+    wire       enable_ahead         = enable && sweep_in_step && !reset;
 
     // ---- buffer generations ----
     // Not reset, because the bins in distributed RAM keep their generation

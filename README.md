@@ -191,8 +191,10 @@ weakness, each with its reason.
    (91.09 MHz) and with the threshold change of 3141cef (91.95 MHz), so
    that change was reverted (`runs/2026-12-24-column-area.md`). The walker
    rework of 7ea2e2a changes the engine's output in the slot after a phase
-   restart outside phases 61 to 63 or a core reset released in mid-slot,
-   which no case compares (review finding R32).
+   restart outside phases 61 to 63 or a core reset released in mid-slot
+   (review finding R32). Such a slot is now swept without candidates
+   (specification section 6.4), and no case compares a framed slot after a
+   restart without a reset.
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
