@@ -78,6 +78,11 @@ ENGINE_REGIONS = {
 }
 
 
+# Largest set of LUT-less flip-flops with one clock, enable and set/reset
+# that a shell rectangle leaves free
+SMALL_SET = 4
+
+
 def engine_count(context):
     prefixes = set()
     for cell_name, cell in context.cells:
@@ -170,6 +175,34 @@ def apply_regions(context, regions):
                 changed = True
     for name, count in sorted(freed.items()):
         print("shell_regions: %-14s %6d flip-flops left free with their driver" % (name, count))
+
+    # A flip-flop without a LUT of its own shares its slice only with
+    # flip-flops of the same clock, enable and set/reset. In a shell
+    # rectangle that engine rectangles overlap, a small set of them (a reset
+    # synchronizer's stages) found no free pair of sites, and the legaliser
+    # gave up, so such sets are left free and settle beside their loads.
+    shell = {name for name, *_ in REGIONS + MERGER_REGIONS}
+    members = {}
+    for cell_name, cell in by_name.items():
+        if str(cell.type) != "TRELLIS_FF" or chosen.get(cell_name) not in shell:
+            continue
+        data = port_net(cell, "DI")
+        if data is not None and data.driver.cell is not None \
+                and str(data.driver.cell.type) == "TRELLIS_COMB":
+            continue
+        key = (chosen[cell_name],) + tuple(
+            None if port_net(cell, port) is None else port_net(cell, port).name
+            for port in ("CLK", "CE", "LSR"))
+        members.setdefault(key, []).append(cell_name)
+    lonely = {}
+    for key, names in members.items():
+        if len(names) > SMALL_SET:
+            continue
+        for cell_name in names:
+            chosen[cell_name] = None
+        lonely[key[0]] = lonely.get(key[0], 0) + len(names)
+    for name, count in sorted(lonely.items()):
+        print("shell_regions: %-14s %6d flip-flops of small sets without a LUT left free" % (name, count))
 
     for cell_name, name in chosen.items():
         if name is None:
