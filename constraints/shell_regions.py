@@ -50,13 +50,13 @@ MERGER_REGIONS = [
 ]
 
 # The engines get overlapping rectangles, which their router stages share,
-# about 1.7 times their logic in A and about twice their logic in B, so that
-# each stays compact while its neighbours can share the overlap. B's
-# rectangles overlap by 35 columns and 11 rows, because with 7 columns and 7
-# rows at 94 % of the LUT sites HeAP's strict legalisation did not end or
-# found no legal placement. A's overlap by 23 columns and 11 rows, because
-# with the bend filter at 93 % the legaliser found no site for a bin RAM
-# output LUT of engine 0, whose rectangle also holds receivers 0 and 1. The tables are chosen by the number of engines in the netlist
+# about twice their logic in both variants, so that each stays compact
+# while its neighbours can share the overlap. B's rectangles overlap by 35
+# columns and 11 rows, because with 7 columns and 7 rows at 94 % of the LUT
+# sites HeAP's strict legalisation did not end or found no legal placement.
+# A's overlap by 35 columns and 19 rows, because with the bend filter at
+# 93 % the legaliser found no site for a bin RAM output LUT of engines 0 and
+# 3, whose rectangles also hold the receivers of the left side. The tables are chosen by the number of engines in the netlist
 # and applied with CORE_REGIONS=1 in the environment, which the flow sets.
 #
 #   name              cell prefix                           x0    y0    x1    y1
@@ -68,12 +68,12 @@ ENGINE_REGIONS = {
         ("engine_3",   ("g_engine[3].", "u_router.g_engine[3]."),     46,   42,  125,   94),
     ],
     6: [
-        ("engine_0",   ("g_engine[0].", "u_router.g_engine[0]."),      1,    1,   56,   52),
-        ("engine_1",   ("g_engine[1].", "u_router.g_engine[1]."),     34,    1,   92,   52),
-        ("engine_2",   ("g_engine[2].", "u_router.g_engine[2]."),     70,    1,  125,   52),
-        ("engine_3",   ("g_engine[3].", "u_router.g_engine[3]."),      1,   42,   56,   94),
-        ("engine_4",   ("g_engine[4].", "u_router.g_engine[4]."),     34,   42,   92,   94),
-        ("engine_5",   ("g_engine[5].", "u_router.g_engine[5]."),     70,   42,  125,   94),
+        ("engine_0",   ("g_engine[0].", "u_router.g_engine[0]."),      1,    1,   64,   56),
+        ("engine_1",   ("g_engine[1].", "u_router.g_engine[1]."),     30,    1,   96,   56),
+        ("engine_2",   ("g_engine[2].", "u_router.g_engine[2]."),     62,    1,  125,   56),
+        ("engine_3",   ("g_engine[3].", "u_router.g_engine[3]."),      1,   38,   64,   94),
+        ("engine_4",   ("g_engine[4].", "u_router.g_engine[4]."),     30,   38,   96,   94),
+        ("engine_5",   ("g_engine[5].", "u_router.g_engine[5]."),     62,   38,  125,   94),
     ],
 }
 
