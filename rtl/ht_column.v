@@ -297,11 +297,29 @@ module ht_column #(
                     layers = layers + {3'd0, closed_bin[CW + layer]};
             end
 
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [4:0] margin = {1'b0, layers} + {1'b0, threshold_room};
-            /* verilator lint_on UNUSEDSIGNAL */
+            // A writes the carry out in LUTs, because a chain this short takes
+            // ten sites once nextpnr has added its start and end cells, and A
+            // needs the sites to legalise. B keeps the chain, whose LUT form
+            // cost it the engine's timing margin.
+            wire margin;
 
-            assign candidate[b] = enable && margin[4];
+            if (VARIANT == 0) begin : g_margin
+                wire [3:0] carry_generate  = layers & threshold_room;
+                wire [3:1] carry_propagate = layers[3:1] | threshold_room[3:1];
+
+                assign margin = carry_generate[3]
+                             || (carry_propagate[3] && carry_generate[2])
+                             || (&carry_propagate[3:2] && carry_generate[1])
+                             || (&carry_propagate[3:1] && carry_generate[0]);
+            end else begin : g_margin
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [4:0] sum = {1'b0, layers} + {1'b0, threshold_room};
+                /* verilator lint_on UNUSEDSIGNAL */
+
+                assign margin = sum[4];
+            end
+
+            assign candidate[b] = enable && margin;
         end
     endgenerate
 
