@@ -54,9 +54,10 @@ MERGER_REGIONS = [
 # while its neighbours can share the overlap. B's rectangles overlap by 35
 # columns and 11 rows, because with 7 columns and 7 rows at 94 % of the LUT
 # sites HeAP's strict legalisation did not end or found no legal placement.
-# A's overlap by 35 columns and 19 rows, because with the bend filter at
-# 93 % the legaliser found no site for a bin RAM output LUT of engines 0 and
-# 3, whose rectangles also hold the receivers of the left side. The tables are chosen by the number of engines in the netlist
+# A's overlap by 35 columns and 19 rows, and engine 0 of A has none: with
+# the bend filter its rectangle in the corner of receivers 0 and 1 and the
+# spy left a column LUT without a site on every seed tried, at 90 % and 93 %
+# of the LUT sites and at three rectangle sizes. The tables are chosen by the number of engines in the netlist
 # and applied with CORE_REGIONS=1 in the environment, which the flow sets.
 #
 #   name              cell prefix                           x0    y0    x1    y1
@@ -68,7 +69,6 @@ ENGINE_REGIONS = {
         ("engine_3",   ("g_engine[3].", "u_router.g_engine[3]."),     46,   42,  125,   94),
     ],
     6: [
-        ("engine_0",   ("g_engine[0].", "u_router.g_engine[0]."),      1,    1,   64,   56),
         ("engine_1",   ("g_engine[1].", "u_router.g_engine[1]."),     30,    1,   96,   56),
         ("engine_2",   ("g_engine[2].", "u_router.g_engine[2]."),     62,    1,  125,   56),
         ("engine_3",   ("g_engine[3].", "u_router.g_engine[3]."),      1,   38,   64,   94),
