@@ -18,6 +18,7 @@ from avarua.geometry import ModelError
 from avarua.model import expect_case
 from avarua.router import LINKS
 import generate
+from bend_cases import BEND_CASES
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DIGEST_FILE = os.path.join(ROOT, "model", "release_1_4_frames.txt")
@@ -27,7 +28,9 @@ CASE_FILES = ("case.txt", "stim_words.hex", "stim_control.hex", "stim_events.hex
 
 
 def all_cases():
-    return [(name, variant) for name in sorted(generate.CASES) for variant in VARIANTS]
+    """Every case of the generator but the bend filter's, which earlier releases lack."""
+    return [(name, variant) for name in sorted(generate.CASES) if name not in BEND_CASES
+            for variant in VARIANTS]
 
 
 def frames_digest(frames):
