@@ -502,21 +502,32 @@ def netlist_build(variant, netlist, model_files, datdir, jobs):
 NETLIST_CASES = ["smoke", "bend_netlist"]
 
 
-def smoke_run(variant, label):
+def smoke_run(variant, label, case=None):
     folder = ROOT / "build" / "netlist" / "cases" / f"{label}.{variant}"
-    test_top.make_case(label, variant, folder)
+    test_top.make_case(case or label, variant, folder)
     return folder
 
 
 def merged_uses(runs):
-    """Use counts of several runs of one netlist, added cell by cell."""
+    """Use counts of several runs of one netlist, added cell by cell.
+
+    The reports without a cell name come in the same order in every run of
+    one netlist, so they are added report by report.
+    """
     uses, nameless = {}, []
     for output in runs:
         found, unnamed = cell_uses(output)
         for name, (kind, writes, reads, readbacks) in found.items():
             before = uses.get(name, (kind, 0, 0, 0))
             uses[name] = (kind, before[1] + writes, before[2] + reads, before[3] + readbacks)
-        nameless += unnamed
+        if not nameless:
+            nameless = list(unnamed)
+        elif len(unnamed) == len(nameless):
+            nameless = [(old[0],) + tuple(a + b for a, b in zip(old[1:], new[1:]))
+                        for old, new in zip(nameless, unnamed)]
+        else:
+            raise RuntimeError("runs of one netlist gave %d and %d unnamed use reports"
+                               % (len(nameless), len(unnamed)))
     return uses, nameless
 
 
@@ -639,7 +650,7 @@ def main():
             lines.append("")
 
             # the same run must fail on a wrong expected word
-            folder = smoke_run(variant, "bad_expectation")
+            folder = smoke_run(variant, "bad_expectation", "smoke")
             slot = test_top.first_checked_slot(folder)
             test_top.rewrite_line(folder / "expect_words.hex", (slot * 2) * 36 + 33,
                                   "000000000001")
