@@ -565,4 +565,30 @@ R35      every testbench case passes with the registered compares (release
          the mover against a DELAYF model; on the routed seeds of e8c9707
          and ea33700 the tap mover's paths keep 2.12 ns or more, and the
          worst link word clock is 143.10 MHz (116.60 MHz on 672bc31)
+R36      the tap mover unit testbench's sweep centres within 4 taps of a
+         still eye at every sync position (``tests/test_tap_control.py``)
+R37      the transmit release cases pass in A and B at ``tx_cycle`` 78 to
+         82 (release checks of commit d34075b)
+R38      every case, rate run and netlist smoke run ends with both schedule
+         registers read; ``+schedule_fault_check`` raises each flag, and
+         planted fault 1 is caught (``make mutants`` at d34075b)
+R39      ``tests/test_routed_sta.py`` passes; the sign-off applies the
+         uncertainties of ``flow/clock_uncertainty.txt``
+R40      open: in the sign-off of commit d49c945 A seed 4 and B seeds 2 and
+         4 made no progress in HeAP's legalisation
+         (``runs/2026-12-24-release-2.0.md``)
+R41      ``make check-copies`` passes (release checks of commit d34075b)
+R42      ``bend_windows`` and ``bend_windows_long`` pass in A and B, and the
+         model tests of the window rule pass
+R43      ``bend_core_reset``, ``bend_core_reset_long`` and
+         ``bend_first_cycle`` pass in A and B
+R44      the engine meets 93 MHz out of context on seeds 1 to 4 in both
+         variants at commit 6b1200a; the later sweep gate and A's threshold
+         carry were not timed out of context
+R45      ``bend_sample`` and ``bend_sample_long`` pass in A and B
+R46      ``bend_ring`` and ``bend_ring_long`` pass in A and B
+R47      ``bend_refused`` and ``bend_refused_long`` pass in A and B; the
+         bank in use alone refuses a write only while the core is in reset,
+         because two writes are 400 core cycles apart and the bank in use
+         trails the selected bank by less than a slot
 =======  ==================================================================

@@ -400,8 +400,15 @@ shares its clock and set/reset net, and a receiver holds flip-flops of three
 clocks and many reset nets. A carry chain takes the region on which its
 named cells agree, or none, and a flip-flop loses its region when its
 driving LUT has another region or none, because the two are packed
-together. The merger takes a rectangle beside the transmitters, which is
-where HeAP put it when B was placed without core regions.
+together. A flip-flop without a LUT of its own shares its slice only with
+flip-flops of its own clock, enable and set/reset, so a set of at most four
+such flip-flops in a shell rectangle (the two stages of a reset
+synchronizer, for example) is left free and settles beside its loads. With
+the bend filter, A seed 5 found no site for a stage of receiver 1's read
+reset synchronizer inside the receiver's rectangle. The rectangles
+themselves are unchanged. The merger takes a rectangle beside the
+transmitters, which is where HeAP put it when B was placed without core
+regions.
 
 The link readers and the router's link ports have no region. With them in
 the receiver rectangles (commits 255761f to 35317cc) HeAP's strict
@@ -419,20 +426,24 @@ links 4 and 5 keep their own copy of the read schedule.
 Each engine is placed in a rectangle of its own, which the router's stages
 of that engine (``u_router.g_engine[e].``) share, as in the following
 tables. The rectangles overlap one another and the shell's, so that
-neighbours can share the overlap. In A each rectangle is a third to a half
-larger than its engine and spans one multiplier row (y 10, 34 or 58) and two
-block RAM rows (y 22, 46, 70 or 82); the three lower engines share the 52
-multipliers of row 58 for their 48.
+neighbours can share the overlap. In A each rectangle holds about twice its
+engine's logic, and the rectangles overlap by 35 columns and 19 rows.
+Engine 0 of A has no rectangle. With the bend filter its rectangle, which
+holds receivers 0 and 1 and the left end of the spy's, left a column LUT
+of engine 0 without a site in HeAP's legalisation in nine of thirteen
+runs with six engine rectangles (seeds 1 to 5, at 90 % and 93 % of the LUT
+sites, with rectangles of 46, 56 and 64 columns). Without a rectangle for
+engine 0, or without any engine rectangle, seeds 5 and 2 legalised
+(``runs/2026-12-24-release-2.0.md``).
 
 ==========  ==================  ==========  =========
 A region    Cells               x           y
 ==========  ==================  ==========  =========
-engine_0    ``g_engine[0].``    1 - 46      1 - 50
-engine_1    ``g_engine[1].``    40 - 86     1 - 50
-engine_2    ``g_engine[2].``    80 - 125    1 - 50
-engine_3    ``g_engine[3].``    1 - 46      44 - 94
-engine_4    ``g_engine[4].``    40 - 86     44 - 94
-engine_5    ``g_engine[5].``    80 - 125    44 - 94
+engine_1    ``g_engine[1].``    30 - 96     1 - 56
+engine_2    ``g_engine[2].``    62 - 125    1 - 56
+engine_3    ``g_engine[3].``    1 - 64      38 - 94
+engine_4    ``g_engine[4].``    30 - 96     38 - 94
+engine_5    ``g_engine[5].``    62 - 125    38 - 94
 ==========  ==================  ==========  =========
 
 In B each rectangle holds about twice its engine's logic, because B fills

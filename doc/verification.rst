@@ -1209,6 +1209,17 @@ and ``core_reset`` at threshold 1, end with ``SCHEDULE_STATUS`` 0 in both
 variants and the frames of the model. A case simulates in 7 to 10 s in the CI set and up to 19 s in
 the long set.
 
+The release checks of commit d34075b ran the filter in its final form. The
+CI part of ``make test`` gave 139 passed and 2 expected failures (the
+manual tap case in A and B) in 6 min 21 s on five workers, with every bend
+case, the filter-off ``smoke`` runs, the aimed-write checks and the bend
+window unit testbench in both variants. ``make tb-long`` gave 113 passed
+and 16 expected failures in 15 min 15 s: the eight marker phase cases
+(known issue 27) and the filter-off runs of ``core_reset``,
+``transmit_reset``, ``sram_reset`` and ``core_reset_first`` in both
+variants, which fail with "links not up at the end of the warm-up" and are
+listed misses. Every long bend case passed in A and B.
+
 8. Planted Bugs
 ===============
 
@@ -1373,6 +1384,30 @@ included), ``full_list``, ``full_record`` and ``back_to_back`` of A (4 to
 5 s each) passed, because no case read the schedule registers. The run
 therefore failed. The unchanged tree passed its ten checks, and the runner
 took 405 s.
+
+Draws 3 and 4 were taken over the bend filter's lines (``draw.py --since
+b637147 --match 'bend|window'``), and a line that names the bend or its
+window is also checked by four bend cases. Fault 9, the reset value of an
+engine's bend count, is equivalent: the count starts the slot that
+overlapped the reset, which gets no frame, and is cleared at the next
+``DROP_PHASE`` before any framed slot, so draw 4 added fault 10. Fault 7 is
+also checked by the register check, which reads ``BEND_CONTROL`` back.
+``make mutants MUTANT_JOBS=2`` at commit d34075b planted nine faults and
+caught all nine in 470 s, as the following table gives.
+
+=====  ==================================================  ===========================
+Fault  Line                                                Caught by
+=====  ==================================================  ===========================
+1      ``rtl/ht_engine.v`` 171                              ``smoke`` A
+2      ``rtl/ht_walker.v`` 165                              lint
+3      ``rtl/async_fifo.v`` 59                              ``crc_error`` A
+4      ``constraints/avarua_ht.lpf`` 179                    ``check-pins``
+5      ``rtl/spy_sram.v`` 326                               ``spy_light`` A
+6      ``rtl/ht_column.v`` 112, high bound of the gate      lint
+7      ``rtl/register_file.v`` 722, ``BEND_CONTROL`` read   ``registers`` A
+8      ``rtl/link_transmitter.v`` 275, trailer bend field   lint
+10     ``rtl/register_file.v`` 275, table write accept      ``bend_refused`` A
+=====  ==================================================  ===========================
 
 9. Release Checks
 =================

@@ -56,45 +56,65 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Release 1.5 (release checks of commit 3d2bfa0, sign-off of the RTL and
-regions of 35317cc, `runs/2026-12-23-signoff-release-1.5.md`) ended with
-"release: FAIL, 2 of 11 parts failed": signoff A (committed seed 5 misses
-the core clock, seeds 1, 2 and 4 timed out in legalisation) and the
-four-state run (known issue 28). Every other part passed, and signoff B
-passed on all four seeds. The table below still gives release 1.4's
-figures where release 1.5 has none.
+Release 2.0 adds the bend filter of specification section 14 to both
+variants, with the shell fixes found by the sign-off of release 1.5. Its
+figures come from two clean clones: `make signoff PNR_TIMEOUT=7200` of
+commit d49c945, and the release checks of commit d34075b
+(`python3 flow/release.py --build build --pack A=5 --pack B=6` with a make
+wrapper that held the sign-off part until the first clone's run had ended
+and then took its results). The two commits differ only in
+`model/release_frames.py` and the planted-bug table, not in the RTL, the
+constraints or the flow. The committed seeds (A 5, B 6) and the sign-off
+seeds were fixed before the runs. The record is
+`runs/2026-12-24-release-2.0.md`.
 
-The figures below come from the release checks of commit d725fe2
-(`make release` in a clean clone) and the sign-off runs of its netlists
-(`runs/2026-12-23-signoff-d725fe2.md`) unless a row or a run record names
-another. The RTL is that of commit e8c9707; d725fe2 and its parent 255761f
-change the placement regions only. Commits after d725fe2 change documents
-and a comment in `flow/seeds.mk`, which no content key reads. The
-full-size runs are recorded in `runs/`.
+The release checks are given in the following table.
 
-The following table gives what is met and what is open.
-
-| Item | State | Figures and run |
+| Part | Result | Figures |
 |---|---|---|
-| Specification, interface, pinout, review table | written | `doc/`; review findings R1 to R35 with their tests in `doc/design_review.rst` |
-| Bit-exact model and stimulus generator, both variants | done | `model/README.md` |
-| Hand-worked model cases | pass | `make model-test`: 8 passed; seen to fail on a deliberately wrong walker deadline (commit b01973d) |
-| Lint, both variants | clean | `make lint`: 3 passed, including a planted unused signal that must fail |
-| CI set | pass | `make test` in the release checks: lint 3, pins, PLLs, clock module, model 8, flow 57, testbench 98 (75 top-level, 23 tap mover unit), packing of both variants, fit 4 |
-| Top-level testbench, long set | pass | `make tb-long` in the release checks: 37 passed, including the Icarus four-state run with no unknown control output |
-| Latency | met in every case | 100 bunch ticks (2,495 ns) from the first stub word at the input pins to the output header |
-| Rate runs | pass | `make rate-runs` in the release checks: 2,000 slots at full occupancy in six runs, every frame equal to the model's; `trunc` in 7.45 / 3.41 / 40.62 % (A) and 25.01 / 14.52 / 55.24 % (B) of the records (uniform / z-ordered / one-engine overload), the same as at commit 9983e74 |
-| Line coverage | met | `make coverage` in the release checks: 2,018 of 2,049 RTL lines (98.5 %), every missed group with its reason |
-| Netlist smoke test | pass | `make netlist-smoke` in the release checks, both variants |
-| Kept-copy check | pass | `make check-copies`: 107 kept copies in A and 97 in B carry no name of another unit, and the walker's copies of its stop flags no other name at all |
-| Planted-bug check | pass | `make mutants` in CI on the landing of commit ec64f4a; 4 faults planted, 4 caught at commit 133a75f (`doc/verification.rst` section 8) |
-| Flow checks | pass | `make flow-test`: timing summary, content-keyed rebuilds (a timed-out run is not started again on the same key), sign-off and release with stand-in tools, routed static timing on three small routed designs, PLL LR reference probe, kept-copy check on hand-made netlists, receiver status flops without an enable or set/reset of their own (`tests/test_control_sets.py`) |
-| Packing for the device | fits | A 74,721 of 83,640 TRELLIS_COMB (89 %), 33,480 FF; B 77,176 (92 %), 32,248 FF (`make pack-check`, RTL of commit 3c1b4d3) |
-| Full-size timing, A | met | committed seed 5 and seed 2 meet every clock, hold and crossing (core 82.25, 80.61 MHz); seeds 1 and 4 did not leave HeAP's legalisation (known issue 2) |
-| Full-size timing, B | met | committed seed 6, fixed before the runs, and seeds 1 and 2 meet every clock, hold and crossing (core 73.96, 81.56, 71.09 MHz); seed 4 did not leave HeAP's legalisation (known issue 2) |
-| Floorplan | done | shell, link readers, router link ports, merger and engine rectangles in both variants (`doc/pinout.rst` section 6); router1 1,668 to 2,084 s on every routed seed |
-| Engine timing out of context | met on seed 1 | commit 3c1b4d3 against 93 MHz, seed 1: A 104.47 MHz, B 98.81 MHz; at b637147 B seed 1 reached 91.09 MHz (`runs/2026-12-24-column-area.md`) |
-| Other units out of context | met | receivers, router, merger, registers, spy, transmitter, slot timing; `runs/2026-12-21-units-out-of-context.md` |
+| checkout | pass | commit d34075b, clean |
+| test (CI set) | pass | 1,005 s: lint 3, model 196 and 2 expected failures, flow 69, testbench 139 and 2 expected failures (manual tap), packing of both variants, fit 4 |
+| tb-long | pass | 113 passed, 16 expected failures (8 marker phase cases, 8 filter-off reset runs), 916 s |
+| four-state | pass | `test_icarus_four_state` passed in 88 s |
+| rate-runs | pass | twelve runs of 2,000 slots, filter on and off, every frame equal to the model's (table below) |
+| coverage | FAIL | three waivers left on lines that had moved; at commit f0ee073, which moves them, 2,147 of 2,177 RTL lines (98.6 %), every missed group waived |
+| netlist-smoke | FAIL | `smoke` and `bend_netlist` pass on both netlists (25 checks each), but the spoiled-expectation run asked for a case of its own label and the merged block-form reports were counted twice; fixed in e4b17d6, whose run was not finished when this was written |
+| check-copies | pass | 125 kept copies in A, 115 in B |
+| signoff A | FAIL | all four seeds timed out after 7,200 s: seeds 5, 1 and 2 in router1 (57,280, 8,221 and 96,319 arcs left), seed 4 in HeAP's legalisation |
+| signoff B | FAIL | seed 1 meets every clock, hold and crossing (core 82.78 MHz, 79.49 MHz after the uncertainty); committed seed 6 timed out in router1 (13,758 arcs left), seeds 2 and 4 in HeAP's legalisation |
+| pack-A, pack-B | FAIL | no complete run of the committed seeds |
+
+The release summary ends with "release: FAIL, 5 of 11 parts failed or
+missing". Its sign-off row comes from a re-run inside the release clone
+that started the timed-out seeds again under the flow's default limit and
+was stopped by hand; the sign-off tables are those of the sign-off clone.
+Met: the bend filter in both variants with every filter case passing, the
+filter-off frames equal to release 1.4's, the engine at 93 MHz out of
+context on seeds 1 to 4 (commit 6b1200a), the planted-bug check (nine of
+nine caught), the rate runs, the four-state run and B seed 1 at full size.
+Open: the sign-off of both variants (router1 takes longer than the 7,200 s
+limit, and three seeds stop in legalisation), the two release checks fixed
+after the run, and the known issues below.
+
+The rate runs (`make rate-runs`, 2,000 slots a run, every frame equal to
+the model's) give the following figures with the filter on and off. The
+full-occupancy stimulus is uniform noise, whose bends are uniform, so with
+the filter on almost every stub of the outer layers leaves its window and
+almost no candidate is left. With the filter off every figure equals that
+of release 1.4.
+
+| Variant, case | Candidates a slot, on / off | Bend drops a slot | List drops in 2,000 slots, on / off | `trunc`, on / off | Single-track records short, on / off |
+|---|---|---|---|---|---|
+| A, uniform | 0.0005 / 1.93 | 139.0 | 0 / 0 | 0 of 1 / 7.45 % | 0 of 1 / 5.12 % |
+| A, z-ordered | 0.0005 / 2.94 | 149.1 | 0 / 0 | 0 of 1 / 3.41 % | 0 of 1 / 2.44 % |
+| A, one-engine overload | 0 / 2.65 | 50.4 | 0 / 0 | none / 40.62 % | none / 33.56 % |
+| B, uniform | 0.0025 / 9.26 | 120.7 | 0 / 43 | 0 of 5 / 25.01 % | 0 of 5 / 20.39 % |
+| B, z-ordered | 0 / 6.41 | 133.2 | 0 / 49 | none / 14.52 % | none / 10.39 % |
+| B, one-engine overload | 0.001 / 4.75 | 43.8 | 0 / 43 | 0 of 2 / 55.24 % | 0 of 2 / 49.43 % |
+
+No run had an overflow, and the capacity drops are the same with the
+filter on and off (A 3, 0 and 243,342; B 3,624, 0 and 246,909 in 2,000
+slots), because a stub with an empty window still takes its engine cycle.
 
 ## Release 1.4
 
@@ -160,8 +180,18 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The sign-off of release 1.5 (RTL and regions of commit 35317cc, release checks of 3d2bfa0) fails for A. Committed seed 5 misses the core clock (routed 65.41 MHz after the clock uncertainty, -1.031 ns; nextpnr 67.62 MHz), limited by the register file's counter pass (`read_index` through the counter memory's adder), which has no region and is spread from x 12 to x 49. The pass now has a hold stage between the memory read and the add, so the read, the 32-bit add and the write each have a core cycle of their own and a pass ends 40 core cycles after its start instead of 39 (interface section 3.3). Out of context at 93 MHz (`make ooc VARIANT=A OOC_TOP=register_file OOC_FREQ=93`, seed 5) the register file reaches 130.17 MHz, where it reached 118.23 MHz before on the memory read and add, and its worst path is now the SPI address decode into the clear requests; the new netlist has not been placed at full size. B passes: committed seed 6 and seeds 4, 1 and 2 meet every clock, hold and crossing with the uncertainty (nextpnr core 74.89 / 78.47 / - / 78.97 MHz on seeds 6, 4, 1, 2). The run record is `runs/2026-12-23-signoff-release-1.5.md`.
-2. HeAP's strict legalisation does not end on some seeds. On the netlists
+1. The sign-off of release 2.0 (commit d49c945) fails for both variants.
+   Router1 needed 3,236 s on B seed 1, the only run that routed, against
+   1,668 to 2,084 s at release 1.4, and A seeds 5, 1 and 2 and B seed 6
+   timed out in router1 after 7,200 s with 8,221 to 96,319 arcs left. The
+   cause of the slower routing is not traced (`runs/2026-12-24-release-2.0.md`).
+   Three attempts at A's legalisation (wider rectangles, the small-set
+   rule, engine 0 without a rectangle) got A placed; its routing has had
+   one attempt. The best figures are B seed 1: core 79.49 MHz after the
+   clock uncertainty, every clock, hold and crossing met.
+2. HeAP's strict legalisation does not end on some seeds. In the sign-off
+   of release 2.0 A seed 4 stopped after its first iteration and B seeds 2
+   and 4 before it; their cells were not traced. On the netlists
    of commit d725fe2 it retried the same receiver and spy flip-flops
    without end (A seeds 1 and 4, B seed 4), because the link readers and
    the router's link ports shared the receiver rectangles with the engine
@@ -191,31 +221,34 @@ weakness, each with its reason.
    left out B ran into the legaliser's limit on all tries at 95 % of the
    LUT sites. The binary carries no symbols, so the annealer stops were
    not traced further.
-3. The engine meets its out-of-context target of 93 MHz on seed 1 in both
-   variants at commit 3c1b4d3 (A 104.47, B 98.81 MHz); other seeds were
-   not run. B's margin rests on the placement of the walker's OR of the
-   list words after the list RAM, which limited B seed 1 at b637147
-   (91.09 MHz) and with the threshold change of 3141cef (91.95 MHz), so
-   that change was reverted (`runs/2026-12-24-column-area.md`). The walker
-   rework of 7ea2e2a changes the engine's output in the slot after a phase
-   restart outside phases 61 to 63 or a core reset released in mid-slot
-   (review finding R32). Such a slot is now swept without candidates
-   (specification section 6.4), and no case compares a framed slot after a
-   restart without a reset.
+3. The engine meets its out-of-context target of 93 MHz on seeds 1 to 4 in
+   both variants with the bend filter (commit 6b1200a: A 100.56, 98.53,
+   96.19, 101.16 MHz; B 98.74, 98.57, 98.52, 100.27 MHz), but B passed only
+   two of the further seeds 5 to 8 (88.72 and 92.25 MHz missed, both on the
+   walker's paths). The sweep gate after a core reset and A's threshold
+   carry in LUTs came later and were not timed out of context. B's margin
+   rests on the placement of the walker's OR of the list words after the
+   list RAM, which is why B keeps the threshold carry chain
+   (`runs/2026-12-24-column-area.md`). The walker's order and run flags
+   still survive a phase restart outside phases 61 and 62. This is harmless
+   only because the sweep gives such a walk no candidates (specification
+   section 6.4), and no case compares a framed slot after a restart without
+   a reset.
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
    link ports, the register file and the slot timing have none. The slot
    timing's core side has a copy for each half of the die, placed by its
    loads.
-5. The device is nearly full: 89 % (A, 74,721) and 92 % (B, 77,176) of the
-   TRELLIS_COMB sites with the RTL of commit 3c1b4d3 (pack check), from
-   77,155 and 79,659 at b637147. The schedule flags, which synthesis
-   removed before, take about 370 LUTs, and the eye scan about 840 more
-   flip-flops and 850 LUTs in A. Each of the 96 columns takes about 500
-   sites out of context (A 502, B 541), of which 144 are its bin RAM, and
-   the requirements' estimate of 375 a column is not reached
-   (`runs/2026-12-24-column-area.md`).
+5. The device is nearly full: with the filter A fills 90 % (75,474) and B
+   95 % (79,887) of the TRELLIS_COMB sites (nextpnr on the sign-off
+   netlists of commit d49c945). The column work recovered 2,434 and 2,483
+   sites, and A's threshold carry in LUTs about 2,700 more, before the
+   filter added about 380 (B) to 460 (A) sites an engine. The receivers'
+   status flip-flops without an enable of their own take 135 to 153 more
+   sites a receiver. Each column takes 471 (A) and 541 (B) sites out of
+   context, of which 144 are its bin RAM, and the requirements' estimate
+   of 375 a column is not reached (`runs/2026-12-24-release-2.0.md`).
 6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
    `CLOCK_STATUS` read against the slot number update, the spy disabled in
    mid-capture, and enable and freeze writes swept across the start of a
@@ -224,7 +257,20 @@ weakness, each with its reason.
    cycle at which a capture is decided, so those cases require a whole
    event or none. The spy's input stage delays the router and merger
    streams by one core cycle but not the enable and freeze bits.
-7. The bend filter is not built.
+7. The bend filter's configured table and ring boundaries rest on
+   assumed detector figures (specification section 14.6): layer radii,
+   disc ring boundaries, sensor separations, strip pitches and a bend
+   tolerance of one strip. The discs of B take one effective separation a
+   class, although the real bend scales with r/|z|, so their PS windows are
+   wide. The stimulus gives noise stubs a bend uniform over -8 to 7, much
+   wider than a real detector's, so the share of noise stubs with an empty
+   window (about 55 % over a full slot) overstates the filter's effect.
+   The bank in use alone refuses a write only while the core is in reset,
+   because two writes are at least 400 core cycles apart and the bank in
+   use trails the selected bank by less than a slot, so the mid-traffic
+   refusal cases name a bank that is both. The engines count a bend drop
+   two cycles after the column gate, with the list drops, so that the
+   stubs taken at ``c`` = 58 and 59 count in their own slot.
 8. The receive-side primitive models (IDDRX2F and ODDRX1F latency, DELAYF
    MOVE edge and direction, PLL lock time) follow assumptions written in
    `doc/verification.rst` section 4, not vendor text. The slot marker's
@@ -304,11 +350,17 @@ weakness, each with its reason.
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
     times the loss from the write itself.
-23. The planted-bug check plants five faults and catches all five at commit 3d2bfa0 (`make mutants`, 248 s); fault 1 is live since the schedule flags reach registers. A fault in the region table would be missed, because no CI
-    check reads it.
-24. The CI set takes close to its aim of twenty minutes (727 s on the
-    landing of commit 7c72abd), and this release adds the marker, release,
-    manual tap, schedule and interface cases.
+23. The planted-bug table holds ten faults in four draws. Draws 3 and 4
+    were taken over the lines of the bend filter (``--since b637147
+    --match 'bend|window'``). Fault 9 (the reset value of the engine's bend
+    count) is equivalent, because that count never reaches a framed slot,
+    so draw 4 added fault 10. `make mutants` at commit d34075b planted nine
+    and caught all nine in 470 s. A fault in the region table would be
+    missed, because no CI check reads it.
+24. The CI set takes longer than its aim of twenty minutes: the release
+    checks' `make test` part at commit d34075b ran 139 top-level and unit
+    tests (tb-test alone 6 min 21 s on five workers), and `make mutants`
+    takes about 8 minutes more with the bend checks.
 25. The schedule flags are kept by synthesis since commit d74dbc1 and
     reach `SCHEDULE_STATUS` and `SCHEDULE_FAULTS`. Every case, rate run and
     netlist smoke run ends by reading both registers.
@@ -338,3 +390,14 @@ weakness, each with its reason.
     long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
     23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
     output). The fix changes the netlist, which has not been signed off.
+29. The filter-off runs of `core_reset`, `transmit_reset`, `sram_reset` and
+    `core_reset_first` fail in both variants ("links not up at the end of
+    the warm-up", then not-ready frames where the model expects records),
+    and are kept as strict expected failures of `make tb-long`. The only
+    change from their passing filter-on runs is the testbench's setup
+    write of `BEND_CONTROL`, and the same failure was seen on the RTL
+    before the sweep fix. The cause is not traced. The other fifteen cases
+    of the filter-off set (`smoke` in CI and fourteen in the long set) pass
+    in both variants, and the model's filter-off frames equal
+    those of releases 1.4 and 1.5 on every case (`tests/model/test_release_frames.py`;
+    `manual_tap` differs from 1.4 only because 1.4 had no tap event).

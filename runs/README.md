@@ -20,3 +20,5 @@ them.
 | `2026-12-23-signoff-ea33700.md` | registered tap mover compares and HeAP's per-cell limit off (e8c9707); engine rectangles for A (ea33700); four-seed sign-off of both, the release checks of ea33700; reader and B rectangle trials | A meets on seeds 5, 2 and 4 with router1 at about 1,600 s (core 70.89 to 73.93 MHz; 77.41 to 79.82 MHz without rectangles); the tap mover keeps 2.12 ns; B meets on seeds 6 and 2, seed 4 stopped and seed 1 timed out, committed seed of B moves to 6; B's engine rectangles do not legalise |
 | `2026-12-23-signoff-d725fe2.md` | link readers in their receivers' rectangles, router link port and merger rectangles (255761f); wide engine rectangles for B (d725fe2); four-seed sign-off of both and the release checks of d725fe2; reader-only and B rectangle trials | A meets on seeds 5 and 2 (core 82.25 / 80.61 MHz, from 73.93 / 70.89); B meets on committed seed 6 and seeds 1 and 2 with router1 at about 1,750 s (from 5,500 s or more); three of eight runs stop in HeAP's legalisation |
 | `2026-12-24-column-area.md` | per-unit utilisation of both variants, the column's site breakdown, column area changes, engine out of context on seed 1 | a column takes 25 (A) and 26 (B) sites fewer (13ef6f5, 3c1b4d3), an engine 425 and 657; the engine meets 93 MHz on seed 1 (A 104.47, B 98.81 MHz); the threshold carry in LUTs saves more but B seed 1 missed at 91.95 MHz, reverted |
+| `2026-12-23-signoff-release-1.5.md` | placer stall study, trials, sign-off of 35317cc and release checks of 3d2bfa0 | B meets on four seeds; A misses the core clock on seed 5 (65.41 MHz) and three seeds stop in legalisation |
+| `2026-12-24-release-2.0.md` | bend filter; per-unit sites; A legalisation trials; sign-off of d49c945 and release checks of d34075b | filter in both variants; sign-off fails: router1 exceeds 7,200 s on five seeds, three stop in legalisation; B seed 1 meets every clock (core 82.78 MHz) |
