@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 import xml.etree.ElementTree as ElementTree
 
@@ -94,7 +95,32 @@ def main():
     else:
         rows.append(("checkout", "pass", 0, "commit %s, clean" % commit))
 
-    # Simulation and test sets
+    # The netlists of both variants come first, side by side, so that the
+    # sign-off runs and the parts that read the netlists (the pack check of
+    # the test part, the netlist smoke test and the kept-copy check) find
+    # them built and never write them at the same time.
+    synth_started = time.time()
+    synth_runs = [threading.Thread(target=lambda variant=variant: synth_results.append(
+        (variant, run_part(make, "synth-" + variant, ["synth", "VARIANT=" + variant], [], folder))))
+        for variant in "AB"]
+    synth_results = []
+    for thread in synth_runs:
+        thread.start()
+    for thread in synth_runs:
+        thread.join()
+    failed_synth = ["%s: %s" % (variant, result[2]) for variant, result in sorted(synth_results)
+                    if result[0] != "pass"]
+    rows.append(("synth", "FAIL" if failed_synth else "pass", time.time() - synth_started,
+                 "; ".join(failed_synth) if failed_synth else "both netlists built"))
+
+    # The sign-off runs take hours on their own cores, so they start now and
+    # the simulation and test parts run beside them.
+    signoff_outputs = [os.path.join(arguments.build, "signoff_%s.txt" % variant) for variant in "AB"]
+    signoff_result = []
+    signoff_run = threading.Thread(target=lambda: signoff_result.append(
+        run_part(make, "signoff", ["signoff"], signoff_outputs, folder)))
+    signoff_run.start()
+
     parts = [
         ("test", ["test"], []),
         ("tb-long", ["tb-long", "PYTEST_FLAGS=--junitxml=" + junit], [junit]),
@@ -102,7 +128,6 @@ def main():
         ("coverage", ["coverage"], [os.path.join(arguments.build, "coverage.txt")]),
         ("netlist-smoke", ["netlist-smoke"], []),
         ("check-copies", ["check-copies"], []),
-        ("signoff", ["signoff"], [os.path.join(arguments.build, "signoff_%s.txt" % variant) for variant in "AB"]),
     ]
     for name, target, outputs in parts:
         if name == "tb-long" and os.path.exists(junit):
@@ -112,6 +137,8 @@ def main():
         if name == "tb-long":
             result, detail = four_state_result(junit)
             rows.append(("four-state", result, 0, detail))
+    signoff_run.join()
+    rows.append(("signoff",) + signoff_result[0])
 
     # Committed images
     for pack in arguments.pack:

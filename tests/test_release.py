@@ -22,6 +22,8 @@ rate-runs:
 signoff:
 \t@touch build/signoff_A.txt build/signoff_B.txt
 \t@echo "signoff B: FAIL"; exit 1
+synth:
+\t@echo "synthesised $(VARIANT)"
 pack:
 \t@touch build/$(VARIANT)/avarua_ht_seed$(SEED).bit
 """
@@ -37,11 +39,11 @@ def test_release_lists_every_failed_and_missing_part(tmp_path):
     assert result.returncode != 0
     summary = (tmp_path / "build" / "release_summary.txt").read_text()
     rows = {line.split()[0]: line.split()[1] for line in summary.splitlines()[3:] if line.strip()}
-    assert rows["checkout"] == "FAIL"
+    assert rows["checkout"] == "FAIL" and rows["synth"] == "pass"
     assert rows["test"] == "pass" and rows["tb-long"] == "pass" and rows["four-state"] == "pass"
     assert rows["rate-runs"] == "FAIL" and rows["signoff"] == "FAIL"
     assert rows["coverage"] == "missing" and rows["check-copies"] == "missing"
     assert rows["pack-A"] == "pass" and rows["pack-B"] == "FAIL"
     assert "exit 2, rate runs: B one-engine overload lost frames" in summary
-    assert summary.splitlines()[-1] == "release: FAIL, 6 of 11 parts failed or missing"
+    assert summary.splitlines()[-1] == "release: FAIL, 6 of 12 parts failed or missing"
     assert not list((tmp_path / "build").glob("dry_run_*")), "a target check ran a recipe"

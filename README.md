@@ -38,7 +38,7 @@ maps).
 | `make pnr-seeds VARIANT=A` | seeds 1 to 4 side by side, with a timing summary each |
 | `make full` | `pnr-seeds` for both variants |
 | `make signoff` | both variants on the committed seed and three others (`flow/seeds.mk`), eight runs side by side, with routed static timing and crossing checks; tables in `build/signoff_A.txt` and `build/signoff_B.txt` |
-| `make release` | the CI set, the long set, the rate runs, coverage, the netlist smoke test, the kept-copy check, the sign-off and the bitstreams of the committed seeds; summary in `build/release_summary.txt` |
+| `make release` | both netlists first, then the sign-off in the background beside the CI set, the long set, the rate runs, coverage, the netlist smoke test and the kept-copy check, then the bitstreams of the committed seeds; summary in `build/release_summary.txt`. Set `JOBS` (test workers) so that they and the eight place-and-route runs fit the machine's cores |
 | `make results` | every result above from a clean checkout |
 | `make check-copies` | lists every register of another unit that synthesis merged into a unit's kept copy (`flow/check_copies.py`), on the netlists of both variants |
 | `make mutants` | planted-bug check: the runner's self-tests, then every fault of `tests/mutants/faults.json` in a copy of the tree |
