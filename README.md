@@ -57,44 +57,36 @@ folder; every stage is rebuilt from committed files.
 ## Status
 
 Release 2.0 adds the bend filter of specification section 14 to both
-variants, with the shell fixes found by the sign-off of release 1.5. Its
-figures come from two clean clones: `make signoff PNR_TIMEOUT=7200` of
-commit d49c945, and the release checks of commit d34075b
-(`python3 flow/release.py --build build --pack A=5 --pack B=6` with a make
-wrapper that held the sign-off part until the first clone's run had ended
-and then took its results). The two commits differ only in
-`model/release_frames.py` and the planted-bug table, not in the RTL, the
-constraints or the flow. The committed seeds (A 5, B 6) and the sign-off
-seeds were fixed before the runs. The record is
-`runs/2026-12-24-release-2.0.md`.
-
-The release checks are given in the following table.
+variants, with the shell fixes found by the sign-off of release 1.5. Every
+figure of this section comes from `make release` in one clean clone of
+commit a1e9ac3 (flow default limit of 15,600 s a place-and-route run,
+`JOBS=5`), unless another run is named. The committed seeds (A 5, B 6)
+and the sign-off seeds were fixed before the run. The record is
+`runs/2026-12-24-release-2.0-a1e9ac3.md`; the earlier, failed runs of the
+same netlists are in `runs/2026-12-24-release-2.0.md`.
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit d34075b, clean |
-| test (CI set) | pass | 1,005 s: lint 3, model 196 and 2 expected failures, flow 69, testbench 139 and 2 expected failures (manual tap), packing of both variants, fit 4 |
-| tb-long | pass | 113 passed, 16 expected failures (8 marker phase cases, 8 filter-off reset runs), 916 s |
-| four-state | pass | `test_icarus_four_state` passed in 88 s |
+| checkout | pass | commit a1e9ac3, clean |
+| synth | pass | both netlists, 328 s; A 75,474 (90 %) and B 79,887 (95 %) of the TRELLIS_COMB sites |
+| test (CI set) | pass | 504 s: lint, model, flow, testbench (manual tap cases are listed misses), packing of both variants, fit |
+| tb-long | pass | 113 passed, 16 expected failures (8 marker phase cases, 8 filter-off reset runs), 734 s |
+| four-state | pass | `test_icarus_four_state` passed in 76 s |
 | rate-runs | pass | twelve runs of 2,000 slots, filter on and off, every frame equal to the model's (table below) |
-| coverage | FAIL | three waivers left on lines that had moved; at commit f0ee073, which moves them, 2,147 of 2,177 RTL lines (98.6 %), every missed group waived |
-| netlist-smoke | FAIL | `smoke` and `bend_netlist` pass on both netlists (25 checks each), but the spoiled-expectation run asked for a case of its own label and the merged block-form reports were counted twice; fixed in e4b17d6, whose run was not finished when this was written |
+| coverage | pass | 2,147 of 2,177 RTL lines (98.6 %), every missed group waived with its reason |
+| netlist-smoke | pass | `smoke` and `bend_netlist` on both netlists; the spoiled-expectation run fails as it must (24 passed, 1 failed) on both |
 | check-copies | pass | 125 kept copies in A, 115 in B |
-| signoff A | FAIL | all four seeds timed out after 7,200 s: seeds 5, 1 and 2 in router1 (57,280, 8,221 and 96,319 arcs left), seed 4 in HeAP's legalisation |
-| signoff B | FAIL | seed 1 meets every clock, hold and crossing (core 82.78 MHz, 79.49 MHz after the uncertainty); committed seed 6 timed out in router1 (13,758 arcs left), seeds 2 and 4 in HeAP's legalisation |
-| pack-A, pack-B | FAIL | no complete run of the committed seeds |
+| signoff A | pass | seeds 5 (committed), 1 and 2 meet every clock, hold and crossing: core 74.08, 71.28 and 77.41 MHz after the 0.50 ns uncertainty (76.93, 73.91, 80.53 MHz nextpnr), worst hold +0.094 ns; seed 4 timed out in HeAP's legalisation |
+| signoff B | pass | seeds 6 (committed) and 1 meet every clock, hold and crossing: core 76.62 and 79.49 MHz after the uncertainty (79.67, 82.78 MHz nextpnr), worst hold +0.099 ns; seeds 4 and 2 timed out in HeAP's legalisation |
+| pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 6 (not committed) |
 
-The release summary ends with "release: FAIL, 5 of 11 parts failed or
-missing". Its sign-off row comes from a re-run inside the release clone
-that started the timed-out seeds again under the flow's default limit and
-was stopped by hand; the sign-off tables are those of the sign-off clone.
-Met: the bend filter in both variants with every filter case passing, the
-filter-off frames equal to release 1.4's, the engine at 93 MHz out of
-context on seeds 1 to 4 (commit 6b1200a), the planted-bug check (nine of
-nine caught), the rate runs, the four-state run and B seed 1 at full size.
-Open: the sign-off of both variants (router1 takes longer than the 7,200 s
-limit, and three seeds stop in legalisation), the two release checks fixed
-after the run, and the known issues below.
+The release summary ends with "release: pass". Router1 took 3,039 to
+12,290 s on the routed seeds, against 1,668 to 2,084 s at release 1.4,
+which is why the earlier run with a 7,200 s limit failed. The engine meets
+93 MHz out of context on four of four seeds in A (102.52 to 107.20 MHz)
+and three of four in B (98.18, 96.53, 98.63; seed 2 92.65 MHz), in a clean
+clone of a1e9ac3. The filter-off frames equal release 1.4's on every
+existing case (release frame digests in the CI set).
 
 The rate runs (`make rate-runs`, 2,000 slots a run, every frame equal to
 the model's) give the following figures with the filter on and off. The
@@ -180,55 +172,39 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. The sign-off of release 2.0 (commit d49c945) fails for both variants.
-   Router1 needed 3,236 s on B seed 1, the only run that routed, against
-   1,668 to 2,084 s at release 1.4, and A seeds 5, 1 and 2 and B seed 6
-   timed out in router1 after 7,200 s with 8,221 to 96,319 arcs left. The
-   cause of the slower routing is not traced (`runs/2026-12-24-release-2.0.md`).
-   Three attempts at A's legalisation (wider rectangles, the small-set
-   rule, engine 0 without a rectangle) got A placed; its routing has had
-   one attempt. The best figures are B seed 1: core 79.49 MHz after the
-   clock uncertainty, every clock, hold and crossing met.
-2. HeAP's strict legalisation does not end on some seeds. In the sign-off
-   of release 2.0 A seed 4 stopped after its first iteration and B seeds 2
-   and 4 before it; their cells were not traced. On the netlists
-   of commit d725fe2 it retried the same receiver and spy flip-flops
-   without end (A seeds 1 and 4, B seed 4), because the link readers and
-   the router's link ports shared the receiver rectangles with the engine
-   rectangles, and no slice in reach had a free flip-flop site whose
-   partner shared the flip-flop's clock, clock enable and set/reset nets
-   (nextpnr's debug log of the legaliser, `runs/2026-12-23-signoff-release-1.5.md`).
-   The readers and link ports now stay free. On the release 1.5 netlists every B seed places, B seed 4 for the first time, but A seeds 1, 2 and 4 stay in HeAP's legalisation and timed out after 7,200 s. The stalled
-   flip-flops are FF-only cells with a clock enable and set/reset of their
-   own, such as `lane_taps` of a receiver. Since the fixes after release
-   1.5, `lane_taps`, the tap movers' `direction`, each lane's
-   `lock_position`, the eye scan's `hit_tap` and `best_high`, the manual
-   tap controls (`manual`, `manual_tap`) and the frame's `stub_count` have
-   no clock enable or set/reset and take their D input from a LUT of their
-   own, with the reset folded into that logic where one is needed. This is
-   checked on the receiver synthesized alone (`tests/test_control_sets.py`).
-   The netlist has not been placed at full size. `window` and
-   `chunk_offset` share the receive domain's common reset and were left as
-   they are. In the netlist of `make synth VARIANT=A`, each receiver
-   keeps 57 FF-only cells with an enable or set/reset whose control set
-   holds no LUT-fed flip-flop, against 99 before this fix. They are the 51
-   flip-flops of the FIFO's `next_register`, loaded from the block RAM on
-   one enable, and the two stages of each of the three reset synchronizers
-   with their asynchronous reset. These flip-flops pair within their own
-   sets, and whether they place at full size has not been checked. Receiver
-   blocks left out of the engine rectangles were tried: with flip-flop
-   sites alone left out the annealer did not end, and with whole slices
-   left out B ran into the legaliser's limit on all tries at 95 % of the
-   LUT sites. The binary carries no symbols, so the annealer stops were
-   not traced further.
-3. The engine meets its out-of-context target of 93 MHz on seeds 1 to 4 in
-   both variants with the bend filter (commit 6b1200a: A 100.56, 98.53,
-   96.19, 101.16 MHz; B 98.74, 98.57, 98.52, 100.27 MHz), but B passed only
-   two of the further seeds 5 to 8 (88.72 and 92.25 MHz missed, both on the
-   walker's paths). The sweep gate after a core reset and A's threshold
-   carry in LUTs came later and were not timed out of context. B's margin
-   rests on the placement of the walker's OR of the list words after the
-   list RAM, which is why B keeps the threshold carry chain
+1. Router1 is slow on the release 2.0 netlists: 3,039 to 12,290 s on the
+   six routed seeds of commit a1e9ac3, against 1,668 to 2,084 s at release
+   1.4, so a sign-off needs the flow's default limit of 15,600 s and about
+   four and a half hours; under 7,200 s four of the same placements timed
+   out. The cause is not traced (candidates: the filter's boundary and
+   table-write buses to every engine, the window fan-out in every column,
+   and A's larger engine rectangles). A seed 1 has the least core margin,
+   71.28 MHz after the uncertainty (+0.227 ns).
+2. HeAP's strict legalisation does not end on some seeds: A seed 4 and B
+   seeds 2 and 4 at commit a1e9ac3 timed out there. nextpnr's debug log
+   (`runs/2026-12-24-release-2.0-a1e9ac3.md`) shows on A seed 4 the 20
+   LUT-less flip-flops of receiver 4's read-pointer Gray synchronizer
+   retried over 20,000 times each, in a receiver rectangle that engine
+   rectangles 2 and 5 cover, and on B seeds 2 and 4 one LUT of engine 0
+   without a site in the corner it shares with receivers 0 and 1 and the
+   spy. Raising the small-set rule from 4 to 20 flip-flops placed A seed 4
+   in a trial; B's engine 0 without a rectangle placed B seeds 2 and 4 but
+   at core estimates of 50.88 and 64.25 MHz. Neither change is committed,
+   since neither was routed. On earlier netlists the same kind of stop came
+   from receiver flip-flops with a control set of their own; the fixes of
+   release 1.5 and after are checked on the receiver alone
+   (`tests/test_control_sets.py`). In the netlist of `make synth
+   VARIANT=A`, each receiver keeps 57 FF-only cells with an enable or
+   set/reset whose control set holds no LUT-fed flip-flop: the 51
+   flip-flops of the FIFO's `next_register` and the two stages of each of
+   the three reset synchronizers.
+3. The engine meets its out-of-context target of 93 MHz on four of four
+   seeds in A (102.52 to 107.20 MHz) and three of four in B (98.18, 96.53,
+   98.63 MHz; seed 2 92.65 MHz, -0.04 ns), in a clean clone of commit
+   a1e9ac3. B's margin is small and rests on the walker's paths, where B
+   passed only two of the further seeds 5 to 8 at commit 6b1200a (88.72 and
+   92.25 MHz missed), and on the placement of the walker's OR of the list
+   words after the list RAM, which is why B keeps the threshold carry chain
    (`runs/2026-12-24-column-area.md`). The walker's order and run flags
    still survive a phase restart outside phases 61 and 62. This is harmless
    only because the sweep gives such a walk no candidates (specification
