@@ -547,7 +547,9 @@ R28      ``transmit_reset``, ``sram_reset``, ``core_reset_first`` and
 R29      with the chain rule and 26-column receiver rectangles HeAP
          legalises both variants; the static placer still does not finish
          (``runs/2026-12-22-reader-heap.md``)
-R30      open
+R30      ``marker_early`` (CI) and ``marker_late`` (long set) pass in A and
+         B with full traffic and the marker at -3.0 and +3.0 ns from the
+         bunch clock edge (release checks of commit a1e9ac3)
 R31      the listing of the placed design names no path through a shared
          cell of two units (``runs/2026-12-22-control-copies.md``);
          ``make check-copies`` finds the merge of R33
@@ -583,8 +585,9 @@ R42      ``bend_windows`` and ``bend_windows_long`` pass in A and B, and the
 R43      ``bend_core_reset``, ``bend_core_reset_long`` and
          ``bend_first_cycle`` pass in A and B
 R44      the engine meets 93 MHz out of context on seeds 1 to 4 in both
-         variants at commit 6b1200a; the later sweep gate and A's threshold
-         carry were not timed out of context
+         variants at commit 6b1200a; at commit a1e9ac3, with the sweep gate
+         and A's threshold carry, on four of four seeds in A (102.52 to
+         107.20 MHz) and three of four in B (seed 2 92.65 MHz)
 R45      ``bend_sample`` and ``bend_sample_long`` pass in A and B
 R46      ``bend_ring`` and ``bend_ring_long`` pass in A and B
 R47      ``bend_refused`` and ``bend_refused_long`` pass in A and B; the
