@@ -440,6 +440,42 @@ buffer writes. An event is therefore one slot as the track finder saw it and
 as it was sent. No slot is captured while ``core_slot_valid`` is low, so
 after a reset capture starts with the first long marker.
 
+The capture of a slot is decided once, at the end of core cycle ``c`` = 10
+of the slot, from the value that ``SPY_CONTROL`` held in ``c`` = 9. In that
+cycle the router presents position 0 of the slot on its spy stream, and the
+spy's input stage delays the stream and both control bits by one cycle
+alike. The slot is captured when ``enable`` was 1 and ``freeze`` was 0 in
+``c`` = 9. Both bits come from one register write, so the decision never
+takes one bit of a write without the other.
+
+``SPY_CONTROL`` holds a written value from three to four core cycles after
+the 48th rising edge of ``spi_sclk`` reaches the pin. The port acts on the
+edge two to three core cycles after it reaches the pin (section 2.2), and
+the register changes in the core cycle after the write (section 3.2). The
+decision of slot N therefore sees a write as the following table gives it.
+
+=========================================  ===============================
+48th rising edge at the pin                Decision of slot N
+=========================================  ===============================
+at or before the start of ``c`` = 5        takes the written value
+after the start of ``c`` = 5 and before    takes the written value or the
+the start of ``c`` = 6                     previous one
+at or after the start of ``c`` = 6         takes the previous value
+=========================================  ===============================
+
+Core cycle ``c`` = 0 starts 4.2 to 6.7 core cycles after the slot marker
+reaches the pins (specification section 2.2). Measured from the marker of
+slot N, a write whose 48th edge reaches the pin at most 9.2 core cycles
+after it always applies to slot N, and one that reaches the pin 12.7 core
+cycles or more after it never does, in every core phase.
+
+Once decided, an event is captured and written in full, whatever is written
+to ``SPY_CONTROL`` afterwards. A disable or a freeze that the decision did
+not take does not shorten the event: its header is written, ``SPY_EVENTS``
+counts it and ``write_pointer`` advances past it. The write applies from the
+decision of the next slot whose number is a multiple of eight. Only a core
+reset or an SRAM reset abandons an event in progress (section 6).
+
 The capture buffer is two block RAMs of 144 bits (eight DP16KD in all), so a
 whole position of six 48-bit words is written in one core cycle. Row p holds
 position p, and the records and the start and end entries of both output
@@ -545,9 +581,12 @@ A freeze request stops capture at the next event boundary. An event already
 being captured or written is completed first, and ``frozen`` is set once the
 SRAM writer has written its header, at most 8 slots (7.2 us) after the
 request. ``write_pointer`` then names the block the next event will use, so
-the newest event is in block ``write_pointer`` - 1 (modulo 1024). Clearing
-``freeze`` clears ``frozen`` at once, and capture resumes at the next slot
-whose number is a multiple of eight.
+the newest event is in block ``write_pointer`` - 1 (modulo 1024).
+``frozen`` follows ``freeze`` with the one-cycle delay of the capture
+decision, so it is never set in the cycle in which a capture is decided.
+Clearing ``freeze`` clears ``frozen`` one core cycle after the register
+changes, and capture resumes at the next slot whose number is a multiple of
+eight and whose decision takes the cleared bit (section 4.1).
 
 The read window reads one SRAM word at a time. A write of ``SRAM_ADDRESS``
 starts a read of that address and clears ``valid``. When the word arrives,
@@ -693,6 +732,8 @@ counted                                           ``SCHEDULE_FAULTS`` keeps its 
 SPI read of the SRAM and a spy write              the spy write goes first; the read is served in
                                                   the next free SRAM cycle (bound in 5.1)
 freeze request during an event                    the event completes, then ``frozen`` is set
+disable during an event                           the event completes and is counted, and no slot
+                                                  is captured until enable is set again (4.1)
 SPI access during a spy capture                   served as usual; the capture is not disturbed
 write of ``SRAM_ADDRESS`` with a read pending     the pending read completes but its data are
                                                   discarded; only the new address sets ``valid``
