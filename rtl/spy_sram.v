@@ -54,8 +54,8 @@ module spy_sram #(
     // Event schedule and layout
     // =========================================================================
 
-    // Event cycle 0 is the spy word of position 0, c = 9 of the slot at the
-    // router, which the input stage delays by one cycle.
+    // Event cycle 0 is c = 11. The router presents position 0 at c = 9, the
+    // input stage delays it to c = 10, and the capture starts at its end.
     localparam [7:0] STUB_START   = 8'd117;
     localparam [7:0] RECORD_CLOSE = 8'd187;
     localparam [7:0] RECORD_START = 8'd243;
@@ -99,6 +99,8 @@ module spy_sram #(
     // capture logic starts at local flops and shares no decode with the
     // merger. The keep on the process stops synthesis from replacing these
     // flops with equal ones elsewhere.
+    reg         stream_enable;
+    reg         stream_freeze;
     reg         stream_valid;
     reg [7:0]   stream_slot;
     reg [5:0]   stream_position;
@@ -114,9 +116,13 @@ module spy_sram #(
     // The stream fields load on valid words only. Plain flops here would
     // equal the router's own stage 2 flops, and synthesis would merge those
     // into these kept ones, so the router would read them from this corner.
+    // The control bits take the same stage as the stream they gate, so a
+    // capture is decided from SPY_CONTROL as it was at c = 9.
     (* keep *)
     always @(posedge core_clk) begin
-        stream_valid <= spy_valid;
+        stream_enable <= spy_enable;
+        stream_freeze <= spy_freeze;
+        stream_valid  <= spy_valid;
 
         if (spy_valid) begin
             stream_slot     <= spy_slot;
@@ -175,7 +181,7 @@ module spy_sram #(
     reg [9:0]  write_pointer;
 
     wire event_begin = capture_state == CAPTURE_IDLE && stream_valid && stream_position == 6'd0
-                    && stream_slot[2:0] == 3'd0 && spy_enable && !spy_freeze
+                    && stream_slot[2:0] == 3'd0 && stream_enable && !stream_freeze
                     && !writer_busy_core && !writer_done_core;
 
     wire capturing     = capture_state == CAPTURE_ACTIVE;
@@ -235,7 +241,9 @@ module spy_sram #(
     end
 
     assign spy_busy          = capture_state != CAPTURE_IDLE || writer_busy_core || writer_done_core;
-    assign spy_frozen        = spy_freeze && !spy_busy;
+    // Frozen takes the delayed bit as well. With the register bit it would
+    // read set in the cycle that starts an event.
+    assign spy_frozen        = stream_freeze && !spy_busy;
     assign spy_write_pointer = write_pointer;
 
     // =========================================================================
