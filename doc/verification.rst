@@ -788,11 +788,10 @@ slot number then stays off until the next long marker. ``record_eight`` is built
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
 
-The datasheet gives no outcome for the event in progress when the spy is
-disabled, and no core cycle at which a capture is decided. The spy checks
-therefore require a whole event or none, and an order of the outcomes
-across the sweep. Each check was seen to fail on a bad input, as the
-following table gives it.
+The spy checks require a whole event or none, and an order of the outcomes
+across the sweep. They were written before the interface datasheet gave the
+exact outcome (section 4.1) and have not been brought to it. Each check was
+seen to fail on a bad input, as the following table gives it.
 
 ========================================  ==============================================
 Test                                      Bad input
@@ -836,6 +835,14 @@ fails as well, on ``SCHEDULE_STATUS`` 1 and ``SCHEDULE_FAULTS`` 1 (an engine
 discards rows of a slot that the jump of the slot number made older). The
 documents give no flag values for a disturbed marker, so the case does not
 yet expect any.
+
+At commit f88d5f6, where the enable and freeze bits take the spy's input
+stage, ``python3 -m pytest -q -n 2 tests/test_spy_registers.py
+tests/test_interface_outcomes.py -k spy`` passed all 21 tests of both
+marks in 18 min 36 s. Every inner point of both sweeps gave no event. Finer
+sweeps of 0.2 cycles in both variants (enable from 10.4 cycles, 4 points,
+and freeze from 10.0 cycles, 7 points, in cases of 290 slots) captured up
+to 10.8 cycles and not from 11.0.
 
 5.4 Bend Filter
 ---------------

@@ -228,11 +228,14 @@ weakness, each with its reason.
 6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
    `CLOCK_STATUS` read against the slot number update, the spy disabled in
    mid-capture, and enable and freeze writes swept across the start of a
-   capture. A counter read against its pass is not swept. The datasheet
-   states neither the outcome of a spy disable in mid-capture nor the core
-   cycle at which a capture is decided, so those cases require a whole
-   event or none. The spy's input stage delays the router and merger
-   streams by one core cycle but not the enable and freeze bits.
+   capture. A counter read against its pass is not swept. The interface
+   datasheet (section 4.1) now gives the exact spy outcome, but the cases
+   still require only a whole event or none. Since commit f88d5f6 the
+   enable and freeze bits take the spy's input stage with the streams, and
+   the testbench captures a slot when the write reaches the pin up to 10.8
+   core cycles after its marker and not from 11.0, in both variants. Every
+   inner point of the committed sweeps (11.4 to 12.6 and 11.2 to 13.2
+   cycles) therefore falls on the side that is not captured.
 7. The bend filter's configured table and ring boundaries rest on
    assumed detector figures (specification section 14.6): layer radii,
    disc ring boundaries, sensor separations, strip pitches and a bend
