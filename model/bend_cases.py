@@ -7,6 +7,7 @@ import math
 import sys
 
 from avarua import formats, geometry
+from avarua.exchange import TrackTruth
 from avarua.geometry import ROW_WIDTH, T_CM, Z_UNIT
 from avarua.router import LINKS
 
@@ -601,6 +602,57 @@ def case_bend_full(b, slots):
     return check
 
 
+# ----------------------------------------------------------------------------
+# Tracks in full-occupancy noise
+# ----------------------------------------------------------------------------
+
+# Assumed figures of the rate-run stimulus (specification section 14.8)
+RATE_TRACKS      = 4       # tracks a slot
+NOISE_BEND_SIGMA = 1.5     # strips
+
+
+def case_bend_tracks_full(b, slots):
+    b.comments.append("# %d tracks a slot, flat in q/pT for pT above 3 GeV, at random word" % RATE_TRACKS)
+    b.comments.append("# positions among noise stubs up to 34 on every link; noise bends")
+    b.comments.append("# round(g), g Gaussian about 0 with sigma %.1f strips" % NOISE_BEND_SIGMA)
+    v = b.v
+    b.noise_sigma = NOISE_BEND_SIGMA
+    for _ in range(slots or 3):
+        plan = b.slot()
+        index = b.next_index - 1
+        placed = []
+        for _ in range(RATE_TRACKS):
+            track = b.random_track(rho=b.rng.uniform(-1.0, 1.0) * geometry.RHO_MAX)
+            placed.append((track, b.place_track(plan, track)))
+        b.noise(plan, formats.MAX_STUBS)
+
+        # Track stubs take random word positions, so they meet the capacity
+        # limit as often as noise does.
+        moved = {}
+        for link in range(LINKS):
+            order = list(range(len(plan.stubs[link])))
+            b.rng.shuffle(order)
+            plan.stubs[link] = [plan.stubs[link][old] for old in order]
+            for new, old in enumerate(order):
+                moved[link * formats.MAX_STUBS + old] = link * formats.MAX_STUBS + new
+        for number, (track, indices) in enumerate(placed):
+            b.tracks.append(TrackTruth(index, number, track.rho, track.phi_t, track.z_t,
+                                       tuple(sorted(moved[stub] for stub in indices))))
+
+    def check(expectation):
+        g = generator(b)
+        for index in g.data_indices(b):
+            stubs = sum(len(stubs) for stubs in b.plans[index].stubs)
+            g.require(stubs == LINKS * formats.MAX_STUBS, "slot index %d holds %d stubs"
+                      % (index, stubs))
+        short = [track for track in b.tracks if len(track.stubs) < LINKS]
+        g.require(not short, "%d tracks with fewer than %d stubs, first %s"
+                  % (len(short), LINKS, short[:1]))
+        g.require(len(b.tracks) == RATE_TRACKS * len(g.data_indices(b)), "%d tracks placed"
+                  % len(b.tracks))
+    return check
+
+
 # Netlist runs have no probe to aim a write, so every write of this case lies
 # in a warm-up lengthened for them, seven slots apart and clear of the
 # testbench's own setup traffic, and the bank is selected three slots before
@@ -647,4 +699,5 @@ BEND_CASES = {
     "bend_core_reset_long": lambda b, slots: case_bend_core_reset(b, slots, long=True),
     "bend_first_cycle":     case_bend_first_cycle,
     "bend_full":            case_bend_full,
+    "bend_tracks_full":     case_bend_tracks_full,
 }

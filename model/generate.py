@@ -10,7 +10,7 @@ import random
 import sys
 
 from avarua import bend, formats, geometry, tracks
-from avarua.exchange import write_stimulus
+from avarua.exchange import write_stimulus, write_tracks
 from avarua.geometry import ModelError, ROW_WIDTH, T_CM, Z_UNIT
 from avarua.model import Case, expect_case
 from avarua.router import LINKS, MODE_DEAD, MODE_IDLE, MODE_LATE
@@ -64,6 +64,8 @@ class Builder:
         self.comments = []
         self.bend_enable = 1
         self.register_writes = []
+        self.noise_sigma = None
+        self.tracks = []
 
     def slot(self):
         plan = SlotPlan()
@@ -135,7 +137,11 @@ class Builder:
         return self.bend_rng.uniform(-bend.BEND_SPREAD, bend.BEND_SPREAD)
 
     def noise_bend(self, stub):
-        return dataclasses.replace(stub, bend=self.bend_rng.randint(bend.BEND_MIN, bend.BEND_MAX))
+        if self.noise_sigma is None:
+            value = self.bend_rng.randint(bend.BEND_MIN, bend.BEND_MAX)
+        else:
+            value = round(self.bend_rng.gauss(0.0, self.noise_sigma))
+        return dataclasses.replace(stub, bend=max(bend.BEND_MIN, min(bend.BEND_MAX, value)))
 
     def check_bend(self, stub, rho):
         """A track stub must keep its own column with the configured table."""
@@ -1058,6 +1064,7 @@ def generate(name, variant, seed, slots, warmup):
     if case.slots > 0x10000 and any(case.events):
         raise CaseError("event slot indices need fewer than 65537 slots")
     case.accesses = getattr(b, "accesses", [])
+    case.tracks = b.tracks
     expectation = expect_case(case)
     check(expectation)
     return case, expectation
@@ -1098,6 +1105,8 @@ def main():
         return 1
     write_stimulus(args.out, case)
     write_accesses(args.out, case.accesses)
+    if case.tracks:
+        write_tracks(args.out, case.tracks)
     print("%s: %s variant %s, %d slots (warm-up %d)"
           % (args.out, args.case, case.variant, case.slots, case.warmup))
     return 0

@@ -16,13 +16,17 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests"))
 sys.path.insert(0, str(ROOT / "model"))
 
+import bend_cases  # noqa: E402
 import test_top  # noqa: E402
 from avarua import bend, geometry  # noqa: E402
-from avarua.exchange import read_case  # noqa: E402
-from avarua.model import FLAG_EXACT, expect_case  # noqa: E402
+from avarua.engine import effective_threshold, fill, sweep  # noqa: E402
+from avarua.exchange import TRACKS, read_case, read_tracks  # noqa: E402
+from avarua.formats import MAX_STUBS  # noqa: E402
+from avarua.model import FLAG_EXACT, bend_outcome, expect_case  # noqa: E402
 from avarua.router import receive_link, route  # noqa: E402
 
-CASES = ["full_uniform", "full_zordered", "engine_overload"]
+TRACK_CASES = ["bend_tracks_full"]
+CASES = ["full_uniform", "full_zordered", "engine_overload"] + TRACK_CASES
 VARIANTS = ["A", "B"]
 FILTER = {"on": 1, "off": 0}
 WARMUP_SLOTS = 24
@@ -30,6 +34,7 @@ TAIL_SLOTS = 2
 LATENCY_TICKS = 100
 SLOT_US = 36 / 40.08
 PROBE_SLOTS = 20
+TRACED_TRACKS = 20
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 SPEED = re.compile(r"walltime ([\d.]+) s; speed ([\d.]+) (ms|us|ns)/s")
@@ -90,6 +95,12 @@ class Figures:
     trunc_records: int = 0
     single_track: int = 0
     single_track_short: int = 0
+    track_case: bool = False
+    tracks: int = 0
+    found: set = field(default_factory=set)
+    no_bin: int = 0
+    capacity_lost: int = 0
+    fakes: int = 0
 
 
 def bin_stubs(v, engine_stubs, column, row, sample):
@@ -105,11 +116,121 @@ def bin_stubs(v, engine_stubs, column, row, sample):
     return found
 
 
+def track_stubs(links, truth):
+    return [links[index // MAX_STUBS].stubs[index % MAX_STUBS] for index in truth.stubs]
+
+
+def track_bins(v, links, truth):
+    """Engines, own column and rows that every stub of the track reaches with the filter off."""
+    column = bend.own_column(v, truth.rho)
+    engines, rows = set(range(v.engines)), set(range(geometry.ROWS))
+    for stub in track_stubs(links, truth):
+        engines &= set(geometry.eta_engines(v, stub.r, stub.z))
+        rows &= set(geometry.touched_rows(*geometry.column_rows(v, stub.r, stub.phi, column)))
+    return engines, column, rows
+
+
+def own_map(v, sample, engine_stubs, truth, column, row):
+    """Layers of the track's own stubs that the engine took into one bin."""
+    layer_map = 0
+    for stub in engine_stubs:
+        if stub.index not in truth.stubs:
+            continue
+        window = bend.stub_window(v, sample, stub.r_t, stub.layer, stub.bend)
+        if window is None or not window[0] <= column <= window[1]:
+            continue
+        lo, hi = geometry.column_rows(v, stub.r_t, stub.phi_s, column)
+        if row in geometry.touched_rows(lo, hi):
+            layer_map |= 1 << stub.layer
+    return layer_map
+
+
+@dataclass
+class SlotTracks:
+    found: set = field(default_factory=set)
+    no_bin: set = field(default_factory=set)
+    capacity: set = field(default_factory=set)
+    candidates: int = 0
+    fakes: int = 0
+
+
+def slot_tracks(v, links, routed, sample, threshold, engine_enable, truths):
+    """Track outcomes, candidates and fakes of one slot."""
+    accumulators = [fill(v, routed.engine_stubs[engine], sample) for engine in range(v.engines)]
+    candidates = set()
+    for engine, accumulator in enumerate(accumulators):
+        for column, row in sweep(v, accumulator, threshold, (engine_enable >> engine) & 1):
+            candidates.add((engine, column, row))
+
+    # A track is found only by its own stubs, so noise cannot stand in for a
+    # track stub lost at the engine capacity.
+    slot = SlotTracks()
+    for truth in truths:
+        layers = 0
+        for stub in track_stubs(links, truth):
+            layers |= 1 << stub.layer
+        engines, column, rows = track_bins(v, links, truth)
+        if not engines or not rows:
+            slot.no_bin.add(truth.number)
+        elif any((engine, column, row) in candidates
+                 and own_map(v, sample, routed.engine_stubs[engine], truth, column, row) == layers
+                 for engine in engines for row in rows):
+            slot.found.add(truth.number)
+        elif not all(index in {stub.index for stub in routed.engine_stubs[engine]}
+                     for engine in engines for index in truth.stubs):
+            slot.capacity.add(truth.number)
+
+    # A candidate matches a track when the track's own stubs in its bin reach
+    # the threshold, so neighbouring bins of a track are not fakes.
+    limit = effective_threshold(threshold)
+    slot.candidates = len(candidates)
+    slot.fakes = sum(1 for engine, column, row in candidates
+                     if not any(bin(own_map(v, sample, routed.engine_stubs[engine], truth, column,
+                                            row)).count("1") >= limit for truth in truths))
+    return slot
+
+
+def trace_track(v, links, sample, truth):
+    """Each stub of a track with its window and the track's own column."""
+    _, column, rows = track_bins(v, links, truth)
+    lines = ["slot index %d track %d: rho %.4e 1/cm, own column %d, rows %s"
+             % (truth.index, truth.number, truth.rho, column, sorted(rows))]
+    for index, stub in zip(truth.stubs, track_stubs(links, truth)):
+        window = bend.stub_window(v, sample, stub.r, stub.layer, stub.bend)
+        klass = bend.stub_class(stub.r, sample.boundaries[stub.layer]) if sample.enable else "-"
+        text = "empty" if window is None else "%d-%d" % window
+        miss = window is None or not window[0] <= column <= window[1]
+        lines.append("  stub %d (link %d word %d) layer %d r_T %d bend %d class %s window %s%s"
+                     % (index, index // MAX_STUBS, index % MAX_STUBS, stub.layer, stub.r,
+                        stub.bend, klass, text, ", misses the own column" if miss else ""))
+    return lines
+
+
+def trace_lost(folder, keys):
+    case = read_case(str(folder))
+    v = geometry.variant(case.variant)
+    samples = bend_outcome(case).samples
+    truths = {(truth.index, truth.number): truth for truth in read_tracks(str(folder / TRACKS))}
+    lines = []
+    for key in sorted(keys):
+        index = key[0]
+        links = [receive_link(n, case.words[index][n], case.control[index][n],
+                              case.slot_number(index))
+                 for n in range(len(case.words[index]))]
+        lines += trace_track(v, links, samples[index], truths[key])
+    return lines
+
+
 def case_figures(folder):
     case = read_case(str(folder))
     expectation = expect_case(case)
     v = geometry.variant(case.variant)
     figures = Figures()
+    truths = {}
+    if (folder / TRACKS).exists():
+        figures.track_case = True
+        for truth in read_tracks(str(folder / TRACKS)):
+            truths.setdefault(truth.index, []).append(truth)
     for index in range(case.warmup, case.slots):
         summary = expectation.summaries[index]
         if summary is None or expectation.flags[index] != FLAG_EXACT:
@@ -142,6 +263,20 @@ def case_figures(folder):
             figures.single_track += 1
             if record.count < len(stubs):
                 figures.single_track_short += 1
+
+        # tracks in noise
+        if figures.track_case:
+            sample = expectation.bend_result.samples[index]
+            slot = slot_tracks(v, links, routed, sample, case.threshold, case.engine_enable,
+                               truths.get(index, []))
+            if slot.candidates != summary.candidates:
+                raise ValueError("slot index %d: %d candidates from the maps, %d in the model"
+                                 % (index, slot.candidates, summary.candidates))
+            figures.tracks += len(truths.get(index, []))
+            figures.found |= {(index, number) for number in slot.found}
+            figures.no_bin += len(slot.no_bin)
+            figures.capacity_lost += len(slot.capacity)
+            figures.fakes += slot.fakes
     return figures
 
 
@@ -236,6 +371,45 @@ def percent(part, whole):
     return "n/a" if whole == 0 else f"{100.0 * part / whole:.2f} %"
 
 
+def track_cell(figures, value):
+    return value if figures.track_case else "-"
+
+
+def per_slot(count, slots):
+    return "n/a" if slots == 0 else f"{count / slots:.3f}"
+
+
+def track_table(results):
+    """One line a track run, in the columns that the release notes quote."""
+    heading = (f"{'variant':<8}{'filter':<8}{'efficiency':>22}{'candidates':>12}{'fakes':>9}"
+               f"{'trunc':>9}{'list':>7}{'capacity':>10}{'bend':>9}")
+    lines = [heading, f"{'':<16}{'(found of generated)':>22}{'a slot':>12}{'a slot':>9}"
+                      f"{'records':>9}{'drops':>7}{'drops':>10}{'a slot':>9}",
+             "-" * len(heading)]
+    for result in results:
+        f = result.figures
+        if result.case not in TRACK_CASES or f is None:
+            continue
+        efficiency = f"{percent(len(f.found), f.tracks)} ({len(f.found)}/{f.tracks})"
+        lines.append(f"{result.variant:<8}{result.filter:<8}{efficiency:>22}"
+                     f"{per_slot(f.candidates, f.slots):>12}{per_slot(f.fakes, f.slots):>9}"
+                     f"{percent(f.trunc_records, f.records):>9}{f.drops['list']:>7}"
+                     f"{f.drops['capacity']:>10}{per_slot(f.drops['bend'], f.slots):>9}")
+    return lines
+
+
+def lost_tracks(results):
+    """Tracks found with the filter off and lost with it on, by variant and case."""
+    runs = {(result.variant, result.case, result.filter): result for result in results
+            if result.figures is not None and result.figures.track_case}
+    lost = {}
+    for (variant, case, state), result in runs.items():
+        if state == "on":
+            other = runs.get((variant, case, "off"))
+            lost[(variant, case)] = None if other is None else other.figures.found - result.figures.found
+    return lost
+
+
 def summary_table(variant, results):
     rows = [("data slots", lambda r, f: f.slots),
             ("stubs in", lambda r, f: f.stubs),
@@ -252,6 +426,12 @@ def summary_table(variant, results):
             ("single-track records", lambda r, f: f.single_track),
             ("single-track, short", lambda r, f: f.single_track_short),
             ("short fraction", lambda r, f: percent(f.single_track_short, f.single_track)),
+            ("tracks", lambda r, f: track_cell(f, f.tracks)),
+            ("tracks found", lambda r, f: track_cell(f, len(f.found))),
+            ("track efficiency", lambda r, f: track_cell(f, percent(len(f.found), f.tracks))),
+            ("tracks without a common bin", lambda r, f: track_cell(f, f.no_bin)),
+            ("tracks short of a stub, capacity", lambda r, f: track_cell(f, f.capacity_lost)),
+            ("fake candidates", lambda r, f: track_cell(f, f.fakes)),
             ("checks passed", lambda r, f: r.passed),
             ("simulation wall time", lambda r, f: f"{r.wall_seconds:.0f} s"),
             ("simulation CPU time", lambda r, f: f"{r.cpu_seconds:.0f} s"),
@@ -347,7 +527,9 @@ def main():
              f"command  tests/rate_runs.py --slots {args.slots} --seed {args.seed} "
              f"--jobs {args.jobs} --filter {' '.join(args.filter)}",
              f"slots    {args.slots} data slots after a warm-up of {WARMUP_SLOTS}, "
-             "34 stubs on every link in every slot", ""]
+             "34 stubs on every link in every slot",
+             f"runs     {len(results)}, {sum(1 for result in results if not result.errors)} "
+             "passed with every frame equal to the model's", ""]
     for variant in args.variants:
         speed, seconds = estimates[variant]
         lines.append(f"probe {variant}: {speed:.2f} simulated us per CPU s, "
@@ -357,6 +539,24 @@ def main():
         lines += summary_table(variant, results) + [""]
     failures = [f"{result.variant} {result.case} filter {result.filter}: {error}"
                 for result in results for error in result.errors]
+    tracked = [result for result in results if result.case in TRACK_CASES]
+    if tracked:
+        lines += [f"Tracks in full-occupancy noise ({', '.join(TRACK_CASES)}, "
+                  f"{bend_cases.RATE_TRACKS} tracks a slot, noise bend sigma "
+                  f"{bend_cases.NOISE_BEND_SIGMA} strips)", ""] + track_table(tracked) + [""]
+        for (variant, case), keys in sorted(lost_tracks(tracked).items()):
+            if keys is None:
+                failures.append(f"{variant} {case}: no filter-off run to compare the tracks with")
+                continue
+            lines.append(f"{variant} {case}: {len(keys)} tracks lost with the filter on "
+                         "and found with it off")
+            if keys:
+                folder = ROOT / "build" / "rate" / "cases" / f"{case}.on.{variant}"
+                trace = trace_lost(folder, sorted(keys)[:TRACED_TRACKS])
+                lines += trace
+                failures.append(f"{variant} {case}: {len(keys)} tracks lost with the filter on "
+                                f"and found with it off, first {trace[0]}")
+        lines.append("")
     lines += ["failures"] + (failures or ["none"])
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -2,11 +2,16 @@
 # test_release_checks.py : release checkers on good and bad inputs
 # =============================================================================
 
+import dataclasses
+
 import pytest
 
 import coverage_report
 import netlist_smoke
 import rate_runs
+import generate
+from avarua import bend, geometry
+from avarua.router import LINKS, receive_link, route
 
 INFO = """TN:verilator_coverage
 SF:rtl/unit.v
@@ -107,6 +112,60 @@ def test_rate_run_speed_needs_report_lines():
         rate_runs.simulation_speed(report.splitlines()[0])
     with pytest.raises(ValueError):
         rate_runs.simulation_speed("402 passed, 0 failed\n")
+
+
+# Tracks in noise
+
+@pytest.fixture(scope="module")
+def track_slot():
+    case, expectation = generate.generate("bend_tracks_full", "A", 1, 1, generate.WARMUP_SLOTS)
+    index = case.warmup
+    v = geometry.variant("A")
+    links = [receive_link(link, case.words[index][link], case.control[index][link],
+                          case.slot_number(index)) for link in range(LINKS)]
+    truths = [truth for truth in case.tracks if truth.index == index]
+    return v, links, route(v, links), expectation.bend_result.samples[index], truths
+
+
+def spoiled_sample(v, links, sample, truth):
+    """The sample with the window of the track's last stub emptied."""
+    stub = rate_runs.track_stubs(links, truth)[-1]
+    address = bend.table_address(stub.layer, bend.stub_class(stub.r, sample.boundaries[stub.layer]),
+                                 stub.bend)
+    table = list(sample.table)
+    table[address] = 1 << 10
+    return dataclasses.replace(sample, table=tuple(table))
+
+
+def test_tracks_found_with_the_configured_table(track_slot):
+    v, links, routed, sample, truths = track_slot
+    slot = rate_runs.slot_tracks(v, links, routed, sample, 5, 0x3F, truths)
+    assert slot.found == {truth.number for truth in truths} and len(truths) == 4
+    assert slot.candidates >= len(truths)
+
+
+def test_track_lost_on_a_spoiled_window_is_traced(track_slot):
+    v, links, routed, sample, truths = track_slot
+    spoiled = spoiled_sample(v, links, sample, truths[0])
+    slot = rate_runs.slot_tracks(v, links, routed, spoiled, 5, 0x3F, truths)
+    assert truths[0].number not in slot.found
+    trace = rate_runs.trace_track(v, links, spoiled, truths[0])
+    assert sum("misses the own column" in line for line in trace) == 1
+    assert "misses" not in "".join(rate_runs.trace_track(v, links, sample, truths[0]))
+
+
+def test_lost_tracks_compare_filter_states():
+    def run(state, found):
+        result = rate_runs.RunResult("A", "bend_tracks_full", state)
+        result.figures = rate_runs.Figures(track_case=True, found=found)
+        return result
+
+    both = {(24, 0), (24, 1)}
+    assert rate_runs.lost_tracks([run("on", both), run("off", both)]) == {
+        ("A", "bend_tracks_full"): set()}
+    assert rate_runs.lost_tracks([run("on", {(24, 0)}), run("off", both)]) == {
+        ("A", "bend_tracks_full"): {(24, 1)}}
+    assert rate_runs.lost_tracks([run("on", both)]) == {("A", "bend_tracks_full"): None}
 
 
 # -----------------------------------------------------------------------------

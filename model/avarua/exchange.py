@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+from dataclasses import dataclass
 
 from .bend import RegisterWrite
 from .formats import FRAME_WORDS
@@ -116,6 +117,50 @@ def write_register_writes(path, writes):
     lines += ["%d %d %04x %08x" % (write.index, write.cycle, write.address, write.data)
               for write in writes]
     with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# stim_tracks.txt
+# ----------------------------------------------------------------------------
+
+TRACKS = "stim_tracks.txt"
+
+
+@dataclass(frozen=True)
+class TrackTruth:
+    index: int             # case slot index
+    number: int            # track of the slot
+    rho: float             # 1/cm
+    phi_t: float           # rad
+    z_t: float             # cm
+    stubs: tuple           # stub indices, link * 34 + word position
+
+
+def read_tracks(path):
+    if not os.path.isfile(path):
+        raise ModelError("missing file %s" % path)
+    found = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            try:
+                index, track, rho, phi_t, z_t, stubs = text.split()
+                found.append(TrackTruth(int(index), int(track), float(rho), float(phi_t),
+                                        float(z_t), tuple(int(stub) for stub in stubs.split(","))))
+            except ValueError:
+                raise ModelError("%s line %d: cannot read %r" % (path, number, text)) from None
+    return found
+
+
+def write_tracks(folder, tracks):
+    lines = ["# slot index, track, rho (1/cm), phi_T (rad), z_T (cm), stub indices"]
+    lines += ["%d %d %.9e %.9e %.4f %s" % (track.index, track.number, track.rho, track.phi_t,
+                                            track.z_t, ",".join(str(stub) for stub in track.stubs))
+              for track in tracks]
+    with open(os.path.join(folder, TRACKS), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
