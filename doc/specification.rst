@@ -1662,3 +1662,35 @@ bank select written just after a write into the        the write has landed: two
 bank it now selects                                    least 48 SPI clocks (336 core cycles at 10 MHz)
                                                        apart, and a write lands in three core cycles
 =====================================================  ==============================================
+
+14.8 Rate-Run Stimulus
+----------------------
+
+The rate runs with tracks (case ``bend_tracks_full``) place tracks among
+noise stubs at full occupancy, so that the gain of the filter in fake
+candidates and its cost in tracks can both be measured. The stimulus is
+described by the figures in the following table. Every figure is assumed,
+like those of section 14.6, and none comes from a detector simulation.
+
+=====================  ===================================================================
+Figure                 Assumed value
+=====================  ===================================================================
+tracks a slot          4
+pT spectrum            flat in q/pT from -1/3 to +1/3 per GeV (pT above 3 GeV, both charges)
+track phi_T            uniform over 28 rows on either side of the sector centre
+track z_T              uniform over the z range of the engines less 4 cm at each end
+track z0               uniform from -7 to +7 cm
+track stub bend        round(s r rho / p + e) of section 14.6
+noise stubs            the rest of 34 stubs on every link, r uniform from 23 to 108 cm,
+                       layer uniform, z_T as for the tracks
+noise stub bend        round(g), g Gaussian with mean 0 and sigma 1.5 strips, clipped to
+                       -8 to 7
+word position          random on every link, for track and noise stubs alike
+=====================  ===================================================================
+
+The narrow noise bend is chosen to be hard on the filter. Most noise stubs
+then keep a window of several central columns, whereas the uniform bends of
+the other full-occupancy cases (-8 to 7) give most noise stubs of the outer
+layers an empty window. The figures are to be replaced by those of a
+detector simulation before the rate-run results are taken as physics
+figures.
