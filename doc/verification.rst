@@ -507,8 +507,9 @@ lock time of the PLL.
 ========
 
 The cases come from the generator (``model/README.md``). The CI set runs in
-both variants, and the cases marked long run with ``make tb-long``. The
-design review findings (``doc/design_review.rst``) that each case covers are
+both variants, the cases marked long run with ``make tb-long``, and the
+case marked rate runs only in the rate runs (section 9.1). The design review
+findings (``doc/design_review.rst``) that each case covers are
 given in the following table.
 
 ====================  =====  ===================================================  ==============
@@ -575,6 +576,7 @@ registers             CI     ``single_track`` with ``+register_check``          
 ``bend_first_cycle``  CI     ``BEND_TABLE`` write in the first cycle after        none
                              ``reset_n``
 ``bend_full``         CI     34 stubs on every link with the filter on            none
+``bend_tracks_full``  rate   four tracks a slot in full-occupancy noise           none
 filter off            CI     ``smoke`` with ``bend_enable 0``                     none
 ``bend_*_long``       long   the five cases above in full (section 5.4)           none
 filter off, all       long   the CI cases of sections 5 and 5.1 with              none
@@ -887,6 +889,9 @@ Case                      Writes and stubs
 ``bend_full``             bank 1 with an empty window for layer 0, bend -8; the first two
                           stubs of every link have it, so the slot drops at least one stub
                           for each engine that takes them
+``bend_tracks_full``      no writes, the configured contents; four tracks a slot among noise
+                          stubs of narrow bends, 34 stubs on every link (specification
+                          section 14.8), run only by the rate runs
 ========================  ====================================================================
 
 Two outcomes of the specification cannot be reached through the one SPI
@@ -1424,7 +1429,9 @@ the following table.
 Command                   Summary                          Bar
 ========================  ===============================  ====================================================
 ``make rate-runs``        ``build/rate_runs.txt``          every frame of the full-occupancy runs equals the
-                                                           model's, one a slot at 100 bunch ticks
+                                                           model's, one a slot at 100 bunch ticks, and no
+                                                           track is lost with the filter on and found with
+                                                           it off
 ``make coverage``         ``build/coverage.txt``           90 % of the RTL lines, a waiver for every missed
                                                            line group
 ``make netlist-smoke``    ``build/netlist_smoke.txt``      ``smoke`` passes on the synthesized netlist of
@@ -1438,13 +1445,14 @@ Command                   Summary                          Bar
 9.1 Rate Runs
 -------------
 
-``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered`` and
-``engine_overload`` in both variants over 2,000 consecutive data slots
-(``RATE_SLOTS``) after the warm-up, with 34 stubs on every link in every
-slot. The link clocks drift as described in section 2.2. The testbench is
-built once per variant in ``build/rate/tb`` with its parameter ``MAX_SLOTS``
-(96 in the regression) raised to fit the run, and the six runs go side by
-side (``RATE_JOBS``, default 6).
+``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered``,
+``engine_overload`` and ``bend_tracks_full`` in both variants, with the
+filter on and off, over 2,000 consecutive data slots (``RATE_SLOTS``) after
+the warm-up, with 34 stubs on every link in every slot. The link clocks
+drift as described in section 2.2. The testbench is built once per variant
+in ``build/rate/tb`` with its parameter ``MAX_SLOTS`` (96 in the regression)
+raised to fit the run, and the sixteen runs go ``RATE_JOBS`` at a time
+(default 6).
 
 A 20-slot ``full_uniform`` run of each variant measures the simulation speed
 first, and each run gets a time-out of four times the estimate from it plus
@@ -1504,6 +1512,34 @@ every short single-track record of A was cut by the walker's read deadline.
 In B the lists hold seven entries, so the list depth can cut a record as
 well. The runs use one seed and the three stub assignments of the generator,
 so the figures describe these distributions and not physics events.
+
+``bend_tracks_full`` places four tracks a slot among noise stubs of narrow
+bends (specification section 14.8). The generator writes the truth of every
+track to ``stim_tracks.txt`` in the case folder (slot index, track, rho,
+phi_T, z_T and the indices of its stubs), and the on and off runs of a
+variant take the same stimulus. The figures of a track run are counted from
+the model's maps, which the frames matched word for word, by the following
+rules.
+
+- The bin of a track is in its own column (the column of its rho) and in
+  every engine and row that all of its stubs reach with the filter off
+  (``geometry.eta_engines`` and ``geometry.column_rows``). A track whose
+  stubs share no such bin is counted as lost in both states.
+- A track is found when its bin is a candidate and the track's own stubs,
+  as taken by the engine and entered through their windows, give the bin
+  the track's full layer map. A noise stub cannot stand in for a track stub
+  that the engine dropped at its capacity.
+- A candidate matches a track when the track's own stubs in its bin reach
+  the threshold, so the neighbouring bins of a track are not fakes. Every
+  other candidate is a fake.
+- A track found with the filter off and lost with it on fails the run.
+  Its stubs are listed in ``build/rate_runs.txt`` with link, word, layer,
+  ``r_T``, bend, class and window, and the own column of the track.
+
+The candidate count from the maps must equal the model's slot summary, or
+the run fails. ``tests/test_release_checks.py`` shows that a window emptied
+for one stub of a track loses the track, that the trace names that stub, and
+that a run with the filter on and no run with it off fails.
 
 9.2 Line Coverage
 -----------------
