@@ -101,12 +101,14 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `spy_full`        | 33         | 34 stubs on every link and 32 records in slots 24 and 56, one track a slot between |
 | `counters`        | 12         | range and eta drops, overflow, capacity drops, list drops, CRC errors on links 1 and 3, a type 5 header on link 5 |
 
+`bend_tracks_full` also writes `stim_tracks.txt`, one line a generated track with its slot index, its number in the slot, rho (1/cm), phi_T (rad), z_T (cm) and the indices of its stubs (link * 34 + word position) after the words of every link are shuffled. The rate runs read it to count found tracks and fakes, and the model does not.
+
 The reset and limit cases also write `stim_access.txt`, the timed register
 accesses and `reset_n` pulses that the testbench carries out
 (`doc/verification.rst`). Every other case writes the file with its comment
 lines only.
 
-Stubs are computed by `tracks.py` from the track parameters. A track stub gets the bend round(s r rho / p + e) of the module class it falls in, with e uniform from -0.4 to +0.4 strips, clipped to -8 to 7, so its bend resolution is 0.9 strips against a tolerance of 1.0 strip in the table. A track stub placed outside the radius range of its class (the list and record cases put every layer at one radius) gets the bend of the nearest radius of the range. The generator checks every track stub against the configured table and stops when the column of the track's rho is outside the stub's window. Noise stubs get a uniform bend from -8 to 7. Bends are drawn from a generator of their own, so every other field of the stimulus is the same as in release 1.4. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
+Stubs are computed by `tracks.py` from the track parameters. A track stub gets the bend round(s r rho / p + e) of the module class it falls in, with e uniform from -0.4 to +0.4 strips, clipped to -8 to 7, so its bend resolution is 0.9 strips against a tolerance of 1.0 strip in the table. A track stub placed outside the radius range of its class (the list and record cases put every layer at one radius) gets the bend of the nearest radius of the range. The generator checks every track stub against the configured table and stops when the column of the track's rho is outside the stub's window. Noise stubs get a uniform bend from -8 to 7, except in `bend_tracks_full`, where they get round(g) with g Gaussian about 0 (specification section 14.8). Bends are drawn from a generator of their own, so every other field of the stimulus is the same as in release 1.4. Barrel layers 0 to 5 sit at r = 23, 36, 51, 69, 89 and 108 cm, and layers 6 and 7 (variant B) are taken as disks at |z| = 130 and 160 cm. Phi follows phi0 + asin(r rho), so the lines of a track meet in the Hough plane within about 0.1 row.
 
 ## 4. Expect Flags
 
