@@ -1541,6 +1541,34 @@ the run fails. ``tests/test_release_checks.py`` shows that a window emptied
 for one stub of a track loses the track, that the trace names that stub, and
 that a run with the filter on and no run with it off fails.
 
+The following table gives the track runs of ``make rate-runs RATE_JOBS=3``
+at commit f17e17e (seed 1, 2,000 data slots a run, 8,000 tracks a run).
+All sixteen runs passed with every frame equal to the model's, and the
+twelve runs of the other cases gave the figures of the table above in every
+cell. The drops are totals over the 2,000 slots.
+
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+Variant  Filter  Tracks      Candidates  Fakes   ``trunc``    List   Capacity  Bend
+                 found       a slot      a slot  records      drops  drops     drops
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+A        on      99.74 %     9.25        0.70    12.66 %      0      75        37,422
+A        off     99.74 %     12.44       3.88    24.14 %      0      75        0
+B        on      86.97 %     14.04       2.16    48.82 %      3,451  7,081     27,528
+B        off     86.97 %     26.45       14.42   58.10 %      6,529  7,081     0
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+
+No track was lost with the filter on and found with it off, so the
+configured table kept the own column of every track stub of the runs. The
+filter removed 82 % of the fakes in A and 85 % in B and halved the share of
+records with ``trunc`` in A. The tracks that were not found are the same in
+both states. In A they are 13 tracks short of a stub at the engine capacity
+and 8 whose stubs share no bin. In B 1,027 of the 8,000 tracks (12.8 %) lost
+a stub at the capacity of 63 stubs an engine, because four engines take the
+204 stubs of a full slot and the stubs that reach two engines, and 15 shared
+no bin. With the filter off 2,094 candidates of B were not sent, against
+none with it on. The figures hold for the assumed stimulus of specification
+section 14.8 only.
+
 9.2 Line Coverage
 -----------------
 
