@@ -1442,6 +1442,25 @@ Command                   Summary                          Bar
                                                            unit's register (``flow/check_copies.py``)
 ========================  ===============================  ====================================================
 
+``make release`` (``flow/release.py``) runs these targets with the CI set,
+the long set and the sign-off, and writes one line a part to
+``build/release_summary.txt``. The detail of a passing part carries the
+figures given in the following table, read from the part's output or
+summary. A part that passed but whose figures cannot be read is listed as
+failed.
+
+=================  ===================================================================
+Part               Detail
+=================  ===================================================================
+test               number of pytest sessions and their total passed and xfailed counts
+tb-long            passed and xfailed counts of its one session
+rate-runs          runs with every frame equal to the model's, track efficiency of A
+                   and B with the filter on and off, and the path of the table
+coverage           covered and total RTL lines and their percentage
+netlist-smoke      passed checks of every case on each netlist, and the bad
+                   expectation seen to fail on each
+=================  ===================================================================
+
 9.1 Rate Runs
 -------------
 

@@ -606,7 +606,7 @@ def case_bend_full(b, slots):
 # Tracks in full-occupancy noise
 # ----------------------------------------------------------------------------
 
-# Assumed figures of the rate-run stimulus (specification section 14.8)
+# Assumed stimulus figures
 RATE_TRACKS      = 4       # tracks a slot
 NOISE_BEND_SIGMA = 1.5     # strips
 
