@@ -507,8 +507,9 @@ lock time of the PLL.
 ========
 
 The cases come from the generator (``model/README.md``). The CI set runs in
-both variants, and the cases marked long run with ``make tb-long``. The
-design review findings (``doc/design_review.rst``) that each case covers are
+both variants, the cases marked long run with ``make tb-long``, and the
+case marked rate runs only in the rate runs (section 9.1). The design review
+findings (``doc/design_review.rst``) that each case covers are
 given in the following table.
 
 ====================  =====  ===================================================  ==============
@@ -575,6 +576,7 @@ registers             CI     ``single_track`` with ``+register_check``          
 ``bend_first_cycle``  CI     ``BEND_TABLE`` write in the first cycle after        none
                              ``reset_n``
 ``bend_full``         CI     34 stubs on every link with the filter on            none
+``bend_tracks_full``  rate   four tracks a slot in full-occupancy noise           none
 filter off            CI     ``smoke`` with ``bend_enable 0``                     none
 ``bend_*_long``       long   the five cases above in full (section 5.4)           none
 filter off, all       long   the CI cases of sections 5 and 5.1 with              none
@@ -894,6 +896,9 @@ Case                      Writes and stubs
 ``bend_full``             bank 1 with an empty window for layer 0, bend -8; the first two
                           stubs of every link have it, so the slot drops at least one stub
                           for each engine that takes them
+``bend_tracks_full``      no writes, the configured contents; four tracks a slot among noise
+                          stubs of narrow bends, 34 stubs on every link (specification
+                          section 14.8), run only by the rate runs
 ========================  ====================================================================
 
 Two outcomes of the specification cannot be reached through the one SPI
@@ -1431,7 +1436,9 @@ the following table.
 Command                   Summary                          Bar
 ========================  ===============================  ====================================================
 ``make rate-runs``        ``build/rate_runs.txt``          every frame of the full-occupancy runs equals the
-                                                           model's, one a slot at 100 bunch ticks
+                                                           model's, one a slot at 100 bunch ticks, and no
+                                                           track is lost with the filter on and found with
+                                                           it off
 ``make coverage``         ``build/coverage.txt``           90 % of the RTL lines, a waiver for every missed
                                                            line group
 ``make netlist-smoke``    ``build/netlist_smoke.txt``      ``smoke`` passes on the synthesized netlist of
@@ -1442,16 +1449,36 @@ Command                   Summary                          Bar
                                                            unit's register (``flow/check_copies.py``)
 ========================  ===============================  ====================================================
 
+``make release`` (``flow/release.py``) runs these targets with the CI set,
+the long set and the sign-off, and writes one line a part to
+``build/release_summary.txt``. The detail of a passing part carries the
+figures given in the following table, read from the part's output or
+summary. A part that passed but whose figures cannot be read is listed as
+failed.
+
+=================  ===================================================================
+Part               Detail
+=================  ===================================================================
+test               number of pytest sessions and their total passed and xfailed counts
+tb-long            passed and xfailed counts of its one session
+rate-runs          runs with every frame equal to the model's, track efficiency of A
+                   and B with the filter on and off, and the path of the table
+coverage           covered and total RTL lines and their percentage
+netlist-smoke      passed checks of every case on each netlist, and the bad
+                   expectation seen to fail on each
+=================  ===================================================================
+
 9.1 Rate Runs
 -------------
 
-``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered`` and
-``engine_overload`` in both variants over 2,000 consecutive data slots
-(``RATE_SLOTS``) after the warm-up, with 34 stubs on every link in every
-slot. The link clocks drift as described in section 2.2. The testbench is
-built once per variant in ``build/rate/tb`` with its parameter ``MAX_SLOTS``
-(96 in the regression) raised to fit the run, and the six runs go side by
-side (``RATE_JOBS``, default 6).
+``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered``,
+``engine_overload`` and ``bend_tracks_full`` in both variants, with the
+filter on and off, over 2,000 consecutive data slots (``RATE_SLOTS``) after
+the warm-up, with 34 stubs on every link in every slot. The link clocks
+drift as described in section 2.2. The testbench is built once per variant
+in ``build/rate/tb`` with its parameter ``MAX_SLOTS`` (96 in the regression)
+raised to fit the run, and the sixteen runs go ``RATE_JOBS`` at a time
+(default 6).
 
 A 20-slot ``full_uniform`` run of each variant measures the simulation speed
 first, and each run gets a time-out of four times the estimate from it plus
@@ -1511,6 +1538,62 @@ every short single-track record of A was cut by the walker's read deadline.
 In B the lists hold seven entries, so the list depth can cut a record as
 well. The runs use one seed and the three stub assignments of the generator,
 so the figures describe these distributions and not physics events.
+
+``bend_tracks_full`` places four tracks a slot among noise stubs of narrow
+bends (specification section 14.8). The generator writes the truth of every
+track to ``stim_tracks.txt`` in the case folder (slot index, track, rho,
+phi_T, z_T and the indices of its stubs), and the on and off runs of a
+variant take the same stimulus. The figures of a track run are counted from
+the model's maps, which the frames matched word for word, by the following
+rules.
+
+- The bin of a track is in its own column (the column of its rho) and in
+  every engine and row that all of its stubs reach with the filter off
+  (``geometry.eta_engines`` and ``geometry.column_rows``). A track whose
+  stubs share no such bin is counted as lost in both states.
+- A track is found when its bin is a candidate and the track's own stubs,
+  as taken by the engine and entered through their windows, give the bin
+  the track's full layer map. A noise stub cannot stand in for a track stub
+  that the engine dropped at its capacity.
+- A candidate matches a track when the track's own stubs in its bin reach
+  the threshold, so the neighbouring bins of a track are not fakes. Every
+  other candidate is a fake.
+- A track found with the filter off and lost with it on fails the run.
+  Its stubs are listed in ``build/rate_runs.txt`` with link, word, layer,
+  ``r_T``, bend, class and window, and the own column of the track.
+
+The candidate count from the maps must equal the model's slot summary, or
+the run fails. ``tests/test_release_checks.py`` shows that a window emptied
+for one stub of a track loses the track, that the trace names that stub, and
+that a run with the filter on and no run with it off fails.
+
+The following table gives the track runs of ``make rate-runs RATE_JOBS=3``
+at commit f17e17e (seed 1, 2,000 data slots a run, 8,000 tracks a run).
+All sixteen runs passed with every frame equal to the model's, and the
+twelve runs of the other cases gave the figures of the table above in every
+cell. The drops are totals over the 2,000 slots.
+
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+Variant  Filter  Tracks      Candidates  Fakes   ``trunc``    List   Capacity  Bend
+                 found       a slot      a slot  records      drops  drops     drops
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+A        on      99.74 %     9.25        0.70    12.66 %      0      75        37,422
+A        off     99.74 %     12.44       3.88    24.14 %      0      75        0
+B        on      86.97 %     14.04       2.16    48.82 %      3,451  7,081     27,528
+B        off     86.97 %     26.45       14.42   58.10 %      6,529  7,081     0
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+
+No track was lost with the filter on and found with it off, so the
+configured table kept the own column of every track stub of the runs. The
+filter removed 82 % of the fakes in A and 85 % in B and halved the share of
+records with ``trunc`` in A. The tracks that were not found are the same in
+both states. In A they are 13 tracks short of a stub at the engine capacity
+and 8 whose stubs share no bin. In B 1,027 of the 8,000 tracks (12.8 %) lost
+a stub at the capacity of 63 stubs an engine, because four engines take the
+204 stubs of a full slot and the stubs that reach two engines, and 15 shared
+no bin. With the filter off 2,094 candidates of B were not sent, against
+none with it on. The figures hold for the assumed stimulus of specification
+section 14.8 only.
 
 9.2 Line Coverage
 -----------------
