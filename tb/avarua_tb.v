@@ -412,10 +412,16 @@ module avarua_tb;
     reg spi_mosi = 1'b0;
     wire spi_miso;
 
-    localparam real SPI_HALF_PS   = 50000.0;
-    localparam real SPI_EFFECT_PS = 47.5 * 2.0 * SPI_HALF_PS;
+    localparam real SPI_HALF_PS        = 50000.0;
+    localparam real SPI_EFFECT_PS      = 47.5 * 2.0 * SPI_HALF_PS;
+    localparam real SPI_TRANSACTION_PS = 49.5 * 2.0 * SPI_HALF_PS;
 
-    reg  spi_busy = 1'b0;
+    // The register file leaves reset two core cycles after the core PLL
+    // locks, which status[0] shows at the pin.
+    localparam real SETUP_DELAY_PS = 500_000.0;
+
+    reg  spi_busy   = 1'b0;
+    reg  setup_done = 1'b0;
     real spi_effect_time = 0.0;
 
     // One 48-bit transaction at 10 MHz. MISO is taken at each rising edge.
@@ -456,8 +462,8 @@ module avarua_tb;
     endtask
 
     // Soft resets from the event file, each write timed to take effect at the
-    // event edge. Writes queue behind each other, so an edge that falls inside
-    // the previous transaction takes effect late, and that is reported.
+    // event edge. A write held up behind another transaction would reset
+    // another cycle than the case means, so more than 1 ns late fails.
     localparam integer MAX_WRITES = 64;
 
     real       write_at   [0:MAX_WRITES-1];
@@ -515,9 +521,9 @@ module avarua_tb;
                 spi_write(15'h0001, control_value);
                 write_done[n] = spi_effect_time;
                 late = spi_effect_time - write_at[n];
-                if (late > 50000.0)
-                    $display("NOTE soft reset write %0d took effect %0.1f ns after its event time",
-                             n, late / 1000.0);
+                if (late > 1000.0)
+                    fail($sformatf("soft reset write %0d (CONTROL %h) took effect %0.1f ns after its event time",
+                                   n, control_value, late / 1000.0));
             end
         end
     endtask
@@ -893,6 +899,13 @@ module avarua_tb;
             x_reports = x_reports + 1;
         end
 
+    initial begin : after_reset
+        wait (case_ready);
+        #(8_000_000);
+        x_check              = 1'b1;
+        sram_errors_at_reset = u_sram.errors;
+    end
+
     // =========================================================================
     // Resets and limits
     // =========================================================================
@@ -971,7 +984,6 @@ module avarua_tb;
         reg [31:0] value;
         string     where;
         begin
-            read_accesses;
             for (n = 0; n < access_count; n = n + 1) begin
                 at    = marker_time(access_index[n]) + access_offset[n];
                 where = $sformatf("access %0d (%s %h) at slot index %0d + %0.1f ns", n + 1,
@@ -2064,8 +2076,7 @@ module avarua_tb;
         if (counter_check)
             $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTER_STRIDE - 1);
 
-        // After the register setup of the main sequence
-        #(8_000_000.0 + 4.0 * SPI_EFFECT_PS);
+        wait (setup_done);
         if (spy_check)
             spy_sequence;
         if (counter_check) begin
@@ -2700,6 +2711,7 @@ module avarua_tb;
             schedule_fault_sequence;
         wait (extra_done);
         if (!loopback) begin
+            identity_check;
             bend_check;
             schedule_check;
         end
@@ -3241,6 +3253,18 @@ module avarua_tb;
     // End of case
     // -------------------------------------------------------------------------
 
+    task automatic identity_check;
+        reg [31:0] value;
+        begin
+            extend_run($realtime + 20_000_000.0);
+            spi_read(15'h0000, value);
+            if (value[31:16] == 16'h4854 && value[7:0] == VARIANT)
+                passed = passed + 1;
+            else
+                fail($sformatf("ID register %h", value));
+        end
+    endtask
+
     // The counter and register checks clear DROP_BEND on the way, so there
     // the total of the case is not compared and a NOTE says so.
     task automatic bend_check;
@@ -3302,15 +3326,39 @@ module avarua_tb;
         register_writes_done = 1'b1;
     end
 
-    // Links must be up at the end of the warm-up
+    // Start of the first scripted SPI transaction, a soft reset write or a
+    // pin action other than a reset_n pulse
+    function automatic real first_scripted;
+        integer n;
+        begin
+            first_scripted = 1.0e30;
+            if (write_count > 0)
+                first_scripted = write_at[0] - SPI_EFFECT_PS;
+            for (n = 0; n < access_count; n = n + 1)
+                if (access_kind[n] != "B" &&
+                    marker_time(access_index[n]) + access_offset[n] < first_scripted)
+                    first_scripted = marker_time(access_index[n]) + access_offset[n];
+        end
+    endfunction
+
+    // Links must be up at the end of the warm-up. The read ends before the
+    // first scripted transaction, so that it delays none of them, and is
+    // moved earlier where the two would meet.
     initial begin : warmup_links
         reg [31:0] link_status;
         reg [5:0]  required;
         integer    link_number;
+        real       read_at;
         wait (actions_started);
         if (!loopback && warmup > 0) begin
-            if (marker_time(warmup) - SPI_EFFECT_PS - 200000.0 > $realtime)
-                #(marker_time(warmup) - SPI_EFFECT_PS - 200000.0 - $realtime);
+            read_at = marker_time(warmup) - SPI_EFFECT_PS - 200000.0;
+            if (read_at > first_scripted() - SPI_TRANSACTION_PS)
+                read_at = first_scripted() - SPI_TRANSACTION_PS;
+            if (read_at > $realtime)
+                #(read_at - $realtime);
+            if ($realtime - read_at > 1000.0)
+                fail($sformatf("warm-up read of LINK_STATUS started %0.1f ns late, after the setup",
+                               ($realtime - read_at) / 1000.0));
             spi_read(15'h0005, link_status);
             required = link_enable[5:0];
             for (link_number = 0; link_number < LINKS; link_number = link_number + 1)
@@ -3348,28 +3396,22 @@ module avarua_tb;
         // Reset, then configuration
         #(2_000_000);
         reset_n = 1'b1;
-        #(6_000_000);
-        x_check              = 1'b1;
-        sram_errors_at_reset = u_sram.errors;
+        wait (status[0] === 1'b1);
+        #(SETUP_DELAY_PS);
 
+        // BEND_CONTROL resets to bank 0 with the filter on, so only a case
+        // with the filter off writes it
         if (!loopback) begin
-            spi_read(15'h0000, value);
-            if (value[31:16] == 16'h4854 && value[7:0] == VARIANT)
-                passed = passed + 1;
-            else
-                fail($sformatf("ID register %h", value));
             spi_write(15'h0002, threshold);
             spi_write(15'h0003, engine_enable);
             spi_write(15'h0004, link_enable);
-
-            // BEND_CONTROL resets to bank 0 with the filter on. Only a case
-            // with the filter off writes it, because a fifth transaction
-            // would end after the first pin action of spi_first_cycle.
             if (bend_enable == 0)
                 spi_write(ADDRESS_BEND_CONTROL, 32'h0);
         end
+        setup_done = 1'b1;
 
         plan_resets;
+        read_accesses;
         actions_started = 1'b1;
         wait (resets_done && accesses_done && warmup_checked && register_writes_done);
 

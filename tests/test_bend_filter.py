@@ -18,17 +18,12 @@ LONG_CASES = ["bend_windows_long", "bend_ring_long", "bend_sample_long", "bend_r
 # The CI cases of the top level and of the resets and limits. spi_first_cycle
 # carries no stub, and manual_tap is a listed miss.
 FILTER_OFF_CI = ["smoke"]
-# The four reset cases fail with the filter off ("links not up at the end of
-# the warm-up"), where the only change from their passing runs is the
-# testbench's setup write of BEND_CONTROL. The cause is not traced, and they
-# stay in as listed misses (README known issues).
-SETUP_MISSES = ["core_reset", "transmit_reset", "sram_reset", "core_reset_first"]
 FILTER_OFF_LONG = [
     "single_track", "back_to_back", "radius_limits", "full_uniform", "full_zordered", "over_32",
     "full_list", "full_record", "crc_error", "late_frame", "dead_link", "crc_every_link",
-    "link5_ahead_72", "link5_ahead_36",
-] + [pytest.param(case, marks=pytest.mark.xfail(strict=True, reason="filter-off setup of a reset case"))
-     for case in SETUP_MISSES]
+    "link5_ahead_72", "link5_ahead_36", "core_reset", "transmit_reset", "sram_reset",
+    "core_reset_first",
+]
 
 BEND_LINE = re.compile(r"^bend registers: BEND_STATUS ([0-9a-f]{8}), DROP_BEND (\d+)$", re.M)
 

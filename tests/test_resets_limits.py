@@ -169,6 +169,35 @@ def test_release_outcome_check_fails():
     assert "frame sent while the transmitter is in reset" in output
 
 
+def add_access(folder, line):
+    path = folder / "stim_access.txt"
+    path.write_text(path.read_text() + line + "\n")
+
+
+def reset_index(folder):
+    events = (folder / "stim_events.hex").read_text().split()
+    return next(n for n, word in enumerate(events) if int(word, 16) & 1)
+
+
+# A read that starts 5 us before the reset slot's marker holds the bus when
+# the reset write should start, so the write takes effect late.
+def test_late_reset_write_fails():
+    def change(folder):
+        add_access(folder, "%d -5000000 R 0002 00000000 00000000" % reset_index(folder))
+    output = broken_case("core_reset", "late_reset_write", change)
+    assert re.search(r"soft reset write 0 \(CONTROL 00000001\) took effect [\d.]+ ns after its event time",
+                     output)
+
+
+# A read at slot index 10 leaves no room for the warm-up read between the
+# register setup and itself.
+def test_warmup_read_without_room_fails():
+    def change(folder):
+        add_access(folder, "10 0 R 0002 00000000 00000000")
+    output = broken_case("core_reset", "warmup_read_late", change)
+    assert "warm-up read of LINK_STATUS started" in output
+
+
 # The tap meant to be outside the eye is set inside it, so link 2 stays up
 def test_tap_outside_eye_check_fails():
     binary = verilator_build("A")
