@@ -306,6 +306,54 @@ Register               Bits     Field           Function
 ``LINK_LANE_TAPS``     [30:24]  lane 3          current tap
 =====================  =======  ==============  ======================================
 
+A ``LINK_TAP_CONTROL`` write that changes the tap of any lane retrains the
+link, whether or not the sample crosses a bit edge. A lane drops its
+``trained`` flag and its lock while its tap moves, so ``trained``,
+``aligned`` and ``link_up`` of the link fall, and ``status[1]`` with them.
+The tap moves one step every three receive word cycles, so the full range
+of 127 taps takes 3.2 us. The lanes lock again on the first header after
+the tap has settled if the header before it was sampled in the same eye,
+and otherwise on the second, and the receiver frames again from the next
+header. A lane whose tap the write leaves unchanged keeps its lock, but the
+link still retrains when another lane moves. A tap outside the eye keeps
+the link down until the next write.
+
+The link is marked incomplete from the slot that the router is reading when
+``link_up`` falls, about 0.1 us after the write takes effect (specification
+section 5.1), up to and including the slot whose header completes the lock,
+at most seven slots. Each of these slots is counted in ``LINK_INCOMPLETE``
+of the link and in neither ``LINK_FRAMES`` nor ``LINK_CRC_ERRORS``, because
+the receiver stops writing words two cycles before the first moved sample
+can reach a word. The slots are processed without the stubs of that link.
+The other links, their counters and the slot schedule are not affected. The
+bound holds for a link whose headers arrive at their marker edge within the
+acceptance window (specification section 5.4). A link that runs ahead of
+its slots can lose one slot more for each slot of lead or part of one,
+because its waiting frames are read while the link is down.
+
+The bound is derived in the following table, in receive word cycles (108 a
+slot), from the header of the slot that the router is reading when
+``link_up`` falls. The terms after the first two are counted from the fall,
+although the tap value reaches the lane controls before it.
+
+===========================================================  ======
+Term                                                         Cycles
+===========================================================  ======
+header at the receiver to the router's check at ``c`` = 8    18
+``link_up`` falling during the read of that slot, at most    108
+tap value into the lane controls (two flops, equal samples)  5
+tap move over 127 taps, with two cycles to start and settle  385
+sync pattern through the receive pipeline                    5
+tap settled for the next sync pattern, at most               521
+===========================================================  ======
+
+The first term is the check at most 14.7 core cycles after the marker edge
+less the on-time header at the receiver 4.67 core cycles after it
+(specification sections 2.2 and 5.1). Five slots are 540 cycles, so at most
+four further headers arrive before the settled tap can be used, and two
+more are needed for the lock. The link is therefore incomplete in at most
+1 + 4 + 2 = 7 slots.
+
 The spy registers are listed in the following table. Section 4 describes
 the capture they control.
 

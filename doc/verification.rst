@@ -102,24 +102,32 @@ Mode  Link behaviour in the slot
 2.3 Register Setup and Soft Resets
 ----------------------------------
 
-Reset is released 2 us after the start. After another 6 us the testbench
-reads ``ID`` and checks the design code and variant, then writes
-``THRESHOLD``, ``ENGINE_ENABLE`` and ``LINK_ENABLE`` from ``case.txt``. A
-case with ``bend_enable 0`` then writes ``BEND_CONTROL`` as 0 (bank 0, filter
-off). With the filter on the reset value of the register already holds bank 0
-and the filter on, and it is not written, because a fifth transaction would
-end after the first pin action of ``spi_first_cycle``. The
-eye scan of every link runs by itself, because the warm-up of 24 slots covers
+Reset is released 2 us after the start. The testbench waits for
+``status[0]`` (both PLLs locked) and 0.5 us more, by which time the register
+file has left reset, and then writes ``THRESHOLD``, ``ENGINE_ENABLE`` and
+``LINK_ENABLE`` from ``case.txt``. A case with ``bend_enable 0`` then writes
+``BEND_CONTROL`` as 0 (bank 0, filter off). With the filter on the reset
+value already holds bank 0 and the filter on, and the register is not
+written. The setup ends about 19 us after the start, or 24 us with the
+filter off, well before the first scripted action of any case. ``ID`` is
+read and checked at the end of the case, with the bend registers. The eye
+scan of every link runs by itself, because the warm-up of 24 slots covers
 the at most 22 slots of training and alignment (specification section 3.5).
 
 A core, transmit, SRAM or receiver reset event sets its bit of ``CONTROL``
-and clears it again. Each write is started 4.75 us before the event time, so that its 48th
-clock edge falls on the event. Transactions cannot overlap, so when the two
-edges of an event are less than one transaction apart the second write takes
-effect late. The testbench then prints a ``NOTE`` line with the delay.
+and clears it again. Each write is started 4.75 us before the event time, so
+that its 48th clock edge falls on the event. The port carries one
+transaction at a time, so a write held up by another transaction would
+reset another cycle than the case means. A write that takes effect more
+than 1 ns after its event time therefore fails.
 
-Near the end of the warm-up the testbench reads ``LINK_STATUS`` and fails if
-an enabled link that is not dead at that time is not up.
+At the end of the warm-up the testbench reads ``LINK_STATUS`` and fails if an
+enabled link that is not dead at that time is not up. The read is started
+4.95 us before the marker of the first data slot, or earlier where it would
+otherwise still hold the port when the first scripted transaction (a soft
+reset write or an SPI pin action) is due, so that it delays none of them.
+A read that would start late, after the setup, fails. In ``core_reset`` the read is
+moved 0.96 us earlier and in the receiver reset cases 2.75 us.
 
 A transmit reset event that also has bit 11 set is an aimed release. Its set
 write takes effect 200 ns after the marker of its slot as usual, but the
@@ -1219,6 +1227,16 @@ and 16 expected failures in 15 min 15 s: the eight marker phase cases
 ``transmit_reset``, ``sram_reset`` and ``core_reset_first`` in both
 variants, which fail with "links not up at the end of the warm-up" and are
 listed misses. Every long bend case passed in A and B.
+
+Those eight runs failed because the testbench's fifth setup transaction,
+the ``BEND_CONTROL`` write, ended at 32.75 us, so the warm-up read and the
+reset writes queued behind it and the transmit reset of ``transmit_reset``
+took effect 3,527 ns late (``runs/2026-12-24-filter-off-resets.md``). With
+the setup and warm-up read of section 2.3, at commit 27e2e0c on three
+workers, the testbench files of ``make tb-test`` gave 141 passed and 2
+expected failures (``manual_tap`` in A and B) in 8 min 10 s, and those of
+``make tb-long`` 121 passed and 8 expected failures (the marker phase
+cases) in 20 min 32 s, with the filter-off reset runs as normal tests.
 
 8. Planted Bugs
 ===============

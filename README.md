@@ -309,23 +309,26 @@ weakness, each with its reason.
     reset alone from the pins, because they share their reset sources with
     other domains. They are tested with `reset_n` pulses and with the
     reference loss, which reset the other domains as well.
-21. A manual tap written inside the eye in mid-traffic loses the link for
-    three slots (`manual_tap`, a listed miss marked as an expected
-    failure). The scan trains the lanes of link 2 at taps 104 to 108, in
-    the second eye, and the case writes tap 41, the middle of the first
-    eye. The two are about one bit period apart (83 taps of 25 ps), so the
-    move passes a bit edge and every lane's data arrives one bit earlier.
-    The lanes clear `trained`, and with it their lock, while the tap moves.
-    A lane that kept its lock through a manual move was simulated and still
-    lost the link, because each lane then missed its sync pattern twice at
-    its lock position about 0.4 us after the move. A fix needs the lanes
-    and the frame to follow a one-bit shift of their data, which was not
-    made. The specification does not state the outcome. The tap outside
-    the eye and the return to the scan pass.
-22. The receiver reset writes of `link_reset` and `link_reset_0` to
-    `link_reset_5` queue behind the warm-up status read and take effect
-    up to 2.8 us late. The model's masks cover the delay, and the link watch
-    times the loss from the write itself.
+21. A manual tap write that changes a lane's tap retrains the link, as
+    the control interface datasheet (section 3.2) now states, and the link
+    is incomplete for at most seven slots. The `manual_tap` case still
+    requires link 2 to stay up with the tap inside the eye, so it stays a
+    listed miss (strict expected failure) until its checks follow the
+    datasheet. In the case the scan trains the lanes at taps 104 to 108 and
+    the write sets tap 41. Slots 30 to 32 of link 2 are then incomplete and
+    counted in `LINK_INCOMPLETE`, and the other links stay complete. A move
+    within one eye retrains the link as well (tap 100 lost slots 30 and
+    31), because a lane drops its lock while its tap moves. The figures
+    come from traced runs of commit 27e2e0c
+    (`runs/2026-12-24-filter-off-resets.md`). The tap outside the eye and
+    the return to the scan pass.
+22. The warm-up check reads `LINK_STATUS` before the first scripted SPI
+    transaction, so where the first soft reset follows the end of the
+    warm-up closely it samples the links earlier than the end: 2.75 us in
+    `link_reset` and `link_reset_0` to `link_reset_5`, and 0.96 us in
+    `core_reset`. The counter clear of `+counter_check` is not scripted and
+    still waits behind that read, which ends 1.85 us after the clear is
+    due, and the counter checks time the clear from the write itself.
 23. The planted-bug table holds ten faults in four draws. Draws 3 and 4
     were taken over the lines of the bend filter (``--since b637147
     --match 'bend|window'``). Fault 9 (the reset value of the engine's bend
@@ -366,14 +369,3 @@ weakness, each with its reason.
     long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
     23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
     output). The fix changes the netlist, which has not been signed off.
-29. The filter-off runs of `core_reset`, `transmit_reset`, `sram_reset` and
-    `core_reset_first` fail in both variants ("links not up at the end of
-    the warm-up", then not-ready frames where the model expects records),
-    and are kept as strict expected failures of `make tb-long`. The only
-    change from their passing filter-on runs is the testbench's setup
-    write of `BEND_CONTROL`, and the same failure was seen on the RTL
-    before the sweep fix. The cause is not traced. The other fifteen cases
-    of the filter-off set (`smoke` in CI and fourteen in the long set) pass
-    in both variants, and the model's filter-off frames equal
-    those of releases 1.4 and 1.5 on every case (`tests/model/test_release_frames.py`;
-    `manual_tap` differs from 1.4 only because 1.4 had no tap event).
