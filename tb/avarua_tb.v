@@ -899,6 +899,7 @@ module avarua_tb;
             x_reports = x_reports + 1;
         end
 
+    // Outputs known and SRAM quiet from 8 us on
     initial begin : after_reset
         wait (case_ready);
         #(8_000_000);
@@ -3375,7 +3376,6 @@ module avarua_tb;
 
     integer    index;
     integer    output_link;
-    reg [31:0] value;
     real       end_time;
     integer    n;
 
