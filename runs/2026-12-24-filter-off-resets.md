@@ -90,16 +90,24 @@ The testbench sets of commit 27e2e0c were run with three workers
 
 | Set | Command | Result |
 |---|---|---|
-| CI top level | `python3 -m pytest -q -n 3 -m "not long" tests/test_top.py tests/test_resets_limits.py tests/test_bend_filter.py` | 96 passed, 2 expected failures (`manual_tap`), 5 min 41 s, before the two new checks |
 | tb-test | the files of `make tb-test` | 141 passed, 2 expected failures (`manual_tap`), 8 min 10 s |
 | tb-long | the files of `make tb-long` | 121 passed, 8 expected failures (the marker phase cases), 20 min 32 s |
 
+Commit 019d2ae only labels a process and drops an unused register of the
+testbench. On it the eight runs gave 10 passed (with the two
+`bend_core_reset_long` runs that `-k` also selects) in 4 min 20 s, and
+`python3 -m pytest -q -n 3 -m "not long" tests/test_top.py
+tests/test_resets_limits.py tests/test_bend_filter.py` gave 98 passed and 2
+expected failures (`manual_tap`) in 5 min 28 s.
+
 ## Manual Tap
 
-The `manual_tap` case of A was run in a scratch copy of commit 27e2e0c with
+The `manual_tap` case was run in a scratch copy of commit 27e2e0c with
 trace lines on link 2's receiver, its link reader and the link counters,
 and with a plusarg for the inside tap. The write lands at slot 30, `c` =
-19, while the router reads slot 30. The results are given below.
+19, while the router reads slot 30. The results of A are given below. B
+gave the same lines and counts for the tap 41 write, and the other writes
+were run in A only.
 
 | Inside tap write | Tap settled after | Link 2 incomplete | Other links |
 |---|---|---|---|
@@ -130,7 +138,8 @@ the only start of such a move, lies outside the eye of link 2.
 
 ## Not Checked
 
-The manual tap was measured in variant A only. The `manual_tap` case still
-checks that link 2 stays up, so it stays a listed miss until it is
-rewritten from the datasheet. No sign-off was run, because the RTL did not
-change.
+The writes of taps 100, 104 and 127 were run in A only. The `manual_tap`
+case still checks that link 2 stays up, so it stays a listed miss until it
+is rewritten from the datasheet. `make mutants` and the sign-off were not
+run, because the RTL did not change. The trace copies of the testbench are
+not committed.
