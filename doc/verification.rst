@@ -1231,10 +1231,10 @@ listed misses. Every long bend case passed in A and B.
 Those eight runs failed because the testbench's fifth setup transaction,
 the ``BEND_CONTROL`` write, ended at 32.75 us, so the warm-up read and the
 reset writes queued behind it and the transmit reset of ``transmit_reset``
-took effect 3,527 ns late (``runs/2026-12-24-filter-off-resets.md``). With
-the setup and warm-up read of section 2.3, at commit 27e2e0c on three
-workers, the testbench files of ``make tb-test`` gave 141 passed and 2
-expected failures (``manual_tap`` in A and B) in 8 min 10 s, and those of
+took effect 3,527 ns late (run record Filter-off Reset Runs and Manual
+Tap). With the setup and warm-up read of section 2.3, at commit 27e2e0c on
+three workers, the testbench files of ``make tb-test`` gave 141 passed and
+2 expected failures (``manual_tap`` in A and B) in 8 min 10 s, and those of
 ``make tb-long`` 121 passed and 8 expected failures (the marker phase
 cases) in 20 min 32 s, with the filter-off reset runs as normal tests.
 

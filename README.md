@@ -319,9 +319,9 @@ weakness, each with its reason.
     counted in `LINK_INCOMPLETE`, and the other links stay complete. A move
     within one eye retrains the link as well (tap 100 lost slots 30 and
     31), because a lane drops its lock while its tap moves. The figures
-    come from traced runs of commit 27e2e0c
-    (`runs/2026-12-24-filter-off-resets.md`). The tap outside the eye and
-    the return to the scan pass.
+    come from traced runs of commit 27e2e0c (run record Filter-off Reset
+    Runs and Manual Tap). The tap outside the eye and the return to the
+    scan pass.
 22. The warm-up check reads `LINK_STATUS` before the first scripted SPI
     transaction, so where the first soft reset follows the end of the
     warm-up closely it samples the links earlier than the end: 2.75 us in
