@@ -8,7 +8,7 @@ module avarua_tb;
 
     parameter integer VARIANT = 0;
 
-    parameter  integer MAX_SLOTS = 320;
+    parameter  integer MAX_SLOTS = 352;
     localparam integer LINKS     = 6;
     localparam integer WORDS     = 36;
 
@@ -2370,80 +2370,93 @@ module avarua_tb;
         end
     endtask
 
-    // SPY_CONTROL.enable cleared in mid-capture. The datasheet gives no outcome
-    // for the event in progress, so it may be written or abandoned, but a valid
-    // event must be complete. No slot is captured while the spy is disabled,
-    // and capture resumes at the next multiple of eight after it is enabled.
+    localparam [14:0] ADDRESS_SPY_EVENTS = 15'h001b;
+
+    // A write whose 48th edge reaches the pin at most 9.2 core cycles after
+    // the marker of a capture slot applies to its decision in every core
+    // phase, and one from 12.7 cycles on never does.
+    localparam real SPY_ALWAYS_CYCLES = 9.2;
+    localparam real SPY_NEVER_CYCLES  = 12.7;
+
+    // The block a distance below the write pointer holds the whole event of a slot
+    task automatic expect_spy_block(input [9:0] pointer, input integer back, input integer index,
+                                    input string where);
+        reg [9:0]  block;
+        reg [35:0] header;
+        begin
+            block = pointer - back[9:0];
+            sram_read_word({block, 9'h0}, header);
+            if (header[35:28] == HEADER_MARKER && header[27:20] == slot_number(index))
+                check_spy_header(index, header, where);
+            else
+                fail($sformatf("%0s: block %0d holds header %h, not a valid event of slot %0d", where, block,
+                               header, slot_number(index)));
+        end
+    endtask
+
+    task automatic check_spy_events(input [31:0] first_count, input integer wanted, input string where);
+        reg [31:0] value;
+        begin
+            spi_read(ADDRESS_SPY_EVENTS, value);
+            if (value - first_count == wanted)
+                passed = passed + 1;
+            else
+                fail($sformatf("%0s: SPY_EVENTS rose by %0d, expected %0d", where, value - first_count, wanted));
+        end
+    endtask
+
+    // SPY_CONTROL.enable is cleared 3 us into the capture of slot N, after its
+    // decision, and set again 20 slots later. The event of N must be written
+    // whole and counted, N + 8 and N + 16 must not be captured, and N + 24
+    // must be. SPY_EVENTS is read first 1.5 us after the marker of N - 8, when
+    // the event of N - 16 has been counted and the header of N - 8 cannot yet
+    // have been written.
     task automatic spy_disable_during_capture;
         integer    index;
-        integer    back;
-        integer    found [0:3];
-        integer    step;
+        integer    enable_index;
+        integer    events_wanted;
         reg [31:0] status_value;
+        reg [31:0] events_before;
         reg [9:0]  pointer;
-        reg [35:0] header [1:3];
         begin
             index = capture_index(outcome_slot);
-            write_effective_at(ADDRESS_SPY_CONTROL, 32'h0, marker_time(index) + 2_000_000.0);
-            write_effective_at(ADDRESS_SPY_CONTROL, 32'h1, marker_time(index + 12));
-            write_effective_at(ADDRESS_SPY_CONTROL, 32'h3, marker_time(index + 2 * SPY_EVERY + 2));
+            // A wrong stimulus on purpose: the enable moved by +outcome_skew slots
+            enable_index  = index + 20 + $rtoi(outcome_skew);
+            events_wanted = outcome_expect >= 0 ? outcome_expect : 3;
+
+            read_sampled_at(ADDRESS_SPY_EVENTS, marker_time(index - SPY_EVERY) + 1_500_000.0, events_before);
+            write_effective_at(ADDRESS_SPY_CONTROL, 32'h0, marker_time(index) + 3_000_000.0);
+            write_effective_at(ADDRESS_SPY_CONTROL, 32'h1, marker_time(enable_index));
+            write_effective_at(ADDRESS_SPY_CONTROL, 32'h3, marker_time(index + 3 * SPY_EVERY + 2));
             wait_frozen(effect_time(), status_value);
             pointer = status_value[25:16];
+            check_spy_events(events_before, events_wanted, "spy disabled in mid-capture");
 
-            // Newest three blocks; found[k] is the block distance of slot index - 8 + 8k
-            for (back = 1; back <= 3; back = back + 1)
-                sram_read_word({pointer - back[9:0], 9'h0}, header[back]);
-            for (step = 0; step < 4; step = step + 1) begin
-                found[step] = 0;
-                for (back = 3; back >= 1; back = back - 1)
-                    if (header[back][35:28] == HEADER_MARKER &&
-                        header[back][27:20] == slot_number(index + (step - 1) * SPY_EVERY))
-                        found[step] = back;
-            end
-
-            if (found[3] == 1)
-                check_spy_header(index + 2 * SPY_EVERY, header[1], "capture after the spy was enabled again");
-            else
-                fail($sformatf("event of slot %0d not in the block below write pointer %0d after the spy was enabled again",
-                               slot_number(index + 2 * SPY_EVERY), pointer));
-            if (found[2] == 0)
-                passed = passed + 1;
-            else
-                fail($sformatf("event of slot %0d written while the spy was disabled",
-                               slot_number(index + SPY_EVERY)));
-            if (found[0] > 0)
-                passed = passed + 1;
-            else
-                fail($sformatf("event of slot %0d, before the disable, not found", slot_number(index - SPY_EVERY)));
-            if (found[1] > 0)
-                check_spy_header(index, header[found[1]], "event disabled in mid-capture");
-            $display("NOTE spy disabled 2 us into the capture of slot %0d: event %0s", slot_number(index),
-                     found[1] > 0 ? "written" : "not written");
+            expect_spy_block(pointer, 1, index + 3 * SPY_EVERY, "capture after the spy was enabled again");
+            expect_spy_block(pointer, 2, index, "event disabled in mid-capture");
+            expect_spy_block(pointer, 3, index - SPY_EVERY, "event before the disable");
             spi_write(ADDRESS_SPY_CONTROL, 32'h1);
         end
     endtask
 
-    // The write that starts capture is swept across the start of a captured
-    // slot: the enable bit set while freeze is clear (spy_enable_sweep), or
-    // freeze cleared while enable is set (spy_freeze_sweep). Every point
-    // captures the slot or does not, a captured event is complete, a later
-    // write never captures where an earlier one did not, and the writes at
-    // the ends of the sweep give the plain outcome. Freeze is set again
-    // before the next capture slot, so each point writes at most one event.
+    // The write that starts capture is swept across the decision of a capture
+    // slot: enable set while freeze is clear (spy_enable_sweep), or freeze
+    // cleared while enable is set (spy_freeze_sweep). The next write undoes it
+    // about 5 us later, in mid-capture, so every point writes the event of
+    // its slot or nothing, and points lie three capture slots apart.
     task automatic spy_control_sweep(input reg freeze_sweep);
         integer    point;
         integer    index;
-        integer    spacing;
         integer    state;
-        integer    previous;
         integer    errors;
+        integer    captured;
         integer    last_in;
         integer    first_out;
-        integer    block_in;
         integer    block_out;
         real       cycles;
         reg [31:0] idle_control;
         reg [31:0] status_value;
+        reg [31:0] events_before;
         reg [9:0]  pointer;
         reg [9:0]  pointer_in;
         reg [9:0]  pointer_out;
@@ -2452,28 +2465,30 @@ module avarua_tb;
         begin
             what         = freeze_sweep ? "freeze cleared" : "enable set";
             idle_control = freeze_sweep ? 32'h3 : 32'h0;
-            spacing      = freeze_sweep ? 3 * SPY_EVERY : 4 * SPY_EVERY;
             index        = capture_index(outcome_slot);
-            previous     = 1;
             errors       = 0;
+            captured     = 0;
             last_in      = -1;
             first_out    = -1;
             pointer_in   = 10'd0;
             pointer_out  = 10'd0;
 
+            // Start from a write pointer that stands still
             write_effective_at(ADDRESS_SPY_CONTROL, 32'h3, marker_time(index - 4 * SPY_EVERY) + 2_000_000.0);
             wait_frozen(effect_time(), status_value);
-            spi_write(ADDRESS_SPY_CONTROL, idle_control);
+            if (!freeze_sweep)
+                spi_write(ADDRESS_SPY_CONTROL, idle_control);
+            spi_read(ADDRESS_SPY_EVENTS, events_before);
             pointer = status_value[25:16];
 
-            for (point = 0; point < outcome_points + 2; point = point + 1) begin
-                cycles = point == 0 ? -2.0 + outcome_skew : point == outcome_points + 1 ? 16.0 + outcome_skew :
-                         outcome_first + (point - 1) * outcome_step;
+            for (point = 0; point < outcome_points; point = point + 1) begin
+                cycles = outcome_first + point * outcome_step;
                 write_effective_at(ADDRESS_SPY_CONTROL, 32'h1, marker_time(index) + cycles * CORE_PS);
-                spi_write(ADDRESS_SPY_CONTROL, 32'h3);
-                wait_frozen(effect_time(), status_value);
-                if (!freeze_sweep)
-                    spi_write(ADDRESS_SPY_CONTROL, 32'h0);
+                spi_write(ADDRESS_SPY_CONTROL, idle_control);
+                if (freeze_sweep)
+                    wait_frozen(effect_time(), status_value);
+                else
+                    read_sampled_at(ADDRESS_SPY_STATUS, marker_time(index) + 8_500_000.0, status_value);
 
                 state = (status_value[25:16] - pointer) % 1024;
                 $display("NOTE %0s %0.2f core cycles after the marker of slot %0d: %0d events",
@@ -2481,16 +2496,18 @@ module avarua_tb;
                 if (state > 1) begin
                     fail($sformatf("%0s before slot %0d: %0d events written", what, slot_number(index), state));
                     errors = errors + 1;
-                end else if ((point == 0 && state != 1) || (point == outcome_points + 1 && state != 0)) begin
-                    fail($sformatf("%0s %0.2f core cycles after the marker of slot %0d: %0d events, expected %0d",
-                                   what, cycles, slot_number(index), state, point == 0 ? 1 : 0));
+                end else if (cycles <= SPY_ALWAYS_CYCLES + outcome_skew && state != 1) begin
+                    fail($sformatf("%0s %0.2f core cycles after the marker of slot %0d: no event, the write must apply",
+                                   what, cycles, slot_number(index)));
                     errors = errors + 1;
-                end else if (state > previous) begin
-                    fail($sformatf("%0s %0.2f core cycles after the marker of slot %0d captures after an earlier write did not",
+                end else if (cycles >= SPY_NEVER_CYCLES + outcome_skew && state != 0) begin
+                    fail($sformatf("%0s %0.2f core cycles after the marker of slot %0d: one event, the write must not apply",
                                    what, cycles, slot_number(index)));
                     errors = errors + 1;
                 end
+
                 if (state == 1) begin
+                    captured   = captured + 1;
                     last_in    = index;
                     pointer_in = status_value[25:16];
                 end
@@ -2498,22 +2515,14 @@ module avarua_tb;
                     first_out   = index;
                     pointer_out = status_value[25:16];
                 end
-                if (state <= 1)
-                    previous = state;
                 pointer = status_value[25:16];
-                index   = index + spacing;
+                index   = index + 3 * SPY_EVERY;
             end
 
-            // The captured event nearest the boundary is complete, and the
-            // block after the first slot not captured holds nothing of it
-            if (last_in >= 0) begin
-                find_spy_block(pointer_in, 1, last_in, block_in, header);
-                if (block_in >= 0)
-                    check_spy_header(last_in, header, {what, " next to the boundary"});
-                else
-                    fail($sformatf("no valid event of slot %0d below write pointer %0d", slot_number(last_in),
-                                   pointer_in));
-            end
+            // The last event captured is whole, and the block that the first
+            // slot not captured would have taken holds nothing of it
+            if (last_in >= 0)
+                expect_spy_block(pointer_in, 1, last_in, {what, ", last event captured"});
             if (first_out >= 0) begin
                 find_spy_block(pointer_out + 10'd1, 1, first_out, block_out, header);
                 if (block_out < 0)
@@ -2522,10 +2531,109 @@ module avarua_tb;
                     fail($sformatf("slot %0d counted as not captured, yet block %0d holds its event",
                                    slot_number(first_out), block_out));
             end
+            check_spy_events(events_before, captured, {what, " sweep"});
+
             if (errors == 0)
                 passed = passed + 1;
             else
                 fail($sformatf("%0s sweep: %0d points wrong", what, errors));
+            spi_write(ADDRESS_SPY_CONTROL, 32'h1);
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Counter read against its pass
+    // -------------------------------------------------------------------------
+
+    // The merger writes the end entry at c = 190. The pass that takes it
+    // starts at c = 191 and writes counter k of the pass order at c = 194 + k.
+    // A counter read returns the value of a core cycle that starts from three
+    // cycles before to three after its last address bit at the pin, and c = 0
+    // starts 4.2 to 6.7 cycles after the marker. A read up to 196 + k cycles
+    // after the marker therefore returns the old value, one from 205 + k the
+    // new value, and one in between either of the two.
+    localparam integer COUNTER_OLD_LAST  = 196;
+    localparam integer COUNTER_NEW_FIRST = 205;
+
+    // SLOTS_PROCESSED, first of the pass, then LINK_FRAMES of link 5, 28th
+    task automatic counter_pass_sweep;
+        integer    round;
+        integer    counter;
+        integer    point;
+        integer    index;
+        integer    first_counted;
+        integer    s;
+        integer    state;
+        integer    errors;
+        integer    olds;
+        integer    news;
+        real       cycles;
+        reg [31:0] value;
+        reg [31:0] old_value;
+        reg [31:0] new_value;
+        reg        known;
+        string     name;
+        begin
+            // A pass of spy event counts would hold the end entry pass back
+            spi_write(ADDRESS_SPY_CONTROL, 32'h0);
+            index = outcome_slot;
+
+            for (round = 0; round < 2; round = round + 1) begin
+                counter = round == 0 ? 0 : COUNTERS - 3;
+                name    = round == 0 ? "SLOTS_PROCESSED" : "LINK_FRAMES of link 5";
+                errors  = 0;
+                olds    = 0;
+                news    = 0;
+
+                // Cleared between two passes, so the pass of slot index - 2 is the first to count
+                if (index < event_index($realtime) + 6)
+                    index = event_index($realtime) + 6;
+                write_effective_at(counter_address(counter), 32'h0, marker_time(index) + 50.0 * CORE_PS);
+                first_counted = index - 2;
+                index = index + 1;
+
+                for (point = 0; point < outcome_points; point = point + 1) begin
+                    cycles    = outcome_first + point * outcome_step + counter;
+                    old_value = 32'h0;
+                    known     = slot_step(index, counter) > 0;
+                    for (s = first_counted; s < index; s = s + 1)
+                        if (slot_step(s, counter) < 0)
+                            known = 1'b0;
+                        else
+                            old_value = old_value + slot_step(s, counter);
+                    new_value = old_value + slot_step(index, counter);
+
+                    read_sampled_at(counter_address(counter), marker_time(index) + cycles * CORE_PS, value);
+                    state = !known ? -2 : value == new_value ? 1 : value == old_value ? 0 : -1;
+                    $display("NOTE %0s sampled %0.2f core cycles after the marker of slot %0d: %0d (old %0d, new %0d)",
+                             name, cycles, slot_number(index), value, old_value, new_value);
+                    if (state == -2) begin
+                        fail($sformatf("%0s: the model gives no count for the slots up to %0d, or none for slot %0d",
+                                       name, slot_number(index), slot_number(index)));
+                        errors = errors + 1;
+                    end else if (state == -1) begin
+                        fail($sformatf("%0s sampled %0.2f core cycles after the marker of slot %0d: %0d, neither %0d nor %0d",
+                                       name, cycles, slot_number(index), value, old_value, new_value));
+                        errors = errors + 1;
+                    end else if (cycles <= COUNTER_OLD_LAST + counter + outcome_skew && state != 0) begin
+                        fail($sformatf("%0s sampled %0.2f core cycles after the marker of slot %0d: %0d, expected the old value %0d",
+                                       name, cycles, slot_number(index), value, old_value));
+                        errors = errors + 1;
+                    end else if (cycles >= COUNTER_NEW_FIRST + counter + outcome_skew && state != 1) begin
+                        fail($sformatf("%0s sampled %0.2f core cycles after the marker of slot %0d: %0d, expected the new value %0d",
+                                       name, cycles, slot_number(index), value, new_value));
+                        errors = errors + 1;
+                    end
+                    if (state == 0) olds = olds + 1;
+                    if (state == 1) news = news + 1;
+                    index = index + 6;
+                end
+
+                if (errors == 0 && olds > 0 && news > 0)
+                    passed = passed + 1;
+                else
+                    fail($sformatf("%0s pass sweep: %0d reads wrong, %0d old and %0d new", name, errors, olds, news));
+            end
             spi_write(ADDRESS_SPY_CONTROL, 32'h1);
         end
     endtask
@@ -2551,6 +2659,8 @@ module avarua_tb;
         if (!$value$plusargs("outcome_expect=%d", outcome_expect))
             outcome_expect = -1;
         wait (case_ready);
+        if (outcome == "counter_sweep")
+            $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTER_STRIDE - 1);
         if (outcome != "") begin
             outcome_done = 1'b0;
             if (outcome_slot < warmup + 1 || outcome_slot >= slots)
@@ -2574,6 +2684,8 @@ module avarua_tb;
                 spy_control_sweep(1'b0);
             else if (outcome == "spy_freeze_sweep")
                 spy_control_sweep(1'b1);
+            else if (outcome == "counter_sweep")
+                counter_pass_sweep;
             else
                 $fatal(1, "+outcome=%0s is not a known check", outcome);
             outcome_done = 1'b1;

@@ -17,11 +17,13 @@ WARMUP = 24
 # Data slots of each run and the slot index that its checks start from. The
 # testbench does not wait for these checks, so each case is long enough for
 # its sequence of SPI transactions, about six slots each.
+SPY_SWEEP = ["+outcome_first=7.8", "+outcome_step=0.7", "+outcome_points=9"]
 RUNS = {
     "slot_status":      (100, WARMUP + 4,  ["+outcome_first=-3", "+outcome_step=1", "+outcome_points=16"]),
-    "spy_disable":      (104, WARMUP + 9,  []),
-    "spy_enable_sweep": (264, WARMUP + 33, ["+outcome_first=11.4", "+outcome_step=0.4", "+outcome_points=4"]),
-    "spy_freeze_sweep": (264, WARMUP + 33, ["+outcome_first=11.2", "+outcome_step=0.4", "+outcome_points=6"]),
+    "spy_disable":      (124, WARMUP + 9,  []),
+    "spy_enable_sweep": (300, WARMUP + 33, SPY_SWEEP),
+    "spy_freeze_sweep": (300, WARMUP + 33, SPY_SWEEP),
+    "counter_sweep":    (224, WARMUP + 12, ["+outcome_first=193", "+outcome_step=1", "+outcome_points=16"]),
 }
 # Listed misses: the design's outcome differs from specification 2.2 (README
 # known issue 27)
@@ -177,14 +179,63 @@ def test_spy_header_check_fails():
     assert_failed(code, output, "the model predicts")
 
 
-# The two end points alone, moved by 20 core cycles so that both give the
-# other outcome
+# The enable written 8 slots early, so the slot after the one disabled in
+# mid-capture is captured as well
 @pytest.mark.long
-def test_spy_sweep_end_points_fail():
-    slots, index, _ = RUNS["spy_freeze_sweep"]
-    folder, code, output = run_outcome("bad_spy_sweep", "A", "spy_freeze_sweep", 120, index,
-                                       ["+outcome_points=0", "+outcome_skew=20"])
-    assert_failed(code, output, "events, expected 1")
+def test_spy_disable_outcome_fails():
+    slots, index, plusargs = RUNS["spy_disable"]
+    folder, code, output = run_outcome("bad_spy_enable_again", "A", "spy_disable", slots, index,
+                                       ["+outcome_skew=-8"])
+    assert_failed(code, output, "SPY_EVENTS rose by 4, expected 3")
+    assert "event disabled in mid-capture: block" in output
+
+
+# Two points past one bound each, with the bounds moved so that both points
+# must give the other outcome
+SPY_BAD_SWEEPS = {
+    "apply":     ("spy_freeze_sweep", ["+outcome_first=12.7", "+outcome_skew=4.5"], "the write must apply"),
+    "not_apply": ("spy_enable_sweep", ["+outcome_first=7.8", "+outcome_skew=-6"], "the write must not apply"),
+}
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("bound", sorted(SPY_BAD_SWEEPS))
+def test_spy_sweep_bound_fails(bound):
+    outcome, plusargs, text = SPY_BAD_SWEEPS[bound]
+    slots, index, _ = RUNS[outcome]
+    folder, code, output = run_outcome(f"bad_spy_{bound}", "A", outcome, 128, index,
+                                       plusargs + ["+outcome_step=0.7", "+outcome_points=2"])
+    assert_failed(code, output, text)
+
+
+def spoil_slot_counts(folder):
+    """Double the SLOTS_PROCESSED increment of every slot the model knows."""
+    path = folder / "expect_counts.hex"
+    lines = path.read_text().split()
+    for number in range(0, len(lines), 31):
+        if lines[number] != "fff":
+            lines[number] = "%03x" % (2 * int(lines[number], 16))
+    path.write_text("\n".join(lines) + "\n")
+
+
+# Two reads of each counter, with the bounds moved 10 cycles so that the
+# first read must give the other value, or with the model's counts spoiled
+COUNTER_BAD_SWEEPS = {
+    "new":     (["+outcome_first=195", "+outcome_skew=-10"], None, "expected the new value"),
+    "old":     (["+outcome_first=205", "+outcome_skew=10"], None, "expected the old value"),
+    "neither": (["+outcome_first=193"], spoil_slot_counts, ", neither "),
+}
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("bound", sorted(COUNTER_BAD_SWEEPS))
+def test_counter_sweep_check_fails(bound):
+    plusargs, corrupt, text = COUNTER_BAD_SWEEPS[bound]
+    slots, index, _ = RUNS["counter_sweep"]
+    folder, code, output = run_outcome(f"bad_counter_{bound}", "A", "counter_sweep", 64, index,
+                                       plusargs + ["+outcome_step=10", "+outcome_points=2"],
+                                       corrupt=corrupt)
+    assert_failed(code, output, text)
 
 
 def test_outcome_case_needs_variant_b(tmp_path):
