@@ -563,6 +563,11 @@ SRAM reset            CI     ``spy_light`` in A with ``+sram_reset_check``      
 registers             CI     ``single_track`` with ``+register_check``            none
 ``spy_full``          long   ``+spy_check``, full occupancy and 32 records in     R3, R14
                              slots 24 and 56
+``slot_status``       long   ``CLOCK_STATUS`` read across the slot number update  none
+``spy_disable``       long   spy disabled in mid-capture, event whole, counted    none
+``spy_enable_sweep``  long   enable write swept across the capture decision       none
+``spy_freeze_sweep``  long   freeze clear swept across the capture decision       none
+``counter_sweep``     long   counter reads swept across their pass                none
 ``bend_windows``      CI     windows of both edges, one column, empty, lo > hi,   none
                              hi clipped, a stub one column outside its window
 ``bend_ring``         CI     ring boundaries of layers 0 and NL - 1, stubs one    none
@@ -760,14 +765,20 @@ Check                   Outcome required                                        
                         after the core slot change, one cycle apart: the old number   2.1, 6
                         up to 0 cycles, the new one from 9, either one in between
                         and never the old after the new
-``spy_disable``         enable cleared 2 us into a capture and set again 12 slots     interface
-                        later: no event of the next capture slot, the event after     4.1, 4.2
-                        it present, a valid event equal to the model's header
-``spy_enable_sweep``    enable set at -2, 11.4 to 12.6 and 16 cycles, freeze set      interface
-                        after it: one event or none, complete, no capture after a     4.1, 4.3
-                        later write missed, captured at -2 and not at 16
-``spy_freeze_sweep``    freeze cleared at -2, 11.2 to 13.2 and 16 cycles, with the    interface
-                        same rules                                                    4.3
+``spy_disable``         enable cleared 3 us into the capture of slot N, set again     interface
+                        20 slots later, then freeze set: the newest three blocks      4.1, 6
+                        hold whole events of N + 24, N and N - 8, so N + 8 and
+                        N + 16 are not captured, and ``SPY_EVENTS`` rises by 3
+``spy_enable_sweep``    enable set at 7.8 to 13.4 cycles in steps of 0.7 and          interface
+                        cleared about 5 us later: the event of the slot written up    4.1
+                        to 9.2 cycles, none from 12.7, either in between
+``spy_freeze_sweep``    freeze cleared at the same points and set again about 5 us    interface
+                        later, ``frozen`` within 7.2 us: the same rules               4.1, 4.3
+``counter_sweep``       ``SLOTS_PROCESSED`` (pass position k = 0), then               interface
+                        ``LINK_FRAMES`` of link 5 (k = 27), read 16 times from        2.1, 3.3,
+                        193 + k to 208 + k cycles, one cycle apart: the old value     spec 7
+                        up to 196 + k, the new one from 205 + k, either in between,
+                        never another value
 ``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 0, core slot number   spec 2.2
                         one behind afterwards
 ``phase_early``,        marker one transmit word cycle early or late:                 spec 2.2
@@ -788,35 +799,73 @@ slot number then stays off until the next long marker. ``record_eight`` is built
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
 
-The datasheet gives no outcome for the event in progress when the spy is
-disabled, and no core cycle at which a capture is decided. The spy checks
-therefore require a whole event or none, and an order of the outcomes
-across the sweep. Each check was seen to fail on a bad input, as the
-following table gives it.
+Each point of a spy sweep writes ``SPY_CONTROL`` once across the decision
+of a capture slot, and the next write undoes it after the decision, in
+mid-capture. A point therefore writes the event of its slot or none, and
+the points lie three capture slots apart. The write pointer must advance
+by one or by none, the last event captured must hold the model's header,
+the block that the first slot not captured would have taken must hold no
+event of it, and ``SPY_EVENTS`` must rise by the number of events written.
+An event is taken as whole when its header is valid and equal to the
+model's, because the writer writes the header last. In ``spy_disable`` the
+first ``SPY_EVENTS`` read is sampled 1.5 us after the marker of N - 8. The
+event of N - 16 has then been counted, and the header of N - 8 cannot have
+been written, because the writer starts on the records at ``c`` = 252.
 
-========================================  ==============================================
-Test                                      Bad input
-========================================  ==============================================
-``test_record_eight_bad_index_fails``     one index bit of the first record changed
-``test_slot_status_bound_fails``          the change expected six cycles earlier
-``test_phase_error_count_fails``          2 phase errors expected of the double marker
-``test_spy_header_check_fails``           bit 0 of every predicted event header flipped
-``test_spy_sweep_end_points_fail``        both end points moved 20 cycles later
-========================================  ==============================================
+The counter bounds follow from the write of the end entry at ``c`` = 190.
+The pass that takes it starts at ``c`` = 191, so counter k of the pass
+order is written at ``c`` = 194 + k and holds the new value from
+``c`` = 195 + k. A read is acted on two to three core cycles after its pin
+edge and returns a counter as it was up to five cycles before that, which
+is the value of a cycle that starts from three cycles before to three after
+the pin edge. With ``c`` = 0 at 4.2 to 6.7 cycles after the marker, a read
+up to 196.2 + k cycles after the marker returns the old value, and one from
+204.7 + k the new value. Each counter is cleared 50 cycles after a marker,
+between two passes, so its old value is the sum of the model's increments
+(``expect_counts.hex``) from two slots before the clear up to the slot
+before the one read. The spy is disabled for the sweep to avoid a pass of
+spy event counts holding back the pass of an end entry.
 
-``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
-d99815c (RTL of e8c9707, builds reused) passed 17 of 23 tests in 96 s, and
-at commits a30dd02 (slot marker taken on the falling edge) and e3cf80e it gave
-the same counts in 4 min 13 s with both Verilator builds. The results are
-given in the following table, A and B alike.
+Each check was seen to fail on a bad input, as the following table gives
+it.
+
+======================================  ==================================================
+Test                                    Bad input
+======================================  ==================================================
+``test_record_eight_bad_index_fails``   one index bit of the first record changed
+``test_slot_status_bound_fails``        the change expected six cycles earlier
+``test_phase_error_count_fails``        2 phase errors expected of the double marker
+``test_spy_header_check_fails``         bit 0 of every predicted event header flipped
+``test_spy_disable_outcome_fails``      enable set again 8 slots early, so that N + 16
+                                        is captured as well
+``test_spy_sweep_bound_fails``          freeze cleared at 12.7 and 13.4 cycles with both
+                                        bounds 4.5 cycles later (``apply``), enable set
+                                        at 7.8 and 8.5 cycles with both 6 cycles earlier
+                                        (``not_apply``)
+``test_counter_sweep_check_fails``      both bounds 10 cycles earlier (``new``) or later
+                                        (``old``), or the model's ``SLOTS_PROCESSED``
+                                        increments doubled (``neither``)
+======================================  ==================================================
+
+The spy, slot status and counter checks and their bad inputs ran with
+``python3 -m pytest -q -n 3 -m long -k "spy or slot_status or counter"
+tests/test_interface_outcomes.py`` on commit edc60ab (RTL of f88d5f6) and
+passed all 18 tests in 6 min 22 s. The phase and ``record_eight`` rows come
+from ``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
+d99815c (RTL of e8c9707), which passed 17 of 23 tests, and commits a30dd02
+and e3cf80e gave the same counts. The results are given in the following
+table, A and B alike.
 
 ======================  ======  ======  ================================================
 Check                   Passed  Failed  Note
 ======================  ======  ======  ================================================
-``slot_status``         411     0       new number from 6 cycles after the marker
-``spy_disable``         431     0       the event in progress was written in full
-``spy_enable_sweep``    1076    0       captured up to 11.8 cycles, not from 12.2
-``spy_freeze_sweep``    1078    0       captured up to 11.6 cycles, not from 12.0
+``slot_status``         414     0       new number from 6 cycles after the marker
+``spy_disable``         514     0       event of N whole and counted, no capture until
+                                        enable was set again
+``spy_enable_sweep``    1218    0       captured up to 10.6 cycles, not from 11.3
+``spy_freeze_sweep``    1227    0       captured up to 10.6 cycles, not from 11.3
+``counter_sweep``       911     0       new value from 204 cycles (k = 0) and 230
+                                        cycles (k = 27), never another value
 ``phase_missing``       72      1       slot number kept in step, not one behind
 ``phase_early``         108     37      slot number one ahead, later frames stale
 ``phase_late``          108     37      slot number one ahead, later frames stale

@@ -225,14 +225,14 @@ weakness, each with its reason.
    sites a receiver. Each column takes 471 (A) and 541 (B) sites out of
    context, of which 144 are its bin RAM, and the requirements' estimate
    of 375 a column is not reached (`runs/2026-12-24-release-2.0.md`).
-6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
-   `CLOCK_STATUS` read against the slot number update, the spy disabled in
-   mid-capture, and enable and freeze writes swept across the start of a
-   capture. A counter read against its pass is not swept. The datasheet
-   states neither the outcome of a spy disable in mid-capture nor the core
-   cycle at which a capture is decided, so those cases require a whole
-   event or none. The spy's input stage delays the router and merger
-   streams by one core cycle but not the enable and freeze bits.
+6. The interface outcome sweeps (`doc/verification.rst` section 5.3) run
+   in core phase 0 only, although the datasheet gives the bounds of the spy
+   decision and of a counter read for every core phase. The spy cases take
+   an event as whole from its header, which the writer writes last, and
+   read no other word of it. The counter sweep covers `SLOTS_PROCESSED` and
+   `LINK_FRAMES` of link 5 with the spy disabled, and takes the pass of an
+   end entry to start at `c` = 191, in the cycle after the write, which the
+   datasheet implies but does not give as a cycle.
 7. The bend filter's configured table and ring boundaries rest on
    assumed detector figures (specification section 14.6): layer radii,
    disc ring boundaries, sensor separations, strip pitches and a bend
