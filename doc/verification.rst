@@ -873,6 +873,12 @@ Check                   Passed  Failed  Note
 ``record_eight`` (B)    26      0       every record equal to the model's
 ======================  ======  ======  ================================================
 
+``spy_enable_sweep`` and ``counter_sweep`` of A were also run once by hand
+in core phases 1 to 3 (``+pll_phase``), outside the test set, with the same
+plusargs. All six runs passed. The enable write was captured up to 10.6
+cycles in phases 1 and 3 and up to 9.9 cycles in phase 2, and the counters
+changed to the new value between 203 + k and 205 + k cycles.
+
 The design increments the slot number at every start of its transmit slot
 count, whether a marker or the end of the count starts it. A marker one
 word cycle off the running count therefore gives two increments, and every

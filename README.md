@@ -227,7 +227,9 @@ weakness, each with its reason.
    of 375 a column is not reached (`runs/2026-12-24-release-2.0.md`).
 6. The interface outcome sweeps (`doc/verification.rst` section 5.3) run
    in core phase 0 only, although the datasheet gives the bounds of the spy
-   decision and of a counter read for every core phase. The spy cases take
+   decision and of a counter read for every core phase. Phases 1 to 3 were
+   run once by hand for the enable and counter sweeps of A, and passed. The
+   spy cases take
    an event as whole from its header, which the writer writes last, and
    read no other word of it. The counter sweep covers `SLOTS_PROCESSED` and
    `LINK_FRAMES` of link 5 with the spy disabled, and takes the pass of an
