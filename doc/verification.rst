@@ -892,6 +892,15 @@ discards rows of a slot that the jump of the slot number made older). The
 documents give no flag values for a disturbed marker, so the case does not
 yet expect any.
 
+At commit f88d5f6, before the spy cases were rewritten,
+``python3 -m pytest -q -n 2 tests/test_spy_registers.py
+tests/test_interface_outcomes.py -k spy`` passed all 21 tests of both
+marks in 18 min 36 s. Every inner point of the sweeps of that time (11.4
+to 12.6 and 11.2 to 13.2 cycles) gave no event. Finer
+sweeps of 0.2 cycles in both variants (enable from 10.4 cycles, 4 points,
+and freeze from 10.0 cycles, 7 points, in cases of 290 slots) captured up
+to 10.8 cycles and not from 11.0.
+
 5.4 Bend Filter
 ---------------
 

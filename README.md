@@ -229,12 +229,11 @@ weakness, each with its reason.
    in core phase 0 only, although the datasheet gives the bounds of the spy
    decision and of a counter read for every core phase. Phases 1 to 3 were
    run once by hand for the enable and counter sweeps of A, and passed. The
-   spy cases take
-   an event as whole from its header, which the writer writes last, and
-   read no other word of it. The counter sweep covers `SLOTS_PROCESSED` and
-   `LINK_FRAMES` of link 5 with the spy disabled, and takes the pass of an
-   end entry to start at `c` = 191, in the cycle after the write, which the
-   datasheet implies but does not give as a cycle.
+   spy cases take an event as whole from its header, which the writer
+   writes last, and read no other word of it. The counter sweep covers
+   `SLOTS_PROCESSED` and `LINK_FRAMES` of link 5 with the spy disabled, and
+   takes the pass of an end entry to start at `c` = 191, in the cycle after
+   the write, which the datasheet implies but does not give as a cycle.
 7. The bend filter's configured table and ring boundaries rest on
    assumed detector figures (specification section 14.6): layer radii,
    disc ring boundaries, sensor separations, strip pitches and a bend
