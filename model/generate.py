@@ -775,7 +775,8 @@ def write_accesses(folder, accesses):
              "# W: SPI write starting at that time, R: SPI read compared under the mask,",
              "# B: reset_n held low for value ns, K: LINK_OVERFLOWS read against the",
              "# frames that went out and arrived incomplete, T: LINK_TAP_CONTROL of",
-             "# link address set to scan (0), a tap inside (1) or outside (2) the eye"]
+             "# link address set to scan (0), a tap inside (1) or outside (2) the eye,",
+             "# C: counter read kept for the manual tap check"]
     lines += ["%d %d %s %04x %08x %08x" % entry for entry in accesses]
     with open("%s/%s" % (folder, ACCESS_FILE), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -975,21 +976,42 @@ def case_transmit_release(b, slots):
     return check
 
 
+# A tap write inside the eye retrains the link for at most seven slots. Its
+# counters are read before and after, 50 core cycles after a marker, between
+# two passes, with the spy off so that no pass of event counts runs first.
+TAP_RETRAIN_SLOTS  = 7
+TAP_COUNTERS       = [0x22 + 8 * TAP_LINK + n for n in range(3)] + \
+                     [0x24 + 8 * link for link in range(LINKS) if link != TAP_LINK]
+REGISTER_SPY_CONTROL = 0x08
+BETWEEN_PASSES_NS  = 50 * 1e3 / 70.14
+ADDRESS_BIT_NS     = 1550.0
+COUNTER_SPACING    = 6
+
+
 def case_manual_tap(b, slots):
     b.comments.append("# link %d: manual tap inside the eye in mid-traffic, then one outside" % TAP_LINK)
-    b.comments.append("# the eye, then back to the scan; the link is empty while masked")
-    for _ in range(6):
-        b.traffic(b.slot())
+    b.comments.append("# the eye, then back to the scan; the link is empty while it may be")
+    b.comments.append("# incomplete, and its counters are read around the inside tap")
+    access(b, b.next_index, 0.0, "W", REGISTER_SPY_CONTROL, 0)
+
+    def counter_reads(first):
+        for number, address in enumerate(TAP_COUNTERS):
+            access(b, first + COUNTER_SPACING * number, BETWEEN_PASSES_NS - ADDRESS_BIT_NS, "C", address)
+        return first + COUNTER_SPACING * len(TAP_COUNTERS) + 4
 
     # Each tap action takes one write, a wait for the tap to move and a read
-    inside = b.next_index
+    inside = counter_reads(b.next_index + 12)
     access(b, inside, 300.0 - SPI_EFFECT_NS, "T", TAP_LINK, TAP_INSIDE)
-    for _ in range(15):
+    while b.next_index < inside:
+        b.traffic(b.slot())
+    for _ in range(TAP_RETRAIN_SLOTS):
+        b.traffic(b.slot(), skip_links=(TAP_LINK,))
+    outside = counter_reads(inside + 10)
+    while b.next_index < outside:
         b.traffic(b.slot())
 
     # The write lands after the header and trailer of the empty frame
     b.plans[-1].stubs[TAP_LINK] = []
-    outside = b.next_index
     access(b, outside, 300.0 - SPI_EFFECT_NS, "T", TAP_LINK, TAP_OUTSIDE)
     scan = outside + 15
     access(b, scan, 300.0 - SPI_EFFECT_NS, "T", TAP_LINK, TAP_SCAN)

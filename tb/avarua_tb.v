@@ -930,12 +930,14 @@ module avarua_tb;
                 if (code > 0 && line.len() > 1 && line.substr(0, 0) != "#") begin
                     code = $sscanf(line, "%d %d %s %h %h %h", index, offset, kind, address, value, mask);
                     if (code != 6 || access_count == MAX_ACCESSES || index < 0 || index >= slots ||
-                        (kind != "W" && kind != "R" && kind != "B" && kind != "K" && kind != "T"))
+                        (kind != "W" && kind != "R" && kind != "B" && kind != "K" && kind != "T" &&
+                         kind != "C"))
                         $fatal(1, "stim_access.txt: cannot read line %s", line);
                     access_index[access_count]   = index;
                     access_offset[access_count]  = offset;
                     access_kind[access_count]    = (kind == "W") ? "W" : (kind == "R") ? "R" :
-                                                   (kind == "B") ? "B" : (kind == "T") ? "T" : "K";
+                                                   (kind == "B") ? "B" : (kind == "T") ? "T" :
+                                                   (kind == "C") ? "C" : "K";
                     access_address[access_count] = address[14:0];
                     access_value[access_count]   = value;
                     access_mask[access_count]    = mask;
@@ -952,6 +954,14 @@ module avarua_tb;
     reg [31:0] overflow_range   [0:7];
     reg [31:0] overflow_mask    [0:7];
     integer    overflow_reads = 0;
+
+    // Counter reads of the manual tap check
+    localparam integer MAX_COUNTER_READS = 16;
+
+    integer    counter_reads = 0;
+    integer    counter_read_index   [0:MAX_COUNTER_READS-1];
+    reg [14:0] counter_read_address [0:MAX_COUNTER_READS-1];
+    reg [31:0] counter_read_value   [0:MAX_COUNTER_READS-1];
 
     // The pulse ends on its own, so the next action can fall inside it
     task automatic release_reset(input real low_time);
@@ -991,6 +1001,14 @@ module avarua_tb;
                     spi_write(access_address[n], access_value[n]);
                 end else if (access_kind[n] == "T") begin
                     request_tap(access_address[n], access_value[n], where);
+                end else if (access_kind[n] == "C") begin
+                    spi_read(access_address[n], value);
+                    if (counter_reads == MAX_COUNTER_READS)
+                        $fatal(1, "stim_access.txt: more than %0d C lines", MAX_COUNTER_READS);
+                    counter_read_index[counter_reads]   = access_index[n];
+                    counter_read_address[counter_reads] = access_address[n];
+                    counter_read_value[counter_reads]   = value;
+                    counter_reads = counter_reads + 1;
                 end else if (access_kind[n] == "K") begin
                     spi_read(access_address[n], value);
                     if (overflow_reads == 8)
@@ -3034,8 +3052,10 @@ module avarua_tb;
         integer    forced;
         begin
             tap = (mode == 0) ? 0 : eye_tap(link_number, mode == 1);
-            // A wrong tap on purpose, to see the checks of the outside tap fail
+            // A wrong tap on purpose, to see the checks of either tap fail
             if (mode == 2 && $value$plusargs("tap_outside=%d", forced))
+                tap = forced;
+            if (mode == 1 && $value$plusargs("tap_inside=%d", forced))
                 tap = forced;
             spi_write(15'h0020 + 8 * link_number, (mode == 0) ? 32'h0 : {15'h0, 1'b1, 9'h0, tap[6:0]});
             tap_write_time[mode] = spi_effect_time;
@@ -3085,16 +3105,136 @@ module avarua_tb;
         end
     end
 
-    // Up with the tap inside the eye, incomplete outside it, then back
+    // A manual tap write retrains its link. The link is incomplete from the
+    // slot of the write up to the slot whose header completes the lock, at
+    // most seven slots, and each of them is counted in LINK_INCOMPLETE and in
+    // neither LINK_FRAMES nor LINK_CRC_ERRORS.
+    localparam integer TAP_RETRAIN_SLOTS = 7;
+
+    function automatic reg tap_incomplete(input integer index, input integer link_number,
+                                          input integer output_link);
+        tap_incomplete = frame_seen[index * 2 + output_link] &&
+                         captured[(index * 2 + output_link) * WORDS + 34][34 + link_number];
+    endfunction
+
+    function automatic reg level_at(input real at);
+        integer n;
+        begin
+            level_at = 1'b0;
+            for (n = 0; n < up_changes; n = n + 1)
+                if (up_time[n] <= at)
+                    level_at = up_level[n];
+        end
+    endfunction
+
+    // Slots of the retrain, status[1] and the link counters around it
+    task automatic check_tap_retrain(input integer link_number);
+        integer    write_index;
+        integer    run;
+        integer    limit;
+        integer    broken;
+        integer    index;
+        integer    n;
+        integer    later;
+        integer    counter;
+        integer    wanted;
+        integer    step;
+        integer    unknown;
+        integer    kind;
+        real       fall_limit;
+        real       fell;
+        real       back_up;
+        reg        unstable;
+        string     name;
+        begin
+            write_index = event_index(tap_write_time[1]);
+            // Wrong limits on purpose, to see these checks fail
+            if (!$value$plusargs("tap_retrain_limit=%d", limit))
+                limit = TAP_RETRAIN_SLOTS;
+            if (!$value$plusargs("tap_fall_limit_ns=%f", fall_limit))
+                fall_limit = 1000.0;
+
+            run = 0;
+            while (run <= limit && write_index + run < slots &&
+                   tap_incomplete(write_index + run, link_number, 0) &&
+                   tap_incomplete(write_index + run, link_number, 1))
+                run = run + 1;
+            broken = 0;
+            for (index = write_index + run; index < write_index + TAP_RETRAIN_SLOTS; index = index + 1)
+                if (!frame_seen[index * 2] || !frame_seen[index * 2 + 1] ||
+                    tap_incomplete(index, link_number, 0) || tap_incomplete(index, link_number, 1))
+                    broken = broken + 1;
+            $display("NOTE link %0d retrained by the manual tap inside the eye: incomplete in slot indices %0d to %0d",
+                     link_number, write_index, write_index + run - 1);
+            if (run >= 1 && run <= limit && broken == 0)
+                passed = passed + 1;
+            else
+                fail($sformatf("link %0d: manual tap inside the eye at slot index %0d, incomplete in %0d slots from it and %0d more frames missing or incomplete, expected 1 to %0d slots from it",
+                               link_number, write_index, run, broken, limit));
+
+            // status[1] falls with the link and is up again for the first complete slot
+            fell     = -1.0;
+            unstable = 1'b0;
+            back_up  = marker_time(write_index + run) + 1_000_000.0;
+            for (n = 0; n < up_changes; n = n + 1) begin
+                if (!up_level[n] && fell < 0.0 && up_time[n] > tap_write_time[1])
+                    fell = up_time[n];
+                if (!up_level[n] && up_time[n] > back_up && up_time[n] < tap_write_time[2])
+                    unstable = 1'b1;
+            end
+            if (fell >= 0.0 && fell - tap_write_time[1] <= fall_limit * 1000.0)
+                passed = passed + 1;
+            else
+                fail($sformatf("link %0d: status[1] fell at %0.1f ns after the manual tap inside the eye, limit %0.1f ns",
+                               link_number, (fell - tap_write_time[1]) / 1000.0, fall_limit));
+            if (level_at(back_up) && !unstable)
+                passed = passed + 1;
+            else
+                fail($sformatf("link %0d: status[1] not up from %0.1f ns until the tap outside the eye",
+                               link_number, back_up / 1000.0));
+
+            // Each counter read twice, the second read after the retrain
+            if (counter_reads > 0)
+                $readmemh({case_dir, "/expect_counts.hex"}, slot_increment, 0, slots * COUNTER_STRIDE - 1);
+            for (n = 0; n < counter_reads; n = n + 1)
+                for (later = n + 1; later < counter_reads; later = later + 1)
+                    if (counter_read_address[later] == counter_read_address[n]) begin
+                        kind    = (counter_read_address[n] - 15'h0022) % 8;
+                        counter = 12 + 3 * ((counter_read_address[n] - 15'h0022) / 8) + kind;
+                        name    = $sformatf("%0s of link %0d", kind == 0 ? "LINK_FRAMES" :
+                                            kind == 1 ? "LINK_CRC_ERRORS" : "LINK_INCOMPLETE",
+                                            (counter - 12) / 3);
+                        wanted  = 0;
+                        unknown = 0;
+                        // Passes of slot indices up to three before each read
+                        for (index = counter_read_index[n] - 2; index <= counter_read_index[later] - 3;
+                             index = index + 1) begin
+                            step = slot_step(index, counter);
+                            if ((counter - 12) / 3 == link_number && index >= write_index && index < write_index + run)
+                                step = kind == 2 ? 1 : 0;
+                            if (step < 0)
+                                unknown = unknown + 1;
+                            else
+                                wanted = wanted + step;
+                        end
+                        if (unknown == 0 && counter_read_value[later] - counter_read_value[n] == wanted)
+                            passed = passed + 1;
+                        else
+                            fail($sformatf("%0s rose by %0d from slot index %0d to %0d, expected %0d (%0d slots unknown)",
+                                           name, counter_read_value[later] - counter_read_value[n],
+                                           counter_read_index[n], counter_read_index[later], wanted, unknown));
+                    end
+        end
+    endtask
+
+    // Retrained with the tap inside the eye, incomplete outside it, then back
     // through the scan as after a receiver reset
     task automatic check_manual_taps;
         integer s;
-        integer n;
         integer index;
         integer output_link;
         integer link_number;
         integer end_index;
-        integer falls;
         integer complete;
         begin
             for (s = 0; s < slots; s = s + 1)
@@ -3105,15 +3245,7 @@ module avarua_tb;
                         tap_write_time[0] < tap_write_time[2]) begin
                         fail($sformatf("link %0d: manual tap writes missing or out of order", link_number));
                     end else begin
-                        falls = 0;
-                        for (n = 0; n < up_changes; n = n + 1)
-                            if (!up_level[n] && up_time[n] > tap_write_time[1] && up_time[n] < tap_write_time[2])
-                                falls = falls + 1;
-                        if (falls == 0)
-                            passed = passed + 1;
-                        else
-                            fail($sformatf("link %0d: status[1] fell with the manual tap inside the eye",
-                                           link_number));
+                        check_tap_retrain(link_number);
 
                         complete = 0;
                         for (index = s + 1; index <= end_index; index = index + 1)

@@ -12,8 +12,6 @@ from test_top import (BUILD, VARIANTS, assert_case_passed, make_case, rewrite_li
 CI_CASES = [
     "transmit_reset", "sram_reset", "core_reset_first", "crc_every_link",
     "link5_ahead_72", "link5_ahead_36",
-    # Listed miss: a manual tap inside the eye drops the link (README known issue 21)
-    pytest.param("manual_tap", marks=pytest.mark.xfail(strict=True, reason="README known issue 21")),
 ]
 LONG_CASES = ["core_outage", "dead_link_5", "link0_ahead_72"] + \
     ["link_reset_%d" % link for link in range(6)]
@@ -44,6 +42,43 @@ def test_spi_first_cycle(variant):
 @pytest.mark.parametrize("case", LONG_CASES)
 def test_long_reset_limit_case(case, variant):
     assert_case_passed(*run_case(case, variant))
+
+
+# The tap link may be incomplete in the seven slots from the manual tap write
+# inside the eye, and the case leaves it without stubs there
+TAP_RETRAIN_SLOTS = 7
+
+
+def mask_tap_retrain(folder):
+    accesses = [line.split() for line in (folder / "stim_access.txt").read_text().splitlines()
+                if not line.startswith("#")]
+    inside, link = next((int(fields[0]), int(fields[3], 16)) for fields in accesses
+                        if fields[2] == "T" and int(fields[4], 16) == 1)
+    flags = (folder / "expect_flags.hex").read_text().split()
+    masks = (folder / "expect_mask.hex").read_text().split()
+    for index in range(inside, inside + TAP_RETRAIN_SLOTS):
+        assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the retrain mask"
+        flags[index] = "4"
+        masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
+    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
+    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+
+
+def run_manual_tap(variant, label="manual_tap", plusargs=(), corrupt=None):
+    binary = verilator_build(variant)
+    folder = BUILD / "cases" / f"{label}.{variant}"
+    make_case("manual_tap", variant, folder)
+    mask_tap_retrain(folder)
+    if corrupt:
+        corrupt(folder)
+    code, output = simulate([str(binary), f"+case={folder}"] + list(plusargs), folder)
+    return folder, code, output
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_manual_tap(variant):
+    assert_case_passed(*run_manual_tap(variant))
 
 
 # The transmitter sees a release only on the core cycles that the register
@@ -167,6 +202,45 @@ def test_release_outcome_check_fails():
         path.write_text("".join("%d 5\n" % cycle for cycle in range(108)))
     output = broken_case("transmit_release", "bad_release_outcome", change)
     assert "frame sent while the transmitter is in reset" in output
+
+
+def assert_manual_tap_failed(output, text):
+    passed, failed = summary(output)
+    assert failed >= 1, output[-3000:]
+    assert text in output, output[-3000:]
+
+
+# The inside tap set outside the eye, so the link stays down until the next write
+@pytest.mark.long
+def test_tap_retrain_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_retrain", ["+tap_inside=1"])
+    assert_manual_tap_failed(output, "expected 1 to 7 slots from it")
+    assert "status[1] not up from" in output
+
+
+@pytest.mark.long
+def test_tap_fall_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_fall", ["+tap_fall_limit_ns=20"])
+    assert_manual_tap_failed(output, "after the manual tap inside the eye, limit 20.0 ns")
+
+
+def spoil_link_counts(folder):
+    """One more of every link counter in the slot eight before the inside tap."""
+    inside = next(int(line.split()[0]) for line in (folder / "stim_access.txt").read_text().splitlines()
+                  if line.split()[2:3] == ["T"] and int(line.split()[4], 16) == 1)
+    path = folder / "expect_counts.hex"
+    lines = path.read_text().split()
+    for counter in range(12, 30):
+        number = (inside - 8) * 31 + counter
+        lines[number] = "%03x" % (int(lines[number], 16) + 1)
+    path.write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.long
+def test_tap_counter_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_counters", corrupt=spoil_link_counts)
+    assert_manual_tap_failed(output, "LINK_INCOMPLETE of link 2 rose by")
+    assert "LINK_INCOMPLETE of link 3 rose by" in output
 
 
 # The tap meant to be outside the eye is set inside it, so link 2 stays up
