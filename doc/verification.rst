@@ -146,6 +146,8 @@ K          read of a ``LINK_OVERFLOWS`` register, compared at the end of the
 T          ``LINK_TAP_CONTROL`` write of the link in the address field: 0
            returns to the scan, 1 sets a tap inside the eye and 2 one outside
            it, each followed by a ``LINK_LANE_TAPS`` read (3.9)
+C          read of a link counter, compared at the end of the run with the
+           model's counts and the frames of the manual tap (3.9)
 =========  ===================================================================
 
 2.5 Aimed Register Writes
@@ -392,8 +394,24 @@ the clock edge (1 for link 2). Each manual write is followed 2.5 us after it
 takes effect by a ``LINK_LANE_TAPS`` read, which must show the tap on every
 lane.
 
-With the tap inside the eye, ``status[1]`` must not fall and every frame
-must be exact. With the tap outside it the link must be incomplete on both
+A manual tap write retrains the link (interface datasheet, section 3.2).
+With the tap inside the eye the link must be incomplete on both output
+links in one to seven consecutive slots, starting with the slot of the
+write, and complete in the rest of those seven. The test gives those seven
+slots flag 4 with the link in the mask, and the case sends the link without
+stubs there, so every other field of their frames is compared with the
+model. Every other frame must be exact. ``status[1]`` must fall within 1 us
+of the write and be high from 1 us after the marker of the first complete
+slot until the tap outside the eye. The spy is disabled at the first data
+slot, and ``LINK_FRAMES``, ``LINK_CRC_ERRORS`` and ``LINK_INCOMPLETE`` of the
+link and ``LINK_INCOMPLETE`` of the other five links are read 50 core cycles
+after a marker (C lines), once before the write and once after the seven
+slots. A read there sees the passes of the slots up to three before its
+own (section 5.3). Each rise must equal the model's increments of those
+slots, with each incomplete slot of the retrain counted in
+``LINK_INCOMPLETE`` alone.
+
+With the tap outside the eye the link must be incomplete on both
 output links in every slot from the one after the write to the one of the
 return to the scan, the other links must stay exact, and ``status[1]`` must
 fall within three slots and 1 us. After the return the link watch of
@@ -550,7 +568,7 @@ Icarus                long   ``smoke`` in four states, no unknown output        
                              mid-traffic, core phase 0
 release phases        long   ``transmit_release`` in core phases 0 to 3, every    R28
                              cycle from 78 to 82 reached
-``manual_tap``        CI     link 2 with a manual tap inside, then outside the    none
+``manual_tap``        long   link 2 with a manual tap inside, then outside the    none
                              eye, then back to the scan
 marker early          CI     ``full_uniform`` with the marker 3.0 ns before the   R30
                              bunch clock edge
@@ -634,8 +652,9 @@ latency of 99 ticks in ``expect_latency.txt``, a case folder without
 ``case.txt``, ``SCHEDULE_STATUS`` expected as 4 at the end of ``smoke``
 (``+schedule_status_expected=4``) and the marker driven 9.0 ns after the
 bunch clock edge, one word cycle late. ``tests/test_resets_limits.py`` keeps
-eight more, each on a spoiled copy of one case folder or with a wrong tap,
-as the following table gives them.
+eleven more, each on a spoiled copy of one case folder, with a wrong tap or
+with a wrong limit, as the following table gives them. The last three run
+in the long set.
 
 ==========================================  ==============================================
 Test                                        Bad input
@@ -652,6 +671,13 @@ Test                                        Bad input
                                             ``transmit_release``
 ``test_tap_outside_eye_check_fails``        ``manual_tap`` with tap 41, inside the eye,
                                             for the tap outside it (``+tap_outside=41``)
+``test_tap_retrain_check_fails``            tap 1, outside the eye, for the tap inside it
+                                            (``+tap_inside=1``), its frames unchecked
+``test_tap_fall_check_fails``               ``status[1]`` expected to fall within 20 ns
+                                            (``+tap_fall_limit_ns=20``)
+``test_tap_counter_check_fails``            every link counter of the slot eight before
+                                            the inside tap one higher in
+                                            ``expect_counts.hex``
 ==========================================  ==============================================
 
 ``tests/test_spy_registers.py`` adds four: one bit flipped in the first
@@ -970,7 +996,7 @@ The filter-off runs take a case folder, set ``bend_enable 0`` in
 model's, and ``BEND_STATUS`` and ``DROP_BEND`` must read zero. ``smoke``
 runs in the CI set. The other CI cases of the top level and of section 5.1
 run in the long set, except ``spi_first_cycle``, which carries no stub,
-and ``manual_tap``, a listed miss.
+and ``manual_tap``, whose retrain slots only its own test masks.
 
 The checks of this section were seen to fail on a bad input, and
 ``tests/test_bend_filter.py`` keeps them in the CI set, in variant A, on
@@ -1125,11 +1151,9 @@ registers                124     0       pass
 =======================  ======  ======  =====  ======================================
 
 The following outcomes of the interface datasheet are not checked at the
-pins. The order of an SPI read against a register update is covered only
-through the windows of the counter check. Disabling the spy during a capture,
-the restart of capture after ``freeze`` is cleared (other than through the
-core-reset check) and ``PHASE_ERRORS`` beyond one marker in mid-slot are not
-checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
+pins. The order of an SPI read against a register update is swept for
+``CLOCK_STATUS`` and two counters only (section 5.3), and ``PHASE_ERRORS``
+beyond one marker in mid-slot is not checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
 ``CLOCK_STATUS`` flags have no stated reset value, so only their unused bits
 are checked after reset.
 
@@ -1210,6 +1234,14 @@ alignment of link 2 stops, ``status[1]`` falls and slot indices 30 to 32
 lose the link. Each lane also clears ``trained`` while the tap moves. The
 specification says only that the lane holds the tap set by hand, and gives
 no such loss.
+
+Since the interface datasheet gives this retrain (section 3.2), the case
+checks it as section 3.9 describes. ``python3 -m pytest -q -n 2 -m long -k
+manual_tap tests/test_resets_limits.py --runxfail`` on commit 1b4df06 (RTL
+of f88d5f6) passed both variants with 710 checks each, link 2 incomplete in
+slot indices 88 to 90 of the layout of that commit. The three bad-input
+tests of the retrain failed as they must, and ``python3 -m pytest -q -n 3 -m
+"not long" tests/test_resets_limits.py`` passed all 24 tests.
 
 The rate runs (``make rate-runs RATE_SLOTS=1000 RATE_JOBS=3``, commit
 b5e50f0 on the RTL of commit 5357628) passed in all six runs with 4,011

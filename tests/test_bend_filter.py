@@ -16,7 +16,7 @@ LONG_CASES = ["bend_windows_long", "bend_ring_long", "bend_sample_long", "bend_r
               "bend_core_reset_long"]
 
 # The CI cases of the top level and of the resets and limits. spi_first_cycle
-# carries no stub, and manual_tap is a listed miss.
+# carries no stub, and manual_tap needs the retrain mask of its own test.
 FILTER_OFF_CI = ["smoke"]
 # The four reset cases fail with the filter off ("links not up at the end of
 # the warm-up"), where the only change from their passing runs is the

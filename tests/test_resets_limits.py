@@ -210,10 +210,28 @@ def assert_manual_tap_failed(output, text):
     assert text in output, output[-3000:]
 
 
-# The inside tap set outside the eye, so the link stays down until the next write
+def tap_writes(folder):
+    """Slot indices of the inside and outside tap writes."""
+    writes = {int(fields[4], 16): int(fields[0])
+              for fields in (line.split() for line in (folder / "stim_access.txt").read_text().splitlines())
+              if fields[2:3] == ["T"]}
+    return writes[1], writes[2]
+
+
+def ignore_until_outside_tap(folder):
+    inside, outside = tap_writes(folder)
+    path = folder / "expect_flags.hex"
+    flags = path.read_text().split()
+    flags[inside:outside] = ["3"] * (outside - inside)
+    path.write_text("\n".join(flags) + "\n")
+
+
+# The inside tap set outside the eye, so the link stays down until the next
+# write. Its frames are left unchecked, to keep the report to these checks.
 @pytest.mark.long
 def test_tap_retrain_check_fails():
-    folder, code, output = run_manual_tap("A", "bad_tap_retrain", ["+tap_inside=1"])
+    folder, code, output = run_manual_tap("A", "bad_tap_retrain", ["+tap_inside=1"],
+                                          corrupt=ignore_until_outside_tap)
     assert_manual_tap_failed(output, "expected 1 to 7 slots from it")
     assert "status[1] not up from" in output
 
@@ -226,8 +244,7 @@ def test_tap_fall_check_fails():
 
 def spoil_link_counts(folder):
     """One more of every link counter in the slot eight before the inside tap."""
-    inside = next(int(line.split()[0]) for line in (folder / "stim_access.txt").read_text().splitlines()
-                  if line.split()[2:3] == ["T"] and int(line.split()[4], 16) == 1)
+    inside, _ = tap_writes(folder)
     path = folder / "expect_counts.hex"
     lines = path.read_text().split()
     for counter in range(12, 30):
@@ -243,12 +260,10 @@ def test_tap_counter_check_fails():
     assert "LINK_INCOMPLETE of link 3 rose by" in output
 
 
-# The tap meant to be outside the eye is set inside it, so link 2 stays up
+# The tap meant to be outside the eye is set inside it, so link 2 is back
+# after its retrain
 def test_tap_outside_eye_check_fails():
-    binary = verilator_build("A")
-    folder = BUILD / "cases" / "bad_manual_tap.A"
-    make_case("manual_tap", "A", folder)
-    code, output = simulate([str(binary), f"+case={folder}", "+tap_outside=41"], folder)
+    folder, code, output = run_manual_tap("A", "bad_manual_tap", ["+tap_outside=41"])
     passed, failed = summary(output)
     assert code != 0 and failed >= 2, output[-3000:]
     assert "with the link complete, tap outside the eye" in output

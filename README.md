@@ -310,19 +310,15 @@ weakness, each with its reason.
     reset alone from the pins, because they share their reset sources with
     other domains. They are tested with `reset_n` pulses and with the
     reference loss, which reset the other domains as well.
-21. A manual tap written inside the eye in mid-traffic loses the link for
-    three slots (`manual_tap`, a listed miss marked as an expected
-    failure). The scan trains the lanes of link 2 at taps 104 to 108, in
-    the second eye, and the case writes tap 41, the middle of the first
-    eye. The two are about one bit period apart (83 taps of 25 ps), so the
-    move passes a bit edge and every lane's data arrives one bit earlier.
-    The lanes clear `trained`, and with it their lock, while the tap moves.
-    A lane that kept its lock through a manual move was simulated and still
-    lost the link, because each lane then missed its sync pattern twice at
-    its lock position about 0.4 us after the move. A fix needs the lanes
-    and the frame to follow a one-bit shift of their data, which was not
-    made. The specification does not state the outcome. The tap outside
-    the eye and the return to the scan pass.
+21. A manual tap write retrains its link. In `manual_tap` the scan trains
+    the lanes of link 2 at taps 104 to 108, in the second eye, and the write
+    of tap 41, the middle of the first eye, leaves link 2 incomplete in three
+    slots (88 to 90) in both variants, within the seven of the interface
+    datasheet. The case sends link 2 without stubs in the seven slots from
+    the write, so it does not show that a retrained slot is processed
+    without the stubs that arrived. `status[1]` fell 127 ns after the write,
+    against the 1 us that the case allows, because the datasheet gives the
+    fall of `link_up` only as about 0.1 us.
 22. The receiver reset writes of `link_reset` and `link_reset_0` to
     `link_reset_5` queue behind the warm-up status read and take effect
     up to 2.8 us late. The model's masks cover the delay, and the link watch
