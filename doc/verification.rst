@@ -164,6 +164,8 @@ K          read of a ``LINK_OVERFLOWS`` register, compared at the end of the
 T          ``LINK_TAP_CONTROL`` write of the link in the address field: 0
            returns to the scan, 1 sets a tap inside the eye and 2 one outside
            it, each followed by a ``LINK_LANE_TAPS`` read (3.9)
+C          read of a link counter, compared at the end of the run with the
+           model's counts and the frames of the manual tap (3.9)
 =========  ===================================================================
 
 2.5 Aimed Register Writes
@@ -410,8 +412,24 @@ the clock edge (1 for link 2). Each manual write is followed 2.5 us after it
 takes effect by a ``LINK_LANE_TAPS`` read, which must show the tap on every
 lane.
 
-With the tap inside the eye, ``status[1]`` must not fall and every frame
-must be exact. With the tap outside it the link must be incomplete on both
+A manual tap write retrains the link (interface datasheet, section 3.2).
+With the tap inside the eye the link must be incomplete on both output
+links in one to seven consecutive slots, starting with the slot of the
+write, and complete in the rest of those seven. The test gives those seven
+slots flag 4 with the link in the mask, and the case sends the link without
+stubs there, so every other field of their frames is compared with the
+model. Every other frame must be exact. ``status[1]`` must fall within 1 us
+of the write and be high from 1 us after the marker of the first complete
+slot until the tap outside the eye. The spy is disabled at the first data
+slot, and ``LINK_FRAMES``, ``LINK_CRC_ERRORS`` and ``LINK_INCOMPLETE`` of the
+link and ``LINK_INCOMPLETE`` of the other five links are read 50 core cycles
+after a marker (C lines), once before the write and once after the seven
+slots. A read there sees the passes of the slots up to three before its
+own (section 5.3). Each rise must equal the model's increments of those
+slots, with each incomplete slot of the retrain counted in
+``LINK_INCOMPLETE`` alone.
+
+With the tap outside the eye the link must be incomplete on both
 output links in every slot from the one after the write to the one of the
 return to the scan, the other links must stay exact, and ``status[1]`` must
 fall within three slots and 1 us. After the return the link watch of
@@ -569,7 +587,7 @@ Icarus                long   ``smoke`` in four states, no unknown output        
                              mid-traffic, core phase 0
 release phases        long   ``transmit_release`` in core phases 0 to 3, every    R28
                              cycle from 78 to 82 reached
-``manual_tap``        CI     link 2 with a manual tap inside, then outside the    none
+``manual_tap``        long   link 2 with a manual tap inside, then outside the    none
                              eye, then back to the scan
 marker early          CI     ``full_uniform`` with the marker 3.0 ns before the   R30
                              bunch clock edge
@@ -582,6 +600,11 @@ SRAM reset            CI     ``spy_light`` in A with ``+sram_reset_check``      
 registers             CI     ``single_track`` with ``+register_check``            none
 ``spy_full``          long   ``+spy_check``, full occupancy and 32 records in     R3, R14
                              slots 24 and 56
+``slot_status``       long   ``CLOCK_STATUS`` read across the slot number update  none
+``spy_disable``       long   spy disabled in mid-capture, event whole, counted    none
+``spy_enable_sweep``  long   enable write swept across the capture decision       none
+``spy_freeze_sweep``  long   freeze clear swept across the capture decision       none
+``counter_sweep``     long   counter reads swept across their pass                none
 ``bend_windows``      CI     windows of both edges, one column, empty, lo > hi,   none
                              hi clipped, a stub one column outside its window
 ``bend_ring``         CI     ring boundaries of layers 0 and NL - 1, stubs one    none
@@ -649,8 +672,9 @@ latency of 99 ticks in ``expect_latency.txt``, a case folder without
 ``case.txt``, ``SCHEDULE_STATUS`` expected as 4 at the end of ``smoke``
 (``+schedule_status_expected=4``) and the marker driven 9.0 ns after the
 bunch clock edge, one word cycle late. ``tests/test_resets_limits.py`` keeps
-eight more, each on a spoiled copy of one case folder or with a wrong tap,
-as the following table gives them.
+eleven more, each on a spoiled copy of one case folder, with a wrong tap or
+with a wrong limit, as the following table gives them. The last three run
+in the long set.
 
 ==========================================  ==============================================
 Test                                        Bad input
@@ -667,6 +691,13 @@ Test                                        Bad input
                                             ``transmit_release``
 ``test_tap_outside_eye_check_fails``        ``manual_tap`` with tap 41, inside the eye,
                                             for the tap outside it (``+tap_outside=41``)
+``test_tap_retrain_check_fails``            tap 1, outside the eye, for the tap inside it
+                                            (``+tap_inside=1``), its frames unchecked
+``test_tap_fall_check_fails``               ``status[1]`` expected to fall within 20 ns
+                                            (``+tap_fall_limit_ns=20``)
+``test_tap_counter_check_fails``            every link counter of the slot eight before
+                                            the inside tap one higher in
+                                            ``expect_counts.hex``
 ==========================================  ==============================================
 
 ``tests/test_spy_registers.py`` adds four: one bit flipped in the first
@@ -780,14 +811,20 @@ Check                   Outcome required                                        
                         after the core slot change, one cycle apart: the old number   2.1, 6
                         up to 0 cycles, the new one from 9, either one in between
                         and never the old after the new
-``spy_disable``         enable cleared 2 us into a capture and set again 12 slots     interface
-                        later: no event of the next capture slot, the event after     4.1, 4.2
-                        it present, a valid event equal to the model's header
-``spy_enable_sweep``    enable set at -2, 11.4 to 12.6 and 16 cycles, freeze set      interface
-                        after it: one event or none, complete, no capture after a     4.1, 4.3
-                        later write missed, captured at -2 and not at 16
-``spy_freeze_sweep``    freeze cleared at -2, 11.2 to 13.2 and 16 cycles, with the    interface
-                        same rules                                                    4.3
+``spy_disable``         enable cleared 3 us into the capture of slot N, set again     interface
+                        20 slots later, then freeze set: the newest three blocks      4.1, 6
+                        hold whole events of N + 24, N and N - 8, so N + 8 and
+                        N + 16 are not captured, and ``SPY_EVENTS`` rises by 3
+``spy_enable_sweep``    enable set at 7.8 to 13.4 cycles in steps of 0.7 and          interface
+                        cleared about 5 us later: the event of the slot written up    4.1
+                        to 9.2 cycles, none from 12.7, either in between
+``spy_freeze_sweep``    freeze cleared at the same points and set again about 5 us    interface
+                        later, ``frozen`` within 7.2 us: the same rules               4.1, 4.3
+``counter_sweep``       ``SLOTS_PROCESSED`` (pass position k = 0), then               interface
+                        ``LINK_FRAMES`` of link 5 (k = 27), read 16 times from        2.1, 3.3,
+                        193 + k to 208 + k cycles, one cycle apart: the old value     spec 7
+                        up to 196 + k, the new one from 205 + k, either in between,
+                        never another value
 ``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 0, core slot number   spec 2.2
                         one behind afterwards
 ``phase_early``,        marker one transmit word cycle early or late:                 spec 2.2
@@ -808,40 +845,85 @@ slot number then stays off until the next long marker. ``record_eight`` is built
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
 
-The spy checks require a whole event or none, and an order of the outcomes
-across the sweep. They were written before the interface datasheet gave the
-exact outcome (section 4.1) and have not been brought to it. Each check was
-seen to fail on a bad input, as the following table gives it.
+Each point of a spy sweep writes ``SPY_CONTROL`` once across the decision
+of a capture slot, and the next write undoes it after the decision, in
+mid-capture. A point therefore writes the event of its slot or none, and
+the points lie three capture slots apart. The write pointer must advance
+by one or by none, the last event captured must hold the model's header,
+the block that the first slot not captured would have taken must hold no
+event of it, and ``SPY_EVENTS`` must rise by the number of events written.
+An event is taken as whole when its header is valid and equal to the
+model's, because the writer writes the header last. In ``spy_disable`` the
+first ``SPY_EVENTS`` read is sampled 1.5 us after the marker of N - 8. The
+event of N - 16 has then been counted, and the header of N - 8 cannot have
+been written, because the writer starts on the records at ``c`` = 252.
 
-========================================  ==============================================
-Test                                      Bad input
-========================================  ==============================================
-``test_record_eight_bad_index_fails``     one index bit of the first record changed
-``test_slot_status_bound_fails``          the change expected six cycles earlier
-``test_phase_error_count_fails``          2 phase errors expected of the double marker
-``test_spy_header_check_fails``           bit 0 of every predicted event header flipped
-``test_spy_sweep_end_points_fail``        both end points moved 20 cycles later
-========================================  ==============================================
+The counter bounds follow from the write of the end entry at ``c`` = 190.
+The pass that takes it starts at ``c`` = 191, so counter k of the pass
+order is written at ``c`` = 194 + k and holds the new value from
+``c`` = 195 + k. A read is acted on two to three core cycles after its pin
+edge and returns a counter as it was up to five cycles before that, which
+is the value of a cycle that starts from three cycles before to three after
+the pin edge. With ``c`` = 0 at 4.2 to 6.7 cycles after the marker, a read
+up to 196.2 + k cycles after the marker returns the old value, and one from
+204.7 + k the new value. Each counter is cleared 50 cycles after a marker,
+between two passes, so its old value is the sum of the model's increments
+(``expect_counts.hex``) from two slots before the clear up to the slot
+before the one read. The spy is disabled for the sweep to avoid a pass of
+spy event counts holding back the pass of an end entry.
 
-``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
-d99815c (RTL of e8c9707, builds reused) passed 17 of 23 tests in 96 s, and
-at commits a30dd02 (slot marker taken on the falling edge) and e3cf80e it gave
-the same counts in 4 min 13 s with both Verilator builds. The results are
-given in the following table, A and B alike.
+Each check was seen to fail on a bad input, as the following table gives
+it.
+
+======================================  ==================================================
+Test                                    Bad input
+======================================  ==================================================
+``test_record_eight_bad_index_fails``   one index bit of the first record changed
+``test_slot_status_bound_fails``        the change expected six cycles earlier
+``test_phase_error_count_fails``        2 phase errors expected of the double marker
+``test_spy_header_check_fails``         bit 0 of every predicted event header flipped
+``test_spy_disable_outcome_fails``      enable set again 8 slots early, so that N + 16
+                                        is captured as well
+``test_spy_sweep_bound_fails``          freeze cleared at 12.7 and 13.4 cycles with both
+                                        bounds 4.5 cycles later (``apply``), enable set
+                                        at 7.8 and 8.5 cycles with both 6 cycles earlier
+                                        (``not_apply``)
+``test_counter_sweep_check_fails``      both bounds 10 cycles earlier (``new``) or later
+                                        (``old``), or the model's ``SLOTS_PROCESSED``
+                                        increments doubled (``neither``)
+======================================  ==================================================
+
+The spy, slot status and counter checks and their bad inputs ran with
+``python3 -m pytest -q -n 3 -m long -k "spy or slot_status or counter"
+tests/test_interface_outcomes.py`` on commit edc60ab (RTL of f88d5f6) and
+passed all 18 tests in 6 min 22 s. The phase and ``record_eight`` rows come
+from ``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
+d99815c (RTL of e8c9707), which passed 17 of 23 tests, and commits a30dd02
+and e3cf80e gave the same counts. The results are given in the following
+table, A and B alike.
 
 ======================  ======  ======  ================================================
 Check                   Passed  Failed  Note
 ======================  ======  ======  ================================================
-``slot_status``         411     0       new number from 6 cycles after the marker
-``spy_disable``         431     0       the event in progress was written in full
-``spy_enable_sweep``    1076    0       captured up to 11.8 cycles, not from 12.2
-``spy_freeze_sweep``    1078    0       captured up to 11.6 cycles, not from 12.0
+``slot_status``         414     0       new number from 6 cycles after the marker
+``spy_disable``         514     0       event of N whole and counted, no capture until
+                                        enable was set again
+``spy_enable_sweep``    1218    0       captured up to 10.6 cycles, not from 11.3
+``spy_freeze_sweep``    1227    0       captured up to 10.6 cycles, not from 11.3
+``counter_sweep``       911     0       new value from 204 cycles (k = 0) and 230
+                                        cycles (k = 27), never another value
 ``phase_missing``       72      1       slot number kept in step, not one behind
 ``phase_early``         108     37      slot number one ahead, later frames stale
 ``phase_late``          108     37      slot number one ahead, later frames stale
 ``phase_double``        73      0
 ``record_eight`` (B)    26      0       every record equal to the model's
 ======================  ======  ======  ================================================
+
+``spy_enable_sweep`` and ``counter_sweep`` of A were also run once by hand
+in core phases 1 to 3 (``+pll_phase``), outside the test set, with the same
+plusargs. All six runs passed. The enable write was captured up to 10.6
+cycles in phases 1 and 3 and up to 9.9 cycles in phase 2, and the counters
+changed to the new value between 203 + k and 205 + k cycles.
 
 The design increments the slot number at every start of its transmit slot
 count, whether a marker or the end of the count starts it. A marker one
@@ -856,10 +938,11 @@ discards rows of a slot that the jump of the slot number made older). The
 documents give no flag values for a disturbed marker, so the case does not
 yet expect any.
 
-At commit f88d5f6, where the enable and freeze bits take the spy's input
-stage, ``python3 -m pytest -q -n 2 tests/test_spy_registers.py
+At commit f88d5f6, before the spy cases were rewritten,
+``python3 -m pytest -q -n 2 tests/test_spy_registers.py
 tests/test_interface_outcomes.py -k spy`` passed all 21 tests of both
-marks in 18 min 36 s. Every inner point of both sweeps gave no event. Finer
+marks in 18 min 36 s. Every inner point of the sweeps of that time (11.4
+to 12.6 and 11.2 to 13.2 cycles) gave no event. Finer
 sweeps of 0.2 cycles in both variants (enable from 10.4 cycles, 4 points,
 and freeze from 10.0 cycles, 7 points, in cases of 290 slots) captured up
 to 10.8 cycles and not from 11.0.
@@ -936,7 +1019,7 @@ The filter-off runs take a case folder, set ``bend_enable 0`` in
 model's, and ``BEND_STATUS`` and ``DROP_BEND`` must read zero. ``smoke``
 runs in the CI set. The other CI cases of the top level and of section 5.1
 run in the long set, except ``spi_first_cycle``, which carries no stub,
-and ``manual_tap``, a listed miss.
+and ``manual_tap``, whose retrain slots only its own test masks.
 
 The checks of this section were seen to fail on a bad input, and
 ``tests/test_bend_filter.py`` keeps them in the CI set, in variant A, on
@@ -1091,11 +1174,9 @@ registers                124     0       pass
 =======================  ======  ======  =====  ======================================
 
 The following outcomes of the interface datasheet are not checked at the
-pins. The order of an SPI read against a register update is covered only
-through the windows of the counter check. Disabling the spy during a capture,
-the restart of capture after ``freeze`` is cleared (other than through the
-core-reset check) and ``PHASE_ERRORS`` beyond one marker in mid-slot are not
-checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
+pins. The order of an SPI read against a register update is swept for
+``CLOCK_STATUS`` and two counters only (section 5.3), and ``PHASE_ERRORS``
+beyond one marker in mid-slot is not checked. The ``SPY_STATUS`` write pointer and the ``LINK_STATUS`` and
 ``CLOCK_STATUS`` flags have no stated reset value, so only their unused bits
 are checked after reset.
 
@@ -1176,6 +1257,14 @@ alignment of link 2 stops, ``status[1]`` falls and slot indices 30 to 32
 lose the link. Each lane also clears ``trained`` while the tap moves. The
 specification says only that the lane holds the tap set by hand, and gives
 no such loss.
+
+Since the interface datasheet gives this retrain (section 3.2), the case
+checks it as section 3.9 describes. ``python3 -m pytest -q -n 2 -m long -k
+manual_tap tests/test_resets_limits.py --runxfail`` on commit 1b4df06 (RTL
+of f88d5f6) passed both variants with 710 checks each, link 2 incomplete in
+slot indices 88 to 90 of the layout of that commit. The three bad-input
+tests of the retrain failed as they must, and ``python3 -m pytest -q -n 3 -m
+"not long" tests/test_resets_limits.py`` passed all 24 tests.
 
 The rate runs (``make rate-runs RATE_SLOTS=1000 RATE_JOBS=3``, commit
 b5e50f0 on the RTL of commit 5357628) passed in all six runs with 4,011

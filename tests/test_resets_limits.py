@@ -12,8 +12,6 @@ from test_top import (BUILD, VARIANTS, assert_case_passed, make_case, rewrite_li
 CI_CASES = [
     "transmit_reset", "sram_reset", "core_reset_first", "crc_every_link",
     "link5_ahead_72", "link5_ahead_36",
-    # Listed miss: a manual tap inside the eye drops the link (README known issue 21)
-    pytest.param("manual_tap", marks=pytest.mark.xfail(strict=True, reason="README known issue 21")),
 ]
 LONG_CASES = ["core_outage", "dead_link_5", "link0_ahead_72"] + \
     ["link_reset_%d" % link for link in range(6)]
@@ -44,6 +42,43 @@ def test_spi_first_cycle(variant):
 @pytest.mark.parametrize("case", LONG_CASES)
 def test_long_reset_limit_case(case, variant):
     assert_case_passed(*run_case(case, variant))
+
+
+# The tap link may be incomplete in the seven slots from the manual tap write
+# inside the eye, and the case leaves it without stubs there
+TAP_RETRAIN_SLOTS = 7
+
+
+def mask_tap_retrain(folder):
+    accesses = [line.split() for line in (folder / "stim_access.txt").read_text().splitlines()
+                if not line.startswith("#")]
+    inside, link = next((int(fields[0]), int(fields[3], 16)) for fields in accesses
+                        if fields[2] == "T" and int(fields[4], 16) == 1)
+    flags = (folder / "expect_flags.hex").read_text().split()
+    masks = (folder / "expect_mask.hex").read_text().split()
+    for index in range(inside, inside + TAP_RETRAIN_SLOTS):
+        assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the retrain mask"
+        flags[index] = "4"
+        masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
+    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
+    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+
+
+def run_manual_tap(variant, label="manual_tap", plusargs=(), corrupt=None):
+    binary = verilator_build(variant)
+    folder = BUILD / "cases" / f"{label}.{variant}"
+    make_case("manual_tap", variant, folder)
+    mask_tap_retrain(folder)
+    if corrupt:
+        corrupt(folder)
+    code, output = simulate([str(binary), f"+case={folder}"] + list(plusargs), folder)
+    return folder, code, output
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_manual_tap(variant):
+    assert_case_passed(*run_manual_tap(variant))
 
 
 # The transmitter sees a release only on the core cycles that the register
@@ -198,12 +233,66 @@ def test_warmup_read_without_room_fails():
     assert "warm-up read of LINK_STATUS started" in output
 
 
-# The tap meant to be outside the eye is set inside it, so link 2 stays up
+def assert_manual_tap_failed(output, text):
+    passed, failed = summary(output)
+    assert failed >= 1, output[-3000:]
+    assert text in output, output[-3000:]
+
+
+def tap_writes(folder):
+    """Slot indices of the inside and outside tap writes."""
+    writes = {int(fields[4], 16): int(fields[0])
+              for fields in (line.split() for line in (folder / "stim_access.txt").read_text().splitlines())
+              if fields[2:3] == ["T"]}
+    return writes[1], writes[2]
+
+
+def ignore_until_outside_tap(folder):
+    inside, outside = tap_writes(folder)
+    path = folder / "expect_flags.hex"
+    flags = path.read_text().split()
+    flags[inside:outside] = ["3"] * (outside - inside)
+    path.write_text("\n".join(flags) + "\n")
+
+
+# The inside tap set outside the eye, so the link stays down until the next
+# write. Its frames are left unchecked, to keep the report to these checks.
+@pytest.mark.long
+def test_tap_retrain_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_retrain", ["+tap_inside=1"],
+                                          corrupt=ignore_until_outside_tap)
+    assert_manual_tap_failed(output, "expected 1 to 7 slots from it")
+    assert "status[1] not up from" in output
+
+
+@pytest.mark.long
+def test_tap_fall_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_fall", ["+tap_fall_limit_ns=20"])
+    assert_manual_tap_failed(output, "after the manual tap inside the eye, limit 20.0 ns")
+
+
+def spoil_link_counts(folder):
+    """One more of every link counter in the slot eight before the inside tap."""
+    inside, _ = tap_writes(folder)
+    path = folder / "expect_counts.hex"
+    lines = path.read_text().split()
+    for counter in range(12, 30):
+        number = (inside - 8) * 31 + counter
+        lines[number] = "%03x" % (int(lines[number], 16) + 1)
+    path.write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.long
+def test_tap_counter_check_fails():
+    folder, code, output = run_manual_tap("A", "bad_tap_counters", corrupt=spoil_link_counts)
+    assert_manual_tap_failed(output, "LINK_INCOMPLETE of link 2 rose by")
+    assert "LINK_INCOMPLETE of link 3 rose by" in output
+
+
+# The tap meant to be outside the eye is set inside it, so link 2 is back
+# after its retrain
 def test_tap_outside_eye_check_fails():
-    binary = verilator_build("A")
-    folder = BUILD / "cases" / "bad_manual_tap.A"
-    make_case("manual_tap", "A", folder)
-    code, output = simulate([str(binary), f"+case={folder}", "+tap_outside=41"], folder)
+    folder, code, output = run_manual_tap("A", "bad_manual_tap", ["+tap_outside=41"])
     passed, failed = summary(output)
     assert code != 0 and failed >= 2, output[-3000:]
     assert "with the link complete, tap outside the eye" in output

@@ -227,17 +227,15 @@ weakness, each with its reason.
    sites a receiver. Each column takes 471 (A) and 541 (B) sites out of
    context, of which 144 are its bin RAM, and the requirements' estimate
    of 375 a column is not reached (`runs/2026-12-24-release-2.0.md`).
-6. The interface outcome cases (`doc/verification.rst` section 5.3) check a
-   `CLOCK_STATUS` read against the slot number update, the spy disabled in
-   mid-capture, and enable and freeze writes swept across the start of a
-   capture. A counter read against its pass is not swept. The interface
-   datasheet (section 4.1) now gives the exact spy outcome, but the cases
-   still require only a whole event or none. Since commit f88d5f6 the
-   enable and freeze bits take the spy's input stage with the streams, and
-   the testbench captures a slot when the write reaches the pin up to 10.8
-   core cycles after its marker and not from 11.0, in both variants. Every
-   inner point of the committed sweeps (11.4 to 12.6 and 11.2 to 13.2
-   cycles) therefore falls on the side that is not captured.
+6. The interface outcome sweeps (`doc/verification.rst` section 5.3) run
+   in core phase 0 only, although the datasheet gives the bounds of the spy
+   decision and of a counter read for every core phase. Phases 1 to 3 were
+   run once by hand for the enable and counter sweeps of A, and passed. The
+   spy cases take an event as whole from its header, which the writer
+   writes last, and read no other word of it. The counter sweep covers
+   `SLOTS_PROCESSED` and `LINK_FRAMES` of link 5 with the spy disabled, and
+   takes the pass of an end entry to start at `c` = 191, in the cycle after
+   the write, which the datasheet implies but does not give as a cycle.
 7. The bend filter's configured table and ring boundaries rest on
    assumed detector figures (specification section 14.6): layer radii,
    disc ring boundaries, sensor separations, strip pitches and a bend
@@ -314,19 +312,15 @@ weakness, each with its reason.
     reset alone from the pins, because they share their reset sources with
     other domains. They are tested with `reset_n` pulses and with the
     reference loss, which reset the other domains as well.
-21. A manual tap write that changes a lane's tap retrains the link, as
-    the control interface datasheet (section 3.2) now states, and the link
-    is incomplete for at most seven slots. The `manual_tap` case still
-    requires link 2 to stay up with the tap inside the eye, so it stays a
-    listed miss (strict expected failure) until its checks follow the
-    datasheet. In the case the scan trains the lanes at taps 104 to 108 and
-    the write sets tap 41. Slots 30 to 32 of link 2 are then incomplete and
-    counted in `LINK_INCOMPLETE`, and the other links stay complete. A move
-    within one eye retrains the link as well (tap 100 lost slots 30 and
-    31), because a lane drops its lock while its tap moves. The figures
-    come from traced runs of commit 27e2e0c (run record Filter-off Reset
-    Runs and Manual Tap). The tap outside the eye and the return to the
-    scan pass.
+21. A manual tap write retrains its link. In `manual_tap` the scan trains
+    the lanes of link 2 at taps 104 to 108, in the second eye, and the write
+    of tap 41, the middle of the first eye, leaves link 2 incomplete in three
+    slots (88 to 90) in both variants, within the seven of the interface
+    datasheet. The case sends link 2 without stubs in the seven slots from
+    the write, so it does not show that a retrained slot is processed
+    without the stubs that arrived. `status[1]` fell 127 ns after the write,
+    against the 1 us that the case allows, because the datasheet gives the
+    fall of `link_up` only as about 0.1 us.
 22. The warm-up check reads `LINK_STATUS` before the first scripted SPI
     transaction, so where the first soft reset follows the end of the
     warm-up closely it samples the links earlier than the end: 2.75 us in
