@@ -159,7 +159,7 @@ Address       Name                  Access  Reset         Content
 0x0017        ``DROP_LIST``         RC      0x00000000    stubs dropped, cause list
 0x0018        ``NOT_READY_0``       RC      0x00000000    not-ready frames, output link 0
 0x0019        ``NOT_READY_1``       RC      0x00000000    not-ready frames, output link 1
-0x001A        ``PHASE_ERRORS``      RC      0x00000000    slot marker phase errors
+0x001A        ``PHASE_ERRORS``      RC      0x00000000    markers out of phase or missing
 0x001B        ``SPY_EVENTS``        RC      0x00000000    spy events written
 0x001C        ``SCHEDULE_FAULTS``   RC      0x00000000    core cycles with a schedule fault
 0x001D        ``DROP_BEND``         RC      0x00000000    stubs dropped, cause bend
@@ -369,7 +369,8 @@ Counter                    Increment
 ``DROP_LIST``              drop list of the slot
 ``DROP_BEND``              drop bend of the slot (trailer bits [26:19])
 ``NOT_READY_0``, ``_1``    1 for every not-ready frame started on the output link
-``PHASE_ERRORS``           1 for every marker seen out of phase (spec 2.2)
+``PHASE_ERRORS``           1 for every marker out of phase and 1 for every slot
+                           start without a marker (spec 2.2)
 ``SPY_EVENTS``             1 for every spy event whose header is written
 ``LINK_FRAMES``            1 for every end entry with link l not incomplete
 ``LINK_CRC_ERRORS``        1 for every end entry with link l in the CRC error mask
@@ -382,8 +383,9 @@ Counter                    Increment
 
 ``NOT_READY_0``, ``NOT_READY_1`` and ``PHASE_ERRORS`` count events of the
 transmit domain. Each event crosses as a toggle, so two events closer than
-three core cycles count once. ``LINK_OVERFLOWS`` counts events of the
-receive word domain of its link, which cross the same way and are at least
+three core cycles count once. The slot timing unit keeps its phase errors at
+least six transmit word cycles apart, so every one of them is counted.
+``LINK_OVERFLOWS`` counts events of the receive word domain of its link, which cross the same way and are at least
 one bunch tick apart. It adds one at the first word dropped after a written
 word and one at every further header dropped. The slots of those frames are
 counted in ``LINK_INCOMPLETE`` as well, once their end entries are written.
@@ -849,8 +851,11 @@ period after that edge takes the marker, and the falling edge half a period
 before it must miss it. The sample then reaches the fabric at the first rising edge
 after the launch, which is the cycle that the frame timing of specification
 section 8.1 assumes. A capture one edge earlier or later would move every
-output frame by 8.3 ns, and a capture that changes between slots counts
-phase errors and restarts the count.
+output frame by 8.3 ns. A capture that changes between slots gives
+out-of-phase markers, which are counted in ``PHASE_ERRORS`` and ignored
+until two in consecutive slots confirm the new phase (specification section
+2.2). Every slot start without a marker is counted in ``PHASE_ERRORS``
+too.
 
 The budget uses the figures of the following table, with times from the
 bunch clock edge at the ``bunch_clk_tx`` ball (W25). The marker is assumed

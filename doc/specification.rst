@@ -120,10 +120,61 @@ word clock and reaches the slot timing unit at the next rising edge
 (interface datasheet, section 7.4). The transmit slot cycle ``tx_cycle`` (0
 to 107) is 0 in the first cycle that samples the marker high and counts up
 from there. A marker still high at ``tx_cycle`` = 4 is a long marker. The
-transmit slot number is incremented at every marker and set to 0 when a
-long marker is seen, and it is valid (``tx_slot_valid``) from the first long
-marker after a reset of the slot timing unit or a relock. A marker seen at any ``tx_cycle`` other than 0 of
-the running count restarts the count and increments the phase error counter.
+count that the running ``tx_cycle`` would have in that first cycle is the
+marker's count k. A marker is in phase when k = 0 and out of phase
+otherwise.
+
+Until ``tx_slot_valid`` is set, every marker restarts the count at 0 and
+increments the transmit slot number. After the first marker the count also
+wraps from 107 to 0 with an increment when no marker comes. A long marker sets the number to 0
+and sets ``tx_slot_valid``. A reset of the slot timing unit or a relock
+(section 10.4) clears the valid bit, so the first marker after either sets
+the phase.
+
+Once ``tx_slot_valid`` is set, the count runs free. Every slot is 108
+cycles, and the number is incremented at every slot start (the wrap from 107
+to 0) with or without a marker. A marker in phase changes nothing, except
+that a long one sets the number to 0. A slot start without a marker (a
+missing marker) changes nothing else. An out-of-phase marker is counted and
+otherwise ignored, and an out-of-phase long marker does not set the number.
+One early, late, missing or extra marker therefore costs no slot. Every
+frame is the same as without it, and no schedule flag is raised.
+
+A marker that has really moved is taken once it is confirmed. An
+out-of-phase marker at count k confirms when an out-of-phase marker at the
+same count k came exactly one slot (108 cycles) before it, and neither the
+slot of the first nor the slot of the second started with an in-phase
+marker. The count restarts at 0 at the confirming marker. The number takes
+the nearest slot boundary, so that it stays in step with the slot numbers
+of the input frame headers. For k from 54 to 107 the restart is an early
+start of the next slot and the number is incremented. For k from 1 to 53 it
+is a late start of the slot already counted and the number is kept. A
+confirming long marker sets the number to 0. A persistent extra marker
+beside the in-phase one never moves the phase, because every slot it falls
+in starts with an in-phase marker. A marker that is missing for some slots
+and returns out of phase confirms at its second return.
+
+The phase error counter (``PHASE_ERRORS``) is incremented once for every
+out-of-phase marker, confirming or not, and once for every slot start
+without a marker after the first marker since a reset of the slot timing
+unit. The following table gives the count for single faults, with
+every other marker in phase.
+
+============================================  ==============  =============
+Marker fault                                  Out of phase    Slot starts
+                                              markers         without one
+============================================  ==============  =============
+missing                                       0               1
+one to 53 word cycles late (k = 1 to 53)      1               1
+one to 54 word cycles early (k = 54 to 107)   1               1
+one extra marker in a slot                    1               0
+============================================  ==============  =============
+
+The counter therefore reads 1 after a missing or an extra marker and 2
+after an early or a late one. The slot timing unit spaces its count events
+at least six transmit word cycles apart (more than three core cycles), so
+that every event crosses to the counter, which counts them in the core
+domain.
 
 The core takes its slot phase and number from the transmit domain in every
 slot. At ``tx_cycle`` = 0 the slot timing unit toggles ``slot_toggle`` and
@@ -132,7 +183,7 @@ synchronizes the toggle with two flops; the cycle after the synchronized
 toggle changes is core slot cycle ``c`` = 0, and the core copies the number and
 valid bit in that cycle. The data are stable for a whole slot around the
 toggle, so they cross safely. A core reset therefore recovers phase and number
-at the next marker, within one slot.
+at the next slot start, within one slot.
 
 The core side of the slot timing has two copies, one for each half of the
 die, as listed in the following table. Both take the toggle from one shared
