@@ -39,6 +39,8 @@ module slot_timing #(
 
     localparam [6:0] LAST_CYCLE      = 7'd107;
     localparam [6:0] LONG_CHECK      = 7'd3;
+    localparam [6:0] MIDDLE_CYCLE    = 7'd53;
+    localparam [2:0] ERROR_SPACING   = 3'd5;
     localparam [5:0] LAST_PHASE      = 6'd62;
     localparam [6:0] TOGGLE_TIMEOUT  = 7'd64;
 
@@ -66,24 +68,36 @@ module slot_timing #(
     // -------------------------------------------------------------------------
 
     reg       marker_seen;
+    reg       marker_taken;
+    reg       slot_marked;
+    reg [6:0] candidate_cycle;
+    reg       candidate_live;
     reg [1:0] hold_sync;
 
-    wire cycle_wrap = (tx_cycle == LAST_CYCLE);
-    wire slot_start = marker_rise | (marker_seen & cycle_wrap);
+    wire cycle_wrap   = (tx_cycle == LAST_CYCLE);
+    wire out_of_phase = marker_rise & ~cycle_wrap;
+
+    // A marker out of phase is taken only when one came at the same cycle a
+    // slot before and neither slot started with a marker in phase. Once the
+    // number is valid any other marker is ignored, so the count runs free.
+    wire candidate_match = (tx_cycle == candidate_cycle);
+    wire confirm         = out_of_phase & candidate_live & candidate_match & ~slot_marked;
+    wire restart         = marker_rise & (~tx_slot_valid | confirm);
+    wire slot_start      = restart | (marker_seen & cycle_wrap);
+
+    // A confirmed restart in the second half of the count starts the next
+    // slot early, one in the first half restarts the slot already counted.
+    wire early_half = (tx_cycle >= MIDDLE_CYCLE);
+    wire increment  = (marker_seen & cycle_wrap) | (marker_rise & ~tx_slot_valid) | (confirm & early_half);
 
     // Next values, also for the transmitters' local copies
     always @(*) begin
-        tx_cycle_next      = tx_cycle + 7'd1;
-        tx_slot_next       = tx_slot;
+        tx_cycle_next      = slot_start ? 7'd0 : tx_cycle + 7'd1;
+        tx_slot_next       = increment ? tx_slot + 8'd1 : tx_slot;
         tx_slot_valid_next = tx_slot_valid;
 
-        if (slot_start) begin
-            tx_cycle_next = 7'd0;
-            tx_slot_next  = tx_slot + 8'd1;
-        end
-
         // Long marker
-        if (marker_seen && tx_cycle == LONG_CHECK && marker_retimed) begin
+        if (marker_taken && tx_cycle == LONG_CHECK && marker_retimed) begin
             tx_slot_next       = 8'd0;
             tx_slot_valid_next = 1'b1;
         end
@@ -102,14 +116,64 @@ module slot_timing #(
         tx_cycle      <= tx_cycle_next;
         tx_slot       <= tx_slot_next;
         tx_slot_valid <= tx_slot_valid_next;
+    end
 
+    // Marker state
+    always @(posedge tx_word_clk) begin
         if (tx_reset) begin
-            marker_seen <= 1'b0;
-            phase_error <= 1'b0;
+            marker_seen    <= 1'b0;
+            marker_taken   <= 1'b0;
+            slot_marked    <= 1'b0;
+            candidate_live <= 1'b0;
         end else begin
-            phase_error <= marker_rise & marker_seen & ~cycle_wrap;
-            if (marker_rise)
-                marker_seen <= 1'b1;
+            if (marker_rise) begin
+                marker_seen  <= 1'b1;
+                marker_taken <= cycle_wrap | restart;
+            end
+
+            if (slot_start)
+                slot_marked <= marker_rise;
+
+            if (restart)
+                candidate_live <= 1'b0;
+            else if (out_of_phase)
+                candidate_live <= ~slot_marked;
+            else if (candidate_match)
+                candidate_live <= 1'b0;
+        end
+
+        if (out_of_phase)
+            candidate_cycle <= tx_cycle;
+    end
+
+    // Phase errors
+    // An early or late marker and the slot start without it are one or two
+    // cycles apart. Pulses are spaced six cycles apart so that each one
+    // crosses to the core counter as its own toggle.
+    reg [1:0] error_owed;
+    reg [2:0] error_wait;
+
+    wire       error_event = marker_seen & (marker_rise ^ cycle_wrap);
+    wire [2:0] error_total = {1'b0, error_owed} + {2'b00, error_event};
+    wire       error_issue = (error_wait == 3'd0) & (error_total != 3'd0);
+
+    always @(posedge tx_word_clk) begin
+        if (tx_reset) begin
+            phase_error <= 1'b0;
+            error_owed  <= 2'd0;
+            error_wait  <= 3'd0;
+        end else begin
+            phase_error <= error_issue;
+
+            if (error_issue)
+                error_owed <= error_total[1:0] - 2'd1;
+            else if (error_event && error_owed != 2'd3)
+                error_owed <= error_owed + 2'd1;
+
+            if (error_issue)
+                error_wait <= ERROR_SPACING;
+            else if (error_wait != 3'd0)
+                error_wait <= error_wait - 3'd1;
         end
     end
 
