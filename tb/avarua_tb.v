@@ -225,26 +225,58 @@ module avarua_tb;
     // that launches it (+marker_offset_ps, negative for a lead).
     real marker_offset;
 
-    initial begin : marker
-        integer tick;
+    // A moved marker: from slot index +marker_move_slot on, the marker is
+    // absent for +marker_absent slots and then comes +marker_move_ticks
+    // ticks later (earlier when negative). The input links do not move.
+    integer marker_move_slot;
+    integer marker_move_ticks;
+    integer marker_absent;
+
+    function automatic reg marker_level(input integer tick);
         integer index;
         integer offset;
+        begin
+            index  = (tick - MARKER_TICK + 72 * 36) / 36 - 74;
+            offset = (tick - MARKER_TICK + 72 * 36) % 36;
+            marker_level = tick >= MARKER_TICK &&
+                           (offset == 0 || (offset == 1 && slot_number(index) == 0));
+        end
+    endfunction
+
+    function automatic integer marker_index(input integer tick);
+        marker_index = (tick - MARKER_TICK + 72 * 36) / 36 - 74;
+    endfunction
+
+    initial begin : marker
+        integer tick;
         integer offset_ps;
+        integer moved;
         real    at;
         if (!$value$plusargs("marker_offset_ps=%d", offset_ps))
             offset_ps = $rtoi(MARKER_DELAY);
         marker_offset = offset_ps;
+        if (!$value$plusargs("marker_move_slot=%d", marker_move_slot))
+            marker_move_slot = 1 << 30;
+        if (!$value$plusargs("marker_move_ticks=%d", marker_move_ticks))
+            marker_move_ticks = 0;
+        if (!$value$plusargs("marker_absent=%d", marker_absent))
+            marker_absent = 0;
         wait (case_ready);
         wait (last_tick > 0);
         $display("marker offset %0d ps from the bunch clock edge", offset_ps);
+        if (marker_move_slot < slots)
+            $display("marker moved by %0d ticks from slot index %0d, absent for %0d slots",
+                     marker_move_ticks, marker_move_slot, marker_absent);
         for (tick = 0; tick < last_tick; tick = tick + 1) begin
             at = tick_time(tick) + marker_offset;
             if (at > $realtime)
                 #(at - $realtime);
-            index       = (tick - MARKER_TICK) / 36 - 2;
-            offset      = (tick - MARKER_TICK) % 36;
-            slot_marker = !reference_stopped(tick_time(tick)) && tick >= MARKER_TICK &&
-                          (offset == 0 || (offset == 1 && slot_number(index) == 0));
+            moved = tick - marker_move_ticks;
+            if (marker_index(tick) < marker_move_slot && marker_index(moved) < marker_move_slot)
+                slot_marker = marker_level(tick);
+            else
+                slot_marker = marker_index(moved) >= marker_move_slot + marker_absent && marker_level(moved);
+            slot_marker = slot_marker && !reference_stopped(tick_time(tick));
         end
     end
 
