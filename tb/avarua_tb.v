@@ -232,6 +232,11 @@ module avarua_tb;
     integer marker_move_ticks;
     integer marker_absent;
 
+    // Slot index whose marker is expected to confirm the move
+    // (+marker_restart_slot). Frames from two slots before it are sent at
+    // tx_cycle 87 of the new count, so their latency moves with the marker.
+    integer marker_restart_slot;
+
     function automatic reg marker_level(input integer tick);
         integer index;
         integer offset;
@@ -261,6 +266,8 @@ module avarua_tb;
             marker_move_ticks = 0;
         if (!$value$plusargs("marker_absent=%d", marker_absent))
             marker_absent = 0;
+        if (!$value$plusargs("marker_restart_slot=%d", marker_restart_slot))
+            marker_restart_slot = 1 << 30;
         wait (case_ready);
         wait (last_tick > 0);
         $display("marker offset %0d ps from the bunch clock edge", offset_ps);
@@ -879,6 +886,8 @@ module avarua_tb;
         begin
             measured = header_time[index * 2 + output_link] - first_stub_time(index);
             expected = latency_ticks * TICK_PS;
+            if (index >= marker_restart_slot - 2)
+                expected = expected + marker_move_ticks * TICK_PS;
             if (measured - expected <= BIT_PS && expected - measured <= BIT_PS)
                 passed = passed + 1;
             else
@@ -2233,9 +2242,9 @@ module avarua_tb;
     // -------------------------------------------------------------------------
 
     // The marker of slot index outcome_slot is missing, one transmit word
-    // cycle early or late, or followed by two more markers in the same slot.
-    // The bunch process sets the marker at every tick, so a level is
-    // overridden for 1 ps after its update, which no clock edge samples.
+    // cycle early or late, or followed by one or two more markers in the
+    // same slot. The bunch process sets the marker at every tick, so a level
+    // is overridden for 1 ps after its update, which no clock edge samples.
     localparam real MARKER_STEP_PS = 1.0e6 / 120.24;
 
     task automatic disturb_marker(input string kind, input integer index);
@@ -2262,49 +2271,85 @@ module avarua_tb;
             end else begin
                 wait_until(start + 12.0 * TICK_PS + 1000.0);
                 slot_marker = 1'b1;
-                wait_until(start + 24.0 * TICK_PS + 1000.0);
-                slot_marker = 1'b1;
+                if (kind == "phase_double") begin
+                    wait_until(start + 24.0 * TICK_PS + 1000.0);
+                    slot_marker = 1'b1;
+                end
             end
         end
     endtask
 
-    // Errors counted and slot number offset after the disturbance (spec 2.2)
-    task automatic phase_outcome(input string kind);
-        integer    index;
-        integer    errors_wanted;
-        integer    offset;
-        reg [31:0] value;
-        reg [7:0]  number_wanted;
-        begin
-            index = outcome_slot;
-            errors_wanted = kind == "phase_missing" ? 0 : kind == "phase_double" ? 3 : 2;
-            offset        = kind == "phase_missing" ? -1 : kind == "phase_double" ? 2 : 0;
-            if (outcome_expect >= 0)
-                errors_wanted = outcome_expect;
+    // Count of a single fault, and of two extra markers at counts 36 and
+    // 72, which can never confirm each other
+    function automatic integer phase_errors_of(input string kind);
+        if (kind == "phase_missing" || kind == "phase_extra")
+            phase_errors_of = 1;
+        else
+            phase_errors_of = 2;
+    endfunction
 
-            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 14) + 450_000.0);
-            read_sampled_at(ADDRESS_PHASE_ERRORS, marker_time(index - 8) + 450_000.0, value);
-            if (value == 0)
+    task automatic expect_phase_errors(input real at, input integer wanted, input string what);
+        reg [31:0] value;
+        begin
+            read_sampled_at(ADDRESS_PHASE_ERRORS, at, value);
+            if (value == wanted)
                 passed = passed + 1;
             else
-                fail($sformatf("PHASE_ERRORS %0d before the %0s marker, expected 0", value, kind));
+                fail($sformatf("PHASE_ERRORS %0d %0s, expected %0d", value, what, wanted));
+        end
+    endtask
+
+    task automatic expect_slot_in_step(input integer index, input string what);
+        reg [31:0] value;
+        begin
+            read_sampled_at(ADDRESS_CLOCK_STATUS, marker_time(index) + 450_000.0, value);
+            if (value[15:8] == slot_number(index) && value[4:3] == 2'b11)
+                passed = passed + 1;
+            else
+                fail($sformatf("CLOCK_STATUS %h at slot index %0d %0s: core_slot %0d and both valid bits expected",
+                               value, index, what, slot_number(index)));
+        end
+    endtask
+
+    task automatic phase_outcome(input string kind);
+        integer index;
+        integer errors_wanted;
+        begin
+            index         = outcome_slot;
+            errors_wanted = outcome_expect >= 0 ? outcome_expect : phase_errors_of(kind);
+
+            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 14) + 450_000.0);
+            expect_phase_errors(marker_time(index - 8) + 450_000.0, 0,
+                                $sformatf("before the %0s marker", kind));
 
             disturb_marker(kind, index);
 
-            read_sampled_at(ADDRESS_PHASE_ERRORS, marker_time(index + 4) + 450_000.0, value);
-            if (value == errors_wanted)
-                passed = passed + 1;
-            else
-                fail($sformatf("PHASE_ERRORS %0d after the %0s marker of slot index %0d, expected %0d",
-                               value, kind, index, errors_wanted));
+            expect_phase_errors(marker_time(index + 4) + 450_000.0, errors_wanted,
+                                $sformatf("after the %0s marker of slot index %0d", kind, index));
+            expect_slot_in_step(index + 10, $sformatf("after the %0s marker", kind));
+        end
+    endtask
 
-            number_wanted = slot_number(index + 10) + offset;
-            read_sampled_at(ADDRESS_CLOCK_STATUS, marker_time(index + 10) + 450_000.0, value);
-            if (value[15:8] == number_wanted && value[4:3] == 2'b11)
-                passed = passed + 1;
-            else
-                fail($sformatf("CLOCK_STATUS %h after the %0s marker: core_slot %0d and both valid bits expected",
-                               value, kind, number_wanted));
+    // Moved marker (+marker_move_slot, +marker_move_ticks, +marker_absent).
+    // The count must reach its figure once the move is confirmed and stay
+    // there, and the core slot number must stay in step with the links.
+    task automatic marker_move_outcome;
+        integer index;
+        integer errors_wanted;
+        begin
+            index         = marker_move_slot;
+            errors_wanted = outcome_expect;
+            if (errors_wanted < 0 || marker_restart_slot < index)
+                $fatal(1, "marker_move needs +outcome_expect and +marker_restart_slot");
+
+            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 14) + 450_000.0);
+            expect_phase_errors(marker_time(index - 8) + 450_000.0, 0, "before the marker moved");
+
+            expect_phase_errors(marker_time(marker_restart_slot + 4) + 450_000.0, errors_wanted,
+                                $sformatf("after the restart at slot index %0d", marker_restart_slot));
+            expect_phase_errors(marker_time(marker_restart_slot + 10) + 450_000.0, errors_wanted,
+                                "six slots later");
+            expect_slot_in_step(marker_restart_slot + 16, "after the restart");
         end
     endtask
 
@@ -2598,8 +2643,10 @@ module avarua_tb;
             if (outcome == "slot_status")
                 slot_status_sweep;
             else if (outcome == "phase_missing" || outcome == "phase_early" || outcome == "phase_late" ||
-                     outcome == "phase_double")
+                     outcome == "phase_extra" || outcome == "phase_double")
                 phase_outcome(outcome);
+            else if (outcome == "marker_move")
+                marker_move_outcome;
             else if (outcome == "spy_disable")
                 spy_disable_during_capture;
             else if (outcome == "spy_enable_sweep")

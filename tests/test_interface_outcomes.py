@@ -5,9 +5,14 @@
 import shutil
 import subprocess
 import sys
+from pathlib import Path
 
 import pytest
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+from avarua.exchange import read_case  # noqa: E402
+from avarua.model import FLAG_EXACT, bend_outcome, expect_flags, process_slot  # noqa: E402
 from test_top import (BUILD, ROOT, VARIANTS, assert_case_passed, rewrite_line, simulate, summary,
                       verilator_build)
 
@@ -23,13 +28,22 @@ RUNS = {
     "spy_enable_sweep": (264, WARMUP + 33, ["+outcome_first=11.4", "+outcome_step=0.4", "+outcome_points=4"]),
     "spy_freeze_sweep": (264, WARMUP + 33, ["+outcome_first=11.2", "+outcome_step=0.4", "+outcome_points=6"]),
 }
-# Listed misses: the design's outcome differs from specification 2.2 (README
-# known issue 27)
-PHASE_KINDS = ["phase_missing", "phase_early", "phase_late", "phase_double"]
-PHASE_MISSES = [pytest.param(kind, marks=pytest.mark.xfail(strict=True, reason="README known issue 27"))
-                for kind in PHASE_KINDS]
+# Marker faults of one slot. Every frame must equal the model's.
+PHASE_KINDS = ["phase_missing", "phase_early", "phase_late", "phase_extra", "phase_double"]
 PHASE_SLOTS = 40
 PHASE_INDEX = WARMUP + 20
+
+# Moved markers: whole ticks (later when positive) and slots without a
+# marker before the move. The links stay in place, so a move must keep
+# their headers inside the acceptance window, from 16 ticks before to one
+# tick after the marker.
+MARKER_MOVES = {
+    "marker_absent_late": (5, 3),
+    "marker_move_early":  (-1, 0),
+}
+MARKER_SLOTS = 64
+MARKER_INDEX = WARMUP + 20
+SLOT_CYCLES = 108
 
 
 # -----------------------------------------------------------------------------
@@ -56,30 +70,82 @@ def single_track(variant, folder, slots):
                         "--slots", str(slots)])
 
 
-# Frames whose slot timing the marker disturbs are not compared. A missing
-# marker or extra markers leave the slot number off until the next long
-# marker, so every later frame is left out as well.
-def ignore_disturbed_frames(folder, kind, index):
-    path = folder / "expect_flags.hex"
-    flags = path.read_text().split()
-    last = index + 3 if kind in ("phase_early", "phase_late") else len(flags) - 1
-    for number in range(index - 3, last + 1):
-        flags[number] = "3"
-    path.write_text("\n".join(flags) + "\n")
-    return flags
-
-
 def run_outcome(label, variant, outcome, slots, index, plusargs=(), corrupt=None):
     binary = verilator_build(variant)
     folder = BUILD / "cases" / f"{label}.{variant}"
     single_track(variant, folder, slots)
-    if outcome in PHASE_KINDS:
-        ignore_disturbed_frames(folder, outcome, index)
     if corrupt:
         corrupt(folder)
     code, output = simulate([str(binary), f"+case={folder}", f"+outcome={outcome}",
                              f"+outcome_slot={index}"] + list(plusargs), folder)
     return folder, code, output
+
+
+# -----------------------------------------------------------------------------
+# Moved markers
+# -----------------------------------------------------------------------------
+
+def marker_restart(index, ticks, absent):
+    """Slot index of the confirming marker and PHASE_ERRORS at the restart.
+
+    Running slot s of the old count starts without a marker from the move
+    on. Once the absence is over it holds the moved marker of slot s for a
+    late move and of slot s + 1 for an early one. A marker confirms when the
+    running slot before its own held one too and neither started in phase.
+    """
+    count = 3 * ticks % SLOT_CYCLES
+    errors = 0
+    started_in_phase = {}
+    for slot in range(index - 1, index + absent + 4):
+        in_phase = slot < index
+        errors += not in_phase
+        marker = slot + (count >= SLOT_CYCLES // 2)
+        if marker < index + absent:
+            continue
+        errors += 1
+        if started_in_phase.get(slot - 1) is False and not in_phase:
+            return marker, errors
+        started_in_phase[slot] = in_phase
+    raise AssertionError("the moved marker never confirms")
+
+
+def restart_zero_slots(restart, ticks):
+    """Slots whose sweep spans the restart."""
+    return [restart - 1]
+
+
+def rewrite_frames(folder, index, frames):
+    path = folder / "expect_words.hex"
+    lines = path.read_text().splitlines()
+    for link, frame in enumerate(frames):
+        base = (index * 2 + link) * 36
+        lines[base:base + 36] = ["%012x" % word for word in frame]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def zero_candidate_frames(folder, index):
+    """The model's frames of one slot with every engine disabled, which
+    leaves the drop counts and masks and removes every candidate."""
+    case = read_case(str(folder))
+    flags, _, down, _ = expect_flags(case)
+    assert flags[index] == FLAG_EXACT
+    frames, _ = process_slot(case.variant, case.words[index], case.control[index], case.threshold,
+                             0, case.link_enable, case.slot_number(index), down[index],
+                             bend_outcome(case).samples[index])
+    return frames
+
+
+def run_marker_move(label, variant, ticks, absent, restart_skew=0, errors_skew=0, zero_slots=True):
+    restart, errors = marker_restart(MARKER_INDEX, ticks, absent)
+
+    def expect(folder):
+        for index in restart_zero_slots(restart, ticks) if zero_slots else []:
+            rewrite_frames(folder, index, zero_candidate_frames(folder, index))
+
+    return run_outcome(label, variant, "marker_move", MARKER_SLOTS, MARKER_INDEX,
+                       [f"+marker_move_slot={MARKER_INDEX}", f"+marker_move_ticks={ticks}",
+                        f"+marker_absent={absent}", f"+marker_restart_slot={restart + restart_skew}",
+                        f"+outcome_expect={errors + errors_skew}"], expect)
 
 
 def assert_failed(code, output, text):
@@ -116,9 +182,16 @@ def test_outcome(outcome, variant):
 
 @pytest.mark.long
 @pytest.mark.parametrize("variant", VARIANTS)
-@pytest.mark.parametrize("kind", PHASE_MISSES)
+@pytest.mark.parametrize("kind", PHASE_KINDS)
 def test_phase_error(kind, variant):
     assert_case_passed(*run_outcome(kind, variant, kind, PHASE_SLOTS, PHASE_INDEX))
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("move", sorted(MARKER_MOVES))
+def test_marker_move(move, variant):
+    assert_case_passed(*run_marker_move(move, variant, *MARKER_MOVES[move]))
 
 
 # -----------------------------------------------------------------------------
@@ -165,8 +238,50 @@ def test_slot_status_bound_fails():
 @pytest.mark.long
 def test_phase_error_count_fails():
     folder, code, output = run_outcome("bad_phase_count", "A", "phase_double", PHASE_SLOTS, PHASE_INDEX,
-                                       ["+outcome_expect=2"])
-    assert_failed(code, output, "PHASE_ERRORS 3 after the phase_double marker of slot index")
+                                       ["+outcome_expect=3"])
+    assert_failed(code, output, "after the phase_double marker of slot index %d, expected 3" % PHASE_INDEX)
+
+
+# A late marker costs no slot, so the frame after it is compared
+@pytest.mark.long
+def test_phase_frame_after_fault_fails():
+    number = ((PHASE_INDEX + 1) * 2) * 36 + 33
+
+    def spoil(folder):
+        path = folder / "expect_words.hex"
+        word = int(path.read_text().splitlines()[number], 16)
+        rewrite_line(path, number, "%012x" % (word ^ 0x1))
+
+    folder, code, output = run_outcome("bad_phase_frame", "A", "phase_late", PHASE_SLOTS, PHASE_INDEX,
+                                       corrupt=spoil)
+    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 33"
+                  % (PHASE_INDEX + 1, PHASE_INDEX + 1))
+
+
+@pytest.mark.long
+def test_marker_restart_slot_fails():
+    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_restart", "A",
+                                           *MARKER_MOVES["marker_absent_late"], restart_skew=1)
+    assert_failed(code, output, "slot index %d output link 0: latency" % (restart - 2))
+
+
+@pytest.mark.long
+def test_marker_error_count_fails():
+    restart, errors = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_count", "A",
+                                           *MARKER_MOVES["marker_absent_late"], errors_skew=1)
+    assert_failed(code, output, "after the restart at slot index %d, expected %d" % (restart, errors + 1))
+
+
+# The slot that the restart disturbs, expected with its candidates
+@pytest.mark.long
+def test_marker_disturbed_slot_fails():
+    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
+    index = restart_zero_slots(restart, MARKER_MOVES["marker_absent_late"][0])[0]
+    folder, code, output = run_marker_move("bad_marker_slot", "A",
+                                           *MARKER_MOVES["marker_absent_late"], zero_slots=False)
+    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 0" % (index, index))
 
 
 @pytest.mark.long
