@@ -41,6 +41,7 @@ module slot_timing #(
     localparam [6:0] LONG_CHECK      = 7'd3;
     localparam [6:0] MIDDLE_CYCLE    = 7'd53;
     localparam [2:0] ERROR_SPACING   = 3'd5;
+    localparam [2:0] RESTART_SLOTS   = 3'd4;
     localparam [5:0] LAST_PHASE      = 6'd62;
     localparam [6:0] TOGGLE_TIMEOUT  = 7'd64;
 
@@ -72,6 +73,10 @@ module slot_timing #(
     reg       slot_marked;
     reg [6:0] candidate_cycle;
     reg       candidate_live;
+    reg       number_valid;
+    reg       number_valid_next;
+    reg [2:0] restart_guard;
+    reg [2:0] restart_guard_next;
     reg [1:0] hold_sync;
 
     wire cycle_wrap   = (tx_cycle == LAST_CYCLE);
@@ -82,31 +87,45 @@ module slot_timing #(
     // number is valid any other marker is ignored, so the count runs free.
     wire candidate_match = (tx_cycle == candidate_cycle);
     wire confirm         = out_of_phase & candidate_live & candidate_match & ~slot_marked;
-    wire restart         = marker_rise & (~tx_slot_valid | confirm);
+    wire restart         = marker_rise & (~number_valid | confirm);
     wire slot_start      = restart | (marker_seen & cycle_wrap);
 
     // A confirmed restart in the second half of the count starts the next
     // slot early, one in the first half restarts the slot already counted.
     wire early_half = (tx_cycle >= MIDDLE_CYCLE);
-    wire increment  = (marker_seen & cycle_wrap) | (marker_rise & ~tx_slot_valid) | (confirm & early_half);
+    wire increment  = (marker_seen & cycle_wrap) | (marker_rise & ~number_valid) | (confirm & early_half);
 
     // Next values, also for the transmitters' local copies
+    // The transmitters' valid bit is held low from a confirmed restart for
+    // four slot starts, so the frames of the slots whose processing the
+    // restart cut at an arbitrary core phase are sent as not ready. The
+    // core keeps the number valid, because a header dropped in an invalid
+    // slot would cost the first slot after it.
     always @(*) begin
         tx_cycle_next      = slot_start ? 7'd0 : tx_cycle + 7'd1;
         tx_slot_next       = increment ? tx_slot + 8'd1 : tx_slot;
-        tx_slot_valid_next = tx_slot_valid;
+        number_valid_next  = number_valid;
+        restart_guard_next = restart_guard;
+
+        if (confirm)
+            restart_guard_next = RESTART_SLOTS;
+        else if (slot_start && restart_guard != 3'd0)
+            restart_guard_next = restart_guard - 3'd1;
 
         // Long marker
         if (marker_taken && tx_cycle == LONG_CHECK && marker_retimed) begin
-            tx_slot_next       = 8'd0;
-            tx_slot_valid_next = 1'b1;
+            tx_slot_next      = 8'd0;
+            number_valid_next = 1'b1;
         end
 
         if (tx_reset) begin
             tx_cycle_next      = 7'd0;
             tx_slot_next       = 8'd0;
-            tx_slot_valid_next = 1'b0;
+            number_valid_next  = 1'b0;
+            restart_guard_next = 3'd0;
         end
+
+        tx_slot_valid_next = number_valid_next & (restart_guard_next == 3'd0);
     end
 
     // The keep stops synthesis from merging these flops into the equal
@@ -116,6 +135,8 @@ module slot_timing #(
         tx_cycle      <= tx_cycle_next;
         tx_slot       <= tx_slot_next;
         tx_slot_valid <= tx_slot_valid_next;
+        number_valid  <= number_valid_next;
+        restart_guard <= restart_guard_next;
     end
 
     // Marker state
@@ -206,7 +227,7 @@ module slot_timing #(
         end else if (marker_seen && tx_cycle == 7'd0) begin
             slot_toggle <= ~slot_toggle;
             cross_slot  <= tx_slot;
-            cross_valid <= tx_slot_valid;
+            cross_valid <= number_valid;
         end
     end
 
