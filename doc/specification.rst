@@ -221,6 +221,56 @@ more flop of its own, placed next to its loads, so every unit of a domain
 leaves reset in the same clock. The sources and the effect of each reset
 alone are given in section 10.
 
+2.4 Phase Restart
+-----------------
+
+A confirmed restart (section 2.2) starts slot R. For a marker count k from 1
+to 53, R is the slot already counted, whose count restarts. For k from 54 to
+107, R is the next slot, which starts early. The core's slot toggle then
+comes at an arbitrary core phase and cuts the slots in flight (sections 6.4
+and 6.6). The transmitters therefore take the slot number as not valid from
+the confirming marker up to the start of slot R + 4. The core keeps its
+number and valid bit, so the input frames are read as before. Note that
+``tx_slot_valid`` in ``CLOCK_STATUS`` and on ``status[2]`` reads low for
+these four slots.
+
+The output frames around a restart are given in the following table. No
+schedule flag is raised.
+
+================  ==========================================================
+Slot              Output frame
+================  ==========================================================
+R - 3             k from 1 to 53: as in normal operation, and the header of
+                  R - 2 follows k word cycles later than usual
+R - 3             k from 82 to 107: cut by the header of R - 2, which
+                  replaces its last 108 - k word cycles (for k >= 105 only
+                  the idle word 35)
+R - 3             k from 54 to 81: not sent
+R - 2 to R + 1    not-ready frames, counted in ``NOT_READY_0`` and
+                  ``NOT_READY_1``
+R + 2 and later   as in normal operation
+================  ==========================================================
+
+The end entries of slots R - 2 to R + 1 are written from processing that
+the restart cut, so the counters that they update (``SLOTS_PROCESSED`` to
+``DROP_LIST``, ``DROP_BEND`` and the link counters) take undefined
+increments for these four slots. Output frames are timed from the marker.
+After a move of m ticks with input frames that did not move, the latency
+from the first stub therefore changes by m ticks.
+
+The marker counts of the common cases follow from section 2.2 and are given
+in the following table. In each, the marker of slot s is the first one that
+is moved, and every marker from it on keeps the new count.
+
+=============================================  =========  ================
+Marker                                         R          ``PHASE_ERRORS``
+=============================================  =========  ================
+later by 1 to 53 word cycles                   s + 1      4
+earlier by 1 to 54 word cycles                 s + 2      5
+missing for a slots, then later                s + a + 1  a + 4
+missing for a slots, then earlier              s + a + 1  a + 3
+=============================================  =========  ================
+
 3. Input Links
 ==============
 
@@ -806,6 +856,17 @@ DL(k)) while an entry of list R or R - 1 was still unread; a read returned an
 entry of the bin that did not fit after the eighth.
 ``count`` is the number of indices in the record. A record completes in the
 cycle after its last read (or its fetch, with no read), with its rank.
+
+The order and run windows of the walker (phases 16 to 57 and 20 to 57) are
+flags set and cleared at single phases, and a phase restart does not clear
+them. A restart at phase 16 to 56 therefore lets the walk in progress run
+on into the restarted slot up to its phase 57, and its records go to the
+slot being framed. The core restarts its phase without a reset only at a
+confirmed restart (section 2.4), whose cut slots R - 2 to R + 1 are sent as
+not-ready frames, and while the slot number is not valid. Every walk starts
+afresh at phases 16 and 20, and slot R + 2, the first slot after a restart
+that is framed, is read, swept and walked in slots that start at a wrap from
+phase 62. Its frame therefore equals the model's.
 
 7. Candidate Merger
 ===================
