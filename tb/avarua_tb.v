@@ -715,6 +715,10 @@ module avarua_tb;
                         if (frame_base >= 0)
                             captured[frame_base + word_count] = word;
                         word_count = word_count + 1;
+                        // An early phase restart sends the next header in
+                        // place of word 35, so that header starts a frame.
+                        if (word_count == WORDS && is_header(word))
+                            start_frame;
                     end
                 end
             end
@@ -2331,25 +2335,58 @@ module avarua_tb;
     endtask
 
     // Moved marker (+marker_move_slot, +marker_move_ticks, +marker_absent).
-    // The count must reach its figure once the move is confirmed and stay
-    // there, and the core slot number must stay in step with the links.
-    task automatic marker_move_outcome;
-        integer index;
-        integer errors_wanted;
-        begin
-            index         = marker_move_slot;
-            errors_wanted = outcome_expect;
-            if (errors_wanted < 0 || marker_restart_slot < index)
-                $fatal(1, "marker_move needs +outcome_expect and +marker_restart_slot");
+    // PHASE_ERRORS must hold its figure after the restart, the four cut
+    // frames must count as not ready on both links, and the core slot
+    // number must stay in step with the links. The transmit valid bit is
+    // read low one slot after the restart, or +outcome_skew slots earlier.
+    localparam [14:0] ADDRESS_NOT_READY_0 = 15'h0018;
+    localparam [14:0] ADDRESS_NOT_READY_1 = 15'h0019;
 
-            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 14) + 450_000.0);
+    integer outcome_not_ready;
+
+    task automatic expect_count(input [14:0] address, input string name, input real at,
+                                input integer wanted);
+        reg [31:0] value;
+        begin
+            read_sampled_at(address, at, value);
+            if (value == wanted)
+                passed = passed + 1;
+            else
+                fail($sformatf("%0s %0d after the restart at slot index %0d, expected %0d",
+                               name, value, marker_restart_slot, wanted));
+        end
+    endtask
+
+    task automatic marker_move_outcome;
+        integer    index;
+        integer    restart;
+        reg [31:0] value;
+        begin
+            index   = marker_move_slot;
+            restart = marker_restart_slot;
+            if (outcome_expect < 0 || outcome_not_ready < 0 || restart <= index)
+                $fatal(1, "marker_move needs +outcome_expect, +outcome_not_ready and +marker_restart_slot");
+
+            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 26) + 450_000.0);
+            write_effective_at(ADDRESS_NOT_READY_0, 32'h0, marker_time(index - 20) + 450_000.0);
+            write_effective_at(ADDRESS_NOT_READY_1, 32'h0, marker_time(index - 14) + 450_000.0);
             expect_phase_errors(marker_time(index - 8) + 450_000.0, 0, "before the marker moved");
 
-            expect_phase_errors(marker_time(marker_restart_slot + 4) + 450_000.0, errors_wanted,
-                                $sformatf("after the restart at slot index %0d", marker_restart_slot));
-            expect_phase_errors(marker_time(marker_restart_slot + 10) + 450_000.0, errors_wanted,
-                                "six slots later");
-            expect_slot_in_step(marker_restart_slot + 16, "after the restart");
+            read_sampled_at(ADDRESS_CLOCK_STATUS,
+                            marker_time(restart + 1 - $rtoi(outcome_skew)) + 450_000.0, value);
+            if (value[15:8] == slot_number(restart + 1 - $rtoi(outcome_skew)) && value[4:3] == 2'b10)
+                passed = passed + 1;
+            else
+                fail($sformatf("CLOCK_STATUS %h one slot after the restart at slot index %0d: core_slot %0d, core_slot_valid 1 and tx_slot_valid 0 expected",
+                               value, restart, slot_number(restart + 1 - $rtoi(outcome_skew))));
+
+            expect_count(ADDRESS_PHASE_ERRORS, "PHASE_ERRORS", marker_time(restart + 8) + 450_000.0,
+                         outcome_expect);
+            expect_count(ADDRESS_NOT_READY_0, "NOT_READY_0", marker_time(restart + 14) + 450_000.0,
+                         outcome_not_ready);
+            expect_count(ADDRESS_NOT_READY_1, "NOT_READY_1", marker_time(restart + 20) + 450_000.0,
+                         outcome_not_ready);
+            expect_slot_in_step(restart + 26, "after the restart");
         end
     endtask
 
@@ -2627,6 +2664,8 @@ module avarua_tb;
             outcome_skew = 0.0;
         if (!$value$plusargs("outcome_expect=%d", outcome_expect))
             outcome_expect = -1;
+        if (!$value$plusargs("outcome_not_ready=%d", outcome_not_ready))
+            outcome_not_ready = -1;
         wait (case_ready);
         if (outcome != "") begin
             outcome_done = 1'b0;

@@ -12,7 +12,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from avarua.exchange import read_case  # noqa: E402
-from avarua.model import FLAG_EXACT, bend_outcome, expect_flags, process_slot  # noqa: E402
+from avarua.formats import IDLE  # noqa: E402
+from avarua.merger import not_ready_frames  # noqa: E402
 from test_top import (BUILD, ROOT, VARIANTS, assert_case_passed, rewrite_line, simulate, summary,
                       verilator_build)
 
@@ -36,13 +37,16 @@ PHASE_INDEX = WARMUP + 20
 # Moved markers: whole ticks (later when positive) and slots without a
 # marker before the move. The links stay in place, so a move must keep
 # their headers inside the acceptance window, from 16 ticks before to one
-# tick after the marker.
+# tick after the marker. A move of 12 ticks restarts the core phase near 21,
+# while the walk of an earlier slot is in progress.
 MARKER_MOVES = {
     "marker_absent_late": (5, 3),
     "marker_move_early":  (-1, 0),
+    "marker_move_late":   (12, 0),
 }
-MARKER_SLOTS = 64
-MARKER_INDEX = WARMUP + 20
+MARKER_SLOTS = 76
+MARKER_INDEX = WARMUP + 34
+CUT_FRAMES = 4
 SLOT_CYCLES = 108
 
 
@@ -109,43 +113,46 @@ def marker_restart(index, ticks, absent):
     raise AssertionError("the moved marker never confirms")
 
 
-def restart_zero_slots(restart, ticks):
-    """Slots whose sweep spans the restart."""
-    return [restart - 1]
+def expect_restart(folder, restart, ticks, cut_frames=True):
+    """Frames around a confirmed restart at slot index restart.
+
+    The frames of restart - 2 to restart + 1 are not ready. After an early
+    restart at count 105 to 107 the header of restart - 2 replaces the idle
+    word 35 of the frame before it.
+    """
+    count = 3 * ticks % SLOT_CYCLES
+    assert count < SLOT_CYCLES // 2 or count >= 105, "frame of restart - 3 not covered"
+    path = folder / "expect_flags.hex"
+    flags = path.read_text().split()
+    assert all(flag == "0" for flag in flags[restart - 3:])
+    if cut_frames:
+        for index in range(restart - 2, restart - 2 + CUT_FRAMES):
+            flags[index] = "1"
+    path.write_text("\n".join(flags) + "\n")
+
+    if count >= SLOT_CYCLES // 2:
+        number = read_case(str(folder)).slot_number(restart - 2)
+        for link, frame in enumerate(not_ready_frames(number)):
+            rewrite_line(folder / "expect_words.hex", ((restart - 3) * 2 + link) * 36 + 35,
+                         "%012x" % frame[0])
 
 
-def rewrite_frames(folder, index, frames):
-    path = folder / "expect_words.hex"
-    lines = path.read_text().splitlines()
-    for link, frame in enumerate(frames):
-        base = (index * 2 + link) * 36
-        lines[base:base + 36] = ["%012x" % word for word in frame]
-    path.write_text("\n".join(lines) + "\n")
-
-
-def zero_candidate_frames(folder, index):
-    """The model's frames of one slot with every engine disabled, which
-    leaves the drop counts and masks and removes every candidate."""
-    case = read_case(str(folder))
-    flags, _, down, _ = expect_flags(case)
-    assert flags[index] == FLAG_EXACT
-    frames, _ = process_slot(case.variant, case.words[index], case.control[index], case.threshold,
-                             0, case.link_enable, case.slot_number(index), down[index],
-                             bend_outcome(case).samples[index])
-    return frames
-
-
-def run_marker_move(label, variant, ticks, absent, restart_skew=0, errors_skew=0, zero_slots=True):
+# A plusarg in spoil comes first, and the testbench takes the first match,
+# so it replaces the expectation of the same name.
+def run_marker_move(label, variant, move, spoil=(), corrupt=None, cut_frames=True):
+    ticks, absent = MARKER_MOVES[move]
     restart, errors = marker_restart(MARKER_INDEX, ticks, absent)
 
     def expect(folder):
-        for index in restart_zero_slots(restart, ticks) if zero_slots else []:
-            rewrite_frames(folder, index, zero_candidate_frames(folder, index))
+        expect_restart(folder, restart, ticks, cut_frames)
+        if corrupt:
+            corrupt(folder)
 
     return run_outcome(label, variant, "marker_move", MARKER_SLOTS, MARKER_INDEX,
-                       [f"+marker_move_slot={MARKER_INDEX}", f"+marker_move_ticks={ticks}",
-                        f"+marker_absent={absent}", f"+marker_restart_slot={restart + restart_skew}",
-                        f"+outcome_expect={errors + errors_skew}"], expect)
+                       list(spoil) + [f"+marker_move_slot={MARKER_INDEX}", f"+marker_move_ticks={ticks}",
+                                      f"+marker_absent={absent}", f"+marker_restart_slot={restart}",
+                                      f"+outcome_expect={errors}", f"+outcome_not_ready={CUT_FRAMES}"],
+                       expect)
 
 
 def assert_failed(code, output, text):
@@ -191,7 +198,7 @@ def test_phase_error(kind, variant):
 @pytest.mark.parametrize("variant", VARIANTS)
 @pytest.mark.parametrize("move", sorted(MARKER_MOVES))
 def test_marker_move(move, variant):
-    assert_case_passed(*run_marker_move(move, variant, *MARKER_MOVES[move]))
+    assert_case_passed(*run_marker_move(move, variant, move))
 
 
 # -----------------------------------------------------------------------------
@@ -261,27 +268,57 @@ def test_phase_frame_after_fault_fails():
 @pytest.mark.long
 def test_marker_restart_slot_fails():
     restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_restart", "A",
-                                           *MARKER_MOVES["marker_absent_late"], restart_skew=1)
+    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late",
+                                           [f"+marker_restart_slot={restart + 1}"])
     assert_failed(code, output, "slot index %d output link 0: latency" % (restart - 2))
 
 
 @pytest.mark.long
 def test_marker_error_count_fails():
     restart, errors = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_count", "A",
-                                           *MARKER_MOVES["marker_absent_late"], errors_skew=1)
+    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late",
+                                           [f"+outcome_expect={errors + 1}"])
     assert_failed(code, output, "after the restart at slot index %d, expected %d" % (restart, errors + 1))
 
 
-# The slot that the restart disturbs, expected with its candidates
 @pytest.mark.long
-def test_marker_disturbed_slot_fails():
-    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
-    index = restart_zero_slots(restart, MARKER_MOVES["marker_absent_late"][0])[0]
-    folder, code, output = run_marker_move("bad_marker_slot", "A",
-                                           *MARKER_MOVES["marker_absent_late"], zero_slots=False)
-    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 0" % (index, index))
+def test_marker_not_ready_count_fails():
+    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late",
+                                           [f"+outcome_not_ready={CUT_FRAMES - 1}"])
+    assert_failed(code, output, "expected %d" % (CUT_FRAMES - 1))
+    assert "NOT_READY_0" in output and "NOT_READY_1" in output
+
+
+# The transmit valid bit read three slots before it falls
+@pytest.mark.long
+def test_marker_valid_bit_fails():
+    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late",
+                                           ["+outcome_skew=3"])
+    assert_failed(code, output, "tx_slot_valid 0 expected")
+
+
+# The cut slots expected as the model's frames
+@pytest.mark.long
+def test_marker_cut_slots_fail():
+    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_move_late"])
+    folder, code, output = run_marker_move("bad_marker_cut", "A", "marker_move_late", cut_frames=False)
+    for index in range(restart - 2, restart - 2 + CUT_FRAMES):
+        assert "slot index %d (number %d) output link 0 flag 0: word 0" % (index, index) in output
+    assert_failed(code, output, "not_ready 1/0")
+
+
+# The frame before an early restart expected with its idle word 35
+@pytest.mark.long
+def test_marker_cut_word_fails():
+    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_move_early"])
+    number = ((restart - 3) * 2) * 36 + 35
+
+    def spoil(folder):
+        rewrite_line(folder / "expect_words.hex", number, "%012x" % IDLE)
+
+    folder, code, output = run_marker_move("bad_marker_word", "A", "marker_move_early", corrupt=spoil)
+    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 35"
+                  % (restart - 3, restart - 3))
 
 
 @pytest.mark.long
