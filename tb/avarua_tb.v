@@ -232,6 +232,12 @@ module avarua_tb;
     integer marker_move_ticks;
     integer marker_absent;
 
+    // An extra marker of one tick, +marker_extra_ticks after the start of
+    // each of +marker_extra_slots slots from slot index +marker_extra_slot
+    integer marker_extra_slot;
+    integer marker_extra_ticks;
+    integer marker_extra_slots;
+
     function automatic reg marker_level(input integer tick);
         integer index;
         integer offset;
@@ -261,12 +267,21 @@ module avarua_tb;
             marker_move_ticks = 0;
         if (!$value$plusargs("marker_absent=%d", marker_absent))
             marker_absent = 0;
+        if (!$value$plusargs("marker_extra_slot=%d", marker_extra_slot))
+            marker_extra_slot = 1 << 30;
+        if (!$value$plusargs("marker_extra_ticks=%d", marker_extra_ticks))
+            marker_extra_ticks = 18;
+        if (!$value$plusargs("marker_extra_slots=%d", marker_extra_slots))
+            marker_extra_slots = 1;
         wait (case_ready);
         wait (last_tick > 0);
         $display("marker offset %0d ps from the bunch clock edge", offset_ps);
         if (marker_move_slot < slots)
             $display("marker moved by %0d ticks from slot index %0d, absent for %0d slots",
                      marker_move_ticks, marker_move_slot, marker_absent);
+        if (marker_extra_slot < slots)
+            $display("extra marker %0d ticks into %0d slots from slot index %0d",
+                     marker_extra_ticks, marker_extra_slots, marker_extra_slot);
         for (tick = 0; tick < last_tick; tick = tick + 1) begin
             at = tick_time(tick) + marker_offset;
             if (at > $realtime)
@@ -276,6 +291,10 @@ module avarua_tb;
                 slot_marker = marker_level(tick);
             else
                 slot_marker = marker_index(moved) >= marker_move_slot + marker_absent && marker_level(moved);
+            if (marker_index(tick) >= marker_extra_slot &&
+                marker_index(tick) < marker_extra_slot + marker_extra_slots &&
+                (tick - MARKER_TICK + 72 * 36) % 36 == marker_extra_ticks)
+                slot_marker = 1'b1;
             slot_marker = slot_marker && !reference_stopped(tick_time(tick));
         end
     end
