@@ -328,8 +328,8 @@ counter, and so is ``LINK_INCOMPLETE`` of link 5. The sweep must show the
 slot kept at one point and lost at another, and at one point lost in
 ``SLOTS_PROCESSED`` but kept in ``LINK_INCOMPLETE`` of link 5, which the pass
 reads 29 cycles later. Last, ``PHASE_ERRORS`` is cleared and one marker
-is sent in the middle of a slot. It and the next regular marker are both out
-of phase, so the counter must read 2.
+is sent in the middle of a slot. It is out of phase and the next regular
+marker is in phase, so the counter must read 1.
 
 3.7 Schedule Flags
 ------------------

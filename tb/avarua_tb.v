@@ -1932,8 +1932,8 @@ module avarua_tb;
         end
     endtask
 
-    // One marker in mid-slot: it and the next regular marker are both out
-    // of phase, so PHASE_ERRORS counts two.
+    // One marker in mid-slot is out of phase and ignored, and the next
+    // regular marker is in phase, so PHASE_ERRORS counts one.
     task automatic phase_error_check;
         integer    index;
         reg [31:0] value;
@@ -1944,10 +1944,10 @@ module avarua_tb;
             slot_marker = 1'b1;
             wait_until(marker_time(index + 4) + ADDRESS_BIT_PS - SPI_EFFECT_PS);
             spi_read(15'h001a, value);
-            if (value == 2)
+            if (value == 1)
                 passed = passed + 1;
             else
-                fail($sformatf("PHASE_ERRORS %0d after one marker in mid-slot, expected 2", value));
+                fail($sformatf("PHASE_ERRORS %0d after one marker in mid-slot, expected 1", value));
         end
     endtask
 
