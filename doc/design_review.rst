@@ -296,8 +296,9 @@ specification.
        slot's candidate count and records can differ from the old engine's.
      - minor
      - None. No start entry is written for a slot whose processing
-       overlapped a core reset (specification 10.2); a restart at another
-       phase follows a phase error.
+       overlapped a core reset (specification 10.2). A restart at another
+       phase comes only from a confirmed marker restart, and the frames of
+       the slots it cuts are sent not ready (specification 2.4, 6.6).
      - open (no testbench case compares that slot)
    * - R33
      - A kept copy still absorbs an equal flop that is not kept. In the

@@ -244,7 +244,8 @@ Bits     Field                 Meaning
 [0]      ``core_pll_locked``   PLL UR locked
 [1]      ``tx_pll_locked``     PLL LR locked
 [2]      ``reference_lost``    no edge of ``bunch_clk`` or ``bunch_clk_tx`` for 1 us
-[3]      ``tx_slot_valid``     transmit slot number valid
+[3]      ``tx_slot_valid``     transmit slot number valid, low for four slots
+                               after a confirmed phase restart (spec 2.4)
 [4]      ``core_slot_valid``   core phase and slot number valid
 [15:8]   ``core_slot``         slot number whose phase is counting
 =======  ====================  =================================================
@@ -385,8 +386,8 @@ Counter                    Increment
 transmit domain. Each event crosses as a toggle, so two events closer than
 three core cycles count once. The slot timing unit keeps its phase errors at
 least six transmit word cycles apart, so every one of them is counted.
-``LINK_OVERFLOWS`` counts events of the receive word domain of its link, which cross the same way and are at least
-one bunch tick apart. It adds one at the first word dropped after a written
+``LINK_OVERFLOWS`` counts events of the receive word domain of its link,
+which cross the same way and are at least one bunch tick apart. It adds one at the first word dropped after a written
 word and one at every further header dropped. The slots of those frames are
 counted in ``LINK_INCOMPLETE`` as well, once their end entries are written.
 ``SCHEDULE_FAULTS`` counts core cycles, and its source count saturates at 15

@@ -206,10 +206,12 @@ weakness, each with its reason.
    92.25 MHz missed), and on the placement of the walker's OR of the list
    words after the list RAM, which is why B keeps the threshold carry chain
    (`runs/2026-12-24-column-area.md`). The walker's order and run flags
-   still survive a phase restart outside phases 61 and 62. This is harmless
-   only because the sweep gives such a walk no candidates (specification
-   section 6.4), and no case compares a framed slot after a restart without
-   a reset.
+   still survive a phase restart outside phases 61 and 62. Such a restart
+   without a reset now comes only from a confirmed marker restart, whose
+   cut slots are sent as not-ready frames, and the first framed slot after
+   it equals the model's in both variants in trial runs of the testbench
+   (specification sections 2.4 and 6.6). No committed case compares that
+   slot yet.
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
@@ -349,13 +351,19 @@ weakness, each with its reason.
     tools agree with this form. Only a board can show whether the device
     does, and if it does not, every 36-bit memory but the match history
     fails (review finding R34).
-27. The slot marker phase error cases fail on the design (listed misses
-    marked as expected failures). A marker one transmit word cycle early
-    or late leaves the slot number one ahead and drops every frame as
-    stale until the next long marker; a missing marker keeps the number in
-    step where specification section 2.2 has it one behind; two markers in
-    one slot raise `queue_overrun`, for which the documents give no
-    outcome.
+27. The slot timing unit follows specification sections 2.2 and 2.4: one
+    early, late, missing or extra marker costs no slot, and a marker that
+    has moved is taken once a second marker confirms it. The phase cases
+    of the long set still hold the outcomes of the earlier design and their
+    strict expected-failure marks until they are rewritten, so they fail.
+    `phase_early` and `phase_late` now pass their checks, `phase_missing`
+    reads `PHASE_ERRORS` 1 and `phase_double` 2 where the cases want 0 and
+    3, and `test_phase_error_count_fails` no longer sees 3. A restart 27 to
+    54 word cycles early sends no frame for slot R - 3, and one 4 to 26
+    word cycles early cuts that frame's trailer, because the output link
+    loses that time. The testbench loses the frame after a cut frame, and
+    it moves the marker alone, so a move of more than one tick earlier
+    leaves every input frame late.
 28. The merger does not check for a record still waiting at the first two
     set-ups of the record stores after a core reset (specification section
     7). The second set-up meets store pointers loaded from the candidate
