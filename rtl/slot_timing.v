@@ -73,34 +73,38 @@ module slot_timing #(
     reg       slot_marked;
     reg [6:0] candidate_cycle;
     reg       candidate_live;
+    reg       candidate_match;
+    reg       cycle_wrap;
+    reg       early_half;
     reg       number_valid;
     reg       number_valid_next;
     reg [2:0] restart_guard;
     reg [2:0] restart_guard_next;
+    reg       guard_clear;
     reg [1:0] hold_sync;
 
-    wire cycle_wrap   = (tx_cycle == LAST_CYCLE);
     wire out_of_phase = marker_rise & ~cycle_wrap;
 
     // A marker out of phase is taken only when one came at the same cycle a
     // slot before and neither slot started with a marker in phase. Once the
     // number is valid any other marker is ignored, so the count runs free.
-    wire candidate_match = (tx_cycle == candidate_cycle);
-    wire confirm         = out_of_phase & candidate_live & candidate_match & ~slot_marked;
+    // The cycle decodes are registered one cycle ahead, to keep them off
+    // the next values that the transmitters copy.
+    wire confirm_ready   = candidate_live & candidate_match & ~slot_marked;
+    wire confirm         = out_of_phase & confirm_ready;
     wire restart         = marker_rise & (~number_valid | confirm);
     wire slot_start      = restart | (marker_seen & cycle_wrap);
 
     // A confirmed restart in the second half of the count starts the next
     // slot early, one in the first half restarts the slot already counted.
-    wire early_half = (tx_cycle >= MIDDLE_CYCLE);
     wire increment  = (marker_seen & cycle_wrap) | (marker_rise & ~number_valid) | (confirm & early_half);
 
     // Next values, also for the transmitters' local copies
-    // The transmitters' valid bit is held low from a confirmed restart for
-    // four slot starts, so the frames of the slots whose processing the
-    // restart cut at an arbitrary core phase are sent as not ready. The
-    // core keeps the number valid, because a header dropped in an invalid
-    // slot would cost the first slot after it.
+    // The transmitters' valid bit is held low from the cycle after a
+    // confirmed restart for four slot starts, so the frames of the slots
+    // whose processing the restart cut at an arbitrary core phase are sent
+    // as not ready. The core keeps the number valid, because a header
+    // dropped in an invalid slot would cost the first slot after it.
     always @(*) begin
         tx_cycle_next      = slot_start ? 7'd0 : tx_cycle + 7'd1;
         tx_slot_next       = increment ? tx_slot + 8'd1 : tx_slot;
@@ -125,7 +129,7 @@ module slot_timing #(
             restart_guard_next = 3'd0;
         end
 
-        tx_slot_valid_next = number_valid_next & (restart_guard_next == 3'd0);
+        tx_slot_valid_next = number_valid_next & guard_clear;
     end
 
     // The keep stops synthesis from merging these flops into the equal
@@ -137,6 +141,7 @@ module slot_timing #(
         tx_slot_valid <= tx_slot_valid_next;
         number_valid  <= number_valid_next;
         restart_guard <= restart_guard_next;
+        guard_clear   <= (restart_guard_next == 3'd0);
     end
 
     // Marker state
@@ -165,6 +170,18 @@ module slot_timing #(
 
         if (out_of_phase)
             candidate_cycle <= tx_cycle;
+
+        candidate_match <= (tx_cycle_next == candidate_cycle) & ~out_of_phase;
+    end
+
+    // Cycle decodes, one cycle ahead
+    always @(posedge tx_word_clk) begin
+        cycle_wrap <= ~tx_reset & ~slot_start & (tx_cycle == LAST_CYCLE - 7'd1);
+
+        if (tx_reset || slot_start)
+            early_half <= 1'b0;
+        else if (tx_cycle == MIDDLE_CYCLE - 7'd1)
+            early_half <= 1'b1;
     end
 
     // Phase errors
