@@ -237,6 +237,12 @@ module avarua_tb;
     // tx_cycle 87 of the new count, so their latency moves with the marker.
     integer marker_restart_slot;
 
+    // An extra marker of one tick, +marker_extra_ticks after the start of
+    // each of +marker_extra_slots slots from slot index +marker_extra_slot
+    integer marker_extra_slot;
+    integer marker_extra_ticks;
+    integer marker_extra_slots;
+
     function automatic reg marker_level(input integer tick);
         integer index;
         integer offset;
@@ -268,12 +274,21 @@ module avarua_tb;
             marker_absent = 0;
         if (!$value$plusargs("marker_restart_slot=%d", marker_restart_slot))
             marker_restart_slot = 1 << 30;
+        if (!$value$plusargs("marker_extra_slot=%d", marker_extra_slot))
+            marker_extra_slot = 1 << 30;
+        if (!$value$plusargs("marker_extra_ticks=%d", marker_extra_ticks))
+            marker_extra_ticks = 18;
+        if (!$value$plusargs("marker_extra_slots=%d", marker_extra_slots))
+            marker_extra_slots = 1;
         wait (case_ready);
         wait (last_tick > 0);
         $display("marker offset %0d ps from the bunch clock edge", offset_ps);
         if (marker_move_slot < slots)
             $display("marker moved by %0d ticks from slot index %0d, absent for %0d slots",
                      marker_move_ticks, marker_move_slot, marker_absent);
+        if (marker_extra_slot < slots)
+            $display("extra marker %0d ticks into %0d slots from slot index %0d",
+                     marker_extra_ticks, marker_extra_slots, marker_extra_slot);
         for (tick = 0; tick < last_tick; tick = tick + 1) begin
             at = tick_time(tick) + marker_offset;
             if (at > $realtime)
@@ -283,6 +298,10 @@ module avarua_tb;
                 slot_marker = marker_level(tick);
             else
                 slot_marker = marker_index(moved) >= marker_move_slot + marker_absent && marker_level(moved);
+            if (marker_index(tick) >= marker_extra_slot &&
+                marker_index(tick) < marker_extra_slot + marker_extra_slots &&
+                (tick - MARKER_TICK + 72 * 36) % 36 == marker_extra_ticks)
+                slot_marker = 1'b1;
             slot_marker = slot_marker && !reference_stopped(tick_time(tick));
         end
     end
@@ -1926,8 +1945,8 @@ module avarua_tb;
         end
     endtask
 
-    // One marker in mid-slot: it and the next regular marker are both out
-    // of phase, so PHASE_ERRORS counts two.
+    // One marker in mid-slot is out of phase and ignored, and the next
+    // regular marker is in phase, so PHASE_ERRORS counts one.
     task automatic phase_error_check;
         integer    index;
         reg [31:0] value;
@@ -1938,10 +1957,10 @@ module avarua_tb;
             slot_marker = 1'b1;
             wait_until(marker_time(index + 4) + ADDRESS_BIT_PS - SPI_EFFECT_PS);
             spi_read(15'h001a, value);
-            if (value == 2)
+            if (value == 1)
                 passed = passed + 1;
             else
-                fail($sformatf("PHASE_ERRORS %0d after one marker in mid-slot, expected 2", value));
+                fail($sformatf("PHASE_ERRORS %0d after one marker in mid-slot, expected 1", value));
         end
     endtask
 
