@@ -2386,10 +2386,10 @@ module avarua_tb;
             if (outcome_expect < 0 || outcome_not_ready < 0 || restart <= index)
                 $fatal(1, "marker_move needs +outcome_expect, +outcome_not_ready and +marker_restart_slot");
 
-            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 26) + 450_000.0);
-            write_effective_at(ADDRESS_NOT_READY_0, 32'h0, marker_time(index - 20) + 450_000.0);
-            write_effective_at(ADDRESS_NOT_READY_1, 32'h0, marker_time(index - 14) + 450_000.0);
-            expect_phase_errors(marker_time(index - 8) + 450_000.0, 0, "before the marker moved");
+            write_effective_at(ADDRESS_PHASE_ERRORS, 32'h0, marker_time(index - 24) + 450_000.0);
+            write_effective_at(ADDRESS_NOT_READY_0, 32'h0, marker_time(index - 18) + 450_000.0);
+            write_effective_at(ADDRESS_NOT_READY_1, 32'h0, marker_time(index - 12) + 450_000.0);
+            expect_phase_errors(marker_time(index - 6) + 450_000.0, 0, "before the marker moved");
 
             read_sampled_at(ADDRESS_CLOCK_STATUS,
                             marker_time(restart + 1 - $rtoi(outcome_skew)) + 450_000.0, value);

@@ -38,14 +38,24 @@ PHASE_INDEX = WARMUP + 20
 # marker before the move. The links stay in place, so a move must keep
 # their headers inside the acceptance window, from 16 ticks before to one
 # tick after the marker. A move of 12 ticks restarts the core phase near 21,
-# while the walk of an earlier slot is in progress.
+# while the walk of an earlier slot is in progress. Each move starts at two
+# slot indices, so that the restart cuts slots of other contents.
 MARKER_MOVES = {
     "marker_absent_late": (5, 3),
     "marker_move_early":  (-1, 0),
     "marker_move_late":   (12, 0),
 }
 MARKER_SLOTS = 76
-MARKER_INDEX = WARMUP + 34
+MARKER_STARTS = [WARMUP + 30, WARMUP + 34]
+
+# Listed misses: the design raises readout_late after these restarts, where
+# specification 2.4 raises no flag (README known issue 27)
+MARKER_MISSES = {(WARMUP + 30, "marker_absent_late", "A"), (WARMUP + 30, "marker_absent_late", "B"),
+                 (WARMUP + 34, "marker_move_early", "A")}
+MARKER_RUNS = [pytest.param(start, move, variant, id=f"{start}-{move}-{variant}",
+                            marks=[pytest.mark.xfail(strict=True, reason="README known issue 27")]
+                            if (start, move, variant) in MARKER_MISSES else [])
+               for start in MARKER_STARTS for move in sorted(MARKER_MOVES) for variant in VARIANTS]
 CUT_FRAMES = 4
 SLOT_CYCLES = 108
 
@@ -139,17 +149,18 @@ def expect_restart(folder, restart, ticks, cut_frames=True):
 
 # A plusarg in spoil comes first, and the testbench takes the first match,
 # so it replaces the expectation of the same name.
-def run_marker_move(label, variant, move, spoil=(), corrupt=None, cut_frames=True):
+def run_marker_move(label, variant, move, start=MARKER_STARTS[0], spoil=(), corrupt=None,
+                    cut_frames=True):
     ticks, absent = MARKER_MOVES[move]
-    restart, errors = marker_restart(MARKER_INDEX, ticks, absent)
+    restart, errors = marker_restart(start, ticks, absent)
 
     def expect(folder):
         expect_restart(folder, restart, ticks, cut_frames)
         if corrupt:
             corrupt(folder)
 
-    return run_outcome(label, variant, "marker_move", MARKER_SLOTS, MARKER_INDEX,
-                       list(spoil) + [f"+marker_move_slot={MARKER_INDEX}", f"+marker_move_ticks={ticks}",
+    return run_outcome(label, variant, "marker_move", MARKER_SLOTS, start,
+                       list(spoil) + [f"+marker_move_slot={start}", f"+marker_move_ticks={ticks}",
                                       f"+marker_absent={absent}", f"+marker_restart_slot={restart}",
                                       f"+outcome_expect={errors}", f"+outcome_not_ready={CUT_FRAMES}"],
                        expect)
@@ -195,10 +206,9 @@ def test_phase_error(kind, variant):
 
 
 @pytest.mark.long
-@pytest.mark.parametrize("variant", VARIANTS)
-@pytest.mark.parametrize("move", sorted(MARKER_MOVES))
-def test_marker_move(move, variant):
-    assert_case_passed(*run_marker_move(move, variant, move))
+@pytest.mark.parametrize("start, move, variant", MARKER_RUNS)
+def test_marker_move(start, move, variant):
+    assert_case_passed(*run_marker_move(f"{move}_{start}", variant, move, start))
 
 
 # -----------------------------------------------------------------------------
@@ -265,26 +275,31 @@ def test_phase_frame_after_fault_fails():
                   % (PHASE_INDEX + 1, PHASE_INDEX + 1))
 
 
+# Spoiled moved-marker runs take the second start, so that the schedule
+# flag of the first (README known issue 27) does not add to their failures
+SPOIL_START = MARKER_STARTS[1]
+
+
 @pytest.mark.long
 def test_marker_restart_slot_fails():
-    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late",
-                                           [f"+marker_restart_slot={restart + 1}"])
+    restart, _ = marker_restart(SPOIL_START, *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late", SPOIL_START,
+                                           spoil=[f"+marker_restart_slot={restart + 1}"])
     assert_failed(code, output, "slot index %d output link 0: latency" % (restart - 2))
 
 
 @pytest.mark.long
 def test_marker_error_count_fails():
-    restart, errors = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late",
-                                           [f"+outcome_expect={errors + 1}"])
+    restart, errors = marker_restart(SPOIL_START, *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late", SPOIL_START,
+                                           spoil=[f"+outcome_expect={errors + 1}"])
     assert_failed(code, output, "after the restart at slot index %d, expected %d" % (restart, errors + 1))
 
 
 @pytest.mark.long
 def test_marker_not_ready_count_fails():
-    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late",
-                                           [f"+outcome_not_ready={CUT_FRAMES - 1}"])
+    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late", SPOIL_START,
+                                           spoil=[f"+outcome_not_ready={CUT_FRAMES - 1}"])
     assert_failed(code, output, "expected %d" % (CUT_FRAMES - 1))
     assert "NOT_READY_0" in output and "NOT_READY_1" in output
 
@@ -292,15 +307,15 @@ def test_marker_not_ready_count_fails():
 # The transmit valid bit read three slots before it falls
 @pytest.mark.long
 def test_marker_valid_bit_fails():
-    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late",
-                                           ["+outcome_skew=3"])
+    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late", SPOIL_START,
+                                           spoil=["+outcome_skew=3"])
     assert_failed(code, output, "tx_slot_valid 0 expected")
 
 
 # The cut slots expected as the model's frames
 @pytest.mark.long
 def test_marker_cut_slots_fail():
-    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_move_late"])
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_move_late"])
     folder, code, output = run_marker_move("bad_marker_cut", "A", "marker_move_late", cut_frames=False)
     for index in range(restart - 2, restart - 2 + CUT_FRAMES):
         assert "slot index %d (number %d) output link 0 flag 0: word 0" % (index, index) in output
@@ -310,7 +325,7 @@ def test_marker_cut_slots_fail():
 # The frame before an early restart expected with its idle word 35
 @pytest.mark.long
 def test_marker_cut_word_fails():
-    restart, _ = marker_restart(MARKER_INDEX, *MARKER_MOVES["marker_move_early"])
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_move_early"])
     number = ((restart - 3) * 2) * 36 + 35
 
     def spoil(folder):
