@@ -189,6 +189,8 @@ Each output lane is sampled half a bit (1.04 ns) after every edge of its
 forwarded clock. A frame starts where all four lanes show SYNC in the same
 12-bit window, and 36 words are collected from there. The next header is
 expected 432 bits later, and the search starts again when it is not found.
+A header in place of word 35, which follows an early phase restart, is kept
+as that word and also starts the next frame.
 A frame is assigned to the slot index whose marker came ``latency_ticks`` + 1
 ticks before its header, rounded to the nearest slot. A second frame assigned
 to the same slot index and output link fails that slot.
@@ -768,22 +770,53 @@ Check                   Outcome required                                        
                         later write missed, captured at -2 and not at 16
 ``spy_freeze_sweep``    freeze cleared at -2, 11.2 to 13.2 and 16 cycles, with the    interface
                         same rules                                                    4.3
-``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 0, core slot number   spec 2.2
-                        one behind afterwards
+``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 1                     spec 2.2
 ``phase_early``,        marker one transmit word cycle early or late:                 spec 2.2
-``phase_late``          ``PHASE_ERRORS`` 2, slot number unchanged, frames from four
-                        slots after the marker exact
-``phase_double``        two more markers in one slot: ``PHASE_ERRORS`` 3, slot        spec 2.2
-                        number two ahead afterwards
+``phase_late``          ``PHASE_ERRORS`` 2
+``phase_extra``         one more marker 12 ticks into one slot: ``PHASE_ERRORS`` 1     spec 2.2
+``phase_double``        two more markers 12 and 24 ticks into one slot (counts 36     spec 2.2
+                        and 72): ``PHASE_ERRORS`` 2
+``marker_absent_late``  no marker in three slots from slot s, then every marker 5     spec 2.2,
+                        ticks late: restart at R = s + 4, ``PHASE_ERRORS`` 7          2.4
+``marker_move_early``   every marker one tick early from slot s: restart at           spec 2.2,
+                        R = s + 2, ``PHASE_ERRORS`` 5, header of R - 2 in place of    2.4
+                        word 35 of R - 3
+``marker_move_late``    every marker 12 ticks late from slot s, core phase            spec 2.4,
+                        restarted near 21 during a walk: restart at R = s + 1,        6.6
+                        ``PHASE_ERRORS`` 4
 ``record_eight``        B records of eight indices, two to six of them flagged        spec 6.5,
                         entries of list R - 1, ranks 0 and 1, compared with the       6.6
                         model
 ======================  ============================================================  ==========
 
-In the phase cases the frames are not compared from three slots before the
-disturbed marker up to three slots after it for an early or late marker,
-and up to the end of the case for a missing or repeated one, because the
-slot number then stays off until the next long marker. ``record_eight`` is built by
+Every phase case compares every frame with the model and reads
+``CLOCK_STATUS`` ten slots after the fault, where the core slot number must
+be in step with the input frames. Like every case it ends with both
+schedule registers read as zero.
+
+The marker cases move the marker alone, by whole ticks from slot s on, and
+leave the input links in place. A move must therefore keep every input
+header inside the acceptance window (specification section 5.4), which
+allows one tick early and up to 16 ticks late. Each case runs from s = 54
+and from s = 58, so that the restart cuts slots of different contents. The
+test derives R and the count from the rules of specification section 2.2
+and passes R to the testbench with ``+marker_restart_slot``. The case then
+requires the following:
+
+* The frames of R - 2 to R + 1 are well-formed not-ready frames, and
+  ``NOT_READY_0`` and ``NOT_READY_1`` count 4 each.
+* Every other frame equals the model's, and from R - 2 on its latency is
+  moved by the marker's ticks.
+* ``CLOCK_STATUS`` one slot after R shows ``core_slot_valid`` set,
+  ``tx_slot_valid`` clear and the core slot number in step. Both bits are
+  set 26 slots after R.
+* ``PHASE_ERRORS`` eight slots after R holds the figure of the table.
+
+A restart one slot later than R would show in the count and in the latency
+of the frame of R - 2. Slot R + 2 is the first framed slot after a restart
+without a reset, so these cases cover review finding R32.
+
+``record_eight`` is built by
 ``tests/cases/outcome_cases.py``, which checks with the model that every
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
@@ -799,7 +832,14 @@ Test                                      Bad input
 ========================================  ==============================================
 ``test_record_eight_bad_index_fails``     one index bit of the first record changed
 ``test_slot_status_bound_fails``          the change expected six cycles earlier
-``test_phase_error_count_fails``          2 phase errors expected of the double marker
+``test_phase_error_count_fails``          3 phase errors expected of the double marker
+``test_phase_frame_after_fault_fails``    word 33 of the frame after a late marker changed
+``test_marker_restart_slot_fails``        the restart expected one slot later
+``test_marker_error_count_fails``         one phase error more expected
+``test_marker_not_ready_count_fails``     three not-ready frames expected on each link
+``test_marker_valid_bit_fails``           ``tx_slot_valid`` read three slots early
+``test_marker_cut_slots_fail``            the four cut slots expected as the model's
+``test_marker_cut_word_fails``            idle word 35 expected before an early restart
 ``test_spy_header_check_fails``           bit 0 of every predicted event header flipped
 ``test_spy_sweep_end_points_fail``        both end points moved 20 cycles later
 ========================================  ==============================================
@@ -817,25 +857,37 @@ Check                   Passed  Failed  Note
 ``spy_disable``         431     0       the event in progress was written in full
 ``spy_enable_sweep``    1076    0       captured up to 11.8 cycles, not from 12.2
 ``spy_freeze_sweep``    1078    0       captured up to 11.6 cycles, not from 12.0
-``phase_missing``       72      1       slot number kept in step, not one behind
-``phase_early``         108     37      slot number one ahead, later frames stale
-``phase_late``          108     37      slot number one ahead, later frames stale
-``phase_double``        73      0
 ``record_eight`` (B)    26      0       every record equal to the model's
 ======================  ======  ======  ================================================
 
-The design increments the slot number at every start of its transmit slot
-count, whether a marker or the end of the count starts it. A marker one
-word cycle off the running count therefore gives two increments, and every
-input header is then a slot older than the core slot, so each link is
-discarded as stale and every frame carries no record until the next long
-marker. The specification increments the number at every marker. The three
-phase cases are listed misses (README known issues). At commit 5fabef4,
-where every case ends with a read of the schedule flags, ``phase_double``
-fails as well, on ``SCHEDULE_STATUS`` 1 and ``SCHEDULE_FAULTS`` 1 (an engine
-discards rows of a slot that the jump of the slot number made older). The
-documents give no flag values for a disturbed marker, so the case does not
-yet expect any.
+The phase and marker cases were run with ``python3 -m pytest -q -n 3 -m
+long -k "phase or marker" tests/test_interface_outcomes.py`` at commit
+COMMIT (RTL of 55207a3), which gave 27 passed and 3 expected failures in
+TIME. The counts of each run are given in the following table.
+
+======================  =====  ============  ============  ==========================
+Case                    s      A             B             Note
+======================  =====  ============  ============  ==========================
+``phase_missing``       44     176 / 0       176 / 0
+``phase_early``         44     176 / 0       176 / 0
+``phase_late``          44     176 / 0       176 / 0
+``phase_extra``         44     176 / 0       176 / 0
+``phase_double``        44     176 / 0       176 / 0
+``marker_absent_late``  54     322 / 1       322 / 1       ``readout_late``, R = 58
+``marker_absent_late``  58     323 / 0       323 / 0
+``marker_move_early``   54     323 / 0       323 / 0
+``marker_move_early``   58     322 / 1       323 / 0       ``readout_late`` in A, R = 60
+``marker_move_late``    54     323 / 0       323 / 0
+``marker_move_late``    58     323 / 0       323 / 0
+======================  =====  ============  ============  ==========================
+
+The three failing runs miss only the schedule flag check. The design
+raises ``readout_late`` in one core cycle after the restart, so
+``SCHEDULE_STATUS`` reads 0x00000004 and ``SCHEDULE_FAULTS`` 1, where
+specification section 2.4 raises no flag. Their frames, counters and status
+reads all pass. They are listed misses (README known issues). The same
+move passes from the other start, so the flag depends on the slots that the
+restart cuts. The cycle and engine that raise it were not traced.
 
 5.4 Bend Filter
 ---------------

@@ -207,11 +207,11 @@ weakness, each with its reason.
    words after the list RAM, which is why B keeps the threshold carry chain
    (`runs/2026-12-24-column-area.md`). The walker's order and run flags
    still survive a phase restart outside phases 61 and 62. Such a restart
-   without a reset now comes only from a confirmed marker restart, whose
-   cut slots are sent as not-ready frames, and the first framed slot after
-   it equals the model's in both variants in trial runs of the testbench
-   (specification sections 2.4 and 6.6). No committed case compares that
-   slot yet.
+   without a reset comes only from a confirmed marker restart, whose cut
+   slots are sent as not-ready frames (specification sections 2.4 and
+   6.6). The marker cases of `tests/test_interface_outcomes.py` compare
+   every frame from slot R + 2 on with the model in both variants,
+   `marker_move_late` with the restart near core phase 21 during a walk.
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
@@ -351,19 +351,18 @@ weakness, each with its reason.
     tools agree with this form. Only a board can show whether the device
     does, and if it does not, every 36-bit memory but the match history
     fails (review finding R34).
-27. The slot timing unit follows specification sections 2.2 and 2.4: one
-    early, late, missing or extra marker costs no slot, and a marker that
-    has moved is taken once a second marker confirms it. The phase cases
-    of the long set still hold the outcomes of the earlier design and their
-    strict expected-failure marks until they are rewritten, so they fail.
-    `phase_early` and `phase_late` now pass their checks, `phase_missing`
-    reads `PHASE_ERRORS` 1 and `phase_double` 2 where the cases want 0 and
-    3, and `test_phase_error_count_fails` no longer sees 3. A restart 27 to
-    54 word cycles early sends no frame for slot R - 3, and one 4 to 26
-    word cycles early cuts that frame's trailer, because the output link
-    loses that time. The testbench loses the frame after a cut frame, and
-    it moves the marker alone, so a move of more than one tick earlier
-    leaves every input frame late.
+27. Three moved-marker runs of the long set fail on the schedule flags
+    and are kept as strict expected failures. After the restart at slot
+    R = 58 of `marker_absent_late` from slot 54 (A and B) and at R = 60 of
+    `marker_move_early` from slot 58 (A), `SCHEDULE_STATUS` reads
+    0x00000004 (`readout_late`) and `SCHEDULE_FAULTS` 1, where
+    specification section 2.4 raises no flag. Every frame, counter and
+    status read of these runs matches the specification, and the same moves
+    from the other start pass, so the flag depends on the slots that the
+    restart cuts. The testbench moves the marker alone, so only moves from
+    one tick early to 16 ticks late are tested. A restart 4 to 54 word
+    cycles early, which cuts the frame of R - 3 by more than its idle word
+    or sends none, is not tested.
 28. The merger does not check for a record still waiting at the first two
     set-ups of the record stores after a core reset (specification section
     7). The second set-up meets store pointers loaded from the candidate
