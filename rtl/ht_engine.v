@@ -341,6 +341,8 @@ module ht_engine #(
         end
     end
 
+    wire walk_late;
+
     // Registered in every column
     wire [3:0] threshold_room_ahead = (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
     wire       enable_ahead         = enable && sweep_in_step && !reset;
@@ -584,8 +586,13 @@ module ht_engine #(
         .record_valid    (record_valid),
         .record_rank     (record_rank),
         .record          (record),
-        .readout_late    (readout_late)
+        .readout_late    (walk_late)
     );
+
+    // A walk that a phase restart cut can find its queue empty, so the flag
+    // is kept to slots that began at a wrap from phase 62. The gate sits
+    // after the walker's flop, off its stop paths.
+    assign readout_late = walk_late & slot_in_step;
 
 endmodule
 
