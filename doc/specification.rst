@@ -1207,6 +1207,11 @@ the queue empty while it wants a candidate. The first candidate cannot stop
 at its fetch, because every candidate bin holds an entry in list R or list
 R - 1 (section 6.5).
 
+The bound holds only for a walk whose slots kept their phase. A walk that a
+phase restart cut (section 6.6) can find its queue empty, so the engine
+passes ``readout_late`` on only in a slot that began at a wrap from phase
+62, not in the slot that a restart or a core reset began.
+
 11. Clock Crossings
 ===================
 
