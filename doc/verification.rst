@@ -73,6 +73,16 @@ more 8.3 ns. The testbench's PLL model has no insertion delay, so the ends of
 the marker window of the interface datasheet (section 7.4) are driven as
 -3.0 and +3.0 ns.
 
+The marker alone can also be moved in whole ticks, with the links left in
+place. With ``+marker_move_slot=s`` and ``+marker_move_ticks=m`` every marker
+from that of slot index s on comes m ticks later (earlier when m is
+negative), and ``+marker_absent=a`` leaves out the markers of the a slots
+from s before the moved ones start. A move later by up to 16 ticks or
+earlier by one tick keeps the input frames inside the acceptance window of
+the new marker. With ``+marker_extra_slot=s``, ``+marker_extra_slots=n``
+and ``+marker_extra_ticks=t`` (default 18) an extra one-tick marker is sent
+t ticks into each of the n slots from index s, beside the regular one.
+
 2.2 Input Links
 ---------------
 
