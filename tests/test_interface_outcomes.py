@@ -47,15 +47,6 @@ MARKER_MOVES = {
 }
 MARKER_SLOTS = 76
 MARKER_STARTS = [WARMUP + 30, WARMUP + 34]
-
-# Listed misses: the design raises readout_late after these restarts, where
-# specification 2.4 raises no flag (README known issue 27)
-MARKER_MISSES = {(WARMUP + 30, "marker_absent_late", "A"), (WARMUP + 30, "marker_absent_late", "B"),
-                 (WARMUP + 34, "marker_move_early", "A")}
-MARKER_RUNS = [pytest.param(start, move, variant, id=f"{start}-{move}-{variant}",
-                            marks=[pytest.mark.xfail(strict=True, reason="README known issue 27")]
-                            if (start, move, variant) in MARKER_MISSES else [])
-               for start in MARKER_STARTS for move in sorted(MARKER_MOVES) for variant in VARIANTS]
 CUT_FRAMES = 4
 SLOT_CYCLES = 108
 
@@ -206,7 +197,9 @@ def test_phase_error(kind, variant):
 
 
 @pytest.mark.long
-@pytest.mark.parametrize("start, move, variant", MARKER_RUNS)
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("move", sorted(MARKER_MOVES))
+@pytest.mark.parametrize("start", MARKER_STARTS)
 def test_marker_move(start, move, variant):
     assert_case_passed(*run_marker_move(f"{move}_{start}", variant, move, start))
 
@@ -275,30 +268,25 @@ def test_phase_frame_after_fault_fails():
                   % (PHASE_INDEX + 1, PHASE_INDEX + 1))
 
 
-# Spoiled moved-marker runs take the second start, so that the schedule
-# flag of the first (README known issue 27) does not add to their failures
-SPOIL_START = MARKER_STARTS[1]
-
-
 @pytest.mark.long
 def test_marker_restart_slot_fails():
-    restart, _ = marker_restart(SPOIL_START, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late", SPOIL_START,
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late",
                                            spoil=[f"+marker_restart_slot={restart + 1}"])
     assert_failed(code, output, "slot index %d output link 0: latency" % (restart - 2))
 
 
 @pytest.mark.long
 def test_marker_error_count_fails():
-    restart, errors = marker_restart(SPOIL_START, *MARKER_MOVES["marker_absent_late"])
-    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late", SPOIL_START,
+    restart, errors = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late",
                                            spoil=[f"+outcome_expect={errors + 1}"])
     assert_failed(code, output, "after the restart at slot index %d, expected %d" % (restart, errors + 1))
 
 
 @pytest.mark.long
 def test_marker_not_ready_count_fails():
-    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late", SPOIL_START,
+    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late",
                                            spoil=[f"+outcome_not_ready={CUT_FRAMES - 1}"])
     assert_failed(code, output, "expected %d" % (CUT_FRAMES - 1))
     assert "NOT_READY_0" in output and "NOT_READY_1" in output
@@ -307,7 +295,7 @@ def test_marker_not_ready_count_fails():
 # The transmit valid bit read three slots before it falls
 @pytest.mark.long
 def test_marker_valid_bit_fails():
-    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late", SPOIL_START,
+    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late",
                                            spoil=["+outcome_skew=3"])
     assert_failed(code, output, "tx_slot_valid 0 expected")
 
