@@ -41,9 +41,10 @@ PHASE_INDEX = WARMUP + 20
 # while the walk of an earlier slot is in progress. Each move starts at two
 # slot indices, so that the restart cuts slots of other contents.
 MARKER_MOVES = {
-    "marker_absent_late": (5, 3),
-    "marker_move_early":  (-1, 0),
-    "marker_move_late":   (12, 0),
+    "marker_absent_late":  (5, 3),
+    "marker_absent_early": (-1, 2),
+    "marker_move_early":   (-1, 0),
+    "marker_move_late":    (12, 0),
 }
 MARKER_SLOTS = 76
 MARKER_STARTS = [WARMUP + 30, WARMUP + 34]
