@@ -112,24 +112,32 @@ Mode  Link behaviour in the slot
 2.3 Register Setup and Soft Resets
 ----------------------------------
 
-Reset is released 2 us after the start. After another 6 us the testbench
-reads ``ID`` and checks the design code and variant, then writes
-``THRESHOLD``, ``ENGINE_ENABLE`` and ``LINK_ENABLE`` from ``case.txt``. A
-case with ``bend_enable 0`` then writes ``BEND_CONTROL`` as 0 (bank 0, filter
-off). With the filter on the reset value of the register already holds bank 0
-and the filter on, and it is not written, because a fifth transaction would
-end after the first pin action of ``spi_first_cycle``. The
-eye scan of every link runs by itself, because the warm-up of 24 slots covers
+Reset is released 2 us after the start. The testbench waits for
+``status[0]`` (both PLLs locked) and 0.5 us more, by which time the register
+file has left reset, and then writes ``THRESHOLD``, ``ENGINE_ENABLE`` and
+``LINK_ENABLE`` from ``case.txt``. A case with ``bend_enable 0`` then writes
+``BEND_CONTROL`` as 0 (bank 0, filter off). With the filter on the reset
+value already holds bank 0 and the filter on, and the register is not
+written. The setup ends about 19 us after the start, or 24 us with the
+filter off, well before the first scripted action of any case. ``ID`` is
+read and checked at the end of the case, with the bend registers. The eye
+scan of every link runs by itself, because the warm-up of 24 slots covers
 the at most 22 slots of training and alignment (specification section 3.5).
 
 A core, transmit, SRAM or receiver reset event sets its bit of ``CONTROL``
-and clears it again. Each write is started 4.75 us before the event time, so that its 48th
-clock edge falls on the event. Transactions cannot overlap, so when the two
-edges of an event are less than one transaction apart the second write takes
-effect late. The testbench then prints a ``NOTE`` line with the delay.
+and clears it again. Each write is started 4.75 us before the event time, so
+that its 48th clock edge falls on the event. The port carries one
+transaction at a time, so a write held up by another transaction would
+reset another cycle than the case means. A write that takes effect more
+than 1 ns after its event time therefore fails.
 
-Near the end of the warm-up the testbench reads ``LINK_STATUS`` and fails if
-an enabled link that is not dead at that time is not up.
+At the end of the warm-up the testbench reads ``LINK_STATUS`` and fails if an
+enabled link that is not dead at that time is not up. The read is started
+4.95 us before the marker of the first data slot, or earlier where it would
+otherwise still hold the port when the first scripted transaction (a soft
+reset write or an SPI pin action) is due, so that it delays none of them.
+A read that would start late, after the setup, fails. In ``core_reset`` the read is
+moved 0.96 us earlier and in the receiver reset cases 2.75 us.
 
 A transmit reset event that also has bit 11 set is an aimed release. Its set
 write takes effect 200 ns after the marker of its slot as usual, but the
@@ -519,8 +527,9 @@ lock time of the PLL.
 ========
 
 The cases come from the generator (``model/README.md``). The CI set runs in
-both variants, and the cases marked long run with ``make tb-long``. The
-design review findings (``doc/design_review.rst``) that each case covers are
+both variants, the cases marked long run with ``make tb-long``, and the
+case marked rate runs only in the rate runs (section 9.1). The design review
+findings (``doc/design_review.rst``) that each case covers are
 given in the following table.
 
 ====================  =====  ===================================================  ==============
@@ -587,6 +596,7 @@ registers             CI     ``single_track`` with ``+register_check``          
 ``bend_first_cycle``  CI     ``BEND_TABLE`` write in the first cycle after        none
                              ``reset_n``
 ``bend_full``         CI     34 stubs on every link with the filter on            none
+``bend_tracks_full``  rate   four tracks a slot in full-occupancy noise           none
 filter off            CI     ``smoke`` with ``bend_enable 0``                     none
 ``bend_*_long``       long   the five cases above in full (section 5.4)           none
 filter off, all       long   the CI cases of sections 5 and 5.1 with              none
@@ -831,11 +841,10 @@ without a reset, so these cases cover review finding R32.
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
 
-The datasheet gives no outcome for the event in progress when the spy is
-disabled, and no core cycle at which a capture is decided. The spy checks
-therefore require a whole event or none, and an order of the outcomes
-across the sweep. Each check was seen to fail on a bad input, as the
-following table gives it.
+The spy checks require a whole event or none, and an order of the outcomes
+across the sweep. They were written before the interface datasheet gave the
+exact outcome (section 4.1) and have not been brought to it. Each check was
+seen to fail on a bad input, as the following table gives it.
 
 ========================================  ==============================================
 Test                                      Bad input
@@ -899,6 +908,14 @@ reads all pass. They are listed misses (README known issues). The same
 move passes from the other start, so the flag depends on the slots that the
 restart cuts. The cycle and engine that raise it were not traced.
 
+At commit f88d5f6, where the enable and freeze bits take the spy's input
+stage, ``python3 -m pytest -q -n 2 tests/test_spy_registers.py
+tests/test_interface_outcomes.py -k spy`` passed all 21 tests of both
+marks in 18 min 36 s. Every inner point of both sweeps gave no event. Finer
+sweeps of 0.2 cycles in both variants (enable from 10.4 cycles, 4 points,
+and freeze from 10.0 cycles, 7 points, in cases of 290 slots) captured up
+to 10.8 cycles and not from 11.0.
+
 5.4 Bend Filter
 ---------------
 
@@ -949,6 +966,9 @@ Case                      Writes and stubs
 ``bend_full``             bank 1 with an empty window for layer 0, bend -8; the first two
                           stubs of every link have it, so the slot drops at least one stub
                           for each engine that takes them
+``bend_tracks_full``      no writes, the configured contents; four tracks a slot among noise
+                          stubs of narrow bends, 34 stubs on every link (specification
+                          section 14.8), run only by the rate runs
 ========================  ====================================================================
 
 Two outcomes of the specification cannot be reached through the one SPI
@@ -1282,6 +1302,16 @@ and 16 expected failures in 15 min 15 s: the eight marker phase cases
 variants, which fail with "links not up at the end of the warm-up" and are
 listed misses. Every long bend case passed in A and B.
 
+Those eight runs failed because the testbench's fifth setup transaction,
+the ``BEND_CONTROL`` write, ended at 32.75 us, so the warm-up read and the
+reset writes queued behind it and the transmit reset of ``transmit_reset``
+took effect 3,527 ns late (run record Filter-off Reset Runs and Manual
+Tap). With the setup and warm-up read of section 2.3, at commit 27e2e0c on
+three workers, the testbench files of ``make tb-test`` gave 141 passed and
+2 expected failures (``manual_tap`` in A and B) in 8 min 10 s, and those of
+``make tb-long`` 121 passed and 8 expected failures (the marker phase
+cases) in 20 min 32 s, with the filter-off reset runs as normal tests.
+
 8. Planted Bugs
 ===============
 
@@ -1486,7 +1516,9 @@ the following table.
 Command                   Summary                          Bar
 ========================  ===============================  ====================================================
 ``make rate-runs``        ``build/rate_runs.txt``          every frame of the full-occupancy runs equals the
-                                                           model's, one a slot at 100 bunch ticks
+                                                           model's, one a slot at 100 bunch ticks, and no
+                                                           track is lost with the filter on and found with
+                                                           it off
 ``make coverage``         ``build/coverage.txt``           90 % of the RTL lines, a waiver for every missed
                                                            line group
 ``make netlist-smoke``    ``build/netlist_smoke.txt``      ``smoke`` passes on the synthesized netlist of
@@ -1497,16 +1529,36 @@ Command                   Summary                          Bar
                                                            unit's register (``flow/check_copies.py``)
 ========================  ===============================  ====================================================
 
+``make release`` (``flow/release.py``) runs these targets with the CI set,
+the long set and the sign-off, and writes one line a part to
+``build/release_summary.txt``. The detail of a passing part carries the
+figures given in the following table, read from the part's output or
+summary. A part that passed but whose figures cannot be read is listed as
+failed.
+
+=================  ===================================================================
+Part               Detail
+=================  ===================================================================
+test               number of pytest sessions and their total passed and xfailed counts
+tb-long            passed and xfailed counts of its one session
+rate-runs          runs with every frame equal to the model's, track efficiency of A
+                   and B with the filter on and off, and the path of the table
+coverage           covered and total RTL lines and their percentage
+netlist-smoke      passed checks of every case on each netlist, and the bad
+                   expectation seen to fail on each
+=================  ===================================================================
+
 9.1 Rate Runs
 -------------
 
-``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered`` and
-``engine_overload`` in both variants over 2,000 consecutive data slots
-(``RATE_SLOTS``) after the warm-up, with 34 stubs on every link in every
-slot. The link clocks drift as described in section 2.2. The testbench is
-built once per variant in ``build/rate/tb`` with its parameter ``MAX_SLOTS``
-(96 in the regression) raised to fit the run, and the six runs go side by
-side (``RATE_JOBS``, default 6).
+``tests/rate_runs.py`` runs ``full_uniform``, ``full_zordered``,
+``engine_overload`` and ``bend_tracks_full`` in both variants, with the
+filter on and off, over 2,000 consecutive data slots (``RATE_SLOTS``) after
+the warm-up, with 34 stubs on every link in every slot. The link clocks
+drift as described in section 2.2. The testbench is built once per variant
+in ``build/rate/tb`` with its parameter ``MAX_SLOTS`` (96 in the regression)
+raised to fit the run, and the sixteen runs go ``RATE_JOBS`` at a time
+(default 6).
 
 A 20-slot ``full_uniform`` run of each variant measures the simulation speed
 first, and each run gets a time-out of four times the estimate from it plus
@@ -1566,6 +1618,62 @@ every short single-track record of A was cut by the walker's read deadline.
 In B the lists hold seven entries, so the list depth can cut a record as
 well. The runs use one seed and the three stub assignments of the generator,
 so the figures describe these distributions and not physics events.
+
+``bend_tracks_full`` places four tracks a slot among noise stubs of narrow
+bends (specification section 14.8). The generator writes the truth of every
+track to ``stim_tracks.txt`` in the case folder (slot index, track, rho,
+phi_T, z_T and the indices of its stubs), and the on and off runs of a
+variant take the same stimulus. The figures of a track run are counted from
+the model's maps, which the frames matched word for word, by the following
+rules.
+
+- The bin of a track is in its own column (the column of its rho) and in
+  every engine and row that all of its stubs reach with the filter off
+  (``geometry.eta_engines`` and ``geometry.column_rows``). A track whose
+  stubs share no such bin is counted as lost in both states.
+- A track is found when its bin is a candidate and the track's own stubs,
+  as taken by the engine and entered through their windows, give the bin
+  the track's full layer map. A noise stub cannot stand in for a track stub
+  that the engine dropped at its capacity.
+- A candidate matches a track when the track's own stubs in its bin reach
+  the threshold, so the neighbouring bins of a track are not fakes. Every
+  other candidate is a fake.
+- A track found with the filter off and lost with it on fails the run.
+  Its stubs are listed in ``build/rate_runs.txt`` with link, word, layer,
+  ``r_T``, bend, class and window, and the own column of the track.
+
+The candidate count from the maps must equal the model's slot summary, or
+the run fails. ``tests/test_release_checks.py`` shows that a window emptied
+for one stub of a track loses the track, that the trace names that stub, and
+that a run with the filter on and no run with it off fails.
+
+The following table gives the track runs of ``make rate-runs RATE_JOBS=3``
+at commit f17e17e (seed 1, 2,000 data slots a run, 8,000 tracks a run).
+All sixteen runs passed with every frame equal to the model's, and the
+twelve runs of the other cases gave the figures of the table above in every
+cell. The drops are totals over the 2,000 slots.
+
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+Variant  Filter  Tracks      Candidates  Fakes   ``trunc``    List   Capacity  Bend
+                 found       a slot      a slot  records      drops  drops     drops
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+A        on      99.74 %     9.25        0.70    12.66 %      0      75        37,422
+A        off     99.74 %     12.44       3.88    24.14 %      0      75        0
+B        on      86.97 %     14.04       2.16    48.82 %      3,451  7,081     27,528
+B        off     86.97 %     26.45       14.42   58.10 %      6,529  7,081     0
+=======  ======  ==========  ==========  ======  ===========  =====  ========  =======
+
+No track was lost with the filter on and found with it off, so the
+configured table kept the own column of every track stub of the runs. The
+filter removed 82 % of the fakes in A and 85 % in B and halved the share of
+records with ``trunc`` in A. The tracks that were not found are the same in
+both states. In A they are 13 tracks short of a stub at the engine capacity
+and 8 whose stubs share no bin. In B 1,027 of the 8,000 tracks (12.8 %) lost
+a stub at the capacity of 63 stubs an engine, because four engines take the
+204 stubs of a full slot and the stubs that reach two engines, and 15 shared
+no bin. With the filter off 2,094 candidates of B were not sent, against
+none with it on. The figures hold for the assumed stimulus of specification
+section 14.8 only.
 
 9.2 Line Coverage
 -----------------
