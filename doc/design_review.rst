@@ -299,7 +299,8 @@ specification.
        overlapped a core reset (specification 10.2). A restart at another
        phase comes only from a confirmed marker restart, and the frames of
        the slots it cuts are sent not ready (specification 2.4, 6.6).
-     - ``marker_absent_late``, ``marker_move_early`` and ``marker_move_late``
+     - ``marker_absent_late``, ``marker_absent_early``, ``marker_move_early``
+       and ``marker_move_late``
    * - R33
      - A kept copy still absorbs an equal flop that is not kept. In the
        synthesized netlists of both variants (commit ec64f4a) the slot
@@ -555,8 +556,7 @@ R31      the listing of the placed design names no path through a shared
          cell of two units (``runs/2026-12-22-control-copies.md``);
          ``make check-copies`` finds the merge of R33
 R32      in the marker cases every frame from slot R + 2 on equals the
-         model's in A and B, and three of the twelve runs fail only on
-         ``readout_late`` (README known issue 27)
+         model's in A and B (commit 918c9c5, 16 runs)
 R33      ``make check-copies`` passes on the netlists of commit 86af447:
          101 kept copies in A and 93 in B carry only their own unit's names;
          on those of commit 672bc31, with the walker's copies of its stop

@@ -775,39 +775,41 @@ last address bit of a read, or the 48th clock edge of a write, in core
 cycles after the marker of the slot. The checks are listed in the
 following table.
 
-======================  ============================================================  ==========
-Check                   Outcome required                                              Source
-======================  ============================================================  ==========
-``slot_status``         ``CLOCK_STATUS`` read 16 times from 3 cycles before to 12     interface
-                        after the core slot change, one cycle apart: the old number   2.1, 6
-                        up to 0 cycles, the new one from 9, either one in between
-                        and never the old after the new
-``spy_disable``         enable cleared 2 us into a capture and set again 12 slots     interface
-                        later: no event of the next capture slot, the event after     4.1, 4.2
-                        it present, a valid event equal to the model's header
-``spy_enable_sweep``    enable set at -2, 11.4 to 12.6 and 16 cycles, freeze set      interface
-                        after it: one event or none, complete, no capture after a     4.1, 4.3
-                        later write missed, captured at -2 and not at 16
-``spy_freeze_sweep``    freeze cleared at -2, 11.2 to 13.2 and 16 cycles, with the    interface
-                        same rules                                                    4.3
-``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 1                     spec 2.2
-``phase_early``,        marker one transmit word cycle early or late:                 spec 2.2
-``phase_late``          ``PHASE_ERRORS`` 2
-``phase_extra``         one more marker 12 ticks into one slot: ``PHASE_ERRORS`` 1     spec 2.2
-``phase_double``        two more markers 12 and 24 ticks into one slot (counts 36     spec 2.2
-                        and 72): ``PHASE_ERRORS`` 2
-``marker_absent_late``  no marker in three slots from slot s, then every marker 5     spec 2.2,
-                        ticks late: restart at R = s + 4, ``PHASE_ERRORS`` 7          2.4
-``marker_move_early``   every marker one tick early from slot s: restart at           spec 2.2,
-                        R = s + 2, ``PHASE_ERRORS`` 5, header of R - 2 in place of    2.4
-                        word 35 of R - 3
-``marker_move_late``    every marker 12 ticks late from slot s, core phase            spec 2.4,
-                        restarted near 21 during a walk: restart at R = s + 1,        6.6
-                        ``PHASE_ERRORS`` 4
-``record_eight``        B records of eight indices, two to six of them flagged        spec 6.5,
-                        entries of list R - 1, ranks 0 and 1, compared with the       6.6
-                        model
-======================  ============================================================  ==========
+=======================  ============================================================  ==========
+Check                    Outcome required                                              Source
+=======================  ============================================================  ==========
+``slot_status``          ``CLOCK_STATUS`` read 16 times from 3 cycles before to 12     interface
+                         after the core slot change, one cycle apart: the old number   2.1, 6
+                         up to 0 cycles, the new one from 9, either one in between
+                         and never the old after the new
+``spy_disable``          enable cleared 2 us into a capture and set again 12 slots     interface
+                         later: no event of the next capture slot, the event after     4.1, 4.2
+                         it present, a valid event equal to the model's header
+``spy_enable_sweep``     enable set at -2, 11.4 to 12.6 and 16 cycles, freeze set      interface
+                         after it: one event or none, complete, no capture after a     4.1, 4.3
+                         later write missed, captured at -2 and not at 16
+``spy_freeze_sweep``     freeze cleared at -2, 11.2 to 13.2 and 16 cycles, with the    interface
+                         same rules                                                    4.3
+``phase_missing``        no marker in one slot: ``PHASE_ERRORS`` 1                     spec 2.2
+``phase_early``,         marker one transmit word cycle early or late:                 spec 2.2
+``phase_late``           ``PHASE_ERRORS`` 2
+``phase_extra``          one more marker 12 ticks into one slot: ``PHASE_ERRORS`` 1    spec 2.2
+``phase_double``         two more markers 12 and 24 ticks into one slot (counts 36     spec 2.2
+                         and 72): ``PHASE_ERRORS`` 2
+``marker_absent_late``   no marker in three slots from slot s, then every marker 5     spec 2.2,
+                         ticks late: restart at R = s + 4, ``PHASE_ERRORS`` 7          2.4
+``marker_absent_early``  no marker in two slots from slot s, then every marker one     spec 2.2,
+                         tick early: restart at R = s + 3, ``PHASE_ERRORS`` 5          2.4
+``marker_move_early``    every marker one tick early from slot s: restart at           spec 2.2,
+                         R = s + 2, ``PHASE_ERRORS`` 5, header of R - 2 in place of    2.4
+                         word 35 of R - 3
+``marker_move_late``     every marker 12 ticks late from slot s, core phase            spec 2.4,
+                         restarted near 21 during a walk: restart at R = s + 1,        6.6
+                         ``PHASE_ERRORS`` 4
+``record_eight``         B records of eight indices, two to six of them flagged        spec 6.5,
+                         entries of list R - 1, ranks 0 and 1, compared with the       6.6
+                         model
+=======================  ============================================================  ==========
 
 Every phase case compares every frame with the model and reads
 ``CLOCK_STATUS`` ten slots after the fault, where the core slot number must
@@ -815,9 +817,8 @@ be in step with the input frames. Like every case it ends with both
 schedule registers read as zero.
 
 The marker cases move the marker alone, by whole ticks from slot s on, and
-leave the input links in place. A move must therefore keep every input
-header inside the acceptance window (specification section 5.4), which
-allows one tick early and up to 16 ticks late. Each case runs from s = 54
+leave the input links in place, so a move must keep every input header
+inside the acceptance window (section 2.1). Each case runs from s = 54
 and from s = 58, so that the restart cuts slots of different contents. The
 test derives R and the count from the rules of specification section 2.2
 and passes R to the testbench with ``+marker_restart_slot``. The case then
@@ -881,32 +882,37 @@ Check                   Passed  Failed  Note
 
 The phase and marker cases were run with ``python3 -m pytest -q -n 3 -m
 long -k "phase or marker" tests/test_interface_outcomes.py`` at commit
-COMMIT (RTL of 55207a3), which gave 27 passed and 3 expected failures in
-TIME. The counts of each run are given in the following table.
+918c9c5 (slot timing of edfc618, engine of 36d7bf9), which passed all 34
+tests in 6 min 48 s. The counts of each run (passed / failed checks) are
+given in the following table. The eight spoiled runs failed as the table
+of bad inputs above requires.
 
-======================  =====  ============  ============  ==========================
-Case                    s      A             B             Note
-======================  =====  ============  ============  ==========================
-``phase_missing``       44     176 / 0       176 / 0
-``phase_early``         44     176 / 0       176 / 0
-``phase_late``          44     176 / 0       176 / 0
-``phase_extra``         44     176 / 0       176 / 0
-``phase_double``        44     176 / 0       176 / 0
-``marker_absent_late``  54     322 / 1       322 / 1       ``readout_late``, R = 58
-``marker_absent_late``  58     323 / 0       323 / 0
-``marker_move_early``   54     323 / 0       323 / 0
-``marker_move_early``   58     322 / 1       323 / 0       ``readout_late`` in A, R = 60
-``marker_move_late``    54     323 / 0       323 / 0
-``marker_move_late``    58     323 / 0       323 / 0
-======================  =====  ============  ============  ==========================
+=======================  =====  ============  ============
+Case                     s      A             B
+=======================  =====  ============  ============
+``phase_missing``        44     176 / 0       176 / 0
+``phase_early``          44     176 / 0       176 / 0
+``phase_late``           44     176 / 0       176 / 0
+``phase_extra``          44     176 / 0       176 / 0
+``phase_double``         44     176 / 0       176 / 0
+``marker_absent_late``   54     323 / 0       323 / 0
+``marker_absent_late``   58     323 / 0       323 / 0
+``marker_absent_early``  54     323 / 0       323 / 0
+``marker_absent_early``  58     323 / 0       323 / 0
+``marker_move_early``    54     323 / 0       323 / 0
+``marker_move_early``    58     323 / 0       323 / 0
+``marker_move_late``     54     323 / 0       323 / 0
+``marker_move_late``     58     323 / 0       323 / 0
+=======================  =====  ============  ============
 
-The three failing runs miss only the schedule flag check. The design
-raises ``readout_late`` in one core cycle after the restart, so
-``SCHEDULE_STATUS`` reads 0x00000004 and ``SCHEDULE_FAULTS`` 1, where
-specification section 2.4 raises no flag. Their frames, counters and status
-reads all pass. They are listed misses (README known issues). The same
-move passes from the other start, so the flag depends on the slots that the
-restart cuts. The cycle and engine that raise it were not traced.
+On the engine before commit 36d7bf9 (commit 4607d99, slot timing of
+edfc618) three runs failed on the schedule flag check alone:
+``marker_absent_late`` from s = 54 (R = 58) in A and B and
+``marker_move_early`` from s = 58 (R = 60) in A. ``SCHEDULE_STATUS`` read
+0x00000004 (``readout_late``) and ``SCHEDULE_FAULTS`` 1, where
+specification section 2.4 raises no flag, and every frame, counter and
+status read passed. Since ``readout_late`` is passed on only in slots that
+began at a wrap from phase 62 (specification section 10.6), they pass.
 
 At commit f88d5f6, where the enable and freeze bits take the spy's input
 stage, ``python3 -m pytest -q -n 2 tests/test_spy_registers.py

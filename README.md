@@ -357,18 +357,14 @@ weakness, each with its reason.
     tools agree with this form. Only a board can show whether the device
     does, and if it does not, every 36-bit memory but the match history
     fails (review finding R34).
-27. Three moved-marker runs of the long set fail on the schedule flags
-    and are kept as strict expected failures. After the restart at slot
-    R = 58 of `marker_absent_late` from slot 54 (A and B) and at R = 60 of
-    `marker_move_early` from slot 58 (A), `SCHEDULE_STATUS` reads
-    0x00000004 (`readout_late`) and `SCHEDULE_FAULTS` 1, where
-    specification section 2.4 raises no flag. Every frame, counter and
-    status read of these runs matches the specification, and the same moves
-    from the other start pass, so the flag depends on the slots that the
-    restart cuts. The testbench moves the marker alone, so only moves from
-    one tick early to 16 ticks late are tested. A restart 4 to 54 word
-    cycles early, which cuts the frame of R - 3 by more than its idle word
-    or sends none, is not tested.
+27. The marker cases move the marker alone, with the input links in
+    place, so only moves from one tick early to 16 ticks late are
+    simulated. A restart 4 to 54 word cycles early, which cuts the frame of
+    slot R - 3 by more than its idle word or sends none (specification
+    section 2.4), is not tested, and the output capture keeps only a
+    header that replaces word 35. The counters that the end entries of the
+    four cut slots update are not checked, because the specification
+    leaves their increments undefined.
 28. The merger does not check for a record still waiting at the first two
     set-ups of the record stores after a core reset (specification section
     7). The second set-up meets store pointers loaded from the candidate
