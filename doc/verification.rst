@@ -209,6 +209,8 @@ Each output lane is sampled half a bit (1.04 ns) after every edge of its
 forwarded clock. A frame starts where all four lanes show SYNC in the same
 12-bit window, and 36 words are collected from there. The next header is
 expected 432 bits later, and the search starts again when it is not found.
+A header in place of word 35, which follows an early phase restart, is kept
+as that word and also starts the next frame.
 A frame is assigned to the slot index whose marker came ``latency_ticks`` + 1
 ticks before its header, rounded to the nearest slot. A second frame assigned
 to the same slot index and output link fails that slot.
@@ -804,43 +806,75 @@ last address bit of a read, or the 48th clock edge of a write, in core
 cycles after the marker of the slot. The checks are listed in the
 following table.
 
-======================  ============================================================  ==========
-Check                   Outcome required                                              Source
-======================  ============================================================  ==========
-``slot_status``         ``CLOCK_STATUS`` read 16 times from 3 cycles before to 12     interface
-                        after the core slot change, one cycle apart: the old number   2.1, 6
-                        up to 0 cycles, the new one from 9, either one in between
-                        and never the old after the new
-``spy_disable``         enable cleared 3 us into the capture of slot N, set again     interface
-                        20 slots later, then freeze set: the newest three blocks      4.1, 6
-                        hold whole events of N + 24, N and N - 8, so N + 8 and
-                        N + 16 are not captured, and ``SPY_EVENTS`` rises by 3
-``spy_enable_sweep``    enable set at 7.8 to 13.4 cycles in steps of 0.7 and          interface
-                        cleared about 5 us later: the event of the slot written up    4.1
-                        to 9.2 cycles, none from 12.7, either in between
-``spy_freeze_sweep``    freeze cleared at the same points and set again about 5 us    interface
-                        later, ``frozen`` within 7.2 us: the same rules               4.1, 4.3
-``counter_sweep``       ``SLOTS_PROCESSED`` (pass position k = 0), then               interface
-                        ``LINK_FRAMES`` of link 5 (k = 27), read 16 times from        2.1, 3.3,
-                        193 + k to 208 + k cycles, one cycle apart: the old value     spec 7
-                        up to 196 + k, the new one from 205 + k, either in between,
-                        never another value
-``phase_missing``       no marker in one slot: ``PHASE_ERRORS`` 0, core slot number   spec 2.2
-                        one behind afterwards
-``phase_early``,        marker one transmit word cycle early or late:                 spec 2.2
-``phase_late``          ``PHASE_ERRORS`` 2, slot number unchanged, frames from four
-                        slots after the marker exact
-``phase_double``        two more markers in one slot: ``PHASE_ERRORS`` 3, slot        spec 2.2
-                        number two ahead afterwards
-``record_eight``        B records of eight indices, two to six of them flagged        spec 6.5,
-                        entries of list R - 1, ranks 0 and 1, compared with the       6.6
-                        model
-======================  ============================================================  ==========
+=======================  ============================================================  ==========
+Check                    Outcome required                                              Source
+=======================  ============================================================  ==========
+``slot_status``          ``CLOCK_STATUS`` read 16 times from 3 cycles before to 12     interface
+                         after the core slot change, one cycle apart: the old number   2.1, 6
+                         up to 0 cycles, the new one from 9, either one in between
+                         and never the old after the new
+``spy_disable``          enable cleared 3 us into the capture of slot N, set again     interface
+                         20 slots later, then freeze set: the newest three blocks      4.1, 6
+                         hold whole events of N + 24, N and N - 8, so N + 8 and
+                         N + 16 are not captured, and ``SPY_EVENTS`` rises by 3
+``spy_enable_sweep``     enable set at 7.8 to 13.4 cycles in steps of 0.7 and          interface
+                         cleared about 5 us later: the event of the slot written up    4.1
+                         to 9.2 cycles, none from 12.7, either in between
+``spy_freeze_sweep``     freeze cleared at the same points and set again about 5 us    interface
+                         later, ``frozen`` within 7.2 us: the same rules               4.1, 4.3
+``counter_sweep``        ``SLOTS_PROCESSED`` (pass position k = 0), then               interface
+                         ``LINK_FRAMES`` of link 5 (k = 27), read 16 times from        2.1, 3.3,
+                         193 + k to 208 + k cycles, one cycle apart: the old value     spec 7
+                         up to 196 + k, the new one from 205 + k, either in between,
+                         never another value
+``phase_missing``        no marker in one slot: ``PHASE_ERRORS`` 1                     spec 2.2
+``phase_early``,         marker one transmit word cycle early or late:                 spec 2.2
+``phase_late``           ``PHASE_ERRORS`` 2
+``phase_extra``          one more marker 12 ticks into one slot: ``PHASE_ERRORS`` 1    spec 2.2
+``phase_double``         two more markers 12 and 24 ticks into one slot (counts 36     spec 2.2
+                         and 72): ``PHASE_ERRORS`` 2
+``marker_absent_late``   no marker in three slots from slot s, then every marker 5     spec 2.2,
+                         ticks late: restart at R = s + 4, ``PHASE_ERRORS`` 7          2.4
+``marker_absent_early``  no marker in two slots from slot s, then every marker one     spec 2.2,
+                         tick early: restart at R = s + 3, ``PHASE_ERRORS`` 5          2.4
+``marker_move_early``    every marker one tick early from slot s: restart at           spec 2.2,
+                         R = s + 2, ``PHASE_ERRORS`` 5, header of R - 2 in place of    2.4
+                         word 35 of R - 3
+``marker_move_late``     every marker 12 ticks late from slot s, core phase            spec 2.4,
+                         restarted near 21 during a walk: restart at R = s + 1,        6.6
+                         ``PHASE_ERRORS`` 4
+``record_eight``         B records of eight indices, two to six of them flagged        spec 6.5,
+                         entries of list R - 1, ranks 0 and 1, compared with the       6.6
+                         model
+=======================  ============================================================  ==========
 
-In the phase cases the frames are not compared from three slots before the
-disturbed marker up to three slots after it for an early or late marker,
-and up to the end of the case for a missing or repeated one, because the
-slot number then stays off until the next long marker. ``record_eight`` is built by
+Every phase case compares every frame with the model and reads
+``CLOCK_STATUS`` ten slots after the fault, where the core slot number must
+be in step with the input frames. Like every case it ends with both
+schedule registers read as zero.
+
+The marker cases move the marker alone, by whole ticks from slot s on, and
+leave the input links in place, so a move must keep every input header
+inside the acceptance window (section 2.1). Each case runs from s = 54
+and from s = 58, so that the restart cuts slots of different contents. The
+test derives R and the count from the rules of specification section 2.2
+and passes R to the testbench with ``+marker_restart_slot``. The case then
+requires the following:
+
+* The frames of R - 2 to R + 1 are well-formed not-ready frames, and
+  ``NOT_READY_0`` and ``NOT_READY_1`` count 4 each.
+* Every other frame equals the model's, and from R - 2 on its latency is
+  moved by the marker's ticks.
+* ``CLOCK_STATUS`` one slot after R shows ``core_slot_valid`` set,
+  ``tx_slot_valid`` clear and the core slot number in step. Both bits are
+  set 26 slots after R.
+* ``PHASE_ERRORS`` eight slots after R holds the figure of the table.
+
+A restart one slot later than R would show in the count and in the latency
+of the frame of R - 2. Slot R + 2 is the first framed slot after a restart
+without a reset, so these cases cover review finding R32.
+
+``record_eight`` is built by
 ``tests/cases/outcome_cases.py``, which checks with the model that every
 slot holds such a record before it writes the folder. It runs in the CI set.
 The others run with ``-m long`` in both variants.
@@ -875,31 +909,37 @@ spy event counts holding back the pass of an end entry.
 Each check was seen to fail on a bad input, as the following table gives
 it.
 
-======================================  ==================================================
-Test                                    Bad input
-======================================  ==================================================
-``test_record_eight_bad_index_fails``   one index bit of the first record changed
-``test_slot_status_bound_fails``        the change expected six cycles earlier
-``test_phase_error_count_fails``        2 phase errors expected of the double marker
-``test_spy_header_check_fails``         bit 0 of every predicted event header flipped
-``test_spy_disable_outcome_fails``      enable set again 8 slots early, so that N + 16
-                                        is captured as well
-``test_spy_sweep_bound_fails``          freeze cleared at 12.7 and 13.4 cycles with both
-                                        bounds 4.5 cycles later (``apply``), enable set
-                                        at 7.8 and 8.5 cycles with both 6 cycles earlier
-                                        (``not_apply``)
-``test_counter_sweep_check_fails``      both bounds 10 cycles earlier (``new``) or later
-                                        (``old``), or the model's ``SLOTS_PROCESSED``
-                                        increments doubled (``neither``)
-======================================  ==================================================
+========================================  ==================================================
+Test                                      Bad input
+========================================  ==================================================
+``test_record_eight_bad_index_fails``     one index bit of the first record changed
+``test_slot_status_bound_fails``          the change expected six cycles earlier
+``test_phase_error_count_fails``          3 phase errors expected of the double marker
+``test_phase_frame_after_fault_fails``    word 33 of the frame after a late marker changed
+``test_marker_restart_slot_fails``        the restart expected one slot later
+``test_marker_error_count_fails``         one phase error more expected
+``test_marker_not_ready_count_fails``     three not-ready frames expected on each link
+``test_marker_valid_bit_fails``           ``tx_slot_valid`` read three slots early
+``test_marker_cut_slots_fail``            the four cut slots expected as the model's
+``test_marker_cut_word_fails``            idle word 35 expected before an early restart
+``test_spy_header_check_fails``           bit 0 of every predicted event header flipped
+``test_spy_disable_outcome_fails``        enable set again 8 slots early, so that N + 16
+                                          is captured as well
+``test_spy_sweep_bound_fails``            freeze cleared at 12.7 and 13.4 cycles with both
+                                          bounds 4.5 cycles later (``apply``), enable set
+                                          at 7.8 and 8.5 cycles with both 6 cycles earlier
+                                          (``not_apply``)
+``test_counter_sweep_check_fails``        both bounds 10 cycles earlier (``new``) or later
+                                          (``old``), or the model's ``SLOTS_PROCESSED``
+                                          increments doubled (``neither``)
+========================================  ==================================================
 
 The spy, slot status and counter checks and their bad inputs ran with
 ``python3 -m pytest -q -n 3 -m long -k "spy or slot_status or counter"
 tests/test_interface_outcomes.py`` on commit edc60ab (RTL of f88d5f6) and
-passed all 18 tests in 6 min 22 s. The phase and ``record_eight`` rows come
-from ``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
-d99815c (RTL of e8c9707), which passed 17 of 23 tests, and commits a30dd02
-and e3cf80e gave the same counts. The results are given in the following
+passed all 18 tests in 6 min 22 s. The ``record_eight`` row comes from
+``python3 -m pytest -n 3 tests/test_interface_outcomes.py`` at commit
+d99815c (RTL of e8c9707). The results are given in the following
 table, A and B alike.
 
 ======================  ======  ======  ================================================
@@ -912,10 +952,6 @@ Check                   Passed  Failed  Note
 ``spy_freeze_sweep``    1227    0       captured up to 10.6 cycles, not from 11.3
 ``counter_sweep``       911     0       new value from 204 cycles (k = 0) and 230
                                         cycles (k = 27), never another value
-``phase_missing``       72      1       slot number kept in step, not one behind
-``phase_early``         108     37      slot number one ahead, later frames stale
-``phase_late``          108     37      slot number one ahead, later frames stale
-``phase_double``        73      0
 ``record_eight`` (B)    26      0       every record equal to the model's
 ======================  ======  ======  ================================================
 
@@ -925,18 +961,39 @@ plusargs. All six runs passed. The enable write was captured up to 10.6
 cycles in phases 1 and 3 and up to 9.9 cycles in phase 2, and the counters
 changed to the new value between 203 + k and 205 + k cycles.
 
-The design increments the slot number at every start of its transmit slot
-count, whether a marker or the end of the count starts it. A marker one
-word cycle off the running count therefore gives two increments, and every
-input header is then a slot older than the core slot, so each link is
-discarded as stale and every frame carries no record until the next long
-marker. The specification increments the number at every marker. The three
-phase cases are listed misses (README known issues). At commit 5fabef4,
-where every case ends with a read of the schedule flags, ``phase_double``
-fails as well, on ``SCHEDULE_STATUS`` 1 and ``SCHEDULE_FAULTS`` 1 (an engine
-discards rows of a slot that the jump of the slot number made older). The
-documents give no flag values for a disturbed marker, so the case does not
-yet expect any.
+The phase and marker cases were run with ``python3 -m pytest -q -n 3 -m
+long -k "phase or marker" tests/test_interface_outcomes.py`` at commit
+918c9c5 (slot timing of edfc618, engine of 36d7bf9), which passed all 34
+tests in 6 min 48 s. The counts of each run (passed / failed checks) are
+given in the following table. The eight spoiled runs failed as the table
+of bad inputs above requires.
+
+=======================  =====  ============  ============
+Case                     s      A             B
+=======================  =====  ============  ============
+``phase_missing``        44     176 / 0       176 / 0
+``phase_early``          44     176 / 0       176 / 0
+``phase_late``           44     176 / 0       176 / 0
+``phase_extra``          44     176 / 0       176 / 0
+``phase_double``         44     176 / 0       176 / 0
+``marker_absent_late``   54     323 / 0       323 / 0
+``marker_absent_late``   58     323 / 0       323 / 0
+``marker_absent_early``  54     323 / 0       323 / 0
+``marker_absent_early``  58     323 / 0       323 / 0
+``marker_move_early``    54     323 / 0       323 / 0
+``marker_move_early``    58     323 / 0       323 / 0
+``marker_move_late``     54     323 / 0       323 / 0
+``marker_move_late``     58     323 / 0       323 / 0
+=======================  =====  ============  ============
+
+On the engine before commit 36d7bf9 (commit 4607d99, slot timing of
+edfc618) three runs failed on the schedule flag check alone:
+``marker_absent_late`` from s = 54 (R = 58) in A and B and
+``marker_move_early`` from s = 58 (R = 60) in A. ``SCHEDULE_STATUS`` read
+0x00000004 (``readout_late``) and ``SCHEDULE_FAULTS`` 1, where
+specification section 2.4 raises no flag, and every frame, counter and
+status read passed. Since ``readout_late`` is passed on only in slots that
+began at a wrap from phase 62 (specification section 10.6), they pass.
 
 At commit f88d5f6, before the spy cases were rewritten,
 ``python3 -m pytest -q -n 2 tests/test_spy_registers.py

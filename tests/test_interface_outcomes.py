@@ -5,9 +5,15 @@
 import shutil
 import subprocess
 import sys
+from pathlib import Path
 
 import pytest
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+from avarua.exchange import read_case  # noqa: E402
+from avarua.formats import IDLE  # noqa: E402
+from avarua.merger import not_ready_frames  # noqa: E402
 from test_top import (BUILD, ROOT, VARIANTS, assert_case_passed, rewrite_line, simulate, summary,
                       verilator_build)
 
@@ -25,13 +31,27 @@ RUNS = {
     "spy_freeze_sweep": (300, WARMUP + 33, SPY_SWEEP),
     "counter_sweep":    (224, WARMUP + 12, ["+outcome_first=193", "+outcome_step=1", "+outcome_points=16"]),
 }
-# Listed misses: the design's outcome differs from specification 2.2 (README
-# known issue 27)
-PHASE_KINDS = ["phase_missing", "phase_early", "phase_late", "phase_double"]
-PHASE_MISSES = [pytest.param(kind, marks=pytest.mark.xfail(strict=True, reason="README known issue 27"))
-                for kind in PHASE_KINDS]
+# Marker faults of one slot. Every frame must equal the model's.
+PHASE_KINDS = ["phase_missing", "phase_early", "phase_late", "phase_extra", "phase_double"]
 PHASE_SLOTS = 40
 PHASE_INDEX = WARMUP + 20
+
+# Moved markers: whole ticks (later when positive) and slots without a
+# marker before the move. The links stay in place, so a move must keep
+# their headers inside the acceptance window, from 16 ticks before to one
+# tick after the marker. A move of 12 ticks restarts the core phase near 21,
+# while the walk of an earlier slot is in progress. Each move starts at two
+# slot indices, so that the restart cuts slots of other contents.
+MARKER_MOVES = {
+    "marker_absent_late":  (5, 3),
+    "marker_absent_early": (-1, 2),
+    "marker_move_early":   (-1, 0),
+    "marker_move_late":    (12, 0),
+}
+MARKER_SLOTS = 76
+MARKER_STARTS = [WARMUP + 30, WARMUP + 34]
+CUT_FRAMES = 4
+SLOT_CYCLES = 108
 
 
 # -----------------------------------------------------------------------------
@@ -58,30 +78,86 @@ def single_track(variant, folder, slots):
                         "--slots", str(slots)])
 
 
-# Frames whose slot timing the marker disturbs are not compared. A missing
-# marker or extra markers leave the slot number off until the next long
-# marker, so every later frame is left out as well.
-def ignore_disturbed_frames(folder, kind, index):
-    path = folder / "expect_flags.hex"
-    flags = path.read_text().split()
-    last = index + 3 if kind in ("phase_early", "phase_late") else len(flags) - 1
-    for number in range(index - 3, last + 1):
-        flags[number] = "3"
-    path.write_text("\n".join(flags) + "\n")
-    return flags
-
-
 def run_outcome(label, variant, outcome, slots, index, plusargs=(), corrupt=None):
     binary = verilator_build(variant)
     folder = BUILD / "cases" / f"{label}.{variant}"
     single_track(variant, folder, slots)
-    if outcome in PHASE_KINDS:
-        ignore_disturbed_frames(folder, outcome, index)
     if corrupt:
         corrupt(folder)
     code, output = simulate([str(binary), f"+case={folder}", f"+outcome={outcome}",
                              f"+outcome_slot={index}"] + list(plusargs), folder)
     return folder, code, output
+
+
+# -----------------------------------------------------------------------------
+# Moved markers
+# -----------------------------------------------------------------------------
+
+def marker_restart(index, ticks, absent):
+    """Slot index of the confirming marker and PHASE_ERRORS at the restart.
+
+    Running slot s of the old count starts without a marker from the move
+    on. Once the absence is over it holds the moved marker of slot s for a
+    late move and of slot s + 1 for an early one. A marker confirms when the
+    running slot before its own held one too and neither started in phase.
+    """
+    count = 3 * ticks % SLOT_CYCLES
+    errors = 0
+    started_in_phase = {}
+    for slot in range(index - 1, index + absent + 4):
+        in_phase = slot < index
+        errors += not in_phase
+        marker = slot + (count >= SLOT_CYCLES // 2)
+        if marker < index + absent:
+            continue
+        errors += 1
+        if started_in_phase.get(slot - 1) is False and not in_phase:
+            return marker, errors
+        started_in_phase[slot] = in_phase
+    raise AssertionError("the moved marker never confirms")
+
+
+def expect_restart(folder, restart, ticks, cut_frames=True):
+    """Frames around a confirmed restart at slot index restart.
+
+    The frames of restart - 2 to restart + 1 are not ready. After an early
+    restart at count 105 to 107 the header of restart - 2 replaces the idle
+    word 35 of the frame before it.
+    """
+    count = 3 * ticks % SLOT_CYCLES
+    assert count < SLOT_CYCLES // 2 or count >= 105, "frame of restart - 3 not covered"
+    path = folder / "expect_flags.hex"
+    flags = path.read_text().split()
+    assert all(flag == "0" for flag in flags[restart - 3:])
+    if cut_frames:
+        for index in range(restart - 2, restart - 2 + CUT_FRAMES):
+            flags[index] = "1"
+    path.write_text("\n".join(flags) + "\n")
+
+    if count >= SLOT_CYCLES // 2:
+        number = read_case(str(folder)).slot_number(restart - 2)
+        for link, frame in enumerate(not_ready_frames(number)):
+            rewrite_line(folder / "expect_words.hex", ((restart - 3) * 2 + link) * 36 + 35,
+                         "%012x" % frame[0])
+
+
+# A plusarg in spoil comes first, and the testbench takes the first match,
+# so it replaces the expectation of the same name.
+def run_marker_move(label, variant, move, start=MARKER_STARTS[0], spoil=(), corrupt=None,
+                    cut_frames=True):
+    ticks, absent = MARKER_MOVES[move]
+    restart, errors = marker_restart(start, ticks, absent)
+
+    def expect(folder):
+        expect_restart(folder, restart, ticks, cut_frames)
+        if corrupt:
+            corrupt(folder)
+
+    return run_outcome(label, variant, "marker_move", MARKER_SLOTS, start,
+                       list(spoil) + [f"+marker_move_slot={start}", f"+marker_move_ticks={ticks}",
+                                      f"+marker_absent={absent}", f"+marker_restart_slot={restart}",
+                                      f"+outcome_expect={errors}", f"+outcome_not_ready={CUT_FRAMES}"],
+                       expect)
 
 
 def assert_failed(code, output, text):
@@ -118,9 +194,17 @@ def test_outcome(outcome, variant):
 
 @pytest.mark.long
 @pytest.mark.parametrize("variant", VARIANTS)
-@pytest.mark.parametrize("kind", PHASE_MISSES)
+@pytest.mark.parametrize("kind", PHASE_KINDS)
 def test_phase_error(kind, variant):
     assert_case_passed(*run_outcome(kind, variant, kind, PHASE_SLOTS, PHASE_INDEX))
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+@pytest.mark.parametrize("move", sorted(MARKER_MOVES))
+@pytest.mark.parametrize("start", MARKER_STARTS)
+def test_marker_move(start, move, variant):
+    assert_case_passed(*run_marker_move(f"{move}_{start}", variant, move, start))
 
 
 # -----------------------------------------------------------------------------
@@ -167,8 +251,80 @@ def test_slot_status_bound_fails():
 @pytest.mark.long
 def test_phase_error_count_fails():
     folder, code, output = run_outcome("bad_phase_count", "A", "phase_double", PHASE_SLOTS, PHASE_INDEX,
-                                       ["+outcome_expect=2"])
-    assert_failed(code, output, "PHASE_ERRORS 3 after the phase_double marker of slot index")
+                                       ["+outcome_expect=3"])
+    assert_failed(code, output, "after the phase_double marker of slot index %d, expected 3" % PHASE_INDEX)
+
+
+# A late marker costs no slot, so the frame after it is compared
+@pytest.mark.long
+def test_phase_frame_after_fault_fails():
+    number = ((PHASE_INDEX + 1) * 2) * 36 + 33
+
+    def spoil(folder):
+        path = folder / "expect_words.hex"
+        word = int(path.read_text().splitlines()[number], 16)
+        rewrite_line(path, number, "%012x" % (word ^ 0x1))
+
+    folder, code, output = run_outcome("bad_phase_frame", "A", "phase_late", PHASE_SLOTS, PHASE_INDEX,
+                                       corrupt=spoil)
+    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 33"
+                  % (PHASE_INDEX + 1, PHASE_INDEX + 1))
+
+
+@pytest.mark.long
+def test_marker_restart_slot_fails():
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_restart", "A", "marker_absent_late",
+                                           spoil=[f"+marker_restart_slot={restart + 1}"])
+    assert_failed(code, output, "slot index %d output link 0: latency" % (restart - 2))
+
+
+@pytest.mark.long
+def test_marker_error_count_fails():
+    restart, errors = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_absent_late"])
+    folder, code, output = run_marker_move("bad_marker_count", "A", "marker_absent_late",
+                                           spoil=[f"+outcome_expect={errors + 1}"])
+    assert_failed(code, output, "after the restart at slot index %d, expected %d" % (restart, errors + 1))
+
+
+@pytest.mark.long
+def test_marker_not_ready_count_fails():
+    folder, code, output = run_marker_move("bad_marker_not_ready", "A", "marker_absent_late",
+                                           spoil=[f"+outcome_not_ready={CUT_FRAMES - 1}"])
+    assert_failed(code, output, "expected %d" % (CUT_FRAMES - 1))
+    assert "NOT_READY_0" in output and "NOT_READY_1" in output
+
+
+# The transmit valid bit read three slots before it falls
+@pytest.mark.long
+def test_marker_valid_bit_fails():
+    folder, code, output = run_marker_move("bad_marker_valid", "A", "marker_absent_late",
+                                           spoil=["+outcome_skew=3"])
+    assert_failed(code, output, "tx_slot_valid 0 expected")
+
+
+# The cut slots expected as the model's frames
+@pytest.mark.long
+def test_marker_cut_slots_fail():
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_move_late"])
+    folder, code, output = run_marker_move("bad_marker_cut", "A", "marker_move_late", cut_frames=False)
+    for index in range(restart - 2, restart - 2 + CUT_FRAMES):
+        assert "slot index %d (number %d) output link 0 flag 0: word 0" % (index, index) in output
+    assert_failed(code, output, "not_ready 1/0")
+
+
+# The frame before an early restart expected with its idle word 35
+@pytest.mark.long
+def test_marker_cut_word_fails():
+    restart, _ = marker_restart(MARKER_STARTS[0], *MARKER_MOVES["marker_move_early"])
+    number = ((restart - 3) * 2) * 36 + 35
+
+    def spoil(folder):
+        rewrite_line(folder / "expect_words.hex", number, "%012x" % IDLE)
+
+    folder, code, output = run_marker_move("bad_marker_word", "A", "marker_move_early", corrupt=spoil)
+    assert_failed(code, output, "slot index %d (number %d) output link 0 flag 0: word 35"
+                  % (restart - 3, restart - 3))
 
 
 @pytest.mark.long
