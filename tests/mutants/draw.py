@@ -80,6 +80,10 @@ CLOCKING = {"board_clocks.v", "clock_monitor.v", "reset_sync.v"}
 BEND_LINE = re.compile(r"bend|window")
 BEND_CHECKS = ["bend_windows", "bend_sample", "bend_refused", "bend_core_reset"]
 
+# The marker rule of the slot timing shows only with a disturbed marker
+MARKER_CHECKS = ["tests/test_interface_outcomes.py::test_phase_error[phase_late-%s]",
+                 "tests/test_interface_outcomes.py::test_marker_move[54-marker_move_late-%s]"]
+
 
 def checks_for(path, text):
     """Cheapest CI checks that should see a fault on this line, cheapest first."""
@@ -98,6 +102,8 @@ def checks_for(path, text):
         if BEND_LINE.search(text):
             checks += ["pytest:tests/test_bend_filter.py::test_bend_case[%s-%s]" % (case, variant)
                        for case in BEND_CHECKS]
+        if name == "slot_timing.v":
+            checks += ["pytest:" + check % variant for check in MARKER_CHECKS]
     return checks
 
 
