@@ -13,8 +13,9 @@ first full-size routing, R21 to R30 in a review of the first routed
 design and its tests, R31 and R32 in the timing work on the placed
 design, R33 in the synthesized netlist of release 1.0, R34 in the
 routed timing of release 1.0, R35 in the routed timing of release 1.2, and
-R36 to R41 in a review of the known issues of release 1.4, and R42 to R47
-in the review of the bend filter plan. Every finding below shows its failing
+R36 to R41 in a review of the known issues of release 1.4, R42 to R47
+in the review of the bend filter plan, and R48 to R52 from the listed
+misses of release 2.0. Every finding below shows its failing
 case, its severity, the fix in the specification (or the reason for none)
 and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -478,6 +479,63 @@ specification.
      - tb cases ``bend_refused`` and ``bend_refused_long``; model tests of
        the bank rule
 
+   * - R48
+     - A marker one transmit word cycle early or late restarted the
+       transmit count and advanced the slot number once more, so every
+       input header was a slot older than the core slot and every frame
+       was sent without records until the next long marker, up to 256
+       slots. Two markers in one slot raised ``queue_overrun``.
+     - major
+     - Once the number is valid the count runs free. An out-of-phase
+       marker is counted in ``PHASE_ERRORS`` and ignored unless a second
+       one at the same count in the next slot confirms it, and a confirmed
+       restart takes the nearest slot boundary. The four slots cut by a
+       confirmed restart are sent as not-ready frames (2.2, 2.4).
+     - tb cases ``phase_missing``, ``phase_early``, ``phase_late``,
+       ``phase_extra``, ``phase_double`` and the four ``marker_move``
+       kinds from two start slots
+   * - R49
+     - A confirmed restart near core phase 17 let a walk cut by the
+       restart find its queue empty and raise ``readout_late``, a schedule
+       flag with no stated outcome.
+     - minor
+     - The engine passes ``readout_late`` on only in slots that began at a
+       wrap from phase 62 (10.6).
+     - tb cases ``marker_absent_late`` and ``marker_move_early``
+   * - R50
+     - In the filter-off reset cases the testbench's setup write of
+       ``BEND_CONTROL`` delayed the warm-up status read, and the reset
+       writes queued behind it landed up to 3.5 us late, so the cases
+       failed with links not up. The design took every write three core
+       cycles after its last SPI clock edge.
+     - minor (testbench)
+     - The testbench's register setup starts after the PLLs lock, the
+       warm-up read ends before the first scripted transaction, and a
+       soft reset write that lands late fails the case.
+     - filter-off runs of ``core_reset``, ``transmit_reset``,
+       ``sram_reset`` and ``core_reset_first``; ``test_late_reset_write_fails``
+   * - R51
+     - A manual tap write in mid-traffic lost the link for three slots, and
+       no document stated the outcome.
+     - minor
+     - The control interface datasheet (section 3.2) states that a tap
+       write which changes a lane's tap retrains the link, marked
+       incomplete and counted for at most seven slots, with the other
+       links unaffected.
+     - tb case ``manual_tap``
+   * - R52
+     - The spy's input stage delayed the router and merger streams by one
+       core cycle but not the enable and freeze bits, and no document gave
+       the cycle at which a capture is decided or the outcome of a disable
+       in mid-capture.
+     - minor
+     - Enable and freeze take the same stage as the streams. A capture is
+       decided from ``SPY_CONTROL`` as held at ``c`` = 9, and a disable or
+       freeze after the decision leaves the event whole (control interface
+       datasheet, section 4.1).
+     - tb cases ``spy_disable``, ``spy_enable_sweep``,
+       ``spy_freeze_sweep`` and ``counter_sweep``
+
 3. Results
 ==========
 
@@ -597,4 +655,14 @@ R47      ``bend_refused`` and ``bend_refused_long`` pass in A and B; the
          bank in use alone refuses a write only while the core is in reset,
          because two writes are 400 core cycles apart and the bank in use
          trails the selected bank by less than a slot
+R48      the five phase cases and the four marker moves from slots 54 and
+         58 pass in A and B (commit 918c9c5, 34 tests)
+R49      ``marker_absent_late`` and ``marker_move_early`` failed on
+         ``readout_late`` before the fix (commit 4607d99) and pass after it
+R50      the eight filter-off reset runs pass (commit 27e2e0c), and the late
+         write check fails on a spoiled case as it must
+R51      ``manual_tap`` passes in A and B: link 2 incomplete in three slots of
+         the seven allowed, every other frame equal to the model's
+R52      the spy and counter outcome cases pass in A and B (commit edc60ab,
+         18 tests); the sweeps run in core phase 0 only
 =======  ==================================================================

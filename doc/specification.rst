@@ -721,7 +721,7 @@ Large Hadron Colliders, sections 5.3 and 7.1.1 to 7.1.3):
 
     phi_T = phi_S - r_T * rho,   rho = 1/(2R) = 0.3 B q / (2 pT)
 
-with T = 58 cm, B = 3.8112 T, and |rho| up to rho_max = 1.9056e-3 per cm for
+with T = 58 cm, B = 3.8112 T, and ``|rho|`` up to rho_max = 1.9056e-3 per cm for
 pT above 3 GeV. The rows cover one octant (pi/4) in 64 rows of
 b_T = 12.272 mrad, row 0 starting at phi_T = -pi/8. The columns cover
 -rho_max to rho_max in NC columns of width delta = 2 rho_max / NC
