@@ -174,7 +174,10 @@ The counter therefore reads 1 after a missing or an extra marker and 2
 after an early or a late one. The slot timing unit spaces its count events
 at least six transmit word cycles apart (more than three core cycles), so
 that every event crosses to the counter, which counts them in the core
-domain.
+domain. Up to three events can wait for their turn. A marker rises at most
+once in six transmit word cycles, so more can only build up when it rises
+every second bunch tick for several slots, and an event that finds three
+waiting is not counted.
 
 The core takes its slot phase and number from the transmit domain in every
 slot. At ``tx_cycle`` = 0 the slot timing unit toggles ``slot_toggle`` and
