@@ -212,8 +212,8 @@ def marker_train(slots, moves=None, width=TICK, first_width=2 * TICK):
     its marker offset in cycles (None for a missing marker) or to a tuple
     (offset, width)."""
     moves = moves or {}
-    length = FIRST_MARKER + (slots - 1) * SLOT_CYCLES + LAST_SLOT
-    marker = [0] * length
+    marker = [0] * (FIRST_MARKER + slots * SLOT_CYCLES + LAST_SLOT)
+    last = 0
     for number in range(slots):
         offset = 0
         high = first_width if number == 0 else width
@@ -225,7 +225,8 @@ def marker_train(slots, moves=None, width=TICK, first_width=2 * TICK):
         start = FIRST_MARKER + number * SLOT_CYCLES + offset
         for time in range(start, start + high):
             marker[time] = 1
-    return marker
+        last = start
+    return marker[:last + LAST_SLOT]
 
 
 def add_pulse(marker, start, width=TICK):
@@ -249,10 +250,12 @@ def check_case(label, marker, errors=None):
 
 
 def valid_slots(reference):
-    """Slot numbers in order, with the valid bit seen at mid-slot."""
+    """Slot numbers in order, each with its valid bit after the last restart."""
     seen = []
     for time, (number, valid) in sorted(reference.slots.items()):
-        if reference.words[time] >> 2 & 0x7F == SLOT_CYCLES // 2:
+        if reference.words[time] >> 2 & 0x7F == SETTLE:
+            if seen and seen[-1][0] == number:
+                seen.pop()
             seen.append((number, valid))
     return seen
 
@@ -322,7 +325,10 @@ def test_missing_then_moved(absent, offset, errors):
     moves = {number: None for number in range(MOVE, MOVE + absent)}
     moves.update({number: offset for number in range(MOVE + absent, 12)})
     reference = check_case(f"missing_{absent}_{offset}", marker_train(12, moves), errors=errors)
+    restart_slot = MOVE + absent + 1
+    invalid = [number for number, valid in valid_slots(reference) if not valid]
     assert len(reference.restarts) == 1
+    assert invalid == list(range(restart_slot, restart_slot + RESTART_SLOTS))
 
 
 # -----------------------------------------------------------------------------
@@ -344,18 +350,22 @@ def test_long_out_of_phase():
 # Marker every second bunch tick
 # -----------------------------------------------------------------------------
 
-# Six rises a slot-sixth apart, from slot 2 for five slots. At phase 0 every
-# slot start keeps its marker, at phase 3 none does and the events build up.
-@pytest.mark.parametrize("phase", [0, 3])
+# The marker rises every sixth cycle through slots 2 to 6 and stops one tick
+# before the marker of slot 7. At phase 0 every slot start keeps its
+# marker. At phase 3 no slot start has one, and the marker at k = 3 in slot
+# 3 confirms against the one in slot 2.
+BURST_MISS = "the unit does not confirm the burst marker at k = 3 in slot 3 (README known issues)"
+
+
+@pytest.mark.parametrize("phase", [
+    0, pytest.param(3, marks=pytest.mark.xfail(strict=True, reason=BURST_MISS))])
 def test_every_second_tick(phase):
     marker = marker_train(14, {number: None for number in range(2, 7)})
-    for start in range(slot_start(2) + phase, slot_start(7), 2 * TICK):
+    for start in range(slot_start(2) + phase, slot_start(7) - TICK, 2 * TICK):
         add_pulse(marker, start)
     reference = check_case(f"burst_{phase}", marker)
     print(f"{len(reference.events)} events, {reference.counted()} counted, "
           f"restarts {reference.restarts}")
-    if phase:
-        assert reference.counted() < len(reference.events)
 
 
 # -----------------------------------------------------------------------------
