@@ -1108,6 +1108,7 @@ Command                                                Runs
                                                        reset and limit cases, tap mover unit
                                                        testbench
 ``python3 -m pytest tests/test_tap_control.py``        tap mover and eye scan alone (Icarus)
+``python3 -m pytest tests/test_slot_timing.py``        transmit slot counter alone (Icarus), CI set
 ``make tb-long``                                       long cases, core phases, Icarus run
 ``python3 -m pytest tests/test_top.py -k smoke``       one case in both variants
 ``python3 -m pytest tests/test_resets_limits.py``      reset and limit cases, checks seen to fail

@@ -29,7 +29,7 @@ maps).
 | `make test` | the CI set (below) |
 | `make lint` | Verilator lint of the whole design in both variants (`tests/test_lint.py`) |
 | `make model-test` | hand-worked model cases (`tests/model`) |
-| `make tb-test` | top-level testbench on the short cases in both variants, and the unit testbench of the tap mover and eye scan (`tests/test_tap_control.py`) |
+| `make tb-test` | top-level testbench on the short cases in both variants, and the unit testbenches of the tap mover and eye scan (`tests/test_tap_control.py`) and of the transmit slot counter (`tests/test_slot_timing.py`) |
 | `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy, the bend filter cases in full and the filter-off runs |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
@@ -369,3 +369,14 @@ weakness, each with its reason.
     long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
     23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
     output). The fix changes the netlist, which has not been signed off.
+29. The slot timing unit does not confirm a marker that rises every second
+    bunch tick (three cycles high, three low) when no slot start keeps a
+    marker. Specification section 2.2 confirms the rise at k = 3 in the
+    second slot of such a burst against the rise at the same count one slot
+    before, since neither slot started with an in-phase marker. In
+    `test_every_second_tick[3]` of `tests/test_slot_timing.py` (a strict
+    expected failure) the unit keeps counting from the old phase instead:
+    `tx_cycle` reads 3 where the restart gives 0, `tx_slot_valid` stays
+    high through the four guarded slots, and 92 `phase_error` pulses are
+    seen against the 93 events of the reference model. The same burst at
+    phase 0, where every slot start keeps its marker, passes.
