@@ -16,7 +16,6 @@ BUILD = ROOT / "build" / "unit_slot_timing"
 SOURCES = [ROOT / "tb" / "unit" / "slot_timing_tb.v", ROOT / "rtl" / "slot_timing.v"]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
-PULSES = re.compile(r"^INFO latency .* (\d+) phase_error pulses$", re.M)
 
 SLOT_CYCLES = 108
 MIDDLE = 53
@@ -32,10 +31,10 @@ SETTLE = 8
 
 FIRST_MARKER = 20
 
-# The script ends part way into the last slot, and the testbench drains
-# queued pulses for 26 more cycles, so no slot start without a marker is
-# left at the end.
+# End the script 60 cycles into its last slot. The testbench drains queued
+# pulses for 26 more cycles, and a later end would add a missing marker.
 LAST_SLOT = 60
+
 SIMULATION_TIMEOUT = 120
 BUILD_TIMEOUT = 300
 
@@ -100,7 +99,7 @@ def assert_passed(code, output):
 # -----------------------------------------------------------------------------
 
 class Reference:
-    """Transmit slot counter of specification sections 2.2 and 2.4, a cycle a step."""
+    """Transmit slot counter, count, number and guard, one cycle a step."""
 
     def __init__(self, marker):
         self.marker = marker
@@ -301,8 +300,8 @@ def test_persistent_extra():
 # Confirmed moves
 # -----------------------------------------------------------------------------
 
-# Markers from slot 3 on move by the offset. Section 2.4 gives R and the
-# PHASE_ERRORS count, and the number is invalid for slots R to R + 3.
+# Markers move by the offset from slot 3 on. The number is invalid for
+# slots R to R + 3.
 MOVE = 3
 MOVES = [(1, MOVE + 1, 4), (30, MOVE + 1, 4), (MIDDLE, MOVE + 1, 4),
          (-1, MOVE + 2, 5), (-30, MOVE + 2, 5), (-(MIDDLE + 1), MOVE + 2, 5)]

@@ -17,9 +17,8 @@ module slot_timing_tb;
     localparam integer RESET_CYCLES = 8;
     localparam integer DEPTH        = 8192;
 
-    // Marker capture to tx_cycle 1 of its slot, at most. The pin edge takes
-    // one more cycle to reach marker_capture, which fills the four cycles of
-    // specification section 2.2.
+    // Limit on marker_capture to tx_cycle 0. The pin edge takes one more
+    // cycle to reach marker_capture, which makes four transmit cycles.
     localparam integer MAX_LATENCY  = 4;
 
     // -------------------------------------------------------------------------
