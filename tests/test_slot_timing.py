@@ -345,6 +345,16 @@ def test_long_out_of_phase():
     assert [number for number, _ in valid_slots(reference)] == list(range(8))
 
 
+def test_long_confirming():
+    moves = {number: 20 for number in range(MOVE, 10)}
+    moves[MOVE + 1] = (20, 2 * TICK)
+    reference = check_case("long_confirming", marker_train(10, moves), errors=4)
+    seen = valid_slots(reference)
+    assert len(reference.restarts) == 1
+    assert [number for number, _ in seen] == [0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 5]
+    assert [valid for _, valid in seen] == [True] * 5 + [False] * RESTART_SLOTS + [True] * 2
+
+
 # -----------------------------------------------------------------------------
 # Marker every second bunch tick
 # -----------------------------------------------------------------------------
