@@ -141,10 +141,12 @@ One early, late, missing or extra marker therefore costs no slot. Every
 frame is the same as without it, and no schedule flag is raised.
 
 A marker that has really moved is taken once it is confirmed. An
-out-of-phase marker at count k confirms when an out-of-phase marker at the
-same count k came exactly one slot (108 cycles) before it, and neither the
-slot of the first nor the slot of the second started with an in-phase
-marker. The count restarts at 0 at the confirming marker. The number takes
+out-of-phase marker at count k confirms when the out-of-phase marker before
+it came at the same count k exactly one slot (108 cycles) earlier, and
+neither the slot of the first nor the slot of the second started with an
+in-phase marker. Any other out-of-phase marker between the two takes the
+place of the first, so a burst of markers at several counts never
+confirms. The count restarts at 0 at the confirming marker. The number takes
 the nearest slot boundary, so that it stays in step with the slot numbers
 of the input frame headers. For k from 54 to 107 the restart is an early
 start of the next slot and the number is incremented. For k from 1 to 53 it
@@ -176,8 +178,8 @@ at least six transmit word cycles apart (more than three core cycles), so
 that every event crosses to the counter, which counts them in the core
 domain. Up to three events can wait for their turn. A marker rises at most
 once in six transmit word cycles, so more can only build up when it rises
-every second bunch tick for several slots, and an event that finds three
-waiting is not counted.
+every second bunch tick for several slots without an in-phase marker, and
+an event that finds three waiting is not counted.
 
 The core takes its slot phase and number from the transmit domain in every
 slot. At ``tx_cycle`` = 0 the slot timing unit toggles ``slot_toggle`` and
