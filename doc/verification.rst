@@ -1773,8 +1773,9 @@ section 14.8 only.
 9.2 Line Coverage
 -----------------
 
-``make coverage`` runs ``tests/test_top.py``, ``tests/test_resets_limits.py``
-and ``tests/test_spy_registers.py`` with the pytest plugin
+``make coverage`` runs ``tests/test_top.py``, ``tests/test_resets_limits.py``,
+``tests/test_spy_registers.py``, ``tests/test_bend_filter.py`` and
+``tests/test_interface_outcomes.py`` with the pytest plugin
 ``tests/coverage_build.py``. The plugin adds ``--coverage-line`` and the
 control file ``tests/coverage.vlt`` to the test module's own Verilator
 command, moves the builds and case folders to ``build/coverage`` and gives

@@ -33,7 +33,8 @@ coverage: release-checks-selftest
 	rm -rf build/coverage/cases
 	PYTHONPATH=tests COVERAGE_BUILD_JOBS=2 $(PYTHON) -m pytest -q -p coverage_build \
 	    -n $(COVERAGE_JOBS) -k "not icarus and not primitive" tests/test_top.py \
-	    tests/test_resets_limits.py tests/test_spy_registers.py tests/test_bend_filter.py; \
+	    tests/test_resets_limits.py tests/test_spy_registers.py tests/test_bend_filter.py \
+	    tests/test_interface_outcomes.py; \
 	status=$$?; \
 	$(PYTHON) tests/coverage_report.py --runs-status $$status
 
