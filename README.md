@@ -369,14 +369,3 @@ weakness, each with its reason.
     long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
     23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
     output). The fix changes the netlist, which has not been signed off.
-29. The slot timing unit does not confirm a marker that rises every second
-    bunch tick (three cycles high, three low) when no slot start keeps a
-    marker. Specification section 2.2 confirms the rise at k = 3 in the
-    second slot of such a burst against the rise at the same count one slot
-    before, since neither slot started with an in-phase marker. In
-    `test_every_second_tick[3]` of `tests/test_slot_timing.py` (a strict
-    expected failure) the unit keeps counting from the old phase instead:
-    `tx_cycle` reads 3 where the restart gives 0, `tx_slot_valid` stays
-    high through the four guarded slots, and 92 `phase_error` pulses are
-    seen against the 93 events of the reference model. The same burst at
-    phase 0, where every slot start keeps its marker, passes.
