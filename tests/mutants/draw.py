@@ -104,6 +104,8 @@ def checks_for(path, text):
                        for case in BEND_CHECKS]
         if name == "slot_timing.v":
             checks += ["pytest:" + check % variant for check in MARKER_CHECKS]
+    if name == "slot_timing.v":
+        checks.append("pytest:tests/test_slot_timing.py")
     return checks
 
 
