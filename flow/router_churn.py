@@ -6,7 +6,8 @@
 # Reads the output of nextpnr --debug-router on standard input. The log of a
 # full run is several hundred gigabytes, so it is counted as it streams and
 # never stored. A summary is rewritten every minute, so that a run stopped
-# early still leaves one.
+# early still leaves one. With --arcs the script stops after that many arcs,
+# and nextpnr ends on the closed pipe.
 
 import argparse
 import collections
@@ -29,6 +30,7 @@ def family_of(net_name):
 
 class Churn:
     def __init__(self):
+        self.routed   = 0
         self.routes   = collections.Counter()
         self.visits   = collections.Counter()
         self.arcs     = {}
@@ -43,6 +45,7 @@ class Churn:
                 raise SystemExit("router_churn: unparsed arc line: %s" % line)
             self.net = match.group(1)
             self.routes[self.net] += 1
+            self.routed += 1
             self.arcs[self.net] = int(match.group(2))
         elif line.startswith("  total number of visited"):
             match = VISITS.match(line)
@@ -89,12 +92,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="summary file (JSON)")
     parser.add_argument("--top", type=int, default=200)
+    parser.add_argument("--arcs", type=int, default=0, help="stop after this many routed arcs")
     arguments = parser.parse_args()
 
     churn = Churn()
     written = time.time()
     for line in sys.stdin:
         churn.take(line.rstrip("\n"))
+        if arguments.arcs and churn.routed >= arguments.arcs:
+            break
         if time.time() - written > 60 and churn.routes:
             write(arguments.out, churn.summary(arguments.top))
             written = time.time()
