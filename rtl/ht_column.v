@@ -20,14 +20,14 @@ module ht_column #(
     output reg  [7:0]                           left_row,
     input  wire [((VARIANT != 0) ? 8 : 6)-1:0]  layer_ahead,
     input  wire [7:0]                           stub_index,
-    input  wire                                 fill_parity_next,
+    input  wire                                 fill_parity_ahead,
     input  wire [((VARIANT != 0) ? 2 : 4)-1:0]  generation_ahead,
     input  wire [((VARIANT != 0) ? 2 : 4)-1:0]  write_generation_ahead,
 
     input  wire [7:0]                           closed_node_ahead,
     input  wire [3:0]                           closed_group_ahead,
     input  wire                                 closed_from_node_ahead,
-    input  wire                                 sweep_read_next,
+    input  wire                                 sweep_read,
     input  wire                                 sweep_shift,
     input  wire                                 sweep_first,
     input  wire [3:0]                           threshold_room_ahead,
@@ -141,27 +141,16 @@ module ht_column #(
     // registered here, because the engine-wide nets are too long and too
     // congested for the read-modify-write cycle. keep stops synthesis from
     // merging the copies of all columns.
-    //
-    // The parity toggle and the sweep read flag are loaded here from the
-    // engine's next values, with the engine's power-up and reset values, so
-    // that the bank address selects and write enables load a column copy
-    // instead of one engine-wide net of several hundred loads.
-    reg            fill_parity_ahead;
     reg            fill_parity;
-    reg            sweep_read;
     reg [2*GW-1:0] generation;
     reg [2*GW-1:0] write_generation;
     reg [NL-1:0]   layer_bit;
     reg [3:0]      threshold_room;
     reg            enable;
 
-    initial fill_parity_ahead = 1'b0;
-
     (* keep *)
     always @(posedge clk) begin
-        fill_parity_ahead <= fill_parity_next;
         fill_parity      <= fill_parity_ahead;
-        sweep_read       <= sweep_read_next;
         generation       <= generation_ahead;
         write_generation <= write_generation_ahead;
         layer_bit        <= layer_ahead;

@@ -299,6 +299,7 @@ module ht_engine #(
     // =========================================================================
 
     reg       fill_parity;
+    reg       sweep_read;
     reg       sweep_shift;
     reg       sweep_first;
 
@@ -308,16 +309,15 @@ module ht_engine #(
     // bits and one mask group from before the reset.
     always @(posedge clk) begin
         if (reset) begin
+            sweep_read  <= 1'b0;
             sweep_shift <= 1'b1;
             sweep_first <= 1'b1;
         end else begin
+            sweep_read  <= (core_phase >= 6'd61) || (core_phase <= 6'd15);
             sweep_shift <= (core_phase == 6'd62) || (core_phase <= 6'd14);
             sweep_first <= (core_phase == 6'd62);
         end
     end
-
-    // Registered in every column, low in reset
-    wire sweep_read_next = !reset && ((core_phase >= 6'd61) || (core_phase <= 6'd15));
 
     // ---- sweep in step ----
     // A sweep finds no candidate unless the slot before it began at a wrap
@@ -382,19 +382,15 @@ module ht_engine #(
     end
 
     // ---- list inputs ----
-    reg [7:0]          index_3;
-    reg [7:0]          index_4;
-    reg [8*GROUPS-1:0] index_5;
+    reg [7:0]    index_3;
+    reg [7:0]    index_4;
+    reg [7:0]    index_5;
 
     always @(posedge clk) begin
         index_3    <= index_2;
         index_4    <= index_3;
+        index_5    <= index_4;
     end
-
-    // One copy for each group of columns
-    (* keep *)
-    always @(posedge clk)
-        index_5 <= {GROUPS{index_4}};
 
     // =========================================================================
     // Columns
@@ -436,14 +432,14 @@ module ht_engine #(
                 .right_row         (edge_rows[8*column + 8 +: 8]),
                 .left_row          (edge_rows[8*column +: 8]),
                 .layer_ahead       (layer_ahead),
-                .stub_index        (index_5[8*(column/4) +: 8]),
-                .fill_parity_next  (parity_next),
+                .stub_index        (index_5),
+                .fill_parity_ahead (fill_parity_ahead),
                 .generation_ahead       (generation_ahead),
                 .write_generation_ahead (write_generation_ahead),
                 .closed_node_ahead (node_data[8*column +: 8]),
                 .closed_group_ahead     (closed_group_ahead),
                 .closed_from_node_ahead (closed_from_node_ahead),
-                .sweep_read_next   (sweep_read_next),
+                .sweep_read        (sweep_read),
                 .sweep_shift       (sweep_shift),
                 .sweep_first       (sweep_first),
                 .threshold_room_ahead (threshold_room_ahead),
