@@ -5,8 +5,9 @@ against 1,668 to 2,084 s at release 1.4. Two causes were found. The 2.0
 netlist makes the router repeat more arcs, most of them on long or
 engine-wide nets, and the wall time of one run depends strongly on the
 load of the shared machine. Commit 051e207 gives the columns their own
-copies of the three engine-wide nets that were re-routed most. Section 4
-gives its effect.
+copies of the three engine-wide nets that were re-routed most. It did not
+cut the router's work, and B seed 6 of its netlist stopped in HeAP's
+legalisation, so commit 051e207 is reverted (section 4).
 
 ## 1. Method
 
@@ -122,8 +123,37 @@ to 75,392 TRELLIS_COMB (82 fewer) and 35,300 TRELLIS_FF (324 more), B to
 The new netlists were placed and routed by the full flow
 (`make pnr VARIANT=A SEED=5 PNR_TIMEOUT=15600`, and B), one core each. The
 release placements of the same seeds were routed again beside them as
-controls, so that both saw the same load. The runs were still routing when
-this section was first written.
+controls, so that both saw the same load. A control started about 20
+minutes after its fix run. The following table gives the results.
+
+| Run | Arcs | Route attempts | Router1 | Core, nextpnr |
+|---|---|---|---|---|
+| A 5, release (a1e9ac3) | 350,079 | 926,779 | 8,747 s | 76.93 MHz |
+| A 5, control beside the fix | 350,079 | not finished | 41,470 arcs left after 7,876 s | - |
+| A 5, fix (051e207) | 350,266 | 932,721 | 8,962 s | 77.94 MHz |
+| B 6, fix (051e207) | - | - | stopped by hand after 48 minutes in HeAP's first iteration, no line logged | - |
+| B 1, release (a1e9ac3) | 360,926 | 909,913 | 3,039 s | 82.78 MHz |
+| B 1, control beside the fix | 360,926 | 924,058 | 4,442 s | - |
+| B 1, fix (051e207) | 361,385 | not finished | 10,409 arcs left after 5,405 s | - |
+
+The fix repeats as many arcs as the release netlist (A 5: 2.66 attempts an
+arc, against 2.65), so the columns' copies did not remove the rip-ups,
+which move to the other long nets of the engines. A 5 was ahead of its
+control at every equal router time from 1,000 s on, for example
+
+    control  Info:     752000 |  ... |     52520| ...  7000 s
+    fix      Info:     774000 |  ... |     46900| ...  7000 s
+
+but B 1 fell behind its control from 1,500 s on and ran past the control's
+whole time (4,442 s) with 32,529 arcs left. With the two seeds pointing in
+opposite directions, the differences are within what the load changes
+between two runs, and they do not justify the change. B seed 6 of the new
+netlist stopped as B seeds 2 and 4 of the release netlist do (README known
+issue 2), and the committed seed must place, so commit 051e207 is reverted.
+The analysis scripts stay.
+
+Router1 on A seed 5 stays above 7,200 s on this machine. The aim of every
+routed seed under 7,200 s was not reached.
 
 ## 5. Checks and Open Points
 
@@ -132,4 +162,15 @@ tap cases), with `tests/test_lint.py`, `tests/test_bend_window.py` and
 `flow/check_copies.py` on both netlists (125 kept copies in A, 115 in B).
 `make tb-long`, the rate runs, coverage, the netlist smoke test, the engine
 out of context and the routed static timing were not run on the new
-netlists.
+netlists. The A 5 control and the B 1 fix run had not finished when this
+record was written. The window counts of router1 were taken on A seed 5 of
+release 2.0 only, not on release 1.4 nor on the fix netlists. No region
+change was tried, so the part of A's overlapping engine rectangles was not
+measured.
+
+The largest single consumer of router1's search is the stub bus from the
+router to every engine queue (29 % of the nodes visited in the window),
+which has been in the design since release 1.0. A copy of its last register
+for each engine, placed in the engine rectangle, would shorten every one of
+its arcs without changing the latency, at about 1,080 flip-flops in A. It
+was not built.

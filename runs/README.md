@@ -23,3 +23,4 @@ them.
 | `2026-12-23-signoff-release-1.5.md` | placer stall study, trials, sign-off of 35317cc and release checks of 3d2bfa0 | B meets on four seeds; A misses the core clock on seed 5 (65.41 MHz) and three seeds stop in legalisation |
 | `2026-12-24-release-2.0.md` | bend filter; per-unit sites; A legalisation trials; sign-off of d49c945 and release checks of d34075b | filter in both variants; sign-off fails: router1 exceeds 7,200 s on five seeds, three stop in legalisation; B seed 1 meets every clock (core 82.78 MHz) |
 | `2026-12-24-release-2.0-a1e9ac3.md` | `make release` of commit a1e9ac3 with the default 15,600 s limit; legaliser debug logs of the stopped seeds; engine out of context at a1e9ac3 | release: pass; A seeds 5, 1, 2 and B seeds 6, 1 meet every clock, hold and crossing (core 74.08 / 76.62 MHz after uncertainty on the committed seeds); A 4, B 2, B 4 stop in legalisation (receiver 4 Gray synchronizer; engine 0 LUT) |
+| `2026-12-24-router1-time.md` | router1 time of the release 2.0 netlists: wire use by tile, router1 rip-ups by net, router2 maps, release 1.4 B seed 6 rebuilt; column copies of the fill parity, sweep read flag and list index (051e207) on A 5, B 6 and B 1 beside re-routed controls | cause: a third more repeated arcs than at release 1.4 (B 6: 2.90 against 2.22 attempts an arc), led by long and engine-wide nets, and machine load (release 1.4 B 6 rebuilt: 3,137 s against 1,771 s); the copies did not cut the rip-ups (A 5 8,962 s) and B 6 stopped in legalisation, reverted |
