@@ -129,12 +129,12 @@ minutes after its fix run. The following table gives the results.
 | Run | Arcs | Route attempts | Router1 | Core, nextpnr |
 |---|---|---|---|---|
 | A 5, release (a1e9ac3) | 350,079 | 926,779 | 8,747 s | 76.93 MHz |
-| A 5, control beside the fix | 350,079 | not finished | 41,470 arcs left after 7,876 s | - |
+| A 5, control beside the fix | 350,079 | not finished | stopped by hand with 40,329 arcs left after 8,083 s | - |
 | A 5, fix (051e207) | 350,266 | 932,721 | 8,962 s | 77.94 MHz |
 | B 6, fix (051e207) | - | - | stopped by hand after 48 minutes in HeAP's first iteration, no line logged | - |
 | B 1, release (a1e9ac3) | 360,926 | 909,913 | 3,039 s | 82.78 MHz |
 | B 1, control beside the fix | 360,926 | 924,058 | 4,442 s | - |
-| B 1, fix (051e207) | 361,385 | not finished | 10,409 arcs left after 5,405 s | - |
+| B 1, fix (051e207) | 361,385 | not finished | stopped by hand with 7,586 arcs left after 5,615 s | - |
 
 The fix repeats as many arcs as the release netlist (A 5: 2.66 attempts an
 arc, against 2.65), so the columns' copies did not remove the rip-ups,
@@ -162,8 +162,8 @@ tap cases), with `tests/test_lint.py`, `tests/test_bend_window.py` and
 `flow/check_copies.py` on both netlists (125 kept copies in A, 115 in B).
 `make tb-long`, the rate runs, coverage, the netlist smoke test, the engine
 out of context and the routed static timing were not run on the new
-netlists. The A 5 control and the B 1 fix run had not finished when this
-record was written. The window counts of router1 were taken on A seed 5 of
+netlists. The A 5 control and the B 1 fix run were stopped by hand at the
+end of the session. The window counts of router1 were taken on A seed 5 of
 release 2.0 only, not on release 1.4 nor on the fix netlists. No region
 change was tried, so the part of A's overlapping engine rectangles was not
 measured.
