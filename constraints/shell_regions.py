@@ -80,7 +80,7 @@ ENGINE_REGIONS = {
 
 # Largest set of LUT-less flip-flops with one clock, enable and set/reset
 # that a shell rectangle leaves free
-SMALL_SET = 4
+SMALL_SET = 20
 
 
 def engine_count(context):
@@ -178,9 +178,11 @@ def apply_regions(context, regions):
 
     # A flip-flop without a LUT of its own shares its slice only with
     # flip-flops of the same clock, enable and set/reset. In a shell
-    # rectangle that engine rectangles overlap, a small set of them (a reset
-    # synchronizer's stages) found no free pair of sites, and the legaliser
-    # gave up, so such sets are left free and settle beside their loads.
+    # rectangle that engine rectangles overlap, such a set finds few slices
+    # it may use. The legaliser gave up on the two stages of a reset
+    # synchronizer (A seed 5), and the 20 stages of the FIFO's Gray pointer
+    # synchronizer ripped one another up without end (A seed 4), so sets of
+    # up to SMALL_SET flip-flops are left free and settle beside their loads.
     shell = {name for name, *_ in REGIONS + MERGER_REGIONS}
     members = {}
     for cell_name, cell in by_name.items():
