@@ -54,11 +54,20 @@ MERGER_REGIONS = [
 # while its neighbours can share the overlap. B's rectangles overlap by 35
 # columns and 11 rows, because with 7 columns and 7 rows at 94 % of the LUT
 # sites HeAP's strict legalisation did not end or found no legal placement.
-# A's overlap by 35 columns and 19 rows, and engine 0 of A has none: with
-# the bend filter its rectangle in the corner of receivers 0 and 1 and the
-# spy left a column LUT without a site on every seed tried, at 90 % and 93 %
-# of the LUT sites and at three rectangle sizes. The tables are chosen by the number of engines in the netlist
-# and applied with CORE_REGIONS=1 in the environment, which the flow sets.
+# A's overlap by 35 columns and 19 rows, and engine 0 of A has none, because
+# in the corner of receivers 0 and 1 and the spy its column LUTs found no
+# site on every seed tried.
+#
+# Engine 0 of B stopped HeAP on seeds 2 and 4 of the netlists of commit
+# a1e9ac3. A LUT that feeds a flip-flop of a small set/reset group (11
+# flip-flops of one column) is packed with it, and the legaliser does not
+# rip up such a pair, so once every slice pair in reach holds flip-flops of
+# another group the last pair waits without end. Leaving the small groups
+# of engine 0 free placed all four sign-off seeds, and a larger rectangle
+# placed seeds 2, 4 and 6, but both cost B about 6 MHz of core estimate.
+#
+# The tables are chosen by the number of engines in the netlist and applied
+# with CORE_REGIONS=1 in the environment, which the flow sets.
 #
 #   name              cell prefix                           x0    y0    x1    y1
 ENGINE_REGIONS = {
