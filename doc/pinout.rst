@@ -401,11 +401,13 @@ clocks and many reset nets. A carry chain takes the region on which its
 named cells agree, or none, and a flip-flop loses its region when its
 driving LUT has another region or none, because the two are packed
 together. A flip-flop without a LUT of its own shares its slice only with
-flip-flops of its own clock, enable and set/reset, so a set of at most four
+flip-flops of its own clock, enable and set/reset, so a set of at most 20
 such flip-flops in a shell rectangle (the two stages of a reset
-synchronizer, for example) is left free and settles beside its loads. With
-the bend filter, A seed 5 found no site for a stage of receiver 1's read
-reset synchronizer inside the receiver's rectangle. The rectangles
+synchronizer, or the 20 stages of the FIFO's Gray pointer synchronizer) is
+left free and settles beside its loads. With the bend filter, A seed 5
+found no site for a stage of receiver 1's read reset synchronizer inside
+the receiver's rectangle, and on A seed 4 the Gray pointer stages of
+receiver 4 ripped one another up without end. The rectangles
 themselves are unchanged. The merger takes a rectangle beside the
 transmitters, which is where HeAP put it when B was placed without core
 regions.
