@@ -23,3 +23,4 @@ them.
 | `2026-12-23-signoff-release-1.5.md` | placer stall study, trials, sign-off of 35317cc and release checks of 3d2bfa0 | B meets on four seeds; A misses the core clock on seed 5 (65.41 MHz) and three seeds stop in legalisation |
 | `2026-12-24-release-2.0.md` | bend filter; per-unit sites; A legalisation trials; sign-off of d49c945 and release checks of d34075b | filter in both variants; sign-off fails: router1 exceeds 7,200 s on five seeds, three stop in legalisation; B seed 1 meets every clock (core 82.78 MHz) |
 | `2026-12-24-release-2.0-a1e9ac3.md` | `make release` of commit a1e9ac3 with the default 15,600 s limit; legaliser debug logs of the stopped seeds; engine out of context at a1e9ac3 | release: pass; A seeds 5, 1, 2 and B seeds 6, 1 meet every clock, hold and crossing (core 74.08 / 76.62 MHz after uncertainty on the committed seeds); A 4, B 2, B 4 stop in legalisation (receiver 4 Gray synchronizer; engine 0 LUT) |
+| `2026-12-24-legalisation-stops.md` | HeAP legalisation stops of A seed 4 and B seeds 2 and 4 (netlists of a1e9ac3); four region trials; routed seeds of the fix | small-set rule at 20 places every A seed (2f361e5), A 5 and A 1 route at 83.16 and 77.80 MHz in 4,970 and 4,033 s of router1; B places every seed only with engine 0's small groups free or a larger rectangle, at about 6 MHz less core estimate, not committed |
