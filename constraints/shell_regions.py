@@ -62,9 +62,9 @@ MERGER_REGIONS = [
 # a1e9ac3. A LUT that feeds a flip-flop of a small set/reset group (11
 # flip-flops of one column) is packed with it, and the legaliser does not
 # rip up such a pair, so once every slice pair in reach holds flip-flops of
-# another group the last pair waits without end. Leaving the small groups
-# of engine 0 free placed all four sign-off seeds, and a larger rectangle
-# placed seeds 2, 4 and 6, but both cost B about 6 MHz of core estimate.
+# another group the last pair waits without end. The small groups of
+# engine 0 are therefore left free with their LUTs (CROWDED), which placed
+# all four sign-off seeds and cost B seed 6 about 3.6 MHz of routed core.
 #
 # The tables are chosen by the number of engines in the netlist and applied
 # with CORE_REGIONS=1 in the environment, which the flow sets.
@@ -90,6 +90,9 @@ ENGINE_REGIONS = {
 # Largest set of LUT-less flip-flops with one clock, enable and set/reset
 # that a shell rectangle leaves free
 SMALL_SET = 20
+
+# Engine rectangles that leave flip-flops of small sets free with their LUTs
+CROWDED = {"engine_0"}
 
 
 def engine_count(context):
@@ -159,6 +162,35 @@ def apply_regions(context, regions):
         for member in chain:
             if member in chosen:
                 chosen[member] = region
+
+    # Engine 0 of B shares its corner with receivers 0 and 1 and the spy. In
+    # the first HeAP iteration a LUT and flip-flop pair whose set/reset net
+    # serves 11 flip-flops found no slice pair in the rectangle without
+    # flip-flops of another control set (B seeds 2 and 4), and the legaliser
+    # never moves a pair that is already placed. Flip-flops of small sets in
+    # such a rectangle are therefore left free together with their LUTs.
+    crowded_sets = {}
+    for cell_name, cell in by_name.items():
+        if str(cell.type) != "TRELLIS_FF" or chosen.get(cell_name) not in CROWDED:
+            continue
+        key = (chosen[cell_name],) + tuple(
+            None if port_net(cell, port) is None else port_net(cell, port).name
+            for port in ("CLK", "CE", "LSR"))
+        crowded_sets.setdefault(key, []).append(cell_name)
+    crowded = {}
+    for key, names in crowded_sets.items():
+        if len(names) > SMALL_SET:
+            continue
+        for cell_name in names:
+            data = port_net(by_name[cell_name], "DI")
+            if data is not None and data.driver.cell is not None \
+                    and str(data.driver.cell.type) == "TRELLIS_COMB" \
+                    and chosen.get(data.driver.cell.name) == key[0]:
+                chosen[data.driver.cell.name] = None
+            chosen[cell_name] = None
+        crowded[key[0]] = crowded.get(key[0], 0) + len(names)
+    for name, count in sorted(crowded.items()):
+        print("shell_regions: %-14s %6d flip-flops of small sets left free with their LUTs" % (name, count))
 
     # A flip-flop is packed beside the LUT that drives it, so the two may not
     # sit in different regions, nor the flip-flop alone in one.

@@ -407,8 +407,13 @@ synchronizer, or the 20 stages of the FIFO's Gray pointer synchronizer) is
 left free and settles beside its loads. With the bend filter, A seed 5
 found no site for a stage of receiver 1's read reset synchronizer inside
 the receiver's rectangle, and on A seed 4 the Gray pointer stages of
-receiver 4 ripped one another up without end. The rectangles
-themselves are unchanged. The merger takes a rectangle beside the
+receiver 4 ripped one another up without end. In engine 0 of B, which
+shares its corner with receivers 0 and 1 and the spy, the flip-flops of
+sets of at most 20 are left free together with their driving LUTs, because
+on B seeds 2 and 4 such a pair (a set/reset net of 11 flip-flops of one
+column) found no slice pair in the rectangle free of other control sets,
+and the legaliser never moves a placed pair. The rectangles themselves are
+unchanged. The merger takes a rectangle beside the
 transmitters, which is where HeAP put it when B was placed without core
 regions.
 
