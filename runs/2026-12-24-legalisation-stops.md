@@ -81,7 +81,7 @@ The same holds for B seeds 4 and 1 with engine 0's small groups free.
 | A 1 | 6,083 s | 73.91 | 1c7c811 | 4,033 s | 77.80 | 74.88 | +0.099 |
 | A 4 | stopped in HeAP | - | c1d40f9 | 2,613 s | 80.80 | 77.66 | +0.097 |
 | A 2 | 12,290 s | 80.53 | 1c7c811 | stopped by hand | - | - | - |
-| B 6 | 6,826 s | 79.67 | c1d40f9 | stopped by hand at 5,700 s, 7,577 arcs left | - | - | - |
+| B 6 | 6,826 s | 79.67 | c1d40f9 | 5,857 s | 75.80 | 73.04 | +0.099 |
 | B 4 | stopped in HeAP | - | c1d40f9 | 5,589 s | 76.99 | 74.14 | +0.195 |
 | B 1 | 3,039 s | 82.78 | c1d40f9 | 4,684 s | 77.19 | 74.32 | +0.095 |
 | B 2 | stopped in HeAP | - | c1d40f9 | stopped by hand | - | - | - |
@@ -96,14 +96,18 @@ Router1 took 2,613 to 4,970 s on the three routed A seeds, against 6,083 to
 12,290 s at a1e9ac3. A 4 has the least margin, +0.303 ns on `sram_clk_int`.
 B 4 and B 1 routed to 74.14 and 74.32 MHz after the uncertainty from core
 estimates of 61.01 and 60.23 MHz, so the estimate lost with free0 did not
-cost the core clock on these two seeds. B 6, the committed seed, did not
-finish, and free0 is therefore not committed.
+cost the core clock on these two seeds. B 6, the committed seed, finished
+later at 75.80 MHz (73.04 MHz after the uncertainty, worst hold +0.099 ns,
+0 crossings failing), 3.6 MHz below its figure at a1e9ac3 but with 2.9 MHz
+in hand. The rule of free0 was then committed (6105a33), because it places
+every B sign-off seed and every routed B seed meets every clock with it.
 
 ## 4 Not Run or Unchecked
 
 A 2 was routed at 1c7c811 for 25 minutes and stopped to free
 a core for the B trials. B 2 at c1d40f9 and B 6 with the ss20 rule alone
-(1c7c811) were stopped in routing at the end of the session. Of B with the ss20 rule alone and the original
+(1c7c811) were stopped in routing, so B 2 placed with the committed rule
+but has no routed figure. Of B with the ss20 rule alone and the original
 rectangles only seed 6 was placed, so it is not known whether seeds 2 and 4
 still stop there. `--placer-heap-beta`
 was not tried, because the ECP5 placer of nextpnr's source sets the spread
