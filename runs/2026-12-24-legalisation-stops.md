@@ -113,3 +113,8 @@ still stop there. `--placer-heap-beta`
 was not tried, because the ECP5 placer of nextpnr's source sets the spread
 density itself after reading the setting, and no run checked whether
 0.11.1 does the same.
+
+The placements of A seed 5 (small-set rule at 20) and B seed 6 (with
+engine 0's small sets free) are `2026-12-24-legalisation-A5-placement.png`
+and `2026-12-24-legalisation-B6-placement.png`, drawn by
+`flow/placement_png.py` from the runs' placement files.
