@@ -88,16 +88,16 @@ RELEASE_CYCLES = {78, 79, 80, 81, 82}
 RELEASE_LINE = re.compile(r"^NOTE transmit release at tx_cycle (\d+), aimed at (\d+)", re.M)
 
 
-def run_releases(variant, phase):
+def run_releases(variant, phase, label):
     folder, code, output = run_case("transmit_release", variant, [f"+pll_phase={phase}"],
-                                    label=f"transmit_release_phase{phase}")
+                                    label=f"{label}{phase}")
     cycles = {int(cycle) for cycle, _ in RELEASE_LINE.findall(output)}
     return folder, code, output, cycles
 
 
 @pytest.mark.parametrize("variant", VARIANTS)
 def test_transmit_release(variant):
-    folder, code, output, cycles = run_releases(variant, 0)
+    folder, code, output, cycles = run_releases(variant, 0, "transmit_release_phase")
     assert_case_passed(folder, code, output)
     assert len(RELEASE_LINE.findall(output)) == len(RELEASE_CYCLES)
 
@@ -107,7 +107,8 @@ def test_transmit_release(variant):
 def test_transmit_release_phases(variant):
     seen, failures = set(), []
     for phase in range(4):
-        folder, code, output, cycles = run_releases(variant, phase)
+        # Own folders, so that the CI case may run beside this one
+        folder, code, output, cycles = run_releases(variant, phase, "transmit_release_sweep_phase")
         seen |= cycles
         try:
             assert_case_passed(folder, code, output)
