@@ -622,7 +622,7 @@ R33      ``make check-copies`` passes on the netlists of commit 86af447:
 R34      every testbench case passes with PDPW16KD frame buffers (commit
          86af447); the transmit word clock of B reaches 144.30 to 150.42
          MHz on the routed seeds, against 119.59 to 129.18 MHz before; the
-         half order of a 36-bit read is not checked (README known issue 26)
+         half order of a 36-bit read is not checked (README known issue 25)
 R35      every testbench case passes with the registered compares (release
          checks of commit ea33700), and the tap mover unit testbench checks
          the mover against a DELAYF model; on the routed seeds of e8c9707

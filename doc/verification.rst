@@ -1361,9 +1361,9 @@ With the same stand-in, ``python3 -m pytest -q -n 3 -m long`` on the five
 files gave 73 passed and 9 expected failures in 13 min 10 s. One of these
 hid a fault of the testbench, because the Icarus build of that commit did not
 elaborate (the register write process used ``actions_started`` before its
-declaration), and the expected failure of known issue 28 took the build error
-for the known one. The process moved after the declaration at commit
-6cd4aca, the Icarus run again fails only as known issue 28 (24 passed, 2
+declaration), and the expected failure of the four-state run (then a listed miss) took
+the build error for the known one. The process moved after the declaration at commit
+6cd4aca, the Icarus run again failed only as that listed miss (24 passed, 2
 failed: ``SCHEDULE_STATUS`` unknown, ``spi_miso`` unknown), and
 ``test_icarus_build`` now builds it outside the expected failure.
 
@@ -1392,7 +1392,7 @@ manual tap case in A and B) in 6 min 21 s on five workers, with every bend
 case, the filter-off ``smoke`` runs, the aimed-write checks and the bend
 window unit testbench in both variants. ``make tb-long`` gave 113 passed
 and 16 expected failures in 15 min 15 s: the eight marker phase cases
-(known issue 27) and the filter-off runs of ``core_reset``,
+(then listed misses) and the filter-off runs of ``core_reset``,
 ``transmit_reset``, ``sram_reset`` and ``core_reset_first`` in both
 variants, which fail with "links not up at the end of the warm-up" and are
 listed misses. Every long bend case passed in A and B.

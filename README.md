@@ -147,8 +147,8 @@ on their committed seeds and at least one other, with router1 at 1,668 to
 2,084 s on every routed seed, against 1,534 to 5,721 s at release 1.3.
 Open: three of the eight sign-off runs stop in the placer, the slot
 timing's toggle crosses the die to the link readers of links 4 and 5 in
-B, and the slot marker budget rests on assumed figures (known issues 1, 2,
-4, 14). The record of the runs is `runs/2026-12-23-signoff-d725fe2.md`.
+B, and the slot marker budget rests on assumed figures (the known issues
+of that release). The record of the runs is `runs/2026-12-23-signoff-d725fe2.md`.
 
 Release 1.3 (commit ea33700, RTL of e8c9707) met A on seeds 5, 2 and 4 with
 the engine rectangles of A only, and B on seeds 6 and 2, with B's committed
@@ -172,46 +172,47 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Router1 is slow on the release 2.0 netlists: 3,039 to 12,290 s on the
-   six routed seeds of commit a1e9ac3, against 1,668 to 2,084 s at release
-   1.4, so a sign-off needs the flow's default limit of 15,600 s and about
-   four and a half hours; under 7,200 s four of the same placements timed
-   out. The cause is not traced (candidates: the filter's boundary and
-   table-write buses to every engine, the window fan-out in every column,
-   and A's larger engine rectangles). A seed 1 has the least core margin,
-   71.28 MHz after the uncertainty (+0.227 ns).
-2. HeAP's strict legalisation does not end on some seeds: A seed 4 and B
-   seeds 2 and 4 at commit a1e9ac3 timed out there. nextpnr's debug log
-   (`runs/2026-12-24-release-2.0-a1e9ac3.md`) shows on A seed 4 the 20
-   LUT-less flip-flops of receiver 4's read-pointer Gray synchronizer
-   retried over 20,000 times each, in a receiver rectangle that engine
-   rectangles 2 and 5 cover, and on B seeds 2 and 4 one LUT of engine 0
-   without a site in the corner it shares with receivers 0 and 1 and the
-   spy. Raising the small-set rule from 4 to 20 flip-flops placed A seed 4
-   in a trial; B's engine 0 without a rectangle placed B seeds 2 and 4 but
-   at core estimates of 50.88 and 64.25 MHz. Neither change is committed,
-   since neither was routed. On earlier netlists the same kind of stop came
-   from receiver flip-flops with a control set of their own; the fixes of
-   release 1.5 and after are checked on the receiver alone
-   (`tests/test_control_sets.py`). In the netlist of `make synth
-   VARIANT=A`, each receiver keeps 57 FF-only cells with an enable or
-   set/reset whose control set holds no LUT-fed flip-flop: the 51
-   flip-flops of the FIFO's `next_register` and the two stages of each of
-   the three reset synchronizers.
+1. Router1 is slow at full size. On the release 2.0 netlists it took 3,039
+   to 12,290 s on the routed seeds of commit a1e9ac3. On B seed 6 it repeats
+   a third more arcs than at release 1.4 (1,047,228 route attempts for
+   360,993 arcs, against 775,104 for 349,250), most of them on nets that span
+   an engine or the die: the router's stub bus to the engine queues, the
+   column list index, the fill parity of 474 to 702 loads an engine since the
+   column area work, and the bend register decode. Its wall time also depends
+   on the machine's load: release 1.4 B seed 6, rebuilt, took 3,137 s for the
+   routing that took 1,771 s in its release. Column copies of the fill parity,
+   sweep read flag and list index did not reduce the repeated arcs (A seed 5:
+   932,721 attempts, 8,962 s) and were taken out again. With the placement
+   rules of known issue 2, router1 took 2,613 to 4,970 s on three A seeds and
+   4,684 to 5,857 s on three B seeds, so a sign-off still needs the default
+   limit of 15,600 s and the aim of 7,200 s is not met on every seed
+   (`runs/2026-12-24-router1-time.md`, `runs/2026-12-24-legalisation-stops.md`).
+   A copy of the stub bus's last register in every engine, the largest
+   consumer of router1's search, was not built.
+2. HeAP's strict legaliser never rips up a LUT packed with its flip-flop.
+   On the netlists of commit a1e9ac3 it stopped on A seed 4, where the 20
+   stages of receiver 4's Gray pointer synchronizer ripped one another up,
+   and on B seeds 2 and 4, where a LUT and flip-flop pair of an 11 flip-flop
+   set/reset group of engine 0 found no slice pair free of other control sets.
+   The shell rectangles now leave sets of up to 20 LUT-less flip-flops free,
+   and engine 0 of B leaves the flip-flops of such small sets free with their
+   LUTs. In trials on the same netlists every sign-off seed of both variants
+   placed, and A seeds 5, 1 and 4 and B seeds 6, 4 and 1 routed and met every
+   clock, hold and crossing (A 74.88 to 79.84 MHz and B 73.04 to 74.32 MHz
+   after the uncertainty). B seed 6 lost 3.6 MHz against release 2.0 with the
+   engine 0 rule. A seed 2 and B seed 2 placed but were not routed, and none
+   of these runs used the netlists of the current commit
+   (`runs/2026-12-24-legalisation-stops.md`).
 3. The engine meets its out-of-context target of 93 MHz on four of four
-   seeds in A (102.52 to 107.20 MHz) and three of four in B (98.18, 96.53,
-   98.63 MHz; seed 2 92.65 MHz, -0.04 ns), in a clean clone of commit
-   a1e9ac3. B's margin is small and rests on the walker's paths, where B
-   passed only two of the further seeds 5 to 8 at commit 6b1200a (88.72 and
-   92.25 MHz missed), and on the placement of the walker's OR of the list
-   words after the list RAM, which is why B keeps the threshold carry chain
-   (`runs/2026-12-24-column-area.md`). The walker's order and run flags
-   still survive a phase restart outside phases 61 and 62. Such a restart
+   seeds in both variants at commit 3cc0af2: A 102.77, 102.56, 105.47 and
+   99.51 MHz, B 96.62, 96.93, 93.59 and 93.85 MHz. B's margin is small. With
+   column copies of the fill parity (since taken out) B seed 4 missed by
+   0.05 ns on the sum of the columns' list drops. The walker's order and run
+   flags survive a phase restart outside phases 61 and 62. Such a restart
    without a reset comes only from a confirmed marker restart, whose cut
-   slots are sent as not-ready frames (specification sections 2.4 and
-   6.6). The marker cases of `tests/test_interface_outcomes.py` compare
-   every frame from slot R + 2 on with the model in both variants,
-   `marker_move_late` with the restart near core phase 21 during a walk.
+   slots are sent as not-ready frames (specification sections 2.4 and 6.6),
+   and the marker cases compare every frame from slot R + 2 on with the model
+   in both variants (review finding R32).
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
@@ -241,9 +242,11 @@ weakness, each with its reason.
    disc ring boundaries, sensor separations, strip pitches and a bend
    tolerance of one strip. The discs of B take one effective separation a
    class, although the real bend scales with r/|z|, so their PS windows are
-   wide. The stimulus gives noise stubs a bend uniform over -8 to 7, much
-   wider than a real detector's, so the share of noise stubs with an empty
-   window (about 55 % over a full slot) overstates the filter's effect.
+   wide. The full-occupancy stimulus gives noise stubs a bend uniform over
+   -8 to 7, much wider than a real detector's, so the share of noise stubs
+   with an empty window (about 55 % over a full slot) overstates the
+   filter's effect. The rate runs with tracks take a narrow Gaussian noise
+   bend instead (sigma 1.5 strips), which is also an assumed figure.
    The bank in use alone refuses a write only while the core is in reset,
    because two writes are at least 400 core cycles apart and the bank in
    use trails the selected bank by less than a slot, so the mid-traffic
@@ -271,8 +274,9 @@ weakness, each with its reason.
     uncertainty run on small routed designs.
 11. The readout budget is tight: in one engine only ranks 0 and 1 can get all
     eight indices, so records of busy events often carry `trunc` (7.5 % of
-    the records in A and 25.0 % in B with uniform full occupancy). In B the
-    lists hold seven entries.
+    the records in A and 25.0 % in B with uniform full occupancy, and in
+    the rate runs with tracks 12.66 % and 48.82 % with the filter on,
+    24.14 % and 58.10 % with it off). In B the lists hold seven entries.
 12. The merger's record wait is bounded by arithmetic (specification
     section 7.1): every entry is written at least 4 walker cycles before
     its deadline. The bound of `readout_late` (section 10.6) rests on the
@@ -328,21 +332,22 @@ weakness, each with its reason.
     `core_reset`. The counter clear of `+counter_check` is not scripted and
     still waits behind that read, which ends 1.85 us after the clear is
     due, and the counter checks time the clear from the write itself.
-23. The planted-bug table holds ten faults in four draws. Draws 3 and 4
-    were taken over the lines of the bend filter (``--since b637147
-    --match 'bend|window'``). Fault 9 (the reset value of the engine's bend
-    count) is equivalent, because that count never reaches a framed slot,
-    so draw 4 added fault 10. `make mutants` at commit d34075b planted nine
-    and caught all nine in 470 s. A fault in the region table would be
-    missed, because no CI check reads it.
-24. The CI set takes longer than its aim of twenty minutes: the release
-    checks' `make test` part at commit d34075b ran 139 top-level and unit
-    tests (tb-test alone 6 min 21 s on five workers), and `make mutants`
-    takes about 8 minutes more with the bend checks.
-25. The schedule flags are kept by synthesis since commit d74dbc1 and
-    reach `SCHEDULE_STATUS` and `SCHEDULE_FAULTS`. Every case, rate run and
-    netlist smoke run ends by reading both registers.
-26. The half order of a 36-bit block RAM read on the device is not
+23. The planted-bug table holds fourteen faults in six draws. Draws 3 and
+    4 were taken over the lines of the bend filter (``--since b637147
+    --match 'bend|window'``), draws 5 and 6 over the lines changed since
+    release 2.0 (``--since 07dfc25``), which all fell in the slot timing's
+    marker rule. Fault 9 (the reset value of the engine's bend count) and
+    fault 11 (the reset value of the slot timing's restart guard) are
+    equivalent, so draws 4 and 6 added faults 10 and 14. Fault 13 (the
+    limit of waiting phase error events) is caught only by the slot timing
+    unit testbench, whose reference model was written for it. `make
+    mutants` at commit 3cc0af2 planted twelve and caught all twelve in
+    440 s. A fault in the region table would be missed, because no CI check
+    reads it.
+24. The CI set takes longer than its aim of twenty minutes: `make test`
+    at commit 3cc0af2 took 1,257 s on four workers (tb-test 164 tests in
+    595 s) beside other runs, and `make mutants` 440 s more.
+25. The half order of a 36-bit block RAM read on the device is not
     documented. Every 36-bit read uses one form, DP16KD with the low half
     on DIA and DOA and equal register modes, which is how Yosys maps
     inferred memories; the frame buffers and match histories are such
@@ -351,7 +356,7 @@ weakness, each with its reason.
     tools agree with this form. Only a board can show whether the device
     does, and if it does not, every 36-bit memory but the match history
     fails (review finding R34).
-27. The marker cases move the marker alone, with the input links in
+26. The marker cases move the marker alone, with the input links in
     place, so only moves from one tick early to 16 ticks late are
     simulated. A restart 4 to 54 word cycles early, which cuts the frame of
     slot R - 3 by more than its idle word or sends none (specification
@@ -359,13 +364,21 @@ weakness, each with its reason.
     header that replaces word 35. The counters that the end entries of the
     four cut slots update are not checked, because the specification
     leaves their increments undefined.
-28. The merger does not check for a record still waiting at the first two
-    set-ups of the record stores after a core reset (specification section
-    7). The second set-up meets store pointers loaded from the candidate
-    counts of the first slot after the reset. In the Icarus four-state run
-    of release 1.5 those counts were unknown, `record_late` followed, and
-    `SCHEDULE_STATUS` read unknown. Since the fix after release 1.5 the run
-    passes and is a normal test of `make tb-long` (`python3 -m pytest -q -m
-    long -k test_icarus_four_state tests/test_top.py`: 1 passed; the case
-    23 passed, 0 failed, `SCHEDULE_STATUS` 00000000, no unknown control
-    output). The fix changes the netlist, which has not been signed off.
+27. A confirmed marker restart costs four not-ready frames (slots R - 2 to
+    R + 1), and a restart that moves the count earlier cuts the frame of slot
+    R - 3 or, 27 to 54 word cycles early, sends none for it (specification
+    section 2.4). The output link cannot fit a whole frame in a shortened slot.
+    The counters updated by the four cut slots take undefined increments.
+28. The slot timing unit meets 120.24 MHz out of context with 28 % to 62 %
+    in hand (transmit word clock 182.78, 195.35, 169.06 and 154.01 MHz on
+    seeds 1 to 4 of commit 2392ea0, aimed at 160 MHz), so seed 4 is short of a
+    third. The spy unit was timed out of context on one seed only (core 139.92
+    MHz, SRAM clock 113.21 MHz against 100.20), because `make ooc` cannot pack
+    a unit that holds ODDRX1F or tri-state cells, and its SRAM clock keeps
+    13 % in hand rather than a third. The spy's schedule table in the interface
+    datasheet section 4.1 gives core cycles about two cycles earlier than the
+    RTL's event constants, which was read but not traced.
+29. In the rate runs with tracks (specification section 14.8), B loses
+    12.8 % of the tracks because a stub of the track is dropped at the engine
+    capacity of 63 stubs a slot, with the filter on and off alike. A loses
+    0.16 %. The figures rest on the assumed stimulus.
