@@ -400,7 +400,11 @@ specification.
      - major
      - The readers and link ports leave the receiver rectangles. Reserved
        receiver blocks in the engine rectangles were tried and dropped
-       (``runs/2026-12-23-signoff-release-1.5.md``).
+       (``runs/2026-12-23-signoff-release-1.5.md``). With the bend filter
+       the same stop came back on receiver 4's Gray pointer stages (A seed
+       4) and on a LUT and flip-flop pair of engine 0 of B (seeds 2 and 4),
+       so sets of up to 20 LUT-less flip-flops are left free, and engine 0
+       of B leaves its small sets free with their LUTs.
      - full-size place and route of all eight sign-off seeds
    * - R41
      - The slot toggle reached the ``read_last`` flops of the readers of
@@ -637,9 +641,12 @@ R38      every case, rate run and netlist smoke run ends with both schedule
          planted fault 1 is caught (``make mutants`` at d34075b)
 R39      ``tests/test_routed_sta.py`` passes; the sign-off applies the
          uncertainties of ``flow/clock_uncertainty.txt``
-R40      open: in the sign-off of commit d49c945 A seed 4 and B seeds 2 and
-         4 made no progress in HeAP's legalisation
-         (``runs/2026-12-24-release-2.0.md``)
+R40      with sets of up to 20 LUT-less flip-flops free and engine 0 of B
+         leaving its small sets free with their LUTs, every sign-off seed
+         of both variants placed on the netlists of commit a1e9ac3, and A
+         seeds 5, 1, 4 and B seeds 6, 4, 1 routed and met every clock
+         (``runs/2026-12-24-legalisation-stops.md``); A seed 2 and B seed 2
+         were not routed
 R41      ``make check-copies`` passes (release checks of commit d34075b)
 R42      ``bend_windows`` and ``bend_windows_long`` pass in A and B, and the
          model tests of the window rule pass

@@ -56,6 +56,61 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
+Since release 2.0 the design has the following changes, which have not
+been through a sign-off or a release run. The slot marker no longer moves
+the slot count unless a second marker at the same count confirms a move,
+so one early, late, missing or extra marker costs no slot (specification
+sections 2.2 and 2.4). The spy's enable and freeze bits take the input
+stage of the streams they gate, and the datasheet gives the cycle of the
+capture decision (control interface datasheet section 4.1). A manual tap
+write is stated to retrain its link for at most seven slots. The testbench's
+register setup no longer delays the scripted resets, which made the
+filter-off reset runs fail. The shell rectangles leave more small
+flip-flop sets free, so that every sign-off seed places (known issue 2).
+The RTL changes are in `rtl/slot_timing.v`, `rtl/spy_sram.v` and one gate
+of `rtl/ht_engine.v`.
+
+The checks of this state ran in one clean clone of commit 3cc0af2. The
+later commits change only the region script, the documents and the folder
+names of one long case. The results are given in the following table.
+
+| Check | Result |
+|---|---|
+| `make test` | pass, 1,257 s on four workers beside other runs: model 196 passed (2 expected failures, release 1.4 digests of the manual tap case), flow 71 passed, testbench 164 passed, packing of both variants |
+| `make tb-long` | 165 passed, 1 failed: `test_transmit_release_phases[A]` found no log, because its phase 0 shared a case folder with the CI case that `make test` ran beside it; passed alone (2 passed), and the folders are separate since |
+| `make mutants` | pass, 12 faults planted and 12 caught in 440 s |
+| engine out of context, 93 MHz | A 102.77, 102.56, 105.47, 99.51 MHz; B 96.62, 96.93, 93.59, 93.85 MHz |
+COVERAGE_ROW
+SMOKE_ROW
+RATE_ROW
+
+Every marker phase case, marker move, filter-off reset run, spy outcome
+case and the manual tap case passes in both variants, and no case is an
+expected failure any more. The sign-off of release 2.0 below was made on
+the netlists before these changes. The placement rules were tried on those
+netlists (`runs/2026-12-24-legalisation-stops.md`): A seeds 5, 1 and 4 and
+B seeds 6, 4 and 1 routed and met every clock, hold and crossing.
+
+The rate runs with tracks (case `bend_tracks_full`, four tracks a slot in
+full-occupancy noise of Gaussian bends, specification section 14.8, every
+figure assumed) give the following figures for 2,000 slots and 8,000
+tracks a run, every frame equal to the model's (`make rate-runs` at commit
+f17e17e, the same RTL and model as 3cc0af2 for this case).
+
+| Variant, filter | Tracks found | Candidates a slot | Fakes a slot | `trunc` records | List drops | Capacity drops | Bend drops a slot |
+|---|---|---|---|---|---|---|---|
+| A, on | 99.74 % (7,979) | 9.25 | 0.70 | 12.66 % | 0 | 75 | 18.71 |
+| A, off | 99.74 % (7,979) | 12.44 | 3.88 | 24.14 % | 0 | 75 | 0 |
+| B, on | 86.97 % (6,958) | 14.04 | 2.16 | 48.82 % | 3,451 | 7,081 | 13.76 |
+| B, off | 86.97 % (6,958) | 26.45 | 14.42 | 58.10 % | 6,529 | 7,081 | 0 |
+
+The filter removes 82 % of the fake candidates in A and 85 % in B at equal
+efficiency, and no track was lost with the filter on and found with it
+off. The tracks missed are the same in both states, mostly in B, where a
+stub of the track was dropped at the engine capacity (known issue 29).
+
+### Release 2.0
+
 Release 2.0 adds the bend filter of specification section 14 to both
 variants, with the shell fixes found by the sign-off of release 1.5. Every
 figure of this section comes from `make release` in one clean clone of
