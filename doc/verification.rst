@@ -1820,6 +1820,13 @@ File                      Lines  Covered  Percent  Missed lines
 Total                     1984   1954     98.5
 ========================  =====  =======  =======  ==============================================
 
+At commit 3cc0af2, with the interface outcome cases added, 241 tests
+passed in 22 min 42 s and 2,199 of 2,221 RTL lines were covered (99.0 %).
+The manual tap lines and the walker's ``readout_late`` at the first fetch
+are now reached (by ``manual_tap`` and by the marker restarts), so their
+waivers were removed. The report of that run failed only on the stale
+walker waiver and passes with it removed.
+
 The bar is met, and every missed group has its entry. The lines that real
 cases would reach but no case does are a manual tap setting at a link and
 the return to automatic taps, and an eye scan that finds no passing step.
