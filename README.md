@@ -80,7 +80,7 @@ names of one long case. The results are given in the following table.
 | `make tb-long` | 165 passed, 1 failed: `test_transmit_release_phases[A]` found no log, because its phase 0 shared a case folder with the CI case that `make test` ran beside it; passed alone (2 passed), and the folders are separate since |
 | `make mutants` | pass, 12 faults planted and 12 caught in 440 s |
 | engine out of context, 93 MHz | A 102.77, 102.56, 105.47, 99.51 MHz; B 96.62, 96.93, 93.59, 93.85 MHz |
-COVERAGE_ROW
+| `make coverage` | 2,199 of 2,221 RTL lines (99.0 %), 241 tests in 22 min 42 s; the report failed on one waiver that no longer matched a missed line (the walker's `readout_late` at the first fetch, now reached by the marker restarts) and passes on the same run with that waiver removed |
 SMOKE_ROW
 RATE_ROW
 
