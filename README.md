@@ -81,8 +81,9 @@ names of one long case. The results are given in the following table.
 | `make mutants` | pass, 12 faults planted and 12 caught in 440 s |
 | engine out of context, 93 MHz | A 102.77, 102.56, 105.47, 99.51 MHz; B 96.62, 96.93, 93.59, 93.85 MHz |
 | `make coverage` | 2,199 of 2,221 RTL lines (99.0 %), 241 tests in 22 min 42 s; the report failed on one waiver that no longer matched a missed line (the walker's `readout_late` at the first fetch, now reached by the marker restarts) and passes on the same run with that waiver removed |
-SMOKE_ROW
-RATE_ROW
+| `make netlist-smoke` | pass: `smoke` and `bend_netlist` 25 of 25 checks on both netlists, the spoiled expectation fails as it must |
+| `make rate-runs` | pass: sixteen runs of 2,000 slots, filter on and off, every frame equal to the model's; the twelve runs of release 2.0 give its figures, the runs with tracks the table below |
+| spy out of context | core 132.49 to 137.10 MHz, SRAM clock 116.32 to 130.96 MHz on seeds 1 to 4 (ODDRX1F and tri-states cut from the netlist by hand) |
 
 Every marker phase case, marker move, filter-off reset run, spy outcome
 case and the manual tap case passes in both variants, and no case is an
@@ -95,7 +96,7 @@ The rate runs with tracks (case `bend_tracks_full`, four tracks a slot in
 full-occupancy noise of Gaussian bends, specification section 14.8, every
 figure assumed) give the following figures for 2,000 slots and 8,000
 tracks a run, every frame equal to the model's (`make rate-runs` at commit
-f17e17e, the same RTL and model as 3cc0af2 for this case).
+3cc0af2).
 
 | Variant, filter | Tracks found | Candidates a slot | Fakes a slot | `trunc` records | List drops | Capacity drops | Bend drops a slot |
 |---|---|---|---|---|---|---|---|

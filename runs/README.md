@@ -26,3 +26,4 @@ them.
 | `2026-12-24-filter-off-resets.md` | filter-off reset runs traced on the SPI port and the register file bus (07dfc25); testbench setup and warm-up read moved (27e2e0c); manual tap writes traced on link 2 of A | the `BEND_CONTROL` setup write queued the warm-up read and the reset writes (transmit reset 3,527 ns late); all eight runs pass after the fix; a manual tap write that moves a lane retrains the link, 2 to 3 slots measured, at most 7 derived |
 | `2026-12-24-router1-time.md` | router1 time of the release 2.0 netlists: wire use by tile, router1 rip-ups by net, router2 maps, release 1.4 B seed 6 rebuilt; column copies of the fill parity, sweep read flag and list index (051e207) on A 5, B 6 and B 1 beside re-routed controls | cause: a third more repeated arcs than at release 1.4 (B 6: 2.90 against 2.22 attempts an arc), led by long and engine-wide nets, and machine load (release 1.4 B 6 rebuilt: 3,137 s against 1,771 s); the copies did not cut the rip-ups (A 5 8,962 s) and B 6 stopped in legalisation, reverted |
 | `2026-12-24-legalisation-stops.md` | HeAP legalisation stops of A seed 4 and B seeds 2 and 4 (netlists of a1e9ac3); four region trials; routed seeds of the fix | small-set rule at 20 places every A seed (2f361e5), A 5 and A 1 route at 83.16 and 77.80 MHz in 4,970 and 4,033 s of router1; B places every seed only with engine 0's small groups free or a larger rectangle, at about 6 MHz less core estimate, not committed |
+| `2026-12-24-checks-3cc0af2.md` | CI set, long set, planted bugs, coverage, netlist smoke, rate runs and engine out of context on the marker, spy and reset fixes (3cc0af2) | every check passes but one long case that shared a folder with a CI case run beside it (folders separated) and a stale coverage waiver (removed); engine 93 MHz on four of four seeds in both variants |
