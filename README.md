@@ -86,7 +86,7 @@ names of one long case. The results are given in the following table.
 | spy out of context | core 132.49 to 137.10 MHz, SRAM clock 116.32 to 130.96 MHz on seeds 1 to 4 (ODDRX1F and tri-states cut from the netlist by hand) |
 
 Every marker phase case, marker move, filter-off reset run, spy outcome
-case and the manual tap case passes in both variants, and no case is an
+case and the manual tap case passes in both variants, and no testbench case is an
 expected failure any more. The sign-off of release 2.0 below was made on
 the netlists before these changes. The placement rules were tried on those
 netlists (`runs/2026-12-24-legalisation-stops.md`): A seeds 5, 1 and 4 and
