@@ -7,7 +7,8 @@
 # commit 672bc31. It became 6 again, chosen after the runs of commit
 # e8c9707, and stayed 6, fixed before the runs, for the sign-off of
 # commit d725fe2 (runs/2026-12-23-signoff-d725fe2.md). Both seeds were
-# fixed again before the sign-off runs of the release 1.5 netlists.
+# fixed again before the sign-off runs of the release 1.5 netlists, of the
+# release 2.0 netlists and, in this commit, of the release 2.1 netlists.
 COMMITTED_SEED_A := 5
 COMMITTED_SEED_B := 6
 
