@@ -88,8 +88,10 @@ ENGINE_REGIONS = {
 
 
 # Largest set of LUT-less flip-flops with one clock, enable and set/reset
-# that a shell rectangle leaves free
+# that a shell rectangle leaves free, and the engine counts whose shell
+# rectangles leave every LUT-less flip-flop free
 SMALL_SET = 20
+ALL_LUTLESS_FREE = {6}
 
 # Engine rectangles that leave flip-flops of small sets free with their LUTs
 CROWDED = {"engine_0"}
@@ -121,7 +123,7 @@ def port_net(cell, port):
         return None
 
 
-def apply_regions(context, regions):
+def apply_regions(context, regions, all_lutless_free=False):
     cells = {name: {} for name, *_ in regions}
     for name, _, x0, y0, x1, y1 in regions:
         context.createRectangularRegion(name, x0, y0, x1, y1)
@@ -224,6 +226,10 @@ def apply_regions(context, regions):
     # synchronizer (A seed 5), and the 20 stages of the FIFO's Gray pointer
     # synchronizer ripped one another up without end (A seed 4), so sets of
     # up to SMALL_SET flip-flops are left free and settle beside their loads.
+    # On the netlists of commit b635536 the 57 LUT-less flip-flops of
+    # receiver 4's word clock set of 301 (no enable, no set/reset) ripped one
+    # another up without end on A seeds 1, 4 and 5, so A leaves every
+    # LUT-less flip-flop of the shell free.
     shell = {name for name, *_ in REGIONS + MERGER_REGIONS}
     members = {}
     for cell_name, cell in by_name.items():
@@ -239,13 +245,13 @@ def apply_regions(context, regions):
         members.setdefault(key, []).append(cell_name)
     lonely = {}
     for key, names in members.items():
-        if len(names) > SMALL_SET:
+        if len(names) > SMALL_SET and not all_lutless_free:
             continue
         for cell_name in names:
             chosen[cell_name] = None
         lonely[key[0]] = lonely.get(key[0], 0) + len(names)
     for name, count in sorted(lonely.items()):
-        print("shell_regions: %-14s %6d flip-flops of small sets without a LUT left free" % (name, count))
+        print("shell_regions: %-14s %6d flip-flops without a LUT left free" % (name, count))
 
     for cell_name, name in chosen.items():
         if name is None:
@@ -283,9 +289,9 @@ def apply_regions(context, regions):
 
 if "ctx" in globals():
     chosen = REGIONS + MERGER_REGIONS
+    engines = engine_count(ctx)  # noqa: F821
     if os.environ.get("CORE_REGIONS", "0") == "1":
-        engines = engine_count(ctx)  # noqa: F821
         if engines not in ENGINE_REGIONS:
             raise RuntimeError("shell_regions: no engine regions for %d engines" % engines)
         chosen += ENGINE_REGIONS[engines]
-    apply_regions(ctx, chosen)  # noqa: F821
+    apply_regions(ctx, chosen, engines in ALL_LUTLESS_FREE)  # noqa: F821
