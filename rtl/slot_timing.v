@@ -99,6 +99,15 @@ module slot_timing #(
     // slot early, one in the first half restarts the slot already counted.
     wire increment  = (marker_seen & cycle_wrap) | (marker_rise & ~number_valid) | (confirm & early_half);
 
+    // The guard and candidate compares are made on both outcomes of the
+    // slot start and selected by it, because comparing the next values
+    // put the marker decode and the count in series, 1.9 ns over the word
+    // clock at full size.
+    wire guard_zero     = (restart_guard == 3'd0);
+    wire guard_low      = (restart_guard[2:1] == 2'd0);
+    wire match_at_start = (candidate_cycle == 7'd0);
+    wire match_at_count = (tx_cycle + 7'd1 == candidate_cycle);
+
     // Next values, also for the transmitters' local copies
     // The transmitters' valid bit is held low from the cycle after a
     // confirmed restart for four slot starts, so the frames of the slots
@@ -141,7 +150,7 @@ module slot_timing #(
         tx_slot_valid <= tx_slot_valid_next;
         number_valid  <= number_valid_next;
         restart_guard <= restart_guard_next;
-        guard_clear   <= (restart_guard_next == 3'd0);
+        guard_clear   <= tx_reset | (~confirm & (slot_start ? guard_low : guard_zero));
     end
 
     // Marker state
@@ -171,7 +180,7 @@ module slot_timing #(
         if (out_of_phase)
             candidate_cycle <= tx_cycle;
 
-        candidate_match <= (tx_cycle_next == candidate_cycle) & ~out_of_phase;
+        candidate_match <= ((slot_start | tx_reset) ? match_at_start : match_at_count) & ~out_of_phase;
     end
 
     // Cycle decodes, one cycle ahead
