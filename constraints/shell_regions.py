@@ -24,6 +24,17 @@ import os
 # flip-flop site whose partner shared its clock and set/reset nets.
 # Rectangles may overlap, and a prefix may be a tuple of prefixes.
 #
+# The slot timing's transmit side sits beside the transmitters, whose local
+# count copies it feeds through its deepest logic. Left free, it settled by
+# the marker pin 35 rows away, and the copies with it, so the transmitter's
+# frame start crossed the gap (A seed 5 of commit d9f067b, 0.14 ns short
+# after the uncertainty). The marker's retiming flop takes the long wire
+# instead, on a path without logic.
+SLOT_TRANSMIT = tuple("u_timing." + name for name in (
+    "marker", "candidate", "cycle_wrap", "early_half", "error", "guard", "hold",
+    "number", "phase_error", "restart", "slot_", "tx_", "cross", "out_of_phase",
+    "confirm", "increment"))
+
 # Tile coordinates, corners inclusive. The fabric spans x 1 to 125 and
 # y 1 to 94; x 0, x 126, y 0 and y 95 hold the I/O ring. Block RAM rows are
 # at y 22, 46, 70 and 82, so every region that holds a DP16KD spans one.
@@ -39,6 +50,7 @@ REGIONS = [
     ("transmitters",   "g_transmitter[",                     106,   52,  125,   93),
     ("transmit_reset", "u_tx_reset.",                         106,   52,  125,   93),
     ("spy",            "u_spy.",                              24,    1,  102,   24),
+    ("slot_transmit",  SLOT_TRANSMIT,                        106,   52,  125,   64),
 ]
 
 # The merger takes a rectangle beside the transmitters, which is where it

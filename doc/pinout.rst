@@ -392,6 +392,7 @@ receiver_4          ``g_receiver[4].u_receiver.``   100 - 125   27 - 50
 transmitters        ``g_transmitter[``              106 - 125   52 - 93
 transmit_reset      ``u_tx_reset.``                 106 - 125   52 - 93
 spy                 ``u_spy.``                      24 - 102    1 - 24
+slot_transmit       transmit side of ``u_timing.``  106 - 125   52 - 64
 merger              ``u_merger.``                   70 - 125    46 - 94
 ==================  ==============================  ==========  =========
 
@@ -412,8 +413,18 @@ shares its corner with receivers 0 and 1 and the spy, the flip-flops of
 sets of at most 20 are left free together with their driving LUTs, because
 on B seeds 2 and 4 such a pair (a set/reset net of 11 flip-flops of one
 column) found no slice pair in the rectangle free of other control sets,
-and the legaliser never moves a placed pair. The rectangles themselves are
-unchanged. The merger takes a rectangle beside the
+and the legaliser never moves a placed pair. In A every flip-flop without
+a LUT of its own in a shell rectangle is left free, whatever its set size,
+because on the netlists of commit b635536 the 57 such flip-flops of
+receiver 4's word clock set of 301 ripped one another up on three seeds.
+The rectangles themselves are unchanged.
+
+The transmit side of the slot timing (its marker, count, guard and
+candidate registers and their logic) sits beside the transmitters, whose
+local count copies it feeds through its deepest logic. Left free, it was
+placed by the slot marker pin, 35 rows from the transmitters, and the
+copies with it. The marker's retiming flop now takes the long wire, on a
+path without logic. The merger takes a rectangle beside the
 transmitters, which is where HeAP put it when B was placed without core
 regions.
 
@@ -423,7 +434,7 @@ legalisation retried the same receiver and spy flip-flops without end on
 three of eight seeds, because the engine rectangles overlap the receiver
 rectangles and no slice in reach had a free flip-flop site whose partner
 shared the flip-flop's clock, enable and set/reset nets. The register file
-and the slot timing have no region either. The core side of the slot timing
+and the slot timing's core side have no region either. The core side of the slot timing
 has one copy for each half of the die, ``u_timing.g_side[0].`` for links 0
 to 3, the router, the engines, the register file and the spy, and
 ``u_timing.g_side[1].`` for links 4 and 5 and the merger (specification

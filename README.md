@@ -56,46 +56,58 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Since release 2.0 the design has the following changes, which have not
-been through a sign-off or a release run. The slot marker no longer moves
-the slot count unless a second marker at the same count confirms a move,
-so one early, late, missing or extra marker costs no slot (specification
-sections 2.2 and 2.4). The spy's enable and freeze bits take the input
-stage of the streams they gate, and the datasheet gives the cycle of the
-capture decision (control interface datasheet section 4.1). A manual tap
-write is stated to retrain its link for at most seven slots. The testbench's
-register setup no longer delays the scripted resets, which made the
-filter-off reset runs fail. The shell rectangles leave more small
-flip-flop sets free, so that every sign-off seed places (known issue 2).
-The RTL changes are in `rtl/slot_timing.v`, `rtl/spy_sram.v` and one gate
-of `rtl/ht_engine.v`.
+Release 2.0 (commit a1e9ac3, below) is the last release whose run passed.
+Release 2.1 carries the changes made since: the slot marker no longer moves
+the slot count unless a second marker at the same count confirms a move, so
+one early, late, missing or extra marker costs no slot (specification
+sections 2.2 and 2.4); the spy's enable and freeze bits take the input stage
+of the streams they gate; a manual tap write is stated to retrain its link
+for at most seven slots; and the shell rectangles leave flip-flops without a
+LUT free, so that every sign-off seed places (known issue 2). Its release
+run did not pass, because A's committed seed missed the transmit word clock
+by 0.142 ns after the clock uncertainty.
 
-The checks of this state ran in one clean clone of commit 3cc0af2. The
-later commits change only the region script, the documents and the folder
-names of one long case. The results are given in the following table.
+### Release 2.1 Run
 
-| Check | Result |
-|---|---|
-| `make test` | pass, 1,257 s on four workers beside other runs: model 196 passed (2 expected failures, release 1.4 digests of the manual tap case), flow 71 passed, testbench 164 passed, packing of both variants |
-| `make tb-long` | 165 passed, 1 failed: `test_transmit_release_phases[A]` found no log, because its phase 0 shared a case folder with the CI case that `make test` ran beside it; passed alone (2 passed), and the folders are separate since |
-| `make mutants` | pass, 12 faults planted and 12 caught in 440 s |
-| engine out of context, 93 MHz | A 102.77, 102.56, 105.47, 99.51 MHz; B 96.62, 96.93, 93.59, 93.85 MHz |
-| `make coverage` | 2,199 of 2,221 RTL lines (99.0 %), 241 tests in 22 min 42 s; the report failed on one waiver that no longer matched a missed line (the walker's `readout_late` at the first fetch, now reached by the marker restarts) and passes on the same run with that waiver removed |
-| `make netlist-smoke` | pass: `smoke` and `bend_netlist` 25 of 25 checks on both netlists, the spoiled expectation fails as it must |
-| `make rate-runs` | pass: sixteen runs of 2,000 slots, filter on and off, every frame equal to the model's; the twelve runs of release 2.0 give its figures, the runs with tracks the table below |
-| spy out of context | core 132.49 to 137.10 MHz, SRAM clock 116.32 to 130.96 MHz on seeds 1 to 4 (ODDRX1F and tri-states cut from the netlist by hand) |
+Every figure of this section comes from `make release JOBS=5
+PNR_TIMEOUT=10800` in one clean clone of commit d9f067b, unless another
+run is named. The committed seeds (A 5, B 6) and the sign-off seeds were
+fixed in commit b635536, before the runs. The limit of 10,800 s a
+place-and-route run, below the flow default of 15,600 s, was set so that
+the run would end inside the working session. The record, with the two
+earlier runs of this release (a legalisation stop at b635536 and a slot
+timing path at e2ecf8d), is `runs/2026-12-24-release-2.1.md`.
 
-Every marker phase case, marker move, filter-off reset run, spy outcome
-case and the manual tap case passes in both variants, and no testbench case is an
-expected failure any more. The sign-off of release 2.0 below was made on
-the netlists before these changes. The placement rules were tried on those
-netlists (`runs/2026-12-24-legalisation-stops.md`): A seeds 5, 1 and 4 and
-B seeds 6, 4 and 1 routed and met every clock, hold and crossing.
+The parts are given in the following table.
+
+| Part | Result | Figures |
+|---|---|---|
+| checkout | pass | commit d9f067b, clean |
+| synth | pass | both netlists, 315 s; A 75,651 (90 %) and B 79,931 (95 %) of the TRELLIS_COMB sites |
+| test (CI set) | pass | 714 s: 438 passed, 2 expected failures (release 1.4 digests of the manual tap case) |
+| tb-long | pass | 166 passed, 1,028 s |
+| four-state | pass | `test_icarus_four_state` passed in 115 s |
+| rate-runs | pass | sixteen runs of 2,000 slots, every frame equal to the model's; the runs with tracks give the table below |
+| coverage | pass | 2,199 of 2,221 RTL lines (99.0 %), every missed group waived with its reason |
+| netlist-smoke | pass | `smoke` and `bend_netlist` 25 of 25 on both netlists; the spoiled expectation fails as it must on both |
+| check-copies | pass | 115 kept copies in B carry no name of another unit |
+| signoff A | FAIL | committed seed 5 misses the transmit word clock by 0.142 ns on one endpoint after the 0.50 ns uncertainty (core 77.29 MHz after it, every clock met in nextpnr's own figures); seed 1 misses the core clock by 0.517 ns (67.69 MHz); seeds 2 and 4 meet every clock, hold and crossing (core 77.45 and 76.88 MHz after the uncertainty, transmit word clock +1.545 and +0.001 ns) |
+| signoff B | pass | seeds 6 (committed), 4, 1 and 2 meet every clock, hold and crossing: core 75.10, 72.90, 72.71 and 76.03 MHz after the uncertainty, worst hold +0.099 ns |
+| pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 6 (not committed) |
+
+The summary ends with "release: FAIL, 1 of 12 parts failed or missing".
+All eight sign-off seeds placed and routed, and router1 took 2,642 to
+5,697 s, under the aim of 7,200 s on every seed; the sign-off took
+7,503 s. A's committed seed misses because both transmitters' count copies
+sat beside the slot timing's transmit side at the slot marker pin, 35 tile
+rows from the transmitters (known issue 30). Release 2.1 is therefore not
+given.
 
 The rate runs with tracks (case `bend_tracks_full`, four tracks a slot in
 full-occupancy noise of Gaussian bends, specification section 14.8, every
 figure assumed) give the following figures for 2,000 slots and 8,000
-tracks a run, every frame equal to the model's (`make rate-runs` at commit
+tracks a run, every frame equal to the model's (the rate-runs part of the
+release run of d9f067b, the same figures as `make rate-runs` at commit
 3cc0af2).
 
 | Variant, filter | Tracks found | Candidates a slot | Fakes a slot | `trunc` records | List drops | Capacity drops | Bend drops a slot |
@@ -164,6 +176,12 @@ No run had an overflow, and the capacity drops are the same with the
 filter on and off (A 3, 0 and 243,342; B 3,624, 0 and 246,909 in 2,000
 slots), because a stub with an empty window still takes its engine cycle.
 
+Release 1.5 (sign-off of commit 35317cc, release checks of 3d2bfa0)
+did not pass: B met every clock on four seeds, but A missed the core clock
+on its committed seed 5 (65.41 MHz) and three seeds stopped in HeAP's
+legalisation. Its record is `runs/2026-12-23-signoff-release-1.5.md`, and
+release 2.0 carries the shell fixes that it found.
+
 ## Release 1.4
 
 Release 1.4 carries the RTL of commit e8c9707 and the placement regions of
@@ -228,37 +246,35 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Router1 is slow at full size. On the release 2.0 netlists it took 3,039
-   to 12,290 s on the routed seeds of commit a1e9ac3. On B seed 6 it repeats
-   a third more arcs than at release 1.4 (1,047,228 route attempts for
-   360,993 arcs, against 775,104 for 349,250), most of them on nets that span
-   an engine or the die: the router's stub bus to the engine queues, the
-   column list index, the fill parity of 474 to 702 loads an engine since the
-   column area work, and the bend register decode. Its wall time also depends
-   on the machine's load: release 1.4 B seed 6, rebuilt, took 3,137 s for the
-   routing that took 1,771 s in its release. Column copies of the fill parity,
-   sweep read flag and list index did not reduce the repeated arcs (A seed 5:
-   932,721 attempts, 8,962 s) and were taken out again. With the placement
-   rules of known issue 2, router1 took 2,613 to 4,970 s on three A seeds and
-   4,684 to 5,857 s on three B seeds, so a sign-off still needs the default
-   limit of 15,600 s and the aim of 7,200 s is not met on every seed
-   (`runs/2026-12-24-router1-time.md`, `runs/2026-12-24-legalisation-stops.md`).
-   A copy of the stub bus's last register in every engine, the largest
-   consumer of router1's search, was not built.
-2. HeAP's strict legaliser never rips up a LUT packed with its flip-flop.
-   On the netlists of commit a1e9ac3 it stopped on A seed 4, where the 20
-   stages of receiver 4's Gray pointer synchronizer ripped one another up,
-   and on B seeds 2 and 4, where a LUT and flip-flop pair of an 11 flip-flop
-   set/reset group of engine 0 found no slice pair free of other control sets.
-   The shell rectangles now leave sets of up to 20 LUT-less flip-flops free,
-   and engine 0 of B leaves the flip-flops of such small sets free with their
-   LUTs. In trials on the same netlists every sign-off seed of both variants
-   placed, and A seeds 5, 1 and 4 and B seeds 6, 4 and 1 routed and met every
-   clock, hold and crossing (A 74.88 to 79.84 MHz and B 73.04 to 74.32 MHz
-   after the uncertainty). B seed 6 lost 3.6 MHz against release 2.0 with the
-   engine 0 rule. A seed 2 and B seed 2 placed but were not routed, and none
-   of these runs used the netlists of the current commit
-   (`runs/2026-12-24-legalisation-stops.md`).
+1. Router1 took 2,642 to 5,697 s on the eight sign-off seeds of commit
+   d9f067b (A 2,642 to 3,515 s, B 3,335 to 5,697 s), under the aim of
+   7,200 s, against 3,039 to 12,290 s on the release 2.0 netlists. On those
+   netlists B seed 6 repeated a third more arcs than at release 1.4, most of
+   them on nets that span an engine or the die (the router's stub bus to the
+   engine queues, the column list index, the fill parity of 474 to 702 loads
+   an engine, the bend register decode), and wall time rose with the
+   machine's load (`runs/2026-12-24-router1-time.md`). The fall since is
+   not traced to one change: the placement rules of known issue 2 came in
+   between, and the release run had five test workers beside its eight
+   runs. B seed 4 needed 5,697 s, so the margin to the aim is small. A copy
+   of the stub bus's last register in every engine, the largest consumer of
+   router1's search, was not built.
+2. HeAP's strict legaliser never rips up a LUT packed with its flip-flop,
+   and it rips up the lone flip-flops of a shell rectangle only for one
+   another. On the release 2.0 netlists it stopped on A seed 4 (receiver 4's
+   Gray synchronizer) and B seeds 2 and 4 (an engine 0 LUT and flip-flop
+   pair of an 11 flip-flop set/reset group), and on the netlists of commit
+   b635536 on A seeds 1, 4 and 5, where 57 LUT-less flip-flops of receiver
+   4's word clock set of 301 took one another's sites. Engine rectangles
+   cover the receiver rectangles. The region script now leaves free every
+   LUT-less flip-flop of a shell rectangle in A and sets of up to 20 in B,
+   and the flip-flops of small sets in B's engine 0 with their LUTs. With
+   these rules all eight sign-off seeds placed on the netlists of commits
+   e2ecf8d and d9f067b (HeAP 484 to 1,538 s). B seed 6 lost about 3.6 MHz
+   of routed core with the engine 0 rule in its trial on the release 2.0
+   netlists (`runs/2026-12-24-legalisation-stops.md`,
+   `runs/2026-12-24-release-2.1.md`). A netlist change of a few cells a
+   unit was enough to move the stop, so other netlists may stop again.
 3. The engine meets its out-of-context target of 93 MHz on four of four
    seeds in both variants at commit 3cc0af2: A 102.77, 102.56, 105.47 and
    99.51 MHz, B 96.62, 96.93, 93.59 and 93.85 MHz. B's margin is small. With
@@ -272,9 +288,10 @@ weakness, each with its reason.
 4. The floorplan has rectangles for the shell, the merger and the engines
    of both variants, and the router's engine stages share their engines'
    rectangles (`doc/pinout.rst` section 6). The link readers, the router's
-   link ports, the register file and the slot timing have none. The slot
-   timing's core side has a copy for each half of the die, placed by its
-   loads.
+   link ports, the register file and the slot timing's core side have none.
+   The slot timing's core side has a copy for each half of the die, placed
+   by its loads, and its transmit side has a rectangle beside the
+   transmitters since the release 2.1 run (known issue 30).
 5. The device is nearly full: with the filter A fills 90 % (75,474) and B
    95 % (79,887) of the TRELLIS_COMB sites (nextpnr on the sign-off
    netlists of commit d49c945). The column work recovered 2,434 and 2,483
@@ -398,7 +415,8 @@ weakness, each with its reason.
     limit of waiting phase error events) is caught only by the slot timing
     unit testbench, whose reference model was written for it. `make
     mutants` at commit 3cc0af2 planted twelve and caught all twelve in
-    440 s. A fault in the region table would be missed, because no CI check
+    440 s, and at commit d9f067b, after the slot timing's compare change,
+    twelve of twelve in 341 s. A fault in the region table would be missed, because no CI check
     reads it.
 24. The CI set takes longer than its aim of twenty minutes: `make test`
     at commit 3cc0af2 took 1,257 s on four workers (tb-test 164 tests in
@@ -431,10 +449,33 @@ weakness, each with its reason.
     third. The spy unit was timed out of context on one seed only (core 139.92
     MHz, SRAM clock 113.21 MHz against 100.20), because `make ooc` cannot pack
     a unit that holds ODDRX1F or tri-state cells, and its SRAM clock keeps
-    13 % in hand rather than a third. The spy's schedule table in the interface
+    13 % in hand rather than a third. At full size the marker rule's compare
+    of the candidate cycle with the next count missed the transmit word
+    clock by 1.52 to 1.91 ns on every routed seed of commit e2ecf8d, which
+    the out-of-context runs did not show; commit d9f067b removed the path
+    (`runs/2026-12-24-release-2.1.md`). On A seed 4 of e2ecf8d the spy writer
+    missed the SRAM clock by 0.276 ns on twelve LUTs from `writer_state` to
+    the set/reset of `record_count`; the seeds of d9f067b keep 0.877 ns or
+    more on that clock. The spy's schedule table in the interface
     datasheet section 4.1 gives core cycles about two cycles earlier than the
     RTL's event constants, which was read but not traced.
 29. In the rate runs with tracks (specification section 14.8), B loses
     12.8 % of the tracks because a stub of the track is dropped at the engine
     capacity of 63 stubs a slot, with the filter on and off alike. A loses
     0.16 %. The figures rest on the assumed stimulus.
+30. Release 2.1 did not pass its run. A's committed seed 5 misses the
+    transmit word clock by 0.142 ns after the 0.50 ns uncertainty, on
+    transmitter 0's frame start, whose 2.867 ns net spans the 35 tile rows
+    between the count copies (`transmit_cycle`) and the transmitter. The
+    slot timing's transmit side settled by the slot marker pin, and its
+    next count, the deepest logic of that side, held both transmitters'
+    copies beside it. A seed 1 misses the core clock by 0.517 ns on the slot
+    timing's core-side toggle, whose 5.1 ns net crosses the die to link
+    reader 2. A rectangle for the slot timing's transmit side beside the
+    transmitters (`slot_transmit` in `constraints/shell_regions.py`) was
+    tried on A seed 5 of the same netlist (same MD5) and met every clock,
+    hold and crossing: core 78.68 MHz after the uncertainty, transmit word
+    clock +0.886 ns, router1 2,748 s. The rectangle is committed for both
+    variants, but no other seed of A and no seed of B has run with it, and
+    no release run has (`runs/2026-12-24-release-2.1.md` section 6). The
+    core-side toggle of A seed 1 has no fix.
