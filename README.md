@@ -65,7 +65,9 @@ of the streams they gate; a manual tap write is stated to retrain its link
 for at most seven slots; and the shell rectangles leave flip-flops without a
 LUT free, so that every sign-off seed places (known issue 2). Its release
 run did not pass, because A's committed seed missed the transmit word clock
-by 0.142 ns after the clock uncertainty.
+by 0.142 ns after the clock uncertainty. The commit after the run adds a
+rectangle for the slot timing's transmit side, with which that seed meets
+every clock; it was tried on that seed only (known issue 30).
 
 ### Release 2.1 Run
 
