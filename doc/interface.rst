@@ -50,11 +50,12 @@ Bit times    Field      Content
 ===========  =========  ==================================================
 
 A write takes effect at the 48th rising edge. A read returns the register
-value as it was when the last address bit was sampled, except that status
-from other units (``LINK_STATUS``, the slot fields of ``CLOCK_STATUS``,
-``SPY_STATUS``, the SRAM data registers and the tap readback of each link) is
-read from a copy taken one core cycle earlier, and a counter (section 3.3)
-is returned as it was up to five core cycles earlier. The port drives
+table as it was two core cycles before the port acts on the last address bit
+(section 2.2), except that status from other units (``LINK_STATUS``, the
+slot fields of ``CLOCK_STATUS``, ``SPY_STATUS``, the SRAM data registers and
+the tap readback of each link) is read from a copy one core cycle older, and
+a counter (section 3.3) is returned as it was up to five core cycles
+earlier. The port drives
 ``spi_miso`` low outside the data bits of a read and while ``spi_cs_n`` is
 high. The port is the only slave on its bus, so ``spi_miso`` needs no
 tristate.
@@ -232,7 +233,7 @@ Bits     Field            Meaning
 [5:0]    ``link_up``      aligned, and both FIFO sides out of reset
 [13:8]   ``trained``      eye centring finished (section 3.5 of the spec)
 [21:16]  ``aligned``      word alignment reached
-[29:24]  ``clock_lost``   forwarded clock missing
+[29:24]  ``clock_lost``   forwarded clock missing (links 0, 2, 4 and 5)
 =======  ===============  =====================================================
 
 ``CLOCK_STATUS`` reports the clocks and the slot timing. Bits [3:0] come from
@@ -325,7 +326,9 @@ section 5.1), up to and including the slot whose header completes the lock,
 at most seven slots. Each of these slots is counted in ``LINK_INCOMPLETE``
 of the link and in neither ``LINK_FRAMES`` nor ``LINK_CRC_ERRORS``, because
 the receiver stops writing words two cycles before the first moved sample
-can reach a word. The slots are processed without the stubs of that link.
+can reach a word. The slot being read when ``link_up`` falls keeps the
+stubs read before the fall, and the later slots are processed without the
+stubs of that link.
 The other links, their counters and the slot schedule are not affected. The
 bound holds for a link whose headers arrive at their marker edge within the
 acceptance window (specification section 5.4). A link that runs ahead of
@@ -773,7 +776,9 @@ pass reads that counter                           of the pass are added to zero
 clear of a counter during a pass, after the       the clear wins: the pass writes its sum, the next
 pass read that counter                            pass clears it, and the counts of the first pass
                                                   are lost
-SPI read and a register update                    the value at the last address bit is returned
+SPI read and a register update                    the register table as it was two core cycles
+                                                  before the port acts on the last address bit,
+                                                  the status copies one core cycle older (2.1)
 clear of ``SCHEDULE_STATUS`` (write or            the bit of a flag raised in the cycle of the
 ``CLEAR_COUNTERS``) and a schedule flag           clear stays set, and ``SCHEDULE_FAULTS`` counts
                                                   that cycle
@@ -793,7 +798,7 @@ soft reset of a domain                            the domain's ports accept no t
 SRAM domain in reset                              reads stay pending (``valid`` = 0) until release;
                                                   the event being written is lost, and so is
                                                   every event whose capture starts before the
-                                                  release
+                                                  release; the write pointer is kept
 core domain in reset                              no capture; an event being written is abandoned
                                                   without its header, the write pointer is kept;
                                                   the schedule flags stay low, and

@@ -128,8 +128,8 @@ Until ``tx_slot_valid`` is set, every marker restarts the count at 0 and
 increments the transmit slot number. After the first marker the count also
 wraps from 107 to 0 with an increment when no marker comes. A long marker sets the number to 0
 and sets ``tx_slot_valid``. A reset of the slot timing unit or a relock
-(section 10.4) clears the valid bit, so the first marker after either sets
-the phase.
+(section 10.4) clears the valid bit and sets the number to 0, so the first
+marker after either sets the phase.
 
 Once ``tx_slot_valid`` is set, the count runs free. Every slot is 108
 cycles, and the number is incremented at every slot start (the wrap from 107
@@ -146,8 +146,9 @@ it came at the same count k exactly one slot (108 cycles) earlier, and
 neither the slot of the first nor the slot of the second started with an
 in-phase marker. Any other out-of-phase marker between the two takes the
 place of the first, so a burst of markers at several counts never
-confirms. The count restarts at 0 at the confirming marker. The number takes
-the nearest slot boundary, so that it stays in step with the slot numbers
+confirms. The count restarts at 0 at the confirming marker, and the slot
+that the restart starts counts as started with an in-phase marker. The
+number takes the nearest slot boundary, so that it stays in step with the slot numbers
 of the input frame headers. For k from 54 to 107 the restart is an early
 start of the next slot and the number is incremented. For k from 1 to 53 it
 is a late start of the slot already counted and the number is kept. A
@@ -362,10 +363,10 @@ bit (2.08 ns) after the eye centring of section 3.5.
 ----------------
 
 Each lane's DELAYF has 128 taps of about 25 ps. After a receiver reset or a
-link clock loss, each lane scans its tap from 0 to 120 in steps of 8, one slot
-a step, and then sets the tap to the centre of the taps that passed. The scan
-starts at the first slot boundary at which the tap is at 0. A lane with no
-passing step repeats the scan. A register (section 9) can stop the scan and
+link clock loss (links 0, 2, 4 and 5), each lane scans its tap from 0 to 120
+in steps of 8, one slot a step, and then sets the tap to the centre of the
+taps that passed. The scan starts at the first slot boundary at which the
+tap is at 0. A lane with no passing step repeats the scan. A register (section 9) can stop the scan and
 set each tap by hand, and the lane then holds that tap.
 
 The scan is driven by the lane's hit, which is asserted when the sync pattern
@@ -528,12 +529,11 @@ trailer was read with a wrong CRC.
 
 A frame that the transmitter cannot send from valid data (section 8.3) is a
 not-ready frame: header with the slot number N, not-ready bit set and record
-count 0, every record
-slot idle, word 33 zero, incomplete mask 6'h3F, CRC error mask 0 and the
-trailer's not-ready bit set. When the header was sent as ready and the frame
-buffer is found overwritten or unfinished by the time of the trailer, only the
-trailer's not-ready bit is set, and the downstream receiver must discard the
-frame.
+count 0, every record slot idle, word 33 zero, drop bend zero, incomplete
+mask 6'h3F, CRC error mask 0 and the trailer's not-ready bit set. When the
+header was sent as ready and the frame buffer is found overwritten or
+unfinished by the time of the trailer, only the trailer's not-ready bit is
+set, and the downstream receiver must discard the frame.
 
 4.1 Candidate Record
 --------------------
@@ -634,6 +634,13 @@ scheduled. The link is marked incomplete for slot N when the link is disabled
 ``c`` = 8, or a scheduled read of its frame finds the FIFO empty. A CRC error
 does not discard the frame, because its stubs have entered the engines before
 the trailer is read; it sets the link's bit in the CRC error mask.
+
+``LINK_ENABLE`` is taken at the header check (``c`` = 8). An accepted frame
+is read whole, and a change applies from the next slot.
+
+A sender keeps its header at one place in the window. A header less than 36
+words after the one before cuts that frame, and the slots of both frames may
+be marked incomplete.
 
 5.5 Eta Assignment
 ------------------
@@ -898,7 +905,9 @@ the second finds those set up from the candidate counts of the first slot
 after the reset, which rest on bin contents from before the reset and are
 unknown after power-up.
 At ``c`` = 190 the merger writes the end entry:
-{slot number, counts of word 33, incomplete mask, CRC error mask}. The drop
+{slot number, counts of word 33, incomplete mask, CRC error mask}, only in a
+slot whose number is valid, so the counters of section 3.3 of the interface
+datasheet count valid slots alone. The drop
 counts of cause list are complete at ``c`` = 126 and the others at
 ``c`` = 75.
 
@@ -1150,9 +1159,15 @@ A reset of one domain alone has the following effects on the others.
 A dead link (no clock, or no header) is incomplete in every slot until it has
 retrained. A link whose sender runs too far ahead of its slots loses whole
 or partial frames at its FIFO and is incomplete in those slots (section
-3.7). A link whose clock stops is detected by the monitor within 2 us and
-its receiver is reset. A late frame is discarded as stale (section 5.2); a
-CRC error is flagged (section 5.4). None of these stalls another link.
+3.7). On links 0, 2, 4 and 5 a stopped clock is detected by the monitor
+within 2 us and the receiver is reset. Links 1 and 3 take their word clock
+from a PLL that runs on without an input (pinout document, section 2.3), so
+with their forwarded clock stopped they keep ``clock_lost`` low, go down when
+their lanes miss the pattern, and realign on their taps when the clock
+returns. A frame later than the acceptance window may be read whole, read in
+part with its link incomplete, or discarded as stale when its header misses
+the check (section 5.2). A CRC error is flagged (section 5.4). None of these
+stalls another link.
 
 10.4 Reference Loss
 -------------------
