@@ -148,8 +148,8 @@ in-phase marker. Any other out-of-phase marker between the two takes the
 place of the first, so a burst of markers at several counts never
 confirms. The count restarts at 0 at the confirming marker, and the slot
 that the restart starts counts as started with an in-phase marker. The
-number takes the nearest slot boundary, so that it stays in step with the slot numbers
-of the input frame headers. For k from 54 to 107 the restart is an early
+number takes the nearest slot boundary, so that it stays in step with the
+slot numbers of the input frame headers. For k from 54 to 107 the restart is an early
 start of the next slot and the number is incremented. For k from 1 to 53 it
 is a late start of the slot already counted and the number is kept. A
 confirming long marker sets the number to 0. A persistent extra marker
