@@ -11,6 +11,7 @@ import os
 import re
 import sys
 from collections import defaultdict, deque
+from heapq import heappop, heappush
 
 ASYNC = ("<async>", "posedge")
 
@@ -491,6 +492,7 @@ UNCERTAINTY_TERMS = {
     "source":  ("pll", "pin", "net", "oscillator", "default"),
     "network": ("primary", "edge", "fabric", "port"),
     "hold":    ("primary", "edge", "fabric", "port"),
+    "span":    ("branch", "column", "row"),
     "offset":  ("pll-outputs", "pll-pair"),
 }
 
@@ -510,7 +512,7 @@ class Uncertainty:
         self.jitter = jitter
         self.network = network
         self.skew = skew
-        self.hold_skew = hold_skew
+        self.hold_skew = hold_skew      # pairs within the branch span only
 
     @property
     def setup(self):
@@ -518,7 +520,7 @@ class Uncertainty:
 
     @property
     def hold(self):
-        return self.hold_skew
+        return self.skew
 
 
 def read_uncertainty(path):
@@ -582,26 +584,31 @@ def clock_uncertainties(netlist, sdf, clocks, latency, table, path):
 
         clock = clocks[name]
         what = "clock %s" % name
+        skew = table_figure(table, path, "network", network, what)
+        hold_skew = table_figure(table, path, "hold", network, what)
+        if hold_skew > skew:
+            fail("clock uncertainty table %s: hold %s (%.3f ns) exceeds network %s (%.3f ns)"
+                 % (path, network, hold_skew, network, skew))
         uncertainties[name] = Uncertainty(clock.kind, table_figure(table, path, "source", clock.kind, what),
-                                          network, table_figure(table, path, "network", network, what),
-                                          table_figure(table, path, "hold", network, what))
+                                          network, skew, hold_skew)
     return uncertainties
 
 
 def uncertainty_table(report, uncertainties, table, path):
     report.append("")
-    report.append("Clock uncertainty from %s (setup = source jitter + network skew, hold = local skew)" % path)
-    report.append("%-52s %-10s %7s %-8s %7s %7s %7s" % ("clock net", "source", "jitter", "network", "skew",
-                                                        "setup", "hold"))
+    report.append("Clock uncertainty from %s (setup = source jitter + network skew, hold = network skew, "
+                  "or the local hold skew for a pair within the branch span)" % path)
+    report.append("%-52s %-10s %7s %-8s %7s %7s %7s %7s" % ("clock net", "source", "jitter", "network", "skew",
+                                                            "setup", "hold", "near"))
     for name, uncertainty in sorted(uncertainties.items()):
-        report.append("%-52s %-10s %7.3f %-8s %7.3f %7.3f %7.3f" % (
+        report.append("%-52s %-10s %7.3f %-8s %7.3f %7.3f %7.3f %7.3f" % (
             name, uncertainty.source, uncertainty.jitter, uncertainty.network, uncertainty.skew,
-            uncertainty.setup, uncertainty.hold))
+            uncertainty.setup, uncertainty.hold, uncertainty.hold_skew))
     used = {("source", item.source) for item in uncertainties.values()}
     used |= {("network", item.network) for item in uncertainties.values()}
     used |= {("hold", item.network) for item in uncertainties.values()}
     for (term, name), (value, basis) in table.items():
-        if (term, name) in used or term == "offset":
+        if (term, name) in used or term in ("offset", "span"):
             report.append("  %-8s %-12s %6.3f ns  %s" % (term, name, value, basis))
 
 
@@ -624,6 +631,7 @@ class Graph:
         self.clock_as_data = []
         self.order = []
         self.position = []
+        self.reverse = None                # node -> [(source, min)], built for the hold pairs
 
     def node(self, cell, port):
         key = (cell, port)
@@ -832,12 +840,13 @@ def propagate_arrivals(graph, netlist, latency):
 
 class Relation:
     def __init__(self, kind, setup=0.0, hold=0.0, setup_uncertainty=0.0, hold_uncertainty=0.0, offset=0.0,
-                 verdict=""):
+                 verdict="", near_hold_uncertainty=0.0):
         self.kind = kind           # same, related, listed
         self.setup = setup
         self.hold = hold
         self.setup_uncertainty = setup_uncertainty
         self.hold_uncertainty = hold_uncertainty
+        self.near_hold_uncertainty = near_hold_uncertainty
         self.offset = offset       # static skew between two PLL outputs, in both uncertainties
         self.verdict = verdict
 
@@ -888,7 +897,7 @@ def relate(launch, capture, clocks, uncertainties, pll_output_skew):
     kind = "same" if launch[0] == capture[0] else "related"
     verdict = "same clock" if kind == "same" else (
         "related, timed, %.2f ns assumed PLL output skew" % offset if offset else "related, timed")
-    return Relation(kind, setup, hold, jitter + skew + offset, hold_skew + offset, offset, verdict)
+    return Relation(kind, setup, hold, jitter + skew + offset, skew + offset, offset, verdict, hold_skew + offset)
 
 
 # =============================================================================
@@ -987,6 +996,137 @@ def analyse(graph, netlist, clocks, latency, arrival, uncertainties, pll_output_
 
 
 # =============================================================================
+# Hold by launch and capture span
+# =============================================================================
+
+BEL_LOCATION = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+class HoldSpan:
+    def __init__(self, table, path):
+        what = "the hold span"
+        self.limit = table_figure(table, path, "span", "branch", what)
+        self.column = table_figure(table, path, "span", "column", what)
+        self.row = table_figure(table, path, "span", "row", what)
+        self.pairs = []            # (slack, figure, start node, end node, span, near, launch, capture)
+        self.counts = defaultdict(lambda: [0, 0, 0])    # capture net -> [endpoints, near pairs, far pairs]
+
+    def judge(self, first, second):
+        distance = abs(first[0] - second[0]) + abs(first[1] - second[1])
+        same_quadrant = ((first[0] >= self.column) == (second[0] >= self.column)
+                         and (first[1] >= self.row) == (second[1] >= self.row))
+        return distance, distance <= self.limit and same_quadrant
+
+
+def location(netlist, cell, role):
+    bel = netlist.cells[cell][2].get("NEXTPNR_BEL") if cell in netlist.cells else None
+    match = BEL_LOCATION.match(bel) if isinstance(bel, str) else None
+    if match is None:
+        fail("hold path %s %s has no placement (NEXTPNR_BEL)" % (role, cell))
+    return int(match.group(1)), int(match.group(2))
+
+
+def reverse_edges(graph):
+    if graph.reverse is None:
+        graph.reverse = [[] for _ in graph.keys]
+        for source, targets in enumerate(graph.edges):
+            for target, low, _ in targets:
+                graph.reverse[target].append((source, low))
+    return graph.reverse
+
+
+# Startpoints of one hold check whose pair arrival is below the limit, with the
+# shortest delay from each to the endpoint. The search stops at nodes whose
+# earliest arrival already reaches the limit.
+def hold_pairs(graph, arrival, start_pin, number, launch, limit):
+    reverse = reverse_edges(graph)
+    distance = {}
+    found = []
+    heap = [(0.0, number)]
+    while heap:
+        delay, node = heappop(heap)
+        if node in distance:
+            continue
+        entry = (arrival[node] or {}).get(launch)
+        if entry is None or entry[2] + delay >= limit:
+            continue
+        distance[node] = delay
+        pin = start_pin.get((node, launch))
+        if pin is not None:
+            found.append((pin[3] + pin[1] + delay, node))
+        for source, low in reverse[node]:
+            if source not in distance:
+                heappush(heap, (delay + low, source))
+    return found
+
+
+# Every check is first timed at the far figure. A check is taken apart when its
+# slack at the near figure is below the far figure, or when its far slack is
+# below the worst found so far, so that the worst slack of a clock is exact.
+# Within a check, a pair left out has at least the worst pair's slack, because
+# the search bound adds twice the difference of the two figures.
+def span_hold(graph, netlist, arrival, start_pin, latency, results, span):
+    for name, result in results.items():
+        refined = []
+        worst = None
+        for slack, number, check, launch, capture, relation in sorted(result.hold_paths, key=lambda item: item[0]):
+            near, far = relation.near_hold_uncertainty, relation.hold_uncertainty
+            near_slack = slack + far - near
+            if far <= near or (near_slack >= far and (worst is None or slack >= worst)):
+                refined.append((slack, number, check, launch, capture, relation))
+                worst = slack if worst is None else min(worst, slack)
+                continue
+            cell, _ = graph.keys[number]
+            early = latency.get((cell, check[0]), (0.0, 0.0))[0]
+            required = relation.hold + early + graph.checks[number][check][1][1]
+            bound = max(far, near_slack + 2 * (far - near))
+            pairs = hold_pairs(graph, arrival, start_pin, number, launch, required + near + bound)
+            earliest = arrival[number][launch][2]
+            if not pairs or abs(min(time for time, _ in pairs) - earliest) > 1e-6:
+                fail("hold pairs of %s from %s miss its earliest arrival %.3f ns"
+                     % (endpoint_name(graph, number), domain_name(launch), earliest))
+            end_location = location(netlist, cell, "capture register")
+            counts = span.counts[name]
+            counts[0] += 1
+            check_worst = None
+            for time, start in pairs:
+                start_location = location(netlist, graph.keys[start][0], "launch register")
+                distance, is_near = span.judge(start_location, end_location)
+                figure = near if is_near else far
+                pair_slack = time - required - figure
+                counts[1 if is_near else 2] += 1
+                span.pairs.append((pair_slack, figure, start, number, distance, is_near, launch, capture,
+                                   start_location, end_location))
+                check_worst = pair_slack if check_worst is None else min(check_worst, pair_slack)
+            refined.append((check_worst, number, check, launch, capture, relation))
+            worst = check_worst if worst is None else min(worst, check_worst)
+        result.hold_paths = refined
+        if refined:
+            result.hold_worst = worst
+            result.hold_failing = {item[1] for item in refined if item[0] < 0}
+
+
+def span_report(report, graph, span, path_count):
+    report.append("")
+    report.append("Hold by launch and capture span (checks taken apart into their launch and capture pairs; a pair "
+                  "within %d tiles, |dx| + |dy|, in one quadrant takes the near figure, every other pair the far one)"
+                  % span.limit)
+    report.append("%-52s %9s %9s %9s" % ("clock net", "checks", "near", "far"))
+    if not span.counts:
+        report.append("  none")
+    for name, (checks, near, far) in sorted(span.counts.items()):
+        report.append("%-52s %9d %9d %9d" % (name, checks, near, far))
+    span.pairs.sort(key=lambda item: item[0])
+    report.append("Worst hold pairs (slack after the pair's figure, launch and capture tile, span in tiles)")
+    if not span.pairs:
+        report.append("  none")
+    for slack, figure, start, end, distance, _, launch, _, start_location, end_location in span.pairs[:path_count]:
+        report.append("  %+.3f ns at %.3f ns: %s X%d/Y%d -> %s X%d/Y%d, span %d, from %s" % (
+            slack, figure, endpoint_name(graph, start), start_location[0], start_location[1],
+            endpoint_name(graph, end), end_location[0], end_location[1], distance, domain_name(launch)))
+
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -1082,8 +1222,9 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, t
     report.append("")
     report.append("Setup and hold by capture clock (slack in ns after the clock uncertainty, achieved frequency "
                   "from same-clock paths)")
-    report.append("%-52s %8s %15s %8s %9s %9s %8s %9s %8s" % ("clock net", "period", "uncertainty", "timed",
-                                                              "setup", "failing", "MHz", "hold", "failing"))
+    report.append("%-52s %8s %15s %8s %9s %9s %8s %9s %8s %7s" % ("clock net", "period", "uncertainty", "timed",
+                                                                   "setup", "failing", "MHz", "hold", "failing",
+                                                                   "near"))
     report.append("%-52s %8s %7s %7s" % ("", "", "setup", "hold"))
     for name in sorted(results):
         result = results[name]
@@ -1091,9 +1232,10 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, t
             continue
         achieved = "%8.2f" % (1000.0 / result.achieved_period) if result.achieved_period else "%8s" % "-"
         uncertainty = uncertainties[name]
-        report.append("%-52s %8.3f %7.3f %7.3f %8d %+9.3f %9d %s %+9.3f %8d" % (
+        report.append("%-52s %8.3f %7.3f %7.3f %8d %+9.3f %9d %s %+9.3f %8d %7.3f" % (
             name, clocks[name].period, uncertainty.setup, uncertainty.hold, len(result.timed), result.setup_worst,
-            len(result.setup_failing), achieved, result.hold_worst, len(result.hold_failing)))
+            len(result.setup_failing), achieved, result.hold_worst, len(result.hold_failing),
+            uncertainty.hold_skew))
         problems += len(result.setup_failing) + len(result.hold_failing)
 
     # Timed transfers between two clocks
@@ -1151,9 +1293,10 @@ def timing_report(report, graph, netlist, clocks, arrival, start_pin, results, t
         result.hold_paths.sort(key=lambda item: item[0])
         slack, number, check, launch, capture, relation = result.hold_paths[0]
         lines, points, _, _ = describe_path(graph, netlist, arrival, start_pin, number, launch, 2, None)
-        report.append("  worst hold: slack %+.3f ns after %.3f ns uncertainty, %s -> %s, start %s, end %s" % (
-            slack, relation.hold_uncertainty, domain_name(launch), domain_name(capture),
-            endpoint_name(graph, points[0][0]), endpoint_name(graph, number)))
+        report.append("  worst hold: slack %+.3f ns, %s -> %s, end %s; its earliest path from %s (%.3f ns far, "
+                      "%.3f ns near)" % (slack, domain_name(launch), domain_name(capture), endpoint_name(graph, number),
+                                         endpoint_name(graph, points[0][0]), relation.hold_uncertainty,
+                                         relation.near_hold_uncertainty))
         report.extend(lines)
         failing = [item for item in result.hold_paths if item[0] < 0]
         for slack, number, _, launch, _, _ in failing[:path_count]:
@@ -1452,6 +1595,14 @@ TOGGLE = ("u_timing.slot_toggle", "u_timing.toggle_meta")
 SRAM_DATA = ("u_spy.read_captured",)
 SRAM_TARGETS = ("u_spy.sram_read_data",)
 SRAM_TOGGLE = ("u_spy.read_done_toggle", "u_spy.read_done_sync")
+TAP_CONTROL = "g_receiver[%d].u_receiver.control_meta"
+TAP_CONTROL_BITS = 8
+SPY_ADDRESS = "u_spy.sram_addr"
+SPY_POINTER = ("u_spy.write_pointer", "u_spy.spy_write_pointer", "spy_write_pointer", "u_registers.spy_write_pointer")
+SPY_REGISTERS = (("u_spy.event_count",), ("u_spy.event_stored",), ("u_spy.event_accepted",),
+                 ("u_spy.event_ranks",), ("u_spy.event_slot",), ("u_spy.event_start_seen",),
+                 ("u_spy.event_end_seen",))
+DATA_PINS = ("DI", "M")
 
 # Core cycles from the latest frame-buffer write to the read of word 1
 # (latency budget), and the separation that a block RAM needs
@@ -1460,6 +1611,7 @@ FRAME_BUFFER_NEEDED = 1.0
 
 UNCHECKED_CROSSINGS = (
     ("spy-buffer", "core -> SRAM spy buffer, written one slot before it is read (schedule, no routed figure)"),
+    ("spy-handshake", "core <-> SRAM spy request and writer levels, two-flop synchronizers (no routed bound)"),
     ("monitor", "monitor -> all, two-flop level synchronizers (no routed bound)"),
     ("spi", "SPI pins -> core, two-flop synchronizers (no routed bound)"),
     ("resets", "resets, asynchronous assertion and two-flop release (no routed bound)"),
@@ -1499,6 +1651,39 @@ class CrossingContext:
             if not cells:
                 row_fail("no register matches %s" % name)
             found |= cells
+        return found
+
+    # The first of several names under which synthesis may keep one register
+    def flops_named(self, alternatives):
+        for name in alternatives:
+            if self.registers.get(name):
+                return name, self.registers[name]
+        row_fail("no register matches %s" % " or ".join(alternatives))
+
+    def clocked_by(self, clock):
+        return {cell for cell, pin in self.latency if self.netlist.cells[cell][0] not in CLOCK_TREE_ARCS
+                and self.netlist.net_name[self.netlist.cells[cell][3][pin][1]] == clock.net}
+
+    # Registers, with their clock nets, whose outputs reach a data input of each target
+    def launch_registers(self, targets):
+        reverse = reverse_edges(self.graph)
+        found = defaultdict(set)
+        for target in targets:
+            for pin in DATA_PINS:
+                number = self.graph.index.get((target, pin))
+                if number is None or number not in self.graph.checks:
+                    continue
+                seen = {number}
+                stack = [number]
+                while stack:
+                    node = stack.pop()
+                    if node in self.graph.starts:
+                        cell = self.graph.keys[node][0]
+                        found[target].add((cell, self.clock_of(cell, self.graph.starts[node][0][0]).net))
+                    for source, _ in reverse[node]:
+                        if source not in seen:
+                            seen.add(source)
+                            stack.append(source)
         return found
 
     def clock_of(self, cell, pin):
@@ -1556,6 +1741,58 @@ def gray_row(context, link, pointer):
                                                            network_skew, receive.net, jitter)
     return ("%s skew to %s_meta" % (pointer, pointer), spread + network_skew, "<", receive.period - jitter, detail,
             [])
+
+
+def sampled_row(context, link):
+    name = TAP_CONTROL % link
+    targets = context.flops(name)
+    if len(targets) != TAP_CONTROL_BITS:
+        row_fail("%d flops match %s, against %d" % (len(targets), name, TAP_CONTROL_BITS))
+    launches = context.launch_registers(targets)
+    sources = set()
+    for target in sorted(targets):
+        capture = context.clock_of(target, "CLK")
+        crossing = {cell for cell, net in launches.get(target, ()) if net != capture.net}
+        if len(crossing) != 1:
+            row_fail("%s is reached from %d registers of another clock, against 1" % (target, len(crossing)))
+        sources |= crossing
+    if len(sources) != len(targets):
+        row_fail("%d launch registers for %d bits of %s" % (len(sources), len(targets), name))
+    paths = [path for path in context.paths(sources, targets) if path["pin"] in DATA_PINS]
+    receive = paths[0]["capture"]
+    slow = [path["late"] for path in paths]
+    fast = [path["early"] for path in paths]
+    spread = max(max(slow) - min(slow), max(fast) - min(fast))
+    network_skew = (context.uncertainties[paths[0]["launch"].net].skew
+                    + context.uncertainties[receive.net].skew)
+    jitter = context.uncertainties[receive.net].jitter
+    detail = "%d bits from %s, arrival %.3f..%.3f ns (slow corner), spread %.3f ns + %.3f ns network skew, " \
+             "receive word clock %s less %.3f ns jitter" % (len(sources), sorted(sources)[0], min(slow), max(slow),
+                                                           spread, network_skew, receive.net, jitter)
+    return "tap control skew to control_meta", spread + network_skew, "<", receive.period - jitter, detail, []
+
+
+def held_row(context):
+    address = context.flops(SPY_ADDRESS)
+    capture = context.clock_of(sorted(address)[0], "CLK")
+    targets = context.clocked_by(capture)
+    paths = []
+    names = []
+    for alternatives in (SPY_POINTER,) + SPY_REGISTERS:
+        name, sources = context.flops_named(alternatives)
+        found = [path for path in context.paths(sources, targets)
+                 if path["capture"].net == capture.net and path["launch"].net != capture.net]
+        if not found:
+            row_fail("no path from %s into the %s domain" % (name, capture.net))
+        if alternatives is SPY_POINTER and not any(path["target"] in address for path in found):
+            row_fail("no path from %s to %s" % (name, SPY_ADDRESS))
+        paths += found
+        names.append(name.rpartition(".")[2])
+    worst = max(paths, key=lambda path: path["late"])
+    uncertainty = context.uncertainties[capture.net].setup
+    detail = "%d paths from %s; worst %s -> %s.%s; %s period less %.3f ns uncertainty" % (
+        len(paths), ", ".join(names), worst["source"], worst["target"], worst["pin"], capture.net, uncertainty)
+    return "held registers path with setup", worst["late"], "<", capture.period - uncertainty, detail, []
 
 
 def data_row(context, data, targets, toggle):
@@ -1647,6 +1884,9 @@ def crossing_rows():
         rows.append(("gray-read-%d" % link, lambda context, link=link: gray_row(context, link, "read_gray")))
     rows.append(("toggle-slot", lambda context: data_row(context, TOGGLE_DATA, TOGGLE_TARGETS, TOGGLE)))
     rows.append(("sram-read", lambda context: data_row(context, SRAM_DATA, SRAM_TARGETS, SRAM_TOGGLE)))
+    rows.append(("sram-held", held_row))
+    for link in INPUT_LINKS:
+        rows.append(("tap-control-%d" % link, lambda context, link=link: sampled_row(context, link)))
     for link in OUTPUT_LINKS:
         rows.append(("frame-buffer-%d" % link, lambda context, link=link: frame_buffer_row(context, link)))
     for link in PLL_LINKS:
@@ -1779,8 +2019,11 @@ def run(arguments, report):
                                                                uncertainties, arguments.pll_output_skew)
     if not any(result.timed for result in results.values()):
         fail("no timed register path found")
+    span = HoldSpan(table, arguments.uncertainty)
+    span_hold(graph, netlist, arrival, start_pin, latency, results, span)
     problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, transfers, loose,
                              relations, uncertainties, arguments.paths)
+    span_report(report, graph, span, arguments.paths)
 
     comparison = 0
     if arguments.pnr_log:

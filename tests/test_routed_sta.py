@@ -74,13 +74,39 @@ module fixture_receiver (
     input  wire       write_enable,
     input  wire [7:0] write_data,
     input  wire       pop,
+    input  wire       tap_manual,
+    input  wire [6:0] tap_value,
     output wire       valid,
-    output wire [7:0] data
+    output wire [7:0] data,
+    output reg  [7:0] taken
 );
     async_fifo #(.WIDTH(8), .ADDR_BITS(4), .DISTRIBUTED(1)) u_fifo (
         .write_clk(word_clk), .write_reset(reset), .write_enable(write_enable), .write_data(write_data),
         .full(), .read_clk(core_clk), .read_reset(reset), .head_valid(valid), .head_data(data),
         .head_pop(pop));
+
+    (* async_reg = "true" *) reg [7:0] control_meta;
+    (* async_reg = "true" *) reg [7:0] control_sync;
+    reg [7:0] control_last;
+    always @(posedge word_clk) begin
+        control_meta <= {tap_manual, tap_value};
+        control_sync <= control_meta;
+        control_last <= control_sync;
+        if (reset || control_sync == control_last)
+            taken <= control_sync;
+    end
+endmodule
+
+module fixture_registers (
+    input  wire       core_clk,
+    input  wire       write,
+    input  wire [7:0] write_data,
+    output reg        tap_manual_setting,
+    output reg  [6:0] tap_setting
+);
+    always @(posedge core_clk)
+        if (write)
+            {tap_manual_setting, tap_setting} <= write_data;
 endmodule
 
 module crossing_fixture (
@@ -92,18 +118,27 @@ module crossing_fixture (
     input  wire [7:0] write_data,
     input  wire       pop,
     input  wire       slot_marker,
+    input  wire       tap_write,
     output wire       valid,
     output wire [7:0] data,
+    output wire [7:0] tap_taken,
     output wire [7:0] core_slot,
     output wire       core_slot_valid,
     output wire [5:0] core_phase
 );
+    wire       tap_manual;
+    wire [6:0] tap_value;
+    fixture_registers u_registers (
+        .core_clk(core_clk), .write(tap_write), .write_data(write_data), .tap_manual_setting(tap_manual),
+        .tap_setting(tap_value));
+
     genvar link;
     generate
         for (link = 0; link < 1; link = link + 1) begin : g_receiver
             fixture_receiver u_receiver (
                 .word_clk(word_clk), .core_clk(core_clk), .reset(reset), .write_enable(write_enable),
-                .write_data(write_data), .pop(pop), .valid(valid), .data(data));
+                .write_data(write_data), .pop(pop), .tap_manual(tap_manual), .tap_value(tap_value),
+                .valid(valid), .data(data), .taken(tap_taken));
         end
     endgenerate
 
@@ -214,6 +249,63 @@ endmodule
 """
 
 
+# The project's spy unit between a core and an SRAM clock, fed from a pattern
+# register, so that the rows of the registers read in the SRAM domain find it.
+SPY_DESIGN = """
+module spy_fixture (
+    input  wire        core_clk,
+    input  wire        sram_clk_int,
+    input  wire        reset,
+    input  wire        stream_in,
+    input  wire        read_request,
+    output wire        sram_clk,
+    output wire [18:0] sram_addr,
+    inout  wire [35:0] sram_dq,
+    output wire        sram_ce_n,
+    output wire        sram_we_n,
+    output wire        sram_oe_n,
+    output wire        sram_adv_ld_n,
+    output wire        sram_cke_n,
+    output wire [3:0]  sram_bw_n,
+    output wire        read_parity,
+    output wire [9:0]  spy_write_pointer
+);
+    reg [31:0] pattern = 32'h1;
+    reg [7:0]  slot = 8'd0;
+    reg [5:0]  position = 6'd0;
+    always @(posedge core_clk) begin
+        pattern  <= {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0] ^ stream_in};
+        position <= position + 6'd1;
+        if (position == 6'd63)
+            slot <= slot + 8'd1;
+    end
+
+    wire [35:0] read_data;
+    wire        read_valid;
+    spy_sram #(.VARIANT(0)) u_spy (
+        .core_clk(core_clk), .core_reset(reset), .register_reset(reset),
+        .spy_enable(1'b1), .spy_freeze(1'b0), .spy_frozen(), .spy_busy(),
+        .spy_write_pointer(spy_write_pointer), .spy_event_written(),
+        .spy_valid(1'b1), .spy_slot(slot), .spy_position(position), .spy_words({9{pattern}}),
+        .spy_present(pattern[5:0]), .frame_write(pattern[7:6]), .frame_write_address(pattern[17:0]),
+        .frame_write_data({7{pattern[30:0]}}), .sram_read_request(read_request),
+        .sram_read_address(pattern[18:0]), .sram_read_valid(read_valid), .sram_read_data(read_data),
+        .sram_clk_int(sram_clk_int), .sram_reset(reset), .sram_clk(sram_clk), .sram_addr(sram_addr),
+        .sram_dq(sram_dq), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n),
+        .sram_adv_ld_n(sram_adv_ld_n), .sram_cke_n(sram_cke_n), .sram_bw_n(sram_bw_n));
+
+    assign read_parity = ^read_data ^ read_valid;
+endmodule
+"""
+
+# The clock output's ODDRX1F packs only beside a placed pin
+SPY_LPF = """FREQUENCY PORT "core_clk" 70.14 MHZ;
+FREQUENCY PORT "sram_clk_int" 100.20 MHZ;
+LOCATE COMP "sram_clk" SITE "E11";
+IOBUF PORT "sram_clk" IO_TYPE=LVCMOS33;
+"""
+
+
 # -----------------------------------------------------------------------------
 # Routed designs
 # -----------------------------------------------------------------------------
@@ -259,6 +351,15 @@ def transfer_run(tmp_path_factory):
     return route(folder, sources, "transfer_fixture", ["--lpf", "design.lpf", "--lpf-allow-unconstrained"])
 
 
+@pytest.fixture(scope="module")
+def spy_run(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("spy_design")
+    (folder / "design.v").write_text(SPY_DESIGN)
+    (folder / "design.lpf").write_text(SPY_LPF)
+    sources = [ROOT / "rtl" / "spy_sram.v", folder / "design.v"]
+    return route(folder, sources, "spy_fixture", ["--lpf", "design.lpf", "--lpf-allow-unconstrained"])
+
+
 def sta(folder, *options, netlist="routed.json", sdf="routed.sdf"):
     report = folder / "report.txt"
     if report.exists():
@@ -296,11 +397,36 @@ def test_related_outputs_are_timed_with_assumed_skew(pll_run):
 def test_crossing_rows_of_the_fixture(crossing_run):
     code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY,
                           "--pnr-log", str(crossing_run / "pnr.log"),
-                          "--crossing", "gray-*-0", "--crossing", "toggle-slot")
+                          "--crossing", "gray-*-0", "--crossing", "toggle-slot", "--crossing", "tap-control-0")
     assert code == 0, report
     assert "  0 mismatches" in report
-    for row in ("gray-write-0", "gray-read-0", "toggle-slot"):
+    for row in ("gray-write-0", "gray-read-0", "toggle-slot", "tap-control-0"):
         assert re.search(r"^%s +.* pass$" % row, report, re.M), report
+    assert re.search(r"^  tap-control-0: 8 bits from u_registers\.", report, re.M), report
+
+
+def test_spy_rows_of_the_fixture(spy_run):
+    code, report, _ = sta(spy_run, "--lpf", str(spy_run / "design.lpf"), "--pnr-log", str(spy_run / "pnr.log"),
+                          "--crossing", "sram-*")
+    assert code == 0, report
+    assert "  0 mismatches" in report
+    for row in ("sram-read", "sram-held"):
+        assert re.search(r"^%s +.* pass$" % row, report, re.M), report
+    assert re.search(r"^  sram-held: \d+ paths from write_pointer, event_count, event_stored, event_accepted, "
+                     r"event_ranks, event_slot, event_start_seen, event_end_seen; .*sram_clk_int", report, re.M), report
+
+
+# A register renamed in the netlist and the SDF alike is a register the row
+# no longer finds.
+def test_held_register_missing_fails(spy_run):
+    for name in ("routed.json", "routed.sdf"):
+        text = (spy_run / name).read_text()
+        assert "event_ranks" in text
+        (spy_run / ("renamed_" + name)).write_text(text.replace("event_ranks", "other_ranks"))
+    code, report, _ = sta(spy_run, "--lpf", str(spy_run / "design.lpf"), "--crossing", "sram-held",
+                          netlist="renamed_routed.json", sdf="renamed_routed.sdf")
+    assert code == 1, report
+    assert re.search(r"^sram-held .*FAIL: no register matches u_spy\.event_ranks$", report, re.M), report
 
 
 def test_frame_buffer_and_transmitter_rows(transfer_run):
@@ -326,13 +452,15 @@ PLL_CLOCKS = [BIT_CLOCK, REFERENCE_CLOCK, "$glbnet$word_clk"]
 TERMS = [("source", "pll"), ("source", "pin"), ("source", "oscillator"), ("source", "default"),
          ("network", "primary"), ("network", "edge"), ("network", "fabric"), ("network", "port"),
          ("hold", "primary"), ("hold", "edge"), ("hold", "fabric"), ("hold", "port"),
+         ("span", "branch"), ("span", "column"), ("span", "row"),
          ("offset", "pll-outputs"), ("offset", "pll-pair")]
+SPAN = {("span", "branch"): 14, ("span", "column"): 68, ("span", "row"): 47}
 MARGIN = 0.1
 
 
 def uncertainty_table(folder, name, figures=None, drop=(), extra=""):
-    """Every term at zero unless given, as a table file named by --uncertainty."""
-    figures = dict(figures or {})
+    """Every term at zero unless given, the span as stated, as a table file named by --uncertainty."""
+    figures = {**SPAN, **(figures or {})}
     lines = ["# term  name  ns  basis"]
     for term in TERMS:
         if term not in drop:
@@ -350,7 +478,8 @@ def clock_rows(report):
         fields = line.split()
         rows[fields[0]] = {"setup_uncertainty": float(fields[2]), "hold_uncertainty": float(fields[3]),
                            "setup": float(fields[5]), "setup_failing": int(fields[6]),
-                           "hold": float(fields[8]), "hold_failing": int(fields[9])}
+                           "hold": float(fields[8]), "hold_failing": int(fields[9]),
+                           "near_hold_uncertainty": float(fields[10])}
     return rows
 
 
@@ -364,16 +493,20 @@ def zero_run(pll_run):
 
 
 # The stated table gives a PLL or pin clock on a global network 0.50 ns of
-# setup and 0.10 ns of hold uncertainty (flow/README.rst section 6.1).
+# setup and 0.30 ns of hold uncertainty, 0.10 ns for a near pair (flow/README.rst
+# section 6.1). The reference clock keeps more than 0.40 ns of hold slack
+# without uncertainty, so its checks are not taken apart and lose 0.30 ns.
 def test_stated_uncertainty_applies_to_every_clock(pll_run):
     plain = zero_run(pll_run)
     code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"))
     assert code == 0, report
     rows = clock_rows(report)
     for net in PLL_CLOCKS:
-        assert (rows[net]["setup_uncertainty"], rows[net]["hold_uncertainty"]) == (0.5, 0.1), (net, rows[net])
+        assert (rows[net]["setup_uncertainty"], rows[net]["hold_uncertainty"],
+                rows[net]["near_hold_uncertainty"]) == (0.5, 0.3, 0.1), (net, rows[net])
     assert abs(rows[BIT_CLOCK]["setup"] - (plain[BIT_CLOCK]["setup"] - 0.5)) < 0.002
-    assert abs(rows[REFERENCE_CLOCK]["hold"] - (plain[REFERENCE_CLOCK]["hold"] - 0.1)) < 0.002
+    assert plain[REFERENCE_CLOCK]["hold"] > 0.4, plain
+    assert abs(rows[REFERENCE_CLOCK]["hold"] - (plain[REFERENCE_CLOCK]["hold"] - 0.3)) < 0.002
 
 
 # The worst setup path of the bit clock keeps slack S without uncertainty.
@@ -393,15 +526,16 @@ def test_uncertainty_decides_setup(pll_run):
             assert code == 0 and row["setup_failing"] == 0, report
 
 
-# Hold takes the local skew of the network alone. The reference clock keeps
-# hold slack H without uncertainty; a local skew of H - 0.1 ns leaves every
-# check met, one of H + 0.1 ns must fail its hold.
+# Hold takes the skew of the network, the same near and far here. The
+# reference clock keeps hold slack H without uncertainty; a skew of H - 0.1 ns
+# leaves every check met, one of H + 0.1 ns must fail its hold.
 def test_uncertainty_decides_hold(pll_run):
     plain = zero_run(pll_run)
     slack = plain[REFERENCE_CLOCK]["hold"]
     assert slack > 2 * MARGIN, plain
     for extra in (-MARGIN, MARGIN):
-        options = uncertainty_table(pll_run, "hold_uncertainty.txt", {("hold", "primary"): slack + extra})
+        options = uncertainty_table(pll_run, "hold_uncertainty.txt", {("hold", "primary"): slack + extra,
+                                                                      ("network", "primary"): slack + extra})
         code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), *options)
         row = clock_rows(report)[REFERENCE_CLOCK]
         assert abs(row["hold"] + extra) < 0.002, (extra, row)
@@ -409,6 +543,66 @@ def test_uncertainty_decides_hold(pll_run):
             assert code == 1 and row["hold_failing"] > 0, report
         else:
             assert code == 0 and row["hold_failing"] == 0, report
+
+
+def worst_pairs(report):
+    """Slack, figure, launch and capture cell, span and launch clock of every listed hold pair."""
+    pattern = re.compile(r"^  ([-+]\d+\.\d+) ns at (\d+\.\d+) ns: (\S+)\.\w+ X\d+/Y\d+ -> (\S+)\.\w+ X\d+/Y\d+, "
+                         r"span (\d+), from posedge (\S+)$", re.M)
+    return [(float(match[0]), float(match[1]), match[2], match[3], int(match[4]), match[5])
+            for match in pattern.findall(report.split("Worst hold pairs", 1)[1])]
+
+
+def move_cell(folder, cell, bel, name):
+    netlist = json.loads((folder / "routed.json").read_text())
+    attributes = next(iter(netlist["modules"].values()))["cells"][cell]["attributes"]
+    if bel is None:
+        del attributes["NEXTPNR_BEL"]
+    else:
+        attributes["NEXTPNR_BEL"] = bel
+    (folder / name).write_text(json.dumps(netlist))
+    return name
+
+
+# Near pairs take the local hold skew and far pairs the network skew. With no
+# local skew and a network skew 0.1 ns above the slack S of the reference
+# clock's worst pair of two registers, that pair passes where it is placed and
+# must fail once its capture register is placed 58 + 43 tiles away.
+def test_hold_span_decides_figure(pll_run):
+    wide = uncertainty_table(pll_run, "span_wide.txt", {("network", "primary"): 2.0})
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), "--paths", "200", *wide)
+    pairs = [pair for pair in worst_pairs(report) if pair[5] == REFERENCE_CLOCK and pair[2] != pair[3]]
+    assert pairs, report
+    slack, figure, _, capture, span, _ = min(pairs)
+    assert figure == 0.0 and span <= 14, pairs
+    options = uncertainty_table(pll_run, "span_edge.txt", {("network", "primary"): slack + MARGIN})
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), "--paths", "200", *options)
+    assert clock_rows(report)[REFERENCE_CLOCK]["hold_failing"] == 0, report
+    moved = move_cell(pll_run, capture, "X120/Y90/SLICEA.FF0", "moved.json")
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), "--paths", "200", *options, netlist=moved)
+    assert code == 1, report
+    assert clock_rows(report)[REFERENCE_CLOCK]["hold_failing"] > 0, report
+    far = [pair for pair in worst_pairs(report) if pair[3] == capture and pair[4] > 14]
+    assert far and all(abs(pair[1] - (slack + MARGIN)) < 0.001 and pair[0] < 0 for pair in far), far
+
+
+def test_hold_register_without_placement_fails(pll_run):
+    wide = uncertainty_table(pll_run, "span_wide.txt", {("network", "primary"): 2.0})
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), *wide)
+    capture = worst_pairs(report)[0][3]
+    unplaced = move_cell(pll_run, capture, None, "unplaced.json")
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), *wide, netlist=unplaced)
+    assert code == 1, report
+    assert re.search(r"ERROR hold path (launch|capture) register %s has no placement" % re.escape(capture),
+                     report), report
+
+
+def test_near_figure_above_far_fails(pll_run):
+    options = uncertainty_table(pll_run, "near_above_far.txt", {("hold", "primary"): 0.3,
+                                                                 ("network", "primary"): 0.1})
+    code, report, _ = sta(pll_run, "--lpf", str(pll_run / "design.lpf"), *options)
+    assert code == 1, report
+    assert "hold primary (0.300 ns) exceeds network primary (0.100 ns)" in report, report
 
 
 def test_clock_without_figure_fails(pll_run):
@@ -505,6 +699,9 @@ def test_missing_crossing_flops_fail(crossing_run):
     code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY, "--crossings")
     assert code == 1
     assert re.search(r"^gray-write-1 .*FAIL: no register matches g_receiver\[1\]", report, re.M), report
+    assert re.search(r"^tap-control-1 .*FAIL: no register matches g_receiver\[1\]\.u_receiver\.control_meta$",
+                     report, re.M), report
+    assert re.search(r"^sram-held .*FAIL: no register matches u_spy\.sram_addr$", report, re.M), report
     assert re.search(r"^frame-buffer-0 .*FAIL: no block RAM matches", report, re.M), report
     assert re.search(r"^transfer-link-1 .*FAIL: no PLL named", report, re.M), report
 
@@ -513,6 +710,17 @@ def test_unknown_crossing_row_fails(crossing_run):
     code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY, "--crossing", "gray-sideways-*")
     assert code == 1
     assert "matches no row" in report
+
+
+# A network skew of 5 ns on both port clocks spreads the tap control bits
+# beyond one word cycle of 10 ns.
+def test_tap_control_fails_with_large_skew(crossing_run):
+    options = uncertainty_table(crossing_run, "port_skew.txt", {("network", "port"): 5.0})
+    code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY, "--crossing", "tap-control-0",
+                          *options)
+    assert code == 1, report
+    assert re.search(r"^tap-control-0 +tap control skew to control_meta +1\d\.\d+ +< +10\.000 .* FAIL$",
+                     report, re.M), report
 
 
 def test_crossing_rows_fail_with_large_skews(transfer_run):
