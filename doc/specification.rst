@@ -1220,9 +1220,11 @@ passes ``readout_late`` on only in a slot that began at a wrap from phase
 11. Clock Crossings
 ===================
 
-Every crossing uses one of four structures. The following table lists them
-with the routed bound that a release checks with ``flow/routed_sta.py
---crossings``.
+Every crossing uses one of five structures: a FIFO with Gray pointers, a
+toggle or level through two flops, data held still by a handshake or a
+schedule, a value taken on two equal samples, and related PLL outputs. The
+following table lists every crossing with the routed bound that a release
+checks with ``flow/routed_sta.py --crossings``.
 
 ========================  =============================  ===================================
 Crossing                  Structure                      Routed bound checked at release
@@ -1232,7 +1234,13 @@ transmit -> core          toggle and stable data         data path < 1 core cycl
 core -> transmit          frame buffer, fixed read time  write-to-read >= 1 core cycle
 core -> transmit          page toggles, 2 flops each     none (start entry >= 30 transmit
                                                          cycles before the check)
+core -> receive word      tap control, 2 flops a bit,    control skew < 1 receive word cycle
+                          taken on two equal samples
 core -> SRAM              spy buffer, fixed schedule     none (written one slot before read)
+core -> SRAM              spy requests, 2 flops each     none (levels and a toggle)
+SRAM -> core              writer levels, 2 flops each    none (levels)
+core -> SRAM              spy registers held by the      data path < 1 SRAM cycle
+                          request and done handshake
 SRAM -> core              read data register, toggle     data path < 1 core cycle
 receive 240 <-> 120       related PLL outputs            path + skew < 4.16 ns
 transmit 120 -> 240       related PLL outputs            path + skew < 4.16 ns
@@ -1269,6 +1277,15 @@ slot data path    ``cross_slot`` and ``cross_valid`` to    longest path, setup i
                   ``u_timing.g_side[0]`` and
                   ``u_timing.g_side[1]``
 SRAM data path    ``read_captured`` to ``sram_read_data``  longest path, setup included
+control skew      ``control_meta`` of every receiver and   spread of the arrival times of the
+                  the core flops that reach it, one each   8 bits at their first synchronizer
+                                                           flop, plus the network skew of
+                                                           both clocks
+held path         ``write_pointer``, ``event_count``,      longest path from these flops to
+                  ``event_stored``, ``event_accepted``,    any flop of the SRAM clock, setup
+                  ``event_ranks``, ``event_slot``,         included
+                  ``event_start_seen`` and
+                  ``event_end_seen`` of ``u_spy``
 write-to-read     ports A and B of the frame buffer        as given in section 11.2
                   block RAMs of each output link
 240/120 transfer  every path between the two outputs of    longest path with setup and the
@@ -1282,9 +1299,19 @@ first synchronizer flop, and acted on one cycle later together with the
 toggle. The SRAM read data are captured at least two core cycles after their
 toggle. The bound of one core cycle therefore holds both. That cycle runs
 from one core edge at the synchronizer to the next at the data flop, so it
-is shortened by the core clock's setup uncertainty. The Gray bound of one
-receive word cycle is shortened by the jitter of that clock, whose network
-skew is already in the spread. The uncertainty of a 240/120 transfer takes
+is shortened by the core clock's setup uncertainty. The held spy registers
+are used at least two SRAM cycles after the request that follows their last
+change (section 11.3), and their bound of one SRAM cycle is shortened in the
+same way. The Gray bound and the control skew bound of one receive word
+cycle are shortened by the jitter of that clock, whose network skew is
+already in the spread.
+
+The control skew row fails unless each of the 8 ``control_meta`` flops of a
+receiver is reached from exactly one flop of another clock. The held path
+row fails when a named register, or a path from it into the SRAM clock, is
+not found, and when ``write_pointer`` does not reach ``sram_addr``. It
+matches each name to every flop that carries it, so that registers added
+beside the named ones do not stop the check. The uncertainty of a 240/120 transfer takes
 the larger jitter and the larger network skew of its two clocks once, and
 adds the skew between the two PLL outputs.
 
@@ -1299,6 +1326,59 @@ Two figures are assumed, because no vendor figure for them is at hand. The skew
 between two outputs of one PLL is taken as 0.25 ns (assumed), and the skew
 between the outputs of PLL UR and PLL LR, beyond the routed arrival of
 ``bunch_clk`` at their inputs, as 1.0 ns (assumed).
+
+11.3 Held Values
+----------------
+
+The manual tap bit and the 7-bit tap value of a link (``tap_manual`` and
+``tap_value``) enter the receive word domain bit by bit through
+``control_meta`` and ``control_sync``. The receiver takes them into
+``manual`` and ``manual_tap`` only when two successive synchronized samples
+are equal, and holds its last value otherwise. Both fields are written by
+one register write, so they are still from one write of the link's
+register to the next, which is at least one 48-bit SPI transaction
+(4.8 us) later. A bit may be caught one word cycle late, and when the 8
+bits arrive within one receive word cycle of each other, no two successive
+samples can both hold a mix of old and new bits. The control skew bound
+therefore makes a mixed value impossible to take.
+
+The spy's request and writer handshake uses levels, each through two flops.
+``stub_request``, ``record_request`` and the read toggle ``read_toggle``
+pass ``request_sync_0`` and ``request_sync_1`` in the SRAM domain, and
+``writer_busy``, ``writer_done`` and ``writer_complete`` pass
+``writer_sync_0`` and ``writer_sync_1`` in the core domain. The writer sets
+``writer_complete`` with the header write and raises ``writer_done`` four
+SRAM cycles later, so the complete level has settled in the core domain when
+the done level arrives. A core reset drops both requests, and the writer
+then abandons its event and returns to idle.
+
+The spy registers of the following table are read in the SRAM domain
+through logic, without a synchronizer. A new event begins only when the
+capture is idle and the core sees ``writer_busy`` and ``writer_done`` low,
+so every register is still from its last change until the writer has
+finished with the event. Event cycle 0 is ``c`` = 11.
+
+========================  =======================  ==================================  ===============================
+Register                  Read by                  Still from                          Until
+========================  =======================  ==================================  ===============================
+``event_stored``          stub masks, summary      last stub position (34), event      next event begins
+                          word 5                   cycle 34, before ``stub_request``
+                                                   at event cycle 117
+``event_count``           summary word 4           event begin                         next event begins
+``event_accepted``        summary word 1           event begin                         next event begins
+``event_slot``            header                   event begin                         next event begins
+``event_ranks``           record rank order,       record window close, event cycle    next event begins
+                          record or summary        187, before ``record_request`` at
+                          choice                   event cycle 243
+``event_start_seen``,     header                   record window close, event cycle    next event begins
+``event_end_seen``                                 187
+``write_pointer``         ``sram_addr`` of every   release of the previous event,      release of this event, after
+                          write                    after the core sees its done level  the core sees its done level
+========================  =======================  ==================================  ===============================
+
+A change of the spy schedule that moves a register change past its request,
+or a request earlier than the last change, breaks this argument, and the
+held path bound does not detect it.
 
 11.2 Frame Buffer Write-to-Read Time
 ------------------------------------
