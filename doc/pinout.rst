@@ -223,10 +223,14 @@ nextpnr gives the global networks of section 2.4 no delay and models no
 jitter, so ``flow/routed_sta.py`` applies a clock uncertainty to every clock
 of this section. A PLL output on a global network, which includes the core,
 SRAM and transmit clocks and every receive word clock, carries 0.50 ns for
-setup and 0.30 ns for hold. The edge clocks of links 0, 2, 4 and 5 carry
-the edge network skew instead, and ``bunch_clk`` and ``bunch_clk_tx``, whose
-monitor loads are on general routing, carry jitter only. The figures are
-assumed, and their table is given in ``flow/README.rst`` section 6.1.
+setup and 0.30 ns for hold. Only a hold path whose launch and capture
+registers lie in one quadrant of the global network and at most 14 tiles
+apart (column distance plus row distance, the length of the longest branch)
+takes 0.10 ns. The edge clocks of links 0, 2, 4 and 5 carry the edge network
+skew of 0.15 ns instead, with the same 0.10 ns for such a pair, and
+``bunch_clk`` and ``bunch_clk_tx``, whose monitor loads are on general
+routing, carry jitter only. The figures are assumed, and their table is
+given in avarua-ht full-size flow, section 6.1.
 
 4 Pin table
 ===========
