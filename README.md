@@ -56,7 +56,8 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Release 2.0 (commit a1e9ac3, below) is the last release whose run passed.
+Release 2.0 (commit a1e9ac3, below) is the last release whose run passed,
+though not on hold at the present hold rule (known issue 10).
 Release 2.1 carries the changes made since: the slot marker no longer moves
 the slot count unless a second marker at the same count confirms a move, so
 one early, late, missing or extra marker costs no slot (specification
@@ -343,10 +344,16 @@ weakness, each with its reason.
     (`flow/clock_uncertainty.txt`, `flow/README.rst` section 6.1), because
     the vendor's primary clock skew and PLL output jitter were not at
     hand: setup takes 0.20 ns of jitter and 0.30 ns of die-wide skew, hold
-    a local skew of 0.10 ns, and two outputs of one PLL 0.25 ns more. The
-    hold figure rests on hold-critical paths being short, which the
-    sign-off record checks on the worst paths only. The tests of the
-    uncertainty run on small routed designs.
+    the same 0.30 ns, and two outputs of one PLL 0.25 ns more. Only a hold
+    path whose launch and capture registers lie in one quadrant and at most
+    14 tiles apart takes 0.10 ns, which `flow/routed_sta.py` decides pair by
+    pair from the routed placement. Hold is a miss of releases 2.0 and 2.1,
+    and neither is signed off on hold: their sign-offs took 0.10 ns for
+    every check (worst +0.088 to +0.128 ns on the passing seeds), and at
+    0.30 ns every passing seed misses by 0.07 to 0.11 ns. The pair rule has
+    run on small routed designs only, not on those netlists, so it is not
+    known which of their worst checks are near pairs, nor how long the pair
+    search takes at full size.
 11. The readout budget is tight: in one engine only ranks 0 and 1 can get all
     eight indices, so records of busy events often carry `trunc` (7.5 % of
     the records in A and 25.0 % in B with uniform full occupancy, and in
