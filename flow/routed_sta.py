@@ -11,7 +11,7 @@ import os
 import re
 import sys
 from collections import defaultdict, deque
-from heapq import heappop, heappush
+from heapq import heappop, heappush, heapreplace
 
 ASYNC = ("<async>", "posedge")
 
@@ -1003,12 +1003,13 @@ BEL_LOCATION = re.compile(r"^X(\d+)/Y(\d+)/")
 
 
 class HoldSpan:
-    def __init__(self, table, path):
+    def __init__(self, table, path, kept):
         what = "the hold span"
         self.limit = table_figure(table, path, "span", "branch", what)
         self.column = table_figure(table, path, "span", "column", what)
         self.row = table_figure(table, path, "span", "row", what)
-        self.pairs = []            # (slack, figure, start node, end node, span, near, launch, capture)
+        self.kept = kept
+        self.pairs = []            # worst pairs, a heap on negative slack
         self.counts = defaultdict(lambda: [0, 0, 0])    # capture net -> [endpoints, near pairs, far pairs]
 
     def judge(self, first, second):
@@ -1095,8 +1096,11 @@ def span_hold(graph, netlist, arrival, start_pin, latency, results, span):
                 figure = near if is_near else far
                 pair_slack = time - required - figure
                 counts[1 if is_near else 2] += 1
-                span.pairs.append((pair_slack, figure, start, number, distance, is_near, launch, capture,
-                                   start_location, end_location))
+                entry = (-pair_slack, figure, start, number, distance, launch, start_location, end_location)
+                if len(span.pairs) < span.kept:
+                    heappush(span.pairs, entry)
+                elif entry > span.pairs[0]:
+                    heapreplace(span.pairs, entry)
                 check_worst = pair_slack if check_worst is None else min(check_worst, pair_slack)
             refined.append((check_worst, number, check, launch, capture, relation))
             worst = check_worst if worst is None else min(worst, check_worst)
@@ -1106,7 +1110,7 @@ def span_hold(graph, netlist, arrival, start_pin, latency, results, span):
             result.hold_failing = {item[1] for item in refined if item[0] < 0}
 
 
-def span_report(report, graph, span, path_count):
+def span_report(report, graph, span):
     report.append("")
     report.append("Hold by launch and capture span (checks taken apart into their launch and capture pairs; a pair "
                   "within %d tiles, |dx| + |dy|, in one quadrant takes the near figure, every other pair the far one)"
@@ -1116,13 +1120,13 @@ def span_report(report, graph, span, path_count):
         report.append("  none")
     for name, (checks, near, far) in sorted(span.counts.items()):
         report.append("%-52s %9d %9d %9d" % (name, checks, near, far))
-    span.pairs.sort(key=lambda item: item[0])
+    span.pairs.sort(reverse=True)
     report.append("Worst hold pairs (slack after the pair's figure, launch and capture tile, span in tiles)")
     if not span.pairs:
         report.append("  none")
-    for slack, figure, start, end, distance, _, launch, _, start_location, end_location in span.pairs[:path_count]:
+    for negative, figure, start, end, distance, launch, start_location, end_location in span.pairs:
         report.append("  %+.3f ns at %.3f ns: %s X%d/Y%d -> %s X%d/Y%d, span %d, from %s" % (
-            slack, figure, endpoint_name(graph, start), start_location[0], start_location[1],
+            -negative, figure, endpoint_name(graph, start), start_location[0], start_location[1],
             endpoint_name(graph, end), end_location[0], end_location[1], distance, domain_name(launch)))
 
 
@@ -2019,11 +2023,11 @@ def run(arguments, report):
                                                                uncertainties, arguments.pll_output_skew)
     if not any(result.timed for result in results.values()):
         fail("no timed register path found")
-    span = HoldSpan(table, arguments.uncertainty)
+    span = HoldSpan(table, arguments.uncertainty, arguments.paths)
     span_hold(graph, netlist, arrival, start_pin, latency, results, span)
     problems = timing_report(report, graph, netlist, clocks, arrival, start_pin, results, transfers, loose,
                              relations, uncertainties, arguments.paths)
-    span_report(report, graph, span, arguments.paths)
+    span_report(report, graph, span)
 
     comparison = 0
     if arguments.pnr_log:
