@@ -1327,6 +1327,32 @@ between two outputs of one PLL is taken as 0.25 ns (assumed), and the skew
 between the outputs of PLL UR and PLL LR, beyond the routed arrival of
 ``bunch_clk`` at their inputs, as 1.0 ns (assumed).
 
+11.2 Frame Buffer Write-to-Read Time
+------------------------------------
+
+The frame buffer has no synchronizer, and its write and read times are fixed
+by the schedule. In the latest core phase record pair 0 is written at 172.7
+core cycles after the marker edge, and the transmitter reads word 1, the first
+word of that pair, at 174.4 (section 8.2), so the two are 174.4 - 172.7 = 1.7
+core cycles (24.2 ns) apart. In the earliest core phase the write is 2.5 cycles earlier.
+Record pair i is written by walker cycle 19 + floor(7i/2) and read 3.5i core
+cycles after word 1, so no later pair has less time.
+
+Two core cycles between write and read would need a later read and therefore a
+longer output latency, and L = 100 ticks is already the largest the
+requirements allow. L is kept, and the bound is one core cycle (14.26 ns),
+which covers the separation a block RAM needs between a write and a read of
+one word in different clocks. The checked figure is
+
+    write-to-read = 1.7 x 14.26 ns + (arrival of ``bunch_clk`` at PLL LR - at
+    PLL UR) + (clock latency at port B - at port A) - 1.0 ns (assumed)
+    - (jitter of the core clock + jitter of the transmit word clock
+    + the larger network skew of the two)
+
+and it must be at least 14.26 ns. The two PLLs jitter independently, so both
+jitters count. Before the routed terms, the assumed skew and the uncertainty,
+the margin is 0.7 core cycle (10.0 ns).
+
 11.3 Held Values
 ----------------
 
@@ -1342,13 +1368,14 @@ bits arrive within one receive word cycle of each other, no two successive
 samples can both hold a mix of old and new bits. The control skew bound
 therefore makes a mixed value impossible to take.
 
-The spy's request and writer handshake uses levels, each through two flops.
+The spy's request and writer handshake uses levels and one toggle, each
+through two flops.
 ``stub_request``, ``record_request`` and the read toggle ``read_toggle``
 pass ``request_sync_0`` and ``request_sync_1`` in the SRAM domain, and
 ``writer_busy``, ``writer_done`` and ``writer_complete`` pass
 ``writer_sync_0`` and ``writer_sync_1`` in the core domain. The writer sets
-``writer_complete`` with the header write and raises ``writer_done`` four
-SRAM cycles later, so the complete level has settled in the core domain when
+``writer_complete`` with the header write and raises ``writer_done`` at
+least four SRAM cycles later, so the complete level has settled in the core domain when
 the done level arrives. A core reset drops both requests, and the writer
 then abandons its event and returns to idle.
 
@@ -1379,32 +1406,6 @@ Register                  Read by                  Still from                   
 A change of the spy schedule that moves a register change past its request,
 or a request earlier than the last change, breaks this argument, and the
 held path bound does not detect it.
-
-11.2 Frame Buffer Write-to-Read Time
-------------------------------------
-
-The frame buffer has no synchronizer, and its write and read times are fixed
-by the schedule. In the latest core phase record pair 0 is written at 172.7
-core cycles after the marker edge, and the transmitter reads word 1, the first
-word of that pair, at 174.4 (section 8.2), so the two are 174.4 - 172.7 = 1.7
-core cycles (24.2 ns) apart. In the earliest core phase the write is 2.5 cycles earlier.
-Record pair i is written by walker cycle 19 + floor(7i/2) and read 3.5i core
-cycles after word 1, so no later pair has less time.
-
-Two core cycles between write and read would need a later read and therefore a
-longer output latency, and L = 100 ticks is already the largest the
-requirements allow. L is kept, and the bound is one core cycle (14.26 ns),
-which covers the separation a block RAM needs between a write and a read of
-one word in different clocks. The checked figure is
-
-    write-to-read = 1.7 x 14.26 ns + (arrival of ``bunch_clk`` at PLL LR - at
-    PLL UR) + (clock latency at port B - at port A) - 1.0 ns (assumed)
-    - (jitter of the core clock + jitter of the transmit word clock
-    + the larger network skew of the two)
-
-and it must be at least 14.26 ns. The two PLLs jitter independently, so both
-jitters count. Before the routed terms, the assumed skew and the uncertainty,
-the margin is 0.7 core cycle (10.0 ns).
 
 12. Internal Interfaces
 =======================
