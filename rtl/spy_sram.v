@@ -188,8 +188,14 @@ module spy_sram #(
     wire records_open  = capturing && event_cycle < RECORD_CLOSE;
     wire event_release = capture_state == CAPTURE_WAIT && writer_done_core;
 
+    // An event is committed once its records are requested, because the
+    // writer issues no header before that. A core reset abandons only an
+    // uncommitted event, and a committed one is written and counted, so the
+    // writer never has to take back a header.
+    wire capture_abandon = register_reset || (core_reset && !record_request);
+
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (capture_abandon) begin
             capture_state  <= CAPTURE_IDLE;
             stub_request   <= 1'b0;
             record_request <= 1'b0;
@@ -227,14 +233,14 @@ module spy_sram #(
             event_cycle <= event_cycle + 8'd1;
     end
 
-    // The pointer and the event pulse survive a core reset, so that the
-    // blocks already written stay in order.
+    // The pointer and the event pulse run through a core reset, so that an
+    // event committed before it is counted and its block is not reused.
     always @(posedge core_clk) begin
         spy_event_written <= 1'b0;
 
         if (register_reset) begin
             write_pointer <= 10'd0;
-        end else if (event_release && writer_complete_core && !core_reset) begin
+        end else if (event_release && writer_complete_core) begin
             write_pointer     <= write_pointer + 10'd1;
             spy_event_written <= 1'b1;
         end
@@ -518,23 +524,21 @@ module spy_sram #(
         item_write <= issue_write;
 
         if (sram_reset) begin
-            writer_state    <= WRITER_IDLE;
-            writer_armed    <= 1'b0;
-            writer_complete <= 1'b0;
+            writer_state <= WRITER_IDLE;
+            writer_armed <= 1'b0;
         end else begin
             case (writer_state)
                 WRITER_IDLE:
                     if (!stub_request_sram) begin
                         writer_armed <= 1'b1;
                     end else if (writer_armed) begin
-                        writer_armed    <= 1'b0;
-                        writer_complete <= 1'b0;
-                        writer_state    <= WRITER_CLEAR;
+                        writer_armed <= 1'b0;
+                        writer_state <= WRITER_CLEAR;
                     end else begin
-                        // The request was raised before this side left reset,
-                        // so its event is reported lost.
-                        writer_complete <= 1'b0;
-                        writer_state    <= WRITER_DONE;
+                        // The request was raised before this side left reset.
+                        // The event is reported lost unless its header went
+                        // out before the reset.
+                        writer_state <= WRITER_DONE;
                     end
 
                 WRITER_CLEAR:
@@ -598,13 +602,13 @@ module spy_sram #(
 
                 WRITER_HEADER:
                     if (issue_write) begin
-                        writer_complete <= 1'b1;
-                        drain_count     <= 2'd0;
-                        writer_state    <= WRITER_DRAIN;
+                        drain_count  <= 2'd0;
+                        writer_state <= WRITER_DRAIN;
                     end
 
-                // The done level rises after the header's data cycle, and
-                // after the complete level has settled for the core side.
+                // The done level rises after the header's data cycle, and two
+                // cycles after the complete level, which is more than a core
+                // cycle, so the core side never sees done without complete.
                 WRITER_DRAIN: begin
                     drain_count <= drain_count + 2'd1;
                     if (drain_count == 2'd3)
@@ -821,6 +825,15 @@ module spy_sram #(
         write_late_data <= write_data;
         dq_enable       <= write_late;
         dq_out          <= write_late_data;
+
+        // The event is stored once its header command is on the pins, because
+        // no reset stops that write. The level is kept through an SRAM reset
+        // until the core side drops its request, so that the event is still
+        // counted after the release.
+        if (!stub_request_sram)
+            writer_complete <= 1'b0;
+        else if (word_valid && word_write && word_kind == ITEM_HEADER && !sram_reset)
+            writer_complete <= 1'b1;
 
         // The read toggle keeps its value through a reset, so a read that
         // was pending is served after the release.
