@@ -525,7 +525,8 @@ to ``SPY_CONTROL`` afterwards. A disable or a freeze that the decision did
 not take does not shorten the event: its header is written, ``SPY_EVENTS``
 counts it and ``write_pointer`` advances past it. The write applies from the
 decision of the next slot whose number is a multiple of eight. Only a core
-reset or an SRAM reset abandons an event in progress (section 6).
+reset or an SRAM reset abandons an event in progress, and never one whose
+header has been written (section 6).
 
 The capture buffer is two block RAMs of 144 bits (eight DP16KD in all), so a
 whole position of six 48-bit words is written in one core cycle. Row p holds
@@ -790,15 +791,22 @@ write of ``SRAM_ADDRESS`` with a read pending     the pending read completes but
                                                   discarded; only the new address sets ``valid``
 soft reset of a domain                            the domain's ports accept no transfer until the
                                                   bit is written 0 and its reset is released
-SRAM domain in reset                              reads stay pending (``valid`` = 0) until release;
-                                                  the event being written is lost, and so is
+SRAM domain in reset                              reads stay pending (``valid`` = 0) until release.
+                                                  The event being written is lost, and so is
                                                   every event whose capture starts before the
-                                                  release
-core domain in reset                              no capture; an event being written is abandoned
-                                                  without its header, the write pointer is kept;
-                                                  the schedule flags stay low, and
-                                                  ``SCHEDULE_STATUS`` and the counters keep their
-                                                  values
+                                                  release. An event whose header command reached
+                                                  the SRAM pins before the reset is kept, counted
+                                                  in ``SPY_EVENTS`` after the release and passed
+                                                  by the write pointer
+core domain in reset                              no capture. An event is abandoned without its
+                                                  header, and the write pointer kept, when the
+                                                  reset takes hold before the SRAM writer may
+                                                  start on its records (section 4.1). A later
+                                                  event is written in full during the reset,
+                                                  counted in ``SPY_EVENTS`` and passed by the
+                                                  write pointer. The schedule flags stay low, and
+                                                  ``SCHEDULE_STATUS`` and the other counters keep
+                                                  their values
 transmit domain in reset                          the first frame after the release is the one
                                                   whose header load is the first at or after the
                                                   release (specification section 8.5)

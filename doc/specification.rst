@@ -1141,8 +1141,9 @@ A reset of one domain alone has the following effects on the others.
   at or after the release (section 8.5).
 * SRAM: the spy event being written is lost, and so is every event whose
   capture starts before the release. Its header is written last, so it never
-  appears valid. SPI reads of the SRAM stay pending (``valid`` = 0) until the
-  release.
+  appears valid. An event whose header command reached the SRAM pins before
+  the reset is kept and counted (interface datasheet, section 6). SPI reads
+  of the SRAM stay pending (``valid`` = 0) until the release.
 
 10.3 Link Faults
 ----------------
