@@ -256,6 +256,25 @@ def test_manual_off():
 
 
 # -----------------------------------------------------------------------------
+# Noise before the first frame
+# -----------------------------------------------------------------------------
+
+# A sender with no frame sends idle words, in which noise can form the sync
+# pattern twice at one position. The lane trains on that one step at tap 84
+# and must scan again once the frames come. Frames begin one slot after it
+# trains, or at step 12 of a later scan, which then sees none of the eye.
+NOISE_EYE = [(32, 72)]
+
+
+@pytest.mark.parametrize("label, start", [("after_training", {"frames_after": 1}),
+                                          ("during_scan", {"frames_step": 12})])
+def test_noise_before_frames(label, start):
+    assert expected_centres(NOISE_EYE) == [52]
+    assert_passed(*run(f"noise_{label}", "noise", NOISE_EYE, noise_step=11,
+                       **start, **centre_options(NOISE_EYE)))
+
+
+# -----------------------------------------------------------------------------
 # Checks seen to fail
 # -----------------------------------------------------------------------------
 

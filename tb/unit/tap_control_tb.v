@@ -77,6 +77,9 @@ module tap_control_tb;
     integer     drift_low;
     integer     drift_high;
     integer     drift_step;
+    integer     noise_step;
+    integer     frames_after;
+    integer     frames_step;
 
     initial begin
         if (!$value$plusargs("case=%s",       case_name))  case_name  = "scan";
@@ -96,6 +99,9 @@ module tap_control_tb;
         if (!$value$plusargs("drift_low=%d",      drift_low))      drift_low      = 0;
         if (!$value$plusargs("drift_high=%d",     drift_high))     drift_high     = 0;
         if (!$value$plusargs("drift_step=%d",     drift_step))     drift_step     = 1;
+        if (!$value$plusargs("noise_step=%d",     noise_step))     noise_step     = 11;
+        if (!$value$plusargs("frames_after=%d",   frames_after))   frames_after   = 1;
+        if (!$value$plusargs("frames_step=%d",    frames_step))    frames_step    = -1;
     end
 
     // -------------------------------------------------------------------------
@@ -157,6 +163,13 @@ module tap_control_tb;
 
     integer previous_tap   = 0;
     reg     previous_valid = 1'b0;
+
+    // Sender state: frames carry the sync pattern from slot frames_from on,
+    // and a single noise hit can be planted at one scan step before that
+    integer frames_from  = 0;
+    reg     frames       = 1'b1;
+    reg     noise_left   = 1'b0;
+    integer frames_cycle = 0;
 
     // Scan record, rebuilt from the tap seen at the sync position
     reg         step_hit [0:SCAN_STEPS-1];
@@ -343,6 +356,9 @@ module tap_control_tb;
         slot_tick  = (slot_count == 0);
         if (slot_tick) begin
             slots = slots + 1;
+            if (!frames && slots >= frames_from)
+                frames_cycle = cycle;
+            frames = slots >= frames_from;
             if (step_done > step_done_max && scan_length > 0)
                 step_done_max = step_done;
             step_done = 0;
@@ -353,9 +369,16 @@ module tap_control_tb;
         if (reset) begin
             previous_valid = 1'b0;
         end else if (slot_count == position) begin
-            hit            = previous_valid && good(delay_tap) && good(previous_tap);
+            hit            = frames && previous_valid && good(delay_tap) && good(previous_tap);
             previous_tap   = delay_tap;
-            previous_valid = 1'b1;
+            previous_valid = frames;
+
+            if (noise_left && !manual && scan_length == noise_step &&
+                delay_tap == STEP_TAPS * noise_step) begin
+                hit        = 1'b1;
+                noise_left = 1'b0;
+                $display("INFO noise hit at tap %0d, cycle %0d", delay_tap, cycle);
+            end
 
             if (!manual) begin
                 if (scan_length < SCAN_STEPS && delay_tap == STEP_TAPS * scan_length) begin
@@ -637,6 +660,59 @@ module tap_control_tb;
         end
     endtask
 
+    // Idle words before the first frame. One hit formed by noise passes a
+    // single step of the first scan, then frames begin either a few slots
+    // after the lane trains on it or at a given step of a later scan. The
+    // lane must train at the centre of the real eye within four slots and
+    // two scans of the first frame.
+    localparam integer RESCAN_SLOTS = 4;
+    localparam integer FRAMES_WAIT  = 60;
+
+    task automatic case_noise;
+        integer noise_tap, limit, scans_before;
+        begin
+            frames_from = 1 << 30;
+            frames      = 1'b0;
+            noise_left  = 1'b1;
+            release_reset(release_at);
+            wait_trained(1'b1, (TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            noise_tap = delay_tap;
+            check(trained === 1'b1 && !noise_left && !good(noise_tap),
+                  $sformatf("noise: trained at tap %0d outside the eye on the noise hit", noise_tap));
+
+            // Frames begin
+            if (frames_step < 0) begin
+                frames_from = slots + frames_after;
+            end else begin
+                limit = cycle + FRAMES_WAIT * SLOT_CYCLES;
+                while (!(scan_length == frames_step && delay_tap == STEP_TAPS * (frames_step - 1)) &&
+                       cycle < limit)
+                    @(negedge clk);
+                if (cycle >= limit)
+                    $display("INFO noise: no rescan reached step %0d in %0d slots", frames_step,
+                             FRAMES_WAIT);
+                frames_from = slots + 1;
+            end
+            while (!frames)
+                @(negedge clk);
+            scans_before = scans_total;
+            $display("INFO noise: first frame at cycle %0d, tap %0d, trained %0b", frames_cycle,
+                     delay_tap, trained);
+
+            // Retrained on the real eye
+            limit = frames_cycle + RESCAN_SLOTS * SLOT_CYCLES + 2 * TRAIN_CYCLES;
+            while (!(trained === 1'b1 && scans_total > scans_before) && cycle < limit)
+                @(negedge clk);
+            $display("INFO noise: %0d scans after the first frame, trained %0b at tap %0d, %0d cycles after it",
+                     scans_total - scans_before, trained, delay_tap, cycle - frames_cycle);
+            check(trained === 1'b1 && scans_total > scans_before,
+                  $sformatf("noise: trained after a new scan within %0d cycles of the first frame (%0d)",
+                            limit - frames_cycle, cycle - frames_cycle));
+            check_centre("noise");
+            check_settled("noise");
+        end
+    endtask
+
     // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
@@ -658,6 +734,8 @@ module tap_control_tb;
             case_scan_reset;
         else if (case_name == "sweep")
             case_sweep;
+        else if (case_name == "noise")
+            case_noise;
         else
             check(1'b0, $sformatf("case %0s exists", case_name));
 
