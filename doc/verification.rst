@@ -624,6 +624,8 @@ filter off            CI     ``smoke`` with ``bend_enable 0``                   
 ``bend_*_long``       long   the five cases above in full (section 5.4)           none
 filter off, all       long   the CI cases of sections 5 and 5.1 with              none
                              ``bend_enable 0``
+sweep writes          CI     ``THRESHOLD`` or ``ENGINE_ENABLE`` written during    none
+                             the sweep, every frame whole (section 5.5)
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
@@ -1093,6 +1095,24 @@ Test                                    Bad input
 ``test_bad_drop_bend_fails``            ``drop_bend`` of ``expect_bend.txt`` one higher
 ======================================  =============================================
 
+5.5 Register Writes During the Sweep
+------------------------------------
+
+``tests/test_register_timing.py`` writes ``THRESHOLD`` (3 and 6) or
+``ENGINE_ENABLE`` (every engine, then all but engine 0) three times, seven
+slots apart, into a ``full_uniform`` case with threshold 3 and the bend
+filter off. Each write is aimed at core cycle 2, 7 or 12 of its slot, so it
+takes effect while the sweep of the slot two before reads row band 3, 8 or
+13 (specification section 6.4). The model makes the frames of the whole case
+with the old value and with the new one. The slots before the first write
+are checked by the testbench. From there on the testbench ignores the frames
+and the driver compares them. A slot whose sweep a write lands in must equal
+the frame of either value, and every other slot the frame of the value
+written before its sweep. The driver fails when the two values give the same
+frame in a slot that a write lands in, because the write would then go
+unseen. ``test_mixed_frame_fails`` feeds the comparison a frame with words
+of both values and a slot with the value from before the last write.
+
 6. Running
 ==========
 
@@ -1115,6 +1135,7 @@ Command                                                Runs
 ``python3 -m pytest tests/test_spy_registers.py``      spy, counter and register runs, CI set
 ``python3 -m pytest tests/test_bend_filter.py``        bend cases, filter-off runs and aimed
                                                        writes, CI set
+``python3 -m pytest tests/test_register_timing.py``    register writes during the sweep, CI set
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 ``build/tb/A/sim +case=<folder> +marker_offset_ps=N``  the same with the marker moved (2.1)
 =====================================================  ==========================================
