@@ -741,6 +741,10 @@ manual tap                  taps 0, 77, 127 from reset; changes up and down,
                             one reached through a load to tap 0; back to scan
 sweep                       sync position and eye drift swept, each run from
                             its own reset, against the centring bound
+noise before frames         one noise hit trains the lane outside the eye, and
+                            frames begin one slot later or at step 12 of a
+                            later scan. The lane must train at the eye centre
+                            within four slots and two scans of the first frame
 bad expectation             a wrong centre, a bound of half a tap and an
                             unknown case must fail
 ==========================  ===================================================
