@@ -210,8 +210,10 @@ no frame depends on this.
 
 The configuration registers are listed in the following table. A change
 takes effect in the core cycle after the write. ``THRESHOLD`` and
-``ENGINE_ENABLE`` are read by the engines once a slot at the sweep, so a
-change applies from the next sweep on.
+``ENGINE_ENABLE`` are sampled by the engines once a slot, at the end of
+``c`` = 124 of the slot to be swept, one cycle before its sweep
+(specification section 6.4). Every candidate of a slot therefore follows
+one value of each, and a change applies from the next sweep on.
 
 =================  ==========  ======================================================
 Register           Bits        Function

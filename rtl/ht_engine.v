@@ -343,9 +343,22 @@ module ht_engine #(
 
     wire walk_late;
 
+    // ---- sweep settings ----
+    // Sampled once a slot with sweep_in_step, because a register write
+    // during the sweep would otherwise split the rows between two values.
+    reg [3:0] sweep_threshold_room;
+    reg       sweep_enable;
+
+    always @(posedge clk) begin
+        if (core_phase == 6'd61) begin
+            sweep_threshold_room <= (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
+            sweep_enable         <= enable;
+        end
+    end
+
     // Registered in every column
-    wire [3:0] threshold_room_ahead = (threshold == 4'd0) ? 4'd15 : 4'd0 - threshold;
-    wire       enable_ahead         = enable && sweep_in_step && !reset;
+    wire [3:0] threshold_room_ahead = sweep_threshold_room;
+    wire       enable_ahead         = sweep_enable && sweep_in_step && !reset;
 
     // ---- buffer generations ----
     // Not reset, because the bins in distributed RAM keep their generation
