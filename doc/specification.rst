@@ -226,6 +226,13 @@ more flop of its own, placed next to its loads, so every unit of a domain
 leaves reset in the same clock. The sources and the effect of each reset
 alone are given in section 10.
 
+That flop powers up asserted, so the synchronous resets act from the first
+clock edge. The flops that enable writes into the bins, the bend tables, the
+ring boundaries and the page toggles, and those that raise a schedule flag or
+a not-ready or phase error pulse, power up at their reset values (idle where
+they have no reset). The first edges after power-up therefore change none of
+these memories and raise no flag.
+
 2.4 Phase Restart
 -----------------
 

@@ -163,6 +163,12 @@ module avarua_ht #(
     reg timing_core_reset;
     reg timing_tx_reset;
 
+    // Asserted from power-up, like the synchronizers they copy
+    initial begin
+        timing_core_reset = 1'b1;
+        timing_tx_reset   = 1'b1;
+    end
+
     (* keep *)
     always @(posedge core_clk)
         timing_core_reset <= core_reset;
@@ -639,6 +645,8 @@ module avarua_ht #(
             reg [7:0] transmit_slot;
             reg       transmit_slot_valid;
             reg       transmit_hold;
+
+            initial transmit_reset = 1'b1;
 
             (* keep *)
             always @(posedge tx_word_clk) begin

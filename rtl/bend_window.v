@@ -70,9 +70,13 @@ module bend_window #(
     // =========================================================================
 
     // The write path belongs to the register domain, so it has no core reset.
+    // The enable starts low, because a write in the first edges would land
+    // at an arbitrary address of the configured table.
     reg        table_write;
     reg [8:0]  table_address;
     reg [10:0] table_data;
+
+    initial table_write = 1'b0;
 
     always @(posedge clk) begin
         table_write   <= bend_table_write;

@@ -367,6 +367,10 @@ module candidate_merger #(
     reg [LINKS*108-1:0]         buffer_data;
     integer                     write_port;
 
+    // The write enable starts low, because a start entry written in the
+    // first edges would step a page toggle, which no reset clears.
+    initial buffer_write = {LINKS{1'b0}};
+
     always @(*) begin
         for (port = 0; port < LINKS; port = port + 1) begin
             selected[port*STORE_WIDTH +: STORE_WIDTH] = store_data[STORE_WIDTH*read_engine[3*port +: 3] +: STORE_WIDTH];
@@ -426,6 +430,8 @@ module candidate_merger #(
     end
 
     wire stores_left = (core_phase == OFFSET_PHASE) && setups_done[1] && (|queue_ready);
+
+    initial record_late = 1'b0;
 
     always @(posedge core_clk) begin
         if (core_reset)

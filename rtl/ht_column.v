@@ -117,6 +117,13 @@ module ht_column #(
     reg         list_second;
     reg         list_valid;
 
+    // No reset here, so the bin and list writes start idle
+    initial begin
+        touch      = 4'd0;
+        list_bank  = 4'd0;
+        list_valid = 1'b0;
+    end
+
     integer bank;
 
     always @(posedge clk) begin

@@ -137,6 +137,14 @@ module ht_engine #(
         head_row <= head_address;
     end
 
+    // Start values at the reset values. The reset is synchronous, so
+    // without them the first edges could start a line into the bins or
+    // raise the flag.
+    initial begin
+        take          = 6'd0;
+        queue_overrun = 1'b0;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             take          <= 6'd0;
@@ -191,6 +199,8 @@ module ht_engine #(
     reg [3:0]  taken_bend;
     reg [2:0]  taken_link;
 
+    initial taken_valid = 1'b0;
+
     reg [34:0] take_data;
     reg [3:0]  take_bend;
     reg [2:0]  take_link;
@@ -229,6 +239,8 @@ module ht_engine #(
     reg [2:0]           layer_1;
     reg [7:0]           index_1;
 
+    initial line_valid_1 = 1'b0;
+
     always @(posedge clk) begin
         line_valid_1 <= taken_valid;
         base         <= phi_offset;
@@ -241,6 +253,8 @@ module ht_engine #(
     reg          positive_2;
     reg [NL-1:0] layer_ahead;
     reg [7:0]    index_2;
+
+    initial line_valid_2 = 1'b0;
 
     always @(posedge clk) begin
         line_valid_2 <= line_valid_1;
@@ -302,6 +316,8 @@ module ht_engine #(
     reg       sweep_read;
     reg       sweep_shift;
     reg       sweep_first;
+
+    initial sweep_read = 1'b0;
 
     // Shift and first-group flags leave reset high, as after phase 62, so the
     // masks take zeros through the reset and the first sweep shifts 16 times.

@@ -709,6 +709,8 @@ module ht_walker #(
     end
 
     // ---- walker state ----
+    initial readout_late = 1'b0;
+
     always @(posedge clk) begin
         if (reset) begin
             first_fetch   <= 1'b0;

@@ -238,6 +238,8 @@ module link_transmitter #(
     end
 
     // Not-ready frame count pulse
+    initial not_ready = 1'b0;
+
     always @(posedge tx_word_clk)
         not_ready <= ~tx_reset & frame_start & ~tx_hold & ~frame_ready;
 

@@ -246,8 +246,9 @@ module register_file #(
     initial begin
         $readmemh(BOUNDARY_FILE, boundary, 0, 7);
         $readmemh(BOUNDARY_FILE, boundary, 8, 15);
-        bank_in_use  = 1'b0;
-        sample_cycle = 1'b0;
+        bank_in_use      = 1'b0;
+        sample_cycle     = 1'b0;
+        bend_table_write = 1'b0;
     end
 
     // A write is accepted only into the bank that is neither selected nor in
@@ -417,6 +418,8 @@ module register_file #(
     reg        entry_end;
     reg [67:0] entry_counts;
     reg [2:0]  schedule_event;
+
+    initial schedule_event = 3'd0;
 
     (* keep *)
     always @(posedge clk) begin

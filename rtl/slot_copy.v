@@ -16,8 +16,13 @@ module slot_copy (
     output reg        slot_valid
 );
 
-    // Starts at its configuration value, like the count in the slot timing
-    initial phase = 6'd0;
+    // The reset copy starts asserted, so that the unit's synchronous resets
+    // act from the first clock edge. The count starts at its configuration
+    // value, like the count in the slot timing.
+    initial begin
+        reset = 1'b1;
+        phase = 6'd0;
+    end
 
     // Every unit keeps its own copy next to its loads. The keep on the
     // process stops synthesis from merging the copies of all units into one

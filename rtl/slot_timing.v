@@ -200,6 +200,8 @@ module slot_timing #(
     reg [1:0] error_owed;
     reg [2:0] error_wait;
 
+    initial phase_error = 1'b0;
+
     wire       error_event = marker_seen & (marker_rise ^ cycle_wrap);
     wire [2:0] error_total = {1'b0, error_owed} + {2'b00, error_event};
     wire       error_issue = (error_wait == 3'd0) & (error_total != 3'd0);

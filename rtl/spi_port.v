@@ -73,6 +73,10 @@ module spi_port (
 
     wire unused_shift = data_shift[31];
 
+    // The write strobe starts low, because the boundary registers take a
+    // write even while the register file is in reset.
+    initial bus_write = 1'b0;
+
     always @(posedge clk) begin
         bus_write <= 1'b0;
         bus_read  <= 1'b0;
