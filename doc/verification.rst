@@ -461,6 +461,32 @@ checks (``+counter_check``, ``+register_check``) clear ``DROP_BEND`` during
 the case, so there only ``BEND_STATUS`` is compared, and a ``NOTE`` line says
 so.
 
+3.11 Spy Header at a Core Reset
+-------------------------------
+
+With ``+spy_header_slot=N`` the testbench sets ``CONTROL.CORE`` so that the
+spy's core reset takes hold ``+spy_header_lead_ns`` (default 40) before the
+header write of the event of capture slot N, and clears it with the next
+transaction. The case carries the same track in every slot, so every event
+has the same size, and the header of N is expected as long after its marker
+as the header of N - 8, which is seen at the SRAM pins first. The 48th edge
+of the write is placed 85 ns ahead of the aimed time, the delay from the
+edge to the first core clock edge of the spy's reset in core phase 0. A
+probe takes that edge, and the run fails when the reset took hold more than
+20 ns from its aim or outside 0 to 80 ns before the expected header write.
+``test_spy_reset_aim_fails`` aims the reset 500 ns ahead and must fail
+there.
+
+Every header write with the valid marker is taken at the SRAM pins, as the
+SRAM model takes it, with its block and slot. ``SPY_EVENTS`` is read
+1.5 us after the marker of N - 8, and the spy is frozen 1 us after the
+marker of N + 24. The headers written between the two reads must number at
+least three, must each go into the block after the header before them, and
+must equal the rise of ``SPY_EVENTS``. The write pointer must name the block
+after the newest header. An abandoned event and a counted one both meet
+these rules (interface datasheet sections 4.1, 4.3 and 6). The frames of
+the slots from N - 1 to N + 16 are not checked.
+
 4. Primitive Models
 ===================
 
@@ -624,6 +650,8 @@ filter off            CI     ``smoke`` with ``bend_enable 0``                   
 ``bend_*_long``       long   the five cases above in full (section 5.4)           none
 filter off, all       long   the CI cases of sections 5 and 5.1 with              none
                              ``bend_enable 0``
+``constant_track``    CI     the same track in every slot, core reset 15, 40      none
+                             and 65 ns before a spy header write (3.11)
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits

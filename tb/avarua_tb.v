@@ -2988,6 +2988,193 @@ module avarua_tb;
     end
 
     // =========================================================================
+    // Spy header at a core reset
+    // =========================================================================
+
+    // Valid header writes at the SRAM pins, taken as the SRAM model takes
+    // them: the command, then its data two edges later
+    localparam integer MAX_HEADERS = 256;
+
+    reg        header_command [0:1];
+    reg [9:0]  header_pending [0:1];
+    integer    headers_seen = 0;
+    integer    header_block [0:MAX_HEADERS-1];
+    integer    header_slot  [0:MAX_HEADERS-1];
+    real       header_at    [0:MAX_HEADERS-1];
+
+    initial begin
+        header_command[0] = 1'b0;
+        header_command[1] = 1'b0;
+    end
+
+    always @(posedge sram_clk_at_part) begin
+        if (header_command[1] && sram_dq[35:28] === HEADER_MARKER && headers_seen < MAX_HEADERS) begin
+            header_block[headers_seen] = header_pending[1];
+            header_slot[headers_seen]  = sram_dq[27:20];
+            header_at[headers_seen]    = $realtime;
+            headers_seen = headers_seen + 1;
+        end
+        header_command[1] = header_command[0];
+        header_pending[1] = header_pending[0];
+        header_command[0] = sram_ce_n === 1'b0 && sram_we_n === 1'b0 && sram_addr[8:0] === 9'h0;
+        header_pending[0] = sram_addr[18:9];
+    end
+
+    // The spy's own core reset, from the first core clock edge that sees it
+`ifdef AVARUA_PROBES
+    real spy_reset_at = 0.0;
+
+    initial forever begin
+        @(posedge dut.u_spy.core_reset);
+        @(posedge dut.core_clk);
+        spy_reset_at = $realtime;
+    end
+
+    function automatic real spy_reset_time;
+        spy_reset_time = spy_reset_at;
+    endfunction
+`else
+    function automatic real spy_reset_time;
+        begin
+            $fatal(1, "+spy_header_slot needs the testbench built with AVARUA_PROBES");
+            spy_reset_time = 0.0;
+        end
+    endfunction
+`endif
+
+    // From the 48th edge of the CONTROL write to the first core edge of the
+    // spy's reset, in core phase 0
+    localparam real SPY_RESET_DELAY_PS = 85_000.0;
+    localparam real HEADER_WINDOW_PS   = 80_000.0;
+
+    integer spy_header_slot;
+    real    spy_header_lead;
+    reg     spy_header_done = 1'b1;
+
+    // Header write of the event of a slot index at the pins, waited for
+    task automatic wait_header(input integer index, input real limit, output real at);
+        integer n;
+        begin
+            at = -1.0;
+            n  = 0;
+            while (at < 0.0 && $realtime < limit) begin
+                if (n < headers_seen) begin
+                    if (header_slot[n] == slot_number(index))
+                        at = header_at[n];
+                    n = n + 1;
+                end else begin
+                    #(10_000);
+                end
+            end
+        end
+    endtask
+
+    // CORE is set so that the spy's reset takes hold +spy_header_lead_ns
+    // before the header write of capture slot N, and cleared one transaction
+    // later. Under constant load the header of N comes as long after its
+    // marker as that of N - 8. Every header written from N - 8 on must count
+    // once in SPY_EVENTS and take the block after the one before it, so the
+    // event of N is either abandoned, and the next event takes its block, or
+    // counted, and the next event takes the block after it.
+    task automatic spy_header_reset_check;
+        integer    index;
+        integer    first;
+        integer    last;
+        integer    n;
+        integer    wrong;
+        real       counted_at;
+        real       offset;
+        real       lead;
+        reg [31:0] events_before;
+        reg [31:0] events_after;
+        reg [31:0] status_value;
+        string     blocks;
+        begin
+            index = capture_index(spy_header_slot);
+            read_sampled_at(ADDRESS_SPY_EVENTS, marker_time(index - SPY_EVERY) + 1_500_000.0, events_before);
+            counted_at = sample_time();
+
+            // Reset aimed from the header of N - 8
+            wait_header(index - SPY_EVERY, marker_time(index), offset);
+            if (offset < 0.0)
+                fail($sformatf("no header of slot %0d before the marker of slot %0d",
+                               slot_number(index - SPY_EVERY), slot_number(index)));
+            offset = offset - marker_time(index - SPY_EVERY);
+            write_effective_at(ADDRESS_CONTROL, 32'h1,
+                               marker_time(index) + offset - spy_header_lead * 1000.0 - SPY_RESET_DELAY_PS);
+            spi_write(ADDRESS_CONTROL, 32'h0);
+            lead = marker_time(index) + offset - spy_reset_time();
+            $display("NOTE spy reset %0.1f ns before the expected header write of slot %0d",
+                     lead / 1000.0, slot_number(index));
+            if (lead >= 0.0 && lead <= HEADER_WINDOW_PS && lead > spy_header_lead * 1000.0 - 20_000.0 &&
+                lead < spy_header_lead * 1000.0 + 20_000.0)
+                passed = passed + 1;
+            else
+                fail($sformatf("spy reset took hold %0.1f ns before the header write of slot %0d, aimed at %0.1f ns",
+                               lead / 1000.0, slot_number(index), spy_header_lead));
+
+            // Three capture slots later, frozen
+            write_effective_at(ADDRESS_SPY_CONTROL, 32'h3, marker_time(index + 3 * SPY_EVERY) + 1_000_000.0);
+            wait_frozen(effect_time(), status_value);
+            spi_read(ADDRESS_SPY_EVENTS, events_after);
+
+            first = headers_seen;
+            last  = -1;
+            for (n = 0; n < headers_seen; n = n + 1) begin
+                if (header_at[n] > counted_at && n < first)
+                    first = n;
+                if (header_at[n] > counted_at)
+                    last = n;
+            end
+            wrong  = 0;
+            blocks = "";
+            for (n = first; n <= last; n = n + 1) begin
+                blocks = {blocks, $sformatf(" %0d:%0d", header_slot[n], header_block[n])};
+                if (n > 0 && header_block[n] != (header_block[n - 1] + 1) % 1024)
+                    wrong = wrong + 1;
+            end
+            if (last < first + 2)
+                fail($sformatf("spy reset: %0d headers written after slot %0d, at least 3 expected",
+                               last - first + 1, slot_number(index - 2 * SPY_EVERY)));
+            else if (wrong != 0)
+                fail($sformatf("spy reset at slot %0d: headers (slot:block)%0s, %0d not in the block after the one before",
+                               slot_number(index), blocks, wrong));
+            else
+                passed = passed + 1;
+            if (events_after - events_before == last - first + 1)
+                passed = passed + 1;
+            else
+                fail($sformatf("spy reset at slot %0d: SPY_EVENTS rose by %0d, %0d headers written (slot:block)%0s",
+                               slot_number(index), events_after - events_before, last - first + 1, blocks));
+            if (last >= 0 && status_value[25:16] == (header_block[last] + 1) % 1024)
+                passed = passed + 1;
+            else
+                fail($sformatf("spy reset at slot %0d: write pointer %0d, newest header in block %0d",
+                               slot_number(index), status_value[25:16], last >= 0 ? header_block[last] : -1));
+            spi_write(ADDRESS_SPY_CONTROL, 32'h1);
+        end
+    endtask
+
+    initial begin : spy_header_reset
+        if ($value$plusargs("spy_header_slot=%d", spy_header_slot)) begin
+            if (!$value$plusargs("spy_header_lead_ns=%f", spy_header_lead))
+                spy_header_lead = 40.0;
+            spy_header_done = 1'b0;
+            wait (case_ready);
+            fork
+                begin
+                    wait_until(marker_time(slots + 1));
+                    if (!spy_header_done)
+                        fail("spy reset check still running at the end of the case");
+                end
+            join_none
+            wait (setup_done);
+            spy_header_reset_check;
+            spy_header_done = 1'b1;
+        end
+    end
+
+    // =========================================================================
     // Transmit reset released at a chosen tx_cycle
     // =========================================================================
 
