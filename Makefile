@@ -30,7 +30,7 @@ tb-test:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m "not long" $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \
 	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py \
 	    tests/test_bend_filter.py tests/test_bend_window.py tests/test_slot_timing.py \
-	    tests/test_spy_core_reset.py
+	    tests/test_spy_core_reset.py tests/test_power_up.py
 
 tb-long:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \

@@ -477,6 +477,12 @@ probe takes that edge, and the run fails when the reset took hold more than
 ``test_spy_reset_aim_fails`` aims the reset 500 ns ahead and must fail
 there.
 
+On the RTL of commit 626c6e9 the six runs of
+``python3 -m pytest -q -n 1 tests/test_spy_core_reset.py`` failed in both
+variants, with the resets 16.1 to 73.1 ns ahead of the header. The headers
+written were (slot:block) 32:3 40:4 56:4 64:5 and ``SPY_EVENTS`` rose by 3,
+so the event of slot 40 was written, not counted, and overwritten.
+
 Every header write with the valid marker is taken at the SRAM pins, as the
 SRAM model takes it, with its block and slot. ``SPY_EVENTS`` is read
 1.5 us after the marker of N - 8, and the spy is frozen 1 us after the
@@ -486,6 +492,14 @@ must equal the rise of ``SPY_EVENTS``. The write pointer must name the block
 after the newest header. An abandoned event and a counted one both meet
 these rules (interface datasheet sections 4.1, 4.3 and 6). The frames of
 the slots from N - 1 to N + 16 are not checked.
+
+3.12 Power-Up State
+-------------------
+
+With ``+power_up_check`` the testbench reads ``SCHEDULE_STATUS`` and
+``SCHEDULE_FAULTS`` 1 us after the register setup, before any clear, and
+fails unless both are zero. The random start value runs of section 5.5 use
+it.
 
 4. Primitive Models
 ===================
@@ -652,6 +666,9 @@ filter off, all       long   the CI cases of sections 5 and 5.1 with            
                              ``bend_enable 0``
 ``constant_track``    CI     the same track in every slot, core reset 15, 40      none
                              and 65 ns before a spy header write (3.11)
+``power_up_table``    CI     random start values, every reachable table entry     none
+                             (5.5)
+``power_up_quiet``    CI     random start values, no marker and no traffic (5.5)  none
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
@@ -1121,6 +1138,45 @@ Test                                    Bad input
 ``test_bad_drop_bend_fails``            ``drop_bend`` of ``expect_bend.txt`` one higher
 ======================================  =============================================
 
+5.5 Random Start Values
+-----------------------
+
+``tests/test_power_up.py`` builds the testbench a second time for each
+variant, in ``build/tb/random_A`` and ``build/tb/random_B``, with
+``--x-initial unique`` and ``--x-assign unique``. The runs add
+``+verilator+rand+reset+2`` and ``+verilator+seed+N``, so every flop and
+memory without a start value begins from an arbitrary value of seed N.
+Memories loaded by ``$readmemh`` or an initial block keep their contents.
+Each case runs with seeds 1 to 8 and ``+power_up_check`` (section 3.12), and
+a test passes only when every seed passes. The cases are given in the
+following table.
+
+==================  ==================================================================
+Case                Stimulus and checks
+==================  ==================================================================
+``power_up_table``  one stub an engine a slot through every reachable {layer, class,
+                    bend} of the configured table (class 1 only where a layer has a
+                    boundary), threshold 1, no table write; every frame equal to the
+                    model's with the configured table and boundaries
+``power_up_quiet``  every link idle and disabled and no slot marker
+                    (``+marker_move_slot=-2``, ``+marker_absent=100000``); no frame
+                    checked, schedule flags zero after the setup and at the end
+==================  ==================================================================
+
+On the RTL of commit 626c6e9 all four tests failed
+(``python3 -m pytest -q -n 2 tests/test_power_up.py``, 150 s). The failing
+seeds are given in the following table. A flag failure reads
+``SCHEDULE_STATUS`` 0x00000004 (``readout_late``) and ``SCHEDULE_FAULTS`` 1
+at 29.5 us, and a table failure shows as the frames of one slot and
+``DROP_BEND`` differing from the model's.
+
+=========  ==============================  ==========================
+Variant    Seeds with the flags set        Seeds with a wrong window
+=========  ==============================  ==========================
+A          4, 6, 8                         3, 7
+B          1, 2, 3, 4, 5, 8                1, 3, 7
+=========  ==============================  ==========================
+
 6. Running
 ==========
 
@@ -1143,6 +1199,7 @@ Command                                                Runs
 ``python3 -m pytest tests/test_spy_registers.py``      spy, counter and register runs, CI set
 ``python3 -m pytest tests/test_bend_filter.py``        bend cases, filter-off runs and aimed
                                                        writes, CI set
+``python3 -m pytest tests/test_power_up.py``           random start value runs (section 5.5)
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 ``build/tb/A/sim +case=<folder> +marker_offset_ps=N``  the same with the marker moved (2.1)
 =====================================================  ==========================================

@@ -3175,6 +3175,30 @@ module avarua_tb;
     end
 
     // =========================================================================
+    // Power-up state
+    // =========================================================================
+
+    // With random start values the schedule flags must still read zero once
+    // the register file is out of reset, before anything clears them
+    initial begin : power_up_flags
+        reg [31:0] status_value;
+        reg [31:0] faults_value;
+        if ($test$plusargs("power_up_check")) begin
+            wait (setup_done);
+            #(1_000_000);
+            spi_read(ADDRESS_SCHEDULE_STATUS, status_value);
+            spi_read(ADDRESS_SCHEDULE_FAULTS, faults_value);
+            $display("power-up flags: SCHEDULE_STATUS %h, SCHEDULE_FAULTS %0d at %0.2f us", status_value,
+                     faults_value, $realtime / 1.0e6);
+            if (status_value == 32'h0 && faults_value == 32'h0)
+                passed = passed + 1;
+            else
+                fail($sformatf("after power-up SCHEDULE_STATUS %h, SCHEDULE_FAULTS %0d, expected zero",
+                               status_value, faults_value));
+        end
+    end
+
+    // =========================================================================
     // Transmit reset released at a chosen tx_cycle
     // =========================================================================
 
