@@ -498,8 +498,9 @@ the slots from N - 1 to N + 16 are not checked.
 
 With ``+power_up_check`` the testbench reads ``SCHEDULE_STATUS`` and
 ``SCHEDULE_FAULTS`` 1 us after the register setup, before any clear, and
-fails unless both are zero. The random start value runs of section 5.5 use
-it.
+fails unless both are zero. At time 0 it prints a testbench register that
+has no start value (``start value witness``). The random start value runs of
+section 5.5 use it.
 
 4. Primitive Models
 ===================
@@ -1148,8 +1149,9 @@ variant, in ``build/tb/random_A`` and ``build/tb/random_B``, with
 memory without a start value begins from an arbitrary value of seed N.
 Memories loaded by ``$readmemh`` or an initial block keep their contents.
 Each case runs with seeds 1 to 8 and ``+power_up_check`` (section 3.12), and
-a test passes only when every seed passes. The cases are given in the
-following table.
+a test passes only when every seed passes and the eight seeds print eight
+different witness values, which shows that the start values were random.
+The cases are given in the following table.
 
 ==================  ==================================================================
 Case                Stimulus and checks
@@ -1164,8 +1166,9 @@ Case                Stimulus and checks
 ==================  ==================================================================
 
 On the RTL of commit 626c6e9 all four tests failed
-(``python3 -m pytest -q -n 2 tests/test_power_up.py``, 150 s). The failing
-seeds are given in the following table. A flag failure reads
+(``python3 -m pytest -q -n 2 tests/test_power_up.py``), each in about one
+minute. The failing seeds are given in the following table, and the other
+seeds passed. A flag failure reads
 ``SCHEDULE_STATUS`` 0x00000004 (``readout_late``) and ``SCHEDULE_FAULTS`` 1
 at 29.5 us, and a table failure shows as the frames of one slot and
 ``DROP_BEND`` differing from the model's.

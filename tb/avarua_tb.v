@@ -3178,12 +3178,17 @@ module avarua_tb;
     // Power-up state
     // =========================================================================
 
+    // Left without a start value, so that the run shows whether the build
+    // gave random ones
+    reg [31:0] start_value_witness;
+
     // With random start values the schedule flags must still read zero once
     // the register file is out of reset, before anything clears them
     initial begin : power_up_flags
         reg [31:0] status_value;
         reg [31:0] faults_value;
         if ($test$plusargs("power_up_check")) begin
+            $display("start value witness %h", start_value_witness);
             wait (setup_done);
             #(1_000_000);
             spi_read(ADDRESS_SCHEDULE_STATUS, status_value);

@@ -3,12 +3,12 @@
 # =============================================================================
 
 import os
-import sys
+import re
 
 import pytest
 
-from test_top import (BUILD, PRIMITIVES, ROOT, VARIANTS, assert_case_passed, cached_build,
-                      simulate, sources_of_testbench)
+from test_top import (BUILD, PRIMITIVES, ROOT, SCHEDULE_LINE, VARIANTS, assert_case_passed,
+                      cached_build, simulate, sources_of_testbench, summary)
 from test_interface_outcomes import write_case
 
 CASE_SCRIPT = ROOT / "tests" / "cases" / "power_up_cases.py"
@@ -18,6 +18,9 @@ SEEDS = range(1, 9)
 # initial blocks and $readmemh still load theirs
 RANDOM_BUILD_FLAGS = ["--x-initial", "unique", "--x-assign", "unique"]
 RANDOM_RUN_FLAGS = ["+verilator+rand+reset+2"]
+
+# A testbench register without a start value, printed at time 0
+WITNESS = re.compile(r"^start value witness ([0-9a-f]{8})$", re.M)
 
 # The quiet case drives no slot marker at all
 NO_MARKER = ["+marker_move_slot=-2", "+marker_absent=100000"]
@@ -45,15 +48,25 @@ def unchecked_frames(folder):
     path.write_text("\n".join("3" for _ in path.read_text().split()) + "\n")
 
 
+# Without a marker no frame is sent, so the quiet case leaves compare.py out,
+# which has no slot to check there
+def assert_quiet_passed(folder, code, output):
+    passed, failed = summary(output)
+    assert failed == 0 and code == 0, f"{failed} failed, see {folder / 'result.txt'}:\n" + \
+        "\n".join(line for line in output.splitlines() if line.startswith("FAIL"))[:4000]
+    assert passed > 0
+    assert SCHEDULE_LINE.search(output), "no end-of-case read of the schedule flags"
+
+
 CASES = {
-    "power_up_table": ([], None),
-    "power_up_quiet": (NO_MARKER, unchecked_frames),
+    "power_up_table": ([], None, assert_case_passed),
+    "power_up_quiet": (NO_MARKER, unchecked_frames, assert_quiet_passed),
 }
 
 
 def run_seed(case, variant, seed):
     binary = random_start_build(variant)
-    plusargs, change = CASES[case]
+    plusargs, change, _ = CASES[case]
     folder = BUILD / "cases" / f"{case}_seed{seed}.{variant}"
     write_case(folder, [str(CASE_SCRIPT), "--case", case, "--variant", variant])
     if change:
@@ -69,12 +82,15 @@ def run_seed(case, variant, seed):
 @pytest.mark.parametrize("variant", VARIANTS)
 @pytest.mark.parametrize("case", sorted(CASES))
 def test_power_up(case, variant):
-    failures = []
+    failures, witnesses = [], set()
     for seed in SEEDS:
         folder, code, output = run_seed(case, variant, seed)
+        witnesses.update(WITNESS.findall(output))
         try:
             assert "power-up flags:" in output, "no power-up read of the schedule flags"
-            assert_case_passed(folder, code, output)
+            CASES[case][2](folder, code, output)
         except AssertionError as error:
             failures.append(f"seed {seed}: {str(error)[:1500]}")
+    # Without random start values every seed would run the same design
+    assert len(witnesses) == len(SEEDS), f"start values of the seeds: {sorted(witnesses)}"
     assert not failures, f"{len(failures)} of {len(SEEDS)} seeds failed\n" + "\n".join(failures)
