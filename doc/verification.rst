@@ -477,12 +477,6 @@ probe takes that edge, and the run fails when the reset took hold more than
 ``test_spy_reset_aim_fails`` aims the reset 500 ns ahead and must fail
 there.
 
-On the RTL of commit 626c6e9 the six runs of
-``python3 -m pytest -q -n 1 tests/test_spy_core_reset.py`` failed in both
-variants, with the resets 16.1 to 73.1 ns ahead of the header. The headers
-written were (slot:block) 32:3 40:4 56:4 64:5 and ``SPY_EVENTS`` rose by 3,
-so the event of slot 40 was written, not counted, and overwritten.
-
 Every header write with the valid marker is taken at the SRAM pins, as the
 SRAM model takes it, with its block and slot. ``SPY_EVENTS`` is read
 1.5 us after the marker of N - 8, and the spy is frozen 1 us after the
@@ -492,6 +486,15 @@ must equal the rise of ``SPY_EVENTS``. The write pointer must name the block
 after the newest header. An abandoned event and a counted one both meet
 these rules (interface datasheet sections 4.1, 4.3 and 6). The frames of
 the slots from N - 1 to N + 16 are not checked.
+
+``tests/test_spy_core_reset.py`` runs the check on ``constant_track``
+(``tests/cases/spy_reset_cases.py``) with N = 40 and leads of 15, 40 and
+65 ns in both variants, about 15 s a run. On the RTL of commit 626c6e9 the
+six runs of ``python3 -m pytest -q -n 1 tests/test_spy_core_reset.py``
+failed in both variants, with the resets 16.1 to 73.1 ns ahead of the
+header. The headers written were (slot:block) 32:3 40:4 56:4 64:5 and
+``SPY_EVENTS`` rose by 3, so the event of slot 40 was written, not counted,
+and overwritten.
 
 3.12 Power-Up State
 -------------------
