@@ -461,6 +461,45 @@ checks (``+counter_check``, ``+register_check``) clear ``DROP_BEND`` during
 the case, so there only ``BEND_STATUS`` is compared, and a ``NOTE`` line says
 so.
 
+3.11 Spy Header at a Core Reset
+-------------------------------
+
+With ``+spy_header_slot=N`` the testbench sets ``CONTROL.CORE`` so that the
+spy's core reset takes hold ``+spy_header_lead_ns`` (default 40) before the
+header write of the event of capture slot N, and clears it with the next
+transaction. The case carries the same track in every slot, so every event
+has the same size, and the header of N is expected as long after its marker
+as the header of N - 8, which is seen at the SRAM pins first. The 48th edge
+of the write is placed 85 ns ahead of the aimed time, the delay from the
+edge to the first core clock edge of the spy's reset in core phase 0. A
+probe takes that edge, and the run fails when the reset took hold more than
+20 ns from its aim or outside 0 to 80 ns before the expected header write.
+``test_spy_reset_aim_fails`` aims the reset 500 ns ahead and must fail
+there.
+
+Every header write with the valid marker is taken at the SRAM pins, as the
+SRAM model takes it, with its block and slot. ``SPY_EVENTS`` is read
+1.5 us after the marker of N - 8, and the spy is frozen 1 us after the
+marker of N + 24. The headers written between the two reads must number at
+least three, must each go into the block after the header before them, and
+must equal the rise of ``SPY_EVENTS``. The write pointer must name the block
+after the newest header. An abandoned event and a counted one both meet
+these rules (interface datasheet sections 4.1, 4.3 and 6). The frames of
+the slots from N - 1 to N + 16 are not checked.
+
+``tests/test_spy_core_reset.py`` runs the check on ``constant_track``
+(``tests/cases/spy_reset_cases.py``) with N = 40 and leads of 15, 40 and
+65 ns in both variants, about 15 s a run.
+
+3.12 Power-Up State
+-------------------
+
+With ``+power_up_check`` the testbench reads ``SCHEDULE_STATUS`` and
+``SCHEDULE_FAULTS`` 1 us after the register setup, before any clear, and
+fails unless both are zero. At time 0 it prints a testbench register that
+has no start value (``start value witness``). The random start value runs of
+section 5.6 use it.
+
 4. Primitive Models
 ===================
 
@@ -626,6 +665,11 @@ filter off, all       long   the CI cases of sections 5 and 5.1 with            
                              ``bend_enable 0``
 sweep writes          CI     ``THRESHOLD`` or ``ENGINE_ENABLE`` written during    none
                              the sweep, every frame whole (section 5.5)
+``constant_track``    CI     the same track in every slot, core reset 15, 40      none
+                             and 65 ns before a spy header write (3.11)
+``power_up_table``    CI     random start values, every reachable table entry     none
+                             (5.6)
+``power_up_quiet``    CI     random start values, no marker and no traffic (5.6)  none
 ====================  =====  ===================================================  ==============
 
 5.1 Resets and Limits
@@ -1117,6 +1161,32 @@ frame in a slot that a write lands in, because the write would then go
 unseen. ``test_mixed_frame_fails`` feeds the comparison a frame with words
 of both values and a slot with the value from before the last write.
 
+5.6 Random Start Values
+-----------------------
+
+``tests/test_power_up.py`` builds the testbench a second time for each
+variant, in ``build/tb/random_A`` and ``build/tb/random_B``, with
+``--x-initial unique`` and ``--x-assign unique``. The runs add
+``+verilator+rand+reset+2`` and ``+verilator+seed+N``, so every flop and
+memory without a start value begins from an arbitrary value of seed N.
+Memories loaded by ``$readmemh`` or an initial block keep their contents.
+Each case runs with seeds 1 to 8 and ``+power_up_check`` (section 3.12), and
+a test passes only when every seed passes and the eight seeds print eight
+different witness values, which shows that the start values were random.
+The cases are given in the following table.
+
+==================  ==================================================================
+Case                Stimulus and checks
+==================  ==================================================================
+``power_up_table``  one stub an engine a slot through every reachable {layer, class,
+                    bend} of the configured table (class 1 only where a layer has a
+                    boundary), threshold 1, no table write; every frame equal to the
+                    model's with the configured table and boundaries
+``power_up_quiet``  every link idle and disabled and no slot marker
+                    (``+marker_move_slot=-2``, ``+marker_absent=100000``); no frame
+                    checked, schedule flags zero after the setup and at the end
+==================  ==================================================================
+
 6. Running
 ==========
 
@@ -1140,6 +1210,7 @@ Command                                                Runs
 ``python3 -m pytest tests/test_bend_filter.py``        bend cases, filter-off runs and aimed
                                                        writes, CI set
 ``python3 -m pytest tests/test_register_timing.py``    register writes during the sweep, CI set
+``python3 -m pytest tests/test_power_up.py``           random start value runs (section 5.6)
 ``build/tb/A/sim +case=<folder> [+pll_phase=p]``       a case folder by hand, from the repository
 ``build/tb/A/sim +case=<folder> +marker_offset_ps=N``  the same with the marker moved (2.1)
 =====================================================  ==========================================
