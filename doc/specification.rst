@@ -354,9 +354,10 @@ the link is aligned when all four lanes are locked and their header chunks end
 in the same receive word cycle (after the per-lane delay of at most one word
 cycle that the receiver adds to equalize lanes). A locked lane that misses its
 pattern in two consecutive slots unlocks, and the link returns to alignment
-search. The sync pattern is part of every header, so a link aligns and stays
-aligned at full occupancy. Lane-to-lane skew at the pins must stay within one
-bit (2.08 ns) after the eye centring of section 3.5.
+search. Its tap stays where it is unless the lane then scans again by rule
+6 of section 3.5. The sync pattern is part of every header, so a link aligns
+and stays aligned at full occupancy. Lane-to-lane skew at the pins must stay
+within one bit (2.08 ns) after the eye centring of section 3.5.
 
 3.5 Eye Centring
 ----------------
@@ -383,6 +384,20 @@ is found at the same position and offset as in the previous slot (section
    two equal runs. Its lowest tap L is max(x - 8, 0) of its first step, and
    its highest tap H is x of its last step.
 5. The tap is set to (L + H) / 2, rounded down.
+6. A trained lane that receives no hit in four consecutive slots (four slot
+   ticks with no hit between them) scans again from tap 0, as after a
+   receiver reset, starting at the first slot boundary at which the tap is
+   at 0. The ticks are counted from the cycle in which the lane is trained,
+   and the count restarts at every hit. A hit in the cycle of a tick belongs
+   to the slot that the tick starts. A lane under manual tap control does
+   not scan again.
+
+Rule 6 retrains a lane that has centred on something other than the eye of
+the frames. Noise near a bit edge can form the sync pattern at one position
+in two consecutive slots while the sender sends idle words (section 3.2),
+and rules 1 and 4 take such a pair for an eye of one step. Because the hit
+needs the pattern in two consecutive slots, a link that sends no header in
+three consecutive slots also scans again.
 
 The tap moves one step in three word clock cycles, because the mover decides
 from registered compares of tap and target. A scan step of 8 taps therefore
@@ -424,6 +439,14 @@ cycles, 2 cycles to register and load the centre, and up to 184 cycles to
 reach it. The move to the centre is at most 60 taps, because a centre below
 half the current tap is reached through a load to tap 0. Word alignment takes
 two more slots.
+
+A link whose sender sends idle words before its first frames can have lanes
+trained away from the eye, or a scan under way, when the frames begin. A
+scan that is already running then can see only part of the eye or none of
+it, so a second scan is needed in the worst case. Training ends at most four
+slots plus two scans (2 x 2,060 word cycles) after the first frame, which is
+4,552 word cycles (42.15 slots), and alignment two slots later, at most
+44.15 slots (39.7 us) after the first frame.
 
 3.6 Receive Pipeline and Crossing FIFO
 --------------------------------------
@@ -1148,7 +1171,10 @@ A reset of one domain alone has the following effects on the others.
 ----------------
 
 A dead link (no clock, or no header) is incomplete in every slot until it has
-retrained. A link whose sender runs too far ahead of its slots loses whole
+retrained. A link that sends no header in three consecutive slots scans its
+taps again (section 3.5, rule 6) and is up again within the bound given
+there for a sender that sent idle words, counted from its first returning
+header. A link whose sender runs too far ahead of its slots loses whole
 or partial frames at its FIFO and is incomplete in those slots (section
 3.7). A link whose clock stops is detected by the monitor within 2 us and
 its receiver is reset. A late frame is discarded as stale (section 5.2); a

@@ -139,6 +139,7 @@ module rx_tap_control (
     reg [6:0] best_high;
     reg [4:0] best_length;
     reg [5:0] tail_count;
+    reg [1:0] quiet_slots;
 
     // The scan target is 8 * step, so the step is kept in its upper bits
     wire [3:0] step = target[6:3];
@@ -187,6 +188,14 @@ module rx_tap_control (
     always @(posedge clk)
         centre <= centre_sum[7:1];
 
+    // A trained lane that sees no hit for four slot ticks scans again, because
+    // a run of noise hits can train it outside the eye of the first frames.
+    // A hit in the cycle of a tick belongs to the slot that the tick starts.
+    wire quiet_last = slot_tick && !hit && (quiet_slots == 2'd3);
+    wire [1:0] quiet_next = hit       ? 2'd0 :
+                            slot_tick ? {quiet_slots[1] ^ quiet_slots[0], !quiet_slots[0]} :
+                                        quiet_slots;
+
     wire unused_carry = ^{tap_moved[7], next_count[7:5], next_step[7:4], centre_sum[0],
                           next_tail[7:6]};
 
@@ -202,6 +211,7 @@ module rx_tap_control (
             best_low    <= 7'd0;
             best_length <= 5'd0;
             tail_count  <= 6'd0;
+            quiet_slots <= 2'd0;
         end else if (manual) begin
             state          <= STATE_MANUAL;
             target         <= manual_tap;
@@ -209,6 +219,7 @@ module rx_tap_control (
             trained        <= at_target && (target == manual_tap);
         end else begin
             target_changed <= 1'b0;
+            quiet_slots    <= 2'd0;
             case (state)
                 STATE_START: begin
                     trained        <= 1'b0;
@@ -277,7 +288,10 @@ module rx_tap_control (
                 end
 
                 STATE_TRAINED: begin
-                    trained <= 1'b1;
+                    trained     <= !quiet_last;
+                    quiet_slots <= quiet_next;
+                    if (quiet_last)
+                        state <= STATE_START;
                 end
 
                 default: begin
