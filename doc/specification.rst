@@ -440,13 +440,14 @@ reach it. The move to the centre is at most 60 taps, because a centre below
 half the current tap is reached through a load to tap 0. Word alignment takes
 two more slots.
 
-A link whose sender sends idle words before its first frames can have lanes
-trained away from the eye, or a scan under way, when the frames begin. A
-scan that is already running then can see only part of the eye or none of
-it, so a second scan is needed in the worst case. Training ends at most four
-slots plus two scans (2 x 2,060 word cycles) after the first frame, which is
-4,552 word cycles (42.15 slots), and alignment two slots later, at most
-44.15 slots (39.7 us) after the first frame.
+A link whose sender sends idle words before its first frames can have a
+lane trained away from the eye, or a scan under way, when the frames begin.
+A lane trained away from the eye scans again after four slots by rule 6. A
+scan that is already running can see only part of the eye or none of it, so
+a second scan is needed in the worst case. Training therefore ends at most
+four slots plus two scans (2 x 2,060 word cycles) after the first frame,
+4,552 word cycles (42.15 slots) in all, and alignment two slots later, at
+most 44.15 slots (39.7 us) after the first frame.
 
 3.6 Receive Pipeline and Crossing FIFO
 --------------------------------------
