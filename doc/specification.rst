@@ -397,7 +397,8 @@ the frames. Noise near a bit edge can form the sync pattern at one position
 in two consecutive slots while the sender sends idle words (section 3.2),
 and rules 1 and 4 take such a pair for an eye of one step. Because the hit
 needs the pattern in two consecutive slots, a link that sends no header in
-three consecutive slots also scans again.
+two consecutive slots also scans again, while a single slot without a header
+leaves three ticks without a hit and does not.
 
 The tap moves one step in three word clock cycles, because the mover decides
 from registered compares of tap and target. A scan step of 8 taps therefore
@@ -1172,7 +1173,7 @@ A reset of one domain alone has the following effects on the others.
 ----------------
 
 A dead link (no clock, or no header) is incomplete in every slot until it has
-retrained. A link that sends no header in three consecutive slots scans its
+retrained. A link that sends no header in two consecutive slots scans its
 taps again (section 3.5, rule 6) and is up again within the bound given
 there for a sender that sent idle words, counted from its first returning
 header. A link whose sender runs too far ahead of its slots loses whole

@@ -191,7 +191,7 @@ module rx_tap_control (
     // A trained lane that sees no hit for four slot ticks scans again, because
     // a run of noise hits can train it outside the eye of the first frames.
     // A hit in the cycle of a tick belongs to the slot that the tick starts.
-    wire quiet_last = slot_tick && !hit && (quiet_slots == 2'd3);
+    wire quiet_last = slot_tick && (quiet_slots == 2'd3);
     wire [1:0] quiet_next = hit       ? 2'd0 :
                             slot_tick ? {quiet_slots[1] ^ quiet_slots[0], !quiet_slots[0]} :
                                         quiet_slots;
