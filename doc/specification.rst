@@ -1198,9 +1198,9 @@ or partial frames at its FIFO and is incomplete in those slots (section
 3.7). On links 0, 2, 4 and 5 a stopped clock is detected by the monitor
 within 2 us and the receiver is reset. Links 1 and 3 take their word clock
 from a PLL that runs on without an input (pinout document, section 2.3), so
-with their forwarded clock stopped they keep ``clock_lost`` low, go down when
-their lanes miss the pattern, and realign on their taps when the clock
-returns. A frame later than the acceptance window may be read whole, read in
+with their forwarded clock stopped they keep ``clock_lost`` low and go down
+when their lanes miss the pattern. A stop of two slots or more makes them
+scan again as a link without headers does. A frame later than the acceptance window may be read whole, read in
 part with its link incomplete, or discarded as stale when its header misses
 the check (section 5.2). A CRC error is flagged (section 5.4). None of these
 stalls another link.
