@@ -1425,10 +1425,13 @@ through two flops.
 pass ``request_sync_0`` and ``request_sync_1`` in the SRAM domain, and
 ``writer_busy``, ``writer_done`` and ``writer_complete`` pass
 ``writer_sync_0`` and ``writer_sync_1`` in the core domain. The writer sets
-``writer_complete`` with the header write and raises ``writer_done`` at
-least four SRAM cycles later, so the complete level has settled in the core domain when
-the done level arrives. A core reset drops both requests, and the writer
-then abandons its event and returns to idle.
+``writer_complete`` when the header command leaves for the pins and raises
+``writer_done`` at least two SRAM cycles (19.96 ns) later, more than one
+core cycle, so the complete level has settled in the core domain when the
+done level arrives. A core reset before ``record_request`` drops both
+requests, and the writer then abandons its event and returns to idle. After
+``record_request`` the event is written in full (interface datasheet,
+section 6).
 
 The spy registers of the following table are read in the SRAM domain
 through logic, without a synchronizer. A new event begins only when the
