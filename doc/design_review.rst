@@ -14,8 +14,9 @@ design and its tests, R31 and R32 in the timing work on the placed
 design, R33 in the synthesized netlist of release 1.0, R34 in the
 routed timing of release 1.0, R35 in the routed timing of release 1.2, and
 R36 to R41 in a review of the known issues of release 1.4, R42 to R47
-in the review of the bend filter plan, and R48 to R52 from the listed
-misses of release 2.0. Every finding below shows its failing
+in the review of the bend filter plan, R48 to R52 from the listed
+misses of release 2.0, and R53 to R58 from the faults and eased sign-off
+checks found in release 2.1. Every finding below shows its failing
 case, its severity, the fix in the specification (or the reason for none)
 and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -539,6 +540,59 @@ specification.
        datasheet, section 4.1).
      - tb cases ``spy_disable``, ``spy_enable_sweep``,
        ``spy_freeze_sweep`` and ``counter_sweep``
+   * - R53
+     - A lane that found the sync pattern twice in noise while its sender
+       sent idle words trained on a one-step run between two eyes and
+       never locked, because a trained lane left its state only through a
+       reset, and its link stayed down.
+     - serious
+     - Rule 6 of the eye scan: a trained lane with no hit for four slot
+       ticks scans again from tap 0, except under manual tap control, with
+       the bound for a sender that sends idle words first (3.5).
+     - unit cases ``noise_before_frames`` (``tests/test_tap_control.py``)
+   * - R54
+     - ``THRESHOLD`` and ``ENGINE_ENABLE`` written during a sweep applied
+       to part of the slot's rows, because the engines formed both from
+       the live register values in every sweep cycle.
+     - minor
+     - Each engine samples both once a slot, at ``c`` = 124, one cycle
+       before its sweep (control interface datasheet, section 3.2).
+     - ``tests/test_register_timing.py``
+   * - R55
+     - A core reset 0 to 80 ns before a spy header write left the header
+       written but not counted, the pointer kept and the block reused,
+       because the abandon was decided on both sides of the crossing.
+     - minor
+     - A core reset abandons an event only before ``record_request``, and
+       an event whose header command reached the SRAM pins is counted,
+       also across an SRAM reset (control interface datasheet, sections
+       4.1 and 6).
+     - ``tests/test_spy_core_reset.py``
+   * - R56
+     - With random start values, flops that enable writes into the bin
+       memories and the bend tables, and that raise schedule flags, had
+       neither a reset before the first core edge nor a start value, so
+       tables were corrupted and ``readout_late`` raised after power-up.
+     - latent (the device configures flops to zero)
+     - Those flops and the unit reset copies carry start values equal to
+       their reset values (2.3).
+     - ``tests/test_power_up.py`` (random start value builds)
+   * - R57
+     - The hold uncertainty had been cut from 0.30 to 0.10 ns for every
+       path after a failure, on a basis that no record checked.
+     - serious (sign-off)
+     - Hold takes 0.30 ns, and 0.10 ns only for a pair of registers in
+       one quadrant and at most 14 tiles apart, decided pair by pair by
+       ``flow/routed_sta.py`` (``flow/README.rst`` section 6.1).
+     - ``tests/test_routed_sta.py``; the release sign-off
+   * - R58
+     - The tap control into the receive word domain, the spy handshake and
+       the spy registers read in the SRAM domain were missing from the
+       crossing list and had no routed bound.
+     - minor (sign-off)
+     - Rows and the stability argument in section 11, with routed bounds
+       for the tap control skew and the held spy registers.
+     - ``tests/test_routed_sta.py``; the release sign-off
 
 3. Results
 ==========
