@@ -609,7 +609,10 @@ def uncertainty_table(report, uncertainties, table, path):
     used |= {("hold", item.network) for item in uncertainties.values()}
     for (term, name), (value, basis) in table.items():
         if (term, name) in used or term in ("offset", "span"):
-            report.append("  %-8s %-12s %6.3f ns  %s" % (term, name, value, basis))
+            if term == "span":
+                report.append("  %-8s %-12s %6d     %s" % (term, name, value, basis))
+            else:
+                report.append("  %-8s %-12s %6.3f ns  %s" % (term, name, value, basis))
 
 
 # =============================================================================
