@@ -52,15 +52,16 @@ def routed_figures(report_text):
             continue
         fields = line.split()
         try:
-            if len(fields) != 10:
+            if len(fields) != 11:
                 raise ValueError(line)
             period, setup_uncertainty, hold_uncertainty = (float(field) for field in fields[1:4])
-            setup, hold = float(fields[5]), float(fields[8])
+            setup, hold, hold_near = float(fields[5]), float(fields[8]), float(fields[10])
         except ValueError:
             problems.append("unparsed line in the routed timing table: %s" % line.strip()[:80])
             continue
         figures[base_net(fields[0])] = {"period": period, "setup_uncertainty": setup_uncertainty,
-                                        "hold_uncertainty": hold_uncertainty, "setup": setup, "hold": hold}
+                                        "hold_uncertainty": hold_uncertainty, "setup": setup, "hold": hold,
+                                        "hold_near": hold_near}
     return figures, problems
 
 

@@ -210,7 +210,7 @@ with open(option("--bit"), "wb") as stream:
 # STUB_STA=uncertain the core clock, which nextpnr meets by 0.43 ns, misses
 # setup by 0.05 ns after its uncertainty, and the run exits 1. With
 # STUB_STA=garbled the core row lacks its hold uncertainty.
-UNCERTAINTY = {"setup": 0.50, "hold": 0.10}
+UNCERTAINTY = {"setup": 0.50, "hold": 0.30, "hold_near": 0.10}
 UNCERTAIN_SETUP = -0.05
 
 STUB_STA = STUB_HEADER + """
@@ -222,14 +222,14 @@ with open(option("--out"), "w") as stream:
         stream.write("receive 240 -> 120, link 1   3.28 ns < 4.16 ns   pass\\n")
     elif mode != "nohold":
         stream.write("Setup and hold by capture clock (slack in ns after the clock uncertainty)\\n")
-        stream.write("clock net  period  uncertainty  timed  setup  failing  MHz  hold  failing\\n")
+        stream.write("clock net  period  uncertainty  timed  setup  failing  MHz  hold  failing  near\\n")
         stream.write("                   setup hold\\n")
         for name, (achieved, required) in flow_fixtures.MET_CLOCKS.items():
             setup = flow_fixtures.UNCERTAIN_SETUP if mode == "uncertain" and "core_clk" in name else 0.42
             hold = "" if mode == "garbled" and "core_clk" in name else "%.3f" % flow_fixtures.UNCERTAINTY["hold"]
-            stream.write("%s  %.3f  %.3f  %s  100  %+.3f  %d  %.2f  +0.080  0\\n"
+            stream.write("%s  %.3f  %.3f  %s  100  %+.3f  %d  %.2f  +0.080  0  %.3f\\n"
                          % (name, 1000.0 / required, flow_fixtures.UNCERTAINTY["setup"], hold, setup,
-                            setup < 0, achieved))
+                            setup < 0, achieved, flow_fixtures.UNCERTAINTY["hold_near"]))
         stream.write("\\n")
 if mode == "uncertain" and "--crossings" not in arguments:
     sys.exit(1)

@@ -42,7 +42,7 @@ def test_committed_seed_and_one_other_sign_off(flow):
     assert "2      timed out  -      -      -          FAIL" in table_b
     assert "Seed 1: FAIL, setup missed on core_clk" in table_a
     core = next(line for line in table_a.splitlines() if line.startswith("core_clk "))
-    assert core.split()[1:8] == ["70.14", "72.31", "0.50", "0.10", "+0.42", "+0.08", "pass"]
+    assert core.split()[1:8] == ["70.14", "72.31", "0.50", "0.30", "+0.42", "+0.08", "pass"]
     assert "routed crossing checks: exit 0" in table_a
     assert "budget" not in table_a and "4.16 ns, pass" in table_a
 
@@ -66,7 +66,7 @@ def test_margin_with_uncertainty_decides(flow):
     assert result.returncode != 0
     table = (flow.build / "signoff_A.txt").read_text()
     core = next(line for line in table.splitlines() if line.startswith("core_clk "))
-    assert core.split()[3:6] == ["0.50", "0.10", "%+.2f" % UNCERTAIN_SETUP], core
+    assert core.split()[3:6] == ["0.50", "0.30", "%+.2f" % UNCERTAIN_SETUP], core
     assert "FAIL (setup)" in core, core
     tx = next(line for line in table.splitlines() if line.startswith("tx_word_clk "))
     assert "+0.42" in tx.split() and tx.rstrip().endswith("pass"), tx
