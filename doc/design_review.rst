@@ -726,4 +726,17 @@ R51      ``manual_tap`` passes in A and B: link 2 incomplete in three slots of
          the seven allowed, every other frame equal to the model's
 R52      the spy and counter outcome cases pass in A and B (commit edc60ab,
          18 tests); the sweeps run in core phase 0 only
+R53      ``noise_before_frames`` failed on commit 626c6e9 (trained at tap
+         84, expected 52) and passes at commit 9d3a698
+R54      ``tests/test_register_timing.py`` failed on commit 626c6e9 in A and
+         B and passes at commit 9d3a698
+R55      ``tests/test_spy_core_reset.py`` failed on commit 626c6e9 in A and
+         B and passes at commit 9d3a698
+R56      ``tests/test_power_up.py`` failed on commit 626c6e9 (flags on 9 and
+         a wrong window on 5 of 16 starts) and passes at commit 9d3a698
+R57      every sign-off seed of commit 9d3a698 that routed meets hold at
+         the pair rule (``runs/2026-12-25-release-2.2.md``)
+R58      every sign-off seed of commit 9d3a698 that routed meets the tap
+         control and held spy register bounds
+         (``runs/2026-12-25-release-2.2.md``)
 =======  ==================================================================

@@ -56,62 +56,95 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Release 2.0 (commit a1e9ac3, below) is the last release whose run passed,
-though not on hold at the present hold rule (known issue 10).
-Release 2.1 carries the changes made since: the slot marker no longer moves
-the slot count unless a second marker at the same count confirms a move, so
-one early, late, missing or extra marker costs no slot (specification
-sections 2.2 and 2.4); the spy's enable and freeze bits take the input stage
-of the streams they gate; a manual tap write is stated to retrain its link
-for at most seven slots; and the shell rectangles leave flip-flops without a
-LUT free, so that every sign-off seed places (known issue 2). Its release
-run did not pass, because A's committed seed missed the transmit word clock
-by 0.142 ns after the clock uncertainty. The commit after the run adds a
-rectangle for the slot timing's transmit side, with which that seed meets
-every clock; it was tried on that seed only (known issue 30).
+Release 2.2 (commit 9d3a698, below) did not pass its release run, and every
+figure of its section comes from that run. It mends four faults
+of release 2.1 and restores two sign-off checks (design review findings R53
+to R58). A trained lane with no hit for four slot ticks scans its taps
+again (specification section 3.5, rule 6), so a lane trained on noise
+before its sender's first frame finds the eye. `THRESHOLD` and
+`ENGINE_ENABLE` are sampled once a slot before the sweep. A core reset
+abandons a spy event only before its record request, and an event whose
+header reached the SRAM is always counted. Every flop that writes a memory
+or raises a schedule flag powers up at its reset value. Hold takes 0.30 ns
+of uncertainty, and 0.10 ns only for a launch and capture pair within
+14 tiles in one quadrant, which `flow/routed_sta.py` decides pair by pair.
+The tap control into each receiver and the spy registers read in the SRAM
+domain have routed bounds (specification section 11).
 
-### Release 2.1 Run
+The run failed on the sign-off script alone. `flow/routed_sta.py` had
+gained a column in its timing table for the pair rule, and
+`flow/signoff.py` failed every seed with "unparsed line in the routed
+timing table" without judging it. Every other part passed. The script is
+mended in commit 2ab3ea2, and judged again with it from the same run's
+reports, both variants sign off: A on seeds 5, 1, 2 and 4, and B on seeds
+6, 1 and 2, with B seed 4 stopped in router1 by the run's limit. That is a
+second judgement of one run, not a passing `make release`, so release 2.2
+is not given.
+
+Release 2.1 (commit d9f067b) did not pass its run, because A's committed
+seed missed the transmit word clock by 0.142 ns; release 2.2 carries the
+slot timing rectangle that was made for it (`runs/2026-12-24-release-2.1.md`).
+Release 2.0 (commit a1e9ac3) is the last release whose run passed, at the
+hold rule of its day, 0.10 ns for every hold check, and it misses hold at
+the present rule (known issue 10).
+
+### Release 2.2 Run
 
 Every figure of this section comes from `make release JOBS=5
-PNR_TIMEOUT=10800` in one clean clone of commit d9f067b, unless another
-run is named. The committed seeds (A 5, B 6) and the sign-off seeds were
-fixed in commit b635536, before the runs. The limit of 10,800 s a
-place-and-route run, below the flow default of 15,600 s, was set so that
-the run would end inside the working session. The record, with the two
-earlier runs of this release (a legalisation stop at b635536 and a slot
-timing path at e2ecf8d), is `runs/2026-12-24-release-2.1.md`.
-
-The parts are given in the following table.
+PNR_TIMEOUT=10800` in one clean clone of commit 9d3a698, started at
+20:06 and ended at 23:14 UTC. The committed seeds (A 5, B 6) and the
+sign-off seeds are those of release 2.1, unchanged before the run. The
+limit of 10,800 s a place-and-route run, below the flow default of
+15,600 s, was set so that the run would end inside the working session.
+The record is `runs/2026-12-25-release-2.2.md`. The parts are given in the
+following table.
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit d9f067b, clean |
-| synth | pass | both netlists, 315 s; A 75,651 (90 %) and B 79,931 (95 %) of the TRELLIS_COMB sites |
-| test (CI set) | pass | 714 s: 438 passed, 2 expected failures (release 1.4 digests of the manual tap case) |
-| tb-long | pass | 166 passed, 1,028 s |
-| four-state | pass | `test_icarus_four_state` passed in 115 s |
+| checkout | pass | commit 9d3a698, clean |
+| synth | pass | both netlists; A 75,443 (90 %) and B 80,166 (95 %) of the TRELLIS_COMB sites after packing |
+| test (CI set) | pass | lint 3, model 196 passed and 2 expected failures, flow 77, testbench 182 (the tests of the four faults included), packing of both variants, fit 4 |
+| tb-long | pass | 166 passed, 1,018 s |
+| four-state | pass | `test_icarus_four_state` passed in 153 s |
 | rate-runs | pass | sixteen runs of 2,000 slots, every frame equal to the model's; the runs with tracks give the table below |
-| coverage | pass | 2,199 of 2,221 RTL lines (99.0 %), every missed group waived with its reason |
+| coverage | pass | 2,236 of 2,258 RTL lines (99.0 %), every missed group waived with its reason |
 | netlist-smoke | pass | `smoke` and `bend_netlist` 25 of 25 on both netlists; the spoiled expectation fails as it must on both |
-| check-copies | pass | 115 kept copies in B carry no name of another unit |
-| signoff A | FAIL | committed seed 5 misses the transmit word clock by 0.142 ns on one endpoint after the 0.50 ns uncertainty (core 77.29 MHz after it, every clock met in nextpnr's own figures); seed 1 misses the core clock by 0.517 ns (67.69 MHz); seeds 2 and 4 meet every clock, hold and crossing (core 77.45 and 76.88 MHz after the uncertainty, transmit word clock +1.545 and +0.001 ns) |
-| signoff B | pass | seeds 6 (committed), 4, 1 and 2 meet every clock, hold and crossing: core 75.10, 72.90, 72.71 and 76.03 MHz after the uncertainty, worst hold +0.099 ns |
+| check-copies | pass | 125 kept copies in A and 115 in B carry no name of another unit |
+| signoff A | FAIL | every seed failed as unparsed by `flow/signoff.py`; `flow/routed_sta.py` passes on seeds 5 (committed), 1, 2 and 4, and the mended script signs off with all four |
+| signoff B | FAIL | every routed seed failed as unparsed; `flow/routed_sta.py` passes on seeds 6 (committed), 1 and 2, and the mended script signs off with them; seed 4 timed out in router1 |
 | pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 6 (not committed) |
 
 The summary ends with "release: FAIL, 1 of 12 parts failed or missing".
-All eight sign-off seeds placed and routed, and router1 took 2,642 to
-5,697 s, under the aim of 7,200 s on every seed; the sign-off took
-7,503 s. A's committed seed misses because both transmitters' count copies
-sat beside the slot timing's transmit side at the slot marker pin, 35 tile
-rows from the transmitters (known issue 30). Release 2.1 is therefore not
-given.
+The sign-off seeds give the following figures. Core after uncertainty is
+the achieved frequency of `flow/routed_sta.py` after the 0.50 ns setup
+uncertainty. Hold is after the pair rule (0.30 ns, or 0.10 ns for a pair
+within 14 tiles in one quadrant), and "hold pairs far" counts the pairs
+that took 0.30 ns among the checks taken apart. The result is that of
+`flow/routed_sta.py --crossings` and of the mended sign-off script on the
+same reports.
+
+| Seed | Router1 (s) | Core, nextpnr (MHz) | Core after uncertainty (MHz) | tx_word_clk setup (ns) | sram_clk_int setup (ns) | Worst hold (ns) | Hold pairs far | Held spy path slack (ns) | Tap control slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| A 5 | 5,152 | 78.02 | 75.09 | +1.312 | +1.620 | +0.100 (tx_word_clk) | 0 | +5.135 | +7.014 | pass |
+| A 1 | 2,377 | 76.51 | 73.69 | +1.275 | +1.312 | +0.137 (core_clk) | 4 | +4.395 | +6.501 | pass |
+| A 2 | 6,024 | 79.05 | 76.04 | +1.417 | +0.813 | +0.128 (core_clk) | 1 | +4.730 | +6.610 | pass |
+| A 4 | 4,400 | 81.49 | 78.30 | +1.237 | +0.663 | +0.094 (link_word_clk[3]) | 1 | +5.076 | +6.613 | pass |
+| B 6 | 7,427 | 82.28 | 79.03 | +1.432 | +1.112 | +0.128 (core_clk) | 0 | +4.204 | +6.736 | pass |
+| B 4 | stopped at 10,800 s | | | | | | | | | timed out in router1, 16,884 wires overused |
+| B 1 | 4,912 | 80.39 | 77.29 | +1.118 | +1.686 | +0.100 (monitor_clk) | 0 | +4.313 | +6.988 | pass |
+| B 2 | 5,541 | 82.19 | 78.95 | +0.919 | +1.706 | +0.102 (core_clk) | 2 | +4.496 | +7.034 | pass |
+
+Every routed seed meets hold at the pair rule, and the routed bounds of
+the tap control and of the held spy registers hold with at least 6.5 ns
+and 4.2 ns to spare. HeAP placed all eight seeds in 737 to 1,338 s.
+Router1 took 2,377 to 7,427 s on the seven seeds that finished it, and B
+seed 4 was stopped by the limit (known issue 1).
 
 The rate runs with tracks (case `bend_tracks_full`, four tracks a slot in
 full-occupancy noise of Gaussian bends, specification section 14.8, every
 figure assumed) give the following figures for 2,000 slots and 8,000
 tracks a run, every frame equal to the model's (the rate-runs part of the
-release run of d9f067b, the same figures as `make rate-runs` at commit
-3cc0af2).
+release run, the same figures as in the release 2.1 run of d9f067b).
 
 | Variant, filter | Tracks found | Candidates a slot | Fakes a slot | `trunc` records | List drops | Capacity drops | Bend drops a slot |
 |---|---|---|---|---|---|---|---|
@@ -124,6 +157,7 @@ The filter removes 82 % of the fake candidates in A and 85 % in B at equal
 efficiency, and no track was lost with the filter on and found with it
 off. The tracks missed are the same in both states, mostly in B, where a
 stub of the track was dropped at the engine capacity (known issue 29).
+
 
 ### Release 2.0
 
@@ -249,19 +283,22 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Router1 took 2,642 to 5,697 s on the eight sign-off seeds of commit
-   d9f067b (A 2,642 to 3,515 s, B 3,335 to 5,697 s), under the aim of
-   7,200 s, against 3,039 to 12,290 s on the release 2.0 netlists. On those
-   netlists B seed 6 repeated a third more arcs than at release 1.4, most of
-   them on nets that span an engine or the die (the router's stub bus to the
-   engine queues, the column list index, the fill parity of 474 to 702 loads
-   an engine, the bend register decode), and wall time rose with the
-   machine's load (`runs/2026-12-24-router1-time.md`). The fall since is
-   not traced to one change: the placement rules of known issue 2 came in
-   between, and the release run had five test workers beside its eight
-   runs. B seed 4 needed 5,697 s, so the margin to the aim is small. A copy
-   of the stub bus's last register in every engine, the largest consumer of
-   router1's search, was not built.
+1. Router1 took 2,377 to 7,427 s on the seven sign-off seeds of commit
+   9d3a698 that finished it (A 2,377 to 6,024 s, B 4,912 to 7,427 s), and
+   B seed 4 was stopped by the 10,800 s limit of its run in router1 with
+   16,884 wires still overused. B's committed seed 6 took 7,427 s, over
+   the aim of 7,200 s. At commit d9f067b router1 took 2,642 to 5,697 s;
+   the netlists of 9d3a698 differ by the start values, the sweep sample
+   registers, the rescan counter and the spy change, and B by 235 more
+   TRELLIS_COMB sites, which was not traced to router1's search. On the
+   release 2.0 netlists B seed 6 repeated a third more arcs than at
+   release 1.4, most of them on nets that span an engine or the die (the
+   router's stub bus to the engine queues, the column list index, the fill
+   parity of 474 to 702 loads an engine, the bend register decode), and
+   wall time rose with the machine's load
+   (`runs/2026-12-24-router1-time.md`). A copy of the stub bus's last
+   register in every engine, the largest consumer of router1's search, was
+   not built.
 2. HeAP's strict legaliser never rips up a LUT packed with its flip-flop,
    and it rips up the lone flip-flops of a shell rectangle only for one
    another. On the release 2.0 netlists it stopped on A seed 4 (receiver 4's
@@ -273,7 +310,8 @@ weakness, each with its reason.
    LUT-less flip-flop of a shell rectangle in A and sets of up to 20 in B,
    and the flip-flops of small sets in B's engine 0 with their LUTs. With
    these rules all eight sign-off seeds placed on the netlists of commits
-   e2ecf8d and d9f067b (HeAP 484 to 1,538 s). B seed 6 lost about 3.6 MHz
+   e2ecf8d, d9f067b and 9d3a698 (HeAP 484 to 1,538 s, and 737 to 1,338 s
+   at 9d3a698). B seed 6 lost about 3.6 MHz
    of routed core with the engine 0 rule in its trial on the release 2.0
    netlists (`runs/2026-12-24-legalisation-stops.md`,
    `runs/2026-12-24-release-2.1.md`). A netlist change of a few cells a
@@ -294,10 +332,11 @@ weakness, each with its reason.
    link ports, the register file and the slot timing's core side have none.
    The slot timing's core side has a copy for each half of the die, placed
    by its loads, and its transmit side has a rectangle beside the
-   transmitters since the release 2.1 run (known issue 30).
-5. The device is nearly full: with the filter A fills 90 % (75,474) and B
-   95 % (79,887) of the TRELLIS_COMB sites (nextpnr on the sign-off
-   netlists of commit d49c945). The column work recovered 2,434 and 2,483
+   transmitters, with which every A seed of the release 2.2 run meets the
+   transmit word clock (+1.237 to +1.417 ns).
+5. The device is nearly full: A fills 90 % (75,443) and B 95 % (80,166)
+   of the TRELLIS_COMB sites (nextpnr on the release 2.2 netlists of
+   commit 9d3a698). The column work recovered 2,434 and 2,483
    sites, and A's threshold carry in LUTs about 2,700 more, before the
    filter added about 380 (B) to 460 (A) sites an engine. The receivers'
    status flip-flops without an enable of their own take 135 to 153 more
@@ -347,13 +386,15 @@ weakness, each with its reason.
     the same 0.30 ns, and two outputs of one PLL 0.25 ns more. Only a hold
     path whose launch and capture registers lie in one quadrant and at most
     14 tiles apart takes 0.10 ns, which `flow/routed_sta.py` decides pair by
-    pair from the routed placement. Hold is a miss of releases 2.0 and 2.1,
-    and neither is signed off on hold: their sign-offs took 0.10 ns for
-    every check (worst +0.088 to +0.128 ns on the passing seeds), and at
-    0.30 ns every passing seed misses by 0.07 to 0.11 ns. The pair rule has
-    run on small routed designs only, not on those netlists, so it is not
-    known which of their worst checks are near pairs, nor how long the pair
-    search takes at full size.
+    pair from the routed placement. The span and the quadrant bounds come
+    from the device's clock routing, but the rule that skew follows
+    distance is assumed, so two near registers on either side of a branch
+    tap still take 0.10 ns. The pair search skips pairs that cannot have
+    less slack than the check's worst, so its pair counts are not every
+    pair of a fan-in cone. Every routed seed of the release 2.2 run meets
+    hold at this rule (worst +0.094 ns). Releases 2.0 and 2.1 were signed
+    off with 0.10 ns on every hold check and miss hold at the present rule
+    by arithmetic on their records (0.07 to 0.11 ns); they were not rerun.
 11. The readout budget is tight: in one engine only ranks 0 and 1 can get all
     eight indices, so records of busy events often carry `trunc` (7.5 % of
     the records in A and 25.0 % in B with uniform full occupancy, and in
@@ -472,19 +513,37 @@ weakness, each with its reason.
     12.8 % of the tracks because a stub of the track is dropped at the engine
     capacity of 63 stubs a slot, with the filter on and off alike. A loses
     0.16 %. The figures rest on the assumed stimulus.
-30. Release 2.1 did not pass its run. A's committed seed 5 misses the
-    transmit word clock by 0.142 ns after the 0.50 ns uncertainty, on
-    transmitter 0's frame start, whose 2.867 ns net spans the 35 tile rows
-    between the count copies (`transmit_cycle`) and the transmitter. The
-    slot timing's transmit side settled by the slot marker pin, and its
-    next count, the deepest logic of that side, held both transmitters'
-    copies beside it. A seed 1 misses the core clock by 0.517 ns on the slot
-    timing's core-side toggle, whose 5.1 ns net crosses the die to link
-    reader 2. A rectangle for the slot timing's transmit side beside the
-    transmitters (`slot_transmit` in `constraints/shell_regions.py`) was
-    tried on A seed 5 of the same netlist (same MD5) and met every clock,
-    hold and crossing: core 78.68 MHz after the uncertainty, transmit word
-    clock +0.886 ns, router1 2,748 s. The rectangle is committed for both
-    variants, but no other seed of A and no seed of B has run with it, and
-    no release run has (`runs/2026-12-24-release-2.1.md` section 6). The
-    core-side toggle of A seed 1 has no fix.
+30. Rule 6 of the eye scan (specification section 3.5) makes a link that
+    misses its headers in two consecutive slots scan its taps again, up to
+    44.15 slots before it is up, where it relocked within about two slots
+    of the returning headers before. Links 1 and 3 do the same after a
+    clock stop of two slots. No case of the top-level testbench has such a
+    gap. The bound for a sender that sends idle words first (four slots
+    and two scans after the first frame) is derived, and checked only in
+    the eye scan unit testbench (`noise_before_frames`). Noise hits in the
+    quiet slots would restart the count and delay the rescan, which no
+    bound covers and no case simulates.
+31. Two crossings have no routed bound. The core-side copy of each lane's
+    tap (the tap readback) is taken on two equal samples like the tap
+    control, and `sram_read_address` is read in the SRAM domain into
+    `item_read_address`, where by reading the RTL a change during a read
+    in flight affects only data that are discarded. The held spy register
+    bound checks routed delay only; a change of the spy schedule that
+    breaks the stillness argument of specification section 11.3 fails no
+    check.
+32. A core reset no longer abandons a spy event whose record request was
+    raised before it: the event is written and counted during the reset.
+    The datasheet puts that boundary at the `c` = 252 row of its section
+    4.1 table, while the RTL raises the request at the end of `c` = 254
+    (the two-cycle offset of known issue 28). The spy core reset test
+    runs in core phase 0 only, where its aim offset of 85 ns was measured,
+    and fails its aim check in other phases rather than passing.
+33. The start values of the memory write paths and the unit reset copies
+    rest on the device loading each flop's REGSET value at configuration.
+    This was seen in the netlists (every such flop REGSET RESET, every reset
+    copy SET) and in random start value simulation over eight seeds a
+    case, not on a board. Specification section 7 still takes the bin
+    contents as unknown after power-up.
+34. The register write test aims its writes at `c` = 128, 133 and 138 of
+    three sweeps in core phase 0 and compares the output frames only; the
+    spy and counter checks are not run in it.
