@@ -75,8 +75,9 @@ The run failed on the sign-off script alone. `flow/routed_sta.py` had
 gained a column in its timing table for the pair rule, and
 `flow/signoff.py` failed every seed with "unparsed line in the routed
 timing table" without judging it. Every other part passed. The script is
-mended in commit 2ab3ea2, and judged again with it from the same run's
-reports, both variants sign off: A on seeds 5, 1, 2 and 4, and B on seeds
+mended in commit 2ab3ea2. Judged again from the same run's place-and-route
+results (`make signoff` in the same clone at commit ebae4e2), both variants
+sign off: A on seeds 5, 1, 2 and 4, and B on seeds
 6, 1 and 2, with B seed 4 stopped in router1 by the run's limit. That is a
 second judgement of one run, not a passing `make release`, so release 2.2
 is not given.

@@ -68,8 +68,12 @@ gives
     signoff A: pass (committed seed pass, other seeds passing: 1 2 4)
     signoff B: pass (committed seed pass, other seeds passing: 1 2)
 
-This is a second judgement of the same run, not a `make release` that
-passed.
+`make signoff PNR_TIMEOUT=10800` was then run in the same clone at commit
+ebae4e2. It reused every place-and-route result (their content keys were
+unchanged, and B seed 4's time-out was not repeated), ran
+`flow/routed_sta.py` again on the seven routed seeds with the same figures,
+and printed the same two lines. This is a second judgement of the same
+run, not a `make release` that passed.
 
 The sign-off seeds give the following figures (`build/A/sta_seedN.txt`,
 `build/A/crossings_seedN.txt` and the nextpnr logs).
