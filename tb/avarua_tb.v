@@ -3174,6 +3174,112 @@ module avarua_tb;
         end
     end
 
+`ifdef AVARUA_PROBES
+    // =========================================================================
+    // Held spy registers
+    // =========================================================================
+
+    // Writer states of the spy unit
+    localparam [3:0] SPY_WRITER_IDLE = 4'd0;
+    localparam [3:0] SPY_WRITER_DONE = 4'd8;
+
+    integer    spy_abandons      = 0;
+    integer    abandons_at_start = 0;
+    integer    held_events       = 0;
+    integer    held_records      = 0;
+    integer    held_abandoned    = 0;
+    reg        held_open         = 1'b0;
+    reg        held_record_open  = 1'b0;
+    reg [7:0]  held_reported     = 8'd0;
+
+    reg [35:0] held_stored;
+    reg [35:0] held_count;
+    reg [5:0]  held_accepted;
+    reg [7:0]  held_slot;
+    reg [9:0]  held_pointer;
+    reg [31:0] held_ranks;
+    reg        held_start_seen;
+    reg        held_end_seen;
+    reg [31:0] ranks_before [0:1];
+
+    // Core resets that abandon an event. A register reset clears
+    // write_pointer at once, before the SRAM side sees the request fall, so
+    // the window is closed from the core side.
+    always @(posedge dut.u_spy.core_clk)
+        if (dut.u_spy.register_reset || (dut.u_spy.core_reset && !dut.u_spy.record_request))
+            spy_abandons = spy_abandons + 1;
+
+    task automatic check_held(input integer which, input string name, input [35:0] held,
+                              input [35:0] value);
+        begin
+            if (value !== held && !held_reported[which]) begin
+                held_reported[which] = 1'b1;
+                fail($sformatf("spy register %s of slot %0d changed from %h to %h at the SRAM edge of %0.1f ns, before the writer was done",
+                               name, held_slot, held, value, $realtime / 1000.0));
+            end
+        end
+    endtask
+
+    // Every value is taken before the edge, as the writer's flops take it
+    always @(posedge dut.u_spy.sram_clk_int) begin
+        // Abandoned events
+        if (held_open && (dut.u_spy.sram_reset || spy_abandons != abandons_at_start
+                          || !dut.u_spy.stub_request_sram
+                          || dut.u_spy.writer_state == SPY_WRITER_IDLE)) begin
+            held_open        = 1'b0;
+            held_record_open = 1'b0;
+            held_abandoned   = held_abandoned + 1;
+        end
+
+        // The first rank reaches the writer through remaining_ranks and
+        // next_rank, so the ranks are held from two edges before the request.
+        if (held_open && !held_record_open && dut.u_spy.record_request_sram) begin
+            held_record_open = 1'b1;
+            held_records     = held_records + 1;
+            held_ranks       = ranks_before[1];
+            held_start_seen  = dut.u_spy.event_start_seen;
+            held_end_seen    = dut.u_spy.event_end_seen;
+            check_held(5, "event_ranks", held_ranks, ranks_before[0]);
+        end
+
+        if (held_open) begin
+            check_held(0, "event_stored",   held_stored,   dut.u_spy.event_stored);
+            check_held(1, "event_count",    held_count,    dut.u_spy.event_count);
+            check_held(2, "event_accepted", held_accepted, dut.u_spy.event_accepted);
+            check_held(3, "event_slot",     held_slot,     dut.u_spy.event_slot);
+            check_held(4, "write_pointer",  held_pointer,  dut.u_spy.write_pointer);
+            if (held_record_open) begin
+                check_held(5, "event_ranks",      held_ranks,      dut.u_spy.event_ranks);
+                check_held(6, "event_start_seen", held_start_seen, dut.u_spy.event_start_seen);
+                check_held(7, "event_end_seen",   held_end_seen,   dut.u_spy.event_end_seen);
+            end
+            if (dut.u_spy.writer_state == SPY_WRITER_DONE) begin
+                held_open        = 1'b0;
+                held_record_open = 1'b0;
+                held_events      = held_events + 1;
+            end
+        end else if (reset_n && !dut.u_spy.sram_reset && dut.u_spy.writer_state == SPY_WRITER_IDLE
+                     && dut.u_spy.writer_armed && dut.u_spy.stub_request_sram) begin
+            held_open         = 1'b1;
+            held_reported     = 8'd0;
+            abandons_at_start = spy_abandons;
+            held_stored       = dut.u_spy.event_stored;
+            held_count        = dut.u_spy.event_count;
+            held_accepted     = dut.u_spy.event_accepted;
+            held_slot         = dut.u_spy.event_slot;
+            held_pointer      = dut.u_spy.write_pointer;
+        end
+
+        ranks_before[1] = ranks_before[0];
+        ranks_before[0] = dut.u_spy.event_ranks;
+    end
+
+    task automatic report_held;
+        $display("held spy registers: %0d events watched to done, %0d from the record request, %0d abandoned",
+                 held_events, held_records, held_abandoned);
+    endtask
+`endif
+
     // =========================================================================
     // Power-up state
     // =========================================================================
@@ -4041,6 +4147,9 @@ module avarua_tb;
         wait (extra_done);
         wait (case_end_done);
 
+`ifdef AVARUA_PROBES
+        report_held;
+`endif
         if (u_sram.errors != sram_errors_at_reset)
             fail($sformatf("SRAM model reported %0d protocol errors after reset",
                            u_sram.errors - sram_errors_at_reset));
