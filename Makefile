@@ -36,7 +36,7 @@ tb-test:
 tb-long:
 	$(PYTHON) -m pytest -q -n $(JOBS) -m long $(PYTEST_FLAGS) tests/test_top.py tests/test_resets_limits.py \
 	    tests/test_spy_registers.py tests/test_tap_control.py tests/test_interface_outcomes.py \
-	    tests/test_bend_filter.py
+	    tests/test_bend_filter.py tests/test_spy_stillness.py
 
 # The two syntheses take about nine minutes each and run side by side.
 pack-check-all:

@@ -77,18 +77,23 @@ def cached_build(folder, inputs, command):
         stamp.write_text(key)
 
 
-def verilator_build(variant):
-    folder = BUILD / variant
+def verilator_command(variant, folder, include, sources):
     jobs = int(os.environ.get("VERILATOR_JOBS", max(2, (os.cpu_count() or 4) // 2)))
-    rtl = sorted((ROOT / "rtl").glob("*"))
-    command = [
+    return [
         "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--timescale", "1ps/1ps", "--top-module", "avarua_tb",
         f"-GVARIANT={0 if variant == 'A' else 1}",
         "--output-split", "4000", "--output-split-cfuncs", "4000", "-CFLAGS", "-O1",
-        "-Irtl", f"-I{PRIMITIVES.relative_to(ROOT)}", "-DAVARUA_PROBES",
+        f"-I{include}", f"-I{PRIMITIVES.relative_to(ROOT)}", "-DAVARUA_PROBES",
         "-Mdir", str(folder), "-o", "sim", "-j", str(jobs),
-    ] + [str(p.relative_to(ROOT)) for p in sources_of_testbench()]
+    ] + sources
+
+
+def verilator_build(variant):
+    folder = BUILD / variant
+    rtl = sorted((ROOT / "rtl").glob("*"))
+    command = verilator_command(variant, folder, "rtl",
+                                [str(p.relative_to(ROOT)) for p in sources_of_testbench()])
     cached_build(folder, sources_of_testbench() + [p for p in rtl if p.suffix in (".vh", ".hex")], command)
     return folder / "sim"
 
