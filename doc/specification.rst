@@ -1457,9 +1457,9 @@ Register                  Read by                  Still from                   
                           write                    after the core sees its done level  the core sees its done level
 ========================  =======================  ==================================  ===============================
 
-A change of the spy schedule that moves a register change past its request,
-or a request earlier than the last change, breaks this argument, and the
-held path bound does not detect it.
+A change of the spy schedule that breaks this argument fails the held spy
+register monitor of the top-level testbench (top-level verification, section
+3.13).
 
 12. Internal Interfaces
 =======================

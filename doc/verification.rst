@@ -44,12 +44,15 @@ Aimed register writes     writes of ``register_writes.txt`` at a core cycle (2.5
 Write probe               core cycle at which the register file takes each write (2.5)
 Bend register check       ``BEND_STATUS`` and ``DROP_BEND`` at the end of every case
                           (3.10)
+Held register monitor     spy registers read without a synchronizer, still during
+                          each SRAM write (3.13)
 ========================  ===========================================================
 
 The regression build defines ``AVARUA_PROBES``, which adds the release probe,
-the write probe and the forced schedule flags. Both reach into the RTL hierarchy, so the rate
-runs, the netlist smoke test and the Icarus run build without them, and a
-case that needs them stops there with an error.
+the write probe, the held spy register monitor and the forced schedule flags.
+They reach into the RTL hierarchy, so the rate runs, the netlist smoke test
+and the Icarus run build without them, and a case that needs them stops
+there with an error.
 
 2. Stimulus
 ===========
@@ -499,6 +502,26 @@ With ``+power_up_check`` the testbench reads ``SCHEDULE_STATUS`` and
 fails unless both are zero. At time 0 it prints a testbench register that
 has no start value (``start value witness``). The random start value runs of
 section 5.6 use it.
+
+3.13 Held Spy Registers
+-----------------------
+
+The spy registers that specification section 11.3 lists as read in the SRAM
+domain without a synchronizer are sampled before every rising edge of
+``sram_clk_int`` while the SRAM writer works on an event. ``event_stored``,
+``event_count``, ``event_accepted``, ``event_slot`` and ``write_pointer``
+must keep the value they had at the edge where the writer leaves idle on
+``stub_request_sram``, and ``event_start_seen`` and ``event_end_seen`` the
+value they had at the first edge with ``record_request_sram``. The writer
+takes its first rank through ``remaining_ranks`` and ``next_rank``, so
+``event_ranks`` is held from two edges before that one. The watch ends at
+the first edge in the writer's done state. A change fails the run with the
+register, the slot and the time of the edge. An SRAM reset, a fall of
+``stub_request_sram``, a register reset or a core reset before
+``record_request`` abandons the event and ends the watch without a check.
+Every run prints the number of events watched, and
+``tests/test_spy_stillness.py`` shows the check failing on a copy of the RTL
+whose stub request is raised at event cycle 20.
 
 4. Primitive Models
 ===================

@@ -30,7 +30,7 @@ maps).
 | `make lint` | Verilator lint of the whole design in both variants (`tests/test_lint.py`) |
 | `make model-test` | hand-worked model cases (`tests/model`) |
 | `make tb-test` | top-level testbench on the short cases in both variants, and the unit testbenches of the tap mover and eye scan (`tests/test_tap_control.py`) and of the transmit slot counter (`tests/test_slot_timing.py`) |
-| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy, the bend filter cases in full and the filter-off runs |
+| `make tb-long` | longer cases: receiver reset with eye scan, reference loss, engine overload, engine boundary, the four core phases, the Icarus four-state run, the spy readout at full occupancy, the bend filter cases in full, the filter-off runs and the held spy register monitor on a spy with an early stub request |
 | `make synth VARIANT=A` | yosys synthesis of one variant into `build/A/` |
 | `make pack-check VARIANT=A` | synthesis and `nextpnr-ecp5 --pack-only` for the device |
 | `make pnr VARIANT=A SEED=5` | full-size place and route of one variant and seed (default the committed seed), with its timing summary |
@@ -529,9 +529,9 @@ weakness, each with its reason.
     control, and `sram_read_address` is read in the SRAM domain into
     `item_read_address`, where by reading the RTL a change during a read
     in flight affects only data that are discarded. The held spy register
-    bound checks routed delay only; a change of the spy schedule that
-    breaks the stillness argument of specification section 11.3 fails no
-    check.
+    bound checks routed delay only. The stillness argument of specification
+    section 11.3 is checked by the testbench's held register monitor, and
+    only in the events that the simulated cases capture.
 32. A core reset no longer abandons a spy event whose record request was
     raised before it: the event is written and counted during the reset.
     The datasheet puts that boundary at the `c` = 252 row of its section
