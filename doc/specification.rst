@@ -1287,11 +1287,15 @@ core -> transmit          page toggles, 2 flops each     none (start entry >= 30
                                                          cycles before the check)
 core -> receive word      tap control, 2 flops a bit,    control skew < 1 receive word cycle
                           taken on two equal samples
+receive word -> core      lane taps, 2 flops a bit,      tap skew < 1 core cycle
+                          taken on two equal samples
 core -> SRAM              spy buffer, fixed schedule     none (written one slot before read)
 core -> SRAM              spy requests, 2 flops each     none (levels and a toggle)
 SRAM -> core              writer levels, 2 flops each    none (levels)
 core -> SRAM              spy registers held by the      data path < 1 SRAM cycle
                           request and done handshake
+core -> SRAM              read address, held by the      data path < 1 SRAM cycle
+                          read toggle
 SRAM -> core              read data register, toggle     data path < 1 core cycle
 receive 240 <-> 120       related PLL outputs            path + skew < 4.16 ns
 transmit 120 -> 240       related PLL outputs            path + skew < 4.16 ns
@@ -1332,6 +1336,13 @@ control skew      ``control_meta`` of every receiver and   spread of the arrival
                   the core flops that reach it, one each   8 bits at their first synchronizer
                                                            flop, plus the network skew of
                                                            both clocks
+tap skew          ``tap_meta`` of every receiver and the   spread of the arrival times of the
+                  tap flops that reach it, one each        28 bits at their first synchronizer
+                                                           flop, plus the network skew of
+                                                           both clocks
+address path      ``sram_read_address`` of                 longest path, setup included
+                  ``u_registers`` to
+                  ``item_read_address`` of ``u_spy``
 held path         ``write_pointer``, ``event_count``,      longest path from these flops to
                   ``event_stored``, ``event_accepted``,    any flop of the SRAM clock, setup
                   ``event_ranks``, ``event_slot``,         included
@@ -1353,12 +1364,19 @@ from one core edge at the synchronizer to the next at the data flop, so it
 is shortened by the core clock's setup uncertainty. The held spy registers
 are used at least two SRAM cycles after the request that follows their last
 change (section 11.3), and their bound of one SRAM cycle is shortened in the
-same way. The Gray bound and the control skew bound of one receive word
-cycle are shortened by the jitter of that clock, whose network skew is
-already in the spread.
+same way. The read address is taken at least two SRAM cycles after its
+read toggle reaches its first synchronizer flop, and the toggle leaves one
+core cycle after the address is written (section 11.3), so the address
+path has the same bound. The Gray bound and the control skew bound of one
+receive word cycle are shortened by the jitter of that clock, whose network
+skew is already in the spread, and the tap skew bound of one core cycle by
+the jitter of the core clock.
 
 The control skew row fails unless each of the 8 ``control_meta`` flops of a
-receiver is reached from exactly one flop of another clock. The held path
+receiver is reached from exactly one flop of another clock, and the tap skew
+row unless each of the 28 ``tap_meta`` flops is. The address path row fails
+when ``sram_read_address`` has no path to ``item_read_address``, or
+``read_toggle`` none to ``request_sync_0``. The held path
 row fails when a named register, or a path from it into the SRAM clock, is
 not found, and when ``write_pointer`` does not reach ``sram_addr``. It
 matches each name to every flop that carries it, so that registers added
@@ -1418,6 +1436,32 @@ register to the next, which is at least one 48-bit SPI transaction
 bits arrive within one receive word cycle of each other, no two successive
 samples can both hold a mix of old and new bits. The control skew bound
 therefore makes a mixed value impossible to take.
+
+The four 7-bit lane taps of a link (``lane_tap``) enter the core domain bit
+by bit through ``tap_meta`` and ``tap_sync``. The status copy
+``lane_taps`` takes them only when two successive synchronized samples are
+equal, and holds its last value otherwise (interface datasheet, section
+3.2). A lane's tap moves at most once in three receive word cycles while it
+climbs, and is otherwise still from one scan step or one manual setting to
+the next. When the 28 bits of one change arrive within one core cycle of
+each other, at most one sample holds a mix of old and new bits, and the
+next sample differs from it, so that a tap that changes and holds is never
+taken as a mix. While taps move faster than that, the copy can show an
+intermediate value; it shows the taps once they have held (interface
+datasheet, section 3.2).
+
+The SRAM read address (``sram_read_address`` of ``u_registers``) is taken
+into ``item_read_address`` in the SRAM domain when the writer issues the
+read, without a synchronizer. A write of ``SRAM_ADDRESS``, or a read of
+``SRAM_DATA_LOW`` with auto-increment, sets the address and the read
+request in one core cycle. The spy toggles ``read_toggle`` one core cycle
+later, or, when a read is in flight, when that read returns, and the toggle
+passes ``request_sync_0`` and ``request_sync_1`` before the read is issued.
+The address is therefore still for one core cycle and two SRAM cycles
+before it is taken, and until the next SPI transaction. An address written
+while a read is in flight can be taken by that read as a mix, but the data
+of that read are not flagged valid, and the read is repeated with the new
+address.
 
 The spy's request and writer handshake uses levels and one toggle, each
 through two flops.

@@ -1602,8 +1602,13 @@ TOGGLE = ("u_timing.slot_toggle", "u_timing.toggle_meta")
 SRAM_DATA = ("u_spy.read_captured",)
 SRAM_TARGETS = ("u_spy.sram_read_data",)
 SRAM_TOGGLE = ("u_spy.read_done_toggle", "u_spy.read_done_sync")
+ADDRESS_DATA = ("u_registers.sram_read_address",)
+ADDRESS_TARGETS = ("u_spy.item_read_address",)
+ADDRESS_TOGGLE = ("u_spy.read_toggle", "u_spy.request_sync_0")
 TAP_CONTROL = "g_receiver[%d].u_receiver.control_meta"
 TAP_CONTROL_BITS = 8
+TAP_READBACK = "g_receiver[%d].u_receiver.tap_meta"
+TAP_READBACK_BITS = 28
 SPY_ADDRESS = "u_spy.sram_addr"
 SPY_POINTER = ("u_spy.write_pointer", "u_spy.spy_write_pointer", "spy_write_pointer", "u_registers.spy_write_pointer")
 SPY_REGISTERS = (("u_spy.event_count",), ("u_spy.event_stored",), ("u_spy.event_accepted",),
@@ -1750,11 +1755,11 @@ def gray_row(context, link, pointer):
             [])
 
 
-def sampled_row(context, link):
-    name = TAP_CONTROL % link
+def sampled_row(context, pattern, bits, label, link):
+    name = pattern % link
     targets = context.flops(name)
-    if len(targets) != TAP_CONTROL_BITS:
-        row_fail("%d flops match %s, against %d" % (len(targets), name, TAP_CONTROL_BITS))
+    if len(targets) != bits:
+        row_fail("%d flops match %s, against %d" % (len(targets), name, bits))
     launches = context.launch_registers(targets)
     sources = set()
     for target in sorted(targets):
@@ -1774,9 +1779,10 @@ def sampled_row(context, link):
                     + context.uncertainties[receive.net].skew)
     jitter = context.uncertainties[receive.net].jitter
     detail = "%d bits from %s, arrival %.3f..%.3f ns (slow corner), spread %.3f ns + %.3f ns network skew, " \
-             "receive word clock %s less %.3f ns jitter" % (len(sources), sorted(sources)[0], min(slow), max(slow),
-                                                           spread, network_skew, receive.net, jitter)
-    return "tap control skew to control_meta", spread + network_skew, "<", receive.period - jitter, detail, []
+             "receive clock %s less %.3f ns jitter" % (len(sources), sorted(sources)[0], min(slow), max(slow),
+                                                      spread, network_skew, receive.net, jitter)
+    return "%s skew to %s" % (label, name.rpartition(".")[2]), spread + network_skew, "<", receive.period - jitter, \
+        detail, []
 
 
 def held_row(context):
@@ -1891,9 +1897,14 @@ def crossing_rows():
         rows.append(("gray-read-%d" % link, lambda context, link=link: gray_row(context, link, "read_gray")))
     rows.append(("toggle-slot", lambda context: data_row(context, TOGGLE_DATA, TOGGLE_TARGETS, TOGGLE)))
     rows.append(("sram-read", lambda context: data_row(context, SRAM_DATA, SRAM_TARGETS, SRAM_TOGGLE)))
+    rows.append(("sram-address", lambda context: data_row(context, ADDRESS_DATA, ADDRESS_TARGETS, ADDRESS_TOGGLE)))
     rows.append(("sram-held", held_row))
     for link in INPUT_LINKS:
-        rows.append(("tap-control-%d" % link, lambda context, link=link: sampled_row(context, link)))
+        rows.append(("tap-control-%d" % link, lambda context, link=link: sampled_row(
+            context, TAP_CONTROL, TAP_CONTROL_BITS, "tap control", link)))
+    for link in INPUT_LINKS:
+        rows.append(("tap-readback-%d" % link, lambda context, link=link: sampled_row(
+            context, TAP_READBACK, TAP_READBACK_BITS, "tap readback", link)))
     for link in OUTPUT_LINKS:
         rows.append(("frame-buffer-%d" % link, lambda context, link=link: frame_buffer_row(context, link)))
     for link in PLL_LINKS:
