@@ -67,24 +67,44 @@ PLL_LPF = 'FREQUENCY PORT "ref_clk" 40.08 MHZ;\n'
 # The project's FIFO and slot timing under the instance names of the full
 # design, so that the crossing rows of link 0 and of the slot toggle find them.
 CROSSING_DESIGN = """
-module fixture_receiver (
+module fixture_taps (
     input  wire       word_clk,
-    input  wire       core_clk,
     input  wire       reset,
-    input  wire       write_enable,
-    input  wire [7:0] write_data,
-    input  wire       pop,
-    input  wire       tap_manual,
-    input  wire [6:0] tap_value,
-    output wire       valid,
-    output wire [7:0] data,
-    output reg  [7:0] taken
+    input  wire       manual,
+    input  wire [6:0] manual_tap,
+    input  wire       move,
+    output reg  [6:0] tap
+);
+    always @(posedge word_clk)
+        if (reset)
+            tap <= 7'd0;
+        else if (manual)
+            tap <= manual_tap;
+        else if (move)
+            tap <= tap + 7'd1;
+endmodule
+
+module fixture_receiver (
+    input  wire        word_clk,
+    input  wire        core_clk,
+    input  wire        reset,
+    input  wire        write_enable,
+    input  wire [7:0]  write_data,
+    input  wire        pop,
+    input  wire        tap_manual,
+    input  wire [6:0]  tap_value,
+    input  wire [3:0]  tap_move,
+    output wire        valid,
+    output wire [7:0]  data,
+    output reg  [7:0]  taken,
+    output reg  [27:0] lane_taps
 );
     async_fifo #(.WIDTH(8), .ADDR_BITS(4), .DISTRIBUTED(1)) u_fifo (
         .write_clk(word_clk), .write_reset(reset), .write_enable(write_enable), .write_data(write_data),
         .full(), .read_clk(core_clk), .read_reset(reset), .head_valid(valid), .head_data(data),
         .head_pop(pop));
 
+    // Tap control
     (* async_reg = "true" *) reg [7:0] control_meta;
     (* async_reg = "true" *) reg [7:0] control_sync;
     reg [7:0] control_last;
@@ -95,6 +115,31 @@ module fixture_receiver (
         if (reset || control_sync == control_last)
             taken <= control_sync;
     end
+
+    // Lane taps
+    wire [27:0] lane_tap;
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+            fixture_taps u_taps (
+                .word_clk(word_clk), .reset(reset), .manual(taken[7]), .manual_tap(taken[6:0]),
+                .move(tap_move[lane]), .tap(lane_tap[7*lane +: 7]));
+        end
+    endgenerate
+
+    // Tap readback
+    (* async_reg = "true" *) reg [27:0] tap_meta;
+    (* async_reg = "true" *) reg [27:0] tap_sync;
+    reg [27:0] tap_last;
+    always @(posedge core_clk) begin
+        tap_meta <= lane_tap;
+        tap_sync <= tap_meta;
+        tap_last <= tap_sync;
+    end
+
+    wire tap_still = (tap_sync == tap_last);
+    always @(posedge core_clk)
+        lane_taps <= (tap_sync & {28{tap_still}}) | (lane_taps & {28{!tap_still}});
 endmodule
 
 module fixture_registers (
@@ -110,21 +155,23 @@ module fixture_registers (
 endmodule
 
 module crossing_fixture (
-    input  wire       word_clk,
-    input  wire       core_clk,
-    input  wire       tx_word_clk,
-    input  wire       reset,
-    input  wire       write_enable,
-    input  wire [7:0] write_data,
-    input  wire       pop,
-    input  wire       slot_marker,
-    input  wire       tap_write,
-    output wire       valid,
-    output wire [7:0] data,
-    output wire [7:0] tap_taken,
-    output wire [7:0] core_slot,
-    output wire       core_slot_valid,
-    output wire [5:0] core_phase
+    input  wire        word_clk,
+    input  wire        core_clk,
+    input  wire        tx_word_clk,
+    input  wire        reset,
+    input  wire        write_enable,
+    input  wire [7:0]  write_data,
+    input  wire        pop,
+    input  wire        slot_marker,
+    input  wire        tap_write,
+    input  wire [3:0]  tap_move,
+    output wire        valid,
+    output wire [7:0]  data,
+    output wire [7:0]  tap_taken,
+    output wire [27:0] lane_taps,
+    output wire [7:0]  core_slot,
+    output wire        core_slot_valid,
+    output wire [5:0]  core_phase
 );
     wire       tap_manual;
     wire [6:0] tap_value;
@@ -138,7 +185,7 @@ module crossing_fixture (
             fixture_receiver u_receiver (
                 .word_clk(word_clk), .core_clk(core_clk), .reset(reset), .write_enable(write_enable),
                 .write_data(write_data), .pop(pop), .tap_manual(tap_manual), .tap_value(tap_value),
-                .valid(valid), .data(data), .taken(tap_taken));
+                .tap_move(tap_move), .valid(valid), .data(data), .taken(tap_taken), .lane_taps(lane_taps));
         end
     endgenerate
 
@@ -151,6 +198,13 @@ endmodule
 """
 
 CROSSING_FREQUENCY = "100"
+
+# The fixture is routed with every clock at 100 MHz. The core and receive
+# word clocks are timed at their own rates where a row's bound is the period
+# of one of them.
+CROSSING_LPF = """FREQUENCY PORT "core_clk" 70.14 MHZ;
+FREQUENCY PORT "word_clk" 120.24 MHZ;
+"""
 
 # Two PLLs on one reference, the project's frame buffer between them and a
 # word-to-bit transfer, under the instance names of the full design.
@@ -250,14 +304,42 @@ endmodule
 
 
 # The project's spy unit between a core and an SRAM clock, fed from a pattern
-# register, so that the rows of the registers read in the SRAM domain find it.
+# register and a read window, so that the rows of the registers read in the
+# SRAM domain find it.
 SPY_DESIGN = """
+module fixture_read_window (
+    input  wire        core_clk,
+    input  wire        reset,
+    input  wire        address_write,
+    input  wire        data_read,
+    input  wire [31:0] write_data,
+    output reg         sram_read_request,
+    output reg  [18:0] sram_read_address
+);
+    reg auto_increment;
+    always @(posedge core_clk) begin
+        sram_read_request <= 1'b0;
+        if (reset) begin
+            sram_read_address <= 19'd0;
+            auto_increment    <= 1'b0;
+        end else if (address_write) begin
+            sram_read_address <= write_data[18:0];
+            auto_increment    <= write_data[31];
+            sram_read_request <= 1'b1;
+        end else if (data_read && auto_increment) begin
+            sram_read_address <= sram_read_address + 19'd1;
+            sram_read_request <= 1'b1;
+        end
+    end
+endmodule
+
 module spy_fixture (
     input  wire        core_clk,
     input  wire        sram_clk_int,
     input  wire        reset,
     input  wire        stream_in,
-    input  wire        read_request,
+    input  wire        address_write,
+    input  wire        data_read,
     output wire        sram_clk,
     output wire [18:0] sram_addr,
     inout  wire [35:0] sram_dq,
@@ -280,6 +362,12 @@ module spy_fixture (
             slot <= slot + 8'd1;
     end
 
+    wire        sram_read_request;
+    wire [18:0] sram_read_address;
+    fixture_read_window u_registers (
+        .core_clk(core_clk), .reset(reset), .address_write(address_write), .data_read(data_read),
+        .write_data(pattern), .sram_read_request(sram_read_request), .sram_read_address(sram_read_address));
+
     wire [35:0] read_data;
     wire        read_valid;
     spy_sram #(.VARIANT(0)) u_spy (
@@ -288,8 +376,8 @@ module spy_fixture (
         .spy_write_pointer(spy_write_pointer), .spy_event_written(),
         .spy_valid(1'b1), .spy_slot(slot), .spy_position(position), .spy_words({9{pattern}}),
         .spy_present(pattern[5:0]), .frame_write(pattern[7:6]), .frame_write_address(pattern[17:0]),
-        .frame_write_data({7{pattern[30:0]}}), .sram_read_request(read_request),
-        .sram_read_address(pattern[18:0]), .sram_read_valid(read_valid), .sram_read_data(read_data),
+        .frame_write_data({7{pattern[30:0]}}), .sram_read_request(sram_read_request),
+        .sram_read_address(sram_read_address), .sram_read_valid(read_valid), .sram_read_data(read_data),
         .sram_clk_int(sram_clk_int), .sram_reset(reset), .sram_clk(sram_clk), .sram_addr(sram_addr),
         .sram_dq(sram_dq), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n),
         .sram_adv_ld_n(sram_adv_ld_n), .sram_cke_n(sram_cke_n), .sram_bw_n(sram_bw_n));
@@ -338,6 +426,7 @@ def pll_run(tmp_path_factory):
 def crossing_run(tmp_path_factory):
     folder = tmp_path_factory.mktemp("crossing_design")
     (folder / "design.v").write_text(CROSSING_DESIGN)
+    (folder / "rates.lpf").write_text(CROSSING_LPF)
     sources = [ROOT / "rtl" / "async_fifo.v", ROOT / "rtl" / "slot_timing.v", folder / "design.v"]
     return route(folder, sources, "crossing_fixture", ["--out-of-context", "--freq", CROSSING_FREQUENCY])
 
@@ -397,12 +486,27 @@ def test_related_outputs_are_timed_with_assumed_skew(pll_run):
 def test_crossing_rows_of_the_fixture(crossing_run):
     code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY,
                           "--pnr-log", str(crossing_run / "pnr.log"),
-                          "--crossing", "gray-*-0", "--crossing", "toggle-slot", "--crossing", "tap-control-0")
+                          "--crossing", "gray-*-0", "--crossing", "toggle-slot", "--crossing", "tap-*-0")
     assert code == 0, report
     assert "  0 mismatches" in report
-    for row in ("gray-write-0", "gray-read-0", "toggle-slot", "tap-control-0"):
+    for row in ("gray-write-0", "gray-read-0", "toggle-slot", "tap-control-0", "tap-readback-0"):
         assert re.search(r"^%s +.* pass$" % row, report, re.M), report
     assert re.search(r"^  tap-control-0: 8 bits from u_registers\.", report, re.M), report
+
+
+# The tap readback bound is one core cycle (14.257 ns) less the core clock's
+# jitter, against 8.317 ns less jitter for the tap control on the word clock.
+def test_tap_readback_row_of_the_fixture(crossing_run):
+    code, report, _ = sta(crossing_run, "--lpf", str(crossing_run / "rates.lpf"),
+                          "--default-frequency", CROSSING_FREQUENCY, "--crossing", "tap-*-0")
+    assert code == 0, report
+    assert re.search(r"^tap-readback-0 +tap readback skew to tap_meta +\d+\.\d+ +< +14\.057 .* pass$",
+                     report, re.M), report
+    assert re.search(r"^tap-control-0 +tap control skew to control_meta +\d+\.\d+ +< +8\.117 .* pass$",
+                     report, re.M), report
+    assert re.search(r"^  tap-readback-0: 28 bits from g_receiver\[0\]\.u_receiver\.g_lane\[0\]\.u_taps\."
+                     r"tap_TRELLIS_FF_Q, .* \+ 0\.600 ns network skew, receive clock core_clk less 0\.200 ns jitter$",
+                     report, re.M), report
 
 
 def test_spy_rows_of_the_fixture(spy_run):
@@ -410,23 +514,41 @@ def test_spy_rows_of_the_fixture(spy_run):
                           "--crossing", "sram-*")
     assert code == 0, report
     assert "  0 mismatches" in report
-    for row in ("sram-read", "sram-held"):
+    for row in ("sram-read", "sram-address", "sram-held"):
         assert re.search(r"^%s +.* pass$" % row, report, re.M), report
+    assert re.search(r"^sram-address +sram_read_address path with setup +-?\d+\.\d+ +< +9\.480 ", report, re.M), report
+    assert re.search(r"^  sram-address: worst u_registers\.sram_read_address_TRELLIS_FF_Q\S* -> "
+                     r"u_spy\.item_read_address_TRELLIS_FF_Q\S*\.(DI|M); toggle u_spy\.read_toggle -> "
+                     r"u_spy\.request_sync_0 -?\d+\.\d+ ns at the earliest; \$glbnet\$sram_clk_int\S* period less "
+                     r"0\.500 ns uncertainty$", report, re.M), report
     assert re.search(r"^  sram-held: \d+ paths from write_pointer, event_count, event_stored, event_accepted, "
                      r"event_ranks, event_slot, event_start_seen, event_end_seen; .*sram_clk_int", report, re.M), report
 
 
 # A register renamed in the netlist and the SDF alike is a register the row
 # no longer finds.
-def test_held_register_missing_fails(spy_run):
+@pytest.mark.parametrize("row, register", [("sram-held", "event_ranks"), ("sram-address", "item_read_address")])
+def test_held_register_missing_fails(spy_run, row, register):
     for name in ("routed.json", "routed.sdf"):
         text = (spy_run / name).read_text()
-        assert "event_ranks" in text
-        (spy_run / ("renamed_" + name)).write_text(text.replace("event_ranks", "other_ranks"))
-    code, report, _ = sta(spy_run, "--lpf", str(spy_run / "design.lpf"), "--crossing", "sram-held",
+        assert register in text
+        (spy_run / ("renamed_" + name)).write_text(text.replace(register, "other_" + register))
+    code, report, _ = sta(spy_run, "--lpf", str(spy_run / "design.lpf"), "--crossing", row,
                           netlist="renamed_routed.json", sdf="renamed_routed.sdf")
     assert code == 1, report
-    assert re.search(r"^sram-held .*FAIL: no register matches u_spy\.event_ranks$", report, re.M), report
+    assert re.search(r"^%s .*FAIL: no register matches u_spy\.%s$" % (row, register), report, re.M), report
+
+
+# An SRAM clock with 1 ns more setup uncertainty than its period of 9.980 ns
+# leaves the address path a bound of -1 ns. The path includes the routed
+# clock latency at both ends, so it can itself be slightly negative.
+def test_address_path_fails_beyond_sram_period(spy_run):
+    options = uncertainty_table(spy_run, "sram_jitter.txt", {("source", "pin"): 10.98})
+    code, report, _ = sta(spy_run, "--lpf", str(spy_run / "design.lpf"), "--crossing", "sram-address", *options)
+    assert code == 1, report
+    assert re.search(r"^sram-address +sram_read_address path with setup +-?\d+\.\d+ +< +-1\.000 .* FAIL$",
+                     report, re.M), report
+    assert re.search(r"^  sram-address: .*sram_clk_int\S* period less 10\.980 ns uncertainty$", report, re.M), report
 
 
 def test_frame_buffer_and_transmitter_rows(transfer_run):
@@ -701,6 +823,9 @@ def test_missing_crossing_flops_fail(crossing_run):
     assert re.search(r"^gray-write-1 .*FAIL: no register matches g_receiver\[1\]", report, re.M), report
     assert re.search(r"^tap-control-1 .*FAIL: no register matches g_receiver\[1\]\.u_receiver\.control_meta$",
                      report, re.M), report
+    assert re.search(r"^tap-readback-1 .*FAIL: no register matches g_receiver\[1\]\.u_receiver\.tap_meta$",
+                     report, re.M), report
+    assert re.search(r"^sram-address .*FAIL: no register matches u_registers\.sram_read_address$", report, re.M), report
     assert re.search(r"^sram-held .*FAIL: no register matches u_spy\.sram_addr$", report, re.M), report
     assert re.search(r"^frame-buffer-0 .*FAIL: no block RAM matches", report, re.M), report
     assert re.search(r"^transfer-link-1 .*FAIL: no PLL named", report, re.M), report
@@ -720,6 +845,43 @@ def test_tap_control_fails_with_large_skew(crossing_run):
                           *options)
     assert code == 1, report
     assert re.search(r"^tap-control-0 +tap control skew to control_meta +1\d\.\d+ +< +10\.000 .* FAIL$",
+                     report, re.M), report
+
+
+# At the core clock's own rate a network skew of 7.5 ns on both port clocks
+# spreads the tap readback bits beyond one core cycle of 14.257 ns.
+def test_tap_readback_fails_with_large_skew(crossing_run):
+    options = uncertainty_table(crossing_run, "port_skew_readback.txt", {("network", "port"): 7.5})
+    code, report, _ = sta(crossing_run, "--lpf", str(crossing_run / "rates.lpf"),
+                          "--default-frequency", CROSSING_FREQUENCY, "--crossing", "tap-readback-0", *options)
+    assert code == 1, report
+    assert re.search(r"^tap-readback-0 +tap readback skew to tap_meta +1\d\.\d+ +< +14\.257 .* FAIL$",
+                     report, re.M), report
+
+
+def sdf_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# One tap_meta flop renamed in the netlist and the SDF leaves the link 27.
+def test_tap_readback_short_of_bits_fails(crossing_run):
+    netlist = json.loads((crossing_run / "routed.json").read_text())
+    module = next(iter(netlist["modules"].values()))
+    old = "g_receiver[0].u_receiver.tap_meta_TRELLIS_FF_Q"
+    new = "g_receiver[0].u_receiver.tap_spare_TRELLIS_FF_Q"
+    cell = module["cells"].pop(old)
+    module["cells"][new] = cell
+    module["netnames"] = {"g_receiver[0].u_receiver.tap_spare": {"bits": cell["connections"]["Q"], "hide_name": 0},
+                          **module["netnames"]}
+    (crossing_run / "short_taps.json").write_text(json.dumps(netlist))
+    sdf, count = re.subn(re.escape(sdf_name(old)) + r"(?=[/)\s])", lambda match: sdf_name(new),
+                         (crossing_run / "routed.sdf").read_text())
+    assert count, "no SDF entry for " + old
+    (crossing_run / "short_taps.sdf").write_text(sdf)
+    code, report, _ = sta(crossing_run, "--default-frequency", CROSSING_FREQUENCY, "--crossing", "tap-readback-0",
+                          netlist="short_taps.json", sdf="short_taps.sdf")
+    assert code == 1, report
+    assert re.search(r"^tap-readback-0 .*FAIL: 27 flops match g_receiver\[0\]\.u_receiver\.tap_meta, against 28$",
                      report, re.M), report
 
 
