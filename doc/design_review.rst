@@ -586,12 +586,14 @@ specification.
        ``flow/routed_sta.py`` (``flow/README.rst`` section 6.1).
      - ``tests/test_routed_sta.py``; the release sign-off
    * - R58
-     - The tap control into the receive word domain, the spy handshake and
-       the spy registers read in the SRAM domain were missing from the
-       crossing list and had no routed bound.
+     - The tap control into the receive word domain, the lane tap
+       readback, the spy handshake, the SRAM read address and the spy
+       registers read in the SRAM domain were missing from the crossing
+       list and had no routed bound.
      - minor (sign-off)
      - Rows and the stability argument in section 11, with routed bounds
-       for the tap control skew and the held spy registers.
+       for the tap control skew, the tap readback skew, the read address
+       path and the held spy registers.
      - ``tests/test_routed_sta.py``; the release sign-off
 
 3. Results

@@ -524,14 +524,15 @@ weakness, each with its reason.
     the eye scan unit testbench (`noise_before_frames`). Noise hits in the
     quiet slots would restart the count and delay the rescan, which no
     bound covers and no case simulates.
-31. Two crossings have no routed bound. The core-side copy of each lane's
-    tap (the tap readback) is taken on two equal samples like the tap
-    control, and `sram_read_address` is read in the SRAM domain into
-    `item_read_address`, where by reading the RTL a change during a read
-    in flight affects only data that are discarded. The held spy register
-    bound checks routed delay only. The stillness argument of specification
-    section 11.3 is checked by the testbench's held register monitor, and
-    only in the events that the simulated cases capture.
+31. The routed bounds of the crossings held still by a handshake or taken
+    on two equal samples (tap control, tap readback, SRAM read address,
+    held spy registers) check routed delay only. The stillness of the held
+    spy registers is checked by the testbench's held register monitor
+    (top-level verification, section 3.13) from the edge at which the SRAM
+    writer first reads a register until the writer is done, and only in
+    the events that the simulated cases capture. The earlier "still from"
+    points of specification section 11.3, the stillness of the read
+    address and the spacing of tap changes rest on reading the RTL.
 32. A core reset no longer abandons a spy event whose record request was
     raised before it: the event is written and counted during the reset.
     The datasheet puts that boundary at the `c` = 252 row of its section
