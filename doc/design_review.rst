@@ -736,9 +736,12 @@ R55      ``tests/test_spy_core_reset.py`` failed on commit 626c6e9 in A and
          B and passes at commit 9d3a698
 R56      ``tests/test_power_up.py`` failed on commit 626c6e9 (flags on 9 and
          a wrong window on 5 of 16 starts) and passes at commit 9d3a698
-R57      every sign-off seed of commit 9d3a698 that routed meets hold at
-         the pair rule (``runs/2026-12-25-release-2.2.md``)
-R58      every sign-off seed of commit 9d3a698 that routed meets the tap
-         control and held spy register bounds
-         (``runs/2026-12-25-release-2.2.md``)
+R57      every sign-off seed of the release run of commit 9d0f027 that
+         routed meets hold at the pair rule
+         (``runs/2026-12-26-release-2.2-9d0f027.md``)
+R58      every sign-off seed of that run that routed meets the tap control
+         and held spy register bounds, and at commit bede03e the tap
+         readback and read address bounds; the held spy register monitor
+         fails ``tests/test_spy_stillness.py`` on an early stub request
+         and watches 2,904 events in the testbench sets without a failure
 =======  ==================================================================

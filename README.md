@@ -56,90 +56,90 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Release 2.2 (commit 9d3a698, below) did not pass its release run, and every
-figure of its section comes from that run. It mends four faults
-of release 2.1 and restores two sign-off checks (design review findings R53
-to R58). A trained lane with no hit for four slot ticks scans its taps
-again (specification section 3.5, rule 6), so a lane trained on noise
-before its sender's first frame finds the eye. `THRESHOLD` and
-`ENGINE_ENABLE` are sampled once a slot before the sweep. A core reset
-abandons a spy event only before its record request, and an event whose
-header reached the SRAM is always counted. Every flop that writes a memory
-or raises a schedule flag powers up at its reset value. Hold takes 0.30 ns
-of uncertainty, and 0.10 ns only for a launch and capture pair within
-14 tiles in one quadrant, which `flow/routed_sta.py` decides pair by pair.
-The tap control into each receiver and the spy registers read in the SRAM
-domain have routed bounds (specification section 11).
+Release 2.2 is commit 9d0f027, and its `make release` from a clean
+checkout passed (below). It mends four faults of release 2.1 and restores
+two sign-off checks (design review findings R53 to R58). A trained lane
+with no hit for four slot ticks scans its taps again (specification
+section 3.5, rule 6), so a lane trained on noise before its sender's first
+frame finds the eye. `THRESHOLD` and `ENGINE_ENABLE` are sampled once a
+slot before the sweep. A core reset abandons a spy event only before its
+record request, and an event whose header reached the SRAM is always
+counted. Every flop that writes a memory or raises a schedule flag powers
+up at its reset value. Hold takes 0.30 ns of uncertainty, and 0.10 ns only
+for a launch and capture pair within 14 tiles in one quadrant, which
+`flow/routed_sta.py` decides pair by pair. Every clock crossing of
+specification section 11 that is not a plain two-flop synchronizer has a
+routed bound.
 
-The run failed on the sign-off script alone. `flow/routed_sta.py` had
-gained a column in its timing table for the pair rule, and
-`flow/signoff.py` failed every seed with "unparsed line in the routed
-timing table" without judging it. Every other part passed. The script is
-mended in commit 2ab3ea2. Judged again from the same run's place-and-route
-results (`make signoff` in the same clone at commit ebae4e2), both variants
-sign off: A on seeds 5, 1, 2 and 4, and B on seeds
-6, 1 and 2, with B seed 4 stopped in router1 by the run's limit. That is a
-second judgement of one run, not a passing `make release`, so release 2.2
-is not given.
+Commit 9d0f027 has the RTL, constraints and flow settings of commit
+9d3a698, whose own release run failed on the sign-off script alone
+(`runs/2026-12-25-release-2.2.md`). Commit bede03e adds the routed bounds
+of the lane tap readback and of the SRAM read address, and a testbench
+monitor of the held spy registers, and changes no RTL. Its `make release`
+in the same clone passed as well, with the synthesis and place-and-route
+results of the 9d0f027 run reused through their content keys
+(`runs/2026-12-26-release-2.2-9d0f027.md`).
 
 Release 2.1 (commit d9f067b) did not pass its run, because A's committed
 seed missed the transmit word clock by 0.142 ns; release 2.2 carries the
 slot timing rectangle that was made for it (`runs/2026-12-24-release-2.1.md`).
-Release 2.0 (commit a1e9ac3) is the last release whose run passed, at the
-hold rule of its day, 0.10 ns for every hold check, and it misses hold at
-the present rule (known issue 10).
+Release 2.0 (commit a1e9ac3) passed its run at the hold rule of its day,
+0.10 ns for every hold check, and misses hold at the present rule (known
+issue 10).
 
 ### Release 2.2 Run
 
 Every figure of this section comes from `make release JOBS=5
-PNR_TIMEOUT=10800` in one clean clone of commit 9d3a698, started at
-20:06 and ended at 23:14 UTC. The committed seeds (A 5, B 6) and the
-sign-off seeds are those of release 2.1, unchanged before the run. The
-limit of 10,800 s a place-and-route run, below the flow default of
-15,600 s, was set so that the run would end inside the working session.
-The record is `runs/2026-12-25-release-2.2.md`. The parts are given in the
-following table.
+PNR_TIMEOUT=10800` in one clean clone of commit 9d0f027, started at
+23:42 UTC on 25 December and ended at 02:52, except the rows of the tap
+readback and the read address, which come from the sign-off part of the
+second `make release` at commit bede03e in the same clone. The committed
+seeds (A 5, B 6) and the sign-off seeds are those of release 2.1,
+unchanged before the run. The limit of 10,800 s a place-and-route run,
+below the flow default of 15,600 s, was set so that the run would end
+inside the working session. The parts are given in the following table.
 
 | Part | Result | Figures |
 |---|---|---|
-| checkout | pass | commit 9d3a698, clean |
+| checkout | pass | commit 9d0f027, clean |
 | synth | pass | both netlists; A 75,443 (90 %) and B 80,166 (95 %) of the TRELLIS_COMB sites after packing |
 | test (CI set) | pass | lint 3, model 196 passed and 2 expected failures, flow 77, testbench 182 (the tests of the four faults included), packing of both variants, fit 4 |
-| tb-long | pass | 166 passed, 1,018 s |
-| four-state | pass | `test_icarus_four_state` passed in 153 s |
+| tb-long | pass | 166 passed, 798 s |
+| four-state | pass | `test_icarus_four_state` passed in 107 s |
 | rate-runs | pass | sixteen runs of 2,000 slots, every frame equal to the model's; the runs with tracks give the table below |
 | coverage | pass | 2,236 of 2,258 RTL lines (99.0 %), every missed group waived with its reason |
 | netlist-smoke | pass | `smoke` and `bend_netlist` 25 of 25 on both netlists; the spoiled expectation fails as it must on both |
 | check-copies | pass | 125 kept copies in A and 115 in B carry no name of another unit |
-| signoff A | FAIL | every seed failed as unparsed by `flow/signoff.py`; `flow/routed_sta.py` passes on seeds 5 (committed), 1, 2 and 4, and the mended script signs off with all four |
-| signoff B | FAIL | every routed seed failed as unparsed; `flow/routed_sta.py` passes on seeds 6 (committed), 1 and 2, and the mended script signs off with them; seed 4 timed out in router1 |
+| signoff | pass | "signoff A: pass (committed seed pass, other seeds passing: 1 2 4)", "signoff B: pass (committed seed pass, other seeds passing: 1 2)"; B seed 4 timed out in router1 |
 | pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 6 (not committed) |
 
-The summary ends with "release: FAIL, 1 of 12 parts failed or missing".
-The sign-off seeds give the following figures. Core after uncertainty is
-the achieved frequency of `flow/routed_sta.py` after the 0.50 ns setup
-uncertainty. Hold is after the pair rule (0.30 ns, or 0.10 ns for a pair
-within 14 tiles in one quadrant), and "hold pairs far" counts the pairs
-that took 0.30 ns among the checks taken apart. The result is that of
-`flow/routed_sta.py --crossings` and of the mended sign-off script on the
-same reports.
+The summary ends with "release: pass". The sign-off seeds give the
+following figures. Core after uncertainty is the achieved frequency of
+`flow/routed_sta.py` after the 0.50 ns setup uncertainty. Hold is after
+the pair rule (0.30 ns, or 0.10 ns for a pair within 14 tiles in one
+quadrant), and "hold pairs far" counts the pairs that took 0.30 ns among
+the checks taken apart.
 
 | Seed | Router1 (s) | Core, nextpnr (MHz) | Core after uncertainty (MHz) | tx_word_clk setup (ns) | sram_clk_int setup (ns) | Worst hold (ns) | Hold pairs far | Held spy path slack (ns) | Tap control slack (ns) | Result |
 |---|---|---|---|---|---|---|---|---|---|---|
-| A 5 | 5,152 | 78.02 | 75.09 | +1.312 | +1.620 | +0.100 (tx_word_clk) | 0 | +5.135 | +7.014 | pass |
-| A 1 | 2,377 | 76.51 | 73.69 | +1.275 | +1.312 | +0.137 (core_clk) | 4 | +4.395 | +6.501 | pass |
-| A 2 | 6,024 | 79.05 | 76.04 | +1.417 | +0.813 | +0.128 (core_clk) | 1 | +4.730 | +6.610 | pass |
-| A 4 | 4,400 | 81.49 | 78.30 | +1.237 | +0.663 | +0.094 (link_word_clk[3]) | 1 | +5.076 | +6.613 | pass |
-| B 6 | 7,427 | 82.28 | 79.03 | +1.432 | +1.112 | +0.128 (core_clk) | 0 | +4.204 | +6.736 | pass |
-| B 4 | stopped at 10,800 s | | | | | | | | | timed out in router1, 16,884 wires overused |
-| B 1 | 4,912 | 80.39 | 77.29 | +1.118 | +1.686 | +0.100 (monitor_clk) | 0 | +4.313 | +6.988 | pass |
-| B 2 | 5,541 | 82.19 | 78.95 | +0.919 | +1.706 | +0.102 (core_clk) | 2 | +4.496 | +7.034 | pass |
+| A 5 | 5,151 | 78.02 | 75.09 | +1.312 | +1.620 | +0.100 (tx_word_clk) | 0 | +5.135 | +7.014 | pass |
+| A 1 | 2,089 | 76.51 | 73.69 | +1.275 | +1.312 | +0.137 (core_clk) | 4 | +4.395 | +6.501 | pass |
+| A 2 | 6,307 | 79.05 | 76.04 | +1.417 | +0.813 | +0.128 (core_clk) | 1 | +4.730 | +6.610 | pass |
+| A 4 | 4,671 | 81.49 | 78.30 | +1.237 | +0.663 | +0.094 (link_word_clk[3]) | 1 | +5.076 | +6.613 | pass |
+| B 6 | 8,123 | 82.28 | 79.03 | +1.432 | +1.112 | +0.128 (core_clk) | 0 | +4.204 | +6.736 | pass |
+| B 4 | stopped at 10,800 s | | | | | | | | | timed out in router1, 25,555 wires overused |
+| B 1 | 5,105 | 80.39 | 77.29 | +1.118 | +1.686 | +0.100 (monitor_clk) | 0 | +4.313 | +6.988 | pass |
+| B 2 | 6,024 | 82.19 | 78.95 | +0.919 | +1.706 | +0.102 (core_clk) | 2 | +4.496 | +7.034 | pass |
 
-Every routed seed meets hold at the pair rule, and the routed bounds of
-the tap control and of the held spy registers hold with at least 6.5 ns
-and 4.2 ns to spare. HeAP placed all eight seeds in 737 to 1,338 s.
-Router1 took 2,377 to 7,427 s on the seven seeds that finished it, and B
-seed 4 was stopped by the limit (known issue 1).
+Every routed seed meets every clock and hold at the pair rule. The routed
+bounds of the tap control and the held spy registers hold with at least
+6.5 ns and 4.2 ns to spare, and at commit bede03e those of the tap
+readback and the read address with at least 12.4 ns and 6.2 ns on every
+routed seed. HeAP placed all eight seeds in 568 to 995 s. Router1 took
+2,089 to 8,123 s on the seven seeds that finished it, B's committed seed
+over the aim of 7,200 s, and B seed 4 was stopped by the limit (known
+issue 1). The placements and routed netlists are byte for byte those of the
+run of 9d3a698, whose placement pictures are in `runs/`.
 
 The rate runs with tracks (case `bend_tracks_full`, four tracks a slot in
 full-occupancy noise of Gaussian bends, specification section 14.8, every
@@ -284,11 +284,12 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Router1 took 2,377 to 7,427 s on the seven sign-off seeds of commit
-   9d3a698 that finished it (A 2,377 to 6,024 s, B 4,912 to 7,427 s), and
-   B seed 4 was stopped by the 10,800 s limit of its run in router1 with
-   16,884 wires still overused. B's committed seed 6 took 7,427 s, over
-   the aim of 7,200 s. At commit d9f067b router1 took 2,642 to 5,697 s;
+1. Router1 took 2,089 to 8,123 s on the seven sign-off seeds of the
+   release 2.2 run (commit 9d0f027) that finished it (A 2,089 to 6,307 s,
+   B 5,105 to 8,123 s), and B seed 4 was stopped by the 10,800 s limit of
+   its run in router1 with 25,555 wires still overused (16,884 in the run
+   of 9d3a698, whose routing is otherwise the same). B's committed seed 6
+   took 8,123 s, over the aim of 7,200 s. At commit d9f067b router1 took 2,642 to 5,697 s;
    the netlists of 9d3a698 differ by the start values, the sweep sample
    registers, the rescan counter and the spy change, and B by 235 more
    TRELLIS_COMB sites, which was not traced to router1's search. On the
