@@ -67,9 +67,9 @@ record request, and an event whose header reached the SRAM is always
 counted. Every flop that writes a memory or raises a schedule flag powers
 up at its reset value. Hold takes 0.30 ns of uncertainty, and 0.10 ns only
 for a launch and capture pair within 14 tiles in one quadrant, which
-`flow/routed_sta.py` decides pair by pair. Every clock crossing of
-specification section 11 that is not a plain two-flop synchronizer has a
-routed bound.
+`flow/routed_sta.py` decides pair by pair. The tap control, the lane tap
+readback, the SRAM read address and the spy registers read in the SRAM
+domain have routed bounds (specification section 11).
 
 Commit 9d0f027 has the RTL, constraints and flow settings of commit
 9d3a698, whose own release run failed on the sign-off script alone
