@@ -362,8 +362,9 @@ the link is aligned when all four lanes are locked and their header chunks end
 in the same receive word cycle (after the per-lane delay of at most one word
 cycle that the receiver adds to equalize lanes). A locked lane that misses its
 pattern in two consecutive slots unlocks, and the link returns to alignment
-search. Its tap stays where it is unless the lane then scans again by rule
-6 of section 3.5. The sync pattern is part of every header, so a link aligns
+search. Once its link has passed a frame the lane keeps its tap (section
+3.5, rule 6), so a link whose headers return after a gap is aligned within
+two slots of them. The sync pattern is part of every header, so a link aligns
 and stays aligned at full occupancy. Lane-to-lane skew at the pins must stay
 within one bit (2.08 ns) after the eye centring of section 3.5.
 
@@ -395,18 +396,22 @@ is found at the same position and offset as in the previous slot (section
 6. A trained lane that receives no hit in four consecutive slots (four slot
    ticks with no hit between them) scans again from tap 0, as after a
    receiver reset, starting at the first slot boundary at which the tap is
-   at 0. The ticks are counted from the cycle in which the lane is trained,
-   and the count restarts at every hit. A hit in the cycle of a tick belongs
-   to the slot that the tick starts. A lane under manual tap control does
-   not scan again.
+   at 0, unless its link has passed a frame since the lane was trained. A
+   frame has passed when its trailer arrives with a good CRC (section 3.2).
+   The ticks are counted from the cycle in which the lane is trained, and
+   the count restarts at every hit. A hit in the cycle of a tick belongs to
+   the slot that the tick starts. A lane under manual tap control does not
+   scan again.
 
 Rule 6 retrains a lane that has centred on something other than the eye of
 the frames. Noise near a bit edge can form the sync pattern at one position
 in two consecutive slots while the sender sends idle words (section 3.2),
-and rules 1 and 4 take such a pair for an eye of one step. Because the hit
-needs the pattern in two consecutive slots, a link that sends no header in
-two consecutive slots also scans again, while a single slot without a header
-leaves three ticks without a hit and does not.
+and rules 1 and 4 take such a pair for an eye of one step. A frame with a
+good CRC needs every lane of the link inside the eye of the frames, so after
+the first one the lanes keep their taps until a receiver reset or a link
+clock loss. A link that then sends no header in two or more consecutive
+slots unlocks, and its lanes lock again on the second returning header
+(section 3.4). The taps do not follow an eye that moves after that frame.
 
 The tap moves one step in three word clock cycles, because the mover decides
 from registered compares of tap and target. A scan step of 8 taps therefore
@@ -1190,17 +1195,18 @@ A reset of one domain alone has the following effects on the others.
 ----------------
 
 A dead link (no clock, or no header) is incomplete in every slot until it has
-retrained. A link that sends no header in two consecutive slots scans its
-taps again (section 3.5, rule 6) and is up again within the bound given
-there for a sender that sent idle words, counted from its first returning
-header. A link whose sender runs too far ahead of its slots loses whole
+retrained. A link that has passed a frame and then sends no header in two or more
+consecutive slots keeps its taps (section 3.5, rule 6). It is aligned again
+within two slots of its first returning header, and the frame of the third
+returning header is the first one read. A link whose sender runs too far ahead of its slots loses whole
 or partial frames at its FIFO and is incomplete in those slots (section
 3.7). On links 0, 2, 4 and 5 a stopped clock is detected by the monitor
 within 2 us and the receiver is reset. Links 1 and 3 take their word clock
 from a PLL that runs on without an input (pinout document, section 2.3), so
 with their forwarded clock stopped they keep ``clock_lost`` low and go down
-when their lanes miss the pattern. A stop of two slots or more makes them
-scan again as a link without headers does. A frame later than the acceptance window may be read whole, read in
+when their lanes miss the pattern. When the clock returns they realign as a
+link without headers does, with their taps kept, unless the PLL has lost its
+lock, which resets the receiver. A frame later than the acceptance window may be read whole, read in
 part with its link incomplete, or discarded as stale when its header misses
 the check (section 5.2). A CRC error is flagged (section 5.4). None of these
 stalls another link.

@@ -169,6 +169,7 @@ module link_receiver #(
     // Lanes
     // -------------------------------------------------------------------------
 
+    wire        frame_passed;
     wire [3:0]  lane_trained;
     wire [3:0]  lane_hit;
     wire [3:0]  lane_locked;
@@ -189,6 +190,7 @@ module link_receiver #(
                 .reset         (rx_reset),
                 .slot_tick     (slot_tick),
                 .hit           (lane_hit[lane]),
+                .frame_passed  (frame_passed),
                 .manual        (manual),
                 .manual_tap    (manual_tap),
                 .load_n        (delay_load_n[lane]),
@@ -357,7 +359,8 @@ module link_receiver #(
         .write_enable       (write_enable),
         .write_data         (write_data),
         .frame_toggle       (frame_toggle),
-        .crc_error_toggle   (crc_error_toggle)
+        .crc_error_toggle   (crc_error_toggle),
+        .frame_passed       (frame_passed)
     );
 
     // -------------------------------------------------------------------------

@@ -21,7 +21,8 @@ module rx_frame #(
     output wire        write_enable,
     output wire [50:0] write_data,
     output reg         frame_toggle,
-    output reg         crc_error_toggle
+    output reg         crc_error_toggle,
+    output reg         frame_passed
 );
 
     localparam [6:0] LAST_POSITION = SLOT_CYCLES[6:0] - 7'd1;
@@ -361,6 +362,10 @@ module rx_frame #(
                 crc_error_toggle <= ~crc_error_toggle;
         end
     end
+
+    // Good trailer, for the eye scan
+    always @(posedge clk)
+        frame_passed <= word_strobe && check_crc && crc_good;
 
     assign write_enable = word_strobe;
     assign write_data   = {word_type, word};

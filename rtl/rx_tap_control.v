@@ -9,6 +9,7 @@ module rx_tap_control (
     input  wire       reset,
     input  wire       slot_tick,
     input  wire       hit,
+    input  wire       frame_passed,
     input  wire       manual,
     input  wire [6:0] manual_tap,
     output reg        load_n,
@@ -140,6 +141,7 @@ module rx_tap_control (
     reg [4:0] best_length;
     reg [5:0] tail_count;
     reg [1:0] quiet_slots;
+    reg       framed;
 
     // The scan target is 8 * step, so the step is kept in its upper bits
     wire [3:0] step = target[6:3];
@@ -190,8 +192,10 @@ module rx_tap_control (
 
     // A trained lane that sees no hit for four slot ticks scans again, because
     // a run of noise hits can train it outside the eye of the first frames.
-    // A hit in the cycle of a tick belongs to the slot that the tick starts.
-    wire quiet_last = slot_tick && (quiet_slots == 2'd3);
+    // Once its link has passed a frame with a good CRC the tap lies in that
+    // eye, and a header gap must not cost a scan. A hit in the cycle of a
+    // tick belongs to the slot that the tick starts.
+    wire quiet_last = slot_tick && (quiet_slots == 2'd3) && !framed;
     wire [1:0] quiet_next = hit       ? 2'd0 :
                             slot_tick ? {quiet_slots[1] ^ quiet_slots[0], !quiet_slots[0]} :
                                         quiet_slots;
@@ -212,6 +216,7 @@ module rx_tap_control (
             best_length <= 5'd0;
             tail_count  <= 6'd0;
             quiet_slots <= 2'd0;
+            framed      <= 1'b0;
         end else if (manual) begin
             state          <= STATE_MANUAL;
             target         <= manual_tap;
@@ -220,6 +225,7 @@ module rx_tap_control (
         end else begin
             target_changed <= 1'b0;
             quiet_slots    <= 2'd0;
+            framed         <= 1'b0;
             case (state)
                 STATE_START: begin
                     trained        <= 1'b0;
@@ -290,6 +296,7 @@ module rx_tap_control (
                 STATE_TRAINED: begin
                     trained     <= !quiet_last;
                     quiet_slots <= quiet_next;
+                    framed      <= framed || frame_passed;
                     if (quiet_last)
                         state <= STATE_START;
                 end

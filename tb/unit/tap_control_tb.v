@@ -32,6 +32,7 @@ module tap_control_tb;
     reg        reset      = 1'b1;
     reg        slot_tick  = 1'b0;
     reg        hit        = 1'b0;
+    reg        framed     = 1'b0;
     reg        manual     = 1'b0;
     reg  [6:0] manual_tap = 7'd0;
     wire       load_n;
@@ -41,17 +42,18 @@ module tap_control_tb;
     wire       trained;
 
     rx_tap_control u_dut (
-        .clk        (clk),
-        .reset      (reset),
-        .slot_tick  (slot_tick),
-        .hit        (hit),
-        .manual     (manual),
-        .manual_tap (manual_tap),
-        .load_n     (load_n),
-        .move       (move),
-        .direction  (direction),
-        .tap        (tap),
-        .trained    (trained)
+        .clk          (clk),
+        .reset        (reset),
+        .slot_tick    (slot_tick),
+        .hit          (hit),
+        .frame_passed (framed),
+        .manual       (manual),
+        .manual_tap   (manual_tap),
+        .load_n       (load_n),
+        .move         (move),
+        .direction    (direction),
+        .tap          (tap),
+        .trained      (trained)
     );
 
     always #(CLOCK_PERIOD / 2) clk = ~clk;
