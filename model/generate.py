@@ -557,6 +557,40 @@ def case_link_reset(b, slots):
     return outage_case(b, slots, 2, dead=False)
 
 
+def gap_case(b, slots, link, gap):
+    b.comments.append("# link %d sends idle words for %d slots in mid-traffic, its clock running," % (link, gap))
+    b.comments.append("# then empty frames for two slots and full ones again")
+    before, returning, after = 3, 2, 4
+    for _ in range(before):
+        b.traffic(b.slot())
+    start = b.next_index
+    for _ in range(gap):
+        plan = b.slot()
+        b.traffic(plan, skip_links=(link,))
+        plan.control[link] = MODE_IDLE
+        plan.idle[link] = True
+    back = b.next_index
+
+    # The link aligns on its second returning header, so the first two
+    # frames back may be lost and carry no stub.
+    for _ in range(returning):
+        b.traffic(b.slot(), skip_links=(link,))
+    for _ in range(after):
+        b.traffic(b.slot())
+    while b.next_index - b.warmup < (slots or 0):
+        b.traffic(b.slot())
+
+    def check(expectation):
+        for index in data_indices(b):
+            wanted = (1 << link) if start <= index < back else 0
+            require(expectation.flags[index] == 0 and expectation.summaries[index].incomplete == wanted,
+                    "slot index %d: flag %d, incomplete %02x, %02x wanted"
+                    % (index, expectation.flags[index], expectation.summaries[index].incomplete, wanted))
+        require(all(b.plans[index].stubs[link] for index in range(back + returning, back + returning + after)),
+                "link %d carries no stub after its return" % link)
+    return check
+
+
 def case_core_reset(b, slots):
     b.comments.append("# core soft reset over seven slots in mid-traffic")
     before, reset, after = 4, 7, 4
@@ -1046,6 +1080,8 @@ RESET_LIMIT_CASES = {
     "dead_link_5":     lambda b, slots: outage_case(b, slots, 5, dead=True),
     "transmit_release": case_transmit_release,
     "manual_tap":      case_manual_tap,
+    "link4_gap_2":     lambda b, slots: gap_case(b, slots, 4, 2),
+    "link1_gap_3":     lambda b, slots: gap_case(b, slots, 1, 3),
 }
 RESET_LIMIT_CASES.update({
     "link5_ahead_72": lambda b, slots: ahead_case(b, slots, 5, 72, overflow=True),

@@ -95,6 +95,7 @@ Every case starts with warm-up slots of empty frames and checks its own intent a
 | `link5_ahead_72`, `link5_ahead_36`, `link0_ahead_72` | 22 | the link sends its frames 72 or 36 ticks ahead from the fourth slot on, one idle slot after eight |
 | `dead_link_5`     | 33         | link 5 without clock for three slots                                        |
 | `link_reset_0` to `link_reset_5` | 37 | receiver soft reset of one link over seven slots                       |
+| `link4_gap_2`, `link1_gap_3` | 11, 12 | link 4 sends idle words for two slots, or link 1 for three, with its clock running, and then empty frames for two slots |
 | `transmit_release` | 74       | transmit reset released at `tx_cycle` 78 to 82, one release every 13 slots, the frame of each release slot minus 2 flagged 6 |
 | `manual_tap`      | 65         | link 2 with a manual tap inside the eye, then outside it, then back to the scan; link 2 empty and masked from the second write to 24 slots after the third |
 | `spy_light`       | 49         | one track a slot, captured slot numbers 24 to 72                            |
