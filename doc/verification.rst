@@ -645,6 +645,8 @@ Icarus                long   ``smoke`` in four states, no unknown output        
 ``core_outage``       long   core soft reset over 260 slots, no stale page sent   R6
 ``dead_link_5``       long   link 5 without clock for three slots                 R7
 ``link0_ahead_72``    long   link 0 stream 72 ticks ahead, no overflow            none
+``link4_gap_2``       CI     link 4 sends idle words for two slots, taps kept     none
+``link1_gap_3``       long   link 1 sends idle words for three slots, taps kept   none
 ``link_reset_0`` to   long   receiver soft reset of each link alone, rejoin       R4, R7
 ``link_reset_5``
 ``transmit_release``  CI     transmit reset released at ``tx_cycle`` 78 to 82 in   R28
@@ -734,6 +736,15 @@ does not depend on which frames are cut, and the other five links must stay
 exact. The limits of specification section 3.7 are tested at 36 and 72
 ticks, on link 5 (64 entries) and at 72 ticks on link 0 (512 entries).
 
+A header gap is tested on a link that has passed frames and then sends
+idle words with its clock running, for two slots on link 4 and three on
+link 1. The link must be incomplete in the gap and complete from its third
+returning header on (specification section 10.3). The test gives the slots
+of the first two returning headers flag 4 with the link in the mask, and the
+case sends the link without stubs there, so every other frame must be exact.
+The lane taps are not read, because the pin action script compares a read
+only with a fixed value.
+
 The spy, counter and register runs are in ``tests/test_spy_registers.py``.
 The latency check of section 3.3 covers R10 and R18 in every case.
 
@@ -743,7 +754,7 @@ latency of 99 ticks in ``expect_latency.txt``, a case folder without
 ``case.txt``, ``SCHEDULE_STATUS`` expected as 4 at the end of ``smoke``
 (``+schedule_status_expected=4``) and the marker driven 9.0 ns after the
 bunch clock edge, one word cycle late. ``tests/test_resets_limits.py`` keeps
-eleven more, each on a spoiled copy of one case folder, with a wrong tap or
+twelve more, each on a spoiled copy of one case folder, with a wrong tap or
 with a wrong limit, as the following table gives them. The last three run
 in the long set.
 
@@ -760,6 +771,8 @@ Test                                        Bad input
 ``test_overflow_check_fails``               an overflow required of ``link5_ahead_36``
 ``test_release_outcome_check_fails``        no frame expected after every release of
                                             ``transmit_release``
+``test_gap_return_check_fails``             link 4 of ``link4_gap_2`` expected complete
+                                            from its second returning header
 ``test_tap_outside_eye_check_fails``        ``manual_tap`` with tap 41, inside the eye,
                                             for the tap outside it (``+tap_outside=41``)
 ``test_tap_retrain_check_fails``            tap 1, outside the eye, for the tap inside it

@@ -81,6 +81,63 @@ def test_manual_tap(variant):
     assert_case_passed(*run_manual_tap(variant))
 
 
+# A link that has passed frames keeps its taps through a header gap of two
+# slots or more and aligns on its second returning header, so it may be
+# incomplete in the slots of its first two headers back. The case leaves it
+# without stubs there.
+GAP_RETURN_SLOTS = 2
+
+
+def header_gaps(folder):
+    """(link, first slot index back) of every run of two or more idle slots."""
+    modes = [int(word, 16) & 0xF for word in (folder / "stim_control.hex").read_text().split()]
+    gaps = []
+    for link in range(6):
+        run = 0
+        for index in range(len(modes) // 6):
+            if modes[index * 6 + link] == 1:
+                run += 1
+                continue
+            if run >= 2:
+                gaps.append((link, index))
+            run = 0
+    return gaps
+
+
+def mask_gap_return(folder, slots=GAP_RETURN_SLOTS):
+    gaps = header_gaps(folder)
+    assert gaps, "no header gap of two slots or more"
+    flags = (folder / "expect_flags.hex").read_text().split()
+    masks = (folder / "expect_mask.hex").read_text().split()
+    for link, back in gaps:
+        for index in range(back, back + slots):
+            assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the gap mask"
+            flags[index] = "4"
+            masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
+    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
+    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+
+
+def run_header_gap(case, variant, label=None, slots=GAP_RETURN_SLOTS):
+    binary = verilator_build(variant)
+    folder = BUILD / "cases" / f"{label or case}.{variant}"
+    make_case(case, variant, folder)
+    mask_gap_return(folder, slots)
+    code, output = simulate([str(binary), f"+case={folder}"], folder)
+    return folder, code, output
+
+
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_header_gap(variant):
+    assert_case_passed(*run_header_gap("link4_gap_2", variant))
+
+
+@pytest.mark.long
+@pytest.mark.parametrize("variant", VARIANTS)
+def test_long_header_gap(variant):
+    assert_case_passed(*run_header_gap("link1_gap_3", variant))
+
+
 # The transmitter sees a release only on the core cycles that the register
 # write can reach, about 63 of the 108 tx_cycles in one core phase, so the
 # four phases together must reach every cycle of RELEASE_CYCLES.
@@ -203,6 +260,17 @@ def test_release_outcome_check_fails():
         path.write_text("".join("%d 5\n" % cycle for cycle in range(108)))
     output = broken_case("transmit_release", "bad_release_outcome", change)
     assert "frame sent while the transmitter is in reset" in output
+
+
+# Link 4 expected whole from its second returning header, one slot early
+def test_gap_return_check_fails():
+    folder, code, output = run_header_gap("link4_gap_2", "A", label="bad_gap_return", slots=1)
+    passed, failed = summary(output)
+    assert code != 0 and failed >= 1, output[-3000:]
+    (link, back), = header_gaps(folder)
+    assert re.search(r"^FAIL \d+ ps: slot index %d \(number \d+\) output link \d flag 0: word 34 "
+                     r"[0-9a-f]+ expected [0-9a-f]+: incomplete 10/00"
+                     % (back + 1), output, re.M), output[-3000:]
 
 
 def add_access(folder, line):
