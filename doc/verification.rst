@@ -825,8 +825,13 @@ noise before frames         one noise hit trains the lane outside the eye, and
                             frames begin one slot later or at step 12 of a
                             later scan. The lane must train at the eye centre
                             within four slots and two scans of the first frame
-bad expectation             a wrong centre, a bound of half a tap and an
-                            unknown case must fail
+quiet slots                 no hit for eight slots after training on a still
+                            eye keeps the tap when ``frame_passed`` pulsed
+                            after training, and scans again from tap 0
+                            without it
+bad expectation             a wrong centre, a bound of half a tap, the two
+                            quiet slot outcomes exchanged and an unknown case
+                            must fail
 ==========================  ===================================================
 
 The sweep case resets the unit before every run and moves the eye by a

@@ -275,6 +275,18 @@ def test_noise_before_frames(label, start):
 
 
 # -----------------------------------------------------------------------------
+# Quiet slots after training
+# -----------------------------------------------------------------------------
+
+# A lane trained on a still eye sees no hit for eight slots. A frame passed
+# after training keeps its tap, and without one it scans again.
+@pytest.mark.parametrize("label, framed", [("framed", 1), ("not_framed", 0)])
+def test_quiet_slots(label, framed):
+    assert_passed(*run(f"quiet_{label}", "quiet", MIDDLE_EYE, framed=framed, keep=framed,
+                       **centre_options(MIDDLE_EYE)))
+
+
+# -----------------------------------------------------------------------------
 # Checks seen to fail
 # -----------------------------------------------------------------------------
 
@@ -293,6 +305,16 @@ def test_sweep_bound_fails():
     assert code != 0 and summary(output)[1] >= 1
     assert re.search(r"^FAIL sweep: sync at 60, drift 0: tap \d+, eye centre 57\.0, error [\d.]+, "
                      r"bound 0\.5 taps$", output, re.M)
+
+
+@pytest.mark.parametrize("framed, text", [
+    (1, r"^FAIL quiet: scan again from tap 0 within 8 slots without a hit$"),
+    (0, r"^FAIL quiet: tap \d+ and trained kept through 8 slots without a hit$")])
+def test_quiet_expectation_fails(framed, text):
+    code, output = run(f"bad_quiet_{framed}", "quiet", MIDDLE_EYE, framed=framed, keep=1 - framed,
+                       **centre_options(MIDDLE_EYE))
+    assert code != 0 and summary(output)[1] >= 1
+    assert re.search(text, output, re.M)
 
 
 def test_unknown_case_fails():

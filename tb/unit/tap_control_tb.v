@@ -82,6 +82,8 @@ module tap_control_tb;
     integer     noise_step;
     integer     frames_after;
     integer     frames_step;
+    integer     frame_pulse;
+    integer     keep;
 
     initial begin
         if (!$value$plusargs("case=%s",       case_name))  case_name  = "scan";
@@ -104,6 +106,8 @@ module tap_control_tb;
         if (!$value$plusargs("noise_step=%d",     noise_step))     noise_step     = 11;
         if (!$value$plusargs("frames_after=%d",   frames_after))   frames_after   = 1;
         if (!$value$plusargs("frames_step=%d",    frames_step))    frames_step    = -1;
+        if (!$value$plusargs("framed=%d",         frame_pulse))    frame_pulse    = 0;
+        if (!$value$plusargs("keep=%d",           keep))           keep           = 0;
     end
 
     // -------------------------------------------------------------------------
@@ -172,6 +176,7 @@ module tap_control_tb;
     reg     frames       = 1'b1;
     reg     noise_left   = 1'b0;
     integer frames_cycle = 0;
+    integer hits         = 0;
 
     // Scan record, rebuilt from the tap seen at the sync position
     reg         step_hit [0:SCAN_STEPS-1];
@@ -381,6 +386,8 @@ module tap_control_tb;
                 noise_left = 1'b0;
                 $display("INFO noise hit at tap %0d, cycle %0d", delay_tap, cycle);
             end
+            if (hit)
+                hits = hits + 1;
 
             if (!manual) begin
                 if (scan_length < SCAN_STEPS && delay_tap == STEP_TAPS * scan_length) begin
@@ -715,6 +722,64 @@ module tap_control_tb;
         end
     endtask
 
+    // Hits stop for eight slots after the lane has trained on a still eye.
+    // With a frame passed in between the lane keeps its tap, and without one
+    // it scans again from tap 0 (rule 6).
+    localparam integer QUIET_SLOTS = 8;
+
+    task automatic case_quiet;
+        integer quiet_tap, quiet_start, hits_before, changed_at;
+        reg     at_zero;
+        begin
+            release_reset(release_at);
+            wait_trained(1'b1, (TRAIN_SLOTS + 6) * SLOT_CYCLES, taken);
+            check_training("quiet", taken);
+            check_centre("quiet");
+            wait_cycles(SLOT_CYCLES);
+
+            if (frame_pulse) begin
+                @(posedge clk);
+                framed <= 1'b1;
+                @(posedge clk);
+                framed <= 1'b0;
+                $display("INFO quiet: frame passed at cycle %0d, tap %0d", cycle, tap);
+            end
+
+            // Quiet from the next slot tick
+            frames_from = 1 << 30;
+            while (frames)
+                @(negedge clk);
+            quiet_tap   = delay_tap;
+            quiet_start = cycle;
+            hits_before = hits;
+            changed_at  = -1;
+            at_zero     = 1'b0;
+            while (cycle - quiet_start < QUIET_SLOTS * SLOT_CYCLES) begin
+                @(negedge clk);
+                if (changed_at < 0 &&
+                    (trained !== 1'b1 || move !== 1'b0 || load_n !== 1'b1 || delay_tap != quiet_tap))
+                    changed_at = cycle - quiet_start;
+                if (trained !== 1'b1 && delay_tap == 0)
+                    at_zero = 1'b1;
+            end
+            if (changed_at < 0)
+                $display("INFO quiet: %0d slots without a hit, tap %0d and trained unchanged",
+                         QUIET_SLOTS, quiet_tap);
+            else
+                $display("INFO quiet: %0d slots without a hit from tap %0d, changed %0d cycles in, tap now %0d",
+                         QUIET_SLOTS, quiet_tap, changed_at, delay_tap);
+
+            check(hits == hits_before, $sformatf("quiet: no hit in %0d slots", QUIET_SLOTS));
+            if (keep)
+                check(changed_at < 0 && trained === 1'b1,
+                      $sformatf("quiet: tap %0d and trained kept through %0d slots without a hit",
+                                quiet_tap, QUIET_SLOTS));
+            else
+                check(changed_at >= 0 && at_zero,
+                      $sformatf("quiet: scan again from tap 0 within %0d slots without a hit", QUIET_SLOTS));
+        end
+    endtask
+
     // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
@@ -738,6 +803,8 @@ module tap_control_tb;
             case_sweep;
         else if (case_name == "noise")
             case_noise;
+        else if (case_name == "quiet")
+            case_quiet;
         else
             check(1'b0, $sformatf("case %0s exists", case_name));
 
