@@ -515,14 +515,15 @@ weakness, each with its reason.
     12.8 % of the tracks because a stub of the track is dropped at the engine
     capacity of 63 stubs a slot, with the filter on and off alike. A loses
     0.16 %. The figures rest on the assumed stimulus.
-30. Rule 6 of the eye scan (specification section 3.5) makes a link that
-    misses its headers in two consecutive slots scan its taps again, up to
-    44.15 slots before it is up, where it relocked within about two slots
-    of the returning headers before. Links 1 and 3 do the same after a
-    clock stop of two slots. No case of the top-level testbench has such a
-    gap. The bound for a sender that sends idle words first (four slots
-    and two scans after the first frame) is derived, and checked only in
-    the eye scan unit testbench (`noise_before_frames`). Noise hits in the
+30. A link that has passed a frame keeps its lane taps through a header
+    gap (specification section 3.5, rule 6) and is read again from its
+    third returning header. `link4_gap_2` and `link1_gap_3` show this for
+    gaps of two and three slots with the forwarded clock running, from the
+    frames alone, because the pin action script cannot compare two
+    `LINK_LANE_TAPS` reads with each other. No case stops the clock of
+    link 1 or 3. The bound for a sender that sends idle words first (four
+    slots and two scans after the first frame) is derived, and checked only
+    in the eye scan unit testbench (`noise_before_frames`). Noise hits in the
     quiet slots would restart the count and delay the rescan, which no
     bound covers and no case simulates.
 31. The routed bounds of the crossings held still by a handshake or taken
