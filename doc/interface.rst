@@ -538,21 +538,29 @@ whole position of six 48-bit words is written in one core cycle. Row p holds
 position p, and the records and the start and end entries of both output
 links are written into rows above 64. The buffer is written in the core
 domain and read in the SRAM domain on a fixed schedule. The following table
-gives it in core cycles ``c`` of the captured slot N.
+gives it in core cycles ``c`` of the captured slot N. A step "at the end of
+``c``" is a flop loaded by the edge that ends that cycle.
 
 ==================  =========================================================
 ``c``               Step
 ==================  =========================================================
-8 to 69             stub words of positions 0 to 35 written into the buffer
-126                 SRAM writer starts: header word cleared, stubs written
-147 to 190          records, start and end entries written into the buffer
-252                 SRAM writer may start on the records
-by 504              event complete in the SRAM (worst case 513 SRAM cycles)
+11 to 71            stub words of positions 1 to 35 written into the buffer,
+                    each two cycles after the router reads it (specification
+                    section 5.1)
+end of 128          stub request raised; the SRAM writer starts two to three
+                    SRAM cycles later: header word cleared, stubs written
+148 to 191          records, start and end entries written into the buffer,
+                    each one cycle after the merger writes its frame buffer
+end of 254          record request raised; the SRAM writer may start on the
+                    records, and the event is committed (section 6)
+by 495              event complete in the SRAM at full occupancy, 520 SRAM
+                    cycles after the writer starts (513 of them writes)
 ==================  =========================================================
 
-Each part of the buffer is read no earlier than 56 core cycles after its
-last write, and the next event cannot be captured before the SRAM writer has
-reported the previous one done, so the buffer never needs a second page.
+The stub request follows the last stub write by 57 core cycles and the
+record request the last record write by 63, and the next event cannot be
+captured before the SRAM writer has reported the previous one done, so the
+buffer never needs a second page.
 
 4.2 SRAM Layout
 ---------------
@@ -808,9 +816,10 @@ SRAM domain in reset                              reads stay pending (``valid`` 
                                                   pointer is kept
 core domain in reset                              no capture. An event is abandoned without its
                                                   header, and the write pointer kept, when the
-                                                  reset takes hold before the SRAM writer may
-                                                  start on its records (section 4.1). A later
-                                                  event is written in full during the reset,
+                                                  reset takes hold in ``c`` = 254 or earlier,
+                                                  before its record request (section 4.1). An
+                                                  event whose request was raised at the end of
+                                                  ``c`` = 254 is written in full during the reset,
                                                   counted in ``SPY_EVENTS`` and passed by the
                                                   write pointer. The schedule flags stay low, and
                                                   ``SCHEDULE_STATUS`` and the other counters keep

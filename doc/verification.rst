@@ -981,7 +981,8 @@ An event is taken as whole when its header is valid and equal to the
 model's, because the writer writes the header last. In ``spy_disable`` the
 first ``SPY_EVENTS`` read is sampled 1.5 us after the marker of N - 8. The
 event of N - 16 has then been counted, and the header of N - 8 cannot have
-been written, because the writer starts on the records at ``c`` = 252.
+been written, because its record request is raised only at the end of
+``c`` = 254.
 
 The counter bounds follow from the write of the end entry at ``c`` = 190.
 The pass that takes it starts at ``c`` = 191, so counter k of the pass

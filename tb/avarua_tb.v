@@ -1936,7 +1936,7 @@ module avarua_tb;
             while (slot_number(index) % SPY_EVERY != 0)
                 index = index + 1;
 
-            // The capture of slot index runs from c = 9 to 252
+            // The capture of slot index runs from c = 10 to 254
             wait_until(marker_time(index) + 2_500_000.0 - SPI_EFFECT_PS);
             spi_write(ADDRESS_CONTROL, 32'h0000_0001);
             spi_write(ADDRESS_CONTROL, 32'h0000_0000);

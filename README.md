@@ -508,9 +508,7 @@ weakness, each with its reason.
     (`runs/2026-12-24-release-2.1.md`). On A seed 4 of e2ecf8d the spy writer
     missed the SRAM clock by 0.276 ns on twelve LUTs from `writer_state` to
     the set/reset of `record_count`; the seeds of d9f067b keep 0.877 ns or
-    more on that clock. The spy's schedule table in the interface
-    datasheet section 4.1 gives core cycles about two cycles earlier than the
-    RTL's event constants, which was read but not traced.
+    more on that clock.
 29. In the rate runs with tracks (specification section 14.8), B loses
     12.8 % of the tracks because a stub of the track is dropped at the engine
     capacity of 63 stubs a slot, with the filter on and off alike. A loses
@@ -537,11 +535,9 @@ weakness, each with its reason.
     address and the spacing of tap changes rest on reading the RTL.
 32. A core reset no longer abandons a spy event whose record request was
     raised before it: the event is written and counted during the reset.
-    The datasheet puts that boundary at the `c` = 252 row of its section
-    4.1 table, while the RTL raises the request at the end of `c` = 254
-    (the two-cycle offset of known issue 28). The spy core reset test
-    runs in core phase 0 only, where its aim offset of 85 ns was measured,
-    and fails its aim check in other phases rather than passing.
+    The spy core reset test runs in core phase 0 only, where its aim
+    offset of 85 ns was measured, and fails its aim check in other phases
+    rather than passing.
 33. The start values of the memory write paths and the unit reset copies
     rest on the device loading each flop's REGSET value at configuration.
     This was seen in the netlists (every such flop REGSET RESET, every reset
