@@ -15,8 +15,8 @@ design, R33 in the synthesized netlist of release 1.0, R34 in the
 routed timing of release 1.0, R35 in the routed timing of release 1.2, and
 R36 to R41 in a review of the known issues of release 1.4, R42 to R47
 in the review of the bend filter plan, R48 to R52 from the listed
-misses of release 2.0, and R53 to R58 from the faults and eased sign-off
-checks found in release 2.1. Every finding below shows its failing
+misses of release 2.0, R53 to R58 from the faults and eased sign-off
+checks found in release 2.1, and R59 from a fault of release 2.2. Every finding below shows its failing
 case, its severity, the fix in the specification (or the reason for none)
 and the test or run that covers it.
 A test named here is a case of the top-level testbench (doc/verification.rst)
@@ -595,6 +595,18 @@ specification.
        for the tap control skew, the tap readback skew, the read address
        path and the held spy registers.
      - ``tests/test_routed_sta.py``; the release sign-off
+   * - R59
+     - A link that had passed frames and then sent idle words for two
+       slots scanned its taps again by rule 6, because two slots without
+       a header give four slot ticks without a hit, and was read again
+       only about nineteen slots after its headers returned.
+     - major
+     - Rule 6 applies only until the link has passed a frame with a good
+       CRC after the lane trained; the lanes then keep their taps and
+       lock again on the second returning header (3.4, 3.5, 10.3).
+     - cases ``link4_gap_2`` and ``link1_gap_3``
+       (``tests/test_resets_limits.py``); unit case ``quiet``
+       (``tests/test_tap_control.py``)
 
 3. Results
 ==========
@@ -744,4 +756,8 @@ R58      every sign-off seed of that run that routed meets the tap control
          readback and read address bounds; the held spy register monitor
          fails ``tests/test_spy_stillness.py`` on an early stub request
          and watches 2,904 events in the testbench sets without a failure
+R59      ``link4_gap_2`` and ``link1_gap_3`` failed in A and B with the RTL
+         of commit 4246e1c (13 slot checks each, the link incomplete from
+         its third returning header on) and pass with that of commit
+         ba8fcfc; the unit case ``quiet`` failed and passes in the same way
 =======  ==================================================================

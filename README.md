@@ -513,17 +513,19 @@ weakness, each with its reason.
     12.8 % of the tracks because a stub of the track is dropped at the engine
     capacity of 63 stubs a slot, with the filter on and off alike. A loses
     0.16 %. The figures rest on the assumed stimulus.
-30. A link that has passed a frame keeps its lane taps through a header
-    gap (specification section 3.5, rule 6) and is read again from its
-    third returning header. `link4_gap_2` and `link1_gap_3` show this for
-    gaps of two and three slots with the forwarded clock running, from the
-    frames alone, because the pin action script cannot compare two
-    `LINK_LANE_TAPS` reads with each other. No case stops the clock of
-    link 1 or 3. The bound for a sender that sends idle words first (four
-    slots and two scans after the first frame) is derived, and checked only
-    in the eye scan unit testbench (`noise_before_frames`). Noise hits in the
-    quiet slots would restart the count and delay the rescan, which no
-    bound covers and no case simulates.
+30. A link that has passed a frame keeps its lane taps through a header gap
+    (specification section 3.5, rule 6) and is read again from its third
+    returning header. `link4_gap_2` and `link1_gap_3` show this for gaps of
+    two and three slots with the forwarded clock running, from the frames
+    alone, because the pin action script cannot compare two `LINK_LANE_TAPS`
+    reads with each other. No case stops the clock of link 1 or 3. After the
+    first frame with a good CRC the taps stay where they are until a
+    receiver reset or a link clock loss, so an eye that moves later is not
+    followed. The bound for a sender that sends idle words first (four slots
+    and two scans after the first frame) is derived, and checked only in the
+    eye scan unit testbench (`noise_before_frames`). Noise hits in the quiet
+    slots would restart the count and delay the rescan, which no bound
+    covers and no case simulates.
 31. The routed bounds of the crossings held still by a handshake or taken
     on two equal samples (tap control, tap readback, SRAM read address,
     held spy registers) check routed delay only. The stillness of the held
