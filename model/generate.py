@@ -194,6 +194,15 @@ class Builder:
                          link_of_layer=lambda layer: links[layer % len(links)])
         self.noise(plan, 6, links=links)
 
+    def traffic_slots(self, count, skip_links=()):
+        for _ in range(count):
+            self.traffic(self.slot(), skip_links)
+
+    def traffic_to(self, slots):
+        """Traffic up to the requested number of data slots."""
+        while self.next_index - self.warmup < (slots or 0):
+            self.traffic(self.slot())
+
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -519,8 +528,7 @@ def outage_case(b, slots, link, dead):
     # A soft reset is applied and released by SPI writes of 4.8 us each, so
     # a reset event must span more than five and a half slots.
     before, outage, after = 2, (3 if dead else 7), 3
-    for _ in range(before):
-        b.traffic(b.slot())
+    b.traffic_slots(before)
     start = b.next_index
     for _ in range(outage):
         plan = b.slot()
@@ -534,10 +542,8 @@ def outage_case(b, slots, link, dead):
     b.plans[start - 1].stubs[link] = []
     while b.next_index <= release + RETRAIN_SLOTS:
         b.traffic(b.slot(), skip_links=(link,))
-    for _ in range(after):
-        b.traffic(b.slot())
-    while b.next_index - b.warmup < (slots or 0):
-        b.traffic(b.slot())
+    b.traffic_slots(after)
+    b.traffic_to(slots)
 
     def check(expectation):
         flagged = [index for index, flag in enumerate(expectation.flags) if flag == 4]
@@ -561,8 +567,7 @@ def gap_case(b, slots, link, gap):
     b.comments.append("# link %d sends idle words for %d slots in mid-traffic, its clock running," % (link, gap))
     b.comments.append("# then empty frames for two slots and full ones again")
     before, returning, after = 3, 2, 4
-    for _ in range(before):
-        b.traffic(b.slot())
+    b.traffic_slots(before)
     start = b.next_index
     for _ in range(gap):
         plan = b.slot()
@@ -573,12 +578,9 @@ def gap_case(b, slots, link, gap):
 
     # The link aligns on its second returning header, so the first two
     # frames back may be lost and carry no stub.
-    for _ in range(returning):
-        b.traffic(b.slot(), skip_links=(link,))
-    for _ in range(after):
-        b.traffic(b.slot())
-    while b.next_index - b.warmup < (slots or 0):
-        b.traffic(b.slot())
+    b.traffic_slots(returning, skip_links=(link,))
+    b.traffic_slots(after)
+    b.traffic_to(slots)
 
     def check(expectation):
         for index in data_indices(b):

@@ -44,6 +44,19 @@ def test_long_reset_limit_case(case, variant):
     assert_case_passed(*run_case(case, variant))
 
 
+def mask_slots(folder, spans, reason):
+    """Flag 4 with the link in the mask for each (link, first slot, count)."""
+    flags = (folder / "expect_flags.hex").read_text().split()
+    masks = (folder / "expect_mask.hex").read_text().split()
+    for link, first, count in spans:
+        for index in range(first, first + count):
+            assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the {reason} mask"
+            flags[index] = "4"
+            masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
+    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
+    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+
+
 # The tap link may be incomplete in the seven slots from the manual tap write
 # inside the eye, and the case leaves it without stubs there
 TAP_RETRAIN_SLOTS = 7
@@ -54,14 +67,7 @@ def mask_tap_retrain(folder):
                 if not line.startswith("#")]
     inside, link = next((int(fields[0]), int(fields[3], 16)) for fields in accesses
                         if fields[2] == "T" and int(fields[4], 16) == 1)
-    flags = (folder / "expect_flags.hex").read_text().split()
-    masks = (folder / "expect_mask.hex").read_text().split()
-    for index in range(inside, inside + TAP_RETRAIN_SLOTS):
-        assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the retrain mask"
-        flags[index] = "4"
-        masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
-    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
-    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+    mask_slots(folder, [(link, inside, TAP_RETRAIN_SLOTS)], "retrain")
 
 
 def run_manual_tap(variant, label="manual_tap", plusargs=(), corrupt=None):
@@ -107,15 +113,7 @@ def header_gaps(folder):
 def mask_gap_return(folder, slots=GAP_RETURN_SLOTS):
     gaps = header_gaps(folder)
     assert gaps, "no header gap of two slots or more"
-    flags = (folder / "expect_flags.hex").read_text().split()
-    masks = (folder / "expect_mask.hex").read_text().split()
-    for link, back in gaps:
-        for index in range(back, back + slots):
-            assert flags[index] == "0", f"slot index {index}: flag {flags[index]} before the gap mask"
-            flags[index] = "4"
-            masks[index] = "%02x" % (int(masks[index], 16) | 1 << link)
-    (folder / "expect_flags.hex").write_text("\n".join(flags) + "\n")
-    (folder / "expect_mask.hex").write_text("\n".join(masks) + "\n")
+    mask_slots(folder, [(link, back, slots) for link, back in gaps], "gap")
 
 
 def run_header_gap(case, variant, label=None, slots=GAP_RETURN_SLOTS):
