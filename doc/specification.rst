@@ -1194,22 +1194,22 @@ A reset of one domain alone has the following effects on the others.
 10.3 Link Faults
 ----------------
 
-A dead link (no clock, or no header) is incomplete in every slot until it has
-retrained. A link that has passed a frame and then sends no header in two or more
-consecutive slots keeps its taps (section 3.5, rule 6). It is aligned again
-within two slots of its first returning header, and the frame of the third
-returning header is the first one read. A link whose sender runs too far ahead of its slots loses whole
-or partial frames at its FIFO and is incomplete in those slots (section
-3.7). On links 0, 2, 4 and 5 a stopped clock is detected by the monitor
-within 2 us and the receiver is reset. Links 1 and 3 take their word clock
-from a PLL that runs on without an input (pinout document, section 2.3), so
-with their forwarded clock stopped they keep ``clock_lost`` low and go down
-when their lanes miss the pattern. When the clock returns they realign as a
-link without headers does, with their taps kept, unless the PLL has lost its
-lock, which resets the receiver. A frame later than the acceptance window may be read whole, read in
-part with its link incomplete, or discarded as stale when its header misses
-the check (section 5.2). A CRC error is flagged (section 5.4). None of these
-stalls another link.
+A dead link (no clock, or no header) is incomplete in every slot until it is
+aligned again. A link that has passed a frame and then sends no header in two
+or more consecutive slots keeps its taps (section 3.5, rule 6). It is aligned
+again within two slots of its first returning header, and the frame of the
+third returning header is the first one read. A link whose sender runs too far
+ahead of its slots loses whole or partial frames at its FIFO and is incomplete
+in those slots (section 3.7). On links 0, 2, 4 and 5 a stopped clock is
+detected by the monitor within 2 us and the receiver is reset. Links 1 and 3
+take their word clock from a PLL that runs on without an input (pinout
+document, section 2.3), so with their forwarded clock stopped they keep
+``clock_lost`` low and go down when their lanes miss the pattern. When the
+clock returns they realign as a link without headers does, with their taps
+kept, unless the PLL has lost its lock, which resets the receiver. A frame
+later than the acceptance window may be read whole, read in part with its link
+incomplete, or discarded as stale when its header misses the check (section
+5.2). A CRC error is flagged (section 5.4). None of these stalls another link.
 
 10.4 Reference Loss
 -------------------
