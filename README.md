@@ -56,36 +56,83 @@ folder; every stage is rebuilt from committed files.
 
 ## Status
 
-Release 2.2 is commit 9d0f027, and its `make release` from a clean
-checkout passed (below). It mends four faults of release 2.1 and restores
-two sign-off checks (design review findings R53 to R58). A trained lane
-with no hit for four slot ticks scans its taps again (specification
-section 3.5, rule 6), so a lane trained on noise before its sender's first
-frame finds the eye. `THRESHOLD` and `ENGINE_ENABLE` are sampled once a
-slot before the sweep. A core reset abandons a spy event only before its
-record request, and an event whose header reached the SRAM is always
-counted. Every flop that writes a memory or raises a schedule flag powers
-up at its reset value. Hold takes 0.30 ns of uncertainty, and 0.10 ns only
-for a launch and capture pair within 14 tiles in one quadrant, which
-`flow/routed_sta.py` decides pair by pair. The tap control, the lane tap
-readback, the SRAM read address and the spy registers read in the SRAM
-domain have routed bounds (specification section 11).
+Release 2.3 is commit 2c811e2, and its `make release` from a clean
+checkout passed (below). It mends one fault of release 2.2 (design review
+finding R59). A lane whose link has passed a frame with a good CRC since
+the lane trained keeps its tap through slots without a hit, so a link whose
+headers stop for two slots or more is read again from its third returning
+header. Release 2.2 scanned the taps of such a link again, and read it only
+about nineteen slots after its headers returned. A lane trained on noise
+before its sender's first frame still scans again after four slot ticks
+without a hit (specification section 3.5, rule 6). The spy schedule table
+of the interface datasheet, section 4.1, gives the cycles that the design
+uses, and section 6 names the end of `c` = 254 as the boundary of a core
+reset. Commits after 2c811e2 change documents only.
 
-Commit 9d0f027 has the RTL, constraints and flow settings of commit
-9d3a698, whose own release run failed on the sign-off script alone
-(`runs/2026-12-25-release-2.2.md`). Commit bede03e adds the routed bounds
-of the lane tap readback and of the SRAM read address, and a testbench
-monitor of the held spy registers, and changes no RTL. Its `make release`
-in the same clone passed as well, with the synthesis and place-and-route
-results of the 9d0f027 run reused through their content keys
-(`runs/2026-12-26-release-2.2-9d0f027.md`).
+Release 2.2 (commit 9d0f027) passed its run and mended four faults of
+release 2.1 and two eased sign-off checks (design review findings R53 to
+R58): the eye scan rescan of a lane trained on noise, `THRESHOLD` and
+`ENGINE_ENABLE` sampled once a slot, the spy abandon rule, flop start
+values, the hold pair rule (0.30 ns, and 0.10 ns only for a launch and
+capture pair within 14 tiles in one quadrant, decided pair by pair by
+`flow/routed_sta.py`) and the routed bounds of the tap control, the lane
+tap readback, the SRAM read address and the spy registers read in the SRAM
+domain (specification section 11). Release 2.1 (commit d9f067b) did not
+pass its run, because A's committed seed missed the transmit word clock by
+0.142 ns (`runs/2026-12-24-release-2.1.md`). Release 2.0 (commit a1e9ac3)
+passed its run at the hold rule of its day, 0.10 ns for every hold check,
+and misses hold at the present rule (known issue 10).
 
-Release 2.1 (commit d9f067b) did not pass its run, because A's committed
-seed missed the transmit word clock by 0.142 ns; release 2.2 carries the
-slot timing rectangle that was made for it (`runs/2026-12-24-release-2.1.md`).
-Release 2.0 (commit a1e9ac3) passed its run at the hold rule of its day,
-0.10 ns for every hold check, and misses hold at the present rule (known
-issue 10).
+### Release 2.3 Run
+
+Every figure of this section comes from `make release JOBS=5
+PNR_TIMEOUT=10800` in one clean clone of commit 2c811e2, started at 09:09
+UTC on 26 December and ended at 11:02 (`runs/2026-12-26-release-2.3.md`).
+The committed seeds (A 5, B 6) and the sign-off seeds are those of release
+2.2, unchanged before the run. The parts are given in the following table.
+
+| Part | Result | Figures |
+|---|---|---|
+| checkout | pass | commit 2c811e2, clean |
+| synth | pass | both netlists, 333 s |
+| test (CI set) | pass | 716 s: lint 3, model 204 passed and 2 expected failures, flow 82, testbench 189 (the header gap cases included), fit 4 |
+| tb-long | pass | 170 passed, 887 s |
+| four-state | pass | `test_icarus_four_state` passed in 83 s |
+| rate-runs | pass | sixteen runs of 2,000 slots, every frame equal to the model's; track efficiency with the filter on and off A 99.74 % and 99.74 %, B 86.97 % and 86.97 %, as in the release 2.2 run |
+| coverage | pass | 2,241 of 2,263 RTL lines (99.0 %), every missed group waived with its reason |
+| netlist-smoke | pass | `smoke` and `bend_netlist` 25 of 25 on both netlists; the spoiled expectation fails as it must on both |
+| check-copies | pass | 125 kept copies in A and 115 in B carry no name of another unit |
+| signoff | pass | "signoff A: pass (committed seed pass, other seeds passing: 2 4)", "signoff B: pass (committed seed pass, other seeds passing: 4 1 2)" |
+| pack-A, pack-B | pass | bitstreams of A seed 5 and B seed 6 (not committed) |
+
+The summary ends with "release: pass". The sign-off seeds give the
+following figures, with the columns of the release 2.2 table below and the
+smallest margins of the four routed crossing groups that were added in
+release 2.2.
+
+| Seed | HeAP (s) | Router1 (s) | Core, nextpnr (MHz) | Core after uncertainty (MHz) | tx_word_clk setup (ns) | sram_clk_int setup (ns) | Worst hold (ns) | Hold pairs far | Held spy path slack (ns) | Tap control slack (ns) | Tap readback slack (ns) | Read address slack (ns) | Result |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| A 5 | 717 | 3,335 | 80.85 | 77.71 | +0.939 | +1.047 | +0.144 (core_clk) | 1 | +4.985 | +6.873 | +12.374 | +7.606 | pass |
+| A 1 | 746 | 2,405 | 71.40 | 68.94 | +0.639 | +1.085 | +0.097 (tx_bit_clk) | 4 | +5.062 | +6.861 | +12.600 | +7.833 | fails core_clk setup |
+| A 2 | 756 | 2,497 | 78.25 | 75.31 | +1.564 | +0.830 | +0.097 (link_word_clk[3]) | 1 | +4.614 | +6.342 | +12.454 | +7.678 | pass |
+| A 4 | 449 | 2,923 | 78.07 | 75.14 | +1.287 | +0.826 | +0.128 (core_clk) | 0 | +5.235 | +6.759 | +12.636 | +7.865 | pass |
+| B 6 | 816 | 3,634 | 80.91 | 77.77 | +0.884 | +1.944 | +0.128 (core_clk) | 0 | +4.653 | +6.887 | +12.641 | +7.093 | pass |
+| B 4 | 1,193 | 4,006 | 78.10 | 75.17 | +1.616 | +1.564 | +0.097 (link_word_clk[3]) | 0 | +4.873 | +6.824 | +12.622 | +7.801 | pass |
+| B 1 | 942 | 4,569 | 81.02 | 77.86 | +0.415 | +1.843 | +0.100 (monitor_clk) | 1 | +4.566 | +6.855 | +12.764 | +7.146 | pass |
+| B 2 | 1,044 | 4,146 | 81.71 | 78.51 | +0.603 | +1.697 | +0.100 (monitor_clk) | 1 | +4.330 | +6.772 | +12.691 | +6.603 | pass |
+
+The committed seeds and five of the six other seeds meet every clock, hold
+at the pair rule and every crossing bound. A seed 1 misses the core clock
+by 0.248 ns after the uncertainty (68.94 MHz) on six endpoints, all paths
+from the slot timing toggle synchronizer into the read schedule
+(`read_last` of the link readers and the router, and the schedule
+position), with one net of 4.87 ns (known issue 35). B seed 4, which timed
+out in router1 in the release 2.2 run, routes and meets every clock. HeAP
+placed all eight seeds in 449 to 1,193 s, and router1 took 2,405 to 4,569
+s, every seed within the aim of 7,200 s. The first run of the same
+command, in a clean clone of commit 049f3f2, failed only its coverage part
+on a waiver line that the RTL change had moved, and gave the same
+netlists, placements and timing figures.
 
 ### Release 2.2 Run
 
@@ -284,16 +331,14 @@ record is `runs/2026-12-22-signoff-ec64f4a.md`.
 The list gives every missed target, failing test, unbuilt part and known
 weakness, each with its reason.
 
-1. Router1 took 2,089 to 8,123 s on the seven sign-off seeds of the
-   release 2.2 run (commit 9d0f027) that finished it (A 2,089 to 6,307 s,
-   B 5,105 to 8,123 s), and B seed 4 was stopped by the 10,800 s limit of
-   its run in router1 with 25,555 wires still overused (16,884 in the run
-   of 9d3a698, whose routing is otherwise the same). B's committed seed 6
-   took 8,123 s, over the aim of 7,200 s. At commit d9f067b router1 took 2,642 to 5,697 s;
-   the netlists of 9d3a698 differ by the start values, the sweep sample
-   registers, the rescan counter and the spy change, and B by 235 more
-   TRELLIS_COMB sites, which was not traced to router1's search. On the
-   release 2.0 netlists B seed 6 repeated a third more arcs than at
+1. Router1 time swings between netlists that differ little. In the release
+   2.3 run (commit 2c811e2) it took 2,405 to 4,569 s on all eight sign-off
+   seeds, within the aim of 7,200 s. On the netlists of 9d3a698 (release
+   2.2), which lack only the eye scan's frame flag, it took 2,089 to 8,123 s
+   on seven seeds, and B seed 4 was stopped by the 10,800 s limit of its run
+   with 25,555 wires still overused. At commit d9f067b it took 2,642 to
+   5,697 s. None of these differences was traced to router1's search. On
+   the release 2.0 netlists B seed 6 repeated a third more arcs than at
    release 1.4, most of them on nets that span an engine or the die (the
    router's stub bus to the engine queues, the column list index, the fill
    parity of 474 to 702 loads an engine, the bend register decode), and
@@ -549,3 +594,9 @@ weakness, each with its reason.
 34. The register write test aims its writes at `c` = 128, 133 and 138 of
     three sweeps in core phase 0 and compares the output frames only; the
     spy and counter checks are not run in it.
+35. A seed 1 of the release 2.3 run misses the core clock by 0.248 ns after
+    the setup uncertainty (68.94 MHz) on the paths from the slot timing
+    toggle synchronizer into the read schedule, which take one net of
+    4.87 ns between two LUTs of the slot timing unit. The sign-off
+    rule is met by the committed seed 5 and seeds 2 and 4. Why the placer
+    put those LUTs far apart on this seed was not traced.

@@ -30,3 +30,4 @@ them.
 | `2026-12-24-release-2.1.md` | release 2.1: three `make release` runs (b635536, e2ecf8d, d9f067b), a legaliser debug log, the slot timing fix and its equivalence proof, a slot timing region trial | A's lone shell flip-flops freed, every sign-off seed places; marker compare path fixed (1.9 ns); release run of d9f067b fails on A's committed seed 5 (transmit word clock -0.142 ns after uncertainty); A 2, A 4 and B 6, 1, 2 meet every clock; router1 2,642 to 5,697 s on all eight; B 4 also meets; a slot timing rectangle beside the transmitters makes A 5 meet (tx_word_clk +0.886 ns), one seed only |
 | `2026-12-25-release-2.2.md` | release 2.2: eye scan rescan, sweep register sampling, spy abandon rule, start values, hold pair rule and new crossing bounds, each fault's test before and after; `make release` of 9d3a698 | release fails on the sign-off script, which could not read the new hold column; `flow/routed_sta.py` passes on A 5, 1, 2, 4 and B 6, 1, 2 (core 73.69 to 79.03 MHz after uncertainty, worst hold +0.094 ns at the pair rule), B 4 timed out in router1; the mended script signs off both variants on the same reports |
 | `2026-12-26-release-2.2-9d0f027.md` | `make release` of 9d0f027 (release 2.2 with the mended sign-off script) from a clean clone; tap readback and read address rows and the held spy register monitor at bede03e, with a second `make release` reusing the place-and-route results | release: pass; same placements and timing as the run of 9d3a698 (core 73.69 to 79.03 MHz after uncertainty, worst hold +0.094 ns), B 4 timed out in router1; the new rows pass on every routed seed (tap readback >= +12.4 ns, read address >= +6.2 ns); the monitor fails on an early stub request |
+| `2026-12-26-release-2.3.md` | release 2.3: eye scan rule 6 limited to lanes whose link has passed no frame (ba8fcfc), header gap cases before and after; `make release` of 049f3f2 and of 2c811e2 from clean clones | the gap cases fail on the RTL of 4246e1c and pass; the run of 049f3f2 fails only on a moved coverage waiver; release: pass at 2c811e2, A 5, 2, 4 and B 6, 4, 1, 2 meet every clock, hold and crossing (core 75.14 to 78.51 MHz after uncertainty), A 1 misses core by 0.248 ns; router1 2,405 to 4,569 s on all eight |
